@@ -1,0 +1,41 @@
+# ============================================================================
+# jtx_lane_flow.sdc
+# Lane constraints for the flow, both modes at once
+# ============================================================================
+
+# With test_mode and scan_en free, the flow repairs functional and shift paths
+# in one pass; sign-off holds them by case analysis, one mode at a time. The
+# flow copies this file away from its folder, so the folder comes from the
+# environment when it is set.
+if {[info exists ::env(JTX_CONSTRAINTS_DIR)]} {
+  set constraints_dir $::env(JTX_CONSTRAINTS_DIR)
+} else {
+  set constraints_dir [file dirname [file normalize [info script]]]
+}
+set flow_both_modes 1
+source [file join $constraints_dir jtx_lane_func.sdc]
+
+
+# ----------------------------------------------------------------------------
+# Shift clock
+# ----------------------------------------------------------------------------
+
+# In shift the top drives its test clock into the lane's lclk and dclk pins as
+# well as into tclk, so the shift clock is added on all three.
+create_clock -name tclk -period 10000.0 -waveform {0 5000.0} -add [get_ports {tclk lclk dclk}]
+set_clock_uncertainty -setup 300.0 [get_clocks tclk]
+set_clock_uncertainty -hold  8.0   [get_clocks tclk]
+
+# The shift clock never runs together with the functional clocks.
+set_clock_groups -physically_exclusive -group [get_clocks tclk] -group [get_clocks {lclk dclk txclk}]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+set scan_inputs [get_ports {scan_in[*] scan_en}]
+set shift_outside [at_mean_arrival tclk]
+set_input_delay  {*}$shift_outside -max 3000.0 $scan_inputs
+set_input_delay  {*}$shift_outside -min 0.0    $scan_inputs
+set_output_delay {*}$shift_outside -max 3000.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$shift_outside -min 0.0    [get_ports {scan_out[*]}]

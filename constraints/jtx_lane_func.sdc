@@ -1,0 +1,164 @@
+# ============================================================================
+# jtx_lane_func.sdc
+# Lane partition constraints, functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Corner
+# ----------------------------------------------------------------------------
+
+# A flow session holds several corners at once and takes the slow figures.
+set corner_role slow
+if {[info exists ::SIGNOFF_ROLE]} {
+  set corner_role $::SIGNOFF_ROLE
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+  set corner_role $::env(SIGNOFF_ROLE)
+}
+
+# Clock arrival at the lane pins (ps)
+# The slow figures are the top's delivery targets. The typical and fast ones
+# scale them by the buffer-chain delay ratio of those corners (0.70, 0.50).
+set lclk_pin_latency [dict get {slow 300 typical 210 fast 150} $corner_role]
+set dclk_pin_latency [dict get {slow 420 typical 294 fast 210} $corner_role]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# lclk and dclk
+# dclk is the top's divide-by-2 of lclk, so it shares the lclk origin and
+# every lclk-dclk path is timed in one lclk cycle.
+create_clock -name lclk -period 895.1 -waveform {0 447.55} [get_ports lclk]
+create_clock -name dclk -period 1790.2 -waveform {0 895.1} [get_ports dclk]
+set_clock_latency -source $lclk_pin_latency [get_clocks lclk]
+set_clock_latency -source $dclk_pin_latency [get_clocks dclk]
+
+# txclk
+# Serializer clock, from the lane edge, asynchronous to lclk and dclk.
+create_clock -name txclk -period 895.1 -waveform {0 447.55} [get_ports txclk]
+
+# Uncertainty
+set_clock_uncertainty -setup 26.9 [get_clocks {lclk txclk}]
+set_clock_uncertainty -setup 53.8 [get_clocks dclk]
+set_clock_uncertainty -hold  8.0  [get_clocks {lclk dclk txclk}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# The flow SDC sets flow_both_modes before it reads this file, to leave the
+# test controls free and time the scan ports on the test clock.
+if {![info exists flow_both_modes]} {
+  # Functional mode holds both test controls low. test_mode selects txclk at
+  # the txclk root mux, and scan_en leaves every flop on its functional input.
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+
+  # The test clock is stopped in functional mode.
+  set_case_analysis 0 [get_ports tclk]
+}
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# dclk interface
+# ----------------------------------------------------------------------------
+
+# Budgets count from the mean dclk arrival at the lane registers, which the top
+# matches with its own flops. The top takes 60% of the cycle on its inputs to
+# the lane (clock to output plus the wires across the lane row, up to 400 um)
+# and 70% on the lane outputs, which feed the configuration bus and the AND of
+# eight in_ready bits. Every lane output is a lane register.
+# in_valid closes a loop through the top in one cycle: in_ready (483 ps in the
+# lane), the AND and the advance logic (591 ps at the top), in_valid to the
+# lane input register (662 ps), and 54 ps of uncertainty make the 1790 ps.
+set dclk_inputs [get_ports {in_data[*] in_valid cfg_req cfg_write cfg_addr[*] cfg_wdata[*] align_dclk trigger_dclk drst_n}]
+set dclk_outputs [get_ports {in_ready cfg_ack cfg_rdata[*]}]
+set dclk_outside [at_mean_arrival dclk]
+set_input_delay  {*}$dclk_outside -max 1074.0 $dclk_inputs
+set_input_delay  {*}$dclk_outside -min 0.0    $dclk_inputs
+set_output_delay {*}$dclk_outside -max 1253.0 $dclk_outputs
+set_output_delay {*}$dclk_outside -min 0.0    $dclk_outputs
+
+# ----------------------------------------------------------------------------
+# lclk interface
+# ----------------------------------------------------------------------------
+
+# The lclk strobes and the registered lclk reset come from top registers near
+# the top's centre and take half of the cycle to reach the far lanes.
+set lclk_inputs [get_ports {align_lclk trigger_lclk lrst_n}]
+set lclk_outside [at_mean_arrival lclk]
+set_input_delay {*}$lclk_outside -max 448.0 $lclk_inputs
+set_input_delay {*}$lclk_outside -min 0.0   $lclk_inputs
+
+# ----------------------------------------------------------------------------
+# Serializer interface
+# ----------------------------------------------------------------------------
+
+# The serializer needs 315 ps at the top's pins against txclk at the top's
+# txclk pin. The lane keeps 50 ps of that for the top's port buffers on txclk
+# and ser_data, so it budgets 365 ps against its own txclk pin.
+set_output_delay -clock txclk -max 365.0 [get_ports {ser_data[*]}]
+set_output_delay -clock txclk -min 0.0   [get_ports {ser_data[*]}]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Scan ports carry no functional data. Outside shift the tester neither drives
+# scan_in nor reads scan_out, and the shift mode times both. Until the chains
+# are stitched, scan_in reaches nothing and scan_out is tied low, so each
+# exception is made only once its paths exist.
+if {![info exists flow_both_modes]} {
+  if {[llength [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only]] > 0} {
+    set_false_path -from [get_ports {scan_in[*]}]
+  }
+  set scan_out_sources 0
+  foreach cell [get_fanin -to [get_ports {scan_out[*]}] -startpoints_only -only_cells] {
+    if {[get_full_name $cell] ne "" && ![string match TIE* [get_property $cell ref_name]]} {
+      incr scan_out_sources
+    }
+  }
+  if {$scan_out_sources > 0} {
+    set_false_path -to [get_ports {scan_out[*]}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs and crossings
+# ----------------------------------------------------------------------------
+
+# txrst_n is asynchronous at the pin and enters through a two-stage
+# synchronizer in the txclk domain. The bound keeps its skew to the
+# synchronizer within one txclk cycle, and hold has no meaning for it.
+set_max_delay 895.1 -ignore_clock_latency -from [get_ports txrst_n]
+set_false_path -hold -from [get_ports txrst_n]
+
+# The phase FIFO crosses lclk to txclk by a Gray write pointer into a
+# synchronizer, and its words are read only once that pointer shows them
+# written. The lclk reset enters txclk through the same synchronizer. The
+# bound keeps the pointer bits and the words within one txclk cycle of each
+# other, so the read side never samples a word older than its pointer.
+set_max_delay 895.1 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks txclk]
+set_false_path -hold -from [get_clocks lclk] -to [get_clocks txclk]
+
+# The read side state (reset, error, running) returns to the dclk register
+# file through a synchronizer.
+set_max_delay 895.1 -ignore_clock_latency -from [get_clocks txclk] -to [get_clocks dclk]
+set_false_path -hold -from [get_clocks txclk] -to [get_clocks dclk]

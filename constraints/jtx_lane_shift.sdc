@@ -1,0 +1,89 @@
+# ============================================================================
+# jtx_lane_shift.sdc
+# Lane partition constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Corner
+# ----------------------------------------------------------------------------
+
+set corner_role slow
+if {[info exists ::SIGNOFF_ROLE]} {
+  set corner_role $::SIGNOFF_ROLE
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+  set corner_role $::env(SIGNOFF_ROLE)
+}
+
+# Test clock arrival at the lane pins (ps)
+# The top muxes tclk into its lclk and dclk roots, so it reaches the lane's
+# lclk and dclk pins through the functional trees, and its tclk pin about as
+# early as lclk. One source latency serves all three pins, so the dclk pins'
+# later arrival (about 120 ps) is left to the lockup latch where a chain
+# passes from one tree to another.
+set tclk_pin_latency [dict get {slow 300 typical 210 fast 150} $corner_role]
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name tclk -period 10000.0 -waveform {0 5000.0} [get_ports {tclk lclk dclk}]
+set_clock_latency -source $tclk_pin_latency [get_clocks tclk]
+
+set_clock_uncertainty -setup 300.0 [get_clocks tclk]
+set_clock_uncertainty -hold  8.0   [get_clocks tclk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift holds both test controls high: the txclk root mux passes tclk, and
+# every scan flop takes its scan input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The serializer clock is stopped while the chains shift, and test_mode has
+# already taken it off the txclk root.
+set_case_analysis 0 [get_ports txclk]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Shift interface
+# ----------------------------------------------------------------------------
+
+# Every port is timed on tclk with the shift budget of 3.0 ns, scan ports
+# and the functional ports that the chains pass by alike.
+set shift_inputs [get_ports {scan_in[*] in_data[*] in_valid cfg_req cfg_write cfg_addr[*] cfg_wdata[*]
+                             align_dclk trigger_dclk align_lclk trigger_lclk lrst_n drst_n}]
+set shift_outputs [get_ports {scan_out[*] in_ready cfg_ack cfg_rdata[*] ser_data[*]}]
+set shift_outside [at_mean_arrival tclk]
+set_input_delay  {*}$shift_outside -max 3000.0 $shift_inputs
+set_input_delay  {*}$shift_outside -min 0.0    $shift_inputs
+set_output_delay {*}$shift_outside -max 3000.0 $shift_outputs
+set_output_delay {*}$shift_outside -min 0.0    $shift_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous input
+# ----------------------------------------------------------------------------
+
+# txrst_n is asynchronous at the pin and enters through a synchronizer, here
+# on the test clock. The bound keeps its skew to the synchronizer within one
+# lclk period, and hold has no meaning for it.
+set_max_delay 895.1 -ignore_clock_latency -from [get_ports txrst_n]
+set_false_path -hold -from [get_ports txrst_n]

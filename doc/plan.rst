@@ -1,0 +1,502 @@
+========================
+Deodar-JTX specification
+========================
+
+1 Design
+========
+
+Deodar-JTX is an eight-lane JESD204C transmitter with error injection for a link test
+instrument. It plays sample patterns from its own memory as eight 64b/66b lanes and can corrupt
+the data before and after the sync-header parity, so that the error detection of a converter or
+receiver under test can be exercised. It is built in ASAP7 for a link clock of 1,117.19 MHz
+(35.75 Gb/s per lane over 32 bits). The chip carries two copies, one per eight-lane link.
+
+The design has two levels. The top, ``deodar_jtx``, holds the sample memory, the playback
+controller, the transport crossbar, the APB4 slave and the clock and reset logic. Eight copies of
+the hardened partition ``jtx_lane`` (``u_lane0`` to ``u_lane7``) each turn a stream of 64-bit
+words into a 32-bit serializer stream. The constraints, flow configurations and sign-off
+configurations of each level carry its name.
+
+Data flows from north to south. Rows leave the memory row at the north edge, pass the crossbar at
+the centre and reach the lanes, which stand in one row along the south edge beside their
+serializers. Every port and register is specified in the document *Deodar-JTX interface*.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The clocks are listed below under their SDC names. The setup uncertainty is 3% of each period
+and the hold uncertainty is 8 ps for every clock.
+
+=================  ==========================================  ===========  ==========  ======
+Clock              Source                                      Period (ns)  Setup (ps)  Mode
+=================  ==========================================  ===========  ==========  ======
+lclk               port ``lclk``                               0.8951       26.9        func
+dclk               lclk divided by 2 at the top                1.7902       53.8        func
+txclk0 to txclk7   ports ``txclk0`` to ``txclk7``              0.8951       26.9        func
+pclk               port ``pclk``                               10.0         300         func
+tclk               port ``tclk``                               10.0         300         shift
+=================  ==========================================  ===========  ==========  ======
+
+lclk and dclk are synchronous, and every path between them is timed in one lclk cycle. The eight
+txclk clocks have the lclk frequency and an unknown phase, and are asynchronous to lclk and to
+each other. At the lane each is called ``txclk``. pclk is asynchronous to all other clocks.
+
+There are two modes. In ``func`` the pins ``test_mode`` and ``scan_en`` are held at 0. In
+``shift`` both are held at 1 and tclk is the only clock.
+
+2.2 Divider and dclk phase
+--------------------------
+
+The divider is one lclk flop clocked from the ``lclk`` port ahead of the test clock multiplexer
+and the balanced tree. dclk is created on the output of the buffer ``u_clock_reset/u_dclk_buf``
+that follows it. A rising dclk edge is the lclk edge at which the divider goes from 0 to 1.
+
+The divider toggles through every reset, so dclk keeps running while the link is in reset. It is
+forced to 0 one lclk cycle after the synchronized ``rst_n`` is released, which fixes the dclk
+phase after reset. The divider is unknown in a four-state simulation until that clear and defined
+after it. It also holds its value for exactly one lclk cycle when the alignment logic asks for a
+phase correction (section 4.4). That dclk cycle then lasts three lclk cycles, which is slower than
+the timed case.
+
+The output ``dclk_phase`` shows the divider phase to the source of ``trigger``, which is timed on
+dclk (*Deodar-JTX interface*, section 10.3). It is an lclk register that knows of a clear or a
+phase correction one cycle ahead, which is why the clear comes one cycle after the release.
+
+2.3 Resets
+----------
+
+Three asynchronous active-low resets enter the block. Each is synchronized inside its domain by a
+``jtx_sync``, and every flop uses the result as a synchronous reset, because no ASAP7 scan flop
+has an asynchronous reset. The resets are listed below.
+
+=========  ====================  =========================================================
+Reset      Domain                Distribution
+=========  ====================  =========================================================
+rst_n      link (lclk, dclk)     synchronized into lclk at the top and registered to each lane as ``lrst_n``, then stretched by a count of 9 lclk cycles into the dclk reset, which reaches each lane as ``drst_n``
+presetn    APB (pclk)            synchronized into pclk at the top
+txrst_n    serializer (txclk)    synchronized into each lane's own txclk, and into dclk at the top
+=========  ====================  =========================================================
+
+The dclk reset is made in the lclk domain, registered in a dclk flop and sent to every lane
+through equal pipelines. Every dclk flop sees four rising dclk edges with its reset asserted after
+the divider starts. The release times at the lane ports are given in *Deodar-JTX interface*,
+section 11.1.
+
+Every clock-gate enable is the functional enable OR the domain's reset, so every gated flop is
+clocked while its reset is asserted. While a domain is in reset, every port that it serves
+refuses transfers. A lane holds ``in_ready`` low while ``drst_n`` is asserted, and an APB access
+ends with PSLVERR while the link domain is in reset.
+
+2.4 Reset of one domain alone
+-----------------------------
+
+A reset of ``rst_n`` alone returns the link domain of the top and of all lanes to its reset
+state. Every top and lane register, the segment table, the schedule, the scrambler and the
+injectors are cleared, and PLAY is 0 afterwards, so playback waits for software. The sample
+memory keeps its contents. The divider keeps running, and the first alignment event follows
+automatically in the first dclk cycle after the dclk reset ends, so all lanes start aligned. The
+read side of each phase FIFO is reset by the lane's lclk reset synchronized into txclk, so
+``ser_data`` is 0 during the reset and the FIFO restarts at its start level afterwards. On the
+APB side an access that is waiting ends with PSLVERR, and no new access starts until the link
+domain is out of reset and its half of the handshake is idle.
+
+A reset of ``presetn`` alone resets the pclk half of the APB slave and nothing else. Playback,
+the lanes and all registers carry on. An access that the dclk half had already started completes
+(a write takes effect) and its acknowledge is dropped unused. After the reset the pclk half
+starts no access until it has seen the dclk half idle.
+
+A reset of ``txrst_n`` alone resets the read side of every phase FIFO. ``ser_data`` is 0 during
+the reset, the sticky bit LANE_STATUS.TX_RESET is set, and each FIFO restarts at its start level
+after its own synchronized release. The top also synchronizes ``txrst_n`` into dclk and holds
+playback while it is asserted and for a few cycles after, so no row is skipped. The lanes keep their schedule and
+send zero words meanwhile. Words that had already entered a lane when the hold took effect are
+lost with the FIFO contents. The multiblock phase on the line is kept, because the write side is
+not reset.
+
+The outcome of an access during and right after each reset is given at the ports in
+*Deodar-JTX interface*, section 11.
+
+3 Units
+=======
+
+3.1 Top
+-------
+
+The top units are listed below.
+
+==================  ========================  =====================================================
+Unit                Clock                     Function
+==================  ========================  =====================================================
+jtx_clock_reset     lclk, dclk, pclk, tclk    divider, test clock multiplexers, reset synchronizers
+jtx_apb             pclk, dclk                APB4 slave, top registers, handshake to dclk
+jtx_align           lclk, dclk                SYSREF capture, schedule, alignment and trigger strobes
+jtx_sample_memory   dclk                      16 ``jtx_sram_256x64`` macros, rank select, write port
+jtx_playback        dclk                      segment table, row address, advance enable
+jtx_crossbar        dclk                      16 x 16 select of sample pairs, control bits
+jtx_lane_bus        dclk                      configuration bus to the eight lanes
+==================  ========================  =====================================================
+
+3.2 Lane
+--------
+
+The lane units are listed below in the order of the data.
+
+==================  ========================  =====================================================
+Unit                Clock                     Function
+==================  ========================  =====================================================
+jtx_lane_input      dclk                      33-slot schedule, ``in_ready``, input register
+jtx_scrambler       dclk                      self-synchronous 1 + x^39 + x^58, 64 bits a word
+jtx_injector        dclk                      data injector, 64-bit masks
+jtx_lane_crossing   dclk to lclk              64-bit launch register, halves captured on lclk
+jtx_block_builder   lclk                      64b/66b blocks, sync word, CRC-12 and FEC parity
+jtx_injector        lclk                      block injector, 66-bit masks
+jtx_gearbox         lclk                      66 bits to 32 bits
+jtx_phase_fifo      lclk to txclk             eight 32-bit words, Gray pointers
+jtx_lane_regs       dclk, lclk                configuration and status
+==================  ========================  =====================================================
+
+The parameter ``MASK_DEPTH`` sets the depth of both mask tables. It is 16, and 8 to 24 is
+accepted. The top instantiates the lane without a parameter override.
+
+4 Pipeline
+==========
+
+4.1 Top
+-------
+
+Playback reads one 512-bit row per dclk cycle, which holds 16 sample pairs. The dclk stages from
+the macro read to the lane's input register are listed below.
+
+=====  ===============================  ===================
+Stage  Register                         Unit
+=====  ===============================  ===================
+1      macro output (registered read)   jtx_sample_memory
+2      read register                    jtx_sample_memory
+3      crossbar register (``in_data``)  jtx_crossbar
+4      lane input register              jtx_lane_input
+=====  ===============================  ===================
+
+Crossbar output N feeds lane N/2 rounded down, in ``in_data[31:0]`` for even N and in
+``in_data[63:32]`` for odd N. The default select follows the converter-to-lane mapping rule for
+L = 8, M = 16 and NP = 16 of the reference *Generic JESD204B block designs*, section *Generic Tx
+path*.
+
+4.2 Lane
+--------
+
+The lane's registers on the data path are listed below per clock, from the input register to the
+serializer pins.
+
+=====  =====  ========================================================  ==================
+Clock  Stage  Register                                                  Unit
+=====  =====  ========================================================  ==================
+dclk   1      input word, and the data mask for it                      jtx_lane_input, jtx_injector
+dclk   2      launch register, scrambled word XOR mask                  jtx_lane_crossing
+lclk   1      capture register, low half then high half                 jtx_lane_crossing
+lclk   2      half-block with its sync header bit                       jtx_block_builder
+lclk   3      half-block XOR block mask                                 jtx_block_builder
+lclk   4      phase FIFO entry, written from the gearbox shift network  jtx_gearbox, jtx_phase_fifo
+txclk  1-2    write pointer synchronizer                                jtx_phase_fifo
+txclk  3      ``ser_data`` register                                     jtx_phase_fifo
+=====  =====  ========================================================  ==================
+
+The scrambler lies between the first two dclk stages, and its state takes the scrambled word
+before injection. The capture register takes the low half in the first lclk cycle of a dclk cycle
+and the high half in the second. The lane keeps the phase in an lclk flop that ``align_lclk``
+reloads. The CRC-12 and FEC parity registers take the 32 payload bits of the capture register in
+each lclk cycle. Their next state is an XOR of up to about 40 terms and stays within one lclk
+cycle. The read side of the phase FIFO starts when the synchronized write pointer is START_LEVEL
+(2) words ahead of its read pointer, and then reads one word per txclk cycle.
+
+4.3 Flow control and schedule
+-----------------------------
+
+Flow control is a plain stall. Every lane and the top count the same 33-slot dclk schedule. A
+lane's ``in_ready`` is a register that is 1 in slots 0 to 31 and 0 in slot 32. The top takes the
+AND of the ready of the enabled lanes, outside a hold, as the advance enable of the read
+register and the crossbar register. Every enabled lane therefore takes the same word in the same
+cycle. In each data slot a lane processes exactly one word, which is an all-zero word when no
+word is offered, so the line pattern is fixed by the schedule at 32 words per 33 dclk cycles.
+
+The row address and the macro chip enables follow the next cycle's advance, which the top
+predicts from its own copy of the schedule. The macros therefore read only in a cycle that is
+followed by an advance, no row waits at the macro outputs, and the playing rank is idle in the
+cycle before every stall slot. A lane whose ready differs from the top's copy sets the sticky bit
+STATUS.SCHED_ERR.
+
+4.4 Alignment
+-------------
+
+An alignment event restarts the schedule and the block and multiblock counts in every lane and in
+the top's copy. The top issues it only on a rising dclk edge. When a SYSREF edge asks for an
+alignment on an lclk edge that is not a rising dclk edge, the divider holds one lclk cycle first,
+so the delay from SYSREF to the multiblock start is the same after every reset. The top sends
+each lane a dclk strobe and an lclk strobe of the same event through equal pipelines.
+
+5 Registers
+===========
+
+The APB map is 64 KB and holds the sample memory, one 1 KB window for each lane and the top
+registers. Every region and register is specified in *Deodar-JTX interface*, sections 4 to 8.
+
+6 Latency
+=========
+
+6.1 Definition
+--------------
+
+The latency of a sample is counted from the lclk edge at which its macro reads the row to the
+txclk edge that launches the line word carrying the sample's first bit. It is expressed in lclk
+cycles and rounded up. It must be at most 22 cycles and equal on all lanes within one cycle.
+
+6.2 Derivation
+--------------
+
+The latency has a fixed part and a part that depends on the word's slot j (0 to 31) in the
+schedule and on the sample's first bit b (0, 16, 32 or 48) in the word. The fixed part is listed
+below for a word that meets no stall and no gearbox wait.
+
+=========================================================  ===========
+Part                                                       lclk cycles
+=========================================================  ===========
+Macro read to the read register (dclk)                     2
+Read register to the crossbar register (dclk)              2
+Crossbar register to the lane input register (dclk)        2
+Input register to the launch register (dclk)               2
+Launch register to the capture register                    1
+Capture register to the half-block register                1
+Half-block register to the block injection register        1
+Block injection register to the phase FIFO entry           1
+FIFO entry to the ``ser_data`` register                    4 + p
+Fixed part                                                 16 + p
+=========================================================  ===========
+
+The fraction p (0 < p < 1) is the delay from the lclk edge that writes a FIFO entry to the next
+txclk edge. The written pointer reaches the read side 1 + p cycles after the write. The read side
+starts one cycle after the level reaches START_LEVEL, so the level then stays at 3 and every word
+is loaded into ``ser_data`` 4 + p cycles after it was written. When the pointer synchronizer
+settles one cycle late at the start, p lies between 1 and 2 for as long as the FIFO runs. Rounded
+up, the fixed part is 17 cycles, or 18 after a late start.
+
+Two terms depend on the position. A row that meets the stall slot on its way to a lane waits one
+dclk cycle in the read register or the crossbar register. This adds 2 cycles to the words of
+slots 0 and 1 and nothing to the others. In the gearbox, payload bit b of the block of slot j is
+bit 66j + 2 + b of the multiblock on the line, and line word w leaves in the cycle w after the
+first. The bit therefore waits floor((2j + 2 + b) / 32) cycles, which is 0 to 3. Together the two
+terms give the spread listed below.
+
+=======================================  =====  ==================
+Case                                     Extra  Example
+=======================================  =====  ==================
+no stall, no gearbox wait                0      slot 2, b = 0
+stall, first sample                      2      slot 0, b = 0
+no stall, last sample of the schedule    3      slot 31, b = 48
+stall, last sample                       3      slot 1, b = 48
+=======================================  =====  ==================
+
+The minimum is therefore 17 lclk cycles and the maximum 20, or 21 after a late start of the
+phase FIFO, within the limit of 22. The lanes share the schedule, the stages and the start rule
+of the phase FIFO. They differ only in p, so their latencies differ by at most one cycle.
+
+7 Floorplan
+===========
+
+7.1 Lane
+--------
+
+The lane is a 1:2 rectangle at 56% utilization. For a synthesized cell area A, its core is
+sqrt(A / 0.56 / 2) wide and twice that high. The plan estimate of 22,000 cells gives about
+47 x 94 um. The dclk units are placed north, the crossing in the middle, the lclk units below
+and the phase FIFO and the txclk logic along the south edge. The ``ser_data`` output registers
+stand at the south edge beside their pins, because the serializer budget leaves only about 45 ps
+at the slow corner. The input, configuration, alignment, clock, reset and scan pins are on the
+north edge, and ``txclk``, ``txrst_n`` and ``ser_data`` on the south edge. The lane routes M1 to
+M6.
+
+7.2 M6 band
+-----------
+
+The north third of every lane is a band in which the lane places no M6 wire or strap, and its
+abstract leaves the band open on M6. The top runs crossbar outputs through it over the lane row
+to the far lanes. M6 runs horizontally at a 64 nm pitch, so a 94 um lane offers about 490 tracks
+in its band, which is a third of its M6 tracks. The busiest band is over lane 3 (and lane 4),
+which carries the 64 data bits and ``in_valid`` of the three lanes beyond it, about 200 wires or
+40% of the tracks.
+
+7.3 Top
+-------
+
+The top is about 3:1. Its width is set by the lane row and its height by the rows stacked from
+south to north, as listed below for the plan estimate.
+
+=========================================  =============
+Item                                       Size (um)
+=========================================  =============
+Lane row, 8 lanes of 47 and 7 channels     8 x 47 + 7 x 12 = 460
+West and east margins                      2 x 15
+Top width                                  about 490
+Port buffer strip (``ser_data``, txclk)    4
+Lane row                                   94
+Band between lanes and memory              16
+Memory row                                 42
+North margin for pins                      6
+Top height                                 about 162
+=========================================  =============
+
+The channels between lanes are at most 12 um wide. Lane 0 stands at the west end. The ``ser_data``
+pins of lane N lie on the south edge under lane N. APB, SYSREF, trigger, the clocks and the scan
+pins enter on the north edge near the centre. The top routes M1 to M7.
+
+7.4 Memory row
+--------------
+
+The 16 macros (``fakeram_256x64``, 16.72 x 42.0 um, pins on the west edge on M4) stand as eight
+pairs. In each pair, the rank 0 macro is mirrored so that its pins face those of the rank 1
+macro across a 10 um channel, which holds the column's read register, rank select and input
+buffers. A pair is therefore 43.4 um wide. Four pairs stand west and four east of a central gap
+of about 130 um that holds the crossbar. The macros keep a 2 um halo.
+
+8 Clocking
+==========
+
+8.1 Structure
+-------------
+
+A ``jtx_clock_mux`` selects tclk in test mode at every clock root. The top has one for lclk, one
+for dclk after the divider and one for pclk. Each lane has one for its txclk and therefore takes
+``tclk`` as a port. The divider stays on the lclk root ahead of its multiplexer and is not
+balanced with the tree.
+
+8.2 Insertion and offset budgets
+--------------------------------
+
+The budgets at the slow corner are listed below. Insertion is counted from the top's clock pin,
+except for txclk, which is counted from the lane edge.
+
+=================================================  ============
+Quantity                                           Budget (ps)
+=================================================  ============
+lclk insertion at lane flops                       595
+dclk insertion at lane flops                       714
+txclk insertion from the lane edge                 350
+lclk arrival at the lane pins                      about 300
+dclk arrival at the lane pins                      about 420
+Insertion left inside the lane                     about 295
+dclk-to-lclk offset at every lane's pins           120 +/- 15
+Skew in one domain at one level                    80
+Skew through the hierarchy                         100
+lclk to dclk at every crossing flop pair           100
+=================================================  ============
+
+The lane's constraints give its clock ports these arrivals as source latencies for each corner.
+The top balances its own flops to the lanes' arrival.
+
+8.3 Crossing taps
+-----------------
+
+The flops that pass data between lclk and dclk are clocked from lclk and dclk taps apart from the
+main trees, because the generic offset of 714 - 595 = 119 ps exceeds the 100 ps limit. The lane
+closes each crossing pair to 85 ps at the nominal 120 ps pin offset, which leaves 15 ps for the
+top's spread. The crossing pairs are listed below. A flat timing script checks every pair across
+the hierarchy.
+
+=====  ==========================================  ==========================================
+Level  From                                        To
+=====  ==========================================  ==========================================
+lane   launch register (dclk)                      capture register (lclk)
+lane   register access (dclk)                      forwarded access (lclk)
+lane   lclk read data (lclk)                       read-back register (dclk)
+top    ``u_clock_reset/drst_lclk_n`` (lclk)        ``u_clock_reset/drst_top_n`` (dclk)
+top    ``u_align/align_pending`` (lclk)            ``u_align/align_dclk`` (dclk)
+top    ``u_align/sysref_window`` (lclk)            ``u_align/align_from_sysref`` (dclk)
+top    ``u_align/hold_window`` (lclk)              ``u_align/align_with_hold`` (dclk)
+top    ``u_align/align_dclk`` (dclk)               ``u_align/align_lclk`` (lclk)
+top    ``u_align/trigger_dclk`` (dclk)             ``u_align/trigger_lclk`` (lclk)
+top    ``u_apb/sysref_arm`` (dclk)                 ``u_align/sysref_stage[1]`` (lclk)
+top    ``u_apb/sysref_continuous`` (dclk)          ``u_align/sysref_stage[1]`` (lclk)
+=====  ==========================================  ==========================================
+
+Every lclk register that a dclk flop reads changes only on the lclk edge between two rising dclk
+edges. RTL simulators update a dclk flop after the lclk registers of the same edge, because dclk
+is made by a flop, and the rule makes simulation match the hardware. It also gives those paths a
+whole lclk cycle of hold margin in function.
+
+The divider sits on the lclk root ahead of the balanced tree, so its paths to and from lclk flops
+(the clear, the phase hold, ``dclk_phase`` and the alignment hold) see the tree's insertion as
+skew. They are short and are timed like every other lclk path.
+
+8.4 Hold
+--------
+
+Hold is repaired at the slow and fast corners in one run, with the typical corner checked. The
+macros' clock pins hang on the register tree, so the macro inputs hold against the macros' clock
+latency at the fast corner. Hold buffers and delay cells stay under 8% of a lane's cell area and
+under 10% of the top's, and SLVT cells stay at most 25% of the cells. No multicycle or false path
+lies inside one clock unless a proof or a testbench assertion supports it.
+
+9 Power grid and IR drop
+========================
+
+The static drop limit of 2.5% per rail is split between the levels, because their drops add. The
+lane takes 1.0% and the top 1.5%. Each sample macro is taken as 3 mW.
+
+The lane has M1 and M2 rails and M5 and M6 straps. Its supply pins are its M6 straps. No M6 strap
+enters the north band, which is fed through M5 alone, so the M5 straps are sized for the band's
+current. The top has its own rails and straps in its standard-cell areas, a macro grid that
+reaches the macros' M4 pins, and M7 straps over the whole die that land on the lanes' M6 pins.
+Supplies may run above M7 at the top, signals never.
+
+The top's IR run loads each lane's M6 supply pins with that lane's power from its own sign-off.
+The drop that lane current causes in the top grid is therefore counted against the top's 1.5%.
+
+10 Scan and clock gating
+========================
+
+Every flop is scanned except the divider and the first stage of every synchronizer. The divider
+is clocked from the ``lclk`` port ahead of the test multiplexer, so tclk never reaches it. The
+first stage of a synchronizer stays a plain flop so that no scan multiplexer sits between the two
+stages and shortens the time in which a metastable value settles. The synchronizers are listed
+below.
+
+=====================================  =====  ======  ===================================
+Instance                               Width  Clock   Input
+=====================================  =====  ======  ===================================
+``u_clock_reset/u_lrst_sync``          1      lclk    ``rst_n``
+``u_clock_reset/u_prst_sync``          1      pclk    ``presetn``
+``u_clock_reset/u_txrst_sync``         1      dclk    ``txrst_n``
+``u_apb/u_request_sync``               1      dclk    request (pclk)
+``u_apb/u_pclk_state_sync``            1      dclk    APB reset state (pclk)
+``u_apb/u_acknowledge_sync``           1      pclk    acknowledge (dclk)
+``u_apb/u_link_state_sync``            1      pclk    link reset state (lclk)
+``u_apb/u_irq_sync``                   1      pclk    interrupt (dclk)
+lane ``u_phase_fifo/u_reset_sync``     2      txclk   ``txrst_n``, ``lrst_n``
+lane ``u_phase_fifo/u_pointer_sync``   4      txclk   write pointer, Gray code (lclk)
+lane ``u_regs/u_tx_status_sync``       3      dclk    read side status (txclk)
+=====================================  =====  ======  ===================================
+
+Each lane has four chains and the top four, so ``scan_in`` and ``scan_out`` are 36 bits wide.
+Chains are stitched by location after placement, and each is within 10% of its level's mean
+length. A chain that passes from one clock tree to another gets a lockup latch, because the trees
+are balanced only in function.
+
+Clock gates are ICG cells behind the ``jtx_clock_gate`` wrapper, with ``scan_en`` on their test
+enable. They gate the mask-table entries, the phase FIFO entries, the configuration registers
+and the playback pipeline. The top has 40 of them.
+
+11 Size
+=======
+
+The cell counts are listed below with the run that gave each.
+
+===========================  ==========  ========================================
+Level                        Cells       Source
+===========================  ==========  ========================================
+jtx_lane, estimate           22,000      plan estimate for MASK_DEPTH 16
+deodar_jtx own, estimate     18,000      plan estimate
+Block, estimate              194,000     8 lanes and the top
+===========================  ==========  ========================================
+
+The mask-table depth moves the lane size most. Each entry holds 130 flops in the two tables.

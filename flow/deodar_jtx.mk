@@ -1,0 +1,92 @@
+# ==============================================================================
+# deodar_jtx.mk
+# Top-level flow and lane abstract targets
+# ==============================================================================
+
+DEODAR_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME         ?= /opt/orfs/flow
+OPENROAD          ?= openroad
+TOP_NUM_CORES     ?= 4
+
+# ------------------------------------------------------------------------------
+# Lane abstract
+# ------------------------------------------------------------------------------
+# Views of the placed lane: LEF with the M6 north band open, and one Liberty
+# file per corner, each written in a session that has only that corner loaded.
+LANE_CONFIG       ?= $(DEODAR_ROOT)/flow/jtx_lane/config.mk
+LANE_RESULTS      ?= $(DEODAR_ROOT)/build/flow/jtx_lane/results/asap7/jtx_lane/base
+LANE_PLACED_ODB   ?= $(LANE_RESULTS)/3_place.odb
+LANE_PLACED_SDC   ?= $(LANE_RESULTS)/3_place.sdc
+LANE_ABSTRACT_DIR ?= $(DEODAR_ROOT)/build/flow/lane_abstract
+LANE_ABSTRACT      = $(LANE_ABSTRACT_DIR)/jtx_lane.lef \
+                     $(LANE_ABSTRACT_DIR)/jtx_lane_slow.lib \
+                     $(LANE_ABSTRACT_DIR)/jtx_lane_fast.lib
+
+# $(1) view, $(2) corners loaded, $(3) log name
+lane_abstract_view = \
+	ABSTRACT_VIEW=$(1) ABSTRACT_ODB=$(LANE_PLACED_ODB) ABSTRACT_SDC=$(LANE_PLACED_SDC) ABSTRACT_OUTPUT=$@ \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(LANE_CONFIG) PROJECT_ROOT=$(DEODAR_ROOT) WORK_HOME=$(LANE_ABSTRACT_DIR)/work \
+	  NUM_CORES=$(TOP_NUM_CORES) CORNERS="$(2)" \
+	  RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/lane_abstract.tcl RUN_LOG_NAME_STEM=jtx_lane_$(3) run
+
+$(LANE_ABSTRACT_DIR)/jtx_lane.lef: $(LANE_PLACED_ODB) $(DEODAR_ROOT)/flow/deodar_jtx/lane_abstract.tcl
+	mkdir -p $(LANE_ABSTRACT_DIR)
+	$(call lane_abstract_view,lef,slow fast,lef)
+
+$(LANE_ABSTRACT_DIR)/jtx_lane_%.lib: $(LANE_PLACED_ODB) $(LANE_PLACED_SDC) $(DEODAR_ROOT)/flow/deodar_jtx/lane_abstract.tcl
+	mkdir -p $(LANE_ABSTRACT_DIR)
+	$(call lane_abstract_view,lib,$*,$*)
+
+.PHONY: jtx_lane-abstract
+jtx_lane-abstract: $(LANE_ABSTRACT)
+
+# ------------------------------------------------------------------------------
+# Top level
+# ------------------------------------------------------------------------------
+TOP_WORK          ?= $(DEODAR_ROOT)/build/flow/deodar_jtx
+TOP_RESULTS        = $(TOP_WORK)/results/asap7/deodar_jtx/base
+
+# The platform sets DONT_USE_CELLS after the design's config, so the list is
+# given on the command line. DFFHQx4 has no scan twin.
+TOP_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Yosys's abc can hang with a long TMPDIR
+top_flow = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(DEODAR_ROOT)/flow/deodar_jtx/config.mk PROJECT_ROOT=$(DEODAR_ROOT) \
+	LANE_ABSTRACT_DIR=$(LANE_ABSTRACT_DIR) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_NUM_CORES) \
+	DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+# Synthesis reads only the lane's slow Liberty, as a black box
+.PHONY: deodar_jtx-netlist deodar_jtx-synth deodar_jtx-floorplan deodar_jtx-place
+deodar_jtx-netlist: $(LANE_ABSTRACT_DIR)/jtx_lane_slow.lib
+	$(top_flow) $(TOP_RESULTS)/1_2_yosys.v
+
+deodar_jtx-synth: $(LANE_ABSTRACT)
+	$(top_flow) synth
+
+deodar_jtx-floorplan: $(LANE_ABSTRACT)
+	$(top_flow) floorplan
+
+deodar_jtx-place: $(LANE_ABSTRACT)
+	$(top_flow) place
+
+# Slack per clock, cell count and density, in logs/.../3_place_report.log
+.PHONY: deodar_jtx-place-report
+deodar_jtx-place-report:
+	$(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/place_report.tcl RUN_LOG_NAME_STEM=3_place_report run
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+.PHONY: deodar_jtx-early deodar_jtx-check-floorplan
+deodar_jtx-early: deodar_jtx-netlist
+	cd $(DEODAR_ROOT) && signoff run signoff/deodar_jtx.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+deodar_jtx-check-floorplan:
+	cd $(DEODAR_ROOT) && \
+	CHECK_TOP_ODB=$(TOP_RESULTS)/3_place.odb \
+	CHECK_TOP_CONFIG=$(DEODAR_ROOT)/flow/deodar_jtx/config.mk \
+	CHECK_LANE_ODB=$(LANE_PLACED_ODB) \
+	CHECK_LANE_CONFIG=$(LANE_CONFIG) \
+	$(OPENROAD) -no_init -no_splash -threads $(TOP_NUM_CORES) -exit scripts/check_floorplan.tcl

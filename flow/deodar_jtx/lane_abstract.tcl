@@ -1,0 +1,110 @@
+# ==============================================================================
+# lane_abstract.tcl
+# Abstract LEF or one-corner Liberty of the placed lane
+# ==============================================================================
+
+# Run under the lane's ORFS settings ('make run') with CORNERS naming one corner
+# for a Liberty view, so that no other corner's tables are in the session.
+set view     $::env(ABSTRACT_VIEW)
+set odb_file $::env(ABSTRACT_ODB)
+set output   $::env(ABSTRACT_OUTPUT)
+
+# ------------------------------------------------------------------------------
+# Liberty view
+# ------------------------------------------------------------------------------
+if {$view == "lib"} {
+  if {[llength $::env(CORNERS)] != 1} {
+    error "lane_abstract: give exactly one corner for a Liberty view, not '$::env(CORNERS)'"
+  }
+  set view_corner $::env(CORNERS)
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $odb_file
+
+  # write_timing_model folds the clock port's driving cell into every arc, so
+  # the SDC is read with set_driving_cell switched off.
+  rename set_driving_cell set_driving_cell_ignored
+  proc set_driving_cell {args} {}
+  read_sdc $::env(ABSTRACT_SDC)
+  rename set_driving_cell {}
+  rename set_driving_cell_ignored set_driving_cell
+
+  if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) != ""} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+  estimate_parasitics -placement
+
+  # Source latency belongs to the top's tree, not to the view
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name jtx_lane_$view_corner -cell_name jtx_lane $output
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# LEF view
+# ------------------------------------------------------------------------------
+if {$view != "lef"} {
+  error "lane_abstract: ABSTRACT_VIEW must be lef or lib, not '$view'"
+}
+read_db $odb_file
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+# North band: the top routes M6 over the lane's north third
+set band_bottom [expr {[$die yMin] + 2 * [$die dy] / 3}]
+
+# The lane must not reach into the band on M6 (supply wires and pins)
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} { continue }
+      if {[[$box getTechLayer] getName] == "M6" && [$box yMax] > $band_bottom} {
+        error "lane_abstract: M6 supply wire of [$net getName] at y [ord::dbu_to_microns [$box yMax]] um enters the north band"
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] == "M6" && [$box yMax] > $band_bottom} {
+        error "lane_abstract: M6 pin of [$bterm getName] enters the north band"
+      }
+    }
+  }
+}
+
+set full_lef $output.full
+write_abstract_lef -bloat_occupied_layers $full_lef
+
+# Cut the M6 obstruction back to the south two thirds
+set band_bottom_um [format %.3f [ord::dbu_to_microns $band_bottom]]
+set input [open $full_lef r]
+set lines [split [read $input] "\n"]
+close $input
+set result {}
+set in_obs 0
+set layer ""
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+  if {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    lappend result $line
+    continue
+  }
+  if {$in_obs && $layer == "M6" && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x1 y1 x2 y2]} {
+    if {$y1 < $band_bottom_um} {
+      lappend result "${lead}$x1 $y1 $x2 [expr {min($y2, $band_bottom_um)}] ;"
+    }
+    continue
+  }
+  if {[regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+  lappend result $line
+}
+set out [open $output w]
+puts -nonewline $out [join $result "\n"]
+close $out
+file delete $full_lef
+puts "lane_abstract: M6 open above $band_bottom_um um in $output"

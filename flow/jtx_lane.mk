@@ -1,0 +1,95 @@
+# ============================================================================
+# jtx_lane.mk
+# Lane partition flow targets
+# ============================================================================
+
+JTX_LANE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+JTX_LANE_WORK    := $(JTX_LANE_ROOT)/build/flow/jtx_lane
+JTX_LANE_CONFIG  := $(JTX_LANE_ROOT)/flow/jtx_lane/config.mk
+JTX_LANE_RESULTS := $(JTX_LANE_WORK)/results/asap7/jtx_lane/base
+JTX_LANE_LOGS    := $(JTX_LANE_WORK)/logs/asap7/jtx_lane/base
+JTX_LANE_REPORTS := $(JTX_LANE_WORK)/reports/asap7/jtx_lane/base
+
+# DFFHQx4 has no scan twin. The platform assigns DONT_USE_CELLS outright, so
+# the full list is passed on the command line.
+JTX_LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+JTX_LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                DESIGN_CONFIG=$(JTX_LANE_CONFIG) \
+                WORK_HOME=$(JTX_LANE_WORK) \
+                NUM_CORES=8 \
+                DONT_USE_CELLS="$(JTX_LANE_DONT_USE)"
+
+JTX_LANE_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+
+.PHONY: jtx_lane-synth jtx_lane-floorplan jtx_lane-global-place jtx_lane-place \
+        jtx_lane-cts jtx_lane-route jtx_lane-final
+
+jtx_lane-synth:
+	$(JTX_LANE_ORFS) synth
+
+jtx_lane-floorplan:
+	$(JTX_LANE_ORFS) floorplan
+
+jtx_lane-global-place:
+	$(JTX_LANE_ORFS) $(JTX_LANE_RESULTS)/3_3_place_gp.odb
+
+jtx_lane-place:
+	$(JTX_LANE_ORFS) place
+
+jtx_lane-cts:
+	$(JTX_LANE_ORFS) cts
+
+jtx_lane-route:
+	$(JTX_LANE_ORFS) route
+
+jtx_lane-final:
+	$(JTX_LANE_ORFS) finish
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Scripts run in the flow's environment through ORFS's run target, whose pipe
+# hides the exit status, so each script ends on a verdict line that is read
+# back from its log. A log without that line fails too.
+JTX_LANE_RUN = $(JTX_LANE_ORFS) run JTX_CONSTRAINTS_DIR=$(JTX_LANE_ROOT)/constraints
+
+JTX_LANE_GP_DB    := $(JTX_LANE_RESULTS)/3_3_place_gp.odb
+JTX_LANE_PLACE_DB := $(JTX_LANE_RESULTS)/3_place.odb
+
+.PHONY: jtx_lane-check jtx_lane-early jtx_lane-report jtx_lane-ci
+
+# Constraints of both sign-off modes' functional SDC and of the flow SDC,
+# supplies and macros of the globally placed lane
+jtx_lane-check: jtx_lane-global-place
+	@for sdc in jtx_lane_func jtx_lane_flow; do \
+	  $(JTX_LANE_RUN) RUN_SCRIPT=$(JTX_LANE_ROOT)/flow/jtx_lane/check.tcl RUN_LOG_NAME_STEM=check_$$sdc \
+	    JTX_CHECK_DB=$(JTX_LANE_GP_DB) JTX_CHECK_SDC=$(JTX_LANE_ROOT)/constraints/$$sdc.sdc > /dev/null; \
+	  grep "^FAIL" $(JTX_LANE_LOGS)/check_$$sdc.log; \
+	  tail -n 1 $(JTX_LANE_LOGS)/check_$$sdc.log | grep -q "^LANE CHECK PASS" || \
+	    { echo "jtx_lane-check: $$sdc failed, see $(JTX_LANE_LOGS)/check_$$sdc.log"; exit 1; }; \
+	done
+	$(JTX_LANE_ROOT)/flow/jtx_lane/scan_logs.sh $(JTX_LANE_LOGS)
+	@echo "jtx_lane-check: PASS"
+
+# Sign-off's constraint and tap checks in both modes
+jtx_lane-early: jtx_lane-global-place
+	cd $(JTX_LANE_ROOT) && signoff run signoff/jtx_lane.toml --early $(JTX_LANE_GP_DB)
+
+# Figures and worst paths of the detailed placement, slow corner
+jtx_lane-report: jtx_lane-place
+	$(JTX_LANE_RUN) RUN_SCRIPT=$(JTX_LANE_ROOT)/flow/jtx_lane/report.tcl RUN_LOG_NAME_STEM=report \
+	  JTX_CHECK_DB=$(JTX_LANE_PLACE_DB) JTX_CHECK_SDC=$(JTX_LANE_ROOT)/constraints/jtx_lane_func.sdc \
+	  JTX_REPORT=$(JTX_LANE_REPORTS)/lane_place.rpt JTX_PATHS=$(JTX_LANE_REPORTS)/lane_paths.rpt > /dev/null
+	@cat $(JTX_LANE_REPORTS)/lane_place.rpt
+
+jtx_lane-ci: jtx_lane-check jtx_lane-early
+
+.PHONY: jtx_lane-clean
+jtx_lane-clean:
+	rm -rf $(JTX_LANE_WORK)/results $(JTX_LANE_WORK)/logs $(JTX_LANE_WORK)/reports $(JTX_LANE_WORK)/objects

@@ -1,0 +1,102 @@
+# ============================================================================
+# config.mk
+# ORFS settings for the jtx_lane partition
+# ============================================================================
+
+PROJECT_ROOT := $(realpath $(dir $(DESIGN_CONFIG))/../..)
+LANE_FLOW    := $(PROJECT_ROOT)/flow/jtx_lane
+COMMON_FLOW  := $(PROJECT_ROOT)/flow/common
+
+export DESIGN_NAME     = jtx_lane
+export DESIGN_NICKNAME = jtx_lane
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+LANE_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv))
+
+export VERILOG_FILES       = $(PROJECT_ROOT)/rtl/common/jtx_clock_gate.sv \
+                             $(PROJECT_ROOT)/rtl/common/jtx_clock_mux.sv \
+                             $(PROJECT_ROOT)/rtl/common/jtx_sync.sv \
+                             $(LANE_RTL)
+export SYNTH_HDL_FRONTEND  = slang
+
+export JTX_CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
+export SDC_FILE            = $(JTX_CONSTRAINTS_DIR)/jtx_lane_flow.sdc
+export JTX_FLOW_SDC        = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# LVT first gives the flops and clock buffers; SLVT is left to the mapper and
+# the repair steps and is counted after placement.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# DFFHQx4 has no scan twin, so it goes to DONT_USE_CELLS on make's command
+# line, where the platform can't overwrite it (flow/jtx_lane.mk).
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 895.1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core from the synthesized area, with room for scan, at 56% utilization
+export LANE_UTILIZATION_PCT  = 56
+export LANE_SCAN_ALLOWANCE   = 12
+export LANE_CORE_MARGIN      = 1.08
+
+export PRE_FLOORPLAN_TCL     = $(LANE_FLOW)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL    = $(LANE_FLOW)/floorplan.tcl
+export PDN_TCL               = $(LANE_FLOW)/pdn.tcl
+export LANE_CURRENT_DENSITY  = 3.0
+export LANE_BAND_DROP_MV     = 4.0
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL  = $(LANE_FLOW)/pins.tcl
+export DONT_BUFFER_PORTS     = 1
+export PRE_GLOBAL_PLACE_TCL  = $(LANE_FLOW)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/release_bands.tcl
+
+# Buffers that timing-driven placement keeps would join no band and crowd the
+# channels, so its repair stays virtual. The resize step repairs for real.
+export GPL_KEEP_OVERFLOW     = 0
+
+# Repair buffers onto the supplies
+export POST_RESIZE_TCL       = $(COMMON_FLOW)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/global_connect.tcl
+export PLACE_DENSITY         = 0.62
+export SKIP_REPORT_METRICS   = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so the SDC is read again after CTS and
+# timing is repaired there (flow/common/post_cts.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0

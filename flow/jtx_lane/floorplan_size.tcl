@@ -1,0 +1,37 @@
+# ============================================================================
+# floorplan_size.tcl
+# Lane die and core from the synthesized area
+# ============================================================================
+
+# Synthesized cell area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Core area
+# Scan flops are larger than the plain ones, so the core is sized for the
+# synthesized area plus the scan allowance at the target utilization.
+set utilization [expr {$::env(LANE_UTILIZATION_PCT) / 100.0}]
+set scan_factor [expr {1.0 + $::env(LANE_SCAN_ALLOWANCE) / 100.0}]
+set core_area [expr {$cell_area * $scan_factor / $utilization}]
+
+# Die outline, 1:2
+# The width is a multiple of 0.27 um, so that the height (twice the width)
+# is a whole number of row pairs and the width a whole number of sites.
+set margin $::env(LANE_CORE_MARGIN)
+set step 0.27
+set core_width [expr {sqrt($core_area / 2.0)}]
+set die_width [expr {ceil(($core_width + 2 * $margin) / $step) * $step}]
+set die_height [expr {2 * $die_width}]
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+  [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+unset -nocomplain ::env(CORE_UTILIZATION)
+
+utl::info FLW 901 [format "Lane cell area %.1f um2, core target %.1f um2, die %.3f x %.3f um" \
+  $cell_area $core_area $die_width $die_height]
