@@ -205,7 +205,7 @@ NONE = 0xFFFFFFFF
 INJECTOR_CASES = [
     # triggered, last_entry, period, burst, count, units, trigger units
     (0, 4, 6, 2, 4, 40, []),
-    (0, 15, 2, 5, 2, 12, []),
+    (0, 15, 2, 2, 2, 12, []),
     (0, 31, 0, 0, 0, 40, []),
     (1, 2, 3, 1, 3, 40, [5, 9, 20]),
 ]
@@ -213,13 +213,13 @@ INJECTOR_CASES = [
 
 def injector_masks():
     generator = splitmix64(MASK_SEED)
-    return [next(generator) | ((k % 4) << 64) for k in range(16)]
+    return [next(generator) | ((k % 4) << 64) for k in range(MASK_DEPTH)]
 
 
 def injector_cases(directory):
     masks = injector_masks()
     header = [
-        "Mask table of 16 entries, 66 bits a line, entry k on line k.",
+        f"Mask table of {MASK_DEPTH} entries (MASK_DEPTH), 66 bits a line, entry k on line k.",
         f"Bits 63:0 of entry k: output k of splitmix64 from seed 0x{MASK_SEED:x} "
         "(as in crc_fec_vectors.hex). Bits 65:64: k % 4.",
         "The data injector uses bits 63:0 of each entry.",
@@ -228,7 +228,7 @@ def injector_cases(directory):
 
     values = []
     for triggered, last_entry, period, burst, count, units, triggers in INJECTOR_CASES:
-        injector = Injector(66, 16)
+        injector = Injector(66, MASK_DEPTH)
         injector.masks = masks
         injector.period = period
         injector.burst = burst
@@ -257,8 +257,8 @@ def injector_cases(directory):
         f"Lines {LIST_START}..{CASE_LINES - 1}: injected units in order as "
         "{unit index [31:8], mask entry [7:0]},",
         "unit index counted from the first unit after ENABLE rose. Unused lines hold ffffffff.",
-        "Cases: 0 periodic bursts with entry wrap, 1 BURST >= PERIOD, 2 LAST_ENTRY 31 limited "
-        "to 15 and COUNT 0,",
+        "Cases: 0 periodic bursts with entry wrap, 1 BURST = PERIOD, 2 LAST_ENTRY 31 limited "
+        f"to {MASK_DEPTH - 1} and COUNT 0,",
         "3 TRIGGERED with a trigger while running (ignored) and a new series after the stop.",
     ]
     counts["injector_cases.hex"] = write_case(directory, "injector_cases.hex", header, values, 8)

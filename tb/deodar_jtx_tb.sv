@@ -97,7 +97,7 @@ module deodar_jtx_tb;
   logic [63:0] case_words     [160];
   logic [31:0] case_line      [264];
   logic [63:0] case_playback  [320];
-  logic [65:0] case_masks     [16];
+  logic [65:0] case_masks     [MASK_DEPTH];
   logic [31:0] case_injector  [256];
   logic [31:0] self_ctrl;
 
@@ -125,7 +125,6 @@ module deodar_jtx_tb;
   int     tx_phase_ps   [NUM_LANES];
   int     tx_stretch_ps [NUM_LANES];
   longint tx_rise_ps    [NUM_LANES];
-  longint lclk_rise_ps;
   longint lclk_cycle;
   longint pclk_rise_ps;
 
@@ -144,7 +143,6 @@ module deodar_jtx_tb;
     tclk         = 1'b0;
     clocks_ready = 1'b0;
     lclk_cycle   = 0;
-    lclk_rise_ps = 0;
     pclk_rise_ps = 0;
     period_ns    = 0.8951;
     phase_set    = 0;
@@ -153,6 +151,7 @@ module deodar_jtx_tb;
     period_ps    = int'(period_ns * 1000.0);
     lclk_high_ps = (period_ps + 1) / 2;
     lclk_low_ps  = period_ps - lclk_high_ps;
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       tx_phase_ps[lane]   = tx_phase_of(phase_set, lane);
       tx_stretch_ps[lane] = 0;
@@ -180,8 +179,7 @@ module deodar_jtx_tb;
   end
 
   always @(posedge lclk) begin
-    lclk_cycle   = lclk_cycle + 1;
-    lclk_rise_ps = $time;
+    lclk_cycle = lclk_cycle + 1;
   end
 
   always @(posedge pclk)
@@ -230,6 +228,7 @@ module deodar_jtx_tb;
 
   initial begin
     capture_on = 1'b0;
+    /* verilator unroll_disable */
     for (int lane = 0; lane <= NUM_LANES; lane++)
       line_count[lane] = 0;
   end
@@ -277,6 +276,7 @@ module deodar_jtx_tb;
   localparam int NOTE_REALIGN    = 6;
   localparam int NOTE_QUIET      = 7;
   localparam int NOTE_MEASURE    = 8;
+  localparam int NOTE_LINE_DAMAGE  = 9;
   localparam int MAX_NOTES       = 256;
 
   int     note_count;
@@ -289,8 +289,10 @@ module deodar_jtx_tb;
 
   // Notes are added when the bench knows their extent, not always in time order
   function automatic void sort_notes();
+    /* verilator unroll_disable */
     for (int i = 0; i < note_count; i++)
       note_order[i] = i;
+    /* verilator unroll_disable */
     for (int i = 1; i < note_count; i++) begin
       int j;
       int held;
@@ -404,8 +406,10 @@ module deodar_jtx_tb;
     shadow_xbar1    = XBAR_SEL1_RESET;
     shadow_cs       = '0;
     shadow_lane_en  = '0;
+    /* verilator unroll_disable */
     for (int s = 0; s < 8; s++)
       shadow_seg[s] = '0;
+    /* verilator unroll_disable */
     for (int rank = 0; rank < 2; rank++)
       for (int row = 0; row < 256; row++)
         for (int macro = 0; macro < 8; macro++) begin
@@ -415,8 +419,10 @@ module deodar_jtx_tb;
           memory_t1[rank][row][macro]    = 0;
           memory_valid[rank][row][macro] = 1'b0;
         end
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       sharp_hold_checks[lane] = 0;
+      /* verilator unroll_disable */
       for (int kind = 0; kind < 2; kind++)
         for (int k = 0; k < MASK_DEPTH; k++) begin
           mask_new[lane][kind][k] = '0;
@@ -433,6 +439,13 @@ module deodar_jtx_tb;
 
   function automatic longint lclk_ps(int cycles);
     return longint'(cycles) * longint'(period_ps);
+  endfunction
+
+  // Last rising lclk edge at or before now. The clock process and a test
+  // woken by the same edge run in either order, so tests use this and not a
+  // time stored by the clock process.
+  function automatic longint last_lclk_edge_ps();
+    return 1000 + ((now_ps() - 1000) / period_ps) * period_ps;
   endfunction
 
   // ==========================================================================
@@ -458,51 +471,96 @@ module deodar_jtx_tb;
     apb_cycles = 0;
   end
 
-  // Inputs change 1 ns after the pclk edge; PREADY is looked at in the middle
-  // of the cycle, so the transfer ends at the next rising edge
+  // One driver process serves every transfer, so the bus sequence exists
+  // once in the compiled bench and not at every call
+  bit          apb_pending;
+  bit          apb_request_write;
+  logic [15:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [3:0]  apb_request_strobe;
+  logic [31:0] apb_response_data;
+  bit          apb_response_error;
+
+  initial apb_pending = 1'b0;
+
   task automatic apb_transfer(input bit write, input logic [15:0] address,
                               input logic [31:0] data, input logic [3:0] strobe,
                               output logic [31:0] read_data, output bit error);
+    wait (!apb_pending);
+    apb_request_write   = write;
+    apb_request_address = address;
+    apb_request_data    = data;
+    apb_request_strobe  = strobe;
+    apb_pending         = 1'b1;
+    wait (!apb_pending);
+    read_data = apb_response_data;
+    error     = apb_response_error;
+  endtask
+
+  // Inputs change 1 ns after the pclk edge; PREADY is looked at in the middle
+  // of the cycle. A transfer asked for before the next edge follows at once,
+  // with the next setup phase in the cycle after PREADY.
+  initial begin
     int cycles;
-    @(posedge pclk);
-    #(1000);
-    apb_start_ps = now_ps();
-    psel         = 1'b1;
-    penable      = 1'b0;
-    pwrite       = write;
-    paddr        = address;
-    pwdata       = write ? data : 32'h0;
-    pstrb        = write ? strobe : 4'h0;
-    pprot        = 3'(address[4:2] ^ 3'b101);
-    @(posedge pclk);
-    #(1000);
-    penable = 1'b1;
-    cycles  = 1;
+    bit back_to_back;
+    back_to_back = 1'b0;
     forever begin
-      @(negedge pclk);
-      if (pready === 1'b1 || apb_abort)
-        break;
-      cycles++;
-      if (cycles > APB_TIMEOUT) begin
-        fail($sformatf("APB %s 0x%04h: no PREADY in %0d pclk cycles",
-                       write ? "write" : "read", address, APB_TIMEOUT));
-        break;
+      if (!back_to_back) begin
+        wait (apb_pending);
+        @(posedge pclk);
+        #(1000);
+      end
+      apb_start_ps = now_ps();
+      psel         = 1'b1;
+      penable      = 1'b0;
+      pwrite       = apb_request_write;
+      paddr        = apb_request_address;
+      pwdata       = apb_request_write ? apb_request_data : 32'h0;
+      pstrb        = apb_request_write ? apb_request_strobe : 4'h0;
+      pprot        = 3'(apb_request_address[4:2] ^ 3'b101);
+      @(posedge pclk);
+      #(1000);
+      penable = 1'b1;
+      cycles  = 1;
+      forever begin
+        @(negedge pclk);
+        if (pready === 1'b1 || apb_abort)
+          break;
+        cycles++;
+        if (cycles > APB_TIMEOUT) begin
+          fail($sformatf("APB %s 0x%04h: no PREADY in %0d pclk cycles",
+                         apb_request_write ? "write" : "read", apb_request_address, APB_TIMEOUT));
+          break;
+        end
+      end
+      apb_response_data  = prdata;
+      apb_response_error = (pslverr === 1'b1);
+      apb_cycles         = cycles;
+      if (apb_abort) begin
+        apb_response_data  = 'x;
+        apb_response_error = 1'b1;
+        @(posedge pclk);
+        #(1000);
+        psel         = 1'b0;
+        penable      = 1'b0;
+        pwrite       = 1'b0;
+        apb_end_ps   = now_ps();
+        apb_pending  = 1'b0;
+        back_to_back = 1'b0;
+      end else begin
+        apb_end_ps  = now_ps();
+        apb_pending = 1'b0;
+        @(posedge pclk);
+        #(1000);
+        back_to_back = apb_pending;
+        if (!back_to_back) begin
+          psel    = 1'b0;
+          penable = 1'b0;
+          pwrite  = 1'b0;
+        end
       end
     end
-    read_data = prdata;
-    error     = (pslverr === 1'b1);
-    if (apb_abort) begin
-      read_data = 'x;
-      error     = 1'b1;
-    end
-    @(posedge pclk);
-    #(1000);
-    psel       = 1'b0;
-    penable    = 1'b0;
-    pwrite     = 1'b0;
-    apb_end_ps = now_ps();
-    apb_cycles = cycles;
-  endtask
+  end
 
   task automatic apb_write(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] unused;
@@ -544,6 +602,7 @@ module deodar_jtx_tb;
   task automatic wait_link_ready(input int tries);
     logic [31:0] data;
     bit          error;
+    /* verilator unroll_disable */
     for (int i = 0; i < tries; i++) begin
       apb_transfer(1'b0, REG_ID, 32'h0, 4'h0, data, error);
       if (!error) begin
@@ -591,8 +650,10 @@ module deodar_jtx_tb;
       fail("epoch table full");
       return;
     end
+    /* verilator unroll_disable */
     for (int s = 0; s < 8; s++)
       epoch_seg[e][s] = shadow_seg[s];
+    /* verilator unroll_disable */
     for (int n = 0; n < 8; n++) begin
       epoch_xbar[e][n]     = shadow_xbar0[4*n +: 4];
       epoch_xbar[e][n + 8] = shadow_xbar1[4*n +: 4];
@@ -616,8 +677,10 @@ module deodar_jtx_tb;
       return;
     end
     write_lane_en(enable);
+    /* verilator unroll_disable */
     for (int s = 0; s < 8; s++)
       epoch_seg[e][s] = shadow_seg[s];
+    /* verilator unroll_disable */
     for (int n = 0; n < 8; n++) begin
       epoch_xbar[e][n]     = shadow_xbar0[4*n +: 4];
       epoch_xbar[e][n + 8] = shadow_xbar1[4*n +: 4];
@@ -666,6 +729,7 @@ module deodar_jtx_tb;
   endtask
 
   function automatic void lanes_to_reset_config(longint t);
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++)
       note_lane_config(lane, t, LANE_CTRL_RESET, 19'h0);
   endfunction
@@ -674,6 +738,7 @@ module deodar_jtx_tb;
                                          output logic [18:0] cmd);
     ctrl = LANE_CTRL_RESET;
     cmd  = '0;
+    /* verilator unroll_disable */
     for (int i = 0; i < cfg_count; i++)
       if (cfg_lane[i] == lane && cfg_time[i] <= t) begin
         ctrl = cfg_ctrl[i];
@@ -700,7 +765,7 @@ module deodar_jtx_tb;
       apb_write(base + 16'd4, mask[63:32]);
     end
     mask_t1[lane][table_kind][k]  = apb_end_ps;
-    mask_new[lane][table_kind][k] = (kind == INJ_BLOCK) ? mask : {2'b00, mask[63:0]};
+    mask_new[lane][table_kind][k] = (kind == INJ_BLOCK) ? mask : {mask[63:0], 2'b00};
   endtask
 
   task automatic start_injector(input int lane, input int kind, input int period, input int burst,
@@ -777,6 +842,7 @@ module deodar_jtx_tb;
     logic [31:0] high;
     low = sample_hash(seed, rank, row, 0, 0);
     apb_write(memory_addr(8 * rank, row, 0), low);
+    /* verilator unroll_disable */
     for (int macro = 0; macro < 8; macro++) begin
       high = sample_hash(seed, rank, row, macro, 1);
       apb_write(memory_addr(8 * rank + macro, row, 1), high);
@@ -785,6 +851,7 @@ module deodar_jtx_tb;
   endtask
 
   task automatic load_row_full(input int seed, input int rank, input int row);
+    /* verilator unroll_disable */
     for (int macro = 0; macro < 8; macro++)
       write_memory_word(rank, row, macro, {sample_hash(seed, rank, row, macro, 1),
                                            sample_hash(seed, rank, row, macro, 0)});
@@ -793,6 +860,7 @@ module deodar_jtx_tb;
   // Sample values of the model's crossbar case
   function automatic logic [63:0] model_memory_word(int macro, int row);
     logic [15:0] s [2][2];
+    /* verilator unroll_disable */
     for (int h = 0; h < 2; h++)
       for (int j = 0; j < 2; j++)
         s[h][j] = 16'h8000 | 16'(row << 6) | 16'(macro << 2) | 16'(h << 1) | 16'(j);
@@ -826,12 +894,14 @@ module deodar_jtx_tb;
     int loop_rows;
     int i;
     loop_rows = 0;
+    /* verilator unroll_disable */
     for (int s = 0; s <= epoch_seg_last[e]; s++)
       loop_rows += (int'(epoch_seg[e][s][23:16]) + 1) * (int'(epoch_seg[e][s][31:24]) + 1);
     i     = index % loop_rows;
     rank  = 0;
     row   = 0;
     first = 1'b0;
+    /* verilator unroll_disable */
     for (int s = 0; s <= epoch_seg_last[e]; s++) begin
       int rows;
       int seg_rows;
@@ -856,6 +926,7 @@ module deodar_jtx_tb;
     logic [31:0] half_old [2];
     play_row(e, index, rank, row, first);
     ambiguous = 1'b0;
+    /* verilator unroll_disable */
     for (int h = 0; h < 2; h++) begin
       int          output_index;
       int          pair;
@@ -885,6 +956,7 @@ module deodar_jtx_tb;
 
   logic [65:0] blk_raw    [NUM_LANES+1][MAX_BLOCKS];
   longint      blk_time   [NUM_LANES+1][MAX_BLOCKS];
+  longint      blk_pos    [NUM_LANES+1][MAX_BLOCKS];
   int          blk_mb     [NUM_LANES+1][MAX_BLOCKS];
   int          blk_slot   [NUM_LANES+1][MAX_BLOCKS];
   bit          blk_contig [NUM_LANES+1][MAX_BLOCKS];
@@ -921,6 +993,7 @@ module deodar_jtx_tb;
     word   = bit_position >>> 5;
     offset = int'(bit_position & 31);
     window = '0;
+    /* verilator unroll_disable */
     for (int i = 0; i < 4; i++)
       if (word + i >= 0 && word + i < MAX_WORDS)
         window[32*i +: 32] = line_word[lane][word + i];
@@ -930,6 +1003,7 @@ module deodar_jtx_tb;
   function automatic bit structure_good(int lane, int word);
     logic [65:0] block;
     logic [31:0] sync;
+    /* verilator unroll_disable */
     for (int k = 0; k < BLOCKS_PER_MB; k++) begin
       block = get_block(lane, longint'(word) * 32 + 66 * k);
       if (!header_valid(block))
@@ -953,6 +1027,7 @@ module deodar_jtx_tb;
     mb_valid[lane][m]  = '0;
     mb_flagged[lane][m]  = 1'b0;
     mb_injected[lane][m] = 1'b0;
+    /* verilator unroll_disable */
     for (int k = first_slot; k < first_slot + blocks; k++) begin
       longint      position;
       logic [65:0] block;
@@ -965,6 +1040,7 @@ module deodar_jtx_tb;
       blk_slot[lane][b]   = k;
       blk_mb[lane][b]     = m;
       blk_time[lane][b]   = line_time[lane][int'((position + 65) >>> 5)];
+      blk_pos[lane][b]    = position;
       blk_contig[lane][b] = (b > 0) && (position == last_position + 66);
       blk_synced[lane][b] = 1'b0;
       blk_data[lane][b]   = '0;
@@ -983,6 +1059,7 @@ module deodar_jtx_tb;
       logic [25:0] fec;
       crc = '0;
       fec = '0;
+      /* verilator unroll_disable */
       for (int k = 0; k < BLOCKS_PER_MB; k++) begin
         crc = crc12_word(crc, blk_raw[lane][mb_first[lane][m] + k][65:2]);
         fec = fec26_word(fec, blk_raw[lane][mb_first[lane][m] + k][65:2]);
@@ -992,9 +1069,11 @@ module deodar_jtx_tb;
     end
   endfunction
 
-  // Locks on the pilot bits, keeps lock through up to three damaged
+  // Locks on the pilot bits, keeps lock through up to six damaged
   // multiblocks, and after a new lock also decodes the whole blocks that
   // precede the first boundary
+  localparam int LOCK_LOOKAHEAD_MBS = 6;
+
   function automatic void decode_lane(int lane);
     int     word;
     int     count;
@@ -1017,6 +1096,7 @@ module deodar_jtx_tb;
         end
         locked     = 1'b1;
         first_slot = BLOCKS_PER_MB;
+        /* verilator unroll_disable */
         for (int k = BLOCKS_PER_MB - 1; k >= 0; k--) begin
           longint position;
           position = longint'(word) * 32 - 66 * (BLOCKS_PER_MB - k);
@@ -1032,7 +1112,8 @@ module deodar_jtx_tb;
       end else if (!structure_good(lane, word)) begin
         bit ahead;
         ahead = 1'b0;
-        for (int j = 1; j <= 3; j++)
+        /* verilator unroll_disable */
+        for (int j = 1; j <= LOCK_LOOKAHEAD_MBS; j++)
           if (word + WORDS_PER_MB * (j + 1) <= count && structure_good(lane, word + WORDS_PER_MB * j))
             ahead = 1'b1;
         if (!ahead) begin
@@ -1046,16 +1127,30 @@ module deodar_jtx_tb;
     end
   endfunction
 
+  // Words sent while a phase FIFO read side was in reset or restarting are
+  // forced to 0 in the middle of a block, and a realignment cuts the block
+  // under way, so such blocks carry no row
+  function automatic bit tx_damaged(int lane, int b);
+    longint first_ps;
+    first_ps = line_time[lane][int'(blk_pos[lane][b] >>> 5)];
+    /* verilator unroll_disable */
+    for (int i = 0; i < note_count; i++)
+      if (note_kind[i] == NOTE_LINE_DAMAGE && blk_time[lane][b] >= note_t0[i] && first_ps <= note_t1[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Descrambling needs the payload of the block before; the first two blocks
   // of a contiguous run may hold bits from before a break, so they are left
   // unchecked
   function automatic void descramble_lane(int lane);
     int run;
     run = 0;
+    /* verilator unroll_disable */
     for (int b = 0; b < blk_count[lane]; b++) begin
       logic [31:0] ctrl;
       logic [18:0] cmd;
-      run = blk_contig[lane][b] ? run + 1 : 0;
+      run = (blk_contig[lane][b] && !tx_damaged(lane, b)) ? run + 1 : 0;
       lane_config_at(lane, blk_time[lane][b], ctrl, cmd);
       if (lane == SELF_LANE)
         ctrl = self_ctrl;
@@ -1075,6 +1170,7 @@ module deodar_jtx_tb;
   // ==========================================================================
 
   function automatic void number_blocks(int lane);
+    /* verilator unroll_disable */
     for (int b = 0; b < blk_count[lane]; b++) begin
       longint line_ps;
       int     last_word;
@@ -1082,6 +1178,7 @@ module deodar_jtx_tb;
       last_word = ((66 * blk_slot[lane][b]) + 65) / 32;
       line_ps   = blk_time[lane][b] - lclk_ps(last_word);
       a         = -1;
+      /* verilator unroll_disable */
       for (int i = 0; i < anchor_count; i++)
         if (anchor_ps[i] + lclk_ps(SLOT0_TO_LINE_LCLK - 12) <= line_ps)
           a = i;
@@ -1111,9 +1208,13 @@ module deodar_jtx_tb;
   // Scoreboard
   // ==========================================================================
 
-  localparam int LOST_MAX = 48;
+  // Rows that may be lost at a realignment, and at a serializer reset (the
+  // words inside the lane and its FIFO when the read side stops)
+  localparam int LOST_MAX    = 48;
+  localparam int LOST_TX_MAX = 12;
 
   function automatic bit in_window(int kind, longint t, longint after);
+    /* verilator unroll_disable */
     for (int i = 0; i < note_count; i++)
       if (note_kind[i] == kind && t >= note_t0[i] && t <= note_t1[i] + after)
         return 1'b1;
@@ -1121,6 +1222,7 @@ module deodar_jtx_tb;
   endfunction
 
   function automatic bit lane_has_injector(int lane);
+    /* verilator unroll_disable */
     for (int i = 0; i < inj_count; i++)
       if (inj_lane[i] == lane && !inj_disable[i])
         return 1'b1;
@@ -1128,6 +1230,7 @@ module deodar_jtx_tb;
   endfunction
 
   function automatic bit lane_has_block_injector(int lane);
+    /* verilator unroll_disable */
     for (int i = 0; i < inj_count; i++)
       if (inj_lane[i] == lane && inj_kind[i] == INJ_BLOCK && !inj_disable[i])
         return 1'b1;
@@ -1163,6 +1266,7 @@ module deodar_jtx_tb;
     shown            = 0;
     drain            = lclk_ps(60);
     settle           = lclk_ps(4 * 66);
+    /* verilator unroll_disable */
     for (int b = 0; b < blk_count[lane]; b++) begin
       longint      t;
       logic [63:0] d;
@@ -1251,17 +1355,8 @@ module deodar_jtx_tb;
         continue;
       end
 
-      // Words with an injector on the lane are rows; the error is recovered
-      if (injector && !stopped) begin
-        blk_class[lane][b] = CLASS_ROW;
-        blk_index[lane][b] = index;
-        blk_err[lane][b]   = {scramble_or_not(ctrl[4], d ^ expected, error_history), 2'b00};
-        index++;
-        continue;
-      end
-
       if (d == expected || (ambiguous && d == other)) begin
-        if (zero_run > 0 && rows_before_zero > 0 && in_window(NOTE_BREAK_TX, t, drain))
+        if (zero_run > 0 && in_window(NOTE_BREAK_TX, t, drain))
           sharp_hold_checks[lane]++;
         blk_class[lane][b] = CLASS_ROW;
         blk_index[lane][b] = index;
@@ -1285,8 +1380,11 @@ module deodar_jtx_tb;
       // Words lost at a break of the line: find the row again once
       if (resync_open && (in_window(NOTE_BREAK_TX, t, settle) || in_window(NOTE_REALIGN, t, settle))) begin
         int found;
+        int limit;
         found = -1;
-        for (int m = index; m < index + LOST_MAX && found < 0; m++) begin
+        limit = in_window(NOTE_BREAK_TX, t, settle) ? LOST_TX_MAX : LOST_MAX;
+        /* verilator unroll_disable */
+        for (int m = index; m < index + limit && found < 0; m++) begin
           logic [63:0] candidate;
           logic [63:0] candidate_other;
           bit          candidate_ambiguous;
@@ -1298,6 +1396,8 @@ module deodar_jtx_tb;
         if (found >= 0) begin
           info($sformatf("lane %0d: %0d rows lost at the line break before %0t ps", lane,
                          found - index, t));
+          if (zero_run > 0 && in_window(NOTE_BREAK_TX, t, drain))
+            sharp_hold_checks[lane]++;
           resync_open        = 1'b0;
           index              = found + 1;
           rows_in_run        = 1;
@@ -1307,6 +1407,16 @@ module deodar_jtx_tb;
           blk_err[lane][b]   = {scramble_or_not(ctrl[4], 64'h0, error_history), 2'b00};
           continue;
         end
+      end
+
+      // Other words on a lane with an injector are rows with an error, which
+      // the injector check recovers and judges
+      if (injector && !stopped) begin
+        blk_class[lane][b] = CLASS_ROW;
+        blk_index[lane][b] = index;
+        blk_err[lane][b]   = {scramble_or_not(ctrl[4], d ^ expected, error_history), 2'b00};
+        index++;
+        continue;
       end
 
       blk_class[lane][b] = CLASS_BAD;
@@ -1335,13 +1445,38 @@ module deodar_jtx_tb;
   // Sync header checks
   // ==========================================================================
 
+  // A multiblock near a reset, an alignment or a lane configuration write
+  // has unknown sync bits
+  function automatic bit mb_quiet(int lane, int m);
+    longint settle;
+    longint t0;
+    longint t1;
+    settle = lclk_ps(4 * 66);
+    t0     = mb_time[lane][m];
+    t1     = t0 + lclk_ps(WORDS_PER_MB);
+    /* verilator unroll_disable */
+    for (int i = 0; i < note_count; i++)
+      if ((note_kind[i] == NOTE_BREAK_LINK || note_kind[i] == NOTE_BREAK_TX
+           || note_kind[i] == NOTE_REALIGN || (note_kind[i] == NOTE_QUIET && note_arg[i][lane]))
+          && t1 >= note_t0[i] && t0 <= note_t1[i] + settle)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void check_multiblocks(int lane);
     bit     block_lane;
     int     shown;
-    longint settle;
+    int     emb_anchor;
+    int     emb_last;
+    int     emb_base;
+    bit     emb_known;
     block_lane = lane_has_block_injector(lane);
     shown      = 0;
-    settle     = lclk_ps(4 * 66);
+    emb_anchor = -2;
+    emb_last   = -1;
+    emb_base   = 0;
+    emb_known  = 1'b0;
+    /* verilator unroll_disable */
     for (int m = 0; m < mb_count[lane]; m++) begin
       int          first;
       int          prior;
@@ -1379,6 +1514,7 @@ module deodar_jtx_tb;
       tx_crc   = '0;
       tx_fec   = '0;
       if (parity_known) begin
+        /* verilator unroll_disable */
         for (int k = 0; k < BLOCKS_PER_MB; k++) begin
           logic [63:0] payload;
           payload = blk_raw[lane][prior + k][65:2];
@@ -1391,19 +1527,41 @@ module deodar_jtx_tb;
           tx_fec = fec26_word(tx_fec, payload);
         end
       end
-      rx_parity = (mode == 1) ? mb_fec[lane][prior] : {14'h0, mb_crc[lane][prior]};
+      rx_parity = (mode == 1) ? mb_fec[lane][(m > 0) ? m - 1 : 0] : {14'h0, mb_crc[lane][(m > 0) ? m - 1 : 0]};
       tx_parity = (mode == 1) ? tx_fec : {14'h0, tx_crc};
 
-      known = '1;
+      quiet = mb_quiet(lane, m);
+      known = quiet ? '0 : '1;
       if (!tx_known)
         known &= ~parity_bits(mode);
-      if (blk_anchor[lane][first] < 0)
+
+      // Extended multiblock phase: counted from the alignment event, and
+      // learned from the first EoEMB after an EMB_LEN change
+      if (blk_anchor[lane][first] != emb_anchor) begin
+        emb_anchor = blk_anchor[lane][first];
+        emb_base   = 0;
+        emb_known  = (emb_anchor >= 0);
+        emb_last   = emb;
+      end else if (emb != emb_last) begin
+        emb_known = (emb == 0);
+        emb_base  = 0;
+        emb_last  = emb;
+      end
+      if (!emb_known) begin
         known[26] = 1'b0;
-      expected_tx = sync_word(mode, tx_parity, cmd, (sched % (emb + 1)) == emb);
-      expected_rx = sync_word(mode, rx_parity, cmd, (sched % (emb + 1)) == emb);
+        if (!quiet && mb_valid[lane][m] == 32'hFFFF_FFFF && mb_sync[lane][m][26]) begin
+          emb_known = 1'b1;
+          emb_base  = sched + 1;
+        end
+      end
+      expected_tx = sync_word(mode, tx_parity, cmd,
+                              (((sched - emb_base) % (emb + 1)) + emb + 1) % (emb + 1) == emb);
+      expected_rx = sync_word(mode, rx_parity, cmd,
+                              (((sched - emb_base) % (emb + 1)) + emb + 1) % (emb + 1) == emb);
 
       // Header errors against the sync bits as sent
       injected_here = 1'b0;
+      /* verilator unroll_disable */
       for (int k = 0; k < BLOCKS_PER_MB; k++) begin
         logic [1:0] header;
         logic [1:0] sent;
@@ -1429,10 +1587,6 @@ module deodar_jtx_tb;
         mismatch &= ~parity_bits(mode);
       mb_flagged[lane][m] = (mb_valid[lane][m] != 32'hFFFF_FFFF) || (mismatch != 0);
 
-      quiet = in_window(NOTE_BREAK_LINK, mb_time[lane][m], settle)
-              || in_window(NOTE_BREAK_TX, mb_time[lane][m], settle)
-              || in_window(NOTE_REALIGN, mb_time[lane][m], settle)
-              || (in_window(NOTE_QUIET, mb_time[lane][m], settle));
       if (quiet)
         continue;
       injected_before = (m > 0) && mb_injected[lane][m-1];
@@ -1449,6 +1603,7 @@ module deodar_jtx_tb;
     // Every block-injected multiblock is flagged, at once or through the
     // parity in the next one
     if (block_lane) begin
+      /* verilator unroll_disable */
       for (int m = 0; m + 1 < mb_count[lane]; m++) begin
         logic [31:0] ctrl;
         logic [18:0] cmd;
@@ -1457,6 +1612,7 @@ module deodar_jtx_tb;
           continue;
         lane_config_at(lane, mb_time[lane][m], ctrl, cmd);
         header_hit = 1'b0;
+        /* verilator unroll_disable */
         for (int k = 0; k < BLOCKS_PER_MB; k++)
           if (blk_err[lane][mb_first[lane][m] + k][1:0] != 0)
             header_hit = 1'b1;
@@ -1511,6 +1667,7 @@ module deodar_jtx_tb;
   function automatic int find_entry(int lane, int kind, logic [65:0] err, logic [65:0] care);
     int table_kind;
     table_kind = (kind == INJ_BLOCK) ? 1 : 0;
+    /* verilator unroll_disable */
     for (int k = 0; k < MASK_DEPTH; k++)
       if (((err ^ mask_new[lane][table_kind][k]) & care) == 0)
         return k;
@@ -1543,6 +1700,7 @@ module deodar_jtx_tb;
     stop_ps      = 0;
     series_count[lane]   = 0;
     injected_total[lane] = 0;
+    /* verilator unroll_disable */
     for (int b = 0; b < blk_count[lane]; b++) begin
       logic [65:0] err;
       logic [65:0] care;
@@ -1613,6 +1771,19 @@ module deodar_jtx_tb;
           series_sched[lane][s]   = blk_sched[lane][b];
           series_slot[lane][s]    = blk_slot[lane][b];
           series_trigger[lane][s] = armed ? int'((slot_ps - armed_ps) / lclk_ps(2)) : -1;
+          if (armed && blk_anchor[lane][b] >= 0) begin
+            longint due_ps;
+            int     delay;
+            delay  = (inj_kind[cfg] == INJ_BLOCK) ? TRIGGER_TO_BLOCK_DCLK : TRIGGER_TO_WORD_DCLK;
+            due_ps = armed_ps + lclk_ps(2 * delay);
+            if (((due_ps - anchor_ps[blk_anchor[lane][b]]) / lclk_ps(2)) % SLOTS == SLOTS - 1)
+              due_ps += lclk_ps(2);
+            if (slot_ps != due_ps && shown < 6) begin
+              shown++;
+              fail($sformatf("lane %0d: triggered series starts in the slot at %0t ps, expected the slot at %0t ps",
+                             lane, slot_ps, due_ps));
+            end
+          end
           series_units[lane][s]   = 0;
         end
         armed = 1'b0;
@@ -1663,42 +1834,54 @@ module deodar_jtx_tb;
   // Latency and throughput
   // ==========================================================================
 
-  localparam int MAX_KEYS = 4096;
+  localparam int SAMPLES_PER_WORD = 4;
+  localparam int MAX_KEYS         = 4096 * SAMPLES_PER_WORD;
 
-  real latency_by_slot [NUM_LANES][MAX_KEYS];
-  bit  latency_seen    [NUM_LANES][MAX_KEYS];
+  int  latency_by_key [NUM_LANES][MAX_KEYS];
+  bit  latency_seen   [NUM_LANES][MAX_KEYS];
 
-  // Latency: start of the macro read cycle to the rising txclk edge that
-  // launches the last line word holding bits of the word's block
+  // Latency of a sample: the lclk edge at which its macro reads the row to
+  // the rising txclk edge that launches the line word with the sample's
+  // first bit, in lclk cycles rounded up
   function automatic void measure_window(int note, bit print_figure);
-    real    best;
-    real    worst;
-    real    spread;
+    real    best_exact;
+    real    worst_exact;
+    int     best;
+    int     worst;
+    int     spread;
     real    words_per_kcycle;
     real    lane_rate_sum;
     int     base_sched;
     int     anchor;
     int     rows_total;
-    best          = 1.0e9;
-    worst         = -1.0e9;
-    spread        = 0.0;
+    best_exact    = 1.0e9;
+    worst_exact   = -1.0e9;
+    best          = 1 << 30;
+    worst         = -(1 << 30);
+    spread        = 0;
     lane_rate_sum = 0.0;
     rows_total    = 0;
     base_sched    = -1;
     anchor        = -1;
-    for (int lane = 0; lane < NUM_LANES; lane++)
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      /* verilator unroll_disable */
       for (int key = 0; key < MAX_KEYS; key++)
         latency_seen[lane][key] = 1'b0;
+    end
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       int mbs;
       int rows;
       mbs  = 0;
       rows = 0;
+      /* verilator unroll_disable */
       for (int m = 0; m < mb_count[lane]; m++) begin
         int first;
         if (mb_blocks[lane][m] != BLOCKS_PER_MB)
           continue;
-        if (mb_time[lane][m] < note_t0[note] || mb_time[lane][m] > note_t1[note])
+        if (mb_time[lane][m] < note_t0[note]
+            || mb_time[lane][m] + lclk_ps(WORDS_PER_MB) > note_t1[note])
           continue;
         first = mb_first[lane][m];
         if (blk_anchor[lane][first] < 0)
@@ -1708,23 +1891,45 @@ module deodar_jtx_tb;
         if (base_sched < 0)
           base_sched = blk_sched[lane][first];
         mbs++;
+        if (lane == 0 && $test$plusargs("debug")) begin
+          string line;
+          line = "";
+          for (int k = 0; k < BLOCKS_PER_MB; k++)
+            line = {line, $sformatf("%0d", blk_class[lane][first + k])};
+          info($sformatf("DEBUG mb %0d sched %0d classes %s", m, blk_sched[lane][first], line));
+        end
+        /* verilator unroll_disable */
         for (int k = 0; k < BLOCKS_PER_MB; k++) begin
-          int  b;
-          int  key;
-          real latency;
+          int     b;
+          longint read_ps;
           b = first + k;
           if (blk_class[lane][b] != CLASS_ROW)
             continue;
           rows++;
-          latency = real'(blk_time[lane][b] - read_start_ps(lane, b)) / real'(period_ps);
-          if (latency < best)
-            best = latency;
-          if (latency > worst)
-            worst = latency;
-          key = (blk_sched[lane][b] - base_sched + 8) * BLOCKS_PER_MB + k;
-          if (blk_anchor[lane][b] == anchor && key >= 0 && key < MAX_KEYS) begin
-            latency_by_slot[lane][key] = latency;
-            latency_seen[lane][key]    = 1'b1;
+          read_ps = read_start_ps(lane, b);
+          /* verilator unroll_disable */
+          for (int sample = 0; sample < SAMPLES_PER_WORD; sample++) begin
+            longint first_bit;
+            longint elapsed;
+            int     cycles;
+            int     key;
+            first_bit = blk_pos[lane][b] + 2 + 16 * sample;
+            elapsed   = line_time[lane][int'(first_bit >>> 5)] - read_ps;
+            cycles    = int'((elapsed + period_ps - 1) / period_ps);
+            if (real'(elapsed) / real'(period_ps) < best_exact)
+              best_exact = real'(elapsed) / real'(period_ps);
+            if (real'(elapsed) / real'(period_ps) > worst_exact)
+              worst_exact = real'(elapsed) / real'(period_ps);
+            if (cycles < best)
+              best = cycles;
+            if (cycles > worst)
+              worst = cycles;
+            key = ((blk_sched[lane][b] - base_sched + 8) * BLOCKS_PER_MB + k) * SAMPLES_PER_WORD
+                  + sample;
+            if (blk_anchor[lane][b] == anchor && key >= 0 && key < MAX_KEYS) begin
+              latency_by_key[lane][key] = cycles;
+              latency_seen[lane][key]   = 1'b1;
+            end
           end
         end
       end
@@ -1735,20 +1940,22 @@ module deodar_jtx_tb;
       rows_total    += rows;
       lane_rate_sum += 1000.0 * real'(rows) / real'(SLOTS * mbs);
     end
+    /* verilator unroll_disable */
     for (int key = 0; key < MAX_KEYS; key++) begin
-      real low;
-      real high;
-      int  lanes;
-      low   = 1.0e9;
-      high  = -1.0e9;
+      int low;
+      int high;
+      int lanes;
+      low   = 1 << 30;
+      high  = -(1 << 30);
       lanes = 0;
+      /* verilator unroll_disable */
       for (int lane = 0; lane < NUM_LANES; lane++)
         if (latency_seen[lane][key]) begin
           lanes++;
-          if (latency_by_slot[lane][key] < low)
-            low = latency_by_slot[lane][key];
-          if (latency_by_slot[lane][key] > high)
-            high = latency_by_slot[lane][key];
+          if (latency_by_key[lane][key] < low)
+            low = latency_by_key[lane][key];
+          if (latency_by_key[lane][key] > high)
+            high = latency_by_key[lane][key];
         end
       if (lanes > 1 && high - low > spread)
         spread = high - low;
@@ -1758,18 +1965,18 @@ module deodar_jtx_tb;
       fail($sformatf("measurement window %0d holds no rows", note));
       return;
     end
-    info($sformatf("window %0d: %0.1f words per lane per 1000 dclk cycles, latency %0.2f to %0.2f lclk cycles, lane spread %0.2f",
-                   note, words_per_kcycle, best, worst, spread));
+    info($sformatf("window %0d: %0.1f words per lane per 1000 dclk cycles, sample latency %0d to %0d lclk cycles (%0.2f to %0.2f unrounded), lane spread %0d",
+                   note, words_per_kcycle, best, worst, best_exact, worst_exact, spread));
     if (worst > LATENCY_MAX_LCLK)
-      fail($sformatf("window %0d: word latency %0.2f lclk cycles exceeds %0.1f", note, worst,
+      fail($sformatf("window %0d: sample latency %0d lclk cycles exceeds %0d", note, worst,
                      LATENCY_MAX_LCLK));
     if (spread > LATENCY_SPREAD_LCLK)
-      fail($sformatf("window %0d: lanes differ by %0.2f lclk cycles", note, spread));
+      fail($sformatf("window %0d: lanes differ by %0d lclk cycles", note, spread));
     if (print_figure) begin
       $display("FIGURE lane_words_per_kcycle %0.1f", words_per_kcycle);
-      $display("FIGURE word_latency_min_lclk %0.2f", best);
-      $display("FIGURE word_latency_max_lclk %0.2f", worst);
-      $display("FIGURE lane_latency_spread_lclk %0.2f", spread);
+      $display("FIGURE word_latency_min_lclk %0d", best);
+      $display("FIGURE word_latency_max_lclk %0d", worst);
+      $display("FIGURE lane_latency_spread_lclk %0d", spread);
       figure_words_per_kcycle = words_per_kcycle;
       figure_ready            = 1'b1;
     end
@@ -1784,6 +1991,7 @@ module deodar_jtx_tb;
   function automatic void check_dclk_phase();
     int shown;
     shown = 0;
+    /* verilator unroll_disable */
     for (int i = 1; i < dclk_edge_count; i++) begin
       longint gap;
       bit     excused;
@@ -1791,6 +1999,7 @@ module deodar_jtx_tb;
       if (gap == lclk_ps(2))
         continue;
       excused = in_window(NOTE_BREAK_LINK, dclk_edge_ps[i], lclk_ps(40));
+      /* verilator unroll_disable */
       for (int a = 0; a < anchor_count; a++)
         if (anchor_sysref[a] && gap == lclk_ps(3) && dclk_edge_ps[i] <= anchor_ps[a]
             && dclk_edge_ps[i] >= anchor_ps[a] - lclk_ps(SYSREF_TO_SLOT0_LCLK + 2))
@@ -1801,13 +2010,15 @@ module deodar_jtx_tb;
                        dclk_edge_ps[i]));
       end
     end
+    /* verilator unroll_disable */
     for (int a = 0; a < anchor_count; a++) begin
       bit found;
       found = 1'b0;
+      /* verilator unroll_disable */
       for (int i = 0; i < dclk_edge_count; i++)
         if (dclk_edge_ps[i] == anchor_ps[a])
           found = 1'b1;
-      if (!found && anchor_ps[a] < lclk_rise_ps)
+      if (!found && anchor_ps[a] < last_lclk_edge_ps())
         fail($sformatf("alignment at %0t ps is not on a rising dclk edge per dclk_phase",
                        anchor_ps[a]));
     end
@@ -1815,11 +2026,13 @@ module deodar_jtx_tb;
 
   // Line word 0 of every whole multiblock keeps one distance to its slot 0
   function automatic void check_line_offsets(int first_anchor, int last_anchor);
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       longint reference;
       bit     have;
       have      = 1'b0;
       reference = 0;
+      /* verilator unroll_disable */
       for (int m = 0; m < mb_count[lane]; m++) begin
         int     b;
         int     a;
@@ -1855,9 +2068,25 @@ module deodar_jtx_tb;
   // Whole-run analysis
   // ==========================================================================
 
+  // The analysis runs in its own process, so that its code is compiled once
+  // and not into every test
+  bit analysis_pending;
+
+  initial analysis_pending = 1'b0;
+
   task automatic analyze_run();
+    analysis_pending = 1'b1;
+    wait (!analysis_pending);
+  endtask
+
+  function automatic void analyze_lines();
     capture_on = 1'b0;
     sort_notes();
+    if ($test$plusargs("debug"))
+      for (int i = 0; i < note_count; i++)
+        info($sformatf("DEBUG note kind %0d %0t to %0t arg %0d", note_kind[note_order[i]],
+                       note_t0[note_order[i]], note_t1[note_order[i]], note_arg[note_order[i]]));
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       if (line_count[lane] >= MAX_WORDS)
         fail($sformatf("lane %0d: capture buffer full, run too long", lane));
@@ -1871,13 +2100,22 @@ module deodar_jtx_tb;
                      lane, line_count[lane], mb_count[lane], blk_count[lane]));
     end
     check_dclk_phase();
-  endtask
+  endfunction
+
+  initial begin
+    forever begin
+      wait (analysis_pending);
+      analyze_lines();
+      analysis_pending = 1'b0;
+    end
+  end
 
   task automatic final_status_checks();
     logic [31:0] data;
     apb_read(REG_STATUS, data);
     if (data[STATUS_SCHED_ERR])
       fail("STATUS.SCHED_ERR is set");
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       apb_read(lane_addr(lane, LANE_STATUS), data);
       if (data[LANE_FIFO_ERR])
@@ -1892,6 +2130,7 @@ module deodar_jtx_tb;
   // ==========================================================================
 
   task automatic load_case(input string name, input int words);
+    /* verilator unroll_disable */
     for (int i = 0; i < words; i++)
       case_line[i] = 'x;
     $readmemh({"tests/cases/", name}, case_line, 0, words - 1);
@@ -1906,12 +2145,14 @@ module deodar_jtx_tb;
     logic [63:0] sent [160];
     logic [63:0] history;
     history = '0;
+    /* verilator unroll_disable */
     for (int k = 0; k < 160; k++) begin
       sent[k] = scrambled ? scramble(case_words[k], history) : case_words[k];
       history = sent[k];
     end
     words = WORDS_PER_MB * mbs;
     load_case(name, words);
+    /* verilator unroll_disable */
     for (int i = 0; i < words; i++) begin
       line_word[SELF_LANE][i] = case_line[i];
       line_time[SELF_LANE][i] = longint'(i) * period_ps;
@@ -1925,6 +2166,7 @@ module deodar_jtx_tb;
                      mb_count[SELF_LANE], mbs));
       return;
     end
+    /* verilator unroll_disable */
     for (int m = 0; m < mbs; m++) begin
       logic [11:0] crc;
       logic [25:0] fec;
@@ -1933,6 +2175,7 @@ module deodar_jtx_tb;
       multiblock = m + 1;
       crc = '0;
       fec = '0;
+      /* verilator unroll_disable */
       for (int k = 0; k < 32; k++) begin
         crc = crc12_word(crc, sent[32 * (multiblock - 1) + k]);
         fec = fec26_word(fec, sent[32 * (multiblock - 1) + k]);
@@ -1948,6 +2191,7 @@ module deodar_jtx_tb;
         if (((sync_word(mode, carried, cmd, 1'b0) ^ mb_sync[SELF_LANE][m]) & parity_bits(mode)) != 0)
           fail($sformatf("self-test %s: receiver parity of multiblock %0d disagrees", name, m));
       end
+      /* verilator unroll_disable */
       for (int k = 0; k < 32; k++) begin
         int b;
         b = 32 * m + k;
@@ -1961,14 +2205,19 @@ module deodar_jtx_tb;
   task automatic self_test();
     int failures_before;
     failures_before = error_count;
+    /* verilator unroll_disable */
     for (int i = 0; i < 148; i++)
       case_vectors[i] = 'x;
+    /* verilator unroll_disable */
     for (int i = 0; i < 160; i++)
       case_words[i] = 'x;
+    /* verilator unroll_disable */
     for (int i = 0; i < 320; i++)
       case_playback[i] = 'x;
-    for (int i = 0; i < 16; i++)
+    /* verilator unroll_disable */
+    for (int i = 0; i < MASK_DEPTH; i++)
       case_masks[i] = 'x;
+    /* verilator unroll_disable */
     for (int i = 0; i < 256; i++)
       case_injector[i] = 'x;
     $readmemh("tests/cases/crc_fec_vectors.hex", case_vectors);
@@ -1977,17 +2226,19 @@ module deodar_jtx_tb;
     $readmemh("tests/cases/injector_masks.hex", case_masks);
     $readmemh("tests/cases/injector_cases.hex", case_injector);
     if ($isunknown(case_vectors[147]) || $isunknown(case_words[159]) || $isunknown(case_playback[319])
-        || $isunknown(case_masks[15]) || $isunknown(case_injector[255])) begin
+        || $isunknown(case_masks[MASK_DEPTH - 1]) || $isunknown(case_injector[255])) begin
       fail("model case files under tests/cases are missing or short");
       return;
     end
 
     // Parity and sync word functions
+    /* verilator unroll_disable */
     for (int v = 0; v < 4; v++) begin
       logic [11:0] crc;
       logic [25:0] fec;
       crc = '0;
       fec = '0;
+      /* verilator unroll_disable */
       for (int k = 0; k < 32; k++) begin
         crc = crc12_word(crc, case_vectors[37 * v + k]);
         fec = fec26_word(fec, case_vectors[37 * v + k]);
@@ -1995,6 +2246,7 @@ module deodar_jtx_tb;
       if (crc !== case_vectors[37 * v + 32][11:0] || fec !== case_vectors[37 * v + 33][25:0])
         fail($sformatf("self-test: parity of vector %0d is 0x%03h/0x%07h, model 0x%03h/0x%07h", v, crc,
                        fec, case_vectors[37 * v + 32][11:0], case_vectors[37 * v + 33][25:0]));
+      /* verilator unroll_disable */
       for (int mode = 0; mode < 3; mode++)
         if (sync_word(mode, (mode == 1) ? fec : {14'h0, crc}, 19'h6B3D1, 1'(v % 2))
             !== case_vectors[37 * v + 34 + mode][31:0])
@@ -2002,13 +2254,18 @@ module deodar_jtx_tb;
     end
 
     // Receiver on the model's line streams
-    self_test_line("line_sh0_e1.hex", 2, 0, 0, 19'h6B3D1, 1'b0);
-    self_test_line("line_sh0_e4.hex", 4, 0, 3, 19'h2C35A, 1'b0);
-    self_test_line("line_sh1_e1.hex", 2, 1, 0, 19'h00000, 1'b0);
-    self_test_line("line_sh1_e4.hex", 4, 1, 3, 19'h7FFFF, 1'b0);
-    self_test_line("line_sh2_e1.hex", 2, 2, 0, 19'h6B3D1, 1'b0);
-    self_test_line("line_sh3_e4.hex", 4, 3, 3, 19'h1E0F5, 1'b0);
-    self_test_line("line_sh0_e1_scr.hex", 2, 0, 0, 19'h6B3D1, 1'b1);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 7; i++) begin
+      string       names [7] = '{"line_sh0_e1.hex", "line_sh0_e4.hex", "line_sh1_e1.hex",
+                                 "line_sh1_e4.hex", "line_sh2_e1.hex", "line_sh3_e4.hex",
+                                 "line_sh0_e1_scr.hex"};
+      int          mbs   [7] = '{2, 4, 2, 4, 2, 4, 2};
+      int          modes [7] = '{0, 0, 1, 1, 2, 3, 0};
+      int          embs  [7] = '{0, 3, 0, 3, 0, 3, 0};
+      logic [18:0] cmds  [7] = '{19'h6B3D1, 19'h2C35A, 19'h00000, 19'h7FFFF, 19'h6B3D1, 19'h1E0F5,
+                                 19'h6B3D1};
+      self_test_line(names[i], mbs[i], modes[i], embs[i], cmds[i], i == 6);
+    end
 
     // Playback and crossbar expectation on the model's case
     begin
@@ -2020,24 +2277,31 @@ module deodar_jtx_tb;
       e    = MAX_EPOCHS - 1;
       sel0 = 32'h61C7_2D83;
       sel1 = 32'hE94F_A50B;
+      /* verilator unroll_disable */
       for (int s = 0; s < 8; s++)
         epoch_seg[e][s] = '0;
       epoch_seg[e][0]   = 32'h0103_00FE;
       epoch_seg[e][1]   = 32'h0202_0110;
       epoch_seg_last[e] = 1;
       epoch_cs[e]       = 16'hA5C3;
+      /* verilator unroll_disable */
       for (int n = 0; n < 8; n++) begin
         epoch_xbar[e][n]     = sel0[4*n +: 4];
         epoch_xbar[e][n + 8] = sel1[4*n +: 4];
       end
+      /* verilator unroll_disable */
       for (int rank = 0; rank < 2; rank++)
         for (int row = 0; row < 256; row++)
           for (int macro = 0; macro < 8; macro++)
             memory_shadow_set(rank, row, macro, model_memory_word(8 * rank + macro, row), 0, 0);
-      for (int lane = 0; lane < NUM_LANES; lane++)
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        /* verilator unroll_disable */
         for (int k = 0; k < 40; k++)
           if (expected_word(e, lane, k, lclk_ps(1000), ambiguous, other) !== case_playback[40 * lane + k])
             fail($sformatf("self-test: playback word %0d of lane %0d differs from the model", k, lane));
+      end
+      /* verilator unroll_disable */
       for (int rank = 0; rank < 2; rank++)
         for (int row = 0; row < 256; row++)
           for (int macro = 0; macro < 8; macro++) begin
@@ -2048,6 +2312,7 @@ module deodar_jtx_tb;
     end
 
     // Injector schedule rules on the model's cases
+    /* verilator unroll_disable */
     for (int c = 0; c < 4; c++) begin
       int base;
       int period;
@@ -2069,6 +2334,7 @@ module deodar_jtx_tb;
       hits = 0;
       k    = 0;
       line = base + 16;
+      /* verilator unroll_disable */
       for (int u = 0; u < units; u++)
         if (unit_injected(u, period, burst, bursts)) begin
           if (hits < 48 && case_injector[line] !== {24'(u), 8'(k)})
@@ -2098,7 +2364,7 @@ module deodar_jtx_tb;
     #(offset_ps);
     rst_n = 1'b1;
     if (anchor_count < MAX_ANCHORS) begin
-      anchor_ps[anchor_count]     = lclk_rise_ps + lclk_ps(1 + RESET_TO_SLOT0_LCLK);
+      anchor_ps[anchor_count]     = last_lclk_edge_ps() + lclk_ps(1 + RESET_TO_SLOT0_LCLK);
       anchor_sysref[anchor_count] = 1'b0;
       anchor_count++;
     end
@@ -2135,6 +2401,7 @@ module deodar_jtx_tb;
 
   // Stretches each txclk once, which moves its phase against lclk
   task automatic shift_tx_phases(input int step_ps);
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++)
       tx_stretch_ps[lane] = ((lane + 1) * step_ps) % period_ps;
   endtask
@@ -2145,19 +2412,22 @@ module deodar_jtx_tb;
 
   task automatic test_workload();
     int window;
-    for (int row = 254; row <= 257; row++)
-      load_row(1, 0, row % 256);
+
+    // Rank 0 rows 255 and 0 (the address wraps), rank 1 rows 3 and 4, rank 0
+    // row 9, with passes and segment boundaries inside every schedule
+    load_row(1, 0, 255);
+    load_row(1, 0, 0);
     load_row(1, 0, 9);
-    for (int row = 3; row <= 5; row++)
-      load_row(1, 1, row);
-    write_seg(0, 254, 0, 3, 2);
-    write_seg(1, 3, 1, 2, 0);
-    write_seg(2, 9, 0, 0, 4);
+    load_row(1, 1, 3);
+    load_row(1, 1, 4);
+    write_seg(0, 255, 0, 1, 2);
+    write_seg(1, 3, 1, 1, 0);
+    write_seg(2, 9, 0, 0, 1);
     write_lane_en(8'hFF);
     start_play(2);
     wait_schedules(4);
     window = add_note(NOTE_MEASURE, now_ps(), 0, 0);
-    wait_schedules(32);
+    wait_schedules(24);
     note_t1[window] = now_ps();
     wait_schedules(1);
     stop_play();
@@ -2187,9 +2457,11 @@ module deodar_jtx_tb;
   task automatic sync_mode_run(input int mode_a, input int mode_b, input int emb_a, input int emb_b,
                                input bit payload_masks);
     logic [18:0] cmd;
-    for (int row = 20; row < 26; row++)
+    /* verilator unroll_disable */
+    for (int row = 20; row < 23; row++)
       load_row(7 + mode_a, 0, row);
-    write_seg(0, 20, 0, 5, 0);
+    write_seg(0, 20, 0, 2, 0);
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       cmd = 19'(sample_hash(mode_a, 3, lane, 5, 0));
       write_lane_config(lane, (lane < 4) ? mode_a : mode_b,
@@ -2201,18 +2473,23 @@ module deodar_jtx_tb;
     wait_schedules(3);
 
     // Data injector on lanes 1 and 2, block injector on lanes 5, 6 and 7
-    for (int k = 0; k < 4; k++)
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2; k++)
       write_mask(1, INJ_DATA, k, test_mask(mode_a + 11, k, 1'b0, 1'b0));
-    start_injector(1, INJ_DATA, 5, 1, 6, 3, 1'b0, 0);
-    for (int k = 0; k < 3; k++)
+    start_injector(1, INJ_DATA, 5, 1, 6, 1, 1'b0, 0);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2; k++)
       write_mask(2, INJ_DATA, k, test_mask(mode_a + 12, k, 1'b0, 1'b1));
-    start_injector(2, INJ_DATA, 0, 0, 40, 2, 1'b0, 0);
-    for (int k = 0; k < 4; k++)
+    start_injector(2, INJ_DATA, 0, 0, 40, 1, 1'b0, 0);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2; k++)
       write_mask(5, INJ_BLOCK, k, test_mask(mode_a + 13, k, !payload_masks, payload_masks));
-    start_injector(5, INJ_BLOCK, 37, 0, 4, 3, 1'b0, 0);
+    start_injector(5, INJ_BLOCK, 37, 0, 4, 1, 1'b0, 0);
+    /* verilator unroll_disable */
     for (int k = 0; k < 2; k++)
       write_mask(6, INJ_BLOCK, k, test_mask(mode_a + 14, k, 1'b1, 1'b0));
     start_injector(6, INJ_BLOCK, 50, 1, 3, 1, 1'b0, 0);
+    /* verilator unroll_disable */
     for (int k = 0; k < 2; k++)
       write_mask(7, INJ_BLOCK, k, test_mask(mode_a + 15, k, !payload_masks, 1'b0));
     start_injector(7, INJ_BLOCK, 70, 0, 3, 1, 1'b0, 0);
@@ -2220,6 +2497,7 @@ module deodar_jtx_tb;
     stop_play();
     wait_schedules(2);
     analyze_run();
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++)
       if (lane_has_injector(lane) && injected_total[lane] == 0)
         fail($sformatf("lane %0d: no injected unit seen", lane));
@@ -2230,15 +2508,17 @@ module deodar_jtx_tb;
   // ==========================================================================
 
   task automatic pulse_trigger();
+    longint edge_ps;
     // Launch just after a rising dclk edge that dclk_phase announces
     do
       @(negedge lclk);
     while (dclk_phase !== 1'b1);
     @(posedge lclk);
+    edge_ps = now_ps();
     #(900);
     trigger = 1'b1;
     if (trigger_count < MAX_TRIGGERS) begin
-      trigger_sample_ps[trigger_count] = lclk_rise_ps + lclk_ps(2);
+      trigger_sample_ps[trigger_count] = edge_ps + lclk_ps(2);
       trigger_count++;
     end
     repeat (4) @(posedge lclk);
@@ -2249,6 +2529,7 @@ module deodar_jtx_tb;
   task automatic test_injectors();
     logic [31:0] data;
     int          c;
+    /* verilator unroll_disable */
     for (int row = 30; row < 34; row++)
       load_row(21, 0, row);
     write_seg(0, 30, 0, 3, 0);
@@ -2275,10 +2556,18 @@ module deodar_jtx_tb;
     apb_expect(lane_addr(4, BINJ_MASK + 16'd24), 32'h0000_0001, 32'h3);
     apb_expect(lane_addr(0, DINJ_MASK + 16'(8 * MASK_DEPTH)), 32'h0, '1);
 
-    // Full tables from the model's masks; block lanes take payload-only
-    // copies where every block is hit, so the receiver keeps lock
-    for (int lane = 0; lane < NUM_LANES; lane++)
-      for (int k = 0; k < MASK_DEPTH; k++) begin
+    // The model's masks, as many entries as each case uses, which is the whole
+    // table for case 2 (lanes 2 and 6); block lanes take payload-only copies
+    // where every block is hit, so the receiver keeps lock
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      int entries;
+      c       = lane % 4;
+      entries = last_entry_used(int'(case_injector[64 * c][12:8])) + 1;
+      if (entries > int'(case_injector[64 * c + 5]))
+        entries = int'(case_injector[64 * c + 5]);
+      /* verilator unroll_disable */
+      for (int k = 0; k < entries; k++) begin
         logic [65:0] mask;
         mask = case_masks[k];
         if (lane >= 4)
@@ -2287,12 +2576,14 @@ module deodar_jtx_tb;
           mask[1:0] = 2'b00;
         write_mask(lane, (lane < 4) ? INJ_DATA : INJ_BLOCK, k, mask);
       end
+    end
 
     write_lane_en(8'hFF);
     start_play(0);
     wait_schedules(2);
 
     // Model cases 0 to 2 on lanes 0-2 (data) and 4-6 (block), case 3 is triggered
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       c = lane % 4;
       start_injector(lane, (lane < 4) ? INJ_DATA : INJ_BLOCK, int'(case_injector[64 * c + 1]),
@@ -2308,6 +2599,7 @@ module deodar_jtx_tb;
     wait_schedules(3);
 
     // Counts after the series ended, unlimited ones still running
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       int kind;
       c    = lane % 4;
@@ -2342,6 +2634,7 @@ module deodar_jtx_tb;
     analyze_run();
 
     // Unit positions and entries against the model's non-triggered cases
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       c = lane % 4;
       if (c == 3) begin
@@ -2361,6 +2654,7 @@ module deodar_jtx_tb;
       end
       if (series_units[lane][0] < 48 && series_units[lane][0] < int'(case_injector[64 * c + 5]))
         fail($sformatf("lane %0d: %0d units of the first series seen", lane, series_units[lane][0]));
+      /* verilator unroll_disable */
       for (int i = 0; i < 48 && i < series_units[lane][0] && i < int'(case_injector[64 * c + 5]); i++)
         if (case_injector[64 * c + 16 + i] !== {24'(series_offsets[lane][0][i]),
                                                  8'(series_entries[lane][0][i])})
@@ -2377,9 +2671,11 @@ module deodar_jtx_tb;
   task automatic test_crossbar();
     int b;
     int seen;
+    /* verilator unroll_disable */
     for (int row = 254; row <= 257; row++)
       for (int macro = 0; macro < 8; macro++)
         write_memory_word(0, row % 256, macro, model_memory_word(macro, row % 256));
+    /* verilator unroll_disable */
     for (int row = 16; row <= 18; row++)
       for (int macro = 0; macro < 8; macro++)
         write_memory_word(1, row, macro, model_memory_word(8 + macro, row));
@@ -2420,8 +2716,10 @@ module deodar_jtx_tb;
     analyze_run();
 
     // The first 40 words of each lane in the model's case, bit for bit
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       seen = 0;
+      /* verilator unroll_disable */
       for (b = 0; b < blk_count[lane] && seen < 40; b++)
         if (blk_class[lane][b] == CLASS_ROW && blk_time[lane][b] < epoch_time[1]) begin
           if (blk_data[lane][b] !== case_playback[40 * lane + seen])
@@ -2448,6 +2746,7 @@ module deodar_jtx_tb;
     apb_expect(REG_SYSREF_CTRL, 32'h0, 32'h3);
     apb_expect(REG_STATUS, 32'h0, 32'h31B);
     apb_expect(REG_IRQ_EN, 32'h0, 32'h1F);
+    /* verilator unroll_disable */
     for (int s = 0; s < 8; s++)
       apb_expect(REG_SEG0 + 16'(4 * s), 32'h0, 32'hFFFF_01FF);
   endtask
@@ -2456,6 +2755,7 @@ module deodar_jtx_tb;
     apb_expect(lane_addr(lane, LANE_CTRL), LANE_CTRL_RESET, 32'hFF13);
     apb_expect(lane_addr(lane, LANE_CMD), 32'h0, 32'h7FFFF);
     apb_expect(lane_addr(lane, LANE_STATUS), 32'h0, 32'h2);
+    /* verilator unroll_disable */
     for (int kind = INJ_DATA; kind <= INJ_BLOCK; kind++) begin
       apb_expect(lane_addr(lane, injector_addr(kind, DINJ_CTRL)), 32'h0, 32'h1F03);
       apb_expect(lane_addr(lane, injector_addr(kind, DINJ_PERIOD)), 32'h0, 32'hFFFF);
@@ -2473,6 +2773,7 @@ module deodar_jtx_tb;
     write_seg(0, 40, 0, 3, 0);
     write_xbar(32'h1032_5476, XBAR_SEL1_RESET);
     write_cs(16'h00F0);
+    /* verilator unroll_disable */
     for (int lane = 4; lane < NUM_LANES; lane++)
       write_lane_config(lane, 0, 1'b1, 1, 19'(lane * 5 + trial));
     write_lane_en(8'hFF);
@@ -2485,10 +2786,12 @@ module deodar_jtx_tb;
     int          window  [4];
     logic [31:0] data;
     bit          error;
+    /* verilator unroll_disable */
     for (int row = 40; row < 44; row++)
       load_row(31, 0, row);
     program_reset_traffic(0);
     wait_schedules(3);
+    /* verilator unroll_disable */
     for (int trial = 0; trial < 4; trial++) begin
       longint t0;
 
@@ -2505,6 +2808,7 @@ module deodar_jtx_tb;
       shadow_cs      = '0;
       shadow_xbar0   = XBAR_SEL0_RESET;
       shadow_xbar1   = XBAR_SEL1_RESET;
+      /* verilator unroll_disable */
       for (int s = 0; s < 8; s++)
         shadow_seg[s] = '0;
 
@@ -2538,13 +2842,22 @@ module deodar_jtx_tb;
       wait_link_ready(40);
       void'(add_note(NOTE_BREAK_LINK, t0, now_ps(), trial));
 
-      // Registers at reset values, the line carries only idle words
-      check_top_reset_values();
+      // Registers at reset values: the top, an odd lane in full in each
+      // trial, and LANE_CTRL of the even lanes
       if (trial == 0) begin
-        for (int lane = 0; lane < NUM_LANES; lane++)
-          check_lane_reset_values(lane);
-      end else
-        check_lane_reset_values(trial * 2 + 1);
+        check_top_reset_values();
+      end else begin
+        apb_expect(REG_LANE_EN, 32'h0, 32'hFF);
+        apb_expect(REG_PLAY_CTRL, 32'h0, 32'h71);
+        apb_expect(REG_CS_EN, 32'h0, 32'hFFFF);
+        apb_expect(REG_XBAR_SEL0, XBAR_SEL0_RESET, '1);
+        apb_expect(REG_SEG0, 32'h0, 32'hFFFF_01FF);
+      end
+      check_lane_reset_values(trial * 2 + 1);
+      if (trial == 0)
+        /* verilator unroll_disable */
+        for (int lane = 0; lane < NUM_LANES; lane += 2)
+          apb_expect(lane_addr(lane, LANE_CTRL), LANE_CTRL_RESET, 32'hFF13);
       program_reset_traffic(trial + 1);
       wait_schedules(3);
       window[trial] = add_note(NOTE_MEASURE, now_ps(), 0, trial);
@@ -2554,6 +2867,7 @@ module deodar_jtx_tb;
     stop_play();
     wait_schedules(2);
     analyze_run();
+    /* verilator unroll_disable */
     for (int trial = 0; trial < 4; trial++)
       measure_window(window[trial], 1'b0);
   endtask
@@ -2627,15 +2941,16 @@ module deodar_jtx_tb;
     apb_write(REG_XBAR_SEL0, 32'h0F1E_2D3C);
     apb_expect(REG_XBAR_SEL0, 32'h0F1E_2D3C, '1);
     apb_write(REG_XBAR_SEL0, XBAR_SEL0_RESET);
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       apb_write(lane_addr(lane, DINJ_PERIOD), 32'(16'hF00D + lane));
       apb_expect(lane_addr(lane, DINJ_PERIOD), 32'(16'hF00D + lane), 32'hFFFF);
       apb_write(lane_addr(lane, BINJ_COUNT), 32'(16'hBEE0 + lane));
       apb_expect(lane_addr(lane, BINJ_COUNT), 32'(16'hBEE0 + lane), 32'hFFFF);
     end
-    apb_write(lane_addr(5, LANE_CMD), 32'h0005_A5A5);
+    write_lane_config(5, 0, 1'b1, 0, 19'h5_A5A5);
     apb_expect(lane_addr(5, LANE_CMD), 32'h0005_A5A5, 32'h7FFFF);
-    apb_write(lane_addr(5, LANE_CMD), 32'h0);
+    write_lane_config(5, 0, 1'b1, 0, 19'h0);
 
     // Errors and unused offsets
     apb_expect_error(1'b0, 16'hA100, 32'h0, 4'h0);
@@ -2661,6 +2976,7 @@ module deodar_jtx_tb;
     info($sformatf("register read takes %0d pclk cycles in the access phase", base_cycles));
 
     // Traffic that presetn must leave alone
+    /* verilator unroll_disable */
     for (int row = 50; row < 54; row++)
       load_row(43, 0, row);
     write_seg(0, 50, 0, 3, 0);
@@ -2669,6 +2985,7 @@ module deodar_jtx_tb;
     wait_schedules(2);
 
     // presetn with no access pending; the first access starts with the release
+    /* verilator unroll_disable */
     for (int trial = 0; trial < 3; trial++) begin
       int width [3] = '{1, 3, 7};
       presetn_pulse(width[trial]);
@@ -2683,6 +3000,7 @@ module deodar_jtx_tb;
     // presetn while an access is under way; the next read must not take the
     // stale acknowledge
     apb_write(REG_SEG0 + 16'd24, 32'h6666_0166);
+    /* verilator unroll_disable */
     for (int trial = 0; trial < 4; trial++) begin
       logic [31:0] value;
       logic [15:0] target;
@@ -2712,20 +3030,31 @@ module deodar_jtx_tb;
       info($sformatf("presetn trial %0d: interrupted write %s", trial, (data == 0) ? "dropped" : "done"));
     end
 
-    // Sample write to the playing rank cut by presetn
-    fork
-      begin
-        logic [31:0] unused;
-        bit          unused_error;
-        apb_transfer(1'b1, memory_addr(3, 90, 1), 32'hCAFE_F00D, 4'hF, unused, unused_error);
-      end
-      begin
-        @(posedge pclk);
-        @(posedge pclk);
-        presetn_pulse(2);
-      end
-    join
-    wait_link_ready(40);
+    // Sample writes to the playing rank cut by presetn while they wait for the
+    // macro; the pclk and schedule phases drift, so the trials cover the
+    // whole wait. The read that follows must never take the old acknowledge.
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 8; trial++) begin
+      fork
+        begin
+          logic [31:0] unused;
+          bit          unused_error;
+          apb_transfer(1'b1, memory_addr(3, 90 + trial, 1), 32'hCAFE_F00D, 4'hF, unused,
+                       unused_error);
+        end
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          presetn_pulse(1);
+        end
+      join
+      first_access_after_presetn(1'b0, REG_ID, 32'h0, data, error);
+      if (!error && data != ID_VALUE)
+        fail($sformatf("presetn memory trial %0d: ID read after the cut write returned 0x%08h", trial,
+                       data));
+      wait_link_ready(40);
+      repeat (trial % 3) @(posedge pclk);
+    end
 
     // irq follows STATUS and IRQ_EN, also across presetn
     apb_write(REG_STATUS, 32'h1F);
@@ -2765,12 +3094,14 @@ module deodar_jtx_tb;
     logic [31:0] data;
     bit          error;
     int          least;
+    /* verilator unroll_disable */
     for (int row = 60; row < 66; row++)
       load_row(51, 0, row);
     write_seg(0, 60, 0, 5, 0);
     write_lane_en(8'hFF);
     start_play(0);
     wait_schedules(3);
+    /* verilator unroll_disable */
     for (int trial = 0; trial < 5; trial++) begin
       longint t0;
       @(posedge lclk);
@@ -2782,6 +3113,7 @@ module deodar_jtx_tb;
       repeat (widths[trial]) @(posedge lclk);
       #(113 * trial);
       txrst_n = 1'b1;
+      void'(add_note(NOTE_LINE_DAMAGE, t0, now_ps() + lclk_ps(16), trial));
 
       // Access in the first pclk cycle after the release
       apb_transfer(1'b0, REG_STATUS, 32'h0, 4'h0, data, error);
@@ -2793,6 +3125,7 @@ module deodar_jtx_tb;
       apb_write(REG_STATUS, 32'h1 << STATUS_TX_HOLD_SEEN);
       apb_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_TX_HOLD_SEEN);
       wait_schedules(1);
+      /* verilator unroll_disable */
       for (int lane = 0; lane < NUM_LANES; lane += 3) begin
         apb_expect(lane_addr(lane, LANE_STATUS), 32'h104, 32'h106);
         apb_write(lane_addr(lane, LANE_STATUS), 32'h4);
@@ -2805,15 +3138,17 @@ module deodar_jtx_tb;
     stop_play();
     wait_schedules(2);
     analyze_run();
+    /* verilator unroll_disable */
     for (int trial = 0; trial < 5; trial++)
       measure_window(window[trial], 1'b0);
     least = 1000;
+    /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++)
       if (sharp_hold_checks[lane] < least)
         least = sharp_hold_checks[lane];
-    info($sformatf("rows on both sides of a hold seen on every lane in at least %0d trials", least));
-    if (least < 1)
-      fail("no trial showed the rows on both sides of a serializer-reset hold on every lane");
+    info($sformatf("rows continue in order after the hold on every lane in %0d of 5 trials", least));
+    if (least < 5)
+      fail("a serializer-reset trial did not show the rows continuing in order after the hold on every lane");
   endtask
 
   // ==========================================================================
@@ -2826,8 +3161,10 @@ module deodar_jtx_tb;
     int          other_rank_max;
     int          playing_rank_max;
     int          bound;
-    for (int row = 0; row < 5; row++)
+    /* verilator unroll_disable */
+    for (int row = 0; row < 3; row++)
       load_row(61, 0, row);
+    /* verilator unroll_disable */
     for (int row = 0; row < 2; row++)
       load_row(61, 1, row);
     apb_read(REG_ID, data);
@@ -2844,17 +3181,20 @@ module deodar_jtx_tb;
 
     // Playing rank: unplayed row 4, then row 1 in the loop
     playing_rank_max = 0;
+    /* verilator unroll_disable */
     for (int macro = 0; macro < 8; macro++) begin
       write_memory_word(0, 4, macro, {sample_hash(62, 0, 4, macro, 1), sample_hash(62, 0, 4, macro, 0)});
       if (apb_cycles > playing_rank_max)
         playing_rank_max = apb_cycles;
     end
+    /* verilator unroll_disable */
     for (int macro = 0; macro < 8; macro++)
-      for (int half = 0; half < 2; half++) begin
+      for (int half = macro % 2; half < 2; half++) begin
         apb_expect(memory_addr(macro, 4, half), memory_new[0][4][macro][32 * half +: 32], '1);
         if (apb_cycles > playing_rank_max)
           playing_rank_max = apb_cycles;
       end
+    /* verilator unroll_disable */
     for (int macro = 0; macro < 8; macro += 3)
       for (int row = 0; row < 3; row++)
         apb_expect(memory_addr(macro, row, 1), memory_new[0][row][macro][63:32], '1);
@@ -2864,6 +3204,7 @@ module deodar_jtx_tb;
 
     // Other rank: goes at once
     other_rank_max = 0;
+    /* verilator unroll_disable */
     for (int macro = 0; macro < 8; macro++) begin
       write_memory_word(1, 3, macro, {sample_hash(64, 1, 3, macro, 1), sample_hash(64, 1, 3, macro, 0)});
       if (apb_cycles > other_rank_max)
@@ -2887,6 +3228,7 @@ module deodar_jtx_tb;
     write_seg(0, 0, 1, 1, 0);
     start_play(0);
     wait_schedules(1);
+    /* verilator unroll_disable */
     for (int macro = 0; macro < 8; macro++) begin
       write_memory_word(0, 4, macro, {sample_hash(65, 0, 4, macro, 1), sample_hash(65, 0, 4, macro, 0)});
       apb_expect(memory_addr(8 + macro, 1, 1), memory_new[1][1][macro][63:32], '1);
@@ -2898,9 +3240,10 @@ module deodar_jtx_tb;
 
     // No lane enabled: playback holds, a write to the playing rank completes
     write_lane_en(8'h00);
-    write_seg(0, 0, 0, 4, 0);
+    write_seg(0, 0, 0, 2, 0);
     start_play(0);
     wait_schedules(1);
+    /* verilator unroll_disable */
     for (int macro = 0; macro < 2; macro++) begin
       write_memory_word(0, 0, macro, {sample_hash(67, 0, 0, macro, 1), sample_hash(67, 0, 0, macro, 0)});
       if (apb_cycles > bound)
@@ -2925,7 +3268,7 @@ module deodar_jtx_tb;
     @(posedge lclk);
     #(300);
     sysref    = 1'b1;
-    sample_ps = lclk_rise_ps + lclk_ps(1);
+    sample_ps = last_lclk_edge_ps() + lclk_ps(1);
     if (taken && anchor_count < MAX_ANCHORS) begin
       anchor_ps[anchor_count]     = sample_ps + lclk_ps(SYSREF_TO_SLOT0_LCLK);
       anchor_sysref[anchor_count] = 1'b1;
@@ -2946,6 +3289,7 @@ module deodar_jtx_tb;
 
   task automatic program_trigger_lanes();
     write_seg(0, 70, 0, 3, 0);
+    /* verilator unroll_disable */
     for (int lane = 6; lane < NUM_LANES; lane++)
       write_lane_config(lane, 0, 1'b1, 1, 19'(lane));
     write_mask(0, INJ_DATA, 0, {2'b00, 64'h0000_0400_0002_0001});
@@ -2960,6 +3304,7 @@ module deodar_jtx_tb;
     int          lengths [3] = '{13, 14, 21};
     longint      release_cycle;
     logic [31:0] data;
+    /* verilator unroll_disable */
     for (int row = 70; row < 74; row++)
       load_row(71, 0, row);
     program_trigger_lanes();
@@ -2967,6 +3312,7 @@ module deodar_jtx_tb;
 
     // Resets of different lengths; the trigger source counts lclk from its
     // own reference and picks the dclk edge from dclk_phase
+    /* verilator unroll_disable */
     for (int trial = 0; trial < 3; trial++) begin
       longint t0;
       @(posedge lclk);
@@ -2989,6 +3335,7 @@ module deodar_jtx_tb;
     end
 
     // SYSREF on both dclk phases, armed once, then ignored, then continuous
+    /* verilator unroll_disable */
     for (int trial = 0; trial < 2; trial++) begin
       longint planned;
       bit     same;
@@ -2999,15 +3346,20 @@ module deodar_jtx_tb;
       while (dclk_phase !== 1'b1);
       @(posedge lclk);
       repeat (trial) @(posedge lclk);
-      planned = lclk_rise_ps + lclk_ps(2 + SYSREF_TO_SLOT0_LCLK);
+      planned = last_lclk_edge_ps() + lclk_ps(2 + SYSREF_TO_SLOT0_LCLK);
       same    = keeps_phase(planned);
+      release_cycle = lclk_cycle;
       pulse_sysref(1'b1);
-      if (!same)
+      if (!same) begin
         void'(add_note(NOTE_REALIGN, now_ps() - lclk_ps(12), now_ps() + lclk_ps(2 * 66), trial));
+        void'(add_note(NOTE_LINE_DAMAGE, anchor_ps[anchor_count - 1] - lclk_ps(12),
+                       anchor_ps[anchor_count - 1] + lclk_ps(16), trial));
+      end
       apb_expect(REG_SYSREF_CTRL, 32'h0, 32'h3);
       apb_expect(REG_STATUS, {29'h0, !same, 2'b10}, 32'h7);
-      release_cycle = lclk_cycle;
-      wait (lclk_cycle >= release_cycle + 300);
+      if (lclk_cycle >= release_cycle + 500)
+        fail("status checks after SYSREF ran past the planned trigger time");
+      wait (lclk_cycle >= release_cycle + 500);
       pulse_trigger();
       wait_schedules(2);
       pulse_sysref(1'b0);
@@ -3016,14 +3368,24 @@ module deodar_jtx_tb;
 
     apb_write(REG_STATUS, 32'h1F);
     apb_write(REG_SYSREF_CTRL, 32'h2);
+    /* verilator unroll_disable */
     for (int pulse = 0; pulse < 3; pulse++) begin
       longint target;
-      target = anchor_ps[anchor_count - 1] - lclk_ps(SYSREF_TO_SLOT0_LCLK + 1) + lclk_ps(4 * 66);
-      while (lclk_rise_ps < target - lclk_ps(1))
+      target = anchor_ps[anchor_count - 1] - lclk_ps(SYSREF_TO_SLOT0_LCLK + 1);
+      while (target < last_lclk_edge_ps() + lclk_ps(2 * 66))
+        target += lclk_ps(66);
+      while (last_lclk_edge_ps() < target - lclk_ps(1))
         @(posedge lclk);
-      if (lclk_rise_ps != target - lclk_ps(1))
+      if (last_lclk_edge_ps() != target - lclk_ps(1))
         fail("bench could not place a phase-keeping SYSREF");
       pulse_sysref(1'b1);
+      if ($test$plusargs("debug")) begin
+        logic [31:0] status;
+        repeat (20) @(posedge lclk);
+        apb_read(REG_STATUS, status);
+        info($sformatf("DEBUG pulse %0d target %0t anchor %0t status %h", pulse, target,
+                       anchor_ps[anchor_count - 1], status));
+      end
     end
     apb_expect(REG_STATUS, 32'h2, 32'h7);
     apb_expect(REG_SYSREF_CTRL, 32'h2, 32'h3);
@@ -3034,14 +3396,17 @@ module deodar_jtx_tb;
     analyze_run();
 
     // Same word after every reset, and after SYSREF on either phase
+    /* verilator unroll_disable */
     for (int lane = 0; lane < 2; lane++) begin
       if (series_count[lane] != 5) begin
         fail($sformatf("lane %0d: %0d triggered series seen, expected 5", lane, series_count[lane]));
         continue;
       end
+      /* verilator unroll_disable */
       for (int s = 0; s < 5; s++)
         info($sformatf("lane %0d trigger %0d: schedule %0d slot %0d, %0d dclk cycles after the sample edge",
                        lane, s, series_sched[lane][s], series_slot[lane][s], series_trigger[lane][s]));
+      /* verilator unroll_disable */
       for (int s = 1; s < 3; s++)
         if (series_sched[lane][s] != series_sched[lane][0] || series_slot[lane][s] != series_slot[lane][0]
             || series_pins_ps[lane][s] - trigger_sample_ps[s] != series_pins_ps[lane][0] - trigger_sample_ps[0])

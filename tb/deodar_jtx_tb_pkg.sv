@@ -29,27 +29,28 @@ package deodar_jtx_tb_pkg;
 
   // Start of the slot-0 dclk cycle, counted in lclk cycles from the lclk edge
   // that first samples SYSREF high
-  localparam int SYSREF_TO_SLOT0_LCLK   = 8;
+  localparam int SYSREF_TO_SLOT0_LCLK   = 6;
 
-  // dclk cycles from the dclk edge that samples trigger high to the slot of
-  // the first unit that can be injected (-1 when not stated)
-  localparam int TRIGGER_TO_WORD_DCLK   = -1;
-  localparam int TRIGGER_TO_BLOCK_DCLK  = -1;
+  // dclk cycles from the dclk edge that samples trigger high to the start of
+  // the first data slot that can be injected; the block injector starts on
+  // the block of the same word
+  localparam int TRIGGER_TO_WORD_DCLK   = 2;
+  localparam int TRIGGER_TO_BLOCK_DCLK  = 2;
 
   // Slot start to line word 0 of that multiblock at the pins, used only to
   // number multiblocks (any value within 30 lclk cycles of the truth works)
   localparam int SLOT0_TO_LINE_LCLK     = 14;
 
-  // Macro read cycle before the lane input cycle: slots 0 and 1 wait one more
-  // cycle because the stall slot falls between the read and the lane
-  localparam int READ_LEAD_DCLK         = 3;
+  // Macro read edge before the start of the word's slot: slots 0 and 1 wait
+  // one more cycle because the stall slot falls between the read and the lane
+  localparam int READ_LEAD_DCLK         = 2;
 
   // --------------------------------------------------------------------------
   // Limits from the specification
   // --------------------------------------------------------------------------
 
-  localparam real LATENCY_MAX_LCLK      = 22.0;
-  localparam real LATENCY_SPREAD_LCLK   = 1.0;
+  localparam int  LATENCY_MAX_LCLK      = 22;
+  localparam int  LATENCY_SPREAD_LCLK   = 1;
   localparam real WORDS_PER_KCYCLE_GOAL = 969.5;
   localparam int  MEMORY_WAIT_DCLK      = 33;
   localparam int  CFG_ACK_DCLK          = 8;
@@ -110,14 +111,17 @@ package deodar_jtx_tb_pkg;
   localparam int INJ_BLOCK = 2;
 
   function automatic logic [15:0] lane_addr(int lane, logic [15:0] offset);
+    /* verilator no_inline_task */
     return 16'h8000 + 16'(lane * 16'h400) + offset;
   endfunction
 
   function automatic logic [15:0] injector_addr(int kind, logic [15:0] data_offset);
+    /* verilator no_inline_task */
     return (kind == INJ_BLOCK) ? data_offset + 16'h020 : data_offset;
   endfunction
 
   function automatic logic [15:0] memory_addr(int macro, int row, int half);
+    /* verilator no_inline_task */
     return 16'((macro << 11) | (row << 3) | (half << 2));
   endfunction
 
@@ -126,6 +130,7 @@ package deodar_jtx_tb_pkg;
   // --------------------------------------------------------------------------
 
   function automatic logic [11:0] crc12_word(logic [11:0] crc, logic [63:0] word);
+    /* verilator no_inline_task */
     logic feedback;
     for (int i = 0; i < 64; i++) begin
       feedback = word[i] ^ crc[11];
@@ -137,6 +142,7 @@ package deodar_jtx_tb_pkg;
   endfunction
 
   function automatic logic [25:0] fec26_word(logic [25:0] parity, logic [63:0] word);
+    /* verilator no_inline_task */
     logic feedback;
     for (int i = 0; i < 64; i++) begin
       feedback = word[i] ^ parity[25];
@@ -150,6 +156,7 @@ package deodar_jtx_tb_pkg;
   // Bit k of the result is the sync bit of block k
   function automatic logic [31:0] sync_word(int mode, logic [25:0] parity, logic [18:0] cmd,
                                             logic eoemb);
+    /* verilator no_inline_task */
     logic [31:0] sync;
     sync = '0;
     if (mode == 1) begin
@@ -177,6 +184,7 @@ package deodar_jtx_tb_pkg;
 
   // Sync bits that carry the parity of the previous multiblock
   function automatic logic [31:0] parity_bits(int mode);
+    /* verilator no_inline_task */
     if (mode == 1)
       return 32'h03FF_FFFF;
     if (mode == 0)
@@ -185,11 +193,13 @@ package deodar_jtx_tb_pkg;
   endfunction
 
   function automatic logic [63:0] descramble(logic [63:0] word, logic [63:0] previous);
+    /* verilator no_inline_task */
     return word ^ ((word << 39) | (previous >> 25)) ^ ((word << 58) | (previous >> 6));
   endfunction
 
   // Runs x^58 + x^39 + 1 forward over one word; history holds the last word out
   function automatic logic [63:0] scramble(logic [63:0] word, logic [63:0] history);
+    /* verilator no_inline_task */
     logic [127:0] stream;
     stream = {64'h0, history};
     for (int i = 0; i < 64; i++)
@@ -198,35 +208,38 @@ package deodar_jtx_tb_pkg;
   endfunction
 
   function automatic logic header_valid(logic [65:0] block);
+    /* verilator no_inline_task */
     return block[0] ^ block[1];
   endfunction
 
-  // Injector schedule: unit u of a series, returns 1 when injected
+  // Injector schedule: unit u of a series, returns 1 when injected. Bursts
+  // start every PERIOD + 1 units and last BURST + 1, so they overlap when
+  // BURST exceeds PERIOD and the last one runs its full length.
   function automatic bit unit_injected(int u, int period, int burst, int count);
-    int position;
-    int bursts;
-    position = u % (period + 1);
-    bursts   = u / (period + 1);
-    if (count != 0 && bursts >= count)
-      return 0;
-    return position <= ((burst < period) ? burst : period);
+    /* verilator no_inline_task */
+    int last_start;
+    last_start = u / (period + 1);
+    if (count != 0 && last_start >= count)
+      last_start = count - 1;
+    return u - last_start * (period + 1) <= burst;
   endfunction
 
   function automatic bit series_done(int u, int period, int burst, int count);
-    int limit;
+    /* verilator no_inline_task */
     if (count == 0)
       return 0;
-    limit = (count - 1) * (period + 1) + ((burst < period) ? burst : period);
-    return u > limit;
+    return u > (count - 1) * (period + 1) + burst;
   endfunction
 
   function automatic int last_entry_used(int last_entry);
+    /* verilator no_inline_task */
     return (last_entry >= MASK_DEPTH) ? MASK_DEPTH - 1 : last_entry;
   endfunction
 
   // Sample values: every word that the bench loads is non-zero and differs
   // from every other word in the run
   function automatic logic [31:0] sample_hash(int seed, int rank, int row, int macro, int half);
+    /* verilator no_inline_task */
     logic [31:0] value;
     value = 32'(seed) * 32'h9E37_79B9 ^ 32'((rank << 12) | (row << 4) | (macro << 1) | half);
     value = value ^ (value >> 15);

@@ -16,6 +16,7 @@ module jtx_block_builder (
   input  logic [31:0] capture_data,
   input  logic        capture_valid,
   input  logic        capture_high,
+  input  logic        capture_low_valid,
   input  logic        capture_first,
   input  logic        capture_restart,
 
@@ -152,7 +153,9 @@ module jtx_block_builder (
   logic        sync_bit;
   logic        first_half;
 
-  assign first_half = capture_valid && !capture_high;
+  // Own register rather than capture_valid && !capture_high, because it
+  // enables the block injector's counters in the same lclk cycle
+  assign first_half = capture_low_valid;
   assign sync_bit   = capture_first ? sync_compose[0] : sync_shift[0];
 
   always_ff @(posedge lclk) begin

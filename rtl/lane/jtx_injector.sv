@@ -9,33 +9,33 @@ module jtx_injector #(
   parameter bit PREFETCH      = 1'b0,
   parameter int TRIGGER_DELAY = 0
 ) (
-  input  logic             clk,
-  input  logic             reset_n,
-  input  logic             scan_en,
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  scan_en,
 
   // Configuration
-  input  logic             enable,
-  input  logic             triggered,
-  input  logic [4:0]       last_entry,
-  input  logic [15:0]      period,
-  input  logic [15:0]      burst,
-  input  logic [15:0]      count,
+  input  logic                  enable,
+  input  logic                  triggered,
+  input  logic [4:0]            last_entry,
+  input  logic [15:0]           period,
+  input  logic [15:0]           burst,
+  input  logic [15:0]           count,
 
   // Unit timing
-  input  logic             trigger,
-  input  logic             unit_load,
+  input  logic                  trigger,
+  input  logic                  unit_load,
 
   // Mask table access
-  input  logic             commit,
-  input  logic [4:0]       commit_index,
-  input  logic [WIDTH-1:0] commit_entry,
-  input  logic [4:0]       read_index,
-  output logic [WIDTH-1:0] read_entry,
+  input  logic                  commit,
+  input  logic [4:0]            commit_index,
+  input  logic [WIDTH-1:0]      commit_entry,
+  input  logic [MASK_DEPTH-1:0] read_select,
+  output logic [WIDTH-1:0]      read_entry,
 
   // Mask for the unit loaded last, and status
-  output logic [WIDTH-1:0] mask,
-  output logic             running,
-  output logic [15:0]      injected
+  output logic [WIDTH-1:0]      mask,
+  output logic                  running,
+  output logic [15:0]           injected
 );
 
   // ==========================================================================
@@ -66,16 +66,17 @@ module jtx_injector #(
     assign table_entry[k] = value;
   end
 
-  function automatic logic [WIDTH-1:0] select_entry(input logic [4:0] index);
+  // Selects are one-hot, so a read is one AND-OR level with no decoder
+  function automatic logic [WIDTH-1:0] select_entry(input logic [MASK_DEPTH-1:0] select);
     logic [WIDTH-1:0] result;
     result = '0;
     for (int k = 0; k < MASK_DEPTH; k++) begin
-      result = result | (table_entry[k] & {WIDTH{index == 5'(k)}});
+      result = result | (table_entry[k] & {WIDTH{select[k]}});
     end
     return result;
   endfunction
 
-  assign read_entry = select_entry(read_index);
+  assign read_entry = select_entry(read_select);
 
   // ==========================================================================
   // Trigger alignment
@@ -129,29 +130,31 @@ module jtx_injector #(
   // Series state for the next unit to load
   // ==========================================================================
 
-  logic        start_flag;
-  logic        burst_more;
-  logic [15:0] burst_rest;
-  logic [15:0] period_left;
-  logic        period_end;
-  logic [15:0] bursts_left;
-  logic        bursts_nonzero;
-  logic [4:0]  entry_index;
+  logic                  start_flag;
+  logic                  burst_more;
+  logic [15:0]           burst_rest;
+  logic [15:0]           period_left;
+  logic                  period_end;
+  logic [15:0]           bursts_left;
+  logic                  bursts_nonzero;
+  logic [4:0]            entry_index;
+  logic [MASK_DEPTH-1:0] entry_select;
 
-  logic        enable_rise;
-  logic        series_start;
-  logic        inject_unit;
-  logic        step;
+  logic                  enable_rise;
+  logic                  series_start;
+  logic                  inject_unit;
+  logic                  step;
 
-  logic        burst_more_after;
-  logic [15:0] burst_rest_after;
-  logic [15:0] period_left_after;
-  logic        period_end_after;
-  logic [15:0] bursts_left_after;
-  logic        bursts_nonzero_after;
-  logic        start_after;
-  logic        running_after;
-  logic [4:0]  entry_after;
+  logic                  burst_more_after;
+  logic [15:0]           burst_rest_after;
+  logic [15:0]           period_left_after;
+  logic                  period_end_after;
+  logic [15:0]           bursts_left_after;
+  logic                  bursts_nonzero_after;
+  logic                  start_after;
+  logic                  running_after;
+  logic [4:0]            entry_after;
+  logic [MASK_DEPTH-1:0] entry_select_after;
 
   assign enable_rise  = enable && !enable_previous;
   assign series_start = enable && !running &&
@@ -174,7 +177,9 @@ module jtx_injector #(
   assign running_after        = unlimited || bursts_nonzero_after || burst_more_after;
 
   // Mask entry
-  assign entry_after = (entry_index >= last_index) ? 5'd0 : entry_index + 5'd1;
+  assign entry_after        = (entry_index >= last_index) ? 5'd0 : entry_index + 5'd1;
+  assign entry_select_after = (entry_index >= last_index) ? MASK_DEPTH'(1)
+                                                          : entry_select << 1;
 
   always_ff @(posedge clk) begin
     if (!reset_n || !enable) begin
@@ -215,15 +220,19 @@ module jtx_injector #(
   end
 
   // Back to entry 0 whenever no series runs, so that a prefetched entry is
-  // already valid for the first unit of the next series
+  // already valid for the first unit of the next series. The one-hot copy
+  // drives the table read.
   always_ff @(posedge clk) begin
     if (!reset_n || !enable || series_start) begin
-      entry_index <= '0;
+      entry_index  <= '0;
+      entry_select <= MASK_DEPTH'(1);
     end else if (step) begin
       if (!running_after) begin
-        entry_index <= '0;
+        entry_index  <= '0;
+        entry_select <= MASK_DEPTH'(1);
       end else if (inject_unit) begin
-        entry_index <= entry_after;
+        entry_index  <= entry_after;
+        entry_select <= entry_select_after;
       end
     end
   end
@@ -239,12 +248,12 @@ module jtx_injector #(
     logic [WIDTH-1:0] entry_buffer;
 
     always_ff @(posedge clk) begin
-      entry_buffer <= select_entry(entry_index);
+      entry_buffer <= select_entry(entry_select);
     end
 
     assign current_entry = entry_buffer;
   end else begin : g_direct
-    assign current_entry = select_entry(entry_index);
+    assign current_entry = select_entry(entry_select);
   end
 
   always_ff @(posedge clk) begin
@@ -255,10 +264,22 @@ module jtx_injector #(
     end
   end
 
+  // Counted one cycle after the load to keep the 16-bit increment off the
+  // load enable
+  logic count_unit;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count_unit <= 1'b0;
+    end else begin
+      count_unit <= unit_load && inject_unit;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n || enable_rise) begin
       injected <= '0;
-    end else if (unit_load && inject_unit && injected != 16'hFFFF) begin
+    end else if (count_unit && injected != 16'hFFFF) begin
       injected <= injected + 16'd1;
     end
   end

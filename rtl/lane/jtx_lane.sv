@@ -61,56 +61,68 @@ module jtx_lane #(
   );
 
   // ==========================================================================
+  // lclk reset
+  // ==========================================================================
+
+  // lrst_n comes from a top register with half of the cycle left, too little
+  // to reach every lclk flop, so it is registered once more here
+  logic lclk_reset_n;
+
+  always_ff @(posedge lclk) begin
+    lclk_reset_n <= lrst_n;
+  end
+
+  // ==========================================================================
   // Registers
   // ==========================================================================
 
-  logic        access_valid;
-  logic        access_write;
-  logic [7:0]  access_addr;
-  logic [31:0] access_wdata;
-  logic        forward_valid;
-  logic        forward_write;
-  logic [7:0]  forward_addr;
-  logic [31:0] forward_wdata;
-  logic [31:0] lclk_read_data;
-  logic [31:0] readback_data;
+  logic                  access_valid;
+  logic                  access_write;
+  logic [7:0]            access_addr;
+  logic [31:0]           access_wdata;
+  logic                  forward_valid;
+  logic                  forward_write;
+  logic [7:0]            forward_addr;
+  logic [31:0]           forward_wdata;
+  logic [31:0]           lclk_read_data;
+  logic [31:0]           readback_data;
 
-  logic        scramble_enable;
-  logic        data_enable;
-  logic        data_triggered;
-  logic [4:0]  data_last_entry;
-  logic [15:0] data_period;
-  logic [15:0] data_burst;
-  logic [15:0] data_count;
-  logic        data_commit;
-  logic [4:0]  data_commit_index;
-  logic [63:0] data_commit_entry;
-  logic [4:0]  data_read_index;
-  logic [63:0] data_read_entry;
-  logic        data_running;
-  logic [15:0] data_injected;
+  logic                  scramble_enable;
+  logic                  data_enable;
+  logic                  data_triggered;
+  logic [4:0]            data_last_entry;
+  logic [15:0]           data_period;
+  logic [15:0]           data_burst;
+  logic [15:0]           data_count;
+  logic                  data_commit;
+  logic [4:0]            data_commit_index;
+  logic [63:0]           data_commit_entry;
+  logic [MASK_DEPTH-1:0] data_read_select;
+  logic [63:0]           data_read_entry;
+  logic                  data_running;
+  logic [15:0]           data_injected;
 
-  logic [1:0]  sync_mode;
-  logic [7:0]  emb_length;
-  logic [18:0] command;
-  logic        block_enable;
-  logic        block_triggered;
-  logic [4:0]  block_last_entry;
-  logic [15:0] block_period;
-  logic [15:0] block_burst;
-  logic [15:0] block_count;
-  logic        block_commit;
-  logic [4:0]  block_commit_index;
-  logic [65:0] block_commit_entry;
-  logic [4:0]  block_read_index;
-  logic [65:0] block_read_entry;
-  logic        block_running;
-  logic [15:0] block_injected;
+  logic [1:0]            sync_mode;
+  logic [7:0]            emb_length;
+  logic [18:0]           command;
+  logic                  block_enable;
+  logic                  block_triggered;
+  logic [4:0]            block_last_entry;
+  logic [15:0]           block_period;
+  logic [15:0]           block_burst;
+  logic [15:0]           block_count;
+  logic                  block_commit;
+  logic [4:0]            block_commit_index;
+  logic [65:0]           block_commit_entry;
+  logic [MASK_DEPTH-1:0] block_read_select;
+  logic [65:0]           block_read_entry;
+  logic                  block_running;
+  logic [15:0]           block_injected;
 
-  logic        underflow;
-  logic        read_reset;
-  logic        read_error;
-  logic        read_running;
+  logic                  underflow;
+  logic                  read_reset;
+  logic                  read_error;
+  logic                  read_running;
 
   jtx_lane_regs #(
     .MASK_DEPTH (MASK_DEPTH)
@@ -118,7 +130,7 @@ module jtx_lane #(
     .dclk               (dclk),
     .drst_n             (drst_n),
     .lclk               (lclk),
-    .lrst_n             (lrst_n),
+    .lrst_n             (lclk_reset_n),
     .cfg_req            (cfg_req),
     .cfg_write          (cfg_write),
     .cfg_addr           (cfg_addr),
@@ -145,7 +157,7 @@ module jtx_lane #(
     .data_commit        (data_commit),
     .data_commit_index  (data_commit_index),
     .data_commit_entry  (data_commit_entry),
-    .data_read_index    (data_read_index),
+    .data_read_select   (data_read_select),
     .data_read_entry    (data_read_entry),
     .data_running       (data_running),
     .data_injected      (data_injected),
@@ -165,7 +177,7 @@ module jtx_lane #(
     .block_commit       (block_commit),
     .block_commit_index (block_commit_index),
     .block_commit_entry (block_commit_entry),
-    .block_read_index   (block_read_index),
+    .block_read_select  (block_read_select),
     .block_read_entry   (block_read_entry),
     .block_running      (block_running),
     .block_injected     (block_injected)
@@ -226,7 +238,7 @@ module jtx_lane #(
     .commit       (data_commit),
     .commit_index (data_commit_index),
     .commit_entry (data_commit_entry),
-    .read_index   (data_read_index),
+    .read_select  (data_read_select),
     .read_entry   (data_read_entry),
     .mask         (data_mask),
     .running      (data_running),
@@ -240,35 +252,37 @@ module jtx_lane #(
   logic [31:0] capture_data;
   logic        capture_valid;
   logic        capture_high;
+  logic        capture_low_valid;
   logic        capture_first;
   logic        capture_restart;
 
   jtx_lane_crossing u_crossing (
-    .dclk            (dclk),
-    .drst_n          (drst_n),
-    .lclk            (lclk),
-    .lrst_n          (lrst_n),
-    .align_lclk      (align_lclk),
-    .word_data       (scrambled),
-    .word_mask       (data_mask),
-    .word_valid      (word_valid),
-    .word_first      (word_first),
-    .word_restart    (word_restart),
-    .capture_data    (capture_data),
-    .capture_valid   (capture_valid),
-    .capture_high    (capture_high),
-    .capture_first   (capture_first),
-    .capture_restart (capture_restart),
-    .access_valid    (access_valid),
-    .access_write    (access_write),
-    .access_addr     (access_addr),
-    .access_wdata    (access_wdata),
-    .forward_valid   (forward_valid),
-    .forward_write   (forward_write),
-    .forward_addr    (forward_addr),
-    .forward_wdata   (forward_wdata),
-    .lclk_read_data  (lclk_read_data),
-    .readback_data   (readback_data)
+    .dclk              (dclk),
+    .drst_n            (drst_n),
+    .lclk              (lclk),
+    .lrst_n            (lclk_reset_n),
+    .align_lclk        (align_lclk),
+    .word_data         (scrambled),
+    .word_mask         (data_mask),
+    .word_valid        (word_valid),
+    .word_first        (word_first),
+    .word_restart      (word_restart),
+    .capture_data      (capture_data),
+    .capture_valid     (capture_valid),
+    .capture_high      (capture_high),
+    .capture_low_valid (capture_low_valid),
+    .capture_first     (capture_first),
+    .capture_restart   (capture_restart),
+    .access_valid      (access_valid),
+    .access_write      (access_write),
+    .access_addr       (access_addr),
+    .access_wdata      (access_wdata),
+    .forward_valid     (forward_valid),
+    .forward_write     (forward_write),
+    .forward_addr      (forward_addr),
+    .forward_wdata     (forward_wdata),
+    .lclk_read_data    (lclk_read_data),
+    .readback_data     (readback_data)
   );
 
   // ==========================================================================
@@ -283,21 +297,22 @@ module jtx_lane #(
   logic [31:0] line_word;
 
   jtx_block_builder u_builder (
-    .lclk            (lclk),
-    .lrst_n          (lrst_n),
-    .sync_mode       (sync_mode),
-    .emb_length      (emb_length),
-    .command         (command),
-    .capture_data    (capture_data),
-    .capture_valid   (capture_valid),
-    .capture_high    (capture_high),
-    .capture_first   (capture_first),
-    .capture_restart (capture_restart),
-    .block_mask      (block_mask),
-    .unit_load       (block_unit_load),
-    .block_data      (block_data),
-    .block_valid     (block_valid),
-    .next_first      (next_first)
+    .lclk              (lclk),
+    .lrst_n            (lclk_reset_n),
+    .sync_mode         (sync_mode),
+    .emb_length        (emb_length),
+    .command           (command),
+    .capture_data      (capture_data),
+    .capture_valid     (capture_valid),
+    .capture_high      (capture_high),
+    .capture_low_valid (capture_low_valid),
+    .capture_first     (capture_first),
+    .capture_restart   (capture_restart),
+    .block_mask        (block_mask),
+    .unit_load         (block_unit_load),
+    .block_data        (block_data),
+    .block_valid       (block_valid),
+    .next_first        (next_first)
   );
 
   // The five-cycle trigger delay makes both injectors start on the same word
@@ -308,7 +323,7 @@ module jtx_lane #(
     .TRIGGER_DELAY (5)
   ) u_block_injector (
     .clk          (lclk),
-    .reset_n      (lrst_n),
+    .reset_n      (lclk_reset_n),
     .scan_en      (scan_en),
     .enable       (block_enable),
     .triggered    (block_triggered),
@@ -321,7 +336,7 @@ module jtx_lane #(
     .commit       (block_commit),
     .commit_index (block_commit_index),
     .commit_entry (block_commit_entry),
-    .read_index   (block_read_index),
+    .read_select  (block_read_select),
     .read_entry   (block_read_entry),
     .mask         (block_mask),
     .running      (block_running),
@@ -330,7 +345,7 @@ module jtx_lane #(
 
   jtx_gearbox u_gearbox (
     .lclk        (lclk),
-    .lrst_n      (lrst_n),
+    .lrst_n      (lclk_reset_n),
     .block_data  (block_data),
     .block_valid (block_valid),
     .next_first  (next_first),
@@ -345,7 +360,7 @@ module jtx_lane #(
     .START_LEVEL (2)
   ) u_phase_fifo (
     .lclk         (lclk),
-    .lrst_n       (lrst_n),
+    .lrst_n       (lclk_reset_n),
     .scan_en      (scan_en),
     .write_data   (line_word),
     .txclk        (txclk_root),

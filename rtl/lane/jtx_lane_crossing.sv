@@ -21,6 +21,7 @@ module jtx_lane_crossing (
   output logic [31:0] capture_data,
   output logic        capture_valid,
   output logic        capture_high,
+  output logic        capture_low_valid,
   output logic        capture_first,
   output logic        capture_restart,
 
@@ -93,15 +94,17 @@ module jtx_lane_crossing (
 
   always_ff @(posedge lclk) begin
     if (!lrst_n) begin
-      capture_valid   <= 1'b0;
-      capture_high    <= 1'b0;
-      capture_first   <= 1'b0;
-      capture_restart <= 1'b0;
+      capture_valid     <= 1'b0;
+      capture_high      <= 1'b0;
+      capture_low_valid <= 1'b0;
+      capture_first     <= 1'b0;
+      capture_restart   <= 1'b0;
     end else begin
-      capture_valid   <= launch_valid;
-      capture_high    <= phase;
-      capture_first   <= launch_first && !phase;
-      capture_restart <= launch_restart && !phase;
+      capture_valid     <= launch_valid;
+      capture_high      <= phase;
+      capture_low_valid <= launch_valid && !phase;
+      capture_first     <= launch_first && !phase;
+      capture_restart   <= launch_restart && !phase;
     end
   end
 

@@ -6,70 +6,70 @@
 module jtx_lane_regs #(
   parameter int MASK_DEPTH = 24
 ) (
-  input  logic        dclk,
-  input  logic        drst_n,
-  input  logic        lclk,
-  input  logic        lrst_n,
+  input  logic                  dclk,
+  input  logic                  drst_n,
+  input  logic                  lclk,
+  input  logic                  lrst_n,
 
   // Configuration port (dclk)
-  input  logic        cfg_req,
-  input  logic        cfg_write,
-  input  logic [7:0]  cfg_addr,
-  input  logic [31:0] cfg_wdata,
-  output logic        cfg_ack,
-  output logic [31:0] cfg_rdata,
+  input  logic                  cfg_req,
+  input  logic                  cfg_write,
+  input  logic [7:0]            cfg_addr,
+  input  logic [31:0]           cfg_wdata,
+  output logic                  cfg_ack,
+  output logic [31:0]           cfg_rdata,
 
   // Accepted access (dclk), forwarded access (lclk), read data
-  output logic        access_valid,
-  output logic        access_write,
-  output logic [7:0]  access_addr,
-  output logic [31:0] access_wdata,
-  input  logic        forward_valid,
-  input  logic        forward_write,
-  input  logic [7:0]  forward_addr,
-  input  logic [31:0] forward_wdata,
-  output logic [31:0] lclk_read_data,
-  input  logic [31:0] readback_data,
+  output logic                  access_valid,
+  output logic                  access_write,
+  output logic [7:0]            access_addr,
+  output logic [31:0]           access_wdata,
+  input  logic                  forward_valid,
+  input  logic                  forward_write,
+  input  logic [7:0]            forward_addr,
+  input  logic [31:0]           forward_wdata,
+  output logic [31:0]           lclk_read_data,
+  input  logic [31:0]           readback_data,
 
   // Scrambler and data injector (dclk)
-  output logic        scramble_enable,
-  output logic        data_enable,
-  output logic        data_triggered,
-  output logic [4:0]  data_last_entry,
-  output logic [15:0] data_period,
-  output logic [15:0] data_burst,
-  output logic [15:0] data_count,
-  output logic        data_commit,
-  output logic [4:0]  data_commit_index,
-  output logic [63:0] data_commit_entry,
-  output logic [4:0]  data_read_index,
-  input  logic [63:0] data_read_entry,
-  input  logic        data_running,
-  input  logic [15:0] data_injected,
+  output logic                  scramble_enable,
+  output logic                  data_enable,
+  output logic                  data_triggered,
+  output logic [4:0]            data_last_entry,
+  output logic [15:0]           data_period,
+  output logic [15:0]           data_burst,
+  output logic [15:0]           data_count,
+  output logic                  data_commit,
+  output logic [4:0]            data_commit_index,
+  output logic [63:0]           data_commit_entry,
+  output logic [MASK_DEPTH-1:0] data_read_select,
+  input  logic [63:0]           data_read_entry,
+  input  logic                  data_running,
+  input  logic [15:0]           data_injected,
 
   // Lane status sources
-  input  logic        underflow,
-  input  logic        tx_reset,
-  input  logic        tx_error,
-  input  logic        tx_running,
+  input  logic                  underflow,
+  input  logic                  tx_reset,
+  input  logic                  tx_error,
+  input  logic                  tx_running,
 
   // Block builder and block injector (lclk)
-  output logic [1:0]  sync_mode,
-  output logic [7:0]  emb_length,
-  output logic [18:0] command,
-  output logic        block_enable,
-  output logic        block_triggered,
-  output logic [4:0]  block_last_entry,
-  output logic [15:0] block_period,
-  output logic [15:0] block_burst,
-  output logic [15:0] block_count,
-  output logic        block_commit,
-  output logic [4:0]  block_commit_index,
-  output logic [65:0] block_commit_entry,
-  output logic [4:0]  block_read_index,
-  input  logic [65:0] block_read_entry,
-  input  logic        block_running,
-  input  logic [15:0] block_injected
+  output logic [1:0]            sync_mode,
+  output logic [7:0]            emb_length,
+  output logic [18:0]           command,
+  output logic                  block_enable,
+  output logic                  block_triggered,
+  output logic [4:0]            block_last_entry,
+  output logic [15:0]           block_period,
+  output logic [15:0]           block_burst,
+  output logic [15:0]           block_count,
+  output logic                  block_commit,
+  output logic [4:0]            block_commit_index,
+  output logic [65:0]           block_commit_entry,
+  output logic [MASK_DEPTH-1:0] block_read_select,
+  input  logic [65:0]           block_read_entry,
+  input  logic                  block_running,
+  input  logic [15:0]           block_injected
 );
 
   // ==========================================================================
@@ -178,8 +178,11 @@ module jtx_lane_regs #(
 
   assign local_write        = access_valid && access_write && !access_remote;
   assign data_mask_access   = access_addr[7:6] == 2'b01;
-  assign data_read_index    = access_addr[5:1];
   assign data_entry_present = data_mask_access && access_addr[5:1] < 5'(MASK_DEPTH);
+
+  for (genvar k = 0; k < MASK_DEPTH; k++) begin : g_data_read_select
+    assign data_read_select[k] = access_addr[5:1] == 5'(k);
+  end
 
   always_ff @(posedge dclk) begin
     if (!drst_n) begin
@@ -322,7 +325,6 @@ module jtx_lane_regs #(
 
   assign remote_write        = forward_valid && forward_write;
   assign block_mask_access   = forward_addr[7];
-  assign block_read_index    = forward_addr[6:2];
   assign block_entry_present = block_mask_access && forward_addr[6:2] < 5'(MASK_DEPTH);
 
   // lclk copy of the LANE_CTRL fields that the builder uses
@@ -403,25 +405,23 @@ module jtx_lane_regs #(
   // Remote read data (lclk)
   // ==========================================================================
 
-  // Two stages: entry word and register word, then their OR
+  // Two stages: entry select, word select and register word, then the
+  // selected entry word ORed with the register word
+  logic [1:0]  read_word_index;
   logic [31:0] read_entry_word;
   logic [31:0] read_register_word;
 
   always_ff @(posedge lclk) begin
     if (!lrst_n) begin
-      read_entry_word    <= '0;
+      block_read_select  <= '0;
+      read_word_index    <= '0;
       read_register_word <= '0;
       lclk_read_data     <= '0;
     end else begin
-      read_entry_word <= '0;
-      if (block_entry_present) begin
-        case (forward_addr[1:0])
-          2'd0:    read_entry_word <= block_read_entry[31:0];
-          2'd1:    read_entry_word <= block_read_entry[63:32];
-          2'd2:    read_entry_word <= {30'd0, block_read_entry[65:64]};
-          default: read_entry_word <= '0;
-        endcase
+      for (int k = 0; k < MASK_DEPTH; k++) begin
+        block_read_select[k] <= block_mask_access && forward_addr[6:2] == 5'(k);
       end
+      read_word_index <= forward_addr[1:0];
       case (forward_addr)
         ADDR_LANE_CMD:    read_register_word <= {13'd0, command};
         ADDR_BINJ_CTRL:   read_register_word <= {19'd0, block_last_entry, 6'd0, block_triggered,
@@ -434,6 +434,15 @@ module jtx_lane_regs #(
       endcase
       lclk_read_data <= read_entry_word | read_register_word;
     end
+  end
+
+  always_comb begin
+    case (read_word_index)
+      2'd0:    read_entry_word = block_read_entry[31:0];
+      2'd1:    read_entry_word = block_read_entry[63:32];
+      2'd2:    read_entry_word = {30'd0, block_read_entry[65:64]};
+      default: read_entry_word = '0;
+    endcase
   end
 
 endmodule

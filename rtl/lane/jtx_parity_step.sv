@@ -15,44 +15,47 @@ module jtx_parity_step #(
 
   localparam int TERMS = STATE_WIDTH + DATA_WIDTH;
 
-  // Bit-serial register, data bit 0 first in time
-  function automatic logic [STATE_WIDTH-1:0] serial_step(
-    input logic [STATE_WIDTH-1:0] state,
-    input logic [DATA_WIDTH-1:0]  data
-  );
-    logic                   feedback;
-    logic [STATE_WIDTH-1:0] value;
-    value = state;
-    for (int i = 0; i < DATA_WIDTH; i++) begin
-      feedback = data[i] ^ value[STATE_WIDTH-1];
-      value    = value << 1;
-      if (feedback) begin
-        value = value ^ POLYNOMIAL[STATE_WIDTH-1:0];
+  // ==========================================================================
+  // Tap matrix
+  // ==========================================================================
+
+  // Runs the bit-serial register, data bit 0 first, on sets of inputs
+  // instead of values. Row k lists the state_in and data_in bits whose XOR
+  // is next-state bit k; state bits are terms 0 to STATE_WIDTH-1.
+  function automatic [STATE_WIDTH*TERMS-1:0] tap_matrix(input integer width);
+    reg [STATE_WIDTH*TERMS-1:0] matrix;
+    reg [TERMS-1:0]             feedback;
+    integer                     i;
+    integer                     k;
+    begin
+      matrix = {(STATE_WIDTH*TERMS){1'b0}};
+      for (k = 0; k < width; k = k + 1) begin
+        matrix[k*TERMS+k] = 1'b1;
       end
+      for (i = 0; i < DATA_WIDTH; i = i + 1) begin
+        feedback                = matrix[(width-1)*TERMS +: TERMS];
+        feedback[width+i]       = ~feedback[width+i];
+        for (k = width - 1; k > 0; k = k - 1) begin
+          matrix[k*TERMS +: TERMS] = matrix[(k-1)*TERMS +: TERMS];
+          if (POLYNOMIAL[k]) begin
+            matrix[k*TERMS +: TERMS] = matrix[k*TERMS +: TERMS] ^ feedback;
+          end
+        end
+        matrix[0 +: TERMS] = POLYNOMIAL[0] ? feedback : {TERMS{1'b0}};
+      end
+      tap_matrix = matrix;
     end
-    return value;
   endfunction
 
-  // Response of one next-state bit to every state and data bit
-  function automatic logic [TERMS-1:0] taps_of(input int bit_index);
-    logic [TERMS-1:0]       taps;
-    logic [TERMS-1:0]       unit;
-    logic [STATE_WIDTH-1:0] response;
-    logic [STATE_WIDTH-1:0] select;
-    select = {{(STATE_WIDTH-1){1'b0}}, 1'b1} << bit_index;
-    for (int j = 0; j < TERMS; j++) begin
-      unit     = '0;
-      unit[j]  = 1'b1;
-      response = serial_step(unit[STATE_WIDTH-1:0], unit[TERMS-1:STATE_WIDTH]);
-      taps[j]  = |(response & select);
-    end
-    return taps;
-  endfunction
+  localparam [STATE_WIDTH*TERMS-1:0] TAPS = tap_matrix(STATE_WIDTH);
+
+  // ==========================================================================
+  // Next state
+  // ==========================================================================
 
   // The step is linear, so each next-state bit is one balanced XOR tree
   for (genvar k = 0; k < STATE_WIDTH; k++) begin : g_bit
-    localparam logic [TERMS-1:0] TAPS = taps_of(k);
-    assign state_out[k] = ^(TAPS & {data_in, state_in});
+    assign state_out[k] = ^(TAPS[k*TERMS +: TERMS] & {data_in, state_in});
   end
 
 endmodule

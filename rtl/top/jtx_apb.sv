@@ -66,6 +66,7 @@ module jtx_apb (
   logic        request_write;
   logic [31:0] request_wdata;
   logic        acknowledge_pclk;
+  logic        link_idle_pclk;
   logic        link_up_pclk;
   logic        link_settled;
   logic        irq_pclk;
@@ -80,6 +81,7 @@ module jtx_apb (
   logic        request_idle_seen;
   logic        request_start;
   logic        acknowledge;
+  logic        link_idle;
   logic [31:0] response;
   logic        memory_target;
   logic        lane_target;
@@ -124,6 +126,14 @@ module jtx_apb (
     .clk      (pclk_root),
     .async_in (drst_lclk_n),
     .sync_out (link_up_pclk)
+  );
+
+  // The acknowledge alone does not show an access that the dclk half still
+  // performs for a request withdrawn by the APB reset
+  jtx_sync u_link_idle_sync (
+    .clk      (pclk_root),
+    .async_in (link_idle),
+    .sync_out (link_idle_pclk)
   );
 
   jtx_sync u_irq_sync (
@@ -179,7 +189,7 @@ module jtx_apb (
           pready  <= 1'b1;
           pslverr <= 1'b1;
           prdata  <= 32'd0;
-        end else if (access_phase && !acknowledge_pclk) begin
+        end else if (access_phase && !acknowledge_pclk && link_idle_pclk) begin
           request <= 1'b1;
         end
       end else if (!link_up_pclk) begin
@@ -197,7 +207,7 @@ module jtx_apb (
 
   // Held while the request is up
   always_ff @(posedge pclk_root) begin
-    if (!request && access_phase && !transfer_error && !acknowledge_pclk) begin
+    if (!request && access_phase && !transfer_error && !acknowledge_pclk && link_idle_pclk) begin
       request_address <= paddr[15:2];
       request_write   <= pwrite;
       request_wdata   <= pwdata;
@@ -227,14 +237,17 @@ module jtx_apb (
     if (!drst_top_n) begin
       link_state        <= IDLE;
       acknowledge       <= 1'b0;
+      link_idle         <= 1'b1;
       request_idle_seen <= 1'b0;
     end else begin
       if (!request_dclk)
         request_idle_seen <= 1'b1;
       case (link_state)
         IDLE: begin
-          if (request_start)
+          if (request_start) begin
             link_state <= DECODE;
+            link_idle  <= 1'b0;
+          end
         end
         DECODE: begin
           if (memory_target) begin
@@ -262,11 +275,13 @@ module jtx_apb (
           if (!request_dclk) begin
             link_state  <= IDLE;
             acknowledge <= 1'b0;
+            link_idle   <= 1'b1;
           end
         end
         default: begin
           link_state  <= IDLE;
           acknowledge <= 1'b0;
+          link_idle   <= 1'b1;
         end
       endcase
     end
