@@ -115,23 +115,21 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Scan ports carry no functional data. Outside shift the tester neither drives
-# scan_in nor reads scan_out, and the shift mode times both. Until the chains
-# are stitched, scan_in reaches nothing and scan_out is tied low, so each
-# exception is made only once its paths exist.
+# The tester holds scan_in and ignores scan_out outside shift, where both are
+# timed on tclk. The lanes' views keep their scan arcs without the scan_en
+# condition, so the ports get half-cycle lclk budgets here, with setup cut
+# and hold kept.
 if {![info exists flow_both_modes]} {
-  if {[llength [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only]] > 0} {
-    set_false_path -from [get_ports {scan_in[*]}]
-  }
-  set scan_out_sources 0
-  foreach cell [get_fanin -to [get_ports {scan_out[*]}] -startpoints_only -only_cells] {
-    if {[get_full_name $cell] ne "" && ![string match TIE* [get_property $cell ref_name]]} {
-      incr scan_out_sources
-    }
-  }
-  if {$scan_out_sources > 0} {
-    set_false_path -to [get_ports {scan_out[*]}]
-  }
+  set scan_inputs  [get_ports {scan_in[*]}]
+  set scan_outputs [get_ports {scan_out[*]}]
+  set_input_delay  {*}$lclk_outside -max 447.55 $scan_inputs
+  set_input_delay  {*}$lclk_outside -min 0.0    $scan_inputs
+  set_output_delay {*}$lclk_outside -max 447.55 $scan_outputs
+  set_output_delay {*}$lclk_outside -min 0.0    $scan_outputs
+
+  # Static in functional mode: scan_in never changes and scan_out is not read
+  set_false_path -setup -from $scan_inputs
+  set_false_path -setup -to $scan_outputs
 }
 
 # ----------------------------------------------------------------------------

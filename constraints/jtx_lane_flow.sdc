@@ -21,8 +21,14 @@ source [file join $constraints_dir jtx_lane_func.sdc]
 # ----------------------------------------------------------------------------
 
 # In shift the top drives its test clock into the lane's lclk and dclk pins as
-# well as into tclk, so the shift clock is added on all three.
-create_clock -name tclk -period 10000.0 -waveform {0 5000.0} -add [get_ports {tclk lclk dclk}]
+# well as into tclk, so the shift clock is added on all three. Two clocks on
+# one port stop the tree builder (CTS-0114), so until the tree is built tclk
+# is defined on its own port only.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_clock -name tclk -period 10000.0 -waveform {0 5000.0} -add [get_ports {tclk lclk dclk}]
+} else {
+  create_clock -name tclk -period 10000.0 -waveform {0 5000.0} [get_ports tclk]
+}
 set_clock_uncertainty -setup 300.0 [get_clocks tclk]
 set_clock_uncertainty -hold  8.0   [get_clocks tclk]
 

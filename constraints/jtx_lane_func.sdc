@@ -111,10 +111,10 @@ set_input_delay {*}$lclk_outside -min 0.0   $lclk_inputs
 # Serializer interface
 # ----------------------------------------------------------------------------
 
-# The serializer needs 315 ps at the top's pins against txclk at the top's
-# txclk pin. The lane keeps 50 ps of that for the top's port buffers on txclk
-# and ser_data, so it budgets 365 ps against its own txclk pin.
-set_output_delay -clock txclk -max 365.0 [get_ports {ser_data[*]}]
+# The serializer takes ser_data 315 ps before the next txclk edge at the pin.
+# txclk and ser_data cross the top's port strip together, so the budget is
+# held at the lane's own txclk pin, not at the mean register arrival.
+set_output_delay -clock txclk -max 315.0 [get_ports {ser_data[*]}]
 set_output_delay -clock txclk -min 0.0   [get_ports {ser_data[*]}]
 
 # ----------------------------------------------------------------------------

@@ -12,29 +12,32 @@ TOP_NUM_CORES     ?= 4
 # Lane abstract
 # ------------------------------------------------------------------------------
 # Views of the placed lane: LEF with the M6 north band open, and one Liberty
-# file per corner, each written in a session that has only that corner loaded.
+# file per corner, each written in a session that has only that corner loaded,
+# from the lane's functional SDC.
 LANE_CONFIG       ?= $(DEODAR_ROOT)/flow/jtx_lane/config.mk
 LANE_RESULTS      ?= $(DEODAR_ROOT)/build/flow/jtx_lane/results/asap7/jtx_lane/base
 LANE_PLACED_ODB   ?= $(LANE_RESULTS)/3_place.odb
-LANE_PLACED_SDC   ?= $(LANE_RESULTS)/3_place.sdc
+LANE_VIEW_SDC     ?= $(DEODAR_ROOT)/constraints/jtx_lane_func.sdc
 LANE_ABSTRACT_DIR ?= $(DEODAR_ROOT)/build/flow/lane_abstract
 LANE_ABSTRACT      = $(LANE_ABSTRACT_DIR)/jtx_lane.lef \
                      $(LANE_ABSTRACT_DIR)/jtx_lane_slow.lib \
-                     $(LANE_ABSTRACT_DIR)/jtx_lane_fast.lib
+                     $(LANE_ABSTRACT_DIR)/jtx_lane_fast.lib \
+                     $(LANE_ABSTRACT_DIR)/jtx_lane_typical.lib
 
-# $(1) view, $(2) corners loaded, $(3) log name
+# $(1) view, $(2) corners loaded, $(3) log name. The lane's settings name no
+# typical corner, so its libraries are given here for the typical view.
 lane_abstract_view = \
-	ABSTRACT_VIEW=$(1) ABSTRACT_ODB=$(LANE_PLACED_ODB) ABSTRACT_SDC=$(LANE_PLACED_SDC) ABSTRACT_OUTPUT=$@ \
+	ABSTRACT_VIEW=$(1) ABSTRACT_ODB=$(LANE_PLACED_ODB) ABSTRACT_SDC=$(LANE_VIEW_SDC) ABSTRACT_OUTPUT=$@ \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(LANE_CONFIG) PROJECT_ROOT=$(DEODAR_ROOT) WORK_HOME=$(LANE_ABSTRACT_DIR)/work \
-	  NUM_CORES=$(TOP_NUM_CORES) CORNERS="$(2)" \
+	  NUM_CORES=$(TOP_NUM_CORES) CORNERS="$(2)" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
 	  RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/lane_abstract.tcl RUN_LOG_NAME_STEM=jtx_lane_$(3) run
 
 $(LANE_ABSTRACT_DIR)/jtx_lane.lef: $(LANE_PLACED_ODB) $(DEODAR_ROOT)/flow/deodar_jtx/lane_abstract.tcl
 	mkdir -p $(LANE_ABSTRACT_DIR)
 	$(call lane_abstract_view,lef,slow fast,lef)
 
-$(LANE_ABSTRACT_DIR)/jtx_lane_%.lib: $(LANE_PLACED_ODB) $(LANE_PLACED_SDC) $(DEODAR_ROOT)/flow/deodar_jtx/lane_abstract.tcl
+$(LANE_ABSTRACT_DIR)/jtx_lane_%.lib: $(LANE_PLACED_ODB) $(LANE_VIEW_SDC) $(DEODAR_ROOT)/flow/deodar_jtx/lane_abstract.tcl
 	mkdir -p $(LANE_ABSTRACT_DIR)
 	$(call lane_abstract_view,lib,$*,$*)
 
@@ -71,10 +74,28 @@ deodar_jtx-floorplan: $(LANE_ABSTRACT)
 deodar_jtx-place: $(LANE_ABSTRACT)
 	$(top_flow) place
 
+# The flow's stages depend on every Liberty file, so new lane views would
+# rebuild it from synthesis. Timing views alone change nothing before global
+# placement, which this target starts from.
+.PHONY: deodar_jtx-replace
+deodar_jtx-replace: $(LANE_ABSTRACT)
+	$(top_flow) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
 # Slack per clock, cell count and density, in logs/.../3_place_report.log
 .PHONY: deodar_jtx-place-report
 deodar_jtx-place-report:
 	$(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/place_report.tcl RUN_LOG_NAME_STEM=3_place_report run
+
+# Picture of the placement, coloured by unit
+TOP_PICTURE        = $(TOP_WORK)/deodar_jtx_place.png
+PYTHON_EXE        ?= python3
+
+.PHONY: deodar_jtx-picture
+deodar_jtx-picture:
+	$(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/place_outline.tcl RUN_LOG_NAME_STEM=3_place_outline \
+	  OUTLINE_FILE=$(TOP_WORK)/deodar_jtx_place.txt run
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(DEODAR_ROOT)/flow/deodar_jtx/place_picture.py \
+	  $(TOP_WORK)/deodar_jtx_place.txt $(TOP_PICTURE)
 
 # ------------------------------------------------------------------------------
 # Checks

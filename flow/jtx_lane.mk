@@ -17,10 +17,10 @@ JTX_LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 JTX_LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(JTX_LANE_CONFIG) \
                 WORK_HOME=$(JTX_LANE_WORK) \
-                NUM_CORES=8 \
+                NUM_CORES=6 \
                 DONT_USE_CELLS="$(JTX_LANE_DONT_USE)"
 
-JTX_LANE_OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+JTX_LANE_OPENROAD = openroad -no_init -no_splash -threads 6 -exit
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -64,22 +64,27 @@ JTX_LANE_PLACE_DB := $(JTX_LANE_RESULTS)/3_place.odb
 
 .PHONY: jtx_lane-check jtx_lane-early jtx_lane-report jtx_lane-ci
 
-# Constraints of both sign-off modes' functional SDC and of the flow SDC,
-# supplies and macros of the globally placed lane
+# Constraints of the functional and the flow SDC, supplies, macros and
+# placement of the globally placed lane. Both lists can be overridden to run
+# the check on another database or SDC.
+JTX_LANE_CHECK_DB   ?= $(JTX_LANE_GP_DB)
+JTX_LANE_CHECK_SDCS ?= $(JTX_LANE_ROOT)/constraints/jtx_lane_func.sdc $(JTX_LANE_ROOT)/constraints/jtx_lane_flow.sdc
+
 jtx_lane-check: jtx_lane-global-place
-	@for sdc in jtx_lane_func jtx_lane_flow; do \
-	  $(JTX_LANE_RUN) RUN_SCRIPT=$(JTX_LANE_ROOT)/flow/jtx_lane/check.tcl RUN_LOG_NAME_STEM=check_$$sdc \
-	    JTX_CHECK_DB=$(JTX_LANE_GP_DB) JTX_CHECK_SDC=$(JTX_LANE_ROOT)/constraints/$$sdc.sdc > /dev/null; \
-	  grep "^FAIL" $(JTX_LANE_LOGS)/check_$$sdc.log; \
-	  tail -n 1 $(JTX_LANE_LOGS)/check_$$sdc.log | grep -q "^LANE CHECK PASS" || \
-	    { echo "jtx_lane-check: $$sdc failed, see $(JTX_LANE_LOGS)/check_$$sdc.log"; exit 1; }; \
+	@for sdc in $(JTX_LANE_CHECK_SDCS); do \
+	  stem=check_$$(basename $$sdc .sdc); \
+	  $(JTX_LANE_RUN) RUN_SCRIPT=$(JTX_LANE_ROOT)/flow/jtx_lane/check.tcl RUN_LOG_NAME_STEM=$$stem \
+	    JTX_CHECK_DB=$(JTX_LANE_CHECK_DB) JTX_CHECK_SDC=$$sdc > /dev/null; \
+	  grep "^FAIL" $(JTX_LANE_LOGS)/$$stem.log; \
+	  tail -n 1 $(JTX_LANE_LOGS)/$$stem.log | grep -q "^LANE CHECK PASS" || \
+	    { echo "jtx_lane-check: $$sdc failed, see $(JTX_LANE_LOGS)/$$stem.log"; exit 1; }; \
 	done
 	$(JTX_LANE_ROOT)/flow/jtx_lane/scan_logs.sh $(JTX_LANE_LOGS)
 	@echo "jtx_lane-check: PASS"
 
 # Sign-off's constraint and tap checks in both modes
 jtx_lane-early: jtx_lane-global-place
-	cd $(JTX_LANE_ROOT) && signoff run signoff/jtx_lane.toml --early $(JTX_LANE_GP_DB)
+	cd $(JTX_LANE_ROOT) && signoff run signoff/jtx_lane.toml --early $(JTX_LANE_GP_DB) --out $(JTX_LANE_ROOT)/build/signoff/early_jtx_lane
 
 # Figures and worst paths of the detailed placement, slow corner
 jtx_lane-report: jtx_lane-place
@@ -93,3 +98,15 @@ jtx_lane-ci: jtx_lane-check jtx_lane-early
 .PHONY: jtx_lane-clean
 jtx_lane-clean:
 	rm -rf $(JTX_LANE_WORK)/results $(JTX_LANE_WORK)/logs $(JTX_LANE_WORK)/reports $(JTX_LANE_WORK)/objects
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+JTX_LANE_IMAGE := $(JTX_LANE_WORK)/jtx_lane_placed.png
+
+.PHONY: jtx_lane-image
+jtx_lane-image: jtx_lane-place
+	cd $(JTX_LANE_WORK) && JTX_CHECK_DB=$(JTX_LANE_PLACE_DB) JTX_IMAGE=$(JTX_LANE_IMAGE) \
+	  JTX_IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  $(JTX_LANE_OPENROAD) $(JTX_LANE_ROOT)/flow/jtx_lane/image.tcl

@@ -41,8 +41,77 @@ lib  = { slow = "build/flow/lane_abstract/jtx_lane_slow.lib", fast = "build/flow
 # Scan
 # ----------------------------------------------------------------------------
 
+# In functional mode the scan ports are static: the tester holds scan_in and
+# never samples scan_out. The SDC gives them half an lclk cycle, with setup
+# cut and hold kept, because the lanes' views carry scan arcs without the
+# scan_en condition. The shift budgets are the specification's.
+[[timing.port]]
+name      = ["scan_in"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4475]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.4475]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after placement; the RTL ties the top's scan_out bits low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Shift mode first: there the second stage of every synchronizer is a scan
+# flop whose data input is the chain, so no chain of two stages is left.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn", "txrst_n"]
+modes  = ["shift"]
+reason = "in shift every second synchronizer stage takes the scan chain; the resets are held inactive by the tester while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn", "txrst_n"]
+modes  = ["func"]
+reason = "asynchronous resets at the pins; each enters its own two-stage synchronizer (rst_n u_clock_reset.u_lrst_sync on lclk, presetn u_clock_reset.u_prst_sync on pclk, txrst_n u_clock_reset.u_txrst_sync on dclk and each lane's own on txclk)"
+
+# APB request handshake, pclk to dclk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request"]
+reason = "four-phase request level from pclk into u_apb.u_request_sync on dclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.u_prst_sync.sync_stage2"]
+reason = "synchronized APB reset state from pclk into u_apb.u_pclk_state_sync on dclk, so that the dclk half starts no access while the pclk half is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_wdata"]
+reason = "held from before the request rises until the acknowledge falls; the dclk half takes them on request_start, which follows u_apb.u_request_sync"
+
+# APB acknowledge and returns, dclk and lclk to pclk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.acknowledge"]
+reason = "four-phase acknowledge level from dclk into u_apb.u_acknowledge_sync on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.irq_dclk"]
+reason = "interrupt level from dclk into u_apb.u_irq_sync on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.drst_lclk_n"]
+reason = "link reset state, the lclk source of the dclk reset, into u_apb.u_link_state_sync on pclk; it is defined while dclk is stopped"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.response"]
+reason = "read data held while the acknowledge is up; prdata takes it when u_apb.u_acknowledge_sync shows the acknowledge"

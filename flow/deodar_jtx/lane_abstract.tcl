@@ -24,11 +24,19 @@ if {$view == "lib"} {
 
   # write_timing_model folds the clock port's driving cell into every arc, so
   # the SDC is read with set_driving_cell switched off.
+  #
+  # The view is written from the lane's functional SDC with both test controls
+  # free, and tclk on its own port. The flow SDC adds tclk on the lclk and dclk
+  # ports too, and the view then relates dclk outputs such as in_ready to the
+  # lclk pin, so that the top would time dclk paths in one lclk cycle. At the
+  # top, tclk reaches those pins through the top's own clock muxes.
   rename set_driving_cell set_driving_cell_ignored
   proc set_driving_cell {args} {}
+  set flow_both_modes 1
   read_sdc $::env(ABSTRACT_SDC)
   rename set_driving_cell {}
   rename set_driving_cell_ignored set_driving_cell
+  create_clock -name tclk -period 10000.0 -waveform {0 5000.0} [get_ports tclk]
 
   if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) != ""} {
     source $::env(LAYER_PARASITICS_FILE)

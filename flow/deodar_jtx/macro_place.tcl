@@ -6,9 +6,9 @@
 # ------------------------------------------------------------------------------
 # Floorplan rules
 # ------------------------------------------------------------------------------
-set strip_height       4.05    ;# port-buffer rows along the south edge
+set strip_height       3.78    ;# 14 rows of port buffers along the south edge
 set lane_channel       10.8    ;# between neighbouring lanes, at most 12
-set band_height        15.9    ;# rows between the lane row and the memory row
+set band_height        15.93   ;# 59 rows between the lane row and the memory row
 set ::memory_channel   10.0    ;# between the facing pin edges of a pair
 set crossbar_gap_min   80.0    ;# central gap of the memory row
 set lane_count         8

@@ -47,7 +47,7 @@ add_pdn_connect -grid {top} -layers {M6 M7} -cut_pitch {0.34 0.08}
 # ------------------------------------------------------------------------------
 # The M5 straps cross the memories' M4 supply pins
 define_pdn_grid -name {memory} -voltage_domains {CORE} -macro -cells {fakeram_256x64} \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {2.16 2.16 2.16 2.16}
 add_pdn_connect -grid {memory} -layers {M4 M5}
 
 # ------------------------------------------------------------------------------
@@ -55,5 +55,5 @@ add_pdn_connect -grid {memory} -layers {M4 M5}
 # ------------------------------------------------------------------------------
 # The M7 straps land on the lanes' M6 supply pins
 define_pdn_grid -name {lane} -voltage_domains {CORE} -macro -cells {jtx_lane} \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {2.16 2.16 2.16 2.16}
 add_pdn_connect -grid {lane} -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -44,7 +44,7 @@ set written [file join $::env(OBJECTS_DIR) check_written.sdc]
 write_sdc -no_timestamp $written
 set stream [open $written]
 set async_ports {}
-foreach line [split [read $stream] "\n"] {
+foreach line [split [string map {"\\\n" " "} [read $stream]] "\n"] {
   if {[regexp {^set_max_delay .*-from \[get_ports \{?([^\]\}]+)\}?\]} $line -> names]} {
     lappend async_ports {*}$names
   }
@@ -68,6 +68,11 @@ foreach line [split $setup_log "\n"] {
   if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> kind]} continue
   if {![regexp {^\s+(\S+)$} $line -> name]} continue
   if {[string match "*missing set_input_delay" $kind] && $name in $async_ports} continue
+  if {[string match "*missing set_input_delay" $kind] &&
+      [llength [get_fanout -from [get_ports $name] -endpoints_only]] == 0} {
+    puts "Input $name drives no endpoint yet"
+    continue
+  }
   if {[string match "*unconstrained endpoint*" $kind] && [dict exists $async_endpoints $name]} continue
   fail "check_setup, $kind: $name"
 }
@@ -144,9 +149,37 @@ foreach first $macros {
 puts "Macros: [llength $macros]"
 
 # ----------------------------------------------------------------------------
-# Legal placement, once detailed placement has run
+# Placement
 # ----------------------------------------------------------------------------
 
+# Every cell is placed and centred inside the core, from global placement
+# on. The global placer may leave an edge cell overhanging the core until
+# legalization, so only its centre is held to it.
+set unplaced 0
+set outside 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {![$inst isPlaced]} {
+    incr unplaced
+    if {$unplaced <= 10} { puts "Unplaced cell [$inst getName]" }
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x < [$core xMin] || $y < [$core yMin] || $x > [$core xMax] || $y > [$core yMax]} {
+    incr outside
+    if {$outside <= 10} { puts "Cell [$inst getName] lies outside the core" }
+  }
+}
+if {$unplaced > 0} {
+  fail "$unplaced cells are not placed"
+}
+if {$outside > 0} {
+  fail "$outside cells lie outside the core"
+}
+
+# Legal rows and overlaps, once detailed placement has run
 if {[env_var_equals JTX_CHECK_LEGAL 1]} {
   if {[catch {check_placement -verbose} message]} {
     fail "placement: $message"

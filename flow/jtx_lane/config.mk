@@ -57,11 +57,12 @@ export ABC_CLOCK_PERIOD_IN_PS  = 895.1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core from the synthesized area, with room for scan, at 56% utilization
+# Core from the area of the scan netlist at 56% utilization
 export LANE_UTILIZATION_PCT  = 56
-export LANE_SCAN_ALLOWANCE   = 12
 export LANE_CORE_MARGIN      = 1.08
 
+export SCAN_SWAP_TCL         = $(COMMON_FLOW)/scan_swap.tcl
+export SCAN_STITCH_TCL       = $(COMMON_FLOW)/scan_stitch.tcl
 export PRE_FLOORPLAN_TCL     = $(LANE_FLOW)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL    = $(LANE_FLOW)/floorplan.tcl
 export PDN_TCL               = $(LANE_FLOW)/pdn.tcl
@@ -84,8 +85,9 @@ export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/release_bands.tcl
 # channels, so its repair stays virtual. The resize step repairs for real.
 export GPL_KEEP_OVERFLOW     = 0
 
-# Repair buffers onto the supplies
-export POST_RESIZE_TCL       = $(COMMON_FLOW)/global_connect.tcl
+# Setup repair before legalization, so that placement is judged on
+# repaired logic, then the new buffers onto the supplies
+export POST_RESIZE_TCL       = $(LANE_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/global_connect.tcl
 export PLACE_DENSITY         = 0.62
 export SKIP_REPORT_METRICS   = 1

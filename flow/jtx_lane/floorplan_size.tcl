@@ -1,9 +1,14 @@
 # ============================================================================
 # floorplan_size.tcl
-# Lane die and core from the synthesized area
+# Scan flops, then die and core from their area
 # ============================================================================
 
-# Synthesized cell area
+# Scan flops
+# The swap comes before the core is sized, so that the core holds the scan
+# netlist at the target utilization.
+source $::env(SCAN_SWAP_TCL)
+
+# Cell area
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -13,11 +18,8 @@ foreach inst [$block getInsts] {
 }
 
 # Core area
-# Scan flops are larger than the plain ones, so the core is sized for the
-# synthesized area plus the scan allowance at the target utilization.
 set utilization [expr {$::env(LANE_UTILIZATION_PCT) / 100.0}]
-set scan_factor [expr {1.0 + $::env(LANE_SCAN_ALLOWANCE) / 100.0}]
-set core_area [expr {$cell_area * $scan_factor / $utilization}]
+set core_area [expr {$cell_area / $utilization}]
 
 # Die outline, 1:2
 # The width is a multiple of 0.27 um, so that the height (twice the width)

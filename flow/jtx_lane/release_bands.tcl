@@ -1,6 +1,6 @@
 # ============================================================================
 # release_bands.tcl
-# Placement bands released after global placement
+# Bands released and scan stitched after global placement
 # ============================================================================
 
 # The bands have done their work once the cells are placed. Released here,
@@ -22,5 +22,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Port buffers onto the supplies
+# Scan chains
+# Chains are stitched by location once the cells have their places, so the
+# lockup latches and the new chain nets join the resize step's repair.
+source $::env(SCAN_STITCH_TCL)
+
+# Port buffers and lockup latches onto the supplies
 global_connect

@@ -55,9 +55,11 @@ puts $report [format "slvt_pct        %.1f" [expr {100.0 * $slvt / $cells}]]
 # ----------------------------------------------------------------------------
 
 # Worst slack over all paths of the group, and over register-to-register
-# paths alone, which leave out the port budgets.
+# paths alone, which leave out the port budgets. Clock-gate enables form
+# their own group, and crossing bounds are in the path delay group. A group
+# name is passed as a one-element list, since OpenSTA splits "path delay".
 proc group_slack {group args} {
-  set paths [find_timing_paths -path_group $group -corner slow -sort_by_slack \
+  set paths [find_timing_paths -path_group [list $group] -corner slow -sort_by_slack \
     -group_path_count 100000 -endpoint_path_count 1 {*}$args]
   set worst ""
   set tns 0.0
@@ -75,11 +77,12 @@ proc group_slack {group args} {
 
 puts $report ""
 puts $report [format "%-12s %10s %10s %10s %14s %10s" group wns_ps tns_ps violations reg_wns_ps reg_viol]
-foreach group {lclk dclk txclk {path delay}} {
+foreach group {lclk dclk txclk {gated clock} {path delay}} {
   lassign [group_slack $group] wns tns violations
   lassign [group_slack $group -from [all_registers] -to [all_registers]] reg_wns reg_tns reg_violations
-  puts $report [format "%-12s %10.1f %10.1f %10d %14s %10d" [string map {" " _} $group] $wns $tns $violations \
-    [expr {$reg_wns eq "" ? "-" : [format %.1f $reg_wns]}] $reg_violations]
+  puts $report [format "%-12s %10s %10.1f %10d %14s %10d" [string map {" " _} $group] \
+    [expr {$wns eq "" ? "none" : [format %.1f $wns]}] $tns $violations \
+    [expr {$reg_wns eq "" ? "none" : [format %.1f $reg_wns]}] $reg_violations]
 }
 close $report
 
@@ -93,5 +96,9 @@ foreach group {lclk dclk txclk} {
     -fields {fanout capacitance slew} -digits 1
   report_checks -path_delay max -path_group $group -corner slow -group_path_count 5 \
     -from [all_registers] -to [all_registers] -fields {fanout capacitance slew} -digits 1
+}
+foreach group {{gated clock} {path delay}} {
+  report_checks -path_delay max -path_group [list $group] -corner slow -group_path_count 3 \
+    -fields {fanout capacitance slew} -digits 1
 }
 utl::redirectFileEnd
