@@ -3,16 +3,25 @@
 # Deodar-JTX build, test and sign-off targets
 # ============================================================================
 
-SHELL      := /bin/bash
-ROOT       := $(abspath .)
-FLOW_HOME  ?= /opt/orfs/flow
-PYTHON     ?= python3
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+ROOT        := $(abspath .)
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON      ?= python3
 
 include flow/jtx_lane.mk
 include flow/deodar_jtx.mk
 
+CI_WORK     := $(ROOT)/build/ci_work
+SIGNOFF_OUT := $(ROOT)/build/signoff
+
+# Cores for each sign-off run, all by default
+SIGNOFF_JOBS ?=
+SIGNOFF      := signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 .PHONY: all ci lock function function-lane function-top model-test model-cases \
-        docs early check-floorplan place signoff clean
+        docs docs-selftest early early-lane early-top place mutants clean \
+        check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-selftest
 
 all: place
 
@@ -26,8 +35,26 @@ model-test:
 model-cases:
 	$(PYTHON) model/gen_cases.py tests/cases
 
+DOCUMENTS := $(wildcard doc/*.rst runs/*.rst)
+
 docs:
-	$(PYTHON) scripts/check_docs.py doc/*.rst
+	$(PYTHON) scripts/check_docs.py $(DOCUMENTS)
+
+# Each bad document must be rejected by the parser, not by a crash
+DOCS_BAD_CASES := $(wildcard tests/cases/docs_*.rst)
+
+docs-selftest:
+	@mkdir -p $(CI_WORK)/selftest
+	@test -n "$(DOCS_BAD_CASES)" || { echo "docs-selftest: no bad documents in tests/cases"; exit 1; }
+	@for document in $(DOCS_BAD_CASES); do \
+	  log=$(CI_WORK)/selftest/$$(basename $$document .rst).log; \
+	  if $(PYTHON) scripts/check_docs.py $$document > $$log 2>&1; then \
+	    echo "docs-selftest: $$document was accepted"; exit 1; \
+	  fi; \
+	  grep -q "^check_docs: 0 of 1 documents parse cleanly" $$log || \
+	    { echo "docs-selftest: $$document did not fail cleanly, see $$log"; exit 1; }; \
+	  echo "docs-selftest: $$document rejected: $$(grep -m 1 -o '(\(WARNING\|ERROR\|SEVERE\)/[0-9]) .*' $$log)"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used while working
@@ -36,15 +63,19 @@ docs:
 lock:
 	signoff lock
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS := lock,design,bench
 
 function-top:
-	signoff run signoff/deodar_jtx.toml --only $(FUNCTION_CHECKS) --out build/signoff/function_deodar_jtx
+	$(SIGNOFF) signoff/deodar_jtx.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_deodar_jtx
 
 function-lane:
-	signoff run signoff/jtx_lane.toml --only $(FUNCTION_CHECKS) --out build/signoff/function_jtx_lane
+	$(SIGNOFF) signoff/jtx_lane.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_jtx_lane
 
 function: function-top function-lane
+
+# The top's bench holds every lane where it stands, so one draw covers both levels
+mutants:
+	$(SIGNOFF) signoff/deodar_jtx.toml --only mutants --out $(SIGNOFF_OUT)/mutants_deodar_jtx
 
 # ----------------------------------------------------------------------------
 # Flow to placement and early checks
@@ -52,16 +83,144 @@ function: function-top function-lane
 
 place: jtx_lane-place deodar_jtx-place
 
-early: jtx_lane-early deodar_jtx-early
+early-lane: jtx_lane-global-place
+	$(SIGNOFF) signoff/jtx_lane.toml --early $(JTX_LANE_GP_DB) --out $(SIGNOFF_OUT)/early_jtx_lane
 
+early-top: jtx_lane-place deodar_jtx-netlist
+	$(SIGNOFF) signoff/deodar_jtx.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/early_deodar_jtx
+
+early: early-lane early-top
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan rules
+# ----------------------------------------------------------------------------
+
+# The verdict is read from the last line as well as the exit status, so that
+# a crash of openroad after its output fails too.
+CHECK_FLOORPLAN = openroad -no_init -no_splash -threads 1 -exit $(ROOT)/scripts/check_floorplan.tcl
+
+define check_floorplan_run
+	$(1) $(CHECK_FLOORPLAN) > $(2) 2>&1 || { cat $(2); echo "check-floorplan: failed, see $(2)"; exit 1; }
+	@cat $(2)
+	@grep -q "^CHECK_FLOORPLAN PASS" <(tail -n 1 $(2)) || { echo "check-floorplan: no verdict in $(2)"; exit 1; }
+endef
+
+# Both levels in full, on their detailed placement
 check-floorplan: jtx_lane-place deodar_jtx-place
-	$(MAKE) deodar_jtx-check-floorplan
+	@mkdir -p $(CI_WORK)
+	$(call check_floorplan_run,CHECK_LEVELS="lane top" CHECK_TOP_STAGE=placed \
+	  CHECK_LANE_ODB=$(JTX_LANE_PLACE_DB) CHECK_LANE_CONFIG=$(JTX_LANE_CONFIG) \
+	  CHECK_TOP_ODB=$(TOP_RESULTS)/3_place.odb CHECK_TOP_CONFIG=$(ROOT)/flow/deodar_jtx/config.mk,\
+	  $(CI_WORK)/check_floorplan.log)
+
+# The lane as CI places it first, then the placed lane with the top's floorplan
+check-floorplan-lane: jtx_lane-global-place
+	@mkdir -p $(CI_WORK)
+	$(call check_floorplan_run,CHECK_LEVELS=lane \
+	  CHECK_LANE_ODB=$(JTX_LANE_GP_DB) CHECK_LANE_CONFIG=$(JTX_LANE_CONFIG),\
+	  $(CI_WORK)/check_floorplan_lane.log)
+
+check-floorplan-top: jtx_lane-place deodar_jtx-floorplan
+	@mkdir -p $(CI_WORK)
+	$(call check_floorplan_run,CHECK_LEVELS="lane top" CHECK_TOP_STAGE=floorplan \
+	  CHECK_LANE_ODB=$(JTX_LANE_PLACE_DB) CHECK_LANE_CONFIG=$(JTX_LANE_CONFIG) \
+	  CHECK_TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb CHECK_TOP_CONFIG=$(ROOT)/flow/deodar_jtx/config.mk,\
+	  $(CI_WORK)/check_floorplan_top.log)
+
+# Bad inputs, each of which must fail with its own messages: a lane settings
+# file that routes up to M7, a lane database with an M6 strap in the north
+# band and a ser_data register moved north, the same database stitched by the
+# flow's scan steps with one chain cut, a database that does not exist, and a
+# top floorplan with one memory of a pair unmirrored.
+SELFTEST_WORK := $(CI_WORK)/selftest
+
+check-floorplan-selftest: jtx_lane-global-place jtx_lane-place deodar_jtx-floorplan
+	@mkdir -p $(SELFTEST_WORK)
+	@rm -f $(SELFTEST_WORK)/*.odb
+	DAMAGE_INPUT=$(JTX_LANE_GP_DB) DAMAGE_OUTPUT=$(SELFTEST_WORK)/lane_damaged.odb \
+	  openroad -no_init -no_splash -threads 1 -exit tests/cases/floorplan_lane_damage.tcl \
+	  > $(SELFTEST_WORK)/lane_damage.log 2>&1 || { cat $(SELFTEST_WORK)/lane_damage.log; exit 1; }
+	DAMAGE_ROOT=$(ROOT) DAMAGE_INPUT=$(JTX_LANE_GP_DB) DAMAGE_OUTPUT=$(SELFTEST_WORK)/lane_chain_cut.odb \
+	  openroad -no_init -no_splash -threads 1 -exit tests/cases/floorplan_chain_damage.tcl \
+	  > $(SELFTEST_WORK)/chain_damage.log 2>&1 || { cat $(SELFTEST_WORK)/chain_damage.log; exit 1; }
+	DAMAGE_INPUT=$(TOP_RESULTS)/2_floorplan.odb DAMAGE_OUTPUT=$(SELFTEST_WORK)/top_unmirrored.odb \
+	  openroad -no_init -no_splash -threads 1 -exit tests/cases/floorplan_top_damage.tcl \
+	  > $(SELFTEST_WORK)/top_damage.log 2>&1 || { cat $(SELFTEST_WORK)/top_damage.log; exit 1; }
+	@expect() { \
+	  name=$$1; log=$(SELFTEST_WORK)/$$name.log; shift; \
+	  if env "$${environment[@]}" $(CHECK_FLOORPLAN) > $$log 2>&1; then \
+	    echo "check-floorplan-selftest: $$log passed a bad input"; exit 1; \
+	  fi; \
+	  grep -q "^CHECK_FLOORPLAN FAIL" <(tail -n 1 $$log) || \
+	    { cat $$log; echo "check-floorplan-selftest: $$log has no verdict line"; exit 1; }; \
+	  for message in "$$@"; do \
+	    grep -qF -- "$$message" <(grep "^check_floorplan: FAIL" $$log) || \
+	      { cat $$log; echo "check-floorplan-selftest: $$log lacks '$$message'"; exit 1; }; \
+	    echo "check-floorplan-selftest: $$name failed as expected: $$message"; \
+	  done; \
+	}; \
+	lane=(CHECK_LEVELS=lane CHECK_LANE_CONFIG=$(JTX_LANE_CONFIG)); \
+	environment=("$${lane[@]}" CHECK_LANE_ODB=$(JTX_LANE_GP_DB) CHECK_LANE_CONFIG=tests/cases/floorplan_lane_m7.mk); \
+	expect lane_m7 "lane: MAX_ROUTING_LAYER is 'M7'"; \
+	environment=("$${lane[@]}" CHECK_LANE_ODB=$(SELFTEST_WORK)/lane_damaged.odb); \
+	expect lane_damaged "lane: 1 M6 supply shapes enter the north band" "lane: 1 of 32 ser_data registers lie more than"; \
+	environment=("$${lane[@]}" CHECK_LANE_ODB=$(SELFTEST_WORK)/lane_chain_cut.odb); \
+	expect lane_chain_cut "lane: the chain from scan_in[0] ends on 0 scan loads" "lane: 3 chains of its own flops, must be 4"; \
+	environment=("$${lane[@]}" CHECK_LANE_ODB=$(SELFTEST_WORK)/missing.odb); \
+	expect lane_missing "cannot run: database $(SELFTEST_WORK)/missing.odb does not exist"; \
+	environment=(CHECK_LEVELS=top CHECK_TOP_STAGE=floorplan CHECK_TOP_ODB=$(SELFTEST_WORK)/top_unmirrored.odb \
+	  CHECK_TOP_CONFIG=$(ROOT)/flow/deodar_jtx/config.mk); \
+	expect top_unmirrored "(rank 0) is in R0, must be mirrored (MY)" "has its pins on the west edge, must face the channel (east)"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: lock model-test docs function jtx_lane-ci deodar_jtx-early
+# The quick checks run first. Then the benches and the flow run side by side
+# as tracks, each step after the one before it in its track, and the first
+# failing step stops every track. Each step's output goes to its own log, and
+# the log of a failing step is printed.
+CI_FIRST  := lock docs docs-selftest model-test
+CI_TRACKS := layout bench_top bench_lane
+
+CI_TRACK_layout     := jtx_lane-synth jtx_lane-floorplan jtx_lane-global-place jtx_lane-check \
+                       check-floorplan-lane early-lane jtx_lane-place jtx_lane-abstract \
+                       deodar_jtx-netlist early-top deodar_jtx-floorplan check-floorplan-top \
+                       check-floorplan-selftest
+CI_TRACK_bench_top  := function-top
+CI_TRACK_bench_lane := function-lane
+
+CI_LOGS := $(CI_WORK)/ci_logs
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	@rm -f $(CI_LOGS)/*.log
+	@set -m; \
+	run_steps() { \
+	  track=$$1; shift; \
+	  for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    log=$(CI_LOGS)/$$step.log; \
+	    if ! $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
+	      tail -n 60 $$log; \
+	      echo "ci: $$track: $$step FAILED after $$(( $$(date +%s) - start )) s, log $$log"; \
+	      return 1; \
+	    fi; \
+	    echo "ci: $$track: $$step passed in $$(( $$(date +%s) - start )) s: $$(tail -n 1 $$log | cut -c 1-120)"; \
+	  done; \
+	}; \
+	run_steps first $(CI_FIRST) || exit 1; \
+	jobs=(); \
+	$(foreach track,$(CI_TRACKS),run_steps $(track) $(CI_TRACK_$(track)) & jobs+=($$!);) \
+	for job in "$${jobs[@]}"; do \
+	  if ! wait -n; then \
+	    for other in "$${jobs[@]}"; do kill -TERM -- -$$other 2>/dev/null; done; \
+	    wait; \
+	    echo "ci: FAIL"; \
+	    exit 1; \
+	  fi; \
+	done; \
+	echo "ci: PASS"
 
 clean:
 	rm -rf build/*

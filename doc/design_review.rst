@@ -2,19 +2,19 @@
 Deodar-JTX design review
 ==========================
 
-1 Findings
-==========
+1 First review
+==============
 
 The plan was reviewed against the requirements before design work began, by working concrete
-cases through it. Every finding below gives the failing case, its severity, the fix that the
-specification now carries, and the bench run, script or flow run that covers it. Sections named
-are those of *Deodar-JTX specification* and *Deodar-JTX interface*.
+cases through it and recomputing its budgets. Each finding gives the failing case, its severity,
+the fix that the specification now carries and the bench run, script or flow run that covers it.
+Sections named are those of *Deodar-JTX specification* and *Deodar-JTX interface*.
 
 The findings of the first review are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 30 17
+   :widths: 5 38 8 31 18
 
    * - No.
      - Failing case
@@ -27,9 +27,9 @@ The findings of the first review are listed below.
        of row r + 1. Forbidding the cycle instead starves the write and PREADY stays low.
      - serious
      - The row address and chip enables follow the next cycle's advance, predicted from the
-       top's schedule copy. The playing rank is idle before every stall slot and an access takes
-       that cycle, within 33 dclk cycles (interface 6.1).
-     - R1_RUN
+       top's schedule copy. The playing rank is idle before every stall slot, and an access
+       takes that cycle, within 33 dclk cycles (interface 6.1).
+     - bench run ``memory``
    * - R2
      - A link reset alone leaves every phase FIFO reading from its old pointer. A pulse of
        8k + 2 lclk cycles gives a latency of 25 cycles, and one of 8k + 1 reads a word about
@@ -38,27 +38,29 @@ The findings of the first review are listed below.
      - The read side is reset by ``txrst_n`` or by the lane's lclk reset synchronized into
        txclk, and starts when the synchronized write pointer is START_LEVEL ahead (interface
        9.6).
-     - R2_RUN
+     - bench runs ``reset_link`` and ``reset_tx``
    * - R3
      - A divider that is never reset leaves dclk unknown in a four-state simulation, so no dclk
        flop is reset and PREADY, ``irq`` and ``in_ready`` stay unknown.
      - serious
-     - The divider toggles through reset and is cleared when the synchronized ``rst_n`` is
-       released. The dclk reset lasts four dclk cycles longer (specification 2.2, 2.3).
-     - R3_RUN
+     - The divider toggles through reset and is cleared after the synchronized ``rst_n`` is
+       released. The dclk reset ends 9 lclk cycles after the lclk reset (specification 2.2,
+       2.3).
+     - four-state reset simulation, RTL and netlist
    * - R4
      - With ``rst_n`` asserted, ``in_ready`` is low and the playback clock gates stay shut, so
        LANE_EN, the row address and the crossbar word survive the reset.
      - serious
-     - Every clock-gate enable is the functional enable OR the domain's reset.
-     - R4_RUN
+     - Every clock-gate enable is the functional enable OR the domain's reset (specification
+       2.3).
+     - bench run ``reset_link``, four-state reset simulation
    * - R5
      - ``trigger`` is timed on dclk, but no port shows the dclk phase, so one trigger hits word k
        after one power-up and word k - 1 after another.
      - serious
      - The output ``dclk_phase`` is 1 in each lclk cycle that ends on a rising dclk edge, with a
-       450 ps output budget.
-     - R5_RUN
+       450 ps output budget (interface 10.3).
+     - bench run ``align_trigger``
    * - R6
      - Balancing every top lclk sink to the lanes puts the divider clock at 595 ps, so dclk
        reaches lane flops at about 1,274 ps against 714 ps, and the top's crossing flops are
@@ -66,73 +68,112 @@ The findings of the first review are listed below.
      - serious
      - The divider stays on the lclk root, out of balancing, and the top's crossing flops get
        paired taps (specification 8.1, 8.3).
-     - R6_RUN
+     - clock tree run of the top, insertion and crossing-pair report
    * - R7
      - A lane whose pins see lclk at 240 ps and dclk at 420 ps meets every insertion and skew
        budget, yet its crossing flops end 120 ps apart against a limit of 100 ps.
      - serious
      - The top holds the dclk-to-lclk offset at every lane's pins to 120 +/- 15 ps, and the lane
-       closes its crossing pairs to 85 ps with source latencies for each corner.
-     - R7_RUN
+       closes its crossing pairs to 85 ps with source latencies for each corner (specification
+       8.2, 8.3).
+     - flat timing of the crossing pairs across the hierarchy, every corner
    * - R8
      - With no lane enabled, playback reads the playing rank in every cycle, so a sample write
        to that rank never finds an idle cycle and the APB bus hangs.
      - minor
-     - Playback holds while no lane is enabled.
-     - R8_RUN
+     - Playback holds while no lane is enabled (specification 4.3).
+     - bench run ``memory``
    * - R9
      - The crossbar-to-lane rule names output 1.5 for N = 3.
      - minor
-     - Output N feeds lane N / 2 rounded down, in the low half for even N.
-     - R9_RUN
+     - Output N feeds lane N / 2 rounded down, in the low half for even N (specification 4.1).
+     - bench run ``crossbar``
    * - R10
      - The latency budget leaves out the stall slot and the gearbox wait, so the worst sample
        takes 21 to 22 cycles, not 19.
      - minor
      - The specification derives the minimum and the maximum (specification 6).
-     - R10_RUN
+     - bench run ``workload``, worst and best word over whole schedules on every lane
    * - R11
      - The lane's north band has no M6 strap and is fed through M5 alone.
      - minor
-     - The M5 straps in the band are sized for its current.
-     - R11_RUN
+     - The M5 straps are sized for the band's current (specification 9).
+     - IR-drop run of the lane
 
-The changed architecture was reviewed again. Its findings are listed below.
+2 Second review
+===============
+
+The plan as changed by the first review was reviewed again in the same way. Its findings are
+listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 30 17
+   :widths: 5 33 8 30 12 12
 
    * - No.
      - Failing case
      - Severity
      - Fix
+     - Status
      - Covered by
    * - S1
-     - When SYSREF arrives on the lclk edge that is not a rising dclk edge, the delay from SYSREF
-       to the multiblock start changes by one lclk cycle from one reset to the next.
+     - The divider phase after reset is set by the release of the synchronized ``rst_n``. An
+       lclk-timed SYSREF that falls on the other phase is taken one lclk cycle later, so the
+       delay from SYSREF to the multiblock start moves by one cycle from one reset to the next.
      - serious
-     - The divider holds for one lclk cycle, so the alignment takes effect at a fixed delay from
-       SYSREF (interface 10.2).
-     - S1_RUN
+     - When an armed SYSREF edge arrives on the wrong dclk phase, the divider holds for one extra
+       lclk cycle. The alignment then takes effect 6 lclk cycles after the edge is sampled on
+       either phase, and ``dclk_phase`` and the lanes' strobes follow the held divider
+       (specification 4.4, interface 10.2).
+     - fixed
+     - bench run ``align_trigger``
    * - S2
-     - A reset of ``presetn`` alone leaves the two halves of the APB handshake out of step.
+     - A reset of ``presetn`` alone leaves the two halves of the APB request and acknowledge
+       handshake out of step. The dclk half sees a false access at address 0, and a later read
+       ends at once with the wrong data.
      - serious
-     - A four-phase handshake, with each half's reset synchronized into the other. No access
-       starts until both halves are idle, and PSLVERR ends every access while the link domain is
-       in reset (interface 11.1, 11.2).
-     - S2_RUN
+     - Each half's reset is synchronized into the other half, so request and acknowledge restart
+       together. No access starts until both halves are idle. After a link reset accesses end
+       with PSLVERR until then. After an APB reset the first access waits for the dclk half to
+       be idle and then completes (interface 4.1, 11.1, 11.2).
+     - open. An access that ``presetn`` cuts while its macro is busy is still acknowledged after
+       the release, and the pclk half takes that acknowledge for the next access, which returns
+       the old access's data.
+     - bench run ``reset_apb``
    * - S3
-     - A reset of ``txrst_n`` alone during playback skips sample rows.
+     - A reset of ``txrst_n`` alone during playback loses sample rows, because the row address
+       and the macro enables follow the top's own schedule while the lanes' data is discarded.
      - serious
-     - The top synchronizes ``txrst_n`` into dclk and holds playback while it is asserted and
-       for 8 dclk cycles after. Words already in the lanes are lost with the FIFO contents
-       (interface 11.3).
-     - S3_RUN
+     - The top synchronizes ``txrst_n`` into dclk once and holds the row address, the macro
+       enables, the advance enable and every lane's ``in_valid`` while it is asserted and for 8
+       dclk cycles after. The row in flight is not dropped (specification 2.4, interface 11.3).
+     - fixed
+     - bench run ``reset_tx``
    * - S4
-     - The top's IR-drop analysis has no load for the eight lanes, so the drop that lane current
-       causes in the top grid is not counted.
+     - The top's IR-drop run has no load for the eight lanes, so the drop that lane current
+       causes in the top grid is not counted against the top's share.
      - serious
-     - The top's IR run loads each lane's M6 supply pins with that lane's power from its own
-       sign-off (specification 9).
-     - not yet covered, because the flow has not reached IR analysis
+     - Each lane's power from its own sign-off under the sustained workload is applied as a load
+       at that lane's M6 supply pins in the top's IR run. The run fails if any lane has no load
+       (specification 9, 12).
+     - not built, because the flow has not reached IR analysis
+     - top IR-drop run, first full pass
+
+3 Coverage status
+=================
+
+A finding is closed only when the run that covers it has passed. The state of each covering run
+is listed below.
+
+======================================================  ==========================================
+Cover                                                   State
+======================================================  ==========================================
+bench runs ``memory``, ``reset_link``, ``reset_tx``     not run yet
+bench run ``reset_apb``                                 fails on the S2 case above
+bench run ``align_trigger``                             not run yet
+bench runs ``crossbar``, ``workload``                   not run yet
+four-state reset simulation                             not run yet
+clock tree run of the top, crossing-pair report         not run yet, the top has not reached CTS
+flat timing of the crossing pairs                       not run yet, the top has not reached CTS
+IR-drop runs of the lane and of the top                 not run yet, no level has been routed
+======================================================  ==========================================

@@ -39,7 +39,7 @@ pready, pslverr                     1      out  pclk, 5.0 ns output             
 prdata                              32     out  pclk, 5.0 ns output                       north
 irq                                 1      out  pclk, 5.0 ns output                       north
 tclk                                1      in   scan shift clock, 100 MHz                 north
-test_mode, scan_en                  1      in   static in func, 1 in shift                north
+test_mode, scan_en                  1      in   0 in func, 1 in shift                     north
 scan_in                             36     in   tclk                                      north
 scan_out                            36     out  tclk                                      north
 txclk0 to txclk7                    1      in   serializer clocks, 1,117.19 MHz           south
@@ -75,7 +75,7 @@ cfg_req         1      in   dclk, register access request
 cfg_write       1      in   dclk, 1 for a write
 cfg_addr        8      in   dclk, word address in the lane window (``paddr[9:2]``)
 cfg_wdata       32     in   dclk, write data
-cfg_ack         1      out  dclk, one-cycle strobe at most 8 dclk cycles after ``cfg_req``
+cfg_ack         1      out  dclk, one-cycle strobe 2 or 5 dclk cycles after ``cfg_req``
 cfg_rdata       32     out  dclk, read data with ``cfg_ack``, 0 otherwise
 align_dclk      1      in   dclk strobe of an alignment event
 align_lclk      1      in   lclk strobe of the same event
@@ -90,10 +90,15 @@ A word is taken at the end of a dclk cycle in which ``in_valid`` and ``in_ready`
 word offered while ``in_ready`` is 0 is not taken, and the top never offers one. ``cfg_req`` is
 high for one dclk cycle, and ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are held from that
 cycle until ``cfg_ack``. The top issues no new request before ``cfg_ack`` and has no time-out.
+``cfg_ack`` comes 2 dclk cycles after ``cfg_req`` for a register held in dclk (LANE_CTRL,
+LANE_STATUS, DINJ_* and the data masks) and 5 cycles after it for a register held in lclk
+(LANE_CMD, BINJ_* and the block masks), for a read and a write alike. A lane takes one access for
+each rising edge of ``cfg_req`` and ignores ``cfg_req`` while ``drst_n`` is asserted.
 
 The lane's port budgets are listed below. They are counted at the slow corner from the mean
-clock arrival at the lane's registers, and ``ser_data`` from the lane's own ``txclk`` pin, which
-leaves 50 ps of the top's 315 ps for the top's port buffers.
+clock arrival at the lane's registers. The ``ser_data`` budget is counted from the lane's own
+``txclk`` pin and equals the top's 315 ps, because ``txclk`` and ``ser_data`` cross the top's port
+strip together.
 
 =======================================================  ==========  ==========
 Ports                                                    Direction   Budget (ps)
@@ -103,7 +108,7 @@ cfg_req, cfg_write, cfg_addr, cfg_wdata                  in          1,074 on dc
 align_dclk, trigger_dclk, drst_n                         in          1,074 on dclk
 in_ready, cfg_ack, cfg_rdata                             out         1,253 on dclk
 align_lclk, trigger_lclk, lrst_n                         in          448 on lclk
-ser_data                                                 out         365 on txclk
+ser_data                                                 out         315 on txclk
 scan_in, scan_en                                         in          3,000 on tclk
 scan_out                                                 out         3,000 on tclk
 =======================================================  ==========  ==========
@@ -127,21 +132,30 @@ level, with address and data held, only while it sees the acknowledge low. The d
 performs the access and raises the acknowledge with the read data. The pclk half completes the
 transfer (PREADY) when it sees the acknowledge high and drops its request, and the dclk half
 drops the acknowledge when it sees the request low. Each level crosses through a ``jtx_sync``.
-PREADY therefore stays low for several pclk cycles in every access. The length of the access
-phase is listed below as measured in the RTL simulation at 100 MHz.
+PREADY therefore stays low for several pclk cycles in every access.
 
-==================================================  ========================
-Access                                              Access-phase pclk cycles
-==================================================  ========================
-error response (section 4.2)                        2
-top register                                        5
-sample memory, macro idle                           6
-sample memory, playing rank                         up to 6 more (33 dclk)
-lane register, acknowledged 7 dclk after cfg_req    7
-==================================================  ========================
+When it is idle, the dclk half takes a request at the third dclk edge after the request rises.
+The acknowledge rises the number of dclk cycles listed below after that edge, and PREADY rises at
+the third pclk edge after the acknowledge. The table also gives the resulting length of the access
+phase at 100 MHz.
 
-The synchronizers can add one pclk cycle to any of these. A new access also waits until the
-acknowledge of the previous one has fallen.
+===============================================  ===========  ========================
+Access                                           dclk cycles  Access phase (pclk)
+===============================================  ===========  ========================
+error response (section 4.2)                     none         2
+top register                                     1            5
+sample memory, low-half write                    3            5 or 6
+sample memory, high-half write, macro free       3            5 or 6
+sample memory, read, macro free                  4            6
+lane register held in dclk                       6            6
+lane register held in lclk                       9            6 or 7
+===============================================  ===========  ========================
+
+A sample memory access that finds its macro busy waits for a free cycle, at most 32 dclk cycles on
+the playing rank (section 6.1), which adds up to 6 pclk cycles. Each synchronizer can add one
+cycle of its clock to any of these figures. A new access also waits until the pclk half has seen
+the acknowledge of the previous one fall, which can add one or two pclk cycles to an access that
+follows another at once.
 
 4.2 Errors
 ----------
@@ -154,8 +168,8 @@ Case                                                   Note
 =====================================================  =================================
 write with ``pstrb`` other than 4'b1111                no part of the word is written
 address 0xA100 to 0xFFFF                               unmapped
-link domain in reset, as seen by the pclk half         section 11
-dclk half not yet seen idle after a reset              section 11
+link domain in reset, as seen by the pclk half         section 11.1
+link up, acknowledge not yet seen low after it         section 11.1
 =====================================================  =================================
 
 Unused offsets inside a lane window and inside the top window read 0, ignore writes and end
@@ -289,8 +303,11 @@ crossbar register.
 ================
 
 The lane registers are listed below as offsets in the lane window. The lane decodes ``cfg_addr``
-as the offset divided by 4. Unused offsets, including mask entries with k of MASK_DEPTH or more,
-read 0 and ignore writes. All registers are reset by the link reset.
+as the offset divided by 4. Each mask table has MASK_DEPTH entries, which is 24, so k runs from 0
+to 23. The data masks take offsets 0x100 to 0x1BF and the block masks 0x200 to 0x37F. Unused
+offsets read 0, ignore writes and end without error. These include mask entries with k of 24 to
+31 (0x1C0 to 0x1FF and 0x380 to 0x3FF) and the fourth word (+0xC) of every block mask entry. All
+registers are reset by the link reset.
 
 ============  ============  ========  ============================================================
 Offset        Name          Access    Fields (reset value)
@@ -325,7 +342,11 @@ Bit  Name        Access  Meaning
 
 SH_MODE selects the sync word (section 9.3). SCR_EN turns the scrambler on. EMB_LEN + 1
 multiblocks form an extended multiblock. SH_MODE, CMD and EMB_LEN are taken at the start of each
-multiblock, so a change applies from a whole multiblock.
+multiblock, so a change applies from a whole multiblock. After an EMB_LEN change without an
+alignment event, the extended multiblock count carries on and wraps at the new length, so the
+multiblock that carries the first EoEMB after the change is free. From the second EoEMB after the
+change, EoEMB repeats every EMB_LEN + 1 multiblocks, and the next alignment event fixes its phase
+again (section 9.2).
 
 8 Injectors
 ===========
@@ -341,17 +362,23 @@ trigger strobe (section 10.3). INJECTED counts, and saturates at 0xFFFF, the uni
 since the last 0 to 1 write of ENABLE. RUNNING is 1 while a series runs.
 
 In a series the units are numbered u = 0, 1, 2 and so on. A burst starts at every u that is a
-multiple of PERIOD + 1 and lasts BURST + 1 units, so every unit is injected when BURST is equal
+multiple of PERIOD + 1 and lasts BURST + 1 units. A burst that starts while the previous one
+still runs restarts the count of BURST + 1 units, so every unit is injected when BURST is equal
 to or greater than PERIOD. The units of a burst are XORed with mask entry k. k is 0 at the start
 of a series and advances by one with every injected unit, from LAST_ENTRY back to 0. A
 LAST_ENTRY of MASK_DEPTH or more acts as MASK_DEPTH - 1. COUNT is the number of bursts in a
-series, and 0 means no limit. After COUNT bursts the injector stops. With TRIGGERED at 1 the
+series, and 0 means no limit. The last burst starts at u = (COUNT - 1) x (PERIOD + 1) and runs its
+full length, so the series ends after unit (COUNT - 1) x (PERIOD + 1) + BURST, and the injector
+stops. With TRIGGERED at 1 the
 next trigger then starts a new series with k = 0 and u = 0. With TRIGGERED at 0 it stays stopped
 until ENABLE is written to 0 and back to 1.
 
 A data mask entry is two words and a block mask entry three. The lower words are staged in one
-staging register per table, and the word with the highest offset commits the whole entry at once.
-A read returns the committed entry.
+staging register per table, shared by all entries of that table, and the word with the highest
+offset commits the staged words and itself to the addressed entry at once. The staged words of
+one entry must therefore be written before its committing word, with no staged write to another
+entry of the same table between them. A read returns the committed entry and never the staging
+register.
 
 The data injector acts on the scrambled word, and the scrambler's state keeps the bits before
 injection. The block injector acts on the block as built, behind the CRC-12 and FEC parity. A
@@ -449,10 +476,12 @@ between an alignment event and the next multiblock start, the line bits are unde
 
 The phase FIFO holds eight 32-bit words and is written every lclk cycle. Its read side runs on
 txclk and is in reset while the lane's synchronized ``txrst_n`` or its lclk reset synchronized
-into txclk is asserted. In reset the read pointer follows the synchronized write pointer and
+into txclk is asserted, and for three txclk cycles after, so that the dclk status synchronizer
+sees every reset. In reset the read pointer follows the synchronized write pointer and
 ``ser_data`` is 0. After the release the read side waits until the synchronized write pointer
-minus the read pointer equals START_LEVEL, which is 2. It then reads one word per txclk cycle
-into the ``ser_data`` register and sets TX_RUNNING.
+minus the read pointer reaches START_LEVEL, which is 2. It then reads one word per txclk cycle
+into the ``ser_data`` register and sets TX_RUNNING. A read side that finds the FIFO empty after
+it has started sends 0, sets FIFO_ERR and waits for START_LEVEL again.
 
 10 Alignment, SYSREF and trigger
 ================================
@@ -497,6 +526,12 @@ Let T0 be the rising dclk edge at which the input register first samples ``trigg
 source can time the trigger by ``dclk_phase``, which is 1 in each lclk cycle that ends on a
 rising dclk edge, also through a link reset and a divider hold.
 
+A triggered series of the data injector starts with the word of the first data slot that begins
+at or after T0 + 2 dclk cycles, that is the word that the lane takes at T0 + 3 dclk cycles when
+that slot is not slot 32. The block injector delays ``trigger_lclk`` by 5 lclk cycles, so its
+series starts with the block that carries the same word. Both injectors ignore a trigger while
+their series runs.
+
 10.4 Fixed delays
 -----------------
 
@@ -507,8 +542,8 @@ Delay                                                           Cycles
 ==============================================================  ==================
 E0 to the rising dclk edge that starts slot 0                   6 lclk
 T0 to the start of the ``trigger_dclk`` cycle                   1 dclk
-T0 to the first unit of the data injector                       TRIGGER_WORD
-T0 to the first unit of the block injector                      TRIGGER_BLOCK
+T0 to the start of the first data slot that can be injected     2 dclk
+T0 to the lane's edge that takes the first injected word        3 dclk, or 4 after slot 32
 ==============================================================  ==================
 
 11 Resets at the ports
@@ -518,7 +553,8 @@ T0 to the first unit of the block injector                      TRIGGER_BLOCK
 ---------------
 
 While ``rst_n`` is low, ``in_ready`` and ``ser_data`` are 0 in every lane and all top and lane
-registers return to their reset values. ``dclk_phase`` keeps running. The sample memory keeps its
+registers return to their reset values. Each of these follows ``rst_n`` after the two or three
+cycles of its synchronizer. ``dclk_phase`` keeps running. The sample memory keeps its
 contents. The release is timed from edge r, the third lclk edge that samples ``rst_n`` high, as
 listed below.
 
@@ -543,11 +579,15 @@ occur. ``irq`` is 0 while the pclk half sees the link down.
 11.2 APB reset
 --------------
 
-While ``presetn`` is low, PREADY, PSLVERR, PRDATA and ``irq`` are 0 and no transfer is accepted.
-An access that the dclk half had already started completes, so a write takes effect, and its
-acknowledge is dropped unused. After the release the pclk half raises no request until it sees
-the acknowledge low. An access whose setup phase starts in the first pclk cycle after the release
-completes normally. The link domain, playback and the lanes are not affected.
+From the third pclk edge after ``presetn`` falls to the second after it rises, the pclk half is
+in reset. PREADY, PSLVERR, PRDATA and ``irq`` are 0 and no transfer is accepted, so a master that
+keeps an access waiting sees it accepted after the release. An access that the dclk half had
+already started completes, so a write takes effect, and its acknowledge is dropped unused. The
+dclk half starts no access while it sees the APB domain in reset through its own synchronizer.
+After the release the pclk half raises no request until it sees the acknowledge low. An access
+whose setup phase starts in the first pclk cycle after the release therefore waits until the
+dclk half is idle and then completes normally, never with PSLVERR on account of the reset. The
+link domain, playback and the lanes are not affected.
 
 11.3 Serializer reset
 ---------------------
@@ -577,12 +617,16 @@ that either order can occur and the hardware gives one of the outcomes named.
      - Waits for the idle cycle before the next stall slot, at most 33 dclk cycles. No row is disturbed.
    * - APB access to the idle rank
      - Proceeds at once.
+   * - Low-half sample write to the playing rank
+     - Completes at once, because it fills only the holding register.
+   * - Playback switches rank at a segment boundary while an access waits
+     - The access waits only while its own macro is enabled, so it may proceed at once after the switch, and never waits more than 33 dclk cycles.
    * - Sample write during playback with no lane enabled
      - Playback holds, so the access proceeds at once.
    * - Two low-half writes without a high-half write between them
      - The second replaces the first in the holding register.
    * - Segment entry written while playing
-     - Applies the next time that segment starts.
+     - Applies from the next start of that segment whose entry is read after the write. The entry of the next segment is read as the last row of the current one is issued (section 6.2).
    * - PLAY written to 0 while playing
      - Playback stops at once and the rows in the pipeline are dropped.
    * - XBAR_SEL0, XBAR_SEL1 or CS_EN written while playing
@@ -595,10 +639,20 @@ that either order can occur and the hardware gives one of the outcomes named.
      - Playback holds and continues with the next row when a lane is enabled again.
    * - Mask entry committed while the injector uses the table
      - Every unit uses the whole old or the whole new entry. Which unit is the first to use the new entry is free.
+   * - Staged mask word written for one entry while another entry of the same table is half written
+     - The staged word is replaced, and the next commit writes the latest staged words to the entry that it addresses.
    * - PERIOD, BURST, COUNT or LAST_ENTRY written while RUNNING is 1
-     - The unit from which the new value applies is free.
-   * - Trigger while a series runs
+     - The unit from which the new value applies is free. An entry index above a new LAST_ENTRY returns to 0 at the next injected unit.
+   * - LANE_CTRL or LANE_CMD written while the lane sends
+     - SCR_EN applies from the next word. SH_MODE, CMD and EMB_LEN apply from a whole multiblock.
+   * - Trigger while a series or a burst runs
      - Ignored by the injector. STATUS.TRIGGER_SEEN is set.
+   * - Trigger with TRIGGERED at 0, or with ENABLE at 0
+     - Ignored by the injector. STATUS.TRIGGER_SEEN is set.
+   * - ENABLE written to 1 with TRIGGERED at 1 as a trigger arrives
+     - Free. Either that trigger or the next one starts the series.
+   * - Trigger during the link reset
+     - Ignored. A trigger that is still high when the dclk reset ends is not an edge.
    * - ENABLE written to 0 while a series runs
      - Injection stops from the next unit.
    * - SYSREF with a phase change in mid-traffic
@@ -607,6 +661,10 @@ that either order can occur and the hardware gives one of the outcomes named.
      - No change on the line except the extended multiblock count. SYSREF_TAKEN is set.
    * - ARM written as a SYSREF edge arrives
      - Free. Either that edge or the next one is taken.
+   * - SYSREF edge within 5 lclk cycles after a taken edge
+     - Ignored.
+   * - SYSREF edge during the link reset
+     - Ignored. ARM and CONTINUOUS are 0 after the reset.
    * - W1C write as hardware sets the same bit
      - The bit stays set.
    * - APB access during the link reset or in the first pclk cycle after it
@@ -614,7 +672,9 @@ that either order can occur and the hardware gives one of the outcomes named.
    * - APB access during the APB reset
      - Not accepted (section 11.2).
    * - APB access in the first pclk cycle after the APB reset
-     - Completes normally (section 11.2).
+     - Waits until the dclk half is idle, then completes normally (section 11.2).
+   * - APB access 6 or more pclk cycles after ``rst_n`` rises
+     - Completes normally (section 11.1).
    * - APB access during or right after the serializer reset
      - Completes normally.
    * - ``txrst_n`` asserted during playback

@@ -21,6 +21,9 @@ Data flows from north to south. Rows leave the memory row at the north edge, pas
 the centre and reach the lanes, which stand in one row along the south edge beside their
 serializers. Every port and register is specified in the document *Deodar-JTX interface*.
 
+Times are given in ns or ps at the slow corner (SS, 0.63 V, 100 C) unless a corner is named.
+Delays counted in cycles name their clock. Lengths are in um and areas in um\ :sup:`2`.
+
 2 Clocks, resets and modes
 ==========================
 
@@ -57,13 +60,13 @@ that follows it. A rising dclk edge is the lclk edge at which the divider goes f
 The divider toggles through every reset, so dclk keeps running while the link is in reset. It is
 forced to 0 one lclk cycle after the synchronized ``rst_n`` is released, which fixes the dclk
 phase after reset. The divider is unknown in a four-state simulation until that clear and defined
-after it. It also holds its value for exactly one lclk cycle when the alignment logic asks for a
-phase correction (section 4.4). That dclk cycle then lasts three lclk cycles, which is slower than
-the timed case.
+after it. It also holds its value for one lclk cycle when a SYSREF edge asks for an alignment on
+the other dclk phase (section 4.4). That dclk cycle then lasts three lclk cycles, which is longer
+than the timed case.
 
 The output ``dclk_phase`` shows the divider phase to the source of ``trigger``, which is timed on
-dclk (*Deodar-JTX interface*, section 10.3). It is an lclk register that knows of a clear or a
-phase correction one cycle ahead, which is why the clear comes one cycle after the release.
+dclk (*Deodar-JTX interface*, section 10.3). It is an lclk register that learns of a clear or a
+hold one cycle ahead, which is why the clear comes one cycle after the release.
 
 2.3 Resets
 ----------
@@ -72,23 +75,26 @@ Three asynchronous active-low resets enter the block. Each is synchronized insid
 ``jtx_sync``, and every flop uses the result as a synchronous reset, because no ASAP7 scan flop
 has an asynchronous reset. The resets are listed below.
 
-=========  ====================  =========================================================
+=========  ====================  ===============================================================
 Reset      Domain                Distribution
-=========  ====================  =========================================================
-rst_n      link (lclk, dclk)     synchronized into lclk at the top and registered to each lane as ``lrst_n``, then stretched by a count of 9 lclk cycles into the dclk reset, which reaches each lane as ``drst_n``
-presetn    APB (pclk)            synchronized into pclk at the top
-txrst_n    serializer (txclk)    synchronized into each lane's own txclk, and into dclk at the top
-=========  ====================  =========================================================
+=========  ====================  ===============================================================
+rst_n      link (lclk, dclk)     synchronized into lclk, registered to each lane as ``lrst_n``, registered once more in the lane
+presetn    APB (pclk)            synchronized into pclk, and from there into dclk
+txrst_n    serializer (txclk)    synchronized into each lane's own txclk, and once into dclk
+=========  ====================  ===============================================================
 
-The dclk reset is made in the lclk domain, registered in a dclk flop and sent to every lane
-through equal pipelines. Every dclk flop sees four rising dclk edges with its reset asserted after
-the divider starts. The release times at the lane ports are given in *Deodar-JTX interface*,
-section 11.1.
+The lane registers ``lrst_n`` once more before it reaches its lclk flops, because the port leaves
+too little of the cycle for a fanout of about 2,000 flops. The lane's lclk logic therefore enters and
+leaves reset one lclk cycle after ``lrst_n``, and nothing at its ports moves. The dclk reset is made
+in the lclk domain. It is released 9 lclk cycles after the lclk reset,
+registered in a dclk flop for the top and in a second one for the lanes (``drst_n``). Every dclk
+flop therefore sees at least four rising dclk edges with its reset asserted after the divider
+starts. The release times at the lane ports are given in *Deodar-JTX interface*, section 11.1.
 
 Every clock-gate enable is the functional enable OR the domain's reset, so every gated flop is
 clocked while its reset is asserted. While a domain is in reset, every port that it serves
-refuses transfers. A lane holds ``in_ready`` low while ``drst_n`` is asserted, and an APB access
-ends with PSLVERR while the link domain is in reset.
+refuses transfers. A lane holds ``in_ready`` low and takes no configuration request while
+``drst_n`` is asserted, and an APB access ends with PSLVERR while the link domain is in reset.
 
 2.4 Reset of one domain alone
 -----------------------------
@@ -97,24 +103,27 @@ A reset of ``rst_n`` alone returns the link domain of the top and of all lanes t
 state. Every top and lane register, the segment table, the schedule, the scrambler and the
 injectors are cleared, and PLAY is 0 afterwards, so playback waits for software. The sample
 memory keeps its contents. The divider keeps running, and the first alignment event follows
-automatically in the first dclk cycle after the dclk reset ends, so all lanes start aligned. The
-read side of each phase FIFO is reset by the lane's lclk reset synchronized into txclk, so
-``ser_data`` is 0 during the reset and the FIFO restarts at its start level afterwards. On the
-APB side an access that is waiting ends with PSLVERR, and no new access starts until the link
-domain is out of reset and its half of the handshake is idle.
+automatically as the dclk reset ends, so all lanes start aligned. The read side of each phase
+FIFO is reset by the lane's lclk reset synchronized into txclk, so ``ser_data`` is 0 during the
+reset and the FIFO restarts at its start level afterwards. On the APB side an access that is
+waiting ends with PSLVERR. Until the pclk half has seen the link up and the acknowledge low,
+every access ends with PSLVERR, and the dclk half starts none until it has seen the request low.
 
 A reset of ``presetn`` alone resets the pclk half of the APB slave and nothing else. Playback,
 the lanes and all registers carry on. An access that the dclk half had already started completes
-(a write takes effect) and its acknowledge is dropped unused. After the reset the pclk half
-starts no access until it has seen the dclk half idle.
+(a write takes effect) and its acknowledge is dropped unused. The dclk half starts no access while
+it sees the APB domain in reset. After the release the pclk half raises no request until it has
+seen the acknowledge low, so the first access waits for the dclk half to be idle and then
+completes normally.
 
 A reset of ``txrst_n`` alone resets the read side of every phase FIFO. ``ser_data`` is 0 during
 the reset, the sticky bit LANE_STATUS.TX_RESET is set, and each FIFO restarts at its start level
-after its own synchronized release. The top also synchronizes ``txrst_n`` into dclk and holds
-playback while it is asserted and for a few cycles after, so no row is skipped. The lanes keep their schedule and
-send zero words meanwhile. Words that had already entered a lane when the hold took effect are
-lost with the FIFO contents. The multiblock phase on the line is kept, because the write side is
-not reset.
+after its own synchronized release. The top synchronizes ``txrst_n`` into dclk once. While that
+copy is asserted and for 8 dclk cycles after, the row address, the macro enables, the advance
+enable and every lane's ``in_valid`` are held. The row already read when the hold begins is not
+dropped, so no row is skipped. The lanes keep their schedule and send zero words meanwhile. Words
+that had already entered a lane when the hold took effect are lost with the FIFO contents. The
+multiblock phase on the line is kept, because the write side is not reset.
 
 The outcome of an access during and right after each reset is given at the ports in
 *Deodar-JTX interface*, section 11.
@@ -134,7 +143,7 @@ jtx_clock_reset     lclk, dclk, pclk, tclk    divider, test clock multiplexers, 
 jtx_apb             pclk, dclk                APB4 slave, top registers, handshake to dclk
 jtx_align           lclk, dclk                SYSREF capture, schedule, alignment and trigger strobes
 jtx_sample_memory   dclk                      16 ``jtx_sram_256x64`` macros, rank select, write port
-jtx_playback        dclk                      segment table, row address, advance enable
+jtx_playback        dclk                      segment table walk, row address, advance enable
 jtx_crossbar        dclk                      16 x 16 select of sample pairs, control bits
 jtx_lane_bus        dclk                      configuration bus to the eight lanes
 ==================  ========================  =====================================================
@@ -158,8 +167,8 @@ jtx_phase_fifo      lclk to txclk             eight 32-bit words, Gray pointers
 jtx_lane_regs       dclk, lclk                configuration and status
 ==================  ========================  =====================================================
 
-The parameter ``MASK_DEPTH`` sets the depth of both mask tables. It is 16, and 8 to 24 is
-accepted. The top instantiates the lane without a parameter override.
+The parameter ``MASK_DEPTH`` sets the depth of both mask tables. It is 24 (section 11). The top
+instantiates the lane without a parameter override.
 
 4 Pipeline
 ==========
@@ -180,9 +189,10 @@ Stage  Register                         Unit
 =====  ===============================  ===================
 
 Crossbar output N feeds lane N/2 rounded down, in ``in_data[31:0]`` for even N and in
-``in_data[63:32]`` for odd N. The default select follows the converter-to-lane mapping rule for
-L = 8, M = 16 and NP = 16 of the reference *Generic JESD204B block designs*, section *Generic Tx
-path*.
+``in_data[63:32]`` for odd N. Each output is one AND-OR level over the 16 pairs of the read
+register, with a one-hot copy of its select. The default select follows the converter-to-lane
+mapping rule for L = 8, M = 16 and NP = 16 of the reference *Generic JESD204B block designs*,
+section *Generic Tx path*.
 
 4.2 Lane
 --------
@@ -190,9 +200,9 @@ path*.
 The lane's registers on the data path are listed below per clock, from the input register to the
 serializer pins.
 
-=====  =====  ========================================================  ==================
+=====  =====  ========================================================  ============================
 Clock  Stage  Register                                                  Unit
-=====  =====  ========================================================  ==================
+=====  =====  ========================================================  ============================
 dclk   1      input word, and the data mask for it                      jtx_lane_input, jtx_injector
 dclk   2      launch register, scrambled word XOR mask                  jtx_lane_crossing
 lclk   1      capture register, low half then high half                 jtx_lane_crossing
@@ -201,7 +211,7 @@ lclk   3      half-block XOR block mask                                 jtx_bloc
 lclk   4      phase FIFO entry, written from the gearbox shift network  jtx_gearbox, jtx_phase_fifo
 txclk  1-2    write pointer synchronizer                                jtx_phase_fifo
 txclk  3      ``ser_data`` register                                     jtx_phase_fifo
-=====  =====  ========================================================  ==================
+=====  =====  ========================================================  ============================
 
 The scrambler lies between the first two dclk stages, and its state takes the scrambled word
 before injection. The capture register takes the low half in the first lclk cycle of a dclk cycle
@@ -216,25 +226,27 @@ cycle. The read side of the phase FIFO starts when the synchronized write pointe
 
 Flow control is a plain stall. Every lane and the top count the same 33-slot dclk schedule. A
 lane's ``in_ready`` is a register that is 1 in slots 0 to 31 and 0 in slot 32. The top takes the
-AND of the ready of the enabled lanes, outside a hold, as the advance enable of the read
-register and the crossbar register. Every enabled lane therefore takes the same word in the same
-cycle. In each data slot a lane processes exactly one word, which is an all-zero word when no
-word is offered, so the line pattern is fixed by the schedule at 32 words per 33 dclk cycles.
+AND of the ready of the enabled lanes as the advance enable of the read register and the crossbar
+register. Every enabled lane therefore takes the same word in the same cycle. In each data slot a
+lane processes one word, which is an all-zero word when no word is offered, so the line pattern
+is fixed by the schedule at 32 words per 33 dclk cycles (969.7 words per 1,000 dclk cycles).
 
 The row address and the macro chip enables follow the next cycle's advance, which the top
 predicts from its own copy of the schedule. The macros therefore read only in a cycle that is
 followed by an advance, no row waits at the macro outputs, and the playing rank is idle in the
 cycle before every stall slot. A lane whose ready differs from the top's copy sets the sticky bit
-STATUS.SCHED_ERR.
+STATUS.SCHED_ERR. Playback holds while no lane is enabled and during a serializer-reset hold.
 
 4.4 Alignment
 -------------
 
 An alignment event restarts the schedule and the block and multiblock counts in every lane and in
 the top's copy. The top issues it only on a rising dclk edge. When a SYSREF edge asks for an
-alignment on an lclk edge that is not a rising dclk edge, the divider holds one lclk cycle first,
-so the delay from SYSREF to the multiblock start is the same after every reset. The top sends
-each lane a dclk strobe and an lclk strobe of the same event through equal pipelines.
+alignment on an lclk edge that is not a rising dclk edge, the divider holds for one lclk cycle
+first. The alignment then takes effect 6 lclk cycles after the edge that samples SYSREF, whatever
+the dclk phase was, so the delay from SYSREF to the multiblock start is the same after every
+reset. ``dclk_phase`` and the lanes' strobes follow the held divider. The top sends each lane a
+dclk strobe and an lclk strobe of the same event through equal pipelines.
 
 5 Registers
 ===========
@@ -307,48 +319,73 @@ of the phase FIFO. They differ only in p, so their latencies differ by at most o
 7.1 Lane
 --------
 
-The lane is a 1:2 rectangle at 56% utilization. For a synthesized cell area A, its core is
-sqrt(A / 0.56 / 2) wide and twice that high. The plan estimate of 22,000 cells gives about
-47 x 94 um. The dclk units are placed north, the crossing in the middle, the lclk units below
-and the phase FIFO and the txclk logic along the south edge. The ``ser_data`` output registers
-stand at the south edge beside their pins, because the serializer budget leaves only about 45 ps
-at the slow corner. The input, configuration, alignment, clock, reset and scan pins are on the
-north edge, and ``txclk``, ``txrst_n`` and ``ser_data`` on the south edge. The lane routes M1 to
-M6.
+The lane is a 1:2 rectangle at 56% utilization. Its outline is derived from the cell area A of
+the synthesized lane after its flops have been swapped for scan flops, which are larger. The core
+area is A / 0.56, so a core of width W and height 2W has W = sqrt(A / 1.12). The die adds a
+margin of 1.08 um on each side, and its width is rounded up to a multiple of 0.27 um, so that the
+height, twice the width, is a whole number of row pairs and the width a whole number of sites.
+
+The outline of the lane at a depth of 24, from run L2 (section 11), is listed below.
+
+==========================================  ====================
+Quantity                                    Value
+==========================================  ====================
+Synthesized cell area                       2,833.6 um\ :sup:`2`
+Cell area A with scan flops                 3,186.6 um\ :sup:`2`
+Core area A / 0.56                          5,690.4 um\ :sup:`2`
+Core width sqrt(A / 1.12)                   53.34 um
+Die width, with margins, rounded up         55.62 um
+Die height                                  111.24 um
+==========================================  ====================
+
+The dclk units are placed north, the crossing in the middle, the lclk units below and the phase
+FIFO along the south edge, each in a band as tall as its share of the cell area. The
+``ser_data`` output registers stand in a strip at the south edge beside their pins, because the
+serializer budget leaves only about 45 ps at the slow corner. The input, configuration,
+alignment, clock, reset and scan pins are on the north edge, and ``txclk``, ``txrst_n`` and
+``ser_data`` on the south edge. The lane routes M1 to M6.
 
 7.2 M6 band
 -----------
 
 The north third of every lane is a band in which the lane places no M6 wire or strap, and its
 abstract leaves the band open on M6. The top runs crossbar outputs through it over the lane row
-to the far lanes. M6 runs horizontally at a 64 nm pitch, so a 94 um lane offers about 490 tracks
-in its band, which is a third of its M6 tracks. The busiest band is over lane 3 (and lane 4),
-which carries the 64 data bits and ``in_valid`` of the three lanes beyond it, about 200 wires or
-40% of the tracks.
+to the far lanes. M6 runs horizontally at a 64 nm pitch, so a lane of height H offers H / 3 /
+0.064 tracks in its band, which is a third of its M6 tracks. The crossbar stands between lanes 3
+and 4, so the band over lane 3 (and over lane 4) carries the 64 data bits and ``in_valid`` of the
+three lanes beyond it, 195 wires. For a lane 111.24 um high the band holds 579 tracks, of which
+these wires take 34%.
 
 7.3 Top
 -------
 
 The top is about 3:1. Its width is set by the lane row and its height by the rows stacked from
-south to north, as listed below for the plan estimate.
+south to north. The sizes are listed below for the lane of 54.81 x 109.62 um that the top's runs
+so far have used (run T3).
 
-=========================================  =============
-Item                                       Size (um)
-=========================================  =============
-Lane row, 8 lanes of 47 and 7 channels     8 x 47 + 7 x 12 = 460
-West and east margins                      2 x 15
-Top width                                  about 490
-Port buffer strip (``ser_data``, txclk)    4
-Lane row                                   94
-Band between lanes and memory              16
-Memory row                                 42
-North margin for pins                      6
-Top height                                 about 162
-=========================================  =============
+=============================================  ================================
+Item                                           Size (um)
+=============================================  ================================
+Lane row, 8 lanes and 7 channels of 10.8       8 x 54.81 + 7 x 10.8 = 514.08
+Lane halo and core margin, west and east       2 x (1.08 + 1.08) = 4.32
+Top width                                      518.4
+Core margin on the south edge                  1.08
+Port buffer strip (``ser_data``, txclk)        4.05 (15 rows)
+Halo under the lanes                           1.08
+Lane row                                       109.62
+Band between lanes and memory                  15.93 (59 rows)
+Memory row                                     42.0
+Memory halo and margin to the north pins       1.08 + 2.28
+Top height                                     177.12
+=============================================  ================================
 
-The channels between lanes are at most 12 um wide. Lane 0 stands at the west end. The ``ser_data``
-pins of lane N lie on the south edge under lane N. APB, SYSREF, trigger, the clocks and the scan
-pins enter on the north edge near the centre. The top routes M1 to M7.
+The top is therefore 2.93:1. A lane of another size changes the width by 8 times its change in
+width and the height by its change in height. The lane of section 7.1 (55.62 x 111.24 um) makes
+the top 524.88 x 178.74 um, again 2.94:1. The floorplan script stops with the width needed
+when the lane row no longer fits. The channels between lanes are at most 12 um wide. Lane 0
+stands at the west end. The ``ser_data`` pins of lane N lie on the south edge under lane N. APB,
+SYSREF, trigger, the clocks and the scan pins enter on the north edge near the centre. The top
+routes M1 to M7.
 
 7.4 Memory row
 --------------
@@ -356,8 +393,9 @@ pins enter on the north edge near the centre. The top routes M1 to M7.
 The 16 macros (``fakeram_256x64``, 16.72 x 42.0 um, pins on the west edge on M4) stand as eight
 pairs. In each pair, the rank 0 macro is mirrored so that its pins face those of the rank 1
 macro across a 10 um channel, which holds the column's read register, rank select and input
-buffers. A pair is therefore 43.4 um wide. Four pairs stand west and four east of a central gap
-of about 130 um that holds the crossbar. The macros keep a 2 um halo.
+buffers. A pair is therefore 43.44 um wide. Four pairs stand west and four east of a central gap
+of about 153 um that holds the crossbar and the APB slave. The macros keep a 2 um halo, in which
+no standard cell or row is placed, and the lanes a 1 um halo.
 
 8 Clocking
 ==========
@@ -382,17 +420,18 @@ Quantity                                           Budget (ps)
 lclk insertion at lane flops                       595
 dclk insertion at lane flops                       714
 txclk insertion from the lane edge                 350
-lclk arrival at the lane pins                      about 300
-dclk arrival at the lane pins                      about 420
-Insertion left inside the lane                     about 295
+lclk arrival at the lane pins                      300
+dclk arrival at the lane pins                      420
+Insertion left inside the lane                     295
 dclk-to-lclk offset at every lane's pins           120 +/- 15
 Skew in one domain at one level                    80
 Skew through the hierarchy                         100
 lclk to dclk at every crossing flop pair           100
 =================================================  ============
 
-The lane's constraints give its clock ports these arrivals as source latencies for each corner.
-The top balances its own flops to the lanes' arrival.
+The lane's constraints give its clock ports the pin arrivals as source latencies for each corner,
+scaled from the slow figures by 0.70 at the typical corner and 0.50 at the fast corner. The top
+balances its own flops to the lanes' arrival.
 
 8.3 Crossing taps
 -----------------
@@ -434,8 +473,27 @@ skew. They are short and are timed like every other lclk path.
 Hold is repaired at the slow and fast corners in one run, with the typical corner checked. The
 macros' clock pins hang on the register tree, so the macro inputs hold against the macros' clock
 latency at the fast corner. Hold buffers and delay cells stay under 8% of a lane's cell area and
-under 10% of the top's, and SLVT cells stay at most 25% of the cells. No multicycle or false path
-lies inside one clock unless a proof or a testbench assertion supports it.
+under 10% of the top's, and SLVT cells stay at most 25% of the cells. The sample macros have a
+typical-only Liberty view, so their timing at the slow and fast corners is an estimate with a 10%
+derate.
+
+8.5 Timing exceptions
+---------------------
+
+No multicycle or false path lies inside one clock. The exceptions between clocks are listed below
+with their reasons. Each bound of one lclk period ignores clock latency.
+
+========================================  ===========================================================
+Paths                                     Exception and reason
+========================================  ===========================================================
+``rst_n``, ``presetn``, ``txrst_n``       1 lclk period, no hold check. Asynchronous at the pins, each enters through a synchronizer, and the bound keeps the skew to its synchronizers within one period.
+pclk to dclk                              1 lclk period, no hold check. The request is a level into a synchronizer, and address and data are held from before it rises until the acknowledge falls.
+dclk to pclk                              1 lclk period, no hold check. The acknowledge and the interrupt enter synchronizers, and the read data is held with the acknowledge.
+lclk to pclk                              1 lclk period, no hold check. The lclk source of the dclk reset enters a synchronizer in pclk.
+lclk to txclk                             1 lclk period, no hold check. Gray write pointer and the registered link reset enter synchronizers, and the FIFO entries are read only after the pointer has passed them.
+txclk to dclk                             1 lclk period, no hold check. The read side status enters a synchronizer in the lane.
+``scan_in``, ``scan_out`` in ``func``     setup false path. The ports are static outside shift, and the ``shift`` mode times them. At the top they keep half-cycle lclk budgets for hold, because the lanes' timing views carry scan arcs without the ``scan_en`` condition.
+========================================  ===========================================================
 
 9 Power grid and IR drop
 ========================
@@ -443,14 +501,24 @@ lies inside one clock unless a proof or a testbench assertion supports it.
 The static drop limit of 2.5% per rail is split between the levels, because their drops add. The
 lane takes 1.0% and the top 1.5%. Each sample macro is taken as 3 mW.
 
-The lane has M1 and M2 rails and M5 and M6 straps. Its supply pins are its M6 straps. No M6 strap
-enters the north band, which is fed through M5 alone, so the M5 straps are sized for the band's
-current. The top has its own rails and straps in its standard-cell areas, a macro grid that
-reaches the macros' M4 pins, and M7 straps over the whole die that land on the lanes' M6 pins.
-Supplies may run above M7 at the top, signals never.
+The lane has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch. Its supply pins are its M6
+straps. No M6 strap enters the north band, which is fed through M5 alone from the last M6 strap
+below it. With current density J, strap pitch P, M5 sheet resistance R and feed length L (a third
+of the lane height plus one pitch), the far end of an M5 strap of width w drops
+J P R L\ :sup:`2` / (2 w). The M5 width is the smallest that keeps this drop within 4 mV, the
+band's share of the lane's 1.0% (6.3 mV). For the lane of section 7.1 (L = 42.5 um) and an
+assumed J of 3 uA/um\ :sup:`2`, the width needed is 1.681 um (run L2), and the widest M5 strap in
+the grid's width table is 0.984 um, which leaves an estimated 6.8 mV at the far end of the band. This is
+open until the lane's IR-drop run measures the band.
 
-The top's IR run loads each lane's M6 supply pins with that lane's power from its own sign-off.
-The drop that lane current causes in the top grid is therefore counted against the top's 1.5%.
+The top has its own rails and straps in its standard-cell areas, a macro grid that reaches the
+macros' M4 pins, and M7 straps over the whole die that land on the lanes' M6 pins. Supplies may
+run above M7 at the top, signals never.
+
+The top's IR run takes each lane's power from that lane's own sign-off under the sustained
+workload (section 12) and applies it as a load at that lane's M6 supply pins. The drop that lane
+current causes in the top grid is therefore counted against the top's 1.5%. The run fails if any
+of the eight lanes has no load.
 
 10 Scan and clock gating
 ========================
@@ -472,31 +540,73 @@ Instance                               Width  Clock   Input
 ``u_apb/u_acknowledge_sync``           1      pclk    acknowledge (dclk)
 ``u_apb/u_link_state_sync``            1      pclk    link reset state (lclk)
 ``u_apb/u_irq_sync``                   1      pclk    interrupt (dclk)
-lane ``u_phase_fifo/u_reset_sync``     2      txclk   ``txrst_n``, ``lrst_n``
+lane ``u_phase_fifo/u_reset_sync``     2      txclk   ``txrst_n``, lane lclk reset (registered)
 lane ``u_phase_fifo/u_pointer_sync``   4      txclk   write pointer, Gray code (lclk)
 lane ``u_regs/u_tx_status_sync``       3      dclk    read side status (txclk)
 =====================================  =====  ======  ===================================
 
 Each lane has four chains and the top four, so ``scan_in`` and ``scan_out`` are 36 bits wide.
-Chains are stitched by location after placement, and each is within 10% of its level's mean
-length. A chain that passes from one clock tree to another gets a lockup latch, because the trees
-are balanced only in function.
+Chains are stitched by location after placement, each is within 10% of its level's mean length,
+and none ends on a synchronizer's first stage. A chain that passes from one clock tree to another
+gets a lockup latch, because the trees are balanced only in function.
 
 Clock gates are ICG cells behind the ``jtx_clock_gate`` wrapper, with ``scan_en`` on their test
-enable. They gate the mask-table entries, the phase FIFO entries, the configuration registers
-and the playback pipeline. The top has 40 of them.
+enable. They gate the mask-table entries, the phase FIFO entries, the configuration registers and
+the playback pipeline. The top has 40 of them. Each lane has 2 x MASK_DEPTH for its mask entries
+and 8 for its FIFO entries, 56 at a depth of 24.
 
 11 Size
 =======
 
-The cell counts are listed below with the run that gave each.
+The size estimates are 22,000 cells per lane and 18,000 at the top, 194,000 in all with the
+eight lanes, for 16 mask entries, and a depth of 8 to 24 is accepted. The cell counts are listed below
+with the run that gave each.
 
-===========================  ==========  ========================================
-Level                        Cells       Source
-===========================  ==========  ========================================
-jtx_lane, estimate           22,000      plan estimate for MASK_DEPTH 16
-deodar_jtx own, estimate     18,000      plan estimate
-Block, estimate              194,000     8 lanes and the top
-===========================  ==========  ========================================
+=============================  ======  ==========  ===========  ========  =========================================
+Level                          Depth   Cells       Area (um2)   Run       Estimate
+=============================  ======  ==========  ===========  ========  =========================================
+jtx_lane                       16      14,461      2,222        L0        22,000
+jtx_lane                       24      17,100      2,746.2      L1        22,000
+jtx_lane                       24      17,066      2,833.6      L2        22,000
+deodar_jtx, own logic          24      16,697                   T1        18,000
+Block, 8 lanes and the top     24      153,225                  L2, T1    194,000
+=============================  ======  ==========  ===========  ========  =========================================
 
-The mask-table depth moves the lane size most. Each entry holds 130 flops in the two tables.
+The runs are listed in *Deodar-JTX runs*. Every figure is the synthesized count at the slow
+corner, before scan insertion and repair, and the top's count leaves out the macros and the
+lanes. L2 is the lane with its lclk reset registered once more (section 2.3). The mask-table depth
+moves the lane size most, because each entry holds 130 flops in the two tables (64 and 66 bits)
+with their clock gate and read multiplexer. The two runs give 330 cells for each entry. To reach
+22,000 cells from 14,461, the lane would need 7,539 more, which is 23 more entries, or 39 in all.
+The estimate is therefore out of reach inside 8 to 24 entries, and ``MASK_DEPTH`` is 24, the
+depth nearest to it. At 24 the lane (L2) has 4,934 cells fewer than the estimate, the top 1,303
+fewer, and the block 40,775 fewer, 21% under the estimate of 194,000.
+
+12 Verification
+===============
+
+The self-checking top-level testbench is written from this specification and the interface
+document and checks the lanes where they stand, against the reference model. Its runs are
+listed below.
+
+===============  ====================================================================================
+Run              Checks
+===============  ====================================================================================
+workload         sustained playback on all lanes, words per 1,000 dclk cycles against 969.7, word latency and its spread between lanes, activity for power
+sync_crc         SH_MODE 0 on all lanes, CRC-12 and extended multiblocks against the model
+sync_fec         SH_MODE 1 on all lanes, FEC parity against the model
+sync_cmd         SH_MODE 2 and 3, command bits, scrambler off on two lanes
+injectors        both injectors, mask staging, period, burst, count, triggered series, commits in use
+crossbar         crossbar permutations and control bits against the model
+reset_link       ``rst_n`` alone in mid-traffic, txclk phases moved in reset, access in the first pclk cycle after it
+reset_apb        ``presetn`` alone, with and without an access under way, register read-back, errors, ``irq``
+reset_tx         ``txrst_n`` alone during playback, rows on both sides of the hold, access right after it
+memory           accesses to the playing and the idle rank, no lane enabled, every row against the model
+align_trigger    SYSREF on both dclk phases, trigger timed from ``dclk_phase`` after resets of several lengths
+===============  ====================================================================================
+
+The project's own scripts cover a scan shift simulation through every chain, a four-state reset
+simulation in Icarus on RTL and netlist in which no control output is unknown after reset, flat
+timing of every crossing pair across the hierarchy, insertion and skew, utilization, channel
+widths, the M6 band, pin sides, the hold-buffer share and the SLVT share. The top's IR run must
+apply the lane loads of section 9 and fails without them.
