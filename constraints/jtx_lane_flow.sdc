@@ -22,12 +22,17 @@ source [file join $constraints_dir jtx_lane_func.sdc]
 
 # In shift the top drives its test clock into the lane's lclk and dclk pins as
 # well as into tclk, so the shift clock is added on all three. Two clocks on
-# one port stop the tree builder (CTS-0114), so until the tree is built tclk
-# is defined on its own port only.
+# one port or one register stop the tree builder (CTS-0114), so until the
+# tree is built tclk is defined on its own port only.
+set txclk_select [get_cells u_txclk_mux/u_mux]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   create_clock -name tclk -period 10000.0 -waveform {0 5000.0} -add [get_ports {tclk lclk dclk}]
+  unset_disable_timing -from B1 -to Y $txclk_select
 } else {
   create_clock -name tclk -period 10000.0 -waveform {0 5000.0} [get_ports tclk]
+  # Until the tree is built the txclk root mux passes txclk alone, so that no
+  # read-side register of the phase FIFO has two clocks; shift is timed after it.
+  set_disable_timing -from B1 -to Y $txclk_select
 }
 set_clock_uncertainty -setup 300.0 [get_clocks tclk]
 set_clock_uncertainty -hold  8.0   [get_clocks tclk]
@@ -39,7 +44,9 @@ set_clock_groups -physically_exclusive -group [get_clocks tclk] -group [get_cloc
 # Scan ports
 # ----------------------------------------------------------------------------
 
-set scan_inputs [get_ports {scan_in[*] scan_en}]
+# test_mode only steers the txclk root mux and is static in both modes, so it
+# takes the scan inputs' budget.
+set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
 set shift_outside [at_mean_arrival tclk]
 set_input_delay  {*}$shift_outside -max 3000.0 $scan_inputs
 set_input_delay  {*}$shift_outside -min 0.0    $scan_inputs

@@ -121,22 +121,43 @@ set_output_delay -clock txclk -min 0.0   [get_ports {ser_data[*]}]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Scan ports carry no functional data. Outside shift the tester neither drives
-# scan_in nor reads scan_out, and the shift mode times both. Until the chains
-# are stitched, scan_in reaches nothing and scan_out is tied low, so each
-# exception is made only once its paths exist.
+# The tester holds scan_in and ignores scan_out outside shift, where both are
+# timed on tclk. Each port is timed on the clock of the chain flop behind it
+# with half of that clock's period, setup is cut because neither port changes
+# while the functional clocks run, and hold is kept for the top's chains.
+# Before the chains are stitched scan_in reaches nothing and scan_out is tied
+# low, and those ports get no delay.
 if {![info exists flow_both_modes]} {
-  if {[llength [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only]] > 0} {
-    set_false_path -from [get_ports {scan_in[*]}]
-  }
-  set scan_out_sources 0
-  foreach cell [get_fanin -to [get_ports {scan_out[*]}] -startpoints_only -only_cells] {
-    if {[get_full_name $cell] ne "" && ![string match TIE* [get_property $cell ref_name]]} {
-      incr scan_out_sources
+  foreach port [get_ports {scan_in[*] scan_out[*]}] {
+    if {[get_property $port direction] eq "input"} {
+      set chain_pins [get_fanout -from $port -endpoints_only]
+    } else {
+      set chain_pins [get_fanin -to $port -startpoints_only]
     }
-  }
-  if {$scan_out_sources > 0} {
-    set_false_path -to [get_ports {scan_out[*]}]
+    set chain_clock ""
+    foreach pin $chain_pins {
+      if {[get_property $pin is_port]} continue
+      foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+        foreach clock [get_property $clock_pin clocks] {
+          set chain_clock [get_name $clock]
+        }
+      }
+    }
+    if {$chain_clock eq ""} continue
+
+    set scan_outside [at_mean_arrival $chain_clock]
+    set half_period [expr {[get_property [get_clocks $chain_clock] period] / 2.0}]
+    if {[get_property $port direction] eq "input"} {
+      set_input_delay  {*}$scan_outside -max $half_period $port
+      set_input_delay  {*}$scan_outside -min 0.0          $port
+      # Held by the tester outside shift
+      set_false_path -setup -from $port
+    } else {
+      set_output_delay {*}$scan_outside -max $half_period $port
+      set_output_delay {*}$scan_outside -min 0.0          $port
+      # Not read by the tester outside shift
+      set_false_path -setup -to $port
+    }
   }
 }
 
@@ -152,9 +173,10 @@ set_false_path -hold -from [get_ports txrst_n]
 
 # The phase FIFO crosses lclk to txclk by a Gray write pointer into a
 # synchronizer, and its words are read only once that pointer shows them
-# written. The lclk reset enters txclk through the same synchronizer. The
-# bound keeps the pointer bits and the words within one txclk cycle of each
-# other, so the read side never samples a word older than its pointer.
+# written. The lane's registered lclk reset enters txclk through the reset
+# synchronizer. The bound keeps the pointer bits and the words within one
+# txclk cycle of each other, so the read side never samples a word older
+# than its pointer.
 set_max_delay 895.1 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks txclk]
 set_false_path -hold -from [get_clocks lclk] -to [get_clocks txclk]
 

@@ -66,7 +66,9 @@ JTX_LANE_PLACE_DB := $(JTX_LANE_RESULTS)/3_place.odb
 
 # Constraints of the functional and the flow SDC, supplies, macros and
 # placement of the globally placed lane. Both lists can be overridden to run
-# the check on another database or SDC.
+# the check on another database or SDC. The shift SDC is left to the early
+# sign-off run: with scan_en held at 1, OpenSTA passes no edge through the
+# clock gates and reports every gated flop's SI as unconstrained.
 JTX_LANE_CHECK_DB   ?= $(JTX_LANE_GP_DB)
 JTX_LANE_CHECK_SDCS ?= $(JTX_LANE_ROOT)/constraints/jtx_lane_func.sdc $(JTX_LANE_ROOT)/constraints/jtx_lane_flow.sdc
 
@@ -108,5 +110,5 @@ JTX_LANE_IMAGE := $(JTX_LANE_WORK)/jtx_lane_placed.png
 .PHONY: jtx_lane-image
 jtx_lane-image: jtx_lane-place
 	cd $(JTX_LANE_WORK) && JTX_CHECK_DB=$(JTX_LANE_PLACE_DB) JTX_IMAGE=$(JTX_LANE_IMAGE) \
-	  JTX_IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  JTX_IMAGE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
 	  $(JTX_LANE_OPENROAD) $(JTX_LANE_ROOT)/flow/jtx_lane/image.tcl

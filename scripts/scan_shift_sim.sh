@@ -52,6 +52,12 @@ if [ ! -f "$netlist" ]; then
   exit 1
 fi
 
+count=$#
+for model in "$@"; do
+  set -- "$@" "$(realpath "$model")"
+done
+shift "$count"
+
 script_dir=$(dirname "$(realpath "$0")")
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 mkdir -p "$work"
@@ -97,7 +103,8 @@ done
 # Testbench
 # ----------------------------------------------------------------------------
 
-# Chains of hardened partitions count only with -f
+# Other inputs are left open and read as 0, which shift mode ignores.
+# Chains of hardened partitions count only with -f.
 if [ -z "$scan_flops" ]; then
   scan_flops=$(grep -c -E "^ *SDFH[a-z0-9]+_ASAP7_75t_[A-Z]+ " "$netlist")
 fi
@@ -117,7 +124,6 @@ fi
 # Build and run
 # ----------------------------------------------------------------------------
 
-# Other inputs are left open and read as 0, which shift mode ignores.
 cd "$work" || exit 1
 if ! timeout 1200 verilator --binary --timing -j 1 -O1 --timescale 1ns/1ps \
      -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING -Wno-MULTIDRIVEN \

@@ -65,6 +65,12 @@ output_ns = [0.0, 0.315]
 against   = "pin"
 
 [[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.44755]
+output_ns = [0.0, 0.44755]
+
+[[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]

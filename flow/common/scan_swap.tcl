@@ -10,6 +10,7 @@ set enable_port    [expr {[info exists ::env(SCAN_ENABLE_PORT)] ? $::env(SCAN_EN
 set exclude        [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : "*sync_stage1*"}]
 set flop_pattern   {^DFFHQN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$}
 set other_patterns {
+  {^SDFH}          "scan flop already"
   {^ICG}           "clock gate"
   {^(DFF|SDF)}     "flop without scan twin"
   {^(DHL|DLL)}     "latch"

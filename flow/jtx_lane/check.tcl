@@ -1,6 +1,6 @@
 # ============================================================================
 # check.tcl
-# Lane gate on constraints, supplies and macros
+# Lane gate on constraints, supplies, macros and placement
 # ============================================================================
 
 # Runs in the flow's environment (make run). JTX_CHECK_DB names the database

@@ -86,11 +86,12 @@ export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/release_bands.tcl
 export GPL_KEEP_OVERFLOW     = 0
 
 # Setup repair before legalization, so that placement is judged on
-# repaired logic, then the new buffers onto the supplies
-export POST_RESIZE_TCL       = $(LANE_FLOW)/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/global_connect.tcl
-export PLACE_DENSITY         = 0.62
-export SKIP_REPORT_METRICS   = 1
+# repaired logic. The margin in ps is half of the skew limit of a domain.
+export POST_RESIZE_TCL         = $(LANE_FLOW)/place_repair.tcl
+export LANE_PLACE_SETUP_MARGIN = 40
+export POST_DETAIL_PLACE_TCL   = $(COMMON_FLOW)/global_connect.tcl
+export PLACE_DENSITY           = 0.62
+export SKIP_REPORT_METRICS     = 1
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

@@ -4,11 +4,16 @@
 # ============================================================================
 
 # Runs in the flow's environment (make run) on JTX_CHECK_DB, timed with the
-# functional SDC at the slow corner, ideal clocks and placement parasitics.
+# functional SDC and placement parasitics. Clocks are ideal unless
+# JTX_TREE_BUILT is 1, which propagates them and adds hold at both corners.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(JTX_CHECK_DB)
+set tree_built [env_var_equals JTX_TREE_BUILT 1]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(JTX_CHECK_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
@@ -58,9 +63,9 @@ puts $report [format "slvt_pct        %.1f" [expr {100.0 * $slvt / $cells}]]
 # paths alone, which leave out the port budgets. Clock-gate enables form
 # their own group, and crossing bounds are in the path delay group. A group
 # name is passed as a one-element list, since OpenSTA splits "path delay".
-proc group_slack {group args} {
-  set paths [find_timing_paths -path_group [list $group] -corner slow -sort_by_slack \
-    -group_path_count 100000 -endpoint_path_count 1 {*}$args]
+proc group_slack {group delay corner args} {
+  set paths [find_timing_paths -path_group [list $group] -path_delay $delay -corner $corner \
+    -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 {*}$args]
   set worst ""
   set tns 0.0
   set violations 0
@@ -78,11 +83,24 @@ proc group_slack {group args} {
 puts $report ""
 puts $report [format "%-12s %10s %10s %10s %14s %10s" group wns_ps tns_ps violations reg_wns_ps reg_viol]
 foreach group {lclk dclk txclk {gated clock} {path delay}} {
-  lassign [group_slack $group] wns tns violations
-  lassign [group_slack $group -from [all_registers] -to [all_registers]] reg_wns reg_tns reg_violations
+  lassign [group_slack $group max slow] wns tns violations
+  lassign [group_slack $group max slow -from [all_registers] -to [all_registers]] reg_wns reg_tns reg_violations
   puts $report [format "%-12s %10s %10.1f %10d %14s %10d" [string map {" " _} $group] \
     [expr {$wns eq "" ? "none" : [format %.1f $wns]}] $tns $violations \
     [expr {$reg_wns eq "" ? "none" : [format %.1f $reg_wns]}] $reg_violations]
+}
+
+# Hold, once the tree is built
+if {$tree_built} {
+  puts $report ""
+  puts $report [format "%-12s %-8s %10s %10s %10s" group corner hold_wns_ps hold_tns_ps violations]
+  foreach corner {slow fast} {
+    foreach group {lclk dclk txclk} {
+      lassign [group_slack $group min $corner] wns tns violations
+      puts $report [format "%-12s %-8s %10s %10.1f %10d" $group $corner \
+        [expr {$wns eq "" ? "none" : [format %.1f $wns]}] $tns $violations]
+    }
+  }
 }
 close $report
 
