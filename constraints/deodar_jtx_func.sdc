@@ -116,20 +116,15 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # ----------------------------------------------------------------------------
 
 # The tester holds scan_in and ignores scan_out outside shift, where both are
-# timed on tclk. The lanes' views keep their scan arcs without the scan_en
-# condition, so the ports get half-cycle lclk budgets here, with setup cut
-# and hold kept.
+# timed on tclk. Here they are static, so they are bounded like the
+# asynchronous inputs, and hold has no meaning for them.
 if {![info exists flow_both_modes]} {
   set scan_inputs  [get_ports {scan_in[*]}]
   set scan_outputs [get_ports {scan_out[*]}]
-  set_input_delay  {*}$lclk_outside -max 447.55 $scan_inputs
-  set_input_delay  {*}$lclk_outside -min 0.0    $scan_inputs
-  set_output_delay {*}$lclk_outside -max 447.55 $scan_outputs
-  set_output_delay {*}$lclk_outside -min 0.0    $scan_outputs
-
-  # Static in functional mode: scan_in never changes and scan_out is not read
-  set_false_path -setup -from $scan_inputs
-  set_false_path -setup -to $scan_outputs
+  set_max_delay 895.1 -ignore_clock_latency -from $scan_inputs
+  set_false_path -hold -from $scan_inputs
+  set_max_delay 895.1 -ignore_clock_latency -to $scan_outputs
+  set_false_path -hold -to $scan_outputs
 }
 
 # ----------------------------------------------------------------------------
@@ -147,9 +142,12 @@ set_false_path -hold -from $async_inputs
 # The APB request crosses from pclk to dclk as a level into a synchronizer,
 # with address and data held stable from before it rises until the
 # acknowledge falls. The bound keeps the held bits within one lclk period of
-# the request, well inside the two dclk cycles of the synchronizer.
-set_max_delay 895.1 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks dclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks dclk]
+# the request, well inside the two dclk cycles of the synchronizer. The only
+# pclk to lclk path is a scan chain through its lockup latch, never selected
+# with scan_en low, and the same bound covers it because the timer keeps the
+# scan flops' SI checks.
+set_max_delay 895.1 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks {dclk lclk}]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks {dclk lclk}]
 
 # The acknowledge, the read data held with it and the interrupt return from
 # dclk to pclk the same way.
@@ -160,9 +158,3 @@ set_false_path -hold -from [get_clocks dclk] -to [get_clocks pclk]
 # synchronizer.
 set_max_delay 895.1 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks lclk] -to [get_clocks pclk]
-
-# The registered link reset enters each lane's txclk domain through the
-# lane's own synchronizer, which the lane's view shows as a check on its
-# lrst_n pin against txclk.
-set_max_delay 895.1 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks txclk*]
-set_false_path -hold -from [get_clocks lclk] -to [get_clocks txclk*]

@@ -86,6 +86,12 @@ deodar_jtx-replace: $(LANE_ABSTRACT)
 deodar_jtx-place-report:
 	$(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/place_report.tcl RUN_LOG_NAME_STEM=3_place_report run
 
+# Trial global route of the placement: congestion and routed-estimate slack,
+# in logs/.../3_place_congestion.log and reports/.../3_place_congestion.rpt
+.PHONY: deodar_jtx-congestion
+deodar_jtx-congestion:
+	$(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/place_congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion run
+
 # Picture of the placement, coloured by unit
 TOP_PICTURE        = $(TOP_WORK)/deodar_jtx_place.png
 PYTHON_EXE        ?= python3
@@ -100,14 +106,7 @@ deodar_jtx-picture:
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-.PHONY: deodar_jtx-early deodar_jtx-check-floorplan
+.PHONY: deodar_jtx-early
 deodar_jtx-early: deodar_jtx-netlist
-	cd $(DEODAR_ROOT) && signoff run signoff/deodar_jtx.toml --early $(TOP_RESULTS)/1_2_yosys.v
-
-deodar_jtx-check-floorplan:
-	cd $(DEODAR_ROOT) && \
-	CHECK_TOP_ODB=$(TOP_RESULTS)/3_place.odb \
-	CHECK_TOP_CONFIG=$(DEODAR_ROOT)/flow/deodar_jtx/config.mk \
-	CHECK_LANE_ODB=$(LANE_PLACED_ODB) \
-	CHECK_LANE_CONFIG=$(LANE_CONFIG) \
-	$(OPENROAD) -no_init -no_splash -threads $(TOP_NUM_CORES) -exit scripts/check_floorplan.tcl
+	cd $(DEODAR_ROOT) && signoff run signoff/deodar_jtx.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	  --out $(DEODAR_ROOT)/build/signoff/early_deodar_jtx

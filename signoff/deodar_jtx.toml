@@ -41,20 +41,6 @@ lib  = { slow = "build/flow/lane_abstract/jtx_lane_slow.lib", fast = "build/flow
 # Scan
 # ----------------------------------------------------------------------------
 
-# In functional mode the scan ports are static: the tester holds scan_in and
-# never samples scan_out. The SDC gives them half an lclk cycle, with setup
-# cut and hold kept, because the lanes' views carry scan arcs without the
-# scan_en condition. The shift budgets are the specification's.
-[[timing.port]]
-name      = ["scan_in"]
-modes     = ["func"]
-input_ns  = [0.0, 0.4475]
-
-[[timing.port]]
-name      = ["scan_out"]
-modes     = ["func"]
-output_ns = [0.0, 0.4475]
-
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -75,9 +61,31 @@ reason = "in shift every second synchronizer stage takes the scan chain; the res
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "presetn", "txrst_n"]
+from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "asynchronous resets at the pins; each enters its own two-stage synchronizer (rst_n u_clock_reset.u_lrst_sync on lclk, presetn u_clock_reset.u_prst_sync on pclk, txrst_n u_clock_reset.u_txrst_sync on dclk and each lane's own on txclk)"
+reason = "asynchronous resets at the pins, each into its own two-stage synchronizer (rst_n u_clock_reset.u_lrst_sync on lclk, presetn u_clock_reset.u_prst_sync on pclk)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["txrst_n"]
+to     = ["u_clock_reset.u_txrst_sync.sync_stage1"]
+modes  = ["func"]
+reason = "asynchronous serializer reset at the pin into u_clock_reset.u_txrst_sync on dclk, which holds playback"
+
+[[crossing]]
+scheme = "other"
+from   = ["txrst_n"]
+to     = ["u_lane*.txrst_n"]
+modes  = ["func"]
+reason = "each lane synchronizes txrst_n into its own txclk; the lane's own sign-off checks that synchronizer"
+
+# Static in functional mode
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func"]
+reason = "the tester holds scan_in outside shift, and scan_en selects the functional input of every scan flop"
 
 # APB request handshake, pclk to dclk
 [[crossing]]
@@ -86,9 +94,9 @@ from   = ["u_apb.request"]
 reason = "four-phase request level from pclk into u_apb.u_request_sync on dclk"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_clock_reset.u_prst_sync.sync_stage2"]
-reason = "synchronized APB reset state from pclk into u_apb.u_pclk_state_sync on dclk, so that the dclk half starts no access while the pclk half is in reset"
+scheme = "reset"
+from   = ["u_clock_reset.u_prst_sync.sync_out"]
+reason = "the synchronized APB reset, as a state, from pclk into u_apb.u_pclk_state_sync on dclk, so that the dclk half starts no access while the pclk half is in reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -100,6 +108,11 @@ reason = "held from before the request rises until the acknowledge falls; the dc
 scheme = "synchroniser"
 from   = ["u_apb.acknowledge"]
 reason = "four-phase acknowledge level from dclk into u_apb.u_acknowledge_sync on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.link_idle"]
+reason = "dclk half idle, a level from dclk into u_apb.u_link_idle_sync on pclk; the pclk half raises a request only while it shows idle"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -4,77 +4,77 @@
 # ==============================================================================
 
 # PROJECT_ROOT and LANE_ABSTRACT_DIR are passed in by flow/deodar_jtx.mk
-TOP_FLOW_DIR            = $(PROJECT_ROOT)/flow/deodar_jtx
+TOP_FLOW_DIR                    =  $(PROJECT_ROOT)/flow/deodar_jtx
 
-export DESIGN_NAME      = deodar_jtx
-export DESIGN_NICKNAME  = deodar_jtx
-export PLATFORM         = asap7
+export DESIGN_NAME              =  deodar_jtx
+export DESIGN_NICKNAME          =  deodar_jtx
+export PLATFORM                 =  asap7
 
 # ------------------------------------------------------------------------------
 # Sources and views
 # ------------------------------------------------------------------------------
-export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES   ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
-                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
-export SDC_FILE        ?= $(PROJECT_ROOT)/constraints/deodar_jtx_flow.sdc
+export SYNTH_HDL_FRONTEND       =  slang
+export VERILOG_FILES            ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                                   $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE                 ?= $(PROJECT_ROOT)/constraints/deodar_jtx_flow.sdc
 
 # The flow copies the SDC into its results, so the SDC finds its neighbours here
-export JTX_CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
+export JTX_CONSTRAINTS_DIR      =  $(PROJECT_ROOT)/constraints
 
 # The lanes are hardened: their RTL stays out of synthesis and the abstract of
 # the placed lane stands in. The sample memories have a typical view only.
-MEMORY_LEF              = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-MEMORY_LIB              = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-export ADDITIONAL_LEFS  = $(MEMORY_LEF) $(LANE_ABSTRACT_DIR)/jtx_lane.lef
-export ADDITIONAL_LIBS  = $(MEMORY_LIB) $(LANE_ABSTRACT_DIR)/jtx_lane_slow.lib
+MEMORY_LEF                      =  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+MEMORY_LIB                      =  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS          =  $(MEMORY_LEF) $(LANE_ABSTRACT_DIR)/jtx_lane.lef
+export ADDITIONAL_LIBS          =  $(MEMORY_LIB) $(LANE_ABSTRACT_DIR)/jtx_lane_slow.lib
 
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
-# Synthesis maps at the slow corner; OpenROAD loads both, so that repair sees
-# hold at the fast corner.
-export CORNER           = WC
-export CORNERS          = slow fast
-export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MEMORY_LIB) $(LANE_ABSTRACT_DIR)/jtx_lane_slow.lib
-export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MEMORY_LIB) $(LANE_ABSTRACT_DIR)/jtx_lane_fast.lib
-export ASAP7_USE_VT     = RVT LVT
+# Synthesis maps at the slow corner. OpenROAD loads both corners, so that
+# repair sees hold at the fast corner.
+export CORNER                   =  WC
+export CORNERS                  =  slow fast
+export SLOW_LIB_FILES           =  $(WC_NLDM_LIB_FILES) $(MEMORY_LIB) $(LANE_ABSTRACT_DIR)/jtx_lane_slow.lib
+export FAST_LIB_FILES           =  $(BC_NLDM_LIB_FILES) $(MEMORY_LIB) $(LANE_ABSTRACT_DIR)/jtx_lane_fast.lib
+export ASAP7_USE_VT             =  RVT LVT
 
 # Clock wires estimated on M5, as in the lane
-export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/layer_rc.tcl
+export LAYER_PARASITICS_FILE    =  $(PROJECT_ROOT)/flow/common/layer_rc.tcl
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 # Hierarchical, so that cells keep their unit's name in paths and reports
-export ABC_AREA         = 0
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ABC_CLOCK_PERIOD_IN_PS = 895.1
+export ABC_AREA                 =  0
+export SYNTH_HIERARCHICAL       =  1
+export SYNTH_MINIMUM_KEEP_SIZE  =  0
+export ABC_CLOCK_PERIOD_IN_PS   =  895.1
 
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Width. Eight lanes of 54.81 um with seven channels of 10.8 um make a row of
-# 514.08 um. A 2.16 um halo and a 1.08 um core margin at each end give a die
-# of 520.56 um. The memory row then has room for eight pairs of
-# 16.72 + 10.0 + 16.72 um, 47.79 um apart, and a central gap of 140.5 um for
+# Width. Eight lanes of 55.62 um with seven channels of 10.8 um make a row of
+# 520.56 um. A 2.16 um halo and a 1.08 um core margin at each end give a die
+# of 527.04 um. The memory row then has room for eight pairs of
+# 16.72 + 10.0 + 16.72 um, 47.79 um apart, and a central gap of 146.9 um for
 # the crossbar and the APB.
 #
 # Height, south to north: 1.08 um core margin, 3.78 um (14 rows) of port
-# buffers, 2.16 um halo, the 109.62 um lane, a 15.93 um band (59 rows), the
+# buffers, 2.16 um halo, the 111.24 um lane, a 15.93 um band (59 rows), the
 # 42.0 um memories, their 2.16 um halo, 0.12 um to the core edge and a
-# 1.08 um margin for the north pins, 177.93 um in all (2.93 to 1).
+# 1.08 um margin for the north pins, 179.55 um in all (2.94 to 1).
 #
 # Every macro keeps a 2.16 um halo (eight rows), which covers the memories'
 # 2 um keep-out. The lane's outline comes from its LEF; macro_place.tcl stops
 # with the size that a changed lane needs.
-export DIE_AREA         = 0 0 520.56 177.93
-export CORE_AREA        = 1.08 1.08 519.48 176.85
-export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
-export MACRO_ROWS_HALO_X = 2.16
-export MACRO_ROWS_HALO_Y = 2.16
-export PDN_TCL          = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL     = $(TOP_FLOW_DIR)/post_pdn.tcl
+export DIE_AREA                 =  0 0 527.04 179.55
+export CORE_AREA                =  1.08 1.08 525.96 178.47
+export MACRO_PLACEMENT_TCL      =  $(TOP_FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X        =  2.16
+export MACRO_ROWS_HALO_Y        =  2.16
+export PDN_TCL                  =  $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL             =  $(TOP_FLOW_DIR)/post_pdn.tcl
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -83,24 +83,24 @@ export POST_PDN_TCL     = $(TOP_FLOW_DIR)/post_pdn.tcl
 # four chains (scan_in and scan_out bits 32 to 35) are stitched by location
 # after global placement. The divider is clocked from the lclk port, which
 # the test mux never reaches, so it stays a plain flop like the first stages.
-export SCAN_FIRST_BIT   = 32
-export SCAN_EXCLUDE     = *sync_stage1* u_clock_reset/divider$$_*
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_FIRST_BIT           =  32
+export SCAN_EXCLUDE             =  *sync_stage1* u_clock_reset/divider$$_*
+export POST_FLOORPLAN_TCL       =  $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL    =  $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/io_placement.tcl
-export PLACE_PINS_ARGS  = -min_distance 4 -min_distance_in_tracks
-export PLACE_DENSITY    = 0.55
-export POST_RESIZE_TCL  = $(TOP_FLOW_DIR)/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/global_connect.tcl
-export TNS_END_PERCENT  = 100
-export SKIP_REPORT_METRICS = 1
+export PRE_IO_PLACEMENT_TCL     =  $(TOP_FLOW_DIR)/io_placement.tcl
+export PLACE_PINS_ARGS          =  -min_distance 4 -min_distance_in_tracks
+export PLACE_DENSITY            =  0.55
+export POST_RESIZE_TCL          =  $(TOP_FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL    =  $(PROJECT_ROOT)/flow/common/global_connect.tcl
+export TNS_END_PERCENT          =  100
+export SKIP_REPORT_METRICS      =  1
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER        =  M2
+export MAX_ROUTING_LAYER        =  M7

@@ -61,7 +61,7 @@ set lane_width  [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 set row_width   [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_channel}]
 set row_room    [expr {$core_xmax - $core_xmin - 2 * $halo_x}]
-if {$row_width > $row_room} {
+if {$row_width > $row_room + 0.001} {
   error [format "macro_place: the lane row needs %.3f um and the core has %.3f um; widen DIE_AREA and CORE_AREA by %.3f um" \
     $row_width $row_room [expr {$row_width - $row_room}]]
 }

@@ -7,8 +7,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 
-# Functional mode as sign-off reads it, not the flow's merged modes
-read_sdc $::env(JTX_CONSTRAINTS_DIR)/deodar_jtx_func.sdc
+# One sign-off mode (func unless REPORT_MODE names another), not the flow's
+# merged modes
+set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}]
+read_sdc $::env(JTX_CONSTRAINTS_DIR)/deodar_jtx_$mode.sdc
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
@@ -55,10 +57,11 @@ proc clock_summary {clock corner delay} {
     $delay $clock $corner $wns $total [llength $paths]]
 }
 
-foreach clock {lclk dclk pclk txclk0 txclk3 txclk7} {
+set report_clocks [expr {$mode == "shift" ? {tclk} : {lclk dclk pclk txclk0 txclk3 txclk7}}]
+foreach clock $report_clocks {
   clock_summary $clock slow max
 }
-foreach clock {lclk dclk pclk txclk0 txclk3 txclk7} {
+foreach clock $report_clocks {
   clock_summary $clock fast min
 }
 
@@ -66,7 +69,7 @@ foreach clock {lclk dclk pclk txclk0 txclk3 txclk7} {
 # Worst paths
 # ------------------------------------------------------------------------------
 # One line per endpoint, then the worst paths of lclk and dclk in full
-foreach clock {lclk dclk} {
+foreach clock [expr {$mode == "shift" ? {tclk} : {lclk dclk}}] {
   puts "place_report: worst $clock endpoints, slow corner"
   report_checks -path_delay max -corner slow -path_group $clock -group_path_count 25 \
     -endpoint_path_count 1 -format end
