@@ -15,13 +15,14 @@ include flow/deodar_jtx.mk
 CI_WORK     := $(ROOT)/build/ci_work
 SIGNOFF_OUT := $(ROOT)/build/signoff
 
-# Cores for each sign-off run, all by default
-SIGNOFF_JOBS ?=
-SIGNOFF      := signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+# Cores for each sign-off run. CI runs two at a time beside the flow.
+SIGNOFF_JOBS ?= 4
+SIGNOFF      := signoff run -j $(SIGNOFF_JOBS)
 
 .PHONY: all ci lock function function-lane function-top model-test model-cases \
-        docs docs-selftest early early-lane early-top place mutants clean \
-        check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-selftest
+        docs docs-selftest early place mutants mutants-top mutants-lane clean \
+        check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-selftest \
+        reset-sim reset-sim-selftest scan-shift scan-shift-lane scan-shift-top
 
 all: place
 
@@ -73,9 +74,13 @@ function-lane:
 
 function: function-top function-lane
 
-# The top's bench holds every lane where it stands, so one draw covers both levels
-mutants:
+mutants-top:
 	$(SIGNOFF) signoff/deodar_jtx.toml --only mutants --out $(SIGNOFF_OUT)/mutants_deodar_jtx
+
+mutants-lane:
+	$(SIGNOFF) signoff/jtx_lane.toml --only mutants --out $(SIGNOFF_OUT)/mutants_jtx_lane
+
+mutants: mutants-top mutants-lane
 
 # ----------------------------------------------------------------------------
 # Flow to placement and early checks
@@ -83,13 +88,7 @@ mutants:
 
 place: jtx_lane-place deodar_jtx-place
 
-early-lane: jtx_lane-global-place
-	$(SIGNOFF) signoff/jtx_lane.toml --early $(JTX_LANE_GP_DB) --out $(SIGNOFF_OUT)/early_jtx_lane
-
-early-top: jtx_lane-place deodar_jtx-netlist
-	$(SIGNOFF) signoff/deodar_jtx.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/early_deodar_jtx
-
-early: early-lane early-top
+early: jtx_lane-early jtx_lane-place deodar_jtx-early
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan rules
@@ -173,24 +172,75 @@ check-floorplan-selftest: jtx_lane-global-place jtx_lane-place deodar_jtx-floorp
 	expect top_unmirrored "(rank 0) is in R0, must be mirrored (MY)" "has its pins on the west edge, must face the channel (east)"
 
 # ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+
+RESET_SIM_WORK ?= $(ROOT)/build/reset_sim
+
+reset-sim:
+	$(PYTHON) scripts/reset_sim.py -o $(RESET_SIM_WORK)
+
+# The phase FIFO's write pointer without its reset must leave unknowns
+reset-sim-selftest:
+	@mkdir -p $(RESET_SIM_WORK)
+	@if $(PYTHON) scripts/reset_sim.py -o $(RESET_SIM_WORK) -r staggered -c tests/cases/reset_sim_fifo_pointer.sed \
+	    > $(RESET_SIM_WORK)/selftest.log 2>&1; then \
+	  echo "reset-sim-selftest: a FIFO pointer without reset was accepted"; exit 1; \
+	fi
+	@grep -q "^RESET SIM FAIL.*write_pointer" $(RESET_SIM_WORK)/selftest.log || \
+	  { echo "reset-sim-selftest: no unknown write_pointer, see $(RESET_SIM_WORK)/selftest.log"; exit 1; }
+	@echo "reset-sim-selftest: the FIFO write pointer without reset failed as expected"
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+# Netlists of the stitched, placed levels, shifted through every chain. The
+# top's own chains run with the lane netlist and the kit's SRAM model.
+SCAN_SHIFT_WORK ?= $(ROOT)/build/scan_shift
+
+scan-shift-lane: jtx_lane-place
+	@mkdir -p $(SCAN_SHIFT_WORK)
+	@rm -f $(SCAN_SHIFT_WORK)/jtx_lane.v
+	printf 'read_db %s\nwrite_verilog %s\nexit\n' $(JTX_LANE_PLACE_DB) $(SCAN_SHIFT_WORK)/jtx_lane.v | \
+	  openroad -no_init -no_splash -threads 1 > $(SCAN_SHIFT_WORK)/jtx_lane_netlist.log 2>&1
+	sh scripts/scan_shift_sim.sh -n $(SCAN_SHIFT_WORK)/jtx_lane.v -t jtx_lane -o $(SCAN_SHIFT_WORK)/lane \
+	  -k "tclk lclk dclk"
+
+scan-shift-top: scan-shift-lane deodar_jtx-place
+	@rm -f $(SCAN_SHIFT_WORK)/deodar_jtx.v
+	printf 'read_db %s\nwrite_verilog %s\nexit\n' $(TOP_RESULTS)/3_place.odb $(SCAN_SHIFT_WORK)/deodar_jtx.v | \
+	  openroad -no_init -no_splash -threads 1 > $(SCAN_SHIFT_WORK)/deodar_jtx_netlist.log 2>&1
+	sh scripts/scan_shift_sim.sh -n $(SCAN_SHIFT_WORK)/deodar_jtx.v -t deodar_jtx -o $(SCAN_SHIFT_WORK)/top \
+	  -b 32 -w 36 -k tclk -- $(SCAN_SHIFT_WORK)/jtx_lane.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+
+scan-shift: scan-shift-lane scan-shift-top
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The quick checks run first. Then the benches and the flow run side by side
-# as tracks, each step after the one before it in its track, and the first
-# failing step stops every track. Each step's output goes to its own log, and
-# the log of a failing step is printed.
+# The quick checks run first. Then the flow, the benches and the reset
+# simulation run side by side as tracks, each step after the one before it in
+# its track, and the first failing step stops every track. Each step's output
+# goes to its own log, and the log of a failing step is printed.
 CI_FIRST  := lock docs docs-selftest model-test
-CI_TRACKS := layout bench_top bench_lane
+CI_TRACKS := layout bench_top rtl
 
 CI_TRACK_layout     := jtx_lane-synth jtx_lane-floorplan jtx_lane-global-place jtx_lane-check \
-                       check-floorplan-lane early-lane jtx_lane-place jtx_lane-abstract \
-                       deodar_jtx-netlist early-top deodar_jtx-floorplan check-floorplan-top \
+                       check-floorplan-lane jtx_lane-early jtx_lane-place jtx_lane-abstract \
+                       deodar_jtx-netlist deodar_jtx-early deodar_jtx-floorplan check-floorplan-top \
                        check-floorplan-selftest
-CI_TRACK_bench_top  := function-top
-CI_TRACK_bench_lane := function-lane
+# The top's mutants are drawn over every module, the lanes' included. The
+# lane's own draw repeats the same bench for about 20 minutes more, so it is
+# left to the sign-off run.
+CI_TRACK_bench_top  := function-top mutants-top
+CI_TRACK_rtl        := function-lane reset-sim reset-sim-selftest
 
 CI_LOGS := $(CI_WORK)/ci_logs
+
+# CI_KEEP_GOING=1 lets the other tracks finish after a failure, to time them
+CI_KEEP_GOING ?=
 
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -206,20 +256,25 @@ ci:
 	      echo "ci: $$track: $$step FAILED after $$(( $$(date +%s) - start )) s, log $$log"; \
 	      return 1; \
 	    fi; \
-	    echo "ci: $$track: $$step passed in $$(( $$(date +%s) - start )) s: $$(tail -n 1 $$log | cut -c 1-120)"; \
+	    verdict=$$(tail -n 1 $$log | grep -E "^(SIGNOFF|CHECK_FLOORPLAN|LOCK|OK|check_docs|jtx_lane-check)" | cut -c 1-120); \
+	    echo "ci: $$track: $$step passed in $$(( $$(date +%s) - start )) s$${verdict:+, $$verdict}"; \
 	  done; \
 	}; \
 	run_steps first $(CI_FIRST) || exit 1; \
 	jobs=(); \
 	$(foreach track,$(CI_TRACKS),run_steps $(track) $(CI_TRACK_$(track)) & jobs+=($$!);) \
+	failed=0; \
 	for job in "$${jobs[@]}"; do \
 	  if ! wait -n; then \
-	    for other in "$${jobs[@]}"; do kill -TERM -- -$$other 2>/dev/null; done; \
-	    wait; \
-	    echo "ci: FAIL"; \
-	    exit 1; \
+	    failed=1; \
+	    if [ -z "$(CI_KEEP_GOING)" ]; then \
+	      for other in "$${jobs[@]}"; do kill -TERM -- -$$other 2>/dev/null; done; \
+	      wait; \
+	      break; \
+	    fi; \
 	  fi; \
 	done; \
+	if [ $$failed -ne 0 ]; then echo "ci: FAIL"; exit 1; fi; \
 	echo "ci: PASS"
 
 clean:

@@ -28,7 +28,7 @@ set lane_south_pins       {txclk txrst_n ser_data*}
 set top_aspect_range      {2.7 3.3}     ;# width over height, about 3:1
 set lane_count            8
 set lane_channel_max      12.0
-set strip_height_range    {3.5 6.0}     ;# port buffer rows under the lane row
+set strip_height_range    {3.5 8.0}     ;# port buffer rows and halo under the lane row
 set band_height_range     {12.0 20.0}   ;# between the lane row and the memory row
 set memory_master         fakeram_256x64
 set memory_column_count   8
@@ -406,11 +406,13 @@ proc check_lane {odb_path config_path} {
   set reach [dbu $lane_output_reach]
   set far {}
   set found 0
+  set most_stages 0
   foreach bterm [$block getBTerms] {
     if {![string match ser_data* [$bterm getName]]} { continue }
     set net [$bterm getNet]
     set register ""
-    for {set stage 0} {$stage < 4 && $net != "NULL" && $register == ""} {incr stage} {
+    set stages 0
+    while {$net != "NULL" && $register == "" && $stages < 16} {
       set driver ""
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -418,21 +420,26 @@ proc check_lane {odb_path config_path} {
       if {$driver == ""} { break }
       if {[$driver findITerm CLK] != "NULL"} {
         set register $driver
-      } else {
+      } elseif {[passes $driver]} {
+        incr stages
         set net "NULL"
         foreach iterm [$driver getITerms] {
           if {[$iterm isInputSignal]} { set net [$iterm getNet] }
         }
+      } else {
+        break
       }
     }
     if {$register == ""} {
-      fail "lane: no register found behind [$bterm getName]"
+      fail "lane: [$bterm getName] is not driven by a register through buffers and inverters"
       continue
     }
+    set most_stages [expr {max($most_stages, $stages)}]
     incr found
     if {[[$register getBBox] yMin] - [$core yMin] > $reach} { lappend far [$register getName] }
   }
   rule {$found > 0 && [llength $far] == 0} {lane: [llength $far] of $found ser_data registers lie more than $lane_output_reach um from the south core edge: [lrange $far 0 2]}
+  note "lane: $found ser_data registers, up to $most_stages buffers or inverters from their pins"
 
   check_chains lane $block 0
   return $block

@@ -3,13 +3,24 @@
 # Lane database with one scan chain cut
 # ============================================================================
 
-# The flow's own scan steps stitch a copy, then one SI pin in the middle of
-# chain 0 is tied back to scan_en as before stitching.
+# One SI pin in the middle of chain 0 is tied back to scan_en as before
+# stitching. A database without chains is stitched first by the flow's own
+# scan steps.
 read_db $::env(DAMAGE_INPUT)
-source $::env(DAMAGE_ROOT)/flow/common/scan_swap.tcl
-source $::env(DAMAGE_ROOT)/flow/common/scan_stitch.tcl
-
 set block [ord::get_db_block]
+set enable_net [[$block findBTerm scan_en] getNet]
+set stitched 0
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si == "NULL" || [$si getNet] == "NULL"} { continue }
+  foreach iterm [[$si getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] != "NULL"} { set stitched 1 }
+  }
+}
+if {!$stitched} {
+  source $::env(DAMAGE_ROOT)/flow/common/scan_swap.tcl
+  source $::env(DAMAGE_ROOT)/flow/common/scan_stitch.tcl
+}
 set net [[$block findBTerm {scan_in[0]}] getNet]
 set flops 0
 while {$flops < 100} {
@@ -33,7 +44,7 @@ while {$flops < 100} {
 }
 set si [$flop findITerm SI]
 $si disconnect
-$si connect [[$block findBTerm scan_en] getNet]
+$si connect $enable_net
 puts "damaged: [$flop getName] cut from chain 0"
 
 write_db $::env(DAMAGE_OUTPUT)
