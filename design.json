@@ -111,7 +111,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sync_modes",
+      "+test=injectors",
+      "+test=crossbar",
+      "+test=reset_link",
+      "+test=reset_apb",
+      "+test=reset_tx",
+      "+test=memory",
+      "+test=align_trigger"
     ]
   },
   "spec": "doc/plan.rst",

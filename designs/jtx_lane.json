@@ -70,6 +70,7 @@
       "rtl/top/jtx_lane_bus.sv",
       "rtl/top/jtx_playback.sv",
       "rtl/top/jtx_sample_memory.sv",
+      "tb/fakeram_256x64_model.sv",
       "tb/deodar_jtx_tb_pkg.sv",
       "tb/deodar_jtx_tb.sv"
     ],
@@ -80,7 +81,15 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sync_modes",
+      "+test=injectors",
+      "+test=crossbar",
+      "+test=reset_link",
+      "+test=reset_apb",
+      "+test=reset_tx",
+      "+test=memory",
+      "+test=align_trigger"
     ]
   },
   "spec": "doc/plan.rst",

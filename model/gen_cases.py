@@ -143,7 +143,7 @@ def line_cases(directory):
 # ----------------------------------------------------------------------------
 
 PLAYBACK_WORDS = 40
-PLAYBACK_SEGMENTS = [Segment(254, 0, 3, 1), Segment(16, 1, 2, 2)]
+PLAYBACK_SEGMENTS = [Segment(255, 0, 1, 1), Segment(16, 1, 1, 2)]
 PLAYBACK_SELECTS = [(5 * n + 3) % 16 for n in range(16)]
 PLAYBACK_CS_EN = 0xA5C3
 

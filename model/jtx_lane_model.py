@@ -251,15 +251,18 @@ class Injector:
         if not self.running:
             return value, None
         used = None
-        burst_length = min(self.burst, self.period) + 1
-        position = self.unit % (self.period + 1)
-        if position < burst_length:
+        stride = self.period + 1
+        latest_start = self.unit // stride
+        if self.count:
+            latest_start = min(latest_start, self.count - 1)
+        # A burst that starts while the previous one runs restarts its length
+        if self.unit - latest_start * stride <= self.burst:
             used = self.entry
             value ^= self.masks[used]
             self.log.append((index, used))
             self.injected = min(self.injected + 1, 0xFFFF)
             self.entry = 0 if self.entry >= self._last_entry() else self.entry + 1
-        last_unit = (self.count - 1) * (self.period + 1) + burst_length - 1
+        last_unit = (self.count - 1) * stride + self.burst
         if self.count and self.unit == last_unit:
             self.running = False
         self.unit += 1

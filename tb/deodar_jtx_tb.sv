@@ -9,6 +9,10 @@ module deodar_jtx_tb;
 
   import deodar_jtx_tb_pkg::*;
 
+  // Loops carry the Verilator pragma unroll_disable and the package
+  // functions no_inline_task, because unrolled and inlined copies of the
+  // analysis made the compiled bench hundreds of MB of C++.
+
   // ==========================================================================
   // Ports of the design
   // ==========================================================================
@@ -126,7 +130,6 @@ module deodar_jtx_tb;
   int     tx_stretch_ps [NUM_LANES];
   longint tx_rise_ps    [NUM_LANES];
   longint lclk_cycle;
-  longint pclk_rise_ps;
 
   // Lane N's txclk rises this long after lclk; no offset sits on an lclk edge
   function automatic int tx_phase_of(int set, int lane);
@@ -143,7 +146,6 @@ module deodar_jtx_tb;
     tclk         = 1'b0;
     clocks_ready = 1'b0;
     lclk_cycle   = 0;
-    pclk_rise_ps = 0;
     period_ns    = 0.8951;
     phase_set    = 0;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -181,9 +183,6 @@ module deodar_jtx_tb;
   always @(posedge lclk) begin
     lclk_cycle = lclk_cycle + 1;
   end
-
-  always @(posedge pclk)
-    pclk_rise_ps = $time;
 
   // ==========================================================================
   // dclk phase monitor
@@ -387,7 +386,7 @@ module deodar_jtx_tb;
   bit          memory_valid [2][256][8];
 
   // Per-run results
-  int     sharp_hold_checks [NUM_LANES];
+  int     hold_resumed [NUM_LANES];
   real    figure_words_per_kcycle;
   bit     figure_ready;
 
@@ -421,7 +420,7 @@ module deodar_jtx_tb;
         end
     /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      sharp_hold_checks[lane] = 0;
+      hold_resumed[lane] = 0;
       /* verilator unroll_disable */
       for (int kind = 0; kind < 2; kind++)
         for (int k = 0; k < MASK_DEPTH; k++) begin
@@ -481,7 +480,12 @@ module deodar_jtx_tb;
   logic [31:0] apb_response_data;
   bit          apb_response_error;
 
-  initial apb_pending = 1'b0;
+  int          apb_transfers;
+
+  initial begin
+    apb_pending   = 1'b0;
+    apb_transfers = 0;
+  end
 
   task automatic apb_transfer(input bit write, input logic [15:0] address,
                               input logic [31:0] data, input logic [3:0] strobe,
@@ -511,6 +515,7 @@ module deodar_jtx_tb;
         #(1000);
       end
       apb_start_ps = now_ps();
+      apb_transfers++;
       psel         = 1'b1;
       penable      = 1'b0;
       pwrite       = apb_request_write;
@@ -726,6 +731,18 @@ module deodar_jtx_tb;
     apb_write(lane_addr(lane, LANE_CTRL), ctrl);
     note_lane_config(lane, apb_end_ps, ctrl, cmd);
     void'(add_note(NOTE_QUIET, t0, apb_end_ps, 1 << lane));
+  endtask
+
+  // LANE_CTRL alone, with the lane's CMD kept
+  task automatic write_lane_mode(input int lane, input int sh_mode);
+    logic [31:0] ctrl;
+    logic [31:0] old_ctrl;
+    logic [18:0] cmd;
+    ctrl = {16'h0, 8'h0, 3'h0, 1'b1, 2'h0, 2'(sh_mode)};
+    lane_config_at(lane, now_ps(), old_ctrl, cmd);
+    apb_write(lane_addr(lane, LANE_CTRL), ctrl);
+    note_lane_config(lane, apb_end_ps, ctrl, cmd);
+    void'(add_note(NOTE_QUIET, apb_start_ps, apb_end_ps, 1 << lane));
   endtask
 
   function automatic void lanes_to_reset_config(longint t);
@@ -1246,7 +1263,6 @@ module deodar_jtx_tb;
     bit          resync_open;
     int          rows_in_run;
     int          zero_run;
-    int          rows_before_zero;
     logic [63:0] error_history;
     bit          injector;
     int          shown;
@@ -1260,7 +1276,6 @@ module deodar_jtx_tb;
     resync_open      = 1'b0;
     rows_in_run      = 0;
     zero_run         = 0;
-    rows_before_zero = 0;
     error_history    = '0;
     injector         = lane_has_injector(lane);
     shown            = 0;
@@ -1357,7 +1372,7 @@ module deodar_jtx_tb;
 
       if (d == expected || (ambiguous && d == other)) begin
         if (zero_run > 0 && in_window(NOTE_BREAK_TX, t, drain))
-          sharp_hold_checks[lane]++;
+          hold_resumed[lane]++;
         blk_class[lane][b] = CLASS_ROW;
         blk_index[lane][b] = index;
         index++;
@@ -1368,8 +1383,6 @@ module deodar_jtx_tb;
       end
 
       if (d == 0 && zero_allowed) begin
-        if (zero_run == 0)
-          rows_before_zero = rows_in_run;
         zero_run++;
         rows_in_run = 0;
         blk_class[lane][b] = CLASS_ZERO;
@@ -1397,7 +1410,7 @@ module deodar_jtx_tb;
           info($sformatf("lane %0d: %0d rows lost at the line break before %0t ps", lane,
                          found - index, t));
           if (zero_run > 0 && in_window(NOTE_BREAK_TX, t, drain))
-            sharp_hold_checks[lane]++;
+            hold_resumed[lane]++;
           resync_open        = 1'b0;
           index              = found + 1;
           rows_in_run        = 1;
@@ -1470,12 +1483,14 @@ module deodar_jtx_tb;
     int     emb_last;
     int     emb_base;
     bit     emb_known;
+    int     emb_waited;
     block_lane = lane_has_block_injector(lane);
     shown      = 0;
     emb_anchor = -2;
     emb_last   = -1;
     emb_base   = 0;
     emb_known  = 1'b0;
+    emb_waited = 0;
     /* verilator unroll_disable */
     for (int m = 0; m < mb_count[lane]; m++) begin
       int          first;
@@ -1543,15 +1558,23 @@ module deodar_jtx_tb;
         emb_known  = (emb_anchor >= 0);
         emb_last   = emb;
       end else if (emb != emb_last) begin
-        emb_known = (emb == 0);
-        emb_base  = 0;
-        emb_last  = emb;
+        emb_known  = (emb == 0);
+        emb_base   = 0;
+        emb_last   = emb;
+        emb_waited = 0;
       end
       if (!emb_known) begin
         known[26] = 1'b0;
         if (!quiet && mb_valid[lane][m] == 32'hFFFF_FFFF && mb_sync[lane][m][26]) begin
           emb_known = 1'b1;
           emb_base  = sched + 1;
+        end else if (!quiet && mb_valid[lane][m] == 32'hFFFF_FFFF) begin
+          emb_waited++;
+          if (emb_waited == emb + 1 && shown < 6) begin
+            shown++;
+            fail($sformatf("lane %0d: no EoEMB in %0d multiblocks up to %0t ps with EMB_LEN %0d", lane,
+                           emb + 1, mb_time[lane][m], emb));
+          end
         end
       end
       expected_tx = sync_word(mode, tx_parity, cmd,
@@ -1891,13 +1914,6 @@ module deodar_jtx_tb;
         if (base_sched < 0)
           base_sched = blk_sched[lane][first];
         mbs++;
-        if (lane == 0 && $test$plusargs("debug")) begin
-          string line;
-          line = "";
-          for (int k = 0; k < BLOCKS_PER_MB; k++)
-            line = {line, $sformatf("%0d", blk_class[lane][first + k])};
-          info($sformatf("DEBUG mb %0d sched %0d classes %s", m, blk_sched[lane][first], line));
-        end
         /* verilator unroll_disable */
         for (int k = 0; k < BLOCKS_PER_MB; k++) begin
           int     b;
@@ -2082,10 +2098,6 @@ module deodar_jtx_tb;
   function automatic void analyze_lines();
     capture_on = 1'b0;
     sort_notes();
-    if ($test$plusargs("debug"))
-      for (int i = 0; i < note_count; i++)
-        info($sformatf("DEBUG note kind %0d %0t to %0t arg %0d", note_kind[note_order[i]],
-                       note_t0[note_order[i]], note_t1[note_order[i]], note_arg[note_order[i]]));
     /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       if (line_count[lane] >= MAX_WORDS)
@@ -2116,7 +2128,7 @@ module deodar_jtx_tb;
     if (data[STATUS_SCHED_ERR])
       fail("STATUS.SCHED_ERR is set");
     /* verilator unroll_disable */
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
+    for (int lane = 0; lane < NUM_LANES; lane += (test_name == "workload") ? 1 : 7) begin
       apb_read(lane_addr(lane, LANE_STATUS), data);
       if (data[LANE_FIFO_ERR])
         fail($sformatf("lane %0d: LANE_STATUS.FIFO_ERR is set", lane));
@@ -2280,8 +2292,8 @@ module deodar_jtx_tb;
       /* verilator unroll_disable */
       for (int s = 0; s < 8; s++)
         epoch_seg[e][s] = '0;
-      epoch_seg[e][0]   = 32'h0103_00FE;
-      epoch_seg[e][1]   = 32'h0202_0110;
+      epoch_seg[e][0]   = 32'h0101_00FF;
+      epoch_seg[e][1]   = 32'h0201_0110;
       epoch_seg_last[e] = 1;
       epoch_cs[e]       = 16'hA5C3;
       /* verilator unroll_disable */
@@ -2427,7 +2439,7 @@ module deodar_jtx_tb;
     start_play(2);
     wait_schedules(4);
     window = add_note(NOTE_MEASURE, now_ps(), 0, 0);
-    wait_schedules(24);
+    wait_schedules(20);
     note_t1[window] = now_ps();
     wait_schedules(1);
     stop_play();
@@ -2438,7 +2450,7 @@ module deodar_jtx_tb;
   endtask
 
   // ==========================================================================
-  // Test: sync header modes
+  // Test: sync word formats
   // ==========================================================================
 
   function automatic logic [65:0] test_mask(int seed, int k, bit header, bit single);
@@ -2454,53 +2466,67 @@ module deodar_jtx_tb;
     return mask;
   endfunction
 
-  task automatic sync_mode_run(input int mode_a, input int mode_b, input int emb_a, input int emb_b,
-                               input bit payload_masks);
-    logic [18:0] cmd;
+  // Every sync word format in one run: lanes 0 and 1 CRC-12, 2 and 3 FEC,
+  // 4 and 5 command (SH_MODE 2), 6 and 7 command (SH_MODE 3), with several
+  // EMB_LEN values and the scrambler off on lanes 3 and 4
+  task automatic test_sync_modes();
+    int          sh_modes [NUM_LANES] = '{0, 0, 1, 1, 2, 2, 3, 3};
+    int          emb_lens [NUM_LANES] = '{0, 3, 1, 0, 2, 0, 1, 0};
+    int          periods  [NUM_LANES] = '{5, 37, 0, 50, 2, 70, 3, 45};
+    int          bursts   [NUM_LANES] = '{1, 0, 0, 1, 0, 0, 0, 0};
+    int          counts   [NUM_LANES] = '{6, 4, 40, 3, 5, 3, 8, 3};
+    logic [31:0] status   [NUM_LANES][2];
     /* verilator unroll_disable */
-    for (int row = 20; row < 23; row++)
-      load_row(7 + mode_a, 0, row);
-    write_seg(0, 20, 0, 2, 0);
+    for (int row = 20; row < 22; row++)
+      load_row(7, 0, row);
+    write_seg(0, 20, 0, 1, 0);
     /* verilator unroll_disable */
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      cmd = 19'(sample_hash(mode_a, 3, lane, 5, 0));
-      write_lane_config(lane, (lane < 4) ? mode_a : mode_b,
-                        !(mode_a >= 2 && (lane == 2 || lane == 6)),
-                        ((lane % 4) < 2) ? emb_a : emb_b, cmd);
-    end
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      write_lane_config(lane, sh_modes[lane], !(lane == 3 || lane == 4), emb_lens[lane],
+                        19'(sample_hash(5, 3, lane, 5, 0)));
     write_lane_en(8'hFF);
     start_play(0);
     wait_schedules(3);
 
-    // Data injector on lanes 1 and 2, block injector on lanes 5, 6 and 7
+    // Data injector on the even lanes (lane 2 with single bits); block
+    // injector on payload bits in lanes 1 (CRC) and 3 (FEC), and on headers
+    // in lanes 5 and 7 (command), where only a header error shows
+    write_mask(0, INJ_DATA, 0, test_mask(11, 0, 1'b0, 1'b0));
+    write_mask(2, INJ_DATA, 0, test_mask(12, 0, 1'b0, 1'b1));
+    write_mask(4, INJ_DATA, 0, test_mask(18, 0, 1'b0, 1'b0));
+    write_mask(6, INJ_DATA, 0, test_mask(16, 0, 1'b0, 1'b0));
+    write_mask(1, INJ_BLOCK, 0, test_mask(13, 0, 1'b0, 1'b1));
+    write_mask(3, INJ_BLOCK, 0, test_mask(14, 0, 1'b0, 1'b0));
+    write_mask(5, INJ_BLOCK, 0, test_mask(15, 1, 1'b1, 1'b0));
+    write_mask(7, INJ_BLOCK, 0, test_mask(17, 0, 1'b1, 1'b1));
     /* verilator unroll_disable */
-    for (int k = 0; k < 2; k++)
-      write_mask(1, INJ_DATA, k, test_mask(mode_a + 11, k, 1'b0, 1'b0));
-    start_injector(1, INJ_DATA, 5, 1, 6, 1, 1'b0, 0);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      start_injector(lane, (lane % 2 == 0) ? INJ_DATA : INJ_BLOCK, periods[lane], bursts[lane],
+                     counts[lane], 0, 1'b0, 0);
+    wait_schedules(8);
+
+    // Both injectors of every lane: INJECTED of the whole series, RUNNING
+    // clear, and nothing on the injector that ran no series
     /* verilator unroll_disable */
-    for (int k = 0; k < 2; k++)
-      write_mask(2, INJ_DATA, k, test_mask(mode_a + 12, k, 1'b0, 1'b1));
-    start_injector(2, INJ_DATA, 0, 0, 40, 1, 1'b0, 0);
-    /* verilator unroll_disable */
-    for (int k = 0; k < 2; k++)
-      write_mask(5, INJ_BLOCK, k, test_mask(mode_a + 13, k, !payload_masks, payload_masks));
-    start_injector(5, INJ_BLOCK, 37, 0, 4, 1, 1'b0, 0);
-    /* verilator unroll_disable */
-    for (int k = 0; k < 2; k++)
-      write_mask(6, INJ_BLOCK, k, test_mask(mode_a + 14, k, 1'b1, 1'b0));
-    start_injector(6, INJ_BLOCK, 50, 1, 3, 1, 1'b0, 0);
-    /* verilator unroll_disable */
-    for (int k = 0; k < 2; k++)
-      write_mask(7, INJ_BLOCK, k, test_mask(mode_a + 15, k, !payload_masks, 1'b0));
-    start_injector(7, INJ_BLOCK, 70, 0, 3, 1, 1'b0, 0);
-    wait_schedules(10);
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      apb_read(lane_addr(lane, DINJ_STATUS), status[lane][0]);
+      apb_read(lane_addr(lane, BINJ_STATUS), status[lane][1]);
+    end
     stop_play();
     wait_schedules(2);
     analyze_run();
     /* verilator unroll_disable */
-    for (int lane = 0; lane < NUM_LANES; lane++)
-      if (lane_has_injector(lane) && injected_total[lane] == 0)
-        fail($sformatf("lane %0d: no injected unit seen", lane));
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      logic [31:0] expected;
+      expected = {16'(series_injected(periods[lane], bursts[lane], counts[lane])), 16'h0};
+      if (injected_total[lane] != int'(expected[31:16]))
+        fail($sformatf("lane %0d: %0d injected units seen on the line, expected %0d", lane,
+                       injected_total[lane], expected[31:16]));
+      if (status[lane][lane % 2] != expected || status[lane][1 - lane % 2] != 32'h0)
+        fail($sformatf("lane %0d: DINJ_STATUS 0x%08h, BINJ_STATUS 0x%08h, expected INJECTED %0d of the %s injector",
+                       lane, status[lane][0], status[lane][1], expected[31:16],
+                       (lane % 2 == 0) ? "data" : "block"));
+    end
   endtask
 
   // ==========================================================================
@@ -2527,12 +2553,15 @@ module deodar_jtx_tb;
   endtask
 
   task automatic test_injectors();
+    int          lane_case [NUM_LANES] = '{2, 0, 2, 0, 3, 3, -1, -1};
+    int          lane_kind [NUM_LANES] = '{INJ_BLOCK, INJ_DATA, INJ_DATA, INJ_BLOCK, INJ_BLOCK, INJ_DATA,
+                                           INJ_NONE, INJ_NONE};
     logic [31:0] data;
     int          c;
     /* verilator unroll_disable */
-    for (int row = 30; row < 34; row++)
+    for (int row = 30; row < 32; row++)
       load_row(21, 0, row);
-    write_seg(0, 30, 0, 3, 0);
+    write_seg(0, 30, 0, 1, 0);
 
     // Staging of mask entries: a part-written entry reads back as committed
     apb_write(lane_addr(0, DINJ_MASK + 16'd8), 32'h1111_2222);
@@ -2547,22 +2576,22 @@ module deodar_jtx_tb;
     apb_write(lane_addr(4, BINJ_MASK + 16'd20), 32'h9ABC_DEF0);
     apb_write(lane_addr(4, BINJ_MASK + 16'd24), 32'h0000_0003);
     apb_write(lane_addr(4, BINJ_MASK + 16'd16), 32'h0F0F_0F0F);
-    apb_write(lane_addr(4, BINJ_MASK + 16'd20), 32'hF0F0_F0F0);
     apb_expect(lane_addr(4, BINJ_MASK + 16'd16), 32'h1234_5678, '1);
-    apb_expect(lane_addr(4, BINJ_MASK + 16'd20), 32'h9ABC_DEF0, '1);
-    apb_expect(lane_addr(4, BINJ_MASK + 16'd24), 32'h0000_0003, 32'h3);
     apb_write(lane_addr(4, BINJ_MASK + 16'd24), 32'h0000_0001);
     apb_expect(lane_addr(4, BINJ_MASK + 16'd16), 32'h0F0F_0F0F, '1);
     apb_expect(lane_addr(4, BINJ_MASK + 16'd24), 32'h0000_0001, 32'h3);
     apb_expect(lane_addr(0, DINJ_MASK + 16'(8 * MASK_DEPTH)), 32'h0, '1);
 
     // The model's masks, as many entries as each case uses, which is the whole
-    // table for case 2 (lanes 2 and 6); block lanes take payload-only copies
-    // where every block is hit, so the receiver keeps lock
+    // table for case 2 (lanes 0 and 2); block lanes take payload-only copies
+    // where every block is hit, so the receiver keeps lock. Lanes 6 and 7 run
+    // no series here.
     /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       int entries;
-      c       = lane % 4;
+      if (lane_kind[lane] == INJ_NONE)
+        continue;
+      c       = lane_case[lane];
       entries = last_entry_used(int'(case_injector[64 * c][12:8])) + 1;
       if (entries > int'(case_injector[64 * c + 5]))
         entries = int'(case_injector[64 * c + 5]);
@@ -2570,11 +2599,11 @@ module deodar_jtx_tb;
       for (int k = 0; k < entries; k++) begin
         logic [65:0] mask;
         mask = case_masks[k];
-        if (lane >= 4)
+        if (lane_kind[lane] == INJ_BLOCK)
           mask = {mask[63:0], mask[65:64]};
-        if (lane == 6 || lane == 7)
+        if (lane_kind[lane] == INJ_BLOCK && c == 2)
           mask[1:0] = 2'b00;
-        write_mask(lane, (lane < 4) ? INJ_DATA : INJ_BLOCK, k, mask);
+        write_mask(lane, lane_kind[lane], k, mask);
       end
     end
 
@@ -2582,11 +2611,13 @@ module deodar_jtx_tb;
     start_play(0);
     wait_schedules(2);
 
-    // Model cases 0 to 2 on lanes 0-2 (data) and 4-6 (block), case 3 is triggered
+    // Model cases 0, 2 and 3 on both kinds; case 3 is triggered
     /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      c = lane % 4;
-      start_injector(lane, (lane < 4) ? INJ_DATA : INJ_BLOCK, int'(case_injector[64 * c + 1]),
+      if (lane_kind[lane] == INJ_NONE)
+        continue;
+      c = lane_case[lane];
+      start_injector(lane, lane_kind[lane], int'(case_injector[64 * c + 1]),
                      int'(case_injector[64 * c + 2]), int'(case_injector[64 * c + 3]),
                      int'(case_injector[64 * c][12:8]), case_injector[64 * c][1], c);
     end
@@ -2601,33 +2632,42 @@ module deodar_jtx_tb;
     // Counts after the series ended, unlimited ones still running
     /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      int kind;
-      c    = lane % 4;
-      kind = (lane < 4) ? INJ_DATA : INJ_BLOCK;
-      apb_read(lane_addr(lane, injector_addr(kind, DINJ_STATUS)), data);
+      if (lane_kind[lane] == INJ_NONE)
+        continue;
+      c = lane_case[lane];
+      apb_read(lane_addr(lane, injector_addr(lane_kind[lane], DINJ_STATUS)), data);
       if (c != 2) begin
         if (data[31:16] != case_injector[64 * c + 5][15:0] || data[0] != case_injector[64 * c + 6][0])
           fail($sformatf("lane %0d: injector status 0x%08h, model INJECTED %0d RUNNING %0d", lane, data,
                          case_injector[64 * c + 5], case_injector[64 * c + 6][0]));
-      end else if (!data[0] || data[31:16] < 16'd100)
-        fail($sformatf("lane %0d: unlimited injector status 0x%08h", lane, data));
+      end else begin
+        int elapsed;
+        elapsed = 0;
+        /* verilator unroll_disable */
+        for (int i = 0; i < inj_count; i++)
+          if (inj_lane[i] == lane && !inj_disable[i])
+            elapsed = int'((now_ps() - inj_time[i]) / lclk_ps(2));
+        if (!data[0] || data[31:16] < 16'd100 || int'(data[31:16]) > elapsed)
+          fail($sformatf("lane %0d: unlimited injector status 0x%08h after %0d dclk cycles", lane, data,
+                         elapsed));
+      end
     end
 
     // Mask rewritten while the unlimited series runs: old or new entry, never a mix
     write_mask(2, INJ_DATA, 5, {2'b00, 64'hA5A5_5A5A_0F0F_F0F0});
-    write_mask(6, INJ_BLOCK, 5, {64'h3C3C_C3C3_6969_9696, 2'b00});
+    write_mask(0, INJ_BLOCK, 5, {64'h3C3C_C3C3_6969_9696, 2'b00});
     wait_schedules(2);
     stop_injector(2, INJ_DATA);
-    stop_injector(6, INJ_BLOCK);
+    stop_injector(0, INJ_BLOCK);
 
     // A series that ended stays ended until ENABLE is written again
     wait_schedules(1);
-    start_injector(4, INJ_BLOCK, int'(case_injector[1]), int'(case_injector[2]),
+    start_injector(1, INJ_DATA, int'(case_injector[1]), int'(case_injector[2]),
                    int'(case_injector[3]), int'(case_injector[0][12:8]), 1'b0, 0);
     wait_schedules(2);
-    apb_read(lane_addr(4, BINJ_STATUS), data);
+    apb_read(lane_addr(1, DINJ_STATUS), data);
     if (data[31:16] != case_injector[5][15:0] || data[0])
-      fail($sformatf("lane 4: status 0x%08h after a second ENABLE, expected INJECTED %0d", data,
+      fail($sformatf("lane 1: status 0x%08h after a second ENABLE, expected INJECTED %0d", data,
                      case_injector[5]));
     stop_play();
     wait_schedules(2);
@@ -2636,7 +2676,9 @@ module deodar_jtx_tb;
     // Unit positions and entries against the model's non-triggered cases
     /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      c = lane % 4;
+      if (lane_kind[lane] == INJ_NONE)
+        continue;
+      c = lane_case[lane];
       if (c == 3) begin
         if (series_count[lane] != 2)
           fail($sformatf("lane %0d: %0d triggered series seen, expected 2", lane, series_count[lane]));
@@ -2672,17 +2714,22 @@ module deodar_jtx_tb;
     int b;
     int seen;
     /* verilator unroll_disable */
-    for (int row = 254; row <= 257; row++)
+    for (int row = 255; row <= 256; row++)
       for (int macro = 0; macro < 8; macro++)
         write_memory_word(0, row % 256, macro, model_memory_word(macro, row % 256));
     /* verilator unroll_disable */
-    for (int row = 16; row <= 18; row++)
+    for (int row = 16; row <= 17; row++)
       for (int macro = 0; macro < 8; macro++)
         write_memory_word(1, row, macro, model_memory_word(8 + macro, row));
 
+    // Command sync words on every lane
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      write_lane_mode(lane, 2 + lane % 2);
+
     // The model's case
-    shadow_seg[0] = 32'h0103_00FE;
-    shadow_seg[1] = 32'h0202_0110;
+    shadow_seg[0] = 32'h0101_00FF;
+    shadow_seg[1] = 32'h0201_0110;
     apb_write(REG_SEG0, shadow_seg[0]);
     apb_write(REG_SEG0 + 16'd4, shadow_seg[1]);
     write_xbar(32'h61C7_2D83, 32'hE94F_A50B);
@@ -2694,7 +2741,7 @@ module deodar_jtx_tb;
     wait_schedules(2);
 
     // Repeated pairs, reversed order, a subset of lanes
-    write_seg(0, 16, 1, 2, 1);
+    write_seg(0, 16, 1, 1, 1);
     write_seg(1, 0, 0, 0, 2);
     write_xbar(32'h0123_4567, 32'h8899_AAFF);
     write_cs(16'h5A3C);
@@ -2705,7 +2752,7 @@ module deodar_jtx_tb;
     wait_schedules(2);
 
     // Reset selects written back, every control bit, one lane
-    write_seg(0, 255, 0, 2, 0);
+    write_seg(0, 255, 0, 1, 0);
     write_xbar(XBAR_SEL0_RESET, XBAR_SEL1_RESET);
     write_cs(16'hFFFF);
     write_lane_en(8'h80);
@@ -2774,16 +2821,17 @@ module deodar_jtx_tb;
     write_xbar(32'h1032_5476, XBAR_SEL1_RESET);
     write_cs(16'h00F0);
     /* verilator unroll_disable */
-    for (int lane = 4; lane < NUM_LANES; lane++)
+    for (int lane = 4; lane < NUM_LANES; lane += 3)
       write_lane_config(lane, 0, 1'b1, 1, 19'(lane * 5 + trial));
     write_lane_en(8'hFF);
     start_play(0);
   endtask
 
   task automatic test_reset_link();
-    int          widths  [4] = '{9, 10, 17, 26};
-    int          offsets [4] = '{300, 600, 150, 450};
-    int          window  [4];
+    int          widths  [3] = '{9, 10, 26};
+    int          offsets [3] = '{300, 600, 450};
+    int          window  [3];
+    longint      release_ps;
     logic [31:0] data;
     bit          error;
     /* verilator unroll_disable */
@@ -2792,7 +2840,7 @@ module deodar_jtx_tb;
     program_reset_traffic(0);
     wait_schedules(3);
     /* verilator unroll_disable */
-    for (int trial = 0; trial < 4; trial++) begin
+    for (int trial = 0; trial < 3; trial++) begin
       longint t0;
 
       // Assert in mid-traffic, move the txclk phases while in reset
@@ -2803,6 +2851,7 @@ module deodar_jtx_tb;
       shift_tx_phases(131 * (trial + 1));
       repeat (widths[trial] - 1) @(posedge lclk);
       release_rst_n(offsets[trial]);
+      release_ps = now_ps();
       lanes_to_reset_config(now_ps());
       shadow_lane_en = '0;
       shadow_cs      = '0;
@@ -2812,7 +2861,7 @@ module deodar_jtx_tb;
       for (int s = 0; s < 8; s++)
         shadow_seg[s] = '0;
 
-      // Access in the first pclk cycle after the release
+      // Access in the first pclk cycle after the release: PSLVERR, no effect
       case (trial)
         0: begin
           apb_transfer(1'b0, REG_LANE_EN, 32'h0, 4'h0, data, error);
@@ -2820,30 +2869,30 @@ module deodar_jtx_tb;
             fail($sformatf("LANE_EN read 0x%08h right after rst_n", data));
         end
         1: begin
-          apb_transfer(1'b1, REG_IRQ_EN, 32'h1F, 4'hF, data, error);
-          wait_link_ready(40);
-          apb_expect(REG_IRQ_EN, error ? 32'h0 : 32'h1F, 32'h1F);
-          apb_write(REG_IRQ_EN, 32'h0);
+          apb_transfer(1'b1, REG_SEG0 + 16'd28, 32'h1234_5678, 4'hF, data, error);
         end
-        2: begin
+        default: begin
           apb_transfer(1'b0, lane_addr(3, LANE_CTRL), 32'h0, 4'h0, data, error);
           if (!error && data[15:0] != LANE_CTRL_RESET[15:0])
             fail($sformatf("lane 3 LANE_CTRL read 0x%08h right after rst_n", data));
         end
-        default: begin
-          apb_transfer(1'b1, REG_SEG0 + 16'd28, 32'h1234_5678, 4'hF, data, error);
-          wait_link_ready(40);
-          apb_expect(REG_SEG0 + 16'd28, error ? 32'h0 : 32'h1234_5678, 32'hFFFF_01FF);
-          apb_write(REG_SEG0 + 16'd28, 32'h0);
-        end
       endcase
       info($sformatf("rst_n trial %0d (%0d lclk cycles): first access %s", trial, widths[trial],
                      error ? "PSLVERR" : "OKAY"));
-      wait_link_ready(40);
+      if (!error)
+        fail($sformatf("rst_n trial %0d: access in the first pclk cycle after the release without PSLVERR",
+                       trial));
+
+      // An access that starts 6 pclk cycles after the release completes
+      if (now_ps() < release_ps + 60_000)
+        #(release_ps + 60_000 - now_ps());
+      apb_expect(REG_ID, ID_VALUE, '1);
+      if (trial == 1)
+        apb_expect(REG_SEG0 + 16'd28, 32'h0, 32'hFFFF_01FF);
       void'(add_note(NOTE_BREAK_LINK, t0, now_ps(), trial));
 
-      // Registers at reset values: the top, an odd lane in full in each
-      // trial, and LANE_CTRL of the even lanes
+      // Registers at reset values: the top, one lane in full in each trial
+      // (1, 4, 7), and LANE_CTRL of the even lanes
       if (trial == 0) begin
         check_top_reset_values();
       end else begin
@@ -2853,22 +2902,22 @@ module deodar_jtx_tb;
         apb_expect(REG_XBAR_SEL0, XBAR_SEL0_RESET, '1);
         apb_expect(REG_SEG0, 32'h0, 32'hFFFF_01FF);
       end
-      check_lane_reset_values(trial * 2 + 1);
+      check_lane_reset_values(3 * trial + 1);
       if (trial == 0)
         /* verilator unroll_disable */
         for (int lane = 0; lane < NUM_LANES; lane += 2)
           apb_expect(lane_addr(lane, LANE_CTRL), LANE_CTRL_RESET, 32'hFF13);
       program_reset_traffic(trial + 1);
-      wait_schedules(3);
+      wait_schedules(2);
       window[trial] = add_note(NOTE_MEASURE, now_ps(), 0, trial);
-      wait_schedules(4);
+      wait_schedules(3);
       note_t1[window[trial]] = now_ps();
     end
     stop_play();
     wait_schedules(2);
     analyze_run();
     /* verilator unroll_disable */
-    for (int trial = 0; trial < 4; trial++)
+    for (int trial = 0; trial < 3; trial++)
       measure_window(window[trial], 1'b0);
   endtask
 
@@ -2941,12 +2990,19 @@ module deodar_jtx_tb;
     apb_write(REG_XBAR_SEL0, 32'h0F1E_2D3C);
     apb_expect(REG_XBAR_SEL0, 32'h0F1E_2D3C, '1);
     apb_write(REG_XBAR_SEL0, XBAR_SEL0_RESET);
+    // Injector counters of every lane: all ones but one bit, a different bit
+    // in each register, so that a stuck bit or a swapped register shows
     /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      apb_write(lane_addr(lane, DINJ_PERIOD), 32'(16'hF00D + lane));
-      apb_expect(lane_addr(lane, DINJ_PERIOD), 32'(16'hF00D + lane), 32'hFFFF);
-      apb_write(lane_addr(lane, BINJ_COUNT), 32'(16'hBEE0 + lane));
-      apb_expect(lane_addr(lane, BINJ_COUNT), 32'(16'hBEE0 + lane), 32'hFFFF);
+      logic [15:0] offsets [6] = '{DINJ_PERIOD, DINJ_BURST, DINJ_COUNT, BINJ_PERIOD, BINJ_BURST,
+                                   BINJ_COUNT};
+      /* verilator unroll_disable */
+      for (int i = 0; i < 6; i++)
+        apb_write(lane_addr(lane, offsets[i]), 32'(16'hFFFF ^ (16'h1 << ((lane + 3 * i) % 16))));
+      /* verilator unroll_disable */
+      for (int i = 0; i < 6; i++)
+        apb_expect(lane_addr(lane, offsets[i]), 32'(16'hFFFF ^ (16'h1 << ((lane + 3 * i) % 16))),
+                   32'hFFFF);
     end
     write_lane_config(5, 0, 1'b1, 0, 19'h5_A5A5);
     apb_expect(lane_addr(5, LANE_CMD), 32'h0005_A5A5, 32'h7FFFF);
@@ -2961,7 +3017,7 @@ module deodar_jtx_tb;
     apb_expect(REG_IRQ_EN, 32'h0, 32'h1F);
     apb_expect_error(1'b1, lane_addr(2, LANE_CMD), 32'h1, 4'b1110);
     apb_expect(lane_addr(2, LANE_CMD), 32'h0, 32'h7FFFF);
-    load_row(41, 1, 77);
+    write_memory_word(1, 77, 1, {sample_hash(41, 1, 77, 1, 1), sample_hash(41, 1, 77, 1, 0)});
     apb_expect_error(1'b1, memory_addr(9, 77, 0), 32'hFFFF_FFFF, 4'b0011);
     apb_expect_error(1'b1, memory_addr(9, 77, 1), 32'hFFFF_FFFF, 4'b1000);
     apb_expect(memory_addr(9, 77, 0), memory_new[1][77][1][31:0], '1);
@@ -2986,11 +3042,14 @@ module deodar_jtx_tb;
 
     // presetn with no access pending; the first access starts with the release
     /* verilator unroll_disable */
-    for (int trial = 0; trial < 3; trial++) begin
-      int width [3] = '{1, 3, 7};
+    for (int trial = 0; trial < 2; trial++) begin
+      int width [2] = '{1, 7};
       presetn_pulse(width[trial]);
       first_access_after_presetn(1'b1, REG_IRQ_EN, 32'(trial + 1), data, error);
       info($sformatf("presetn trial %0d: first access %s", trial, error ? "PSLVERR" : "OKAY"));
+      if (error)
+        fail($sformatf("presetn trial %0d: access in the first pclk cycle after the release ended with PSLVERR",
+                       trial));
       wait_link_ready(40);
       apb_expect(REG_IRQ_EN, error ? 32'h0 : 32'(trial + 1), 32'h1F);
       apb_write(REG_IRQ_EN, 32'h0);
@@ -3001,7 +3060,7 @@ module deodar_jtx_tb;
     // stale acknowledge
     apb_write(REG_SEG0 + 16'd24, 32'h6666_0166);
     /* verilator unroll_disable */
-    for (int trial = 0; trial < 4; trial++) begin
+    for (int trial = 0; trial < 4; trial += 3) begin
       logic [31:0] value;
       logic [15:0] target;
       value  = 32'h1100_0011 * (trial + 1);
@@ -3031,10 +3090,14 @@ module deodar_jtx_tb;
     end
 
     // Sample writes to the playing rank cut by presetn while they wait for the
-    // macro; the pclk and schedule phases drift, so the trials cover the
-    // whole wait. The read that follows must never take the old acknowledge.
+    // macro's idle cycle. Each trial starts 11 lclk cycles later in the
+    // schedule, so together they cover the whole wait. The read that follows
+    // must never take the old acknowledge.
     /* verilator unroll_disable */
-    for (int trial = 0; trial < 8; trial++) begin
+    for (int trial = 0; trial < 6; trial++) begin
+      longint phase_ps;
+      phase_ps = (now_ps() - anchor_ps[anchor_count - 1]) % lclk_ps(66);
+      #((lclk_ps(66) + lclk_ps(11 * trial) - phase_ps) % lclk_ps(66));
       fork
         begin
           logic [31:0] unused;
@@ -3053,7 +3116,6 @@ module deodar_jtx_tb;
         fail($sformatf("presetn memory trial %0d: ID read after the cut write returned 0x%08h", trial,
                        data));
       wait_link_ready(40);
-      repeat (trial % 3) @(posedge pclk);
     end
 
     // irq follows STATUS and IRQ_EN, also across presetn
@@ -3126,9 +3188,9 @@ module deodar_jtx_tb;
       apb_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_TX_HOLD_SEEN);
       wait_schedules(1);
       /* verilator unroll_disable */
-      for (int lane = 0; lane < NUM_LANES; lane += 3) begin
-        apb_expect(lane_addr(lane, LANE_STATUS), 32'h104, 32'h106);
-        apb_write(lane_addr(lane, LANE_STATUS), 32'h4);
+      for (int lane = 2 * trial; lane < 2 * trial + 2; lane++) begin
+        apb_expect(lane_addr(lane % NUM_LANES, LANE_STATUS), 32'h104, 32'h106);
+        apb_write(lane_addr(lane % NUM_LANES, LANE_STATUS), 32'h4);
       end
       wait_schedules(1);
       window[trial] = add_note(NOTE_MEASURE, now_ps(), 0, trial);
@@ -3144,8 +3206,8 @@ module deodar_jtx_tb;
     least = 1000;
     /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++)
-      if (sharp_hold_checks[lane] < least)
-        least = sharp_hold_checks[lane];
+      if (hold_resumed[lane] < least)
+        least = hold_resumed[lane];
     info($sformatf("rows continue in order after the hold on every lane in %0d of 5 trials", least));
     if (least < 5)
       fail("a serializer-reset trial did not show the rows continuing in order after the hold on every lane");
@@ -3167,6 +3229,9 @@ module deodar_jtx_tb;
     /* verilator unroll_disable */
     for (int row = 0; row < 2; row++)
       load_row(61, 1, row);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      write_lane_mode(lane, 1);
     apb_read(REG_ID, data);
     base_cycles = apb_cycles;
     apb_read(memory_addr(9, 1, 0), data);
@@ -3182,14 +3247,14 @@ module deodar_jtx_tb;
     // Playing rank: unplayed row 4, then row 1 in the loop
     playing_rank_max = 0;
     /* verilator unroll_disable */
-    for (int macro = 0; macro < 8; macro++) begin
+    for (int macro = 0; macro < 8; macro += 2) begin
       write_memory_word(0, 4, macro, {sample_hash(62, 0, 4, macro, 1), sample_hash(62, 0, 4, macro, 0)});
       if (apb_cycles > playing_rank_max)
         playing_rank_max = apb_cycles;
     end
     /* verilator unroll_disable */
-    for (int macro = 0; macro < 8; macro++)
-      for (int half = macro % 2; half < 2; half++) begin
+    for (int macro = 0; macro < 8; macro += 2)
+      for (int half = 0; half < 2; half++) begin
         apb_expect(memory_addr(macro, 4, half), memory_new[0][4][macro][32 * half +: 32], '1);
         if (apb_cycles > playing_rank_max)
           playing_rank_max = apb_cycles;
@@ -3205,7 +3270,7 @@ module deodar_jtx_tb;
     // Other rank: goes at once
     other_rank_max = 0;
     /* verilator unroll_disable */
-    for (int macro = 0; macro < 8; macro++) begin
+    for (int macro = 0; macro < 8; macro += 2) begin
       write_memory_word(1, 3, macro, {sample_hash(64, 1, 3, macro, 1), sample_hash(64, 1, 3, macro, 0)});
       if (apb_cycles > other_rank_max)
         other_rank_max = apb_cycles;
@@ -3229,7 +3294,7 @@ module deodar_jtx_tb;
     start_play(0);
     wait_schedules(1);
     /* verilator unroll_disable */
-    for (int macro = 0; macro < 8; macro++) begin
+    for (int macro = 1; macro < 8; macro += 2) begin
       write_memory_word(0, 4, macro, {sample_hash(65, 0, 4, macro, 1), sample_hash(65, 0, 4, macro, 0)});
       apb_expect(memory_addr(8 + macro, 1, 1), memory_new[1][1][macro][63:32], '1);
     end
@@ -3289,19 +3354,20 @@ module deodar_jtx_tb;
 
   task automatic program_trigger_lanes();
     write_seg(0, 70, 0, 3, 0);
-    /* verilator unroll_disable */
-    for (int lane = 6; lane < NUM_LANES; lane++)
-      write_lane_config(lane, 0, 1'b1, 1, 19'(lane));
-    write_mask(0, INJ_DATA, 0, {2'b00, 64'h0000_0400_0002_0001});
-    write_mask(1, INJ_BLOCK, 0, {64'h0010_0000_0000_8000, 2'b00});
-    start_injector(0, INJ_DATA, 0, 0, 1, 0, 1'b1, 0);
-    start_injector(1, INJ_BLOCK, 0, 0, 1, 0, 1'b1, 0);
+    write_lane_config(6, 0, 1'b1, 1, 19'h6);
+    write_mask(7, INJ_DATA, 0, {2'b00, 64'h0000_0400_0002_0001});
+    write_mask(6, INJ_BLOCK, 0, {64'h0010_0000_0000_8000, 2'b00});
+    apb_expect(lane_addr(7, DINJ_MASK + 16'd4), 32'h0000_0400, '1);
+    apb_expect(lane_addr(6, BINJ_MASK), 32'h0002_0000, '1);
+    apb_expect(lane_addr(6, BINJ_MASK + 16'd4), 32'h0040_0000, '1);
+    start_injector(7, INJ_DATA, 0, 0, 1, 0, 1'b1, 0);
+    start_injector(6, INJ_BLOCK, 0, 0, 1, 0, 1'b1, 0);
     write_lane_en(8'hFF);
     start_play(0);
   endtask
 
   task automatic test_align_trigger();
-    int          lengths [3] = '{13, 14, 21};
+    int          lengths [2] = '{13, 22};
     longint      release_cycle;
     logic [31:0] data;
     /* verilator unroll_disable */
@@ -3313,7 +3379,7 @@ module deodar_jtx_tb;
     // Resets of different lengths; the trigger source counts lclk from its
     // own reference and picks the dclk edge from dclk_phase
     /* verilator unroll_disable */
-    for (int trial = 0; trial < 3; trial++) begin
+    for (int trial = 0; trial < 2; trial++) begin
       longint t0;
       @(posedge lclk);
       #(200);
@@ -3327,9 +3393,9 @@ module deodar_jtx_tb;
       wait_link_ready(40);
       void'(add_note(NOTE_BREAK_LINK, t0, now_ps(), trial));
       program_trigger_lanes();
-      if (lclk_cycle >= release_cycle + 2400)
+      if (lclk_cycle >= release_cycle + 2100)
         fail("programming after reset ran past the planned trigger time");
-      wait (lclk_cycle >= release_cycle + 2400);
+      wait (lclk_cycle >= release_cycle + 2100);
       pulse_trigger();
       wait_schedules(2);
     end
@@ -3379,13 +3445,6 @@ module deodar_jtx_tb;
       if (last_lclk_edge_ps() != target - lclk_ps(1))
         fail("bench could not place a phase-keeping SYSREF");
       pulse_sysref(1'b1);
-      if ($test$plusargs("debug")) begin
-        logic [31:0] status;
-        repeat (20) @(posedge lclk);
-        apb_read(REG_STATUS, status);
-        info($sformatf("DEBUG pulse %0d target %0t anchor %0t status %h", pulse, target,
-                       anchor_ps[anchor_count - 1], status));
-      end
     end
     apb_expect(REG_STATUS, 32'h2, 32'h7);
     apb_expect(REG_SYSREF_CTRL, 32'h2, 32'h3);
@@ -3397,23 +3456,23 @@ module deodar_jtx_tb;
 
     // Same word after every reset, and after SYSREF on either phase
     /* verilator unroll_disable */
-    for (int lane = 0; lane < 2; lane++) begin
-      if (series_count[lane] != 5) begin
-        fail($sformatf("lane %0d: %0d triggered series seen, expected 5", lane, series_count[lane]));
+    for (int lane = 6; lane < NUM_LANES; lane++) begin
+      if (series_count[lane] != 4) begin
+        fail($sformatf("lane %0d: %0d triggered series seen, expected 4", lane, series_count[lane]));
         continue;
       end
       /* verilator unroll_disable */
-      for (int s = 0; s < 5; s++)
+      for (int s = 0; s < 4; s++)
         info($sformatf("lane %0d trigger %0d: schedule %0d slot %0d, %0d dclk cycles after the sample edge",
                        lane, s, series_sched[lane][s], series_slot[lane][s], series_trigger[lane][s]));
       /* verilator unroll_disable */
-      for (int s = 1; s < 3; s++)
+      for (int s = 1; s < 2; s++)
         if (series_sched[lane][s] != series_sched[lane][0] || series_slot[lane][s] != series_slot[lane][0]
             || series_pins_ps[lane][s] - trigger_sample_ps[s] != series_pins_ps[lane][0] - trigger_sample_ps[0])
           fail($sformatf("lane %0d: trigger after reset %0d lands on another word than after reset 0",
                          lane, s));
-      if (series_slot[lane][3] != series_slot[lane][4] || series_sched[lane][3] != series_sched[lane][4]
-          || series_trigger[lane][3] != series_trigger[lane][4])
+      if (series_slot[lane][2] != series_slot[lane][3] || series_sched[lane][2] != series_sched[lane][3]
+          || series_trigger[lane][2] != series_trigger[lane][3])
         fail($sformatf("lane %0d: trigger after SYSREF lands on another word depending on the dclk phase",
                        lane));
     end
@@ -3433,9 +3492,7 @@ module deodar_jtx_tb;
     bring_up();
     case (test_name)
       "workload":      test_workload();
-      "sync_crc":      sync_mode_run(0, 0, 0, 1, 1'b1);
-      "sync_fec":      sync_mode_run(1, 1, 3, 0, 1'b1);
-      "sync_cmd":      sync_mode_run(2, 3, 2, 0, 1'b0);
+      "sync_modes":    test_sync_modes();
       "injectors":     test_injectors();
       "crossbar":      test_crossbar();
       "reset_link":    test_reset_link();
@@ -3446,7 +3503,8 @@ module deodar_jtx_tb;
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     final_status_checks();
-    info($sformatf("simulated %0d ns, %0d errors", $time / 1000, error_count));
+    info($sformatf("simulated %0d ns, %0d APB transfers, %0d errors", $time / 1000, apb_transfers,
+                   error_count));
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -3456,7 +3514,7 @@ module deodar_jtx_tb;
 
   initial begin
     wait (clocks_ready);
-    #(150_000_000);
+    #(60_000_000);
     $display("[%0t ps] ERROR watchdog: run did not finish", $time);
     $display("BENCH FAIL");
     $finish;

@@ -231,6 +231,16 @@ package deodar_jtx_tb_pkg;
     return u > (count - 1) * (period + 1) + burst;
   endfunction
 
+  // Units injected by a whole series with a COUNT limit
+  function automatic int series_injected(int period, int burst, int count);
+    /* verilator no_inline_task */
+    int total;
+    total = 0;
+    for (int u = 0; !series_done(u, period, burst, count); u++)
+      total += unit_injected(u, period, burst, count);
+    return total;
+  endfunction
+
   function automatic int last_entry_used(int last_entry);
     /* verilator no_inline_task */
     return (last_entry >= MASK_DEPTH) ? MASK_DEPTH - 1 : last_entry;

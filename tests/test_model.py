@@ -219,7 +219,8 @@ class InjectorTest(unittest.TestCase):
         injector.write_ctrl(1 | (31 << 8))
         for _ in range(20):
             injector.apply(0)
-        self.assertEqual([unit for unit, _ in injector.log], list(range(6)))
+        # the second burst starts at unit 3 and runs its full BURST + 1 units
+        self.assertEqual([unit for unit, _ in injector.log], list(range(11)))
 
         injector = Injector(66, 8)
         injector.write_ctrl(1 | (31 << 8))
@@ -242,7 +243,7 @@ class TopTest(unittest.TestCase):
 
     def test_playback_case_first_word(self):
         values = read_hex(os.path.join(ROOT, "tests", "cases", "playback_xbar.hex"))
-        self.assertEqual(values[0], 0xBF91BF91BF87BF87)
+        self.assertEqual(values[0], 0xBFD1BFD1BFC7BFC7)
 
 
 class CasesTest(unittest.TestCase):
