@@ -292,6 +292,10 @@ module jtx_lane_regs #(
   // Local read data (dclk)
   // ==========================================================================
 
+  logic [31:0] data_read_word;
+
+  assign data_read_word = access_addr[0] ? data_read_entry[63:32] : data_read_entry[31:0];
+
   always_comb begin
     local_read_data = '0;
     case (access_addr)
@@ -307,7 +311,7 @@ module jtx_lane_regs #(
       ADDR_DINJ_STATUS: local_read_data = {data_injected, 15'd0, data_running};
       default: begin
         if (data_entry_present) begin
-          local_read_data = access_addr[0] ? data_read_entry[63:32] : data_read_entry[31:0];
+          local_read_data = data_read_word;
         end
       end
     endcase
@@ -436,13 +440,9 @@ module jtx_lane_regs #(
     end
   end
 
-  always_comb begin
-    case (read_word_index)
-      2'd0:    read_entry_word = block_read_entry[31:0];
-      2'd1:    read_entry_word = block_read_entry[63:32];
-      2'd2:    read_entry_word = {30'd0, block_read_entry[65:64]};
-      default: read_entry_word = '0;
-    endcase
-  end
+  assign read_entry_word = (read_word_index == 2'd0) ? block_read_entry[31:0]
+                         : (read_word_index == 2'd1) ? block_read_entry[63:32]
+                         : (read_word_index == 2'd2) ? {30'd0, block_read_entry[65:64]}
+                         : 32'd0;
 
 endmodule
