@@ -136,9 +136,9 @@ listed below.
        together. No access starts until both halves are idle. After a link reset accesses end
        with PSLVERR until then. After an APB reset the first access waits for the dclk half to
        be idle and then completes (interface 4.1, 11.1, 11.2).
-     - open. An access that ``presetn`` cuts while its macro is busy is still acknowledged after
-       the release, and the pclk half takes that acknowledge for the next access, which returns
-       the old access's data.
+     - fixed. A first version let an access that ``presetn`` cut while its macro was busy be
+       acknowledged to the next access after the release, which returned the old access's data.
+       The pclk half now also waits until it sees the dclk half idle.
      - bench run ``reset_apb``
    * - S3
      - A reset of ``txrst_n`` alone during playback loses sample rows, because the row address
@@ -163,17 +163,20 @@ listed below.
 =================
 
 A finding is closed only when the run that covers it has passed. The state of each covering run
-is listed below.
+is listed below. The bench runs were made on the RTL in the verification builds of 18:45 UTC
+and, after the fix of S2, 19:15 UTC, and through the sign-off command's bench group on both
+levels at 19:35 UTC, but not yet on a netlist.
 
-======================================================  ==========================================
+======================================================  ==============================================
 Cover                                                   State
-======================================================  ==========================================
-bench runs ``memory``, ``reset_link``, ``reset_tx``     not run yet
-bench run ``reset_apb``                                 fails on the S2 case above
-bench run ``align_trigger``                             not run yet
-bench runs ``crossbar``, ``workload``                   not run yet
-four-state reset simulation                             not run yet
-clock tree run of the top, crossing-pair report         not run yet, the top has not reached CTS
-flat timing of the crossing pairs                       not run yet, the top has not reached CTS
+======================================================  ==============================================
+bench runs ``memory``, ``reset_link``, ``reset_tx``     pass at 18:45, 19:15 and 19:35 UTC
+bench runs ``align_trigger``, ``crossbar``              pass at 18:45, 19:15 and 19:35 UTC
+bench run ``workload``                                  pass, 969.7 words per 1,000 dclk cycles, latency 17 to 20 lclk cycles, no spread between lanes
+bench run ``reset_apb``                                 pass at 19:15 and 19:35 UTC. It failed on the first S2 fix in three of eight cut accesses, and its cut accesses now sweep the schedule phase
+four-state reset simulation                             pass on the RTL in three reset orders (19:40 UTC), not yet run on a netlist
+clock tree run of the top, crossing-pair report         not run yet, the top's clock tree was still being built at 21:00 UTC
+lane's own crossing pairs (part of R7)                  62.4 ps against 85 ps after the lane's global route (run L9)
+flat timing of the crossing pairs                       not run yet, the top has no clock tree
 IR-drop runs of the lane and of the top                 not run yet, no level has been routed
-======================================================  ==========================================
+======================================================  ==============================================

@@ -113,10 +113,10 @@ scan_in, scan_en                                         in          3,000 on tc
 scan_out                                                 out         3,000 on tclk
 =======================================================  ==========  ==========
 
-Every lane output is a lane register. ``align_dclk`` is high for one dclk cycle. ``align_lclk`` is high for one lclk cycle, the second
-lclk cycle of that same dclk cycle, which ends on a rising dclk edge. ``trigger_dclk`` and
-``trigger_lclk`` keep the same relation. The top drives all four through equal pipelines to
-every lane.
+Every lane output is a lane register. ``align_dclk`` is high for one dclk cycle. ``align_lclk`` is
+high for one lclk cycle, the second lclk cycle of that same dclk cycle, which ends on a rising dclk
+edge. ``trigger_dclk`` and ``trigger_lclk`` keep the same relation. The top drives all four through
+equal pipelines to every lane.
 
 4 APB access
 ============
@@ -128,11 +128,13 @@ The slave follows APB4 with a 16-bit byte address and 32-bit data. Accesses are 
 ``paddr[1:0]`` is ignored. ``pstrb`` must be 4'b1111 on a write and is ignored on a read.
 
 Every access crosses to dclk through one four-phase handshake. The pclk half raises a request
-level, with address and data held, only while it sees the acknowledge low. The dclk half
-performs the access and raises the acknowledge with the read data. The pclk half completes the
-transfer (PREADY) when it sees the acknowledge high and drops its request, and the dclk half
-drops the acknowledge when it sees the request low. Each level crosses through a ``jtx_sync``.
-PREADY therefore stays low for several pclk cycles in every access.
+level, with address and data held, only while it sees the acknowledge low and the dclk half idle.
+The dclk half performs the access and raises the acknowledge with the read data. The pclk half
+completes the transfer (PREADY) when it sees the acknowledge high and drops its request, and the
+dclk half drops the acknowledge when it sees the request low. The dclk half shows itself busy
+from the cycle in which it takes a request until it has dropped the acknowledge. The request, the
+acknowledge and the idle level each cross through a ``jtx_sync``, so PREADY stays low for
+several pclk cycles in every access.
 
 When it is idle, the dclk half takes a request at the third dclk edge after the request rises.
 The acknowledge rises the number of dclk cycles listed below after that edge, and PREADY rises at
@@ -296,8 +298,8 @@ Each of the 16 crossbar outputs carries the sample pair selected by its field of
 XBAR_SEL1. Output N feeds lane N / 2 rounded down, in ``in_data[31:0]`` for even N and in
 ``in_data[63:32]`` for odd N. When CS_EN[N] is 1, the least significant bit of both samples of
 output N (bits 0 and 16) is replaced by the first-row marker, which is 1 in the first row of
-every pass of a segment and 0 otherwise. A new select or CS_EN value applies from the next row that enters the
-crossbar register.
+every pass of a segment and 0 otherwise. A new select or CS_EN value applies from the next row
+that enters the crossbar register.
 
 7 Lane registers
 ================
@@ -584,9 +586,10 @@ in reset. PREADY, PSLVERR, PRDATA and ``irq`` are 0 and no transfer is accepted,
 keeps an access waiting sees it accepted after the release. An access that the dclk half had
 already started completes, so a write takes effect, and its acknowledge is dropped unused. The
 dclk half starts no access while it sees the APB domain in reset through its own synchronizer.
-After the release the pclk half raises no request until it sees the acknowledge low. An access
-whose setup phase starts in the first pclk cycle after the release therefore waits until the
-dclk half is idle and then completes normally, never with PSLVERR on account of the reset. The
+After the release the pclk half raises no request until the dclk half is idle, that is until an
+access that the dclk half had started has finished and its acknowledge has fallen. An access whose
+setup phase starts in the first pclk cycle after the release therefore waits and then completes
+normally, with its own data and never with PSLVERR on account of the reset. The
 link domain, playback and the lanes are not affected.
 
 11.3 Serializer reset

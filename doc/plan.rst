@@ -84,12 +84,12 @@ txrst_n    serializer (txclk)    synchronized into each lane's own txclk, and on
 =========  ====================  ===============================================================
 
 The lane registers ``lrst_n`` once more before it reaches its lclk flops, because the port leaves
-too little of the cycle for a fanout of about 2,000 flops. The lane's lclk logic therefore enters and
-leaves reset one lclk cycle after ``lrst_n``, and nothing at its ports moves. The dclk reset is made
-in the lclk domain. It is released 9 lclk cycles after the lclk reset,
-registered in a dclk flop for the top and in a second one for the lanes (``drst_n``). Every dclk
-flop therefore sees at least four rising dclk edges with its reset asserted after the divider
-starts. The release times at the lane ports are given in *Deodar-JTX interface*, section 11.1.
+too little of the cycle for a fanout of about 2,000 flops. The lane's lclk logic therefore enters
+and leaves reset one lclk cycle after ``lrst_n``, and nothing at its ports moves. The dclk reset is
+made in the lclk domain. It is released 9 lclk cycles after the lclk reset and registered in a dclk
+flop for the top and in a second one for the lanes (``drst_n``). Every dclk flop therefore sees at
+least four rising dclk edges with its reset asserted after the divider starts. The release times at
+the lane ports are given in *Deodar-JTX interface*, section 11.1.
 
 Every clock-gate enable is the functional enable OR the domain's reset, so every gated flop is
 clocked while its reset is asserted. While a domain is in reset, every port that it serves
@@ -109,12 +109,13 @@ reset and the FIFO restarts at its start level afterwards. On the APB side an ac
 waiting ends with PSLVERR. Until the pclk half has seen the link up and the acknowledge low,
 every access ends with PSLVERR, and the dclk half starts none until it has seen the request low.
 
-A reset of ``presetn`` alone resets the pclk half of the APB slave and nothing else. Playback,
-the lanes and all registers carry on. An access that the dclk half had already started completes
-(a write takes effect) and its acknowledge is dropped unused. The dclk half starts no access while
-it sees the APB domain in reset. After the release the pclk half raises no request until it has
-seen the acknowledge low, so the first access waits for the dclk half to be idle and then
-completes normally.
+A reset of ``presetn`` alone resets the pclk half of the APB slave and nothing else. Playback, the
+lanes and all registers carry on. An access that the dclk half had already started completes (a
+write takes effect) and its acknowledge is dropped unused. The dclk half starts no access while it
+sees the APB domain in reset. After the release the pclk half raises no request until it sees the
+dclk half idle, through a level that the dclk half clears when it takes a request and sets when it
+is back in its idle state. The first access after the release therefore waits and then completes
+normally, with its own data.
 
 A reset of ``txrst_n`` alone resets the read side of every phase FIFO. ``ser_data`` is 0 during
 the reset, the sticky bit LANE_STATUS.TX_RESET is set, and each FIFO restarts at its start level
@@ -360,28 +361,28 @@ these wires take 34%.
 -------
 
 The top is about 3:1. Its width is set by the lane row and its height by the rows stacked from
-south to north. The sizes are listed below for the lane of 54.81 x 109.62 um that the top's runs
-so far have used (run T3).
+south to north. The sizes are listed below for the lane of section 7.1 (55.62 x 111.24 um), as
+placed in run T4.
 
 =============================================  ================================
 Item                                           Size (um)
 =============================================  ================================
-Lane row, 8 lanes and 7 channels of 10.8       8 x 54.81 + 7 x 10.8 = 514.08
-Lane halo and core margin, west and east       2 x (1.08 + 1.08) = 4.32
-Top width                                      518.4
+Lane row, 8 lanes and 7 channels of 10.8       8 x 55.62 + 7 x 10.8 = 520.56
+Lane halo and core margin, west and east       2 x (2.16 + 1.08) = 6.48
+Top width                                      527.04
 Core margin on the south edge                  1.08
-Port buffer strip (``ser_data``, txclk)        4.05 (15 rows)
-Halo under the lanes                           1.08
-Lane row                                       109.62
+Port buffer strip (``ser_data``, txclk)        3.78 (14 rows)
+Halo under the lanes                           2.16
+Lane row                                       111.24
 Band between lanes and memory                  15.93 (59 rows)
 Memory row                                     42.0
-Memory halo and margin to the north pins       1.08 + 2.28
-Top height                                     177.12
+Memory halo                                    2.16
+Margin to the core edge and the north pins     0.12 + 1.08
+Top height                                     179.55
 =============================================  ================================
 
-The top is therefore 2.93:1. A lane of another size changes the width by 8 times its change in
-width and the height by its change in height. The lane of section 7.1 (55.62 x 111.24 um) makes
-the top 524.88 x 178.74 um, again 2.94:1. The floorplan script stops with the width needed
+The top is therefore 2.94:1. A lane of another size changes the width by 8 times its change in
+width and the height by its change in height. The floorplan script stops with the width needed
 when the lane row no longer fits. The channels between lanes are at most 12 um wide. Lane 0
 stands at the west end. The ``ser_data`` pins of lane N lie on the south edge under lane N. APB,
 SYSREF, trigger, the clocks and the scan pins enter on the north edge near the centre. The top
@@ -393,9 +394,10 @@ routes M1 to M7.
 The 16 macros (``fakeram_256x64``, 16.72 x 42.0 um, pins on the west edge on M4) stand as eight
 pairs. In each pair, the rank 0 macro is mirrored so that its pins face those of the rank 1
 macro across a 10 um channel, which holds the column's read register, rank select and input
-buffers. A pair is therefore 43.44 um wide. Four pairs stand west and four east of a central gap
-of about 153 um that holds the crossbar and the APB slave. The macros keep a 2 um halo, in which
-no standard cell or row is placed, and the lanes a 1 um halo.
+buffers. A pair is therefore 43.44 um wide, and the pairs stand 47.79 um apart. Four pairs stand
+west and four east of a central gap of about 147 um that holds the crossbar and the APB slave.
+Every macro and lane keeps a halo of 2.16 um (eight rows), in which no standard cell or row is
+placed. This covers the 2 um keep-out that the memories need.
 
 8 Clocking
 ==========
@@ -439,7 +441,9 @@ balances its own flops to the lanes' arrival.
 The flops that pass data between lclk and dclk are clocked from lclk and dclk taps apart from the
 main trees, because the generic offset of 714 - 595 = 119 ps exceeds the 100 ps limit. The lane
 closes each crossing pair to 85 ps at the nominal 120 ps pin offset, which leaves 15 ps for the
-top's spread. The crossing pairs are listed below. A flat timing script checks every pair across
+top's spread. In the lane the 110 lclk flops of the crossing pairs are moved onto 18 tap buffers
+of their own once the tree is built, and the mask-entry clock gates are sized up so that lclk
+stays within its insertion budget (record *Lane clock tree*). The crossing pairs are listed below. A flat timing script checks every pair across
 the hierarchy.
 
 =====  ==========================================  ==========================================
@@ -480,20 +484,23 @@ derate.
 8.5 Timing exceptions
 ---------------------
 
-No multicycle or false path lies inside one clock. The exceptions between clocks are listed below
-with their reasons. Each bound of one lclk period ignores clock latency.
+No multicycle or false path lies inside one clock. The exceptions between clocks and at
+asynchronous ports are listed below with their reasons. Each bound is one lclk period with clock
+latency ignored, and hold is not checked on a bounded path.
 
-========================================  ===========================================================
-Paths                                     Exception and reason
-========================================  ===========================================================
-``rst_n``, ``presetn``, ``txrst_n``       1 lclk period, no hold check. Asynchronous at the pins, each enters through a synchronizer, and the bound keeps the skew to its synchronizers within one period.
-pclk to dclk                              1 lclk period, no hold check. The request is a level into a synchronizer, and address and data are held from before it rises until the acknowledge falls.
-dclk to pclk                              1 lclk period, no hold check. The acknowledge and the interrupt enter synchronizers, and the read data is held with the acknowledge.
-lclk to pclk                              1 lclk period, no hold check. The lclk source of the dclk reset enters a synchronizer in pclk.
-lclk to txclk                             1 lclk period, no hold check. Gray write pointer and the registered link reset enter synchronizers, and the FIFO entries are read only after the pointer has passed them.
-txclk to dclk                             1 lclk period, no hold check. The read side status enters a synchronizer in the lane.
-``scan_in``, ``scan_out`` in ``func``     setup false path. The ports are static outside shift, and the ``shift`` mode times them. At the top they keep half-cycle lclk budgets for hold, because the lanes' timing views carry scan arcs without the ``scan_en`` condition.
-========================================  ===========================================================
+=====  ========================================  ===========================================================
+Level  Paths                                     Exception and reason
+=====  ========================================  ===========================================================
+top    ``rst_n``, ``presetn``, ``txrst_n``       bound. Asynchronous at the pins, each enters through a synchronizer, and the bound keeps the skew to its synchronizers within one period.
+top    pclk to dclk and lclk                     bound. The request is a level into a synchronizer, and address and data are held from before it rises until the acknowledge falls. The only pclk to lclk path is a scan chain through its lockup latch, which ``scan_en`` at 0 never selects.
+top    dclk to pclk                              bound. The acknowledge, the idle level and the interrupt enter synchronizers, and the read data is held with the acknowledge.
+top    lclk to pclk                              bound. The lclk source of the dclk reset enters a synchronizer in pclk.
+top    ``scan_in``, ``scan_out`` in ``func``     bound. The ports are static outside shift, and the ``shift`` mode times them.
+lane   ``txrst_n``                               bound. Asynchronous at the pin, it enters through a synchronizer in txclk.
+lane   lclk to txclk                             bound. The Gray write pointer and the registered lclk reset enter a synchronizer, and FIFO entries are read only once the pointer shows them written.
+lane   txclk to dclk                             bound. The read side status enters a synchronizer.
+lane   ``scan_in``, ``scan_out`` in ``func``     setup false path, with half-period budgets on the clock of the chain flop behind each port kept for hold. The ports are static outside shift, and the ``shift`` mode times them.
+=====  ========================================  ===========================================================
 
 9 Power grid and IR drop
 ========================
@@ -539,6 +546,7 @@ Instance                               Width  Clock   Input
 ``u_apb/u_pclk_state_sync``            1      dclk    APB reset state (pclk)
 ``u_apb/u_acknowledge_sync``           1      pclk    acknowledge (dclk)
 ``u_apb/u_link_state_sync``            1      pclk    link reset state (lclk)
+``u_apb/u_link_idle_sync``             1      pclk    dclk half idle (dclk)
 ``u_apb/u_irq_sync``                   1      pclk    interrupt (dclk)
 lane ``u_phase_fifo/u_reset_sync``     2      txclk   ``txrst_n``, lane lclk reset (registered)
 lane ``u_phase_fifo/u_pointer_sync``   4      txclk   write pointer, Gray code (lclk)
@@ -546,9 +554,13 @@ lane ``u_regs/u_tx_status_sync``       3      dclk    read side status (txclk)
 =====================================  =====  ======  ===================================
 
 Each lane has four chains and the top four, so ``scan_in`` and ``scan_out`` are 36 bits wide.
-Chains are stitched by location after placement, each is within 10% of its level's mean length,
-and none ends on a synchronizer's first stage. A chain that passes from one clock tree to another
-gets a lockup latch, because the trees are balanced only in function.
+Lane N uses bits 4N to 4N + 3 and the top bits 32 to 35. The flops are swapped for scan flops
+before the lane's core is sized, and the chains are stitched after global placement. Each chain
+is within 10% of its level's mean length, and no chain holds a synchronizer's first stage or the
+divider. A chain takes the flops of one clock tree, and within it those of one clock-gate branch,
+before it moves on by location, because a link between two gate branches can be skewed by more
+than a flop's clock-to-output and would need a hold buffer. A chain that passes from one clock
+tree to another gets a lockup latch, because the trees are balanced only in function.
 
 Clock gates are ICG cells behind the ``jtx_clock_gate`` wrapper, with ``scan_en`` on their test
 enable. They gate the mask-table entries, the phase FIFO entries, the configuration registers and
@@ -568,19 +580,23 @@ Level                          Depth   Cells       Area (um2)   Run       Estima
 jtx_lane                       16      14,461      2,222        L0        22,000
 jtx_lane                       24      17,100      2,746.2      L1        22,000
 jtx_lane                       24      17,066      2,833.6      L2        22,000
+jtx_lane                       24      19,975      2,839.3      L4        22,000
 deodar_jtx, own logic          24      16,697                   T1        18,000
-Block, 8 lanes and the top     24      153,225                  L2, T1    194,000
+deodar_jtx, own logic          24      16,596      2,008        T4        18,000
+Block, 8 lanes and the top     24      176,396                  L4, T4    194,000
 =============================  ======  ==========  ===========  ========  =========================================
 
 The runs are listed in *Deodar-JTX runs*. Every figure is the synthesized count at the slow
 corner, before scan insertion and repair, and the top's count leaves out the macros and the
-lanes. L2 is the lane with its lclk reset registered once more (section 2.3). The mask-table depth
+lanes. L2 is the lane with its lclk reset registered once more (section 2.3). From L2 to L4 the
+lane's count rose by 2,909 cells while its area rose by 0.2%, so the later netlist is made of
+smaller cells. The mask-table depth
 moves the lane size most, because each entry holds 130 flops in the two tables (64 and 66 bits)
 with their clock gate and read multiplexer. The two runs give 330 cells for each entry. To reach
 22,000 cells from 14,461, the lane would need 7,539 more, which is 23 more entries, or 39 in all.
 The estimate is therefore out of reach inside 8 to 24 entries, and ``MASK_DEPTH`` is 24, the
-depth nearest to it. At 24 the lane (L2) has 4,934 cells fewer than the estimate, the top 1,303
-fewer, and the block 40,775 fewer, 21% under the estimate of 194,000.
+depth nearest to it. At 24 the lane (L4) has 2,025 cells fewer than the estimate, the top (T4)
+1,404 fewer, and the block 17,604 fewer, 9% under the estimate of 194,000.
 
 12 Verification
 ===============
@@ -593,9 +609,7 @@ listed below.
 Run              Checks
 ===============  ====================================================================================
 workload         sustained playback on all lanes, words per 1,000 dclk cycles against 969.7, word latency and its spread between lanes, activity for power
-sync_crc         SH_MODE 0 on all lanes, CRC-12 and extended multiblocks against the model
-sync_fec         SH_MODE 1 on all lanes, FEC parity against the model
-sync_cmd         SH_MODE 2 and 3, command bits, scrambler off on two lanes
+sync_modes       all four SH_MODE values on different lanes, CRC-12, FEC parity and command bits against the model, extended multiblocks, scrambler off on some lanes
 injectors        both injectors, mask staging, period, burst, count, triggered series, commits in use
 crossbar         crossbar permutations and control bits against the model
 reset_link       ``rst_n`` alone in mid-traffic, txclk phases moved in reset, access in the first pclk cycle after it

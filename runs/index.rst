@@ -64,6 +64,90 @@ marked "not run". Each run that decided something has a record, named in the las
      - 3,285.0
      - 19,588
      - *Lane reset input*
+   * - L3
+     - 18:41 to 18:51
+     - jtx_lane
+     - detailed placement, scan chains stitched
+     - +24.2 (lclk)
+     - 0
+     - not run
+     - not reported
+     - not run
+     - 3,270.2
+     - 19,557
+     - *Lane scan chains*
+   * - L4
+     - 19:05 to 19:22
+     - jtx_lane
+     - detailed placement, 40 ps repair margin
+     - +129.4 (dclk)
+     - 0
+     - not run
+     - not reported
+     - not run
+     - 3,272.7
+     - 19,586
+     - *Lane scan chains*
+   * - L5
+     - 19:28 to 19:31
+     - jtx_lane
+     - clock tree trial on L4, hold repair
+     - +55.9 (dclk)
+     - 0
+     - +1.3 (dclk, fast)
+     - not reported
+     - not run
+     - 3,636.2
+     - 21,436
+     - none
+   * - L6
+     - 19:25 to 19:27
+     - jtx_lane
+     - clock tree on L4, stock settings
+     - met
+     - 0
+     - met
+     - not run
+     - not run
+     - 3,636.2
+     - 21,436
+     - *Lane clock tree*
+   * - L7
+     - 19:46 to 19:49
+     - jtx_lane
+     - clock tree on L4, sized gates, crossing taps
+     - +91.5 (dclk)
+     - 0
+     - -1.4 (dclk, fast, one endpoint)
+     - not run
+     - not run
+     - 3,626.7
+     - 21,391
+     - *Lane clock tree*
+   * - L8
+     - 19:34 to 19:54
+     - jtx_lane
+     - global route of L6, stopped
+     - not run
+     - not run
+     - not run
+     - not converged
+     - not run
+     - not reported
+     - not reported
+     - *Lane clock tree*
+   * - L9
+     - 20:13 to 20:24
+     - jtx_lane
+     - global route of L7, repair
+     - +24.3 (dclk)
+     - 0
+     - +5.9 (lclk, fast)
+     - 0
+     - not run
+     - 3,637.7
+     - 21,506
+     - *Lane clock tree*
    * - T1
      - 18:11
      - deodar_jtx
@@ -100,14 +184,56 @@ marked "not run". Each run that decided something has a record, named in the las
      - 2,121.7
      - 17,750
      - *Top lane views*
+   * - T4
+     - 19:08
+     - deodar_jtx
+     - detailed placement, scan chains stitched, trial global route
+     - +246.7 (lclk)
+     - 0
+     - +6.7 (dclk, ideal clocks)
+     - 1.37%, routed 0
+     - not run
+     - 2,254.9
+     - 17,549
+     - *Top scan constraints*
+   * - T5
+     - 19:35
+     - deodar_jtx
+     - detailed placement with the lane of L4, trial global route
+     - +247.9 (lclk)
+     - 0
+     - +7.8 (dclk, ideal clocks)
+     - 9.74%, routed 0
+     - not run
+     - 2,266.8
+     - 17,692
+     - none
+   * - T6
+     - 20:50
+     - deodar_jtx
+     - clock tree with repair on T5
+     - +2.9 (lclk)
+     - 0
+     - -403.9 (lclk, slow, 2 endpoints)
+     - not run
+     - not run
+     - 2,560.2
+     - 19,998
+     - *Top clock tree*
 
-For L0 the area and cells are the synthesized figures. For the other runs they are the placed figures
-of the level's own cells without tap cells, macros or lanes. L1 synthesized to 17,100 cells and
-2,746.2 um\ :sup:`2`, L2 to 17,066 cells and 2,833.6 um\ :sup:`2`, and the top of T1 to T3 to
-16,697 cells. The hold figures of the top runs are fast-corner checks with ideal clocks, made
+For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
+the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
+the flow's constraints through the clock tree, with placement parasitics, and is not judged
+against the targets. L6 to L9 start from the placed database of L4 in a copy of the flow and are
+judged one corner per session with propagated clocks, L6 and L7 with placement parasitics and L9
+with global-route parasitics. Detailed routing of L9 was running at 20:37 UTC. L1 synthesized to 17,100 cells and
+2,746.2 um\ :sup:`2`, L2 to 17,066 cells and 2,833.6 um\ :sup:`2`, L4 to 19,975 cells and
+2,839.3 um\ :sup:`2`, the top of T1 to T3 to 16,697 cells, and the top of T4 and T5, with the
+idle level of the APB slave, to 16,596 cells and 2,008 um\ :sup:`2`. The hold figures of the top runs are fast-corner checks with ideal clocks, made
 before any clock tree, and T3 leaves out the ``ser_data`` misses that come from the lane's view
-(record *Top lane views*). The overflow of T3 is that of global placement, and its trial global
-route had none.
+(record *Top lane views*). The overflow of T3 to T5 is the estimate of global placement, and
+their trial global routes had none. T5 took the same netlist as T4 and the views of the lane of
+L4, and its setup at the fast corner has +339.1 ps on lclk and +353.5 ps on dclk.
 
 2 Records
 =========
@@ -120,4 +246,8 @@ Record                        Runs            Decision
 *Lane mask-table depth*       L0, L1          MASK_DEPTH 24, lane die 54.81 x 109.62 um
 *Lane reset input*            L1, L2          ``lrst_n`` must not feed a crossing or the wide reset fanout from the port, scan swap before core sizing, placement repair
 *Top lane views*              T1, T2, T3      lane timing views written from the functional constraints, dclk ports with dclk arcs only
+*Lane scan chains*            L3, L4          setup repair at placement with a 40 ps margin, stitched scan ports timed in func
+*Lane clock tree*             L6 to L9        entry clock gates ICGx4 SLVT, SLVT tree buffers, taps for the lclk crossing flops, clock nets at default spacing
+*Top scan constraints*        T4              pclk bound extended to lclk for the scan lockup path, scan ports bounded like asynchronous inputs in func
+*Top clock tree*              T6              roots split by AND2 branch gates, hand-built trunks to the lane pins and memory pairs, delay on the divider's data loads
 ============================  ==============  ================================================================

@@ -67,7 +67,7 @@ lclk TNS (ps)                    -33,907.7           0
 lclk WNS, register paths (ps)    +12.6               +117.1
 dclk WNS (ps)                    +216.6              +167.5
 txclk WNS (ps)                   +294.2              +280.4
-Crossing bound WNS (ps)          -243.3              +117.1 or better
+Crossing bound WNS (ps)          -243.3              +214.0
 Utilization                      49.2%               56.3%
 SLVT share                       21.0%               15.3%
 Overflowed tiles                 104 (0.56%)         not reported

@@ -20,24 +20,25 @@ given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 17,100 at MASK_DEPTH 24 (synthesis, before scan) | L1 |
-| Cells at the top | estimate 18,000 | 16,697 (synthesis, own logic) | T1 |
-| Cells in all | estimate 194,000 | 153,497 (8 x 17,100 + 16,697, synthesis) | L1, T1 |
-| Lane outline | 1:2 at 56% utilization | 54.81 x 109.62 um, derived from the synthesized area | L1 |
-| Top outline | about 3:1 | 518.4 x 177.12 um (2.93:1) | T1 |
-| Lane utilization | 56% | 49.2% at placement, without scan flops | L1 |
-| Setup, lane, SS with 5% OCV | WNS >= 0 | -226.2 ps lclk at placement, all from the reset input | L1 |
-| Setup, top, SS with 5% OCV | WNS >= 0 | -347.3 ps lclk at placement (lane reset pins), dclk +525.0 ps | T2 |
-| SLVT cells | at most 25% | 21.0% in the lane at placement | L1 |
-| Hold at SS, TT and FF | WNS >= 0 | not run yet, no clock tree built | |
-| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | not run yet, no clock tree built | |
-| Skew | 80 ps per domain, 100 ps through the hierarchy | not run yet, no clock tree built | |
-| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | not run yet, no clock tree built | |
-| lclk to dclk at crossing flops | within 100 ps | not run yet, no clock tree built | |
-| Channels between lanes | at most 12 um | 10.8 um as placed | T1 |
+| Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 19,975 at MASK_DEPTH 24 (synthesis, before scan) | L4 |
+| Cells at the top | estimate 18,000 | 16,596 (synthesis, own logic) | T4 |
+| Cells in all | estimate 194,000 | 176,396 (8 x 19,975 + 16,596, synthesis) | L4, T4 |
+| Lane outline | 1:2 at 56% utilization | 55.62 x 111.24 um, derived from the area with scan flops | L2 |
+| Top outline | about 3:1 | 527.04 x 179.55 um (2.94:1) | T4, T5 |
+| Lane utilization | 56% | 56.1% at placement, scan chains stitched (56.7% with tap cells) | L4 |
+| Setup, lane, SS with 5% OCV | WNS >= 0 | +38.6 ps lclk, +24.3 ps dclk, +185.5 ps txclk after global route, clock tree built | L9 |
+| Setup, top, SS with 5% OCV | WNS >= 0 | +247.9 ps lclk, +315.6 ps dclk at placement, ideal clocks; no setup miss on a trial global route | T5 |
+| SLVT cells | at most 25% | 17.9% in the lane after global route | L9 |
+| Hold at SS, TT and FF | WNS >= 0 | lane after global route: met at SS and FF (+5.9 ps worst at FF), TT not run; top not run yet, no tree | L9 |
+| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 1.75% of its cell area after global route; top not run yet | L9 |
+| Skew | 80 ps per domain, 100 ps through the hierarchy | lane lclk 46.1 ps, dclk 53.1 ps, txclk 6.4 ps; through the hierarchy not run yet, no top tree | L9 |
+| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | lclk 574 ps, dclk 665 ps, txclk 108 ps with the lane's assumed pin arrivals (300 and 420 ps) | L9 |
+| lclk to dclk at crossing flops | within 100 ps | 62.4 ps inside the lane at the nominal pin offset; across the hierarchy not run yet | L9 |
+| Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | not run yet, judged with clock trees and routed parasitics | |
+| Channels between lanes | at most 12 um | 10.8 um as placed | T4 |
 | Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | not run yet, no level has been routed | |
-| Lane throughput | 969.7 words per 1,000 dclk cycles | not run yet, the bench build is being reduced | |
-| Latency, memory read to serializer pins | at most 22 lclk cycles, lanes within 1 | not run yet, the bench build is being reduced | |
+| Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload` on the RTL) | sign-off groups lock, design, bench on both levels, 19:35 UTC |
+| Latency, memory read to serializer pins | at most 22 lclk cycles, lanes within 1 | 17 to 20 lclk cycles, no spread between lanes | same run |
 | DRC and LVS | no error class beyond a stock block's | not run yet, no level has been routed | |
 
 ## Status
@@ -47,24 +48,34 @@ together with the project's own scripts, counts as sign-off, and no run has give
 
 Closed so far:
 - MASK_DEPTH fixed at 24 from the first lane synthesis (record *Lane mask-table depth*).
-- Lane outline, floorplan bands and power grid derived from the synthesized area (run L1), and
-  the top's outline from the lane's (run T1).
+- Lane outline, floorplan bands and power grid derived from the area of the lane with scan flops
+  (run L2), and the top's outline from the lane's (run T4).
 
 Open:
-- The RTL of both levels carries the fixes of both plan reviews, except the top's IR-drop loads,
-  but none of the bench runs that cover them has passed yet (see *Deodar-JTX design review*).
-- Bench runs on RTL and netlists, mutants and coverage.
-- Setup at placement fails on both levels. The lane fails on paths from its reset input, and its
-  reset input feeds a txclk synchronizer straight from the port (record *Lane reset input*). The
-  top failed partly on lane timing views with wrong arcs, now rewritten (record *Top lane
-  views*).
-- Scan insertion in the lane and top flows, clock trees, routing, the lane abstract from a
-  routed lane, and every sign-off check after placement.
+- The RTL of both levels carries the fixes of both plan reviews, except the top's IR-drop loads.
+  The nine bench runs pass on the RTL through the sign-off groups `lock`, `design` and `bench` on
+  both levels (19:35 UTC), `reset_apb` after an RTL fix for an access cut by `presetn` while its
+  macro was busy (see *Deodar-JTX design review*).
+- The bench on netlists, and coverage. Mutants are under the bar of 85% caught on both levels:
+  20 of 30 on the top (19:47 UTC) and 24 of 30 on the lane (20:36 UTC). The bench is being
+  extended for the features that the surviving mutants touched.
+- The lane's clock tree and global route meet the insertion, skew, crossing, setup and hold
+  budgets with global-route parasitics in a copy of the flow (L9), whose settings are not yet in
+  the lane's own make flow. Its detailed routing was still converging at 21:04 UTC (21,441
+  markers after the first iteration). Routing of the top, the lane abstract from a routed lane,
+  and every sign-off check after placement are still to come.
+- The top's first clock tree with repair (run T6) delivers lclk and dclk to the lane pins at
+  about 622 ps and 742 ps, against the 300 ps and 420 ps that the lane assumes, so the insertion
+  at lane flops would exceed its budget (record *Top clock tree*). It also leaves two hold misses
+  of -403.9 ps from the divider.
 - The M5 straps over the lane's north band are narrower than the band's drop budget asks for
-  (run L1, about 6.7 mV estimated against 4 mV), until the lane's IR-drop run measures it.
+  (run L2, about 6.8 mV estimated against 4 mV), until the lane's IR-drop run measures it.
 - The top's IR-drop run with a load on each lane's supply pins.
-- Scan stitching, the scan shift simulation, the four-state reset simulation, flat timing and
-  the other scripts of the test plan (*Deodar-JTX specification*, section 12).
+- The four-state reset simulation passes on the RTL in three reset orders (19:40 UTC) but has
+  not been run on a netlist. Flat timing and the other scripts of the test plan
+  (*Deodar-JTX specification*, section 12) have not been run. The scan shift simulation has
+  passed on working copies of the placed lane and of the whole top with eight lane netlists
+  (36 chains, 40,342 scan flops), but has no make target yet.
 
 ## Test
 
@@ -90,7 +101,8 @@ The project needs these tools:
 - Verilator (testbench)
 - Icarus Verilog (four-state reset simulation)
 - Python 3 with docutils (reference model and document check)
-- `signoff`, the project's sign-off command, configured in `signoff/` for each level
+- `signoff`, the project's sign-off command, configured in `signoff/` for each level. Only its
+  `SIGNOFF PASS` at every level counts as sign-off, and the design is not signed off.
 
 ## Rebuild
 
