@@ -15,7 +15,7 @@ specification* in `doc/`, and every port and register is given in *Deodar-JTX in
 The top level at detailed placement (run T5, 527.04 x 179.55 um): the memory row of eight mirrored
 pairs along the north edge, the crossbar and APB logic in the central gap, and the eight lane
 abstracts along the south edge. The picture is made by `make deodar_jtx-picture`, and the placed
-lane (`doc/figures/jtx_lane_placed.png`, run L5) by `make jtx_lane-image`.
+lane (`doc/figures/jtx_lane_placed.png`, run L4) by `make jtx_lane-image`.
 
 ## Targets and results
 
