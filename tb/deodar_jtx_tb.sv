@@ -359,6 +359,7 @@ module deodar_jtx_tb;
   bit          inj_triggered [MAX_INJ];
   bit          inj_disable   [MAX_INJ];
   int          inj_tag       [MAX_INJ];
+  bit          injector_on   [NUM_LANES][2];
 
   logic [65:0] mask_new  [NUM_LANES][2][MASK_DEPTH];
   logic [65:0] mask_old  [NUM_LANES][2][MASK_DEPTH];
@@ -420,7 +421,9 @@ module deodar_jtx_tb;
         end
     /* verilator unroll_disable */
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      hold_resumed[lane] = 0;
+      hold_resumed[lane]   = 0;
+      injector_on[lane][0] = 1'b0;
+      injector_on[lane][1] = 1'b0;
       /* verilator unroll_disable */
       for (int kind = 0; kind < 2; kind++)
         for (int k = 0; k < MASK_DEPTH; k++) begin
@@ -747,8 +750,11 @@ module deodar_jtx_tb;
 
   function automatic void lanes_to_reset_config(longint t);
     /* verilator unroll_disable */
-    for (int lane = 0; lane < NUM_LANES; lane++)
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
       note_lane_config(lane, t, LANE_CTRL_RESET, 19'h0);
+      injector_on[lane][0] = 1'b0;
+      injector_on[lane][1] = 1'b0;
+    end
   endfunction
 
   function automatic void lane_config_at(int lane, longint t, output logic [31:0] ctrl,
@@ -793,8 +799,13 @@ module deodar_jtx_tb;
     apb_write(lane_addr(lane, injector_addr(kind, DINJ_PERIOD)), 32'(period));
     apb_write(lane_addr(lane, injector_addr(kind, DINJ_BURST)), 32'(burst));
     apb_write(lane_addr(lane, injector_addr(kind, DINJ_COUNT)), 32'(bursts));
-    apb_write(ctrl_addr, 32'h0);
+
+    // A series starts on a 0 to 1 write, so ENABLE is cleared first unless
+    // a reset or a stop has already cleared it
+    if (injector_on[lane][kind == INJ_BLOCK])
+      apb_write(ctrl_addr, 32'h0);
     apb_write(ctrl_addr, {19'h0, 5'(last_entry), 6'h0, triggered, 1'b1});
+    injector_on[lane][kind == INJ_BLOCK] = 1'b1;
     if (inj_count >= MAX_INJ) begin
       fail("injector table full");
       return;
@@ -814,6 +825,7 @@ module deodar_jtx_tb;
 
   task automatic stop_injector(input int lane, input int kind);
     apb_write(lane_addr(lane, injector_addr(kind, DINJ_CTRL)), 32'h0);
+    injector_on[lane][kind == INJ_BLOCK] = 1'b0;
     if (inj_count >= MAX_INJ) begin
       fail("injector table full");
       return;
@@ -1869,6 +1881,8 @@ module deodar_jtx_tb;
   function automatic void measure_window(int note, bit print_figure);
     real    best_exact;
     real    worst_exact;
+    real    fixed_low;
+    real    fixed_high;
     int     best;
     int     worst;
     int     spread;
@@ -1879,6 +1893,8 @@ module deodar_jtx_tb;
     int     rows_total;
     best_exact    = 1.0e9;
     worst_exact   = -1.0e9;
+    fixed_low     = 1.0e9;
+    fixed_high    = -1.0e9;
     best          = 1 << 30;
     worst         = -(1 << 30);
     spread        = 0;
@@ -1929,9 +1945,19 @@ module deodar_jtx_tb;
             longint elapsed;
             int     cycles;
             int     key;
+            int     extra;
+            real    fixed;
             first_bit = blk_pos[lane][b] + 2 + 16 * sample;
             elapsed   = line_time[lane][int'(first_bit >>> 5)] - read_ps;
             cycles    = int'((elapsed + period_ps - 1) / period_ps);
+
+            // Fixed part: latency less the stall and gearbox terms of the slot
+            extra = ((blk_slot[lane][b] < 2) ? 2 : 0) + (2 * blk_slot[lane][b] + 2 + 16 * sample) / 32;
+            fixed = real'(elapsed) / real'(period_ps) - real'(extra);
+            if (fixed < fixed_low)
+              fixed_low = fixed;
+            if (fixed > fixed_high)
+              fixed_high = fixed;
             if (real'(elapsed) / real'(period_ps) < best_exact)
               best_exact = real'(elapsed) / real'(period_ps);
             if (real'(elapsed) / real'(period_ps) > worst_exact)
@@ -1981,8 +2007,12 @@ module deodar_jtx_tb;
       fail($sformatf("measurement window %0d holds no rows", note));
       return;
     end
-    info($sformatf("window %0d: %0.1f words per lane per 1000 dclk cycles, sample latency %0d to %0d lclk cycles (%0.2f to %0.2f unrounded), lane spread %0d",
-                   note, words_per_kcycle, best, worst, best_exact, worst_exact, spread));
+    info($sformatf("window %0d: %0.1f words per lane per 1000 dclk cycles, sample latency %0d to %0d lclk cycles (%0.2f to %0.2f unrounded, fixed part %0.2f to %0.2f), lane spread %0d",
+                   note, words_per_kcycle, best, worst, best_exact, worst_exact, fixed_low,
+                   fixed_high, spread));
+    if (fixed_low <= real'(LATENCY_FIXED_LCLK) || fixed_high >= real'(LATENCY_FIXED_LCLK + 2))
+      fail($sformatf("window %0d: fixed part of the latency %0.2f to %0.2f lclk cycles, outside %0d to %0d",
+                     note, fixed_low, fixed_high, LATENCY_FIXED_LCLK, LATENCY_FIXED_LCLK + 2));
     if (worst > LATENCY_MAX_LCLK)
       fail($sformatf("window %0d: sample latency %0d lclk cycles exceeds %0d", note, worst,
                      LATENCY_MAX_LCLK));
@@ -2704,6 +2734,22 @@ module deodar_jtx_tb;
                          series_offsets[lane][0][i], series_entries[lane][0][i],
                          case_injector[64 * c + 16 + i]));
     end
+
+    // Every block mask entry of lane 0 reads back by its own address
+    /* verilator unroll_disable */
+    for (int k = 0; k < MASK_DEPTH; k++)
+      apb_expect(lane_addr(0, BINJ_MASK + 16'(16 * k)), mask_new[0][1][k][31:0], '1);
+
+    // The link reset clears the data mask table of lane 2
+    @(posedge lclk);
+    #(200);
+    rst_n = 1'b0;
+    repeat (9) @(posedge lclk);
+    release_rst_n(300);
+    #(60_000);
+    /* verilator unroll_disable */
+    for (int k = 0; k < MASK_DEPTH; k++)
+      apb_expect(lane_addr(2, DINJ_MASK + 16'(8 * k + 4)), 32'h0, '1);
   endtask
 
   // ==========================================================================
@@ -3150,6 +3196,9 @@ module deodar_jtx_tb;
   // Test: serializer reset alone
   // ==========================================================================
 
+  // Shortening of each fast txclk cycle that runs a phase FIFO empty
+  localparam int TX_DRAIN_PS = 250;
+
   task automatic test_reset_tx();
     int          widths  [5] = '{3, 5, 8, 12, 40};
     int          window  [5];
@@ -3166,6 +3215,19 @@ module deodar_jtx_tb;
     /* verilator unroll_disable */
     for (int trial = 0; trial < 5; trial++) begin
       longint t0;
+      longint drain_ps;
+
+      // Before the last trial lane 0's txclk runs fast for 16 cycles, so its
+      // FIFO read side finds the FIFO empty
+      drain_ps = now_ps();
+      if (trial == 4) begin
+        repeat (16) begin
+          @(posedge txclk[0]);
+          tx_stretch_ps[0] = -TX_DRAIN_PS;
+        end
+        repeat (8) @(posedge lclk);
+      end
+
       @(posedge lclk);
       #(250 + 97 * trial);
       txrst_n = 1'b0;
@@ -3175,7 +3237,7 @@ module deodar_jtx_tb;
       repeat (widths[trial]) @(posedge lclk);
       #(113 * trial);
       txrst_n = 1'b1;
-      void'(add_note(NOTE_LINE_DAMAGE, t0, now_ps() + lclk_ps(16), trial));
+      void'(add_note(NOTE_LINE_DAMAGE, drain_ps, now_ps() + lclk_ps(16), trial));
 
       // Access in the first pclk cycle after the release
       apb_transfer(1'b0, REG_STATUS, 32'h0, 4'h0, data, error);
@@ -3183,14 +3245,18 @@ module deodar_jtx_tb;
         fail($sformatf("txrst_n trial %0d: STATUS read after the release ended with PSLVERR", trial));
       else if (!data[STATUS_TX_HOLD_SEEN])
         fail($sformatf("txrst_n trial %0d: STATUS 0x%08h without TX_HOLD_SEEN", trial, data));
-      void'(add_note(NOTE_BREAK_TX, t0, now_ps() + lclk_ps(40), trial));
+      void'(add_note(NOTE_BREAK_TX, drain_ps, now_ps() + lclk_ps(40), trial));
       apb_write(REG_STATUS, 32'h1 << STATUS_TX_HOLD_SEEN);
       apb_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_TX_HOLD_SEEN);
       wait_schedules(1);
       /* verilator unroll_disable */
       for (int lane = 2 * trial; lane < 2 * trial + 2; lane++) begin
-        apb_expect(lane_addr(lane % NUM_LANES, LANE_STATUS), 32'h104, 32'h106);
-        apb_write(lane_addr(lane % NUM_LANES, LANE_STATUS), 32'h4);
+        bit drained;
+        drained = (trial == 4 && lane % NUM_LANES == 0);
+        apb_expect(lane_addr(lane % NUM_LANES, LANE_STATUS), drained ? 32'h106 : 32'h104, 32'h106);
+        apb_write(lane_addr(lane % NUM_LANES, LANE_STATUS), drained ? 32'h2 : 32'h4);
+        if (drained)
+          apb_expect(lane_addr(lane % NUM_LANES, LANE_STATUS), 32'h104, 32'h106);
       end
       wait_schedules(1);
       window[trial] = add_note(NOTE_MEASURE, now_ps(), 0, trial);
@@ -3373,7 +3439,19 @@ module deodar_jtx_tb;
     /* verilator unroll_disable */
     for (int row = 70; row < 74; row++)
       load_row(71, 0, row);
+
+    // Staged block mask words in either order, and a write to the absent
+    // entry 24 in between that must change nothing
+    apb_write(lane_addr(6, BINJ_MASK + 16'd20), 32'h5A5A_C3C3);
+    apb_write(lane_addr(6, BINJ_MASK + 16'd16), 32'h0F0F_9696);
+    apb_write(lane_addr(6, BINJ_MASK + 16'(16 * MASK_DEPTH)), 32'hFFFF_FFFF);
+    apb_write(lane_addr(6, BINJ_MASK + 16'd24), 32'h0000_0002);
+    apb_expect(lane_addr(6, BINJ_MASK + 16'd16), 32'h0F0F_9696, '1);
+    apb_expect(lane_addr(6, BINJ_MASK + 16'd20), 32'h5A5A_C3C3, '1);
+
+    // LANE_CMD reads back alone while mask entry 0 is set
     program_trigger_lanes();
+    apb_expect(lane_addr(6, LANE_CMD), 32'h0000_0006, '1);
     wait_schedules(2);
 
     // Resets of different lengths; the trigger source counts lclk from its
@@ -3393,9 +3471,9 @@ module deodar_jtx_tb;
       wait_link_ready(40);
       void'(add_note(NOTE_BREAK_LINK, t0, now_ps(), trial));
       program_trigger_lanes();
-      if (lclk_cycle >= release_cycle + 2100)
+      if (lclk_cycle >= release_cycle + 1950)
         fail("programming after reset ran past the planned trigger time");
-      wait (lclk_cycle >= release_cycle + 2100);
+      wait (lclk_cycle >= release_cycle + 1950);
       pulse_trigger();
       wait_schedules(2);
     end

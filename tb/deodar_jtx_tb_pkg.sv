@@ -50,6 +50,9 @@ package deodar_jtx_tb_pkg;
   // --------------------------------------------------------------------------
 
   localparam int  LATENCY_MAX_LCLK      = 22;
+  // The fixed part is 16 + p, where p lies between 0 and 2 and is above 1
+  // only after a late start of the phase FIFO read side
+  localparam int  LATENCY_FIXED_LCLK    = 16;
   localparam int  LATENCY_SPREAD_LCLK   = 1;
   localparam real WORDS_PER_KCYCLE_GOAL = 969.5;
   localparam int  MEMORY_WAIT_DCLK      = 33;
