@@ -42,8 +42,9 @@ given.
 | Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | not run yet, judged with clock trees and routed parasitics | |
 | Channels between lanes | at most 12 um | 10.8 um as placed | T4 |
 | Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | not run yet, no level has been routed | |
-| Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload` on the RTL) | sign-off groups lock, design, bench on both levels, 19:35 UTC |
+| Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload` on the RTL) | sign-off groups lock, design, bench on both levels, 21:46 UTC |
 | Latency, memory read to serializer pins | at most 22 lclk cycles, lanes within 1 | 17 to 20 lclk cycles, no spread between lanes | same run |
+| Mutants caught | 85% of all drawn, 70% in control logic | top 26 of 30 and 17 of 20; lane 28 of 30 and 19 of 20 | sign-off mutants runs ending 21:37 UTC (top, `build/signoff/mut_top`) and 21:28 UTC (lane, `build/signoff/mut_lane`) |
 | DRC and LVS | no error class beyond a stock block's | not run yet, no level has been routed | |
 
 ## Status
@@ -61,9 +62,13 @@ Open:
   The nine bench runs pass on the RTL through the sign-off groups `lock`, `design` and `bench` on
   both levels (19:35 UTC), `reset_apb` after an RTL fix for an access cut by `presetn` while its
   macro was busy (see *Deodar-JTX design review*).
-- The bench on netlists, and coverage. Mutants are under the bar of 85% caught on both levels:
-  20 of 30 on the top (19:47 UTC) and 24 of 30 on the lane (20:36 UTC). The bench is being
-  extended for the features that the surviving mutants touched.
+- The bench on the final netlists, which do not exist yet. On the lane's synthesized netlist the
+  nine runs pass from three random starts and from all ones, and the lane's coverage passes (sign-off
+  run of 20:05 UTC, `build/signoff/full_probe_lane`); the top's coverage and gate-level runs have not
+  been made. Mutants that survive: on the top, two counter and address bits that only odd-cycle or
+  full-table reads would show, the lane's test-clock select (the bench never enters test mode) and
+  three control mutants; on the lane, two `cfg_req` mutants that the top's one-cycle request cannot
+  reach and INJECTED bit 14, which needs 16,384 injections.
 - The lane's clock tree and global route meet the insertion, skew, crossing, setup and hold
   budgets with global-route parasitics in a copy of the flow (L9), whose settings are not yet in
   the lane's own make flow. Its detailed routing was still converging at 21:04 UTC (21,441
@@ -91,11 +96,13 @@ make ci
 `make ci` first checks the locked limits, parses the documents with warnings as errors (and
 checks that the parser rejects bad ones), and runs the model's unit tests. It then runs three
 tracks side by side. The layout track takes the lane through synthesis, floorplan and placement
-with its floorplan checks and early sign-off checks, writes the lane abstract, synthesizes the
-top, runs the top's early sign-off checks and floorplan check, and shows that the floorplan check
-fails on damaged inputs. The two bench tracks run the sign-off groups `lock`, `design` and
-`bench` on the top and on the lane. The first failing step stops every track and its log is
-printed. `.ci/run` checks that the tools are installed and calls `make ci`.
+with its constraint, supply and floorplan checks and early sign-off checks, writes the lane
+abstract, synthesizes the top, runs the top's early sign-off checks and floorplan check, and shows
+that the floorplan check fails on damaged inputs. The bench track runs the sign-off groups `lock`,
+`design` and `bench` on the top, then the top's mutants. The RTL track runs the same groups on
+the lane, then the four-state reset simulation and its failing case. The first failing step stops
+every track and its log is printed. `.ci/run` checks that the tools are installed and calls
+`make ci`. A run from a clean clone with an empty HOME took 1,536 s on a loaded machine.
 
 ## Tools
 
