@@ -21,7 +21,9 @@ lane (`doc/figures/jtx_lane_placed.png`, run L4) by `make jtx_lane-image`.
 
 The targets are listed below against the measured figures, each with the run that gave it. The
 runs are listed in `runs/`. A target without a figure has not been measured yet, for the reason
-given.
+given. The flow runs L4 and T5 were made on the RTL of commit 6d7999d, which the later RTL commit
+(e576462) changes only by writing two read multiplexers as assignments. The bench, mutant and CI
+figures come from commit 75570a9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -102,7 +104,8 @@ that the floorplan check fails on damaged inputs. The bench track runs the sign-
 `design` and `bench` on the top, then the top's mutants. The RTL track runs the same groups on
 the lane, then the four-state reset simulation and its failing case. The first failing step stops
 every track and its log is printed. `.ci/run` checks that the tools are installed and calls
-`make ci`. A run from a clean clone with an empty HOME took 1,536 s on a loaded machine.
+`make ci`. A run from a clean clone with an empty HOME passed in 1,431 s on a loaded machine
+(commit 75570a9).
 
 ## Tools
 
