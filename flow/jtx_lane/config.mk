@@ -100,6 +100,24 @@ export SKIP_REPORT_METRICS     = 1
 # Port budgets follow the built tree, so the SDC is read again after CTS and
 # timing is repaired there (flow/common/post_cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# The stock tree put lclk at 604.6 ps at the slowest flop (limit 595). The
+# entry clock gates are sized up and the tree uses SLVT buffers; afterwards
+# the lclk flops of the crossing pairs get taps of their own, then the common
+# post-tree repair runs.
+export PRE_CTS_TCL            = $(LANE_FLOW)/cts_gates.tcl
+export LANE_CTS_GATE_CELL     = ICGx4_ASAP7_75t_SL
+export CTS_BUF_LIST           = BUFx24_ASAP7_75t_SL
+export POST_CTS_TCL           = $(LANE_FLOW)/cts_crossing_taps.tcl
+export JTX_LANE_POST_CTS_TCL  = $(COMMON_FLOW)/post_cts.tcl
+export LANE_CTS_TAP_CELL      = BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The tree's double-spacing rule kept the router dropping it one net per
+# round (GRT-0273) without converging, so it is taken off the clock nets.
+export PRE_GLOBAL_ROUTE_TCL   = $(LANE_FLOW)/route_clock_rules.tcl
