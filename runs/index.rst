@@ -148,6 +148,18 @@ marked "not run". Each run that decided something has a record, named in the las
      - 3,637.7
      - 21,506
      - *Lane clock tree*
+   * - L10
+     - 20:27 to 21:30
+     - jtx_lane
+     - detailed route of L9, stopped
+     - not run
+     - not run
+     - not run
+     - 0
+     - 7,771 markers
+     - 3,637.7
+     - 21,506
+     - *Lane clock tree*
    * - T1
      - 18:11
      - deodar_jtx

@@ -116,6 +116,13 @@ arrivals at both corners, and the repair of L9 covered it.
 =============
 
 The figures rest on placement or global-route parasitics, not on extraction. The typical corner
-was not run. Detailed routing of L9 started at 20:27 UTC. Its first iteration took 19 minutes
-and left 21,441 violation markers, most of them M3 shorts and M2 end-of-line spacing, and it was
-still converging at 21:04 UTC, so no final DRC, antenna or IR-drop figure exists yet.
+was not run. Detailed routing of L9 (run L10) started at 20:27 UTC and was stopped at 21:30 UTC
+because it was not converging: 21,441 violation markers after the first iteration, 8,051 after
+the second and 7,771 at 60% of the third, about 5,500 of them M3 shorts. Each iteration took
+about 20 minutes on four threads. A global route with M3 derated to 0.45 (and M5 and M6 to 0.15)
+took 23% of the demand off M3 but raised dclk skew to 86.4 ps and left a dclk setup miss of
+-20.2 ps, and its detailed route tracked L10 within 5%, so it was dropped. The cause read from the
+placement is local density: 5.4 um bins over the two injectors are 80 to 97% full, and
+utilization rises from 56.1% at placement to 62.4% after the tree and its repairs. Cell padding, a
+lower placement density or a core sized for the repaired area are the next trials. No final DRC,
+antenna or IR-drop figure exists yet.

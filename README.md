@@ -72,10 +72,10 @@ Open:
   three control mutants; on the lane, two `cfg_req` mutants that the top's one-cycle request cannot
   reach and INJECTED bit 14, which needs 16,384 injections.
 - The lane's clock tree and global route meet the insertion, skew, crossing, setup and hold
-  budgets with global-route parasitics in a copy of the flow (L9), whose settings are not yet in
-  the lane's own make flow. Its detailed routing was still converging at 21:04 UTC (21,441
-  markers after the first iteration). Routing of the top, the lane abstract from a routed lane,
-  and every sign-off check after placement are still to come.
+  budgets with global-route parasitics in a copy of the flow (L9); its hooks are now in the lane's
+  own flow settings. Its detailed routing did not converge and was stopped (run L10, 7,771 markers
+  in the third iteration, mostly M3 shorts over the densely packed injectors). Routing of the top,
+  the lane abstract from a routed lane, and every sign-off check after placement are still to come.
 - The top's first clock tree with repair (run T6) delivers lclk and dclk to the lane pins at
   about 622 ps and 742 ps, against the 300 ps and 420 ps that the lane assumes, so the insertion
   at lane flops would exceed its budget (record *Top clock tree*). It also leaves two hold misses
