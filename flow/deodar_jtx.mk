@@ -92,6 +92,27 @@ deodar_jtx-place-report:
 deodar_jtx-congestion:
 	$(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/place_congestion.tcl RUN_LOG_NAME_STEM=3_place_congestion run
 
+# Clock tree, global and detailed route on the placed top
+.PHONY: deodar_jtx-cts deodar_jtx-route deodar_jtx-finish
+deodar_jtx-cts: $(LANE_ABSTRACT)
+	$(top_flow) cts
+
+deodar_jtx-route: $(LANE_ABSTRACT)
+	$(top_flow) route
+
+deodar_jtx-finish: $(LANE_ABSTRACT)
+	$(top_flow) finish
+
+# Lane pin arrivals, skew, crossing pairs, slack and hold-buffer share of a
+# stage's database, one corner at a time, in logs/.../cts_report_CORNER.log
+REPORT_ODB        ?= 4_cts.odb
+REPORT_CORNER     ?= slow
+
+.PHONY: deodar_jtx-cts-report
+deodar_jtx-cts-report:
+	$(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/cts_report.tcl CORNERS=$(REPORT_CORNER) \
+	  REPORT_ODB=$(REPORT_ODB) RUN_LOG_NAME_STEM=cts_report_$(REPORT_CORNER) run
+
 # Picture of the placement, coloured by unit
 TOP_PICTURE        = $(TOP_WORK)/deodar_jtx_place.png
 PYTHON_EXE        ?= python3

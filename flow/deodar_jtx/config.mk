@@ -100,6 +100,45 @@ export TNS_END_PERCENT          =  100
 export SKIP_REPORT_METRICS      =  1
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# lclk and dclk are split at their root muxes by AND gates into branches: the
+# lanes, the free registers, the clock gates and the memories. The builder
+# makes the register and gate trees; the lane pins and the memory pairs are
+# reached through trunks of equal arms, built beforehand and left alone by
+# the builder. After the tree, every early branch is delayed to the latest,
+# lclk is delayed to its target at the lane pins (300 ps, or later where the
+# branches end later) and dclk to 120 ps after it, the top's lclk crossing
+# flops get taps, and the divider's data loads a hold chain. The lane views
+# hold no tree, so the registers are balanced to the lane pins.
+export PRE_CTS_TCL              =  $(TOP_FLOW_DIR)/cts_prepare.tcl
+export CTS_ARGS                 =  -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                                   -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+export TOP_CTS_BRANCH_GATE      =  AND2x6_ASAP7_75t_L
+export TOP_CTS_TRUNK_CELL       =  BUFx16f_ASAP7_75t_L
+export TOP_CTS_LANE_DRIVER      =  BUFx24_ASAP7_75t_L
+export TOP_CTS_LCLK_TRUNK_Y     =  121.5
+export TOP_CTS_DCLK_TRUNK_Y     =  123.0
+export TOP_CTS_MEMORY_DRIVER    =  BUFx12f_ASAP7_75t_L
+export TOP_CTS_MEMORY_TRUNK_Y   =  129.0
+export TOP_CTS_MEMORY_DRIVER_Y  =  174.0
+export TOP_CTS_DELAY_CELL       =  BUFx4_ASAP7_75t_R
+export TOP_CTS_DELAY_STEP       =  34
+export TOP_CTS_TRIM_CELLS       =  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+                                   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export TOP_CTS_TAP_CELL         =  BUFx4_ASAP7_75t_R
+export TOP_CTS_LCLK_ARRIVAL     =  300
+export TOP_CTS_DCLK_OFFSET      =  120
+
+# Port budgets follow the built tree, so the SDC is read again after the tree
+# and timing is repaired there. The flow has dropped SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING   =  1
+export POST_CTS_TCL             =  $(TOP_FLOW_DIR)/cts_post.tcl
+export JTX_FLOW_SDC             =  $(SDC_FILE)
+export HOLD_SLACK_MARGIN        =  10
+export SETUP_SLACK_MARGIN       =  0
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 export MIN_ROUTING_LAYER        =  M2
