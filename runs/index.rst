@@ -232,6 +232,30 @@ marked "not run". Each run that decided something has a record, named in the las
      - 2,560.2
      - 19,998
      - *Top clock tree*
+   * - T7
+     - 21:17 to 22:03
+     - deodar_jtx
+     - T6 with hold chains on the divider's data loads, global route, detailed route stopped
+     - -67.2 (lclk, global route)
+     - -172.5 (lclk)
+     - +36.7 (dclk, slow)
+     - 0
+     - 3,746 open at 40% of the first iteration
+     - 2,608.7
+     - 20,658
+     - *Top clock tree*
+   * - T8
+     - 21:31 to 22:40
+     - deodar_jtx
+     - divider chains on every net to the dclk buffer, global routes, stopped
+     - -19.8 (lclk, divider D)
+     - not run
+     - +10.0 (fast)
+     - 0
+     - not run
+     - 2,610.1
+     - 20,671
+     - *Top clock tree*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try

@@ -69,13 +69,38 @@ Top cells                           17,692              19,998
 Cell area (um2)                     2,266.8             2,560.2
 ==================================  ==================  ==================
 
-4 Not checked
+4 Global route (T7 and T8)
+==========================
+
+T7 added hold chains on the divider's data loads and went through global routing with 0
+overflow. The trunks, balanced on the placement estimate with clock wires priced as M5, lost their
+balance once routed on M4 to M7, as listed below at the slow corner.
+
+==================================  ====================  ====================
+Quantity                            T7 at the tree        T7 at global route
+==================================  ====================  ====================
+lclk at the lane pins (ps)          621.8 to 623.4        677.2 to 747.7
+dclk-lclk offset at the pins (ps)   119.7 to 120.1        112.7 to 166.9
+dclk register skew (ps)             78.9                  155.4
+lclk setup WNS (ps)                 -51.6                 -67.2
+==================================  ====================  ====================
+
+Its detailed route had started by itself and was stopped at 40% of the first iteration with
+3,746 open violations. T8 put the hold chain on every net from the divider to the dclk buffer,
+which left one setup miss of -19.8 ps at the divider's own D pin, because the chain also delays
+the divider's feedback. Routing its clock nets on M5 to M7 made the offsets worse (196 to
+234 ps). A last variant with the branch gates at the trunk roots routed with 0 overflow, but its
+repair was stopped before it wrote a database. The branch delays must be set again on
+global-route parasitics, and the divider's hold delay belongs after the point where its feedback
+splits off.
+
+5 Not checked
 =============
 
-The figures rest on placement parasitics, and the fast and typical corners were not reported.
+The figures of T6 rest on placement parasitics, and the typical corner was not reported.
 The lane pins see lclk at about 622 ps and dclk at about 742 ps, against the 300 ps and 420 ps
 that the lane's constraints assume. The lane's own tree adds about 274 ps of lclk and 245 ps of
 dclk beyond those pin arrivals (run L9), so lane flops would see lclk at about 896 ps and dclk at
 about 987 ps, against budgets of 595 ps and 714 ps. This estimate adds figures of two runs. The
-flat timing script that measures it across the hierarchy has not been run, and no route was
-made.
+flat timing script that measures it across the hierarchy has not been run, and no detailed
+route was completed.
