@@ -78,8 +78,10 @@ Open:
   the lane abstract from a routed lane, and every sign-off check after placement are still to come.
 - The top's first clock tree with repair (run T6) delivers lclk and dclk to the lane pins at
   about 622 ps and 742 ps, against the 300 ps and 420 ps that the lane assumes, so the insertion
-  at lane flops would exceed its budget (record *Top clock tree*). It also leaves two hold misses
-  of -403.9 ps from the divider.
+  at lane flops would exceed its budget (record *Top clock tree*). Its first hold misses from the
+  divider were repaired in T8, which leaves a setup miss of -19.8 ps at the divider's own input.
+  On the global route (T7) the trunks lose their balance: lane 7's dclk-lclk offset reaches
+  166.9 ps against 120 +/- 15 ps, so the branch delays must be set on routed parasitics.
 - The M5 straps over the lane's north band are narrower than the band's drop budget asks for
   (run L2, about 6.8 mV estimated against 4 mV), until the lane's IR-drop run measures it.
 - The top's IR-drop run with a load on each lane's supply pins.
