@@ -106,8 +106,7 @@ that the floorplan check fails on damaged inputs. The bench track runs the sign-
 `design` and `bench` on the top, then the top's mutants. The RTL track runs the same groups on
 the lane, then the four-state reset simulation and its failing case. The first failing step stops
 every track and its log is printed. `.ci/run` checks that the tools are installed and calls
-`make ci`. A run from a clean clone with an empty HOME passed in 1,431 s on a loaded machine
-(commit 75570a9).
+`make ci`. A run from a clean clone with an empty HOME passed in 1,241 s (commit 4821fdc).
 
 ## Tools
 
