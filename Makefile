@@ -251,7 +251,7 @@ ci:
 	  for step in "$$@"; do \
 	    start=$$(date +%s); \
 	    log=$(CI_LOGS)/$$step.log; \
-	    if ! $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
+	    if ! $(MAKE) --no-print-directory LANE_VIEW_STAGE=place $$step > $$log 2>&1; then \
 	      tail -n 60 $$log; \
 	      echo "ci: $$track: $$step FAILED after $$(( $$(date +%s) - start )) s, log $$log"; \
 	      return 1; \

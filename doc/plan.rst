@@ -320,23 +320,26 @@ of the phase FIFO. They differ only in p, so their latencies differ by at most o
 7.1 Lane
 --------
 
-The lane is a 1:2 rectangle at 56% utilization. Its outline is derived from the cell area A of
-the synthesized lane after its flops have been swapped for scan flops, which are larger. The core
-area is A / 0.56, so a core of width W and height 2W has W = sqrt(A / 1.12). The die adds a
-margin of 1.08 um on each side, and its width is rounded up to a multiple of 0.27 um, so that the
-height, twice the width, is a whole number of row pairs and the width a whole number of sites.
+The lane is a 1:2 rectangle at 56% utilization once routed. Its outline is derived from the cell
+area A of the synthesized lane after its flops have been swapped for scan flops, which are larger.
+Timing repair, the clock tree and hold buffers then add about 11% (run L9 went from 56.1% after
+placement to 62.4% after global route), and a lane placed that full did not finish detailed
+routing (run L10). The core area is therefore 1.11 A / 0.56, so a core of width W and height 2W
+has W = sqrt(1.11 A / 1.12). The die adds a margin of 1.08 um on each side, and its width is
+rounded up to a multiple of 0.27 um, so that the height, twice the width, is a whole number of
+row pairs and the width a whole number of sites.
 
-The outline of the lane at a depth of 24, from run L2 (section 11), is listed below.
+The outline of the lane at a depth of 24, from run L11 (section 11), is listed below.
 
 ==========================================  ====================
 Quantity                                    Value
 ==========================================  ====================
-Synthesized cell area                       2,833.6 um\ :sup:`2`
-Cell area A with scan flops                 3,186.6 um\ :sup:`2`
-Core area A / 0.56                          5,690.4 um\ :sup:`2`
-Core width sqrt(A / 1.12)                   53.34 um
-Die width, with margins, rounded up         55.62 um
-Die height                                  111.24 um
+Cell area A with scan flops                 3,192.4 um\ :sup:`2`
+Core area 1.11 A / 0.56                     6,327.7 um\ :sup:`2`
+Core width sqrt(1.11 A / 1.12)              56.25 um
+Die width, with margins, rounded up         58.59 um
+Die height                                  117.18 um
+Utilization of the placed scan netlist      49.2%
 ==========================================  ====================
 
 The dclk units are placed north, the crossing in the middle, the lclk units below and the phase
@@ -354,8 +357,8 @@ abstract leaves the band open on M6. The top runs crossbar outputs through it ov
 to the far lanes. M6 runs horizontally at a 64 nm pitch, so a lane of height H offers H / 3 /
 0.064 tracks in its band, which is a third of its M6 tracks. The crossbar stands between lanes 3
 and 4, so the band over lane 3 (and over lane 4) carries the 64 data bits and ``in_valid`` of the
-three lanes beyond it, 195 wires. For a lane 111.24 um high the band holds 579 tracks, of which
-these wires take 34%.
+three lanes beyond it, 195 wires. For a lane 117.18 um high the band holds 610 tracks, of which
+these wires take 32%.
 
 7.3 Top
 -------

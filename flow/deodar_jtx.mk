@@ -11,14 +11,32 @@ TOP_NUM_CORES     ?= 4
 # ------------------------------------------------------------------------------
 # Lane abstract
 # ------------------------------------------------------------------------------
-# Views of the placed lane: LEF with the M6 north band open, and one Liberty
-# file per corner, each written in a session that has only that corner loaded,
-# from the lane's functional SDC.
+# Views of the lane: LEF with the M6 north band open, and one Liberty file per
+# corner, each written in a session that has only that corner loaded, from the
+# lane's functional SDC. The hand-off views come from the routed lane with its
+# extracted parasitics and propagated clocks. CI has no routed lane and builds
+# the top's netlist and floorplan on views of the placed lane
+# (LANE_VIEW_STAGE=place), in folders of their own.
+LANE_VIEW_STAGE   ?= final
 LANE_CONFIG       ?= $(DEODAR_ROOT)/flow/jtx_lane/config.mk
 LANE_RESULTS      ?= $(DEODAR_ROOT)/build/flow/jtx_lane/results/asap7/jtx_lane/base
+ifeq ($(LANE_VIEW_STAGE),place)
 LANE_PLACED_ODB   ?= $(LANE_RESULTS)/3_place.odb
-LANE_VIEW_SDC     ?= $(DEODAR_ROOT)/constraints/jtx_lane_func.sdc
+LANE_VIEW_SPEF    ?=
+LANE_VIEW_CLOCKS  ?= ideal
+LANE_ABSTRACT_DIR ?= $(DEODAR_ROOT)/build/flow/lane_abstract_place
+else ifeq ($(LANE_VIEW_STAGE),cts)
+LANE_PLACED_ODB   ?= $(LANE_RESULTS)/4_cts.odb
+LANE_VIEW_SPEF    ?=
+LANE_VIEW_CLOCKS  ?= propagated
+LANE_ABSTRACT_DIR ?= $(DEODAR_ROOT)/build/flow/lane_abstract_cts
+else
+LANE_PLACED_ODB   ?= $(LANE_RESULTS)/6_final.odb
+LANE_VIEW_SPEF    ?= $(LANE_RESULTS)/6_final.spef
+LANE_VIEW_CLOCKS  ?= propagated
 LANE_ABSTRACT_DIR ?= $(DEODAR_ROOT)/build/flow/lane_abstract
+endif
+LANE_VIEW_SDC     ?= $(DEODAR_ROOT)/constraints/jtx_lane_func.sdc
 LANE_ABSTRACT      = $(LANE_ABSTRACT_DIR)/jtx_lane.lef \
                      $(LANE_ABSTRACT_DIR)/jtx_lane_slow.lib \
                      $(LANE_ABSTRACT_DIR)/jtx_lane_fast.lib \
@@ -27,7 +45,8 @@ LANE_ABSTRACT      = $(LANE_ABSTRACT_DIR)/jtx_lane.lef \
 # $(1) view, $(2) corners loaded, $(3) log name. The lane's settings name no
 # typical corner, so its libraries are given here for the typical view.
 lane_abstract_view = \
-	ABSTRACT_VIEW=$(1) ABSTRACT_ODB=$(LANE_PLACED_ODB) ABSTRACT_SDC=$(LANE_VIEW_SDC) ABSTRACT_OUTPUT=$@ \
+	ABSTRACT_VIEW=$(1) ABSTRACT_ODB=$(LANE_PLACED_ODB) ABSTRACT_SPEF=$(LANE_VIEW_SPEF) \
+	ABSTRACT_CLOCKS=$(LANE_VIEW_CLOCKS) ABSTRACT_SDC=$(LANE_VIEW_SDC) ABSTRACT_OUTPUT=$@ \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(LANE_CONFIG) PROJECT_ROOT=$(DEODAR_ROOT) WORK_HOME=$(LANE_ABSTRACT_DIR)/work \
 	  NUM_CORES=$(TOP_NUM_CORES) CORNERS="$(2)" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
@@ -37,7 +56,7 @@ $(LANE_ABSTRACT_DIR)/jtx_lane.lef: $(LANE_PLACED_ODB) $(DEODAR_ROOT)/flow/deodar
 	mkdir -p $(LANE_ABSTRACT_DIR)
 	$(call lane_abstract_view,lef,slow fast,lef)
 
-$(LANE_ABSTRACT_DIR)/jtx_lane_%.lib: $(LANE_PLACED_ODB) $(LANE_VIEW_SDC) $(DEODAR_ROOT)/flow/deodar_jtx/lane_abstract.tcl
+$(LANE_ABSTRACT_DIR)/jtx_lane_%.lib: $(LANE_PLACED_ODB) $(LANE_VIEW_SPEF) $(LANE_VIEW_SDC) $(DEODAR_ROOT)/flow/deodar_jtx/lane_abstract.tcl
 	mkdir -p $(LANE_ABSTRACT_DIR)
 	$(call lane_abstract_view,lib,$*,$*)
 
@@ -47,7 +66,13 @@ jtx_lane-abstract: $(LANE_ABSTRACT)
 # ------------------------------------------------------------------------------
 # Top level
 # ------------------------------------------------------------------------------
+ifeq ($(LANE_VIEW_STAGE),place)
+TOP_WORK          ?= $(DEODAR_ROOT)/build/flow/deodar_jtx_place
+else ifeq ($(LANE_VIEW_STAGE),cts)
+TOP_WORK          ?= $(DEODAR_ROOT)/build/flow/deodar_jtx_cts
+else
 TOP_WORK          ?= $(DEODAR_ROOT)/build/flow/deodar_jtx
+endif
 TOP_RESULTS        = $(TOP_WORK)/results/asap7/deodar_jtx/base
 
 # The platform sets DONT_USE_CELLS after the design's config, so the list is

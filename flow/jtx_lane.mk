@@ -14,10 +14,12 @@ JTX_LANE_REPORTS := $(JTX_LANE_WORK)/reports/asap7/jtx_lane/base
 # the full list is passed on the command line.
 JTX_LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+JTX_LANE_CORES ?= 6
+
 JTX_LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(JTX_LANE_CONFIG) \
                 WORK_HOME=$(JTX_LANE_WORK) \
-                NUM_CORES=6 \
+                NUM_CORES=$(JTX_LANE_CORES) \
                 DONT_USE_CELLS="$(JTX_LANE_DONT_USE)"
 
 JTX_LANE_OPENROAD = openroad -no_init -no_splash -threads 6 -exit

@@ -18,7 +18,8 @@ set top_max_layer         M7
 
 set lane_aspect_range     {1.95 2.05}   ;# height over width, 1:2
 set lane_utilization_pct  56
-set lane_utilization_range {52.0 60.0}  ;# measured with the scan flops, target 56
+set lane_utilization_span  4.0          ;# +/- points around the placed target
+set lane_growth_range      {1.0 1.2}    ;# area added by repair and the clock tree
 set lane_band_fraction    [expr {1.0 / 3}]
 set lane_output_reach     5.4           ;# ser_data registers from the south core edge
 set lane_north_pins       {in_data* in_valid in_ready cfg_* align_* trigger_* lclk dclk tclk
@@ -323,12 +324,20 @@ proc check_chains {level block block_chains} {
 # Lane
 # ------------------------------------------------------------------------------
 proc check_lane {odb_path config_path} {
-  global lane_max_layer lane_aspect_range lane_utilization_pct lane_utilization_range \
+  global lane_max_layer lane_aspect_range lane_utilization_pct lane_utilization_span lane_growth_range \
     lane_band_fraction lane_output_reach lane_north_pins lane_south_pins
   set settings [read_settings $config_path]
   routing_settings lane $settings $config_path $lane_max_layer
   set target [setting $settings LANE_UTILIZATION_PCT $config_path]
   rule {$target == $lane_utilization_pct} {lane: LANE_UTILIZATION_PCT is '$target' in $config_path, must be $lane_utilization_pct}
+
+  # The 56% holds for the routed lane. The placed lane is checked against it
+  # less the growth that the configuration allows for repair and the tree.
+  set growth [setting $settings LANE_REPAIR_GROWTH $config_path]
+  rule {[string is double -strict $growth] && [inside $growth $lane_growth_range]} {lane: LANE_REPAIR_GROWTH is '$growth' in $config_path, outside $lane_growth_range}
+  if {![string is double -strict $growth] || $growth <= 0} { set growth 1.0 }
+  set placed_target [expr {$lane_utilization_pct / $growth}]
+  set lane_utilization_range [list [expr {$placed_target - $lane_utilization_span}] [expr {$placed_target + $lane_utilization_span}]]
 
   set block [load_block $odb_path]
   set die   [$block getDieArea]

@@ -38,12 +38,24 @@ if {$view == "lib"} {
   rename set_driving_cell_ignored set_driving_cell
   create_clock -name tclk -period 10000.0 -waveform {0 5000.0} [get_ports tclk]
 
-  if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) != ""} {
-    source $::env(LAYER_PARASITICS_FILE)
+  # Routed lane: extracted wires. A lane with a clock tree (routed, or at
+  # the tree for an early top) puts its tree in every arc. Placed lane (CI):
+  # estimated wires and ideal clocks.
+  if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) != ""} {
+    read_spef $::env(ABSTRACT_SPEF)
   } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) != ""} {
+      source $::env(LAYER_PARASITICS_FILE)
+    } else {
+      source $::env(PLATFORM_DIR)/setRC.tcl
+    }
+    estimate_parasitics -placement
   }
-  estimate_parasitics -placement
+  if {$::env(ABSTRACT_CLOCKS) == "propagated"} {
+    set_propagated_clock [all_clocks]
+  } elseif {$::env(ABSTRACT_CLOCKS) != "ideal"} {
+    error "lane_abstract: ABSTRACT_CLOCKS must be propagated or ideal, not '$::env(ABSTRACT_CLOCKS)'"
+  }
 
   # Source latency belongs to the top's tree, not to the view
   set_clock_latency -source 0 [all_clocks]

@@ -57,8 +57,10 @@ export ABC_CLOCK_PERIOD_IN_PS  = 895.1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core from the area of the scan netlist at 56% utilization
+# Core from the area of the scan netlist, grown by the repair steps, at 56%
+# utilization
 export LANE_UTILIZATION_PCT  = 56
+export LANE_REPAIR_GROWTH    = 1.11
 export LANE_CORE_MARGIN      = 1.08
 
 export SCAN_SWAP_TCL         = $(COMMON_FLOW)/scan_swap.tcl
@@ -90,7 +92,13 @@ export GPL_KEEP_OVERFLOW     = 0
 export POST_RESIZE_TCL         = $(LANE_FLOW)/place_repair.tcl
 export LANE_PLACE_SETUP_MARGIN = 40
 export POST_DETAIL_PLACE_TCL   = $(COMMON_FLOW)/global_connect.tcl
-export PLACE_DENSITY           = 0.62
+export PLACE_DENSITY           ?= 0.65
+
+# Detailed routing of run L10 stalled on M3 shorts and M2 end-of-line
+# spacing where repair and tree buffers had filled the injectors' rows to 80
+# to 97%. A site of padding on each side keeps room for pin access.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT ?= 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 1
 export SKIP_REPORT_METRICS     = 1
 
 # ----------------------------------------------------------------------------

@@ -18,8 +18,12 @@ foreach inst [$block getInsts] {
 }
 
 # Core area
+# Timing repair, the clock tree and hold buffers add about 11% to the scan
+# netlist's area (run L9: 56.1% after placement, 62.4% after global route),
+# so the core holds the grown area at the target utilization.
 set utilization [expr {$::env(LANE_UTILIZATION_PCT) / 100.0}]
-set core_area [expr {$cell_area / $utilization}]
+set growth $::env(LANE_REPAIR_GROWTH)
+set core_area [expr {$cell_area * $growth / $utilization}]
 
 # Die outline, 1:2
 # The width is a multiple of 0.27 um, so that the height (twice the width)

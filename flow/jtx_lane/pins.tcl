@@ -41,6 +41,17 @@ for {set bit 0} {$bit < [llength [get_ports ser_data*]]} {incr bit} {
   lappend serial_pins "ser_data\[$bit\]"
 }
 
-set_io_pin_constraint -region top:* -pin_names $north_pins
+# lclk and dclk in the middle third of the north edge, above the roots of
+# their trees (run L7 lost 41 to 62 ps on wire from the north-east corner)
+set die [[ord::get_db_block] getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set clock_pins {lclk dclk}
+set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$die_width / 3.0}] [expr {2.0 * $die_width / 3.0}]] \
+  -pin_names $clock_pins
+set other_pins {}
+foreach pin $north_pins {
+  if {$pin ni $clock_pins} { lappend other_pins $pin }
+}
+set_io_pin_constraint -region top:* -pin_names $other_pins
 set_io_pin_constraint -region bottom:* -pin_names $south_pins
 set_io_pin_constraint -group -order -pin_names $serial_pins
