@@ -57,6 +57,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
+# Two cuts a level from the rails up to M5. A stack as wide as the strap
+# puts a 1 um pad on M3 and M4 at every rail, so the vertical M3 tracks under
+# each strap are lost to signal routing (run L11).
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
