@@ -563,8 +563,9 @@ listed below.
 =========  ===================================================================
 Edge       Event
 =========  ===================================================================
-r          ``lrst_n`` rises at the lane ports
+r          the top's lclk logic leaves reset
 r+1        the divider is cleared, so r+2, r+4 and so on are rising dclk edges
+r+10       ``lrst_n`` rises at the lane ports
 r+12       ``drst_n`` rises at the lane ports
 r+12       ``align_dclk`` rises at the lane ports (high until r+14)
 r+13       ``align_lclk`` rises at the lane ports (high until r+14)

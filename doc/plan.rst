@@ -78,7 +78,7 @@ has an asynchronous reset. The resets are listed below.
 =========  ====================  ===============================================================
 Reset      Domain                Distribution
 =========  ====================  ===============================================================
-rst_n      link (lclk, dclk)     synchronized into lclk, registered to each lane as ``lrst_n``, registered once more in the lane
+rst_n      link (lclk, dclk)     synchronized into lclk, released to each lane as ``lrst_n`` 10 cycles later, registered once more in the lane
 presetn    APB (pclk)            synchronized into pclk, and from there into dclk
 txrst_n    serializer (txclk)    synchronized into each lane's own txclk, and once into dclk
 =========  ====================  ===============================================================
@@ -88,7 +88,11 @@ too little of the cycle for a fanout of about 2,000 flops. The lane's lclk logic
 and leaves reset one lclk cycle after ``lrst_n``, and nothing at its ports moves. The dclk reset is
 made in the lclk domain. It is released 9 lclk cycles after the lclk reset and registered in a dclk
 flop for the top and in a second one for the lanes (``drst_n``). Every dclk flop therefore sees at
-least four rising dclk edges with its reset asserted after the divider starts. The release times at
+least four rising dclk edges with its reset asserted after the divider starts. The lanes' lclk
+reset is released 10 lclk cycles after the top's. The lanes' lclk logic samples their dclk launch
+registers, and in a four-state simulation those are reset only once dclk runs from the cleared
+divider, so an earlier release let unknown values into the lanes' lclk registers. The count is
+even, so the lanes keep their phase to dclk. The release times at
 the lane ports are given in *Deodar-JTX interface*, section 11.1.
 
 Every clock-gate enable is the functional enable OR the domain's reset, so every gated flop is

@@ -28,6 +28,7 @@ module jtx_clock_reset (
   output logic txrst_dclk_n
 );
 
+  logic       lrst_previous_n;
   logic       link_release;
   logic       divider_clear;
   logic       phase_hold;
@@ -64,12 +65,11 @@ module jtx_clock_reset (
     .sync_out (lrst_sync_n)
   );
 
-  // Lane copy, also the previous value for the release edge
   always_ff @(posedge lclk_root) begin
-    lane_lrst_n <= lrst_sync_n;
+    lrst_previous_n <= lrst_sync_n;
   end
 
-  assign link_release = lrst_sync_n & ~lane_lrst_n;
+  assign link_release = lrst_sync_n & ~lrst_previous_n;
 
   // The divider is cleared one cycle after the release is seen, so that the
   // dclk phase output knows of it in advance
@@ -154,6 +154,18 @@ module jtx_clock_reset (
   always_ff @(posedge dclk_root) begin
     drst_top_n  <= drst_lclk_n;
     lane_drst_n <= drst_top_n;
+  end
+
+  // Lane lclk reset
+  // The lanes' lclk logic samples their dclk launch registers, which are
+  // reset only once dclk runs from the cleared divider. The lclk reset is
+  // held until those registers have seen their reset, ten lclk cycles after
+  // the release, an even count so the lanes keep their phase to dclk.
+  always_ff @(posedge lclk_root) begin
+    if (!lrst_sync_n)
+      lane_lrst_n <= 1'b0;
+    else
+      lane_lrst_n <= (release_count >= 4'd10);
   end
 
   // --------------------------------------------------------------------------
