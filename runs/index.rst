@@ -6,10 +6,12 @@ Deodar-JTX runs
 ======
 
 The flow runs are listed below, lane runs as L and top runs as T. Times are UTC on 2026-12-20.
-WNS and TNS are setup figures at the slow corner with 5% OCV, taken at the stage reached with
-ideal clocks and placement parasitics, for the worst clock. Hold is judged at the fast corner
-once the run has a clock tree, and overflow is the share of global-routing tiles that the
-placer's congestion estimate reports as overflowed. A figure that the run did not measure is
+WNS and TNS are setup figures at the slow corner with 5% OCV, for the worst clock, taken at the
+stage reached. Before the clock tree they use ideal clocks and placement parasitics, and after it
+propagated clocks and the parasitics named in the cell. Hold is judged at the fast corner once
+the run has a clock tree. Overflow is the share of global-routing tiles that the placer's
+congestion estimate reports as overflowed, or the global router's own count once the run has
+routed. A figure that the run did not measure is
 marked "not run". Each run that decided something has a record, named in the last column.
 
 .. list-table::
@@ -160,6 +162,42 @@ marked "not run". Each run that decided something has a record, named in the las
      - 3,637.7
      - 21,506
      - *Lane clock tree*
+   * - L11
+     - 23:24 to 00:20
+     - jtx_lane
+     - detailed route, stopped in its third iteration
+     - +61.0 (lclk, global route)
+     - 0
+     - +0.3 (dclk, fast, global route)
+     - 0
+     - 21,249 markers after iteration 0
+     - 3,643.9
+     - 21,546
+     - *Lane detailed route*
+   * - L12
+     - 23:24 to 23:50
+     - jtx_lane
+     - detailed route, stopped in its first iteration
+     - not reported
+     - 0
+     - not reported
+     - 0
+     - 4,169 markers at 30% of iteration 0
+     - not reported
+     - not reported
+     - *Lane detailed route*
+   * - L13
+     - 23:52 to 00:51
+     - jtx_lane
+     - GDS
+     - +20.9 (dclk, flow SPEF)
+     - 0
+     - +5.5 (dclk, fast, flow SPEF)
+     - 0
+     - 0
+     - 3,632.2
+     - 21,437
+     - *Lane detailed route*
    * - T1
      - 18:11
      - deodar_jtx

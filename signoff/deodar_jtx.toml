@@ -47,6 +47,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after placement; the RTL ties the top's scan_out bits low"
 
+# Lockup latches where a chain passes from one clock tree to another
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1), inserted by the stitch script where a chain changes clock tree"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

@@ -80,6 +80,12 @@ output_ns = [0.0, 3.0]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Lockup latches where a chain passes from one clock tree to another
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1), inserted by the stitch script where a chain changes clock tree"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
