@@ -368,29 +368,28 @@ these wires take 32%.
 -------
 
 The top is about 3:1. Its width is set by the lane row and its height by the rows stacked from
-south to north. The sizes are listed below for the lane of section 7.1 (55.62 x 111.24 um), as
-placed in run T4.
+south to north. The floorplan script reads the lane's outline from its abstract and derives the
+die from it. The sizes are listed below for the lane of section 7.1 (58.59 x 117.18 um), as
+placed in run T10.
 
 =============================================  ================================
 Item                                           Size (um)
 =============================================  ================================
-Lane row, 8 lanes and 7 channels of 10.8       8 x 55.62 + 7 x 10.8 = 520.56
-Lane halo and core margin, west and east       2 x (2.16 + 1.08) = 6.48
-Top width                                      527.04
+Lane row, 8 lanes and 7 channels of 10.8       8 x 58.59 + 7 x 10.8 = 544.32
+Lane halo, west and east                       2 x 2.16, core 548.64
+Core margin, west and east                     2 x 1.08
+Top width                                      550.80
 Core margin on the south edge                  1.08
 Port buffer strip (``ser_data``, txclk)        3.78 (14 rows)
 Halo under the lanes                           2.16
-Lane row                                       111.24
+Lane row                                       117.18
 Band between lanes and memory                  15.93 (59 rows)
-Memory row                                     42.0
-Memory halo                                    2.16
-Margin to the core edge and the north pins     0.12 + 1.08
-Top height                                     179.55
+Memory row and its halo, in whole rows         44.28
+Core margin on the north edge                  1.08
+Top height                                     185.49
 =============================================  ================================
 
-The top is therefore 2.94:1. A lane of another size changes the width by 8 times its change in
-width and the height by its change in height. The floorplan script stops with the width needed
-when the lane row no longer fits. The channels between lanes are at most 12 um wide. Lane 0
+The top is therefore 2.97:1. The channels between lanes are at most 12 um wide. Lane 0
 stands at the west end. The ``ser_data`` pins of lane N lie on the south edge under lane N. APB,
 SYSREF, trigger, the clocks and the scan pins enter on the north edge near the centre. The top
 routes M1 to M7.
@@ -402,7 +401,7 @@ The 16 macros (``fakeram_256x64``, 16.72 x 42.0 um, pins on the west edge on M4)
 pairs. In each pair, the rank 0 macro is mirrored so that its pins face those of the rank 1
 macro across a 10 um channel, which holds the column's read register, rank select and input
 buffers. A pair is therefore 43.44 um wide, and the pairs stand 47.79 um apart. Four pairs stand
-west and four east of a central gap of about 147 um that holds the crossbar and the APB slave.
+west and four east of a central gap of 170.7 um that holds the crossbar and the APB slave.
 Every macro and lane keeps a halo of 2.16 um (eight rows), in which no standard cell or row is
 placed. This covers the 2 um keep-out that the memories need.
 
