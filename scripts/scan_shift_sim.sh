@@ -15,6 +15,8 @@ usage: scan_shift_sim.sh -n NETLIST -t TOP -o WORK_DIR [options] [-- MODEL.v ...
   -w WIDTH       width of scan_in and scan_out (4; 36 at the top)
   -k CLOCKS      ports driven by the test clock (tclk; "tclk lclk dclk" at the lane)
   -f FLOPS       scan flops on the simulated chains (the netlist's SDFH count)
+  -p             the chains also pass through the partitions among the models,
+                 so their scan flops count once for each instance
   MODEL.v        further models, such as hardened partitions and SRAMs
 EOF
   exit 2
@@ -32,7 +34,8 @@ first_bit=0
 width=4
 clocks="tclk"
 scan_flops=""
-while getopts "n:t:o:c:b:w:k:f:h" option; do
+partitions=0
+while getopts "n:t:o:c:b:w:k:f:ph" option; do
   case $option in
     n) netlist=$(realpath "$OPTARG") ;;
     t) top=$OPTARG ;;
@@ -42,6 +45,7 @@ while getopts "n:t:o:c:b:w:k:f:h" option; do
     w) width=$OPTARG ;;
     k) clocks=$OPTARG ;;
     f) scan_flops=$OPTARG ;;
+    p) partitions=1 ;;
     *) usage ;;
   esac
 done
@@ -68,7 +72,8 @@ work=$(realpath "$work")
 # ----------------------------------------------------------------------------
 
 # Models come from the slow Liberty views' functions. Yosys leaves out the
-# clock gates, whose state table it can't read, so they are written below.
+# clock gates, whose state table it can't read, so every clock gate that the
+# netlists use is written below; the flow resizes them and changes their Vt.
 libraries=""
 for group in AO OA SIMPLE INVBUF SEQ; do
   for vt in LVT RVT SLVT; do
@@ -82,9 +87,9 @@ if ! yosys -q -l "$work/cells.log" -p "$libraries write_verilog -noattr $work/ce
 fi
 
 : > "$work/cells_extra.v"
-for vt in R L SL; do
+for cell in $(cat "$netlist" "$@" | grep -o -E "^ *ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ " | sort -u); do
   cat >> "$work/cells_extra.v" <<EOF
-module ICGx1_ASAP7_75t_$vt (GCLK, ENA, SE, CLK);
+module $cell (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
   reg enable;
@@ -107,7 +112,18 @@ done
 # Chains of hardened partitions count only with -f.
 if [ -z "$scan_flops" ]; then
   scan_flops=$(grep -c -E "^ *SDFH[a-z0-9]+_ASAP7_75t_[A-Z]+ " "$netlist")
+  if [ "$partitions" -eq 1 ]; then
+    for model in "$@"; do
+      model_flops=$(grep -c -E "^ *SDFH[a-z0-9]+_ASAP7_75t_[A-Z]+ " "$model")
+      [ "$model_flops" -gt 0 ] || continue
+      for module in $(sed -n -E 's/^module +([A-Za-z_][A-Za-z0-9_]*).*/\1/p' "$model"); do
+        instances=$(grep -c -E "^ *$module +[A-Za-z_\\]" "$netlist")
+        scan_flops=$((scan_flops + instances * model_flops))
+      done
+    done
+  fi
 fi
+echo "scan flops expected on the chains: $scan_flops"
 {
   echo "$top dut ("
   for clock in $clocks; do

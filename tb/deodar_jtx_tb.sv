@@ -2960,6 +2960,44 @@ module deodar_jtx_tb;
       note_t1[window[trial]] = now_ps();
     end
     stop_play();
+
+    // Access waiting for the dclk half as the link goes down
+    begin
+      logic [31:0] waiting_data;
+      bit          waiting_error;
+      longint      t0;
+      fork
+        apb_transfer(1'b0, lane_addr(2, LANE_CMD), 32'h0, 4'h0, waiting_data, waiting_error);
+        begin
+          wait (penable === 1'b0);
+          wait (psel === 1'b1 && penable === 1'b1);
+          @(posedge pclk);
+          @(posedge lclk);
+          #(200);
+          rst_n = 1'b0;
+          t0    = now_ps();
+        end
+      join
+      info($sformatf("rst_n under a waiting lane read: %s, data 0x%08h",
+                     waiting_error ? "PSLVERR" : "OKAY", waiting_data));
+      if (!waiting_error || waiting_data !== 32'h0)
+        fail($sformatf("lane read waiting as the link went down ended %s PSLVERR, data 0x%08h",
+                       waiting_error ? "with" : "without", waiting_data));
+      repeat (8) @(posedge lclk);
+      release_rst_n(300);
+      lanes_to_reset_config(now_ps());
+      shadow_lane_en = '0;
+      shadow_cs      = '0;
+      shadow_xbar0   = XBAR_SEL0_RESET;
+      shadow_xbar1   = XBAR_SEL1_RESET;
+      /* verilator unroll_disable */
+      for (int s = 0; s < 8; s++)
+        shadow_seg[s] = '0;
+      #(60_000);
+      apb_expect(REG_ID, ID_VALUE, '1);
+      void'(add_note(NOTE_BREAK_LINK, t0, now_ps(), 3));
+    end
+
     wait_schedules(2);
     analyze_run();
     /* verilator unroll_disable */
@@ -3053,6 +3091,29 @@ module deodar_jtx_tb;
     write_lane_config(5, 0, 1'b1, 0, 19'h5_A5A5);
     apb_expect(lane_addr(5, LANE_CMD), 32'h0005_A5A5, 32'h7FFFF);
     write_lane_config(5, 0, 1'b1, 0, 19'h0);
+
+    // Block mask table of lane 6 by its committing words alone, a value of
+    // 1 to 3 in bits 65:64 of each entry, so that every entry reads back its own
+    /* verilator unroll_disable */
+    for (int k = 0; k < MASK_DEPTH; k++) begin
+      logic [1:0] value;
+      value = 2'((k % 3) + 1);
+      mask_old[6][1][k] = mask_new[6][1][k];
+      apb_write(lane_addr(6, BINJ_MASK + 16'(16 * k + 8)), {30'h0, value});
+      mask_t0[6][1][k]  = apb_start_ps;
+      mask_t1[6][1][k]  = apb_end_ps;
+      mask_new[6][1][k] = {value, 64'h0};
+    end
+    /* verilator unroll_disable */
+    for (int k = 0; k < MASK_DEPTH; k++)
+      apb_expect(lane_addr(6, BINJ_MASK + 16'(16 * k + 8)), 32'((k % 3) + 1), 32'h3);
+
+    // Injector status of every lane, idle since the reset
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      apb_expect(lane_addr(lane, DINJ_STATUS), 32'h0, 32'hFFFF_0001);
+      apb_expect(lane_addr(lane, BINJ_STATUS), 32'h0, 32'hFFFF_0001);
+    end
 
     // Errors and unused offsets
     apb_expect_error(1'b0, 16'hA100, 32'h0, 4'h0);

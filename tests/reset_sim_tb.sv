@@ -160,14 +160,23 @@ module reset_sim_tb;
 
 `define CHECK(signal) check_known(signal, `"signal`");
 
-`define CHECK_LANE(n) \
+// Lane ports, which a netlist keeps
+`define CHECK_LANE_PORTS(n) \
   `CHECK(ser_data[n]) \
   `CHECK(dut.u_lane``n.in_ready) \
   `CHECK(dut.u_lane``n.in_valid) \
   `CHECK(dut.u_lane``n.cfg_req) \
   `CHECK(dut.u_lane``n.cfg_ack) \
+  `CHECK(dut.u_lane``n.cfg_rdata) \
   `CHECK(dut.u_lane``n.lrst_n) \
   `CHECK(dut.u_lane``n.drst_n) \
+  `CHECK(dut.u_lane``n.align_dclk) \
+  `CHECK(dut.u_lane``n.align_lclk) \
+  `CHECK(dut.u_lane``n.trigger_dclk) \
+  `CHECK(dut.u_lane``n.trigger_lclk) \
+  `CHECK(dut.u_lane``n.scan_out)
+
+`define CHECK_LANE(n) \
   `CHECK(dut.u_lane``n.lclk_reset_n) \
   `CHECK(dut.u_lane``n.u_input.slot) \
   `CHECK(dut.u_lane``n.u_input.word_valid) \
@@ -209,6 +218,17 @@ module reset_sim_tb;
     `CHECK(irq)
     `CHECK(scan_out)
 
+    // Lane ports
+    `CHECK_LANE_PORTS(0)
+    `CHECK_LANE_PORTS(1)
+    `CHECK_LANE_PORTS(2)
+    `CHECK_LANE_PORTS(3)
+    `CHECK_LANE_PORTS(4)
+    `CHECK_LANE_PORTS(5)
+    `CHECK_LANE_PORTS(6)
+    `CHECK_LANE_PORTS(7)
+
+`ifndef TOP_NETLIST
     // Clocks and resets
     `CHECK(dut.u_clock_reset.divider)
     `CHECK(dut.u_clock_reset.dclk_root)
@@ -260,8 +280,10 @@ module reset_sim_tb;
     `CHECK(dut.u_crossbar.output_valid)
     `CHECK(dut.lane_valid)
     `CHECK(dut.lane_ready)
+`endif
 
-    // Lanes
+`ifndef LANE_NETLIST
+    // Lane internals
     `CHECK_LANE(0)
     `CHECK_LANE(1)
     `CHECK_LANE(2)
@@ -270,6 +292,7 @@ module reset_sim_tb;
     `CHECK_LANE(5)
     `CHECK_LANE(6)
     `CHECK_LANE(7)
+`endif
   endtask
 
   // Every falling edge of every clock, half a cycle from its flops' updates
@@ -284,11 +307,19 @@ module reset_sim_tb;
   // ==========================================================================
 
   // A window without dclk edges or with idle FIFOs would pass on values that
-  // never moved, so both are counted
+  // never moved, so both are counted. A running read side sends the sync
+  // headers, so every lane must send some nonzero word.
   int dclk_edges = 0;
+  bit [7:0] line_active = '0;
 
-  always @(posedge dut.u_clock_reset.dclk_root) begin
+  always @(posedge dut.u_lane0.dclk) begin
     if (checking) dclk_edges++;
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_line
+    always @(negedge txclk[lane]) begin
+      if (checking && !$isunknown(ser_data[lane]) && ser_data[lane] != 32'd0) line_active[lane] = 1'b1;
+    end
   end
 
   // ==========================================================================
@@ -324,6 +355,9 @@ module reset_sim_tb;
     fifo_idle = 0;
     for (int lane = 0; lane < 8; lane++) begin
       logic running;
+`ifdef LANE_NETLIST
+      running = line_active[lane];
+`else
       case (lane)
         0: running = dut.u_lane0.read_running;
         1: running = dut.u_lane1.read_running;
@@ -334,17 +368,31 @@ module reset_sim_tb;
         6: running = dut.u_lane6.read_running;
         default: running = dut.u_lane7.read_running;
       endcase
+`endif
       if (running !== 1'b1) begin
         fifo_idle++;
+`ifndef LANE_NETLIST
         names = {names, $sformatf(" u_lane%0d.read_running=%b", lane, running)};
+`endif
       end
+      if (!line_active[lane])
+        names = {names, $sformatf(" ser_data%0d_idle", lane)};
     end
 
     // Every signal of the design as it stands at the end, for the record of
     // what stays unknown without being checked (data path registers)
+    // A netlist is dumped at its top level alone, to keep the file small
     if ($value$plusargs("dump=%s", dump_file)) begin
       $dumpfile(dump_file);
+`ifdef TOP_NETLIST
+      $dumpvars(1, dut);
+`elsif LANE_NETLIST
+      $dumpvars(1, dut);
+      $dumpvars(0, dut.u_clock_reset, dut.u_apb, dut.u_align, dut.u_playback, dut.u_sample_memory,
+                dut.u_crossbar, dut.u_lane_bus);
+`else
       $dumpvars(0, dut);
+`endif
       #0.001;
     end
 
@@ -363,6 +411,9 @@ endmodule
 // ============================================================================
 // Kit cell models
 // ============================================================================
+
+// The kit's own models take their place when a netlist is simulated
+`ifndef KIT_CELLS
 
 // Latch open while CLK is low, as in the ICG cell
 module ICGx1_ASAP7_75t_R (
@@ -409,3 +460,5 @@ module BUFx4_ASAP7_75t_R (
   assign Y = A;
 
 endmodule
+
+`endif
