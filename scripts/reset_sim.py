@@ -283,7 +283,7 @@ def main():
         with open(run_log, encoding="utf-8") as handle:
             lines = handle.read().splitlines()
         for line in lines:
-            if line.startswith(("run ", "check window", "UNKNOWN")):
+            if line.startswith(("run ", "check window", "UNKNOWN", "SCAN_OUT UNKNOWN")):
                 print(line)
         verdicts = [line for line in lines if line.startswith(f"RESET RUN {run} ")]
         if result.returncode != 0 or len(verdicts) != 1:

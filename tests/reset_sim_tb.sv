@@ -160,6 +160,28 @@ module reset_sim_tb;
 
 `define CHECK(signal) check_known(signal, `"signal`");
 
+  // In a stitched netlist scan_out is the last flop of each chain, which in
+  // func mode may be a data register without reset. It is read only in
+  // shift, so an unknown value there is reported and not failed.
+  string scan_unknown[$];
+
+  task automatic note_scan_out(input logic [63:0] value, input string name);
+    if ($isunknown(value)) begin
+      foreach (scan_unknown[index])
+        if (scan_unknown[index] == name) return;
+      scan_unknown.push_back(name);
+      $display("SCAN_OUT UNKNOWN %s = %h at %0.3f ns, not failed: shift-mode output", name, value, $realtime);
+    end
+  endtask
+
+`ifdef TOP_NETLIST
+`define CHECK_SCAN_OUT(signal) note_scan_out(signal, `"signal`");
+`elsif LANE_NETLIST
+`define CHECK_SCAN_OUT(signal) note_scan_out(signal, `"signal`");
+`else
+`define CHECK_SCAN_OUT(signal) check_known(signal, `"signal`");
+`endif
+
 // Lane ports, which a netlist keeps
 `define CHECK_LANE_PORTS(n) \
   `CHECK(ser_data[n]) \
@@ -174,7 +196,7 @@ module reset_sim_tb;
   `CHECK(dut.u_lane``n.align_lclk) \
   `CHECK(dut.u_lane``n.trigger_dclk) \
   `CHECK(dut.u_lane``n.trigger_lclk) \
-  `CHECK(dut.u_lane``n.scan_out)
+  `CHECK_SCAN_OUT(dut.u_lane``n.scan_out)
 
 `define CHECK_LANE(n) \
   `CHECK(dut.u_lane``n.lclk_reset_n) \
@@ -216,7 +238,7 @@ module reset_sim_tb;
     `CHECK(pslverr)
     `CHECK(prdata)
     `CHECK(irq)
-    `CHECK(scan_out)
+    `CHECK_SCAN_OUT(scan_out)
 
     // Lane ports
     `CHECK_LANE_PORTS(0)
@@ -396,8 +418,8 @@ module reset_sim_tb;
       #0.001;
     end
 
-    $display("run %s: %0d checks, %0d dclk edges in the window, %0d unknown signals, %0d idle FIFOs",
-             run_name, checks, dclk_edges, unknown.size(), fifo_idle);
+    $display("run %s: %0d checks, %0d dclk edges in the window, %0d unknown signals, %0d idle FIFOs, %0d scan outputs unknown (not failed)",
+             run_name, checks, dclk_edges, unknown.size(), fifo_idle, scan_unknown.size());
     if (dclk_edges < WINDOW_LCLK / 2 - 1) names = {names, $sformatf(" dclk_edges=%0d", dclk_edges)};
     if (names == "")
       $display("RESET RUN %s PASS", run_name);
