@@ -294,6 +294,30 @@ marked "not run". Each run that decided something has a record, named in the las
      - 2,610.1
      - 20,671
      - *Top clock tree*
+   * - T9
+     - 23:37 to 00:45
+     - deodar_jtx
+     - new die and clock roots on views of the lane's tree (L11), global route, repair stopped
+     - +116.5 (lclk)
+     - 0
+     - +10.0 (dclk, fast)
+     - 0
+     - not run
+     - 2,520.0
+     - 19,418
+     - *Top clock roots*
+   * - T10
+     - 01:13, running
+     - deodar_jtx
+     - flow on the routed lane's views (L13), global route, detailed route in its second iteration
+     - +89.2 (lclk, global route)
+     - 0
+     - +9.9 (lclk, fast)
+     - 0
+     - 13,479 after the first iteration
+     - 2,591.8
+     - 20,173
+     - *Top clock roots*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
@@ -308,6 +332,12 @@ before any clock tree, and T3 leaves out the ``ser_data`` misses that come from 
 (record *Top lane views*). The overflow of T3 to T5 is the estimate of global placement, and
 their trial global routes had none. T5 took the same netlist as T4 and the views of the lane of
 L4, and its setup at the fast corner has +339.1 ps on lclk and +353.5 ps on dclk.
+
+T9 and T10 ran from 2026-12-20 into 2026-12-21 on the larger lane (58.59 x 117.18 um), with
+propagated clocks, one corner per session. T9 is judged on placement parasitics after its clock
+tree, on views of the clock-tree database of the lane, and its area counts the cells after that
+tree. T10 is judged on the parasitics of its global route, on views of the routed lane, and its
+overflow is that of the global route itself.
 
 2 Records
 =========
@@ -324,4 +354,5 @@ Record                        Runs            Decision
 *Lane clock tree*             L6 to L9        entry clock gates ICGx4 SLVT, SLVT tree buffers, taps for the lclk crossing flops, clock nets at default spacing
 *Top scan constraints*        T4              pclk bound extended to lclk for the scan lockup path, scan ports bounded like asynchronous inputs in func
 *Top clock tree*              T6              roots split by AND2 branch gates, hand-built trunks to the lane pins and memory pairs, delay on the divider's data loads
+*Top clock roots*             T9, T10         roots under the lclk pin, registers balanced to the lane flops, clock nets on M5 to M7, chains corrected by a trial global route
 ============================  ==============  ================================================================

@@ -54,22 +54,23 @@ export ABC_CLOCK_PERIOD_IN_PS   =  895.1
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Width. Eight lanes of 55.62 um with seven channels of 10.8 um make a row of
-# 520.56 um. A 2.16 um halo and a 1.08 um core margin at each end give a die
-# of 527.04 um. The memory row then has room for eight pairs of
-# 16.72 + 10.0 + 16.72 um, 47.79 um apart, and a central gap of 146.9 um for
-# the crossbar and the APB.
-#
-# Height, south to north: 1.08 um core margin, 3.78 um (14 rows) of port
-# buffers, 2.16 um halo, the 111.24 um lane, a 15.93 um band (59 rows), the
-# 42.0 um memories, their 2.16 um halo, 0.12 um to the core edge and a
-# 1.08 um margin for the north pins, 179.55 um in all (2.94 to 1).
+# The die follows the lane's outline in its LEF (floorplan_size.tcl). Width:
+# eight lanes with seven channels of 10.8 um, a 2.16 um halo and a 1.08 um
+# core margin at each end. Height, south to north: the margin, 3.78 um
+# (14 rows) of port buffers, the halo, the lane, a 15.93 um band (59 rows),
+# the 42.0 um memories with their halo rounded up to whole rows (44.28 um),
+# and the margin, which also holds the north pins. The lane of 58.59 x
+# 117.18 um gives a die of 550.80 x 185.49 um (2.97 to 1). The memory row
+# then has eight pairs of 16.72 + 10.0 + 16.72 um, 47.79 um apart, and a
+# central gap of 170.70 um for the crossbar and the APB.
 #
 # Every macro keeps a 2.16 um halo (eight rows), which covers the memories'
-# 2 um keep-out. The lane's outline comes from its LEF; macro_place.tcl stops
-# with the size that a changed lane needs.
-export DIE_AREA                 =  0 0 527.04 179.55
-export CORE_AREA                =  1.08 1.08 525.96 178.47
+# 2 um keep-out.
+export PRE_FLOORPLAN_TCL        =  $(TOP_FLOW_DIR)/floorplan_size.tcl
+export TOP_CORE_MARGIN          =  1.08
+export TOP_LANE_CHANNEL         =  10.8
+export TOP_STRIP_HEIGHT         =  3.78
+export TOP_BAND_HEIGHT          =  15.93
 export MACRO_PLACEMENT_TCL      =  $(TOP_FLOW_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X        =  2.16
 export MACRO_ROWS_HALO_Y        =  2.16
@@ -102,26 +103,33 @@ export SKIP_REPORT_METRICS      =  1
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# lclk and dclk are split at their root muxes by AND gates into branches: the
+# The roots (lclk mux, divider, dclk buffer and mux) stand under the lclk
+# pin and are left to the scripts, as are the lane and memory trunks. lclk
+# and dclk are split at their root muxes by AND gates into branches: the
 # lanes, the free registers, the clock gates and the memories. The builder
-# makes the register and gate trees; the lane pins and the memory pairs are
-# reached through trunks of equal arms, built beforehand and left alone by
-# the builder. After the tree, every early branch is delayed to the latest,
-# lclk is delayed to its target at the lane pins (300 ps, or later where the
-# branches end later) and dclk to 120 ps after it, the top's lclk crossing
-# flops get taps, and the divider's data loads a hold chain. The lane views
-# hold no tree, so the registers are balanced to the lane pins.
+# makes the register and gate trees. After the tree, each branch is delayed
+# ahead of its gate: lclk to its target at the lane pins (300 ps, or later
+# where the tree cannot be earlier), dclk to 120 ps after it, and the top's
+# registers and memories to the lane flops, that is the lane pins plus the
+# lane view's own clock tree. Then the top's lclk crossing flops get taps
+# and the divider's data loads a hold chain. After the repair, a trial
+# global route gives each branch's difference to the placement estimate,
+# the chains are set again with it, and hold is repaired once more.
 export PRE_CTS_TCL              =  $(TOP_FLOW_DIR)/cts_prepare.tcl
 export CTS_ARGS                 =  -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                                    -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export TOP_CTS_BRANCH_GATE      =  AND2x6_ASAP7_75t_L
 export TOP_CTS_TRUNK_CELL       =  BUFx16f_ASAP7_75t_L
 export TOP_CTS_LANE_DRIVER      =  BUFx24_ASAP7_75t_L
-export TOP_CTS_LCLK_TRUNK_Y     =  121.5
-export TOP_CTS_DCLK_TRUNK_Y     =  123.0
+export TOP_CTS_LCLK_TRUNK_RISE  =  3.24
+export TOP_CTS_DCLK_TRUNK_RISE  =  4.74
 export TOP_CTS_MEMORY_DRIVER    =  BUFx12f_ASAP7_75t_L
-export TOP_CTS_MEMORY_TRUNK_Y   =  129.0
-export TOP_CTS_MEMORY_DRIVER_Y  =  174.0
+export TOP_CTS_MEMORY_RISE      =  10.74
+export TOP_CTS_MEMORY_DROP      =  1.89
+export TOP_CTS_RISER_SPACING    =  70
+export TOP_CTS_ISOLATION_CELL   =  BUFx3_ASAP7_75t_R
+export TOP_CTS_DIVIDER_CELL     =  DFFHQNx3_ASAP7_75t_L
+export TOP_CTS_DIVIDER_INVERTER =  INVx3_ASAP7_75t_L
 export TOP_CTS_DELAY_CELL       =  BUFx4_ASAP7_75t_R
 export TOP_CTS_DELAY_STEP       =  34
 export TOP_CTS_TRIM_CELLS       =  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
@@ -143,3 +151,10 @@ export SETUP_SLACK_MARGIN       =  0
 # ------------------------------------------------------------------------------
 export MIN_ROUTING_LAYER        =  M2
 export MAX_ROUTING_LAYER        =  M7
+
+# Clock nets on M5 to M7, set again before each global route. In run T9 the
+# lane trunk's root net took 73 of its 164 guides on M2 and M3, and 110 ps
+# over a 139 um arm.
+export TOP_SIGNAL_LAYERS        =  $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export TOP_CLOCK_LAYERS         =  M5-$(MAX_ROUTING_LAYER)
+export PRE_GLOBAL_ROUTE_TCL     =  $(TOP_FLOW_DIR)/grt_layers.tcl

@@ -3,37 +3,69 @@
 # Hold delay on the divider's data loads
 # ==============================================================================
 
-# The divider is clocked at the lclk root, so its paths into lclk registers
+# The divider is clocked at the lclk port, so its paths into lclk registers
 # see the whole tree's insertion as skew. Its output reaches the dclk buffer
 # through an inverter, and the repair never buffers a net that carries a
 # clock. Left alone, it puts the hold delay behind the gates where the
 # divider meets lclk registers, and those registers' own paths then miss
 # setup (23 hold buffers behind u_clock_reset/_46_, -51.6 ps at
-# u_align/align_lclk, slow corner). So every data load of each net from the divider to
-# the dclk buffer gets a chain of its own here, sized for the worst hold miss
-# through it at the slow corner, and the repair finishes the rest. The chain
-# on the divider's own net also delays its feedback to its D pin, which is
-# captured at the root a cycle later (-19.8 ps there at the slow corner).
+# u_align/align_lclk, slow corner). So the data loads of the divider's nets
+# get chains of their own here, sized for the worst hold miss through them,
+# and the repair finishes the rest. A load that leads back to the divider's
+# own D pin is passed over and the chain goes on its cell's other loads,
+# because the feedback is captured at the port a cycle later and a chain
+# there costs setup (-19.8 ps at the slow corner).
 set delay_cell $::env(TOP_CTS_DELAY_CELL)
 set delay_step $::env(TOP_CTS_DELAY_STEP)
 
 # Nets from the divider to the dclk buffer
 set clock_pins [get_pins -of_objects [get_cells -hierarchical *u_dclk_buf] -filter "direction == input"]
-set chain_nets {}
+set nets {}
 for {set level 0} {$level < 4} {incr level} {
   set net [get_nets -of_objects [lindex $clock_pins end]]
-  lappend chain_nets $net
+  lappend nets $net
   set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
   if {[string match *divider* [get_full_name $driver]]} { break }
   lappend clock_pins [lindex [get_pins -of_objects $driver -filter "direction == input"] 0]
 }
+
+set divider [get_cells -of_objects [get_pins -of_objects [lindex $nets end] -filter "direction == output"]]
+set feedback [get_full_name [get_pins -of_objects $divider -filter "lib_pin_name == D"]]
 set clock_names [lmap pin $clock_pins {get_full_name $pin}]
+set clock_path_nets $nets
+
+proc clocked {cell} {
+  return [expr {[llength [get_pins -of_objects $cell -filter "is_clock==1"]] > 0}]
+}
+
+# Whether a cell's output reaches the divider's D pin within a few gates
+proc reaches_feedback {cell depth} {
+  if {$depth > 4} { return 0 }
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      if {[get_full_name $load] eq $::feedback} { return 1 }
+      set next [get_cells -of_objects $load]
+      if {[clocked $next]} { continue }
+      if {[reaches_feedback $next [expr {$depth + 1}]]} { return 1 }
+    }
+  }
+  return 0
+}
+set ::feedback $feedback
 
 set index 0
-foreach net $chain_nets {
+for {set n 0} {$n < [llength $nets]} {incr n} {
+  set net [lindex $nets $n]
   set data_loads {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    if {[get_full_name $pin] ni $clock_names} { lappend data_loads $pin }
+    set name [get_full_name $pin]
+    if {$name in $clock_names || $name eq $feedback} { continue }
+    set cell [get_cells -of_objects $pin]
+    if {![clocked $cell] && [reaches_feedback $cell 0]} {
+      lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    } else {
+      lappend data_loads $pin
+    }
   }
   if {![llength $data_loads]} { continue }
 
@@ -52,3 +84,7 @@ foreach net $chain_nets {
   utl::info FLW 955 [format "Divider net %s: %d data loads, hold %.1f ps before, %d delay buffers" \
     [get_full_name $net] [llength $data_loads] $worst $count]
 }
+
+# The hold repair would otherwise buffer the nets between the divider and its
+# inverter, which delays dclk itself (two hold buffers, 60 ps)
+set_dont_touch $clock_path_nets

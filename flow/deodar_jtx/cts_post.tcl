@@ -5,6 +5,11 @@
 
 set top_cts_dir [file dirname [file normalize [info script]]]
 
+# Roots and branch gates were held for the tree builder only
+foreach inst $::held_cells {
+  $inst setPlacementStatus PLACED
+}
+
 # Branch delays, then the crossing taps on the balanced tree
 source $top_cts_dir/cts_balance.tcl
 source $top_cts_dir/cts_crossing_taps.tcl
@@ -18,4 +23,39 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $top_cts_dir/cts_divider.tcl
 source $::env(PROJECT_ROOT)/flow/common/post_cts.tcl
+
+# Trial global route. The placement estimate prices every clock wire as M5,
+# and the routed wires came 41 ps (lclk) and 74 ps (dclk) later at the lane
+# pins of run T9. Each branch's difference is added to its arrivals, and the
+# chains are set again for the targets.
+source $top_cts_dir/grt_layers.tcl
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_cts_trial.rpt
+set_case_analysis 0 [get_ports test_mode]
+foreach kind {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $kind
+  set_timing_derate -late  1.0 $kind
+}
+set ::arrival_correction {}
+estimate_parasitics -global_routing
+set routed [dict create lclk [branch_means lclk] dclk [branch_means dclk]]
+estimate_parasitics -placement
+set placed [dict create lclk [branch_means lclk] dclk [branch_means dclk]]
+foreach clock {lclk dclk} {
+  dict for {kind value} [dict get $routed $clock] {
+    dict set ::arrival_correction $clock $kind [expr {$value - [dict get $placed $clock $kind]}]
+  }
+}
+utl::info FLW 958 "Global route minus placement estimate: $::arrival_correction"
+source $top_cts_dir/cts_balance.tcl
+detailed_placement
+
+# Hold again on the corrected tree
+set ::clock_tree_built 1
+source $::env(JTX_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/flow/common/global_connect.tcl

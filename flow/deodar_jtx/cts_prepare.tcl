@@ -1,10 +1,98 @@
 # ==============================================================================
 # cts_prepare.tcl
-# Branch gates and trunks before CTS
+# Clock roots, branch gates and trunks before CTS
 # ==============================================================================
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc move_cell {inst x y} {
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Clock roots
+# ------------------------------------------------------------------------------
+# The divider is clocked from the lclk port, so every picosecond between the
+# port and the divider's output is dclk insertion, and with both corners in
+# one session the repair gives dclk the slow latency up to the divider at the
+# fast corner too. The roots therefore stand under the lclk pin: the lclk mux,
+# the divider, its inverter, the dclk buffer and the dclk mux, in one row.
+# The port net and both root nets are left to this script, so that the tree
+# builder neither buffers nor moves them (it pulls a root towards its sinks).
+set port_box [[$block findBTerm lclk] getBBox]
+set root_x   [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set root_y   [expr {[microns [[$block getCoreArea] yMax]] - 2 * $row_height}]
+
+set lclk_mux [$block findInst u_clock_reset/u_lclk_mux/u_mux]
+set dclk_mux [$block findInst u_clock_reset/u_dclk_mux/u_mux]
+set dclk_buffer [$block findInst u_clock_reset/u_dclk_buf]
+set divider_cells {}
+set load [$dclk_buffer findITerm A]
+for {set level 0} {$level < 4} {incr level} {
+  set driver [[$load getNet] getFirstOutput]
+  set inst [$driver getInst]
+  lappend divider_cells $inst
+  if {[string match *divider* [$inst getName]]} { break }
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} { set load $term }
+  }
+}
+if {![string match *divider* [[lindex $divider_cells end] getName]]} {
+  error "cts_prepare: no divider found behind u_clock_reset/u_dclk_buf"
+}
+
+# The divider and its inverter are dclk insertion too, so they get strong
+# low-threshold cells
+foreach inst $divider_cells {
+  set old_master [[$inst getMaster] getName]
+  if {[string match DFFHQN* $old_master]} {
+    set master $::env(TOP_CTS_DIVIDER_CELL)
+  } elseif {[string match INV* $old_master]} {
+    set master $::env(TOP_CTS_DIVIDER_INVERTER)
+  } else {
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+}
+
+set x [expr {$root_x - 6.0}]
+set ::root_cells [list $lclk_mux {*}[lreverse $divider_cells] $dclk_buffer $dclk_mux]
+foreach inst $::root_cells {
+  move_cell $inst $x $root_y
+  set x [expr {$x + [microns [[$inst getMaster] getWidth]] + 0.216}]
+}
+
+# The divider's outputs also feed logic across the die, which would load the
+# dclk path with long wires. Those loads get a buffer of their own beside
+# the divider.
+set isolation_index 0
+foreach inst $divider_cells {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal]} { continue }
+    set data_loads {}
+    foreach term [[$output getNet] getITerms] {
+      if {[$term isInputSignal] && [$term getInst] ni $::root_cells} {
+        lappend data_loads [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+      }
+    }
+    if {![llength $data_loads]} { continue }
+    lassign [$inst getLocation] inst_x inst_y
+    insert_buffer -buffer_cell $::env(TOP_CTS_ISOLATION_CELL) -load_pins $data_loads \
+      -location [list [microns $inst_x] [expr {[microns $inst_y] - $row_height}]] \
+      -buffer_name divider_isolation_$isolation_index -net_name divider_isolation_net_$isolation_index
+    incr isolation_index
+  }
+}
+set ::root_nets [list [[[$block findBTerm lclk] getNet] getName] \
+                      [[[$lclk_mux findITerm Y] getNet] getName] \
+                      [[[$dclk_mux findITerm Y] getNet] getName]]
 
 # ------------------------------------------------------------------------------
 # Branch gates
@@ -15,9 +103,10 @@ set db    [ord::get_db]
 # one macro tree with the lanes, clocked well ahead of the registers, and the
 # registers nearest each memory's clock pin that no gate stops are 50 to
 # 200 um away, so the memories get a trunk of their own, delayed to the
-# registers' arrival like the other branches. Each branch starts at an AND gate with both inputs on the root,
-# because the tree builder builds below a gate but skips any net that a
-# buffer drives or loads. cts_balance.tcl then delays the early branches.
+# registers' arrival like the other branches. Each branch starts at an AND
+# gate with both inputs on the root, because the tree builder builds below a
+# gate but skips any net that a buffer drives or loads. The gates stand
+# beside their root mux, and cts_balance.tcl delays each ahead of its gate.
 proc branch_gate {root_net loads name x y} {
   set block [ord::get_db_block]
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CTS_BRANCH_GATE)] $name]
@@ -30,8 +119,7 @@ proc branch_gate {root_net loads name x y} {
   [$gate findITerm A] connect $root_net
   [$gate findITerm B] connect $root_net
   [$gate findITerm Y] connect $net
-  $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $gate setPlacementStatus PLACED
+  move_cell $gate $x $y
   return $net
 }
 
@@ -47,8 +135,7 @@ proc trunk_buffer {cell net loads name x y} {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
+  move_cell $buffer $x $y
   return $buffer
 }
 
@@ -61,15 +148,12 @@ proc trunk_buffer {cell net loads name x y} {
 # memory rows: one buffer over the middle of every group of pins, down to a
 # driver beside each lane pin or in each memory channel. lclk and dclk lane
 # trunks lie one over the other, so their arrivals differ alike at every
-# lane. The lane views give each pin the load of every register in the placed
-# lane (about 450 fF), hence the strong lane driver.
-proc trunk {name net pins leaf_size leaf_cell trunk_y leaf_y} {
-  set xs {}
-  foreach pin $pins {
-    set box [$pin getBBox]
-    lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+# lane.
+proc trunk {name net pins leaf_size leaf_cell trunk_y leaf_y {from_x ""}} {
+  set x [center_x $pins]
+  if {$from_x ne "" && [llength $pins] > $leaf_size} {
+    set net [riser ${name}_arm_[llength $::trunk_nets] $net $from_x $trunk_y $x $trunk_y]
   }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   if {[llength $pins] <= $leaf_size} {
     # The resizer moves the macro pins, so that the timer sees them, and the
     # driver's input then goes onto the trunk.
@@ -79,22 +163,45 @@ proc trunk {name net pins leaf_size leaf_cell trunk_y leaf_y} {
     set input [$driver findITerm A]
     $input disconnect
     $input connect $net
-    lappend ::trunk_buffers [$driver getName]
     lappend ::trunk_nets [[[$driver findITerm Y] getNet] getName]
     return
   }
   set half [expr {[llength $pins] / 2}]
-  set node ${name}_trunk_[llength $::trunk_buffers]
+  set node ${name}_trunk_[llength $::trunk_nets]
   set buffer [trunk_buffer $::env(TOP_CTS_TRUNK_CELL) $net {} $node $x $trunk_y]
-  lappend ::trunk_buffers $node
   set output [[$buffer findITerm Y] getNet]
   lappend ::trunk_nets [$output getName]
-  trunk $name $output [lrange $pins 0 [expr {$half - 1}]] $leaf_size $leaf_cell $trunk_y $leaf_y
-  trunk $name $output [lrange $pins $half end] $leaf_size $leaf_cell $trunk_y $leaf_y
+  trunk $name $output [lrange $pins 0 [expr {$half - 1}]] $leaf_size $leaf_cell $trunk_y $leaf_y $x
+  trunk $name $output [lrange $pins $half end] $leaf_size $leaf_cell $trunk_y $leaf_y $x
+}
+
+# Repeaters from a branch gate down to its trunk's root, first down, then
+# across, and along the long trunk arms, no further apart than the riser
+# spacing. Run T9's global route took 110 ps over one 139 um arm.
+proc riser {name net from_x from_y to_x to_y} {
+  set spacing $::env(TOP_CTS_RISER_SPACING)
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {int(ceil($length / $spacing)) - 1}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / ($count + 1)}]
+    set down [expr {abs($to_y - $from_y)}]
+    if {$along <= $down} {
+      set x $from_x
+      set y [expr {$from_y + ($to_y > $from_y ? $along : -$along)}]
+    } else {
+      set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * ($along - $down)}]
+      set y $to_y
+    }
+    set buffer [trunk_buffer $::env(TOP_CTS_TRUNK_CELL) $net {} ${name}_riser_$i $x $y]
+    set output [[$buffer findITerm Y] getNet]
+    lappend ::trunk_nets [$output getName]
+    set net $output
+  }
+  return $net
 }
 
 proc center_x {pins} {
-  set xs [lmap pin $pins {set box [$pin getBBox]; ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]}]
+  set xs [lmap pin $pins {set box [$pin getBBox]; microns [expr {([$box xMin] + [$box xMax]) / 2}]}]
   return [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 }
 
@@ -104,16 +211,41 @@ proc by_x {pins} {
   }}} $pins]
 }
 
+# Trunk heights from the lane row's north edge and the memories' clock pins
+set lane_top 0
+set memory_pin_y 0
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    jtx_lane {
+      set lane_top [microns [[$inst getBBox] yMax]]
+    }
+    fakeram_256x64 {
+      set memory_pin_y [microns [[[$inst findITerm clk] getBBox] yMin]]
+    }
+  }
+}
+set trunk_y [dict create \
+  lclk [expr {$lane_top + $::env(TOP_CTS_LCLK_TRUNK_RISE)}] \
+  dclk [expr {$lane_top + $::env(TOP_CTS_DCLK_TRUNK_RISE)}]]
+set memory_trunk_y  [expr {$lane_top + $::env(TOP_CTS_MEMORY_RISE)}]
+set memory_driver_y [expr {$memory_pin_y - $::env(TOP_CTS_MEMORY_DROP)}]
+
+# Branch gates of one clock stand in a row under its root mux
+set ::gate_width [microns [[$db findMaster $::env(TOP_CTS_BRANCH_GATE)] getWidth]]
+proc next_gate_x {} {
+  set x $::gate_x
+  set ::gate_x [expr {$::gate_x + $::gate_width + 0.216}]
+  return $x
+}
+
 set ::clock_branches {}
-set ::trunk_buffers {}
 set ::trunk_nets {}
-set trunk_y [dict create lclk $::env(TOP_CTS_LCLK_TRUNK_Y) dclk $::env(TOP_CTS_DCLK_TRUNK_Y)]
 foreach clock {lclk dclk} {
-  set root_mux  [$block findInst u_clock_reset/u_${clock}_mux/u_mux]
-  set root_net  [[$root_mux findITerm Y] getNet]
-  lassign [$root_mux getLocation] root_x root_y
-  set root_x [ord::dbu_to_microns $root_x]
-  set root_y [ord::dbu_to_microns $root_y]
+  set root_mux [$block findInst u_clock_reset/u_${clock}_mux/u_mux]
+  set root_net [[$root_mux findITerm Y] getNet]
+  lassign [$root_mux getLocation] mux_x mux_y
+  set ::gate_x [microns $mux_x]
+  set gate_y [expr {[microns $mux_y] - ($clock eq "lclk" ? 1 : 2) * $row_height}]
 
   # Sinks of the root by kind
   set lane_pins {}
@@ -133,31 +265,45 @@ foreach clock {lclk dclk} {
       lappend free_pins $load
     }
   }
-  # Lane branch and its trunk, which the tree builder leaves alone. The gate
-  # stands at the trunk's root, so that the builder, not the gate, drives the
-  # long way from the root mux.
+
+  # Lane branch and its trunk, which the tree builder leaves alone
   set lane_y  [dict get $trunk_y $clock]
-  set lane_net [branch_gate $root_net {} ${clock}_lane_branch [center_x $lane_pins] $lane_y]
+  set lane_x  [next_gate_x]
+  set lane_net [branch_gate $root_net {} ${clock}_lane_branch $lane_x $gate_y]
   lappend ::trunk_nets [$lane_net getName]
+  set lane_net [riser ${clock}_lane $lane_net $lane_x $gate_y [center_x $lane_pins] $lane_y]
   trunk ${clock}_lane $lane_net [by_x $lane_pins] 1 $::env(TOP_CTS_LANE_DRIVER) $lane_y $lane_y
 
-  # Free and gate branches
-  branch_gate $root_net $free_pins ${clock}_free_branch $root_x $root_y
+  # Free and gate branches, built by the tree builder
+  branch_gate $root_net $free_pins ${clock}_free_branch [next_gate_x] $gate_y
   set branches [list lane ${clock}_lane_branch free ${clock}_free_branch]
   if {[llength $gate_pins]} {
-    branch_gate $root_net $gate_pins ${clock}_gate_branch $root_x $root_y
+    branch_gate $root_net $gate_pins ${clock}_gate_branch [next_gate_x] $gate_y
     lappend branches gate ${clock}_gate_branch
   }
   if {[llength $memory_pins]} {
-    set memory_net [branch_gate $root_net {} ${clock}_memory_branch [center_x $memory_pins] \
-      $::env(TOP_CTS_MEMORY_TRUNK_Y)]
+    set memory_x [next_gate_x]
+    set memory_net [branch_gate $root_net {} ${clock}_memory_branch $memory_x $gate_y]
     lappend ::trunk_nets [$memory_net getName]
+    set memory_net [riser ${clock}_memory $memory_net $memory_x $gate_y [center_x $memory_pins] $memory_trunk_y]
     trunk ${clock}_memory $memory_net [by_x $memory_pins] 2 $::env(TOP_CTS_MEMORY_DRIVER) \
-      $::env(TOP_CTS_MEMORY_TRUNK_Y) $::env(TOP_CTS_MEMORY_DRIVER_Y)
+      $memory_trunk_y $memory_driver_y
     lappend branches memory ${clock}_memory_branch
   }
   dict set ::clock_branches $clock $branches
   utl::info FLW 945 [format "%s split: %d lane pins, %d clock gates, %d memories, %d other sinks" \
     $clock [llength $lane_pins] [llength $gate_pins] [llength $memory_pins] [llength $free_pins]]
 }
-set_cts_config -skip_nets $::trunk_nets
+
+# The moved roots and new cells are legalized before the tree is built, and
+# the roots and gates then held, since the tree builder pulls a driver of a
+# clock net towards its sinks (it moved the dclk mux 65 um from the divider)
+detailed_placement
+set ::held_cells $::root_cells
+foreach inst [$block getInsts] {
+  if {[string match *_branch [$inst getName]]} { lappend ::held_cells $inst }
+}
+foreach inst $::held_cells {
+  $inst setPlacementStatus FIRM
+}
+set_cts_config -skip_nets [concat $::root_nets $::trunk_nets]

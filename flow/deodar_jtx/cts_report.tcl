@@ -14,10 +14,11 @@ read_sdc $::env(JTX_CONSTRAINTS_DIR)/deodar_jtx_func.sdc
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 set corner [lindex $::env(CORNERS) 0]
+set ::corner $corner
 if {[info exists ::env(REPORT_SPEF)]} {
   read_spef $::env(REPORT_SPEF)
   set parasitics "extracted"
-} elseif {[grt::have_routes]} {
+} elseif {![string match 4_* $::env(REPORT_ODB)] && [grt::have_routes]} {
   estimate_parasitics -global_routing
   set parasitics "global route"
 } else {
@@ -67,14 +68,43 @@ foreach kind {-cell_delay -net_delay} {
 set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.0 -cell_delay [get_lib_cells */fakeram_256x64]
 
-puts "cts_report: lane clock pins (ps)"
-puts [format "cts_report: %-8s %8s %8s %8s %8s" lane lclk dclk offset txclk]
+# The lane flops sit at the pin plus the lane view's own clock tree path,
+# read from this corner's view
+proc lane_tree {clock} {
+  set lib_file ""
+  foreach file [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+    if {[string match *jtx_lane_${::corner}.lib $file]} { set lib_file $file }
+  }
+  if {$lib_file eq ""} { return {0.0 0.0} }
+  set stream [open $lib_file r]
+  set text [read $stream]
+  close $stream
+  set text [string range $text [string first "pin(\"$clock\")" $text] end]
+  set result {}
+  foreach kind {min max} {
+    set pattern "timing_type : ${kind}_clock_tree_path;"
+    append pattern {\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
+    set value 0.0
+    regexp $pattern $text -> value
+    lappend result $value
+  }
+  return $result
+}
+set tree [dict create lclk [lane_tree lclk] dclk [lane_tree dclk]]
+puts [format "cts_report: lane view clock tree paths: lclk %.1f to %.1f ps, dclk %.1f to %.1f ps" \
+  {*}[dict get $tree lclk] {*}[dict get $tree dclk]]
+
+puts "cts_report: lane clock pins, and lane flops from the view (ps)"
+puts [format "cts_report: %-8s %8s %8s %8s %8s %14s %14s" lane lclk dclk offset txclk "lclk flops" "dclk flops"]
 set lanes [lsort [lmap cell [get_cells -filter "ref_name == jtx_lane" *] {get_full_name $cell}]]
 foreach lane $lanes {
   set lclk  [arrival [get_pins $lane/lclk]]
   set dclk  [arrival [get_pins $lane/dclk]]
   set txclk [arrival [get_pins $lane/txclk]]
-  puts [format "cts_report: %-8s %8.1f %8.1f %8.1f %8.1f" $lane $lclk $dclk [expr {$dclk - $lclk}] $txclk]
+  lassign [dict get $tree lclk] lclk_low lclk_high
+  lassign [dict get $tree dclk] dclk_low dclk_high
+  puts [format "cts_report: %-8s %8.1f %8.1f %8.1f %8.1f %6.1f-%6.1f %6.1f-%6.1f" $lane $lclk $dclk [expr {$dclk - $lclk}] $txclk \
+    [expr {$lclk + $lclk_low}] [expr {$lclk + $lclk_high}] [expr {$dclk + $dclk_low}] [expr {$dclk + $dclk_high}]]
 }
 
 foreach clock {lclk dclk pclk} {
@@ -152,13 +182,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr cells
   set logic_area [expr {$logic_area + $area}]
   if {[string match *_SL $name]} { incr slvt_cells }
-  if {[string match hold* [$inst getName]] || [string match HB* $name]} {
+  set leaf [lindex [split [$inst getName] /] end]
+  if {[string match hold* $leaf] || [string match divider_delay* $leaf] || [string match HB* $name]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
   }
-  if {[string match clkbuf* [$inst getName]] || [string match *_drive_* [$inst getName]] \
-      || [string match clock_delay* [$inst getName]] || [string match crossing_tap* [$inst getName]] \
-      || [string match *_root* [$inst getName]]} {
+  if {[string match clkbuf* $leaf] || [string match *_drive* $leaf] || [string match *_trunk_* $leaf] \
+      || [string match *_riser_* $leaf] || [string match *_branch $leaf] || [string match clock_delay* $leaf] \
+      || [string match crossing_tap* $leaf]} {
     incr clock_cells
     set clock_area [expr {$clock_area + $area}]
   }

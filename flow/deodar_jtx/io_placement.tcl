@@ -42,7 +42,20 @@ set north_half_width 60.0
 set centre [expr {[ord::dbu_to_microns [$die xCenter]]}]
 set north_ports {}
 foreach port [get_ports *] {
-  if {[lsearch -exact $south_ports $port] < 0} { lappend north_ports $port }
+  if {[lsearch -exact $south_ports $port] < 0 && [get_full_name $port] ne "lclk"} { lappend north_ports $port }
 }
+
+# lclk enters over the middle of the lanes' clock pins, where the lane
+# trunks have their root, so that the drop from the clock roots under the
+# pin is straight
+set pin_xs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != "jtx_lane"} { continue }
+  set box [[$inst findITerm lclk] getBBox]
+  lappend pin_xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set lclk_x [expr {[tcl::mathop::+ {*}$pin_xs] / [llength $pin_xs]}]
+set_io_pin_constraint -pin_names [get_ports lclk] \
+  -region [format "top:%.3f-%.3f" [expr {$lclk_x - 1.0}] [expr {$lclk_x + 1.0}]]
 set_io_pin_constraint -pin_names $north_ports \
   -region [format "top:%.3f-%.3f" [expr {$centre - $north_half_width}] [expr {$centre + $north_half_width}]]

@@ -6,10 +6,10 @@
 # ------------------------------------------------------------------------------
 # Floorplan rules
 # ------------------------------------------------------------------------------
-set strip_height       3.78    ;# 14 rows of port buffers along the south edge
-set lane_channel       10.8    ;# between neighbouring lanes, at most 12
-set band_height        15.93   ;# 59 rows between the lane row and the memory row
-set ::memory_channel   10.0    ;# between the facing pin edges of a pair
+set strip_height       $::env(TOP_STRIP_HEIGHT)   ;# port buffers along the south edge
+set lane_channel       $::env(TOP_LANE_CHANNEL)   ;# between neighbouring lanes, at most 12
+set band_height        $::env(TOP_BAND_HEIGHT)    ;# between the lane row and the memory row
+set ::memory_channel   10.0                       ;# between the facing pin edges of a pair
 set crossbar_gap_min   80.0    ;# central gap of the memory row
 set lane_count         8
 set ::column_count     8
@@ -62,7 +62,7 @@ set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 set row_width   [expr {$lane_count * $lane_width + ($lane_count - 1) * $lane_channel}]
 set row_room    [expr {$core_xmax - $core_xmin - 2 * $halo_x}]
 if {$row_width > $row_room + 0.001} {
-  error [format "macro_place: the lane row needs %.3f um and the core has %.3f um; widen DIE_AREA and CORE_AREA by %.3f um" \
+  error [format "macro_place: the lane row needs %.3f um and the core has %.3f um, %.3f um short" \
     $row_width $row_room [expr {$row_width - $row_room}]]
 }
 
@@ -92,7 +92,7 @@ set pair_pitch    [on_site [expr {$pair_width + 2 * $halo_x + $::site_width / 2}
 
 set memory_y [expr {$lane_y + $lane_height + $band_height}]
 if {$memory_y + $memory_height + $halo_y > $core_ymax} {
-  error [format "macro_place: the memory row ends at %.3f um, above the core (%.3f um); raise DIE_AREA and CORE_AREA" \
+  error [format "macro_place: the memory row ends at %.3f um, above the core (%.3f um)" \
     [expr {$memory_y + $memory_height + $halo_y}] $core_ymax]
 }
 
