@@ -11,6 +11,8 @@ PYTHON      ?= python3
 
 include flow/jtx_lane.mk
 include flow/deodar_jtx.mk
+include flow/eco.mk
+include scripts/checks.mk
 
 CI_WORK     := $(ROOT)/build/ci_work
 SIGNOFF_OUT := $(ROOT)/build/signoff
@@ -19,6 +21,9 @@ SIGNOFF_OUT := $(ROOT)/build/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF      := signoff run -j $(SIGNOFF_JOBS)
 
+
+.PHONY: signoff signoff-lane signoff-top reset-sim-netlist reset-sim-netlist-selftest scan-shift-final \
+        coverage coverage-top coverage-lane
 .PHONY: all ci lock function function-lane function-top model-test model-cases \
         docs docs-selftest early place mutants mutants-top mutants-lane clean \
         check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-selftest \
@@ -81,6 +86,14 @@ mutants-lane:
 	$(SIGNOFF) signoff/jtx_lane.toml --only mutants --out $(SIGNOFF_OUT)/mutants_jtx_lane
 
 mutants: mutants-top mutants-lane
+
+coverage-top:
+	$(SIGNOFF) signoff/deodar_jtx.toml --only coverage --out $(SIGNOFF_OUT)/coverage_deodar_jtx
+
+coverage-lane:
+	$(SIGNOFF) signoff/jtx_lane.toml --only coverage --out $(SIGNOFF_OUT)/coverage_jtx_lane
+
+coverage: coverage-top coverage-lane
 
 # ----------------------------------------------------------------------------
 # Flow to placement and early checks
@@ -212,9 +225,72 @@ scan-shift-top: scan-shift-lane deodar_jtx-place
 	printf 'read_db %s\nwrite_verilog %s\nexit\n' $(TOP_RESULTS)/3_place.odb $(SCAN_SHIFT_WORK)/deodar_jtx.v | \
 	  openroad -no_init -no_splash -threads 1 > $(SCAN_SHIFT_WORK)/deodar_jtx_netlist.log 2>&1
 	sh scripts/scan_shift_sim.sh -n $(SCAN_SHIFT_WORK)/deodar_jtx.v -t deodar_jtx -o $(SCAN_SHIFT_WORK)/top \
-	  -b 32 -w 36 -k tclk -- $(SCAN_SHIFT_WORK)/jtx_lane.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+	  -c 36 -b 0 -w 36 -k tclk -p -- $(SCAN_SHIFT_WORK)/jtx_lane.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 
 scan-shift: scan-shift-lane scan-shift-top
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Final databases: the lane after its ECO stage, the top as routed. The
+# top's ECO target (flow/eco.mk) has not been run on a routed top yet.
+LANE_FINAL_RESULTS ?= $(JTX_LANE_ECO_RESULTS)
+TOP_FINAL_RESULTS  ?= $(TOP_RESULTS)
+FINAL_WORK         ?= $(ROOT)/build/final_checks
+
+signoff-lane:
+	$(MAKE) --no-print-directory jtx_lane-final
+	$(MAKE) --no-print-directory jtx_lane-eco
+	$(SIGNOFF) signoff/jtx_lane.toml --out $(SIGNOFF_OUT)/full_jtx_lane
+
+signoff-top:
+	$(MAKE) --no-print-directory jtx_lane-abstract
+	$(MAKE) --no-print-directory deodar_jtx-finish
+	$(SIGNOFF) signoff/deodar_jtx.toml --out $(SIGNOFF_OUT)/full_deodar_jtx
+
+# Four-state reset simulation on the final netlists: the lane netlist under
+# the top RTL, then the top netlist with the lane netlist in all eight places
+reset-sim-netlist:
+	$(PYTHON) scripts/reset_sim.py -o $(FINAL_WORK)/reset_sim -l $(LANE_FINAL_RESULTS)/6_final.v
+	$(PYTHON) scripts/reset_sim.py -o $(FINAL_WORK)/reset_sim -n $(TOP_FINAL_RESULTS)/6_final.v \
+	  -l $(LANE_FINAL_RESULTS)/6_final.v
+
+# A lane netlist with its dclk reset cut must leave cfg_ack unknown
+reset-sim-netlist-selftest:
+	@mkdir -p $(FINAL_WORK)
+	@if $(PYTHON) scripts/reset_sim.py -o $(FINAL_WORK)/reset_sim_selftest -r together \
+	    -l $(LANE_FINAL_RESULTS)/6_final.v -c tests/cases/reset_sim_lane_drst.sed \
+	    > $(FINAL_WORK)/reset_sim_netlist_selftest.log 2>&1; then \
+	  echo "reset-sim-netlist-selftest: a lane netlist without its dclk reset was accepted"; exit 1; \
+	fi
+	@grep -q "^RESET SIM FAIL.*cfg_ack" $(FINAL_WORK)/reset_sim_netlist_selftest.log || \
+	  { echo "reset-sim-netlist-selftest: no unknown cfg_ack, see $(FINAL_WORK)/reset_sim_netlist_selftest.log"; exit 1; }
+	@echo "reset-sim-netlist-selftest: the lane netlist without its dclk reset failed as expected"
+
+# Shift through every chain of the final netlists: the lane alone, then all
+# 36 chains of the top through eight copies of the lane netlist
+scan-shift-final:
+	@mkdir -p $(FINAL_WORK)
+	sh scripts/scan_shift_sim.sh -n $(LANE_FINAL_RESULTS)/6_final.v -t jtx_lane -o $(FINAL_WORK)/scan_lane \
+	  -k "tclk lclk dclk"
+	sh scripts/scan_shift_sim.sh -n $(TOP_FINAL_RESULTS)/6_final.v -t deodar_jtx -o $(FINAL_WORK)/scan_top \
+	  -c 36 -b 0 -w 36 -k tclk -p -- $(LANE_FINAL_RESULTS)/6_final.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+
+# Both levels from a clean checkout to GDS, the command on each, then the
+# project's own scripts. Every step runs; the target fails at the end if any
+# step did. signoff's verdict stands in each run's report.json.
+SIGNOFF_STEPS := signoff-lane signoff-top checks checks-selftest reset-sim-netlist \
+                 reset-sim-netlist-selftest scan-shift-final
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	grep -h "^SIGNOFF" $(SIGNOFF_OUT)/full_jtx_lane/*.log $(SIGNOFF_OUT)/full_deodar_jtx/*.log 2>/dev/null | tail -n 2; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step ran"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -235,7 +311,7 @@ CI_TRACK_layout     := jtx_lane-synth jtx_lane-floorplan jtx_lane-global-place j
 # lane's own draw repeats the same bench for about 20 minutes more, so it is
 # left to the sign-off run.
 CI_TRACK_bench_top  := function-top mutants-top
-CI_TRACK_rtl        := function-lane reset-sim reset-sim-selftest
+CI_TRACK_rtl        := function-lane coverage-lane coverage-top reset-sim reset-sim-selftest
 
 CI_LOGS := $(CI_WORK)/ci_logs
 
