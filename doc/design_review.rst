@@ -163,20 +163,33 @@ listed below.
 =================
 
 A finding is closed only when the run that covers it has passed. The state of each covering run
-is listed below. The bench runs were made on the RTL in the verification builds of 18:45 UTC
-and, after the fix of S2, 19:15 UTC, and through the sign-off command's bench group on both
-levels at 19:35 UTC, but not yet on a netlist.
+is listed below. The bench runs pass on the RTL through the sign-off command's bench group on both
+levels (00:39 UTC on 2026-12-21, ``build/signoff/cov_deodar_jtx_freeze`` and
+``cov_jtx_lane_freeze``), and on the lane's synthesized and final netlists through its gate-level
+simulation (run L13, ``build/signoff/full_jtx_lane``).
 
 ======================================================  ==============================================
 Cover                                                   State
 ======================================================  ==============================================
-bench runs ``memory``, ``reset_link``, ``reset_tx``     pass at 18:45, 19:15 and 19:35 UTC
-bench runs ``align_trigger``, ``crossbar``              pass at 18:45, 19:15 and 19:35 UTC
+bench runs ``memory``, ``reset_link``, ``reset_tx``     pass on the RTL and the lane's netlists
+bench runs ``align_trigger``, ``crossbar``              pass on the RTL and the lane's netlists
 bench run ``workload``                                  pass, 969.7 words per 1,000 dclk cycles, latency 17 to 20 lclk cycles, no spread between lanes
-bench run ``reset_apb``                                 pass at 19:15 and 19:35 UTC. It failed on the first S2 fix in three of eight cut accesses, and its cut accesses now sweep the schedule phase
-four-state reset simulation                             pass on the RTL in three reset orders (19:40 UTC), not yet run on a netlist
-clock tree run of the top, crossing-pair report         not run yet, the top's clock tree was still being built at 21:00 UTC
-lane's own crossing pairs (part of R7)                  62.4 ps against 85 ps after the lane's global route (run L9)
-flat timing of the crossing pairs                       not run yet, the top has no clock tree
-IR-drop runs of the lane and of the top                 not run yet, no level has been routed
+bench run ``reset_apb``                                 pass. It failed on the first S2 fix in three of eight cut accesses, and its cut accesses now sweep the schedule phase
+four-state reset simulation                             pass on the RTL, on the final lane netlist (L13) and on the top's synthesized netlist with it, after the fix of the lanes' lclk release (commit 5979c97); the top's final netlist not yet run
+clock tree run of the top, crossing-pair report         run T10 on global-route parasitics: top crossing pairs within 54 ps, lane pins 91.1 to 105.6 ps apart (120 +/- 15 ps missed at five lanes)
+lane's own crossing pairs (part of R7)                  67.9 ps against 85 ps on the routed lane (run L13)
+flat timing of the crossing pairs                       63.3 ps in the lanes and 47.6 ps at the top, flat on T10's global route with the routed lane
+IR-drop runs of the lane and of the top                 lane 0.63% (run L13); the top not yet routed
 ======================================================  ==============================================
+
+4 Changes since the reviews
+===========================
+
+One change to the reset sequence was made after both reviews, on a finding of the four-state
+reset simulation on the netlists, and has not been reviewed. The lanes' lclk logic left reset at
+edge r, while their dclk launch registers were reset only once dclk ran from the divider clear at
+r+1, so unknown values reached every lane's lclk registers through the crossing and every lane's
+``ser_data`` stayed unknown. The RTL hid it, because an unknown condition counts as false there.
+``lrst_n`` now rises at the lane ports at r+10 (*Deodar-JTX interface*, section 11.1), an even
+count so that the lanes keep their phase to dclk. The covering runs are the four-state reset
+simulation on the netlists and the bench run ``reset_link``.

@@ -10,86 +10,80 @@ sample loading use APB4. The top level is `deodar_jtx`, and the lane partition `
 placed eight times along its south edge. The specification is the document *Deodar-JTX
 specification* in `doc/`, and every port and register is given in *Deodar-JTX interface*.
 
-![Placed top level, run T5](doc/figures/deodar_jtx_placed.png)
+![Placed top level, run T10](doc/figures/deodar_jtx_placed.png)
 
-The top level at detailed placement (run T5, 527.04 x 179.55 um): the memory row of eight mirrored
-pairs along the north edge, the crossbar and APB logic in the central gap, and the eight lane
-abstracts along the south edge. The picture is made by `make deodar_jtx-picture`, and the placed
-lane (`doc/figures/jtx_lane_placed.png`, run L4) by `make jtx_lane-image`.
+The top level at detailed placement (run T10, 550.80 x 185.49 um): the memory row of eight
+mirrored pairs along the north edge, the crossbar and APB logic in the central gap, and the eight
+routed lanes along the south edge. The picture is made by `make deodar_jtx-picture`.
 
 ## Targets and results
 
 The targets are listed below against the measured figures, each with the run that gave it. The
-runs are listed in `runs/`. A target without a figure has not been measured yet, for the reason
-given. The flow runs L4 and T5 were made on the RTL of commit 6d7999d, which the later RTL commit
-(e576462) changes only by writing two read multiplexers as assignments. The bench, mutant and CI
-figures come from commit 75570a9.
+runs are listed in `runs/`, and sign-off runs name their folder under `build/signoff/`. The RTL
+is frozen at commit 5979c97. The lane figures come from its routed database L13 (commit 2271dae's
+flow), the top's from run T10.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 19,975 at MASK_DEPTH 24 (synthesis, before scan) | L4 |
-| Cells at the top | estimate 18,000 | 16,596 (synthesis, own logic) | T4 |
-| Cells in all | estimate 194,000 | 176,396 (8 x 19,975 + 16,596, synthesis) | L4, T4 |
-| Lane outline | 1:2 at 56% utilization | 55.62 x 111.24 um, derived from the area with scan flops | L2 |
-| Top outline | about 3:1 | 527.04 x 179.55 um (2.94:1) | T4, T5 |
-| Lane utilization | 56% | 56.1% at placement, scan chains stitched (56.7% with tap cells) | L4 |
-| Setup, lane, SS with 5% OCV | WNS >= 0 | +38.6 ps lclk, +24.3 ps dclk, +185.5 ps txclk after global route, clock tree built | L9 |
-| Setup, top, SS with 5% OCV | WNS >= 0 | +247.9 ps lclk, +315.6 ps dclk at placement, ideal clocks; no setup miss on a trial global route | T5 |
-| SLVT cells | at most 25% | 17.9% in the lane after global route | L9 |
-| Hold at SS, TT and FF | WNS >= 0 | lane after global route: met at SS and FF (+5.9 ps worst at FF), TT not run; top not run yet, no tree | L9 |
-| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 1.75% of its cell area after global route; top not run yet | L9 |
-| Skew | 80 ps per domain, 100 ps through the hierarchy | lane lclk 46.1 ps, dclk 53.1 ps, txclk 6.4 ps; through the hierarchy not run yet, no top tree | L9 |
-| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | lclk 574 ps, dclk 665 ps, txclk 108 ps with the lane's assumed pin arrivals (300 and 420 ps) | L9 |
-| lclk to dclk at crossing flops | within 100 ps | 62.4 ps inside the lane at the nominal pin offset; across the hierarchy not run yet | L9 |
-| Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | not run yet, judged with clock trees and routed parasitics | |
-| Channels between lanes | at most 12 um | 10.8 um as placed | T4 |
-| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | not run yet, no level has been routed | |
-| Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload` on the RTL) | sign-off groups lock, design, bench on both levels, 21:46 UTC |
-| Latency, memory read to serializer pins | at most 22 lclk cycles, lanes within 1 | 17 to 20 lclk cycles, no spread between lanes | same run |
-| Mutants caught | 85% of all drawn, 70% in control logic | top 26 of 30 and 17 of 20; lane 28 of 30 and 19 of 20 | sign-off mutants runs ending 21:37 UTC (top, `build/signoff/mut_top`) and 21:28 UTC (lane, `build/signoff/mut_lane`) |
-| DRC and LVS | no error class beyond a stock block's | not run yet, no level has been routed | |
+| Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 19,975 at MASK_DEPTH 24 (synthesis, before scan); 21,437 placed and routed | L4, L13 |
+| Cells at the top | estimate 18,000 | 20,173 own cells placed, clock tree and repair included (global route) | T10 |
+| Cells in all | estimate 194,000 | 191,669 (8 x 21,437 + 20,173) | L13, T10 |
+| Lane outline | 1:2 at 56% utilization | 58.59 x 117.18 um, core sized for the routed area | L13 |
+| Top outline | about 3:1 | 550.80 x 185.49 um (2.97:1), derived from the lane's abstract | T10 |
+| Lane utilization | 56% | 56.54% routed (own script), 51.1% placed | L13 |
+| Setup, SS with 5% OCV | WNS >= 0 | lane +24.1 ps (`full_jtx_lane`); top +89.2 ps on global-route parasitics (lclk, divider input) | L13, T10 |
+| Hold at SS, TT and FF | WNS >= 0 | lane +21.6, +12.3 and +0.6 ps (`full_jtx_lane`); top met at SS and FF on global-route parasitics (+9.9 ps at FF), TT not run | L13, T10 |
+| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 1.61%; top 5.27% at global route (flow's count) | L13, T10 |
+| SLVT cells | at most 25% | lane 17.88%; top 0%; block 16.04% (own script, top after its tree) | L13, T10 |
+| Skew | 80 ps per domain, 100 ps through the hierarchy | lane lclk 46.3, dclk 25.0, txclk 6.3 ps (flow SPEF); top and hierarchy top lclk 39.8 ps, dclk 111.9 ps (one flop; 57.5 ps without it) on global-route parasitics | L13, T10 |
+| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | lclk 496 to 570 ps, dclk 580 to 627 ps, txclk 101.5 to 102.1 ps from the lane edge | T10 |
+| dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | 91.1 to 105.6 ps, five lanes under 105 ps (global route) | T10 |
+| lclk to dclk at crossing flops | within 100 ps (85 ps inside the lane) | lane 67.9 ps at its nominal pin offset; flat 63.3 ps in the lanes and 47.6 ps at the top (flat, top's global route) | L13, T10 |
+| Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass (`full_jtx_lane`); top not judged yet, no routed top | L13, T10 |
+| Channels between lanes | at most 12 um | 10.77 to 10.82 um | T10 |
+| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.63% (4.43 mV); top not run yet, no routed top | L13, T10 |
+| Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload`) | `cov_deodar_jtx_freeze`, `full_jtx_lane` |
+| Latency, memory read to serializer pins | at most 22 lclk cycles, lanes within 1 | 17 to 20 lclk cycles, no spread between lanes | same runs |
+| Coverage | 90% of lines and branches | top 99.54% and 99.45%, lane 100% and 99.54% | `cov_deodar_jtx_freeze`, `full_jtx_lane` |
+| Mutants caught | 85% of all drawn, 70% in control logic | top 28 of 30 and 17 of 20; lane 28 of 30 and 19 of 20 | `mut_top`, `full_jtx_lane` |
+| DRC and LVS | no error class beyond a stock block's | lane 0 markers outside the stock classes, LVS by trace passes; top not run yet, no routed top | L13, T10 |
 
 ## Status
 
 The design is not signed off. Only `SIGNOFF PASS` from the `signoff` command at every level,
-together with the project's own scripts, counts as sign-off, and no run has given it yet.
+together with the project's own scripts, counts as sign-off, and no run has given it yet. The
+open items stand in `signoff/pending` with their figures.
 
-Closed so far:
-- MASK_DEPTH fixed at 24 from the first lane synthesis (record *Lane mask-table depth*).
-- Lane outline, floorplan bands and power grid derived from the area of the lane with scan flops
-  (run L2), and the top's outline from the lane's (run T4).
+Closed in this pass:
+- The lane is routed with no router marker and streamed to GDS (run L13), and its first full
+  sign-off run passes every check that needs a routed database except the electrical rules
+  (record *Lane sign-off*). Two causes of the earlier unrouted lane were found: the rail-to-strap
+  via stacks of the power grid closed every M3 track under the M5 straps, and the core held the
+  placed area, not the repaired one (record *Lane detailed route*).
+- The four-state reset simulation on the netlists found that the lanes left their lclk reset
+  before their dclk registers had been reset. The RTL fix (lrst_n at edge r+10) is in commit
+  5979c97, which freezes the RTL. Later RTL changes must name the report, review or failing test
+  that calls for them.
+- Coverage joins CI, and the project's scripts exist with their self-tests: flat timing across the
+  hierarchy, the hold report with hold-cell shares, SLVT share, utilization and channels, the
+  four-state reset simulation on netlists and the scan shift through all 36 chains.
 
 Open:
-- The RTL of both levels carries the fixes of both plan reviews, except the top's IR-drop loads.
-  The nine bench runs pass on the RTL through the sign-off groups `lock`, `design` and `bench` on
-  both levels (19:35 UTC), `reset_apb` after an RTL fix for an access cut by `presetn` while its
-  macro was busy (see *Deodar-JTX design review*).
-- The bench on the final netlists, which do not exist yet. On the lane's synthesized netlist the
-  nine runs pass from three random starts and from all ones, and the lane's coverage passes (sign-off
-  run of 20:05 UTC, `build/signoff/full_probe_lane`); the top's coverage and gate-level runs have not
-  been made. Mutants that survive: on the top, two counter and address bits that only odd-cycle or
-  full-table reads would show, the lane's test-clock select (the bench never enters test mode) and
-  three control mutants; on the lane, two `cfg_req` mutants that the top's one-cycle request cannot
-  reach and INJECTED bit 14, which needs 16,384 injections.
-- The lane's clock tree and global route meet the insertion, skew, crossing, setup and hold
-  budgets with global-route parasitics in a copy of the flow (L9); its hooks are now in the lane's
-  own flow settings. Its detailed routing did not converge and was stopped (run L10, 7,771 markers
-  in the third iteration, mostly M3 shorts over the densely packed injectors). Routing of the top,
-  the lane abstract from a routed lane, and every sign-off check after placement are still to come.
-- The top's first clock tree with repair (run T6) delivers lclk and dclk to the lane pins at
-  about 622 ps and 742 ps, against the 300 ps and 420 ps that the lane assumes, so the insertion
-  at lane flops would exceed its budget (record *Top clock tree*). Its first hold misses from the
-  divider were repaired in T8, which leaves a setup miss of -19.8 ps at the divider's own input.
-  On the global route (T7) the trunks lose their balance: lane 7's dclk-lclk offset reaches
-  166.9 ps against 120 +/- 15 ps, so the branch delays must be set on routed parasitics.
-- The M5 straps over the lane's north band are narrower than the band's drop budget asks for
-  (run L2, about 6.8 mV estimated against 4 mV), until the lane's IR-drop run measures it.
-- The top's IR-drop run with a load on each lane's supply pins.
-- The four-state reset simulation passes on the RTL in three reset orders (19:40 UTC) but has
-  not been run on a netlist. Flat timing and the other scripts of the test plan
-  (*Deodar-JTX specification*, section 12) have not been run. The scan shift simulation has
-  passed on working copies of the placed lane and of the whole top with eight lane netlists
-  (36 chains, 40,342 scan flops), but has no make target yet.
+- The lane's slew limit (0.3253 ns against 0.32 ns on one reset net) and four ports without a
+  buffer are left to the ECO stage (`make jtx_lane-eco`), @ECOSTATE@
+- @TOPSTATE@
+- The top's dclk-to-lclk offsets at the lane pins were 91.1 to 105.6 ps on T10's global route,
+  against 120 +/- 15 ps, and its dclk skew 111.9 ps from one flop (record *Top clock roots*).
+- In shift mode, the top drives each lane's tclk pin straight from its port while the lanes'
+  lclk and dclk pins get tclk through the top's trees. Flat timing therefore misses hold by up to
+  389 ps at the first synchronizer stage of every lane's txclk status and at the top's ser_data
+  ports (preview on T10 after its tree). The lane alone meets shift hold (+0.6 ps at FF).
+- Two of the top's scan chains end on crossbar data registers without reset, so scan_out[35:34]
+  is unknown in func mode after reset. scan_out is read only in shift, and the reset simulation
+  reports this without failing.
+- Mutants that survive the top's draw: lane 4's test-clock select (no bench run enters test mode),
+  an address range widened over unused offsets that read 0 either way, and three control mutants
+  that change no value the bus can read.
 
 ## Test
 
@@ -100,13 +94,28 @@ make ci
 `make ci` first checks the locked limits, parses the documents with warnings as errors (and
 checks that the parser rejects bad ones), and runs the model's unit tests. It then runs three
 tracks side by side. The layout track takes the lane through synthesis, floorplan and placement
-with its constraint, supply and floorplan checks and early sign-off checks, writes the lane
-abstract, synthesizes the top, runs the top's early sign-off checks and floorplan check, and shows
-that the floorplan check fails on damaged inputs. The bench track runs the sign-off groups `lock`,
-`design` and `bench` on the top, then the top's mutants. The RTL track runs the same groups on
-the lane, then the four-state reset simulation and its failing case. The first failing step stops
-every track and its log is printed. `.ci/run` checks that the tools are installed and calls
-`make ci`. A run from a clean clone with an empty HOME passed in 1,241 s (commit 4821fdc).
+with its constraint, supply and floorplan checks and early sign-off checks, writes the views of
+the placed lane, synthesizes the top, runs the top's early sign-off checks and floorplan check,
+and shows that the floorplan check fails on damaged inputs. The bench track runs the sign-off
+groups `lock`, `design` and `bench` on the top, then the top's mutants. The RTL track runs the
+same groups on the lane, the coverage of both levels, then the four-state reset simulation and
+its failing case. The first failing step stops every track and its log is printed. `.ci/run`
+checks that the tools are installed and calls `make ci`. A run from a clean clone of commit 5709644 with an empty HOME passed in 1,709 s on a loaded machine.
+
+## Sign-off
+
+```
+make signoff
+```
+
+`make signoff` rebuilds both levels from a clean checkout. It takes the lane to GDS and through
+its ECO stage on the routed database, writes the lane's views (LEF with the M6 band open, and one
+Liberty file per corner, each written in a session of its own), takes the top to GDS on them, and
+runs the `signoff` command on each level into `build/signoff/full_jtx_lane` and
+`build/signoff/full_deodar_jtx`. It then runs the project's own scripts: flat timing across the
+hierarchy, the hold report with the hold-cell shares, the SLVT share, the lane's utilization and
+the channel widths, the four-state reset simulation on the final netlists and the scan shift
+through all 36 chains, with the self-test of each. It takes several hours.
 
 ## Tools
 
@@ -114,8 +123,9 @@ The project needs these tools:
 - OpenROAD-flow-scripts with OpenROAD (the flow of both levels, `FLOW_HOME`, default
   `/opt/orfs/flow`)
 - Yosys with the `read_slang` front end
-- Verilator (testbench)
+- Verilator (testbench, scan shift simulation)
 - Icarus Verilog (four-state reset simulation)
+- KLayout (GDS, through the flow)
 - Python 3 with docutils (reference model and document check)
 - `signoff`, the project's sign-off command, configured in `signoff/` for each level. Only its
   `SIGNOFF PASS` at every level counts as sign-off, and the design is not signed off.
@@ -126,6 +136,7 @@ The project needs these tools:
 make          # both levels through placement, the same as make place
 make place    # lane, then top, through detailed placement
 make ci       # the checks that run on every landing
+make signoff  # both levels to GDS, sign-off and the project's scripts
 ```
 
 Build products go under `build/`, which is not part of the repository.
