@@ -233,15 +233,15 @@ scan-shift: scan-shift-lane scan-shift-top
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Final databases: the lane after its ECO stage, the top as routed. The
-# top's ECO target (flow/eco.mk) has not been run on a routed top yet.
-LANE_FINAL_RESULTS ?= $(JTX_LANE_ECO_RESULTS)
+# Final databases: both levels as routed. The ECO stage (flow/eco.mk) joins
+# the lane's sign-off once its routing ends clean; its last run left 46
+# router markers, and the top's ECO has not been run.
+LANE_FINAL_RESULTS ?= $(JTX_LANE_RESULTS)
 TOP_FINAL_RESULTS  ?= $(TOP_RESULTS)
 FINAL_WORK         ?= $(ROOT)/build/final_checks
 
 signoff-lane:
 	$(MAKE) --no-print-directory jtx_lane-final
-	$(MAKE) --no-print-directory jtx_lane-eco
 	$(SIGNOFF) signoff/jtx_lane.toml --out $(SIGNOFF_OUT)/full_jtx_lane
 
 signoff-top:

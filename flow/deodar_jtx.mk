@@ -82,7 +82,8 @@ TOP_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # Yosys's abc can hang with a long TMPDIR
 top_flow = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(DEODAR_ROOT)/flow/deodar_jtx/config.mk PROJECT_ROOT=$(DEODAR_ROOT) \
-	LANE_ABSTRACT_DIR=$(LANE_ABSTRACT_DIR) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_NUM_CORES) \
+	LANE_ABSTRACT_DIR=$(LANE_ABSTRACT_DIR) LANE_GDS=$(LANE_RESULTS)/6_final.gds \
+	WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_NUM_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 # Synthesis reads only the lane's slow Liberty, as a black box
@@ -148,6 +149,12 @@ deodar_jtx-picture:
 	  OUTLINE_FILE=$(TOP_WORK)/deodar_jtx_place.txt run
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(DEODAR_ROOT)/flow/deodar_jtx/place_picture.py \
 	  $(TOP_WORK)/deodar_jtx_place.txt $(TOP_PICTURE)
+
+# Picture of the routed top from the flow's final report, scaled for the README
+.PHONY: deodar_jtx-routed-picture
+deodar_jtx-routed-picture:
+	convert $(TOP_WORK)/reports/asap7/deodar_jtx/base/final_routing.webp.png -resize 1100x -strip \
+	  $(DEODAR_ROOT)/doc/figures/deodar_jtx_routed.png
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -66,7 +66,7 @@ DEODAR_JTX_ECO_CORES    ?= $(TOP_NUM_CORES)
 DEODAR_JTX_ECO_FLOW = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                       DESIGN_CONFIG=$(ECO_ROOT)/flow/deodar_jtx/config.mk \
                       PROJECT_ROOT=$(ECO_ROOT) \
-                      LANE_ABSTRACT_DIR=$(LANE_ABSTRACT_DIR) \
+                      LANE_ABSTRACT_DIR=$(LANE_ABSTRACT_DIR) LANE_GDS=$(LANE_RESULTS)/6_final.gds \
                       WORK_HOME=$(ECO_WORK) \
                       FLOW_VARIANT=$(ECO_VARIANT) \
                       NUM_CORES=$(DEODAR_JTX_ECO_CORES) \

@@ -198,6 +198,18 @@ marked "not run". Each run that decided something has a record, named in the las
      - 3,632.2
      - 21,437
      - *Lane detailed route*
+   * - L14
+     - 03:16 to 04:07
+     - jtx_lane
+     - ECO on L13's routed database, detailed route
+     - +30.3 (flow extraction)
+     - 0
+     - +3.0 (flow extraction)
+     - 0
+     - 46 router markers after 64 iterations
+     - not reported
+     - 21,460
+     - *Lane ECO*
    * - T1
      - 18:11
      - deodar_jtx
@@ -355,4 +367,7 @@ Record                        Runs            Decision
 *Top scan constraints*        T4              pclk bound extended to lclk for the scan lockup path, scan ports bounded like asynchronous inputs in func
 *Top clock tree*              T6              roots split by AND2 branch gates, hand-built trunks to the lane pins and memory pairs, delay on the divider's data loads
 *Top clock roots*             T9, T10         roots under the lclk pin, registers balanced to the lane flops, clock nets on M5 to M7, chains corrected by a trial global route
+*Lane detailed route*         L11 to L13      core sized for the repaired area, one site of cell padding, rail-to-strap via stacks of two cuts
+*Lane sign-off*               L13             first full sign-off run of the routed lane: slew on one reset net and four unbuffered ports left, lockup latches allowed
+*Lane ECO*                    L14             ECO stage for port buffers and slew repair, 46 router markers left, not yet part of the lane's sign-off
 ============================  ==============  ================================================================

@@ -47,6 +47,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after placement; the RTL ties the top's scan_out bits low"
 
+# APB inputs that the interface leaves unused
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "pprot"]
+reason = "accesses are 32-bit and word-aligned, so paddr[1:0] is not decoded, and the slave grants every protection type"
+
 # Lockup latches where a chain passes from one clock tree to another
 [[allow]]
 what   = "latch"

@@ -233,6 +233,12 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# The flow sets the end iteration for its route stage only. Without it the
+# router stopped after four iterations with 46 markers left.
+if {![env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter 64
+}
 write_db $::env(RESULTS_DIR)/eco_placed.odb
 
 # The router can stop with DRT-1231 (a pin without access point) on a net
@@ -278,17 +284,31 @@ if {![design_is_routed]} {
 # Fill and supplies
 # ----------------------------------------------------------------------------
 
+# global_connect skips dont_touch cells, which left the port buffers
+# without supplies.
 filler_placement $::env(FILL_CELLS)
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 0
+}
 global_connect
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 1
+}
 check_placement
 
 # ----------------------------------------------------------------------------
 # Figures after
 # ----------------------------------------------------------------------------
 
-# Estimates from the new global route; sign-off's own extraction decides.
-estimate_parasitics -global_routing
-eco_figures "after (global-route estimate)"
+# Global-route estimates after detailed routing read setup +134 ps and hold
+# -26 ps, far from any extraction, so the routed database is extracted as in
+# the final report.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco.spef
+read_spef -corner slow $::env(RESULTS_DIR)/eco.spef
+read_spef -corner fast $::env(RESULTS_DIR)/eco.spef
+eco_figures "after (flow extraction)"
 report_check_types -max_slew -max_capacitance -violators
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

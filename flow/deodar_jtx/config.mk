@@ -28,6 +28,10 @@ MEMORY_LIB                      =  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS          =  $(MEMORY_LEF) $(LANE_ABSTRACT_DIR)/jtx_lane.lef
 export ADDITIONAL_LIBS          =  $(MEMORY_LIB) $(LANE_ABSTRACT_DIR)/jtx_lane_slow.lib
 
+# The lane's layout is merged from its routed GDS (LANE_GDS, passed in by
+# flow/deodar_jtx.mk). The sample memories have no layout in the kit.
+export ADDITIONAL_GDS           =  $(LANE_GDS)
+
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------

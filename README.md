@@ -10,11 +10,12 @@ sample loading use APB4. The top level is `deodar_jtx`, and the lane partition `
 placed eight times along its south edge. The specification is the document *Deodar-JTX
 specification* in `doc/`, and every port and register is given in *Deodar-JTX interface*.
 
-![Placed top level, run T10](doc/figures/deodar_jtx_placed.png)
+![Routed top level, run T10](doc/figures/deodar_jtx_routed.png)
 
-The top level at detailed placement (run T10, 550.80 x 185.49 um): the memory row of eight
-mirrored pairs along the north edge, the crossbar and APB logic in the central gap, and the eight
-routed lanes along the south edge. The picture is made by `make deodar_jtx-picture`.
+The routed top level (run T10, 550.80 x 185.49 um): the memory row of eight mirrored pairs along
+the north edge, the crossbar and APB logic in the central gap, and the eight routed lanes along
+the south edge, shown as their abstracts with the M6 band open in their north third. The picture
+is the flow's final routing view, scaled by `make deodar_jtx-routed-picture`.
 
 ## Targets and results
 
@@ -70,8 +71,10 @@ Closed in this pass:
 
 Open:
 - The lane's slew limit (0.3253 ns against 0.32 ns on one reset net) and four ports without a
-  buffer are left to the ECO stage (`make jtx_lane-eco`), @ECOSTATE@
-- @TOPSTATE@
+  buffer are left to the ECO stage (`make jtx_lane-eco`). It buffers the ports and clears the slew
+  in the flow's extraction, but its detailed route ends on 46 markers (run L14, record *Lane
+  ECO*), so it is not yet part of `make signoff`.
+- The top's first full sign-off run (build/signoff/full_deodar_jtx) is being written up.
 - The top's dclk-to-lclk offsets at the lane pins were 91.1 to 105.6 ps on T10's global route,
   against 120 +/- 15 ps, and its dclk skew 111.9 ps from one flop (record *Top clock roots*).
 - In shift mode, the top drives each lane's tclk pin straight from its port while the lanes'
@@ -108,8 +111,8 @@ checks that the tools are installed and calls `make ci`. A run from a clean clon
 make signoff
 ```
 
-`make signoff` rebuilds both levels from a clean checkout. It takes the lane to GDS and through
-its ECO stage on the routed database, writes the lane's views (LEF with the M6 band open, and one
+`make signoff` rebuilds both levels from a clean checkout. It takes the lane to GDS, writes the
+lane's views (LEF with the M6 band open, and one
 Liberty file per corner, each written in a session of its own), takes the top to GDS on them, and
 runs the `signoff` command on each level into `build/signoff/full_jtx_lane` and
 `build/signoff/full_deodar_jtx`. It then runs the project's own scripts: flat timing across the
