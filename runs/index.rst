@@ -319,17 +319,17 @@ marked "not run". Each run that decided something has a record, named in the las
      - 19,418
      - *Top clock roots*
    * - T10
-     - 01:13, running
+     - 01:13 to 04:20
      - deodar_jtx
-     - flow on the routed lane's views (L13), global route, detailed route in its second iteration
-     - +89.2 (lclk, global route)
+     - GDS, on the routed lane's views (L13)
+     - +52.7 (path delay, sign-off)
      - 0
-     - +9.9 (lclk, fast)
+     - -9.3 (dclk, fast, sign-off)
      - 0
-     - 13,479 after the first iteration
+     - 0 router markers; sign-off DRC not finished
      - 2,591.8
      - 20,173
-     - *Top clock roots*
+     - *Top clock roots*, *Top sign-off*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
@@ -370,4 +370,5 @@ Record                        Runs            Decision
 *Lane detailed route*         L11 to L13      core sized for the repaired area, one site of cell padding, rail-to-strap via stacks of two cuts
 *Lane sign-off*               L13             first full sign-off run of the routed lane: slew on one reset net and four unbuffered ports left, lockup latches allowed
 *Lane ECO*                    L14             ECO stage for port buffers and slew repair, 46 router markers left, not yet part of the lane's sign-off
+*Top sign-off*                T10             first full sign-off run of the routed top: slew, port buffers, hold at the macro inputs and in shift, clock slew and LVS wells left
 ============================  ==============  ================================================================

@@ -49,3 +49,13 @@ The worst hold figures are in shift mode. The arrivals include the pin latencies
 constraints give (300 ps for lclk and 420 ps for dclk at the slow corner). The lane gets the
 latches' entry in its configuration, and the slew and port buffers go to the ECO stage on the
 routed database.
+
+3 Second full run
+=================
+
+The second full run (04:08 to 04:33 UTC, ``build/signoff/full_jtx_lane_record``, seven jobs, with
+``--record``) was made on the same database after the stale pending rows were removed and the
+lockup latches were allowed. It ended in SIGNOFF OPEN, with 25 checks passed and only the
+electrical rules open, and wrote the lane's figures to ``runs/signoff.csv``::
+
+   SIGNOFF OPEN jtx_lane (not signed off): 25 passed; open: electrical

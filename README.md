@@ -27,27 +27,27 @@ flow), the top's from run T10.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 19,975 at MASK_DEPTH 24 (synthesis, before scan); 21,437 placed and routed | L4, L13 |
-| Cells at the top | estimate 18,000 | 20,173 own cells placed, clock tree and repair included (global route) | T10 |
+| Cells at the top | estimate 18,000 | 20,173 own cells placed and routed, clock tree and repair included | T10 |
 | Cells in all | estimate 194,000 | 191,669 (8 x 21,437 + 20,173) | L13, T10 |
 | Lane outline | 1:2 at 56% utilization | 58.59 x 117.18 um, core sized for the routed area | L13 |
 | Top outline | about 3:1 | 550.80 x 185.49 um (2.97:1), derived from the lane's abstract | T10 |
 | Lane utilization | 56% | 56.54% routed (own script), 51.1% placed | L13 |
-| Setup, SS with 5% OCV | WNS >= 0 | lane +24.1 ps (`full_jtx_lane`); top +89.2 ps on global-route parasitics (lclk, divider input) | L13, T10 |
-| Hold at SS, TT and FF | WNS >= 0 | lane +21.6, +12.3 and +0.6 ps (`full_jtx_lane`); top met at SS and FF on global-route parasitics (+9.9 ps at FF), TT not run | L13, T10 |
-| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 1.61%; top 5.27% at global route (flow's count) | L13, T10 |
-| SLVT cells | at most 25% | lane 17.88%; top 0%; block 16.04% (own script, top after its tree) | L13, T10 |
-| Skew | 80 ps per domain, 100 ps through the hierarchy | lane lclk 46.3, dclk 25.0, txclk 6.3 ps (flow SPEF); top and hierarchy top lclk 39.8 ps, dclk 111.9 ps (one flop; 57.5 ps without it) on global-route parasitics | L13, T10 |
-| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | lclk 496 to 570 ps, dclk 580 to 627 ps, txclk 101.5 to 102.1 ps from the lane edge | T10 |
-| dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | 91.1 to 105.6 ps, five lanes under 105 ps (global route) | T10 |
-| lclk to dclk at crossing flops | within 100 ps (85 ps inside the lane) | lane 67.9 ps at its nominal pin offset; flat 63.3 ps in the lanes and 47.6 ps at the top (flat, top's global route) | L13, T10 |
-| Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass (`full_jtx_lane`); top not judged yet, no routed top | L13, T10 |
-| Channels between lanes | at most 12 um | 10.77 to 10.82 um | T10 |
-| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.63% (4.43 mV); top not run yet, no routed top | L13, T10 |
+| Setup, SS with 5% OCV | WNS >= 0 | lane +24.1 ps (`full_jtx_lane`); top +52.7 ps (`full_deodar_jtx`, lane views); flat +52.7 ps | L13, T10 |
+| Hold at SS, TT and FF | WNS >= 0 | lane +21.6, +12.3 and +0.6 ps (`full_jtx_lane`); top in func -9.3 ps at FF on 21 sample-memory write-data pins, and in shift -254.8 ps at the ser_data ports and -58.2 ps at sysref (`full_deodar_jtx`) | L13, T10 |
+| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 1.61%, top 5.25% (own script, routed databases) | L13, T10 |
+| SLVT cells | at most 25% | lane 17.88%, top 0%, block 16.00% (own script, routed databases) | L13, T10 |
+| Skew | 80 ps per domain, 100 ps through the hierarchy | flat at SS: lanes up to 42.7 ps (lclk) and 23.1 ps (dclk); top lclk 38.1 ps, dclk 107.9 ps (one flop, u_lane_bus/cfg_req[7]); through the hierarchy lclk 69.4 ps, dclk 107.9 ps | L13, T10 |
+| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | flat at SS: lclk 551.3 ps (590.2 ps with the late derate), dclk 604.1 ps (648.7 ps), txclk 99.5 to 100.6 ps from the lane edge | L13, T10 |
+| dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | 88.9 to 102.5 ps, every lane under 105 ps (flat at SS) | L13, T10 |
+| lclk to dclk at crossing flops | within 100 ps (85 ps inside the lane) | lane 67.9 ps at its nominal pin offset; flat at SS 62.5 ps in the lanes and 53.1 ps at the top | L13, T10 |
+| Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass (`full_jtx_lane`); top setup met at every port, output hold missed in shift as above (`full_deodar_jtx`) | L13, T10 |
+| Channels between lanes | at most 12 um | 10.77 to 10.82 um (own script, routed top) | T10 |
+| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.63% (4.43 mV); top 0.50% on VDD and 0.49% on VSS (3.48 mV), each lane loaded with its own run's 6.18 mW | L13, T10 |
 | Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload`) | `cov_deodar_jtx_freeze`, `full_jtx_lane` |
 | Latency, memory read to serializer pins | at most 22 lclk cycles, lanes within 1 | 17 to 20 lclk cycles, no spread between lanes | same runs |
 | Coverage | 90% of lines and branches | top 99.54% and 99.45%, lane 100% and 99.54% | `cov_deodar_jtx_freeze`, `full_jtx_lane` |
 | Mutants caught | 85% of all drawn, 70% in control logic | top 28 of 30 and 17 of 20; lane 28 of 30 and 19 of 20 | `mut_top`, `full_jtx_lane` |
-| DRC and LVS | no error class beyond a stock block's | lane 0 markers outside the stock classes, LVS by trace passes; top not run yet, no routed top | L13, T10 |
+| DRC and LVS | no error class beyond a stock block's | lane 0 markers outside the stock classes, LVS by trace passes; top LVS by trace fails (1,696 n-wells without a tap in the lane row, one short), top DRC did not finish before this landing | L13, T10 |
 
 ## Status
 
@@ -56,9 +56,9 @@ together with the project's own scripts, counts as sign-off, and no run has give
 open items stand in `signoff/pending` with their figures.
 
 Closed in this pass:
-- The lane is routed with no router marker and streamed to GDS (run L13), and its first full
-  sign-off run passes every check that needs a routed database except the electrical rules
-  (record *Lane sign-off*). Two causes of the earlier unrouted lane were found: the rail-to-strap
+- The lane is routed with no router marker and streamed to GDS (run L13). Its full sign-off run
+  with the record (`build/signoff/full_jtx_lane_record`) ends in SIGNOFF OPEN: 25 checks pass, and
+  only the electrical rules are open (record *Lane sign-off*). Two causes of the earlier unrouted lane were found: the rail-to-strap
   via stacks of the power grid closed every M3 track under the M5 straps, and the core held the
   placed area, not the repaired one (record *Lane detailed route*).
 - The four-state reset simulation on the netlists found that the lanes left their lclk reset
@@ -74,7 +74,14 @@ Open:
   buffer are left to the ECO stage (`make jtx_lane-eco`). It buffers the ports and clears the slew
   in the flow's extraction, but its detailed route ends on 46 markers (run L14, record *Lane
   ECO*), so it is not yet part of `make signoff`.
-- The top's first full sign-off run (build/signoff/full_deodar_jtx) is being written up.
+- The top is routed with no router marker and streamed to GDS with the routed lane (run T10). Its
+  first full sign-off run (`build/signoff/full_deodar_jtx`, from 04:20 UTC) passed placement,
+  macros, grid, routing, IR drop, power, equivalence, crossings, bench, coverage and gate-level
+  simulation, and missed the slew limit (238 pins at SS, worst 0.4647 ns on crossbar outputs),
+  three port buffers (lclk, scan_in[32], scan_out[35]), hold at FF on 21 sample-memory write-data
+  pins (-9.3 ps), the clock slew at one flop (223.9 ps at TT), and LVS by trace (1,696 n-wells
+  without a tap in the lane row, one short). Its DRC and mutant checks had not finished when this
+  landed. The top's ECO stage has not been run.
 - The top's dclk-to-lclk offsets at the lane pins were 91.1 to 105.6 ps on T10's global route,
   against 120 +/- 15 ps, and its dclk skew 111.9 ps from one flop (record *Top clock roots*).
 - In shift mode, the top drives each lane's tclk pin straight from its port while the lanes'
