@@ -96,24 +96,14 @@ set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-set port_buffers {}
-foreach bterm [$block getBTerms] {
+proc add_port_buffer {bterm master} {
+  upvar block block core core row_height row_height
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  if {[lsearch -exact {POWER GROUND} [$net getSigType]] >= 0} continue
-  if {[lsearch -exact $clock_nets $net] >= 0} continue
-  if {[llength [$net getBTerms]] != 1} continue
-
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![buffer_like [$iterm getInst]]} { set bare 1 }
-  }
-  if {!$bare} continue
-
   set port [$bterm getName]
   set name "eco_port_buffer_[regsub -all {[^A-Za-z0-9_]} $port _]"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffer [odb::dbInst_create $block $master $name]
   set port_net [odb::dbNet_create $block "${name}_port"]
+  $port_net setSigType [$net getSigType]
   $bterm connect $port_net
   if {[$bterm getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $port_net
@@ -127,18 +117,165 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set x [expr {max([$core xMin], min($x, [$core xMax] - [$buffer_master getWidth]))}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
   set y [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend port_buffers $buffer
   puts "ECO port buffer $name on [$bterm getIoType] $port"
+  return $buffer
+}
+
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {[lsearch -exact {POWER GROUND} [$net getSigType]] >= 0} continue
+  if {[lsearch -exact $clock_nets $net] >= 0} continue
+  if {[llength [$net getBTerms]] != 1} continue
+
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![buffer_like [$iterm getInst]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  lappend port_buffers [add_port_buffer $bterm $buffer_master]
 }
 utl::info FLW 951 "ECO port buffers inserted: [llength $port_buffers]"
+
+# Level edits
+# A level can name further edits in a file of its own: clock ports to
+# buffer, pins to move onto another net, clock pins to delay, clock sinks to
+# move beside their leaf buffer, delay chains ahead of input pins, a hold
+# margin, and cells to swap for another flavour of the same footprint.
+set eco_clock_ports   {}
+set eco_clock_cell    ""
+set eco_rewire        {}
+set eco_clock_delay   {}
+set eco_sink_moves    {}
+set eco_sink_delays   {}
+set eco_hold_pins     {}
+set eco_hold_margin   ""
+set eco_swaps         {}
+if {[env_var_exists_and_non_empty ECO_EDITS]} {
+  source $::env(ECO_EDITS)
+}
+
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { eco_fail "no master $name" }
+  return $master
+}
+
+proc find_iterm {pin} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { eco_fail "no cell for $pin" }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} { eco_fail "no pin $pin" }
+  return $iterm
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  eco_fail "net [$net getName] has no driving cell"
+}
+
+# A cell of the master, placed where the legalizer will find it a site,
+# that takes over the pin's net and drives the pin on a net of its own
+proc insert_ahead {iterm master name location} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  $out setSigType [$net getSigType]
+  $iterm disconnect
+  $iterm connect $out
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Hold delays ahead of the pins of a pattern whose hold slack is under a
+# limit (ps) at any loaded corner, taken before other edits leave nets
+# without parasitics
+foreach {pattern limit count cell} $eco_hold_pins {
+  set found 0
+  foreach pin [get_pins -hierarchical $pattern] {
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || $slack >= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set location [[$iterm getInst] getLocation]
+    for {set index 0} {$index < $count} {incr index} {
+      set name "eco_hold_[regsub -all {[^A-Za-z0-9_]} [get_full_name $pin] _]_$index"
+      insert_ahead $iterm [find_master $cell] $name $location
+    }
+    incr found
+  }
+  puts "ECO $found pins of $pattern under $limit ps of hold slack, each behind $count $cell"
+}
+
+# Clock ports
+foreach port $eco_clock_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { eco_fail "no port $port" }
+  lappend port_buffers [add_port_buffer $bterm [find_master $eco_clock_cell]]
+}
+
+# Pins onto another net
+set rewired_nets {}
+foreach {pin reference} $eco_rewire {
+  set iterm [find_iterm $pin]
+  set old_net [$iterm getNet]
+  set new_net [[find_iterm $reference] getNet]
+  $iterm disconnect
+  $iterm connect $new_net
+  lappend rewired_nets $old_net $new_net
+  puts "ECO pin $pin moved from [$old_net getName] to [$new_net getName]"
+}
+
+# Clock delays, each placed at the driver of the pin's net
+foreach {pin cell} $eco_clock_delay {
+  set iterm [find_iterm $pin]
+  set driver [net_driver [$iterm getNet]]
+  set name "eco_clock_delay_[regsub -all {[^A-Za-z0-9_]} $pin _]"
+  insert_ahead $iterm [find_master $cell] $name [$driver getLocation]
+  puts "ECO clock delay $cell ahead of $pin"
+}
+
+# Clock sinks far from their leaf buffer
+set moved_sinks {}
+foreach name $eco_sink_moves {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { eco_fail "no cell $name" }
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  puts "ECO clock sink $name moved from [$inst getLocation] beside [$driver getName] at [$driver getLocation]"
+  $inst setLocation {*}[$driver getLocation]
+  $inst setPlacementStatus PLACED
+  lappend moved_sinks $name
+}
+
+# Delay chains ahead of input pins
+foreach {pin count cell} $eco_sink_delays {
+  set iterm [find_iterm $pin]
+  set location [[$iterm getInst] getLocation]
+  for {set index 0} {$index < $count} {incr index} {
+    set name "eco_hold_[regsub -all {[^A-Za-z0-9_]} $pin _]_$index"
+    insert_ahead $iterm [find_master $cell] $name $location
+  }
+  puts "ECO $count $cell ahead of $pin"
+}
 
 # Slew and capacitance repair, with a margin because sign-off extracts the
 # new wires itself
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+if {$eco_hold_margin ne ""} {
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+}
 foreach buffer $port_buffers {
   $buffer setDoNotTouch 1
 }
@@ -152,7 +289,7 @@ foreach buffer $port_buffers {
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $original $name] &&
+  if {[dict exists $original $name] && [lsearch -exact $moved_sinks $name] < 0 &&
       [lindex [dict get $original $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   } else {
@@ -170,7 +307,7 @@ check_placement -verbose
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $original $name]} continue
+  if {![dict exists $original $name] || [lsearch -exact $moved_sinks $name] >= 0} continue
   lassign [dict get $original $name] master location status
   if {$master eq [[$inst getMaster] getName]} {
     if {[$inst getLocation] ne $location} { incr moved }
@@ -211,6 +348,13 @@ foreach inst $changed {
   lappend windows [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
                         [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
 }
+foreach net $rewired_nets {
+  dict set rerouted [$net getName] $net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 set neighbours 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} continue
@@ -226,7 +370,32 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 953 "ECO nets rerouted: [dict size $rerouted], from [llength $changed] changed and $neighbours neighbouring cells"
 
+# On a small block every signal wire can go, and the router lays the whole
+# block again from the guides. An incremental route of the lane left 46
+# markers between kept wires and new ones that no later iteration cleared.
+if {[env_var_equals ECO_REROUTE all]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      dict set rerouted [$net getName] $net
+    }
+  }
+  utl::info FLW 955 "ECO every signal wire taken out: [dict size $rerouted] nets"
+}
+
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# New cells get their supplies before routing, so that the router sees
+# their rails as part of VDD and VSS. global_connect skips dont_touch cells.
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 0
+}
+global_connect
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 1
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -268,16 +437,66 @@ for {set attempt 1} {1} {incr attempt} {
   utl::info FLW 954 "ECO detailed route attempt $attempt stopped on $blocked pins without access"
 }
 
-set markers 0
-if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
-  set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type*" $line]} { incr markers }
+proc route_markers {} {
+  set markers {}
+  if {[file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
+    set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+      if {[string match "violation type*" $line]} {
+        lappend markers {}
+      } elseif {[regexp {^\s*srcs:} $line]} {
+        lset markers end [regexp -all -inline {net:(\S+)} $line]
+      }
+    }
+    close $report
   }
-  close $report
+  return $markers
 }
+
+# Markers left between kept wires and new ones are cleared by taking out
+# the wires of every net that a marker names, and routing again.
+set markers [route_markers]
+for {set round 1} {[llength $markers] > 0 && $round <= 2 && ![env_var_equals ECO_REROUTE all]} {incr round} {
+  set names {}
+  foreach marker $markers {
+    foreach {match name} $marker {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  utl::info FLW 956 "ECO route round [expr {$round + 1}]: [llength $markers] markers, wires of [dict size $names] nets taken out"
+  if {[dict size $names] == 0} break
+  file delete -force $::env(REPORTS_DIR)/eco_route_drc.rpt
+  tee -file $::env(LOG_DIR)/eco_detailed_route_$round.log $route_command
+  set markers [route_markers]
+}
+set markers [llength $markers]
 if {![design_is_routed]} {
   eco_fail "nets left unrouted"
+}
+
+# ----------------------------------------------------------------------------
+# Flavour swaps
+# ----------------------------------------------------------------------------
+
+# A cell of the same size and pins replaces the old one in place, so its
+# wires stay as they are.
+foreach {name master_name} $eco_swaps {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { eco_fail "no cell $name" }
+  set old_master [$inst getMaster]
+  set new_master [find_master $master_name]
+  if {[$old_master getWidth] != [$new_master getWidth] || [$old_master getHeight] != [$new_master getHeight]} {
+    eco_fail "$master_name is not the size of [$old_master getName]"
+  }
+  $inst swapMaster $new_master
+  puts "ECO $name from [$old_master getName] to $master_name"
 }
 
 # ----------------------------------------------------------------------------
@@ -310,6 +529,26 @@ read_spef -corner slow $::env(RESULTS_DIR)/eco.spef
 read_spef -corner fast $::env(RESULTS_DIR)/eco.spef
 eco_figures "after (flow extraction)"
 report_check_types -max_slew -max_capacitance -violators
+
+# Net names at the ports
+# A port buffer leaves the port on a new net and the cells on the net that
+# carries the port's name. Netlists written from the database join a net to
+# a port by name, so the two names are swapped.
+foreach buffer $port_buffers {
+  set a_net [[$buffer findITerm A] getNet]
+  set y_net [[$buffer findITerm Y] getNet]
+  if {[llength [$a_net getBTerms]] > 0} {
+    set port_net $a_net
+    set cell_net $y_net
+  } else {
+    set port_net $y_net
+    set cell_net $a_net
+  }
+  set port_name [$cell_net getName]
+  $cell_net rename "[$buffer getName]_swap"
+  $port_net rename $port_name
+  $cell_net rename "[$buffer getName]_net"
+}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
