@@ -193,3 +193,12 @@ r+1, so unknown values reached every lane's lclk registers through the crossing 
 ``lrst_n`` now rises at the lane ports at r+10 (*Deodar-JTX interface*, section 11.1), an even
 count so that the lanes keep their phase to dclk. The covering runs are the four-state reset
 simulation on the netlists and the bench run ``reset_link``.
+
+A second change was made as an ECO on the routed top, and has not been reviewed either. The top
+drove each lane's ``tclk`` pin from its ``tclk`` port, while the lanes' ``lclk`` and ``dclk`` pins
+received the test clock through the functional trees, about 350 ps later at SS. The lane's shift
+constraints take the three pins at one latency, so shift hold failed by up to 406 ps inside every
+lane and by 254.8 ps at the ``ser_data`` ports. Each lane's ``tclk`` pin now takes the lclk root
+after its test multiplexer, which carries tclk in test mode, so the change is a patch in ``eco/``
+applied to a copy of the frozen RTL. The covering runs are the scan shift simulation on the final
+netlists and flat timing in shift mode.

@@ -416,6 +416,12 @@ for dclk after the divider and one for pclk. Each lane has one for its txclk and
 ``tclk`` as a port. The divider stays on the lclk root ahead of its multiplexer and is not
 balanced with the tree.
 
+The top drives each lane's ``tclk`` pin from the net of that lane's ``lclk`` pin, after the lclk
+root multiplexer, so that in shift the lane receives tclk at one latency on its ``tclk``,
+``lclk`` and ``dclk`` pins, as its shift constraints assume. In function the lane's multiplexer
+selects txclk and the pin is unused. This connection is made by the ECO of the routed top and
+its RTL patch in ``eco/``, since the RTL was frozen with the lanes' ``tclk`` pins on the port.
+
 8.2 Insertion and offset budgets
 --------------------------------
 
