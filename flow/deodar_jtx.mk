@@ -79,10 +79,20 @@ TOP_RESULTS        = $(TOP_WORK)/results/asap7/deodar_jtx/base
 # given on the command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# The lane's GDS is merged from a copy whose via cells carry the lane's
+# prefix. The lane and the top both define VIA45_1_2_58_58, with different M5
+# metal, and the merge would add the lane's to every one of the top's.
+PYTHON_EXE        ?= python3
+LANE_MERGE_GDS    ?= $(LANE_ABSTRACT_DIR)/jtx_lane_merge.gds
+
+$(LANE_MERGE_GDS): $(LANE_RESULTS)/6_final.gds $(DEODAR_ROOT)/flow/deodar_jtx/lane_gds.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(DEODAR_ROOT)/flow/deodar_jtx/lane_gds.py $< $@ jtx_lane
+
 # Yosys's abc can hang with a long TMPDIR
 top_flow = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(DEODAR_ROOT)/flow/deodar_jtx/config.mk PROJECT_ROOT=$(DEODAR_ROOT) \
-	LANE_ABSTRACT_DIR=$(LANE_ABSTRACT_DIR) LANE_GDS=$(LANE_RESULTS)/6_final.gds \
+	LANE_ABSTRACT_DIR=$(LANE_ABSTRACT_DIR) LANE_GDS=$(LANE_MERGE_GDS) \
 	WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_NUM_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
@@ -126,8 +136,13 @@ deodar_jtx-cts: $(LANE_ABSTRACT)
 deodar_jtx-route: $(LANE_ABSTRACT)
 	$(top_flow) route
 
-deodar_jtx-finish: $(LANE_ABSTRACT)
+deodar_jtx-finish: $(LANE_ABSTRACT) $(LANE_MERGE_GDS)
 	$(top_flow) finish
+
+# GDS of the routed top merged again, after a change of the lane's GDS
+.PHONY: deodar_jtx-gds
+deodar_jtx-gds: $(LANE_MERGE_GDS)
+	$(top_flow) do-gds
 
 # Lane pin arrivals, skew, crossing pairs, slack and hold-buffer share of a
 # stage's database, one corner at a time, in logs/.../cts_report_CORNER.log
@@ -141,7 +156,6 @@ deodar_jtx-cts-report:
 
 # Picture of the placement, coloured by unit
 TOP_PICTURE        = $(TOP_WORK)/deodar_jtx_place.png
-PYTHON_EXE        ?= python3
 
 .PHONY: deodar_jtx-picture
 deodar_jtx-picture:
