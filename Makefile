@@ -12,6 +12,15 @@ PYTHON      ?= python3
 include flow/jtx_lane.mk
 include flow/deodar_jtx.mk
 include flow/eco.mk
+include flow/eco_rtl.mk
+
+# The project's checks read the ECO results of both levels and their
+# sign-off runs
+CHECKS_LANE_RESULTS ?= $(JTX_LANE_ECO_RESULTS)
+CHECKS_TOP_RESULTS  ?= $(DEODAR_JTX_ECO_RESULTS)
+CHECKS_LANE_SIGNOFF ?= $(abspath build/signoff/full_jtx_lane_eco)
+CHECKS_TOP_SIGNOFF  ?= $(abspath build/signoff/full_deodar_jtx_eco)
+CHECKS_LANE_VIEWS   ?= $(abspath build/flow/lane_abstract_eco)
 include scripts/checks.mk
 
 CI_WORK     := $(ROOT)/build/ci_work
@@ -23,6 +32,7 @@ SIGNOFF      := signoff run -j $(SIGNOFF_JOBS)
 
 
 .PHONY: signoff signoff-lane signoff-top reset-sim-netlist reset-sim-netlist-selftest scan-shift-final \
+        well-taps well-taps-selftest \
         coverage coverage-top coverage-lane
 .PHONY: all ci lock function function-lane function-top model-test model-cases \
         docs docs-selftest early place mutants mutants-top mutants-lane clean \
@@ -233,21 +243,31 @@ scan-shift: scan-shift-lane scan-shift-top
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Final databases: both levels as routed. The ECO stage (flow/eco.mk) joins
-# the lane's sign-off once its routing ends clean; its last run left 46
-# router markers, and the top's ECO has not been run.
-LANE_FINAL_RESULTS ?= $(JTX_LANE_RESULTS)
-TOP_FINAL_RESULTS  ?= $(TOP_RESULTS)
+# Each level is routed, then mended by its ECO stage on the routed database
+# (flow/eco.mk), and the ECO result is what sign-off judges, under its own
+# configuration with a [frozen] table. The ECO reads the parasitics of a
+# sign-off run on the routed database, so that run comes first. The top's
+# ECO adds the RTL patches of eco/, and the top's ECO and its patched
+# netlist use the views of the lane's ECO result.
+LANE_FINAL_RESULTS ?= $(JTX_LANE_ECO_RESULTS)
+TOP_FINAL_RESULTS  ?= $(DEODAR_JTX_ECO_RESULTS)
 FINAL_WORK         ?= $(ROOT)/build/final_checks
+LANE_ECO_VIEWS     := LANE_RESULTS=$(JTX_LANE_ECO_RESULTS) LANE_ABSTRACT_DIR=$(ROOT)/build/flow/lane_abstract_eco
 
 signoff-lane:
 	$(MAKE) --no-print-directory jtx_lane-final
-	$(SIGNOFF) signoff/jtx_lane.toml --out $(SIGNOFF_OUT)/full_jtx_lane
+	$(SIGNOFF) signoff/jtx_lane.toml --only parasitics --out $(SIGNOFF_OUT)/parasitics_jtx_lane
+	$(MAKE) --no-print-directory jtx_lane-eco
+	$(SIGNOFF) signoff/jtx_lane_eco.toml --out $(SIGNOFF_OUT)/full_jtx_lane_eco
 
 signoff-top:
 	$(MAKE) --no-print-directory jtx_lane-abstract
 	$(MAKE) --no-print-directory deodar_jtx-finish
-	$(SIGNOFF) signoff/deodar_jtx.toml --out $(SIGNOFF_OUT)/full_deodar_jtx
+	$(SIGNOFF) signoff/deodar_jtx.toml --only parasitics --out $(SIGNOFF_OUT)/parasitics_deodar_jtx
+	$(MAKE) --no-print-directory $(LANE_ECO_VIEWS) jtx_lane-abstract
+	$(MAKE) --no-print-directory $(LANE_ECO_VIEWS) deodar_jtx-eco-synth
+	$(MAKE) --no-print-directory $(LANE_ECO_VIEWS) deodar_jtx-eco
+	$(SIGNOFF) signoff/deodar_jtx_eco.toml --out $(SIGNOFF_OUT)/full_deodar_jtx_eco
 
 # Four-state reset simulation on the final netlists: the lane netlist under
 # the top RTL, then the top netlist with the lane netlist in all eight places
@@ -277,18 +297,43 @@ scan-shift-final:
 	sh scripts/scan_shift_sim.sh -n $(TOP_FINAL_RESULTS)/6_final.v -t deodar_jtx -o $(FINAL_WORK)/scan_top \
 	  -c 36 -b 0 -w 36 -k tclk -p -- $(LANE_FINAL_RESULTS)/6_final.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 
+# N-wells without a tap in the top's merged GDS, lanes included. It stands
+# in for the sign-off's wells item, which counts as taps only the tap masters
+# that the top itself places, not the lanes' own. The self-test removes the
+# taps of one row band from the lane's GDS, which must fail.
+WELL_TAPS_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LRS]*_1x_220121a.lef)
+
+well-taps:
+	@mkdir -p $(FINAL_WORK)
+	$(PYTHON_EXE) scripts/well_taps.py $(TOP_FINAL_RESULTS)/6_final.gds deodar_jtx $(WELL_TAPS_LEFS) \
+	  > $(FINAL_WORK)/well_taps.log 2>&1 || true
+	@cat $(FINAL_WORK)/well_taps.log
+	@grep -q "^WELL_TAPS PASS" <(tail -n 1 $(FINAL_WORK)/well_taps.log) || { echo "well-taps: FAIL"; exit 1; }
+
+well-taps-selftest:
+	@mkdir -p $(FINAL_WORK)
+	$(PYTHON_EXE) tests/cases/well_taps_remove.py $(LANE_FINAL_RESULTS)/6_final.gds $(FINAL_WORK)/lane_missing_taps.gds
+	@if $(PYTHON_EXE) scripts/well_taps.py $(FINAL_WORK)/lane_missing_taps.gds jtx_lane $(WELL_TAPS_LEFS) \
+	    > $(FINAL_WORK)/well_taps_selftest.log 2>&1; then \
+	  echo "well-taps-selftest: a lane without taps in one band was accepted"; exit 1; \
+	fi
+	@grep -q "^WELL_TAPS FAIL" <(tail -n 1 $(FINAL_WORK)/well_taps_selftest.log) || \
+	  { cat $(FINAL_WORK)/well_taps_selftest.log; echo "well-taps-selftest: no verdict"; exit 1; }
+	@grep "untied" $(FINAL_WORK)/well_taps_selftest.log | head -n 2
+	@echo "well-taps-selftest: the lane without taps in one band failed as expected"
+
 # Both levels from a clean checkout to GDS, the command on each, then the
 # project's own scripts. Every step runs; the target fails at the end if any
 # step did. signoff's verdict stands in each run's report.json.
 SIGNOFF_STEPS := signoff-lane signoff-top checks checks-selftest reset-sim-netlist \
-                 reset-sim-netlist-selftest scan-shift-final
+                 reset-sim-netlist-selftest scan-shift-final well-taps well-taps-selftest
 
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	grep -h "^SIGNOFF" $(SIGNOFF_OUT)/full_jtx_lane/*.log $(SIGNOFF_OUT)/full_deodar_jtx/*.log 2>/dev/null | tail -n 2; \
+	grep -h "^SIGNOFF" $(SIGNOFF_OUT)/full_jtx_lane_eco/*.log $(SIGNOFF_OUT)/full_deodar_jtx_eco/*.log 2>/dev/null | tail -n 2; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step ran"
 
