@@ -94,8 +94,13 @@ slvt-share lane-utilization: layout-shares
 # A small lane and top built from tests/cases break every target: hold and
 # SLVT shares, utilization, a wide channel and a lane out of the row, lclk
 # insertion, skew, pin offsets, crossing pairs and hold. Missing inputs and
-# a sign-off run made on another database must fail as well. Each run must
-# end on its FAIL verdict with the messages named here.
+# a sign-off run made on another database or netlist must fail as well. So
+# must the top's applied constraints when they are missing, name a reference
+# pin that the netlist lacks, are in another time unit or were made from
+# other committed constraints. Each run must end on its FAIL verdict with
+# the messages named here. The top's sign-off run is stood in for by its
+# netlist and the constraints that the case build writes with their
+# reference pins.
 CHECKS_CASE := $(CHECKS_WORK)/selftest
 
 checks-selftest:
@@ -103,11 +108,14 @@ checks-selftest:
 	@mkdir -p $(CHECKS_CASE)/lane $(CHECKS_CASE)/top
 	@for level in lane top; do \
 	  CASE_LEVEL=$$level CASE_DIR=$(CHECKS_CASE)/$$level CASE_LANE_LEF=$(CHECKS_CASE)/lane/jtx_lane.lef \
-	  CASE_LIBS="$(call checks_kit_libs,WC)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  CASE_LIBS="$(call checks_kit_libs,WC)" CASE_MEMORY_LIB=$(CHECKS_MEMORY_LIB) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  timeout 600 openroad -no_init -no_splash -threads 1 -exit $(CHECKS_ROOT)/tests/cases/checks_case.tcl \
 	    > $(CHECKS_CASE)/$${level}_build.log 2>&1 && test -f $(CHECKS_CASE)/$$level/6_final.odb || \
 	    { cat $(CHECKS_CASE)/$${level}_build.log; echo "checks-selftest: the small $$level was not built"; exit 1; }; \
 	done
+	@mkdir -p $(CHECKS_CASE)/top_signoff/layout $(CHECKS_CASE)/top_signoff/timing/func/SS
+	@cp $(CHECKS_CASE)/top/6_final.v $(CHECKS_CASE)/top_signoff/layout/final.v
+	@cp $(CHECKS_CASE)/top/effective_func.sdc $(CHECKS_CASE)/top_signoff/timing/func/SS/effective.sdc
 	@expect() { \
 	  name=$$1; verdict=$$2; log=$(CHECKS_CASE)/$$name.log; shift 2; \
 	  if "$${command[@]}" > $$log 2>&1; then \
@@ -123,7 +131,7 @@ checks-selftest:
 	}; \
 	case_levels=(--lane-odb $(CHECKS_CASE)/lane/6_final.odb --lane-signoff $(CHECKS_CASE)/no_signoff \
 	  --lane-results $(CHECKS_CASE)/lane --top-odb $(CHECKS_CASE)/top/6_final.odb \
-	  --top-signoff $(CHECKS_CASE)/no_signoff --top-results $(CHECKS_CASE)/top); \
+	  --top-signoff $(CHECKS_CASE)/top_signoff --top-results $(CHECKS_CASE)/top); \
 	slow=(--libs-slow "$(call checks_kit_libs,WC)" --memory-lib $(CHECKS_MEMORY_LIB) --corners slow --modes func); \
 	command=($(PYTHON) $(CHECKS_ROOT)/scripts/flat_timing.py "$${case_levels[@]}" "$${slow[@]}" \
 	  --work $(CHECKS_CASE)/flat_timing --jobs 1); \
@@ -140,6 +148,29 @@ checks-selftest:
 	command=($(PYTHON) $(CHECKS_ROOT)/scripts/flat_timing.py "$${case_levels[@]}" "$${slow[@]}" \
 	  --lane-signoff $(CHECKS_CASE)/stale_signoff --work $(CHECKS_CASE)/flat_timing_stale --jobs 1); \
 	expect flat_timing_stale FLAT_TIMING "was made on another"; \
+	command=($(PYTHON) $(CHECKS_ROOT)/scripts/flat_timing.py "$${case_levels[@]}" "$${slow[@]}" \
+	  --top-signoff $(CHECKS_CASE)/no_signoff --work $(CHECKS_CASE)/flat_timing_no_constraints --jobs 1); \
+	expect flat_timing_no_constraints FLAT_TIMING "has no effective.sdc for the slow corner"; \
+	cp -r $(CHECKS_CASE)/top_signoff $(CHECKS_CASE)/other_signoff; \
+	echo "// another netlist" >> $(CHECKS_CASE)/other_signoff/layout/final.v; \
+	command=($(PYTHON) $(CHECKS_ROOT)/scripts/flat_timing.py "$${case_levels[@]}" "$${slow[@]}" \
+	  --top-signoff $(CHECKS_CASE)/other_signoff --work $(CHECKS_CASE)/flat_timing_other --jobs 1); \
+	expect flat_timing_other FLAT_TIMING "was made on another netlist"; \
+	cp -r $(CHECKS_CASE)/top_signoff $(CHECKS_CASE)/reference_signoff; \
+	sed -i 's#u_align/sysref_reg/CLK#u_align/missing_reg/CLK#' $(CHECKS_CASE)/reference_signoff/timing/func/SS/effective.sdc; \
+	command=($(PYTHON) $(CHECKS_ROOT)/scripts/flat_timing.py "$${case_levels[@]}" "$${slow[@]}" \
+	  --top-signoff $(CHECKS_CASE)/reference_signoff --work $(CHECKS_CASE)/flat_timing_reference --jobs 1); \
+	expect flat_timing_reference FLAT_TIMING "does not read cleanly" "u_align/missing_reg/CLK"; \
+	cp -r $(CHECKS_CASE)/top_signoff $(CHECKS_CASE)/unit_signoff; \
+	sed -i 's#-period 0.895100#-period 895.100000#' $(CHECKS_CASE)/unit_signoff/timing/func/SS/effective.sdc; \
+	command=($(PYTHON) $(CHECKS_ROOT)/scripts/flat_timing.py "$${case_levels[@]}" "$${slow[@]}" \
+	  --top-signoff $(CHECKS_CASE)/unit_signoff --work $(CHECKS_CASE)/flat_timing_unit --jobs 1); \
+	expect flat_timing_unit FLAT_TIMING "gives lclk a period of"; \
+	cp -r $(CHECKS_CASE)/top_signoff $(CHECKS_CASE)/recorded_signoff; \
+	echo '{"inputs": {"constraints/deodar_jtx_func.sdc": "0"}}' > $(CHECKS_CASE)/recorded_signoff/report.json; \
+	command=($(PYTHON) $(CHECKS_ROOT)/scripts/flat_timing.py "$${case_levels[@]}" "$${slow[@]}" \
+	  --top-signoff $(CHECKS_CASE)/recorded_signoff --work $(CHECKS_CASE)/flat_timing_recorded --jobs 1); \
+	expect flat_timing_recorded FLAT_TIMING "applied another constraints/deodar_jtx_func.sdc"; \
 	command=($(PYTHON) $(CHECKS_ROOT)/scripts/hold_report.py "$${case_levels[@]}" "$${slow[@]}" \
 	  --levels jtx_lane --lane-views $(CHECKS_LANE_VIEWS) --work $(CHECKS_CASE)/hold_report \
 	  --report $(CHECKS_CASE)/hold_report.txt --jobs 1); \

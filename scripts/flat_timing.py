@@ -72,6 +72,48 @@ def corner_file(folder, corner):
     return matches[0] if matches else None
 
 
+def signoff_constraints(signoff_out, netlist, modes, corners):
+    """The constraints that the top's sign-off applied, by mode and corner."""
+    signoff_out = Path(signoff_out)
+    timing = signoff_out / "timing"
+    found = {}
+    for mode in modes:
+        for corner in corners:
+            folders = [folder for folder in sorted((timing / mode).glob("*"))
+                       if folder.is_dir() and folder.name.lower() in CORNER_TOKENS[corner]]
+            if len(folders) > 1:
+                raise CannotRun(f"{relative(timing / mode)} has {len(folders)} folders for the {corner} corner")
+            sdc = folders[0] / "effective.sdc" if folders else None
+            if sdc is None or not sdc.is_file():
+                raise CannotRun(f"{relative(timing / mode)} has no effective.sdc for the {corner} corner, "
+                                f"and flat timing takes the top's port budgets only from the constraints sign-off applied")
+            found[(mode, corner)] = sdc
+
+    # The run must have timed this netlist, and with a run record, the
+    # committed constraints
+    applied = signoff_out / "layout" / "final.v"
+    if not applied.is_file():
+        raise CannotRun(f"{relative(applied)} does not exist, so the sign-off constraints cannot be matched to the netlist")
+    if digest(applied) != digest(netlist):
+        raise CannotRun(f"the sign-off run in {relative(signoff_out)} was made on another netlist than {relative(netlist)}")
+    report = signoff_out / "report.json"
+    if report.is_file():
+        try:
+            inputs = json.loads(report.read_text()).get("inputs", {})
+        except (OSError, ValueError) as error:
+            raise CannotRun(f"{report} cannot be read: {error}")
+        for mode in modes:
+            key = relative(ROOT / "constraints" / f"deodar_jtx_{mode}.sdc")
+            if key not in inputs:
+                raise CannotRun(f"{relative(report)} does not list {key} among its inputs")
+            if inputs[key] != digest(ROOT / key):
+                raise CannotRun(f"the sign-off run in {relative(signoff_out)} applied another {key}")
+    else:
+        say(f"deodar_jtx: {relative(signoff_out)} has no report.json, so its constraints are matched by the netlist alone")
+    say(f"deodar_jtx: constraints as applied by the sign-off run in {relative(signoff_out)}")
+    return found
+
+
 def level_inputs(name, signoff_out, results, odb, corners):
     """Netlist and a SPEF for each corner: the sign-off run's, else the flow's."""
     signoff_out = Path(signoff_out)
@@ -173,7 +215,6 @@ def main():
     parser.add_argument("--libs-typical", default="")
     parser.add_argument("--libs-fast", default="")
     parser.add_argument("--memory-lib", required=True)
-    parser.add_argument("--constraints", default=str(ROOT / "constraints"))
     parser.add_argument("--corners", default="slow typical fast")
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--work", required=True)
@@ -197,18 +238,19 @@ def main():
                 raise CannotRun(f"no Liberty files for the {corner} corner")
         lane_netlist, lane_spefs = level_inputs("jtx_lane", args.lane_signoff, args.lane_results, args.lane_odb, corners)
         top_netlist, top_spefs = level_inputs("deodar_jtx", args.top_signoff, args.top_results, args.top_odb, corners)
+        # Port budgets take the reference registers that the top's sign-off
+        # chose with the lanes as macros. The committed constraints, read flat,
+        # would take the mean over the lanes' registers too.
+        constraints = signoff_constraints(args.top_signoff, top_netlist, modes, corners)
         sessions = []
         for corner in corners:
             corner_libraries = liberty_copies(libraries[corner].split() + [args.memory_lib], work)
             for mode in modes:
-                sdc = Path(args.constraints) / f"deodar_jtx_{mode}.sdc"
-                if not sdc.is_file():
-                    raise CannotRun(f"constraints {sdc} do not exist")
                 sessions.append((mode, corner, {
                     "FLAT_CORNER": corner,
                     "FLAT_MODE": mode,
                     "FLAT_LIBS": " ".join(corner_libraries),
-                    "FLAT_SDC": str(sdc),
+                    "FLAT_SDC": str(constraints[(mode, corner)]),
                     "FLAT_TOP_NETLIST": str(top_netlist),
                     "FLAT_LANE_NETLIST": str(lane_netlist),
                     "FLAT_TOP_SPEF": str(top_spefs[corner]),

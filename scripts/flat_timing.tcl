@@ -19,6 +19,9 @@ set pin_offset_tolerance     15.0
 set crossing_pair_max        100.0
 set lane_count               8
 
+# Clock periods that the constraints must give, in ps
+set mode_periods [dict create func {lclk 895.1} shift {tclk 10000.0}]
+
 set misses 0
 set corner ""
 set mode ""
@@ -125,13 +128,25 @@ proc load_design {} {
   say "top parasitics $top_spef"
   say "lane parasitics $lane_spef, read for [llength $lanes] copies"
 
-  # Constraints as sign-off reads them, on the built tree
-  set ::clock_tree_built 1
-  set ::SIGNOFF_MODE $mode
-  set ::SIGNOFF_CORNER $corner
-  set ::SIGNOFF_ROLE $corner
-  read_sdc $sdc
+  # Constraints as the top's sign-off applied them. That file is written in
+  # ns, and every figure here is in ps.
+  if {[sta::unit_scale_abbrev_suffix time] ne "ps"} {
+    error "the Liberty time unit is [sta::unit_scale_abbrev_suffix time], not ps"
+  }
+  # A warning while reading means that some constraint matched nothing.
+  set_cmd_units -time ns
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc} message]
+  set output [sta::redirect_string_end]
+  set_cmd_units -time ps
+  puts -nonewline $output
+  set problems [regexp -all -line -inline {^(?:Warning|Error).*$} $output]
+  if {$failed} { lappend problems $message }
+  if {[llength $problems]} {
+    error "$sdc does not read cleanly ([llength $problems] messages), first '[lindex $problems 0]'"
+  }
   say "constraints $sdc"
+  check_constraints $sdc
 
   # The lane's own crossings into and out of txclk, bounded as in the lane's
   # functional constraints, now on the top's clock names. The top's view of
@@ -147,6 +162,39 @@ proc load_design {} {
   }
   set_propagated_clock [all_clocks]
   return $lanes
+}
+
+# The mode's clock periods, and the reference registers of the port budgets,
+# which must all be in the flat netlist
+proc check_constraints {sdc} {
+  global mode mode_periods
+  dict for {clock period} [dict get $mode_periods $mode] {
+    set clocks [get_clocks -quiet $clock]
+    if {![llength $clocks]} { error "$sdc defines no clock $clock" }
+    set read [get_property $clocks period]
+    if {abs($read - $period) > 0.05} {
+      error "$sdc gives $clock a period of $read ps, not $period ps"
+    }
+  }
+
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set pattern {\-clock \[get_clocks \{([^\}]+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}
+  set matches [regexp -all -inline $pattern $text]
+  if {[llength $matches] != 3 * [regexp -all -- {-reference_pin} $text]} {
+    error "$sdc has a -reference_pin in a form that is not parsed here"
+  }
+  set references {}
+  foreach {match clock pin} $matches {
+    dict set references $pin $clock
+  }
+  dict for {pin clock} $references {
+    if {[llength [get_pins -quiet $pin]] != 1} {
+      error "reference pin $pin of $clock in $sdc is not in the flat netlist"
+    }
+    say "port budgets on $clock against $pin"
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -247,6 +295,45 @@ proc check_slack {lanes} {
     if {$timed == 0} {
       miss "$check: no path is timed"
     }
+  }
+}
+
+# Worst slack at the top's ports by interface, for comparison with the top's
+# sign-off. These paths are judged with the rest above.
+proc port_figures {} {
+  set interfaces {
+    sysref     from {sysref}
+    trigger    from {trigger}
+    dclk_phase to   {dclk_phase}
+    apb_in     from {psel penable pwrite paddr[*] pwdata[*] pstrb[*] pprot[*]}
+    apb_out    to   {pready pslverr prdata[*] irq}
+    scan_in    from {scan_in[*]}
+    scan_out   to   {scan_out[*]}
+  }
+  for {set lane 0} {$lane < $::lane_count} {incr lane} {
+    lappend interfaces ser_data$lane to [list ser_data$lane\[*\]]
+  }
+  say [format "%-11s %10s %10s  %s" port setup_ps hold_ps worst_hold_path]
+  foreach {label side patterns} $interfaces {
+    set ports [get_ports -quiet $patterns]
+    if {![llength $ports]} {
+      error "no port matches $patterns"
+    }
+    set figures {}
+    set where "-"
+    foreach delay {max min} {
+      set paths [find_timing_paths -$side $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+      if {![llength $paths]} {
+        lappend figures "-"
+        continue
+      }
+      set worst [lindex $paths 0]
+      lappend figures [format %.1f [get_property $worst slack]]
+      if {$delay eq "min"} {
+        set where "[get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
+      }
+    }
+    say [format "%-11s %10s %10s  %s" $label {*}$figures $where]
   }
 }
 
@@ -504,6 +591,7 @@ if {[catch {
   set lanes [load_design]
   check_annotation
   check_slack $lanes
+  port_figures
   if {$mode eq "func"} {
     check_clocks $lanes
     check_crossings $lanes

@@ -5,7 +5,8 @@
 
 # CASE_LEVEL is lane or top, CASE_DIR the output folder and CASE_LIBS the
 # slow Liberty files. The lane comes first, since the top reads its abstract
-# (CASE_LANE_LEF).
+# (CASE_LANE_LEF). The top's constraints need the memory Liberty
+# (CASE_MEMORY_LIB).
 set platform $::env(PLATFORM_DIR)
 set output   $::env(CASE_DIR)
 set cases    [file dirname [file normalize [info script]]]
@@ -39,6 +40,7 @@ if {$::env(CASE_LEVEL) eq "lane"} {
 } else {
   # Top with a 20 um channel between lanes 3 and 4, and lane 7 out of the row
   read_lef $::env(CASE_LANE_LEF)
+  read_liberty $::env(CASE_MEMORY_LIB)
   read_verilog $cases/checks_top.v
   link_design deodar_jtx
   initialize_floorplan -die_area {0 0 200 60} -core_area {2 2 198 58} -site asap7sc7p5t
@@ -62,4 +64,11 @@ source $platform/setRC.tcl
 estimate_parasitics -placement -spef_file $output/6_final.spef
 if {$::env(CASE_LEVEL) eq "lane"} {
   write_abstract_lef $output/jtx_lane.lef
+} else {
+  # Functional constraints with their reference pins, in ns, as a sign-off
+  # run of the top writes them
+  set ::clock_tree_built 1
+  read_sdc [file join $cases .. .. constraints deodar_jtx_func.sdc]
+  set_cmd_units -time ns -capacitance fF -resistance kohm
+  write_sdc -no_timestamp -digits 6 $output/effective_func.sdc
 }
