@@ -19,9 +19,10 @@ ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
 # out before routing (all, or near for the changed cells' neighbourhood),
 # $(7) the level's own edits, if any. The ECO script runs
 # through ORFS's run target, whose pipe hides the exit status, so its verdict
-# line is read back from the log. Its database, with patches at the wire
-# ends that the GDS writer would shorten, then takes the place of
-# 6_1_fill.odb for the flow's own final report and GDS steps.
+# line is read back from the log. Its routed database gets the port net
+# names and the level's flavour swaps (eco_finish.tcl) and patches at the
+# wire ends that the GDS writer would shorten (wire_ends.py), and then takes
+# the place of 6_1_fill.odb for the flow's own final report and GDS steps.
 define eco_stage
 	rm -f $(5)/eco.log
 	$(1) run RUN_SCRIPT=$(ECO_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
@@ -31,15 +32,28 @@ define eco_stage
 	  ECO_PORT_BUFFER_CELL=$(ECO_PORT_BUFFER) ECO_REROUTE=$(6) ECO_EDITS=$(7) > /dev/null
 	@grep "^ECO \(FAIL\|port buffer\|before\|after\)" $(5)/eco.log || true
 	@grep -q "^ECO PASS" $(5)/eco.log || { echo "ECO failed, see $(5)/eco.log"; exit 1; }
+	$(if $(filter all,$(6)),$(call eco_flow_route,$(1),$(2),$(4)))
+	cp $(2)/6_final.sdc $(4)/6_1_fill.sdc
+	ECO_FINISH_INPUT=$(4)/6_1_fill.odb ECO_FINISH_OUTPUT=$(4)/6_1_fill.odb ECO_EDITS=$(7) \
+	  openroad -no_init -no_splash -threads 1 -exit $(ECO_ROOT)/flow/common/eco_finish.tcl > $(5)/eco_finish.log 2>&1
+	@grep "^ECO FINISH" $(5)/eco_finish.log
+	@grep -q "^ECO FINISH PASS" $(5)/eco_finish.log || { echo "ECO finish failed, see $(5)/eco_finish.log"; exit 1; }
 	WIRE_ENDS_INPUT=$(4)/6_1_fill.odb WIRE_ENDS_OUTPUT=$(4)/6_1_fill.odb \
 	  openroad -python -no_splash $(ECO_ROOT)/flow/common/wire_ends.py > $(5)/wire_ends.log 2>&1
 	@tail -n 1 $(5)/wire_ends.log
-	cp $(2)/6_final.sdc $(4)/6_1_fill.sdc
 	$(1) do-6_report
 	cp $(4)/6_1_fill.sdc $(4)/6_final.sdc
 	$(1) do-gds
 endef
 
+# With every wire taken out, the ECO's placed database goes through the
+# flow's own global and detailed route and fill, without the global route's
+# repair, so that no cell moves or changes beyond the ECO's.
+define eco_flow_route
+	cp $(3)/eco_placed.odb $(3)/4_cts.odb
+	cp $(2)/6_final.sdc $(3)/4_cts.sdc
+	$(1) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill
+endef
 # ----------------------------------------------------------------------------
 # Lane
 # ----------------------------------------------------------------------------

@@ -48,5 +48,32 @@ against neighbouring nets and the rails::
    ECO FAIL: 46 routing violations
 
 The new cells are placed with the flow's site of padding, so the markers are not explained by
-abutment. Their cause has not been read from the layout yet. No ECO database has been streamed or
-signed off, and the lane's sign-off stays on L13.
+abutment. The fourth run showed the cause: its router began iteration 0 with markers already
+present, between wires that the stage had kept and the new cells and wires, and the router did
+not rip up the kept wires in any later iteration.
+
+4 Run L15
+=========
+
+The stage now takes out every signal wire of the lane and routes the whole block again from the
+guides of the incremental global route, as the flow's own route stage does. The new cells get
+their supplies before routing. A hold margin of 8 ps was added (``flow/jtx_lane/eco_edits.tcl``),
+because hold inside a lane reads 4 to 6 ps worse in flat timing than in the lane's own view, and
+L13 left +0.6 ps at FF in shift.
+
+Run L15 (06:08 to 06:53 UTC, 6 threads) placed 44 new cells: 4 port buffers, 19 slew buffers on
+11 nets and 21 hold buffers. Detailed routing took 38 minutes and ended clean::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO after (flow extraction): setup 18.80, hold 7.03, slew violations 0, capacitance violations 0
+   ECO PASS
+
+The router's markers by iteration were 5,677, 1,004, 827, 15, 2, 2 and 0.
+
+The first sign-off LVS of L15 then failed ``gds/wires`` at three points, each an M2 wire end on
+the scan input of an SDFHx1. The router had ended each of these wires with a 3 nm step on the
+same track, ``( 9120 * ) ( 9117 * 0 )``. The database extends the long segment by half a width
+beyond 9120, and the GDS writer draws the path as one polyline with no extension at 9117, so the
+GDS lost 6 nm of metal that the router had laid. ``flow/common/wire_ends.py`` now runs after the
+ECO and puts a patch over each such extension. It found exactly the three, and the sign-off LVS
+of the patched database passes 7 of 7 items (run ``lvs_lane_eco``).

@@ -145,8 +145,9 @@ utl::info FLW 951 "ECO port buffers inserted: [llength $port_buffers]"
 # Level edits
 # A level can name further edits in a file of its own: clock ports to
 # buffer, pins to move onto another net, clock pins to delay, clock sinks to
-# move beside their leaf buffer, delay chains ahead of input pins, a hold
-# margin, and cells to swap for another flavour of the same footprint.
+# move beside their leaf buffer, delay chains ahead of input pins and a hold
+# margin. Its flavour swaps need no new wires and are made on the routed
+# database by eco_finish.tcl.
 set eco_clock_ports   {}
 set eco_clock_cell    ""
 set eco_rewire        {}
@@ -155,7 +156,6 @@ set eco_sink_moves    {}
 set eco_sink_delays   {}
 set eco_hold_pins     {}
 set eco_hold_margin   ""
-set eco_swaps         {}
 if {[env_var_exists_and_non_empty ECO_EDITS]} {
   source $::env(ECO_EDITS)
 }
@@ -410,6 +410,14 @@ if {![env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 }
 write_db $::env(RESULTS_DIR)/eco_placed.odb
 
+# With every wire taken out, the flow's own route stages take the placed
+# database from here. This session's router laid no min-area patches, and
+# sign-off found 6,899 M2 wires under the minimum area in the lane.
+if {[env_var_equals ECO_REROUTE all]} {
+  puts "ECO PASS"
+  exit 0
+}
+
 # The router can stop with DRT-1231 (a pin without access point) on a net
 # that the ECO left alone. That cell's nets are then rerouted too, and the
 # router runs again from the start.
@@ -482,24 +490,6 @@ if {![design_is_routed]} {
 }
 
 # ----------------------------------------------------------------------------
-# Flavour swaps
-# ----------------------------------------------------------------------------
-
-# A cell of the same size and pins replaces the old one in place, so its
-# wires stay as they are.
-foreach {name master_name} $eco_swaps {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { eco_fail "no cell $name" }
-  set old_master [$inst getMaster]
-  set new_master [find_master $master_name]
-  if {[$old_master getWidth] != [$new_master getWidth] || [$old_master getHeight] != [$new_master getHeight]} {
-    eco_fail "$master_name is not the size of [$old_master getName]"
-  }
-  $inst swapMaster $new_master
-  puts "ECO $name from [$old_master getName] to $master_name"
-}
-
-# ----------------------------------------------------------------------------
 # Fill and supplies
 # ----------------------------------------------------------------------------
 
@@ -529,26 +519,6 @@ read_spef -corner slow $::env(RESULTS_DIR)/eco.spef
 read_spef -corner fast $::env(RESULTS_DIR)/eco.spef
 eco_figures "after (flow extraction)"
 report_check_types -max_slew -max_capacitance -violators
-
-# Net names at the ports
-# A port buffer leaves the port on a new net and the cells on the net that
-# carries the port's name. Netlists written from the database join a net to
-# a port by name, so the two names are swapped.
-foreach buffer $port_buffers {
-  set a_net [[$buffer findITerm A] getNet]
-  set y_net [[$buffer findITerm Y] getNet]
-  if {[llength [$a_net getBTerms]] > 0} {
-    set port_net $a_net
-    set cell_net $y_net
-  } else {
-    set port_net $y_net
-    set cell_net $a_net
-  }
-  set port_name [$cell_net getName]
-  $cell_net rename "[$buffer getName]_swap"
-  $port_net rename $port_name
-  $cell_net rename "[$buffer getName]_net"
-}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
