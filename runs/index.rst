@@ -5,7 +5,7 @@ Deodar-JTX runs
 1 Runs
 ======
 
-The flow runs are listed below, lane runs as L and top runs as T. Times are UTC on 2026-12-20.
+The flow runs are listed below, lane runs as L and top runs as T. Times are UTC on 2026-12-20, or on 2026-12-21 from L14 and T10 on.
 WNS and TNS are setup figures at the slow corner with 5% OCV, for the worst clock, taken at the
 stage reached. Before the clock tree they use ideal clocks and placement parasitics, and after it
 propagated clocks and the parasitics named in the cell. Hold is judged at the fast corner once
@@ -210,6 +210,18 @@ marked "not run". Each run that decided something has a record, named in the las
      - not reported
      - 21,460
      - *Lane ECO*
+   * - L15
+     - 06:08 to 08:58
+     - jtx_lane
+     - ECO on L13, every wire routed again by the flow's route stages, GDS, full sign-off
+     - +24.7 (func, sign-off)
+     - 0
+     - +3.1 (func, fast, sign-off)
+     - 0
+     - 0 outside the stock classes
+     - 3,636.8
+     - 21,481
+     - *Lane ECO*
    * - T1
      - 18:11
      - deodar_jtx
@@ -369,6 +381,6 @@ Record                        Runs            Decision
 *Top clock roots*             T9, T10         roots under the lclk pin, registers balanced to the lane flops, clock nets on M5 to M7, chains corrected by a trial global route
 *Lane detailed route*         L11 to L13      core sized for the repaired area, one site of cell padding, rail-to-strap via stacks of two cuts
 *Lane sign-off*               L13             first full sign-off run of the routed lane: slew on one reset net and four unbuffered ports left, lockup latches allowed
-*Lane ECO*                    L14             ECO stage for port buffers and slew repair, 46 router markers left, not yet part of the lane's sign-off
+*Lane ECO*                    L14, L15        ECO stage for port buffers, slew and hold repair, routed by the flow's own stages; SIGNOFF PASS of the lane
 *Top sign-off*                T10             first full sign-off run of the routed top: slew, port buffers, hold at the macro inputs and in shift, clock slew and LVS wells left
 ============================  ==============  ================================================================

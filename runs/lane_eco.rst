@@ -77,3 +77,50 @@ beyond 9120, and the GDS writer draws the path as one polyline with no extension
 GDS lost 6 nm of metal that the router had laid. ``flow/common/wire_ends.py`` now runs after the
 ECO and puts a patch over each such extension. It found exactly the three, and the sign-off LVS
 of the patched database passes 7 of 7 items (run ``lvs_lane_eco``).
+
+The full sign-off run of that database then failed the routing check: 6,899 M2, 604 M3, 345 M4
+and 4 M5 wires under the minimum area and 2,593 corner-spacing misses, all on wires that the
+ECO session had routed. The base database has 38,325 patch rectangles on its wires, and the ECO
+session's router laid none, while its own check at the start of a further route counted 0
+markers. The cause inside the router was not found. The stage therefore hands the placed
+database, with every wire taken out, to the flow's own global route, detailed route and fill,
+without the global route's repair, so that no cell moves. That route (08:10 UTC, 37 minutes on
+6 threads) ended clean with 38,414 patches::
+
+   [INFO DRT-0199]   Number of violations = 8263.
+   [INFO DRT-0199]   Number of violations = 1205.
+   [INFO DRT-0199]   Number of violations = 927.
+   [INFO DRT-0199]   Number of violations = 26.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off of that route found output hold in shift at FF of -0.5 ps at ``ser_data[20]`` and
+-0.2 ps at ``ser_data[14]``, with every other bit under +2 ps, because the flow's constraints do
+not time ``ser_data`` in shift. The 32 output buffers and 31 output registers behind them were
+swapped for their RVT flavour of the same size after routing, which moves no wire
+(``flow/common/eco_finish.tcl``).
+
+5 Result
+========
+
+The full sign-off run of the final database (``build/signoff/full_jtx_lane_eco``, with the
+record, 08:25 to 08:58 UTC) ends in ``SIGNOFF PASS jtx_lane-eco: 27 passed``. Its figures are
+listed below against those of L13.
+
+==================================  =========================  =========================
+Figure                              L13 (``full_jtx_lane``)    L15 (``full_jtx_lane_eco``)
+==================================  =========================  =========================
+Slew misses at SS / FF              18 / 32                    0 / 0
+Ports without a buffer              4                          0
+Setup, func SS                      +24.1 ps                   +24.7 ps
+Hold, func FF                       +4.1 ps                    +3.1 ps
+Hold, shift FF                      +0.6 ps                    +4.5 ps
+Static IR drop                      0.63%                      0.63% (4.42 mV)
+Power at TT                         6.18 mW                    6.18 mW
+Utilization                         56.54%                     56.61%
+DRC, outside the stock classes      0                          0
+Cells added, resized, moved         not applicable             44, 63, 0
+==================================  =========================  =========================
+
+The lane's hold at FF stays thin (+3.1 ps in func), and flat timing across the hierarchy reads
+hold inside a lane 4 to 6 ps worse than the lane's own view.
