@@ -10,6 +10,9 @@ ECO_SLEW_MARGIN ?= 15
 ECO_CAP_MARGIN  ?= 10
 ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
 
+# Kit views for flavour swaps into a flavour that a level never loaded
+ECO_FINISH_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
 # ----------------------------------------------------------------------------
 # Recipe
 # ----------------------------------------------------------------------------
@@ -17,7 +20,8 @@ ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_L
 # $(1) flow command of the level, $(2) routed results, $(3) sign-off
 # parasitics folder, $(4) ECO results, $(5) ECO logs, $(6) wires to take
 # out before routing (all, or near for the changed cells' neighbourhood),
-# $(7) the level's own edits, if any. The ECO script runs
+# $(7) the level's own edits, if any, $(8) settings for the final report
+# and GDS, such as the flavours that the swaps brought in. The ECO script runs
 # through ORFS's run target, whose pipe hides the exit status, so its verdict
 # line is read back from the log. Its routed database gets the port net
 # names and the level's flavour swaps (eco_finish.tcl) and patches at the
@@ -35,15 +39,16 @@ define eco_stage
 	$(if $(filter all,$(6)),$(call eco_flow_route,$(1),$(2),$(4)))
 	cp $(2)/6_final.sdc $(4)/6_1_fill.sdc
 	ECO_FINISH_INPUT=$(4)/6_1_fill.odb ECO_FINISH_OUTPUT=$(4)/6_1_fill.odb ECO_EDITS=$(7) \
+	  ECO_FINISH_LEFS="$(ECO_FINISH_LEFS)" \
 	  openroad -no_init -no_splash -threads 1 -exit $(ECO_ROOT)/flow/common/eco_finish.tcl > $(5)/eco_finish.log 2>&1
 	@grep "^ECO FINISH" $(5)/eco_finish.log
 	@grep -q "^ECO FINISH PASS" $(5)/eco_finish.log || { echo "ECO finish failed, see $(5)/eco_finish.log"; exit 1; }
 	WIRE_ENDS_INPUT=$(4)/6_1_fill.odb WIRE_ENDS_OUTPUT=$(4)/6_1_fill.odb \
 	  openroad -python -no_splash $(ECO_ROOT)/flow/common/wire_ends.py > $(5)/wire_ends.log 2>&1
 	@tail -n 1 $(5)/wire_ends.log
-	$(1) do-6_report
+	$(1) $(8) do-6_report
 	cp $(4)/6_1_fill.sdc $(4)/6_final.sdc
-	$(1) do-gds
+	$(1) $(8) do-gds
 endef
 
 # With every wire taken out, the ECO's placed database goes through the
@@ -94,4 +99,4 @@ DEODAR_JTX_ECO_FLOW = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 
 .PHONY: deodar_jtx-eco
 deodar_jtx-eco: $(TOP_RESULTS)/6_final.odb $(LANE_MERGE_GDS)
-	$(call eco_stage,$(DEODAR_JTX_ECO_FLOW),$(TOP_RESULTS),$(DEODAR_JTX_ECO_SPEF_DIR),$(DEODAR_JTX_ECO_RESULTS),$(DEODAR_JTX_ECO_LOGS),near,$(ECO_ROOT)/flow/deodar_jtx/eco_edits.tcl)
+	$(call eco_stage,$(DEODAR_JTX_ECO_FLOW),$(TOP_RESULTS),$(DEODAR_JTX_ECO_SPEF_DIR),$(DEODAR_JTX_ECO_RESULTS),$(DEODAR_JTX_ECO_LOGS),near,$(ECO_ROOT)/flow/deodar_jtx/eco_edits.tcl,ASAP7_USE_VT="RVT LVT SLVT")

@@ -6,6 +6,15 @@
 read_db $::env(ECO_FINISH_INPUT)
 set block [ord::get_db_block]
 
+# Cell flavours that the level's flow never loaded, such as SLVT at the top
+if {[info exists ::env(ECO_FINISH_LEFS)]} {
+  foreach lef $::env(ECO_FINISH_LEFS) {
+    if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+      read_lef $lef
+    }
+  }
+}
+
 proc finish_fail {message} {
   puts "ECO FINISH FAIL: $message"
   exit 1
