@@ -183,6 +183,13 @@ proc net_driver {net} {
   eco_fail "net [$net getName] has no driving cell"
 }
 
+# The pin's own place: a block's origin can lie far from its pin, and run
+# T11 placed its lanes' input hold buffers at the lanes' corners.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # A cell of the master, placed where the legalizer will find it a site,
 # that takes over the pin's net and drives the pin on a net of its own
 proc insert_ahead {iterm master name location} {
@@ -209,7 +216,7 @@ foreach {pattern limit count cell} $eco_hold_pins {
     set slack [get_property $pin slack_min]
     if {![string is double -strict $slack] || $slack >= $limit} continue
     set iterm [sta::sta_to_db_pin $pin]
-    set location [[$iterm getInst] getLocation]
+    set location [pin_location $iterm]
     for {set index 0} {$index < $count} {incr index} {
       set name "eco_hold_[regsub -all {[^A-Za-z0-9_]} [get_full_name $pin] _]_$index"
       insert_ahead $iterm [find_master $cell] $name $location
@@ -262,7 +269,7 @@ foreach name $eco_sink_moves {
 # Delay chains ahead of input pins
 foreach {pin count cell} $eco_sink_delays {
   set iterm [find_iterm $pin]
-  set location [[$iterm getInst] getLocation]
+  set location [pin_location $iterm]
   for {set index 0} {$index < $count} {incr index} {
     set name "eco_hold_[regsub -all {[^A-Za-z0-9_]} $pin _]_$index"
     insert_ahead $iterm [find_master $cell] $name $location

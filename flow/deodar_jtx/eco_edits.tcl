@@ -61,5 +61,9 @@ set eco_hold_pins {
 # In shift sysref is timed on tclk from the mean register arrival, and its
 # sample flop sits on the lclk tree, which is late there: hold -58.2 ps at
 # SS, -34.4 ps at FF. Five buffers add about 140 ps at SS against 202.9 ps
-# of functional setup slack.
-set eco_sink_delays {{u_align/sysref_sample$_DFF_P_/D} 5 BUFx2_ASAP7_75t_R}
+# of functional setup slack. The trigger sample flop missed shift hold at FF
+# by 9.3 ps after that ECO (run T11), and gets two.
+set eco_sink_delays {
+  {u_align/sysref_sample$_DFF_P_/D}  5 BUFx2_ASAP7_75t_R
+  {u_align/trigger_sample$_DFF_P_/D} 2 BUFx2_ASAP7_75t_R
+}
