@@ -164,10 +164,13 @@ deodar_jtx-picture:
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(DEODAR_ROOT)/flow/deodar_jtx/place_picture.py \
 	  $(TOP_WORK)/deodar_jtx_place.txt $(TOP_PICTURE)
 
-# Picture of the routed top from the flow's final report, scaled for the README
+# Picture of the routed top after its ECO, from the flow's final report,
+# scaled for the README
+ROUTED_PICTURE_REPORTS ?= $(DEODAR_ROOT)/build/eco_work/reports/asap7/deodar_jtx/eco
+
 .PHONY: deodar_jtx-routed-picture
 deodar_jtx-routed-picture:
-	convert $(TOP_WORK)/reports/asap7/deodar_jtx/base/final_routing.webp.png -resize 1100x -strip \
+	convert $(ROUTED_PICTURE_REPORTS)/final_routing.webp.png -resize 1100x -strip \
 	  $(DEODAR_ROOT)/doc/figures/deodar_jtx_routed.png
 
 # ------------------------------------------------------------------------------

@@ -342,6 +342,18 @@ marked "not run". Each run that decided something has a record, named in the las
      - 2,591.8
      - 20,173
      - *Top clock roots*, *Top sign-off*
+   * - T11
+     - 08:24 to 10:03
+     - deodar_jtx
+     - ECO on T10 with the RTL patch, GDS on the lane of L15, sign-off (DRC and mutants unfinished)
+     - +52.7 (func, sign-off, re-timed)
+     - 0 in func
+     - -199.4 (shift, SS, APB outputs); +3.2 (func, fast)
+     - 0
+     - 0 router markers; sign-off routing misses on rerouted nets
+     - not reported
+     - 20,686
+     - *Top ECO*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
@@ -383,4 +395,5 @@ Record                        Runs            Decision
 *Lane sign-off*               L13             first full sign-off run of the routed lane: slew on one reset net and four unbuffered ports left, lockup latches allowed
 *Lane ECO*                    L14, L15        ECO stage for port buffers, slew and hold repair, routed by the flow's own stages; SIGNOFF PASS of the lane
 *Top sign-off*                T10             first full sign-off run of the routed top: slew, port buffers, hold at the macro inputs and in shift, clock slew and LVS wells left
+*Top ECO*                     T11             lanes' tclk pins on the lclk root, port buffers, hold and slew repair, lclk earlier at the lane pins; the ECO must be routed by the flow's own stages
 ============================  ==============  ================================================================

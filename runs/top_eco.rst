@@ -46,3 +46,69 @@ dclk-to-lclk offset at the lane pins              86.6 to 99.9 ps against 120 +/
 
 Only new and moved cells are legalized, with every other cell locked. The wires of the changed
 nets and of the cells around them are taken out and routed again in the ECO session.
+
+3 Run T11
+=========
+
+Run T11 (08:24 to 10:03 UTC, 10 threads) placed 513 new cells and resized 87: the three port
+buffers, 100 hold buffers at the wd_in pins, 274 at the lanes' in_data pins, five at SYSREF and
+131 slew buffers on 207 nets. It moved ``cfg_req[7]`` and the eight ``tclk`` pins, and took out
+the wires of 2,573 nets. The router ended clean in its seventh iteration (1 hour 20 minutes)::
+
+   [INFO DRT-0199]   Number of violations = 19070.
+   [INFO DRT-0199]   Number of violations = 2485.
+   [INFO DRT-0199]   Number of violations = 1759.
+   [INFO DRT-0199]   Number of violations = 108.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+An earlier run of the same stage (T11's first attempt, 06:08 to 08:20 UTC) was lost after its
+router ended clean. The script file was edited while OpenROAD was still reading it, and the
+session stopped with ``STA-0341 incomplete command at end of file`` before it wrote the database.
+The finish step then failed once on T11 because the top's flow never loads the SLVT views; it now
+reads the kit's SLVT LEF when a swap needs it.
+
+4 Result
+========
+
+The full sign-off run of T11 (``build/signoff/full_deodar_jtx_eco``, from 10:03 UTC, with the
+record, twelve jobs) and a second timing run after the change to the functional constraints
+(``build/signoff/timing_deodar_jtx_eco``) gave the figures below. The full run had not finished
+its DRC and mutant checks when this landed.
+
+======================================  ==================================  ==================================
+Check                                   T10 (``full_deodar_jtx``)           T11
+======================================  ==================================  ==================================
+Setup, func SS                          +52.7 ps                            +52.7 ps (re-timed)
+Hold, func FF                           -9.3 ps, 21 wd_in pins              +3.2 ps (re-timed)
+Hold, shift                             -254.8 ps at ser_data, -58.2 ps     -199.4 ps at the APB outputs (SS),
+                                        at sysref                           -9.3 ps at trigger (FF)
+Slew at SS                              238 pins, 0.4647 ns                 292 pins, 0.8934 ns
+Port buffers                            lclk, scan_in[32], scan_out[35]     all ports buffered
+Clocks (slew, skew, latency)            3 pins over the clock slew limit    16 of 16 items pass
+LVS                                     one short, wells                    wells only (the command's count)
+Routing                                 passes                              min-area and spacing misses on the
+                                                                            rerouted nets
+Equivalence against the patched RTL     not applicable                      passes
+Bench, coverage, gate-level simulation  pass                                pass
+IR drop                                 0.50% / 0.49%                       passes
+======================================  ==================================  ==================================
+
+The tclk move did what it was for: the ser_data output hold in shift passes, and the scan shift
+through all 36 chains passes on T11's netlist with the lane netlist of L15 (``make
+scan-shift-final``). It also exposed a gap in the lane's timing view, which relates ser_data to
+tclk with no condition on test_mode. In func the top therefore timed lclk into the ser_data ports
+(-180.9 ps of output setup at SS in the full run), until the functional constraints held the
+lanes' tclk pins at 0.
+
+Three misses come from the ECO stage itself. The hold buffers of the lanes' in_data pins were
+placed at each lane's origin, since the script took the location of the pin's cell, which for a
+lane is its corner, and their wires run down the channels to the lanes' south corners: that is
+the slew miss. The script now places delay cells at the pin. The router of the ECO session laid
+no min-area patches, as in the lane (record *Lane ECO*), so the rerouted nets miss the minimum
+area: the top's ECO must be routed by the flow's own stages too. The slew repair resized 87
+cells, and the legalizer moved 30 of them by up to 0.11 um, which the [frozen] table does not
+allow. The shift output hold at the APB outputs stood in T10 as well, behind the ser_data misses.
+Its cause is that the pclk registers receive tclk through the pclk multiplexer long before the
+mean register arrival on which the shift budget is set, and it has no fix yet.

@@ -10,84 +10,78 @@ sample loading use APB4. The top level is `deodar_jtx`, and the lane partition `
 placed eight times along its south edge. The specification is the document *Deodar-JTX
 specification* in `doc/`, and every port and register is given in *Deodar-JTX interface*.
 
-![Routed top level, run T10](doc/figures/deodar_jtx_routed.png)
+![Routed top level after its ECO, run T11](doc/figures/deodar_jtx_routed.png)
 
-The routed top level (run T10, 550.80 x 185.49 um): the memory row of eight mirrored pairs along
-the north edge, the crossbar and APB logic in the central gap, and the eight routed lanes along
-the south edge, shown as their abstracts with the M6 band open in their north third. The picture
-is the flow's final routing view, scaled by `make deodar_jtx-routed-picture`.
+The routed top level after its ECO (run T11, 550.80 x 185.49 um): the memory row of eight
+mirrored pairs along the north edge, the crossbar and APB logic in the central gap, and the eight
+routed lanes along the south edge, shown as their abstracts with the M6 band open in their north
+third. The wires that run down the channels to the lanes' south corners lead to hold buffers that
+this ECO placed at the lanes' origins, a fault named under Status. The picture is the flow's final
+routing view, scaled by `make deodar_jtx-routed-picture`.
 
 ## Targets and results
 
 The targets are listed below against the measured figures, each with the run that gave it. The
 runs are listed in `runs/`, and sign-off runs name their folder under `build/signoff/`. The RTL
-is frozen at commit 5979c97. The lane figures come from its routed database L13 (commit 2271dae's
-flow), the top's from run T10.
+is frozen at commit 5979c97, and the top's ECO adds one RTL patch in `eco/`. The lane figures
+come from its ECO result L15 (routed L13 with the ECO stage), the top's from run T10 and, where
+marked, from its ECO result T11.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 19,975 at MASK_DEPTH 24 (synthesis, before scan); 21,437 placed and routed | L4, L13 |
+| Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 19,975 at MASK_DEPTH 24 (synthesis, before scan); 21,481 placed and routed | L4, L15 |
 | Cells at the top | estimate 18,000 | 20,173 own cells placed and routed, clock tree and repair included | T10 |
-| Cells in all | estimate 194,000 | 191,669 (8 x 21,437 + 20,173) | L13, T10 |
+| Cells in all | estimate 194,000 | 192,021 (8 x 21,481 + 20,173) | L15, T10 |
 | Lane outline | 1:2 at 56% utilization | 58.59 x 117.18 um, core sized for the routed area | L13 |
 | Top outline | about 3:1 | 550.80 x 185.49 um (2.97:1), derived from the lane's abstract | T10 |
-| Lane utilization | 56% | 56.54% routed (own script), 51.1% placed | L13 |
-| Setup, SS with 5% OCV | WNS >= 0 | lane +24.1 ps (`full_jtx_lane`); top +52.7 ps (`full_deodar_jtx`, lane views); flat +52.7 ps | L13, T10 |
-| Hold at SS, TT and FF | WNS >= 0 | lane +21.6, +12.3 and +0.6 ps (`full_jtx_lane`); top in func -9.3 ps at FF on 21 sample-memory write-data pins, and in shift -254.8 ps at the ser_data ports and -58.2 ps at sysref (`full_deodar_jtx`) | L13, T10 |
+| Lane utilization | 56% | 56.61% routed (sign-off) | L15 |
+| Setup, SS with 5% OCV | WNS >= 0 | lane +24.7 ps (`full_jtx_lane_eco`); top +52.7 ps (`full_deodar_jtx`, lane views); flat +52.7 ps | L15, T10 |
+| Hold at SS, TT and FF | WNS >= 0 | lane +23.3, +12.4 and +3.1 ps in func, +4.5 ps at FF in shift (`full_jtx_lane_eco`); top T10 in func -9.3 ps at FF on 21 sample-memory write-data pins, and in shift -254.8 ps at the ser_data ports and -58.2 ps at sysref (`full_deodar_jtx`) | L15, T10 |
 | Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 1.61%, top 5.25% (own script, routed databases) | L13, T10 |
 | SLVT cells | at most 25% | lane 17.88%, top 0%, block 16.00% (own script, routed databases) | L13, T10 |
-| Skew | 80 ps per domain, 100 ps through the hierarchy | flat at SS: lanes up to 42.7 ps (lclk) and 23.1 ps (dclk); top lclk 38.1 ps, dclk 107.9 ps (one flop, u_lane_bus/cfg_req[7]); through the hierarchy lclk 69.4 ps, dclk 107.9 ps | L13, T10 |
-| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | flat at SS: lclk 551.3 ps (590.2 ps with the late derate), dclk 604.1 ps (648.7 ps), txclk 99.5 to 100.6 ps from the lane edge | L13, T10 |
-| dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | 88.9 to 102.5 ps, every lane under 105 ps (flat at SS) | L13, T10 |
+| Skew | 80 ps per domain, 100 ps through the hierarchy | lane's own clock checks pass (`full_jtx_lane_eco`); flat at SS on T10: lanes up to 42.7 ps (lclk) and 23.1 ps (dclk); top lclk 38.1 ps, dclk 107.9 ps (one flop, u_lane_bus/cfg_req[7]); through the hierarchy lclk 69.4 ps, dclk 107.9 ps | L15, T10 |
+| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | flat at SS on T10: lclk 551.3 ps (590.2 ps with the late derate), dclk 604.1 ps (648.7 ps), txclk 99.5 to 100.6 ps from the lane edge | L13, T10 |
+| dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | T10: 88.9 to 102.5 ps, every lane under 105 ps (flat at SS); T11 takes lclk earlier at the lane pins (113.1 to 120.2 ps in sta on T10's extraction) | T10, T11 |
 | lclk to dclk at crossing flops | within 100 ps (85 ps inside the lane) | lane 67.9 ps at its nominal pin offset; flat at SS 62.5 ps in the lanes and 53.1 ps at the top | L13, T10 |
-| Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass (`full_jtx_lane`); top setup met at every port, output hold missed in shift as above (`full_deodar_jtx`) | L13, T10 |
+| Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass (`full_jtx_lane_eco`); top setup met at every port, output hold missed in shift on T10 as above (`full_deodar_jtx`) | L15, T10 |
 | Channels between lanes | at most 12 um | 10.77 to 10.82 um (own script, routed top) | T10 |
-| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.63% (4.43 mV); top 0.50% on VDD and 0.49% on VSS (3.48 mV), each lane loaded with its own run's 6.18 mW | L13, T10 |
-| Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload`) | `cov_deodar_jtx_freeze`, `full_jtx_lane` |
+| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.63% (4.42 mV); top 0.50% on VDD and 0.49% on VSS (3.48 mV), each lane loaded with its own run's 6.18 mW | L15, T10 |
+| Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload`) | `full_jtx_lane_eco`, `eco_top_bench` |
 | Latency, memory read to serializer pins | at most 22 lclk cycles, lanes within 1 | 17 to 20 lclk cycles, no spread between lanes | same runs |
-| Coverage | 90% of lines and branches | top 99.54% and 99.45%, lane 100% and 99.54% | `cov_deodar_jtx_freeze`, `full_jtx_lane` |
-| Mutants caught | 85% of all drawn, 70% in control logic | top 28 of 30 and 17 of 20; lane 28 of 30 and 19 of 20 | `mut_top`, `full_jtx_lane` |
-| DRC and LVS | no error class beyond a stock block's | lane 0 markers outside the stock classes, LVS by trace passes; top LVS by trace fails (1,696 n-wells without a tap in the lane row, one short), top DRC did not finish before this landing | L13, T10 |
+| Coverage | 90% of lines and branches | top 99.54% and 99.45%, lane 100% and 99.54% | `cov_deodar_jtx_freeze`, `full_jtx_lane_eco` |
+| Mutants caught | 85% of all drawn, 70% in control logic | top 28 of 30 and 17 of 20; lane 93.3% and 95.0% | `mut_top`, `full_jtx_lane_eco` |
+| DRC and LVS | no error class beyond a stock block's | lane 0 markers outside the stock classes, LVS by trace passes; top T10 LVS by trace failed on one short (a via cell of the lane's merged over the top's, now fixed in the merge) and on the wells item, which counts only the top's own tap master (own check: 0 n-wells without a tap) | L15, T10 |
 
 ## Status
 
 The design is not signed off. Only `SIGNOFF PASS` from the `signoff` command at every level,
-together with the project's own scripts, counts as sign-off, and no run has given it yet. The
-open items stand in `signoff/pending` with their figures.
+together with the project's own scripts, counts as sign-off. The lane has it, the top does not
+yet, and the open items stand in `signoff/pending` with their figures.
 
 Closed in this pass:
-- The lane is routed with no router marker and streamed to GDS (run L13). Its full sign-off run
-  with the record (`build/signoff/full_jtx_lane_record`) ends in SIGNOFF OPEN: 25 checks pass, and
-  only the electrical rules are open (record *Lane sign-off*). Two causes of the earlier unrouted lane were found: the rail-to-strap
-  via stacks of the power grid closed every M3 track under the M5 straps, and the core held the
-  placed area, not the repaired one (record *Lane detailed route*).
-- The four-state reset simulation on the netlists found that the lanes left their lclk reset
-  before their dclk registers had been reset. The RTL fix (lrst_n at edge r+10) is in commit
-  5979c97, which freezes the RTL. Later RTL changes must name the report, review or failing test
-  that calls for them.
-- Coverage joins CI, and the project's scripts exist with their self-tests: flat timing across the
-  hierarchy, the hold report with hold-cell shares, SLVT share, utilization and channels, the
-  four-state reset simulation on netlists and the scan shift through all 36 chains.
+- The lane is signed off: `SIGNOFF PASS jtx_lane-eco: 27 passed` on its ECO result L15
+  (`build/signoff/full_jtx_lane_eco`, with the record). The ECO stage buffers the four bare ports,
+  repairs slew on the sign-off extraction, adds hold buffers at an 8 ps margin, and routes the
+  lane again with the flow's own route stages, since the router in the ECO session laid no
+  min-area patches. A wire-end patch step keeps in the GDS three M2 ends that the GDS writer
+  shortened, and the 32 serializer output buffers and registers take the RVT flavour to hold
+  shift output hold at FF (record *Lane ECO*).
+- The top's GDS merge no longer lays the lane's M4-M5 via cell over the top's: the two levels
+  shared the name `VIA45_1_2_58_58` with different M5 metal, which was T10's LVS short and most
+  of its M5 DRC markers. The lane's cells are now prefixed before the merge.
+- The top's ECO is written and run (record *Top ECO*): the lanes' tclk pins take the lclk root
+  through an RTL patch, port buffers, slew repair, hold buffers at the macro and lane inputs, the
+  SYSREF delay, the lane-bus flop moved beside its clock leaf, and lclk made earlier at the lane
+  pins by SLVT cells of the same size.
+- Flat timing takes the top's port budgets from the constraints that sign-off applied, so port
+  paths read the same in both.
 
 Open:
-- The lane's slew limit (0.3253 ns against 0.32 ns on one reset net) and four ports without a
-  buffer are left to the ECO stage (`make jtx_lane-eco`). It buffers the ports and clears the slew
-  in the flow's extraction, but its detailed route ends on 46 markers (run L14, record *Lane
-  ECO*), so it is not yet part of `make signoff`.
-- The top is routed with no router marker and streamed to GDS with the routed lane (run T10). Its
-  first full sign-off run (`build/signoff/full_deodar_jtx`, from 04:20 UTC) passed placement,
-  macros, grid, routing, IR drop, power, equivalence, crossings, bench, coverage and gate-level
-  simulation, and missed the slew limit (238 pins at SS, worst 0.4647 ns on crossbar outputs),
-  three port buffers (lclk, scan_in[32], scan_out[35]), hold at FF on 21 sample-memory write-data
-  pins (-9.3 ps), the clock slew at one flop (223.9 ps at TT), and LVS by trace (1,696 n-wells
-  without a tap in the lane row, one short). Its DRC and mutant checks had not finished when this
-  landed. The top's ECO stage has not been run.
-- The top's dclk-to-lclk offsets at the lane pins were 91.1 to 105.6 ps on T10's global route,
-  against 120 +/- 15 ps, and its dclk skew 111.9 ps from one flop (record *Top clock roots*).
-- In shift mode, the top drives each lane's tclk pin straight from its port while the lanes'
-  lclk and dclk pins get tclk through the top's trees. Flat timing therefore misses hold by up to
-  389 ps at the first synchronizer stage of every lane's txclk status and at the top's ser_data
-  ports (preview on T10 after its tree). The lane alone meets shift hold (+0.6 ps at FF).
+- The top's ECO result T11 and its full sign-off run: see *Top ECO* for what that run reached.
+- The sign-off's wells item counts as taps only the tap master that the top places
+  (TAPCELL_ASAP7_75t_R), not the lanes' TAPCELL_ASAP7_75t_L, so it reports the lanes' 1,696
+  n-wells. This is a fault of the command and stands as a `tool:` row; `make well-taps` stands in
+  and finds no n-well without a tap.
 - Two of the top's scan chains end on crossbar data registers without reset, so scan_out[35:34]
   is unknown in func mode after reset. scan_out is read only in shift, and the reset simulation
   reports this without failing.
@@ -119,13 +113,15 @@ make signoff
 ```
 
 `make signoff` rebuilds both levels from a clean checkout. It takes the lane to GDS, writes the
-lane's views (LEF with the M6 band open, and one
-Liberty file per corner, each written in a session of its own), takes the top to GDS on them, and
-runs the `signoff` command on each level into `build/signoff/full_jtx_lane` and
-`build/signoff/full_deodar_jtx`. It then runs the project's own scripts: flat timing across the
-hierarchy, the hold report with the hold-cell shares, the SLVT share, the lane's utilization and
-the channel widths, the four-state reset simulation on the final netlists and the scan shift
-through all 36 chains, with the self-test of each. It takes several hours.
+lane's views (LEF with the M6 band open, and one Liberty file per corner, each written in a
+session of its own), and takes the top to GDS on them. It then extracts each routed level with
+the `signoff` command, runs its ECO stage (`flow/eco.mk`), writes the lane's views again from
+the lane's ECO result, and runs the `signoff` command on each ECO result into
+`build/signoff/full_jtx_lane_eco` and `build/signoff/full_deodar_jtx_eco`. Last come the
+project's own scripts on the ECO results: flat timing across the hierarchy, the hold report with
+the hold-cell shares, the SLVT share, the lane's utilization and the channel widths, the
+four-state reset simulation on the final netlists, the scan shift through all 36 chains and the
+well-tap check of the merged top GDS, with the self-test of each. It takes several hours.
 
 ## Tools
 
