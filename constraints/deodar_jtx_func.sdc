@@ -51,11 +51,6 @@ if {![info exists flow_both_modes]} {
 
   # The test clock is stopped in functional mode.
   set_case_analysis 0 [get_ports tclk]
-
-  # Each lane's txclk mux ignores its tclk pin while test_mode is low, which
-  # the lane's timing view cannot express. Since the ECO the pins carry lclk,
-  # so they are held here, or lclk would reach ser_data through the view.
-  set_case_analysis 0 [get_pins u_lane*/tclk]
 }
 
 # ----------------------------------------------------------------------------

@@ -73,7 +73,7 @@ reads the kit's SLVT LEF when a swap needs it.
 ========
 
 The full sign-off run of T11 (``build/signoff/full_deodar_jtx_eco``, from 10:03 UTC, with the
-record, twelve jobs) and a second timing run after the change to the functional constraints
+record, twelve jobs) and a second timing run with the ECO's functional constraints
 (``build/signoff/timing_deodar_jtx_eco``) gave the figures below. The full run had not finished
 its DRC and mutant checks when this landed.
 
@@ -99,8 +99,11 @@ The tclk move did what it was for: the ser_data output hold in shift passes, and
 through all 36 chains passes on T11's netlist with the lane netlist of L15 (``make
 scan-shift-final``). It also exposed a gap in the lane's timing view, which relates ser_data to
 tclk with no condition on test_mode. In func the top therefore timed lclk into the ser_data ports
-(-180.9 ps of output setup at SS in the full run), until the functional constraints held the
-lanes' tclk pins at 0.
+(-180.9 ps of output setup at SS in the full run). The ECO's own functional constraints
+(``constraints/deodar_jtx_eco_func.sdc``) now declare the path from lclk to the ser_data ports
+false, since lclk and txclk are asynchronous and the lane's mux ignores tclk in func. Holding the
+lanes' tclk pins at 0 was tried first and dropped: flat, the pin is the net of the lane's lclk
+pin, and the constant stopped lclk in every lane.
 
 Three misses come from the ECO stage itself. The hold buffers of the lanes' in_data pins were
 placed at each lane's origin, since the script took the location of the pin's cell, which for a

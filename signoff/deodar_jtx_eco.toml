@@ -40,7 +40,7 @@ reason = "The lanes' tclk pins take the lclk root, which carries tclk in test mo
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/deodar_jtx_func.sdc"]
+sdc  = ["constraints/deodar_jtx_func.sdc", "constraints/deodar_jtx_eco_func.sdc"]
 
 [[mode]]
 name = "shift"
