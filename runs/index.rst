@@ -345,12 +345,12 @@ marked "not run". Each run that decided something has a record, named in the las
    * - T11
      - 08:24 to 10:03
      - deodar_jtx
-     - ECO on T10 with the RTL patch, GDS on the lane of L15, sign-off (DRC and mutants unfinished)
+     - ECO on T10 with the RTL patch, GDS on the lane of L15, full sign-off
      - +52.7 (func, sign-off, re-timed)
      - 0 in func
      - -199.4 (shift, SS, APB outputs); +3.2 (func, fast)
      - 0
-     - 0 router markers; sign-off routing misses on rerouted nets
+     - 0 router markers; 18,963 sign-off DRC markers outside the stock classes
      - not reported
      - 20,686
      - *Top ECO*

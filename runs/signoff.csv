@@ -1,4 +1,21 @@
 name,figure,value
+deodar_jtx-eco,bench_lane_latency_spread_lclk,0
+deodar_jtx-eco,bench_lane_words_per_kcycle,969.7
+deodar_jtx-eco,bench_word_latency_max_lclk,20
+deodar_jtx-eco,bench_word_latency_min_lclk,17
+deodar_jtx-eco,cell_area_um2,2631.18
+deodar_jtx-eco,core_area_um2,100582
+deodar_jtx-eco,die_area_um2,102168
+deodar_jtx-eco,excepted_endpoints,360
+deodar_jtx-eco,exceptions,20
+deodar_jtx-eco,hold_slack_ns,-0.199376
+deodar_jtx-eco,max_delays_ns,0.8951
+deodar_jtx-eco,period_ns,0.8951
+deodar_jtx-eco,power_mw,127.593
+deodar_jtx-eco,setup_slack_ns,-0.1809
+deodar_jtx-eco,synth_cells,16630
+deodar_jtx-eco,timed_endpoints,12883
+deodar_jtx-eco,wire_length_um,588559
 jtx_lane,bench_lane_latency_spread_lclk,0
 jtx_lane,bench_lane_words_per_kcycle,969.7
 jtx_lane,bench_word_latency_max_lclk,20

@@ -74,8 +74,15 @@ reads the kit's SLVT LEF when a swap needs it.
 
 The full sign-off run of T11 (``build/signoff/full_deodar_jtx_eco``, from 10:03 UTC, with the
 record, twelve jobs) and a second timing run with the ECO's functional constraints
-(``build/signoff/timing_deodar_jtx_eco``) gave the figures below. The full run had not finished
-its DRC and mutant checks when this landed.
+(``build/signoff/retime_deodar_jtx_eco``) gave the figures below. The full run ended at 10:44 UTC on::
+
+   SIGNOFF FAIL deodar_jtx-eco (not signed off): 23 passed; failed: frozen, routing, drc, lvs,
+   slack, electrical, exceptions
+
+Its exceptions failure came from editing the functional constraints while it ran, so that the
+check read another file than the timer had applied; the second timing run, on the final
+constraints, passes that check (3 of 3 items). The full run wrote the top's record to
+``runs/signoff.csv``, with its own setup figure of -180.9 ps from before the false path.
 
 ======================================  ==================================  ==================================
 Check                                   T10 (``full_deodar_jtx``)           T11
@@ -92,7 +99,11 @@ Routing                                 passes                              min-
                                                                             rerouted nets
 Equivalence against the patched RTL     not applicable                      passes
 Bench, coverage, gate-level simulation  pass                                pass
-IR drop                                 0.50% / 0.49%                       passes
+IR drop                                 0.50% / 0.49%                       1.20% (8.41 mV), cause not read
+DRC outside the stock classes           not finished                        16,253 V1.M2.EN.2, 2,270 M3.S.6,
+                                                                            430 M2.S.6, 4 M4.S.2
+Mutants                                 28 of 30, 17 of 20                  pass
+Levels (lane signed off on its GDS)     lane OPEN                           passes
 ======================================  ==================================  ==================================
 
 The tclk move did what it was for: the ser_data output hold in shift passes, and the scan shift
@@ -110,7 +121,8 @@ placed at each lane's origin, since the script took the location of the pin's ce
 lane is its corner, and their wires run down the channels to the lanes' south corners: that is
 the slew miss. The script now places delay cells at the pin. The router of the ECO session laid
 no min-area patches, as in the lane (record *Lane ECO*), so the rerouted nets miss the minimum
-area: the top's ECO must be routed by the flow's own stages too. The slew repair resized 87
+area, and the DRC markers of classes that stock blocks lack lie in the same area: the top's ECO
+must be routed by the flow's own stages too. The slew repair resized 87
 cells, and the legalizer moved 30 of them by up to 0.11 um, which the [frozen] table does not
 allow. The shift output hold at the APB outputs stood in T10 as well, behind the ser_data misses.
 Its cause is that the pclk registers receive tclk through the pclk multiplexer long before the

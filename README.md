@@ -35,8 +35,8 @@ marked, from its ECO result T11.
 | Lane outline | 1:2 at 56% utilization | 58.59 x 117.18 um, core sized for the routed area | L13 |
 | Top outline | about 3:1 | 550.80 x 185.49 um (2.97:1), derived from the lane's abstract | T10 |
 | Lane utilization | 56% | 56.61% routed (sign-off) | L15 |
-| Setup, SS with 5% OCV | WNS >= 0 | lane +24.7 ps (`full_jtx_lane_eco`); top +52.7 ps on T10 (`full_deodar_jtx`) and on T11 (`timing_deodar_jtx_eco`), lane views; flat +52.7 ps on T10 | L15, T10, T11 |
-| Hold at SS, TT and FF | WNS >= 0 | lane +23.3, +12.4 and +3.1 ps in func, +4.5 ps at FF in shift (`full_jtx_lane_eco`); top T10 in func -9.3 ps at FF on 21 sample-memory write-data pins, and in shift -254.8 ps at the ser_data ports and -58.2 ps at sysref (`full_deodar_jtx`); top T11 +3.2 ps at FF in func, and in shift -199.4 ps at the APB outputs and -9.3 ps at trigger (`timing_deodar_jtx_eco`) | L15, T10, T11 |
+| Setup, SS with 5% OCV | WNS >= 0 | lane +24.7 ps (`full_jtx_lane_eco`); top +52.7 ps on T10 (`full_deodar_jtx`) and on T11 (`retime_deodar_jtx_eco`), lane views; flat +52.7 ps on T10 | L15, T10, T11 |
+| Hold at SS, TT and FF | WNS >= 0 | lane +23.3, +12.4 and +3.1 ps in func, +4.5 ps at FF in shift (`full_jtx_lane_eco`); top T10 in func -9.3 ps at FF on 21 sample-memory write-data pins, and in shift -254.8 ps at the ser_data ports and -58.2 ps at sysref (`full_deodar_jtx`); top T11 +3.2 ps at FF in func, and in shift -199.4 ps at the APB outputs and -9.3 ps at trigger (`retime_deodar_jtx_eco`) | L15, T10, T11 |
 | Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 1.61%, top 5.25% (own script, routed databases) | L13, T10 |
 | SLVT cells | at most 25% | lane 17.88%, top 0%, block 16.00% (own script, routed databases) | L13, T10 |
 | Skew | 80 ps per domain, 100 ps through the hierarchy | lane's own clock checks pass (`full_jtx_lane_eco`); flat at SS on T10: lanes up to 42.7 ps (lclk) and 23.1 ps (dclk); top lclk 38.1 ps, dclk 107.9 ps (one flop, u_lane_bus/cfg_req[7]); through the hierarchy lclk 69.4 ps, dclk 107.9 ps | L15, T10 |
@@ -45,12 +45,12 @@ marked, from its ECO result T11.
 | lclk to dclk at crossing flops | within 100 ps (85 ps inside the lane) | lane 67.9 ps at its nominal pin offset; flat at SS 62.5 ps in the lanes and 53.1 ps at the top | L13, T10 |
 | Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass (`full_jtx_lane_eco`); top setup met at every port, output hold in shift missed at the APB outputs on T11 as above | L15, T11 |
 | Channels between lanes | at most 12 um | 10.77 to 10.82 um (own script, routed top) | T10 |
-| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.63% (4.42 mV); top 0.50% on VDD and 0.49% on VSS (3.48 mV), each lane loaded with its own run's 6.18 mW | L15, T10 |
+| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.63% (4.42 mV); top 0.50% on VDD and 0.49% on VSS (3.48 mV) on T10 and 1.20% (8.41 mV) on T11, each lane loaded with its own run's 6.18 mW; the cause of T11's higher figure has not been read | L15, T10, T11 |
 | Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload`) | `full_jtx_lane_eco`, `eco_top_bench` |
 | Latency, memory read to serializer pins | at most 22 lclk cycles, lanes within 1 | 17 to 20 lclk cycles, no spread between lanes | same runs |
-| Coverage | 90% of lines and branches | top 99.54% and 99.45%, lane 100% and 99.54% | `cov_deodar_jtx_freeze`, `full_jtx_lane_eco` |
-| Mutants caught | 85% of all drawn, 70% in control logic | top 28 of 30 and 17 of 20; lane 93.3% and 95.0% | `mut_top`, `full_jtx_lane_eco` |
-| DRC and LVS | no error class beyond a stock block's | lane 0 markers outside the stock classes, LVS by trace passes; top T11 LVS by trace fails only the wells item, which counts only the top's own tap master (own check: 0 n-wells without a tap); T10's short came from a via cell of the lane's merged over the top's, now fixed in the merge; the top's DRC on T11 had not finished at this landing | L15, T10, T11 |
+| Coverage | 90% of lines and branches | top 99.54% and 99.45% on the patched RTL, lane 100% and 99.54% | `full_deodar_jtx_eco`, `full_jtx_lane_eco` |
+| Mutants caught | 85% of all drawn, 70% in control logic | top 93.3% and 85.0% on the patched RTL; lane 93.3% and 95.0% | `full_deodar_jtx_eco`, `full_jtx_lane_eco` |
+| DRC and LVS | no error class beyond a stock block's | lane 0 markers outside the stock classes, LVS by trace passes; top T11 LVS by trace fails only the wells item, which counts only the top's own tap master (own check: 0 n-wells without a tap); T10's short came from a via cell of the lane's merged over the top's, now fixed in the merge; top T11 DRC has 18,963 markers of classes that stock blocks lack (16,253 V1.M2.EN.2, 2,270 M3.S.6, 430 M2.S.6, 4 M4.S.2), on the nets its ECO session rerouted | L15, T10, T11 |
 
 ## Status
 
@@ -84,7 +84,9 @@ Open:
   yet run), the minimum area on the nets that the ECO session rerouted (the top's ECO must be
   routed by the flow's own stages, as the lane's is), shift output hold at the APB outputs
   (-199.4 ps at SS) and at trigger (-9.3 ps at FF), and the [frozen] placement of 30 resized
-  cells. Its DRC and mutant checks and its record had not finished when this landed.
+  cells. Its DRC markers outside the stock classes (18,963) lie on the rerouted nets. Its full
+  run (`build/signoff/full_deodar_jtx_eco`) ends in SIGNOFF FAIL with 23 checks passed, the
+  lane's sign-off counted by its levels check, and its record written.
 - The sign-off's wells item counts as taps only the tap master that the top places
   (TAPCELL_ASAP7_75t_R), not the lanes' TAPCELL_ASAP7_75t_L, so it reports the lanes' 1,696
   n-wells. This is a fault of the command and stands as a `tool:` row; `make well-taps` stands in
