@@ -30,19 +30,19 @@ marked, from its ECO result T11.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 19,975 at MASK_DEPTH 24 (synthesis, before scan); 21,481 placed and routed | L4, L15 |
-| Cells at the top | estimate 18,000 | 20,173 own cells placed and routed, clock tree and repair included | T10 |
-| Cells in all | estimate 194,000 | 192,021 (8 x 21,481 + 20,173) | L15, T10 |
+| Cells at the top | estimate 18,000 | 20,686 own cells placed and routed, clock tree, repair and ECO included | T11 |
+| Cells in all | estimate 194,000 | 192,534 (8 x 21,481 + 20,686) | L15, T11 |
 | Lane outline | 1:2 at 56% utilization | 58.59 x 117.18 um, core sized for the routed area | L13 |
 | Top outline | about 3:1 | 550.80 x 185.49 um (2.97:1), derived from the lane's abstract | T10 |
 | Lane utilization | 56% | 56.61% routed (sign-off) | L15 |
 | Setup, SS with 5% OCV | WNS >= 0 | lane +24.7 ps (`full_jtx_lane_eco`); top +52.7 ps on T10 (`full_deodar_jtx`) and on T11 (`retime_deodar_jtx_eco`), lane views; flat +52.7 ps on T10 | L15, T10, T11 |
 | Hold at SS, TT and FF | WNS >= 0 | lane +23.3, +12.4 and +3.1 ps in func, +4.5 ps at FF in shift (`full_jtx_lane_eco`); top T10 in func -9.3 ps at FF on 21 sample-memory write-data pins, and in shift -254.8 ps at the ser_data ports and -58.2 ps at sysref (`full_deodar_jtx`); top T11 +3.2 ps at FF in func, and in shift -199.4 ps at the APB outputs and -9.3 ps at trigger (`retime_deodar_jtx_eco`) | L15, T10, T11 |
-| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 1.61%, top 5.25% (own script, routed databases) | L13, T10 |
-| SLVT cells | at most 25% | lane 17.88%, top 0%, block 16.00% (own script, routed databases) | L13, T10 |
-| Skew | 80 ps per domain, 100 ps through the hierarchy | lane's own clock checks pass (`full_jtx_lane_eco`); flat at SS on T10: lanes up to 42.7 ps (lclk) and 23.1 ps (dclk); top lclk 38.1 ps, dclk 107.9 ps (one flop, u_lane_bus/cfg_req[7]); through the hierarchy lclk 69.4 ps, dclk 107.9 ps | L15, T10 |
-| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | flat at SS on T10: lclk 551.3 ps (590.2 ps with the late derate), dclk 604.1 ps (648.7 ps), txclk 99.5 to 100.6 ps from the lane edge | L13, T10 |
-| dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | T10: 88.9 to 102.5 ps, every lane under 105 ps (flat at SS); T11 takes lclk earlier at the lane pins (113.1 to 120.2 ps in sta on T10's extraction) | T10, T11 |
-| lclk to dclk at crossing flops | within 100 ps (85 ps inside the lane) | lane 67.9 ps at its nominal pin offset; flat at SS 62.5 ps in the lanes and 53.1 ps at the top | L13, T10 |
+| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 1.65%, top 5.18% (own script, L15 and T11) | L15, T11 |
+| SLVT cells | at most 25% | lane 17.88%, top 0.06%, block 15.96% (own script, L15 and T11) | L15, T11 |
+| Skew | 80 ps per domain, 100 ps through the hierarchy | lane's own clock checks pass (`full_jtx_lane_eco`); flat at SS on T11 with L15: top lclk 37.5 ps and dclk 57.4 ps, dclk through the hierarchy 71.0 ps; lane lclk reads 447 to 466 ps because the flat script counts each lane's txclk registers, reached through its tclk pin, as lclk sinks (see `signoff/pending`) | L15, T11 |
+| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | flat at SS on T11 with L15: lclk 559.0 ps (598.2 ps with the late derate), dclk 633.3 ps, txclk about 99 ps from the lane edge | L15, T11 |
+| dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | 113.3 to 119.8 ps (flat at SS on T11 with L15); T10 had 88.9 to 102.5 ps | T10, T11 |
+| lclk to dclk at crossing flops | within 100 ps (85 ps inside the lane) | lane 67.9 ps at its nominal pin offset; flat at SS on T11 68.4 to 76.2 ps in the lanes and 52.6 ps at the top | L13, T11 |
 | Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass (`full_jtx_lane_eco`); top setup met at every port, output hold in shift missed at the APB outputs on T11 as above | L15, T11 |
 | Channels between lanes | at most 12 um | 10.77 to 10.82 um (own script, routed top) | T10 |
 | Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.63% (4.42 mV); top 0.50% on VDD and 0.49% on VSS (3.48 mV) on T10 and 1.20% (8.41 mV) on T11, each lane loaded with its own run's 6.18 mW; the cause of T11's higher figure has not been read | L15, T10, T11 |
@@ -91,8 +91,9 @@ Open:
   (TAPCELL_ASAP7_75t_R), not the lanes' TAPCELL_ASAP7_75t_L, so it reports the lanes' 1,696
   n-wells. This is a fault of the command and stands as a `tool:` row; `make well-taps` stands in
   and finds no n-well without a tap in T11's GDS.
-- Flat timing, the pin offsets and the hold report have not been judged on T11 with the lane of
-  L15; their last figures are T10's, in `signoff/pending`.
+- Flat timing on T11 with L15 meets the pin offsets, insertion, dclk skew and crossing pairs at
+  SS, but misses shift hold and counts the lanes' txclk registers as lclk sinks; the hold report
+  (`make hold-share`) has not run on T11.
 - Two of the top's scan chains end on crossbar data registers without reset, so scan_out[35:34]
   is unknown in func mode after reset. scan_out is read only in shift, and the reset simulation
   reports this without failing.
