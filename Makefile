@@ -11,16 +11,6 @@ PYTHON      ?= python3
 
 include flow/jtx_lane.mk
 include flow/deodar_jtx.mk
-include flow/eco.mk
-include flow/eco_rtl.mk
-
-# The project's checks read the ECO results of both levels and their
-# sign-off runs
-CHECKS_LANE_RESULTS ?= $(JTX_LANE_ECO_RESULTS)
-CHECKS_TOP_RESULTS  ?= $(DEODAR_JTX_ECO_RESULTS)
-CHECKS_LANE_SIGNOFF ?= $(abspath build/signoff/full_jtx_lane_eco)
-CHECKS_TOP_SIGNOFF  ?= $(abspath build/signoff/full_deodar_jtx_eco)
-CHECKS_LANE_VIEWS   ?= $(abspath build/flow/lane_abstract_eco)
 include scripts/checks.mk
 
 CI_WORK     := $(ROOT)/build/ci_work
@@ -31,7 +21,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF      := signoff run -j $(SIGNOFF_JOBS)
 
 
-.PHONY: signoff signoff-lane signoff-top reset-sim-netlist reset-sim-netlist-selftest scan-shift-final \
+.PHONY: signoff signoff-lane signoff-lane-run signoff-top reset-sim-netlist reset-sim-netlist-selftest scan-shift-final \
         well-taps well-taps-selftest \
         coverage coverage-top coverage-lane
 .PHONY: all ci lock function function-lane function-top model-test model-cases \
@@ -243,31 +233,26 @@ scan-shift: scan-shift-lane scan-shift-top
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Each level is routed, then mended by its ECO stage on the routed database
-# (flow/eco.mk), and the ECO result is what sign-off judges, under its own
-# configuration with a [frozen] table. The ECO reads the parasitics of a
-# sign-off run on the routed database, so that run comes first. The top's
-# ECO adds the RTL patches of eco/, and the top's ECO and its patched
-# netlist use the views of the lane's ECO result.
-LANE_FINAL_RESULTS ?= $(JTX_LANE_ECO_RESULTS)
-TOP_FINAL_RESULTS  ?= $(DEODAR_JTX_ECO_RESULTS)
+# Each level is built by its own flow to GDS and judged under its own
+# configuration, which names the final database. The top is built on the
+# views of the routed lane, so it starts once the lane is routed, and the
+# lane's sign-off runs beside the top's flow.
+LANE_FINAL_RESULTS ?= $(JTX_LANE_RESULTS)
+TOP_FINAL_RESULTS  ?= $(TOP_RESULTS)
 FINAL_WORK         ?= $(ROOT)/build/final_checks
-LANE_ECO_VIEWS     := LANE_RESULTS=$(JTX_LANE_ECO_RESULTS) LANE_ABSTRACT_DIR=$(ROOT)/build/flow/lane_abstract_eco
+
+signoff-lane-run:
+	$(SIGNOFF) signoff/jtx_lane.toml --out $(SIGNOFF_OUT)/full_jtx_lane
 
 signoff-lane:
 	$(MAKE) --no-print-directory jtx_lane-final
-	$(SIGNOFF) signoff/jtx_lane.toml --only parasitics --out $(SIGNOFF_OUT)/parasitics_jtx_lane
-	$(MAKE) --no-print-directory jtx_lane-eco
-	$(SIGNOFF) signoff/jtx_lane_eco.toml --out $(SIGNOFF_OUT)/full_jtx_lane_eco
+	$(MAKE) --no-print-directory signoff-lane-run
 
 signoff-top:
+	$(MAKE) --no-print-directory jtx_lane-final
 	$(MAKE) --no-print-directory jtx_lane-abstract
 	$(MAKE) --no-print-directory deodar_jtx-finish
-	$(SIGNOFF) signoff/deodar_jtx.toml --only parasitics --out $(SIGNOFF_OUT)/parasitics_deodar_jtx
-	$(MAKE) --no-print-directory $(LANE_ECO_VIEWS) jtx_lane-abstract
-	$(MAKE) --no-print-directory $(LANE_ECO_VIEWS) deodar_jtx-eco-synth
-	$(MAKE) --no-print-directory $(LANE_ECO_VIEWS) deodar_jtx-eco
-	$(SIGNOFF) signoff/deodar_jtx_eco.toml --out $(SIGNOFF_OUT)/full_deodar_jtx_eco
+	$(SIGNOFF) signoff/deodar_jtx.toml --out $(SIGNOFF_OUT)/full_deodar_jtx
 
 # Four-state reset simulation on the final netlists: the lane netlist under
 # the top RTL, then the top netlist with the lane netlist in all eight places
@@ -323,17 +308,24 @@ well-taps-selftest:
 	@echo "well-taps-selftest: the lane without taps in one band failed as expected"
 
 # Both levels from a clean checkout to GDS, the command on each, then the
-# project's own scripts. Every step runs; the target fails at the end if any
+# project's own scripts. The lane is routed first; its sign-off then runs
+# beside the top's flow. Every step runs; the target fails at the end if any
 # step did. signoff's verdict stands in each run's report.json.
-SIGNOFF_STEPS := signoff-lane signoff-top checks checks-selftest reset-sim-netlist \
-                 reset-sim-netlist-selftest scan-shift-final well-taps well-taps-selftest
+SIGNOFF_STEPS := checks checks-selftest reset-sim-netlist reset-sim-netlist-selftest \
+                 scan-shift-final well-taps well-taps-selftest
 
 signoff:
-	@failed=""; \
+	@start=$$(date +%s); failed=""; \
+	$(MAKE) --no-print-directory jtx_lane-final || failed="$$failed jtx_lane-final"; \
+	$(MAKE) --no-print-directory signoff-lane-run > $(ROOT)/build/signoff_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
+	wait $$lane || failed="$$failed signoff-lane-run"; \
+	cat $(ROOT)/build/signoff_lane.log; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	grep -h "^SIGNOFF" $(SIGNOFF_OUT)/full_jtx_lane_eco/*.log $(SIGNOFF_OUT)/full_deodar_jtx_eco/*.log 2>/dev/null | tail -n 2; \
+	grep -h "^SIGNOFF" $(SIGNOFF_OUT)/full_jtx_lane/*.log $(SIGNOFF_OUT)/full_deodar_jtx/*.log 2>/dev/null | tail -n 2; \
+	echo "signoff: wall time $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step ran"
 

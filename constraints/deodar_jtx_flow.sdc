@@ -38,3 +38,14 @@ set_input_delay  {*}$shift_outside -max 3000.0 $scan_inputs
 set_input_delay  {*}$shift_outside -min 0.0    $scan_inputs
 set_output_delay {*}$shift_outside -max 3000.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift_outside -min 0.0    [get_ports {scan_out[*]}]
+
+# Functional ports in shift
+# Sign-off's shift mode times the functional ports on tclk too, with the
+# shift budget, so the flow repairs their hold there. Without this SYSREF
+# and trigger needed delay cells by ECO (run T11).
+set shift_inputs  [get_ports {sysref trigger psel penable pwrite paddr[*] pwdata[*] pstrb[*] pprot[*]}]
+set shift_outputs [get_ports {dclk_phase pready pslverr prdata[*] irq}]
+set_input_delay  {*}$shift_outside -max 3000.0 -add_delay $shift_inputs
+set_input_delay  {*}$shift_outside -min 0.0    -add_delay $shift_inputs
+set_output_delay {*}$shift_outside -max 3000.0 -add_delay $shift_outputs
+set_output_delay {*}$shift_outside -min 0.0    -add_delay $shift_outputs

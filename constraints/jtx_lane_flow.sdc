@@ -27,6 +27,10 @@ source [file join $constraints_dir jtx_lane_func.sdc]
 set txclk_select [get_cells u_txclk_mux/u_mux]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   create_clock -name tclk -period 10000.0 -waveform {0 5000.0} -add [get_ports {tclk lclk dclk}]
+  # Pin arrivals as in the shift constraints, at the slow figures
+  set_clock_latency -source -clock tclk $lclk_pin_latency [get_ports {tclk lclk}]
+  set_clock_latency -source -clock tclk -early [expr {$dclk_pin_latency - $dclk_window}] [get_ports dclk]
+  set_clock_latency -source -clock tclk -late  [expr {$dclk_pin_latency + $dclk_window}] [get_ports dclk]
   unset_disable_timing -from B1 -to Y $txclk_select
 } else {
   create_clock -name tclk -period 10000.0 -waveform {0 5000.0} [get_ports tclk]
@@ -52,3 +56,9 @@ set_input_delay  {*}$shift_outside -max 3000.0 $scan_inputs
 set_input_delay  {*}$shift_outside -min 0.0    $scan_inputs
 set_output_delay {*}$shift_outside -max 3000.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift_outside -min 0.0    [get_ports {scan_out[*]}]
+
+# ser_data is timed in shift as well, on tclk as sign-off's shift mode times
+# it, so that the flow repairs its output hold there. Without this run L15
+# needed RVT output stages by ECO for -0.5 ps at FF.
+set_output_delay {*}$shift_outside -max 3000.0 -add_delay [get_ports {ser_data[*]}]
+set_output_delay {*}$shift_outside -min 0.0    -add_delay [get_ports {ser_data[*]}]

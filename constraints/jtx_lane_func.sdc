@@ -21,6 +21,16 @@ if {[info exists ::SIGNOFF_ROLE]} {
 set lclk_pin_latency [dict get {slow 300 typical 210 fast 150} $corner_role]
 set dclk_pin_latency [dict get {slow 420 typical 294 fast 210} $corner_role]
 
+# Offset window
+# The top holds the dclk-to-lclk offset at every lane's pins to 120 +/- 15 ps
+# at the slow corner, and lanes differ in where in the window they sit. The
+# dclk pin takes its arrival 15 ps early and late, so that paths between lclk
+# and dclk are timed at both ends of the window. The same window is kept at the
+# faster corners, since against one fixed arrival flat timing of run T11
+# missed hold at FF inside the lanes by up to 4.7 ps. Within one clock the
+# spread cancels by reconvergence.
+set dclk_window 15.0
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -31,7 +41,8 @@ set dclk_pin_latency [dict get {slow 420 typical 294 fast 210} $corner_role]
 create_clock -name lclk -period 895.1 -waveform {0 447.55} [get_ports lclk]
 create_clock -name dclk -period 1790.2 -waveform {0 895.1} [get_ports dclk]
 set_clock_latency -source $lclk_pin_latency [get_clocks lclk]
-set_clock_latency -source $dclk_pin_latency [get_clocks dclk]
+set_clock_latency -source -early [expr {$dclk_pin_latency - $dclk_window}] [get_clocks dclk]
+set_clock_latency -source -late  [expr {$dclk_pin_latency + $dclk_window}] [get_clocks dclk]
 
 # txclk
 # Serializer clock, from the lane edge, asynchronous to lclk and dclk.

@@ -15,19 +15,23 @@ if {[info exists ::SIGNOFF_ROLE]} {
 }
 
 # Test clock arrival at the lane pins (ps)
-# The top muxes tclk into its lclk and dclk roots, so it reaches the lane's
-# lclk and dclk pins through the functional trees, and its tclk pin about as
-# early as lclk. One source latency serves all three pins, so the dclk pins'
-# later arrival (about 120 ps) is left to the lockup latch where a chain
-# passes from one tree to another.
-set tclk_pin_latency [dict get {slow 300 typical 210 fast 150} $corner_role]
+# The top muxes tclk into its lclk and dclk roots, so the test clock reaches
+# the lane's lclk and dclk pins through the functional trees, dclk about
+# 120 ps after lclk at the slow corner. The lane's tclk pin hangs on the
+# lclk pin's net, so it sees the lclk pin's arrival. The dclk pin takes the
+# functional mode's window of 15 ps either side.
+set lclk_pin_latency [dict get {slow 300 typical 210 fast 150} $corner_role]
+set dclk_pin_latency [dict get {slow 420 typical 294 fast 210} $corner_role]
+set dclk_window 15.0
 
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
 create_clock -name tclk -period 10000.0 -waveform {0 5000.0} [get_ports {tclk lclk dclk}]
-set_clock_latency -source $tclk_pin_latency [get_clocks tclk]
+set_clock_latency -source -clock tclk $lclk_pin_latency [get_ports {tclk lclk}]
+set_clock_latency -source -clock tclk -early [expr {$dclk_pin_latency - $dclk_window}] [get_ports dclk]
+set_clock_latency -source -clock tclk -late  [expr {$dclk_pin_latency + $dclk_window}] [get_ports dclk]
 
 set_clock_uncertainty -setup 300.0 [get_clocks tclk]
 set_clock_uncertainty -hold  8.0   [get_clocks tclk]

@@ -416,11 +416,14 @@ for dclk after the divider and one for pclk. Each lane has one for its txclk and
 ``tclk`` as a port. The divider stays on the lclk root ahead of its multiplexer and is not
 balanced with the tree.
 
-The top drives each lane's ``tclk`` pin from the net of that lane's ``lclk`` pin, after the lclk
-root multiplexer, so that in shift the lane receives tclk at one latency on its ``tclk``,
-``lclk`` and ``dclk`` pins, as its shift constraints assume. In function the lane's multiplexer
-selects txclk and the pin is unused. This connection is made by the ECO of the routed top and
-its RTL patch in ``eco/``, since the RTL was frozen with the lanes' ``tclk`` pins on the port.
+The top drives each lane's ``tclk`` pin from its lclk root, after the lclk root multiplexer, and
+the clock tree puts the pin on the same net as that lane's ``lclk`` pin. In shift the lane
+therefore receives tclk on its ``tclk`` and ``lclk`` pins at one latency, and on its ``dclk`` pin
+about 120 ps later through the dclk tree, as its shift constraints state. In function the lane's
+multiplexer selects txclk and the pin is unused, so lclk stops there. This connection was changed
+after the RTL freeze: with the pins on the ``tclk`` port, the test clock reached each lane's
+txclk registers about 350 ps ahead of its lclk and dclk registers at SS, and shift hold failed at
+the ``ser_data`` ports by 254.8 ps (run T10).
 
 8.2 Insertion and offset budgets
 --------------------------------
@@ -444,8 +447,12 @@ lclk to dclk at every crossing flop pair           100
 =================================================  ============
 
 The lane's constraints give its clock ports the pin arrivals as source latencies for each corner,
-scaled from the slow figures by 0.70 at the typical corner and 0.50 at the fast corner. The top
-balances its own flops to the lanes' arrival.
+scaled from the slow figures by 0.70 at the typical corner and 0.50 at the fast corner. The
+``dclk`` pin's arrival is given as a window of 15 ps either side, early and late, so that the
+lane's paths between lclk and dclk are timed and repaired across the whole offset window that the
+top holds. Within one clock the window cancels by clock reconvergence. In shift the same arrivals
+stand for tclk at the ``lclk`` and ``tclk`` pins and at the ``dclk`` pin. The top balances its own
+flops to the lanes' arrival.
 
 8.3 Crossing taps
 -----------------

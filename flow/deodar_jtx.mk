@@ -42,11 +42,17 @@ LANE_ABSTRACT      = $(LANE_ABSTRACT_DIR)/jtx_lane.lef \
                      $(LANE_ABSTRACT_DIR)/jtx_lane_fast.lib \
                      $(LANE_ABSTRACT_DIR)/jtx_lane_typical.lib
 
-# $(1) view, $(2) corners loaded, $(3) log name. The lane's settings name no
-# typical corner, so its libraries are given here for the typical view.
+LANE_SHIFT_SDC    ?= $(DEODAR_ROOT)/constraints/jtx_lane_shift.sdc
+LANE_SHIFT_VIEWS   = $(LANE_ABSTRACT_DIR)/jtx_lane_shift_slow.lib \
+                     $(LANE_ABSTRACT_DIR)/jtx_lane_shift_fast.lib \
+                     $(LANE_ABSTRACT_DIR)/jtx_lane_shift_typical.lib
+
+# $(1) view, $(2) corners loaded, $(3) log name, $(4) mode and $(5) its SDC.
+# The lane's settings name no typical corner, so its libraries are given
+# here for the typical view.
 lane_abstract_view = \
 	ABSTRACT_VIEW=$(1) ABSTRACT_ODB=$(LANE_PLACED_ODB) ABSTRACT_SPEF=$(LANE_VIEW_SPEF) \
-	ABSTRACT_CLOCKS=$(LANE_VIEW_CLOCKS) ABSTRACT_SDC=$(LANE_VIEW_SDC) ABSTRACT_OUTPUT=$@ \
+	ABSTRACT_CLOCKS=$(LANE_VIEW_CLOCKS) ABSTRACT_MODE=$(4) ABSTRACT_SDC=$(5) ABSTRACT_OUTPUT=$@ \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(LANE_CONFIG) PROJECT_ROOT=$(DEODAR_ROOT) WORK_HOME=$(LANE_ABSTRACT_DIR)/work \
 	  NUM_CORES=$(TOP_NUM_CORES) CORNERS="$(2)" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
@@ -54,14 +60,20 @@ lane_abstract_view = \
 
 $(LANE_ABSTRACT_DIR)/jtx_lane.lef: $(LANE_PLACED_ODB) $(DEODAR_ROOT)/flow/deodar_jtx/lane_abstract.tcl
 	mkdir -p $(LANE_ABSTRACT_DIR)
-	$(call lane_abstract_view,lef,slow fast,lef)
+	$(call lane_abstract_view,lef,slow fast,lef,,)
 
 $(LANE_ABSTRACT_DIR)/jtx_lane_%.lib: $(LANE_PLACED_ODB) $(LANE_VIEW_SPEF) $(LANE_VIEW_SDC) $(DEODAR_ROOT)/flow/deodar_jtx/lane_abstract.tcl
 	mkdir -p $(LANE_ABSTRACT_DIR)
-	$(call lane_abstract_view,lib,$*,$*)
+	$(call lane_abstract_view,lib,$*,$*,func,$(LANE_VIEW_SDC))
 
-.PHONY: jtx_lane-abstract
+# Shift views, for the hand-off
+$(LANE_ABSTRACT_DIR)/jtx_lane_shift_%.lib: $(LANE_PLACED_ODB) $(LANE_VIEW_SPEF) $(LANE_SHIFT_SDC) $(DEODAR_ROOT)/flow/deodar_jtx/lane_abstract.tcl
+	mkdir -p $(LANE_ABSTRACT_DIR)
+	$(call lane_abstract_view,lib,$*,shift_$*,shift,$(LANE_SHIFT_SDC))
+
+.PHONY: jtx_lane-abstract jtx_lane-shift-views
 jtx_lane-abstract: $(LANE_ABSTRACT)
+jtx_lane-shift-views: $(LANE_SHIFT_VIEWS)
 
 # ------------------------------------------------------------------------------
 # Top level
@@ -137,6 +149,8 @@ deodar_jtx-route: $(LANE_ABSTRACT)
 	$(top_flow) route
 
 deodar_jtx-finish: $(LANE_ABSTRACT) $(LANE_MERGE_GDS)
+	$(top_flow) $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc
+	$(call wire_end_patches,$(TOP_RESULTS),$(TOP_WORK)/logs/asap7/deodar_jtx/base)
 	$(top_flow) finish
 
 # GDS of the routed top merged again, after a change of the lane's GDS
@@ -164,9 +178,9 @@ deodar_jtx-picture:
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(DEODAR_ROOT)/flow/deodar_jtx/place_picture.py \
 	  $(TOP_WORK)/deodar_jtx_place.txt $(TOP_PICTURE)
 
-# Picture of the routed top after its ECO, from the flow's final report,
-# scaled for the README
-ROUTED_PICTURE_REPORTS ?= $(DEODAR_ROOT)/build/eco_work/reports/asap7/deodar_jtx/eco
+# Picture of the routed top, from the flow's final report, scaled for the
+# README
+ROUTED_PICTURE_REPORTS ?= $(TOP_WORK)/reports/asap7/deodar_jtx/base
 
 .PHONY: deodar_jtx-routed-picture
 deodar_jtx-routed-picture:

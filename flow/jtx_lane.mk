@@ -49,8 +49,24 @@ jtx_lane-cts:
 jtx_lane-route:
 	$(JTX_LANE_ORFS) route
 
+# The routed and filled database gets patches at the wire ends that the GDS
+# writer would shorten (flow/common/wire_ends.py) before the final report and
+# the GDS, once for each new 6_1_fill.odb.
 jtx_lane-final:
+	$(JTX_LANE_ORFS) $(JTX_LANE_RESULTS)/6_1_fill.odb $(JTX_LANE_RESULTS)/6_1_fill.sdc
+	$(call wire_end_patches,$(JTX_LANE_RESULTS),$(JTX_LANE_LOGS))
 	$(JTX_LANE_ORFS) finish
+
+# $(1) results, $(2) logs
+define wire_end_patches
+	@if [ ! -e $(1)/wire_ends.done ] || [ $(1)/6_1_fill.odb -nt $(1)/wire_ends.done ]; then \
+	  WIRE_ENDS_INPUT=$(1)/6_1_fill.odb WIRE_ENDS_OUTPUT=$(1)/6_1_fill.odb \
+	    openroad -python -no_splash $(JTX_LANE_ROOT)/flow/common/wire_ends.py > $(2)/wire_ends.log 2>&1 || \
+	    { cat $(2)/wire_ends.log; echo "wire ends: failed, see $(2)/wire_ends.log"; exit 1; }; \
+	  tail -n 1 $(2)/wire_ends.log; \
+	  touch $(1)/wire_ends.done; \
+	fi
+endef
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -100,6 +100,8 @@ export PRE_IO_PLACEMENT_TCL     =  $(TOP_FLOW_DIR)/io_placement.tcl
 export PLACE_PINS_ARGS          =  -min_distance 4 -min_distance_in_tracks
 export PLACE_DENSITY            =  0.55
 export POST_RESIZE_TCL          =  $(TOP_FLOW_DIR)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL     =  $(PROJECT_ROOT)/flow/common/port_buffers_bare.tcl
+export PORT_BUFFER_CELL         =  BUFx4_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL    =  $(PROJECT_ROOT)/flow/common/global_connect.tcl
 export TNS_END_PERCENT          =  100
 export SKIP_REPORT_METRICS      =  1
@@ -140,15 +142,32 @@ export TOP_CTS_TRIM_CELLS       =  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASA
                                    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export TOP_CTS_TAP_CELL         =  BUFx4_ASAP7_75t_R
 export TOP_CTS_LCLK_ARRIVAL     =  300
-export TOP_CTS_DCLK_OFFSET      =  120
+export TOP_CTS_PORT_BUFFER      =  BUFx12f_ASAP7_75t_R
+export TOP_CTS_SINK_DISTANCE    =  60
+
+# The offset is balanced 20 ps above the specification's 120 ps. Run T10 was
+# balanced for 120 ps, forecast 112.9 ps after its trial route, and read
+# 86.6 to 99.9 ps in sign-off's extraction: the lclk arms to the far lanes
+# came later on the routed wires than on the trial route. 140 ps lands
+# within 120 +/- 15 ps for a loss of 5 to 35 ps.
+export TOP_CTS_DCLK_OFFSET      =  140
 
 # Port budgets follow the built tree, so the SDC is read again after the tree
 # and timing is repaired there. The flow has dropped SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING   =  1
 export POST_CTS_TCL             =  $(TOP_FLOW_DIR)/cts_post.tcl
 export JTX_FLOW_SDC             =  $(SDC_FILE)
-export HOLD_SLACK_MARGIN        =  10
 export SETUP_SLACK_MARGIN       =  0
+
+# Hold and slew margins for the distance between the flow's parasitics and
+# sign-off's extraction. In run T10 the lanes' input words read up to 5.5 ps
+# worse in flat timing than through the lane's view, and 21 macro write
+# data pins missed hold at FF by up to 9.3 ps in sign-off (run T10). Crossbar
+# outputs over the capacitance limit and slew misses at SS appeared only on
+# sign-off's extraction (run T11).
+export HOLD_SLACK_MARGIN        =  16
+export SLEW_MARGIN              =  15
+export CAP_MARGIN               =  10
 
 # ------------------------------------------------------------------------------
 # Routing

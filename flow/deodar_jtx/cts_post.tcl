@@ -10,8 +10,12 @@ foreach inst $::held_cells {
   $inst setPlacementStatus PLACED
 }
 
-# Branch delays, then the crossing taps on the balanced tree
+# Registers far from their leaf, branch delays, the pclk root, then the
+# crossing taps on the balanced tree
+source $top_cts_dir/cts_sinks.tcl
+detailed_placement
 source $top_cts_dir/cts_balance.tcl
+source $top_cts_dir/cts_pclk.tcl
 source $top_cts_dir/cts_crossing_taps.tcl
 detailed_placement
 

@@ -90,7 +90,18 @@ foreach inst $divider_cells {
     incr isolation_index
   }
 }
-set ::root_nets [list [[[$block findBTerm lclk] getNet] getName] \
+# Port buffer
+# The lclk port would meet the root mux and the divider with no buffer. One
+# strong buffer under the pin drives both, and delays every lclk and dclk
+# sink alike.
+set port_net [[$block findBTerm lclk] getNet]
+lassign [$lclk_mux getLocation] mux_x mux_y
+insert_buffer -buffer_cell $::env(TOP_CTS_PORT_BUFFER) -net [get_nets [$port_net getName]] \
+  -location [list [microns $mux_x] [expr {[microns $mux_y] + $row_height}]] \
+  -buffer_name lclk_port_buffer -net_name lclk_port_buffer_net
+lappend ::root_cells [$block findInst lclk_port_buffer]
+
+set ::root_nets [list [$port_net getName] lclk_port_buffer_net \
                       [[[$lclk_mux findITerm Y] getNet] getName] \
                       [[[$dclk_mux findITerm Y] getNet] getName]]
 
@@ -247,15 +258,20 @@ foreach clock {lclk dclk} {
   set ::gate_x [microns $mux_x]
   set gate_y [expr {[microns $mux_y] - ($clock eq "lclk" ? 1 : 2) * $row_height}]
 
-  # Sinks of the root by kind
+  # Sinks of the root by kind. The lanes' tclk pins hang on the lclk root
+  # too; each joins its lane's lclk pin below, so that in shift the test
+  # clock reaches both pins of a lane at one latency.
   set lane_pins {}
+  set lane_tclk_pins {}
   set free_pins {}
   set gate_pins {}
   set memory_pins {}
   foreach load [$root_net getITerms] {
     if {[$load isOutputSignal]} { continue }
     set master [[$load getInst] getMaster]
-    if {[$master getName] eq "jtx_lane"} {
+    if {[$master getName] eq "jtx_lane" && [[$load getMTerm] getName] eq "tclk"} {
+      lappend lane_tclk_pins $load
+    } elseif {[$master getName] eq "jtx_lane"} {
       lappend lane_pins $load
     } elseif {[$master getName] eq "fakeram_256x64"} {
       lappend memory_pins $load
@@ -273,6 +289,11 @@ foreach clock {lclk dclk} {
   lappend ::trunk_nets [$lane_net getName]
   set lane_net [riser ${clock}_lane $lane_net $lane_x $gate_y [center_x $lane_pins] $lane_y]
   trunk ${clock}_lane $lane_net [by_x $lane_pins] 1 $::env(TOP_CTS_LANE_DRIVER) $lane_y $lane_y
+  foreach tclk_pin $lane_tclk_pins {
+    set lane_net [[[$tclk_pin getInst] findITerm $clock] getNet]
+    $tclk_pin disconnect
+    $tclk_pin connect $lane_net
+  }
 
   # Free and gate branches, built by the tree builder
   branch_gate $root_net $free_pins ${clock}_free_branch [next_gate_x] $gate_y
@@ -291,8 +312,8 @@ foreach clock {lclk dclk} {
     lappend branches memory ${clock}_memory_branch
   }
   dict set ::clock_branches $clock $branches
-  utl::info FLW 945 [format "%s split: %d lane pins, %d clock gates, %d memories, %d other sinks" \
-    $clock [llength $lane_pins] [llength $gate_pins] [llength $memory_pins] [llength $free_pins]]
+  utl::info FLW 945 [format "%s split: %d lane pins, %d lane tclk pins, %d clock gates, %d memories, %d other sinks" \
+    $clock [llength $lane_pins] [llength $lane_tclk_pins] [llength $gate_pins] [llength $memory_pins] [llength $free_pins]]
 }
 
 # The moved roots and new cells are legalized before the tree is built, and

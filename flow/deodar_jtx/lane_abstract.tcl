@@ -25,18 +25,23 @@ if {$view == "lib"} {
   # write_timing_model folds the clock port's driving cell into every arc, so
   # the SDC is read with set_driving_cell switched off.
   #
-  # The view is written from the lane's functional SDC with both test controls
-  # free, and tclk on its own port. The flow SDC adds tclk on the lclk and dclk
-  # ports too, and the view then relates dclk outputs such as in_ready to the
-  # lclk pin, so that the top would time dclk paths in one lclk cycle. At the
-  # top, tclk reaches those pins through the top's own clock muxes.
+  # One view a mode. The functional view holds test_mode and scan_en at 0,
+  # so that ser_data is related to txclk alone and the tclk pin has no arc;
+  # the top times both of its modes with it. The shift view holds them at 1
+  # and times every pin on tclk, as the lane's shift constraints do.
+  set view_mode func
+  if {[info exists ::env(ABSTRACT_MODE)] && $::env(ABSTRACT_MODE) ne ""} {
+    set view_mode $::env(ABSTRACT_MODE)
+  }
+  if {$view_mode ni {func shift}} {
+    error "lane_abstract: ABSTRACT_MODE must be func or shift, not '$view_mode'"
+  }
+  set ::SIGNOFF_ROLE $view_corner
   rename set_driving_cell set_driving_cell_ignored
   proc set_driving_cell {args} {}
-  set flow_both_modes 1
   read_sdc $::env(ABSTRACT_SDC)
   rename set_driving_cell {}
   rename set_driving_cell_ignored set_driving_cell
-  create_clock -name tclk -period 10000.0 -waveform {0 5000.0} [get_ports tclk]
 
   # Routed lane: extracted wires. A lane with a clock tree (routed, or at
   # the tree for an early top) puts its tree in every arc. Placed lane (CI):
@@ -59,7 +64,12 @@ if {$view == "lib"} {
 
   # Source latency belongs to the top's tree, not to the view
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name jtx_lane_$view_corner -cell_name jtx_lane $output
+  if {$view_mode eq "func"} {
+    set library_name jtx_lane_$view_corner
+  } else {
+    set library_name jtx_lane_${view_mode}_$view_corner
+  }
+  write_timing_model -library_name $library_name -cell_name jtx_lane $output
   exit
 }
 

@@ -62,12 +62,18 @@ export ABC_CLOCK_PERIOD_IN_PS  = 895.1
 export LANE_UTILIZATION_PCT  = 56
 export LANE_REPAIR_GROWTH    = 1.11
 export LANE_CORE_MARGIN      = 1.08
+export LANE_DIE_WIDTH        = 58.59
+export LANE_DIE_HEIGHT       = 117.18
 
 export SCAN_SWAP_TCL         = $(COMMON_FLOW)/scan_swap.tcl
 export SCAN_STITCH_TCL       = $(COMMON_FLOW)/scan_stitch.tcl
 export PRE_FLOORPLAN_TCL     = $(LANE_FLOW)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL    = $(LANE_FLOW)/floorplan.tcl
 export PDN_TCL               = $(LANE_FLOW)/pdn.tcl
+
+# The lane's taps are of the top's own flavour, so that a well check on the
+# merged top knows one tap master at both levels.
+export TAP_CELL_NAME         = TAPCELL_ASAP7_75t_R
 export LANE_CURRENT_DENSITY  = 3.0
 export LANE_BAND_DROP_MV     = 4.0
 
@@ -91,6 +97,8 @@ export GPL_KEEP_OVERFLOW     = 0
 # repaired logic. The margin in ps is half of the skew limit of a domain.
 export POST_RESIZE_TCL         = $(LANE_FLOW)/place_repair.tcl
 export LANE_PLACE_SETUP_MARGIN = 40
+export PRE_DETAIL_PLACE_TCL    = $(COMMON_FLOW)/port_buffers_bare.tcl
+export PORT_BUFFER_CELL        = BUFx4_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL   = $(COMMON_FLOW)/global_connect.tcl
 export PLACE_DENSITY           ?= 0.65
 
@@ -108,8 +116,17 @@ export SKIP_REPORT_METRICS     = 1
 # Port budgets follow the built tree, so the SDC is read again after CTS and
 # timing is repaired there (flow/common/post_cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# Hold and slew margins cover the distance between the flow's parasitics
+# and sign-off's extraction. Run L13 left hold at +10 ps by the flow's
+# figures and +3.0 ps at sign-off, and flat timing reads hold inside a lane
+# 4 to 6 ps worse than the lane's own view, so the flow repairs hold to
+# 16 ps. One net at 0.3253 ns of slew at SS by sign-off (limit 0.32) had
+# passed the flow's repair, which therefore keeps 15% of slew in reserve.
+export HOLD_SLACK_MARGIN      = 16
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 10
 
 # The stock tree put lclk at 604.6 ps at the slowest flop (limit 595). The
 # entry clock gates are sized up and the tree uses SLVT buffers; afterwards

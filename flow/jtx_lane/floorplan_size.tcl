@@ -26,18 +26,20 @@ set growth $::env(LANE_REPAIR_GROWTH)
 set core_area [expr {$cell_area * $growth / $utilization}]
 
 # Die outline, 1:2
-# The width is a multiple of 0.27 um, so that the height (twice the width)
-# is a whole number of row pairs and the width a whole number of sites.
+# The outline is fixed at its figure from RTL freeze (58.59 x 117.18 um, run
+# L11), which the derivation above gave for a mask-table depth of 24. It is
+# no longer derived again from each netlist, so that the top's floorplan and
+# the lane's abstract stay put; the derived figure is only reported.
 set margin $::env(LANE_CORE_MARGIN)
+set die_width  $::env(LANE_DIE_WIDTH)
+set die_height $::env(LANE_DIE_HEIGHT)
 set step 0.27
-set core_width [expr {sqrt($core_area / 2.0)}]
-set die_width [expr {ceil(($core_width + 2 * $margin) / $step) * $step}]
-set die_height [expr {2 * $die_width}]
+set derived_width [expr {ceil((sqrt($core_area / 2.0) + 2 * $margin) / $step) * $step}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
-utl::info FLW 901 [format "Lane cell area %.1f um2, core target %.1f um2, die %.3f x %.3f um" \
-  $cell_area $core_area $die_width $die_height]
+utl::info FLW 901 [format "Lane cell area %.1f um2, core target %.1f um2 (die width %.2f um derived), die %.3f x %.3f um" \
+  $cell_area $core_area $derived_width $die_width $die_height]

@@ -322,10 +322,13 @@ module deodar_jtx (
   // Lanes
   // --------------------------------------------------------------------------
 
+  // Each lane's tclk pin takes lclk_root, which carries tclk in test mode, so
+  // that the test clock reaches it with the latency of the lane's lclk pin. In
+  // function the lane's txclk mux selects txclk and leaves this pin unused.
   jtx_lane u_lane0 (
     .lclk         (lclk_root),
     .dclk         (dclk_root),
-    .tclk         (tclk),
+    .tclk         (lclk_root),
     .lrst_n       (lane_lrst_n),
     .drst_n       (lane_drst_n),
     .test_mode    (test_mode),
@@ -353,7 +356,7 @@ module deodar_jtx (
   jtx_lane u_lane1 (
     .lclk         (lclk_root),
     .dclk         (dclk_root),
-    .tclk         (tclk),
+    .tclk         (lclk_root),
     .lrst_n       (lane_lrst_n),
     .drst_n       (lane_drst_n),
     .test_mode    (test_mode),
@@ -381,7 +384,7 @@ module deodar_jtx (
   jtx_lane u_lane2 (
     .lclk         (lclk_root),
     .dclk         (dclk_root),
-    .tclk         (tclk),
+    .tclk         (lclk_root),
     .lrst_n       (lane_lrst_n),
     .drst_n       (lane_drst_n),
     .test_mode    (test_mode),
@@ -409,7 +412,7 @@ module deodar_jtx (
   jtx_lane u_lane3 (
     .lclk         (lclk_root),
     .dclk         (dclk_root),
-    .tclk         (tclk),
+    .tclk         (lclk_root),
     .lrst_n       (lane_lrst_n),
     .drst_n       (lane_drst_n),
     .test_mode    (test_mode),
@@ -437,7 +440,7 @@ module deodar_jtx (
   jtx_lane u_lane4 (
     .lclk         (lclk_root),
     .dclk         (dclk_root),
-    .tclk         (tclk),
+    .tclk         (lclk_root),
     .lrst_n       (lane_lrst_n),
     .drst_n       (lane_drst_n),
     .test_mode    (test_mode),
@@ -465,7 +468,7 @@ module deodar_jtx (
   jtx_lane u_lane5 (
     .lclk         (lclk_root),
     .dclk         (dclk_root),
-    .tclk         (tclk),
+    .tclk         (lclk_root),
     .lrst_n       (lane_lrst_n),
     .drst_n       (lane_drst_n),
     .test_mode    (test_mode),
@@ -493,7 +496,7 @@ module deodar_jtx (
   jtx_lane u_lane6 (
     .lclk         (lclk_root),
     .dclk         (dclk_root),
-    .tclk         (tclk),
+    .tclk         (lclk_root),
     .lrst_n       (lane_lrst_n),
     .drst_n       (lane_drst_n),
     .test_mode    (test_mode),
@@ -521,7 +524,7 @@ module deodar_jtx (
   jtx_lane u_lane7 (
     .lclk         (lclk_root),
     .dclk         (dclk_root),
-    .tclk         (tclk),
+    .tclk         (lclk_root),
     .lrst_n       (lane_lrst_n),
     .drst_n       (lane_drst_n),
     .test_mode    (test_mode),

@@ -1,129 +1,0 @@
-# ============================================================================
-# jtx_lane_eco.toml
-# Sign-off configuration of the lane ECO
-# ============================================================================
-
-include = "signoff/jtx_lane.limits.toml"
-name    = "jtx_lane-eco"
-design  = "designs/jtx_lane.json"
-
-# dclk is the top's divide-by-2 of lclk, so the two ports keep a fixed phase
-# and every path between them is timed.
-related_clocks = [["dclk", "lclk"]]
-
-# The ECO changes no logic, so the netlist is the frozen lane's synthesis
-[files]
-synth = "build/flow/jtx_lane/results/asap7/jtx_lane/base/1_2_yosys.v"
-odb   = "build/eco_work/results/asap7/jtx_lane/eco/6_final.odb"
-gds   = "build/eco_work/results/asap7/jtx_lane/eco/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen database
-# ----------------------------------------------------------------------------
-
-# The ECO on the routed lane buffers in_valid and scan_out[2:0] at their pins
-# and adds slew buffers, places only its new cells, and routes every net
-# again, so the wires are not held.
-[frozen]
-start = "build/flow/jtx_lane/results/asap7/jtx_lane/base/6_final.odb"
-keep  = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/jtx_lane_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/jtx_lane_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
-
-# ----------------------------------------------------------------------------
-# Port budgets
-# ----------------------------------------------------------------------------
-
-# The lane's share of each top-level path, as the lane SDC derives it. The
-# locked limits give the top's pins; these follow the top's floorplan.
-[[timing.port]]
-name     = ["in_data*", "in_valid", "cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "align_dclk", "trigger_dclk", "drst_n"]
-modes    = ["func"]
-input_ns = [0.0, 1.074]
-
-[[timing.port]]
-name      = ["in_ready", "cfg_ack", "cfg_rdata*"]
-modes     = ["func"]
-output_ns = [0.0, 1.253]
-
-[[timing.port]]
-name     = ["align_lclk", "trigger_lclk", "lrst_n"]
-modes    = ["func"]
-input_ns = [0.0, 0.448]
-
-[[timing.port]]
-name      = ["ser_data*"]
-modes     = ["func"]
-output_ns = [0.0, 0.315]
-against   = "pin"
-
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.44755]
-output_ns = [0.0, 0.44755]
-
-[[timing.port]]
-name      = ["*"]
-modes     = ["shift"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-# Lockup latches where a chain passes from one clock tree to another
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "scan lockup latches (DLLx1), inserted by the stitch script where a chain changes clock tree"
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["txrst_n"]
-reason = "asynchronous serializer reset at the pin; it enters u_phase_fifo.u_reset_sync on txclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["lclk_reset_n"]
-reason = "the lane's registered lclk reset also restarts the read side of the phase FIFO, through u_phase_fifo.u_reset_sync on txclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_phase_fifo.write_gray", "u_phase_fifo.write_pointer[3]"]
-reason = "Gray-coded write pointer from lclk into u_phase_fifo.u_pointer_sync on txclk; synthesis merges its top bit with the binary pointer's"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_phase_fifo.g_entry*"]
-reason = "phase FIFO words, written on lclk and read on txclk only once the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_phase_fifo.read_reset", "u_phase_fifo.read_error", "u_phase_fifo.read_running"]
-reason = "read side state from txclk into u_regs.u_tx_status_sync on dclk"
