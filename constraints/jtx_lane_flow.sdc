@@ -27,10 +27,11 @@ source [file join $constraints_dir jtx_lane_func.sdc]
 set txclk_select [get_cells u_txclk_mux/u_mux]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   create_clock -name tclk -period 10000.0 -waveform {0 5000.0} -add [get_ports {tclk lclk dclk}]
-  # Pin arrivals as in the shift constraints, at the slow figures
+  # Pin arrivals as in the shift constraints, at the slow figures: the dclk
+  # pin from 40 ps before to 30 ps after the lclk pin
   set_clock_latency -source -clock tclk $lclk_pin_latency [get_ports {tclk lclk}]
-  set_clock_latency -source -clock tclk -early [expr {$dclk_pin_latency - $dclk_window}] [get_ports dclk]
-  set_clock_latency -source -clock tclk -late  [expr {$dclk_pin_latency + $dclk_window}] [get_ports dclk]
+  set_clock_latency -source -clock tclk -early [expr {$lclk_pin_latency - 40.0}] [get_ports dclk]
+  set_clock_latency -source -clock tclk -late  [expr {$lclk_pin_latency + 30.0}] [get_ports dclk]
   unset_disable_timing -from B1 -to Y $txclk_select
 } else {
   create_clock -name tclk -period 10000.0 -waveform {0 5000.0} [get_ports tclk]

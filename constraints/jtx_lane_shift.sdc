@@ -16,13 +16,18 @@ if {[info exists ::SIGNOFF_ROLE]} {
 
 # Test clock arrival at the lane pins (ps)
 # The top muxes tclk into its lclk and dclk roots, so the test clock reaches
-# the lane's lclk and dclk pins through the functional trees, dclk about
-# 120 ps after lclk at the slow corner. The lane's tclk pin hangs on the
-# lclk pin's net, so it sees the lclk pin's arrival. The dclk pin takes the
-# functional mode's window of 15 ps either side.
+# the lane's lclk and dclk pins through the functional trees. The lane's tclk
+# pin hangs on the lclk pin's net and sees the same arrival. tclk enters the
+# dclk root at the dclk multiplexer, behind the divider, so the dclk pin is
+# not 120 ps late as in function: it differs from the lclk pin only by the
+# difference of the two trees below their multiplexers. The top balances
+# dclk 140 ps after lclk, with 120 ps of it in the divider path at the slow
+# corner, and run T10's extraction left the trees 20 to 33 ps shorter than
+# planned. The dclk pin therefore takes the lclk arrival from 40 ps early to
+# 30 ps late, at every corner.
 set lclk_pin_latency [dict get {slow 300 typical 210 fast 150} $corner_role]
-set dclk_pin_latency [dict get {slow 420 typical 294 fast 210} $corner_role]
-set dclk_window 15.0
+set dclk_early_offset -40.0
+set dclk_late_offset   30.0
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -30,8 +35,8 @@ set dclk_window 15.0
 
 create_clock -name tclk -period 10000.0 -waveform {0 5000.0} [get_ports {tclk lclk dclk}]
 set_clock_latency -source -clock tclk $lclk_pin_latency [get_ports {tclk lclk}]
-set_clock_latency -source -clock tclk -early [expr {$dclk_pin_latency - $dclk_window}] [get_ports dclk]
-set_clock_latency -source -clock tclk -late  [expr {$dclk_pin_latency + $dclk_window}] [get_ports dclk]
+set_clock_latency -source -clock tclk -early [expr {$lclk_pin_latency + $dclk_early_offset}] [get_ports dclk]
+set_clock_latency -source -clock tclk -late  [expr {$lclk_pin_latency + $dclk_late_offset}] [get_ports dclk]
 
 set_clock_uncertainty -setup 300.0 [get_clocks tclk]
 set_clock_uncertainty -hold  8.0   [get_clocks tclk]

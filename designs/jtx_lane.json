@@ -34,7 +34,7 @@
     },
     {
       "port": "tclk",
-      "period_ns": null,
+      "period_ns": 0.8951,
       "target_ns": 10.0
     }
   ],

@@ -194,11 +194,136 @@ r+1, so unknown values reached every lane's lclk registers through the crossing 
 count so that the lanes keep their phase to dclk. The covering runs are the four-state reset
 simulation on the netlists and the bench run ``reset_link``.
 
-A second change was made as an ECO on the routed top, and has not been reviewed either. The top
-drove each lane's ``tclk`` pin from its ``tclk`` port, while the lanes' ``lclk`` and ``dclk`` pins
-received the test clock through the functional trees, about 350 ps later at SS. The lane's shift
-constraints take the three pins at one latency, so shift hold failed by up to 406 ps inside every
-lane and by 254.8 ps at the ``ser_data`` ports. Each lane's ``tclk`` pin now takes the lclk root
-after its test multiplexer, which carries tclk in test mode, so the change is a patch in ``eco/``
-applied to a copy of the frozen RTL. The covering runs are the scan shift simulation on the final
-netlists and flat timing in shift mode.
+A second change was made after the RTL freeze and reviewed in the same way as the plan. Each
+lane's ``tclk`` pin now takes the lclk root after its test multiplexer instead of the top's
+``tclk`` port, and the top's clock tree hangs the pin on the net of that lane's ``lclk`` pin
+(specification, section 8.1). With the pins on the port, the test clock reached the lanes' txclk
+registers at 189 to 306 ps at SS and their lclk and dclk registers at 591 to 612 ps, and shift
+hold failed by up to 406 ps inside the lanes and by 254.8 ps at the ``ser_data`` ports (run T10).
+The lane's constraints changed with it. Its ``dclk`` pin takes a window of 15 ps either side in
+function, and in shift its ``tclk`` and ``lclk`` pins take the lclk pin's arrival and its ``dclk``
+pin a window around it (specification, section 8.2, as amended after finding C1).
+
+No database of the changed design existed when it was reviewed. Figures marked as estimates come
+from sta on small netlists of kit cells at SS or FF without derates (the root cells, and a model
+lane with its txclk multiplexer, three scan flops, two lockup latches and the views written from
+it), not from a run of the design. The findings and the cases worked without one are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case or case worked
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - C1
+     - Shift. tclk enters the dclk root at the dclk multiplexer's test input, behind the divider,
+       its inverter and ``u_dclk_buf``. That path is part of the functional offset at the lane
+       pins (113.3 to 119.8 ps on T11) and takes about 117 ps at SS and 60 ps at FF (estimate).
+       In shift each lane's ``dclk`` pin therefore sees tclk within about 20 ps of its ``lclk``
+       pin (estimate), while the lane's shift constraints put it 105 to 135 ps later. A dclk
+       crossing register then launches into the D pin of its lclk capture register, whose hold
+       check the kit's scan flop keeps with ``scan_en`` at 1, about 100 ps earlier than the
+       lane's flow and sign-off assume, so the lane passes hold that flat timing in shift will
+       miss.
+     - serious
+     - In shift the ``dclk`` pin takes the ``lclk`` pin's arrival from 40 ps early to 30 ps late,
+       which covers the top's balance target (140 ps less the divider path) and the trees 20 to
+       33 ps shorter that T10's extraction showed (``constraints/jtx_lane_shift.sdc`` and the
+       shift clock of ``constraints/jtx_lane_flow.sdc``). Sections 8.1 and 8.2 state that the
+       shift offset is the functional one less the divider path.
+     - flat timing in shift at SS and FF, the lane's sign-off in shift
+   * - C2
+     - Shift at the top, which times both modes with the lane's functional view. That view is now
+       written with ``test_mode``, ``scan_en`` and ``tclk`` at 0, so ``ser_data`` and a chain
+       that ends on a txclk register are related to the ``txclk`` pin alone, and the top's shift
+       constraints hold txclk0 to txclk7 at 0. No path reaches ``ser_data0`` to ``ser_data7``, nor
+       the ``scan_out`` bit of such a chain. On the model lane sta finds no path to either port
+       and lists both as unconstrained, where a view written as in the frozen flow gave 159.3 ps
+       of hold slack at both. The top's sign-off can no longer fail the hold that T10 missed by
+       254.8 ps at ``ser_data5[14]``.
+     - serious
+     - Open. The sign-off configuration takes one lane view for each corner, for both modes, so
+       the shift view cannot time the top's shift mode. The functional view stays, so that no
+       lclk path reaches ``ser_data`` and the top needs no false path there, and the lane's
+       shift paths to the top's ports are timed by flat timing in shift, which links the lane
+       netlists. The open item stands in the sign-off's pending list.
+     - flat timing in shift at SS, TT and FF
+   * - C3
+     - The lane's shift views for the hand-off. Their constraints define one clock on the
+       ``tclk``, ``lclk`` and ``dclk`` pins, and the timing model then relates every arc to all
+       three pins with one value and gives the three pins one clock-tree range. On the model
+       lane ``ser_data`` has rising-edge arcs from ``lclk``, ``dclk`` and ``tclk`` alike, so a
+       user of the view also launches it from the dclk pin, which the lane never does.
+     - minor
+     - The session that writes a shift view defines one clock on each pin, each with its pin's
+       arrival (``flow/deodar_jtx/lane_abstract.tcl``). On the model every arc then names its
+       own pin.
+     - no run yet. The hand-off's view check must compare each output's related pins.
+   * - C4
+     - Function, flat. A constant 0 on B2 of the lane's AO22 multiplexer disables its B1 to Y
+       arc in sta, so no lclk path reaches a txclk register or ``ser_data``. ``all_registers``
+       still lists every txclk register among the lclk registers, although the timer puts txclk
+       alone on its clock pin. Flat timing takes their txclk arrivals into each lane's lclk skew
+       and reads 447 to 466 ps (T11 with L15), a miss in every lane.
+     - serious
+     - A register counts for a clock only where the timer propagates that clock to its clock
+       pin (``scripts/flat_timing.tcl``).
+     - flat timing in func at SS
+   * - C5
+     - Function. The lane's ``tclk`` pin now carries lclk at 1.117 GHz, while
+       ``constraints/jtx_lane_func.sdc`` holds it at 0 as a stopped test clock. Timing changes
+       little, because ``test_mode`` already disables the arc. The level of lclk moves the
+       txclk root's rising edge by 1.0 ps at SS and its falling edge by 4.6 ps (estimate), which
+       the constant hides. The pin's net toggles in every lane, about 0.55 uW for each fF at
+       0.7 V, and an activity estimate from these constraints leaves it out.
+     - minor
+     - No fix. The constant moves the txclk root's edges by less than 5 ps against budgets of
+       315 ps at the ``ser_data`` pins and 350 ps of insertion, and the net costs microwatts.
+       The comment in ``constraints/jtx_lane_func.sdc`` says that the pin carries lclk and why
+       it is held.
+     - the lane's sign-off in func
+   * - C6
+     - Shift. A lane's ``tclk`` and ``lclk`` pins share one drive net, so its txclk registers
+       receive tclk at the lclk pin's arrival plus the lane's own txclk tree. Chains stay within
+       a level, because ``scan_in`` and ``scan_out`` bits 4N to 4N + 3 serve lane N alone, and
+       every change of tree inside a lane keeps its lockup latch, which holds the bit for half a
+       tclk period whatever the offset.
+     - none
+     - No fix is needed.
+     - ``make scan-shift-final``, which passed on T11 with the same connection, and flat timing
+       in shift
+   * - C7
+     - ``test_mode`` changing while lclk and txclk run. Between the arrival of ``test_mode`` at
+       the top's lclk multiplexer and at a lane's, the lane's txclk root can pass lclk pulses
+       where it passed the stopped tclk before, so the txclk registers, the read side of the
+       phase FIFO and its reset synchronizer can take extra or short edges.
+     - none
+     - No fix. Both modes hold ``test_mode`` static (specification, section 2.1), a
+       multiplexer that switches between running clocks can make a short pulse with either
+       connection, and the return to function needs all three resets anyway, since every scan
+       flop holds shifted data. The resets restart the phase FIFO at its start level
+       (interface, section 9.6).
+     - no run. It is a rule for the tester.
+   * - C8
+     - Simulation. The bench and the four-state reset simulation hold ``test_mode`` and ``tclk``
+       at 0, so the lanes' ``tclk`` pins carry lclk and the multiplexers pass txclk with no
+       unknown. The scan shift simulation drives tclk alone, so the pins carry tclk as before.
+       In test mode the lclk root is tclk, so no simulation tells the new connection from the
+       old, and a mutant that puts the pins back on the ``tclk`` port survives all of them.
+     - minor
+     - The connection is covered by timing and by the flow. The top's clock-tree step stops
+       unless it finds one ``tclk`` pin for each lane on the lclk root and moves it
+       (``flow/deodar_jtx/cts_prepare.tcl``), and flat timing in shift times the lanes' txclk
+       registers from the ``tclk`` pins.
+     - flat timing in shift, the top's clock-tree run
+   * - C9
+     - Clock tree of the top. ``cts_prepare.tcl`` takes the lanes' ``tclk`` pins from the lclk
+       root's loads and moves each onto the net of its lane's ``lclk`` pin once the lane trunk
+       is built, so the branch balance that follows measures the lane pins with that load.
+     - none
+     - No fix is needed.
+     - the top's clock-tree run, flat timing in func

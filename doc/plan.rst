@@ -419,7 +419,7 @@ balanced with the tree.
 The top drives each lane's ``tclk`` pin from its lclk root, after the lclk root multiplexer, and
 the clock tree puts the pin on the same net as that lane's ``lclk`` pin. In shift the lane
 therefore receives tclk on its ``tclk`` and ``lclk`` pins at one latency, and on its ``dclk`` pin
-about 120 ps later through the dclk tree, as its shift constraints state. In function the lane's
+within the window that its shift constraints state (section 8.2). In function the lane's
 multiplexer selects txclk and the pin is unused, so lclk stops there. This connection was changed
 after the RTL freeze: with the pins on the ``tclk`` port, the test clock reached each lane's
 txclk registers about 350 ps ahead of its lclk and dclk registers at SS, and shift hold failed at
@@ -450,9 +450,12 @@ The lane's constraints give its clock ports the pin arrivals as source latencies
 scaled from the slow figures by 0.70 at the typical corner and 0.50 at the fast corner. The
 ``dclk`` pin's arrival is given as a window of 15 ps either side, early and late, so that the
 lane's paths between lclk and dclk are timed and repaired across the whole offset window that the
-top holds. Within one clock the window cancels by clock reconvergence. In shift the same arrivals
-stand for tclk at the ``lclk`` and ``tclk`` pins and at the ``dclk`` pin. The top balances its own
-flops to the lanes' arrival.
+top holds. Within one clock the window cancels by clock reconvergence. In shift tclk enters the
+dclk root at the dclk multiplexer, behind the divider, so the functional offset less the divider
+path remains: about 20 ps at SS for the top's balance target of 140 ps. The lane's shift
+constraints give tclk the lclk arrival at the ``lclk`` and ``tclk`` pins, and at the ``dclk`` pin
+a window from 40 ps before to 30 ps after it. The top balances its own flops to the lanes'
+arrival.
 
 8.3 Crossing taps
 -----------------

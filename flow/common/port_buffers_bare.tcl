@@ -70,7 +70,6 @@ foreach bterm [$block getBTerms] {
   set y [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
   lappend added $port
 }
 

@@ -289,6 +289,10 @@ foreach clock {lclk dclk} {
   lappend ::trunk_nets [$lane_net getName]
   set lane_net [riser ${clock}_lane $lane_net $lane_x $gate_y [center_x $lane_pins] $lane_y]
   trunk ${clock}_lane $lane_net [by_x $lane_pins] 1 $::env(TOP_CTS_LANE_DRIVER) $lane_y $lane_y
+  set lane_count [llength [lsort -unique [lmap pin $lane_pins {$pin getInst}]]]
+  if {$clock eq "lclk" && [llength $lane_tclk_pins] != $lane_count} {
+    error "cts_prepare: [llength $lane_tclk_pins] lane tclk pins on the lclk root, expected one for each of $lane_count lanes"
+  }
   foreach tclk_pin $lane_tclk_pins {
     set lane_net [[[$tclk_pin getInst] findITerm $clock] getNet]
     $tclk_pin disconnect

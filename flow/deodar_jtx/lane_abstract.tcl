@@ -43,6 +43,15 @@ if {$view == "lib"} {
   rename set_driving_cell {}
   rename set_driving_cell_ignored set_driving_cell
 
+  # The shift constraints put one clock on three pins, which would relate
+  # every arc to all three. The view gives each pin a test clock of its own,
+  # with the same arrivals.
+  if {$view_mode eq "shift"} {
+    foreach {name pin} {tclk tclk tclk_lclk_pin lclk tclk_dclk_pin dclk} {
+      create_clock -name $name -period 10000.0 -waveform {0 5000.0} [get_ports $pin]
+    }
+  }
+
   # Routed lane: extracted wires. A lane with a clock tree (routed, or at
   # the tree for an early top) puts its tree in every arc. Placed lane (CI):
   # estimated wires and ideal clocks.
