@@ -11,6 +11,7 @@ PYTHON      ?= python3
 
 include flow/jtx_lane.mk
 include flow/deodar_jtx.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 CI_WORK     := $(ROOT)/build/ci_work
@@ -21,7 +22,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF      := signoff run -j $(SIGNOFF_JOBS)
 
 
-.PHONY: signoff signoff-lane signoff-lane-run signoff-top reset-sim-netlist reset-sim-netlist-selftest scan-shift-final \
+.PHONY: signoff signoff-lane signoff-lane-run signoff-top signoff-top-run reset-sim-netlist reset-sim-netlist-selftest scan-shift-final \
         well-taps well-taps-selftest \
         coverage coverage-top coverage-lane
 .PHONY: all ci lock function function-lane function-top model-test model-cases \
@@ -248,11 +249,14 @@ signoff-lane:
 	$(MAKE) --no-print-directory jtx_lane-final
 	$(MAKE) --no-print-directory signoff-lane-run
 
+signoff-top-run:
+	$(SIGNOFF) signoff/deodar_jtx.toml --out $(SIGNOFF_OUT)/full_deodar_jtx
+
 signoff-top:
 	$(MAKE) --no-print-directory jtx_lane-final
 	$(MAKE) --no-print-directory jtx_lane-abstract
 	$(MAKE) --no-print-directory deodar_jtx-finish
-	$(SIGNOFF) signoff/deodar_jtx.toml --out $(SIGNOFF_OUT)/full_deodar_jtx
+	$(MAKE) --no-print-directory signoff-top-run
 
 # Four-state reset simulation on the final netlists: the lane netlist under
 # the top RTL, then the top netlist with the lane netlist in all eight places
@@ -308,20 +312,38 @@ well-taps-selftest:
 	@echo "well-taps-selftest: the lane without taps in one band failed as expected"
 
 # Both levels from a clean checkout to GDS, the command on each, then the
-# project's own scripts. The lane is routed first; its sign-off then runs
-# beside the top's flow. Every step runs; the target fails at the end if any
+# project's own scripts. The lane is taken through its clock tree first. The
+# top is then placed on the views of the lane at its tree while the lane
+# routes, the lane's sign-off runs while the top builds its tree and routes
+# on the routed lane's views, and the top's sign-off follows. Thread counts
+# are fixed, so that a run repeats: 8 for the lane's flow and the top's
+# tree and routing, 4 for the top's placement beside the lane, and 4 for
+# each sign-off run. Every step runs; the target fails at the end if any
 # step did. signoff's verdict stands in each run's report.json.
 SIGNOFF_STEPS := checks checks-selftest reset-sim-netlist reset-sim-netlist-selftest \
                  scan-shift-final well-taps well-taps-selftest
+SIGNOFF_LOGS  := $(ROOT)/build/signoff_logs
 
 signoff:
-	@start=$$(date +%s); failed=""; \
-	$(MAKE) --no-print-directory jtx_lane-final || failed="$$failed jtx_lane-final"; \
-	$(MAKE) --no-print-directory signoff-lane-run > $(ROOT)/build/signoff_lane.log 2>&1 & lane=$$!; \
-	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
+	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); failed=""; \
+	step() { echo "signoff: $$1 at $$(( $$(date +%s) - start )) s"; }; \
+	step "lane to its clock tree"; \
+	$(MAKE) --no-print-directory JTX_LANE_CORES=8 jtx_lane-cts || failed="$$failed jtx_lane-cts"; \
+	step "top placement beside the lane's routing"; \
+	$(MAKE) --no-print-directory TOP_NUM_CORES=4 deodar_jtx-place-early > $(SIGNOFF_LOGS)/top_place.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory JTX_LANE_CORES=8 jtx_lane-final || failed="$$failed jtx_lane-final"; \
+	step "lane sign-off beside the top's tree and routing"; \
+	$(MAKE) --no-print-directory signoff-lane-run > $(SIGNOFF_LOGS)/signoff_lane.log 2>&1 & lane=$$!; \
+	wait $$top || failed="$$failed deodar_jtx-place-early"; \
+	tail -n 5 $(SIGNOFF_LOGS)/top_place.log; \
+	$(MAKE) --no-print-directory TOP_NUM_CORES=8 jtx_lane-abstract deodar_jtx-finish-staged || \
+	  failed="$$failed deodar_jtx-finish-staged"; \
+	step "top sign-off"; \
+	$(MAKE) --no-print-directory signoff-top-run || failed="$$failed signoff-top-run"; \
 	wait $$lane || failed="$$failed signoff-lane-run"; \
-	cat $(ROOT)/build/signoff_lane.log; \
+	tail -n 3 $(SIGNOFF_LOGS)/signoff_lane.log; \
 	for step in $(SIGNOFF_STEPS); do \
+	  step "$$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	grep -h "^SIGNOFF" $(SIGNOFF_OUT)/full_jtx_lane/*.log $(SIGNOFF_OUT)/full_deodar_jtx/*.log 2>/dev/null | tail -n 2; \

@@ -153,6 +153,38 @@ deodar_jtx-finish: $(LANE_ABSTRACT) $(LANE_MERGE_GDS)
 	$(call wire_end_patches,$(TOP_RESULTS),$(TOP_WORK)/logs/asap7/deodar_jtx/base)
 	$(top_flow) finish
 
+# Placement on the lane at its clock tree
+# The top's placement needs the lane's outline, pins and timing arcs, which
+# the lane has once its tree is built, so it runs while the lane routes. The
+# routed lane's abstract must then match the one placed on, and the top's
+# clock tree and every later stage take the routed lane's views. Those
+# stages are named one by one, because the flow's own targets would take
+# the new Liberty files for a change of the netlist and start again from
+# synthesis. The clock tree onwards runs again whenever the placement or a
+# view of the routed lane is newer than the final GDS.
+LANE_CTS_VIEWS ?= $(DEODAR_ROOT)/build/flow/lane_abstract_cts
+
+.PHONY: deodar_jtx-place-early deodar_jtx-finish-staged
+deodar_jtx-place-early:
+	$(MAKE) --no-print-directory LANE_VIEW_STAGE=cts LANE_ABSTRACT_DIR=$(LANE_CTS_VIEWS) jtx_lane-abstract
+	$(MAKE) --no-print-directory LANE_VIEW_STAGE=cts LANE_ABSTRACT_DIR=$(LANE_CTS_VIEWS) TOP_WORK=$(TOP_WORK) \
+	  deodar_jtx-place
+
+deodar_jtx-finish-staged: $(LANE_ABSTRACT) $(LANE_MERGE_GDS)
+	@test -e $(TOP_RESULTS)/3_place.odb || { echo "deodar_jtx-finish-staged: no placement, run deodar_jtx-place-early"; exit 1; }
+	@diff -q <(grep -v "^#" $(LANE_CTS_VIEWS)/jtx_lane.lef) <(grep -v "^#" $(LANE_ABSTRACT_DIR)/jtx_lane.lef) || \
+	  { echo "deodar_jtx-finish-staged: the routed lane's abstract differs from the one placed on"; exit 1; }
+	@if [ ! -e $(TOP_RESULTS)/6_final.gds ] || [ -n "$$(find $(TOP_RESULTS)/3_place.odb $(LANE_ABSTRACT) $(LANE_MERGE_GDS) \
+	    -newer $(TOP_RESULTS)/6_final.gds)" ]; then \
+	  $(top_flow) do-4_1_cts do-4_cts do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    do-6_1_fill do-6_1_fill.sdc || exit 1; \
+	  rm -f $(TOP_RESULTS)/wire_ends.done; \
+	fi
+	$(call wire_end_patches,$(TOP_RESULTS),$(TOP_WORK)/logs/asap7/deodar_jtx/base)
+	@if [ ! -e $(TOP_RESULTS)/6_final.gds ] || [ $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/6_final.gds ]; then \
+	  $(top_flow) do-6_final.sdc do-6_report do-gds || exit 1; \
+	fi
+
 # GDS of the routed top merged again, after a change of the lane's GDS
 .PHONY: deodar_jtx-gds
 deodar_jtx-gds: $(LANE_MERGE_GDS)
