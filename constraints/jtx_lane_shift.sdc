@@ -33,13 +33,17 @@ set dclk_late_offset   30.0
 # Clock
 # ----------------------------------------------------------------------------
 
-create_clock -name tclk -period 10000.0 -waveform {0 5000.0} [get_ports {tclk lclk dclk}]
-set_clock_latency -source -clock tclk $lclk_pin_latency [get_ports {tclk lclk}]
-set_clock_latency -source -clock tclk -early [expr {$lclk_pin_latency + $dclk_early_offset}] [get_ports dclk]
-set_clock_latency -source -clock tclk -late  [expr {$lclk_pin_latency + $dclk_late_offset}] [get_ports dclk]
+# The test clock at the dclk pin is a clock of its own, tclk_dclk, with the
+# same waveform, so that it can take its own arrival window. Both are one
+# test clock, and every path between them is timed.
+create_clock -name tclk      -period 10000.0 -waveform {0 5000.0} [get_ports {tclk lclk}]
+create_clock -name tclk_dclk -period 10000.0 -waveform {0 5000.0} [get_ports dclk]
+set_clock_latency -source $lclk_pin_latency [get_clocks tclk]
+set_clock_latency -source -early [expr {$lclk_pin_latency + $dclk_early_offset}] [get_clocks tclk_dclk]
+set_clock_latency -source -late  [expr {$lclk_pin_latency + $dclk_late_offset}] [get_clocks tclk_dclk]
 
-set_clock_uncertainty -setup 300.0 [get_clocks tclk]
-set_clock_uncertainty -hold  8.0   [get_clocks tclk]
+set_clock_uncertainty -setup 300.0 [get_clocks {tclk tclk_dclk}]
+set_clock_uncertainty -hold  8.0   [get_clocks {tclk tclk_dclk}]
 
 # ----------------------------------------------------------------------------
 # Mode

@@ -7,13 +7,22 @@ include = "signoff/jtx_lane.limits.toml"
 design  = "designs/jtx_lane.json"
 
 # dclk is the top's divide-by-2 of lclk, so the two ports keep a fixed phase
-# and every path between them is timed.
-related_clocks = [["dclk", "lclk"]]
+# and every path between them is timed. In shift the test clock at the dclk
+# pin (tclk_dclk) is the top's tclk through its dclk tree.
+related_clocks = [["dclk", "lclk"], ["tclk", "tclk_dclk"]]
 
 [files]
 synth = "build/flow/jtx_lane/results/asap7/jtx_lane/base/1_2_yosys.v"
 odb   = "build/flow/jtx_lane/results/asap7/jtx_lane/base/6_final.odb"
 gds   = "build/flow/jtx_lane/results/asap7/jtx_lane/base/6_final.gds"
+
+# The test clock at the dclk pin, a clock of its own in the shift constraints
+# for its arrival window, with the test clock's limits
+[[timing.clock]]
+name = ["tclk_dclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
 
 # ----------------------------------------------------------------------------
 # Modes

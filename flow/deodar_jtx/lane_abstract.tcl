@@ -47,7 +47,7 @@ if {$view == "lib"} {
   # every arc to all three. The view gives each pin a test clock of its own,
   # with the same arrivals.
   if {$view_mode eq "shift"} {
-    foreach {name pin} {tclk tclk tclk_lclk_pin lclk tclk_dclk_pin dclk} {
+    foreach {name pin} {tclk tclk tclk_lclk_pin lclk tclk_dclk dclk} {
       create_clock -name $name -period 10000.0 -waveform {0 5000.0} [get_ports $pin]
     }
   }
