@@ -11,7 +11,6 @@ PYTHON      ?= python3
 
 include flow/jtx_lane.mk
 include flow/deodar_jtx.mk
-include flow/handoff.mk
 include scripts/checks.mk
 
 CI_WORK     := $(ROOT)/build/ci_work
