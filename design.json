@@ -78,7 +78,7 @@
     },
     {
       "port": "tclk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -119,7 +119,8 @@
       "+test=reset_apb",
       "+test=reset_tx",
       "+test=memory",
-      "+test=align_trigger"
+      "+test=align_trigger",
+      "+test=test_clock"
     ]
   },
   "spec": "doc/plan.rst",

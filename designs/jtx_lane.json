@@ -89,7 +89,8 @@
       "+test=reset_apb",
       "+test=reset_tx",
       "+test=memory",
-      "+test=align_trigger"
+      "+test=align_trigger",
+      "+test=test_clock"
     ]
   },
   "spec": "doc/plan.rst",

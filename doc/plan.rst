@@ -627,19 +627,20 @@ The self-checking top-level testbench is written from this specification and the
 document and checks the lanes where they stand, against the reference model. Its runs are
 listed below.
 
-===============  ====================================================================================
+===============  ==========================================================================================================================================
 Run              Checks
-===============  ====================================================================================
+===============  ==========================================================================================================================================
 workload         sustained playback on all lanes, words per 1,000 dclk cycles against 969.7, word latency and its spread between lanes, activity for power
 sync_modes       all four SH_MODE values on different lanes, CRC-12, FEC parity and command bits against the model, extended multiblocks, scrambler off on some lanes
 injectors        both injectors, mask staging, period, burst, count, triggered series, commits in use
 crossbar         crossbar permutations and control bits against the model
-reset_link       ``rst_n`` alone in mid-traffic, txclk phases moved in reset, access in the first pclk cycle after it
+reset_link       ``rst_n`` alone in mid-traffic, txclk phases moved in reset, access in the first pclk cycle after it, a lane write left waiting across a short link reset ends with PSLVERR and is not performed
 reset_apb        ``presetn`` alone, with and without an access under way, register read-back, errors, ``irq``
 reset_tx         ``txrst_n`` alone during playback, rows on both sides of the hold, access right after it
 memory           accesses to the playing and the idle rank, no lane enabled, every row against the model
 align_trigger    SYSREF on both dclk phases, trigger timed from ``dclk_phase`` after resets of several lengths
-===============  ====================================================================================
+test_clock       test mode with lclk and txclk stopped: every lane's ``ser_data`` moves only on tclk edges, and stays put while tclk stops and the functional clocks run
+===============  ==========================================================================================================================================
 
 The project's own scripts cover a scan shift simulation through every chain, a four-state reset
 simulation in Icarus on RTL and netlist in which no control output is unknown after reset, flat

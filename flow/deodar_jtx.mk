@@ -153,6 +153,11 @@ deodar_jtx-finish: $(LANE_ABSTRACT) $(LANE_MERGE_GDS)
 	$(call wire_end_patches,$(TOP_RESULTS),$(TOP_WORK)/logs/asap7/deodar_jtx/base)
 	$(top_flow) finish
 
+# One stage of the top's flow by name, with no dependency check, such as
+# make deodar_jtx-do-4_1_cts
+deodar_jtx-do-%:
+	$(top_flow) do-$*
+
 # Placement on the lane at its clock tree
 # The top's placement needs the lane's outline, pins and timing arcs, which
 # the lane has once its tree is built, so it runs while the lane routes. The

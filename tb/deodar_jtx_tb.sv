@@ -126,6 +126,8 @@ module deodar_jtx_tb;
   int     lclk_high_ps;
   int     lclk_low_ps;
   bit     clocks_ready;
+  bit     function_clocks_stopped;
+  bit     tclk_running;
   int     tx_phase_ps   [NUM_LANES];
   int     tx_stretch_ps [NUM_LANES];
   longint tx_rise_ps    [NUM_LANES];
@@ -145,6 +147,7 @@ module deodar_jtx_tb;
     pclk         = 1'b0;
     tclk         = 1'b0;
     clocks_ready = 1'b0;
+    tclk_running = 1'b0;
     lclk_cycle   = 0;
     period_ns    = 0.8951;
     phase_set    = 0;
@@ -159,10 +162,11 @@ module deodar_jtx_tb;
       tx_stretch_ps[lane] = 0;
       tx_rise_ps[lane]    = 0;
     end
-    clocks_ready = 1'b1;
+    function_clocks_stopped = 1'b0;
+    clocks_ready            = 1'b1;
     #(1000);
     forever begin
-      lclk = 1'b1;
+      lclk = !function_clocks_stopped;
       #(lclk_high_ps);
       lclk = 1'b0;
       #(lclk_low_ps);
@@ -183,6 +187,27 @@ module deodar_jtx_tb;
   always @(posedge lclk) begin
     lclk_cycle = lclk_cycle + 1;
   end
+
+  // Test clock, 100 MHz, only in the test-mode run
+  localparam int TCLK_PERIOD_PS = 10_000;
+  localparam int TCLK_CYCLES    = 132;
+
+  longint tclk_rise_ps;
+
+  initial begin
+    tclk_rise_ps = -1;
+    wait (clocks_ready);
+    forever begin
+      wait (tclk_running);
+      tclk = 1'b1;
+      #(TCLK_PERIOD_PS / 2);
+      tclk = 1'b0;
+      #(TCLK_PERIOD_PS / 2);
+    end
+  end
+
+  always @(posedge tclk)
+    tclk_rise_ps = $time;
 
   // ==========================================================================
   // dclk phase monitor
@@ -225,8 +250,13 @@ module deodar_jtx_tb;
   int          line_count [NUM_LANES+1];
   bit          capture_on;
 
+  bit          test_watch;
+  int          tclk_changes  [NUM_LANES];
+  int          other_changes [NUM_LANES];
+
   initial begin
     capture_on = 1'b0;
+    test_watch = 1'b0;
     /* verilator unroll_disable */
     for (int lane = 0; lane <= NUM_LANES; lane++)
       line_count[lane] = 0;
@@ -239,7 +269,7 @@ module deodar_jtx_tb;
       wait (clocks_ready);
       #(1000 + tx_phase_ps[lane]);
       forever begin
-        txclk[lane] = 1'b1;
+        txclk[lane] = !function_clocks_stopped;
         #(lclk_high_ps);
         txclk[lane] = 1'b0;
         #(lclk_low_ps + tx_stretch_ps[lane]);
@@ -249,6 +279,16 @@ module deodar_jtx_tb;
 
     always @(posedge txclk[lane])
       tx_rise_ps[lane] = $time;
+
+    // ser_data changes in test mode, at tclk edges and elsewhere
+    always @(ser_data[lane]) begin
+      if (test_watch) begin
+        if ($time == tclk_rise_ps)
+          tclk_changes[lane]++;
+        else
+          other_changes[lane]++;
+      end
+    end
 
     // The word launched at the rising edge is stable at the falling edge
     always @(negedge txclk[lane]) begin
@@ -2998,6 +3038,37 @@ module deodar_jtx_tb;
       void'(add_note(NOTE_BREAK_LINK, t0, now_ps(), 3));
     end
 
+    // Write waiting for the dclk half across a short link reset. The dclk
+    // reset ends before the pclk half drops the request, which must then not
+    // be performed.
+    begin
+      logic [31:0] waiting_data;
+      bit          waiting_error;
+      longint      t0;
+      fork
+        apb_transfer(1'b1, lane_addr(2, LANE_CMD), 32'h0005_A5A5, 4'hF, waiting_data, waiting_error);
+        begin
+          wait (penable === 1'b0);
+          wait (psel === 1'b1 && penable === 1'b1);
+          @(posedge pclk);
+          @(posedge lclk);
+          #(200);
+          rst_n = 1'b0;
+          t0    = now_ps();
+          repeat (8) @(posedge lclk);
+          release_rst_n(300);
+          lanes_to_reset_config(now_ps());
+        end
+      join
+      info($sformatf("short rst_n under a waiting lane write: %s", waiting_error ? "PSLVERR" : "OKAY"));
+      if (!waiting_error)
+        fail("lane write waiting across a short link reset ended without PSLVERR");
+      #(60_000);
+      apb_expect(REG_ID, ID_VALUE, '1);
+      apb_expect(lane_addr(2, LANE_CMD), 32'h0, 32'h7FFFF);
+      void'(add_note(NOTE_BREAK_LINK, t0, now_ps(), 4));
+    end
+
     wait_schedules(2);
     analyze_run();
     /* verilator unroll_disable */
@@ -3619,6 +3690,70 @@ module deodar_jtx_tb;
   endtask
 
   // ==========================================================================
+  // Test: test clock
+  // ==========================================================================
+
+  task automatic clear_change_counts();
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      tclk_changes[lane]  = 0;
+      other_changes[lane] = 0;
+    end
+  endtask
+
+  // In test mode every clock root takes tclk, the lanes' txclk roots
+  // included, so the ser_data registers follow tclk alone. The run ends in
+  // test mode and skips the final register checks.
+  task automatic test_test_clock();
+    // Stop lclk and every txclk low, then select tclk
+    wait_schedules(1);
+    function_clocks_stopped = 1'b1;
+    #(2 * period_ps);
+    if (lclk !== 1'b0)
+      fail("lclk did not stop low");
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (txclk[lane] !== 1'b0)
+        fail($sformatf("txclk%0d did not stop low", lane));
+    test_mode = 1'b1;
+    #(1000);
+
+    // tclk alone: every lane's ser_data moves on tclk edges and only there
+    clear_change_counts();
+    test_watch   = 1'b1;
+    tclk_running = 1'b1;
+    repeat (TCLK_CYCLES) @(posedge tclk);
+    tclk_running = 1'b0;
+    #(TCLK_PERIOD_PS);
+    test_watch = 1'b0;
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      info($sformatf("lane %0d: ser_data changed at %0d of %0d tclk edges, %0d times elsewhere",
+                     lane, tclk_changes[lane], TCLK_CYCLES, other_changes[lane]));
+      if (tclk_changes[lane] < TCLK_CYCLES / 4)
+        fail($sformatf("lane %0d: ser_data changed at only %0d of %0d tclk edges in test mode",
+                       lane, tclk_changes[lane], TCLK_CYCLES));
+      if (other_changes[lane] != 0)
+        fail($sformatf("lane %0d: ser_data changed %0d times away from a tclk edge in test mode",
+                       lane, other_changes[lane]));
+    end
+
+    // lclk and txclk with tclk stopped: ser_data holds
+    clear_change_counts();
+    test_watch              = 1'b1;
+    function_clocks_stopped = 1'b0;
+    wait_schedules(1);
+    function_clocks_stopped = 1'b1;
+    #(2 * period_ps);
+    test_watch = 1'b0;
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (tclk_changes[lane] + other_changes[lane] != 0)
+        fail($sformatf("lane %0d: ser_data changed %0d times on lclk and txclk in test mode",
+                       lane, tclk_changes[lane] + other_changes[lane]));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3639,9 +3774,11 @@ module deodar_jtx_tb;
       "reset_tx":      test_reset_tx();
       "memory":        test_memory();
       "align_trigger": test_align_trigger();
+      "test_clock":    test_test_clock();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
-    final_status_checks();
+    if (test_name != "test_clock")
+      final_status_checks();
     info($sformatf("simulated %0d ns, %0d APB transfers, %0d errors", $time / 1000, apb_transfers,
                    error_count));
     if (error_count == 0)

@@ -96,12 +96,13 @@ foreach inst $divider_cells {
 # sink alike.
 set port_net [[$block findBTerm lclk] getNet]
 lassign [$lclk_mux getLocation] mux_x mux_y
-insert_buffer -buffer_cell $::env(TOP_CTS_PORT_BUFFER) -net [get_nets [$port_net getName]] \
+set port_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(TOP_CTS_PORT_BUFFER) \
+  -net [get_nets [$port_net getName]] \
   -location [list [microns $mux_x] [expr {[microns $mux_y] + $row_height}]] \
-  -buffer_name lclk_port_buffer -net_name lclk_port_buffer_net
-lappend ::root_cells [$block findInst lclk_port_buffer]
+  -buffer_name lclk_port_buffer -net_name lclk_port_buffer_net]]
+lappend ::root_cells $port_buffer
 
-set ::root_nets [list [$port_net getName] lclk_port_buffer_net \
+set ::root_nets [list [$port_net getName] [[[$port_buffer findITerm Y] getNet] getName] \
                       [[[$lclk_mux findITerm Y] getNet] getName] \
                       [[[$dclk_mux findITerm Y] getNet] getName]]
 
