@@ -24,26 +24,31 @@ source [file join $constraints_dir jtx_lane_func.sdc]
 # well as into tclk, so the shift clock is added on all three. Two clocks on
 # one port or one register stop the tree builder (CTS-0114), so until the
 # tree is built tclk is defined on its own port only.
+# The test clock at the dclk pin is tclk_dclk, with its own arrival window,
+# as in the shift constraints.
 set txclk_select [get_cells u_txclk_mux/u_mux]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  create_clock -name tclk -period 10000.0 -waveform {0 5000.0} -add [get_ports {tclk lclk dclk}]
+  create_clock -name tclk      -period 10000.0 -waveform {0 5000.0} -add [get_ports {tclk lclk}]
+  create_clock -name tclk_dclk -period 10000.0 -waveform {0 5000.0} -add [get_ports dclk]
   # Pin arrivals as in the shift constraints, at the slow figures: the dclk
   # pin from 40 ps before to 30 ps after the lclk pin
-  set_clock_latency -source -clock tclk $lclk_pin_latency [get_ports {tclk lclk}]
-  set_clock_latency -source -clock tclk -early [expr {$lclk_pin_latency - 40.0}] [get_ports dclk]
-  set_clock_latency -source -clock tclk -late  [expr {$lclk_pin_latency + 30.0}] [get_ports dclk]
+  set_clock_latency -source $lclk_pin_latency [get_clocks tclk]
+  set_clock_latency -source -early [expr {$lclk_pin_latency - 40.0}] [get_clocks tclk_dclk]
+  set_clock_latency -source -late  [expr {$lclk_pin_latency + 30.0}] [get_clocks tclk_dclk]
   unset_disable_timing -from B1 -to Y $txclk_select
+  set test_clocks [get_clocks {tclk tclk_dclk}]
 } else {
   create_clock -name tclk -period 10000.0 -waveform {0 5000.0} [get_ports tclk]
   # Until the tree is built the txclk root mux passes txclk alone, so that no
   # read-side register of the phase FIFO has two clocks; shift is timed after it.
   set_disable_timing -from B1 -to Y $txclk_select
+  set test_clocks [get_clocks tclk]
 }
-set_clock_uncertainty -setup 300.0 [get_clocks tclk]
-set_clock_uncertainty -hold  8.0   [get_clocks tclk]
+set_clock_uncertainty -setup 300.0 $test_clocks
+set_clock_uncertainty -hold  8.0   $test_clocks
 
 # The shift clock never runs together with the functional clocks.
-set_clock_groups -physically_exclusive -group [get_clocks tclk] -group [get_clocks {lclk dclk txclk}]
+set_clock_groups -physically_exclusive -group $test_clocks -group [get_clocks {lclk dclk txclk}]
 
 # ----------------------------------------------------------------------------
 # Scan ports
@@ -63,3 +68,19 @@ set_output_delay {*}$shift_outside -min 0.0    [get_ports {scan_out[*]}]
 # needed RVT output stages by ECO for -0.5 ps at FF.
 set_output_delay {*}$shift_outside -max 3000.0 -add_delay [get_ports {ser_data[*]}]
 set_output_delay {*}$shift_outside -min 0.0    -add_delay [get_ports {ser_data[*]}]
+
+# The functional ports in shift, once the tree is built, each on the test
+# clock of its tree as sign-off's shift mode times them
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set lclk_side_inputs  [get_ports {align_lclk trigger_lclk lrst_n}]
+  set dclk_side_inputs  [get_ports {in_data[*] in_valid cfg_req cfg_write cfg_addr[*] cfg_wdata[*]
+                                    align_dclk trigger_dclk drst_n}]
+  set dclk_side_outputs [get_ports {in_ready cfg_ack cfg_rdata[*]}]
+  set_input_delay {*}$shift_outside -max 3000.0 -add_delay $lclk_side_inputs
+  set_input_delay {*}$shift_outside -min 0.0    -add_delay $lclk_side_inputs
+  set dclk_outside [at_mean_arrival tclk_dclk]
+  set_input_delay  {*}$dclk_outside -max 3000.0 -add_delay $dclk_side_inputs
+  set_input_delay  {*}$dclk_outside -min 0.0    -add_delay $dclk_side_inputs
+  set_output_delay {*}$dclk_outside -max 3000.0 -add_delay $dclk_side_outputs
+  set_output_delay {*}$dclk_outside -min 0.0    -add_delay $dclk_side_outputs
+}

@@ -80,16 +80,24 @@ source /opt/signoff/sdc.tcl
 # Shift interface
 # ----------------------------------------------------------------------------
 
-# Every port is timed on tclk with the shift budget of 3.0 ns, scan ports
-# and the functional ports that the chains pass by alike.
-set shift_inputs [get_ports {scan_in[*] in_data[*] in_valid cfg_req cfg_write cfg_addr[*] cfg_wdata[*]
-                             align_dclk trigger_dclk align_lclk trigger_lclk lrst_n drst_n}]
-set shift_outputs [get_ports {scan_out[*] in_ready cfg_ack cfg_rdata[*] ser_data[*]}]
-set shift_outside [at_mean_arrival tclk]
-set_input_delay  {*}$shift_outside -max 3000.0 $shift_inputs
-set_input_delay  {*}$shift_outside -min 0.0    $shift_inputs
-set_output_delay {*}$shift_outside -max 3000.0 $shift_outputs
-set_output_delay {*}$shift_outside -min 0.0    $shift_outputs
+# Every port is timed with the shift budget of 3.0 ns, scan ports and the
+# functional ports that the chains pass by alike, each on the test clock of
+# the tree that serves it: the dclk-side ports on tclk_dclk, the rest on
+# tclk. Timed on tclk alone, the dclk-side outputs missed hold at FF by up to
+# 12.8 ps against the lclk-tree registers' mean (run L17).
+set lclk_side_inputs  [get_ports {scan_in[*] align_lclk trigger_lclk lrst_n}]
+set lclk_side_outputs [get_ports {scan_out[*] ser_data[*]}]
+set dclk_side_inputs  [get_ports {in_data[*] in_valid cfg_req cfg_write cfg_addr[*] cfg_wdata[*]
+                                  align_dclk trigger_dclk drst_n}]
+set dclk_side_outputs [get_ports {in_ready cfg_ack cfg_rdata[*]}]
+foreach {clock inputs outputs} [list tclk $lclk_side_inputs $lclk_side_outputs \
+                                     tclk_dclk $dclk_side_inputs $dclk_side_outputs] {
+  set shift_outside [at_mean_arrival $clock]
+  set_input_delay  {*}$shift_outside -max 3000.0 $inputs
+  set_input_delay  {*}$shift_outside -min 0.0    $inputs
+  set_output_delay {*}$shift_outside -max 3000.0 $outputs
+  set_output_delay {*}$shift_outside -min 0.0    $outputs
+}
 
 # ----------------------------------------------------------------------------
 # Asynchronous input

@@ -67,9 +67,13 @@ flat-timing:
 # Hold report per corner with the hold-cell shares
 # ----------------------------------------------------------------------------
 
+# The report, hold_report.txt, is the excerpt that runs/ keeps. HOLD_LEVELS
+# can name one level while the other has no routed database.
+HOLD_LEVELS ?= jtx_lane deodar_jtx
+
 hold-share:
 	@mkdir -p $(CHECKS_WORK)/hold_report
-	@$(PYTHON) $(CHECKS_ROOT)/scripts/hold_report.py $(CHECKS_LEVELS) $(CHECKS_LIBRARIES) \
+	@$(PYTHON) $(CHECKS_ROOT)/scripts/hold_report.py $(CHECKS_LEVELS) $(CHECKS_LIBRARIES) --levels "$(HOLD_LEVELS)" \
 	  --lane-views $(CHECKS_LANE_VIEWS) --work $(CHECKS_WORK)/hold_report --jobs $(CHECKS_JOBS) \
 	  --report $(CHECKS_WORK)/hold_report.txt > $(CHECKS_WORK)/hold_report.log 2>&1 || true
 	$(call checks_verdict,HOLD_REPORT,$(CHECKS_WORK)/hold_report.log)
@@ -93,8 +97,12 @@ slvt-share lane-utilization: layout-shares
 
 # A small lane and top built from tests/cases break every target: hold and
 # SLVT shares, utilization, a wide channel and a lane out of the row, lclk
-# insertion, skew, pin offsets, crossing pairs and hold. Missing inputs and
-# a sign-off run made on another database or netlist must fail as well. So
+# insertion, skew, pin offsets, crossing pairs and hold. Every lane's txclk
+# mux takes lclk on its tclk input. In lanes 0 to 6 test_mode holds the mux,
+# so their lclk registers leave out the txclk ones. Lane 7's select comes
+# from a register, so its txclk registers take both clocks. Missing inputs,
+# a hold row that does not parse and a sign-off run made on another database
+# or netlist must fail as well. So
 # must the top's applied constraints when they are missing, name a reference
 # pin that the netlist lacks, are in another time unit or were made from
 # other committed constraints. Each run must end on its FAIL verdict with
@@ -136,7 +144,9 @@ checks-selftest:
 	command=($(PYTHON) $(CHECKS_ROOT)/scripts/flat_timing.py "$${case_levels[@]}" "$${slow[@]}" \
 	  --work $(CHECKS_CASE)/flat_timing --jobs 1); \
 	expect flat_timing FLAT_TIMING "insertion lclk at lane flops" "dclk-to-lclk pin offset" \
-	  "u_lane0 lclk: skew" "hierarchy lclk: skew" "crossing pairs in u_lane0" "hold lclk"; \
+	  "u_lane0 lclk: 3 registers, skew" "hierarchy lclk: 27 registers, skew" "u_lane0 txclk: 2 registers, skew" \
+	  "hierarchy txclk0: 2 registers, skew" "u_lane7/u_phase_fifo/out_reg/CLK (lclk, txclk7)" \
+	  "crossing pairs in u_lane0" "hold lclk"; \
 	command=($(PYTHON) $(CHECKS_ROOT)/scripts/flat_timing.py "$${case_levels[@]}" "$${slow[@]}" \
 	  --lane-results $(CHECKS_CASE)/missing --work $(CHECKS_CASE)/flat_timing_missing --jobs 1); \
 	expect flat_timing_missing FLAT_TIMING "cannot run"; \
@@ -175,6 +185,16 @@ checks-selftest:
 	  --levels jtx_lane --lane-views $(CHECKS_LANE_VIEWS) --work $(CHECKS_CASE)/hold_report \
 	  --report $(CHECKS_CASE)/hold_report.txt --jobs 1); \
 	expect hold_report HOLD_REPORT "hold lclk" "jtx_lane: hold buffers and delay cells are"; \
+	command=($(PYTHON) $(CHECKS_ROOT)/scripts/hold_report.py "$${case_levels[@]}" "$${slow[@]}" \
+	  --levels deodar_jtx --lane-views $(CHECKS_CASE)/missing --work $(CHECKS_CASE)/hold_report_missing \
+	  --report $(CHECKS_CASE)/hold_report_missing.txt --jobs 1); \
+	expect hold_report_missing HOLD_REPORT "cannot run" "$(CHECKS_CASE)/missing/jtx_lane_slow.lib does not exist"; \
+	cp -r $(CHECKS_ROOT)/constraints $(CHECKS_CASE)/constraints_stray; \
+	echo 'puts "hold_report: slack jtx_lane func slow lclk"' >> $(CHECKS_CASE)/constraints_stray/jtx_lane_func.sdc; \
+	command=($(PYTHON) $(CHECKS_ROOT)/scripts/hold_report.py "$${case_levels[@]}" "$${slow[@]}" \
+	  --levels jtx_lane --lane-views $(CHECKS_LANE_VIEWS) --constraints $(CHECKS_CASE)/constraints_stray \
+	  --work $(CHECKS_CASE)/hold_report_stray --report $(CHECKS_CASE)/hold_report_stray.txt --jobs 1); \
+	expect hold_report_stray HOLD_REPORT "unparsed line 'hold_report: slack jtx_lane func slow lclk'"; \
 	command=(env SHARES_LANE_ODB=$(CHECKS_CASE)/lane/6_final.odb SHARES_TOP_ODB=$(CHECKS_CASE)/top/6_final.odb \
 	  timeout 600 openroad -no_init -no_splash -threads 1 -exit $(CHECKS_ROOT)/scripts/layout_shares.tcl); \
 	expect layout_shares LAYOUT_SHARES "jtx_lane: hold buffers and delay cells are" "jtx_lane: SLVT cells are" \

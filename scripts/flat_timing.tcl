@@ -340,15 +340,35 @@ proc port_figures {} {
 # ------------------------------------------------------------------------------
 # Clock figures
 # ------------------------------------------------------------------------------
-# Edge-triggered registers of one clock, without macros
+# Edge-triggered registers of one clock, without macros. all_registers follows
+# arcs that case analysis disables, such as the tclk input of a lane's txclk
+# mux, whose pin carries lclk, so a register is kept only where the timer
+# propagates the clock to its pin.
 proc clock_sinks {clock} {
   set sinks {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[string match fakeram* [get_property $cell ref_name]]} { continue }
+    if {$clock ni [lmap reached [get_property $pin clocks] {get_name $reached}]} { continue }
     lappend sinks $pin
   }
   return $sinks
+}
+
+# In func every register takes exactly one clock, so a second one means that a
+# test clock mux was not held by test_mode.
+proc check_single_clocks {} {
+  set shared {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [lsort [lmap reached [get_property $pin clocks] {get_name $reached}]]
+    if {[llength $clocks] > 1} {
+      lappend shared "[get_full_name $pin] ([join $clocks {, }])"
+    }
+  }
+  say "registers reached by more than one clock: [llength $shared]"
+  if {[llength $shared]} {
+    miss "[llength $shared] registers reached by more than one clock, first [join [lrange $shared 0 4] {; }]"
+  }
 }
 
 # Skew limits are the slow corner's, where the targets stand; the other
@@ -369,7 +389,8 @@ proc spread {label pins limit} {
   say [format "%-26s %6d sinks  min %6.1f  max %6.1f  skew %5.1f ps (limit %.0f at slow)" \
     $label [llength $values] [lindex $low 0] [lindex $high 0] $skew $limit]
   if {$::corner eq "slow" && $skew > $limit} {
-    miss [format "%s: skew %.1f ps over %.0f (earliest %s, latest %s)" $label $skew $limit [lindex $low 1] [lindex $high 1]]
+    miss [format "%s: %d registers, skew %.1f ps over %.0f (earliest %s, latest %s)" $label [llength $values] \
+      $skew $limit [lindex $low 1] [lindex $high 1]]
   }
 }
 
@@ -442,12 +463,16 @@ proc check_clocks {lanes} {
     }
   }
 
-  # txclk registers of each lane
+  # txclk registers of each lane, and of each txclk at both levels
   foreach lane $lanes { set txclk_sinks($lane) {} }
-  foreach clock [get_clocks -quiet txclk*] {
-    foreach pin [clock_sinks [get_name $clock]] {
+  set txclk_clocks [lsort [lmap clock [get_clocks -quiet txclk*] {get_name $clock}]]
+  foreach clock $txclk_clocks {
+    set hierarchy_sinks($clock) [clock_sinks $clock]
+    foreach pin $hierarchy_sinks($clock) {
       if {[regexp {^(u_lane\d+)/} [get_full_name $pin] -> lane]} {
         lappend txclk_sinks($lane) $pin
+      } else {
+        lappend top_sinks($clock) $pin
       }
     }
   }
@@ -488,6 +513,10 @@ proc check_clocks {lanes} {
     set all $top_sinks($clock)
     foreach lane $lanes { lappend all {*}$lane_sinks($lane,$clock) }
     spread "hierarchy $clock" $all $hierarchy_skew_max
+  }
+  if {![llength $txclk_clocks]} { miss "the constraints define no txclk clock" }
+  foreach clock $txclk_clocks {
+    spread "hierarchy $clock" $hierarchy_sinks($clock) $hierarchy_skew_max
   }
   set memory_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeram_256x64" *] -filter "name == clk"]
   if {[llength $memory_pins]} {
@@ -593,6 +622,7 @@ if {[catch {
   check_slack $lanes
   port_figures
   if {$mode eq "func"} {
+    check_single_clocks
     check_clocks $lanes
     check_crossings $lanes
   }

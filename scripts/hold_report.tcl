@@ -123,7 +123,7 @@ proc check_annotation {} {
 # ------------------------------------------------------------------------------
 proc check_hold {} {
   global level corner mode
-  say [format "%-10s %-6s %-8s %-12s %10s %12s %10s  %s" level mode corner group hold_wns_ps hold_tns_ps violating worst_endpoint]
+  say [format "      %-10s %-6s %-8s %-12s %10s %12s %10s  %s" level mode corner group hold_wns_ps hold_tns_ps violating worst_endpoint]
   set timed 0
   foreach group [sta::path_group_names] {
     if {$group eq "unconstrained"} { continue }
@@ -136,7 +136,7 @@ proc check_hold {} {
                    -group_path_count 1000000 -endpoint_path_count 1]
     set tns 0.0
     foreach path $failing { set tns [expr {$tns + [get_property $path slack]}] }
-    say [format "%-10s %-6s %-8s %-12s %10.1f %12.1f %10d  %s" $level $mode $corner [string map {" " _} $group] \
+    say [format "slack %-10s %-6s %-8s %-12s %10.1f %12.1f %10d  %s" $level $mode $corner [string map {" " _} $group] \
       $wns $tns [llength $failing] $where]
     if {[llength $failing]} {
       miss [format "hold %s: WNS %.1f ps, TNS %.1f ps, %d violating endpoints" $group $wns $tns [llength $failing]]
@@ -150,11 +150,30 @@ proc check_hold {} {
 # ------------------------------------------------------------------------------
 proc check_share {} {
   global level hold_share_max
-  set figures [cell_figures [ord::get_db_block]]
+  set block [ord::get_db_block]
+  set figures [cell_figures $block]
   set limit [dict get $hold_share_max $level]
-  set share [expr {100.0 * [dict get $figures hold_area] / [dict get $figures area]}]
-  say [format "%-10s hold buffers and delay cells %d, %.1f um2 of %.1f um2 cell area, %.2f%% (limit under %.0f%%)" \
-    $level [dict get $figures hold_cells] [dict get $figures hold_area] [dict get $figures area] $share $limit]
+
+  # Buffers and delay cells apart, by master
+  set counts [dict create buffers 0 delay_cells 0]
+  set areas  [dict create buffers 0.0 delay_cells 0.0]
+  dict for {name count} [dict get $figures masters] {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "no master $name in the database's libraries" }
+    set area [expr {$count * [microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
+    set kind [expr {[string match HB* $name] ? "delay_cells" : "buffers"}]
+    dict incr counts $kind $count
+    dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+  }
+  set hold_area [expr {[dict get $areas buffers] + [dict get $areas delay_cells]}]
+  if {abs($hold_area - [dict get $figures hold_area]) > 0.01} {
+    error [format "hold cells by master add up to %.2f um2, not %.2f um2" $hold_area [dict get $figures hold_area]]
+  }
+  set share [expr {100.0 * $hold_area / [dict get $figures area]}]
+  say [format "      %-10s %8s %12s %12s %12s %14s %8s %6s" level buffers buffer_um2 delay_cells delay_um2 cell_area_um2 share_% limit]
+  say [format "cells %-10s %8d %12.2f %12d %12.2f %14.2f %8.2f %6.1f" $level \
+    [dict get $counts buffers] [dict get $areas buffers] [dict get $counts delay_cells] [dict get $areas delay_cells] \
+    [dict get $figures area] $share $limit]
   if {[dict size [dict get $figures masters]]} {
     say "$level hold cells by master: [join [lmap {name count} [dict get $figures masters] {format "%s %d" $name $count}] {, }]"
   }

@@ -116,7 +116,12 @@ export SKIP_REPORT_METRICS     = 1
 # Port budgets follow the built tree, so the SDC is read again after CTS and
 # timing is repaired there (flow/common/post_cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN     = 0
+
+# Setup is repaired on estimates that read kinder than the extraction: run
+# L17's worst functional path at SS read +116.9 ps on the placement
+# estimate, -5.0 ps on the flow's extraction of the routed lane and -1.3 ps
+# in sign-off, so the repairs keep a margin.
+export SETUP_SLACK_MARGIN     = 20
 
 # Hold and slew margins cover the distance between the flow's parasitics
 # and sign-off's extraction. Run L13 left hold at +10 ps by the flow's

@@ -37,7 +37,8 @@ module jtx_lane (lclk, dclk, tclk, lrst_n, drst_n, test_mode, scan_en, scan_in, 
   wire [30:0] hold_chain;
   wire [8:0]  delay_chain;
   wire [40:0] slvt_chain;
-  wire launch_n, capture_n, early_n, late_n;
+  wire [10:0] txclk_delay;
+  wire launch_n, capture_n, early_n, late_n, test_mode_n, txclk_root;
 
   // lclk of the late registers, 40 buffers behind the pin
   BUFx2_ASAP7_75t_R lclk_delay_0 (.A(lclk), .Y(lclk_delay[1]));
@@ -87,7 +88,24 @@ module jtx_lane (lclk, dclk, tclk, lrst_n, drst_n, test_mode, scan_en, scan_in, 
   DFFHQNx1_ASAP7_75t_L \u_block/early_reg  (.CLK(lclk), .D(capture_n), .QN(early_n));
   DFFHQNx1_ASAP7_75t_L \u_block/late_reg  (.CLK(lclk_delay[40]), .D(early_n), .QN(late_n));
   DFFHQNx1_ASAP7_75t_L \u_block/dclk_reg  (.CLK(dclk), .D(late_n), .QN(in_ready));
-  DFFHQNx1_ASAP7_75t_L \u_phase_fifo/out_reg  (.CLK(txclk), .D(late_n), .QN(ser_data[0]));
+  DFFHQNx1_ASAP7_75t_L \u_phase_fifo/out_reg  (.CLK(txclk_root), .D(late_n), .QN(ser_data[0]));
+
+  // txclk root mux as the lane builds it, its tclk input on the lclk net at the top
+  INVx1_ASAP7_75t_R \u_txclk_mux/u_sel_inv  (.A(test_mode), .Y(test_mode_n));
+  AO22x2_ASAP7_75t_R \u_txclk_mux/u_mux  (.A1(txclk), .A2(test_mode_n), .B1(tclk), .B2(test_mode), .Y(txclk_root));
+
+  // txclk of the late register, 10 buffers behind the root
+  BUFx2_ASAP7_75t_R txclk_delay_0 (.A(txclk_root), .Y(txclk_delay[1]));
+  BUFx2_ASAP7_75t_R txclk_delay_1 (.A(txclk_delay[1]), .Y(txclk_delay[2]));
+  BUFx2_ASAP7_75t_R txclk_delay_2 (.A(txclk_delay[2]), .Y(txclk_delay[3]));
+  BUFx2_ASAP7_75t_R txclk_delay_3 (.A(txclk_delay[3]), .Y(txclk_delay[4]));
+  BUFx2_ASAP7_75t_R txclk_delay_4 (.A(txclk_delay[4]), .Y(txclk_delay[5]));
+  BUFx2_ASAP7_75t_R txclk_delay_5 (.A(txclk_delay[5]), .Y(txclk_delay[6]));
+  BUFx2_ASAP7_75t_R txclk_delay_6 (.A(txclk_delay[6]), .Y(txclk_delay[7]));
+  BUFx2_ASAP7_75t_R txclk_delay_7 (.A(txclk_delay[7]), .Y(txclk_delay[8]));
+  BUFx2_ASAP7_75t_R txclk_delay_8 (.A(txclk_delay[8]), .Y(txclk_delay[9]));
+  BUFx2_ASAP7_75t_R txclk_delay_9 (.A(txclk_delay[9]), .Y(txclk_delay[10]));
+  DFFHQNx1_ASAP7_75t_L \u_phase_fifo/late_reg  (.CLK(txclk_delay[10]), .D(late_n), .QN(ser_data[1]));
 
   // Hold buffers as the repair names them
   BUFx2_ASAP7_75t_R hold1 (.A(align_lclk), .Y(hold_chain[1]));

@@ -60,21 +60,22 @@ module deodar_jtx (lclk, rst_n, sysref, dclk_phase, trigger, pclk, presetn, psel
   DFFHQNx1_ASAP7_75t_R \u_align/trigger_reg  (.CLK(dclk), .D(trigger), .QN(trigger_n));
   DFFHQNx1_ASAP7_75t_R \u_apb/request_reg  (.CLK(pclk), .D(psel), .QN(pready));
 
-  // Lanes
-  jtx_lane u_lane0 (.lclk(lclk), .dclk(dclk), .tclk(tclk), .test_mode(test_mode), .scan_en(scan_en),
+  // Lanes, their tclk pins on the lclk net. Lane 7's txclk mux is not held by
+  // test_mode, so lclk reaches its txclk registers too.
+  jtx_lane u_lane0 (.lclk(lclk), .dclk(dclk), .tclk(lclk), .test_mode(test_mode), .scan_en(scan_en),
                      .in_valid(trigger_n), .txclk(txclk0), .ser_data(ser_data0));
-  jtx_lane u_lane1 (.lclk(lclk), .dclk(dclk), .tclk(tclk), .test_mode(test_mode), .scan_en(scan_en),
+  jtx_lane u_lane1 (.lclk(lclk), .dclk(dclk), .tclk(lclk), .test_mode(test_mode), .scan_en(scan_en),
                      .in_valid(trigger_n), .txclk(txclk1), .ser_data(ser_data1));
-  jtx_lane u_lane2 (.lclk(lclk), .dclk(dclk), .tclk(tclk), .test_mode(test_mode), .scan_en(scan_en),
+  jtx_lane u_lane2 (.lclk(lclk), .dclk(dclk), .tclk(lclk), .test_mode(test_mode), .scan_en(scan_en),
                      .in_valid(trigger_n), .txclk(txclk2), .ser_data(ser_data2));
-  jtx_lane u_lane3 (.lclk(lclk), .dclk(dclk), .tclk(tclk), .test_mode(test_mode), .scan_en(scan_en),
+  jtx_lane u_lane3 (.lclk(lclk), .dclk(dclk), .tclk(lclk), .test_mode(test_mode), .scan_en(scan_en),
                      .in_valid(trigger_n), .txclk(txclk3), .ser_data(ser_data3));
-  jtx_lane u_lane4 (.lclk(lclk), .dclk(dclk), .tclk(tclk), .test_mode(test_mode), .scan_en(scan_en),
+  jtx_lane u_lane4 (.lclk(lclk), .dclk(dclk), .tclk(lclk), .test_mode(test_mode), .scan_en(scan_en),
                      .in_valid(trigger_n), .txclk(txclk4), .ser_data(ser_data4));
-  jtx_lane u_lane5 (.lclk(lclk), .dclk(dclk), .tclk(tclk), .test_mode(test_mode), .scan_en(scan_en),
+  jtx_lane u_lane5 (.lclk(lclk), .dclk(dclk), .tclk(lclk), .test_mode(test_mode), .scan_en(scan_en),
                      .in_valid(trigger_n), .txclk(txclk5), .ser_data(ser_data5));
-  jtx_lane u_lane6 (.lclk(lclk), .dclk(dclk), .tclk(tclk), .test_mode(test_mode), .scan_en(scan_en),
+  jtx_lane u_lane6 (.lclk(lclk), .dclk(dclk), .tclk(lclk), .test_mode(test_mode), .scan_en(scan_en),
                      .in_valid(trigger_n), .txclk(txclk6), .ser_data(ser_data6));
-  jtx_lane u_lane7 (.lclk(lclk), .dclk(dclk), .tclk(tclk), .test_mode(test_mode), .scan_en(scan_en),
+  jtx_lane u_lane7 (.lclk(lclk), .dclk(dclk), .tclk(lclk), .test_mode(trigger_n), .scan_en(scan_en),
                      .in_valid(trigger_n), .txclk(txclk7), .ser_data(ser_data7));
 endmodule
