@@ -130,3 +130,22 @@ jtx_lane-image: jtx_lane-place
 	cd $(JTX_LANE_WORK) && JTX_CHECK_DB=$(JTX_LANE_PLACE_DB) JTX_IMAGE=$(JTX_LANE_IMAGE) \
 	  JTX_IMAGE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
 	  $(JTX_LANE_OPENROAD) $(JTX_LANE_ROOT)/flow/jtx_lane/image.tcl
+
+# ----------------------------------------------------------------------------
+# Correlation
+# ----------------------------------------------------------------------------
+
+# Setup, hold and slew of the routed lane on the flow's placement estimate
+# and on its own extraction, one mode and corner a session, with sign-off's
+# constraints, to set beside sign-off's figures on the same database
+.PHONY: jtx_lane-correlate
+jtx_lane-correlate:
+	@for mode in func shift; do for corner in slow fast; do \
+	  $(JTX_LANE_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(JTX_LANE_ROOT)/scripts/correlate.tcl \
+	    RUN_LOG_NAME_STEM=correlate_$${mode}_$$corner CORRELATE_ODB=$(JTX_LANE_RESULTS)/6_final.odb \
+	    CORRELATE_SPEF=$(JTX_LANE_RESULTS)/6_final.spef \
+	    CORRELATE_SDC=$(JTX_LANE_ROOT)/constraints/jtx_lane_$$mode.sdc > /dev/null; \
+	  grep -q "^CORRELATE DONE" $(JTX_LANE_LOGS)/correlate_$${mode}_$$corner.log || \
+	    { echo "jtx_lane-correlate: $$mode $$corner did not finish, see $(JTX_LANE_LOGS)/correlate_$${mode}_$$corner.log"; exit 1; }; \
+	  echo "$$mode $$corner"; grep -A1 "^CORRELATE\|^worst slack\|max slew\|Violations" $(JTX_LANE_LOGS)/correlate_$${mode}_$$corner.log | grep -v "^--"; \
+	done; done
