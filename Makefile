@@ -12,6 +12,7 @@ PYTHON      ?= python3
 include flow/jtx_lane.mk
 include flow/deodar_jtx.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 CI_WORK     := $(ROOT)/build/ci_work
 SIGNOFF_OUT := $(ROOT)/build/signoff

@@ -65,11 +65,10 @@ if {![info exists flow_both_modes]} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 
-  # The tclk pin carries lclk in functional mode, since the top drives it from
-  # its lclk root, and test_mode already blocks it at the txclk root mux. It
-  # is held at 0 so that no test clock is defined; the level of lclk moves the
-  # mux's output edge by under 5 ps.
-  set_case_analysis 0 [get_ports tclk]
+  # The tclk pin carries lclk in functional mode, since the top drives it
+  # from its lclk root. test_mode blocks it at the txclk root mux, so the
+  # clock on it reaches no register.
+  create_clock -name tclk -period 895.1 -waveform {0 447.55} [get_ports tclk]
 }
 
 # ----------------------------------------------------------------------------

@@ -16,6 +16,14 @@ synth = "build/flow/jtx_lane/results/asap7/jtx_lane/base/1_2_yosys.v"
 odb   = "build/flow/jtx_lane/results/asap7/jtx_lane/base/6_final.odb"
 gds   = "build/flow/jtx_lane/results/asap7/jtx_lane/base/6_final.gds"
 
+# In function the tclk pin carries the top's lclk, so it is a clock of the
+# lclk period there, which the txclk root mux blocks
+[[timing.clock]]
+name = ["tclk"]
+modes = ["func"]
+period_ns = 0.8951
+uncertainty_ns = [0.008, 0.0269]
+
 # The test clock at the dclk pin, a clock of its own in the shift constraints
 # for its arrival window, with the test clock's limits
 [[timing.clock]]

@@ -17,6 +17,43 @@ if {$view == "lib"} {
     error "lane_abstract: give exactly one corner for a Liberty view, not '$::env(CORNERS)'"
   }
   set view_corner $::env(CORNERS)
+  set view_mode func
+  if {[info exists ::env(ABSTRACT_MODE)] && $::env(ABSTRACT_MODE) ne ""} {
+    set view_mode $::env(ABSTRACT_MODE)
+  }
+  if {$view_mode ni {func shift}} {
+    error "lane_abstract: ABSTRACT_MODE must be func or shift, not '$view_mode'"
+  }
+
+  # The kit's clock gate carries the condition (ENA) + (!ENA * SE) on its
+  # clock arcs, and OpenSTA then passes no edge through a gate whose SE is
+  # held at 1, so the shift view would lose every arc behind a gate (54 of
+  # 357 at SS on L17, ser_data among them). The shift view reads copies of
+  # the Liberty files without that condition.
+  if {$view_mode eq "shift"} {
+    set copies [file join [file dirname $output] liberty_without_gate_condition]
+    file mkdir $copies
+    set key "[string toupper $view_corner]_LIB_FILES"
+    set files {}
+    foreach file $::env($key) {
+      set stream [open $file rb]
+      set data [read $stream]
+      close $stream
+      if {[string match *.gz $file]} { set data [zlib gunzip $data] }
+      set pattern {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;\s*$}
+      if {![regsub -all -line $pattern $data {} data]} {
+        lappend files $file
+        continue
+      }
+      set copy [file join $copies [regsub {\.gz$} [file tail $file] {}]]
+      set stream [open $copy wb]
+      puts -nonewline $stream $data
+      close $stream
+      lappend files $copy
+    }
+    set ::env($key) $files
+  }
+
   source $::env(SCRIPTS_DIR)/util.tcl
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -28,14 +65,7 @@ if {$view == "lib"} {
   # One view a mode. The functional view holds test_mode and scan_en at 0,
   # so that ser_data is related to txclk alone and the tclk pin has no arc;
   # the top times both of its modes with it. The shift view holds them at 1
-  # and times every pin on tclk, as the lane's shift constraints do.
-  set view_mode func
-  if {[info exists ::env(ABSTRACT_MODE)] && $::env(ABSTRACT_MODE) ne ""} {
-    set view_mode $::env(ABSTRACT_MODE)
-  }
-  if {$view_mode ni {func shift}} {
-    error "lane_abstract: ABSTRACT_MODE must be func or shift, not '$view_mode'"
-  }
+  # and times every pin on the test clocks, as the lane's shift constraints do.
   set ::SIGNOFF_ROLE $view_corner
   rename set_driving_cell set_driving_cell_ignored
   proc set_driving_cell {args} {}
