@@ -47,8 +47,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 300.0 $test_clocks
 set_clock_uncertainty -hold  8.0   $test_clocks
 
-# The shift clock never runs together with the functional clocks.
+# The shift clock never runs together with the functional clocks. The flow
+# reads this file again over the placement's written constraints after the
+# tree, and there the groups alone left paths between dclk and tclk_dclk
+# timed (in_ready at -3,729 ps in run L18's first tree step), so the false
+# paths state it as well.
 set_clock_groups -physically_exclusive -group $test_clocks -group [get_clocks {lclk dclk txclk}]
+set_false_path -from $test_clocks -to [get_clocks {lclk dclk txclk}]
+set_false_path -from [get_clocks {lclk dclk txclk}] -to $test_clocks
 
 # ----------------------------------------------------------------------------
 # Scan ports
