@@ -61,13 +61,15 @@ set_false_path -from [get_clocks {lclk dclk txclk}] -to $test_clocks
 # ----------------------------------------------------------------------------
 
 # test_mode only steers the txclk root mux and is static in both modes, so it
-# takes the scan inputs' budget.
+# takes the scan inputs' budget. The functional constraints have already
+# timed the scan ports on their chains' functional clocks, so the shift
+# budgets are added to those.
 set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
 set shift_outside [at_mean_arrival tclk]
-set_input_delay  {*}$shift_outside -max 3000.0 $scan_inputs
-set_input_delay  {*}$shift_outside -min 0.0    $scan_inputs
-set_output_delay {*}$shift_outside -max 3000.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$shift_outside -min 0.0    [get_ports {scan_out[*]}]
+set_input_delay  {*}$shift_outside -max 3000.0 -add_delay $scan_inputs
+set_input_delay  {*}$shift_outside -min 0.0    -add_delay $scan_inputs
+set_output_delay {*}$shift_outside -max 3000.0 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$shift_outside -min 0.0    -add_delay [get_ports {scan_out[*]}]
 
 # ser_data is timed in shift as well, on tclk as sign-off's shift mode times
 # it, so that the flow repairs its output hold there. Without this run L15

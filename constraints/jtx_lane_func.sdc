@@ -139,38 +139,38 @@ set_output_delay -clock txclk -min 0.0   [get_ports {ser_data[*]}]
 # with half of that clock's period, setup is cut because neither port changes
 # while the functional clocks run, and hold is kept for the top's chains.
 # Before the chains are stitched scan_in reaches nothing and scan_out is tied
-# low, and those ports get no delay.
-if {![info exists flow_both_modes]} {
-  foreach port [get_ports {scan_in[*] scan_out[*]}] {
-    if {[get_property $port direction] eq "input"} {
-      set chain_pins [get_fanout -from $port -endpoints_only]
-    } else {
-      set chain_pins [get_fanin -to $port -startpoints_only]
-    }
-    set chain_clock ""
-    foreach pin $chain_pins {
-      if {[get_property $pin is_port]} continue
-      foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
-        foreach clock [get_property $clock_pin clocks] {
-          set chain_clock [get_name $clock]
-        }
+# low, and those ports get no delay. The flow reads these budgets too, so
+# that it repairs their hold; run L18 left scan_in[0] 3.7 ps short of hold at
+# FF in function, where the flow had timed it on tclk alone.
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  if {[get_property $port direction] eq "input"} {
+    set chain_pins [get_fanout -from $port -endpoints_only]
+  } else {
+    set chain_pins [get_fanin -to $port -startpoints_only]
+  }
+  set chain_clock ""
+  foreach pin $chain_pins {
+    if {[get_property $pin is_port]} continue
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+      foreach clock [get_property $clock_pin clocks] {
+        if {[get_name $clock] in {lclk dclk txclk}} { set chain_clock [get_name $clock] }
       }
     }
-    if {$chain_clock eq ""} continue
+  }
+  if {$chain_clock eq ""} continue
 
-    set scan_outside [at_mean_arrival $chain_clock]
-    set half_period [expr {[get_property [get_clocks $chain_clock] period] / 2.0}]
-    if {[get_property $port direction] eq "input"} {
-      set_input_delay  {*}$scan_outside -max $half_period $port
-      set_input_delay  {*}$scan_outside -min 0.0          $port
-      # Held by the tester outside shift
-      set_false_path -setup -from $port
-    } else {
-      set_output_delay {*}$scan_outside -max $half_period $port
-      set_output_delay {*}$scan_outside -min 0.0          $port
-      # Not read by the tester outside shift
-      set_false_path -setup -to $port
-    }
+  set scan_outside [at_mean_arrival $chain_clock]
+  set half_period [expr {[get_property [get_clocks $chain_clock] period] / 2.0}]
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay  {*}$scan_outside -max $half_period $port
+    set_input_delay  {*}$scan_outside -min 0.0          $port
+    # Held by the tester outside shift
+    set_false_path -setup -from $port
+  } else {
+    set_output_delay {*}$scan_outside -max $half_period $port
+    set_output_delay {*}$scan_outside -min 0.0          $port
+    # Not read by the tester outside shift
+    set_false_path -setup -to $port
   }
 }
 

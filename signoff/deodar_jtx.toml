@@ -7,10 +7,16 @@ include = "signoff/deodar_jtx.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flows' results and the lane's views; -D judges other runs
+[vars]
+top_results  = "build/flow/deodar_jtx/results/asap7/deodar_jtx/base"
+lane_results = "build/flow/jtx_lane/results/asap7/jtx_lane/base"
+lane_views   = "build/flow/lane_abstract"
+
 [files]
-synth = "build/flow/deodar_jtx/results/asap7/deodar_jtx/base/1_2_yosys.v"
-odb   = "build/flow/deodar_jtx/results/asap7/deodar_jtx/base/6_final.odb"
-gds   = "build/flow/deodar_jtx/results/asap7/deodar_jtx/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb   = "$top_results/6_final.odb"
+gds   = "$top_results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -33,9 +39,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "jtx_lane"
-lef  = "build/flow/lane_abstract/jtx_lane.lef"
-gds  = "build/flow/jtx_lane/results/asap7/jtx_lane/base/6_final.gds"
-lib  = { slow = "build/flow/lane_abstract/jtx_lane_slow.lib", fast = "build/flow/lane_abstract/jtx_lane_fast.lib", typical = "build/flow/lane_abstract/jtx_lane_typical.lib" }
+lef  = "$lane_views/jtx_lane.lef"
+gds  = "$lane_results/6_final.gds"
+lib  = { slow = "$lane_views/jtx_lane_slow.lib", fast = "$lane_views/jtx_lane_fast.lib", typical = "$lane_views/jtx_lane_typical.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan

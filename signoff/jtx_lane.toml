@@ -11,10 +11,14 @@ design  = "designs/jtx_lane.json"
 # pin (tclk_dclk) is the top's tclk through its dclk tree.
 related_clocks = [["dclk", "lclk"], ["tclk", "tclk_dclk"]]
 
+# The flow's results; -D lane_results=FOLDER judges another run of the lane
+[vars]
+lane_results = "build/flow/jtx_lane/results/asap7/jtx_lane/base"
+
 [files]
-synth = "build/flow/jtx_lane/results/asap7/jtx_lane/base/1_2_yosys.v"
-odb   = "build/flow/jtx_lane/results/asap7/jtx_lane/base/6_final.odb"
-gds   = "build/flow/jtx_lane/results/asap7/jtx_lane/base/6_final.gds"
+synth = "$lane_results/1_2_yosys.v"
+odb   = "$lane_results/6_final.odb"
+gds   = "$lane_results/6_final.gds"
 
 # In function the tclk pin carries the top's lclk, so it is a clock of the
 # lclk period there, which the txclk root mux blocks
