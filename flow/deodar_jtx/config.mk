@@ -168,6 +168,7 @@ export SETUP_SLACK_MARGIN       =  0
 export HOLD_SLACK_MARGIN        =  16
 export SLEW_MARGIN              =  15
 export CAP_MARGIN               =  10
+export TOP_MAX_WIRE_LENGTH      =  180
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -59,6 +59,16 @@ source $::env(JTX_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
+
+# Long nets
+# The crossbar outputs to the far lanes run 206 to 207 um from one INVx2,
+# passed the slew repair on the flow's estimates and read 0.45 to 0.47 ns of
+# slew at SS in sign-off (run T12, limit 0.32 ns). Every signal net longer
+# than the bound gets repeaters, somewhat under the resizer's own optimum
+# spacing of about 203 um.
+repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) \
+  -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
