@@ -165,12 +165,12 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
     set_input_delay  {*}$scan_outside -max $half_period $port
     set_input_delay  {*}$scan_outside -min 0.0          $port
     # Held by the tester outside shift
-    set_false_path -setup -from $port
+    if {![info exists ::lane_view]} { set_false_path -setup -from $port }
   } else {
     set_output_delay {*}$scan_outside -max $half_period $port
     set_output_delay {*}$scan_outside -min 0.0          $port
     # Not read by the tester outside shift
-    set_false_path -setup -to $port
+    if {![info exists ::lane_view]} { set_false_path -setup -to $port }
   }
 }
 

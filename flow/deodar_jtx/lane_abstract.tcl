@@ -67,6 +67,13 @@ if {$view == "lib"} {
   # the top times both of its modes with it. The shift view holds them at 1
   # and times every pin on the test clocks, as the lane's shift constraints do.
   set ::SIGNOFF_ROLE $view_corner
+  #
+  # The lane's own constraints also cut setup at its scan ports, which the
+  # tester holds outside shift. A view keeps both checks there (the
+  # constraints read lane_view), so that the top's bound on its scan inputs
+  # reaches a check in the lane: with hold checks alone run T12 found its 32
+  # lane scan inputs untimed in func.
+  set ::lane_view 1
   rename set_driving_cell set_driving_cell_ignored
   proc set_driving_cell {args} {}
   read_sdc $::env(ABSTRACT_SDC)
