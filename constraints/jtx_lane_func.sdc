@@ -66,9 +66,12 @@ if {![info exists flow_both_modes]} {
   set_case_analysis 0 [get_ports scan_en]
 
   # The tclk pin carries lclk in functional mode, since the top drives it
-  # from its lclk root. test_mode blocks it at the txclk root mux, so the
-  # clock on it reaches no register.
+  # from its lclk root. test_mode deselects it at the txclk root mux, whose
+  # tclk arc is also disabled, so that the clock on it reaches no register
+  # in a session before the tree either.
   create_clock -name tclk -period 895.1 -waveform {0 447.55} [get_ports tclk]
+  # The mux's tclk arc carries no functional path while test_mode is 0
+  set_disable_timing -from B1 -to Y [get_cells u_txclk_mux/u_mux]
 }
 
 # ----------------------------------------------------------------------------
