@@ -145,12 +145,13 @@ export TOP_CTS_LCLK_ARRIVAL     =  300
 export TOP_CTS_PORT_BUFFER      =  BUFx12f_ASAP7_75t_R
 export TOP_CTS_SINK_DISTANCE    =  60
 
-# The offset is balanced 20 ps above the specification's 120 ps. Run T10 was
-# balanced for 120 ps, forecast 112.9 ps after its trial route, and read
-# 86.6 to 99.9 ps in sign-off's extraction: the lclk arms to the far lanes
-# came later on the routed wires than on the trial route. 140 ps lands
-# within 120 +/- 15 ps for a loss of 5 to 35 ps.
-export TOP_CTS_DCLK_OFFSET      =  140
+# The offset is balanced at the specification's 120 ps. The lanes' routed
+# trunk arms move it after the tree step by 25 ps or more either way: run
+# T10, balanced for 120 ps, read 86.6 to 99.9 ps in sign-off's extraction,
+# and run T12, balanced for 140 ps, read 143.6 to 172.2 ps in flat timing,
+# the far lanes 20 ps later than the near ones. A margin on the mean serves
+# neither, so the target stays at 120 ps.
+export TOP_CTS_DCLK_OFFSET      =  120
 
 # Port budgets follow the built tree, so the SDC is read again after the tree
 # and timing is repaired there. The flow has dropped SDC_FILE by then.
