@@ -11,8 +11,10 @@ and reset inputs, SYSREF and trigger inputs, scan ports, and eight 32-bit serial
 Every port and register is specified in *Deodar-JTX interface*. The clocks, floorplan, clocking,
 power grid and scan are derived in *Deodar-JTX specification*. Times are given at the slow corner
 (SS, 0.63 V, 100 C) unless a corner is named. Every measured figure names its run, and the runs
-are listed in *Deodar-JTX runs*. The lane is signed off on its ECO result L15. The top is not
-signed off. Its ECO result T11 ends in SIGNOFF FAIL, and section 7.4 lists what is open.
+are listed in *Deodar-JTX runs*. Neither level is signed off yet. Most figures here come from
+the ECO results L15 and T11, whose ECO stages have since been folded into each level's own flow;
+the flow runs L18 (lane) and T12 (top) that followed are given in the runs and the README, and
+section 7.4 lists what is open.
 
 1 Placement
 ===========

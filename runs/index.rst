@@ -222,6 +222,54 @@ marked "not run". Each run that decided something has a record, named in the las
      - 3,636.8
      - 21,481
      - *Lane ECO*
+   * - L16
+     - 11:35 to 11:44
+     - jtx_lane
+     - base flow with the ECO lessons, stopped in the tree step (RSZ-3009 at a bare-port buffer)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - *Base flows*
+   * - L17
+     - 11:49 to 12:47
+     - jtx_lane
+     - GDS, full sign-off
+     - -1.3 (func, sign-off)
+     - -2.6 (func, sign-off)
+     - -12.8 (shift, fast, sign-off); +3.9 (func, fast)
+     - 0
+     - 0 outside the stock classes
+     - 3,738.6
+     - 23,068
+     - *Base flows*
+   * - L18
+     - 12:56 to 14:23
+     - jtx_lane
+     - GDS, full sign-off
+     - +4.4 (func, sign-off)
+     - 0
+     - -3.7 (func, fast, sign-off, one scan input); +12.1 (shift, fast)
+     - 0
+     - 0 outside the stock classes
+     - 3,780.1
+     - 23,635
+     - *Base flows*
+   * - L19
+     - from 15:25
+     - jtx_lane
+     - scan-port budgets in the flow, running when the work landed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - *Base flows*
    * - T1
      - 18:11
      - deodar_jtx
@@ -355,6 +403,31 @@ marked "not run". Each run that decided something has a record, named in the las
      - 20,686
      - *Top ECO*
 
+   * - T12
+     - 12:08 to 15:06
+     - deodar_jtx
+     - placed on the views of L17 at its tree, tree and routing on the routed L17, GDS, full sign-off
+     - met in func and shift (sign-off)
+     - 0
+     - -0.7 (shift, fast, one scan input)
+     - 0
+     - 0 router markers
+     - 2,511.8
+     - 19,142
+     - *Base flows*
+   * - T13
+     - 14:27 to 15:25
+     - deodar_jtx
+     - T12's placement with the views of L18, stopped in detailed routing
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not run
+     - not run
+     - *Base flows*
+
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
 the flow's constraints through the clock tree, with placement parasitics, and is not judged
@@ -396,4 +469,6 @@ Record                        Runs            Decision
 *Lane ECO*                    L14, L15        ECO stage for port buffers, slew and hold repair, routed by the flow's own stages; SIGNOFF PASS of the lane
 *Top sign-off*                T10             first full sign-off run of the routed top: slew, port buffers, hold at the macro inputs and in shift, clock slew and LVS wells left
 *Top ECO*                     T11             lanes' tclk pins on the lclk root, port buffers, hold and slew repair, lclk earlier at the lane pins; the ECO must be routed by the flow's own stages
+*Base flows*                  L16 to L19,     the ECO lessons in the base flows and the tclk connection in the RTL; lane shift ports on their own tree's test clock; flow against sign-off correlation; per-lane offset trim needed
+                              T12, T13
 ============================  ==============  ================================================================

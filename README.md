@@ -8,98 +8,114 @@ multiblocks with a CRC-12, FEC-parity or command sync-header stream, injects err
 66-bit blocks, gearboxes to 32 bits and crosses a phase FIFO to its serializer. Configuration and
 sample loading use APB4. The top level is `deodar_jtx`, and the lane partition `jtx_lane` is
 placed eight times along its south edge. The specification is the document *Deodar-JTX
-specification* in `doc/`, and every port and register is given in *Deodar-JTX interface*.
+specification* in `doc/`, every port and register is given in *Deodar-JTX interface*, and chip
+integration is described in *Deodar-JTX integration notes*.
 
-![Routed top level after its ECO, run T11](doc/figures/deodar_jtx_routed.png)
+![Routed top level, run T12](doc/figures/deodar_jtx_routed.png)
 
-The routed top level after its ECO (run T11, 550.80 x 185.49 um): the memory row of eight
-mirrored pairs along the north edge, the crossbar and APB logic in the central gap, and the eight
-routed lanes along the south edge, shown as their abstracts with the M6 band open in their north
-third. The wires that run down the channels to the lanes' south corners lead to hold buffers that
-this ECO placed at the lanes' origins, a fault named under Status. The picture is the flow's final
-routing view, scaled by `make deodar_jtx-routed-picture`.
+The routed top level of run T12 (550.80 x 185.49 um): the memory row of eight mirrored pairs along
+the north edge, the crossbar and APB logic in the central gap, and the eight routed lanes along
+the south edge, shown as their abstracts with the M6 band open in their north third. The picture
+is the flow's final routing view, scaled by `make deodar_jtx-routed-picture`.
 
 ## Targets and results
 
-The targets are listed below against the measured figures, each with the run that gave it. The
-runs are listed in `runs/`, and sign-off runs name their folder under `build/signoff/`. The RTL
-is frozen at commit 5979c97, and the top's ECO adds one RTL patch in `eco/`. The lane figures
-come from its ECO result L15 (routed L13 with the ECO stage), the top's from run T10 and, where
-marked, from its ECO result T11.
+The targets are listed below against the figures of the latest runs, each with its run. Both
+levels are now built by their own flows, with no ECO stage; the runs are recorded in `runs/`
+(record *Base flows*), and sign-off runs name their folder under `build/signoff/`. The lane's
+figures come from run L18 (`full_jtx_lane_l18`). The top's come from run T12
+(`full_deodar_jtx_t12`), which was built on the lane of run L17, since the top on L18 (T13) was
+stopped in its detailed route when time ran out. The RTL is frozen at commit 5979c97 with one
+later change, the lanes' tclk connection (*Deodar-JTX design review*, section 4).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 19,975 at MASK_DEPTH 24 (synthesis, before scan); 21,481 placed and routed | L4, L15 |
-| Cells at the top | estimate 18,000 | 20,686 own cells placed and routed, clock tree, repair and ECO included | T11 |
-| Cells in all | estimate 194,000 | 192,534 (8 x 21,481 + 20,686) | L15, T11 |
-| Lane outline | 1:2 at 56% utilization | 58.59 x 117.18 um, core sized for the routed area | L13 |
-| Top outline | about 3:1 | 550.80 x 185.49 um (2.97:1), derived from the lane's abstract | T10 |
-| Lane utilization | 56% | 56.61% routed (sign-off) | L15 |
-| Setup, SS with 5% OCV | WNS >= 0 | lane +24.7 ps (`full_jtx_lane_eco`); top +52.7 ps on T10 (`full_deodar_jtx`) and on T11 (`retime_deodar_jtx_eco`), lane views; flat +52.7 ps on T10 | L15, T10, T11 |
-| Hold at SS, TT and FF | WNS >= 0 | lane +23.3, +12.4 and +3.1 ps in func, +4.5 ps at FF in shift (`full_jtx_lane_eco`); top T10 in func -9.3 ps at FF on 21 sample-memory write-data pins, and in shift -254.8 ps at the ser_data ports and -58.2 ps at sysref (`full_deodar_jtx`); top T11 +3.2 ps at FF in func, and in shift -199.4 ps at the APB outputs and -9.3 ps at trigger (`retime_deodar_jtx_eco`) | L15, T10, T11 |
-| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 1.65%, top 5.18% (own script, L15 and T11) | L15, T11 |
-| SLVT cells | at most 25% | lane 17.88%, top 0.06%, block 15.96% (own script, L15 and T11) | L15, T11 |
-| Skew | 80 ps per domain, 100 ps through the hierarchy | lane's own clock checks pass (`full_jtx_lane_eco`); flat at SS on T11 with L15: top lclk 37.5 ps and dclk 57.4 ps, dclk through the hierarchy 71.0 ps; lane lclk reads 447 to 466 ps because the flat script counts each lane's txclk registers, reached through its tclk pin, as lclk sinks (see `signoff/pending`) | L15, T11 |
-| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | flat at SS on T11 with L15: lclk 559.0 ps (598.2 ps with the late derate), dclk 633.3 ps, txclk about 99 ps from the lane edge | L15, T11 |
-| dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | 113.3 to 119.8 ps (flat at SS on T11 with L15); T10 had 88.9 to 102.5 ps | T10, T11 |
-| lclk to dclk at crossing flops | within 100 ps (85 ps inside the lane) | lane 67.9 ps at its nominal pin offset; flat at SS on T11 68.4 to 76.2 ps in the lanes and 52.6 ps at the top | L13, T11 |
-| Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass (`full_jtx_lane_eco`); top setup met at every port, output hold in shift missed at the APB outputs on T11 as above | L15, T11 |
-| Channels between lanes | at most 12 um | 10.77 to 10.82 um (own script, routed top) | T10 |
-| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.63% (4.42 mV); top 0.50% on VDD and 0.49% on VSS (3.48 mV) on T10 and 1.20% (8.41 mV) on T11, each lane loaded with its own run's 6.18 mW; the cause of T11's higher figure has not been read | L15, T10, T11 |
-| Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload`) | `full_jtx_lane_eco`, `eco_top_bench` |
+| Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 19,975 at MASK_DEPTH 24 (synthesis, before scan); 23,635 placed and routed | L4, L18 |
+| Cells at the top | estimate 18,000 | 19,142 own cells placed and routed | T12 |
+| Cells in all | estimate 194,000 | 208,222 (8 x 23,635 + 19,142, own script) | L18, T12 |
+| Lane outline | 1:2 at 56% utilization | 58.59 x 117.18 um, the figure at RTL freeze | L18 |
+| Top outline | about 3:1 | 550.80 x 185.49 um (2.97:1) | T12 |
+| Lane utilization | 56% | 58.82% routed (sign-off; own script's band 56 +/- 3%) | L18 |
+| Setup, SS with 5% OCV | WNS >= 0 | lane +4.4 ps; top +67.2 ps in func and +799.7 ps in shift, on the lane views of L17 | L18, T12 |
+| Hold at SS, TT and FF | WNS >= 0 | lane func +39.2, +14.9 and -3.7 ps (one scan input in func at FF), shift +39.2, +23.3 and +12.1 ps; top func +43.2, +25.5 and +0.1 ps, shift +10.1, +10.3 and -0.7 ps (one scan input at FF) | L18, T12 |
+| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 5.44%, top 2.24% (own script) | L18, T12 |
+| SLVT cells | at most 25% | lane 17.00%, top 0%, block 15.44% (own script) | L18, T12 |
+| Skew | 80 ps per domain, 100 ps through the hierarchy | lane 74.5 ps (sign-off clocks check passes); top clocks check passes; flat at SS on T12 with L17: lane lclk 41.9 ps, dclk 29.2 ps, txclk 4.9 ps, top lclk 48.6 ps, dclk 68.5 ps; through the hierarchy lclk 84.4 ps, dclk 73.0 ps, txclk 4.9 ps | L18, T12 |
+| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | flat at SS on T12 with L17: lclk 547.8 ps (587.3 ps with the late derate), dclk 654.4 ps (701.7 ps), txclk about 99 ps from the lane edge | T12 |
+| dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | 143.6 to 172.2 ps (flat at SS on T12 with L17, balanced for 140 ps; T10 read 86.6 to 99.9 ps balanced for 120 ps) | T12 |
+| lclk to dclk at crossing flops | within 100 ps (85 ps inside the lane) | flat at SS on T12 with L17: seven lanes have pairs over 100 ps, worst 127.8 ps in u_lane7, from the offsets above | T12 |
+| Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass; top setup met at every port in both modes, hold met but for scan_in[6] in shift at FF | L18, T12 |
+| Channels between lanes | at most 12 um | 10.77 to 10.82 um (own script) | T12 |
+| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.67% (4.68 mV); top 0.50% on VDD and 0.49% on VSS (3.48 mV), the figure of T10 again | L18, T12 |
+| Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload`) | L18, T12 |
 | Latency, memory read to serializer pins | at most 22 lclk cycles, lanes within 1 | 17 to 20 lclk cycles, no spread between lanes | same runs |
-| Coverage | 90% of lines and branches | top 99.54% and 99.45% on the patched RTL, lane 100% and 99.54% | `full_deodar_jtx_eco`, `full_jtx_lane_eco` |
-| Mutants caught | 85% of all drawn, 70% in control logic | top 93.3% and 85.0% on the patched RTL; lane 93.3% and 95.0% | `full_deodar_jtx_eco`, `full_jtx_lane_eco` |
-| DRC and LVS | no error class beyond a stock block's | lane 0 markers outside the stock classes, LVS by trace passes; top T11 LVS by trace fails only the wells item, which counts only the top's own tap master (own check: 0 n-wells without a tap); T10's short came from a via cell of the lane's merged over the top's, now fixed in the merge; top T11 DRC has 18,963 markers of classes that stock blocks lack (16,253 V1.M2.EN.2, 2,270 M3.S.6, 430 M2.S.6, 4 M4.S.2), on the nets its ECO session rerouted | L15, T10, T11 |
+| Coverage | 90% of lines and branches | coverage checks pass at both levels | L18, T12 |
+| Mutants caught | 85% of all drawn, 70% in control logic | top 96.7% and 90.0% (`mutants_deodar_jtx`); lane 93.3% and 95.0% | L18 |
+| DRC and LVS | no error class beyond a stock block's | lane 0 markers outside the stock classes, LVS by trace passes; top DRC still running when the work landed (T12), LVS by trace passes with the wells item (one tap master at both levels) | L18, T12 |
 
 ## Status
 
 The design is not signed off. Only `SIGNOFF PASS` from the `signoff` command at every level,
-together with the project's own scripts, counts as sign-off. The lane has it, the top does not
-yet, and the open items stand in `signoff/pending` with their figures.
+together with the project's own scripts, counts as sign-off, and the open items stand in
+`signoff/pending` with their figures. `make signoff` has not yet run from a clean checkout in one
+pass; its stages were run one by one this time, as the runs above.
 
-Closed in this pass:
-- The lane is signed off: `SIGNOFF PASS jtx_lane-eco: 27 passed` on its ECO result L15
-  (`build/signoff/full_jtx_lane_eco`, with the record). The ECO stage buffers the four bare ports,
-  repairs slew on the sign-off extraction, adds hold buffers at an 8 ps margin, and routes the
-  lane again with the flow's own route stages, since the router in the ECO session laid no
-  min-area patches. A wire-end patch step keeps in the GDS three M2 ends that the GDS writer
-  shortened, and the 32 serializer output buffers and registers take the RVT flavour to hold
-  shift output hold at FF (record *Lane ECO*).
-- The top's GDS merge no longer lays the lane's M4-M5 via cell over the top's: the two levels
-  shared the name `VIA45_1_2_58_58` with different M5 metal, which was T10's LVS short and most
-  of its M5 DRC markers. The lane's cells are now prefixed before the merge.
-- The top's ECO is written and run (record *Top ECO*): the lanes' tclk pins take the lclk root
-  through an RTL patch, port buffers, slew repair, hold buffers at the macro and lane inputs, the
-  SYSREF delay, the lane-bus flop moved beside its clock leaf, and lclk made earlier at the lane
-  pins by SLVT cells of the same size.
-- Flat timing takes the top's port budgets from the constraints that sign-off applied, so port
-  paths read the same in both.
+Closed since the ECO results T11 and L15:
+- The signed-off design now comes from `rtl/` and the base flows. The lanes' tclk connection is in
+  `rtl/`, reviewed as a post-freeze change (*Deodar-JTX design review*, section 4, cases C1 to
+  C9), and the ECO stages, their RTL patch and their configurations are gone. Each fix that the
+  ECOs taught stands in the flow stage where it belongs (record *Base flows*).
+- The lane's constraints give its dclk pin an arrival window of 15 ps either side in function,
+  and in shift give each clock pin its own test clock arrival, with each shift port timed on the
+  test clock of its own tree.
+- The top's tree step buffers the lclk port, puts the lanes' tclk pins on their lclk drive nets,
+  moves registers far from their clock leaf (`cfg_req[7]`, 169.5 um), delays the pclk root to the
+  other trees' insertion (65.9 ps to 384.5 ps in T12), and balances the dclk offset at 140 ps.
+- The lanes use the top's tap master, and the top's LVS wells item now passes (T12).
+- IR drop at the top reads 0.50% on T12 as on T10; T11's 1.20% came with its ECO, whose database
+  no longer exists, so where it arose was not read.
+- Flat timing counts a register for a clock only where the timer propagates that clock to it.
+- The bench gains `test_clock`, and `reset_link` a lane write left waiting across a short link
+  reset; the top's mutants rise to 96.7% and 90.0%.
+- `make handoff` builds the hand-off views with a manifest, and *Deodar-JTX integration notes*
+  describe the block for chip integration.
 
 Open:
-- The top's ECO result T11 (record *Top ECO*) passes its clock checks, port buffers, equivalence
-  against the patched RTL, the bench, coverage, gate-level simulation, IR drop and functional
-  timing, and the scan shift and four-state reset simulation pass on its netlist. It misses the
-  slew limit at hold buffers that the ECO placed at the lanes' origins (fixed in the script, not
-  yet run), the minimum area on the nets that the ECO session rerouted (the top's ECO must be
-  routed by the flow's own stages, as the lane's is), shift output hold at the APB outputs
-  (-199.4 ps at SS) and at trigger (-9.3 ps at FF), and the [frozen] placement of 30 resized
-  cells. Its DRC markers outside the stock classes (18,963) lie on the rerouted nets. Its full
-  run (`build/signoff/full_deodar_jtx_eco`) ends in SIGNOFF FAIL with 23 checks passed, the
-  lane's sign-off counted by its levels check, and its record written.
-- The sign-off's wells item counts as taps only the tap master that the top places
-  (TAPCELL_ASAP7_75t_R), not the lanes' TAPCELL_ASAP7_75t_L, so it reports the lanes' 1,696
-  n-wells. This is a fault of the command and stands as a `tool:` row; `make well-taps` stands in
-  and finds no n-well without a tap in T11's GDS.
-- Flat timing on T11 with L15 meets the pin offsets, insertion, dclk skew and crossing pairs at
-  SS, but misses shift hold and counts the lanes' txclk registers as lclk sinks; the hold report
-  (`make hold-share`) has not run on T11.
-- Two of the top's scan chains end on crossbar data registers without reset, so scan_out[35:34]
-  is unknown in func mode after reset. scan_out is read only in shift, and the reset simulation
-  reports this without failing.
-- Mutants that survive the top's draw: lane 4's test-clock select (no bench run enters test mode),
-  an address range widened over unused offsets that read 0 either way, and three control mutants
-  that change no value the bus can read.
+- The lane L18 misses hold at FF in function by 3.7 ps at one scan input (`scan_in[0]`), whose
+  functional budget stood only in sign-off's constraints. The flow now times it too; run L19 with
+  that change was still routing when the work landed. Its record check waits for a passing run.
+- The top T12 misses the slew limit at 46 crossbar outputs that drive 207 um to the far lanes
+  (0.4704 ns at SS); the tree step now bounds signal wires at 180 um. Its 32 lane scan inputs are
+  untimed in func, because the lane's functional view carried hold checks alone at its scan
+  ports; the views now keep both checks. One scan input misses hold in shift at FF by 0.7 ps.
+  Both fixes are committed but have not run through a full top.
+- The dclk-to-lclk offsets at the lane pins move after the tree step with the routed trunk arms:
+  143.6 to 172.2 ps on T12 (balanced for 140 ps), 86.6 to 99.9 ps on T10 (balanced for 120 ps).
+  The flow balances the lanes' mean only, and each lane needs a trim of its own after routing;
+  the crossing pairs of seven lanes exceed 100 ps in flat timing for that reason.
+- Flat timing of T12 with L17 misses shift hold at FF by 15.9 ps (5 endpoints) and at TT by
+  3.4 ps, on the lane's earlier shift constraints.
+- The sign-off configuration takes one lane view for each corner, for both modes, so the top
+  times both modes with the lane's functional view, in which `ser_data` is related to txclk alone.
+  The lanes' shift paths to the top's `ser_data` ports are timed only by flat timing in shift.
+  The shift views are written for the hand-off.
+- `make signoff` has not run from a clean checkout in one pass, and the scan shift, the reset
+  simulation on the netlists and the well-tap check have not run on T12, L18 or L19. `make
+  handoff` has run only on the lane, with a stand-in sign-off folder, and release 1.0 is not made.
+
+Mutants that survive the top's draw, with the reason each is not caught:
+- `jtx_lane_regs.sv` line 96 in lane 1 widens the range of lclk-held words from 0x0C-0x10 to
+  0x0C-0x14. Words 0x11 to 0x14 are unused: a write changes nothing and a read returns 0 either
+  way, and only the acknowledge comes 3 dclk cycles later, which the interface allows for an
+  unused offset. It is not equivalent, but no test written from the specification can tell.
+- `jtx_lane_crossing.sv` line 120 in lane 5 holds `forward_valid` for both lclk cycles of a dclk
+  cycle. The second cycle repeats the latest forwarded access, whose address, data and write
+  flag are unchanged, so every lclk register it writes takes the value it already holds, and
+  read data depends on the address alone. Equivalent at every port.
+- `jtx_sample_memory.sv` line 54 reads the same macro and row once more in the cycle after an
+  APB read. Nothing can write the memory in between, the second copy of the read data is never
+  used, and the extra read goes to a rank that playback does not read then. Equivalent at every
+  port.
 
 ## Test
 
@@ -124,16 +140,17 @@ checks that the tools are installed and calls `make ci`. A run from a clean clon
 make signoff
 ```
 
-`make signoff` rebuilds both levels from a clean checkout. It takes the lane to GDS, writes the
-lane's views (LEF with the M6 band open, and one Liberty file per corner, each written in a
-session of its own), and takes the top to GDS on them. It then extracts each routed level with
-the `signoff` command, runs its ECO stage (`flow/eco.mk`), writes the lane's views again from
-the lane's ECO result, and runs the `signoff` command on each ECO result into
-`build/signoff/full_jtx_lane_eco` and `build/signoff/full_deodar_jtx_eco`. Last come the
-project's own scripts on the ECO results: flat timing across the hierarchy, the hold report with
-the hold-cell shares, the SLVT share, the lane's utilization and the channel widths, the
-four-state reset simulation on the final netlists, the scan shift through all 36 chains and the
-well-tap check of the merged top GDS, with the self-test of each. It takes several hours.
+`make signoff` rebuilds both levels from a clean checkout at fixed thread counts. It takes the
+lane through its clock tree, then places the top on the views of the lane at its tree while the
+lane routes, signs off the lane while the top builds its tree and routes on the routed lane's
+views, and signs off the top (`build/signoff/full_jtx_lane`, `build/signoff/full_deodar_jtx`).
+Last come the project's own scripts: flat timing across the hierarchy in both modes at SS, TT and
+FF, the hold report with the hold-cell shares, the SLVT share, the lane's utilization and the
+channel widths, the four-state reset simulation on the final netlists, the scan shift through all
+36 chains and the well-tap check of the merged top GDS, with the self-test of each. The stages of
+this pass took about 1 hour for the lane and 2.5 hours for the top's tree and routing beside
+other runs, so the whole target takes about five hours. `make handoff` then writes the hand-off
+views into `build/handoff` with their manifest.
 
 ## Tools
 
