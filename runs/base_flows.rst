@@ -169,7 +169,41 @@ far lanes about 20 ps later than the near ones, where the tree step had balanced
 offset by 25 ps or more in either direction. The target is back at 120 ps, and each lane's offset
 needs a trim of its own after routing, which the flow does not have yet.
 
-T13, the top's tree and routing on the same placement with the views of L18, was started at 14:25
+T13, the top's tree and routing on the same placement with the views of L18, was started at 14:27
 UTC and stopped in its second detailed-route iteration at 15:25 UTC, since its sign-off could not
-have finished within the session. L19, the lane with the scan-port budgets in the flow, started at
-15:25 UTC.
+have finished within the session.
+
+6 Lane L19
+==========
+
+L19 (15:25 to 16:21 UTC, 8 threads) is the lane with the functional scan-port budgets in the flow
+and the tclk arc of the txclk root mux disabled in the functional constraints. It placed 23,638
+cells with 2,689 hold buffers at the tree step and routed to 0 violations. Its sign-off run
+(``build/signoff/full_jtx_lane_l19``, from 16:22 UTC) passed slack in both modes at every corner,
+so the pending row of L18's hold miss had to go::
+
+   fail pending/*: nothing fails under the pending row jtx_lane:slack: remove the row
+
+Its figures are listed below, the hold figures as sign-off and the hold report
+(``runs/hold_report_l19.txt``) read them.
+
+=====================================  =========================  ==========================
+Figure                                 L19                        Limit
+=====================================  =========================  ==========================
+Setup, func, SS / TT / FF              +24.6 / +160.5 / +214.3    0
+Hold, func, SS / TT / FF               +39.8 / +23.6 / +12.5      0
+Hold, shift, SS / TT / FF              +39.8 / +23.6 / +11.4      0
+Placed cells                           23,638                     estimate 22,000
+Utilization of the core                58.82%                     56 +/- 3%
+Hold cells, share of cell area         5.45% (2,823 cells)        8%
+SLVT cells                             17.03%                     25%
+IR drop                                0.67% (4.69 mV)            1.0%
+=====================================  =========================  ==========================
+
+The run ended in SIGNOFF FAIL with 26 checks passed. Slack failed only because L18's pending row
+still stood with nothing failing under it, and the record check stood open on its pending row,
+since the figures recorded from L13 differ (cell area 3,780.4 against 3,632.2 um2, wire length
+160,460 against 154,970 um). Every other check of L19 passed, DRC (0 markers outside the stock
+classes), LVS, IR drop, power, the bench, coverage, gate-level simulation and mutants among them.
+The row is removed, and a run with ``--record`` renews the recorded figures; neither has been run
+again.

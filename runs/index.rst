@@ -259,16 +259,16 @@ marked "not run". Each run that decided something has a record, named in the las
      - 23,635
      - *Base flows*
    * - L19
-     - from 15:25
+     - 15:25 to 16:21
      - jtx_lane
-     - scan-port budgets in the flow, running when the work landed
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - scan-port budgets in the flow, GDS, full sign-off
+     - +24.6 (func, sign-off)
+     - 0
+     - +11.4 (shift, fast, sign-off); +12.5 (func, fast)
+     - 0
+     - 0 outside the stock classes
+     - 3,780.4
+     - 23,638
      - *Base flows*
    * - T1
      - 18:11

@@ -23,35 +23,35 @@ is the flow's final routing view, scaled by `make deodar_jtx-routed-picture`.
 The targets are listed below against the figures of the latest runs, each with its run. Both
 levels are now built by their own flows, with no ECO stage; the runs are recorded in `runs/`
 (record *Base flows*), and sign-off runs name their folder under `build/signoff/`. The lane's
-figures come from run L18 (`full_jtx_lane_l18`). The top's come from run T12
+figures come from run L19 (`full_jtx_lane_l19`). The top's come from run T12
 (`full_deodar_jtx_t12`), which was built on the lane of run L17, since the top on L18 (T13) was
-stopped in its detailed route when time ran out. The RTL is frozen at commit 5979c97 with one
+stopped in its detailed route when time ran out and no top was built on L19. The RTL is frozen at commit 5979c97 with one
 later change, the lanes' tclk connection (*Deodar-JTX design review*, section 4).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 19,975 at MASK_DEPTH 24 (synthesis, before scan); 23,635 placed and routed | L4, L18 |
+| Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 19,975 at MASK_DEPTH 24 (synthesis, before scan); 23,638 placed and routed | L4, L19 |
 | Cells at the top | estimate 18,000 | 19,142 own cells placed and routed | T12 |
-| Cells in all | estimate 194,000 | 208,222 (8 x 23,635 + 19,142, own script) | L18, T12 |
-| Lane outline | 1:2 at 56% utilization | 58.59 x 117.18 um, the figure at RTL freeze | L18 |
+| Cells in all | estimate 194,000 | 208,246 (8 x 23,638 + 19,142, own script) | L19, T12 |
+| Lane outline | 1:2 at 56% utilization | 58.59 x 117.18 um, the figure at RTL freeze | L19 |
 | Top outline | about 3:1 | 550.80 x 185.49 um (2.97:1) | T12 |
-| Lane utilization | 56% | 58.82% routed (sign-off; own script's band 56 +/- 3%) | L18 |
-| Setup, SS with 5% OCV | WNS >= 0 | lane +4.4 ps; top +67.2 ps in func and +799.7 ps in shift, on the lane views of L17 | L18, T12 |
-| Hold at SS, TT and FF | WNS >= 0 | lane func +39.2, +14.9 and -3.7 ps (one scan input in func at FF), shift +39.2, +23.3 and +12.1 ps; top func +43.2, +25.5 and +0.1 ps, shift +10.1, +10.3 and -0.7 ps (one scan input at FF) | L18, T12 |
-| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 5.44%, top 2.24% (own script) | L18, T12 |
-| SLVT cells | at most 25% | lane 17.00%, top 0%, block 15.44% (own script) | L18, T12 |
-| Skew | 80 ps per domain, 100 ps through the hierarchy | lane 74.5 ps (sign-off clocks check passes); top clocks check passes; flat at SS on T12 with L17: lane lclk 41.9 ps, dclk 29.2 ps, txclk 4.9 ps, top lclk 48.6 ps, dclk 68.5 ps; through the hierarchy lclk 84.4 ps, dclk 73.0 ps, txclk 4.9 ps | L18, T12 |
+| Lane utilization | 56% | 58.82% routed (sign-off; own script's band 56 +/- 3%) | L19 |
+| Setup, SS with 5% OCV | WNS >= 0 | lane +24.6 ps; top +67.2 ps in func and +799.7 ps in shift, on the lane views of L17 | L19, T12 |
+| Hold at SS, TT and FF | WNS >= 0 | lane func +39.8, +23.6 and +12.5 ps, shift +39.8, +23.6 and +11.4 ps; top func +43.2, +25.5 and +0.1 ps, shift +10.1, +10.3 and -0.7 ps (one scan input at FF) | L19, T12 |
+| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 5.45%, top 2.24% (own script) | L19, T12 |
+| SLVT cells | at most 25% | lane 17.03%, top 0%, block 15.47% (own script) | L19, T12 |
+| Skew | 80 ps per domain, 100 ps through the hierarchy | lane clocks check passes; top clocks check passes; flat at SS on T12 with L17: lane lclk 41.9 ps, dclk 29.2 ps, txclk 4.9 ps, top lclk 48.6 ps, dclk 68.5 ps; through the hierarchy lclk 84.4 ps, dclk 73.0 ps, txclk 4.9 ps | L19, T12 |
 | Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | flat at SS on T12 with L17: lclk 547.8 ps (587.3 ps with the late derate), dclk 654.4 ps (701.7 ps), txclk about 99 ps from the lane edge | T12 |
 | dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | 143.6 to 172.2 ps (flat at SS on T12 with L17, balanced for 140 ps; T10 read 86.6 to 99.9 ps balanced for 120 ps) | T12 |
 | lclk to dclk at crossing flops | within 100 ps (85 ps inside the lane) | flat at SS on T12 with L17: seven lanes have pairs over 100 ps, worst 127.8 ps in u_lane7, from the offsets above | T12 |
-| Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass; top setup met at every port in both modes, hold met but for scan_in[6] in shift at FF | L18, T12 |
+| Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass; top setup met at every port in both modes, hold met but for scan_in[6] in shift at FF | L19, T12 |
 | Channels between lanes | at most 12 um | 10.77 to 10.82 um (own script) | T12 |
-| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.67% (4.68 mV); top 0.50% on VDD and 0.49% on VSS (3.48 mV), the figure of T10 again | L18, T12 |
-| Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload`) | L18, T12 |
+| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.67% (4.69 mV); top 0.50% on VDD and 0.49% on VSS (3.48 mV), the figure of T10 again | L19, T12 |
+| Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload`) | L19, T12 |
 | Latency, memory read to serializer pins | at most 22 lclk cycles, lanes within 1 | 17 to 20 lclk cycles, no spread between lanes | same runs |
-| Coverage | 90% of lines and branches | coverage checks pass at both levels | L18, T12 |
-| Mutants caught | 85% of all drawn, 70% in control logic | top 96.7% and 90.0% (`mutants_deodar_jtx`); lane 93.3% and 95.0% | L18 |
-| DRC and LVS | no error class beyond a stock block's | lane 0 markers outside the stock classes, LVS by trace passes; top DRC still running when the work landed (T12), LVS by trace passes with the wells item (one tap master at both levels) | L18, T12 |
+| Coverage | 90% of lines and branches | coverage checks pass at both levels | L19, T12 |
+| Mutants caught | 85% of all drawn, 70% in control logic | top 96.7% and 90.0% (T12); lane 93.3% and 95.0% (L18) | L18, T12 |
+| DRC and LVS | no error class beyond a stock block's | lane 0 markers outside the stock classes, LVS by trace passes; top 0 markers outside the stock classes, LVS by trace passes with the wells item (one tap master at both levels) | L19, T12 |
 
 ## Status
 
@@ -81,9 +81,11 @@ Closed since the ECO results T11 and L15:
   describe the block for chip integration.
 
 Open:
-- The lane L18 misses hold at FF in function by 3.7 ps at one scan input (`scan_in[0]`), whose
-  functional budget stood only in sign-off's constraints. The flow now times it too; run L19 with
-  that change was still routing when the work landed. Its record check waits for a passing run.
+- The lane L19 passes timing in both modes at every corner, after L18 had missed hold at FF in
+  function by 3.7 ps at one scan input. Its sign-off run (`full_jtx_lane_l19`)
+  ended in SIGNOFF FAIL only on a stale pending row, now removed, and on the record check, which
+  stands open until a run with `--record` renews the figures recorded from L13. No other check
+  of L19 fails.
 - The top T12 misses the slew limit at 46 crossbar outputs that drive 207 um to the far lanes
   (0.4704 ns at SS); the tree step now bounds signal wires at 180 um. Its 32 lane scan inputs are
   untimed in func, because the lane's functional view carried hold checks alone at its scan
@@ -99,6 +101,8 @@ Open:
   times both modes with the lane's functional view, in which `ser_data` is related to txclk alone.
   The lanes' shift paths to the top's `ser_data` ports are timed only by flat timing in shift.
   The shift views are written for the hand-off.
+- The top T12 has no recorded figures yet (record check), and its levels check fails because it
+  was built on lane L17, which is not signed off.
 - `make signoff` has not run from a clean checkout in one pass, and the scan shift, the reset
   simulation on the netlists and the well-tap check have not run on T12, L18 or L19. `make
   handoff` has run only on the lane, with a stand-in sign-off folder, and release 1.0 is not made.
