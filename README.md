@@ -42,7 +42,7 @@ later change, the lanes' tclk connection (*Deodar-JTX design review*, section 4)
 | SLVT cells | at most 25% | lane 17.03%, top 0%, block 15.47% (own script) | L19, T12 |
 | Skew | 80 ps per domain, 100 ps through the hierarchy | lane clocks check passes; top clocks check passes; flat at SS on T12 with L17: lane lclk 41.9 ps, dclk 29.2 ps, txclk 4.9 ps, top lclk 48.6 ps, dclk 68.5 ps; through the hierarchy lclk 84.4 ps, dclk 73.0 ps, txclk 4.9 ps | L19, T12 |
 | Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | flat at SS on T12 with L17: lclk 547.8 ps (587.3 ps with the late derate), dclk 654.4 ps (701.7 ps), txclk about 99 ps from the lane edge | T12 |
-| dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | 143.6 to 172.2 ps (flat at SS on T12 with L17, balanced for 140 ps; T10 read 86.6 to 99.9 ps balanced for 120 ps) | T12 |
+| dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | 143.6 to 172.2 ps (flat at SS on T12 with L17, the top on its flow parasitics, balanced for 140 ps; T10 read 86.6 to 99.9 ps balanced for 120 ps) | T12 |
 | lclk to dclk at crossing flops | within 100 ps (85 ps inside the lane) | flat at SS on T12 with L17: seven lanes have pairs over 100 ps, worst 127.8 ps in u_lane7, from the offsets above | T12 |
 | Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass; top setup met at every port in both modes, hold met but for scan_in[6] in shift at FF | L19, T12 |
 | Channels between lanes | at most 12 um | 10.77 to 10.82 um (own script) | T12 |
@@ -136,7 +136,7 @@ and shows that the floorplan check fails on damaged inputs. The bench track runs
 groups `lock`, `design` and `bench` on the top, then the top's mutants. The RTL track runs the
 same groups on the lane, the coverage of both levels, then the four-state reset simulation and
 its failing case. The first failing step stops every track and its log is printed. `.ci/run`
-checks that the tools are installed and calls `make ci`. A run from a clean clone of commit 5dd095b with an empty HOME passed in 1,340 s on a loaded machine.
+checks that the tools are installed and calls `make ci`. A run from a clean clone of commit ac95efe with an empty HOME passed in 1,289 s beside two sign-off runs and a lane flow.
 
 ## Sign-off
 
