@@ -242,15 +242,19 @@ LANE_FINAL_RESULTS ?= $(JTX_LANE_RESULTS)
 TOP_FINAL_RESULTS  ?= $(TOP_RESULTS)
 FINAL_WORK         ?= $(ROOT)/build/final_checks
 
+# make signoff passes --record, so that the closing run's figures become
+# the record in runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-lane-run:
-	$(SIGNOFF) signoff/jtx_lane.toml --out $(SIGNOFF_OUT)/full_jtx_lane
+	$(SIGNOFF) signoff/jtx_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_jtx_lane
 
 signoff-lane:
 	$(MAKE) --no-print-directory jtx_lane-final
 	$(MAKE) --no-print-directory signoff-lane-run
 
 signoff-top-run:
-	$(SIGNOFF) signoff/deodar_jtx.toml --out $(SIGNOFF_OUT)/full_deodar_jtx
+	$(SIGNOFF) signoff/deodar_jtx.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full_deodar_jtx
 
 signoff-top:
 	$(MAKE) --no-print-directory jtx_lane-final
@@ -317,11 +321,13 @@ well-taps-selftest:
 # routes, the lane's sign-off runs while the top builds its tree and routes
 # on the routed lane's views, and the top's sign-off follows. Thread counts
 # are fixed, so that a run repeats: 8 for the lane's flow and the top's
-# tree and routing, 4 for the top's placement beside the lane, and 4 for
-# each sign-off run. Every step runs; the target fails at the end if any
-# step did. signoff's verdict stands in each run's report.json.
+# tree and routing, 4 for the top's placement beside the lane, 4 for the
+# lane's sign-off and 8 for the top's, which runs alone. Both sign-off runs
+# record their figures. The hand-off views are built last. Every step runs;
+# the target fails at the end if any step did. signoff's verdict stands in
+# each run's report.json.
 SIGNOFF_STEPS := checks checks-selftest reset-sim-netlist reset-sim-netlist-selftest \
-                 scan-shift-final well-taps well-taps-selftest
+                 scan-shift-final well-taps well-taps-selftest handoff handoff-selftest
 SIGNOFF_LOGS  := $(ROOT)/build/signoff_logs
 
 signoff:
@@ -333,13 +339,13 @@ signoff:
 	$(MAKE) --no-print-directory TOP_NUM_CORES=4 deodar_jtx-place-early > $(SIGNOFF_LOGS)/top_place.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory JTX_LANE_CORES=8 jtx_lane-final || failed="$$failed jtx_lane-final"; \
 	step "lane sign-off beside the top's tree and routing"; \
-	$(MAKE) --no-print-directory signoff-lane-run > $(SIGNOFF_LOGS)/signoff_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory SIGNOFF_FLAGS=--record signoff-lane-run > $(SIGNOFF_LOGS)/signoff_lane.log 2>&1 & lane=$$!; \
 	wait $$top || failed="$$failed deodar_jtx-place-early"; \
 	tail -n 5 $(SIGNOFF_LOGS)/top_place.log; \
 	$(MAKE) --no-print-directory TOP_NUM_CORES=8 jtx_lane-abstract deodar_jtx-finish-staged || \
 	  failed="$$failed deodar_jtx-finish-staged"; \
 	step "top sign-off"; \
-	$(MAKE) --no-print-directory signoff-top-run || failed="$$failed signoff-top-run"; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record signoff-top-run || failed="$$failed signoff-top-run"; \
 	wait $$lane || failed="$$failed signoff-lane-run"; \
 	tail -n 3 $(SIGNOFF_LOGS)/signoff_lane.log; \
 	for step in $(SIGNOFF_STEPS); do \
