@@ -190,6 +190,21 @@ deodar_jtx-finish-staged: $(LANE_ABSTRACT) $(LANE_MERGE_GDS)
 	  $(top_flow) do-6_final.sdc do-6_report do-gds || exit 1; \
 	fi
 
+# Each lane's dclk-to-lclk offset trimmed on the routed top: offsets
+# measured on the flow's extraction, trim buffers placed and routed, and the
+# offsets measured again (flow/deodar_jtx/lane_trim.tcl). Not part of
+# deodar_jtx-finish-staged: its detailed route runs over every net of the
+# top again (record *Lane offset trim*).
+.PHONY: deodar_jtx-lane-trim
+deodar_jtx-lane-trim:
+	@for step in measure trim check; do \
+	  $(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/lane_trim.tcl CORNERS=slow LANE_TRIM_STEP=$$step \
+	    RUN_LOG_NAME_STEM=6_1_lane_trim_$$step run > /dev/null || \
+	    { tail -n 20 $(TOP_WORK)/logs/asap7/deodar_jtx/base/6_1_lane_trim_$$step.log; echo "lane trim: $$step failed"; exit 1; }; \
+	  grep "FLW-097" $(TOP_WORK)/logs/asap7/deodar_jtx/base/6_1_lane_trim_$$step.log; \
+	done
+	rm -f $(TOP_RESULTS)/wire_ends.done
+
 # GDS of the routed top merged again, after a change of the lane's GDS
 .PHONY: deodar_jtx-gds
 deodar_jtx-gds: $(LANE_MERGE_GDS)

@@ -427,6 +427,18 @@ marked "not run". Each run that decided something has a record, named in the las
      - not run
      - not run
      - *Base flows*
+   * - T14
+     - 17:40 to 18:10
+     - deodar_jtx
+     - lane offset trim on a copy of T12's routed database, stopped in detailed routing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 12 trim buffers
+     - *Lane offset trim*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
@@ -471,4 +483,5 @@ Record                        Runs            Decision
 *Top ECO*                     T11             lanes' tclk pins on the lclk root, port buffers, hold and slew repair, lclk earlier at the lane pins; the ECO must be routed by the flow's own stages
 *Base flows*                  L16 to L19,     the ECO lessons in the base flows and the tclk connection in the RTL; lane shift ports on their own tree's test clock; flow against sign-off correlation; per-lane offset trim needed
                               T12, T13
+*Lane offset trim*            T12, T14        each lane's offset trimmed on the routed top; out of ``make signoff`` while its detailed route reruns every net
 ============================  ==============  ================================================================

@@ -153,6 +153,10 @@ export TOP_CTS_SINK_DISTANCE    =  60
 # neither, so the target stays at 120 ps.
 export TOP_CTS_DCLK_OFFSET      =  120
 
+# Each lane's offset is trimmed on the routed top to within this much of the
+# target (flow/deodar_jtx/lane_trim.tcl)
+export TOP_TRIM_TOLERANCE       =  5
+
 # Port budgets follow the built tree, so the SDC is read again after the tree
 # and timing is repaired there. The flow has dropped SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING   =  1
