@@ -11,10 +11,10 @@ and reset inputs, SYSREF and trigger inputs, scan ports, and eight 32-bit serial
 Every port and register is specified in *Deodar-JTX interface*. The clocks, floorplan, clocking,
 power grid and scan are derived in *Deodar-JTX specification*. Times are given at the slow corner
 (SS, 0.63 V, 100 C) unless a corner is named. Every measured figure names its run, and the runs
-are listed in *Deodar-JTX runs*. Neither level is signed off yet. Most figures here come from
-the ECO results L15 and T11, whose ECO stages have since been folded into each level's own flow;
-the flow runs L18 (lane) and T12 (top) that followed are given in the runs and the README, and
-section 7.4 lists what is open.
+are listed in *Deodar-JTX runs*. Both levels are built by their own flows, with no ECO stage. The
+lane's figures come from run L19. The top's come from run T12, which was built on the lane of run
+L17, and from flat timing of T12 with L17. No top has yet been built on L19. The design is not
+signed off, and section 7.4 lists what is open.
 
 1 Placement
 ===========
@@ -25,19 +25,20 @@ section 7.4 lists what is open.
 The outlines are listed below. The chip sees only the top. The lane's outline is given because
 the lanes set the positions of the top's serializer pins.
 
-==========  ================  ======  ====================================================
+==========  ================  ======  ==============================================================
 Level       Outline (um)      Aspect  Source
-==========  ================  ======  ====================================================
-deodar_jtx  550.80 x 185.49   2.97:1  derived from the lane's outline, placed in T10 and kept by its ECO T11
-jtx_lane    58.59 x 117.18    1:2     derived from the lane's cell area in L11, fixed since
-==========  ================  ======  ====================================================
+==========  ================  ======  ==============================================================
+deodar_jtx  550.80 x 185.49   2.97:1  derived from the lane's outline, placed in T10, the same in T12
+jtx_lane    58.59 x 117.18    1:2     derived from the lane's cell area in L11, the same in L19
+==========  ================  ======  ==============================================================
 
 From south to north the top holds a strip of port buffers for ``ser_data``, ``txclk`` and
 ``txrst_n``, the row of eight lanes, a band of 15.93 um, and the row of 16 sample macros. Lane 0
 stands at the west end. Each lane occupies the x range listed below, measured from the block's
 west edge, and every lane stands from y = 7.02 um to y = 124.20 um. The ranges follow from the
 sizes in *Deodar-JTX specification*, section 7.3 (core margin 1.08 um, halo 2.16 um, channels of
-10.8 um). The top's LEF view is authoritative for every position.
+10.8 um). The routed top of run T12 has channels of 10.77 to 10.82 um, and the top's LEF view is
+authoritative for every position.
 
 ====  ===================
 Lane  x range (um)
@@ -52,8 +53,8 @@ Lane  x range (um)
 7     488.97 to 547.56
 ====  ===================
 
-Both blocks were built and signed off in orientation R0, with the serializer ports on the south
-edge. R0 is assumed for both blocks on the chip. A mirror about the y axis (MY) would keep the
+Both levels were built and timed in orientation R0, with the serializer ports on the south edge.
+R0 is assumed for both blocks on the chip. A mirror about the y axis (MY) would keep the
 serializer edge south but reverse the lane order, and it has not been checked. No other
 orientation keeps the serializer ports facing the serializers.
 
@@ -126,8 +127,19 @@ pin belongs to the chip. Every input and output budget except that of ``ser_data
 clock at the block's register nearest the mean arrival, which includes the block's own insertion. A
 chip register that launches or captures at these ports must therefore be balanced to the block's
 registers, not to its clock pin. The APB inputs have 4.5 ns and the APB outputs 5.0 ns on pclk, and
-in shift every port has 3.0 ns on tclk. The lane's Liberty views carry the lane's insertion in
-their arcs, and the top's are assumed to carry the block's (section 7.3).
+in shift every port has 3.0 ns on tclk. The Liberty views of both levels carry their own insertion
+in their arcs (section 7.3).
+
+The mean arrivals of the clocks at the top's port registers in the sign-off of run T12 are listed
+below in ps. tclk is given in shift, the others in function. They are estimates (section 8).
+
+======  =====  =====  =====  =====
+Corner  lclk   dclk   pclk   tclk
+======  =====  =====  =====  =====
+SS      505.6  614.8  420.8  530.0
+TT      354.8  441.5  295.0  385.9
+FF      269.4  344.2  223.8  304.4
+======  =====  =====  =====  =====
 
 The ``ser_dataN`` budget of 315 ps counts from ``txclkN`` at the block's pins. ``txclkN`` comes
 from serializer N and ``ser_dataN`` returns to it, so the 315 ps must hold the serializer's
@@ -142,35 +154,44 @@ fabric must accept wait states.
 2.2 Insertion budgets
 ---------------------
 
-The budgets at the slow corner are listed below with the flat figures of the block (run T11 with
-the lanes of L15). Insertion is counted from the top's clock pin, except for txclk, which is
-counted from the lane edge.
+The budgets at the slow corner are listed below with the flat figures of run T12 with the lanes of
+run L17. Insertion is counted from the top's clock pin, except for txclk, which is counted from the
+lane edge. Arrivals are taken midway between early and late, as the flat check reports them.
 
-=========================================  ===========  ==========================================
+=========================================  ===========  ==============================================================
 Quantity                                   Budget (ps)  Measured (ps)
-=========================================  ===========  ==========================================
-lclk insertion at lane flops               595          559.0, or 598.2 with the late derate
-dclk insertion at lane flops               714          633.3
-txclk insertion from the lane edge         350          about 99
-lclk arrival at the lane pins              300          not recorded for T11
-dclk arrival at the lane pins              420          not recorded for T11
-dclk-to-lclk offset at every lane's pins   120 +/- 15   113.3 to 119.8
-Skew in one domain at the top              80           lclk 37.5, dclk 57.4
-Skew through the hierarchy                 100          dclk 71.0
-lclk to dclk at every crossing flop pair   100          68.4 to 76.2 in the lanes, 52.6 at the top
-=========================================  ===========  ==========================================
+=========================================  ===========  ==============================================================
+lclk insertion at lane flops               595          547.8, or 587.3 with the late derate
+dclk insertion at lane flops               714          654.4, or 701.7 with the late derate
+txclk insertion from the lane edge         350          93.9 to 99.0
+lclk arrival at the lane pins              300          305.6 to 340.3
+dclk arrival at the lane pins              420          477.8 to 485.7
+dclk-to-lclk offset at every lane's pins   120 +/- 15   143.6 to 172.2
+Skew in one domain at the top              80           lclk 48.6, dclk 68.5, pclk 2.0
+Skew in one domain in a lane               80           lclk 41.9, dclk 29.2, txclk 4.9
+Skew through the hierarchy                 100          lclk 84.4, dclk 73.0, txclk 4.9
+lclk to dclk at every crossing flop pair   100          99.0 to 127.8 in the lanes (worst pair of each), 78.1 at the top
+=========================================  ===========  ==============================================================
 
-The flat check passes on the figures without the derate. With the late derate lclk reaches 598.2
-ps, 3.2 ps over its budget. T10, the routed top before its ECO and superseded by T11, gave offsets
-of 88.9 to 102.5 ps at the lane pins. Its ECO made lclk earlier at the lane pins by SLVT cells of
-the same size (record *Top ECO*).
+The flat check ran on the top's netlist with the top's own flow extraction, because it found no
+sign-off parasitics for T12, and on the netlist and sign-off extraction of L17 in all eight lanes.
+It passes in function at TT and FF. At SS it fails on the offsets and on the crossing pairs. Every
+insertion and skew is within its budget, while both pin arrivals lie above their targets. lclk
+reaches lanes 4 to 7 at 305.6 to 321.1 ps and lanes 0 to 3 at 333.1 to 340.3 ps, while dclk reaches
+all eight within 477.8 to 485.7 ps, so the offsets fall into two groups, 143.6 to 148.3 ps in lanes
+0 to 3 and 164.3 to 172.2 ps in lanes 4 to 7. Seven lanes have crossing pairs over 100 ps, from 2
+of their 183 pairs in lane 2 to all 183 in each of lanes 4 to 7. Lane 3, whose offset is the
+smallest, has its worst pair at 99.0 ps.
 
-The flat check of T11 also counted each lane's txclk registers as lclk sinks, reached through the
-lane's ``tclk`` pin, which gave lane lclk skews of 447 to 466 ps. With ``test_mode`` held at 0 the
-timer disables the multiplexer's tclk arc, so no lclk path reaches a txclk register, but its list
-of a clock's registers still names them; the flat check now counts a register for a clock only
-where the timer propagates that clock to it. Chip-level timing should hold ``test_mode`` at 0 in
-function.
+The flat check judges the offset at SS alone. At TT it reads 97.6 to 123.5 ps and at FF 72.5 to
+96.2 ps, where the lane's constraints assume 84 +/- 15 ps and 60 +/- 15 ps (section 2.3).
+
+With ``test_mode`` held at 0 the timer disables the tclk arc of each lane's txclk multiplexer, so
+no lclk path reaches a txclk register. The timer's list of the lclk registers still names the txclk
+registers, and a count of sinks from that list gives lane lclk skews of 447 to 466 ps (run T11 with
+L15). The flat check therefore counts a register for a clock only where the timer propagates that
+clock to it. Chip-level timing should hold ``test_mode`` at 0 in function and count sinks the same
+way.
 
 2.3 Clocking inside the block
 -----------------------------
@@ -183,38 +204,46 @@ against any of it or add delay inside the block's outline.
   multiplexer and the balanced tree. dclk is created on the buffer ``u_clock_reset/u_dclk_buf``
   behind it. The divider keeps toggling through every reset, so dclk runs while the link is in
   reset.
-- The top drives every lane's lclk pin at about 300 ps and its dclk pin at about 420 ps, and
-  holds the dclk-to-lclk offset at every lane's pins to 120 +/- 15 ps. The lane's crossing flops
+- The top must drive every lane's lclk pin at about 300 ps and its dclk pin at about 420 ps, and
+  hold the dclk-to-lclk offset at every lane's pins to 120 +/- 15 ps. The lane's crossing flops
   hang on taps of their own and are closed to 85 ps at the nominal offset, which leaves 15 ps for
   the top's spread.
+- The top's tree step balances the mean offset of the eight lanes for the specification's 120 ps.
+  T12 was built while that target stood at 140 ps. Routing moves each lane's offset on its own,
+  and a trim of each lane after routing is not yet part of the flow (section 7.4).
 - The top balances its own registers and memories to the lane flops, that is to the lane pins
   plus the middle of the lane's own insertion range, and not to the lane pins.
 - Each lane's ``tclk`` pin takes the top's lclk root after its test multiplexer, which carries
-  tclk in test mode. In function the lane's txclk multiplexer leaves that pin unused.
-- The top's flow balances the offset for 140 ps, 20 ps above the specification's 120 ps, because
-  T10, balanced for 120 ps, read 86.6 to 99.9 ps in sign-off's extraction.
-- The top's flow delays its pclk root so that the pclk registers arrive at the mean insertion of
-  its lclk and dclk registers, on which the shift budgets are set.
+  tclk in test mode. The connection is in the RTL, and the tree step hangs each pin on the net of
+  its lane's ``lclk`` pin (*Deodar-JTX design review*, section 4). In function the lane's txclk
+  multiplexer deselects the pin, and the lane's functional constraints disable the multiplexer's
+  tclk arc.
+- The tree step delays the pclk root so that the pclk registers arrive at the mean insertion of
+  the lclk and dclk registers, on which the shift budgets are set. In T12 it moved pclk from
+  65.9 ps to 384.5 ps for a target of 421.6 ps, and the flat check reads the pclk registers at
+  419.0 to 421.0 ps.
 
-The lane's constraints give its clock pins the arrivals listed below as source latencies. The
-typical and fast figures scale the slow ones by 0.70 and 0.50. The dclk arrival is a window of
-15 ps either side, early and late, so that the lane's paths between lclk and dclk are timed
-across the whole offset window that the top holds.
+The lane's constraints give its clock pins the arrivals listed below in ps as source latencies. The
+typical and fast figures scale the slow ones by 0.70 and 0.50. In function the dclk pin takes a
+window of 15 ps either side of its nominal arrival, 120 ps after lclk at SS, so that the lane's
+paths between lclk and dclk are timed across the whole window that the top holds. In shift the
+``dclk`` pin takes a test clock of its own. tclk is defined on the ``tclk`` and ``lclk`` pins at
+the lclk pin's arrival, and ``tclk_dclk`` on the ``dclk`` pin from 40 ps before to 30 ps after it,
+because tclk enters the top's dclk root behind the divider and the two pins then differ only by the
+trees below their multiplexers. Each shift port is timed on the test clock of the tree that serves
+it.
 
-=======  ================  ================
-Corner   lclk pin (ps)     dclk pin (ps)
-=======  ================  ================
-SS       300               420 +/- 15
-TT       210               294 +/- 15
-FF       150               210 +/- 15
-=======  ================  ================
+=======  ==============  ==============  =========================  ===============
+Corner   lclk pin, func  dclk pin, func  tclk and lclk pins, shift  dclk pin, shift
+=======  ==============  ==============  =========================  ===============
+SS       300             405 to 435      300                        260 to 330
+TT       210             279 to 309      210                        170 to 240
+FF       150             195 to 225      150                        110 to 180
+=======  ==============  ==============  =========================  ===============
 
-The sources have changed since the newest runs, L15 and T11, and no run has been made with them
-yet. The lanes' ``tclk`` pins now take the lclk root in the top's RTL, where T11 made the same
-connection by an ECO and its RTL patch. The dclk window of 15 ps is new in the lane's constraints
-of both modes, because against one fixed arrival the flat timing of T11 with L15 missed hold at
-FF inside the lanes by up to 4.7 ps. The 140 ps offset target and the pclk root delay are new in
-the top's flow. Every figure in these notes comes from runs made before these changes.
+Lane runs L17 to L19 were built with these arrivals, and L18 and L19 also with each shift port on
+its own tree's test clock. The flat timing of T12 uses L17. The flat check does not report the
+arrivals at the lane pins in shift, so the shift window has not been compared with the top.
 
 3 dclk phase, SYSREF and trigger
 ================================
@@ -222,18 +251,20 @@ the top's flow. Every figure in these notes comes from runs made before these ch
 3.1 Port budgets
 ----------------
 
-The budgets of the alignment ports are listed below. Each counts from the named clock at the
-block's registers (section 2.1), and the minimum of every one is 0 ps.
+The budgets of the alignment ports are listed below with their least slacks in the flat timing of
+T12 with L17. Each budget counts from the named clock at the block's registers (section 2.1), and
+the minimum of every one is 0 ps.
 
-============  =========  =====  ===============
-Port          Direction  Clock  Budget (ps)
-============  =========  =====  ===============
-sysref        in         lclk   450
-dclk_phase    out        lclk   450
-trigger       in         dclk   985
-============  =========  =====  ===============
+============  =========  =====  ===========  ====================  ===================
+Port          Direction  Clock  Budget (ps)  Setup slack, SS (ps)  Hold slack, FF (ps)
+============  =========  =====  ===========  ====================  ===================
+sysref        in         lclk   450          115.5                 35.2
+dclk_phase    out        lclk   450          228.6                 68.5
+trigger       in         dclk   985          449.5                 49.6
+============  =========  =====  ===========  ====================  ===================
 
-Setup is met at every port of T11, which is timed on the lane's views (section 8).
+The sign-off of T12, which times the top on the lane's views, meets setup and hold at these ports
+in function at every corner.
 
 3.2 Trigger timed by dclk_phase
 -------------------------------
@@ -416,27 +447,30 @@ is fed through its M5 straps alone.
 The static drop limit is 2.5% per rail for the whole block, split between the levels because
 their drops add. The shares are listed below with the measured figures.
 
-=====  =====  ==============================  ===================================================
-Level  Share  Measured                        Run
-=====  =====  ==============================  ===================================================
-lane   1.0%   0.63% (4.42 mV)                 L15
-top    1.5%   1.20% (8.41 mV)                 T11, cause of the rise from T10 not read
-top    1.5%   0.50% on VDD, 0.49% on VSS      T10, superseded by T11
-=====  =====  ==============================  ===================================================
+=====  =====  ================================================  =============
+Level  Share  Measured                                          Run
+=====  =====  ================================================  =============
+lane   1.0%   0.65% on VDD (4.54 mV), 0.67% on VSS (4.69 mV)    L19
+top    1.5%   0.50% on VDD (3.48 mV), 0.49% on VSS (3.45 mV)    T12, estimate
+=====  =====  ================================================  =============
 
-The top's figures are estimates (section 8). The top's run loads each lane with its own power at
-the sustained workload (6.18 mW, run L15) at that lane's M6 pins, so the drop that the lanes cause
-in the top's grid counts against the top's share. The specification does not say where the block's
-2.5% is counted from. It is assumed to start at the top's M7 pins, so that the drop of the chip's
-grid down to those pins is the chip's own and lies outside the 2.5%.
+The top's figures are estimates (section 8). In the top's IR run of T12 the eight lanes draw no
+current, since each has 0 W in the run's power list, so the drop that lane current causes in the
+top's grid is not counted. *Deodar-JTX specification*, section 9, counts that drop against the
+top's share, and it has not been measured. The specification does not say where the block's 2.5%
+is counted from. It is assumed to start at the top's M7 pins, so that the drop of the chip's grid
+down to those pins is the chip's own and lies outside the 2.5%.
 
 5.3 Sample macro power
 ----------------------
 
-The sample macros are ``fakeram_256x64``, a stand-in from the kit. Each is taken as 3 mW, 48 mW for
-all 16, and the top's IR drop and power rest on that figure. The top's power in the sign-off record
-of T11 is 127.6 mW. When the chip uses a real memory, its power must be compared with 3 mW a macro,
-and the top's IR run repeated if it is higher.
+The sample macros are ``fakeram_256x64``, a stand-in from the kit, and the specification takes
+each as 3 mW. In the power and IR runs of T12 each macro draws its Liberty power at the sustained
+workload (1.63 to 1.66 mW) with the 3 mW added, 4.63 to 4.66 mW a macro and 74.28 mW for all 16.
+The top's power in that run is 77.95 mW at TT, of which the macros take 74.28 mW. It leaves out
+the lanes, each of which draws 6.27 mW at the same workload (run L19). When the chip uses a real
+memory, its power must be compared with the 4.66 mW a macro of these runs, and the top's IR run
+repeated if it is higher.
 
 6 Scan
 ======
@@ -470,10 +504,10 @@ those of one clock-gate branch, before it moves on. Every scan flop (SDFH) inver
 odd length returns its input inverted, and the scan shift simulation reads each chain's length and
 inversion.
 
-The chain lengths last recorded are those of the placed lane of L3 (four chains of 1,210 and
-1,211 flops) and the placed top of T4 (chains 32 to 35 of 491 and 492 flops). Both runs are
-superseded, and no later run records the lengths. The scan shift through all 36 chains passes on
-the netlists of T11 and L15.
+The flow's scan trace gives four chains of 1,210 and 1,211 flops for the placed lane of L19
+(4,843 flops), and chains 32 to 35 of 491 and 492 flops for the placed top of T12 (1,967 flops).
+The scan shift through all 36 chains passed on the netlists of the earlier ECO results T11 and
+L15. It has not run on T12, L18 or L19.
 
 6.3 Test-mode sequence
 ----------------------
@@ -499,20 +533,25 @@ while both of its clocks run can make a short pulse.
 A chain that passes from one clock tree to another gets a lockup latch (``DLLx1``, named
 ``scan_lockup_<chain>_<n>``), because the trees are balanced only in function. The latch is
 clocked from the tree that it leaves and is transparent while that clock is low, so it holds the
-bit for the half cycle in which the next tree may still be late. The lane of L13 has two
-(``scan_lockup_1_0`` and ``scan_lockup_3_1``), and the top of T4 two in chain 32, from pclk to
-lclk and from lclk to dclk.
+bit for the half cycle in which the next tree may still be late. The lane of L19 has two,
+``scan_lockup_1_0`` from dclk to lclk and ``scan_lockup_3_1`` from lclk to txclk. The top of T12
+has two in chain 32, from pclk to lclk and from lclk to dclk.
 
 6.5 Open scan items
 -------------------
 
-Shift timing is not closed on T11. Hold in shift misses at the APB outputs by 199.4 ps at SS,
-because the pclk registers receive tclk through the pclk multiplexer well ahead of the mean
-register arrival, and from ``trigger`` by 9.3 ps at FF. Both figures are estimates (section 8).
-Flat timing in shift (T11 with L15) fails hold at every corner, and most of its failing endpoints
-lie inside the lanes and have not been read. The top's flow now delays the pclk root (section
-2.3), and its flow constraints time the functional ports in shift so that their hold is repaired.
-Neither has run yet.
+Shift timing is not closed on T12. Its sign-off misses hold in shift at FF by 0.7 ps at one scan
+input, from ``scan_in[6]`` to lane 1's ``scan_in[2]``, which is an estimate (section 8). The flat
+timing of T12 with L17 passes in shift at SS and misses hold at TT by 3.4 ps (2 endpoints) and at
+FF by 15.9 ps (5 endpoints). Four of the five endpoints at FF are the first stage of the TX status
+synchronizer (``u_regs/u_tx_status_sync``) in lanes 4 to 7, and the fifth is the scan path from
+``scan_in[15]`` into lane 3. Lane run L19 meets hold on the synchronizer's path in shift at FF by
+11.4 ps in its own sign-off, against the arrivals of its constraints, but no flat check has run
+with L18 or L19.
+
+The misses of T11 at the APB outputs (199.4 ps at SS) and from ``trigger`` do not recur on T12,
+whose pclk root is delayed (section 2.3). The flat check of T12 with L17 reads shift hold at the
+APB outputs of 106.1 ps at SS and 25.0 ps at FF, and from ``trigger`` of 83.4 ps and 41.3 ps.
 
 Capture is not a timed mode. The block's two modes are function and shift, and no constraint
 times a capture pulse with ``test_mode`` at 1 and ``scan_en`` at 0, so its timing at the chip's
@@ -526,9 +565,13 @@ test rate is open. Two of the top's chains end on crossbar data registers withou
 -----------------------
 
 ``make handoff`` writes the views into ``build/handoff/<level>/``, where ``<level>`` is
-``jtx_lane`` or ``deodar_jtx``. A manifest beside them names each file's level, mode, corner,
-the run whose database it came from and the commit. The manifest is authoritative for the file
-names and their origin, and these notes do not repeat them.
+``jtx_lane`` or ``deodar_jtx``, from each level's routed database and the sign-off run that judged
+it. ``make signoff`` runs it last. A manifest beside the views names each file's level, view,
+mode, corner and source, the sign-off run with its verdict, and the commit. The manifest is
+authoritative for the file names and their origin, and these notes do not repeat them.
+
+``make handoff`` has so far run only on the lane, with a stand-in for its sign-off run, so no view
+of the top has been written and no hand-off has been released.
 
 7.2 Views
 ---------
@@ -536,20 +579,20 @@ names and their origin, and these notes do not repeat them.
 The views of each level are listed below. The corners are the kit's SS, TT and FF, called slow,
 typical and fast in the flow.
 
-===============================  ====================================  ===========  ========================
-View                             Contents                              Modes        Corners
-===============================  ====================================  ===========  ========================
-GDS                              the lane, and the top merged with     none         none
-                                 the lanes
-LEF                              the lane's abstract with the M6       none         none
-                                 north band open, and the top's
-Liberty                          lane and top                          func, shift  SS, TT, FF
-Netlist                          routed lane and top, each with and    none         none
-                                 without supply pins
-SPEF                             routed lane and top, from the         none         SS, TT, FF
-                                 sign-off extraction
-SDC                              lane and top                          func, shift  all, the lane's by a variable
-===============================  ====================================  ===========  ========================
+=======  ======================================================  ===========  ==================================
+View     Contents                                                Modes        Corners
+=======  ======================================================  ===========  ==================================
+GDS      the lane, and the top merged with the lanes             none         none
+LEF      the lane's abstract with the M6 north band open, and    none         none
+         the top's
+Liberty  lane and top, the top's timed with the lane's view of   func, shift  SS, TT, FF
+         the same mode and corner
+Netlist  routed lane and top, each with and without supply pins  none         none
+SPEF     routed lane and top, from the sign-off extraction       none         SS, TT, FF
+SDC      the mode files of both levels as committed              func, shift  all, the lane's by a variable
+SDC      the constraints as the timer applied them               func, shift  SS, TT and FF for the lane, SS for
+                                                                              the top
+=======  ======================================================  ===========  ==================================
 
 7.3 Use of the views
 --------------------
@@ -561,37 +604,93 @@ views on which the top was built and timed.
   ``fakeram_256x64``. The chip must supply the memory layout, and a memory with other pins, size
   or timing needs the top to be built again.
 - The Liberty views are timing models of the routed level with its clocks propagated and no
-  source latency, so each arc holds the level's own insertion. The lane's views are written this
-  way, and the top's are assumed to be. The lane's functional view holds ``test_mode`` and
-  ``scan_en`` at 0, so ``ser_data`` is related to txclk alone, and the top times both of its
-  modes with it.
+  source latency, so each arc holds the level's own insertion. Each is written in a session of
+  one mode and one corner, and the mode's constraints are read there without their
+  ``set_driving_cell``, which the timing model would otherwise fold into every arc.
+- The lane's functional view holds ``test_mode`` and ``scan_en`` at 0, so ``ser_data`` is related
+  to txclk alone and the ``tclk`` pin has no arc. Its shift view gives each clock pin a test clock
+  of its own with that pin's arrival, so that every arc names its own pin. Both views keep the
+  setup and the hold check at the lane's scan ports.
 - Each level has one SDC file for each mode, ``constraints/<level>_func.sdc`` and
   ``constraints/<level>_shift.sdc``. The files ``constraints/<level>_flow.sdc`` serve the flow
   only.
 - The lane's SDC files choose their pin arrivals by corner from the variable ``SIGNOFF_ROLE``
   (slow, typical or fast), and take the slow figures when it is not set.
 - The mode SDC files read the sign-off command's SDC helpers to find the reference register of
-  each port budget, so they load only where that command is installed.
+  each port budget, so they load only where that command is installed. The applied constraints
+  hold the resolved values and need no helper.
 
 7.4 Status
 ----------
 
-The newest databases are L15 and T11, and both predate the changes of section 2.3. They are the
-results of ECO stages on the routed levels, and those stages have since been folded into each
-level's own flow, whose result is what sign-off now judges. The lane's ECO result L15 is signed off
-(SIGNOFF PASS jtx_lane-eco, 27 checks passed). The top's ECO result T11 ends in SIGNOFF FAIL with
-23 checks passed. Its open items are listed below.
+The design is not signed off. Only ``SIGNOFF PASS`` from the sign-off command at every level,
+together with the project's own checks, counts as sign-off. The latest completed sign-off runs are
+those of lane L19 and top T12, and both end in SIGNOFF FAIL. The closing run of ``make signoff``,
+which rebuilds both levels from a clean checkout, is in progress, and its figures are not in these
+notes.
 
-==================  =======================================================================
-Check               Miss on T11
-==================  =======================================================================
-electrical          slew over the limit at 292 pins at SS, on hold buffers placed at the lanes' origins
-exceptions          constraints edited during the run, passes in a second timing run
-slack               hold in shift at the APB outputs and from ``trigger`` (section 6.5)
-routing, drc        minimum area and spacing on the 2,573 nets that the ECO session routed again
-frozen              30 resized cells moved by up to 0.11 um
-lvs                 the wells item, a fault of the sign-off command (the well-tap check passes)
-==================  =======================================================================
+The worst slacks of the two runs are listed below in ps. The top's figures rest on the lane's
+views of L17 and are estimates (section 8).
+
+==========================  =========================  =========================
+Check                       Lane, run L19              Top, run T12
+==========================  =========================  =========================
+Setup, func, SS / TT / FF   +24.6 / +160.5 / +214.3    +67.2 / +221.2 / +273.6
+Hold, func, SS / TT / FF    +39.8 / +23.6 / +12.5      +43.2 / +25.5 / +0.1
+Setup, shift, SS / TT / FF  +861.5 / +872.4 / +879.2   +799.7 / +829.8 / +845.8
+Hold, shift, SS / TT / FF   +39.8 / +23.6 / +11.4      +10.1 / +10.3 / -0.7
+==========================  =========================  =========================
+
+L19 passed 26 checks, among them DRC, LVS and IR drop, and met setup and hold in both modes at
+every corner. Its slack check failed only because the pending list still held a hold miss of the
+earlier run L18 with nothing failing under it, and its record check stands open until a run records
+figures to replace those of L13.
+
+T12 passed 25 checks and failed those listed below.
+
+===========  ====================================================================================
+Check        Miss on T12
+===========  ====================================================================================
+electrical   slew over 0.32 ns at 46 pins at SS, worst 0.4704 ns, on crossbar outputs that drive
+             206 to 207 um to lane 7 from one INVx2
+slack        hold in shift at FF, -0.7 ps from ``scan_in[6]`` to ``u_lane1/scan_in[2]``, 1 of
+             6,102 endpoints
+constrained  the 32 lane scan inputs have no input delay in function, because the lane's
+             functional view then carried only hold checks at its scan ports
+levels       lane L17, on which T12 was built, ended in SIGNOFF FAIL
+record       no figures of the top are recorded yet
+===========  ====================================================================================
+
+The flow has changed for the electrical and constrained misses since T12 ran. The top's tree step
+now bounds signal wires at 180 um, and the lane's views keep both checks at the scan ports. No top
+run has used either change yet.
+
+The project's own checks stand as listed below.
+
+=================================  ==========================================================================
+Check                              State
+=================================  ==========================================================================
+Flat timing, T12 with L17          fails in function at SS on the offsets and crossing pairs (section 2.2),
+                                   and in shift at TT and FF (section 6.5)
+Hold-cell share                    lane L19 5.45% of its cell area, top T12 2.24%, limits 8% and 10%. The
+                                   top's hold report for each corner has not run.
+Scan shift through all chains      not run on T12, L18 or L19
+Reset simulation on the netlists   not run on T12, L18 or L19
+Well-tap check of the merged GDS   not run on T12
+=================================  ==========================================================================
+
+The offsets at the lane pins are the main open item. The top's tree step balances the mean of
+the eight lanes, and routing then moves each lane's offset by 25 ps or more (record *Base flows*).
+T12, balanced for 140 ps, read 143.6 to 172.2 ps against 120 +/- 15 ps, and the flow now
+balances for 120 ps again. A trim of each lane on the routed top (``make deodar_jtx-lane-trim``)
+was tried on a copy of T12's database in trial T14. It placed 12 buffers, but its detailed route
+worked through every net of the top and was stopped, so no offset after the trim was measured
+(record *Lane offset trim*). The trim is not part of ``make signoff``, so the offsets of the
+closing run are those of its tree step.
+
+The top's sign-off takes one lane view for each corner for both modes, so it times shift with the
+lane's functional view as well. The lanes' shift paths to the top's ``ser_data`` ports are
+therefore timed only by flat timing in shift (*Deodar-JTX design review*, section 4, case C2).
 
 8 Estimates
 ===========
@@ -603,18 +702,21 @@ the top is built and timed, or a lane taken as a fixed load at its pins. Figures
 the lane's outline or pins from its abstract, such as the outlines and lane ranges of section 1,
 are exact and are not listed.
 
-==================================================  ==========================  ===========================  =====================================
-Figure                                              Value                       Run                          Rests on
-==================================================  ==========================  ===========================  =====================================
-Top setup WNS at SS in func, every port met         +52.7 ps                    T11, re-timed                lane views, sample macro timing
-Top hold WNS at FF in func                          +3.2 ps                     T11, re-timed                lane views, sample macro timing
-Top hold at FF at 21 macro write-data pins          -9.3 ps                     T10, superseded by T11       sample macro timing
-Top hold in shift at the APB outputs, SS            -199.4 ps                   T11, re-timed                lane views
-Top hold in shift from ``trigger``, FF              -9.3 ps                     T11, re-timed                lane views
-Top IR drop                                         1.20% (8.41 mV)             T11                          3 mW a macro, lanes as 6.18 mW loads
-Top IR drop                                         0.50% VDD, 0.49% VSS        T10, superseded by T11       3 mW a macro, lanes as 6.18 mW loads
-Top power in the sign-off record                    127.6 mW                    T11                          3 mW a macro
-==================================================  ==========================  ===========================  =====================================
+===============================================  ===========================  ============  ==============================================================
+Figure                                           Value                        Run           Rests on
+===============================================  ===========================  ============  ==============================================================
+Mean clock arrivals at the top's port registers  section 2.1                  T12           lane clock pins as fixed loads
+Top setup WNS in func, SS / TT / FF              +67.2 / +221.2 / +273.6 ps   T12           lane views, sample macro timing
+Top hold WNS in func, SS / TT / FF               +43.2 / +25.5 / +0.1 ps      T12           lane views, sample macro timing (FF at a macro write-data pin)
+Top setup WNS in shift, SS / TT / FF             +799.7 / +829.8 / +845.8 ps  T12           lane views
+Top hold WNS in shift, SS / TT / FF              +10.1 / +10.3 / -0.7 ps      T12           lane views
+Top slew at SS, worst of 46 pins over the limit  0.4704 ns                    T12           lane pins as fixed loads
+Flat dclk hold at FF, at a macro write-data pin  +0.1 ps                      T12 with L17  sample macro timing
+Top IR drop                                      0.50% VDD, 0.49% VSS         T12           4.63 to 4.66 mW a macro, lanes without load
+Top power at the sustained workload, TT          77.95 mW                     T12           4.63 to 4.66 mW a macro, lanes left out
+===============================================  ===========================  ============  ==============================================================
 
-The flat figures of section 2.2 are measured on the netlists of both levels and do not rest on
-an abstract. The clock paths that they measure pass no sample macro.
+The other flat figures, in sections 2.2, 2.3, 3.1 and 6.5, are measured on the netlists of both
+levels and do not rest on an abstract. The clock paths that they measure pass no sample macro. They
+use the top's own flow extraction rather than sign-off's (section 2.2). The lane's figures of run
+L19 rest on neither model.
