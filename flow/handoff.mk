@@ -22,6 +22,12 @@ HANDOFF_LANE_VIEWS   ?= $(LANE_ABSTRACT_DIR)
 HANDOFF_LANE_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/full_jtx_lane
 HANDOFF_TOP_SIGNOFF  ?= $(HANDOFF_ROOT)/build/signoff/full_deodar_jtx
 
+# Applied constraints and the top's Liberty are timed on the database that
+# each sign-off run exported and extracted: its SPEF escapes names that the
+# flow's database spells otherwise (1,945 nets of L19 not found there)
+HANDOFF_LANE_TIMED_ODB = $(HANDOFF_LANE_SIGNOFF)/layout/final.odb
+HANDOFF_TOP_TIMED_ODB  = $(HANDOFF_TOP_SIGNOFF)/layout/final.odb
+
 # Constraints of each level and mode, in constraints/, read in this order
 HANDOFF_LANE_FUNC_SDC  ?= jtx_lane_func.sdc
 HANDOFF_LANE_SHIFT_SDC ?= jtx_lane_shift.sdc
@@ -90,14 +96,14 @@ HANDOFF_LANE_ENTRIES := \
     $(HANDOFF_LANE)/$(notdir $(sdc))|jtx_lane|sdc|$(mode)|-|$(sdc))) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_LANE_SDC_CORNERS), \
     $(HANDOFF_LANE)/jtx_lane_$(mode)_$(corner)_applied.sdc|jtx_lane|sdc-applied|$(mode)|$(corner)|$(call handoff_join, \
-      $(HANDOFF_LANE_RESULTS)/6_final.odb $(HANDOFF_LANE)/jtx_lane_$(corner).spef $(call handoff_sdc,LANE,$(mode)))))
+      $(HANDOFF_LANE_TIMED_ODB) $(HANDOFF_LANE)/jtx_lane_$(corner).spef $(call handoff_sdc,LANE,$(mode)))))
 
 HANDOFF_TOP_ENTRIES := \
   $(HANDOFF_TOP)/deodar_jtx.gds|deodar_jtx|gds|-|-|$(HANDOFF_TOP_RESULTS)/6_final.gds \
   $(HANDOFF_TOP)/deodar_jtx.lef|deodar_jtx|lef|-|-|$(HANDOFF_TOP_RESULTS)/6_final.odb \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(HANDOFF_TOP)/deodar_jtx_$(mode)_$(corner).lib|deodar_jtx|liberty|$(mode)|$(corner)|$(call handoff_join, \
-      $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/deodar_jtx_$(corner).spef \
+      $(HANDOFF_TOP_TIMED_ODB) $(HANDOFF_TOP)/deodar_jtx_$(corner).spef \
       $(HANDOFF_LANE)/jtx_lane_$(mode)_$(corner).lib $(call handoff_sdc,TOP,$(mode))))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/deodar_jtx_$(corner).spef|deodar_jtx|spef|-|$(corner)|-) \
   $(HANDOFF_TOP)/deodar_jtx.v|deodar_jtx|netlist|-|-|$(HANDOFF_TOP_RESULTS)/6_final.odb \
@@ -106,7 +112,7 @@ HANDOFF_TOP_ENTRIES := \
     $(HANDOFF_TOP)/$(notdir $(sdc))|deodar_jtx|sdc|$(mode)|-|$(sdc))) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TOP_SDC_CORNERS), \
     $(HANDOFF_TOP)/deodar_jtx_$(mode)_$(corner)_applied.sdc|deodar_jtx|sdc-applied|$(mode)|$(corner)|$(call handoff_join, \
-      $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/deodar_jtx_$(corner).spef \
+      $(HANDOFF_TOP_TIMED_ODB) $(HANDOFF_TOP)/deodar_jtx_$(corner).spef \
       $(HANDOFF_LANE)/jtx_lane_$(mode)_$(corner).lib $(call handoff_sdc,TOP,$(mode)))))
 
 handoff_field = $(word $(2),$(subst |, ,$(1)))
@@ -140,10 +146,10 @@ HANDOFF_LANE_VIEW_FILES = $(HANDOFF_LANE_VIEWS)/jtx_lane.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/jtx_lane_$(corner).lib $(HANDOFF_LANE_VIEWS)/jtx_lane_shift_$(corner).lib)
 
 handoff_inputs_jtx_lane = $(HANDOFF_LANE_RESULTS)/6_final.odb $(HANDOFF_LANE_RESULTS)/6_final.gds \
-  $(HANDOFF_LANE_SIGNOFF)/report.json $(call handoff_sdc,LANE,func) $(call handoff_sdc,LANE,shift) \
+  $(HANDOFF_LANE_SIGNOFF)/report.json $(HANDOFF_LANE_TIMED_ODB) $(call handoff_sdc,LANE,func) $(call handoff_sdc,LANE,shift) \
   $(if $(filter $(abspath $(HANDOFF_LANE_VIEWS)),$(abspath $(LANE_ABSTRACT_DIR))),,$(HANDOFF_LANE_VIEW_FILES))
 handoff_inputs_deodar_jtx = $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.gds \
-  $(HANDOFF_TOP_SIGNOFF)/report.json $(call handoff_sdc,TOP,func) $(call handoff_sdc,TOP,shift)
+  $(HANDOFF_TOP_SIGNOFF)/report.json $(HANDOFF_TOP_TIMED_ODB) $(call handoff_sdc,TOP,func) $(call handoff_sdc,TOP,shift)
 
 handoff-inputs:
 	@missing=0; \
@@ -241,18 +247,18 @@ $(HANDOFF_TOP)/deodar_jtx.lef: $(HANDOFF_TOP_RESULTS)/6_final.odb
 # session. The top reads the hand-off's lane view of the same mode and
 # corner. $(1) mode, $(2) corner.
 define handoff_lane_constraints_rule
-$(HANDOFF_LANE)/jtx_lane_$(1)_$(2)_applied.sdc: $(HANDOFF_LANE_RESULTS)/6_final.odb $(HANDOFF_LANE)/jtx_lane_$(2).spef \
+$(HANDOFF_LANE)/jtx_lane_$(1)_$(2)_applied.sdc: $(HANDOFF_LANE_TIMED_ODB) $(HANDOFF_LANE)/jtx_lane_$(2).spef \
     $(HANDOFF_WORK)/liberty_$(2).list $(call handoff_sdc,LANE,$(1))
-	$$(call handoff_session,jtx_lane_$(1)_$(2)_applied,HANDOFF_TASK=constraints HANDOFF_ODB=$(HANDOFF_LANE_RESULTS)/6_final.odb \
+	$$(call handoff_session,jtx_lane_$(1)_$(2)_applied,HANDOFF_TASK=constraints HANDOFF_ODB=$(HANDOFF_LANE_TIMED_ODB) \
 	  HANDOFF_SPEF=$(HANDOFF_LANE)/jtx_lane_$(2).spef HANDOFF_LIB_LIST=$(HANDOFF_WORK)/liberty_$(2).list \
 	  HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC="$(call handoff_sdc,LANE,$(1))" HANDOFF_OUTPUT=$$@)
 endef
 
 # $(1) task, $(2) output, $(3) mode, $(4) corner
 define handoff_top_rule
-$(2): $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/deodar_jtx_$(4).spef $(HANDOFF_WORK)/liberty_$(4).list \
+$(2): $(HANDOFF_TOP_TIMED_ODB) $(HANDOFF_TOP)/deodar_jtx_$(4).spef $(HANDOFF_WORK)/liberty_$(4).list \
     $(HANDOFF_LANE)/jtx_lane_$(3)_$(4).lib $(call handoff_sdc,TOP,$(3))
-	$$(call handoff_session,$$(basename $$(notdir $$@)),HANDOFF_TASK=$(1) HANDOFF_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
+	$$(call handoff_session,$$(basename $$(notdir $$@)),HANDOFF_TASK=$(1) HANDOFF_ODB=$(HANDOFF_TOP_TIMED_ODB) \
 	  HANDOFF_SPEF=$(HANDOFF_TOP)/deodar_jtx_$(4).spef HANDOFF_LIB_LIST=$(HANDOFF_WORK)/liberty_$(4).list \
 	  HANDOFF_EXTRA_LIBS=$(HANDOFF_LANE)/jtx_lane_$(3)_$(4).lib HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
 	  HANDOFF_SDC="$(call handoff_sdc,TOP,$(3))" HANDOFF_LIBRARY=deodar_jtx_$(if $(filter shift,$(3)),shift_)$(4) \
