@@ -323,11 +323,14 @@ well-taps-selftest:
 # are fixed, so that a run repeats: 8 for the lane's flow and the top's
 # tree and routing, 4 for the top's placement beside the lane, 4 for the
 # lane's sign-off and 8 for the top's, which runs alone. Both sign-off runs
-# record their figures. The hand-off views are built last. Every step runs;
-# the target fails at the end if any step did. signoff's verdict stands in
-# each run's report.json.
-SIGNOFF_STEPS := checks checks-selftest reset-sim-netlist reset-sim-netlist-selftest \
-                 scan-shift-final well-taps well-taps-selftest handoff handoff-selftest
+# record their figures. The hand-off views are built last. Every step runs,
+# each check in a step of its own (in the closing run a failing flat timing
+# check stopped 'make checks' before the hold report, which also needs the
+# lane's shift views); the target fails at the end if any step did.
+# signoff's verdict stands in each run's report.json.
+SIGNOFF_STEPS := flat-timing jtx_lane-shift-views hold-share layout-shares checks-selftest \
+                 reset-sim-netlist reset-sim-netlist-selftest scan-shift-final well-taps well-taps-selftest \
+                 handoff handoff-selftest
 SIGNOFF_LOGS  := $(ROOT)/build/signoff_logs
 
 signoff:
