@@ -174,7 +174,7 @@ def main():
         count = sum(int(row[3]) for row in rows)
         lines.append(f"{level:<11}{mode:<7}{CORNER_NAMES[corner]:<8}{wns:>9}{tns:>11.1f}{count:>11}  {group:<12}{where}")
     lines += ["", "Hold buffers and delay cells against the level's cell area", ""]
-    lines.append(f"{'level':<11}{'buffers':>8}{'um2':>10}{'delay cells':>13}{'um2':>10}{'cell area um2':>15}{'share':>8}{'limit':>9}")
+    lines.append(f"{'level':<11}{'buffers':>8}{'um2':>10}{'delay cells':>13}{'um2':>10}{'cell area um2':>15}{'share':>8}{'limit':>10}")
     for level in levels:
         if level not in cells:
             lines.append(f"{level:<11}no figures")
@@ -182,7 +182,7 @@ def main():
             continue
         buffers, buffer_area, delays, delay_area, area, share, limit = cells[level]
         lines.append(f"{level:<11}{buffers:>8}{buffer_area:>10}{delays:>13}{delay_area:>10}{area:>15}"
-                     f"{share + '%':>8}{'under ' + limit.removesuffix('.0') + '%':>9}")
+                     f"{share + '%':>8}{'under ' + limit.removesuffix('.0') + '%':>10}")
     misses = [f"{' '.join(key)}: {miss}" for key in order if key in results for miss in results[key][1]]
     if misses:
         lines += ["", "Misses", ""] + misses
