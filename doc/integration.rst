@@ -12,9 +12,11 @@ Every port and register is specified in *Deodar-JTX interface*. The clocks, floo
 power grid and scan are derived in *Deodar-JTX specification*. Times are given at the slow corner
 (SS, 0.63 V, 100 C) unless a corner is named. Every measured figure names its run, and the runs
 are listed in *Deodar-JTX runs*. Both levels are built by their own flows, with no ECO stage. The
-lane's figures come from run L19. The top's come from run T12, which was built on the lane of run
-L17, and from flat timing of T12 with L17. No top has yet been built on L19. The design is not
-signed off, and section 7.4 lists what is open.
+figures come from the closing run of ``make signoff`` (record *Closing run*), which built lane run
+L20 and top run T15 on it from a clean checkout, and from flat timing of T15 with L20. The routed
+netlist of L20 is identical to that of the earlier lane run L19. A figure of an older run is kept
+only where the closing run did not measure the same quantity, and the run is then named. The lane
+is signed off in L20 and the top is not, and section 7.4 lists what is open.
 
 1 Placement
 ===========
@@ -28,8 +30,8 @@ the lanes set the positions of the top's serializer pins.
 ==========  ================  ======  ==============================================================
 Level       Outline (um)      Aspect  Source
 ==========  ================  ======  ==============================================================
-deodar_jtx  550.80 x 185.49   2.97:1  derived from the lane's outline, placed in T10, the same in T12
-jtx_lane    58.59 x 117.18    1:2     derived from the lane's cell area in L11, the same in L19
+deodar_jtx  550.80 x 185.49   2.97:1  derived from the lane's outline, placed in T10, the same in T15
+jtx_lane    58.59 x 117.18    1:2     derived from the lane's cell area in L11, the same in L20
 ==========  ================  ======  ==============================================================
 
 From south to north the top holds a strip of port buffers for ``ser_data``, ``txclk`` and
@@ -37,7 +39,7 @@ From south to north the top holds a strip of port buffers for ``ser_data``, ``tx
 stands at the west end. Each lane occupies the x range listed below, measured from the block's
 west edge, and every lane stands from y = 7.02 um to y = 124.20 um. The ranges follow from the
 sizes in *Deodar-JTX specification*, section 7.3 (core margin 1.08 um, halo 2.16 um, channels of
-10.8 um). The routed top of run T12 has channels of 10.77 to 10.82 um, and the top's LEF view is
+10.8 um). The routed top of run T15 has channels of 10.77 to 10.82 um, and the top's LEF view is
 authoritative for every position.
 
 ====  ===================
@@ -130,15 +132,15 @@ registers, not to its clock pin. The APB inputs have 4.5 ns and the APB outputs 
 in shift every port has 3.0 ns on tclk. The Liberty views of both levels carry their own insertion
 in their arcs (section 7.3).
 
-The mean arrivals of the clocks at the top's port registers in the sign-off of run T12 are listed
+The mean arrivals of the clocks at the top's port registers in the sign-off of run T15 are listed
 below in ps. tclk is given in shift, the others in function. They are estimates (section 8).
 
 ======  =====  =====  =====  =====
 Corner  lclk   dclk   pclk   tclk
 ======  =====  =====  =====  =====
-SS      505.6  614.8  420.8  530.0
-TT      354.8  441.5  295.0  385.9
-FF      269.4  344.2  223.8  304.4
+SS      481.0  583.2  422.9  502.0
+TT      337.6  417.3  296.7  364.3
+FF      256.6  324.4  225.1  286.8
 ======  =====  =====  =====  =====
 
 The ``ser_dataN`` budget of 315 ps counts from ``txclkN`` at the block's pins. ``txclkN`` comes
@@ -154,37 +156,48 @@ fabric must accept wait states.
 2.2 Insertion budgets
 ---------------------
 
-The budgets at the slow corner are listed below with the flat figures of run T12 with the lanes of
-run L17. Insertion is counted from the top's clock pin, except for txclk, which is counted from the
-lane edge. Arrivals are taken midway between early and late, as the flat check reports them.
+The budgets at the slow corner are listed below with the flat figures of run T15 with the lanes of
+run L20. Insertion is counted from the top's clock pin, except for txclk, which is counted from the
+lane edge. Arrivals are taken midway between early and late, as the flat check reports and judges
+them.
 
 =========================================  ===========  ==============================================================
 Quantity                                   Budget (ps)  Measured (ps)
 =========================================  ===========  ==============================================================
-lclk insertion at lane flops               595          547.8, or 587.3 with the late derate
-dclk insertion at lane flops               714          654.4, or 701.7 with the late derate
-txclk insertion from the lane edge         350          93.9 to 99.0
-lclk arrival at the lane pins              300          305.6 to 340.3
-dclk arrival at the lane pins              420          477.8 to 485.7
-dclk-to-lclk offset at every lane's pins   120 +/- 15   143.6 to 172.2
-Skew in one domain at the top              80           lclk 48.6, dclk 68.5, pclk 2.0
-Skew in one domain in a lane               80           lclk 41.9, dclk 29.2, txclk 4.9
-Skew through the hierarchy                 100          lclk 84.4, dclk 73.0, txclk 4.9
-lclk to dclk at every crossing flop pair   100          99.0 to 127.8 in the lanes (worst pair of each), 78.1 at the top
+lclk insertion at lane flops               595          565.2, or 606.0 with the late derate
+dclk insertion at lane flops               714          664.5, or 713.1 with the late derate
+txclk insertion from the lane edge         350          98.5 to 98.8
+lclk arrival at the lane pins              300          337.0 to 353.5
+dclk arrival at the lane pins              420          453.6 to 493.0
+dclk-to-lclk offset at every lane's pins   120 +/- 15   109.3 to 145.0
+Skew in one domain at the top              80           lclk 45.2, dclk 51.5, pclk 2.5
+Skew in one domain in a lane               80           lclk 42.1, dclk 32.0, txclk 5.0
+Skew through the hierarchy                 100          lclk 82.3, dclk 105.1, txclk 5.0
+lclk to dclk at every crossing flop pair   100          61.1 to 97.0 in the lanes (worst pair of each), 76.3 at the top
 =========================================  ===========  ==============================================================
 
-The flat check ran on the top's netlist with the top's own flow extraction, because it found no
-sign-off parasitics for T12, and on the netlist and sign-off extraction of L17 in all eight lanes.
-It passes in function at TT and FF. At SS it fails on the offsets and on the crossing pairs. Every
-insertion and skew is within its budget, while both pin arrivals lie above their targets. lclk
-reaches lanes 4 to 7 at 305.6 to 321.1 ps and lanes 0 to 3 at 333.1 to 340.3 ps, while dclk reaches
-all eight within 477.8 to 485.7 ps, so the offsets fall into two groups, 143.6 to 148.3 ps in lanes
-0 to 3 and 164.3 to 172.2 ps in lanes 4 to 7. Seven lanes have crossing pairs over 100 ps, from 2
-of their 183 pairs in lane 2 to all 183 in each of lanes 4 to 7. Lane 3, whose offset is the
-smallest, has its worst pair at 99.0 ps.
+The flat check ran twice on T15 with L20. Its second pass, which ``make signoff`` runs, read the
+netlists and sign-off extractions of T15 and of L20 in all eight lanes, with the constraints as the
+sign-off of T15 applied them. The figures of these notes come from that pass. The first pass ran
+beside the top's sign-off, before that run had written its parasitics, and read the top's netlist
+with the top's own flow extraction instead. It gave the same figures in all six sessions (two
+modes at three corners).
 
-The flat check judges the offset at SS alone. At TT it reads 97.6 to 123.5 ps and at FF 72.5 to
-96.2 ps, where the lane's constraints assume 84 +/- 15 ps and 60 +/- 15 ps (section 2.3).
+The check passes in function at TT. At SS it fails on the offsets of lanes 4 to 7 and on the dclk
+skew through the hierarchy, and at FF it fails on hold (sections 6.5 and 7.4). Every insertion is
+within its budget at the midway arrival, but with the late derate lclk reaches 606.0 ps at the lane
+flops, 11 ps over the budget. Both pin arrivals lie above their targets. lclk reaches all eight
+lanes within 337.0 to 353.5 ps, while dclk reaches lanes 0 to 3 at 453.6 to 464.2 ps and lanes 4 to
+7 at 482.0 to 493.0 ps. The offsets therefore fall into two groups, 109.3 to 113.3 ps in lanes 0 to
+3 and 140.0 to 145.0 ps in lanes 4 to 7. The late dclk of lanes 4 to 7 also sets the hierarchy's
+dclk skew of 105.1 ps, from 559.4 ps at the top's crossbar registers to 664.5 ps in lane 5. Every
+crossing flop pair is within 100 ps. In each lane the worst pair is a dclk register of the lane's
+register block captured by the crossing on lclk, 61.1 to 65.8 ps apart in lanes 0 to 3 and 92.7
+to 97.0 ps in lanes 4 to 7.
+
+The flat check judges the offset at SS alone. At TT it reads 70.7 to 103.7 ps and at FF 49.8 to
+80.8 ps, where the lane's constraints assume 84 +/- 15 ps and 60 +/- 15 ps (section 2.3). Lanes 5
+to 7 lie above the typical window and lanes 4 to 7 above the fast one.
 
 With ``test_mode`` held at 0 the timer disables the tclk arc of each lane's txclk multiplexer, so
 no lclk path reaches a txclk register. The timer's list of the lclk registers still names the txclk
@@ -208,9 +221,11 @@ against any of it or add delay inside the block's outline.
   hold the dclk-to-lclk offset at every lane's pins to 120 +/- 15 ps. The lane's crossing flops
   hang on taps of their own and are closed to 85 ps at the nominal offset, which leaves 15 ps for
   the top's spread.
-- The top's tree step balances the mean offset of the eight lanes for the specification's 120 ps.
-  T12 was built while that target stood at 140 ps. Routing moves each lane's offset on its own,
-  and a trim of each lane after routing is not yet part of the flow (section 7.4).
+- The top's tree step balances the mean offset of the eight lanes for the specification's 120 ps,
+  on its own correction for the global route. In T15 it left the lane branches at 363.0 ps for
+  lclk and 474.0 ps for dclk, 111 ps apart, because it adds a trim buffer only for a shortfall of
+  10 ps or more. Routing then moves each lane's offset on its own, and the trim of each lane after
+  routing is a separate target outside ``make signoff`` (section 7.4).
 - The top balances its own registers and memories to the lane flops, that is to the lane pins
   plus the middle of the lane's own insertion range, and not to the lane pins.
 - Each lane's ``tclk`` pin takes the top's lclk root after its test multiplexer, which carries
@@ -219,9 +234,9 @@ against any of it or add delay inside the block's outline.
   multiplexer deselects the pin, and the lane's functional constraints disable the multiplexer's
   tclk arc.
 - The tree step delays the pclk root so that the pclk registers arrive at the mean insertion of
-  the lclk and dclk registers, on which the shift budgets are set. In T12 it moved pclk from
-  65.9 ps to 384.5 ps for a target of 421.6 ps, and the flat check reads the pclk registers at
-  419.0 to 421.0 ps.
+  the lclk and dclk registers, on which the shift budgets are set. In T15 it moved pclk from
+  67.2 ps to 386.0 ps with 10 delay buffers, for a target of 397.8 ps, and the flat check reads the
+  pclk registers at 420.8 to 423.3 ps.
 
 The lane's constraints give its clock pins the arrivals listed below in ps as source latencies. The
 typical and fast figures scale the slow ones by 0.70 and 0.50. In function the dclk pin takes a
@@ -241,8 +256,8 @@ TT       210             279 to 309      210                        170 to 240
 FF       150             195 to 225      150                        110 to 180
 =======  ==============  ==============  =========================  ===============
 
-Lane runs L17 to L19 were built with these arrivals, and L18 and L19 also with each shift port on
-its own tree's test clock. The flat timing of T12 uses L17. The flat check does not report the
+Lane runs L17 to L20 were built with these arrivals, and L18 to L20 also with each shift port on
+its own tree's test clock. The flat timing of T15 uses L20. The flat check does not report the
 arrivals at the lane pins in shift, so the shift window has not been compared with the top.
 
 3 dclk phase, SYSREF and trigger
@@ -252,18 +267,18 @@ arrivals at the lane pins in shift, so the shift window has not been compared wi
 ----------------
 
 The budgets of the alignment ports are listed below with their least slacks in the flat timing of
-T12 with L17. Each budget counts from the named clock at the block's registers (section 2.1), and
+T15 with L20. Each budget counts from the named clock at the block's registers (section 2.1), and
 the minimum of every one is 0 ps.
 
 ============  =========  =====  ===========  ====================  ===================
 Port          Direction  Clock  Budget (ps)  Setup slack, SS (ps)  Hold slack, FF (ps)
 ============  =========  =====  ===========  ====================  ===================
-sysref        in         lclk   450          115.5                 35.2
-dclk_phase    out        lclk   450          228.6                 68.5
-trigger       in         dclk   985          449.5                 49.6
+sysref        in         lclk   450          121.8                 36.3
+dclk_phase    out        lclk   450          234.3                 66.4
+trigger       in         dclk   985          463.2                 37.2
 ============  =========  =====  ===========  ====================  ===================
 
-The sign-off of T12, which times the top on the lane's views, meets setup and hold at these ports
+The sign-off of T15, which times the top on the lane's views, meets setup and hold at these ports
 in function at every corner.
 
 3.2 Trigger timed by dclk_phase
@@ -450,14 +465,15 @@ their drops add. The shares are listed below with the measured figures.
 =====  =====  ================================================  =============
 Level  Share  Measured                                          Run
 =====  =====  ================================================  =============
-lane   1.0%   0.65% on VDD (4.54 mV), 0.67% on VSS (4.69 mV)    L19
-top    1.5%   0.50% on VDD (3.48 mV), 0.49% on VSS (3.45 mV)    T12, estimate
+lane   1.0%   0.65% on VDD (4.54 mV), 0.67% on VSS (4.69 mV)    L20
+top    1.5%   0.50% on VDD (3.48 mV), 0.52% on VSS (3.62 mV)    T15, estimate
 =====  =====  ================================================  =============
 
-The top's figures are estimates (section 8). In the top's IR run of T12 the eight lanes draw no
-current, since each has 0 W in the run's power list, so the drop that lane current causes in the
-top's grid is not counted. *Deodar-JTX specification*, section 9, counts that drop against the
-top's share, and it has not been measured. The specification does not say where the block's 2.5%
+The top's figures are estimates (section 8). In the top's IR run of T15 each lane draws the
+6.27 mW of lane run L20 at the sustained workload, so the drop that lane current causes in the
+top's grid is counted against the top's share, as *Deodar-JTX specification*, section 9, requires.
+Added, the worst drops of the two levels give 1.19% (0.67% in the lane and 0.52% at the top),
+within the 2.5%. The specification does not say where the block's 2.5%
 is counted from. It is assumed to start at the top's M7 pins, so that the drop of the chip's grid
 down to those pins is the chip's own and lies outside the 2.5%.
 
@@ -465,10 +481,11 @@ down to those pins is the chip's own and lies outside the 2.5%.
 ----------------------
 
 The sample macros are ``fakeram_256x64``, a stand-in from the kit, and the specification takes
-each as 3 mW. In the power and IR runs of T12 each macro draws its Liberty power at the sustained
+each as 3 mW. In the power and IR runs of T15 each macro draws its Liberty power at the sustained
 workload (1.63 to 1.66 mW) with the 3 mW added, 4.63 to 4.66 mW a macro and 74.28 mW for all 16.
-The top's power in that run is 77.95 mW at TT, of which the macros take 74.28 mW. It leaves out
-the lanes, each of which draws 6.27 mW at the same workload (run L19). When the chip uses a real
+Each lane counts with the 6.27 mW of its own run (L20) at the same workload, 50.15 mW for the
+eight. The top's power in that run is 128.17 mW at TT, of which the macros take 74.28 mW, the lanes
+50.15 mW and the top's own cells 3.74 mW. When the chip uses a real
 memory, its power must be compared with the 4.66 mW a macro of these runs, and the top's IR run
 repeated if it is higher.
 
@@ -504,10 +521,10 @@ those of one clock-gate branch, before it moves on. Every scan flop (SDFH) inver
 odd length returns its input inverted, and the scan shift simulation reads each chain's length and
 inversion.
 
-The flow's scan trace gives four chains of 1,210 and 1,211 flops for the placed lane of L19
-(4,843 flops), and chains 32 to 35 of 491 and 492 flops for the placed top of T12 (1,967 flops).
-The scan shift through all 36 chains passed on the netlists of the earlier ECO results T11 and
-L15. It has not run on T12, L18 or L19.
+The flow's scan trace gives four chains of 1,210 and 1,211 flops for the placed lane of L20
+(4,843 flops), and chains 32 to 35 of 491 and 492 flops for the placed top of T15 (1,967 flops).
+The scan shift through all 36 chains passes on the final netlists of the closing run, the top of
+T15 with eight copies of the lane of L20 (40,711 scan flops).
 
 6.3 Test-mode sequence
 ----------------------
@@ -533,25 +550,35 @@ while both of its clocks run can make a short pulse.
 A chain that passes from one clock tree to another gets a lockup latch (``DLLx1``, named
 ``scan_lockup_<chain>_<n>``), because the trees are balanced only in function. The latch is
 clocked from the tree that it leaves and is transparent while that clock is low, so it holds the
-bit for the half cycle in which the next tree may still be late. The lane of L19 has two,
-``scan_lockup_1_0`` from dclk to lclk and ``scan_lockup_3_1`` from lclk to txclk. The top of T12
+bit for the half cycle in which the next tree may still be late. The lane of L20 has two,
+``scan_lockup_1_0`` from dclk to lclk and ``scan_lockup_3_1`` from lclk to txclk. The top of T15
 has two in chain 32, from pclk to lclk and from lclk to dclk.
 
 6.5 Open scan items
 -------------------
 
-Shift timing is not closed on T12. Its sign-off misses hold in shift at FF by 0.7 ps at one scan
-input, from ``scan_in[6]`` to lane 1's ``scan_in[2]``, which is an estimate (section 8). The flat
-timing of T12 with L17 passes in shift at SS and misses hold at TT by 3.4 ps (2 endpoints) and at
-FF by 15.9 ps (5 endpoints). Four of the five endpoints at FF are the first stage of the TX status
-synchronizer (``u_regs/u_tx_status_sync``) in lanes 4 to 7, and the fifth is the scan path from
-``scan_in[15]`` into lane 3. Lane run L19 meets hold on the synchronizer's path in shift at FF by
-11.4 ps in its own sign-off, against the arrivals of its constraints, but no flat check has run
-with L18 or L19.
+Shift timing is not closed on T15. Its sign-off misses hold in shift at FF by 21.1 ps at 13 of
+6,102 endpoints, where the top's ``scan_in`` ports enter the lanes' ``scan_in`` pins (worst
+``scan_in[23]`` to ``u_lane5/scan_in[3]``). These figures rest on the lane's views and are
+estimates (section 8). The flat timing of T15 with L20 passes in shift at SS and TT and misses
+hold at FF by 20.9 ps at 16 endpoints, with a total of -122.5 ps. Its misses are listed below.
 
-The misses of T11 at the APB outputs (199.4 ps at SS) and from ``trigger`` do not recur on T12,
-whose pclk root is delayed (section 2.3). The flat check of T12 with L17 reads shift hold at the
-APB outputs of 106.1 ps at SS and 25.0 ps at FF, and from ``trigger`` of 83.4 ps and 41.3 ps.
+=============  =========  ==========  ==================================================================
+Where          Endpoints  Worst (ps)  Endpoints missed
+=============  =========  ==========  ==================================================================
+lanes 2 to 5   11         -20.9       scan inputs of lane flops, the worst reached from ``scan_in[23]``
+                                      in lane 5
+lanes 6 and 7  2          -1.9        first stage of the TX status synchronizer (``u_regs/u_tx_status_sync``)
+top            3          -2.9        ``wd_in`` pins of sample macro 11, as in function (section 7.4)
+=============  =========  ==========  ==================================================================
+
+Lane run L20 meets hold on the synchronizer's path in shift at FF by 11.4 ps in its own sign-off,
+against the arrivals of its constraints, while the flat check finds it 1.1 ps short in lane 6 and
+1.9 ps short in lane 7.
+
+The misses of T11 at the APB outputs (199.4 ps at SS) and from ``trigger`` have not recurred since
+the pclk root was delayed (section 2.3). The flat check of T15 with L20 reads shift hold at the APB
+outputs of 117.5 ps at SS and 36.8 ps at FF, and from ``trigger`` of 69.0 ps and 26.6 ps.
 
 Capture is not a timed mode. The block's two modes are function and shift, and no constraint
 times a capture pulse with ``test_mode`` at 1 and ``scan_en`` at 0, so its timing at the chip's
@@ -570,8 +597,9 @@ it. ``make signoff`` runs it last. A manifest beside the views names each file's
 mode, corner and source, the sign-off run with its verdict, and the commit. The manifest is
 authoritative for the file names and their origin, and these notes do not repeat them.
 
-``make handoff`` has so far run only on the lane, with a stand-in for its sign-off run, so no view
-of the top has been written and no hand-off has been released.
+The hand-off rules have so far been tried only on the earlier runs L19 and T12. No view of the
+closing run has been written and no hand-off has been released. The lane's release run of L20
+(``build/signoff/release_jtx_lane``) ended in SIGNOFF PASS.
 
 7.2 Views
 ---------
@@ -624,69 +652,78 @@ views on which the top was built and timed.
 ----------
 
 The design is not signed off. Only ``SIGNOFF PASS`` from the sign-off command at every level,
-together with the project's own checks, counts as sign-off. The latest completed sign-off runs are
-those of lane L19 and top T12, and both end in SIGNOFF FAIL. The closing run of ``make signoff``,
-which rebuilds both levels from a clean checkout, is in progress, and its figures are not in these
-notes.
+together with the project's own checks, counts as sign-off. The closing run of ``make signoff``
+rebuilt both levels from a clean checkout (record *Closing run*). Its lane run L20 ended in
+SIGNOFF PASS with 27 checks passed, and the lane's release run in SIGNOFF PASS with 28. Its top
+run T15 passed 27 checks and ended in SIGNOFF FAIL on slack and electrical. T15 was routed with no
+overflow in the global route and no violation after five iterations of the detailed route.
 
 The worst slacks of the two runs are listed below in ps. The top's figures rest on the lane's
-views of L17 and are estimates (section 8).
+views of L20 and are estimates (section 8).
 
 ==========================  =========================  =========================
-Check                       Lane, run L19              Top, run T12
+Check                       Lane, run L20              Top, run T15
 ==========================  =========================  =========================
-Setup, func, SS / TT / FF   +24.6 / +160.5 / +214.3    +67.2 / +221.2 / +273.6
-Hold, func, SS / TT / FF    +39.8 / +23.6 / +12.5      +43.2 / +25.5 / +0.1
-Setup, shift, SS / TT / FF  +861.5 / +872.4 / +879.2   +799.7 / +829.8 / +845.8
-Hold, shift, SS / TT / FF   +39.8 / +23.6 / +11.4      +10.1 / +10.3 / -0.7
+Setup, func, SS / TT / FF   +24.6 / +160.5 / +214.3    +60.1 / +224.5 / +276.5
+Hold, func, SS / TT / FF    +39.8 / +23.6 / +12.5      +43.1 / +26.3 / -2.9
+Setup, shift, SS / TT / FF  +861.5 / +872.4 / +879.2   +795.3 / +826.0 / +842.5
+Hold, shift, SS / TT / FF   +39.8 / +23.6 / +11.4      +24.8 / +16.6 / -21.1
 ==========================  =========================  =========================
 
-L19 passed 26 checks, among them DRC, LVS and IR drop, and met setup and hold in both modes at
-every corner. Its slack check failed only because the pending list still held a hold miss of the
-earlier run L18 with nothing failing under it, and its record check stands open until a run records
-figures to replace those of L13.
+The figures of L20 equal those of L19, whose routed netlist it repeats. L20 meets setup and hold
+in both modes at every corner, and its DRC, LVS and IR drop checks pass.
 
-T12 passed 25 checks and failed those listed below.
+The misses of T15 are listed below.
 
 ===========  ====================================================================================
-Check        Miss on T12
+Check        Miss on T15
 ===========  ====================================================================================
-electrical   slew over 0.32 ns at 46 pins at SS, worst 0.4704 ns, on crossbar outputs that drive
-             206 to 207 um to lane 7 from one INVx2
-slack        hold in shift at FF, -0.7 ps from ``scan_in[6]`` to ``u_lane1/scan_in[2]``, 1 of
-             6,102 endpoints
-constrained  the 32 lane scan inputs have no input delay in function, because the lane's
-             functional view then carried only hold checks at its scan ports
-levels       lane L17, on which T12 was built, ended in SIGNOFF FAIL
-record       no figures of the top are recorded yet
+electrical   slew over 0.32 ns at 9 pins at SS in both modes, worst 0.3506 ns at
+             ``u_crossbar/_14826_/Y``, all on crossbar and sample-memory nets
+slack        hold in function at FF, -2.9 ps at 3 of 6,060 endpoints, from the APB write data
+             (``u_apb/access_wdata``) into the ``wd_in`` pins of sample macro 11
+slack        hold in shift at FF, -21.1 ps at 13 of 6,102 endpoints, from the top's ``scan_in``
+             ports into the lanes' ``scan_in`` pins (section 6.5)
 ===========  ====================================================================================
 
-The flow has changed for the electrical and constrained misses since T12 ran. The top's tree step
-now bounds signal wires at 180 um, and the lane's views keep both checks at the scan ports. No top
-run has used either change yet.
+T15 is the first top built with the lane scan inputs timed in function, and its constrained check
+passes. It is also the first with the tree step's bound of 180 um on signal wires, and it has 9
+slew misses where T12 had 46 (worst 0.4704 ns).
 
 The project's own checks stand as listed below.
 
 =================================  ==========================================================================
 Check                              State
 =================================  ==========================================================================
-Flat timing, T12 with L17          fails in function at SS on the offsets and crossing pairs (section 2.2),
-                                   and in shift at TT and FF (section 6.5)
-Hold-cell share                    lane L19 5.45% of its cell area, top T12 2.24%, limits 8% and 10%. The
-                                   top's hold report for each corner has not run.
-Scan shift through all chains      not run on T12, L18 or L19
-Reset simulation on the netlists   not run on T12, L18 or L19
-Well-tap check of the merged GDS   not run on T12
+Flat timing, T15 with L20          fails in function at SS on the offsets of lanes 4 to 7 and on the dclk
+                                   skew of 105.1 ps through the hierarchy (section 2.2), in function at FF
+                                   on hold at sample macro 11 (-2.9 ps, 3 endpoints), and in shift at FF
+                                   on hold (section 6.5). It passes at TT in both modes and in shift at SS.
+Hold-cell share                    lane 5.45% of its cell area (2,823 buffers) and top 1.61% (570
+                                   buffers), limits 8% and 10% (T15 with L20, runs/hold_report_t15.txt).
+                                   The report itself fails on the top's two FF sessions, whose misses are
+                                   those of the sign-off.
+Scan shift through all chains      passes: lane alone (4 chains, 4,843 scan flops) and top with eight lane
+                                   netlists (36 chains, 40,711 scan flops)
+Reset simulation on the netlists   passes on the lane netlist of L20 and on the netlist of T15 with eight
+                                   lane netlists, three release orders each
+Well-tap check of the merged GDS   passes on T15 (4,082 n-wells, none under logic without a tap)
 =================================  ==========================================================================
 
-The offsets at the lane pins are the main open item. The top's tree step balances the mean of
-the eight lanes, and routing then moves each lane's offset by 25 ps or more (record *Base flows*).
-T12, balanced for 140 ps, read 143.6 to 172.2 ps against 120 +/- 15 ps, and the flow now
-balances for 120 ps again. A trim of each lane on the routed top (``make deodar_jtx-lane-trim``)
-was tried on a copy of T12's database in trial T14. It placed 12 buffers, but its detailed route
-worked through every net of the top and was stopped, so no offset after the trim was measured
-(record *Lane offset trim*). The trim is not part of ``make signoff``, so the offsets of the
-closing run are those of its tree step.
+The offsets at the lane pins are the main open item. T15 was balanced for 120 ps, and its tree
+step left the lane branches 111 ps apart (section 2.3). After routing, dclk reaches lanes 4 to 7
+about 30 ps later than lanes 0 to 3, so the flat check reads 109.3 to 113.3 ps in lanes 0 to 3 and
+140.0 to 145.0 ps in lanes 4 to 7, against 120 +/- 15 ps. The measuring step of the lane trim reads
+108.7 to 144.9 ps on the flow's extraction of the same database (record *Closing run*, section 5).
+The late dclk of lanes 4 to 7 also sets the dclk skew through the hierarchy. In T12 it was lclk
+that reached the east lanes early instead, so the spread between lanes follows the routed trunks
+and changes from run to run (record *Lane offset trim*).
+
+The trim of each lane on the routed top is a separate target, ``make deodar_jtx-lane-trim``, and is
+not part of ``make signoff``. It was tried on a copy of T12's database in trial T14, which placed 12
+buffers but was stopped in its detailed route, so no offset after the trim was measured (record
+*Lane offset trim*). Trial T16 runs it on T15's routed database, and its result is not in these
+notes.
 
 The top's sign-off takes one lane view for each corner for both modes, so it times shift with the
 lane's functional view as well. The lanes' shift paths to the top's ``ser_data`` ports are
@@ -705,18 +742,18 @@ are exact and are not listed.
 ===============================================  ===========================  ============  ==============================================================
 Figure                                           Value                        Run           Rests on
 ===============================================  ===========================  ============  ==============================================================
-Mean clock arrivals at the top's port registers  section 2.1                  T12           lane clock pins as fixed loads
-Top setup WNS in func, SS / TT / FF              +67.2 / +221.2 / +273.6 ps   T12           lane views, sample macro timing
-Top hold WNS in func, SS / TT / FF               +43.2 / +25.5 / +0.1 ps      T12           lane views, sample macro timing (FF at a macro write-data pin)
-Top setup WNS in shift, SS / TT / FF             +799.7 / +829.8 / +845.8 ps  T12           lane views
-Top hold WNS in shift, SS / TT / FF              +10.1 / +10.3 / -0.7 ps      T12           lane views
-Top slew at SS, worst of 46 pins over the limit  0.4704 ns                    T12           lane pins as fixed loads
-Flat dclk hold at FF, at a macro write-data pin  +0.1 ps                      T12 with L17  sample macro timing
-Top IR drop                                      0.50% VDD, 0.49% VSS         T12           4.63 to 4.66 mW a macro, lanes without load
-Top power at the sustained workload, TT          77.95 mW                     T12           4.63 to 4.66 mW a macro, lanes left out
+Mean clock arrivals at the top's port registers  section 2.1                  T15           lane clock pins as fixed loads
+Top setup WNS in func, SS / TT / FF              +60.1 / +224.5 / +276.5 ps   T15           lane views, sample macro timing
+Top hold WNS in func, SS / TT / FF               +43.1 / +26.3 / -2.9 ps      T15           lane views, sample macro timing (FF at a macro write-data pin)
+Top setup WNS in shift, SS / TT / FF             +795.3 / +826.0 / +842.5 ps  T15           lane views
+Top hold WNS in shift, SS / TT / FF              +24.8 / +16.6 / -21.1 ps     T15           lane views (FF at the lanes' scan inputs)
+Top slew at SS, worst of 9 pins over the limit   0.3506 ns                    T15           lane pins as fixed loads
+Flat dclk hold at FF, at a macro write-data pin  -2.9 ps                      T15 with L20  sample macro timing
+Top IR drop                                      0.50% VDD, 0.52% VSS         T15           4.63 to 4.66 mW a macro, each lane as 6.27 mW (L20)
+Top power at the sustained workload, TT          128.17 mW                    T15           4.63 to 4.66 mW a macro, each lane as 6.27 mW (L20)
 ===============================================  ===========================  ============  ==============================================================
 
 The other flat figures, in sections 2.2, 2.3, 3.1 and 6.5, are measured on the netlists of both
 levels and do not rest on an abstract. The clock paths that they measure pass no sample macro. They
-use the top's own flow extraction rather than sign-off's (section 2.2). The lane's figures of run
-L19 rest on neither model.
+use the sign-off extraction of both levels (section 2.2). The lane's figures of run L20 rest on
+neither model.
