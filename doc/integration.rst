@@ -597,9 +597,9 @@ it. ``make signoff`` runs it last. A manifest beside the views names each file's
 mode, corner and source, the sign-off run with its verdict, and the commit. The manifest is
 authoritative for the file names and their origin, and these notes do not repeat them.
 
-The hand-off rules have so far been tried only on the earlier runs L19 and T12. No view of the
-closing run has been written and no hand-off has been released. The lane's release run of L20
-(``build/signoff/release_jtx_lane``) ended in SIGNOFF PASS.
+The closing run's hand-off holds 38 files of both levels, and its check of the lane's LEF against
+its GDS passes. No hand-off has been released, because the top is not signed off. The lane's
+release run of L20 (``build/signoff/release_jtx_lane``) ended in SIGNOFF PASS.
 
 7.2 Views
 ---------

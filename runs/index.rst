@@ -270,6 +270,18 @@ marked "not run". Each run that decided something has a record, named in the las
      - 3,780.4
      - 23,638
      - *Base flows*
+   * - L20
+     - 17:29 to 18:19
+     - jtx_lane
+     - ``make signoff`` from a clean clone, GDS, full sign-off and release
+     - +24.6 (func, sign-off)
+     - 0
+     - +11.4 (shift, fast, sign-off); +12.5 (func, fast)
+     - 0
+     - 0 outside the stock classes
+     - 3,780.4
+     - 23,638
+     - *Closing run*
    * - T1
      - 18:11
      - deodar_jtx
@@ -439,6 +451,30 @@ marked "not run". Each run that decided something has a record, named in the las
      - not run
      - 12 trim buffers
      - *Lane offset trim*
+   * - T15
+     - 17:42 to 21:23
+     - deodar_jtx
+     - ``make signoff`` from a clean clone on L20, GDS, full sign-off
+     - +60.1 (func, sign-off)
+     - 0
+     - -21.1 (shift, fast, sign-off); -2.9 (func, fast)
+     - 0
+     - 0 outside the stock classes
+     - 2,621.9
+     - 19,446
+     - *Closing run*
+   * - T16
+     - from 20:31, detailed route not finished at 22:24
+     - deodar_jtx
+     - lane offset trim on a copy of T15's routed database
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 8 trim buffers
+     - *Lane offset trim*, *Closing run*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
@@ -483,5 +519,6 @@ Record                        Runs            Decision
 *Top ECO*                     T11             lanes' tclk pins on the lclk root, port buffers, hold and slew repair, lclk earlier at the lane pins; the ECO must be routed by the flow's own stages
 *Base flows*                  L16 to L19,     the ECO lessons in the base flows and the tclk connection in the RTL; lane shift ports on their own tree's test clock; flow against sign-off correlation; per-lane offset trim needed
                               T12, T13
-*Lane offset trim*            T12, T14        each lane's offset trimmed on the routed top; out of ``make signoff`` while its detailed route reruns every net
+*Lane offset trim*            T12, T14, T16   each lane's offset trimmed on the routed top; out of ``make signoff`` while its detailed route reruns every net
+*Closing run*                 L20, T15        ``make signoff`` in one pass from a clean clone: lane signed off and released, top fails slack and electrical, flat offsets of four lanes over the window
 ============================  ==============  ================================================================

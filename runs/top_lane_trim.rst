@@ -69,3 +69,13 @@ changes. The offsets of the closing run are therefore those that its tree step g
 flat timing check judges them. Two ways remain open: route only the trim buffers' nets, or trim
 at the global route with the correction of the table above and leave the ordinary detailed route
 to follow.
+
+4 Trial on the closing run
+==========================
+
+The closing run's top T15 read offsets of 108.7 to 144.9 ps on its extraction, with dclk this time
+reaching lanes 4 to 7 about 30 ps late (record *Closing run*, section 5). Trial T16 trimmed a copy
+of its routed database from 20:31 UTC at 4 threads: one buffer for each lane, on dclk for lanes 0
+to 3 and on lclk for lanes 4 to 7, each within 1.4 ps of the delay asked on the placement
+estimate. Its detailed route again worked through every net and was still in its third iteration
+at 22:24 UTC, so the offsets after the trim are not yet measured.
