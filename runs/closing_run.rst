@@ -105,11 +105,18 @@ Mutants, all / control          96.7% / 90.0%          96.7% / 90.0%
 
 The hold miss in shift sits where T12's did, between the top's scan inputs and the lanes' scan
 inputs, whose hold requirement in L20's fast view is 90.1 ps against the lane's lclk pin. The
-flow inserted two hold buffers on the worst of these paths and then stopped, so its own timer
-read the path as met. Why it differs from sign-off by 21.1 ps or more (the input delay's
-reference pin as each one chooses it, the parasitics, or the margin) has not been read yet. The
-slew pins lie on crossbar and sample-memory nets, and the flow's own figures for them have not
-been read yet either.
+flow's own final database, read afterwards with its own extraction and constraints at FF, shows
+both misses too::
+
+   -11.1972   slack (VIOLATED)    scan_in[23] to u_lane5/scan_in[3], input external delay 273.8 ps
+    -2.8687   slack (VIOLATED)    u_apb/access_wdata[5] to macro[11] wd_in[37]
+
+So the flow ends with them: its last hold repair, after global route with a 16 ps margin, read
+these paths as met on the global route's parasitics, and nothing repairs hold after the detailed
+route. Most of the remaining 9.9 ps of the scan input's miss is the input delay's reference: the flow's
+two-corner session puts the reference register at 273.8 ps at FF, sign-off's one-corner session at
+263.0 ps. The slew pins lie on crossbar and sample-memory nets; the flow's figures for them at SS
+have not been read.
 
 4 Project checks
 ================

@@ -76,11 +76,13 @@ Closed by the closing run:
 - Setup at the top rises to +60.1 ps, and every crossing pair lies within 100 ps.
 
 Open:
-- Top slew: 9 pins over 0.32 ns at SS on sign-off's extraction, which the flow's repair after
-  global route, with its 15% margin, did not see.
+- Top slew: 9 pins over 0.32 ns at SS on sign-off's extraction. The flow repairs slew after
+  global route with a 15% margin, and its figures for these pins have not been read.
 - Top hold at FF: 3 macro write-data pins in func by up to 2.9 ps, and 13 lane scan inputs in
-  shift by up to 21.1 ps. The flow repairs hold after the tree and after global route with a
-  16 ps margin, and the distance to sign-off on these paths has not been read yet.
+  shift by up to 21.1 ps. The flow's own final extraction shows both (-2.9 and -11.2 ps): its
+  last hold repair, after global route with a 16 ps margin, read them as met, and nothing repairs
+  hold after the detailed route. The rest of the scan inputs' miss comes from the reference
+  register of their input delay, which the flow's two-corner session places 10.8 ps later.
 - Flat timing: the dclk-to-lclk offsets of lanes 4 to 7 lie 5 to 10 ps over the window, dclk
   skew through the hierarchy is 105.1 ps, and hold misses at FF in shift (16 endpoints, -20.9 ps)
   and in func (the 3 macro pins). The offsets follow the routed trunks, which differ from run to
