@@ -56,7 +56,8 @@ named. The RTL is frozen at commit 5979c97 with one later change, the lanes' tcl
 
 ## Status
 
-The lane is signed off: its sign-off run in the closing pass ended in `SIGNOFF PASS jtx_lane`
+The lane is signed off: its sign-off run in the closing pass, made again on the same database after
+a stale pending row had failed the first (record *Closing run*), ended in `SIGNOFF PASS jtx_lane`
 (27 passed), and its release run in `SIGNOFF PASS jtx_lane` (28 passed). The top is not signed
 off: its run ended in `SIGNOFF FAIL deodar_jtx` with 27 checks passed and slack and electrical
 failed, and the project's flat timing check fails. Only `SIGNOFF PASS` from the `signoff`
@@ -65,7 +66,7 @@ open item stands in `signoff/pending` with its figure.
 
 Closed by the closing run:
 - `make signoff` ran from a clean clone in one pass, at its pinned thread counts, with the lane
-  and top stages side by side, and reached the end of the top's sign-off after 3 h 53 min.
+  and top stages side by side, in 4 h 54 min from the lane's synthesis to the hand-off.
 - The lane's record is renewed by that run (`runs/signoff.csv`), and its release passes.
 - The top's levels check passes on the signed-off lane, and each lane counts with its own run's
   power in the top's power and IR runs.
@@ -94,8 +95,8 @@ Open:
   all 36 chains, the four-state reset simulation on the final netlists, the well-tap check and
   every self-test pass. The hold report and the layout shares ran by hand, because the target's
   `make checks` step stopped at the failing flat timing check; the target now runs each check
-  as a step of its own. `make handoff` wrote the 38 hand-off files of both levels with their manifest, and its
-  LEF and GDS check passes.
+  as a step of its own. `make handoff` wrote the 38 hand-off files of both levels with their
+  manifest, and its LEF and GDS check passes.
 
 Mutants that survive the top's draw, with the reason each is not caught:
 - `jtx_lane_regs.sv` line 96 in lane 1 widens the range of lclk-held words from 0x0C-0x10 to
