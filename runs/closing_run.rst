@@ -190,6 +190,11 @@ each lane, on dclk for lanes 0 to 3 and on lclk for lanes 4 to 7::
    [INFO FLW-0972] u_lane4 lclk: 19.7 ps asked, 20.1 ps found with BUFx2_ASAP7_75t_R
    [INFO FLW-0972] u_lane7 lclk: 24.9 ps asked, 24.0 ps found with BUFx4_ASAP7_75t_R
 
-On the placement estimate each chain gives its lane the asked delay within 1.4 ps. The detailed route of the
-eight buffers again worked through every net of the top; at 22:24 UTC it was in its third
-iteration with 310 violations, so no offset after the trim has been measured on T16.
+On the placement estimate each chain gives its lane the asked delay within 1.4 ps. The detailed
+route of the eight buffers again worked through every net of the top, and in its third iteration
+it stopped on a pin that the trim had not touched::
+
+   [ERROR DRT-1231] Pin u_crossbar/output_register\[14\].word\[28\]$_DFF_P_/SI does not have access point
+
+So no offset after the trim has been measured on T16. The step must destroy the wires of the nets
+on such a pin as well and route again.

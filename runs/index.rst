@@ -464,9 +464,9 @@ marked "not run". Each run that decided something has a record, named in the las
      - 19,446
      - *Closing run*
    * - T16
-     - from 20:31, detailed route not finished at 22:24
+     - 20:31 to 22:12
      - deodar_jtx
-     - lane offset trim on a copy of T15's routed database
+     - lane offset trim on a copy of T15's routed database, stopped in detailed routing (DRT-1231)
      - not run
      - not run
      - not run

@@ -77,5 +77,7 @@ The closing run's top T15 read offsets of 108.7 to 144.9 ps on its extraction, w
 reaching lanes 4 to 7 about 30 ps late (record *Closing run*, section 5). Trial T16 trimmed a copy
 of its routed database from 20:31 UTC at 4 threads: one buffer for each lane, on dclk for lanes 0
 to 3 and on lclk for lanes 4 to 7, each within 1.4 ps of the delay asked on the placement
-estimate. Its detailed route again worked through every net and was still in its third iteration
-at 22:24 UTC, so the offsets after the trim are not yet measured.
+estimate. Its detailed route again worked through every net and stopped in its third iteration
+on a pin that the trim had not touched (DRT-1231, no access point at
+``u_crossbar/output_register[14].word[28]$_DFF_P_/SI``), so the offsets after the trim are not
+measured. The step must also destroy the wires of the nets on such pins and route again.
