@@ -88,7 +88,9 @@ Open:
   skew through the hierarchy is 105.1 ps, and hold misses at FF in shift (16 endpoints, -20.9 ps)
   and in func (the 3 macro pins). The offsets follow the routed trunks, which differ from run to
   run (record *Lane offset trim*). `make deodar_jtx-lane-trim` trims each lane on the routed top;
-  it is not part of `make signoff`, because its detailed route runs over every net again.
+  it is not part of `make signoff`, because its detailed route runs over every net again, and on
+  a copy of T15 (trial T16) that route stopped on a pin without access point (DRT-1231), so its
+  effect on the offsets is not yet measured.
 - The top's release run was not made, and release 1.0 is not made: the top is not signed off.
 - The project's scripts in the closing run: flat timing fails as above, and the hold report fails
   on the top's two FF sessions with the same misses. The layout shares, the scan shift through
