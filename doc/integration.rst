@@ -722,8 +722,8 @@ and changes from run to run (record *Lane offset trim*).
 The trim of each lane on the routed top is a separate target, ``make deodar_jtx-lane-trim``, and is
 not part of ``make signoff``. It was tried on a copy of T12's database in trial T14, which placed 12
 buffers but was stopped in its detailed route, so no offset after the trim was measured (record
-*Lane offset trim*). Trial T16 runs it on T15's routed database, and its result is not in these
-notes.
+*Lane offset trim*). Trial T16 ran it on T15's routed database, and its detailed route stopped on
+a pin without access point (DRT-1231), so no trimmed offset has been measured there either.
 
 The top's sign-off takes one lane view for each corner for both modes, so it times shift with the
 lane's functional view as well. The lanes' shift paths to the top's ``ser_data`` ports are
