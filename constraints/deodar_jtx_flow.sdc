@@ -35,7 +35,17 @@ set_clock_groups -physically_exclusive -group [get_clocks tclk] \
 set scan_inputs [get_ports {scan_in[*] scan_en}]
 set shift_outside [at_mean_arrival tclk]
 set_input_delay  {*}$shift_outside -max 3000.0 $scan_inputs
-set_input_delay  {*}$shift_outside -min 0.0    $scan_inputs
+set_input_delay  {*}$shift_outside -min 0.0    [get_ports scan_en]
+
+# The scan inputs' hold is repaired here against an earlier arrival than
+# sign-off's (0 ps) by a flow-only margin of 25 ps, on top of the hold
+# margin of the flow's settings. In run T15 the 13 scan inputs into the
+# lanes' scan_in pins read met after the global route's repair, -11.2 ps in
+# the flow's own final extraction at FF and -21.1 ps in sign-off, whose
+# one-corner session puts the reference register 10.8 ps earlier than this
+# two-corner session. Shift setup has a 3.0 ns budget at a 10 ns period,
+# and in func these ports carry only the asynchronous-input bound.
+set_input_delay  {*}$shift_outside -min -25.0  [get_ports {scan_in[*]}]
 set_output_delay {*}$shift_outside -max 3000.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift_outside -min 0.0    [get_ports {scan_out[*]}]
 

@@ -169,9 +169,14 @@ export SETUP_SLACK_MARGIN       =  0
 # worse in flat timing than through the lane's view, and 21 macro write
 # data pins missed hold at FF by up to 9.3 ps in sign-off (run T10). Crossbar
 # outputs over the capacitance limit and slew misses at SS appeared only on
-# sign-off's extraction (run T11).
-export HOLD_SLACK_MARGIN        =  16
-export SLEW_MARGIN              =  15
+# sign-off's extraction (run T11). With a hold margin of 16 ps and a slew
+# margin of 15%, run T15 left 3 write data pins of macro 11 at -2.9 ps at FF
+# (read met after the global route's repair, and -2.9 ps in the flow's own
+# final extraction as in sign-off), and 9 pins over the 0.32 ns slew limit
+# at SS in sign-off, worst 0.3506 ns, 10% over. The margins now cover those
+# distances, 19 ps of hold and a slew 29% over the flow's repair target.
+export HOLD_SLACK_MARGIN        =  26
+export SLEW_MARGIN              =  30
 export CAP_MARGIN               =  10
 export TOP_MAX_WIRE_LENGTH      =  180
 
