@@ -196,13 +196,38 @@ deodar_jtx-finish-staged: $(LANE_ABSTRACT) $(LANE_MERGE_GDS)
 # deodar_jtx-finish-staged: its detailed route runs over every net of the
 # top again (record *Lane offset trim*).
 .PHONY: deodar_jtx-lane-trim
+# The step 'route' runs again, up to LANE_TRIM_ROUTE_TRIES times, while the
+# router stops with DRT-1231: each pin that it names is listed for the next
+# try, whose wires are then destroyed (lane_trim.tcl).
+LANE_TRIM_ROUTE_TRIES ?= 4
+TOP_TRIM_LOGS = $(TOP_WORK)/logs/asap7/deodar_jtx/base
+
 deodar_jtx-lane-trim:
-	@for step in measure trim check; do \
+	@for step in measure trim; do \
 	  $(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/lane_trim.tcl CORNERS=slow LANE_TRIM_STEP=$$step \
 	    RUN_LOG_NAME_STEM=6_1_lane_trim_$$step run > /dev/null || \
-	    { tail -n 20 $(TOP_WORK)/logs/asap7/deodar_jtx/base/6_1_lane_trim_$$step.log; echo "lane trim: $$step failed"; exit 1; }; \
-	  grep "FLW-097" $(TOP_WORK)/logs/asap7/deodar_jtx/base/6_1_lane_trim_$$step.log; \
+	    { tail -n 20 $(TOP_TRIM_LOGS)/6_1_lane_trim_$$step.log; echo "lane trim: $$step failed"; exit 1; }; \
+	  grep "FLW-097" $(TOP_TRIM_LOGS)/6_1_lane_trim_$$step.log; \
 	done
+	@rm -f $(TOP_RESULTS)/lane_trim_no_access.txt; try=1; \
+	while :; do \
+	  log=$(TOP_TRIM_LOGS)/6_1_lane_trim_route_$$try.log; \
+	  if $(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/lane_trim.tcl CORNERS=slow LANE_TRIM_STEP=route \
+	      RUN_LOG_NAME_STEM=6_1_lane_trim_route_$$try run > /dev/null; then \
+	    grep "FLW-097" $$log; break; \
+	  fi; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | sed 's/\\//g'); \
+	  if [ -z "$$pins" ] || [ $$try -ge $(LANE_TRIM_ROUTE_TRIES) ]; then \
+	    tail -n 20 $$log; echo "lane trim: route failed on try $$try"; exit 1; \
+	  fi; \
+	  echo "lane trim: route try $$try stopped on pins without access point: $$pins"; \
+	  printf '%s\n' $$pins >> $(TOP_RESULTS)/lane_trim_no_access.txt; \
+	  try=$$((try + 1)); \
+	done
+	@$(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/lane_trim.tcl CORNERS=slow LANE_TRIM_STEP=check \
+	  RUN_LOG_NAME_STEM=6_1_lane_trim_check run > /dev/null || \
+	  { tail -n 20 $(TOP_TRIM_LOGS)/6_1_lane_trim_check.log; echo "lane trim: check failed"; exit 1; }
+	@grep "FLW-097" $(TOP_TRIM_LOGS)/6_1_lane_trim_check.log
 	rm -f $(TOP_RESULTS)/wire_ends.done
 
 # GDS of the routed top merged again, after a change of the lane's GDS

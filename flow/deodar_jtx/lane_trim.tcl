@@ -13,6 +13,83 @@
 # on dclk. Only the late clock of each lane moves, so the latest lclk and
 # dclk pins, which set the insertion at the lane flops, stay where they are.
 source $::env(SCRIPTS_DIR)/load.tcl
+set step  $::env(LANE_TRIM_STEP)
+set needs $::env(RESULTS_DIR)/lane_trim_needs.tcl
+set routing_odb lane_trim_routing.odb
+set no_access $::env(RESULTS_DIR)/lane_trim_no_access.txt
+
+# ------------------------------------------------------------------------------
+# Detailed route of the trimmed database
+# ------------------------------------------------------------------------------
+# A step of its own, so that it can run again. The router can stop with
+# DRT-1231 (a pin without access point) on a net that the trim did not
+# touch; make then lists such pins in lane_trim_no_access.txt and runs this
+# step again on the same database, with the wires of their nets destroyed
+# (a pin listed twice: the wires of every net on its cell). The guides stay
+# in the database, so those nets are routed in them.
+if {$step eq "route"} {
+  if {![file exists $::env(RESULTS_DIR)/$routing_odb]} {
+    source $needs
+    if {[dict size $work]} {
+      error "lane_trim: no $routing_odb; run the step 'trim' first"
+    }
+    utl::info FLW 977 "Lane trim route: nothing was trimmed"
+    exit
+  }
+  load_design $routing_odb 6_1_fill.sdc
+  set block [ord::get_db_block]
+  if {![grt::have_routes]} {
+    error "lane_trim: $routing_odb has no global route"
+  }
+  set seen {}
+  if {[file exists $no_access]} {
+    set stream [open $no_access r]
+    set pins [split [string trim [read $stream]] "\n"]
+    close $stream
+    foreach pin $pins {
+      if {$pin eq ""} { continue }
+      dict incr seen $pin
+    }
+  }
+  set destroyed {}
+  dict for {pin count} $seen {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "lane_trim: no pin $pin in the database"
+    }
+    set nets [list [$iterm getNet]]
+    if {$count > 1} {
+      set nets [lmap other [[$iterm getInst] getITerms] {$other getNet}]
+    }
+    foreach net $nets {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend destroyed [$net getName]
+      }
+    }
+  }
+  utl::info FLW 975 "Lane trim route: [dict size $seen] pins without access point listed, wires of [llength [lsort -unique $destroyed]] nets destroyed"
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/lane_trim_drc.rpt -verbose 1]
+  if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
+  if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
+  detailed_route {*}$route_args
+  if {![design_is_routed]} {
+    error "lane_trim: the trimmed top is not fully routed"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  source $::env(PROJECT_ROOT)/flow/common/global_connect.tcl
+
+  set trims [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_trim_*]]
+  utl::info FLW 974 "Lane trim: $trims buffers routed"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file delete $needs $::env(RESULTS_DIR)/$routing_odb
+  exit
+}
+
 load_design 6_1_fill.odb 6_1_fill.sdc
 
 set target     $::env(TOP_CTS_DCLK_OFFSET)
@@ -61,8 +138,6 @@ proc offsets {label} {
 # The extraction and the placement estimate can't share one session
 # (EST-0104), so the offsets are measured in a step of their own, before
 # and after the trim, and the trim step reads what the first one asked.
-set step  $::env(LANE_TRIM_STEP)
-set needs $::env(RESULTS_DIR)/lane_trim_needs.tcl
 if {$step eq "measure" || $step eq "check"} {
   extracted
   set work {}
@@ -85,9 +160,10 @@ if {$step eq "measure" || $step eq "check"} {
   exit
 }
 if {$step ne "trim"} {
-  error "lane_trim: LANE_TRIM_STEP must be measure, trim or check, not '$step'"
+  error "lane_trim: LANE_TRIM_STEP must be measure, trim, route or check, not '$step'"
 }
 source $needs
+file delete $::env(RESULTS_DIR)/$routing_odb
 if {![dict size $work]} {
   exit
 }
@@ -213,18 +289,7 @@ foreach name [lsort -unique $touched_nets] {
 global_route -end_incremental
 source $::env(PROJECT_ROOT)/flow/common/global_connect.tcl
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/lane_trim_drc.rpt -verbose 1]
-if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
-if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  error "lane_trim: the trim buffers' nets are not routed"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-source $::env(PROJECT_ROOT)/flow/common/global_connect.tcl
-
-file delete $needs
-utl::info FLW 974 "Lane trim: [llength $new_cells] buffers"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Routed in the step 'route', from this database
+file delete $no_access
+utl::info FLW 976 "Lane trim: [llength $new_cells] buffers placed, [llength [lsort -unique $touched_nets]] nets to route"
+write_db $::env(RESULTS_DIR)/$routing_odb
