@@ -190,44 +190,55 @@ deodar_jtx-finish-staged: $(LANE_ABSTRACT) $(LANE_MERGE_GDS)
 	  $(top_flow) do-6_final.sdc do-6_report do-gds || exit 1; \
 	fi
 
-# Each lane's dclk-to-lclk offset trimmed on the routed top: offsets
-# measured on the flow's extraction, trim buffers placed and routed, and the
-# offsets measured again (flow/deodar_jtx/lane_trim.tcl). Not part of
-# deodar_jtx-finish-staged: its detailed route runs over every net of the
-# top again (record *Lane offset trim*).
-.PHONY: deodar_jtx-lane-trim
-# The step 'route' runs again, up to LANE_TRIM_ROUTE_TRIES times, while the
-# router stops with DRT-1231: each pin that it names is listed for the next
-# try, whose wires are then destroyed (lane_trim.tcl).
-LANE_TRIM_ROUTE_TRIES ?= 4
-TOP_TRIM_LOGS = $(TOP_WORK)/logs/asap7/deodar_jtx/base
+# ECO on the routed top: each lane's dclk-to-lclk offset trimmed (offsets
+# measured on the flow's extraction, trim buffers sized and placed;
+# flow/deodar_jtx/lane_trim.tcl), then slew and hold repaired on the
+# extraction read for each corner (flow/deodar_jtx/top_eco.tcl), the new and
+# resized cells routed in one detailed route, and the offsets measured again.
+# deodar_jtx-lane-trim leaves out the repair. Neither is part of
+# deodar_jtx-finish-staged: the detailed route runs over every net of the
+# top again (record *Lane offset trim*). The step 'route' runs again, up to
+# TOP_ECO_ROUTE_TRIES times, while the router stops with DRT-1231: each pin
+# that it names is listed for the next try, whose wires are then destroyed.
+TOP_ECO_ROUTE_TRIES ?= 4
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/deodar_jtx/base
+top_eco_step = $(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/$(1) CORNERS="$(2)" LANE_TRIM_STEP=$(3) \
+	RUN_LOG_NAME_STEM=6_1_eco_$(4) run > /dev/null || \
+	{ tail -n 20 $(TOP_ECO_LOGS)/6_1_eco_$(4).log; echo "top ECO: $(4) failed"; exit 1; }; \
+	grep "FLW-09[78]" $(TOP_ECO_LOGS)/6_1_eco_$(4).log || true
 
-deodar_jtx-lane-trim:
-	@for step in measure trim; do \
-	  $(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/lane_trim.tcl CORNERS=slow LANE_TRIM_STEP=$$step \
-	    RUN_LOG_NAME_STEM=6_1_lane_trim_$$step run > /dev/null || \
-	    { tail -n 20 $(TOP_TRIM_LOGS)/6_1_lane_trim_$$step.log; echo "lane trim: $$step failed"; exit 1; }; \
-	  grep "FLW-097" $(TOP_TRIM_LOGS)/6_1_lane_trim_$$step.log; \
-	done
-	@rm -f $(TOP_RESULTS)/lane_trim_no_access.txt; try=1; \
+define top_eco_route
+	@rm -f $(TOP_RESULTS)/eco_no_access.txt; try=1; \
 	while :; do \
-	  log=$(TOP_TRIM_LOGS)/6_1_lane_trim_route_$$try.log; \
+	  log=$(TOP_ECO_LOGS)/6_1_eco_route_$$try.log; \
 	  if $(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/lane_trim.tcl CORNERS=slow LANE_TRIM_STEP=route \
-	      RUN_LOG_NAME_STEM=6_1_lane_trim_route_$$try run > /dev/null; then \
+	      RUN_LOG_NAME_STEM=6_1_eco_route_$$try run > /dev/null; then \
 	    grep "FLW-097" $$log; break; \
 	  fi; \
 	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | sed 's/\\//g'); \
-	  if [ -z "$$pins" ] || [ $$try -ge $(LANE_TRIM_ROUTE_TRIES) ]; then \
-	    tail -n 20 $$log; echo "lane trim: route failed on try $$try"; exit 1; \
+	  if [ -z "$$pins" ] || [ $$try -ge $(TOP_ECO_ROUTE_TRIES) ]; then \
+	    tail -n 20 $$log; echo "top ECO: route failed on try $$try"; exit 1; \
 	  fi; \
-	  echo "lane trim: route try $$try stopped on pins without access point: $$pins"; \
-	  printf '%s\n' $$pins >> $(TOP_RESULTS)/lane_trim_no_access.txt; \
+	  echo "top ECO: route try $$try stopped on pins without access point: $$pins"; \
+	  printf '%s\n' $$pins >> $(TOP_RESULTS)/eco_no_access.txt; \
 	  try=$$((try + 1)); \
 	done
-	@$(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/lane_trim.tcl CORNERS=slow LANE_TRIM_STEP=check \
-	  RUN_LOG_NAME_STEM=6_1_lane_trim_check run > /dev/null || \
-	  { tail -n 20 $(TOP_TRIM_LOGS)/6_1_lane_trim_check.log; echo "lane trim: check failed"; exit 1; }
-	@grep "FLW-097" $(TOP_TRIM_LOGS)/6_1_lane_trim_check.log
+endef
+
+.PHONY: deodar_jtx-eco deodar_jtx-lane-trim
+deodar_jtx-eco:
+	@$(call top_eco_step,lane_trim.tcl,slow,measure,measure)
+	@$(call top_eco_step,lane_trim.tcl,slow,trim,trim)
+	@$(call top_eco_step,top_eco.tcl,slow fast,repair,repair)
+	$(top_eco_route)
+	@$(call top_eco_step,lane_trim.tcl,slow,check,check)
+	rm -f $(TOP_RESULTS)/wire_ends.done
+
+deodar_jtx-lane-trim:
+	@$(call top_eco_step,lane_trim.tcl,slow,measure,measure)
+	@$(call top_eco_step,lane_trim.tcl,slow,trim,trim)
+	$(top_eco_route)
+	@$(call top_eco_step,lane_trim.tcl,slow,check,check)
 	rm -f $(TOP_RESULTS)/wire_ends.done
 
 # GDS of the routed top merged again, after a change of the lane's GDS
@@ -244,6 +255,14 @@ REPORT_CORNER     ?= slow
 deodar_jtx-cts-report:
 	$(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/cts_report.tcl CORNERS=$(REPORT_CORNER) \
 	  REPORT_ODB=$(REPORT_ODB) RUN_LOG_NAME_STEM=cts_report_$(REPORT_CORNER) run
+
+# Each lane's lclk and dclk path stage by stage, at SS, on a stage's
+# database (REPORT_ODB; REPORT_SPEF for an extraction), in
+# logs/.../trunk_report.log
+.PHONY: deodar_jtx-trunk-report
+deodar_jtx-trunk-report:
+	$(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/trunk_report.tcl CORNERS=slow \
+	  REPORT_ODB=$(REPORT_ODB) REPORT_SPEF=$(REPORT_SPEF) RUN_LOG_NAME_STEM=trunk_report run
 
 # Picture of the placement, coloured by unit
 TOP_PICTURE        = $(TOP_WORK)/deodar_jtx_place.png

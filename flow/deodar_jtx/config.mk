@@ -157,6 +157,15 @@ export TOP_CTS_DCLK_OFFSET      =  120
 # target (flow/deodar_jtx/lane_trim.tcl)
 export TOP_TRIM_TOLERANCE       =  5
 
+# Margins of the ECO's repair on the routed top (flow/deodar_jtx/top_eco.tcl),
+# which reads the flow's own extraction. In run T15 that extraction read the
+# macro write data's hold as sign-off did (-2.9 ps at FF) and the scan
+# inputs' 10.8 ps kinder (the two-corner session's reference register, which
+# the flow's constraints allow for with 25 ps), so hold keeps the
+# specification's 8 ps again. Slew has not been compared there.
+export TOP_ECO_HOLD_MARGIN      =  8
+export TOP_ECO_SLEW_MARGIN      =  10
+
 # Port budgets follow the built tree, so the SDC is read again after the tree
 # and timing is repaired there. The flow has dropped SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING   =  1

@@ -15,25 +15,23 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set step  $::env(LANE_TRIM_STEP)
 set needs $::env(RESULTS_DIR)/lane_trim_needs.tcl
-set routing_odb lane_trim_routing.odb
-set no_access $::env(RESULTS_DIR)/lane_trim_no_access.txt
+set routing_odb eco_routing.odb
+set no_access $::env(RESULTS_DIR)/eco_no_access.txt
 
 # ------------------------------------------------------------------------------
-# Detailed route of the trimmed database
+# Detailed route of the ECO
 # ------------------------------------------------------------------------------
-# A step of its own, so that it can run again. The router can stop with
-# DRT-1231 (a pin without access point) on a net that the trim did not
-# touch; make then lists such pins in lane_trim_no_access.txt and runs this
-# step again on the same database, with the wires of their nets destroyed
-# (a pin listed twice: the wires of every net on its cell). The guides stay
-# in the database, so those nets are routed in them.
+# The trim, and the repair of top_eco.tcl after it, leave their new and
+# moved cells' nets without wires in eco_routing.odb. The route is a step of
+# its own, so that it can run again. The router can stop with DRT-1231 (a
+# pin without access point) on a net that the ECO did not touch; make then
+# lists such pins in eco_no_access.txt and runs this step again on the same
+# database, with the wires of their nets destroyed (a pin listed twice: the
+# wires of every net on its cell). The guides stay in the database, so those
+# nets are routed in them.
 if {$step eq "route"} {
   if {![file exists $::env(RESULTS_DIR)/$routing_odb]} {
-    source $needs
-    if {[dict size $work]} {
-      error "lane_trim: no $routing_odb; run the step 'trim' first"
-    }
-    utl::info FLW 977 "Lane trim route: nothing was trimmed"
+    utl::info FLW 977 "ECO route: no cell was added or changed, nothing to route"
     exit
   }
   load_design $routing_odb 6_1_fill.sdc
@@ -69,22 +67,22 @@ if {$step eq "route"} {
       }
     }
   }
-  utl::info FLW 975 "Lane trim route: [dict size $seen] pins without access point listed, wires of [llength [lsort -unique $destroyed]] nets destroyed"
+  utl::info FLW 975 "ECO route: [dict size $seen] pins without access point listed, wires of [llength [lsort -unique $destroyed]] nets destroyed"
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/lane_trim_drc.rpt -verbose 1]
   if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
   if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
   detailed_route {*}$route_args
   if {![design_is_routed]} {
-    error "lane_trim: the trimmed top is not fully routed"
+    error "lane_trim: the ECO leaves the top not fully routed"
   }
 
   filler_placement $::env(FILL_CELLS)
   check_placement
   source $::env(PROJECT_ROOT)/flow/common/global_connect.tcl
 
-  set trims [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_trim_*]]
-  utl::info FLW 974 "Lane trim: $trims buffers routed"
+  set names [lmap inst [$block getInsts] {$inst getName}]
+  utl::info FLW 974 [format "ECO routed, with %d trim buffers" [llength [lsearch -all -glob $names clock_trim_*]]]
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   file delete $needs $::env(RESULTS_DIR)/$routing_odb
   exit
@@ -289,7 +287,8 @@ foreach name [lsort -unique $touched_nets] {
 global_route -end_incremental
 source $::env(PROJECT_ROOT)/flow/common/global_connect.tcl
 
-# Routed in the step 'route', from this database
+# Routed in the step 'route', from this database, after the repair of
+# top_eco.tcl
 file delete $no_access
 utl::info FLW 976 "Lane trim: [llength $new_cells] buffers placed, [llength [lsort -unique $touched_nets]] nets to route"
 write_db $::env(RESULTS_DIR)/$routing_odb

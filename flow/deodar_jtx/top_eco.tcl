@@ -1,0 +1,124 @@
+# ==============================================================================
+# top_eco.tcl
+# Routed top: slew and hold repaired on the flow's own extraction
+# ==============================================================================
+
+# The flow's last repair of slew and hold runs after the global route, on its
+# estimate of the wires. Run T15 left 3 macro write data pins at -2.9 ps of
+# hold at FF, which its own final extraction showed too, and 9 pins over the
+# slew limit in sign-off. This step repairs them on the routed wires: the
+# database is extracted once, the extraction is read for each corner, and
+# repair_design and repair_timing -hold run with the ECO margins. Only new
+# and resized cells are legalized, the others locked. Their nets
+# lose their wires and keep fresh guides, and the step 'route' of
+# lane_trim.tcl routes them.
+#
+# It runs after the lane trim (lane_trim.tcl, step 'trim'), on the trim's
+# eco_routing.odb where there is one, since a trim moves the clock at some
+# lane pins. The trim's few buffer nets are then unrouted and read without
+# wires here.
+source $::env(SCRIPTS_DIR)/load.tcl
+set routing_odb eco_routing.odb
+if {[file exists $::env(RESULTS_DIR)/$routing_odb]} {
+  load_design $routing_odb 6_1_fill.sdc
+} else {
+  load_design 6_1_fill.odb 6_1_fill.sdc
+}
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+set slew_margin $::env(TOP_ECO_SLEW_MARGIN)
+set cap_margin  $::env(CAP_MARGIN)
+
+# ------------------------------------------------------------------------------
+# Extraction, read for each corner
+# ------------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+set spef $::env(RESULTS_DIR)/top_eco.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $spef
+}
+
+proc summary {label} {
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    utl::info FLW 980 [format "%s, %s: setup %.1f ps, hold %.1f ps" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+summary "Before the ECO"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+
+set changed {}
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $inst
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+utl::info FLW 981 "ECO repair: [llength $added] cells added, [llength $changed] resized"
+
+# ------------------------------------------------------------------------------
+# Placement and guides of the new and resized cells
+# ------------------------------------------------------------------------------
+set movable [concat $added $changed]
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst in $movable} { continue }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set touched {}
+foreach inst $movable {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+source $::env(PROJECT_ROOT)/flow/common/global_connect.tcl
+
+estimate_parasitics -global_routing
+summary "After the ECO, on the global route of its nets"
+utl::info FLW 982 "ECO repair: [dict size $touched] nets to route"
+if {[llength $movable]} {
+  write_db $::env(RESULTS_DIR)/$routing_odb
+}
+exit
