@@ -191,35 +191,32 @@ deodar_jtx-finish-staged: $(LANE_ABSTRACT) $(LANE_MERGE_GDS)
 	fi
 
 # ECO on the routed top: each lane's dclk-to-lclk offset trimmed (offsets
-# measured on the flow's extraction, trim buffers sized and placed;
+# measured on the flow's extraction, trim buffers sized, placed and routed;
 # flow/deodar_jtx/lane_trim.tcl), then slew and hold repaired on the
-# extraction read for each corner (flow/deodar_jtx/top_eco.tcl), the new and
-# resized cells routed in one detailed route, and the offsets measured again.
-# deodar_jtx-lane-trim leaves out the repair. Neither is part of
-# deodar_jtx-finish-staged: the detailed route runs over every net of the
-# top again (record *Lane offset trim*). The step 'route' runs again, up to
-# TOP_ECO_ROUTE_TRIES times, while the router stops with DRT-1231: each pin
-# that it names is listed for the next try, whose wires are then destroyed.
-TOP_ECO_ROUTE_TRIES ?= 4
+# extraction read for each corner and routed (flow/deodar_jtx/top_eco.tcl),
+# and the offsets measured again. deodar_jtx-lane-trim leaves out the
+# repair. Neither is part of deodar_jtx-finish-staged: each detailed route
+# runs over every net of the top again (record *Lane offset trim*). A step
+# that routes runs again, up to TOP_ECO_TRIES times, while the router stops
+# with DRT-1231: each pin that it names is listed for the next try, which
+# destroys the wires of its net (flow/deodar_jtx/eco_route.tcl).
+TOP_ECO_TRIES ?= 4
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/deodar_jtx/base
-top_eco_step = $(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/$(1) CORNERS="$(2)" LANE_TRIM_STEP=$(3) \
-	RUN_LOG_NAME_STEM=6_1_eco_$(4) run > /dev/null || \
-	{ tail -n 20 $(TOP_ECO_LOGS)/6_1_eco_$(4).log; echo "top ECO: $(4) failed"; exit 1; }; \
-	grep "FLW-09[78]" $(TOP_ECO_LOGS)/6_1_eco_$(4).log || true
 
-define top_eco_route
+# $(1) script, $(2) corners, $(3) step
+define top_eco_step
 	@rm -f $(TOP_RESULTS)/eco_no_access.txt; try=1; \
 	while :; do \
-	  log=$(TOP_ECO_LOGS)/6_1_eco_route_$$try.log; \
-	  if $(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/lane_trim.tcl CORNERS=slow LANE_TRIM_STEP=route \
-	      RUN_LOG_NAME_STEM=6_1_eco_route_$$try run > /dev/null; then \
-	    grep "FLW-097" $$log; break; \
+	  log=$(TOP_ECO_LOGS)/6_1_eco_$(3)_$$try.log; \
+	  if $(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/$(1) CORNERS="$(2)" LANE_TRIM_STEP=$(3) \
+	      RUN_LOG_NAME_STEM=6_1_eco_$(3)_$$try run > /dev/null; then \
+	    grep "FLW-09[78]" $$log || true; break; \
 	  fi; \
 	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | sed 's/\\//g'); \
-	  if [ -z "$$pins" ] || [ $$try -ge $(TOP_ECO_ROUTE_TRIES) ]; then \
-	    tail -n 20 $$log; echo "top ECO: route failed on try $$try"; exit 1; \
+	  if [ -z "$$pins" ] || [ $$try -ge $(TOP_ECO_TRIES) ]; then \
+	    tail -n 20 $$log; echo "top ECO: $(3) failed on try $$try"; exit 1; \
 	  fi; \
-	  echo "top ECO: route try $$try stopped on pins without access point: $$pins"; \
+	  echo "top ECO: $(3) try $$try stopped on pins without access point: $$pins"; \
 	  printf '%s\n' $$pins >> $(TOP_RESULTS)/eco_no_access.txt; \
 	  try=$$((try + 1)); \
 	done
@@ -227,18 +224,16 @@ endef
 
 .PHONY: deodar_jtx-eco deodar_jtx-lane-trim
 deodar_jtx-eco:
-	@$(call top_eco_step,lane_trim.tcl,slow,measure,measure)
-	@$(call top_eco_step,lane_trim.tcl,slow,trim,trim)
-	@$(call top_eco_step,top_eco.tcl,slow fast,repair,repair)
-	$(top_eco_route)
-	@$(call top_eco_step,lane_trim.tcl,slow,check,check)
+	$(call top_eco_step,lane_trim.tcl,slow,measure)
+	$(call top_eco_step,lane_trim.tcl,slow,trim)
+	$(call top_eco_step,top_eco.tcl,slow fast,repair)
+	$(call top_eco_step,lane_trim.tcl,slow,check)
 	rm -f $(TOP_RESULTS)/wire_ends.done
 
 deodar_jtx-lane-trim:
-	@$(call top_eco_step,lane_trim.tcl,slow,measure,measure)
-	@$(call top_eco_step,lane_trim.tcl,slow,trim,trim)
-	$(top_eco_route)
-	@$(call top_eco_step,lane_trim.tcl,slow,check,check)
+	$(call top_eco_step,lane_trim.tcl,slow,measure)
+	$(call top_eco_step,lane_trim.tcl,slow,trim)
+	$(call top_eco_step,lane_trim.tcl,slow,check)
 	rm -f $(TOP_RESULTS)/wire_ends.done
 
 # GDS of the routed top merged again, after a change of the lane's GDS

@@ -15,78 +15,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set step  $::env(LANE_TRIM_STEP)
 set needs $::env(RESULTS_DIR)/lane_trim_needs.tcl
-set routing_odb eco_routing.odb
-set no_access $::env(RESULTS_DIR)/eco_no_access.txt
-
-# ------------------------------------------------------------------------------
-# Detailed route of the ECO
-# ------------------------------------------------------------------------------
-# The trim, and the repair of top_eco.tcl after it, leave their new and
-# moved cells' nets without wires in eco_routing.odb. The route is a step of
-# its own, so that it can run again. The router can stop with DRT-1231 (a
-# pin without access point) on a net that the ECO did not touch; make then
-# lists such pins in eco_no_access.txt and runs this step again on the same
-# database, with the wires of their nets destroyed (a pin listed twice: the
-# wires of every net on its cell). The guides stay in the database, so those
-# nets are routed in them.
-if {$step eq "route"} {
-  if {![file exists $::env(RESULTS_DIR)/$routing_odb]} {
-    utl::info FLW 977 "ECO route: no cell was added or changed, nothing to route"
-    exit
-  }
-  load_design $routing_odb 6_1_fill.sdc
-  set block [ord::get_db_block]
-  if {![grt::have_routes]} {
-    error "lane_trim: $routing_odb has no global route"
-  }
-  set seen {}
-  if {[file exists $no_access]} {
-    set stream [open $no_access r]
-    set pins [split [string trim [read $stream]] "\n"]
-    close $stream
-    foreach pin $pins {
-      if {$pin eq ""} { continue }
-      dict incr seen $pin
-    }
-  }
-  set destroyed {}
-  dict for {pin count} $seen {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "lane_trim: no pin $pin in the database"
-    }
-    set nets [list [$iterm getNet]]
-    if {$count > 1} {
-      set nets [lmap other [[$iterm getInst] getITerms] {$other getNet}]
-    }
-    foreach net $nets {
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend destroyed [$net getName]
-      }
-    }
-  }
-  utl::info FLW 975 "ECO route: [dict size $seen] pins without access point listed, wires of [llength [lsort -unique $destroyed]] nets destroyed"
-
-  set route_args [list -output_drc $::env(REPORTS_DIR)/lane_trim_drc.rpt -verbose 1]
-  if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
-  if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
-  detailed_route {*}$route_args
-  if {![design_is_routed]} {
-    error "lane_trim: the ECO leaves the top not fully routed"
-  }
-
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  source $::env(PROJECT_ROOT)/flow/common/global_connect.tcl
-
-  set names [lmap inst [$block getInsts] {$inst getName}]
-  utl::info FLW 974 [format "ECO routed, with %d trim buffers" [llength [lsearch -all -glob $names clock_trim_*]]]
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  file delete $needs $::env(RESULTS_DIR)/$routing_odb
-  exit
-}
 
 load_design 6_1_fill.odb 6_1_fill.sdc
 
@@ -158,10 +86,9 @@ if {$step eq "measure" || $step eq "check"} {
   exit
 }
 if {$step ne "trim"} {
-  error "lane_trim: LANE_TRIM_STEP must be measure, trim, route or check, not '$step'"
+  error "lane_trim: LANE_TRIM_STEP must be measure, trim or check, not '$step'"
 }
 source $needs
-file delete $::env(RESULTS_DIR)/$routing_odb
 if {![dict size $work]} {
   exit
 }
@@ -238,6 +165,7 @@ dict for {lane entry} $work {
   }
 }
 
+source $::env(PROJECT_ROOT)/flow/deodar_jtx/eco_route.tcl
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -284,11 +212,9 @@ foreach name [lsort -unique $touched_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+eco_destroy_no_access
 global_route -end_incremental
 source $::env(PROJECT_ROOT)/flow/common/global_connect.tcl
-
-# Routed in the step 'route', from this database, after the repair of
-# top_eco.tcl
-file delete $no_access
 utl::info FLW 976 "Lane trim: [llength $new_cells] buffers placed, [llength [lsort -unique $touched_nets]] nets to route"
-write_db $::env(RESULTS_DIR)/$routing_odb
+eco_detailed_route
+file delete $needs

@@ -9,21 +9,13 @@
 # slew limit in sign-off. This step repairs them on the routed wires: the
 # database is extracted once, the extraction is read for each corner, and
 # repair_design and repair_timing -hold run with the ECO margins. Only new
-# and resized cells are legalized, the others locked. Their nets
-# lose their wires and keep fresh guides, and the step 'route' of
-# lane_trim.tcl routes them.
+# and resized cells are legalized, the others locked. Their nets lose their
+# wires, get new guides and are routed in this session (eco_route.tcl).
 #
-# It runs after the lane trim (lane_trim.tcl, step 'trim'), on the trim's
-# eco_routing.odb where there is one, since a trim moves the clock at some
-# lane pins. The trim's few buffer nets are then unrouted and read without
-# wires here.
+# It runs after the lane trim (lane_trim.tcl, step 'trim'), on the trimmed
+# and routed database, since a trim moves the clock at some lane pins.
 source $::env(SCRIPTS_DIR)/load.tcl
-set routing_odb eco_routing.odb
-if {[file exists $::env(RESULTS_DIR)/$routing_odb]} {
-  load_design $routing_odb 6_1_fill.sdc
-} else {
-  load_design 6_1_fill.odb 6_1_fill.sdc
-}
+load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -60,6 +52,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+source $::env(PROJECT_ROOT)/flow/deodar_jtx/eco_route.tcl
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -112,13 +105,11 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+eco_destroy_no_access
 global_route -end_incremental
 source $::env(PROJECT_ROOT)/flow/common/global_connect.tcl
-
-estimate_parasitics -global_routing
-summary "After the ECO, on the global route of its nets"
 utl::info FLW 982 "ECO repair: [dict size $touched] nets to route"
 if {[llength $movable]} {
-  write_db $::env(RESULTS_DIR)/$routing_odb
+  eco_detailed_route
 }
 exit
