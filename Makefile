@@ -322,7 +322,9 @@ well-taps-selftest:
 # on the routed lane's views, and the top's sign-off follows. Thread counts
 # are fixed, so that a run repeats: 8 for the lane's flow and the top's
 # tree and routing, 4 for the top's placement beside the lane, 4 for the
-# lane's sign-off and 8 for the top's, which runs alone. Both sign-off runs
+# lane's sign-off and 8 for the top's, which runs alone. The routed top
+# gets its ECO (lane offset trim, slew and hold; deodar_jtx-eco) at 8
+# threads before its sign-off. Both sign-off runs
 # record their figures. The hand-off views are built last. Every step runs,
 # each check in a step of its own (in the closing run a failing flat timing
 # check stopped 'make checks' before the hold report, which also needs the
@@ -347,6 +349,9 @@ signoff:
 	tail -n 5 $(SIGNOFF_LOGS)/top_place.log; \
 	$(MAKE) --no-print-directory TOP_NUM_CORES=8 jtx_lane-abstract deodar_jtx-finish-staged || \
 	  failed="$$failed deodar_jtx-finish-staged"; \
+	step "top ECO: lane offset trim, slew and hold on the routed top"; \
+	$(MAKE) --no-print-directory TOP_NUM_CORES=8 deodar_jtx-eco-once deodar_jtx-finish-staged || \
+	  failed="$$failed deodar_jtx-eco"; \
 	step "top sign-off"; \
 	$(MAKE) --no-print-directory SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record signoff-top-run || failed="$$failed signoff-top-run"; \
 	wait $$lane || failed="$$failed signoff-lane-run"; \

@@ -183,7 +183,7 @@ deodar_jtx-finish-staged: $(LANE_ABSTRACT) $(LANE_MERGE_GDS)
 	    -newer $(TOP_RESULTS)/6_final.gds)" ]; then \
 	  $(top_flow) do-4_1_cts do-4_cts do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    do-6_1_fill do-6_1_fill.sdc || exit 1; \
-	  rm -f $(TOP_RESULTS)/wire_ends.done; \
+	  rm -f $(TOP_RESULTS)/wire_ends.done $(TOP_RESULTS)/eco.done; \
 	fi
 	$(call wire_end_patches,$(TOP_RESULTS),$(TOP_WORK)/logs/asap7/deodar_jtx/base)
 	@if [ ! -e $(TOP_RESULTS)/6_final.gds ] || [ $(TOP_RESULTS)/6_1_fill.odb -nt $(TOP_RESULTS)/6_final.gds ]; then \
@@ -222,13 +222,20 @@ define top_eco_step
 	done
 endef
 
-.PHONY: deodar_jtx-eco deodar_jtx-lane-trim
+.PHONY: deodar_jtx-eco deodar_jtx-eco-once deodar_jtx-lane-trim
 deodar_jtx-eco:
 	$(call top_eco_step,lane_trim.tcl,slow,measure)
 	$(call top_eco_step,lane_trim.tcl,slow,trim)
 	$(call top_eco_step,top_eco.tcl,slow fast,repair)
 	$(call top_eco_step,lane_trim.tcl,slow,check)
 	rm -f $(TOP_RESULTS)/wire_ends.done
+	touch $(TOP_RESULTS)/eco.done
+
+# The ECO once on each routed database: eco.done goes when the top is
+# routed again (deodar_jtx-finish-staged)
+deodar_jtx-eco-once:
+	@if [ -e $(TOP_RESULTS)/eco.done ]; then echo "deodar_jtx-eco-once: the routed top has had its ECO"; \
+	else $(MAKE) --no-print-directory deodar_jtx-eco; fi
 
 deodar_jtx-lane-trim:
 	$(call top_eco_step,lane_trim.tcl,slow,measure)

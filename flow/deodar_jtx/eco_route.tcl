@@ -4,10 +4,8 @@
 # ==============================================================================
 
 # Sourced by lane_trim.tcl (step 'trim') and top_eco.tcl once their cells
-# are placed and the incremental global route has started. The router is
-# run in that session: run again from a saved database, it took every net
-# as new and read hundreds of thousands of violations in its first
-# iteration (a trial on the routed lane). It can stop with DRT-1231 (a pin
+# are placed and the incremental global route has started. It can stop
+# with DRT-1231 (a pin
 # without access point) on a net that the ECO did not touch; make then
 # lists the pin in eco_no_access.txt and runs the step again, and
 # eco_destroy_no_access destroys the wires of the listed pins' nets (of
@@ -47,6 +45,20 @@ proc eco_destroy_no_access {} {
 }
 
 proc eco_detailed_route {} {
+  # Every signal wire is destroyed and the guides kept: the router has no
+  # incremental mode, and on wires left in place its first iteration read
+  # over 350,000 violations in a trial on the routed lane. From the guides
+  # alone it routes as the flow's own detailed route does, and the nets that
+  # the ECO did not change keep their guides.
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::info FLW 978 "ECO route: wires of $count nets destroyed, guides kept"
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
   if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
   if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
