@@ -6,8 +6,7 @@
 # Run with one corner loaded (CORNERS=slow), as cts_report.tcl is. For each
 # lane clock pin the path is walked back from the pin through the trunk's
 # buffers to the branch gate; each stage prints its cell, location, arrival
-# at the output, the wire's length (routed, or else its guides) and its
-# guides by layer, so that two lanes' arms can be set side by side.
+# at the output, whether its wire is routed, and its guides by layer, so that two lanes' arms can be set side by side.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
@@ -33,16 +32,16 @@ if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
 puts "trunk_report: $::env(REPORT_ODB), corner [lindex $::env(CORNERS) 0], $parasitics parasitics"
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set ::dbu [$block getDbUnitsPerMicron]
 
 proc guide_layers {net} {
   set lengths {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
     set length [expr {max([$box dx], [$box dy]) / double($::dbu)}]
-    dict incr lengths [[$guide getLayer] getName] 0
-    dict set lengths [[$guide getLayer] getName] \
-      [expr {[dict get $lengths [[$guide getLayer] getName]] + $length}]
+    set layer [[$guide getLayer] getName]
+    if {![dict exists $lengths $layer]} { dict set lengths $layer 0.0 }
+    dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
   }
   set words {}
   foreach layer [lsort [dict keys $lengths]] {
@@ -51,10 +50,8 @@ proc guide_layers {net} {
   return [join $words ", "]
 }
 
-proc wire_length {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return "unrouted" }
-  return [format "%.1f um routed" [expr {[$wire getLength] / double($::dbu)}]]
+proc wire_state {net} {
+  return [expr {[$net getWire] eq "NULL" ? "unrouted" : "routed"}]
 }
 
 proc arrival {pin} {
@@ -75,8 +72,8 @@ foreach clock {lclk dclk} {
       lassign [$inst getLocation] x y
       set db_net [$block findNet [get_full_name $net]]
       puts [format "trunk_report:   %-40s %-22s (%6.1f, %6.1f)  out %6.1f ps  net %-34s %s; guides %s" \
-        [get_full_name $cell] [get_property $cell ref_name] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-        [arrival $driver] [get_full_name $net] [wire_length $db_net] [guide_layers $db_net]]
+        [get_full_name $cell] [get_property $cell ref_name] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] \
+        [arrival $driver] [get_full_name $net] [wire_state $db_net] [guide_layers $db_net]]
       if {[string match *lane_branch* [get_full_name $cell]]} { break }
       set inputs [get_pins -of_objects $cell -filter "direction == input"]
       if {[llength $inputs] != 1} { break }
