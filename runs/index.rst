@@ -5,7 +5,7 @@ Deodar-JTX runs
 1 Runs
 ======
 
-The flow runs are listed below, lane runs as L and top runs as T. Times are UTC on 2026-12-20, or on 2026-12-21 from L14 and T10 on.
+The flow runs are listed below, lane runs as L and top runs as T. Times are UTC on 2026-12-20, or on 2026-12-21 from L14 and T10 on; from L21 and T17 on they run from 23:00 on 2026-12-21 into 2026-12-22.
 WNS and TNS are setup figures at the slow corner with 5% OCV, for the worst clock, taken at the
 stage reached. Before the clock tree they use ideal clocks and placement parasitics, and after it
 propagated clocks and the parasitics named in the cell. Hold is judged at the fast corner once
@@ -282,6 +282,30 @@ marked "not run". Each run that decided something has a record, named in the las
      - 3,780.4
      - 23,638
      - *Closing run*
+   * - L21
+     - 23:02 to 23:22
+     - jtx_lane
+     - first ``make signoff`` of 2026-12-21 from a clean clone, GDS, full sign-off
+     - +24.6 (func, sign-off)
+     - 0
+     - +11.4 (shift, fast, sign-off); +12.5 (func, fast)
+     - 0
+     - 0 outside the stock classes
+     - 3,780.4
+     - 23,638
+     - *Final closing run*
+   * - L22
+     - 23:27 to 00:09
+     - jtx_lane
+     - ECO repair trials on a copy of L21's routed database (hold margin 14 ps, slew margin 30%): wires kept (two trials, stopped), wires destroyed and guides kept (routed)
+     - +24.6 before the repair (flow extraction)
+     - not run
+     - +11.3 before the repair (fast, flow extraction)
+     - not run
+     - 0 router violations (wires destroyed)
+     - not run
+     - 24 added, 4 resized
+     - *Routed-top ECO*
    * - T1
      - 18:11
      - deodar_jtx
@@ -475,6 +499,18 @@ marked "not run". Each run that decided something has a record, named in the las
      - not run
      - 8 trim buffers
      - *Lane offset trim*, *Closing run*
+   * - T17
+     - 23:08 to 00:39
+     - deodar_jtx
+     - first ``make signoff`` of 2026-12-21 from a clean clone on L21, GDS, full sign-off
+     - +32.2 (func, sign-off)
+     - 0
+     - +12.3 (shift, fast, sign-off); +14.1 (func, fast)
+     - 0
+     - 0 outside the stock classes
+     - 2,771.3
+     - 21,017
+     - *Final closing run*, *Routed-top ECO*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
