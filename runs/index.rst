@@ -306,6 +306,18 @@ marked "not run". Each run that decided something has a record, named in the las
      - not run
      - 24 added, 4 resized
      - *Routed-top ECO*
+   * - L23
+     - 23:56 to 00:18
+     - jtx_lane
+     - closing run: second ``make signoff`` from a clean clone, GDS, full sign-off and release
+     - +24.6 (func, sign-off)
+     - 0
+     - +11.4 (shift, fast, sign-off); +12.5 (func, fast)
+     - 0
+     - 0 outside the stock classes
+     - 3,780.4
+     - 23,638
+     - *Final closing run*
    * - T1
      - 18:11
      - deodar_jtx
@@ -511,6 +523,30 @@ marked "not run". Each run that decided something has a record, named in the las
      - 2,771.3
      - 21,017
      - *Final closing run*, *Routed-top ECO*
+   * - T18
+     - 01:03 to 01:59
+     - deodar_jtx
+     - routed-top ECO on a copy of T17's routed database at 8 threads: trim routed (0 violations), stopped in the repair step's route once the closing run's ECO had caught up
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (trim step)
+     - not run
+     - 4 trim buffers
+     - *Routed-top ECO*
+   * - T19
+     - 00:02 to 03:08
+     - deodar_jtx
+     - closing run: second ``make signoff`` from a clean clone on L23, routed-top ECO, GDS, full sign-off and release
+     - +30.8 (func, sign-off)
+     - 0
+     - +14.1 (func and shift, fast, sign-off)
+     - 0
+     - 0 outside the stock classes
+     - 2,772.5
+     - 21,032
+     - *Final closing run*, *Routed-top ECO*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
@@ -557,4 +593,8 @@ Record                        Runs            Decision
                               T12, T13
 *Lane offset trim*            T12, T14, T16   each lane's offset trimmed on the routed top; out of ``make signoff`` while its detailed route reruns every net
 *Closing run*                 L20, T15        ``make signoff`` in one pass from a clean clone: lane signed off and released, top fails slack and electrical, flat offsets of four lanes over the window
+*Routed-top ECO*              L22, T17, T18,  lane offset trim, slew and hold repair on the routed top's own extraction, each route from the guides with every signal wire destroyed; in ``make signoff`` before the top's sign-off
+                              T19
+*Final closing run*           L21, T17, L23,  two passes of ``make signoff`` from clean clones: the first misses slew and two lanes' offsets, the second with the ECO passes both levels and every project script
+                              T19
 ============================  ==============  ================================================================

@@ -11,9 +11,9 @@ placed eight times along its south edge. The specification is the document *Deod
 specification* in `doc/`, every port and register is given in *Deodar-JTX interface*, and chip
 integration is described in *Deodar-JTX integration notes*.
 
-![Routed top level, run T15](doc/figures/deodar_jtx_routed.png)
+![Routed top level, run T19](doc/figures/deodar_jtx_routed.png)
 
-The routed top level of run T15 (550.80 x 185.49 um): the memory row of eight mirrored pairs along
+The routed top level of run T19 (550.80 x 185.49 um): the memory row of eight mirrored pairs along
 the north edge, the crossbar and APB logic in the central gap, and the eight routed lanes along
 the south edge, shown as their abstracts with the M6 band open in their north third. The picture
 is the flow's final routing view, scaled by `make deodar_jtx-routed-picture`.
@@ -21,84 +21,76 @@ is the flow's final routing view, scaled by `make deodar_jtx-routed-picture`.
 ## Targets and results
 
 The targets are listed below against the figures of the closing run, `make signoff` from a clean
-clone of commit 93e8858 (record *Closing run* in `runs/`). It built the lane as run L20 and the
-top as run T15. The lane's routed netlist is that of L19, so the lane repeats at its pinned
-thread count. The sign-off folders are `build/signoff/full_jtx_lane` and
-`build/signoff/full_deodar_jtx`, and flat timing is that of T15 with L20 at SS unless a corner is
-named. The RTL is frozen at commit 5979c97 with one later change, the lanes' tclk connection
-(*Deodar-JTX design review*, section 4).
+clone of commit 2a2c431 (record *Final closing run* in `runs/`). It built the lane as run L23 and
+the top as run T19, the top with its routed-top ECO (record *Routed-top ECO*). The lane's routed
+netlist is that of L19 to L21, so the lane repeats at its pinned thread count. The sign-off
+folders are `build/signoff/full_jtx_lane` and `build/signoff/full_deodar_jtx`, and flat timing is
+that of T19 with L23 at SS unless a corner is named. The RTL is frozen at commit 5979c97 with one
+later change, the lanes' tclk connection (*Deodar-JTX design review*, section 4).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 19,975 at MASK_DEPTH 24 (synthesis, before scan); 23,638 placed and routed | L4, L20 |
-| Cells at the top | estimate 18,000 | 19,446 own cells placed and routed | T15 |
-| Cells in all | estimate 194,000 | 208,550 (8 x 23,638 + 19,446) | L20, T15 |
-| Lane outline | 1:2 at 56% utilization | 58.59 x 117.18 um, the figure at RTL freeze | L20 |
-| Top outline | about 3:1 | 550.80 x 185.49 um (2.97:1) | T15 |
-| Lane utilization | 56% | 58.82% routed (sign-off; own script's band 56 +/- 3%) | L20 |
-| Setup, SS with 5% OCV | WNS >= 0 | lane +24.6 ps; top +60.1 ps in func and +795.3 ps in shift | L20, T15 |
-| Hold at SS, TT and FF | WNS >= 0 | lane func +39.8, +23.6 and +12.5 ps, shift +39.8, +23.6 and +11.4 ps; top func +43.1, +26.3 and -2.9 ps (3 macro write-data pins at FF), shift +24.8, +16.6 and -21.1 ps (13 lane scan inputs at FF) | L20, T15 |
-| Slew | 0.32 ns | lane met; top 9 pins over at SS, worst 0.3506 ns (T12: 46 pins, 0.4704 ns) | L20, T15 |
-| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 5.45% (2,823 buffers), top 1.61% (570 buffers), own script | L20, T15 |
-| SLVT cells | at most 25% | lane 17.03%, top 0%, block 15.44% (own script) | L20, T15 |
-| Skew | 80 ps per domain, 100 ps through the hierarchy | lane lclk 42.1 ps, dclk 32.0 ps, txclk 5.0 ps; top lclk 45.2 ps, dclk 51.5 ps, pclk 2.5 ps; through the hierarchy lclk 82.3 ps, dclk 105.1 ps (over) | flat, T15 with L20 |
-| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | lclk 565.2 ps (606.0 ps with the late derate), dclk 664.5 ps (713.1 ps), txclk about 99 ps from the lane edge | flat, T15 with L20 |
-| dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | 109.3 to 113.3 ps in lanes 0 to 3, 140.0 to 145.0 ps in lanes 4 to 7 (over) | flat, T15 with L20 |
-| lclk to dclk at crossing flops | within 100 ps (85 ps inside the lane) | worst pair of each lane 61.1 to 97.0 ps | flat, T15 with L20 |
-| Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass; top setup met at every port in both modes, hold missed at 13 scan inputs in shift at FF | L20, T15 |
-| Channels between lanes | at most 12 um | 10.77 to 10.82 um (own script) | T15 |
-| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.67% (4.69 mV); top 0.50% on VDD and 0.52% on VSS (3.62 mV), each lane loaded with the 6.27 mW of its own run | L20, T15 |
-| Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload`) | L20, T15 |
-| Latency, memory read to serializer pins | at most 22 lclk cycles, lanes within 1 | 17 to 20 lclk cycles, no spread between lanes | L20, T15 |
-| Coverage | 90% of lines and branches | lane 100% and 99.54%, top 99.54% and 99.45% | L20, T15 |
-| Mutants caught | 85% of all drawn, 70% in control logic | lane 93.3% and 95.0%, top 96.7% and 90.0% | L20, T15 |
-| DRC and LVS | no error class beyond a stock block's | 0 markers outside the stock classes at both levels; LVS by trace passes at both, with the wells item at the top | L20, T15 |
+| Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 19,975 at MASK_DEPTH 24 (synthesis, before scan); 23,638 placed and routed | L4, L23 |
+| Cells at the top | estimate 18,000 | 21,032 own cells placed and routed | T19 |
+| Cells in all | estimate 194,000 | 210,136 (8 x 23,638 + 21,032) | L23, T19 |
+| Lane outline | 1:2 at 56% utilization | 58.59 x 117.18 um, the figure at RTL freeze | L23 |
+| Top outline | about 3:1 | 550.80 x 185.49 um (2.97:1) | T19 |
+| Lane utilization | 56% | 58.82% routed (sign-off; own script's band 56 +/- 3%) | L23 |
+| Setup, SS with 5% OCV | WNS >= 0 | lane +24.6 ps; top +30.8 ps in func and +800.8 ps in shift | L23, T19 |
+| Hold at SS, TT and FF | WNS >= 0 | lane func +39.8, +23.6 and +12.5 ps, shift +39.8, +23.6 and +11.4 ps; top func and shift +69.2, +42.1 and +14.1 ps | L23, T19 |
+| Slew | 0.32 ns | met at both levels (top T17 before the ECO: 25 pins over, 0.3931 ns) | L23, T19 |
+| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 5.45% (2,823 buffers), top 4.51% (1,708 buffers), own script (`runs/hold_report_t19.txt`) | L23, T19 |
+| SLVT cells | at most 25% | lane 17.03%, top 0%, block 15.33% of 210,136 cells (own script) | L23, T19 |
+| Skew | 80 ps per domain, 100 ps through the hierarchy | lane lclk 42.1 ps, dclk 32.0 ps, txclk 5.0 ps; top lclk 46.3 ps, dclk 48.9 ps, pclk 6.6 ps; through the hierarchy lclk 71.4 ps, dclk 59.6 ps | flat, T19 with L23 |
+| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | lclk 577.2 ps (619.7 ps with the late derate), dclk 646.3 ps (693.9 ps), txclk about 99 ps from the lane edge | flat, T19 with L23 |
+| dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | 117.5 to 120.2 ps in lanes 0 to 3, 108.6 to 112.3 ps in lanes 4 to 7 after the ECO's trim (T17: 130.8 to 143.0 ps) | flat, T19 with L23 |
+| lclk to dclk at crossing flops | within 100 ps (85 ps inside the lane) | worst pair of each lane 60.0 to 72.6 ps, top 63.5 ps | flat, T19 with L23 |
+| Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass; top setup and hold met at every port in both modes | L23, T19 |
+| Channels between lanes | at most 12 um | 10.77 to 10.82 um (own script) | T19 |
+| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.67% (4.69 mV); top 0.62% (4.31 mV), each lane loaded with the 6.27 mW of its own run | L23, T19 |
+| Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload`) | L23, T19 |
+| Latency, memory read to serializer pins | at most 22 lclk cycles, lanes within 1 | 17 to 20 lclk cycles, no spread between lanes | L23, T19 |
+| Coverage | 90% of lines and branches | lane 100% and 99.54%, top 99.54% and 99.45% | L23, T19 |
+| Mutants caught | 85% of all drawn, 70% in control logic | lane 93.3% and 95.0%, top 96.7% and 90.0% | L23, T19 |
+| DRC and LVS | no error class beyond a stock block's | 0 markers outside the stock classes at both levels; LVS by trace passes at both, with the wells item at the top | L23, T19 |
 
 ## Status
 
-The lane is signed off: its sign-off run in the closing pass, made again on the same database after
-a stale pending row had failed the first (record *Closing run*), ended in `SIGNOFF PASS jtx_lane`
-(27 passed), and its release run in `SIGNOFF PASS jtx_lane` (28 passed). The top is not signed
-off: its run ended in `SIGNOFF FAIL deodar_jtx` with 27 checks passed and slack and electrical
-failed, and the project's flat timing check fails. Only `SIGNOFF PASS` from the `signoff`
-command at every level, together with the project's own scripts, counts as sign-off, and each
-open item stands in `signoff/pending` with its figure.
+Both levels are signed off by the closing run: `SIGNOFF PASS jtx_lane` (27 passed) and
+`SIGNOFF PASS deodar_jtx` (29 passed), and every project script passes (flat timing in both modes at SS, TT and FF, hold report, layout shares, reset simulation, scan shift, well taps, hand-off and every self-test).
+Release 1.0 is this closing run at commit 2a2c431: its release runs, `signoff run --release` on
+each level's configuration against the run's databases, ended in `SIGNOFF PASS jtx_lane` (28
+passed, `build/signoff/release_jtx_lane`) and `SIGNOFF PASS deodar_jtx` (30 passed,
+`build/signoff/release_deodar_jtx`). Only `SIGNOFF PASS` from the `signoff` command at every level, together with the
+project's own scripts, counts as sign-off. `signoff/pending` holds no open item.
 
-Closed by the closing run:
-- `make signoff` ran from a clean clone in one pass, at its pinned thread counts, with the lane
-  and top stages side by side, in 4 h 54 min from the lane's synthesis to the hand-off.
-- The lane's record is renewed by that run (`runs/signoff.csv`), and its release passes.
-- The top's levels check passes on the signed-off lane, and each lane counts with its own run's
-  power in the top's power and IR runs.
-- The 32 lane scan inputs are timed in func at the top (constrained passes), since the lane's
-  views keep the setup check at its scan ports.
-- Slew at the top falls from 46 pins at up to 0.4704 ns (T12) to 9 pins at up to 0.3506 ns, with
-  repeaters on signal nets over 180 um in the tree step.
-- Setup at the top rises to +60.1 ps, and every crossing pair lies within 100 ps.
+What the closing work changed, by run:
+- T17 (first pass, commit 19a82f3): the top flow's hold margin went from 16 to 26 ps, its slew
+  margin from 15% to 30%, and the scan inputs' hold is repaired against an arrival 25 ps earlier
+  than sign-off's. Hold at FF went from -2.9 ps (func) and -21.1 ps (shift) in T15 to +14.1 and
+  +12.3 ps. Slew still failed on three crossbar nets (25 pins, 0.3931 ns), and flat timing on the
+  offsets of lanes 6 and 7 (143.0 and 142.2 ps).
+- T19 (second pass, commit 2a2c431): `make signoff` runs the routed-top ECO before the top's
+  sign-off. It trims the lclk of lanes 4 to 7 with one buffer each, repairs slew and hold on the
+  flow's own extraction (which reads these nets' slew exactly as sign-off does), and routes each
+  step again from the guides (4 trim buffers and 11 repair cells, 0 router violations). The ECO's trim sizes its buffers on
+  the placement estimate, which read their delay low: 10.7 to 22.8 ps asked, 19.8 to 34.6 ps
+  measured on the routed extraction, so lanes 4 to 7 now sit 9 to 12 ps under the nominal offset,
+  inside the window.
+- The closing run took 14,329 s (3 h 59 min) from the lane's synthesis to the hand-off, and
+  ended in `signoff: every step ran`.
 
 Open:
-- Top slew: 9 pins over 0.32 ns at SS on sign-off's extraction. The flow repairs slew after
-  global route with a 15% margin, and its figures for these pins have not been read.
-- Top hold at FF: 3 macro write-data pins in func by up to 2.9 ps, and 13 lane scan inputs in
-  shift by up to 21.1 ps. The flow's own final extraction shows both (-2.9 and -11.2 ps): its
-  last hold repair, after global route with a 16 ps margin, read them as met, and nothing repairs
-  hold after the detailed route. The rest of the scan inputs' miss comes from the reference
-  register of their input delay, which the flow's two-corner session places 10.8 ps later.
-- Flat timing: the dclk-to-lclk offsets of lanes 4 to 7 lie 5 to 10 ps over the window, dclk
-  skew through the hierarchy is 105.1 ps, and hold misses at FF in shift (16 endpoints, -20.9 ps)
-  and in func (the 3 macro pins). The offsets follow the routed trunks, which differ from run to
-  run (record *Lane offset trim*). `make deodar_jtx-lane-trim` trims each lane on the routed top;
-  it is not part of `make signoff`, because its detailed route runs over every net again, and on
-  a copy of T15 (trial T16) that route stopped on a pin without access point (DRT-1231), so its
-  effect on the offsets is not yet measured.
-- The top's release run was not made, and release 1.0 is not made: the top is not signed off.
-- The project's scripts in the closing run: flat timing fails as above, and the hold report fails
-  on the top's two FF sessions with the same misses. The layout shares, the scan shift through
-  all 36 chains, the four-state reset simulation on the final netlists, the well-tap check and
-  every self-test pass. The hold report and the layout shares ran by hand, because the target's
-  `make checks` step stopped at the failing flat timing check; the target now runs each check
-  as a step of its own. `make handoff` wrote the 38 hand-off files of both levels with their
-  manifest, and its LEF and GDS check passes.
+- The ECO trim's estimate of a buffer's delay is 1.5 to 1.8 times low on the routed top, so trimmed
+  lanes land under the nominal offset. The window holds with 3.6 ps to spare in lane 6.
+- lclk insertion at the lane flops is 577.2 ps at the midway arrival and 619.7 ps with the late
+  derate, against 595 ps (T17: 567.5 and 608.5 ps; the trim made lane 4's lclk later). The flat
+  check judges the midway arrival, so the figure with the late derate stands over the budget
+  without failing the check.
+- The cause of the flow's global-route repair leaving three crossbar nets over its own slew target
+  was not read; the ECO repairs them on the extraction.
+- Skew is judged at SS, where the targets stand. Through the hierarchy lclk reads 95.4 ps at TT
+  and 111.4 ps at FF (T17: 108.5 ps at FF), from the top's lclk registers to lane 4's flops.
 
 Mutants that survive the top's draw, with the reason each is not caught:
 - `jtx_lane_regs.sv` line 96 in lane 1 widens the range of lclk-held words from 0x0C-0x10 to
@@ -129,7 +121,7 @@ and shows that the floorplan check fails on damaged inputs. The bench track runs
 groups `lock`, `design` and `bench` on the top, then the top's mutants. The RTL track runs the
 same groups on the lane, the coverage of both levels, then the four-state reset simulation and
 its failing case. The first failing step stops every track and its log is printed. `.ci/run`
-checks that the tools are installed and calls `make ci`. A run from a clean clone of commit 4efe157 with an empty HOME passed in 1,495 s beside the closing run's scripts and a trial of the top.
+checks that the tools are installed and calls `make ci`. A run from a clean clone of commit a83525d with an empty HOME passed in 600 s beside the closing run's sign-off.
 
 ## Sign-off
 
@@ -140,16 +132,19 @@ make signoff
 `make signoff` rebuilds both levels from a clean checkout at fixed thread counts. It takes the
 lane through its clock tree, then places the top on the views of the lane at its tree while the
 lane routes, signs off the lane while the top builds its tree and routes on the routed lane's
-views, and signs off the top (`build/signoff/full_jtx_lane`, `build/signoff/full_deodar_jtx`).
-Both sign-off runs pass `--record`, so the closing run's figures become `runs/signoff.csv`. Last
-come the project's own scripts: flat timing across the hierarchy in both modes at SS, TT and FF,
-the hold report with the hold-cell shares, the SLVT share, the lane's utilization and the channel
+views, runs the routed-top ECO (`make deodar_jtx-eco`: each lane's dclk-to-lclk offset trimmed,
+then slew and hold repaired on the flow's own extraction, each step routed again from its guides),
+and signs off the top (`build/signoff/full_jtx_lane`, `build/signoff/full_deodar_jtx`). Both
+sign-off runs pass `--record`, so the closing run's figures become `runs/signoff.csv`. Last come
+the project's own scripts: flat timing across the hierarchy in both modes at SS, TT and FF, the
+hold report with the hold-cell shares, the SLVT share, the lane's utilization and the channel
 widths, the four-state reset simulation on the final netlists, the scan shift through all 36
 chains and the well-tap check of the merged top GDS, each with its self-test, and `make handoff`,
 which writes the hand-off views into `build/handoff` with their manifest. In the closing run the
-lane took 50 minutes to GDS, the top 2 hours 9 minutes from the lane's views to GDS (detailed
-route 1 hour 38 minutes at 8 threads), the top's sign-off 55 minutes and the project's scripts
-1 hour 1 minute, 4 hours 54 minutes in all.
+lane took 22 minutes to GDS, the top 59 minutes from the lane's views to its first GDS, the
+ECO 1 hour 23 minutes (two detailed routes of 36 and 41 minutes at 8 threads), the top's
+sign-off 28 minutes and the project's scripts 47 minutes, 3 hours 59 minutes in all, beside another
+pass and a trial on the same machine.
 
 ## Tools
 
@@ -162,7 +157,7 @@ The project needs these tools:
 - KLayout (GDS, through the flow)
 - Python 3 with docutils (reference model and document check)
 - `signoff`, the project's sign-off command, configured in `signoff/` for each level. Only its
-  `SIGNOFF PASS` at every level counts as sign-off, and the design is not signed off.
+  `SIGNOFF PASS` at every level counts as sign-off, which the closing run gives at both levels.
 
 ## Rebuild
 
