@@ -107,3 +107,28 @@ So each routing step of the ECO destroys every signal wire and keeps the guides.
 the ECO did not touch keep their global routes, and the offsets are measured again after the
 last step. Before its repair, the lane trial read setup +24.6 ps at SS and hold +11.3 ps at FF
 on the flow's extraction, the lane's sign-off figures (+24.6 ps, +11.4 ps in shift).
+
+4 Result
+========
+
+In the closing run (T19, record *Final closing run*) the ECO trimmed lanes 4 to 7 and added 11
+repair cells. The figures before and after it are listed below, T17 being the same database
+before the ECO.
+
+==============================  ===================  ===================
+Figure                          T17                  T19
+==============================  ===================  ===================
+Slew over 0.32 ns at SS         25 pins, 0.3931 ns   none
+Offsets of lanes 0 to 7 (flat)  117.6 to 143.0 ps    108.6 to 120.2 ps
+Setup, func, SS                 +32.2 ps             +30.8 ps
+Hold, FF, func / shift          +14.1 / +12.3 ps     +14.1 / +14.1 ps
+Hierarchy skew lclk / dclk      87.3 / 61.6 ps       71.4 / 59.6 ps
+Sign-off                        FAIL (electrical)    PASS
+Flat timing                     FAIL (2 offsets)     PASS
+==============================  ===================  ===================
+
+The trim's estimate read its buffers' delay 1.5 to 1.8 times low (19.8 to 34.6 ps measured for
+10.1 to 23.7 ps found on the estimate), so the trimmed lanes came out 9 to 12 ps under 120 ps.
+Trial T18 ran the same ECO on a copy of T17 at the same thread count and gave the same trim and
+the same first route (13,688 violations in the first iteration, 0 at the end). It was stopped in
+its repair step once the closing run had reached the same step.
