@@ -11,12 +11,13 @@ and reset inputs, SYSREF and trigger inputs, scan ports, and eight 32-bit serial
 Every port and register is specified in *Deodar-JTX interface*. The clocks, floorplan, clocking,
 power grid and scan are derived in *Deodar-JTX specification*. Times are given at the slow corner
 (SS, 0.63 V, 100 C) unless a corner is named. Every measured figure names its run, and the runs
-are listed in *Deodar-JTX runs*. Both levels are built by their own flows, with no ECO stage. The
-figures come from the closing run of ``make signoff`` (record *Closing run*), which built lane run
-L20 and top run T15 on it from a clean checkout, and from flat timing of T15 with L20. The routed
-netlist of L20 is identical to that of the earlier lane run L19. A figure of an older run is kept
-only where the closing run did not measure the same quantity, and the run is then named. The lane
-is signed off in L20 and the top is not, and section 7.4 lists what is open.
+are listed in *Deodar-JTX runs*. Both levels are built by their own flows, and the top's flow ends
+with an ECO stage on its routed database (section 7.4). The figures come from the second pass of
+the final closing run of ``make signoff`` (record *Final closing run*), which built lane run L23
+and top run T19 on it from a clean checkout, and from flat timing of T19 with L23. The routed
+netlist of L23 is identical to those of the earlier lane runs L20 and L21. A figure of an older run
+is kept only where the final closing run did not measure the same quantity, and the run is then
+named. The lane is signed off in L23 and the top in T19 (section 7.4).
 
 1 Placement
 ===========
@@ -30,8 +31,8 @@ the lanes set the positions of the top's serializer pins.
 ==========  ================  ======  ==============================================================
 Level       Outline (um)      Aspect  Source
 ==========  ================  ======  ==============================================================
-deodar_jtx  550.80 x 185.49   2.97:1  derived from the lane's outline, placed in T10, the same in T15
-jtx_lane    58.59 x 117.18    1:2     derived from the lane's cell area in L11, the same in L20
+deodar_jtx  550.80 x 185.49   2.97:1  derived from the lane's outline, placed in T10, the same in T19
+jtx_lane    58.59 x 117.18    1:2     derived from the lane's cell area in L11, the same in L23
 ==========  ================  ======  ==============================================================
 
 From south to north the top holds a strip of port buffers for ``ser_data``, ``txclk`` and
@@ -39,7 +40,7 @@ From south to north the top holds a strip of port buffers for ``ser_data``, ``tx
 stands at the west end. Each lane occupies the x range listed below, measured from the block's
 west edge, and every lane stands from y = 7.02 um to y = 124.20 um. The ranges follow from the
 sizes in *Deodar-JTX specification*, section 7.3 (core margin 1.08 um, halo 2.16 um, channels of
-10.8 um). The routed top of run T15 has channels of 10.77 to 10.82 um, and the top's LEF view is
+10.8 um). The routed top of run T19 has channels of 10.77 to 10.82 um, and the top's LEF view is
 authoritative for every position.
 
 ====  ===================
@@ -132,15 +133,15 @@ registers, not to its clock pin. The APB inputs have 4.5 ns and the APB outputs 
 in shift every port has 3.0 ns on tclk. The Liberty views of both levels carry their own insertion
 in their arcs (section 7.3).
 
-The mean arrivals of the clocks at the top's port registers in the sign-off of run T15 are listed
+The mean arrivals of the clocks at the top's port registers in the sign-off of run T19 are listed
 below in ps. tclk is given in shift, the others in function. They are estimates (section 8).
 
 ======  =====  =====  =====  =====
 Corner  lclk   dclk   pclk   tclk
 ======  =====  =====  =====  =====
-SS      481.0  583.2  422.9  502.0
-TT      337.6  417.3  296.7  364.3
-FF      256.6  324.4  225.1  286.8
+SS      503.9  605.0  423.4  521.3
+TT      354.4  434.1  297.5  379.4
+FF      269.7  338.0  226.1  299.0
 ======  =====  =====  =====  =====
 
 The ``ser_dataN`` budget of 315 ps counts from ``txclkN`` at the block's pins. ``txclkN`` comes
@@ -156,48 +157,46 @@ fabric must accept wait states.
 2.2 Insertion budgets
 ---------------------
 
-The budgets at the slow corner are listed below with the flat figures of run T15 with the lanes of
-run L20. Insertion is counted from the top's clock pin, except for txclk, which is counted from the
+The budgets at the slow corner are listed below with the flat figures of run T19 with the lanes of
+run L23. Insertion is counted from the top's clock pin, except for txclk, which is counted from the
 lane edge. Arrivals are taken midway between early and late, as the flat check reports and judges
 them.
 
 =========================================  ===========  ==============================================================
 Quantity                                   Budget (ps)  Measured (ps)
 =========================================  ===========  ==============================================================
-lclk insertion at lane flops               595          565.2, or 606.0 with the late derate
-dclk insertion at lane flops               714          664.5, or 713.1 with the late derate
+lclk insertion at lane flops               595          577.2, or 619.7 with the late derate
+dclk insertion at lane flops               714          646.3, or 693.9 with the late derate
 txclk insertion from the lane edge         350          98.5 to 98.8
-lclk arrival at the lane pins              300          337.0 to 353.5
-dclk arrival at the lane pins              420          453.6 to 493.0
-dclk-to-lclk offset at every lane's pins   120 +/- 15   109.3 to 145.0
-Skew in one domain at the top              80           lclk 45.2, dclk 51.5, pclk 2.5
+lclk arrival at the lane pins              300          339.5 to 363.8
+dclk arrival at the lane pins              420          452.3 to 474.8
+dclk-to-lclk offset at every lane's pins   120 +/- 15   108.6 to 120.2
+Skew in one domain at the top              80           lclk 46.3, dclk 48.9, pclk 6.6
 Skew in one domain in a lane               80           lclk 42.1, dclk 32.0, txclk 5.0
-Skew through the hierarchy                 100          lclk 82.3, dclk 105.1, txclk 5.0
-lclk to dclk at every crossing flop pair   100          61.1 to 97.0 in the lanes (worst pair of each), 76.3 at the top
+Skew through the hierarchy                 100          lclk 71.4, dclk 59.6, txclk 5.0
+lclk to dclk at every crossing flop pair   100          60.0 to 72.6 in the lanes (worst pair of each), 63.5 at the top
 =========================================  ===========  ==============================================================
 
-The flat check ran twice on T15 with L20. Its second pass, which ``make signoff`` runs, read the
-netlists and sign-off extractions of T15 and of L20 in all eight lanes, with the constraints as the
-sign-off of T15 applied them. The figures of these notes come from that pass. The first pass ran
-beside the top's sign-off, before that run had written its parasitics, and read the top's netlist
-with the top's own flow extraction instead. It gave the same figures in all six sessions (two
-modes at three corners).
+The flat check of T19 with L23, which ``make signoff`` runs, read the netlists and sign-off
+extractions of T19 and of L23 in all eight lanes, with the constraints as the sign-off of T19
+applied them. It passes in all six sessions (two modes at three corners).
 
-The check passes in function at TT. At SS it fails on the offsets of lanes 4 to 7 and on the dclk
-skew through the hierarchy, and at FF it fails on hold (sections 6.5 and 7.4). Every insertion is
-within its budget at the midway arrival, but with the late derate lclk reaches 606.0 ps at the lane
-flops, 11 ps over the budget. Both pin arrivals lie above their targets. lclk reaches all eight
-lanes within 337.0 to 353.5 ps, while dclk reaches lanes 0 to 3 at 453.6 to 464.2 ps and lanes 4 to
-7 at 482.0 to 493.0 ps. The offsets therefore fall into two groups, 109.3 to 113.3 ps in lanes 0 to
-3 and 140.0 to 145.0 ps in lanes 4 to 7. The late dclk of lanes 4 to 7 also sets the hierarchy's
-dclk skew of 105.1 ps, from 559.4 ps at the top's crossbar registers to 664.5 ps in lane 5. Every
-crossing flop pair is within 100 ps. In each lane the worst pair is a dclk register of the lane's
-register block captured by the crossing on lclk, 61.1 to 65.8 ps apart in lanes 0 to 3 and 92.7
-to 97.0 ps in lanes 4 to 7.
+Every insertion is within its budget at the midway arrival, but with the late derate lclk reaches
+619.7 ps at the flops of lane 4, 24.7 ps over the budget. The lane trim of the routed top
+(section 7.4) delays lclk in lanes 4 to 7, and lane 4 has the latest lclk of the eight. Both pin
+arrivals lie above their targets. lclk reaches the lanes at 339.5 to 363.8 ps and dclk at 452.3 to
+474.8 ps. The offsets are 117.5 to 120.2 ps in lanes 0 to 3 and 108.6 to 112.3 ps in the trimmed
+lanes 4 to 7, all within 120 +/- 15 ps. The hierarchy's lclk skew of 71.4 ps runs from 505.8 ps at
+the top's lclk registers to 577.2 ps in lane 4, and its dclk skew of 59.6 ps from 586.7 ps at the
+top to 646.3 ps in lane 4. Every crossing flop pair is within 100 ps. In each lane the worst pair
+is a dclk register of the lane's register block captured by the crossing on lclk, 69.4 to 72.6 ps
+apart in lanes 0 to 3 and 60.0 to 64.3 ps in lanes 4 to 7.
 
-The flat check judges the offset at SS alone. At TT it reads 70.7 to 103.7 ps and at FF 49.8 to
-80.8 ps, where the lane's constraints assume 84 +/- 15 ps and 60 +/- 15 ps (section 2.3). Lanes 5
-to 7 lie above the typical window and lanes 4 to 7 above the fast one.
+The flat check judges the offsets and the skews at SS alone. At TT the offset reads 77.0 to 81.8 ps
+and at FF 58.5 to 64.5 ps, where the lane's constraints assume 84 +/- 15 ps and 60 +/- 15 ps
+(section 2.3), so every lane lies within both windows. At FF the lclk skew through the hierarchy
+reads 111.4 ps and the dclk skew 89.7 ps, and hold is met at that corner in both modes
+(sections 6.5 and 7.4).
 
 With ``test_mode`` held at 0 the timer disables the tclk arc of each lane's txclk multiplexer, so
 no lclk path reaches a txclk register. The timer's list of the lclk registers still names the txclk
@@ -222,10 +221,10 @@ against any of it or add delay inside the block's outline.
   hang on taps of their own and are closed to 85 ps at the nominal offset, which leaves 15 ps for
   the top's spread.
 - The top's tree step balances the mean offset of the eight lanes for the specification's 120 ps,
-  on its own correction for the global route. In T15 it left the lane branches at 363.0 ps for
-  lclk and 474.0 ps for dclk, 111 ps apart, because it adds a trim buffer only for a shortfall of
-  10 ps or more. Routing then moves each lane's offset on its own, and the trim of each lane after
-  routing is a separate target outside ``make signoff`` (section 7.4).
+  on its own correction for the global route. In T19 it left the lane branches at 369.4 ps for
+  lclk and 482.3 ps for dclk, 112.9 ps apart, because it adds a trim buffer only for a shortfall
+  of 10 ps or more. Routing then moves each lane's offset on its own, and the ECO stage of the
+  top trims each lane on the routed database (section 7.4).
 - The top balances its own registers and memories to the lane flops, that is to the lane pins
   plus the middle of the lane's own insertion range, and not to the lane pins.
 - Each lane's ``tclk`` pin takes the top's lclk root after its test multiplexer, which carries
@@ -234,9 +233,9 @@ against any of it or add delay inside the block's outline.
   multiplexer deselects the pin, and the lane's functional constraints disable the multiplexer's
   tclk arc.
 - The tree step delays the pclk root so that the pclk registers arrive at the mean insertion of
-  the lclk and dclk registers, on which the shift budgets are set. In T15 it moved pclk from
-  67.2 ps to 386.0 ps with 10 delay buffers, for a target of 397.8 ps, and the flat check reads the
-  pclk registers at 420.8 to 423.3 ps.
+  the lclk and dclk registers, on which the shift budgets are set. In T19 it moved pclk from
+  67.1 ps to 385.8 ps with 10 delay buffers, for a target of 397.8 ps, and the flat check reads the
+  pclk registers at 418.5 to 425.1 ps.
 
 The lane's constraints give its clock pins the arrivals listed below in ps as source latencies. The
 typical and fast figures scale the slow ones by 0.70 and 0.50. In function the dclk pin takes a
@@ -256,9 +255,9 @@ TT       210             279 to 309      210                        170 to 240
 FF       150             195 to 225      150                        110 to 180
 =======  ==============  ==============  =========================  ===============
 
-Lane runs L17 to L20 were built with these arrivals, and L18 to L20 also with each shift port on
-its own tree's test clock. The flat timing of T15 uses L20. The flat check does not report the
-arrivals at the lane pins in shift, so the shift window has not been compared with the top.
+Lane runs from L17 on were built with these arrivals, and those from L18 on also with each shift
+port on its own tree's test clock. The flat timing of T19 uses L23. The flat check does not report
+the arrivals at the lane pins in shift, so the shift window has not been compared with the top.
 
 3 dclk phase, SYSREF and trigger
 ================================
@@ -267,18 +266,18 @@ arrivals at the lane pins in shift, so the shift window has not been compared wi
 ----------------
 
 The budgets of the alignment ports are listed below with their least slacks in the flat timing of
-T15 with L20. Each budget counts from the named clock at the block's registers (section 2.1), and
+T19 with L23. Each budget counts from the named clock at the block's registers (section 2.1), and
 the minimum of every one is 0 ps.
 
 ============  =========  =====  ===========  ====================  ===================
 Port          Direction  Clock  Budget (ps)  Setup slack, SS (ps)  Hold slack, FF (ps)
 ============  =========  =====  ===========  ====================  ===================
-sysref        in         lclk   450          121.8                 36.3
-dclk_phase    out        lclk   450          234.3                 66.4
-trigger       in         dclk   985          463.2                 37.2
+sysref        in         lclk   450          95.5                  43.8
+dclk_phase    out        lclk   450          230.4                 68.4
+trigger       in         dclk   985          424.0                 53.8
 ============  =========  =====  ===========  ====================  ===================
 
-The sign-off of T15, which times the top on the lane's views, meets setup and hold at these ports
+The sign-off of T19, which times the top on the lane's views, meets setup and hold at these ports
 in function at every corner.
 
 3.2 Trigger timed by dclk_phase
@@ -465,14 +464,14 @@ their drops add. The shares are listed below with the measured figures.
 =====  =====  ================================================  =============
 Level  Share  Measured                                          Run
 =====  =====  ================================================  =============
-lane   1.0%   0.65% on VDD (4.54 mV), 0.67% on VSS (4.69 mV)    L20
-top    1.5%   0.50% on VDD (3.48 mV), 0.52% on VSS (3.62 mV)    T15, estimate
+lane   1.0%   0.65% on VDD (4.54 mV), 0.67% on VSS (4.69 mV)    L23
+top    1.5%   0.50% on VDD (3.48 mV), 0.62% on VSS (4.31 mV)    T19, estimate
 =====  =====  ================================================  =============
 
-The top's figures are estimates (section 8). In the top's IR run of T15 each lane draws the
-6.27 mW of lane run L20 at the sustained workload, so the drop that lane current causes in the
+The top's figures are estimates (section 8). In the top's IR run of T19 each lane draws the
+6.27 mW of lane run L23 at the sustained workload, so the drop that lane current causes in the
 top's grid is counted against the top's share, as *Deodar-JTX specification*, section 9, requires.
-Added, the worst drops of the two levels give 1.19% (0.67% in the lane and 0.52% at the top),
+Added, the worst drops of the two levels give 1.29% (0.67% in the lane and 0.62% at the top),
 within the 2.5%. The specification does not say where the block's 2.5%
 is counted from. It is assumed to start at the top's M7 pins, so that the drop of the chip's grid
 down to those pins is the chip's own and lies outside the 2.5%.
@@ -481,11 +480,11 @@ down to those pins is the chip's own and lies outside the 2.5%.
 ----------------------
 
 The sample macros are ``fakeram_256x64``, a stand-in from the kit, and the specification takes
-each as 3 mW. In the power and IR runs of T15 each macro draws its Liberty power at the sustained
+each as 3 mW. In the power and IR runs of T19 each macro draws its Liberty power at the sustained
 workload (1.63 to 1.66 mW) with the 3 mW added, 4.63 to 4.66 mW a macro and 74.28 mW for all 16.
-Each lane counts with the 6.27 mW of its own run (L20) at the same workload, 50.15 mW for the
-eight. The top's power in that run is 128.17 mW at TT, of which the macros take 74.28 mW, the lanes
-50.15 mW and the top's own cells 3.74 mW. When the chip uses a real
+Each lane counts with the 6.27 mW of its own run (L23) at the same workload, 50.15 mW for the
+eight. The top's power in that run is 128.24 mW at TT, of which the macros take 74.28 mW, the lanes
+50.15 mW and the top's own cells 3.81 mW. When the chip uses a real
 memory, its power must be compared with the 4.66 mW a macro of these runs, and the top's IR run
 repeated if it is higher.
 
@@ -521,10 +520,10 @@ those of one clock-gate branch, before it moves on. Every scan flop (SDFH) inver
 odd length returns its input inverted, and the scan shift simulation reads each chain's length and
 inversion.
 
-The flow's scan trace gives four chains of 1,210 and 1,211 flops for the placed lane of L20
-(4,843 flops), and chains 32 to 35 of 491 and 492 flops for the placed top of T15 (1,967 flops).
-The scan shift through all 36 chains passes on the final netlists of the closing run, the top of
-T15 with eight copies of the lane of L20 (40,711 scan flops).
+The flow's scan trace gives four chains of 1,210 and 1,211 flops for the placed lane of L23
+(4,843 flops), and chains 32 to 35 of 491 and 492 flops for the placed top of T19 (1,967 flops).
+The scan shift through all 36 chains passes on the final netlists of the final closing run, the
+top of T19 with eight copies of the lane of L23 (40,711 scan flops).
 
 6.3 Test-mode sequence
 ----------------------
@@ -550,35 +549,40 @@ while both of its clocks run can make a short pulse.
 A chain that passes from one clock tree to another gets a lockup latch (``DLLx1``, named
 ``scan_lockup_<chain>_<n>``), because the trees are balanced only in function. The latch is
 clocked from the tree that it leaves and is transparent while that clock is low, so it holds the
-bit for the half cycle in which the next tree may still be late. The lane of L20 has two,
-``scan_lockup_1_0`` from dclk to lclk and ``scan_lockup_3_1`` from lclk to txclk. The top of T15
+bit for the half cycle in which the next tree may still be late. The lane of L23 has two,
+``scan_lockup_1_0`` from dclk to lclk and ``scan_lockup_3_1`` from lclk to txclk. The top of T19
 has two in chain 32, from pclk to lclk and from lclk to dclk.
 
-6.5 Open scan items
--------------------
+6.5 Scan timing
+---------------
 
-Shift timing is not closed on T15. Its sign-off misses hold in shift at FF by 21.1 ps at 13 of
-6,102 endpoints, where the top's ``scan_in`` ports enter the lanes' ``scan_in`` pins (worst
-``scan_in[23]`` to ``u_lane5/scan_in[3]``). These figures rest on the lane's views and are
-estimates (section 8). The flat timing of T15 with L20 passes in shift at SS and TT and misses
-hold at FF by 20.9 ps at 16 endpoints, with a total of -122.5 ps. Its misses are listed below.
+Shift timing is closed on T19. Its sign-off meets hold in shift by 69.2, 42.1 and 14.1 ps at SS,
+TT and FF, the worst at FF on the path from ``u_playback/read_row[1]`` into an address pin of
+sample macro 3, as in function. These figures rest on the lane's views and the sample macro's
+timing, and are estimates (section 8). The top's flow repairs the hold of the ``scan_in`` ports
+into the lanes against an arrival 25 ps earlier than sign-off's, which covers the 21.1 ps that T15
+missed there.
 
-=============  =========  ==========  ==================================================================
-Where          Endpoints  Worst (ps)  Endpoints missed
-=============  =========  ==========  ==================================================================
-lanes 2 to 5   11         -20.9       scan inputs of lane flops, the worst reached from ``scan_in[23]``
-                                      in lane 5
-lanes 6 and 7  2          -1.9        first stage of the TX status synchronizer (``u_regs/u_tx_status_sync``)
-top            3          -2.9        ``wd_in`` pins of sample macro 11, as in function (section 7.4)
-=============  =========  ==========  ==================================================================
+The flat timing of T19 with L23 passes in shift at all three corners. Its least hold slacks in
+shift are listed below in ps.
 
-Lane run L20 meets hold on the synchronizer's path in shift at FF by 11.4 ps in its own sign-off,
-against the arrivals of its constraints, while the flat check finds it 1.1 ps short in lane 6 and
-1.9 ps short in lane 7.
+===========================  =====  =====  =====
+Path                         SS     TT     FF
+===========================  =====  =====  =====
+Into any tclk register       39.8   23.6   12.5
+From the ``scan_in`` ports   113.8  73.0   22.7
+To the APB outputs           133.7  75.5   38.4
+From ``trigger``             100.8  67.5   50.5
+===========================  =====  =====  =====
+
+At each corner the least slack into a tclk register is at the scan input of a lane register, in
+the block injector or the register block. Lane run L23 meets hold in shift by 39.8, 23.6 and 11.4 ps in its own
+sign-off, against the arrivals of its constraints. The TX status synchronizer of lanes 6 and 7
+(``u_regs/u_tx_status_sync``), which the flat check of T15 found 1.9 ps short at FF, now meets hold
+by at least 12.5 ps.
 
 The misses of T11 at the APB outputs (199.4 ps at SS) and from ``trigger`` have not recurred since
-the pclk root was delayed (section 2.3). The flat check of T15 with L20 reads shift hold at the APB
-outputs of 117.5 ps at SS and 36.8 ps at FF, and from ``trigger`` of 69.0 ps and 26.6 ps.
+the pclk root was delayed (section 2.3).
 
 Capture is not a timed mode. The block's two modes are function and shift, and no constraint
 times a capture pulse with ``test_mode`` at 1 and ``scan_en`` at 0, so its timing at the chip's
@@ -597,9 +601,9 @@ it. ``make signoff`` runs it last. A manifest beside the views names each file's
 mode, corner and source, the sign-off run with its verdict, and the commit. The manifest is
 authoritative for the file names and their origin, and these notes do not repeat them.
 
-The closing run's hand-off holds 38 files of both levels, and its check of the lane's LEF against
-its GDS passes. No hand-off has been released, because the top is not signed off. The lane's
-release run of L20 (``build/signoff/release_jtx_lane``) ended in SIGNOFF PASS.
+The hand-off of the final closing run holds 38 files of L23 and T19, and its checks of the
+manifest and of the lane's LEF against its GDS pass. The release runs of L23 and T19 are recorded
+in the README.
 
 7.2 Views
 ---------
@@ -651,79 +655,85 @@ views on which the top was built and timed.
 7.4 Status
 ----------
 
-The design is not signed off. Only ``SIGNOFF PASS`` from the sign-off command at every level,
-together with the project's own checks, counts as sign-off. The closing run of ``make signoff``
-rebuilt both levels from a clean checkout (record *Closing run*). Its lane run L20 ended in
-SIGNOFF PASS with 27 checks passed, and the lane's release run in SIGNOFF PASS with 28. Its top
-run T15 passed 27 checks and ended in SIGNOFF FAIL on slack and electrical. T15 was routed with no
-overflow in the global route and no violation after five iterations of the detailed route.
+Both levels are signed off, the lane in L23 and the top in T19. Only ``SIGNOFF PASS`` from the
+sign-off command at every level, together with the project's own checks, counts as sign-off. The
+second pass of the final closing run of ``make signoff`` rebuilt both levels from a clean checkout
+(record *Final closing run*, section 3). Its lane run L23 ended in SIGNOFF PASS with 27 checks
+passed. Its top run T19 ended in SIGNOFF PASS with 29 checks passed, and the checks frozen,
+antenna, rebuilt, faults and record do not apply to it. T19 was routed with no overflow in the
+global route, and its detailed route and each routing step of its ECO ended with no violation. The
+release runs of L23 and T19 are recorded in the README. The project's own checks of the same pass
+all pass, as listed later in this section.
 
 The worst slacks of the two runs are listed below in ps. The top's figures rest on the lane's
-views of L20 and are estimates (section 8).
+views of L23 and are estimates (section 8).
 
 ==========================  =========================  =========================
-Check                       Lane, run L20              Top, run T15
+Check                       Lane, run L23              Top, run T19
 ==========================  =========================  =========================
-Setup, func, SS / TT / FF   +24.6 / +160.5 / +214.3    +60.1 / +224.5 / +276.5
-Hold, func, SS / TT / FF    +39.8 / +23.6 / +12.5      +43.1 / +26.3 / -2.9
-Setup, shift, SS / TT / FF  +861.5 / +872.4 / +879.2   +795.3 / +826.0 / +842.5
-Hold, shift, SS / TT / FF   +39.8 / +23.6 / +11.4      +24.8 / +16.6 / -21.1
+Setup, func, SS / TT / FF   +24.6 / +160.5 / +214.3    +30.8 / +207.8 / +265.5
+Hold, func, SS / TT / FF    +39.8 / +23.6 / +12.5      +69.2 / +42.1 / +14.1
+Setup, shift, SS / TT / FF  +861.5 / +872.4 / +879.2   +800.8 / +830.3 / +846.0
+Hold, shift, SS / TT / FF   +39.8 / +23.6 / +11.4      +69.2 / +42.1 / +14.1
 ==========================  =========================  =========================
 
-The figures of L20 equal those of L19, whose routed netlist it repeats. L20 meets setup and hold
-in both modes at every corner, and its DRC, LVS and IR drop checks pass.
+The figures of L23 equal those of L20 and L21, whose routed netlist it repeats. L23 meets setup
+and hold in both modes at every corner, and its DRC, LVS and IR drop checks pass. So does T19,
+whose worst hold at FF in both modes lies on the path from ``u_playback/read_row[1]`` into an
+address pin of sample macro 3. Its worst slew at SS is 0.2891 ns, within the 0.32 ns limit. Its
+IR drop is 0.62% (section 5.2), its power 128.24 mW at TT (section 5.3), and it has 21,032 cells of
+its own at a utilization of 68.84%. Its worst clock slew at TT is 29.0 ps.
 
-The misses of T15 are listed below.
+The checks that T15 missed are listed below with their figures in T19.
 
-===========  ====================================================================================
-Check        Miss on T15
-===========  ====================================================================================
-electrical   slew over 0.32 ns at 9 pins at SS in both modes, worst 0.3506 ns at
-             ``u_crossbar/_14826_/Y``, all on crossbar and sample-memory nets
-slack        hold in function at FF, -2.9 ps at 3 of 6,060 endpoints, from the APB write data
-             (``u_apb/access_wdata``) into the ``wd_in`` pins of sample macro 11
-slack        hold in shift at FF, -21.1 ps at 13 of 6,102 endpoints, from the top's ``scan_in``
-             ports into the lanes' ``scan_in`` pins (section 6.5)
-===========  ====================================================================================
+================  ==========================================  ==========================================
+Check             T15                                         T19
+================  ==========================================  ==========================================
+Slew, SS          9 pins over 0.32 ns, worst 0.3506 ns at     no pin over, worst 0.2891 ns at
+                  ``u_crossbar/_14826_/Y``                    ``u_sample_memory/_6304_/C``
+Hold, func, FF    -2.9 ps, from the APB write data into the   +14.1 ps, from ``u_playback/read_row[1]``
+                  ``wd_in`` pins of sample macro 11           into the ``addr_in`` pins of sample macro 3
+Hold, shift, FF   -21.1 ps, from the top's ``scan_in`` ports  +14.1 ps, on the same path as in function
+                  into the lanes' ``scan_in`` pins
+================  ==========================================  ==========================================
 
-T15 is the first top built with the lane scan inputs timed in function, and its constrained check
-passes. It is also the first with the tree step's bound of 180 um on signal wires, and it has 9
-slew misses where T12 had 46 (worst 0.4704 ns).
+T19 is built by the top flow of T17, whose margins were set for the distances that T15 left
+between the flow's repair and sign-off. Its hold margin is 26 ps, its slew margin 30%, and it
+repairs the hold of the scan inputs against an arrival 25 ps earlier than sign-off's. T17 alone
+met every slack but left 25 pins over the slew limit on three crossbar nets (worst 0.3931 ns). The
+ECO stage of T19 trims the lane offsets and then repairs slew and hold on the flow's own
+extraction of the routed database, which reads these nets as sign-off does. Its repair added 11
+cells, 7 buffers for slew and 4 for hold (record *Routed-top ECO*). Setup at SS is +30.8 ps in
+T19, against +60.1 ps in T15.
 
 The project's own checks stand as listed below.
 
 =================================  ==========================================================================
 Check                              State
 =================================  ==========================================================================
-Flat timing, T15 with L20          fails in function at SS on the offsets of lanes 4 to 7 and on the dclk
-                                   skew of 105.1 ps through the hierarchy (section 2.2), in function at FF
-                                   on hold at sample macro 11 (-2.9 ps, 3 endpoints), and in shift at FF
-                                   on hold (section 6.5). It passes at TT in both modes and in shift at SS.
-Hold-cell share                    lane 5.45% of its cell area (2,823 buffers) and top 1.61% (570
-                                   buffers), limits 8% and 10% (T15 with L20, runs/hold_report_t15.txt).
-                                   The report itself fails on the top's two FF sessions, whose misses are
-                                   those of the sign-off.
+Flat timing, T19 with L23          passes in all six sessions, two modes at three corners (sections 2.2,
+                                   3.1 and 6.5)
+Hold-cell share                    passes, lane 5.45% of its cell area (2,823 buffers) and top 4.51% (1,708
+                                   buffers), limits 8% and 10% (T19 with L23, 12 sessions)
 Scan shift through all chains      passes: lane alone (4 chains, 4,843 scan flops) and top with eight lane
                                    netlists (36 chains, 40,711 scan flops)
-Reset simulation on the netlists   passes on the lane netlist of L20 and on the netlist of T15 with eight
+Reset simulation on the netlists   passes on the lane netlist of L23 and on the netlist of T19 with eight
                                    lane netlists, three release orders each
-Well-tap check of the merged GDS   passes on T15 (4,082 n-wells, none under logic without a tap)
+Well-tap check of the merged GDS   passes on T19 (4,082 n-wells, none under logic without a tap)
 =================================  ==========================================================================
 
-The offsets at the lane pins are the main open item. T15 was balanced for 120 ps, and its tree
-step left the lane branches 111 ps apart (section 2.3). After routing, dclk reaches lanes 4 to 7
-about 30 ps later than lanes 0 to 3, so the flat check reads 109.3 to 113.3 ps in lanes 0 to 3 and
-140.0 to 145.0 ps in lanes 4 to 7, against 120 +/- 15 ps. The measuring step of the lane trim reads
-108.7 to 144.9 ps on the flow's extraction of the same database (record *Closing run*, section 5).
-The late dclk of lanes 4 to 7 also sets the dclk skew through the hierarchy. In T12 it was lclk
-that reached the east lanes early instead, so the spread between lanes follows the routed trunks
-and changes from run to run (record *Lane offset trim*).
-
-The trim of each lane on the routed top is a separate target, ``make deodar_jtx-lane-trim``, and is
-not part of ``make signoff``. It was tried on a copy of T12's database in trial T14, which placed 12
-buffers but was stopped in its detailed route, so no offset after the trim was measured (record
-*Lane offset trim*). Trial T16 ran it on T15's routed database, and its detailed route stopped on
-a pin without access point (DRT-1231), so no trimmed offset has been measured there either.
+The lane offsets are trimmed on the routed top by the top's ECO stage (``make deodar_jtx-eco``,
+record *Routed-top ECO*), which ``make signoff`` runs once on each routed database before the
+top's sign-off. The tree step balances the mean offset of the eight lanes (section 2.3), and
+routing then moves each lane's offset on its own, because the routed trunks differ between lanes.
+On the routed database of T19, before the ECO, the flow's extraction read 117.2 to 119.9 ps in
+lanes 0 to 3 and 130.7 to 142.8 ps in lanes 4 to 7. The ECO placed a trim buffer ahead of the
+driver of the lclk pin of each of lanes 4 to 7, sized on the placement estimate for delays of 10.7
+to 22.8 ps. On the routed extraction the lclk pins of those lanes arrive 18.1 to 34.6 ps later
+than before, 7 to 12 ps more than was asked. The offsets of lanes 4 to 7 therefore went from 130.7
+to 142.8 ps to 107.8 to 110.8 ps by the flow's measure, and to 108.6 to 112.3 ps by the flat check
+(section 2.2), within 120 +/- 15 ps. Those of lanes 0 to 3 moved by 0.3 ps at most. The router has no incremental mode,
+so each routing step of the ECO routes every signal wire again from the global route's guides.
 
 The top's sign-off takes one lane view for each corner for both modes, so it times shift with the
 lane's functional view as well. The lanes' shift paths to the top's ``ser_data`` ports are
@@ -742,18 +752,17 @@ are exact and are not listed.
 ===============================================  ===========================  ============  ==============================================================
 Figure                                           Value                        Run           Rests on
 ===============================================  ===========================  ============  ==============================================================
-Mean clock arrivals at the top's port registers  section 2.1                  T15           lane clock pins as fixed loads
-Top setup WNS in func, SS / TT / FF              +60.1 / +224.5 / +276.5 ps   T15           lane views, sample macro timing
-Top hold WNS in func, SS / TT / FF               +43.1 / +26.3 / -2.9 ps      T15           lane views, sample macro timing (FF at a macro write-data pin)
-Top setup WNS in shift, SS / TT / FF             +795.3 / +826.0 / +842.5 ps  T15           lane views
-Top hold WNS in shift, SS / TT / FF              +24.8 / +16.6 / -21.1 ps     T15           lane views (FF at the lanes' scan inputs)
-Top slew at SS, worst of 9 pins over the limit   0.3506 ns                    T15           lane pins as fixed loads
-Flat dclk hold at FF, at a macro write-data pin  -2.9 ps                      T15 with L20  sample macro timing
-Top IR drop                                      0.50% VDD, 0.52% VSS         T15           4.63 to 4.66 mW a macro, each lane as 6.27 mW (L20)
-Top power at the sustained workload, TT          128.17 mW                    T15           4.63 to 4.66 mW a macro, each lane as 6.27 mW (L20)
+Mean clock arrivals at the top's port registers  section 2.1                  T19           lane clock pins as fixed loads
+Top setup WNS in func, SS / TT / FF              +30.8 / +207.8 / +265.5 ps   T19           lane views, sample macro timing
+Top hold WNS in func, SS / TT / FF               +69.2 / +42.1 / +14.1 ps     T19           lane views, sample macro timing (FF at a macro address pin)
+Top setup WNS in shift, SS / TT / FF             +800.8 / +830.3 / +846.0 ps  T19           lane views
+Top hold WNS in shift, SS / TT / FF              +69.2 / +42.1 / +14.1 ps     T19           lane views, sample macro timing (FF at a macro address pin)
+Top slew at SS, worst pin                        0.2891 ns                    T19           lane pins as fixed loads
+Top IR drop                                      0.50% VDD, 0.62% VSS         T19           4.63 to 4.66 mW a macro, each lane as 6.27 mW (L23)
+Top power at the sustained workload, TT          128.24 mW                    T19           4.63 to 4.66 mW a macro, each lane as 6.27 mW (L23)
 ===============================================  ===========================  ============  ==============================================================
 
 The other flat figures, in sections 2.2, 2.3, 3.1 and 6.5, are measured on the netlists of both
 levels and do not rest on an abstract. The clock paths that they measure pass no sample macro. They
-use the sign-off extraction of both levels (section 2.2). The lane's figures of run L20 rest on
+use the sign-off extraction of both levels (section 2.2). The lane's figures of run L23 rest on
 neither model.

@@ -127,7 +127,7 @@ Sign-off                        FAIL (electrical)    PASS
 Flat timing                     FAIL (2 offsets)     PASS
 ==============================  ===================  ===================
 
-The trim's estimate read its buffers' delay 1.5 to 1.8 times low (19.8 to 34.6 ps measured for
+The trim's estimate read its buffers' delay 1.5 to 1.8 times low (18.1 to 34.6 ps measured for
 10.1 to 23.7 ps found on the estimate), so the trimmed lanes came out 9 to 12 ps under 120 ps.
 Trial T18 ran the same ECO on a copy of T17 at the same thread count and gave the same trim and
 the same first route (13,688 violations in the first iteration, 0 at the end). It was stopped in

@@ -74,7 +74,7 @@ What the closing work changed, by run:
   sign-off. It trims the lclk of lanes 4 to 7 with one buffer each, repairs slew and hold on the
   flow's own extraction (which reads these nets' slew exactly as sign-off does), and routes each
   step again from the guides (4 trim buffers and 11 repair cells, 0 router violations). The ECO's trim sizes its buffers on
-  the placement estimate, which read their delay low: 10.7 to 22.8 ps asked, 19.8 to 34.6 ps
+  the placement estimate, which read their delay low: 10.7 to 22.8 ps asked, 18.1 to 34.6 ps
   measured on the routed extraction, so lanes 4 to 7 now sit 9 to 12 ps under the nominal offset,
   inside the window.
 - The closing run took 14,329 s (3 h 59 min) from the lane's synthesis to the hand-off, and
