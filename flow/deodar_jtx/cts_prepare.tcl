@@ -158,20 +158,27 @@ proc trunk_buffer {cell net loads name x y} {
 # memories' at the top corners of each memory pair's channel. Each reaches its
 # pins through a binary trunk of equal arms in the band between the lane and
 # memory rows: one buffer over the middle of every group of pins, down to a
-# driver beside each lane pin or in each memory channel. lclk and dclk lane
-# trunks lie one over the other, so their arrivals differ alike at every
-# lane.
-proc trunk {name net pins leaf_size leaf_cell trunk_y leaf_y {from_x ""}} {
+# driver beside each lane pin or in each memory channel.
+#
+# Every level of a lane trunk has a row of its own in the band, and its arms
+# and their repeaters run along that row, so that no two nets of one trunk
+# share a stretch of track. With all levels in one row (run T17) a repeater
+# on the root's arm stood on the inner pair's buffer, the two nets ran side
+# by side, and lanes of one half differed by 28 ps over arms of equal length.
+# lclk and dclk rows alternate, so that both trunks see the same neighbours.
+proc trunk {name net pins leaf_size leaf_cell rows level {from_x ""}} {
   set x [center_x $pins]
+  set level_y [lindex $rows [expr {min($level, [llength $rows] - 1)}]]
   if {$from_x ne "" && [llength $pins] > $leaf_size} {
-    set net [riser ${name}_arm_[llength $::trunk_nets] $net $from_x $trunk_y $x $trunk_y]
+    set parent_y [lindex $rows [expr {min($level - 1, [llength $rows] - 1)}]]
+    set net [riser ${name}_arm_[llength $::trunk_nets] $net [list $from_x $parent_y $x $parent_y]]
   }
   if {[llength $pins] <= $leaf_size} {
     # The resizer moves the macro pins, so that the timer sees them, and the
     # driver's input then goes onto the trunk.
     set sta_pins [lmap pin $pins {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}]
     set driver [sta::sta_to_db_inst [insert_buffer -buffer_cell $leaf_cell -load_pins $sta_pins \
-      -location [list $x $leaf_y] -buffer_name ${name}_drive -net_name ${name}_drive_net]]
+      -location [list $x [lindex $rows end]] -buffer_name ${name}_drive -net_name ${name}_drive_net]]
     set input [$driver findITerm A]
     $input disconnect
     $input connect $net
@@ -180,30 +187,37 @@ proc trunk {name net pins leaf_size leaf_cell trunk_y leaf_y {from_x ""}} {
   }
   set half [expr {[llength $pins] / 2}]
   set node ${name}_trunk_[llength $::trunk_nets]
-  set buffer [trunk_buffer $::env(TOP_CTS_TRUNK_CELL) $net {} $node $x $trunk_y]
+  set buffer [trunk_buffer $::env(TOP_CTS_TRUNK_CELL) $net {} $node $x $level_y]
   set output [[$buffer findITerm Y] getNet]
   lappend ::trunk_nets [$output getName]
-  trunk $name $output [lrange $pins 0 [expr {$half - 1}]] $leaf_size $leaf_cell $trunk_y $leaf_y $x
-  trunk $name $output [lrange $pins $half end] $leaf_size $leaf_cell $trunk_y $leaf_y $x
+  incr level
+  trunk $name $output [lrange $pins 0 [expr {$half - 1}]] $leaf_size $leaf_cell $rows $level $x
+  trunk $name $output [lrange $pins $half end] $leaf_size $leaf_cell $rows $level $x
 }
 
-# Repeaters from a branch gate down to its trunk's root, first down, then
-# across, and along the long trunk arms, no further apart than the riser
-# spacing. Run T9's global route took 110 ps over one 139 um arm.
-proc riser {name net from_x from_y to_x to_y} {
+# Repeaters along a path of corners (x y x y ...), no further apart than the
+# riser spacing. Run T9's global route took 110 ps over one 139 um arm.
+proc riser {name net corners} {
   set spacing $::env(TOP_CTS_RISER_SPACING)
-  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set legs {}
+  set length 0.0
+  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+    if {$x1 eq ""} { break }
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend legs [list $x0 $y0 $x1 $y1 $leg]
+    set length [expr {$length + $leg}]
+  }
   set count [expr {int(ceil($length / $spacing)) - 1}]
   for {set i 1} {$i <= $count} {incr i} {
     set along [expr {$length * $i / ($count + 1)}]
-    set down [expr {abs($to_y - $from_y)}]
-    if {$along <= $down} {
-      set x $from_x
-      set y [expr {$from_y + ($to_y > $from_y ? $along : -$along)}]
-    } else {
-      set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * ($along - $down)}]
-      set y $to_y
+    foreach leg $legs {
+      lassign $leg x0 y0 x1 y1 size
+      if {$along <= $size || $leg eq [lindex $legs end]} { break }
+      set along [expr {$along - $size}]
     }
+    set fraction [expr {$size > 0.0 ? $along / $size : 0.0}]
+    set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+    set y [expr {$y0 + ($y1 - $y0) * $fraction}]
     set buffer [trunk_buffer $::env(TOP_CTS_TRUNK_CELL) $net {} ${name}_riser_$i $x $y]
     set output [[$buffer findITerm Y] getNet]
     lappend ::trunk_nets [$output getName]
@@ -223,7 +237,7 @@ proc by_x {pins} {
   }}} $pins]
 }
 
-# Trunk heights from the lane row's north edge and the memories' clock pins
+# Trunk rows from the lane row's north edge and the memories' clock pins
 set lane_top 0
 set memory_pin_y 0
 foreach inst [$block getInsts] {
@@ -236,11 +250,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set trunk_y [dict create \
-  lclk [expr {$lane_top + $::env(TOP_CTS_LCLK_TRUNK_RISE)}] \
-  dclk [expr {$lane_top + $::env(TOP_CTS_DCLK_TRUNK_RISE)}]]
+set trunk_rows [dict create \
+  lclk [lmap rise $::env(TOP_CTS_LCLK_TRUNK_ROWS) {expr {$lane_top + $rise}}] \
+  dclk [lmap rise $::env(TOP_CTS_DCLK_TRUNK_ROWS) {expr {$lane_top + $rise}}]]
 set memory_trunk_y  [expr {$lane_top + $::env(TOP_CTS_MEMORY_RISE)}]
 set memory_driver_y [expr {$memory_pin_y - $::env(TOP_CTS_MEMORY_DROP)}]
+
+# Trunk nets get a rule of double width and spacing on the clock layers
+create_ndr -name $::env(TOP_CTS_TRUNK_RULE) -width {M5:M7 *2} -spacing {M5:M7 *2}
 
 # Branch gates of one clock stand in a row under its root mux
 set ::gate_width [microns [[$db findMaster $::env(TOP_CTS_BRANCH_GATE)] getWidth]]
@@ -283,13 +300,16 @@ foreach clock {lclk dclk} {
     }
   }
 
-  # Lane branch and its trunk, which the tree builder leaves alone
-  set lane_y  [dict get $trunk_y $clock]
-  set lane_x  [next_gate_x]
-  set lane_net [branch_gate $root_net {} ${clock}_lane_branch $lane_x $gate_y]
+  # Lane branch and its trunk, which the tree builder leaves alone. The
+  # branch's riser runs across under the roots and then straight down to the
+  # trunk's root buffer, so that it joins neither half's arm.
+  set lane_rows [dict get $trunk_rows $clock]
+  set lane_x    [next_gate_x]
+  set lane_net  [branch_gate $root_net {} ${clock}_lane_branch $lane_x $gate_y]
   lappend ::trunk_nets [$lane_net getName]
-  set lane_net [riser ${clock}_lane $lane_net $lane_x $gate_y [center_x $lane_pins] $lane_y]
-  trunk ${clock}_lane $lane_net [by_x $lane_pins] 1 $::env(TOP_CTS_LANE_DRIVER) $lane_y $lane_y
+  set lane_center [center_x $lane_pins]
+  set lane_net [riser ${clock}_lane $lane_net [list $lane_x $gate_y $lane_center $gate_y $lane_center [lindex $lane_rows 0]]]
+  trunk ${clock}_lane $lane_net [by_x $lane_pins] 1 $::env(TOP_CTS_LANE_DRIVER) $lane_rows 0
   set lane_count [llength [lsort -unique [lmap pin $lane_pins {$pin getInst}]]]
   if {$clock eq "lclk" && [llength $lane_tclk_pins] != $lane_count} {
     error "cts_prepare: [llength $lane_tclk_pins] lane tclk pins on the lclk root, expected one for each of $lane_count lanes"
@@ -311,9 +331,12 @@ foreach clock {lclk dclk} {
     set memory_x [next_gate_x]
     set memory_net [branch_gate $root_net {} ${clock}_memory_branch $memory_x $gate_y]
     lappend ::trunk_nets [$memory_net getName]
-    set memory_net [riser ${clock}_memory $memory_net $memory_x $gate_y [center_x $memory_pins] $memory_trunk_y]
-    trunk ${clock}_memory $memory_net [by_x $memory_pins] 2 $::env(TOP_CTS_MEMORY_DRIVER) \
-      $memory_trunk_y $memory_driver_y
+    set memory_center [center_x $memory_pins]
+    set memory_net [riser ${clock}_memory $memory_net [list $memory_x $gate_y $memory_x $memory_trunk_y $memory_center $memory_trunk_y]]
+    # The memory trunk keeps every level in one row. Its arrivals are held
+    # to the register tree's, within the port budgets, not to each other.
+    set memory_rows [list $memory_trunk_y $memory_trunk_y $memory_trunk_y $memory_driver_y]
+    trunk ${clock}_memory $memory_net [by_x $memory_pins] 2 $::env(TOP_CTS_MEMORY_DRIVER) $memory_rows 0
     lappend branches memory ${clock}_memory_branch
   }
   dict set ::clock_branches $clock $branches
@@ -331,5 +354,8 @@ foreach inst [$block getInsts] {
 }
 foreach inst $::held_cells {
   $inst setPlacementStatus FIRM
+}
+foreach name $::trunk_nets {
+  assign_ndr -ndr $::env(TOP_CTS_TRUNK_RULE) -net $name
 }
 set_cts_config -skip_nets [concat $::root_nets $::trunk_nets]
