@@ -547,6 +547,30 @@ marked "not run". Each run that decided something has a record, named in the las
      - 2,772.5
      - 21,032
      - *Final closing run*, *Routed-top ECO*
+   * - T20
+     - 14:11 to 15:08 on 2026-12-22
+     - deodar_jtx
+     - release 1.0's flow on this session's lane build and placement, tree to GDS at 8 threads, no ECO; reference for T21
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - *Top trunk rows*
+   * - T21
+     - 14:26 to 14:40 on 2026-12-22, then detailed route
+     - deodar_jtx
+     - T20's placement with each trunk level on a row of its own and the trunk rule; tree and global route, offsets read at global route (102.8 to 124.6 ps); detailed route not extracted
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - *Top trunk rows*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
@@ -597,4 +621,5 @@ Record                        Runs            Decision
                               T19
 *Final closing run*           L21, T17, L23,  two passes of ``make signoff`` from clean clones: the first misses slew and two lanes' offsets, the second with the ECO passes both levels and every project script
                               T19
+*Top trunk rows*              T20, T21        lane trunk levels on rows of their own with a double width and spacing rule: each clock's spread falls, the offsets' does not; the trim stays
 ============================  ==============  ================================================================
