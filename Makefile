@@ -243,7 +243,8 @@ TOP_FINAL_RESULTS  ?= $(TOP_RESULTS)
 FINAL_WORK         ?= $(ROOT)/build/final_checks
 
 # make signoff passes --record, so that the closing run's figures become
-# the record in runs/signoff.csv
+# the record in runs/signoff.csv. The run writes that file into the checkout,
+# and the hand-off counts nothing in runs/ as a design input.
 SIGNOFF_FLAGS ?=
 
 signoff-lane-run:
@@ -325,7 +326,9 @@ well-taps-selftest:
 # lane's sign-off and 8 for the top's, which runs alone. The routed top
 # gets its ECO (lane offset trim, slew and hold; deodar_jtx-eco) at 8
 # threads before its sign-off. Both sign-off runs
-# record their figures. The hand-off views are built last. Every step runs,
+# record their figures. The commit and the state of the design inputs are
+# recorded first (handoff-source), and the hand-off views, built last, name
+# that commit and fail if a file outside runs/ has left it. Every step runs,
 # each check in a step of its own (in the closing run a failing flat timing
 # check stopped 'make checks' before the hold report, which also needs the
 # lane's shift views); the target fails at the end if any step did.
@@ -338,6 +341,8 @@ SIGNOFF_LOGS  := $(ROOT)/build/signoff_logs
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); failed=""; \
 	step() { echo "signoff: $$1 at $$(( $$(date +%s) - start )) s"; }; \
+	step "source commit"; \
+	$(MAKE) --no-print-directory handoff-source || failed="$$failed handoff-source"; \
 	step "lane to its clock tree"; \
 	$(MAKE) --no-print-directory JTX_LANE_CORES=8 jtx_lane-cts || failed="$$failed jtx_lane-cts"; \
 	step "top placement beside the lane's routing"; \

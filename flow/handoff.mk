@@ -34,6 +34,13 @@ HANDOFF_LANE_SHIFT_SDC ?= jtx_lane_shift.sdc
 HANDOFF_TOP_FUNC_SDC   ?= deodar_jtx_func.sdc
 HANDOFF_TOP_SHIFT_SDC  ?= deodar_jtx_shift.sdc
 
+# The commit that the build started from. make signoff writes this record
+# before its first step, and a hand-off made on its own writes it only where
+# none exists, so a hand-off names the commit of the last full build. The
+# manifest fails if any file outside runs/ differed from that commit at the
+# start or differs from it at the hand-off.
+HANDOFF_SOURCE ?= $(HANDOFF_ROOT)/build/handoff_source.json
+
 HANDOFF_MEMORY_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 HANDOFF_TECH       ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
@@ -126,7 +133,7 @@ handoff_records  = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/records/$(l
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-lane handoff-inputs handoff-files handoff-manifest handoff-check handoff-selftest
+.PHONY: handoff handoff-lane handoff-source handoff-inputs handoff-files handoff-manifest handoff-check handoff-selftest
 
 # Every hand-off starts empty, so that no file of an earlier one is left
 # beside the new ones. The inputs are checked first, all at once.
@@ -135,6 +142,7 @@ handoff-lane: HANDOFF_LEVELS = jtx_lane
 
 handoff handoff-lane:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)/records $(HANDOFF_WORK)/liberty_*.list
+	@test -f $(HANDOFF_SOURCE) || $(MAKE) --no-print-directory handoff-source
 	@$(MAKE) --no-print-directory HANDOFF_LEVELS="$(HANDOFF_LEVELS)" handoff-inputs
 	@$(MAKE) --no-print-directory HANDOFF_LEVELS="$(HANDOFF_LEVELS)" handoff-files
 	@$(MAKE) --no-print-directory HANDOFF_LEVELS="$(HANDOFF_LEVELS)" handoff-manifest
@@ -150,6 +158,11 @@ handoff_inputs_jtx_lane = $(HANDOFF_LANE_RESULTS)/6_final.odb $(HANDOFF_LANE_RES
   $(if $(filter $(abspath $(HANDOFF_LANE_VIEWS)),$(abspath $(LANE_ABSTRACT_DIR))),,$(HANDOFF_LANE_VIEW_FILES))
 handoff_inputs_deodar_jtx = $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.gds \
   $(HANDOFF_TOP_SIGNOFF)/report.json $(HANDOFF_TOP_TIMED_ODB) $(call handoff_sdc,TOP,func) $(call handoff_sdc,TOP,shift)
+
+handoff-source:
+	@mkdir -p $(dir $(HANDOFF_SOURCE))
+	@rm -f $(HANDOFF_SOURCE)
+	$(PYTHON) $(HANDOFF_ROOT)/scripts/handoff_inputs.py source --out $(HANDOFF_SOURCE)
 
 handoff-inputs:
 	@missing=0; \
@@ -279,7 +292,7 @@ $(foreach mode,$(HANDOFF_MODES), \
 handoff-manifest: $(handoff_records)
 	@mkdir -p $(HANDOFF_WORK)
 	@$(PYTHON) $(HANDOFF_ROOT)/scripts/handoff_manifest.py --handoff-dir $(HANDOFF_DIR) --out $(HANDOFF_DIR)/MANIFEST.tsv \
-	  $(foreach level,$(HANDOFF_LEVELS),--record $(level)=$(HANDOFF_WORK)/records/$(level).json) \
+	  --source $(HANDOFF_SOURCE) $(foreach level,$(HANDOFF_LEVELS),--record $(level)=$(HANDOFF_WORK)/records/$(level).json) \
 	  $(foreach entry,$(handoff_entries),'$(entry)') > $(HANDOFF_WORK)/manifest.log 2>&1 || true
 	@cat $(HANDOFF_WORK)/manifest.log
 	@grep -q "^HANDOFF_MANIFEST PASS" <(tail -n 1 $(HANDOFF_WORK)/manifest.log) || \

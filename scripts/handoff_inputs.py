@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # handoff_inputs.py
-# Sign-off parasitics and Liberty lists for the hand-off
+# Source commit, sign-off parasitics and Liberty lists for hand-off
 # ==============================================================================
 
 import argparse
@@ -11,6 +11,7 @@ import json
 import os
 import re
 import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -52,6 +53,48 @@ def relative(path):
     if absolute.startswith(str(ROOT) + os.sep):
         return os.path.relpath(absolute, ROOT)
     return str(path)
+
+
+# ------------------------------------------------------------------------------
+# Source commit
+# ------------------------------------------------------------------------------
+
+# Sign-off's --record rewrites runs/signoff.csv while the build runs, so the
+# run records are left out. Every other file is a design input.
+RECORDS = "runs"
+
+
+def git(tree, *command):
+    try:
+        result = subprocess.run(["git", "-C", str(tree), *command], capture_output=True, text=True, check=True)
+    except OSError as error:
+        raise CannotRun(f"git cannot run: {error}")
+    except subprocess.CalledProcessError as error:
+        raise CannotRun(f"git {command[0]} failed in {tree}: {error.stderr.strip()}")
+    return result.stdout
+
+
+def design_changes(tree, commit):
+    """Design inputs whose content is not that of the commit, untracked files included."""
+    paths = ["--", ".", f":(exclude){RECORDS}"]
+    changed = git(tree, "diff", "--no-renames", "--name-only", "-z", commit, *paths).split("\0")
+    untracked = git(tree, "ls-files", "--others", "--exclude-standard", "-z", *paths).split("\0")
+    return sorted(name for name in changed + untracked if name)
+
+
+def listing(names):
+    more = f" and {len(names) - 5} more" if len(names) > 5 else ""
+    return ", ".join(names[:5]) + more
+
+
+def source(args):
+    commit = git(args.tree, "rev-parse", "--verify", "HEAD^{commit}").strip()
+    changed = design_changes(args.tree, commit)
+    Path(args.out).write_text(json.dumps({"commit": commit, "changed": changed}, indent=1) + "\n")
+    if changed:
+        raise CannotRun(f"design inputs differ from commit {commit}: {listing(changed)}; "
+                        f"the hand-off of this build will fail")
+    say(f"commit {commit}, design inputs as committed, in {relative(args.out)}")
 
 
 # ------------------------------------------------------------------------------
@@ -190,6 +233,10 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
 
+    start = commands.add_parser("source", help="the commit that a build starts from, and its design inputs")
+    start.add_argument("--tree", default=str(ROOT), help="the checkout that builds")
+    start.add_argument("--out", required=True, help="JSON record of the commit for the manifest")
+
     run = commands.add_parser("signoff", help="check a sign-off run and copy its parasitics")
     run.add_argument("--level", required=True)
     run.add_argument("--run", required=True, help="sign-off run folder")
@@ -206,7 +253,7 @@ def main():
 
     args = parser.parse_args()
     try:
-        {"signoff": signoff, "liberty": liberty}[args.command](args)
+        {"source": source, "signoff": signoff, "liberty": liberty}[args.command](args)
     except CannotRun as error:
         print(f"handoff_inputs: FAIL cannot run: {error}", flush=True)
         return 1

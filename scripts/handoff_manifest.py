@@ -9,9 +9,10 @@ import hashlib
 import json
 import os
 import re
-import subprocess
 import sys
 from pathlib import Path
+
+import handoff_inputs as inputs
 
 ROOT = Path(__file__).resolve().parent.parent
 COLUMNS = ["file", "level", "view", "mode", "corner", "bytes", "sha256", "source", "run", "verdict",
@@ -54,14 +55,26 @@ def relative(path):
     return str(path)
 
 
-def commit():
+def source_commit(path, tree):
+    """The commit that the build started from, checked against the tree at the start and now."""
     try:
-        head = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "HEAD"], capture_output=True, text=True, check=True)
-        status = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain"], capture_output=True, text=True,
-                                check=True)
-    except (OSError, subprocess.CalledProcessError) as error:
-        raise CannotRun(f"git cannot name the commit: {error}")
-    return head.stdout.strip(), "dirty" if status.stdout.strip() else "clean"
+        record = json.loads(Path(path).read_text())
+        commit, changed = record["commit"], record["changed"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CannotRun(f"source record {relative(path)} cannot be read: {error}")
+    if not isinstance(commit, str) or not isinstance(changed, list):
+        raise CannotRun(f"source record {relative(path)} has no commit or no list of changed files")
+    if changed:
+        raise CannotRun(f"design inputs differed from commit {commit} when the build started: "
+                        f"{inputs.listing(changed)}")
+    try:
+        changed = inputs.design_changes(tree, commit)
+    except inputs.CannotRun as error:
+        raise CannotRun(str(error))
+    if changed:
+        raise CannotRun(f"design inputs differ from commit {commit}, which the build started from: "
+                        f"{inputs.listing(changed)}")
+    return commit
 
 
 # ------------------------------------------------------------------------------
@@ -140,6 +153,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff-dir", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--source", required=True, help="the commit record written at the start of the build")
+    parser.add_argument("--tree", default=str(ROOT), help="the checkout that built the views")
     parser.add_argument("--record", action="append", default=[], metavar="LEVEL=JSON",
                         help="the sign-off run record of a level")
     parser.add_argument("--arrivals", metavar="LEVEL", default="jtx_lane",
@@ -148,6 +163,7 @@ def main():
     args = parser.parse_args()
 
     try:
+        head = source_commit(args.source, args.tree)
         handoff = Path(args.handoff_dir)
         records = {}
         for item in args.record:
@@ -186,7 +202,6 @@ def main():
         for (mode, corner), found in sorted(arrivals.items()):
             say(f"{args.arrivals} {mode} {corner}: clock arrival at the pins: {arrival_text(found)}")
 
-        head, tree = commit()
         rows = []
         for path, level, view, mode, corner, sources in entries:
             record = records[level]
@@ -209,7 +224,7 @@ def main():
                 if by_corner:
                     note = f"{note}; clock arrival at the pins, " + "; ".join(by_corner)
             rows.append([os.path.relpath(path, handoff), level, view, mode, corner, str(path.stat().st_size),
-                         digest(path), source, record["run"], record["verdict"], head, tree, note])
+                         digest(path), source, record["run"], record["verdict"], head, "clean", note])
 
         for row in rows:
             if any("\t" in value or "\n" in value for value in row):
@@ -222,7 +237,7 @@ def main():
 
     for level, record in sorted(records.items()):
         say(f"{level}: run {record['run']}: {record['verdict']}")
-    say(f"commit {head} ({tree})")
+    say(f"commit {head}, design inputs as committed at the start and at the hand-off")
     say(f"{len(rows)} files in {relative(args.out)}")
     print("HANDOFF_MANIFEST PASS", flush=True)
     return 0
