@@ -318,6 +318,9 @@ handoff-check: $(HANDOFF_LANE)/jtx_lane.lef $(HANDOFF_LANE)/jtx_lane.gds
 # wider outline, a statement that the parser does not know, and a GDS that
 # does not exist. Then two sign-off runs that the hand-off must refuse: one
 # made on another lane database, and one without the typical extraction.
+# Last, a clone of this checkout is built upon: a changed figure in
+# runs/signoff.csv must pass the manifest, and a changed constraint file must
+# fail it, whether changed after the source record or before it.
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 HANDOFF_DAMAGE    = $(PYTHON_EXE) $(HANDOFF_ROOT)/tests/cases/handoff_lef_gds_damage.py
 
@@ -383,4 +386,37 @@ handoff-selftest: $(HANDOFF_LANE_VIEWS)/jtx_lane.lef $(HANDOFF_LANE_RESULTS)/6_f
 	    { cat $$log; echo "handoff-selftest: $$log lacks '$$message'"; exit 1; }; \
 	  echo "handoff-selftest: the run $$name was refused as expected: $$message"; \
 	done
-	@echo "handoff-selftest: every damaged copy and run failed as expected"
+	@tree=$(HANDOFF_SELFTEST)/tree; views=$(HANDOFF_SELFTEST)/tree_handoff; \
+	git clone -q $(HANDOFF_ROOT) $$tree; \
+	mkdir -p $$views/jtx_lane; \
+	cp $$tree/constraints/jtx_lane_func.sdc $$views/jtx_lane; \
+	printf '{"run": "build/signoff/full_jtx_lane", "verdict": "SIGNOFF PASS jtx_lane"}\n' > $(HANDOFF_SELFTEST)/tree_run.json; \
+	capture() { \
+	  $(PYTHON) $(HANDOFF_ROOT)/scripts/handoff_inputs.py source --tree $$tree --out $(HANDOFF_SELFTEST)/$$1.json \
+	    > $(HANDOFF_SELFTEST)/$$1.log 2>&1; \
+	}; \
+	manifest() { \
+	  log=$(HANDOFF_SELFTEST)/$$1.log; \
+	  $(PYTHON) $(HANDOFF_ROOT)/scripts/handoff_manifest.py --handoff-dir $$views --out $$views/MANIFEST.tsv \
+	    --source $(HANDOFF_SELFTEST)/$$2.json --tree $$tree --record jtx_lane=$(HANDOFF_SELFTEST)/tree_run.json \
+	    "$$views/jtx_lane/jtx_lane_func.sdc|jtx_lane|sdc|func|-|$$tree/constraints/jtx_lane_func.sdc" > $$log 2>&1; \
+	}; \
+	refused() { \
+	  log=$(HANDOFF_SELFTEST)/$$1.log; \
+	  if manifest $$1 $$2; then echo "handoff-selftest: the manifest of $$1 passed, see $$log"; exit 1; fi; \
+	  grep -q "^HANDOFF_MANIFEST FAIL" <(tail -n 1 $$log) || \
+	    { cat $$log; echo "handoff-selftest: $$log has no FAIL verdict"; exit 1; }; \
+	  grep -qF -- "$$3" <(grep "^handoff_manifest: FAIL cannot run:" $$log) || \
+	    { cat $$log; echo "handoff-selftest: $$log lacks '$$3'"; exit 1; }; \
+	  echo "handoff-selftest: the manifest of $$1 failed as expected: $$3"; \
+	}; \
+	capture source_clean || { cat $(HANDOFF_SELFTEST)/source_clean.log; echo "handoff-selftest: the clone is not clean"; exit 1; }; \
+	sed -i '$$s/,[^,]*$$/,-1/' $$tree/runs/signoff.csv; \
+	manifest record_changed source_clean || \
+	  { cat $(HANDOFF_SELFTEST)/record_changed.log; echo "handoff-selftest: a changed figure in runs/signoff.csv failed the manifest"; exit 1; }; \
+	echo "handoff-selftest: the manifest of record_changed passed: $$(git -C $$tree diff --name-only | paste -sd ' ')"; \
+	echo "set_max_fanout 24 [current_design]" >> $$tree/constraints/jtx_lane_func.sdc; \
+	refused design_changed_later source_clean "which the build started from: constraints/jtx_lane_func.sdc"; \
+	if capture source_changed; then echo "handoff-selftest: a changed tree was recorded without a failure"; exit 1; fi; \
+	refused design_changed_at_start source_changed "when the build started: constraints/jtx_lane_func.sdc"
+	@echo "handoff-selftest: every damaged copy, run and tree failed as expected"
