@@ -140,9 +140,13 @@ the project's own scripts: flat timing across the hierarchy in both modes at SS,
 hold report with the hold-cell shares, the SLVT share, the lane's utilization and the channel
 widths, the four-state reset simulation on the final netlists, the scan shift through all 36
 chains and the well-tap check of the merged top GDS, each with its self-test, and `make handoff`,
-which writes the hand-off views into `build/handoff` with their manifest. In the closing run the
-lane took 22 minutes to GDS, the top 59 minutes from the lane's views to its first GDS, the
-ECO 1 hour 23 minutes (two detailed routes of 36 and 41 minutes at 8 threads), the top's
+which writes the hand-off views into `build/handoff` with their manifest. The manifest names the
+commit recorded in `build/handoff_source.json` before the first step, and fails if any file
+outside `runs/` differed from that commit then or differs from it at the hand-off. A
+`make handoff` on its own names the commit of the last `make signoff`, or, where no record exists,
+the commit checked out when it starts (`make handoff-source` records that commit again). In the
+closing run the lane took 22 minutes to GDS, the top 59 minutes from the lane's views to its first
+GDS, the ECO 1 hour 23 minutes (two detailed routes of 36 and 41 minutes at 8 threads), the top's
 sign-off 28 minutes and the project's scripts 47 minutes, 3 hours 59 minutes in all, beside another
 pass and a trial on the same machine.
 
