@@ -387,7 +387,7 @@ handoff-selftest: $(HANDOFF_LANE_VIEWS)/jtx_lane.lef $(HANDOFF_LANE_RESULTS)/6_f
 	  echo "handoff-selftest: the run $$name was refused as expected: $$message"; \
 	done
 	@tree=$(HANDOFF_SELFTEST)/tree; views=$(HANDOFF_SELFTEST)/tree_handoff; \
-	git clone -q $(HANDOFF_ROOT) $$tree; \
+	git clone -q $(HANDOFF_ROOT) $$tree || { echo "handoff-selftest: $(HANDOFF_ROOT) cannot be cloned"; exit 1; }; \
 	mkdir -p $$views/jtx_lane; \
 	cp $$tree/constraints/jtx_lane_func.sdc $$views/jtx_lane; \
 	printf '{"run": "build/signoff/full_jtx_lane", "verdict": "SIGNOFF PASS jtx_lane"}\n' > $(HANDOFF_SELFTEST)/tree_run.json; \
@@ -412,6 +412,7 @@ handoff-selftest: $(HANDOFF_LANE_VIEWS)/jtx_lane.lef $(HANDOFF_LANE_RESULTS)/6_f
 	}; \
 	capture source_clean || { cat $(HANDOFF_SELFTEST)/source_clean.log; echo "handoff-selftest: the clone is not clean"; exit 1; }; \
 	sed -i '$$s/,[^,]*$$/,-1/' $$tree/runs/signoff.csv; \
+	! git -C $$tree diff --quiet -- runs/signoff.csv || { echo "handoff-selftest: no figure of runs/signoff.csv was changed"; exit 1; }; \
 	manifest record_changed source_clean || \
 	  { cat $(HANDOFF_SELFTEST)/record_changed.log; echo "handoff-selftest: a changed figure in runs/signoff.csv failed the manifest"; exit 1; }; \
 	echo "handoff-selftest: the manifest of record_changed passed: $$(git -C $$tree diff --name-only | paste -sd ' ')"; \
