@@ -34,6 +34,13 @@ HANDOFF_LANE_SHIFT_SDC ?= jtx_lane_shift.sdc
 HANDOFF_TOP_FUNC_SDC   ?= deodar_jtx_func.sdc
 HANDOFF_TOP_SHIFT_SDC  ?= deodar_jtx_shift.sdc
 
+# The commit that the build started from. make signoff writes this record
+# before its first step, and a hand-off made on its own writes it only where
+# none exists, so a hand-off names the commit of the last full build. The
+# manifest fails if any file outside runs/ differed from that commit at the
+# start or differs from it at the hand-off.
+HANDOFF_SOURCE ?= $(HANDOFF_ROOT)/build/handoff_source.json
+
 HANDOFF_MEMORY_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 HANDOFF_TECH       ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
@@ -126,7 +133,7 @@ handoff_records  = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/records/$(l
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-lane handoff-inputs handoff-files handoff-manifest handoff-check handoff-selftest
+.PHONY: handoff handoff-lane handoff-source handoff-inputs handoff-files handoff-manifest handoff-check handoff-selftest
 
 # Every hand-off starts empty, so that no file of an earlier one is left
 # beside the new ones. The inputs are checked first, all at once.
@@ -135,6 +142,7 @@ handoff-lane: HANDOFF_LEVELS = jtx_lane
 
 handoff handoff-lane:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)/records $(HANDOFF_WORK)/liberty_*.list
+	@test -f $(HANDOFF_SOURCE) || $(MAKE) --no-print-directory handoff-source
 	@$(MAKE) --no-print-directory HANDOFF_LEVELS="$(HANDOFF_LEVELS)" handoff-inputs
 	@$(MAKE) --no-print-directory HANDOFF_LEVELS="$(HANDOFF_LEVELS)" handoff-files
 	@$(MAKE) --no-print-directory HANDOFF_LEVELS="$(HANDOFF_LEVELS)" handoff-manifest
@@ -150,6 +158,11 @@ handoff_inputs_jtx_lane = $(HANDOFF_LANE_RESULTS)/6_final.odb $(HANDOFF_LANE_RES
   $(if $(filter $(abspath $(HANDOFF_LANE_VIEWS)),$(abspath $(LANE_ABSTRACT_DIR))),,$(HANDOFF_LANE_VIEW_FILES))
 handoff_inputs_deodar_jtx = $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.gds \
   $(HANDOFF_TOP_SIGNOFF)/report.json $(HANDOFF_TOP_TIMED_ODB) $(call handoff_sdc,TOP,func) $(call handoff_sdc,TOP,shift)
+
+handoff-source:
+	@mkdir -p $(dir $(HANDOFF_SOURCE))
+	@rm -f $(HANDOFF_SOURCE)
+	$(PYTHON) $(HANDOFF_ROOT)/scripts/handoff_inputs.py source --out $(HANDOFF_SOURCE)
 
 handoff-inputs:
 	@missing=0; \
@@ -279,7 +292,7 @@ $(foreach mode,$(HANDOFF_MODES), \
 handoff-manifest: $(handoff_records)
 	@mkdir -p $(HANDOFF_WORK)
 	@$(PYTHON) $(HANDOFF_ROOT)/scripts/handoff_manifest.py --handoff-dir $(HANDOFF_DIR) --out $(HANDOFF_DIR)/MANIFEST.tsv \
-	  $(foreach level,$(HANDOFF_LEVELS),--record $(level)=$(HANDOFF_WORK)/records/$(level).json) \
+	  --source $(HANDOFF_SOURCE) $(foreach level,$(HANDOFF_LEVELS),--record $(level)=$(HANDOFF_WORK)/records/$(level).json) \
 	  $(foreach entry,$(handoff_entries),'$(entry)') > $(HANDOFF_WORK)/manifest.log 2>&1 || true
 	@cat $(HANDOFF_WORK)/manifest.log
 	@grep -q "^HANDOFF_MANIFEST PASS" <(tail -n 1 $(HANDOFF_WORK)/manifest.log) || \
@@ -305,6 +318,9 @@ handoff-check: $(HANDOFF_LANE)/jtx_lane.lef $(HANDOFF_LANE)/jtx_lane.gds
 # wider outline, a statement that the parser does not know, and a GDS that
 # does not exist. Then two sign-off runs that the hand-off must refuse: one
 # made on another lane database, and one without the typical extraction.
+# Last, a clone of this checkout is built upon: a changed figure in
+# runs/signoff.csv must pass the manifest, and a changed constraint file must
+# fail it, whether changed after the source record or before it.
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 HANDOFF_DAMAGE    = $(PYTHON_EXE) $(HANDOFF_ROOT)/tests/cases/handoff_lef_gds_damage.py
 
@@ -370,4 +386,38 @@ handoff-selftest: $(HANDOFF_LANE_VIEWS)/jtx_lane.lef $(HANDOFF_LANE_RESULTS)/6_f
 	    { cat $$log; echo "handoff-selftest: $$log lacks '$$message'"; exit 1; }; \
 	  echo "handoff-selftest: the run $$name was refused as expected: $$message"; \
 	done
-	@echo "handoff-selftest: every damaged copy and run failed as expected"
+	@tree=$(HANDOFF_SELFTEST)/tree; views=$(HANDOFF_SELFTEST)/tree_handoff; \
+	git clone -q $(HANDOFF_ROOT) $$tree || { echo "handoff-selftest: $(HANDOFF_ROOT) cannot be cloned"; exit 1; }; \
+	mkdir -p $$views/jtx_lane; \
+	cp $$tree/constraints/jtx_lane_func.sdc $$views/jtx_lane; \
+	printf '{"run": "build/signoff/full_jtx_lane", "verdict": "SIGNOFF PASS jtx_lane"}\n' > $(HANDOFF_SELFTEST)/tree_run.json; \
+	capture() { \
+	  $(PYTHON) $(HANDOFF_ROOT)/scripts/handoff_inputs.py source --tree $$tree --out $(HANDOFF_SELFTEST)/$$1.json \
+	    > $(HANDOFF_SELFTEST)/$$1.log 2>&1; \
+	}; \
+	manifest() { \
+	  log=$(HANDOFF_SELFTEST)/$$1.log; \
+	  $(PYTHON) $(HANDOFF_ROOT)/scripts/handoff_manifest.py --handoff-dir $$views --out $$views/MANIFEST.tsv \
+	    --source $(HANDOFF_SELFTEST)/$$2.json --tree $$tree --record jtx_lane=$(HANDOFF_SELFTEST)/tree_run.json \
+	    "$$views/jtx_lane/jtx_lane_func.sdc|jtx_lane|sdc|func|-|$$tree/constraints/jtx_lane_func.sdc" > $$log 2>&1; \
+	}; \
+	refused() { \
+	  log=$(HANDOFF_SELFTEST)/$$1.log; \
+	  if manifest $$1 $$2; then echo "handoff-selftest: the manifest of $$1 passed, see $$log"; exit 1; fi; \
+	  grep -q "^HANDOFF_MANIFEST FAIL" <(tail -n 1 $$log) || \
+	    { cat $$log; echo "handoff-selftest: $$log has no FAIL verdict"; exit 1; }; \
+	  grep -qF -- "$$3" <(grep "^handoff_manifest: FAIL cannot run:" $$log) || \
+	    { cat $$log; echo "handoff-selftest: $$log lacks '$$3'"; exit 1; }; \
+	  echo "handoff-selftest: the manifest of $$1 failed as expected: $$3"; \
+	}; \
+	capture source_clean || { cat $(HANDOFF_SELFTEST)/source_clean.log; echo "handoff-selftest: the clone is not clean"; exit 1; }; \
+	sed -i '$$s/,[^,]*$$/,-1/' $$tree/runs/signoff.csv; \
+	! git -C $$tree diff --quiet -- runs/signoff.csv || { echo "handoff-selftest: no figure of runs/signoff.csv was changed"; exit 1; }; \
+	manifest record_changed source_clean || \
+	  { cat $(HANDOFF_SELFTEST)/record_changed.log; echo "handoff-selftest: a changed figure in runs/signoff.csv failed the manifest"; exit 1; }; \
+	echo "handoff-selftest: the manifest of record_changed passed: $$(git -C $$tree diff --name-only | paste -sd ' ')"; \
+	echo "set_max_fanout 24 [current_design]" >> $$tree/constraints/jtx_lane_func.sdc; \
+	refused design_changed_later source_clean "which the build started from: constraints/jtx_lane_func.sdc"; \
+	if capture source_changed; then echo "handoff-selftest: a changed tree was recorded without a failure"; exit 1; fi; \
+	refused design_changed_at_start source_changed "when the build started: constraints/jtx_lane_func.sdc"
+	@echo "handoff-selftest: every damaged copy, run and tree failed as expected"
