@@ -64,6 +64,15 @@ passed, `build/signoff/release_jtx_lane`) and `SIGNOFF PASS deodar_jtx` (30 pass
 `build/signoff/release_deodar_jtx`). Only `SIGNOFF PASS` from the `signoff` command at every level, together with the
 project's own scripts, counts as sign-off. `signoff/pending` holds no open item.
 
+Work towards release 1.1 is in progress on main and has had no full run. Main's top flow now
+builds each level of the lane trunks on a row of its own, with a rule of double width and
+spacing on the trunk nets (record *Top trunk rows*). At global route (T21 against T20, the flow
+of release 1.0 on the same placement) each clock's spread across the lanes fell (lclk 33.1 to
+22.0 ps, dclk 23.9 to 9.3 ps), but the offsets still spread over 21.8 ps, because lclk reaches the
+west half 20 ps late, so the routed-top trim stays in the flow. The hand-off now names the commit
+that `make signoff` started from and fails on any changed design file. Release 1.0 is rebuilt
+with `git checkout 2a2c431 && make signoff`.
+
 What the closing work changed, by run:
 - T17 (first pass, commit 19a82f3): the top flow's hold margin went from 16 to 26 ps, its slew
   margin from 15% to 30%, and the scan inputs' hold is repaired against an arrival 25 ps earlier
