@@ -195,11 +195,13 @@ deodar_jtx-finish-staged: $(LANE_ABSTRACT) $(LANE_MERGE_GDS)
 # flow/deodar_jtx/lane_trim.tcl), then slew and hold repaired on the
 # extraction read for each corner and routed (flow/deodar_jtx/top_eco.tcl),
 # and the offsets measured again. deodar_jtx-lane-trim leaves out the
-# repair. Neither is part of deodar_jtx-finish-staged: each detailed route
-# runs over every net of the top again (record *Lane offset trim*). A step
-# that routes runs again, up to TOP_ECO_TRIES times, while the router stops
-# with DRT-1231: each pin that it names is listed for the next try, which
-# destroys the wires of its net (flow/deodar_jtx/eco_route.tcl).
+# repair. Neither is part of deodar_jtx-finish-staged. A step that routes
+# runs again, up to TOP_ECO_TRIES times, while the router stops with
+# DRT-1231: each pin that it names is listed for the next try, which
+# destroys the wires of its net (flow/deodar_jtx/eco_route.tcl). The names
+# keep the router's backslashes, without which findITerm misses the pins of
+# array instances. With the untouched wires kept, one such retry per step is
+# usual.
 TOP_ECO_TRIES ?= 4
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/deodar_jtx/base
 
@@ -212,12 +214,12 @@ define top_eco_step
 	      RUN_LOG_NAME_STEM=6_1_eco_$(3)_$$try run > /dev/null; then \
 	    grep "FLW-09[78]" $$log || true; break; \
 	  fi; \
-	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | sed 's/\\//g'); \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
 	  if [ -z "$$pins" ] || [ $$try -ge $(TOP_ECO_TRIES) ]; then \
 	    tail -n 20 $$log; echo "top ECO: $(3) failed on try $$try"; exit 1; \
 	  fi; \
-	  echo "top ECO: $(3) try $$try stopped on pins without access point: $$pins"; \
-	  printf '%s\n' $$pins >> $(TOP_RESULTS)/eco_no_access.txt; \
+	  echo "top ECO: $(3) try $$try stopped on pins without access point: $$(printf '%s' "$$pins" | tr '\n' ' ')"; \
+	  printf '%s\n' "$$pins" >> $(TOP_RESULTS)/eco_no_access.txt; \
 	  try=$$((try + 1)); \
 	done
 endef

@@ -3,16 +3,46 @@
 # Detailed route of an ECO on the routed top, in the ECO's own session
 # ==============================================================================
 
-# Sourced by lane_trim.tcl (step 'trim') and top_eco.tcl once their cells
-# are placed and the incremental global route has started. It can stop
-# with DRT-1231 (a pin
-# without access point) on a net that the ECO did not touch; make then
-# lists the pin in eco_no_access.txt and runs the step again, and
-# eco_destroy_no_access destroys the wires of the listed pins' nets (of
-# every net on the pin's cell for a pin listed twice) before the global
-# route ends, so that they get new guides and are routed again.
+# Sourced by lane_trim.tcl (step 'trim') and top_eco.tcl. eco_snapshot must
+# run right after load, before any cell changes, or a changed net would keep
+# its old wire.
 
-proc eco_destroy_no_access {} {
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+proc eco_signal_net {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
+# ------------------------------------------------------------------------------
+# Pins of every net as loaded
+# ------------------------------------------------------------------------------
+proc eco_snapshot {} {
+  set ::eco_pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![eco_signal_net $net]} { continue }
+    dict set ::eco_pins [$net getName] [eco_net_pins $net]
+  }
+  utl::info FLW 977 "ECO route: pins of [dict size $::eco_pins] nets taken as loaded"
+}
+
+# ------------------------------------------------------------------------------
+# Nets listed by DRT-1231
+# ------------------------------------------------------------------------------
+# make lists each pin that a failed try named in eco_no_access.txt, with the
+# backslashes that the router prints, because findITerm needs them for the
+# names of array instances. A pin listed twice takes every net of its cell.
+proc eco_no_access_nets {} {
   set block [ord::get_db_block]
   set list_file $::env(RESULTS_DIR)/eco_no_access.txt
   set seen {}
@@ -23,42 +53,65 @@ proc eco_destroy_no_access {} {
     }
     close $stream
   }
-  set destroyed {}
+  set nets {}
   dict for {pin count} $seen {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL"} {
       error "eco_route: no pin $pin in the database"
     }
-    set nets [list [$iterm getNet]]
     if {$count > 1} {
-      set nets [lmap other [[$iterm getInst] getITerms] {$other getNet}]
-    }
-    foreach net $nets {
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend destroyed [$net getName]
-      }
+      foreach other [[$iterm getInst] getITerms] { lappend nets [$other getNet] }
+    } else {
+      lappend nets [$iterm getNet]
     }
   }
-  utl::info FLW 975 "ECO route: [dict size $seen] pins without access point listed, wires of [llength [lsort -unique $destroyed]] nets destroyed"
+  return [list [dict size $seen] $nets]
 }
 
-proc eco_detailed_route {} {
-  # Every signal wire is destroyed and the guides kept: the router has no
-  # incremental mode, and on wires left in place its first iteration read
-  # over 350,000 violations in a trial on the routed lane. From the guides
-  # alone it routes as the flow's own detailed route does, and the nets that
-  # the ECO did not change keep their guides.
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
+# ------------------------------------------------------------------------------
+# Wires of changed nets destroyed
+# ------------------------------------------------------------------------------
+# A net keeps its wire while its pins and their cells' masters, locations and
+# orientations are as loaded. Every other signal net, and every net named by
+# DRT-1231, loses its wire and is routed again from its guides.
+proc eco_destroy_changed {} {
+  if {![info exists ::eco_pins]} {
+    error "eco_route: no snapshot of the loaded nets (eco_snapshot)"
   }
-  utl::info FLW 978 "ECO route: wires of $count nets destroyed, guides kept"
+  lassign [eco_no_access_nets] pin_count listed
+  set listed_names {}
+  foreach net $listed {
+    if {$net ne "NULL" && [eco_signal_net $net]} { dict set listed_names [$net getName] 1 }
+  }
+
+  set changed 0
+  set destroyed 0
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![eco_signal_net $net]} { continue }
+    set name [$net getName]
+    set same [expr {[dict exists $::eco_pins $name] && [dict get $::eco_pins $name] eq [eco_net_pins $net]}]
+    if {!$same} { incr changed }
+    if {[$net getWire] eq "NULL"} { continue }
+    if {$same && ![dict exists $listed_names $name]} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  utl::info FLW 978 "ECO route: wires of $destroyed nets destroyed ($changed nets with changed pins, [dict size $listed_names]\
+    named by $pin_count pins without access point), $kept nets keep their wires"
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route, fill and database
+# ------------------------------------------------------------------------------
+# The router reads the kept wires as routed and routes the nets without a
+# wire from their guides. With wires kept it names a pin of the scan-enable
+# net (DRT-1231) on an unchanged database too, so one retry of the step is
+# usual (flow/deodar_jtx.mk).
+proc eco_detailed_route {} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
   if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
   if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }

@@ -92,6 +92,11 @@ source $needs
 if {![dict size $work]} {
   exit
 }
+
+# Taken ahead of the sizing search, which puts in and takes out trial buffers
+source $::env(PROJECT_ROOT)/flow/deodar_jtx/eco_route.tcl
+eco_snapshot
+
 # ------------------------------------------------------------------------------
 # Trim chains
 # ------------------------------------------------------------------------------
@@ -165,12 +170,10 @@ dict for {lane entry} $work {
   }
 }
 
-source $::env(PROJECT_ROOT)/flow/deodar_jtx/eco_route.tcl
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
-set touched_nets {}
 set new_cells {}
 dict for {lane entry} $chains {
   lassign $entry clock masters
@@ -178,10 +181,8 @@ dict for {lane entry} $chains {
   set location [leaf_location $leaf]
   set index 0
   foreach master $masters {
-    lappend touched_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $leaf]/A]]]
     set name [insert_ahead $leaf $master $location clock_trim_${clock}_${lane}_$index]
     lappend new_cells $name
-    lappend touched_nets [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
     set leaf [get_cells $name]
     incr index
   }
@@ -206,15 +207,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-foreach name [lsort -unique $touched_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-eco_destroy_no_access
+eco_destroy_changed
 global_route -end_incremental
 source $::env(PROJECT_ROOT)/flow/common/global_connect.tcl
-utl::info FLW 976 "Lane trim: [llength $new_cells] buffers placed, [llength [lsort -unique $touched_nets]] nets to route"
+utl::info FLW 976 "Lane trim: [llength $new_cells] buffers placed"
 eco_detailed_route
 file delete $needs

@@ -10,12 +10,15 @@
 # database is extracted once, the extraction is read for each corner, and
 # repair_design and repair_timing -hold run with the ECO margins. Only new
 # and resized cells are legalized, the others locked. Their nets lose their
-# wires, get new guides and are routed in this session (eco_route.tcl).
+# wires, get new guides and are routed in this session, and every other net
+# keeps its wire (eco_route.tcl).
 #
 # It runs after the lane trim (lane_trim.tcl, step 'trim'), on the trimmed
 # and routed database, since a trim moves the clock at some lane pins.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+source $::env(PROJECT_ROOT)/flow/deodar_jtx/eco_route.tcl
+eco_snapshot
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -52,7 +55,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-source $::env(PROJECT_ROOT)/flow/deodar_jtx/eco_route.tcl
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -92,23 +94,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set touched {}
-foreach inst $movable {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-eco_destroy_no_access
+eco_destroy_changed
 global_route -end_incremental
 source $::env(PROJECT_ROOT)/flow/common/global_connect.tcl
-utl::info FLW 982 "ECO repair: [dict size $touched] nets to route"
 if {[llength $movable]} {
   eco_detailed_route
 }
