@@ -732,8 +732,11 @@ driver of the lclk pin of each of lanes 4 to 7, sized on the placement estimate 
 to 22.8 ps. On the routed extraction the lclk pins of those lanes arrive 18.1 to 34.6 ps later
 than before, 7 to 12 ps more than was asked. The offsets of lanes 4 to 7 therefore went from 130.7
 to 142.8 ps to 107.8 to 110.8 ps by the flow's measure, and to 108.6 to 112.3 ps by the flat check
-(section 2.2), within 120 +/- 15 ps. Those of lanes 0 to 3 moved by 0.3 ps at most. The router has no incremental mode,
-so each routing step of the ECO routes every signal wire again from the global route's guides.
+(section 2.2), within 120 +/- 15 ps. Those of lanes 0 to 3 moved by 0.3 ps at most. Each routing
+step of T19's ECO routed every signal wire again from the global route's guides. The ECO now keeps
+the wires of every net whose pins and cells a step leaves unchanged, and routes only the others
+again (record *ECO with wires kept*). This has been tried on a copy of the routed lane, not yet on
+the routed top.
 
 The top's sign-off takes one lane view for each corner for both modes, so it times shift with the
 lane's functional view as well. The lanes' shift paths to the top's ``ser_data`` ports are

@@ -142,8 +142,8 @@ make signoff
 lane through its clock tree, then places the top on the views of the lane at its tree while the
 lane routes, signs off the lane while the top builds its tree and routes on the routed lane's
 views, runs the routed-top ECO (`make deodar_jtx-eco`: each lane's dclk-to-lclk offset trimmed,
-then slew and hold repaired on the flow's own extraction, each step routed again from its guides),
-and signs off the top (`build/signoff/full_jtx_lane`, `build/signoff/full_deodar_jtx`). Both
+then slew and hold repaired on the flow's own extraction, each step routing again only the nets
+that it changed), and signs off the top (`build/signoff/full_jtx_lane`, `build/signoff/full_deodar_jtx`). Both
 sign-off runs pass `--record`, so the closing run's figures become `runs/signoff.csv`. Last come
 the project's own scripts: flat timing across the hierarchy in both modes at SS, TT and FF, the
 hold report with the hold-cell shares, the SLVT share, the lane's utilization and the channel
