@@ -318,6 +318,42 @@ marked "not run". Each run that decided something has a record, named in the las
      - 3,780.4
      - 23,638
      - *Final closing run*
+   * - L24
+     - 20:22 to 20:35 on 2026-12-22
+     - jtx_lane
+     - ECO route trial on a copy of the routed lane of commit 5abb423, nothing changed, wires kept: DRT-1231 on a ``scan_en`` branch, retry routed
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 router violations
+     - not run
+     - none added
+     - *ECO with wires kept*
+   * - L25
+     - 20:25 to 20:38 on 2026-12-22
+     - jtx_lane
+     - ECO route trial on the same copy, 20 BUFx2 placed, wires of 41 nets routed and 23,343 kept: DRT-1231 on the same branch, retry routed in 9 min 45 s
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 router violations
+     - not run
+     - 20 added
+     - *ECO with wires kept*
+   * - L26
+     - 20:36 to 21:02 on 2026-12-22
+     - jtx_lane
+     - ECO route trial on the same copy, the same 20 BUFx2, every signal wire destroyed as before the change: routed in 25 min 31 s
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 router violations
+     - not run
+     - 20 added
+     - *ECO with wires kept*
    * - T1
      - 18:11
      - deodar_jtx
@@ -622,4 +658,5 @@ Record                        Runs            Decision
 *Final closing run*           L21, T17, L23,  two passes of ``make signoff`` from clean clones: the first misses slew and two lanes' offsets, the second with the ECO passes both levels and every project script
                               T19
 *Top trunk rows*              T20, T21        lane trunk levels on rows of their own with a double width and spacing rule: each clock's spread falls, the offsets' does not; the trim stays
+*ECO with wires kept*         L24 to L26      each ECO route keeps the wires of the nets whose pins and cells are unchanged and retries once on DRT-1231; DRT-1231 pin names keep their backslashes
 ============================  ==============  ================================================================
