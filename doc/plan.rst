@@ -425,6 +425,52 @@ after the RTL freeze: with the pins on the ``tclk`` port, the test clock reached
 txclk registers about 350 ps ahead of its lclk and dclk registers at SS, and shift hold failed at
 the ``ser_data`` ports by 254.8 ps (run T10).
 
+At the top the roots stand in one row under the ``lclk`` pin: a port buffer, the lclk
+multiplexer, the divider with its inverter, the dclk buffer and the dclk multiplexer. Each root
+multiplexer drives a row of branch gates (``AND2x6``, both inputs on the root), one for each
+group of sinks: the lanes, the clock gates with the registers behind them, the registers that no
+gate stops and, for dclk, the memories. The tree builder builds the gate and register branches.
+The lane and memory branches are built by the flow's own scripts as binary trunks, which the
+tree builder leaves alone. Each branch gate is preceded by a chain of delay buffers that brings
+its branch to the planned arrival (section 8.2).
+
+Each lane trunk starts at its branch gate with a riser that runs across under the roots and then
+straight down to the trunk's first buffer, with repeaters no more than 70 um apart. Below it the
+trunk has three levels of ``BUFx16f`` buffers, each standing over the middle of the lane pins
+that it serves, and a ``BUFx24`` driver beside every lane pin. Each level stands in a row of its
+own in the band above the lanes, and the arm from one level to the next runs along the upper
+level's row, so that no two nets of one trunk share a stretch of track. The rows are listed
+below as heights above the lane row's north edge.
+
+=======================================  ===========  ===========
+Trunk level                              lclk (um)    dclk (um)
+=======================================  ===========  ===========
+First buffer, over all eight lanes       5.40         6.21
+Second level, over four lanes            3.78         4.59
+Third level and lane drivers             2.16         2.97
+=======================================  ===========  ===========
+
+Every trunk net is routed on M5 to M7 with a rule of double width and double spacing, and every
+other clock net on M5 to M7 with the default rule. The memory trunk keeps all its levels in one
+row, because its arrivals are held to the registers' arrival within the port budgets and not to
+each other.
+
+Each lane's dclk-to-lclk offset is set on the global route, before detailed routing, by the
+sizes of the lane's two drivers. The offset is read at the drivers' outputs at SS with no derate,
+on the global route's parasitics. A driver's size moves both its own stage and, through its
+input, the trunk stage above it, so the two drivers together move the offset by about 30 ps
+either way and add no cell or net. For each lane the pair of sizes is chosen from a list of ten
+buffers (``BUFx4`` to ``BUFx24``) whose slew at the lane pin stays within 70 ps. The pair that
+brings the offset nearest to 120 ps is taken, and each lane's distance from the mean lclk arrival
+and 120 ps after it counts a tenth as much, so that the lanes also close up on one another. The
+two lanes under one trunk leaf load the same net, so every lane is sized again in each of up to
+five rounds, until every offset lies within 2 ps. A lane still outside 2 ps is reported and left
+to the routed check. The sizes move each clock's arrival at the lane pins by up to about 20 ps
+either way, which the insertion at the lane flops and the skew through the hierarchy absorb
+(section 8.2), and the spread of each clock across the lane pins is reported with the offsets.
+On the routed top the offsets are measured again on the flow's extraction, and a lane more than
+5 ps from the target gets a trim buffer ahead of the driver of its early clock.
+
 8.2 Insertion and offset budgets
 --------------------------------
 
@@ -439,7 +485,7 @@ dclk insertion at lane flops                       714
 txclk insertion from the lane edge                 350
 lclk arrival at the lane pins                      300
 dclk arrival at the lane pins                      420
-Insertion left inside the lane                     295
+Insertion left inside the lane                     295 (lclk), 294 (dclk)
 dclk-to-lclk offset at every lane's pins           120 +/- 15
 Skew in one domain at one level                    80
 Skew through the hierarchy                         100
@@ -452,7 +498,8 @@ scaled from the slow figures by 0.70 at the typical corner and 0.50 at the fast 
 lane's paths between lclk and dclk are timed and repaired across the whole offset window that the
 top holds. Within one clock the window cancels by clock reconvergence. In shift tclk enters the
 dclk root at the dclk multiplexer, behind the divider, so the functional offset less the divider
-path remains: about 20 ps at SS for the top's balance target of 140 ps. The lane's shift
+path remains, a few picoseconds at SS for the 120 ps target, since the divider path takes about
+117 ps there. The lane's shift
 constraints give tclk the lclk arrival at the ``lclk`` and ``tclk`` pins, and at the ``dclk`` pin
 a window from 40 ps before to 30 ps after it. The top balances its own flops to the lanes'
 arrival.

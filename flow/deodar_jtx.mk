@@ -175,14 +175,23 @@ deodar_jtx-place-early:
 	$(MAKE) --no-print-directory LANE_VIEW_STAGE=cts LANE_ABSTRACT_DIR=$(LANE_CTS_VIEWS) TOP_WORK=$(TOP_WORK) \
 	  deodar_jtx-place
 
+# Lane offsets set on the global route, in a session of its own that
+# rewrites 5_1_grt.odb (flow/deodar_jtx/grt_offsets.tcl)
+grt_offsets = CORNERS=slow RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/grt_offsets.tcl RUN_LOG_NAME_STEM=5_1_grt_offsets run
+
+.PHONY: deodar_jtx-grt-offsets
+deodar_jtx-grt-offsets:
+	$(top_flow) $(grt_offsets)
+
 deodar_jtx-finish-staged: $(LANE_ABSTRACT) $(LANE_MERGE_GDS)
 	@test -e $(TOP_RESULTS)/3_place.odb || { echo "deodar_jtx-finish-staged: no placement, run deodar_jtx-place-early"; exit 1; }
 	@diff -q <(grep -v "^#" $(LANE_CTS_VIEWS)/jtx_lane.lef) <(grep -v "^#" $(LANE_ABSTRACT_DIR)/jtx_lane.lef) || \
 	  { echo "deodar_jtx-finish-staged: the routed lane's abstract differs from the one placed on"; exit 1; }
 	@if [ ! -e $(TOP_RESULTS)/6_final.gds ] || [ -n "$$(find $(TOP_RESULTS)/3_place.odb $(LANE_ABSTRACT) $(LANE_MERGE_GDS) \
 	    -newer $(TOP_RESULTS)/6_final.gds)" ]; then \
-	  $(top_flow) do-4_1_cts do-4_cts do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-	    do-6_1_fill do-6_1_fill.sdc || exit 1; \
+	  $(top_flow) do-4_1_cts do-4_cts do-5_1_grt || exit 1; \
+	  $(top_flow) $(grt_offsets) || exit 1; \
+	  $(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc || exit 1; \
 	  rm -f $(TOP_RESULTS)/wire_ends.done $(TOP_RESULTS)/eco.done; \
 	fi
 	$(call wire_end_patches,$(TOP_RESULTS),$(TOP_WORK)/logs/asap7/deodar_jtx/base)
