@@ -209,12 +209,13 @@ export PRE_GLOBAL_ROUTE_TCL     =  $(TOP_FLOW_DIR)/grt_layers.tcl
 # (flow/deodar_jtx/grt_offsets.tcl), each lane's offset is set on the global
 # route by the sizes of its drivers, to within this much of the target,
 # which leaves 3 ps of the trim tolerance for the distance to the
-# extraction. The slew limit keeps the lane pins near the slew at which the
-# lane's views were written.
+# extraction. No size may raise the slew at a lane pin by more than the
+# rise limit over the planted BUFx24's, which keeps the lane's own tree as
+# its views were written.
 export POST_GLOBAL_ROUTE_TCL      =  $(TOP_FLOW_DIR)/grt_post.tcl
 export TOP_GRT_OFFSET_TOLERANCE   =  2
 export TOP_GRT_OFFSET_ROUNDS      =  5
 export TOP_CTS_LANE_DRIVER_CELLS  =  BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L \
                                      BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx24_ASAP7_75t_R BUFx12f_ASAP7_75t_R \
                                      BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R
-export TOP_LANE_PIN_SLEW_LIMIT    =  70
+export TOP_LANE_PIN_SLEW_RISE     =  15

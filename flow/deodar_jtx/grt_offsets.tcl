@@ -14,15 +14,16 @@ set_propagated_clock [all_clocks]
 # drivers. It is read at the drivers' outputs, at the slow corner, without
 # derates and with test_mode low, as the routed top's trim step and the tree
 # step read it. A driver's size moves its own stage and, through its input,
-# the trunk stage above it, by -16 to +21 ps on run T22's global route, and
-# it adds no net. Buffers inserted ahead of a driver instead came out 1.5 to
+# the trunk stage above it: a BUFx16f in place of the BUFx24 brings its pin
+# 13 to 15 ps earlier on run T22's global route, since the trunk leaf sees
+# less load, and no net is added. Buffers inserted ahead of a driver instead came out 1.5 to
 # 4 times slower on the global route than the placement estimate that sized
 # them (run T23). Sizes are chosen on the global route itself, lane by lane,
 # and the rounds repeat because two lanes share each trunk leaf.
 set ::target       $::env(TOP_CTS_DCLK_OFFSET)
 set ::tolerance    $::env(TOP_GRT_OFFSET_TOLERANCE)
 set ::driver_cells $::env(TOP_CTS_LANE_DRIVER_CELLS)
-set ::slew_limit   $::env(TOP_LANE_PIN_SLEW_LIMIT)
+set ::slew_rise    $::env(TOP_LANE_PIN_SLEW_RISE)
 
 set_case_analysis 0 [get_ports test_mode]
 foreach kind {-cell_delay -net_delay} {
@@ -43,6 +44,13 @@ proc pin_arrival {lane clock} {
 
 proc pin_slew {lane clock} {
   return [get_property [get_pins $lane/$clock] slew_max_rise]
+}
+
+# A slower edge at a lane pin delays the lane's own tree behind it, which
+# the offset at the pin does not show, so no size may raise a pin's slew by
+# more than the limit over the driver that the tree step planted
+proc slew_ok {lane clock} {
+  return [expr {[pin_slew $lane $clock] <= [dict get $::planted_slew $lane $clock] + $::slew_rise}]
 }
 
 proc offsets {label} {
@@ -74,10 +82,10 @@ proc size_lane {lane lclk_goal} {
   set best_cost 0.0
   foreach lclk_master $::driver_cells {
     replace_cell $lclk_driver [lindex [get_lib_cells */$lclk_master] 0]
-    if {[pin_slew $lane lclk] > $::slew_limit} { continue }
+    if {![slew_ok $lane lclk]} { continue }
     foreach dclk_master $::driver_cells {
       replace_cell $dclk_driver [lindex [get_lib_cells */$dclk_master] 0]
-      if {[pin_slew $lane dclk] > $::slew_limit} { continue }
+      if {![slew_ok $lane dclk]} { continue }
       set lclk [pin_arrival $lane lclk]
       set dclk [pin_arrival $lane dclk]
       set cost [expr {abs($dclk - $lclk - $::target) \
@@ -94,6 +102,12 @@ proc size_lane {lane lclk_goal} {
 
 estimate_parasitics -global_routing
 report_worst_slack -max
+set ::planted_slew {}
+foreach lane $::lanes {
+  foreach clock {lclk dclk} {
+    dict set ::planted_slew $lane $clock [pin_slew $lane $clock]
+  }
+}
 set lclk_goal [expr {[tcl::mathop::+ {*}[lmap lane $::lanes {pin_arrival $lane lclk}]] / [llength $::lanes]}]
 set rounds $::env(TOP_GRT_OFFSET_ROUNDS)
 for {set round 1} {$round <= $rounds + 1} {incr round} {
