@@ -458,20 +458,22 @@ each other.
 Each lane's dclk-to-lclk offset is set on the global route, before detailed routing, by the
 sizes of the lane's two drivers. The offset is read at the drivers' outputs at SS with no derate,
 on the global route's parasitics. A driver's size moves both its own stage and, through its
-input, the trunk stage above it. A smaller driver loads the trunk leaf less, so a ``BUFx16f`` or
-``BUFx12f`` in place of the planted ``BUFx24`` brings its pin earlier, and the two drivers
-together move the offset by about 13 ps either way without adding a cell or a net. For each lane
-the pair of sizes is chosen from a list of ten buffers (``BUFx4`` to ``BUFx24``), and a size is
-allowed only where the slew at the lane pin stays within 15 ps of the planted driver's, because a
-slower edge delays the lane's own tree behind the pin. The pair that brings the offset nearest to
-120 ps is taken, and each lane's distance from the mean lclk arrival and 120 ps after it counts a
-tenth as much, so that the lanes also close up on one another. The two lanes under one trunk
-leaf load the same net, so every lane is sized again in each of up to five rounds, until every
-offset lies within 2 ps. A lane still outside 2 ps is reported and left to the routed check. The
-spread of each clock across the lane pins is reported with the offsets, since it adds to the
-lane's own skew through the hierarchy. On the routed top the offsets are measured again on the
-flow's extraction. A lane more than 5 ps from the target gets a trim buffer ahead of the driver
-of its early clock, which is kept only where it leaves the lane nearer the target.
+input, the trunk leaf above it, and adds no cell or net, so the guides stay as routed. Each
+driver's sizes are taken from a list of ten buffers (``BUFx4`` to ``BUFx24``), and a size is
+allowed only where the slew at the lane pin stays within 15 ps of the planted ``BUFx24``'s,
+because a slower edge delays the lane's own tree behind the pin. Within that limit the two
+drivers move the offset by about 16 ps down and 10 ps up, and a pin by at most about 10 ps later
+or 6 ps earlier. Every trial is read on a fresh estimate of the whole top, since the estimate
+that follows a resize leaves out the resized nets' routes. The pair that brings the offset
+nearest to 120 ps is taken, and each lane's distance from the mean lclk arrival and 120 ps after
+it counts a tenth as much, so that the lanes also close up on one another. Two lanes under one
+trunk leaf load the same net, so the offsets are read again after each round and the lanes
+still outside 2 ps are sized again, for up to five rounds. A lane still outside 2 ps is reported
+and left to the routed check. The spread of each clock across the lane pins is reported with the
+offsets, since it adds to the lane's own skew through the hierarchy. On the routed top the
+offsets are measured again on the flow's extraction. A lane more than 5 ps from the target gets
+a trim buffer ahead of the driver of its early clock, which is kept only where it leaves the lane
+nearer the target.
 
 8.2 Insertion and offset budgets
 --------------------------------

@@ -14,12 +14,10 @@ set_propagated_clock [all_clocks]
 # drivers. It is read at the drivers' outputs, at the slow corner, without
 # derates and with test_mode low, as the routed top's trim step and the tree
 # step read it. A driver's size moves its own stage and, through its input,
-# the trunk stage above it: a BUFx16f in place of the BUFx24 brings its pin
-# 13 to 15 ps earlier on run T22's global route, since the trunk leaf sees
-# less load, and no net is added. Buffers inserted ahead of a driver instead came out 1.5 to
-# 4 times slower on the global route than the placement estimate that sized
-# them (run T23). Sizes are chosen on the global route itself, lane by lane,
-# and the rounds repeat because two lanes share each trunk leaf.
+# the trunk leaf above it, by -6 to +24 ps on run T22's global route, and no
+# net is added, so the guides stay as routed. Buffers inserted ahead of a
+# driver instead came out 1.9 to 8 times slower on the global route than the
+# placement estimate that sized them (run T24).
 set ::target       $::env(TOP_CTS_DCLK_OFFSET)
 set ::tolerance    $::env(TOP_GRT_OFFSET_TOLERANCE)
 set ::driver_cells $::env(TOP_CTS_LANE_DRIVER_CELLS)
@@ -49,9 +47,6 @@ proc pin_slew {lane clock} {
 # A slower edge at a lane pin delays the lane's own tree behind it, which
 # the offset at the pin does not show, so no size may raise a pin's slew by
 # more than the limit over the driver that the tree step planted
-proc slew_ok {lane clock} {
-  return [expr {[pin_slew $lane $clock] <= [dict get $::planted_slew $lane $clock] + $::slew_rise}]
-}
 
 proc offsets {label} {
   set result {}
@@ -73,21 +68,38 @@ proc offsets {label} {
   return $result
 }
 
-# The offset's error comes first. A lane's distance from the mean arrivals
-# weighs a tenth as much, so that the lanes also close up on one another.
+# Parasitics of the global route
+# After replace_cell the resizer estimates the resized cell's nets again
+# without their routes, which on run T22 read a driver's pin 10 to 17 ps
+# early, so every trial is read on a fresh estimate of the whole top.
+proc trial_arrival {lane clock master} {
+  replace_cell [lane_driver $lane $clock] [lindex [get_lib_cells */$master] 0]
+  estimate_parasitics -global_routing
+  return [list [pin_arrival $lane $clock] [pin_slew $lane $clock]]
+}
+
+# Each driver's sizes are tried with the lane's other driver as it stands,
+# and the pair is chosen as if the two did not interact, since they drive
+# separate nets. The offset's error comes first. A lane's distance from the
+# mean arrivals weighs a tenth as much, so that the lanes also close up on
+# one another.
 proc size_lane {lane lclk_goal} {
-  set lclk_driver [lane_driver $lane lclk]
-  set dclk_driver [lane_driver $lane dclk]
+  set trials {}
+  foreach clock {lclk dclk} {
+    set planted [get_property [lane_driver $lane $clock] ref_name]
+    foreach master $::driver_cells {
+      lassign [trial_arrival $lane $clock $master] arrival slew
+      if {$slew <= [dict get $::planted_slew $lane $clock] + $::slew_rise} {
+        dict set trials $clock $master $arrival
+      }
+    }
+    replace_cell [lane_driver $lane $clock] [lindex [get_lib_cells */$planted] 0]
+  }
+
   set best {}
   set best_cost 0.0
-  foreach lclk_master $::driver_cells {
-    replace_cell $lclk_driver [lindex [get_lib_cells */$lclk_master] 0]
-    if {![slew_ok $lane lclk]} { continue }
-    foreach dclk_master $::driver_cells {
-      replace_cell $dclk_driver [lindex [get_lib_cells */$dclk_master] 0]
-      if {![slew_ok $lane dclk]} { continue }
-      set lclk [pin_arrival $lane lclk]
-      set dclk [pin_arrival $lane dclk]
+  dict for {lclk_master lclk} [dict get $trials lclk] {
+    dict for {dclk_master dclk} [dict get $trials dclk] {
       set cost [expr {abs($dclk - $lclk - $::target) \
         + 0.1 * (abs($lclk - $lclk_goal) + abs($dclk - $lclk_goal - $::target))}]
       if {![llength $best] || $cost < $best_cost} {
@@ -96,8 +108,9 @@ proc size_lane {lane lclk_goal} {
       }
     }
   }
-  replace_cell $lclk_driver [lindex [get_lib_cells */[lindex $best 0]] 0]
-  replace_cell $dclk_driver [lindex [get_lib_cells */[lindex $best 1]] 0]
+  replace_cell [lane_driver $lane lclk] [lindex [get_lib_cells */[lindex $best 0]] 0]
+  replace_cell [lane_driver $lane dclk] [lindex [get_lib_cells */[lindex $best 1]] 0]
+  estimate_parasitics -global_routing
 }
 
 estimate_parasitics -global_routing
@@ -121,9 +134,9 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     break
   }
 
-  # Every lane is sized again in each round, since its neighbour's input
-  # loads the same trunk leaf
-  foreach lane $::lanes {
+  # Only the lanes outside the tolerance are sized again, and each round
+  # reads the lanes anew, since two lanes share each trunk leaf
+  foreach lane $work {
     size_lane $lane $lclk_goal
   }
 }
