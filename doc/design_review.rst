@@ -327,3 +327,168 @@ below.
      - none
      - No fix is needed.
      - the top's clock-tree run, flat timing in func
+
+5 Review of release 1.0
+=======================
+
+Release 1.0 (commit 2a2c431, runs L23 and T19) was read again as a block that chip integration is
+about to take. Its findings are listed below, with the fix in the base flows and the run that
+covers each. Run T28 is the closing run of release 1.1, with lane run L27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - F1
+     - The lane offsets were mended after routing, not built. T17's routed trunk put lanes 4 to 7
+       at 130.7 to 142.8 ps, and the trim that brought them back was sized on an estimate that
+       read its buffers' delay 1.5 to 1.8 times low. Lane 6 ended 3.6 ps inside the window's
+       edge.
+     - serious
+     - Each trunk level stands in a row of its own with a rule of double width and spacing
+       (record *Top trunk rows*). The band's M6 is full, so a trunk arm still moves by up to
+       35 ps between two global routes of one tree (run T23), and each lane's offset is set on
+       the global route that the detailed router follows, by the sizes of its two drivers
+       (``flow/deodar_jtx/grt_offsets.tcl``, record *Offsets at global route*).
+     - runs T22 to T27, closing run T28 (offsets before the trim)
+   * - F2
+     - The placement estimate of the clock wires was not measured against the extraction, so
+       every step sized on it (branch chains, trim buffers) missed by an unknown factor.
+     - minor
+     - Offsets are now judged on the global route and the extraction, not the placement
+       estimate. The estimate against the extraction by layer and length is the subject of
+       record *Clock wire parasitics*.
+     - record *Clock wire parasitics*
+   * - F3
+     - The routed ECO destroyed every signal wire, so two detailed routes of the whole top ran
+       for 15 cells (36 and 41 min).
+     - serious
+     - The ECO keeps the wires of every net whose pins are unchanged, and the retry on DRT-1231
+       keeps the router's backslashes in pin names (record *ECO with wires kept*).
+     - runs L24 to L26, closing run T28
+   * - F4
+     - The flow's global-route repair left three crossbar nets at 349.1 ps against its 224 ps
+       target, because an incremental route after the last legalization detoured one of them.
+     - minor
+     - ``repair_design`` runs once more with the flow's margins after the last incremental route
+       of the global-route stage (``flow/deodar_jtx/grt_post.tcl``).
+     - closing run T28
+   * - F5
+     - The hand-off named "2a2c431 with a changed tree", because ``--record`` rewrote
+       runs/signoff.csv in the checkout during the run.
+     - minor
+     - ``make signoff`` records the commit and the state of every design input first, and the
+       manifest names that commit and fails if a file outside runs/ has left it. The hand-off
+       self-test shows it failing on a design file changed at the start or later.
+     - ``make handoff-selftest``, closing run T28
+   * - F6
+     - The closing run's wall time was 3 h 59 min, of which the ECO took 1 h 23 min.
+     - minor
+     - Fixes F1, F3 and F4 shorten the ECO. The stage times are recorded.
+     - closing run T28
+
+6 Review of the top's clock distribution
+========================================
+
+The top's clock distribution is now described in the specification (section 8.1), and the
+setting of each lane's offset on the global route is new. That text was reviewed in the same way
+as the plan before its first full run, first as a draft with buffer chains ahead of the drivers
+and then, after the fix of K1, as driver sizes. The review worked from the requirements and the
+specification alone, so its figures are its own estimates unless a run is named. One change came
+after it and was not reviewed again: every size trial is now read on a fresh estimate of the
+whole top, because the estimate that follows a resize read the pins 10 to 17 ps early (run T26,
+record *Offsets at global route*). The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case or case worked
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - K1
+     - Draft with chains. Each trim adds a whole buffer (8 ps or more), so a lane 5 ps out
+       swings from 115 to 123 ps and back, both of its clocks are delayed, and a delayed dclk pin
+       can pass the lane's 714 ps insertion.
+     - serious
+     - Chains were given up (they also came out 1.9 to 8 times slower than sized, run T24). The
+       drivers are sized instead, so no cell is added and a size can be taken back in a later
+       round, and a lane still outside 2 ps after five rounds is reported and left to the
+       routed check.
+     - run T27, closing run T28
+   * - K2
+     - The lane is timed against a window of 15 ps either side of 120 ps without the 5% OCV,
+       which moves the offset of about 280 ps and 400 ps of unshared tree by up to 34 ps.
+     - serious
+     - No change. The budgets are written without derate, as the offsets are set. Flat timing
+       reads every crossing pair across the hierarchy at each corner with the functional
+       constraints and their derates, and signed off release 1.0 (run T19).
+     - flat timing in func at SS, TT and FF
+   * - K3
+     - Shift. The ``tclk`` pins on the lclk root may leave the txclk registers too far ahead of
+       the lclk registers for the ``ser_data`` hold that T10 missed by 254.8 ps.
+     - none
+     - No change. This is the connection of section 4, unchanged here, and shift hold passed in
+       release 1.0's sign-off (run T19).
+     - sign-off in shift, flat timing in shift
+   * - K4
+     - 300 ps plus 295 ps meets the lclk insertion, but 420 ps plus 295 ps is 715 ps against the
+       714 ps dclk budget.
+     - minor
+     - The table gives 294 ps inside the lane for dclk.
+     - specification, section 8.2
+   * - K5
+     - Nothing budgets the spread of one clock across the eight lane pins, which adds to the
+       lane's own skew through the hierarchy.
+     - minor
+     - The spread is reported with the offsets at every round (FLW 994). Skew through the
+       hierarchy is checked by flat timing against 100 ps. The lane's own tree spans 50.6 ps in
+       its slow view (T22), which leaves about 49 ps for the pins.
+     - run T27 (lclk 325.7 to 337.2 ps, dclk 444.3 to 453.3 ps), flat timing
+   * - K6
+     - Section 8.2 derived the shift residual from a balance target of 140 ps, while the top
+       balances for 120 ps.
+     - minor
+     - The text derives it from 120 ps.
+     - specification, section 8.2
+   * - K7
+     - Driver sizes. A slower edge at the lane pin delays the lane's own tree behind it, which
+       the offset at the pin does not show. A dclk driver at 65 ps of slew against lclk's 20 ps
+       could add about 11 ps inside the lane to a crossing pair closed at 85 ps.
+     - serious
+     - A size is allowed only where the pin's slew stays within 15 ps of the planted
+       ``BUFx24``'s.
+     - run T27, flat timing crossing pairs in the closing run T28
+   * - K8
+     - Driver sizes, read from the specification alone: the planted ``BUFx24`` is the largest
+       size, so nearly every other size makes its pin later, and a spread of 20 ps either way
+       would break the skew through the hierarchy.
+     - minor
+     - Confirmed in part. On T22's global route the allowed sizes move a lclk pin by -1.6 to
+       +9.8 ps and a dclk pin by -5.9 to +7.9 ps. The slew limit bounds the delay added at a
+       pin to about 10 ps, the lclk spread fell from 22.6 to 11.5 ps in T27, and section 8.1
+       gives these ranges. Insertion at the lane flops and skew through the hierarchy are
+       checked by flat timing.
+     - run T27, flat timing in the closing run T28
+   * - K9
+     - The routed trim can overshoot: a lane 6 ps out given a 12 to 20 ps buffer lands further
+       out on the other side.
+     - minor
+     - No change. The trim keeps a buffer only where it leaves the lane nearer the target
+       (``flow/deodar_jtx/lane_trim.tcl``), and section 8.1 says so.
+     - closing run T28
+   * - K10
+     - Cases worked that did not fail: the shift residual of the new offsets stays inside the
+       window of 40 ps early to 30 ps late, the offset at FF scales to about 60 ps, the sibling
+       lane's load changes by about 1 ps, the trunk rows clear the lanes' halo, and six double
+       width nets take about 18 of the band's 248 M6 tracks.
+     - none
+     - No fix is needed.
+     - none

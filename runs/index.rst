@@ -607,6 +607,78 @@ marked "not run". Each run that decided something has a record, named in the las
      - not read
      - not read
      - *Top trunk rows*
+   * - T22
+     - 19:56 to 20:37 on 2026-12-22
+     - deodar_jtx
+     - repeat of T21 on this session's lane build of commit 5abb423 (the lane of L24 to L26): placement, tree and global route at 8 threads, offsets at global route 102.8 to 124.6 ps as in T21; detailed route stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - *Offsets at global route*
+   * - T23
+     - 20:45 to 21:00 on 2026-12-22
+     - deodar_jtx
+     - three plain global routes of T22's tree: as the flow routes it, without the trunk rule, and with clock nets on M4 to M7; offsets 87.3 to 124.8, 112.7 to 125.9 and 115.1 to 130.3 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - *Offsets at global route*
+   * - T24
+     - 20:50 to 21:00 on 2026-12-22
+     - deodar_jtx
+     - T22's tree with buffers ahead of the lane drivers, set in the global-route stage: offsets 81.4 to 131.9 ps after one round, stopped by EST-0104
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - *Offsets at global route*
+   * - T25
+     - 21:05 to 21:15 on 2026-12-22
+     - deodar_jtx
+     - lane drivers sized on T22's global route, pin slew up to 100 ps, trials read right after each resize: offsets 116.1 to 126.9 ps read afresh; detailed route stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - *Offsets at global route*
+   * - T26
+     - 21:15 to 21:20 on 2026-12-22
+     - deodar_jtx
+     - lane drivers sized on T22's global route, pin slew within 15 ps of the planted driver's (commit 74d882d), trials read right after each resize: offsets 116.1 to 128.8 ps read afresh
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - *Offsets at global route*
+   * - T27
+     - 21:29 to 21:38 on 2026-12-22
+     - deodar_jtx
+     - lane drivers sized on T22's global route, every trial on a fresh estimate (commit ba604c7): offsets 116.1 to 120.5 ps, lclk 325.7 to 337.2 ps, dclk 444.3 to 453.3 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - *Offsets at global route*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
@@ -658,5 +730,7 @@ Record                        Runs            Decision
 *Final closing run*           L21, T17, L23,  two passes of ``make signoff`` from clean clones: the first misses slew and two lanes' offsets, the second with the ECO passes both levels and every project script
                               T19
 *Top trunk rows*              T20, T21        lane trunk levels on rows of their own with a double width and spacing rule: each clock's spread falls, the offsets' does not; the trim stays
+*Offsets at global route*     T22 to T27      each lane's offset set on the global route by its two drivers' sizes, in a session of its own; buffers ahead of the drivers given up
+route*
 *ECO with wires kept*         L24 to L26      each ECO route keeps the wires of the nets whose pins and cells are unchanged and retries once on DRT-1231; DRT-1231 pin names keep their backslashes
 ============================  ==============  ================================================================
