@@ -266,6 +266,17 @@ deodar_jtx-trunk-report:
 	$(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/trunk_report.tcl CORNERS=slow \
 	  REPORT_ODB=$(REPORT_ODB) REPORT_SPEF=$(REPORT_SPEF) RUN_LOG_NAME_STEM=trunk_report run
 
+# Clock nets of a routed database by class and layer, extraction against
+# placement estimate, and a clock wire RC that makes them agree, at SS. The
+# extraction is REPORT_SPEF or OpenRCX's, in a session of its own, in
+# logs/.../clock_wire_extract.log and clock_wire_estimate.log
+.PHONY: deodar_jtx-clock-wire-report
+deodar_jtx-clock-wire-report:
+	$(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/clock_wire_report.tcl CORNERS=slow \
+	  REPORT_ODB=$(REPORT_ODB) REPORT_SPEF=$(REPORT_SPEF) CLOCK_WIRE_STEP=extract RUN_LOG_NAME_STEM=clock_wire_extract run
+	$(top_flow) RUN_SCRIPT=$(DEODAR_ROOT)/flow/deodar_jtx/clock_wire_report.tcl CORNERS=slow \
+	  REPORT_ODB=$(REPORT_ODB) CLOCK_WIRE_STEP=estimate RUN_LOG_NAME_STEM=clock_wire_estimate run
+
 # Picture of the placement, coloured by unit
 TOP_PICTURE        = $(TOP_WORK)/deodar_jtx_place.png
 
