@@ -383,6 +383,29 @@ foreach class $::classes {
   }
 }
 
+puts ""
+puts "Trunk nets by routed length (um; R ohm, C fF)"
+puts [format "  %-44s %7s %7s %-22s | %8s %7s | %8s %7s | %5s %5s" \
+  net routed steiner layers R_ext C_ext R_est C_est R_x/e C_x/e]
+set trunk {}
+dict for {name entry} $nets {
+  lassign $entry class layers
+  if {$class ni {lane memory}} { continue }
+  set routed [tcl::mathop::+ 0.0 {*}[dict values $layers]]
+  lappend trunk [list $name $routed $layers]
+}
+foreach item [lsort -real -decreasing -index 1 $trunk] {
+  lassign $item name routed layers
+  set key [string map {\\ {}} $name]
+  lassign [dict get $extracted $key] extracted_r extracted_c
+  lassign [dict get $estimated $key] estimated_r estimated_c
+  set words [lmap layer [lsort [dict keys $layers]] {format "%s %.0f" $layer [dict get $layers $layer]}]
+  puts [format "  %-44s %7.1f %7.1f %-22s | %8.1f %7.2f | %8.1f %7.2f | %5.2f %5.2f" \
+    $name $routed [lindex [dict get $priced $key] 1] [join $words ", "] \
+    $extracted_r $extracted_c $estimated_r $estimated_c \
+    [expr {$extracted_r / $estimated_r}] [expr {$extracted_c / $estimated_c}]]
+}
+
 # ------------------------------------------------------------------------------
 # Corrected clock wire RC
 # ------------------------------------------------------------------------------
