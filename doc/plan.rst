@@ -450,8 +450,9 @@ Second level, over four lanes            3.78         4.59
 Third level and lane drivers             2.16         2.97
 =======================================  ===========  ===========
 
-Every trunk net is routed on M5 to M7 with a rule of double width and double spacing, and every
-other clock net on M5 to M7 with the default rule. The memory trunk keeps all its levels in one
+Every clock net is routed on M5 to M7 with the default width and spacing. A rule of double width
+and spacing on the trunk nets left Rect Only violations that the detailed router could not
+clear. The memory trunk keeps all its levels in one
 row, because its arrivals are held to the registers' arrival within the port budgets and not to
 each other.
 
@@ -462,8 +463,8 @@ input, the trunk leaf above it, and adds no cell or net, so the guides stay as r
 driver's sizes are taken from a list of ten buffers (``BUFx4`` to ``BUFx24``), and a size is
 allowed only where the slew at the lane pin stays within 15 ps of the planted ``BUFx24``'s,
 because a slower edge delays the lane's own tree behind the pin. Within that limit the two
-drivers move the offset by about 16 ps down and 10 ps up, and a pin by at most about 10 ps later
-or 6 ps earlier. Every trial is read on a fresh estimate of the whole top, since the estimate
+drivers moved the offset by about 16 ps down and 10 ps up on one global route (run T27), and a
+pin by at most about 10 ps later or 6 ps earlier. Every trial is read on a fresh estimate of the whole top, since the estimate
 that follows a resize leaves out the resized nets' routes. The pair that brings the offset
 nearest to 120 ps is taken, and each lane's distance from the mean lclk arrival and 120 ps after
 it counts a tenth as much, so that the lanes also close up on one another. Two lanes under one

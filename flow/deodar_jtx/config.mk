@@ -131,7 +131,6 @@ export TOP_CTS_LANE_DRIVER      =  BUFx24_ASAP7_75t_L
 # (6 rows) between levels, with dclk 0.81 um above lclk at each level
 export TOP_CTS_LCLK_TRUNK_ROWS  =  5.40 3.78 2.16
 export TOP_CTS_DCLK_TRUNK_ROWS  =  6.21 4.59 2.97
-export TOP_CTS_TRUNK_RULE       =  trunk_2w2s
 export TOP_CTS_MEMORY_DRIVER    =  BUFx12f_ASAP7_75t_L
 export TOP_CTS_MEMORY_RISE      =  10.74
 export TOP_CTS_MEMORY_DROP      =  1.89

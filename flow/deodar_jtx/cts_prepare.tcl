@@ -256,8 +256,10 @@ set trunk_rows [dict create \
 set memory_trunk_y  [expr {$lane_top + $::env(TOP_CTS_MEMORY_RISE)}]
 set memory_driver_y [expr {$memory_pin_y - $::env(TOP_CTS_MEMORY_DROP)}]
 
-# Trunk nets get a rule of double width and spacing on the clock layers
-create_ndr -name $::env(TOP_CTS_TRUNK_RULE) -width {M5:M7 *2} -spacing {M5:M7 *2}
+# The trunk nets keep the default width and spacing. With a rule of double
+# width and spacing on M5 to M7 the detailed router left 348 Rect Only
+# violations on trunk nets after ten iterations and did not converge (run
+# T28's first top).
 
 # Branch gates of one clock stand in a row under its root mux
 set ::gate_width [microns [[$db findMaster $::env(TOP_CTS_BRANCH_GATE)] getWidth]]
@@ -354,8 +356,5 @@ foreach inst [$block getInsts] {
 }
 foreach inst $::held_cells {
   $inst setPlacementStatus FIRM
-}
-foreach name $::trunk_nets {
-  assign_ndr -ndr $::env(TOP_CTS_TRUNK_RULE) -net $name
 }
 set_cts_config -skip_nets [concat $::root_nets $::trunk_nets]
