@@ -333,7 +333,7 @@ below.
 
 Release 1.0 (commit 2a2c431, runs L23 and T19) was read again as a block that chip integration is
 about to take. Its findings are listed below, with the fix in the base flows and the run that
-covers each. Run T28 is the closing run of release 1.1, with lane run L27.
+covers each. Run T29 is the top of the closing run of release 1.1, with lane run L27.
 
 .. list-table::
    :header-rows: 1
@@ -350,12 +350,13 @@ covers each. Run T28 is the closing run of release 1.1, with lane run L27.
        read its buffers' delay 1.5 to 1.8 times low. Lane 6 ended 3.6 ps inside the window's
        edge.
      - serious
-     - Each trunk level stands in a row of its own with a rule of double width and spacing
-       (record *Top trunk rows*). The band's M6 is full, so a trunk arm still moves by up to
-       35 ps between two global routes of one tree (run T23), and each lane's offset is set on
-       the global route that the detailed router follows, by the sizes of its two drivers
-       (``flow/deodar_jtx/grt_offsets.tcl``, record *Offsets at global route*).
-     - runs T22 to T27, closing run T28 (offsets before the trim)
+     - Each trunk level stands in a row of its own (record *Top trunk rows*). The rule of double
+       width and spacing tried there left Rect Only violations on M5 that the detailed router
+       could not clear (run T28) and was removed. The band's M6 is full, so a trunk arm still
+       moves by up to 35 ps between two global routes of one tree (run T23), and each lane's
+       offset is set on the global route that the detailed router follows, by the sizes of its
+       two drivers (``flow/deodar_jtx/grt_offsets.tcl``, record *Offsets at global route*).
+     - runs T22 to T27, closing run T29 (offsets before the trim)
    * - F2
      - The placement estimate of the clock wires was not measured against the extraction, so
        every step sized on it (branch chains, trim buffers) missed by an unknown factor.
@@ -370,14 +371,14 @@ covers each. Run T28 is the closing run of release 1.1, with lane run L27.
      - serious
      - The ECO keeps the wires of every net whose pins are unchanged, and the retry on DRT-1231
        keeps the router's backslashes in pin names (record *ECO with wires kept*).
-     - runs L24 to L26, closing run T28
+     - runs L24 to L26, closing run T29
    * - F4
      - The flow's global-route repair left three crossbar nets at 349.1 ps against its 224 ps
        target, because an incremental route after the last legalization detoured one of them.
      - minor
      - ``repair_design`` runs once more with the flow's margins after the last incremental route
        of the global-route stage (``flow/deodar_jtx/grt_post.tcl``).
-     - closing run T28
+     - closing run T29
    * - F5
      - The hand-off named "2a2c431 with a changed tree", because ``--record`` rewrote
        runs/signoff.csv in the checkout during the run.
@@ -385,12 +386,12 @@ covers each. Run T28 is the closing run of release 1.1, with lane run L27.
      - ``make signoff`` records the commit and the state of every design input first, and the
        manifest names that commit and fails if a file outside runs/ has left it. The hand-off
        self-test shows it failing on a design file changed at the start or later.
-     - ``make handoff-selftest``, closing run T28
+     - ``make handoff-selftest``, closing run T29
    * - F6
      - The closing run's wall time was 3 h 59 min, of which the ECO took 1 h 23 min.
      - minor
      - Fixes F1, F3 and F4 shorten the ECO. The stage times are recorded.
-     - closing run T28
+     - closing run T29
 
 6 Review of the top's clock distribution
 ========================================
@@ -422,7 +423,7 @@ record *Offsets at global route*). The findings are listed below.
        drivers are sized instead, so no cell is added and a size can be taken back in a later
        round, and a lane still outside 2 ps after five rounds is reported and left to the
        routed check.
-     - run T27, closing run T28
+     - run T27, closing run T29
    * - K2
      - The lane is timed against a window of 15 ps either side of 120 ps without the 5% OCV,
        which moves the offset of about 280 ps and 400 ps of unshared tree by up to 34 ps.
@@ -465,7 +466,7 @@ record *Offsets at global route*). The findings are listed below.
      - serious
      - A size is allowed only where the pin's slew stays within 15 ps of the planted
        ``BUFx24``'s.
-     - run T27, flat timing crossing pairs in the closing run T28
+     - run T27, flat timing crossing pairs in the closing run T29
    * - K8
      - Driver sizes, read from the specification alone: the planted ``BUFx24`` is the largest
        size, so nearly every other size makes its pin later, and a spread of 20 ps either way
@@ -476,14 +477,14 @@ record *Offsets at global route*). The findings are listed below.
        pin to about 10 ps, the lclk spread fell from 22.6 to 11.5 ps in T27, and section 8.1
        gives these ranges. Insertion at the lane flops and skew through the hierarchy are
        checked by flat timing.
-     - run T27, flat timing in the closing run T28
+     - run T27, flat timing in the closing run T29
    * - K9
      - The routed trim can overshoot: a lane 6 ps out given a 12 to 20 ps buffer lands further
        out on the other side.
      - minor
      - No change. The trim keeps a buffer only where it leaves the lane nearer the target
        (``flow/deodar_jtx/lane_trim.tcl``), and section 8.1 says so.
-     - closing run T28
+     - closing run T29
    * - K10
      - Cases worked that did not fail: the shift residual of the new offsets stays inside the
        window of 40 ps early to 30 ps late, the offset at FF scales to about 60 ps, the sibling

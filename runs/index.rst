@@ -354,6 +354,18 @@ marked "not run". Each run that decided something has a record, named in the las
      - not run
      - 20 added
      - *ECO with wires kept*
+   * - L27
+     - 21:39 to 22:05 on 2026-12-22
+     - jtx_lane
+     - lane of the closing run, ``make signoff`` of commit ba604c7 on a clean build: routed, sign-off with ``--record`` (SIGNOFF PASS, 27 passed) and release run (SIGNOFF PASS, 28 passed)
+     - +24.6 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - not read
+     - passed (sign-off)
+     - 3,780.4
+     - not read
+     - *Release 1.1 closing run*
    * - T1
      - 18:11
      - deodar_jtx
@@ -679,6 +691,18 @@ marked "not run". Each run that decided something has a record, named in the las
      - not read
      - not read
      - *Offsets at global route*
+   * - T28
+     - 21:39 to 23:30 on 2026-12-22
+     - deodar_jtx
+     - first top of the closing run, ``make signoff`` of commit ba604c7 on a clean build with lane L27: offsets at global route as T27; detailed route stopped at 352 violations after eleven iterations, 348 of them Rect Only on trunk nets
+     - not read
+     - not read
+     - not read
+     - not read
+     - 352
+     - not read
+     - not read
+     - *Top trunk rows*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
@@ -729,7 +753,7 @@ Record                        Runs            Decision
                               T19
 *Final closing run*           L21, T17, L23,  two passes of ``make signoff`` from clean clones: the first misses slew and two lanes' offsets, the second with the ECO passes both levels and every project script
                               T19
-*Top trunk rows*              T20, T21        lane trunk levels on rows of their own with a double width and spacing rule: each clock's spread falls, the offsets' does not; the trim stays
+*Top trunk rows*              T20, T21, T28   lane trunk levels on rows of their own; the double width and spacing rule left Rect Only violations on M5 and was removed
 *Offsets at global route*     T22 to T27      each lane's offset set on the global route by its two drivers' sizes, in a session of its own; buffers ahead of the drivers given up
 route*
 *ECO with wires kept*         L24 to L26      each ECO route keeps the wires of the nets whose pins and cells are unchanged and retries once on DRT-1231; DRT-1231 pin names keep their backslashes

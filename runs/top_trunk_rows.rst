@@ -64,3 +64,20 @@ it, so the offsets above are global-route estimates only. The lane trim stays in
 release 1.0 has it. The next attempt reads the M6 congestion along the lclk rows west of the
 root, and balances each lane's offset on the global route (sizing each lane's driver) rather than
 on the placement estimate.
+
+4 Rule removed
+==============
+
+The first top of the closing run of release 1.1 (run T28, commit ba604c7) took the trunk rule
+into detailed routing. The router's violations fell from 12,752 after the first iteration to 352
+after the eleventh and stopped falling there. The report of the tenth iteration lists 349
+violations, 348 of them Rect Only on M5 and every one on a net of the lane or memory trunks or a
+lane driver::
+
+   violation type: Rect Only
+           srcs: net:lclk_lane_drive_net7836
+           bbox = (320.9760, 124.8530) - (321.0000, 124.8800) on Layer M5
+
+The run was stopped, and the rule was removed (commit ead704f). The trunk keeps its rows and the
+clock layers M5 to M7, and the lane offsets are set on the global route instead (record *Offsets
+at global route*).
