@@ -1,0 +1,54 @@
+=========================
+Release 1.1 closing run
+=========================
+
+1 Runs
+======
+
+``make signoff`` was started on a clean build of commit ba604c7 at 21:39 UTC on 2026-12-22. It
+built the lane as run L27 and the top's first database as run T28, whose detailed route did not
+converge with the trunk rule (record *Top trunk rows*, section 4). That run was stopped at 23:30,
+the rule was removed (commit ead704f), and ``make signoff`` was started again at 23:35 in the same
+build. The lane's stages and the top's placement were up to date, since none of their inputs had
+changed, so the second start ran the lane's sign-off again and built the top from its clock tree
+as run T29. The stage times are listed below.
+
+The stage times below are read from the step lines of ``make signoff`` and the times of the
+flow's logs.
+
+========================================================  ==================  ===============
+Stage                                                     Start (UTC)         Wall time
+========================================================  ==================  ===============
+Lane synthesis to clock tree, 8 threads (L27)             21:39               6 min 42 s
+Lane route and finish beside the top's placement (L27)    21:46               18 min 20 s
+Lane release run, 4 threads (L27)                         22:33               21 min 32 s
+Top clock tree to global route and offsets (T28)          22:05               28 min
+Top detailed route (T28), stopped                         22:33               57 min
+Top clock tree (T29)                                      23:35               5 min 42 s
+Top global route (T29)                                    23:40               8 min 3 s
+Top lane offsets on the global route (T29)                23:48               12 min 21 s
+========================================================  ==================  ===============
+
+2 Lane offsets
+==============
+
+T29's global route read the arrivals below at the lane drivers' outputs as lclk / dclk / offset
+in ps (SS, no derate), before and after the drivers were sized (``5_1_grt_offsets.log``). Without the trunk rule every arrival
+is about 30 ps later than in T27, and the clocks spread wider.
+
+====  =====================  =====================  ====================
+Lane  Planted drivers        Sized drivers          Sizes (lclk, dclk)
+====  =====================  =====================  ====================
+0     363.7 / 469.2 / 105.5  361.8 / 477.1 / 115.4  BUFx16f_L, BUFx24_R
+1     362.2 / 469.1 / 107.0  359.8 / 477.1 / 117.2  BUFx16f_L, BUFx24_R
+2     346.9 / 474.3 / 127.4  356.8 / 476.6 / 119.8  BUFx24_R, BUFx8_L
+3     346.5 / 471.7 / 125.3  346.4 / 466.8 / 120.4  BUFx24_L, BUFx16f_L
+4     363.2 / 493.2 / 130.0  372.9 / 493.2 / 120.3  BUFx24_R, BUFx24_L
+5     365.7 / 490.6 / 124.9  363.7 / 484.2 / 120.4  BUFx12f_L, BUFx12f_L
+6     359.8 / 488.3 / 128.5  369.8 / 489.3 / 119.5  BUFx24_R, BUFx12f_R
+7     360.0 / 488.1 / 128.1  359.9 / 481.9 / 122.0  BUFx24_L, BUFx12f_L
+====  =====================  =====================  ====================
+
+Lanes 0 and 1 stay 4.6 and 2.8 ps short of the target, since within the slew limit their drivers
+can add no more. The sizing widened the lclk spread from 19.2 to 26.5 ps, because it delays the
+early clock of each lane, and the dclk spread from 24.1 to 26.4 ps.
