@@ -356,15 +356,18 @@ covers each. Run T29 is the top of the closing run of release 1.1, with lane run
        moves by up to 35 ps between two global routes of one tree (run T23), and each lane's
        offset is set on the global route that the detailed router follows, by the sizes of its
        two drivers (``flow/deodar_jtx/grt_offsets.tcl``, record *Offsets at global route*).
-     - runs T22 to T27, closing run T29 (offsets before the trim)
+     - runs T22 to T27. Open: T29 read 107.6 to 121.2 ps on the routed extraction before the
+       trim, lanes 4 to 7 more than 5 ps under 120 ps (record *Release 1.1 closing run*)
    * - F2
      - The placement estimate of the clock wires was not measured against the extraction, so
        every step sized on it (branch chains, trim buffers) missed by an unknown factor.
      - minor
      - Offsets are now judged on the global route and the extraction, not the placement
-       estimate. The estimate against the extraction by layer and length is the subject of
-       record *Clock wire parasitics*.
-     - record *Clock wire parasitics*
+       estimate. ``make deodar_jtx-clock-wire-report`` sets the estimate against the extraction
+       for the top's clock nets by class and layer and derives a corrected clock wire RC. It
+       fails as it should on databases without routed clock wires, and it has not yet run on a
+       routed top, so the wire RC is unchanged.
+     - open: no run yet
    * - F3
      - The routed ECO destroyed every signal wire, so two detailed routes of the whole top ran
        for 15 cells (36 and 41 min).

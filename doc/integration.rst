@@ -17,7 +17,9 @@ the final closing run of ``make signoff`` (record *Final closing run*), which bu
 and top run T19 on it from a clean checkout, and from flat timing of T19 with L23. The routed
 netlist of L23 is identical to those of the earlier lane runs L20 and L21. A figure of an older run
 is kept only where the final closing run did not measure the same quantity, and the run is then
-named. The lane is signed off in L23 and the top in T19 (section 7.4).
+named. The lane is signed off in L23 and the top in T19 (section 7.4). These notes describe
+release 1.0. The top flow on main has changed its clock trunk for release 1.1 (section 2.3), and
+no figure of release 1.1 replaces one of release 1.0 here until its closing run has signed off.
 
 1 Placement
 ===========
@@ -224,7 +226,12 @@ against any of it or add delay inside the block's outline.
   on its own correction for the global route. In T19 it left the lane branches at 369.4 ps for
   lclk and 482.3 ps for dclk, 112.9 ps apart, because it adds a trim buffer only for a shortfall
   of 10 ps or more. Routing then moves each lane's offset on its own, and the ECO stage of the
-  top trims each lane on the routed database (section 7.4).
+  top trims each lane on the routed database (section 7.4). For release 1.1 the flow sets each
+  lane's offset on the global route instead, by the sizes of the lane's two drivers
+  (*Deodar-JTX specification*, section 8.1), and the ECO's trim acts only on a lane more than
+  5 ps from the target on the routed extraction. On the global route of run T29 this left the
+  offsets at 115.4 to 122.0 ps, lclk at 346.4 to 372.9 ps and dclk at 466.8 to 493.2 ps at the
+  lane drivers' outputs.
 - The top balances its own registers and memories to the lane flops, that is to the lane pins
   plus the middle of the lane's own insertion range, and not to the lane pins.
 - Each lane's ``tclk`` pin takes the top's lclk root after its test multiplexer, which carries

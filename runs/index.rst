@@ -754,6 +754,8 @@ Record                        Runs            Decision
 *Final closing run*           L21, T17, L23,  two passes of ``make signoff`` from clean clones: the first misses slew and two lanes' offsets, the second with the ECO passes both levels and every project script
                               T19
 *Top trunk rows*              T20, T21, T28   lane trunk levels on rows of their own; the double width and spacing rule left Rect Only violations on M5 and was removed
+*Clock wire parasitics*       T29             trunk wires 31% over the estimate's capacitance per um; fitted clock RC proposed, not applied
+*Release 1.1 closing run*     L27, T28, T29   lane signed off and released; top routed, offsets before the trim 107.6 to 121.2 ps; top sign-off not reached
 *Offsets at global route*     T22 to T27      each lane's offset set on the global route by its two drivers' sizes, in a session of its own; buffers ahead of the drivers given up
 route*
 *ECO with wires kept*         L24 to L26      each ECO route keeps the wires of the nets whose pins and cells are unchanged and retries once on DRT-1231; DRT-1231 pin names keep their backslashes

@@ -52,3 +52,38 @@ Lane  Planted drivers        Sized drivers          Sizes (lclk, dclk)
 Lanes 0 and 1 stay 4.6 and 2.8 ps short of the target, since within the slew limit their drivers
 can add no more. The sizing widened the lclk spread from 19.2 to 26.5 ps, because it delays the
 early clock of each lane, and the dclk spread from 24.1 to 26.4 ps.
+
+3 Routed offsets before the ECO
+===============================
+
+Without the trunk rule the top routed clean in six iterations (11,114 violations after the
+first, 206 after the fourth, 0 after the sixth), in 38 min 55 s at 8 threads, with 0 antenna
+violations. The ECO's measure step read the offsets
+below on the flow's extraction of the routed top (SS, no derate, at the drivers' outputs), as
+lclk / dclk / offset in ps, against the global route's figures after sizing.
+
+====  =====================  =====================  =============
+Lane  Global route, sized    Routed extraction      Offset change
+====  =====================  =====================  =============
+0     361.8 / 477.1 / 115.4  354.4 / 475.6 / 121.2  +5.8
+1     359.8 / 477.1 / 117.2  357.6 / 476.2 / 118.6  +1.4
+2     356.8 / 476.6 / 119.8  359.0 / 475.2 / 116.1  -3.7
+3     346.4 / 466.8 / 120.4  347.8 / 466.5 / 118.7  -1.7
+4     372.9 / 493.2 / 120.3  377.3 / 488.9 / 111.6  -8.7
+5     363.7 / 484.2 / 120.4  367.4 / 479.2 / 111.9  -8.5
+6     369.8 / 489.3 / 119.5  372.1 / 479.7 / 107.6  -11.9
+7     359.9 / 481.9 / 122.0  360.9 / 471.0 / 110.1  -11.9
+====  =====================  =====================  =============
+
+Lanes 0 to 3 lie within 5 ps of 120 ps (116.1 to 121.2 ps) and lanes 4 to 7 do not (107.6 to
+111.9 ps). Every lane is within the specification's 120 +/- 15 ps before the ECO. The global
+route's estimate of the trunk differs from the extraction by -11.9 to +5.8 ps in the offset, most
+in the east half, where the extraction reads dclk 4.3 to 10.9 ps earlier and lclk 1.0 to 4.4 ps
+later than the global route. The global route's estimate prices each guide at the platform's
+layer RC. Record *Clock wire parasitics* reads 31% more capacitance per um on the routed trunk
+than the placement estimate gives it, but the global route's estimate was not set against the
+extraction net by net.
+
+This was the third attempt at offsets within 5 ps of the target before any ECO, after the trunk
+rows (T21) and buffers ahead of the drivers (T24). The best figure is this one, 107.6 to
+121.2 ps.

@@ -64,14 +64,38 @@ passed, `build/signoff/release_jtx_lane`) and `SIGNOFF PASS deodar_jtx` (30 pass
 `build/signoff/release_deodar_jtx`). Only `SIGNOFF PASS` from the `signoff` command at every level, together with the
 project's own scripts, counts as sign-off. `signoff/pending` holds no open item.
 
-Work towards release 1.1 is in progress on main and has had no full run. Main's top flow now
-builds each level of the lane trunks on a row of its own, with a rule of double width and
-spacing on the trunk nets (record *Top trunk rows*). At global route (T21 against T20, the flow
-of release 1.0 on the same placement) each clock's spread across the lanes fell (lclk 33.1 to
-22.0 ps, dclk 23.9 to 9.3 ps), but the offsets still spread over 21.8 ps, because lclk reaches the
-west half 20 ps late, so the routed-top trim stays in the flow. The hand-off now names the commit
-that `make signoff` started from and fails on any changed design file. Release 1.0 is rebuilt
-with `git checkout 2a2c431 && make signoff`.
+Release 1.1 is not made yet. Its closing run, `make signoff` started on a clean build of commit
+ba604c7 and again at commit ead704f in the same build once the trunk rule was removed, had built
+and signed off the lane (run L27: `SIGNOFF PASS jtx_lane`, 27 passed, and its release run, 28
+passed) and was finishing the top (run T29) when this state was committed, so the top's sign-off,
+its release run and the project's checks of release 1.1 have not run (record *Release 1.1
+closing run*). Main's flow differs from release 1.0 in these ways:
+- Each level of the lane trunks stands in a row of its own (record *Top trunk rows*). The rule of
+  double width and spacing tried on the trunk nets left Rect Only violations that the detailed
+  router could not clear (run T28) and was removed.
+- Each lane's dclk-to-lclk offset is set on the global route, before detailed routing, by the
+  sizes of the lane's two drivers, read on a fresh global-route estimate for every trial
+  (`flow/deodar_jtx/grt_offsets.tcl`, record *Offsets at global route*). On T29's global route
+  the offsets went from 105.5 to 130.0 ps to 115.4 to 122.0 ps. On the routed top's extraction,
+  before any ECO, they read 107.6 to 121.2 ps: lanes 0 to 3 within 5 ps of 120 ps, lanes 4 to 7
+  8 to 12 ps under it, every lane inside the specification's 120 +/- 15 ps. The target of 5 ps
+  before the ECO is missed after three attempts (trunk rows, buffers ahead of the drivers, driver
+  sizes), because the global route's estimate of the east half's trunk is up to 11.9 ps off the
+  extraction. The routed-top trim therefore still acts, on lanes 4 to 7 in T29.
+- `repair_design` runs once more after the last incremental route of the global-route stage.
+- The routed-top ECO keeps the wires of every net it does not change (record *ECO with wires
+  kept*). In T29's trim it destroyed the wires of 2 nets and kept those of 22,551.
+- The hand-off names the commit that `make signoff` started from and fails on any changed
+  design file.
+- `make deodar_jtx-clock-wire-report` sets the placement estimate of the top's clock wires
+  against the extraction by class and layer (record *Clock wire parasitics*). On T29's routed
+  top the trunk wires carry 1.31 times the estimate's capacitance per um, and from branch gate to
+  lane pin the estimate reads 26.3 to 52.4 ps low. The fitted clock RC is proposed there and not
+  yet used by the flow.
+- The top's clock distribution is described in the specification (section 8.1), and its review
+  is in *Deodar-JTX design review*, section 6.
+
+Release 1.0 is rebuilt with `git checkout 2a2c431 && make signoff`.
 
 What the closing work changed, by run:
 - T17 (first pass, commit 19a82f3): the top flow's hold margin went from 16 to 26 ps, its slew
