@@ -704,6 +704,19 @@ marked "not run". Each run that decided something has a record, named in the las
      - not read
      - *Top trunk rows*
 
+   * - T29
+     - 23:35 on 2026-12-22 to 01:30 on 2026-12-23
+     - deodar_jtx
+     - top of the closing run, second start of ``make signoff`` at commit ead704f without the trunk rule: tree, global route with offsets set to 115.4 to 122.0 ps, detailed route clean in six iterations, offsets on the flow's extraction before the ECO 107.6 to 121.2 ps; the ECO's trim route was running when the session ended, so no sign-off
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (detailed route)
+     - not read
+     - not read
+     - *Release 1.1 closing run*
+
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
 the flow's constraints through the clock tree, with placement parasitics, and is not judged

@@ -87,3 +87,30 @@ extraction net by net.
 This was the third attempt at offsets within 5 ps of the target before any ECO, after the trunk
 rows (T21) and buffers ahead of the drivers (T24). The best figure is this one, 107.6 to
 121.2 ps.
+
+4 Routed-top ECO
+================
+
+The ECO's trim step asked for dclk delay in lanes 4 to 7 and placed one buffer in each::
+
+   [INFO FLW-0972] u_lane4 dclk: 8.4 ps asked, 8.3 ps found with BUFx3_ASAP7_75t_L
+   [INFO FLW-0972] u_lane5 dclk: 8.1 ps asked, 9.2 ps found with BUFx3_ASAP7_75t_L
+   [INFO FLW-0972] u_lane6 dclk: 12.4 ps asked, 11.8 ps found with BUFx2_ASAP7_75t_L
+   [INFO FLW-0972] u_lane7 dclk: 9.9 ps asked, 9.3 ps found with BUFx3_ASAP7_75t_L
+   [INFO FLW-0978] ECO route: wires of 2 nets destroyed (6 nets with changed pins, 0 named by 0 pins without access point), 22551 nets keep their wires
+
+This is the first use on the top of the ECO that keeps the wires of untouched nets (record *ECO
+with wires kept*). Its detailed route read 274 violations after the first iteration, which took
+about 7 minutes, and 266 at 90% of the second, far more than the lane trials' 98 and 5. The cause
+was not read. The route was still running when the session's time ran out, so the trimmed
+offsets, the slew and hold repair and the check step have no figures.
+
+5 Not run
+=========
+
+The top's sign-off, its release run, flat timing, the hold report, the layout shares, the reset
+and scan simulations on the netlists, the well-tap check and the hand-off of release 1.1 did not
+run, so release 1.1 is not made and no figure of it replaces one of release 1.0 in the README's
+table or in the integration notes. The whole run's wall time (finding 6 of the review of release
+1.0) is therefore not known. The slew on the routed top after the second repair at global route
+was not read either: the repair found 25 nets over its margin target in T29 and changed none.
