@@ -101,9 +101,14 @@ The ECO's trim step asked for dclk delay in lanes 4 to 7 and placed one buffer i
 
 This is the first use on the top of the ECO that keeps the wires of untouched nets (record *ECO
 with wires kept*). Its detailed route read 274 violations after the first iteration, which took
-about 7 minutes, and 266 at 90% of the second, far more than the lane trials' 98 and 5. The cause
-was not read. The route was still running when the session's time ran out, so the trimmed
-offsets, the slew and hold repair and the check step have no figures.
+about 7 minutes, and 266 after the second, far more than the lane trials' 98 and 5, and the cause
+was not read. The router then stopped on a pin without access point, as the lane trials had::
+
+   top ECO: trim try 1 stopped on pins without access point: u_apb/prdata\[21\]$_SDFFE_PN0P_/SE
+
+The retry loop listed the pin with the router's backslashes and started the second try, which
+was still running when the session's time ran out, so the trimmed offsets, the slew and hold
+repair and the check step have no figures.
 
 5 Not run
 =========

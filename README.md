@@ -154,7 +154,7 @@ and shows that the floorplan check fails on damaged inputs. The bench track runs
 groups `lock`, `design` and `bench` on the top, then the top's mutants. The RTL track runs the
 same groups on the lane, the coverage of both levels, then the four-state reset simulation and
 its failing case. The first failing step stops every track and its log is printed. `.ci/run`
-checks that the tools are installed and calls `make ci`. A run from a clean clone of commit 03abdf8 with an empty HOME passed in 616 s.
+checks that the tools are installed and calls `make ci`. A run from a clean clone of commit d220be3 with an empty HOME passed in 640 s.
 
 ## Sign-off
 
