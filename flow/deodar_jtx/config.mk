@@ -43,8 +43,8 @@ export SLOW_LIB_FILES           =  $(WC_NLDM_LIB_FILES) $(MEMORY_LIB) $(LANE_ABS
 export FAST_LIB_FILES           =  $(BC_NLDM_LIB_FILES) $(MEMORY_LIB) $(LANE_ABSTRACT_DIR)/jtx_lane_fast.lib
 export ASAP7_USE_VT             =  RVT LVT
 
-# Clock wires estimated on M5, as in the lane
-export LAYER_PARASITICS_FILE    =  $(PROJECT_ROOT)/flow/common/layer_rc.tcl
+# Clock wires at the RC fitted to the routed trunk (flow/deodar_jtx/layer_rc.tcl)
+export LAYER_PARASITICS_FILE    =  $(PROJECT_ROOT)/flow/deodar_jtx/layer_rc.tcl
 
 # ------------------------------------------------------------------------------
 # Synthesis
