@@ -87,6 +87,7 @@ proc eco_destroy_changed {} {
   set changed 0
   set destroyed 0
   set kept 0
+  set unruled 0
   foreach net [[ord::get_db_block] getNets] {
     if {![eco_signal_net $net]} { continue }
     set name [$net getName]
@@ -95,13 +96,24 @@ proc eco_destroy_changed {} {
     if {[$net getWire] eq "NULL"} { continue }
     if {$same && ![dict exists $listed_names $name]} {
       incr kept
+      # A kept wire of a clock root already stands as the router laid it
+      # under the tree's non-default rule. Read back with that rule, it gave
+      # 268 spacing markers on M1 and M2 on the unchanged routed top (run
+      # T31, every marker on one of its 100 ruled nets) that two iterations
+      # did not clear, so the rule is taken off the nets that keep their
+      # wires.
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr unruled
+      }
       continue
     }
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
   utl::info FLW 978 "ECO route: wires of $destroyed nets destroyed ($changed nets with changed pins, [dict size $listed_names]\
-    named by $pin_count pins without access point), $kept nets keep their wires"
+    named by $pin_count pins without access point), $kept nets keep their wires, $unruled of them\
+    without the tree's non-default rule"
 }
 
 # ------------------------------------------------------------------------------
