@@ -201,8 +201,9 @@ deodar_jtx-finish-staged: $(LANE_ABSTRACT) $(LANE_MERGE_GDS)
 
 # ECO on the routed top: each lane's dclk-to-lclk offset trimmed (offsets
 # measured on the flow's extraction, trim buffers sized, placed and routed;
-# flow/deodar_jtx/lane_trim.tcl), then slew and hold repaired on the
-# extraction read for each corner and routed (flow/deodar_jtx/top_eco.tcl),
+# flow/deodar_jtx/lane_trim.tcl), then the top extracted in a session of
+# its own, and slew and hold repaired on that extraction, read for each
+# corner, and routed (flow/deodar_jtx/top_eco.tcl),
 # and the offsets measured again. deodar_jtx-lane-trim leaves out the
 # repair. Neither is part of deodar_jtx-finish-staged. A step that routes
 # runs again, up to TOP_ECO_TRIES times, while the router stops with
@@ -237,6 +238,7 @@ endef
 deodar_jtx-eco:
 	$(call top_eco_step,lane_trim.tcl,slow,measure)
 	$(call top_eco_step,lane_trim.tcl,slow,trim)
+	$(call top_eco_step,top_eco.tcl,slow,extract)
 	$(call top_eco_step,top_eco.tcl,slow fast,repair)
 	$(call top_eco_step,lane_trim.tcl,slow,check)
 	rm -f $(TOP_RESULTS)/wire_ends.done

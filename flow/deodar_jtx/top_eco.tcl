@@ -15,8 +15,41 @@
 #
 # It runs after the lane trim (lane_trim.tcl, step 'trim'), on the trimmed
 # and routed database, since a trim moves the clock at some lane pins.
+#
+# Two sessions (LANE_TRIM_STEP): 'extract' writes the extraction, and
+# 'repair' reads it and repairs. extract_parasitics re-encodes the wire of
+# every net in the database it runs on (run T35: 22,607 of 22,607 wires
+# changed). Kept wires so re-encoded broke the repair's detailed route in
+# run T34 (1,589,659 markers after one iteration, then "checkConnectivity
+# break, net pclk"), so the routing session never extracts.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+set spef $::env(RESULTS_DIR)/top_eco.spef
+set step $::env(LANE_TRIM_STEP)
+
+# ------------------------------------------------------------------------------
+# Extraction, in a session of its own
+# ------------------------------------------------------------------------------
+if {$step eq "extract"} {
+  file delete $spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+if {$step ne "repair"} {
+  error "top_eco: LANE_TRIM_STEP must be extract or repair, not '$step'"
+}
+
+# ------------------------------------------------------------------------------
+# The extraction, read for each corner
+# ------------------------------------------------------------------------------
+# The SPEF is deleted when the repair has routed, so that a later repair
+# cannot read an extraction of another database. A try that stops on
+# DRT-1231 writes nothing, so its retry reads the same SPEF.
+if {![file exists $spef]} {
+  error "top_eco: no extraction $spef; run the step 'extract' first"
+}
 source $::env(PROJECT_ROOT)/flow/deodar_jtx/eco_route.tcl
 eco_snapshot
 set block [ord::get_db_block]
@@ -26,13 +59,6 @@ set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 set slew_margin $::env(TOP_ECO_SLEW_MARGIN)
 set cap_margin  $::env(CAP_MARGIN)
 
-# ------------------------------------------------------------------------------
-# Extraction, read for each corner
-# ------------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-set spef $::env(RESULTS_DIR)/top_eco.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
 foreach corner [sta::scenes] {
   read_spef -corner $corner $spef
 }
@@ -100,4 +126,5 @@ source $::env(PROJECT_ROOT)/flow/common/global_connect.tcl
 if {[llength $movable]} {
   eco_detailed_route
 }
+file delete $spef
 exit
