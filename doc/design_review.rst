@@ -333,7 +333,9 @@ below.
 
 Release 1.0 (commit 2a2c431, runs L23 and T19) was read again as a block that chip integration is
 about to take. Its findings are listed below, with the fix in the base flows and the run that
-covers each. Run T29 is the top of the closing run of release 1.1, with lane run L27.
+covers each. Runs T29 and T34 are the tops of the second and fourth starts of release 1.1's
+closing run, with lane runs L27 and L29 (record *Release 1.1 closing run*). Release 1.1 has not
+been made: T34's sign-off failed on IR drop and slew (row F7).
 
 .. list-table::
    :header-rows: 1
@@ -356,32 +358,41 @@ covers each. Run T29 is the top of the closing run of release 1.1, with lane run
        moves by up to 35 ps between two global routes of one tree (run T23), and each lane's
        offset is set on the global route that the detailed router follows, by the sizes of its
        two drivers (``flow/deodar_jtx/grt_offsets.tcl``, record *Offsets at global route*).
-     - runs T22 to T27. Open: T29 read 107.6 to 121.2 ps on the routed extraction before the
-       trim, lanes 4 to 7 more than 5 ps under 120 ps (record *Release 1.1 closing run*)
+     - runs T22 to T27, T32, T34. Open after four attempts: T29 read 107.6 to 121.2 ps on the
+       routed extraction before the trim and T34, with the fitted clock RC, 117.7 to 133.9 ps;
+       the trim stays (record *Release 1.1 closing run*)
    * - F2
      - The placement estimate of the clock wires was not measured against the extraction, so
        every step sized on it (branch chains, trim buffers) missed by an unknown factor.
      - minor
      - Offsets are now judged on the global route and the extraction, not the placement
        estimate. ``make deodar_jtx-clock-wire-report`` sets the estimate against the extraction
-       for the top's clock nets by class and layer and derives a corrected clock wire RC. It
-       fails as it should on databases without routed clock wires, and it has not yet run on a
-       routed top, so the wire RC is unchanged.
-     - open: no run yet
+       for the top's clock nets by class and layer and derives a corrected clock wire RC. On
+       T29 the trunks carried 1.31 times the estimate's capacitance per um; the top now prices
+       its clock wires at the fitted RC (``flow/deodar_jtx/layer_rc.tcl``), with which the lane
+       class matched (C ratio 1.00) and the branch gate to lane pin paths read 18.8 to 28.3 ps
+       early, against 26.3 to 52.4 ps.
+     - runs T29, T32 (record *Clock wire parasitics*), T34
    * - F3
      - The routed ECO destroyed every signal wire, so two detailed routes of the whole top ran
        for 15 cells (36 and 41 min).
      - serious
      - The ECO keeps the wires of every net whose pins are unchanged, and the retry on DRT-1231
-       keeps the router's backslashes in pin names (record *ECO with wires kept*).
-     - runs L24 to L26, closing run T29
+       keeps the router's backslashes in pin names (record *ECO with wires kept*). On the top two
+       causes of router markers were found and removed: the tree's non-default rule read back on
+       kept wires (268 markers, T31; taken off kept nets, T33), and the repair's extraction in
+       its routing session, which re-encodes every wire (T34, T35; moved to a session of its
+       own, T36). T34's trim then routed clean in 6 min 21 s.
+     - runs L24 to L26, T31, T33 to T36; the repair's route not yet run in ``make signoff``
    * - F4
      - The flow's global-route repair left three crossbar nets at 349.1 ps against its 224 ps
        target, because an incremental route after the last legalization detoured one of them.
      - minor
      - ``repair_design`` runs once more with the flow's margins after the last incremental route
-       of the global-route stage (``flow/deodar_jtx/grt_post.tcl``).
-     - closing run T29
+       of the global-route stage (``flow/deodar_jtx/grt_post.tcl``). It did not close the
+       finding: T34's routed top still had two pins over the slew limit (0.3438 and 0.3303 ns)
+       and 17 hold endpoints under the ECO's margin, so the ECO's repair still has work.
+     - open: T29, T34
    * - F5
      - The hand-off named "2a2c431 with a changed tree", because ``--record`` rewrote
        runs/signoff.csv in the checkout during the run.
@@ -389,12 +400,26 @@ covers each. Run T29 is the top of the closing run of release 1.1, with lane run
      - ``make signoff`` records the commit and the state of every design input first, and the
        manifest names that commit and fails if a file outside runs/ has left it. The hand-off
        self-test shows it failing on a design file changed at the start or later.
-     - ``make handoff-selftest``, closing run T29
+     - ``make handoff-selftest``; T34's hand-off, whose 38 files name commit 5942e45 with a
+       clean tree although the run rewrote runs/signoff.csv
    * - F6
      - The closing run's wall time was 3 h 59 min, of which the ECO took 1 h 23 min.
      - minor
-     - Fixes F1, F3 and F4 shorten the ECO. The stage times are recorded.
-     - closing run T29
+     - Fixes F1, F3 and F4 shorten the ECO. The stage times are recorded. In T34 the top went
+       from its tree to its routed database in 1 h 1 min and the trim took 8 minutes; the
+       repair's route failed, so the whole run's time is not known.
+     - open: T34 (record *Release 1.1 closing run*, section 7.1)
+   * - F7
+     - Found in the first sign-off of a 1.1 top (T34): static drop on VSS of 9.88% (69.2 mV)
+       against 1.5%, on the rail 2.16 um above the lanes' north edge. That rail is the edge of
+       the lanes' grid halo, where the M5 straps stop, so it is fed only in the channels, and
+       1.1's trunk rows put every lclk lane driver on it. The flow's own report showed 3.99% in
+       T29 and T34 unread.
+     - serious
+     - The lanes' grid keeps 1.08 um instead of 2.16 um from their north edge, so the top's M5
+       straps reach the halo-edge rail. At the tree, the flow's drop on VSS fell from 4.09% to
+       0.25%, and that rail's worst cell from 25.7 to 1.07 mV.
+     - T37 to the tree; open: not routed or signed off
 
 6 Review of the top's clock distribution
 ========================================

@@ -229,9 +229,12 @@ against any of it or add delay inside the block's outline.
   top trims each lane on the routed database (section 7.4). For release 1.1 the flow sets each
   lane's offset on the global route instead, by the sizes of the lane's two drivers
   (*Deodar-JTX specification*, section 8.1), and the ECO's trim acts only on a lane more than
-  5 ps from the target on the routed extraction. On the global route of run T29 this left the
-  offsets at 115.4 to 122.0 ps, lclk at 346.4 to 372.9 ps and dclk at 466.8 to 493.2 ps at the
-  lane drivers' outputs.
+  5 ps from the target on the routed extraction. On the global route of run T34, whose top
+  prices its clock wires at the RC fitted to the routed trunk, this left the offsets at 118.4 to
+  120.9 ps, lclk at 364.1 to 372.1 ps and dclk at 483.3 to 491.9 ps at the lane drivers'
+  outputs, and on T34's routed extraction before the trim the offsets read 117.7 to 133.9 ps.
+  T34's top did not sign off (IR drop at the lanes' halo edge and slew), so release 1.1 gives
+  no other figure here.
 - The top balances its own registers and memories to the lane flops, that is to the lane pins
   plus the middle of the lane's own insertion range, and not to the lane pins.
 - Each lane's ``tclk`` pin takes the top's lclk root after its test multiplexer, which carries

@@ -432,7 +432,11 @@ group of sinks: the lanes, the clock gates with the registers behind them, the r
 gate stops and, for dclk, the memories. The tree builder builds the gate and register branches.
 The lane and memory branches are built by the flow's own scripts as binary trunks, which the
 tree builder leaves alone. Each branch gate is preceded by a chain of delay buffers that brings
-its branch to the planned arrival (section 8.2).
+its branch to the planned arrival (section 8.2). Before routing, the top prices every clock wire
+at 18.36 ohm/um and 0.2252 fF/um, the resistance and capacitance per um of Steiner length that
+the routed lane trunks of run T29 carried on their extraction. The M5 figures that the lane
+uses (19.3 ohm/um, 0.172 fF/um) read the top's trunks 26 to 52 ps early from branch gate to
+lane pin.
 
 Each lane trunk starts at its branch gate with a riser that runs across under the roots and then
 straight down to the trunk's first buffer, with repeaters no more than 70 um apart. Below it the
@@ -449,6 +453,12 @@ First buffer, over all eight lanes       5.40         6.21
 Second level, over four lanes            3.78         4.59
 Third level and lane drivers             2.16         2.97
 =======================================  ===========  ===========
+
+The lclk row at 2.16 um holds its cells on the rail at the edge of the lanes' grid halo, where
+the top's M5 straps stop, so that rail is fed only in the channels between the lanes. With the
+lclk drivers on it the first sign-off of such a top (run T34) read 9.88% of static drop on VSS
+against 1.5% (*Deodar-JTX design review*, row F7). The top's grid therefore keeps only 1.08 um
+from the lanes' north edge, so that its M5 straps reach that rail (run T37, to the tree).
 
 Every clock net is routed on M5 to M7 with the default width and spacing. A rule of double width
 and spacing on the trunk nets left Rect Only violations that the detailed router could not

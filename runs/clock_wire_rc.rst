@@ -86,10 +86,59 @@ than the extraction (253 against 292 ps for lane 0's lclk), and with the fitted 
 those whose routed offsets in T29 fell 8.5 to 11.9 ps under the global route's (record *Release
 1.1 closing run*).
 
-4 Open
+4 The fitted RC in the flow (T32)
+=================================
+
+The top's flow now prices clock wires at the fitted RC (``flow/deodar_jtx/layer_rc.tcl``, which
+the top's ``config.mk`` names as its wire parasitics; the lane keeps ``flow/common/layer_rc.tcl``).
+Trial T32 built the tree on T29's placement with it, in a copy of the build, at 4 threads from
+01:26 UTC on 2026-12-23: tree, global route, the driver sizing, detailed route (13,857 violations
+after the first iteration, 0 after the eighth, 1 h 11 min 39 s beside other runs) and this report. The tree as built and
+the global route changed as below (SS, no derate, at the lane drivers' outputs, in ps; the
+global route's figures are from ``5_1_grt_offsets.log``).
+
+===================================================  =======================  =======================
+Figure                                               T29, flow RC (M5)        T32, fitted RC
+===================================================  =======================  =======================
+Offsets with the planted drivers, global route       105.5 to 130.0           112.5 to 116.5
+lclk at the lane drivers, planted                    346.5 to 365.7           366.3 to 372.1
+dclk at the lane drivers, planted                    469.1 to 493.2           480.3 to 485.1
+Offsets after sizing, global route                   115.4 to 122.0           118.4 to 120.9
+===================================================  =======================  =======================
+
+With the trunk's wires priced near their routed values, the tree builder's balance of the lane
+branches already held the eight lanes within 4 ps of each other on the global route, and the
+sizing brought every lane within 1.6 ps of 120 ps. The tree and the global route of the closing
+run's top (T34), built from the same placement and the same commit's flow, gave the same figures
+to the tenth of a ps.
+
+The report on T32's detailed route (443 clock nets, every one routed) set the estimate against
+the extraction again:
+
+=======  ===================  ===================
+Class    R, C ratio, T29      R, C ratio, T32
+=======  ===================  ===================
+lane     0.96, 1.31           0.95, 1.00
+memory   0.86, 1.05           0.91, 0.88
+builder  1.48, 1.05           1.50, 0.97
+other    0.81, 0.65           0.82, 0.54
+=======  ===================  ===================
+
+From branch gate to lane pin the estimate now reads 18.8 to 28.3 ps less than the extraction,
+against 26.3 to 52.4 ps with the M5 figures on T29::
+
+   clock_wire_report: estimate less extraction over 16 paths: flow RC -28.3 to -18.8 ps, corrected RC -32.2 to -22.7 ps
+
+The lane class's capacitance now matches. What remains is in single nets that the router took
+far from their Steiner trees: the lclk trunk's first net ran 252.3 um against 139.2 um of
+Steiner length (R 1.48 and C 1.41 times the estimate), and the riser of the dclk trunk's first
+arm 98.0 against 71.9 um. A refit on T32 proposes 17.36 ohm/um and 0.2222 fF/um, within 6% of
+the RC in use, and would not change the remainder, which the global route's sizing and the
+routed check take up.
+
+5 Open
 ======
 
-The fitted RC was not put into ``flow/common/layer_rc.tcl``, because no run has built a tree with
-it. The builder class, whose nets mostly run on M2 and M3, reads 48% more resistance than the
-estimate gives it, and a single clock RC cannot fit both classes. The global route's estimate was
-not set against this extraction by the report.
+The builder class, whose nets mostly run on M2 and M3, reads about 1.5 times the resistance that
+the estimate gives it, and a single clock RC cannot fit both classes. The global route's estimate
+was not set against this extraction by the report.

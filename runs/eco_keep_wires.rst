@@ -107,10 +107,89 @@ was not read.
 4 Not run
 =========
 
-The change has not run on the routed top, and the next ``make signoff`` is its first run there.
+At the time of the lane trials the change had not run on the routed top (sections 5 and 6 cover
+the top).
 No timing, extraction or sign-off check was run on the trial databases, so the router's own
 count of 0 and ``design_is_routed`` are the only checks that the kept wires still join their
 pins. The trial did not repeat the trim's sizing search, whose trial buffers leave a net's pins
 as they were, so such a net keeps its wire on the strength of the record alone. The routing check
 of sign-off, which once failed on wires routed in an ECO session (record *Lane ECO*), was not run
 on them either.
+
+5 The top's kept wires and the tree's rule
+==========================================
+
+In T29, the first top that the changed ECO ran on, the trim's detailed route read 274 violations
+after its first iteration and 266 after its second, where the lane trials had read 98 and 5
+(record *Release 1.1 closing run*, section 4). Two runs on copies of T29's routed database
+(``6_1_fill.odb``) read the cause. Each ran in the top's flow environment through the ORFS
+``run`` target with the top's ``config.mk``, the SS libraries and the routed lane's views, from a
+scratch script that is not part of the repository. Neither changed a cell.
+
+- T31 (01:24 UTC on 2026-12-23, 4 threads) took the ECO's steps by hand: fillers removed, the
+  incremental global route started and ended, and ``detailed_route`` with the flow's arguments
+  and ``-droute_end_iter 1``. It wrote each signal net's wire length and segment count before and
+  after the route, and the router's markers.
+- T33 (02:14 UTC, 6 threads) ran the same steps through the committed procedures of
+  ``eco_route.tcl`` (``eco_snapshot``, ``eco_destroy_changed``), with the change below in place,
+  and ``-droute_end_iter 0``.
+
+T31 read 268 markers after each of its two iterations, all of them metal spacing (103 on M1,
+165 on M2), in 31 min 33 s. Every marker names a net that carries one of the tree builder's
+non-default rules (``CTS_NDR_*``, double spacing, 36 nm on M1 and M2), with a supply rail, a
+neighbouring cell or another net as its second source. The database has 100 such nets, the roots
+of the builder's trees (``clknet_0_*``, ``pclk_root``, ``tclk``, crossbar output clocks and
+memory read clocks). After the first iteration the total wire length and via count were those
+of the flow's own route (536,882 um and 321,378 vias), and after the second the wires of exactly
+those 100 nets had changed and the other 22,453 were as loaded. So the router kept every
+unruled wire, re-laid only the ruled nets, and could not meet the rule it reads back on their
+kept ends, which the flow's own route had finished with 0 markers.
+
+``eco_destroy_changed`` now takes the non-default rule off each net that keeps its wire, since
+that wire already stands as the router laid it under the rule, and FLW 978 counts them. A net
+that loses its wire keeps its rule. T33 logged::
+
+   [INFO FLW-0978] ECO route: wires of 0 nets destroyed (0 nets with changed pins, 0 named by 0 pins without access point), 22553 nets keep their wires, 100 of them without the tree's non-default rule
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 00:39:17, elapsed time = 00:07:03, memory = 12435.46 (MB), peak = 14072.19 (MB)
+
+The route ended after its first iteration with 0 markers. The first iteration still visits the
+whole top (39 min of CPU time), so an ECO route on the top costs about 7 minutes however small
+the change. T31 overlapped a top build at 8 threads and a trial at 4, and T33 the trial and
+the start of a lane build, so their times compare roughly. T33 did not reach a DRT-1231 stop, and no sign-off check ran on either database.
+
+6 Extraction in the routing session
+===================================
+
+In the closing run's fourth start (T34, record *Release 1.1 closing run*, section 7) the trim's
+route kept its wires and routed clean in 6 min 21 s, but the repair step that followed read
+1,589,659 markers after its first iteration, with the router reporting nets whose pins it did
+not reach (``pclk 2 pin not visited``) and zero-length path segments (``Error2: bp.y() >=
+ep.y()``, 49 lines), and stopped on ``checkConnectivity break, net pclk``. The repair step, unlike
+the trim, extracted the routed top in the same session that then routed it.
+
+- T35 (04:05 UTC, 4 threads) read T34's final database before the ECO, took each signal net's
+  wire length and segment count, ran ``extract_parasitics`` as the repair did, and read them
+  again::
+
+     E3A: 22607 wires, 22607 changed by extract_parasitics
+     E3A: access_address\[10\]: 299 143 -> 128 27
+
+  The extraction re-encodes every wire in the database. The wires kept after it are no longer
+  the router's, which is also the likely cause of the 350,467 markers of the trial with wires
+  kept in record *Routed-top ECO*, whose repair extracted in the same way.
+- ``top_eco.tcl`` now runs in two sessions: ``extract`` writes the SPEF and exits, and
+  ``repair`` reads it for each corner, repairs and routes; the SPEF is deleted once the repair
+  has routed. ``make deodar_jtx-eco`` runs the new step between the trim and the repair.
+- T36 (04:13 UTC, 6 threads) ran both steps, through the committed script, on a copy of T34's
+  trimmed database. The repair read the same figures as in T34 (setup -69.2 ps and hold
+  +66.6 ps at SS on the flow's constraints, 19 cells added and 1 resized) and routed::
+
+     [INFO FLW-0978] ECO route: wires of 21 nets destroyed (40 nets with changed pins, 0 named by 0 pins without access point), 22589 nets keep their wires, 0 of them without the tree's non-default rule
+     [INFO DRT-0199]   Number of violations = 244.
+     [INFO DRT-0199]   Number of violations = 9.
+     [INFO DRT-0199]   Number of violations = 6.
+     [INFO DRT-0199]   Number of violations = 0.
+
+  No DRT-1231 stop occurred. No timing, extraction or sign-off check ran on T36's database, and
+  the change has not yet run inside ``make signoff``.

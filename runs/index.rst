@@ -366,6 +366,30 @@ marked "not run". Each run that decided something has a record, named in the las
      - 3,780.4
      - not read
      - *Release 1.1 closing run*
+   * - L28
+     - 01:23 to 01:46 on 2026-12-23
+     - jtx_lane
+     - lane of ``make signoff`` at commit 812a358 on a clean build, routed to the final database; the run was stopped during its sign-off once T31 showed that the top's ECO would not converge
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - *Release 1.1 closing run*
+   * - L29
+     - 02:23 to 03:04 on 2026-12-23
+     - jtx_lane
+     - lane of ``make signoff`` at commit 5942e45 on a clean build: routed, sign-off with ``--record`` (SIGNOFF PASS, 27 passed, every figure as L27) and release run (SIGNOFF PASS, 28 passed)
+     - +24.6 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - not read
+     - passed (sign-off)
+     - 3,780.4
+     - not read
+     - *Release 1.1 closing run*
    * - T1
      - 18:11
      - deodar_jtx
@@ -717,6 +741,110 @@ marked "not run". Each run that decided something has a record, named in the las
      - not read
      - *Release 1.1 closing run*
 
+   * - T30
+     - 01:29 to 02:08 on 2026-12-23
+     - deodar_jtx
+     - top of the same run at commit 812a358: placement, tree and global route with the lane arrivals of T29 to the tenth of a ps after sizing (lclk 346.4 to 372.9 ps, dclk 466.8 to 493.2 ps); stopped 4 minutes into detailed route, since its ECO would have met the rule markers that T31 found
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - *Release 1.1 closing run*
+
+   * - T31
+     - 01:24 to 01:57 on 2026-12-23
+     - deodar_jtx
+     - detailed route of T29's unchanged routed database with every wire kept, two iterations at 4 threads: 268 spacing markers on M1 and M2 after each, all on the 100 nets with a tree rule
+     - not read
+     - not read
+     - not read
+     - not read
+     - 268
+     - not read
+     - not read
+     - *ECO with wires kept*
+
+   * - T32
+     - 01:26 to 03:10 on 2026-12-23
+     - deodar_jtx
+     - T29's placement with the clock wires at the fitted RC, tree to detailed route and the clock wire report at 4 threads: offsets at global route 112.5 to 116.5 ps planted, 118.4 to 120.9 ps sized; routed clean; estimate less extraction from branch gate to lane pin 18.8 to 28.3 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (detailed route)
+     - not read
+     - not read
+     - *Clock wire parasitics*
+
+   * - T33
+     - 02:14 to 02:26 on 2026-12-23
+     - deodar_jtx
+     - as T31 through the committed ``eco_route.tcl``, with the tree rule taken off the kept nets, at 6 threads: 0 markers after the first iteration, 7 min 3 s
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - *ECO with wires kept*
+
+   * - T34
+     - 02:28 to 04:34 on 2026-12-23
+     - deodar_jtx
+     - top of the same run with the fitted clock RC: offsets at global route 118.4 to 120.9 ps, routed clean in 43 min, offsets on the flow's extraction before the ECO 117.7 to 133.9 ps; the trim (lanes 0, 6, 7) routed clean with its wires kept in 6 min 21 s; the repair's route stopped (extraction in its session); sign-off of the database before the ECO: SIGNOFF FAIL, 27 passed, failed ir (VSS 9.88% on the rail at the lanes' halo edge) and electrical (2 slew pins)
+     - +27.0 (sign-off)
+     - not read
+     - +0.5 (sign-off)
+     - not read
+     - passed (sign-off)
+     - 2,769
+     - not read
+     - *Release 1.1 closing run*
+
+   * - T35
+     - 04:11 on 2026-12-23
+     - deodar_jtx
+     - T34's final database before the ECO: ``extract_parasitics`` changed the wire encoding of all 22,607 routed nets
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - *ECO with wires kept*
+
+   * - T36
+     - 04:13 to 04:31 on 2026-12-23
+     - deodar_jtx
+     - T34's trimmed database: the repair with the extraction in a session of its own (commit 775876d's script), 19 cells added and 1 resized, routed with its wires kept: 244, 9, 6 and 0 markers in 15 min 21 s at 6 threads
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - *ECO with wires kept*
+
+   * - T37
+     - 04:33 to 04:50 on 2026-12-23
+     - deodar_jtx
+     - the top from synthesis to its tree with the lanes' grid halo at 1.08 um on their north edge, on the lane views of L29, 6 threads: the flow's drop on VSS at the tree 0.25% (1.57 mV) against 4.09% on T34's tree
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - *Release 1.1 closing run*
+
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
 the flow's constraints through the clock tree, with placement parasitics, and is not judged
@@ -767,9 +895,12 @@ Record                        Runs            Decision
 *Final closing run*           L21, T17, L23,  two passes of ``make signoff`` from clean clones: the first misses slew and two lanes' offsets, the second with the ECO passes both levels and every project script
                               T19
 *Top trunk rows*              T20, T21, T28   lane trunk levels on rows of their own; the double width and spacing rule left Rect Only violations on M5 and was removed
-*Clock wire parasitics*       T29             trunk wires 31% over the estimate's capacitance per um; fitted clock RC proposed, not applied
-*Release 1.1 closing run*     L27, T28, T29   lane signed off and released; top routed, offsets before the trim 107.6 to 121.2 ps; top sign-off not reached
+*Clock wire parasitics*       T29, T32        trunk wires 31% over the estimate's capacitance per um; the top's clock wires priced at the fitted RC, which balanced the lanes within 4 ps at global route
+*Release 1.1 closing run*     L27 to L29,     lane signed off and released; top routed, offsets before the trim 107.6 to 121.2 ps (T29) and 117.7 to 133.9 ps (T34); top sign-off fails IR on the rail at the lanes' halo edge and slew; no release
+                              T28 to T30,
+                              T34, T37
 *Offsets at global route*     T22 to T27      each lane's offset set on the global route by its two drivers' sizes, in a session of its own; buffers ahead of the drivers given up
-route*
-*ECO with wires kept*         L24 to L26      each ECO route keeps the wires of the nets whose pins and cells are unchanged and retries once on DRT-1231; DRT-1231 pin names keep their backslashes
+*ECO with wires kept*         L24 to L26,     each ECO route keeps the wires of the nets whose pins and cells are unchanged and retries once on DRT-1231; DRT-1231 pin names keep their backslashes; kept nets lose the tree's non-default rule; the repair extracts in a session of its own
+                              T31, T33,
+                              T35, T36
 ============================  ==============  ================================================================

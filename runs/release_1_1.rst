@@ -5,6 +5,10 @@ Release 1.1 closing run
 1 Runs
 ======
 
+``make signoff`` was started four times for release 1.1, and none of the four ended in a
+release. Sections 1 to 5 cover the first two starts (L27, T28, T29), section 6 the third (L28,
+T30) and section 7 the fourth (L29, T34).
+
 ``make signoff`` was started on a clean build of commit ba604c7 at 21:39 UTC on 2026-12-22. It
 built the lane as run L27 and the top's first database as run T28, whose detailed route did not
 converge with the trunk rule (record *Top trunk rows*, section 4). That run was stopped at 23:30,
@@ -108,10 +112,13 @@ was not read. The router then stopped on a pin without access point, as the lane
 
 The retry loop listed the pin with the router's backslashes and started the second try, which
 was still running when the session's time ran out, so the trimmed offsets, the slew and hold
-repair and the check step have no figures.
+repair and the check step have no figures. The cause of the 274 markers was read later on a copy
+of T29's database (run T31, record *ECO with wires kept*, section 5): every marker lay on one of
+the 100 nets that carry the tree builder's non-default rule, which the router reads back from
+their kept wires and cannot meet.
 
-5 Not run
-=========
+5 Not run in the first two starts
+==================================
 
 The top's sign-off, its release run, flat timing, the hold report, the layout shares, the reset
 and scan simulations on the netlists, the well-tap check and the hand-off of release 1.1 did not
@@ -119,3 +126,218 @@ run, so release 1.1 is not made and no figure of it replaces one of release 1.0 
 table or in the integration notes. The whole run's wall time (finding 6 of the review of release
 1.0) is therefore not known. The slew on the routed top after the second repair at global route
 was not read either: the repair found 25 nets over its margin target in T29 and changed none.
+
+6 Third start (L28, T30)
+========================
+
+``make signoff`` was started on a clean build of commit 812a358 at 01:23 UTC on 2026-12-23. The
+lane (L28) reached its final database in 23 min 8 s and its sign-off started. The top (T30)
+built its tree and global route, and its lane arrivals after sizing equalled T29's to the tenth
+of a ps (lclk 346.4 to 372.9 ps, dclk 466.8 to 493.2 ps, ``FLW-0994``), so the flow repeats at
+its pinned thread count. The run was stopped at 02:08, 4 minutes into the top's detailed route,
+because run T31 had shown that its ECO would stop on the rule markers. Nothing of L28 or T30 was
+signed off. Two changes were made before the next start: the kept nets lose the tree's rule
+(commit 5942e45, run T33), and the top's clock wires are priced at the RC fitted to T29's routed
+trunk (commit 27e92c5; trial T32, record *Clock wire parasitics*, section 4).
+
+7 Fourth start (L29, T34)
+=========================
+
+7.1 Stages
+----------
+
+``make signoff`` was started on a clean build of commit 5942e45 at 02:23:34 UTC on 2026-12-23,
+beside trial T32 at 4 threads and, from 03:11, a rehearsal of CI at the lowest priority. The
+stage times are read from the step lines of ``make signoff`` and the times of the flow's logs.
+
+===============================================================  ==========  ===============
+Stage                                                            Start       Wall time
+===============================================================  ==========  ===============
+Lane synthesis to clock tree, 8 threads (L29)                    02:23:34    6 min 39 s
+Lane route and finish beside the top's placement (L29)           02:30:13    15 min 3 s
+Lane sign-off, 4 threads, beside the top (L29)                   02:45:16    18 min 53 s
+Top clock tree (T34)                                             02:46:04    5 min 44 s
+Top global route (T34)                                           02:51:49    6 min 49 s
+Top lane offsets on the global route, two rounds (T34)           02:58:38    5 min 36 s
+Top detailed route, 8 threads (T34)                              03:04:14    43 min 9 s
+Top fill, final report and GDS (T34)                             03:47:23    2 min 56 s
+ECO: offsets measured on the extraction                          03:50:23    33 s
+ECO: lane trim, three buffers, routed                            03:50:56    7 min 59 s
+ECO: slew and hold repair, stopped by the router                 03:58:55    10 min 38 s
+Top sign-off, 8 threads, on the database before the ECO          04:09:38    see 7.4
+Lane release run, 4 threads (L29)                                03:19:10    20 min 20 s
+===============================================================  ==========  ===============
+
+The top went from the start of its tree to its routed database in 1 h 1 min (T29: 1 h 5 min,
+23:35 to 00:40), and ``make signoff`` reached the ECO 1 h 27 min after its start.
+
+7.2 Lane
+--------
+
+The lane's sign-off ended in ``SIGNOFF PASS jtx_lane`` with 27 checks passed, and every figure
+equals L27's (setup +24.6 ps, hold +11.4 ps, cell area 3,780.4 um\ :sup:`2`, 6.2685 mW). Its
+release run, ``signoff run -j 4 signoff/jtx_lane.toml --release --out
+build/signoff/release_jtx_lane``, ended in ``SIGNOFF PASS jtx_lane`` with 28 checks passed.
+
+7.3 Lane offsets
+----------------
+
+The tree with the fitted clock RC gave the figures of T32. On the global route the planted
+drivers read offsets of 112.5 to 116.5 ps, and after one round of sizing 118.4 to 120.9 ps, all
+within 2 ps, so the sizing stopped after its second reading. The ECO's measure step then read
+the routed extraction before any ECO (SS, no derate, at the drivers' outputs, in ps):
+
+====  =====================  =====================  =============
+Lane  Global route, sized    Routed extraction      Offset change
+====  =====================  =====================  =============
+0     372.1 / 491.9 / 119.7  366.0 / 491.7 / 125.7  +6.0
+1     368.3 / 487.5 / 119.3  367.5 / 488.2 / 120.7  +1.4
+2     364.9 / 483.3 / 118.4  366.2 / 483.9 / 117.7  -0.7
+3     364.1 / 483.3 / 119.3  364.1 / 484.2 / 120.1  +0.8
+4     366.5 / 485.2 / 118.7  365.9 / 488.7 / 122.8  +4.1
+5     366.9 / 487.4 / 120.4  366.5 / 491.1 / 124.6  +4.2
+6     367.6 / 488.5 / 120.9  360.5 / 494.5 / 133.9  +13.0
+7     367.8 / 488.3 / 120.5  359.8 / 493.2 / 133.4  +12.9
+====  =====================  =====================  =============
+
+Lanes 1 to 5 lie within 5 ps of 120 ps, lanes 0, 6 and 7 do not, and every lane lies within the
+specification's 120 +/- 15 ps, lane 6 by 1.1 ps. The lclk arrivals spread over 7.7 ps (T29:
+29.5 ps). The distance between the global route's estimate and the extraction is again largest
+in the east, now the other way: in lanes 6 and 7 the extraction reads lclk 7 to 8 ps earlier and
+dclk 5 to 6 ps later than the global route. This fourth attempt at the 5 ps target before any
+ECO (after the trunk rows, the buffers ahead of the drivers and the driver sizes) therefore
+misses it too, with a worst distance of 13.9 ps against T29's 12.4 ps. What limits it is the
+global route's estimate of single trunk nets, which the detailed router lays up to 1.8 times
+their Steiner length (record *Clock wire parasitics*, section 4).
+
+The trim took one buffer on lclk in each of lanes 0, 6 and 7::
+
+   [INFO FLW-0972] u_lane0 lclk: 5.7 ps asked, 5.5 ps found with BUFx3_ASAP7_75t_L
+   [INFO FLW-0972] u_lane6 lclk: 13.9 ps asked, 12.4 ps found with BUFx4_ASAP7_75t_L
+   [INFO FLW-0972] u_lane7 lclk: 13.4 ps asked, 12.8 ps found with BUFx4_ASAP7_75t_L
+   [INFO FLW-0978] ECO route: wires of 2 nets destroyed (5 nets with changed pins, 0 named by 0 pins without access point), 22605 nets keep their wires, 100 of them without the tree's non-default rule
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 00:46:58, elapsed time = 00:06:21, memory = 12877.78 (MB), peak = 15143.98 (MB)
+
+This is the first routed-top ECO step that kept its wires and routed clean: one iteration, no
+DRT-1231 stop, 6 min 21 s, against 36 and 41 minutes for release 1.0's routes of every net. The
+check step, which would read the trimmed offsets, did not run (7.4).
+
+7.4 Repair and sign-off
+-----------------------
+
+The repair step read the flow's extraction of the trimmed top::
+
+   [INFO FLW-0980] Before the ECO, slow: setup -69.2 ps, hold 66.6 ps
+   [INFO FLW-0980] Before the ECO, fast: setup -1.3 ps, hold 0.5 ps
+   u_crossbar/_14385_/Y                  320.00  343.79  -23.79 (VIOLATED)
+   u_sample_memory/_7628_/E              320.00  330.35  -10.35 (VIOLATED)
+   [INFO FLW-0981] ECO repair: 19 cells added, 1 resized
+
+So the routed top reached its ECO with two pins over the slew limit and 17 hold endpoints under
+the ECO's margin, and finding 4 of the review of release 1.0 is not closed by the second repair
+at global route. The setup figures are the flow's, whose constraints leave ``test_mode`` free;
+sign-off, which holds it by mode, met setup (below). The repair's detailed route then read
+1,589,659 markers after its first iteration and stopped::
+
+   Error: checkConnectivity break, net pclk
+
+The cause, read in runs T35 and T36 (record *ECO with wires kept*, section 6), is that the
+repair extracted in its own routing session, and the extraction re-encodes the wire of every
+net. ``make signoff`` then went on with the top's sign-off on the routed database from before
+the ECO, which ended in ``SIGNOFF FAIL deodar_jtx (not signed off): 27 passed; failed: ir,
+electrical``, with setup +27.0 ps and hold +0.5 ps (sign-off's figures). It failed two checks:
+
+- ``electrical``: slew on the same two pins, 0.3438 and 0.3303 ns against 0.32 ns, in both
+  modes at SS.
+- ``ir``: the static drop on VSS reached 9.88% (69.2 mV) at ``lclk_lane_drive7843``, lane 7's lclk
+  driver, against 1.5% (VDD 0.50%).
+
+The drop lies on one rail. Every cell on the row whose VSS rail runs 2.16 um above the lanes'
+north edge reads 15 to 69 mV, and the dclk drivers on the rail 1.08 um higher read under 1.2 mV. That rail is the
+edge of the lanes' 2.16 um grid halo, where the top's M5 straps stop, so its only vias to the
+grid stand at the die's west edge and in the seven channels between the lanes (25 via shapes in
+8 groups along 550 um, against 307 on the rail 1.08 um higher, read from T34's final database). East of lane 7's west channel
+the rail is fed from one end only. Release 1.1's trunk rows put every lclk lane driver, a
+``BUFx24`` or ``BUFx16f`` switching at 1,117 MHz, on that row (section 8.1 of the
+specification: lclk drivers at 2.16 um). Release 1.0 put its lclk and dclk trunks 3.24 and
+4.74 um above the edge (``TOP_CTS_LCLK_TRUNK_RISE`` and ``TOP_CTS_DCLK_TRUNK_RISE`` at commit
+2a2c431). The flow's own final report showed
+the same drop, 3.99% on VSS, in T34 and 3.97% in T29, and nothing read it.
+
+Trial T37 (04:33 to 04:50 UTC, 6 threads, a copy of the repository with the lanes' grid halo
+at 1.08 um on their north edge and 2.16 um on the others) built the top from synthesis to its
+tree on the lane views of this build and ran the flow's own drop analysis
+(``analyze_power_grid``, placement parasitics) on the tree's database. T34's tree database was
+read the same way beforehand, in a scratch session. Rebuilding the grid in place on T34's
+databases with ``pdngen -ripup`` first stopped with ``ORD-2008 unknown master term type`` and,
+with ``-dont_add_pins``, lost the grid's pins and read 11.5% everywhere, so the comparison was
+made on a new build:
+
+================================  =====================================  ========================
+Figure                            T34's tree, halo 2.16 um               T37's tree, halo 1.08 um
+================================  =====================================  ========================
+Worst drop on VSS                 25.7 mV, 4.09%                         1.57 mV, 0.25%
+Worst cell on the halo-edge rail  25.7 mV (``lclk_lane_drive7840``)      1.07 mV
+================================  =====================================  ========================
+
+The smaller halo also moved the placement a little: T37's tree balanced lclk for 369.1 ps at
+the lane pins against T34's 384.1 ps. Neither the detailed route near the lanes' north edge with
+the longer M5 straps nor sign-off's IR check has run with the change.
+
+Every other check of T34's sign-off passed, among them slack, drc, lvs, routing, macros,
+mutants and gatesim.
+``--record`` wrote the run's figures into ``runs/signoff.csv`` in the checkout; as the top did
+not sign off, they were not committed, and the file keeps release 1.0's.
+
+7.5 Flat timing of T34 before the ECO
+-------------------------------------
+
+``make signoff`` went on to the project's scripts. Flat timing of T34's database from before the
+ECO with eight copies of L29 (``make flat-timing``) passed in all six sessions
+(``FLAT_TIMING PASS: 6 sessions``). Its clock figures, with no trim in place, are listed below
+in ps; arrivals are midway between early and late, as the check judges them.
+
+=========================================  =====================  ===========================
+Figure                                     T34 with L29           T19 with L23 (release 1.0)
+=========================================  =====================  ===========================
+Offsets at the lane pins, SS               119.4 to 134.8         108.6 to 120.2
+Offsets at the lane pins, TT               78.3 to 90.4           77.0 to 81.8
+Offsets at the lane pins, FF               55.8 to 66.0           58.5 to 64.5
+lclk insertion at lane flops, SS           564.6, late 605.6      577.2, late 619.7
+dclk insertion at lane flops, SS           654.4, late 702.2      646.3, late 693.9
+lclk skew through the hierarchy, SS/TT/FF  50.5 / 84.3 / 106.1    71.4 / 95.4 / 111.4
+dclk skew through the hierarchy, SS        60.5                   59.6
+=========================================  =====================  ===========================
+
+The least hold slack of the six sessions is +0.5 ps, in shift at FF on tclk at a memory address
+pin, the endpoint that the ECO's repair had buffered (section 7.4).
+
+The other project scripts passed on the same databases: the hold report (12 sessions), the
+layout shares, the four-state reset simulation of both netlists (3 runs each), the scan shift
+(4 chains of the lane, 36 chains and 40,711 flops of the top), the well-tap check, the hand-off
+and every self-test. The hand-off's manifest lists 38 files, each naming commit 5942e45 with a
+clean tree although ``--record`` had rewritten ``runs/signoff.csv`` in the checkout, and each of
+the top's files carries its failing verdict. ``make signoff`` ended after 10,002 s (2 h 47 min)
+with ``signoff: failed: deodar_jtx-eco signoff-top-run``.
+
+The lclk arrivals at the lane pins spread over 5.9 ps (347.5 to 353.4 ps), and the hierarchy's
+lclk skew at SS fell from 71.4 to 50.5 ps. lclk insertion with the late derate is still over the
+595 ps budget, by 10.6 ps against 24.7 ps. Lanes 6 and 7 stand 0.2 and 0.8 ps inside the
+window's edge at SS, which the trim, had it been signed off, would have moved to about 121 ps.
+The figures are of a top that did not sign off, so none of them replaces one of release 1.0 in
+the README or the integration notes.
+
+8 Open
+======
+
+Release 1.1 is not made. The top has not been signed off with the 1.1 flow, and no
+``make signoff`` of it has run end to end. Before the next closing run the flow needs:
+
+- the VSS rail at the lanes' halo edge fed: the lanes' grid halo is now 1.08 um on their
+  north edge (commit a898b67), tried to the tree in T37 but not routed or signed off;
+- the repair's extraction in a session of its own, which is now on main (``top_eco.tcl``, step
+  ``extract``) and was tried on T34's trimmed database (T36) but not in ``make signoff``.
+
+The 5 ps offset target before any ECO stays missed after four attempts, with T29's 107.6 to
+121.2 ps as the best figure, and the trim stays in the flow as release 1.0 has it.

@@ -56,7 +56,7 @@ later change, the lanes' tclk connection (*Deodar-JTX design review*, section 4)
 
 ## Status
 
-Both levels are signed off by the closing run: `SIGNOFF PASS jtx_lane` (27 passed) and
+Both levels are signed off by release 1.0's closing run: `SIGNOFF PASS jtx_lane` (27 passed) and
 `SIGNOFF PASS deodar_jtx` (29 passed), and every project script passes (flat timing in both modes at SS, TT and FF, hold report, layout shares, reset simulation, scan shift, well taps, hand-off and every self-test).
 Release 1.0 is this closing run at commit 2a2c431: its release runs, `signoff run --release` on
 each level's configuration against the run's databases, ended in `SIGNOFF PASS jtx_lane` (28
@@ -64,40 +64,64 @@ passed, `build/signoff/release_jtx_lane`) and `SIGNOFF PASS deodar_jtx` (30 pass
 `build/signoff/release_deodar_jtx`). Only `SIGNOFF PASS` from the `signoff` command at every level, together with the
 project's own scripts, counts as sign-off. `signoff/pending` holds no open item.
 
-Release 1.1 is not made yet. Its closing run, `make signoff` started on a clean build of commit
-ba604c7 and again at commit ead704f in the same build once the trunk rule was removed, had built
-and signed off the lane (run L27: `SIGNOFF PASS jtx_lane`, 27 passed, and its release run, 28
-passed) and was finishing the top (run T29) when this state was committed, so the top's sign-off,
-its release run and the project's checks of release 1.1 have not run (record *Release 1.1
-closing run*). Main's flow differs from release 1.0 in these ways:
+Release 1.1 is not made. Its closing run was started four times (record *Release 1.1 closing
+run*). The latest, `make signoff` on a clean build of commit 5942e45 (lane run L29, top run
+T34), signed off and released the lane (`SIGNOFF PASS jtx_lane`, 27 passed; its release run 28
+passed, `build/signoff/release_jtx_lane`) and routed the top, but the top's ECO stopped in its
+repair step and the top's sign-off, run on the database from before the ECO, ended in
+`SIGNOFF FAIL deodar_jtx (not signed off): 27 passed; failed: ir, electrical`:
+- `ir`: the static drop on VSS reached 9.88% (69.2 mV, limit 1.5%) at lane 7's lclk driver. The
+  rail 2.16 um above the lanes' north edge is the edge of the lanes' grid halo, where the M5
+  straps stop, so it is fed only in the channels between the lanes, and release 1.1's trunk rows
+  put every lclk lane driver on it. The flow's own final report had shown 3.99% on VSS in T29
+  and T34. The lanes' grid halo on their north edge is now 1.08 um, so the straps reach that
+  rail: the flow's drop at the tree fell from 4.09% to 0.25% (trial T37), but no top has been
+  routed or signed off with it.
+- `electrical`: two pins over the 0.32 ns slew limit (0.3438 and 0.3303 ns), which the ECO's
+  repair had found and buffered. Its detailed route stopped because the repair extracted the
+  top in its routing session, which re-encodes every wire (T35). The repair now extracts in a
+  session of its own, and on a copy of T34's trimmed top it then routed clean (T36); it has not
+  yet run inside `make signoff`.
+
+Release 1.1 therefore needs a clean `make signoff` of main, which has both fixes, to
+`SIGNOFF PASS` at both levels and every project script, and then its release runs. Flat timing
+of T34's database from before the ECO passed in all six sessions, with offsets at the lane pins
+of 119.4 to 134.8 ps at SS and lclk skew through the hierarchy of 50.5, 84.3 and 106.1 ps at SS,
+TT and FF (record *Release 1.1 closing run*, section 7.5); these are not release figures.
+
+Main's flow differs from release 1.0 in these ways, each with the run that showed its effect:
 - Each level of the lane trunks stands in a row of its own (record *Top trunk rows*). The rule of
   double width and spacing tried on the trunk nets left Rect Only violations that the detailed
   router could not clear (run T28) and was removed.
+- The top prices its clock wires at the RC fitted to T29's routed trunk, 18.36 ohm/um and
+  0.2252 fF/um (`flow/deodar_jtx/layer_rc.tcl`, record *Clock wire parasitics*). On the same
+  placement the lanes' planted offsets at global route went from 105.5 to 130.0 ps (T29) to
+  112.5 to 116.5 ps (T32, T34), and the estimate of the branch gate to lane pin paths from 26.3
+  to 52.4 ps early to 18.8 to 28.3 ps early.
 - Each lane's dclk-to-lclk offset is set on the global route, before detailed routing, by the
-  sizes of the lane's two drivers, read on a fresh global-route estimate for every trial
-  (`flow/deodar_jtx/grt_offsets.tcl`, record *Offsets at global route*). On T29's global route
-  the offsets went from 105.5 to 130.0 ps to 115.4 to 122.0 ps. On the routed top's extraction,
-  before any ECO, they read 107.6 to 121.2 ps: lanes 0 to 3 within 5 ps of 120 ps, lanes 4 to 7
-  8 to 12 ps under it, every lane inside the specification's 120 +/- 15 ps. The target of 5 ps
-  before the ECO is missed after three attempts (trunk rows, buffers ahead of the drivers, driver
-  sizes), because the global route's estimate of the east half's trunk is up to 11.9 ps off the
-  extraction. The routed-top trim therefore still acts, on lanes 4 to 7 in T29.
+  sizes of the lane's two drivers (`flow/deodar_jtx/grt_offsets.tcl`, record *Offsets at global
+  route*): 118.4 to 120.9 ps on T34's global route. On the routed extraction before any ECO
+  the offsets read 107.6 to 121.2 ps in T29 and 117.7 to 133.9 ps in T34, inside the
+  specification's 120 +/- 15 ps but not within the 5 ps that release 1.1 aimed at. That target
+  is missed after four attempts (trunk rows, buffers ahead of the drivers, driver sizes, the
+  fitted clock RC), because the global route's estimate of single trunk nets differs from the
+  extraction by up to 13 ps; the best figure is T29's. The routed-top trim therefore still acts
+  (lanes 0, 6 and 7 in T34).
 - `repair_design` runs once more after the last incremental route of the global-route stage.
+  It did not leave the routed top free of slew work: T34 still had the two pins above.
 - The routed-top ECO keeps the wires of every net it does not change (record *ECO with wires
-  kept*). In T29's trim it destroyed the wires of 2 nets and kept those of 22,551.
+  kept*), takes the tree builder's non-default rule off the nets it keeps (268 router markers on
+  T29's unchanged database otherwise, T31 and T33), and extracts in a session of its own (T35,
+  T36). T34's trim kept 22,605 nets' wires and routed clean in 6 min 21 s, against 36 and 41
+  minutes for each route of release 1.0's ECO.
 - The hand-off names the commit that `make signoff` started from and fails on any changed
   design file.
-- `make deodar_jtx-clock-wire-report` sets the placement estimate of the top's clock wires
-  against the extraction by class and layer (record *Clock wire parasitics*). On T29's routed
-  top the trunk wires carry 1.31 times the estimate's capacitance per um, and from branch gate to
-  lane pin the estimate reads 26.3 to 52.4 ps low. The fitted clock RC is proposed there and not
-  yet used by the flow.
 - The top's clock distribution is described in the specification (section 8.1), and its review
-  is in *Deodar-JTX design review*, section 6.
+  is in *Deodar-JTX design review*, sections 5 and 6.
 
 Release 1.0 is rebuilt with `git checkout 2a2c431 && make signoff`.
 
-What the closing work changed, by run:
+What release 1.0's closing work changed, by run:
 - T17 (first pass, commit 19a82f3): the top flow's hold margin went from 16 to 26 ps, its slew
   margin from 15% to 30%, and the scan inputs' hold is repaired against an arrival 25 ps earlier
   than sign-off's. Hold at FF went from -2.9 ps (func) and -21.1 ps (shift) in T15 to +14.1 and
@@ -113,7 +137,7 @@ What the closing work changed, by run:
 - The closing run took 14,329 s (3 h 59 min) from the lane's synthesis to the hand-off, and
   ended in `signoff: every step ran`.
 
-Open:
+Open in release 1.0:
 - The ECO trim's estimate of a buffer's delay is 1.5 to 1.8 times low on the routed top, so trimmed
   lanes land under the nominal offset. The window holds with 3.6 ps to spare in lane 6.
 - lclk insertion at the lane flops is 577.2 ps at the midway arrival and 619.7 ps with the late
@@ -166,8 +190,8 @@ make signoff
 lane through its clock tree, then places the top on the views of the lane at its tree while the
 lane routes, signs off the lane while the top builds its tree and routes on the routed lane's
 views, runs the routed-top ECO (`make deodar_jtx-eco`: each lane's dclk-to-lclk offset trimmed,
-then slew and hold repaired on the flow's own extraction, each step routing again only the nets
-that it changed), and signs off the top (`build/signoff/full_jtx_lane`, `build/signoff/full_deodar_jtx`). Both
+then the top extracted in a session of its own, and slew and hold repaired on that extraction,
+each step routing again only the nets that it changed), and signs off the top (`build/signoff/full_jtx_lane`, `build/signoff/full_deodar_jtx`). Both
 sign-off runs pass `--record`, so the closing run's figures become `runs/signoff.csv`. Last come
 the project's own scripts: flat timing across the hierarchy in both modes at SS, TT and FF, the
 hold report with the hold-cell shares, the SLVT share, the lane's utilization and the channel
@@ -177,8 +201,8 @@ which writes the hand-off views into `build/handoff` with their manifest. The ma
 commit recorded in `build/handoff_source.json` before the first step, and fails if any file
 outside `runs/` differed from that commit then or differs from it at the hand-off. A
 `make handoff` on its own names the commit of the last `make signoff`, or, where no record exists,
-the commit checked out when it starts (`make handoff-source` records that commit again). In the
-closing run the lane took 22 minutes to GDS, the top 59 minutes from the lane's views to its first
+the commit checked out when it starts (`make handoff-source` records that commit again). In release
+1.0's closing run the lane took 22 minutes to GDS, the top 59 minutes from the lane's views to its first
 GDS, the ECO 1 hour 23 minutes (two detailed routes of 36 and 41 minutes at 8 threads), the top's
 sign-off 28 minutes and the project's scripts 47 minutes, 3 hours 59 minutes in all, beside another
 pass and a trial on the same machine.
