@@ -53,13 +53,7 @@ add_pdn_connect -grid {memory} -layers {M4 M5}
 # ------------------------------------------------------------------------------
 # Lanes
 # ------------------------------------------------------------------------------
-# The M7 straps land on the lanes' M6 supply pins. The top's grid keeps 2.16 um
-# from a lane's west, south and east edges, and 1.08 um from its north edge:
-# the first row of cells above a lane stands on the rail 2.16 um above that
-# edge, which with a north halo of 2.16 um got no via to the M5 straps outside
-# the channels, and the lclk lane drivers on it drew VSS 69.2 mV (9.88%) in
-# sign-off (run T34). With 1.08 um the flow's drop at the tree read 0.25%
-# against 4.09% (run T37).
+# The M7 straps land on the lanes' M6 supply pins
 define_pdn_grid -name {lane} -voltage_domains {CORE} -macro -cells {jtx_lane} \
-  -halo {2.16 2.16 2.16 1.08}
+  -halo {2.16 2.16 2.16 2.16}
 add_pdn_connect -grid {lane} -layers {M6 M7} -cut_pitch {0.34 0.08}
