@@ -416,10 +416,13 @@ been made: T34's sign-off failed on IR drop and slew (row F7).
        1.1's trunk rows put every lclk lane driver on it. The flow's own report showed 3.99% in
        T29 and T34 unread.
      - serious
-     - The lanes' grid keeps 1.08 um instead of 2.16 um from their north edge, so the top's M5
-       straps reach the halo-edge rail. At the tree, the flow's drop on VSS fell from 4.09% to
-       0.25%, and that rail's worst cell from 25.7 to 1.07 mV.
-     - T37 to the tree; open: not routed or signed off
+     - Not fixed. A north halo of 1.08 um instead of 2.16 um for the lanes' grid let the top's
+       M5 straps reach the rail: at the tree the flow's drop on VSS fell from 4.09% to 0.25%,
+       and that rail's worst cell from 25.7 to 1.07 mV. But the global route of the same run
+       put the planted lane offsets at 76.3 to 135.9 ps (T34: 112.5 to 116.5 ps), so the change
+       was taken back. Still to try: the lclk trunk rows off the halo-edge row, or the rail fed
+       without moving the straps.
+     - open: T34, T37
 
 6 Review of the top's clock distribution
 ========================================

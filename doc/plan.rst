@@ -457,8 +457,9 @@ Third level and lane drivers             2.16         2.97
 The lclk row at 2.16 um holds its cells on the rail at the edge of the lanes' grid halo, where
 the top's M5 straps stop, so that rail is fed only in the channels between the lanes. With the
 lclk drivers on it the first sign-off of such a top (run T34) read 9.88% of static drop on VSS
-against 1.5% (*Deodar-JTX design review*, row F7). The top's grid therefore keeps only 1.08 um
-from the lanes' north edge, so that its M5 straps reach that rail (run T37, to the tree).
+against 1.5% (*Deodar-JTX design review*, row F7). This is open: a north halo of 1.08 um for
+the lanes' grid fed the rail in run T37, but its global route left the lane offsets far apart,
+so the grid keeps 2.16 um.
 
 Every clock net is routed on M5 to M7 with the default width and spacing. A rule of double width
 and spacing on the trunk nets left Rect Only violations that the detailed router could not

@@ -281,9 +281,21 @@ Worst drop on VSS                 25.7 mV, 4.09%                         1.57 mV
 Worst cell on the halo-edge rail  25.7 mV (``lclk_lane_drive7840``)      1.07 mV
 ================================  =====================================  ========================
 
-The smaller halo also moved the placement a little: T37's tree balanced lclk for 369.1 ps at
-the lane pins against T34's 384.1 ps. Neither the detailed route near the lanes' north edge with
-the longer M5 straps nor sign-off's IR check has run with the change.
+The smaller halo also moved the placement: T37's tree balanced lclk for 369.1 ps at the lane
+pins against T34's 384.1 ps. T37 then went on at 8 threads from 05:13 UTC to its global route
+and the driver sizing, which read the planted offsets far apart, lanes 0 to 3 late and lanes 4
+to 7 early (SS, no derate, at the drivers' outputs, ``5_1_grt_offsets.log``)::
+
+   [INFO FLW-0994] Global route, round 1, lane pins: lclk 353.3 to 376.6 ps, dclk 448.6 to 491.6 ps
+   [INFO FLW-0990] Global route, round 1, u_lane2: lclk 355.7 ps, dclk 491.6 ps, offset 135.9 ps (BUFx24_ASAP7_75t_L, BUFx24_ASAP7_75t_L)
+   [INFO FLW-0990] Global route, round 1, u_lane7: lclk 372.3 ps, dclk 448.6 ps, offset 76.3 ps (BUFx24_ASAP7_75t_L, BUFx24_ASAP7_75t_L)
+   [INFO FLW-0994] Global route, round 3, lane pins: lclk 363.0 to 374.5 ps, dclk 456.6 to 485.3 ps
+
+The offsets of 76.3 to 135.9 ps lie far beyond the reach of the drivers' sizes, against 112.5 to
+116.5 ps on T34's global route. Whether the longer straps or only the new placement caused the
+split was not read; record *Offsets at global route* had already seen one tree's trunk arms move
+by up to 35 ps between two global routes. The change was taken back (commit 094ac17), so the
+rail at the halo's edge stays open.
 
 Every other check of T34's sign-off passed, among them slack, drc, lvs, routing, macros,
 mutants and gatesim.
@@ -334,8 +346,9 @@ the README or the integration notes.
 Release 1.1 is not made. The top has not been signed off with the 1.1 flow, and no
 ``make signoff`` of it has run end to end. Before the next closing run the flow needs:
 
-- the VSS rail at the lanes' halo edge fed: the lanes' grid halo is now 1.08 um on their
-  north edge (commit a898b67), tried to the tree in T37 but not routed or signed off;
+- the VSS rail at the lanes' halo edge fed, or no lclk driver on it: a north halo of 1.08 um
+  (commit a898b67, taken back in 094ac17) fed it in T37 but split the lane offsets at global
+  route;
 - the repair's extraction in a session of its own, which is now on main (``top_eco.tcl``, step
   ``extract``) and was tried on T34's trimmed database (T36) but not in ``make signoff``.
 

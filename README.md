@@ -74,17 +74,18 @@ repair step and the top's sign-off, run on the database from before the ECO, end
   rail 2.16 um above the lanes' north edge is the edge of the lanes' grid halo, where the M5
   straps stop, so it is fed only in the channels between the lanes, and release 1.1's trunk rows
   put every lclk lane driver on it. The flow's own final report had shown 3.99% on VSS in T29
-  and T34. The lanes' grid halo on their north edge is now 1.08 um, so the straps reach that
-  rail: the flow's drop at the tree fell from 4.09% to 0.25% (trial T37), but no top has been
-  routed or signed off with it.
+  and T34. A north halo of 1.08 um for the lanes' grid let the straps reach that rail, and the
+  flow's drop at the tree fell from 4.09% to 0.25% (trial T37), but T37's global route then put
+  the planted lane offsets at 76.3 to 135.9 ps, far beyond what the drivers' sizes can move, so
+  the change was taken back and the rail is open.
 - `electrical`: two pins over the 0.32 ns slew limit (0.3438 and 0.3303 ns), which the ECO's
   repair had found and buffered. Its detailed route stopped because the repair extracted the
   top in its routing session, which re-encodes every wire (T35). The repair now extracts in a
   session of its own, and on a copy of T34's trimmed top it then routed clean (T36); it has not
   yet run inside `make signoff`.
 
-Release 1.1 therefore needs a clean `make signoff` of main, which has both fixes, to
-`SIGNOFF PASS` at both levels and every project script, and then its release runs. Flat timing
+Release 1.1 therefore needs a fix of the halo-edge rail and then a clean `make signoff` of main
+to `SIGNOFF PASS` at both levels and every project script, and its release runs. Flat timing
 of T34's database from before the ECO passed in all six sessions, with offsets at the lane pins
 of 119.4 to 134.8 ps at SS and lclk skew through the hierarchy of 50.5, 84.3 and 106.1 ps at SS,
 TT and FF (record *Release 1.1 closing run*, section 7.5); these are not release figures.
@@ -178,7 +179,7 @@ and shows that the floorplan check fails on damaged inputs. The bench track runs
 groups `lock`, `design` and `bench` on the top, then the top's mutants. The RTL track runs the
 same groups on the lane, the coverage of both levels, then the four-state reset simulation and
 its failing case. The first failing step stops every track and its log is printed. `.ci/run`
-checks that the tools are installed and calls `make ci`. A run from a clean clone of commit d220be3 with an empty HOME passed in 640 s.
+checks that the tools are installed and calls `make ci`. A run from a clean clone of commit fe3d956 with an empty HOME passed in 565 s.
 
 ## Sign-off
 
