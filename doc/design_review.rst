@@ -420,7 +420,8 @@ been made: T34's sign-off failed on IR drop and slew (row F7).
        M5 straps reach the rail: at the tree the flow's drop on VSS fell from 4.09% to 0.25%,
        and that rail's worst cell from 25.7 to 1.07 mV. But the global route of the same run
        put the planted lane offsets at 76.3 to 135.9 ps (T34: 112.5 to 116.5 ps), so the change
-       was taken back. Still to try: the lclk trunk rows off the halo-edge row, or the rail fed
+       was taken back, although the run then routed clean and its final report read 0.27% on
+       VSS (T34: 3.99%). Still to try: the lclk trunk rows off the halo-edge row, or the rail fed
        without moving the straps.
      - open: T34, T37
 

@@ -833,9 +833,9 @@ marked "not run". Each run that decided something has a record, named in the las
      - *ECO with wires kept*
 
    * - T37
-     - 04:33 to 05:25 on 2026-12-23
+     - 04:33 to 06:18 on 2026-12-23
      - deodar_jtx
-     - the top with the lanes' grid halo at 1.08 um on their north edge, on the lane views of L29, to its tree at 6 threads and on to global route at 8: the flow's drop on VSS at the tree 0.25% (1.57 mV) against 4.09% on T34's tree; planted offsets at global route 76.3 to 135.9 ps, so the change was taken back
+     - the top with the lanes' grid halo at 1.08 um on their north edge, on the lane views of L29, to its tree at 6 threads and on to global route at 8: the flow's drop on VSS at the tree 0.25% (1.57 mV) against 4.09% on T34's tree; planted offsets at global route 76.3 to 135.9 ps, 86.1 to 120.8 ps after sizing; routed clean in 39 min 43 s, the flow's final drop on VSS 0.27% (T34: 3.99%); the change was taken back for the offsets
      - not read
      - not read
      - not read

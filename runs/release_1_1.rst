@@ -291,9 +291,15 @@ to 7 early (SS, no derate, at the drivers' outputs, ``5_1_grt_offsets.log``)::
    [INFO FLW-0990] Global route, round 1, u_lane7: lclk 372.3 ps, dclk 448.6 ps, offset 76.3 ps (BUFx24_ASAP7_75t_L, BUFx24_ASAP7_75t_L)
    [INFO FLW-0994] Global route, round 3, lane pins: lclk 363.0 to 374.5 ps, dclk 456.6 to 485.3 ps
 
-The offsets of 76.3 to 135.9 ps lie far beyond the reach of the drivers' sizes, against 112.5 to
-116.5 ps on T34's global route. Whether the longer straps or only the new placement caused the
-split was not read; record *Offsets at global route* had already seen one tree's trunk arms move
+After five rounds of sizing lanes 0 to 3 stood at 119.9 to 120.8 ps, and lanes 4 to 7 at 86.1 to
+89.9 ps,
+outside the specification's window (``FLW-0991``: lanes 4 to 7 still outside 2 ps). On T34's
+global route the planted offsets had been 112.5 to 116.5 ps. T37 went on to detailed route, which ended with 0 violations after eight iterations in
+39 min 43 s (0 antenna violations), and to the flow's final report, whose drop analysis read
+0.27% on VSS and 0.22% on VDD, against 3.99% and 0.36% for T34. So the smaller halo routes and
+feeds the rail; what stands against it is the offsets' split at global route, and the routed
+offsets were not measured. Whether the longer straps or only the new placement caused the split
+was not read; record *Offsets at global route* had already seen one tree's trunk arms move
 by up to 35 ps between two global routes. The change was taken back (commit 094ac17), so the
 rail at the halo's edge stays open.
 

@@ -76,8 +76,9 @@ repair step and the top's sign-off, run on the database from before the ECO, end
   put every lclk lane driver on it. The flow's own final report had shown 3.99% on VSS in T29
   and T34. A north halo of 1.08 um for the lanes' grid let the straps reach that rail, and the
   flow's drop at the tree fell from 4.09% to 0.25% (trial T37), but T37's global route then put
-  the planted lane offsets at 76.3 to 135.9 ps, far beyond what the drivers' sizes can move, so
-  the change was taken back and the rail is open.
+  the planted lane offsets at 76.3 to 135.9 ps, far beyond what the drivers' sizes can move
+  (lanes 4 to 7 at 86.1 to 89.9 ps after sizing), so the change was taken back and the rail is
+  open. T37 itself routed clean, and its final report read 0.27% on VSS.
 - `electrical`: two pins over the 0.32 ns slew limit (0.3438 and 0.3303 ns), which the ECO's
   repair had found and buffered. Its detailed route stopped because the repair extracted the
   top in its routing session, which re-encodes every wire (T35). The repair now extracts in a
@@ -179,7 +180,7 @@ and shows that the floorplan check fails on damaged inputs. The bench track runs
 groups `lock`, `design` and `bench` on the top, then the top's mutants. The RTL track runs the
 same groups on the lane, the coverage of both levels, then the four-state reset simulation and
 its failing case. The first failing step stops every track and its log is printed. `.ci/run`
-checks that the tools are installed and calls `make ci`. A run from a clean clone of commit fe3d956 with an empty HOME passed in 565 s.
+checks that the tools are installed and calls `make ci`. A run from a clean clone of commit ac23eda with an empty HOME passed in 599 s.
 
 ## Sign-off
 
