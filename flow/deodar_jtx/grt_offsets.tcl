@@ -135,9 +135,16 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   }
 
   # Only the lanes outside the tolerance are sized again, and each round
-  # reads the lanes anew, since two lanes share each trunk leaf
+  # reads the lanes anew, since two lanes share each trunk leaf. A round
+  # that moves no size would repeat itself, so the rounds end there.
+  set sizes_before [lmap lane $work {list [get_property [lane_driver $lane lclk] ref_name] [get_property [lane_driver $lane dclk] ref_name]}]
   foreach lane $work {
     size_lane $lane $lclk_goal
+  }
+  set sizes_after [lmap lane $work {list [get_property [lane_driver $lane lclk] ref_name] [get_property [lane_driver $lane dclk] ref_name]}]
+  if {$sizes_after eq $sizes_before} {
+    utl::warn FLW 991 "Lane offsets still outside $::tolerance ps of $::target ps after round $round, which moved no size: $work"
+    break
   }
 }
 

@@ -53,7 +53,14 @@ add_pdn_connect -grid {memory} -layers {M4 M5}
 # ------------------------------------------------------------------------------
 # Lanes
 # ------------------------------------------------------------------------------
-# The M7 straps land on the lanes' M6 supply pins
+# The M7 straps land on the lanes' M6 supply pins. The top's grid keeps
+# 2.16 um from a lane's west, south and east edges and 1.89 um from its north
+# edge. The first row above a lane stands on the rail 2.16 um above that edge,
+# and with a 2.16 um halo the M5 straps ended on that rail, which then had
+# vias only in the channels (25 against 307), so the lclk lane drivers on it
+# read 9.88% of VSS drop in sign-off (run T34). One row less gives that rail
+# its 307 vias. With 2.025 um the M5 straps ended on the edge of the M6 strap
+# below the rail, and 49 of their crossings got no via (PDN-0110, run T38).
 define_pdn_grid -name {lane} -voltage_domains {CORE} -macro -cells {jtx_lane} \
-  -halo {2.16 2.16 2.16 2.16}
+  -halo {2.16 2.16 2.16 1.89}
 add_pdn_connect -grid {lane} -layers {M6 M7} -cut_pitch {0.34 0.08}
