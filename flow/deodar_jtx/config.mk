@@ -159,6 +159,15 @@ export TOP_CTS_DCLK_OFFSET      =  120
 # target (flow/deodar_jtx/lane_trim.tcl)
 export TOP_TRIM_TOLERANCE       =  5
 
+# Least routed delay of one trim buffer. The trim sizes its buffers on the
+# placement estimate, and once routed they came out 7 to 14 ps slower than
+# sized (run T19: 10.7 to 22.8 ps asked, 18.1 to 34.6 ps found; run T40:
+# 5.0 to 6.8 ps asked, 16.7 to 19.9 ps found, which took lanes 4 to 6 from
+# 5.0 to 6.8 ps under the target to 10.1 to 13.1 ps over it). A lane less
+# than half of this from the target is left as it is, since any buffer would
+# leave it further off.
+export TOP_TRIM_MIN_STEP        =  16.7
+
 # Margins of the ECO's repair on the routed top (flow/deodar_jtx/top_eco.tcl),
 # which reads the flow's own extraction. In run T15 that extraction read the
 # macro write data's hold as sign-off did (-2.9 ps at FF) and the scan

@@ -20,6 +20,7 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 
 set target     $::env(TOP_CTS_DCLK_OFFSET)
 set tolerance  $::env(TOP_TRIM_TOLERANCE)
+set min_step   $::env(TOP_TRIM_MIN_STEP)
 set trim_cells $::env(TOP_CTS_TRIM_CELLS)
 set block      [ord::get_db_block]
 
@@ -70,7 +71,7 @@ if {$step eq "measure" || $step eq "check"} {
   set worst 0.0
   dict for {lane offset} [offsets [expr {$step eq "measure" ? "Routed" : "Trimmed"}]] {
     set worst [expr {max($worst, abs($offset - $target))}]
-    if {abs($offset - $target) <= $tolerance} { continue }
+    if {abs($offset - $target) <= max($tolerance, $min_step / 2.0)} { continue }
     dict set work $lane [list [expr {$offset > $target ? "lclk" : "dclk"}] [expr {abs($offset - $target)}]]
   }
   if {$step eq "check"} {
@@ -81,7 +82,8 @@ if {$step eq "measure" || $step eq "check"} {
   puts $stream [list set work $work]
   close $stream
   if {![dict size $work]} {
-    utl::info FLW 971 "Every lane offset lies within $tolerance ps of $target ps; nothing to trim."
+    utl::info FLW 971 [format "Every lane offset lies within %.2f ps of %s ps; nothing to trim." \
+      [expr {max($tolerance, $min_step / 2.0)}] $target]
   }
   exit
 }

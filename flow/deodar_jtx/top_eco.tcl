@@ -87,6 +87,55 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# repair_design takes a net's wire from its own estimate once it works on the
+# net, so a long net that is over the margin only on the extraction is left
+# as it is. Run T40 kept the 135 um crossbar net lane_data[394] on an INVx2
+# at 320.5 ps against 320 ps, which sign-off failed, and repair_design counted
+# it repaired with no cell added or resized. Each driver over the limit less
+# the margin on the extraction is therefore moved up its cell family first,
+# while the extraction of its net still stands. A family is one function and
+# threshold voltage in every drive strength that is not barred.
+proc larger_cells {lib_cell} {
+  set name [get_name $lib_cell]
+  if {![regexp {^(.+)x[0-9]+[a-z0-9]*_(ASAP7_75t_[A-Z]+)$} $name -> function suffix]} {
+    return {}
+  }
+  set area [get_property $lib_cell area]
+  set cells {}
+  foreach cell [get_lib_cells */${function}x*_$suffix] {
+    set candidate [get_name $cell]
+    if {![regexp {^(.+)x[0-9]+[a-z0-9]*_(ASAP7_75t_[A-Z]+)$} $candidate -> other_function other_suffix]} { continue }
+    if {$other_function ne $function || $other_suffix ne $suffix} { continue }
+    if {[get_property $cell area] <= $area || ![sta::equiv_cell_ports $cell $lib_cell]} { continue }
+    if {[llength [lmap pattern $::env(DONT_USE_CELLS) {if {[string match $pattern $candidate]} { set pattern } else { continue }}]]} { continue }
+    lappend cells [list $candidate [get_property $cell area]]
+  }
+  return [lmap entry [lsort -real -index 1 [lsort -unique -index 0 $cells]] {lindex $entry 0}]
+}
+
+proc worst_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+set slew_mark [expr {[sta::max_slew_check_limit] * (1.0 - $slew_margin / 100.0)}]
+set upsized 0
+foreach pin [get_pins -hierarchical -filter "direction == output"] {
+  if {[worst_slew $pin] <= $slew_mark} { continue }
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] in {jtx_lane fakeram_256x64}} { continue }
+  set start [worst_slew $pin]
+  set larger [larger_cells [get_lib_cells -of_objects $cell]]
+  foreach master $larger {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    if {[worst_slew $pin] <= $slew_mark} { break }
+  }
+  utl::info FLW 982 [format "%s: slew %.1f ps on the extraction, %.1f ps with %s" [get_full_name $pin] $start \
+    [worst_slew $pin] [get_property $cell ref_name]]
+  incr upsized
+}
+utl::info FLW 983 [format "ECO repair: %d drivers over %.1f ps of slew on the extraction" $upsized $slew_mark]
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 
