@@ -333,9 +333,11 @@ below.
 
 Release 1.0 (commit 2a2c431, runs L23 and T19) was read again as a block that chip integration is
 about to take. Its findings are listed below, with the fix in the base flows and the run that
-covers each. Runs T29 and T34 are the tops of the second and fourth starts of release 1.1's
-closing run, with lane runs L27 and L29 (record *Release 1.1 closing run*). Release 1.1 has not
-been made: T34's sign-off failed on IR drop and slew (row F7).
+covers each. Runs T29, T34, T40 and T43 are the tops of the second, fourth, fifth and sixth
+starts of release 1.1's closing run, with lane runs L27, L29, L30 and L31 (record *Release 1.1 closing run*).
+Rows F7 to F9 were found in those runs. T34's sign-off failed on IR drop and slew (row F7), and
+T40's on one slew pin (row F8). Release 1.1 is the sixth start (L31, T43), which signed off both
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -358,9 +360,13 @@ been made: T34's sign-off failed on IR drop and slew (row F7).
        moves by up to 35 ps between two global routes of one tree (run T23), and each lane's
        offset is set on the global route that the detailed router follows, by the sizes of its
        two drivers (``flow/deodar_jtx/grt_offsets.tcl``, record *Offsets at global route*).
-     - runs T22 to T27, T32, T34. Open after four attempts: T29 read 107.6 to 121.2 ps on the
-       routed extraction before the trim and T34, with the fitted clock RC, 117.7 to 133.9 ps;
-       the trim stays (record *Release 1.1 closing run*)
+     - runs T22 to T27, T32, T34, T40. Open after four attempts. The best figure is T40's,
+       113.2 to 119.9 ps on the routed extraction before any ECO (T43 the same), with lanes 5 and 6 6.6 and
+       6.8 ps under the target. The global router takes trunk nets off the clock layers where
+       the band is crowded, by amounts that follow the placement (T38, T39, T41), so the trim
+       stays. It leaves a lane alone within 8.35 ps of the target, half a routed trim buffer,
+       since T40's trim took lanes 4 to 6 from 5.0 to 6.8 ps under to 10.1 to 13.1 ps over
+       (record *Release 1.1 closing run*)
    * - F2
      - The placement estimate of the clock wires was not measured against the extraction, so
        every step sized on it (branch chains, trim buffers) missed by an unknown factor.
@@ -383,7 +389,8 @@ been made: T34's sign-off failed on IR drop and slew (row F7).
        kept wires (268 markers, T31; taken off kept nets, T33), and the repair's extraction in
        its routing session, which re-encodes every wire (T34, T35; moved to a session of its
        own, T36). T34's trim then routed clean in 6 min 21 s.
-     - runs L24 to L26, T31, T33 to T36; the repair's route not yet run in ``make signoff``
+     - runs L24 to L26, T31, T33 to T36; T40's ``make signoff``, whose trim and repair routed
+       clean with the wires of 22,269 nets kept
    * - F4
      - The flow's global-route repair left three crossbar nets at 349.1 ps against its 224 ps
        target, because an incremental route after the last legalization detoured one of them.
@@ -391,8 +398,9 @@ been made: T34's sign-off failed on IR drop and slew (row F7).
      - ``repair_design`` runs once more with the flow's margins after the last incremental route
        of the global-route stage (``flow/deodar_jtx/grt_post.tcl``). It did not close the
        finding: T34's routed top still had two pins over the slew limit (0.3438 and 0.3303 ns)
-       and 17 hold endpoints under the ECO's margin, so the ECO's repair still has work.
-     - open: T29, T34
+       and 17 hold endpoints under the ECO's margin, so the ECO's repair still has work. That
+       repair then missed one pin in T40 (row F8).
+     - open: T29, T34, T40
    * - F5
      - The hand-off named "2a2c431 with a changed tree", because ``--record`` rewrote
        runs/signoff.csv in the checkout during the run.
@@ -405,10 +413,10 @@ been made: T34's sign-off failed on IR drop and slew (row F7).
    * - F6
      - The closing run's wall time was 3 h 59 min, of which the ECO took 1 h 23 min.
      - minor
-     - Fixes F1, F3 and F4 shorten the ECO. The stage times are recorded. In T34 the top went
-       from its tree to its routed database in 1 h 1 min and the trim took 8 minutes; the
-       repair's route failed, so the whole run's time is not known.
-     - open: T34 (record *Release 1.1 closing run*, section 7.1)
+     - Fixes F1, F3 and F4 shorten the ECO. The stage times are recorded. T40's ``make
+       signoff`` ran end to end in 2 h 39 min (9,555 s), with the ECO in 26 minutes, and
+       release 1.1's closing run (T43) in 2 h 24 min (8,659 s), with the ECO in 13 minutes.
+     - T40, T43 (record *Release 1.1 closing run*, sections 9.1 and 10)
    * - F7
      - Found in the first sign-off of a 1.1 top (T34): static drop on VSS of 9.88% (69.2 mV)
        against 1.5%, on the rail 2.16 um above the lanes' north edge. That rail is the edge of
@@ -416,14 +424,34 @@ been made: T34's sign-off failed on IR drop and slew (row F7).
        1.1's trunk rows put every lclk lane driver on it. The flow's own report showed 3.99% in
        T29 and T34 unread.
      - serious
-     - Not fixed. A north halo of 1.08 um instead of 2.16 um for the lanes' grid let the top's
-       M5 straps reach the rail: at the tree the flow's drop on VSS fell from 4.09% to 0.25%,
-       and that rail's worst cell from 25.7 to 1.07 mV. But the global route of the same run
-       put the planted lane offsets at 76.3 to 135.9 ps (T34: 112.5 to 116.5 ps), so the change
-       was taken back, although the run then routed clean and its final report read 0.27% on
-       VSS (T34: 3.99%). Still to try: the lclk trunk rows off the halo-edge row, or the rail fed
-       without moving the straps.
-     - open: T34, T37
+     - The top's grid keeps 1.89 um from the lanes' north edge, one row less than the cells'
+       halo, so its M5 straps cross that rail, which has 307 vias instead of 25 (commit
+       9ac0c75). A halo of 1.08 um (T37) and of 2.025 um (T38) were tried first; the second
+       left 49 M5-M6 crossings without a via.
+     - T39 (the flow's drop at global route 0.32% against 3.88%), T40's sign-off (0.50%,
+       3.48 mV)
+   * - F8
+     - Found in T40's sign-off: one pin over the slew limit, ``u_crossbar/_14755_/Y`` at
+       0.3205 ns against 0.32 ns, an ``INVx2`` driving a 135 um net to lane 6. The ECO's repair
+       read the same slew on its extraction, and ``repair_design`` counted the net repaired
+       without changing it, because it takes a net's wire from its own estimate once it works
+       on the net.
+     - serious
+     - Before ``repair_design``, the ECO moves each driver over the slew limit less its margin
+       on the extraction up its cell family (``flow/deodar_jtx/top_eco.tcl``): eight drivers
+       on T40's routed top, that pin then at 220.1 ps.
+     - T42, the ECO with that step on T40's routed top; T43, release 1.1's closing run, whose
+       sign-off passed electrical (record *Release 1.1 closing run*, sections 9.6 and 10)
+   * - F9
+     - Found in T40: the trim made three lanes worse. It sized 5.0 to 6.8 ps of dclk on the
+       placement estimate, and the routed buffers added 16.7 to 19.9 ps, so lanes 4 to 6 went
+       from 113.2 to 115.0 ps to 130.1 to 133.1 ps, and lane 6's crossing pair to 84.8 ps.
+       Release 1.0's trim was 7 to 12 ps over what it sized too.
+     - minor
+     - A lane is trimmed only when it lies more than half the least routed delay of one trim
+       buffer (``TOP_TRIM_MIN_STEP``, 16.7 ps) from the target, since any buffer would leave a
+       nearer lane further off. The trim's estimate itself is not corrected.
+     - T42 and T43, whose trim left every lane alone
 
 6 Review of the top's clock distribution
 ========================================

@@ -12,14 +12,15 @@ Every port and register is specified in *Deodar-JTX interface*. The clocks, floo
 power grid and scan are derived in *Deodar-JTX specification*. Times are given at the slow corner
 (SS, 0.63 V, 100 C) unless a corner is named. Every measured figure names its run, and the runs
 are listed in *Deodar-JTX runs*. Both levels are built by their own flows, and the top's flow ends
-with an ECO stage on its routed database (section 7.4). The figures come from the second pass of
-the final closing run of ``make signoff`` (record *Final closing run*), which built lane run L23
-and top run T19 on it from a clean checkout, and from flat timing of T19 with L23. The routed
-netlist of L23 is identical to those of the earlier lane runs L20 and L21. A figure of an older run
-is kept only where the final closing run did not measure the same quantity, and the run is then
-named. The lane is signed off in L23 and the top in T19 (section 7.4). These notes describe
-release 1.0. The top flow on main has changed its clock trunk for release 1.1 (section 2.3), and
-no figure of release 1.1 replaces one of release 1.0 here until its closing run has signed off.
+with an ECO stage on its routed database (section 7.4). These notes describe release 1.1. Its
+clock figures (section 2.2) come from its closing run of ``make signoff`` (record *Release 1.1
+closing run*, section 10), which built lane run L31 and top run T43 from a clean checkout of
+commit 6316162, and from flat timing of T43 with L31. The lane of L31 repeats release 1.0's lane
+L23 figure for figure. Release 1.1 changed the top's clock trunk and its flow, not the RTL or the
+outlines, so the other figures, which name runs L23 and T19 of release 1.0's final closing run
+(record *Final closing run*), describe the same ports, timing budgets and structures; where
+release 1.1 measured one anew, its run is named. The lane is signed off in L31 and the top in
+T43.
 
 1 Placement
 ===========
@@ -159,46 +160,45 @@ fabric must accept wait states.
 2.2 Insertion budgets
 ---------------------
 
-The budgets at the slow corner are listed below with the flat figures of run T19 with the lanes of
-run L23. Insertion is counted from the top's clock pin, except for txclk, which is counted from the
+The budgets at the slow corner are listed below with the flat figures of run T43 with the lanes of
+run L31. Insertion is counted from the top's clock pin, except for txclk, which is counted from the
 lane edge. Arrivals are taken midway between early and late, as the flat check reports and judges
 them.
 
 =========================================  ===========  ==============================================================
 Quantity                                   Budget (ps)  Measured (ps)
 =========================================  ===========  ==============================================================
-lclk insertion at lane flops               595          577.2, or 619.7 with the late derate
-dclk insertion at lane flops               714          646.3, or 693.9 with the late derate
+lclk insertion at lane flops               595          574.2, or 615.8 with the late derate
+dclk insertion at lane flops               714          646.6, or 694.0 with the late derate
 txclk insertion from the lane edge         350          98.5 to 98.8
-lclk arrival at the lane pins              300          339.5 to 363.8
-dclk arrival at the lane pins              420          452.3 to 474.8
-dclk-to-lclk offset at every lane's pins   120 +/- 15   108.6 to 120.2
-Skew in one domain at the top              80           lclk 46.3, dclk 48.9, pclk 6.6
+lclk arrival at the lane pins              300          344.3 to 361.7
+dclk arrival at the lane pins              420          461.2 to 474.3
+dclk-to-lclk offset at every lane's pins   120 +/- 15   110.8 to 122.4
+Skew in one domain at the top              80           lclk 45.3, dclk 50.6, pclk 4.7
 Skew in one domain in a lane               80           lclk 42.1, dclk 32.0, txclk 5.0
-Skew through the hierarchy                 100          lclk 71.4, dclk 59.6, txclk 5.0
-lclk to dclk at every crossing flop pair   100          60.0 to 72.6 in the lanes (worst pair of each), 63.5 at the top
+Skew through the hierarchy                 100          lclk 76.1, dclk 74.9, txclk 5.0
+lclk to dclk at every crossing flop pair   100          62.6 to 75.3 in the lanes (worst pair of each), 55.1 at the top
 =========================================  ===========  ==============================================================
 
-The flat check of T19 with L23, which ``make signoff`` runs, read the netlists and sign-off
-extractions of T19 and of L23 in all eight lanes, with the constraints as the sign-off of T19
+The flat check of T43 with L31, which ``make signoff`` runs, read the netlists and sign-off
+extractions of T43 and of L31 in all eight lanes, with the constraints as the sign-off of T43
 applied them. It passes in all six sessions (two modes at three corners).
 
 Every insertion is within its budget at the midway arrival, but with the late derate lclk reaches
-619.7 ps at the flops of lane 4, 24.7 ps over the budget. The lane trim of the routed top
-(section 7.4) delays lclk in lanes 4 to 7, and lane 4 has the latest lclk of the eight. Both pin
-arrivals lie above their targets. lclk reaches the lanes at 339.5 to 363.8 ps and dclk at 452.3 to
-474.8 ps. The offsets are 117.5 to 120.2 ps in lanes 0 to 3 and 108.6 to 112.3 ps in the trimmed
-lanes 4 to 7, all within 120 +/- 15 ps. The hierarchy's lclk skew of 71.4 ps runs from 505.8 ps at
-the top's lclk registers to 577.2 ps in lane 4, and its dclk skew of 59.6 ps from 586.7 ps at the
-top to 646.3 ps in lane 4. Every crossing flop pair is within 100 ps. In each lane the worst pair
-is a dclk register of the lane's register block captured by the crossing on lclk, 69.4 to 72.6 ps
-apart in lanes 0 to 3 and 60.0 to 64.3 ps in lanes 4 to 7.
+615.8 ps at the flops of lane 4, 20.8 ps over the budget (release 1.0: 619.7 ps). Both pin
+arrivals lie above their targets: lclk reaches the lanes at 344.3 to 361.7 ps and dclk at 461.2
+to 474.3 ps. No lane carries a trim buffer. The offsets are 120.7 to 122.4 ps in lanes 0 to 3
+and 110.8 to 114.7 ps in lanes 4 to 7, all within 120 +/- 15 ps. The hierarchy's lclk skew of
+76.1 ps runs from 498.1 ps at the top's lclk registers to 574.2 ps in lane 4, and its dclk skew
+of 74.9 ps from 571.7 ps at the top to 646.6 ps in lane 4. Every crossing flop pair is within
+100 ps. In each lane the worst pair is a dclk register of the lane's register block captured by
+the crossing on lclk, 71.2 to 75.3 ps apart in lanes 0 to 3 and 62.6 to 66.3 ps in lanes 4 to 7.
 
-The flat check judges the offsets and the skews at SS alone. At TT the offset reads 77.0 to 81.8 ps
-and at FF 58.5 to 64.5 ps, where the lane's constraints assume 84 +/- 15 ps and 60 +/- 15 ps
-(section 2.3), so every lane lies within both windows. At FF the lclk skew through the hierarchy
-reads 111.4 ps and the dclk skew 89.7 ps, and hold is met at that corner in both modes
-(sections 6.5 and 7.4).
+The flat check judges the offsets and the skews at SS alone. At TT the offset reads 75.9 to 79.8 ps
+and at FF 54.3 to 60.6 ps, where the lane's constraints assume 84 +/- 15 ps and 60 +/- 15 ps
+(section 2.3), so every lane lies within both windows. Through the hierarchy the lclk skew reads
+99.8 ps at TT and 115.1 ps at FF, and the dclk skew 86.5 ps and 95.5 ps, and hold is
+met at every corner in both modes (sections 6.5 and 7.4).
 
 With ``test_mode`` held at 0 the timer disables the tclk arc of each lane's txclk multiplexer, so
 no lclk path reaches a txclk register. The timer's list of the lclk registers still names the txclk
@@ -226,15 +226,12 @@ against any of it or add delay inside the block's outline.
   on its own correction for the global route. In T19 it left the lane branches at 369.4 ps for
   lclk and 482.3 ps for dclk, 112.9 ps apart, because it adds a trim buffer only for a shortfall
   of 10 ps or more. Routing then moves each lane's offset on its own, and the ECO stage of the
-  top trims each lane on the routed database (section 7.4). For release 1.1 the flow sets each
-  lane's offset on the global route instead, by the sizes of the lane's two drivers
+  top trims each lane on the routed database (section 7.4). Release 1.1 sets each lane's offset
+  on the global route instead, by the sizes of the lane's two drivers
   (*Deodar-JTX specification*, section 8.1), and the ECO's trim acts only on a lane more than
-  5 ps from the target on the routed extraction. On the global route of run T34, whose top
-  prices its clock wires at the RC fitted to the routed trunk, this left the offsets at 118.4 to
-  120.9 ps, lclk at 364.1 to 372.1 ps and dclk at 483.3 to 491.9 ps at the lane drivers'
-  outputs, and on T34's routed extraction before the trim the offsets read 117.7 to 133.9 ps.
-  T34's top did not sign off (IR drop at the lanes' halo edge and slew), so release 1.1 gives
-  no other figure here.
+  8.35 ps from the target on the routed extraction. In T43 the sized offsets on the global
+  route were 108.6 to 120.9 ps, and on the routed extraction before the ECO 113.2 to 119.9 ps,
+  so the trim added nothing.
 - The top balances its own registers and memories to the lane flops, that is to the lane pins
   plus the middle of the lane's own insertion range, and not to the lane pins.
 - Each lane's ``tclk`` pin takes the top's lclk root after its test multiplexer, which carries
@@ -474,14 +471,14 @@ their drops add. The shares are listed below with the measured figures.
 =====  =====  ================================================  =============
 Level  Share  Measured                                          Run
 =====  =====  ================================================  =============
-lane   1.0%   0.65% on VDD (4.54 mV), 0.67% on VSS (4.69 mV)    L23
-top    1.5%   0.50% on VDD (3.48 mV), 0.62% on VSS (4.31 mV)    T19, estimate
+lane   1.0%   0.65% on VDD (4.54 mV), 0.67% on VSS (4.69 mV)    L23, L31
+top    1.5%   0.50% on VDD (3.48 mV), 0.49% on VSS (3.45 mV)    T43, estimate
 =====  =====  ================================================  =============
 
-The top's figures are estimates (section 8). In the top's IR run of T19 each lane draws the
-6.27 mW of lane run L23 at the sustained workload, so the drop that lane current causes in the
+The top's figures are estimates (section 8). In the top's IR run of T43 each lane draws the
+6.27 mW of lane run L31 at the sustained workload, so the drop that lane current causes in the
 top's grid is counted against the top's share, as *Deodar-JTX specification*, section 9, requires.
-Added, the worst drops of the two levels give 1.29% (0.67% in the lane and 0.62% at the top),
+Added, the worst drops of the two levels give 1.17% (0.67% in the lane and 0.50% at the top),
 within the 2.5%. The specification does not say where the block's 2.5%
 is counted from. It is assumed to start at the top's M7 pins, so that the drop of the chip's grid
 down to those pins is the chip's own and lies outside the 2.5%.

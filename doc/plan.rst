@@ -454,12 +454,9 @@ Second level, over four lanes            3.78         4.59
 Third level and lane drivers             2.16         2.97
 =======================================  ===========  ===========
 
-The lclk row at 2.16 um holds its cells on the rail at the edge of the lanes' grid halo, where
-the top's M5 straps stop, so that rail is fed only in the channels between the lanes. With the
-lclk drivers on it the first sign-off of such a top (run T34) read 9.88% of static drop on VSS
-against 1.5% (*Deodar-JTX design review*, row F7). This is open: a north halo of 1.08 um for
-the lanes' grid fed the rail in run T37, but its global route left the lane offsets far apart,
-so the grid keeps 2.16 um.
+The lclk row at 2.16 um is the first row above the lanes. Its VSS rail must have vias to the
+top's M5 straps over the lanes, so the top's grid keeps 1.89 um from the lanes' north edge,
+one row less than the cells' halo, and its straps cross that rail (section 9).
 
 Every clock net is routed on M5 to M7 with the default width and spacing. A rule of double width
 and spacing on the trunk nets left Rect Only violations that the detailed router could not
@@ -480,12 +477,14 @@ that follows a resize leaves out the resized nets' routes. The pair that brings 
 nearest to 120 ps is taken, and each lane's distance from the mean lclk arrival and 120 ps after
 it counts a tenth as much, so that the lanes also close up on one another. Two lanes under one
 trunk leaf load the same net, so the offsets are read again after each round and the lanes
-still outside 2 ps are sized again, for up to five rounds. A lane still outside 2 ps is reported
-and left to the routed check. The spread of each clock across the lane pins is reported with the
+still outside 2 ps are sized again, for up to five rounds, and the rounds end early once a
+round moves no size. A lane still outside 2 ps is reported and left to the routed check. The spread of each clock across the lane pins is reported with the
 offsets, since it adds to the lane's own skew through the hierarchy. On the routed top the
-offsets are measured again on the flow's extraction. A lane more than 5 ps from the target gets
-a trim buffer ahead of the driver of its early clock, which is kept only where it leaves the lane
-nearer the target.
+offsets are measured again on the flow's extraction. A lane more than 8.35 ps from the target,
+half the least routed delay of one trim buffer (16.7 ps, run T40), gets a trim buffer ahead of
+the driver of its early clock, which is kept only where it leaves the lane nearer the target on
+the placement estimate. A nearer lane is left alone, because the routed buffer would leave it
+further off.
 
 8.2 Insertion and offset budgets
 --------------------------------
@@ -605,7 +604,11 @@ open until the lane's IR-drop run measures the band.
 
 The top has its own rails and straps in its standard-cell areas, a macro grid that reaches the
 macros' M4 pins, and M7 straps over the whole die that land on the lanes' M6 pins. Supplies may
-run above M7 at the top, signals never.
+run above M7 at the top, signals never. The top's grid keeps 2.16 um from a lane's west, south
+and east edges and 1.89 um from its north edge. With 2.16 um there the M5 straps ended on the
+centre line of the VSS rail under the first row above the lanes, which then had vias only in the
+channels, and the lclk lane drivers on that row drew 9.88% of static drop on VSS (run T34,
+*Deodar-JTX design review*, row F7).
 
 The top's IR run takes each lane's power from that lane's own sign-off under the sustained
 workload (section 12) and applies it as a load at that lane's M6 supply pins. The drop that lane

@@ -390,6 +390,30 @@ marked "not run". Each run that decided something has a record, named in the las
      - 3,780.4
      - not read
      - *Release 1.1 closing run*
+   * - L30
+     - 07:12 to 08:23 on 2026-12-23
+     - jtx_lane
+     - lane of ``make signoff`` at commit 9ac0c75 on a clean build: routed, sign-off with ``--record`` (SIGNOFF PASS, 27 passed, every figure as L29) and release run (SIGNOFF PASS, 28 passed)
+     - +24.6 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - not read
+     - passed (sign-off)
+     - 3,780.4
+     - not read
+     - *Release 1.1 closing run*
+   * - L31
+     - 09:56 to 10:36 on 2026-12-23
+     - jtx_lane
+     - lane of release 1.1's closing run, ``make signoff`` at commit 6316162 on a clean build: routed, sign-off with ``--record`` (SIGNOFF PASS, 27 passed, every figure as L29) and release run
+     - +24.6 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - not read
+     - passed (sign-off)
+     - 3,780.4
+     - 23,638
+     - *Release 1.1 closing run*
    * - T1
      - 18:11
      - deodar_jtx
@@ -845,6 +869,84 @@ marked "not run". Each run that decided something has a record, named in the las
      - not read
      - *Release 1.1 closing run*
 
+   * - T38
+     - 06:36 to 07:08 on 2026-12-23
+     - deodar_jtx
+     - the top with the lanes' grid halo at 2.025 um on their north edge, on L29's lane views, from synthesis to the offsets at global route (placement at 4 threads, the rest at 8): 307 vias on the first row's VSS rail, but 49 M5-M6 crossings without a via (PDN-0110); planted offsets 126.7 to 160.7 ps, 120.4 to 144.8 ps after five rounds of sizing
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - *Release 1.1 closing run*
+
+   * - T39
+     - 06:36 to 07:12 on 2026-12-23
+     - deodar_jtx
+     - as T38 with a north halo of 1.89 um: 307 vias on that rail and no new PDN warning; the flow's drop at global route 0.32% on VSS and 0.29% on VDD (T34: 3.88% and 0.35%); planted offsets 98.8 to 135.9 ps, 108.6 to 120.9 ps after sizing, no size moved in rounds 3 to 5; the rounds' new stop ended a rerun after its first round
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - *Release 1.1 closing run*
+
+   * - T40
+     - 07:19 to 09:18 on 2026-12-23
+     - deodar_jtx
+     - top of the same ``make signoff`` as L30: offsets sized on the global route 108.6 to 120.9 ps, routed clean in 36 min 33 s, routed offsets before the ECO 113.2 to 119.9 ps; the trim (lanes 4 to 6) overshot to 130.1 to 133.1 ps; the repair (30 cells) routed clean with 22,269 nets' wires kept; sign-off: SIGNOFF FAIL, 28 passed, failed electrical (one pin at 0.3205 ns against 0.32); IR 0.50%; flat timing passed in six sessions
+     - +20.2 (sign-off)
+     - not read
+     - +8.4 (sign-off)
+     - not read
+     - 0
+     - 2,721.2
+     - 20,761
+     - *Release 1.1 closing run*
+
+   * - T41
+     - 07:33 to 07:35 on 2026-12-23
+     - deodar_jtx
+     - T39's tree database, global route of the 36 lane trunk nets alone at 3 threads: 34 um of their guides on M2 to M4 (T39: 593 um); the incremental route of the other 21,661 nets that followed stopped with a segmentation fault
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - *Release 1.1 closing run*
+
+   * - T42
+     - 09:23 to 10:00 on 2026-12-23
+     - deodar_jtx
+     - T40's routed database, the ECO of commit 6316162 again at 8 threads: no trim buffer, eight drivers moved up their families, 25 cells added and 7 resized, routed clean with 22,251 nets' wires kept; sign-off: electrical and every design check passed, SIGNOFF FAIL only on levels and record, which come from the trial's copied lane and release 1.0's figures; flat timing passed
+     - +20.2 (sign-off)
+     - not read
+     - +8.3 (sign-off)
+     - not read
+     - 0
+     - 2,720.7
+     - not read
+     - *Release 1.1 closing run*
+
+   * - T43
+     - 10:02 to 11:48 on 2026-12-23
+     - deodar_jtx
+     - top of release 1.1's closing run with L31: as T40 to its routed database and as T42 in its ECO; SIGNOFF PASS, 29 passed; IR 0.50%; flat timing passed in six sessions, offsets at the lane pins 110.8 to 122.4 ps
+     - +20.2 (sign-off)
+     - not read
+     - +8.3 (sign-off)
+     - not read
+     - 0
+     - 2,720.7
+     - 20,753
+     - *Release 1.1 closing run*
+
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
 the flow's constraints through the clock tree, with placement parasitics, and is not judged
@@ -896,9 +998,10 @@ Record                        Runs            Decision
                               T19
 *Top trunk rows*              T20, T21, T28   lane trunk levels on rows of their own; the double width and spacing rule left Rect Only violations on M5 and was removed
 *Clock wire parasitics*       T29, T32        trunk wires 31% over the estimate's capacitance per um; the top's clock wires priced at the fitted RC, which balanced the lanes within 4 ps at global route
-*Release 1.1 closing run*     L27 to L29,     lane signed off and released; top routed, offsets before the trim 107.6 to 121.2 ps (T29) and 117.7 to 133.9 ps (T34); top sign-off fails IR on the rail at the lanes' halo edge and slew; no release
+*Release 1.1 closing run*     L27 to L31,     release 1.1 signed off and released from the sixth start (L31, T43); the IR drop at the lanes' halo edge fixed by a 1.89 um north halo; the ECO moves drivers over the slew margin up their family and leaves lanes within half a trim buffer alone; the 5 ps offset target missed, best 113.2 to 119.9 ps
                               T28 to T30,
-                              T34, T37
+                              T34,
+                              T37 to T43
 *Offsets at global route*     T22 to T27      each lane's offset set on the global route by its two drivers' sizes, in a session of its own; buffers ahead of the drivers given up
 *ECO with wires kept*         L24 to L26,     each ECO route keeps the wires of the nets whose pins and cells are unchanged and retries once on DRT-1231; DRT-1231 pin names keep their backslashes; kept nets lose the tree's non-default rule; the repair extracts in a session of its own
                               T31, T33,

@@ -5,9 +5,10 @@ Release 1.1 closing run
 1 Runs
 ======
 
-``make signoff`` was started four times for release 1.1, and none of the four ended in a
-release. Sections 1 to 5 cover the first two starts (L27, T28, T29), section 6 the third (L28,
-T30) and section 7 the fourth (L29, T34).
+``make signoff`` was started six times for release 1.1, and the sixth ended in the release.
+Sections 1 to 5 cover the first two starts (L27, T28, T29), section 6 the third (L28, T30),
+section 7 the fourth (L29, T34), section 8 the trials that fixed the halo-edge rail (T38, T39,
+T41), section 9 the fifth (L30, T40) and trial T42, and section 10 the sixth (L31, T43).
 
 ``make signoff`` was started on a clean build of commit ba604c7 at 21:39 UTC on 2026-12-22. It
 built the lane as run L27 and the top's first database as run T28, whose detailed route did not
@@ -346,17 +347,286 @@ window's edge at SS, which the trim, had it been signed off, would have moved to
 The figures are of a top that did not sign off, so none of them replaces one of release 1.0 in
 the README or the integration notes.
 
-8 Open
-======
+8 The halo-edge rail fed
+========================
 
-Release 1.1 is not made. The top has not been signed off with the 1.1 flow, and no
-``make signoff`` of it has run end to end. Before the next closing run the flow needs:
+The first row above the lanes stands on the VSS rail 2.16 um above their north edge. With the
+lanes' grid halo at 2.16 um on that edge, the top's M5 straps ended on the rail's centre line,
+and pdngen placed no via where a strap covered only half of the rail. Two halos a little
+smaller than 2.16 um were tried side by side, each on its own copy of the repository from
+synthesis to the offsets at global route on L29's lane views (placement at 4 threads, the tree
+and global route at 8, as in ``make signoff``). The vias and strap ends were read from each
+floorplan database, and the flow's drop analysis (``analyze_power_grid`` at SS on global-route
+parasitics) from T39's global route and, in the same way, from T34's.
 
-- the VSS rail at the lanes' halo edge fed, or no lclk driver on it: a north halo of 1.08 um
-  (commit a898b67, taken back in 094ac17) fed it in T37 but split the lane offsets at global
-  route;
-- the repair's extraction in a session of its own, which is now on main (``top_eco.tcl``, step
-  ``extract``) and was tried on T34's trimmed database (T36) but not in ``make signoff``.
+=========================================  ==================  ==================  ==================
+Figure                                     T34, halo 2.16 um   T38, halo 2.025 um  T39, halo 1.89 um
+=========================================  ==================  ==================  ==================
+Via shapes on the first row's VSS rail     25                  307                 307
+PDN-0110 warnings (no via inserted)        55                  104                 55
+Flow's drop at global route, VSS / VDD     3.88% / 0.35%       not run             0.32% / 0.29%
+Planted offsets at global route (ps)       112.5 to 116.5      126.7 to 160.7      98.8 to 135.9
+Offsets after sizing (ps)                  118.4 to 120.9      120.4 to 144.8      108.6 to 120.9
+=========================================  ==================  ==================  ==================
 
-The 5 ps offset target before any ECO stays missed after four attempts, with T29's 107.6 to
-121.2 ps as the best figure, and the trim stays in the flow as release 1.0 has it.
+With 2.025 um the straps ended 24 nm inside the edge of the M6 VDD strap below the rail, and
+the 49 new warnings are its M5-M6 crossings there. With 1.89 um the straps cross the whole
+rail and end below that M6 strap, and pdngen left no new crossing without a via. The 55
+warnings that every run has are at the memories' supply pins.
+
+Both halos moved the placement (legalized HPWL 427,432.6 and 427,761.4 um against T34's
+427,608.9 um), and both global routes split the lanes into two halves of the trunk, as T37's
+had: in T38 lanes 0 to 3 read 156.3 to 160.7 ps and lanes 4 to 7 126.7 to 129.1 ps, in T39
+lanes 0 to 3 98.8 to 104.9 ps and lanes 4 to 7 131.0 to 135.9 ps. The split goes either way
+with a small change of the placement, so it follows the placement rather than the straps; the trim on the
+routed top is what closes each lane. T38's west half stayed beyond the window after sizing
+(140.4 to 144.8 ps), T39's ended inside it with lanes 0 to 3 at 108.6 to 115.4 ps, so 1.89 um
+was taken (commit 9ac0c75).
+
+The guides of the lane trunks were then read from the three global-route databases (T34, T38
+and T39, after the sizing). Every one of them routes part of the trunk below the clock layers
+M5 to M7, although the trunk nets are clock nets to the router (``GRT-0019``, signal type
+CLOCK), and the stretch on M4 moves between runs. The lengths below are guide lengths in um,
+summed over every ``lclk_lane_*`` and ``dclk_lane_*`` net.
+
+====  ====================  ====================  ===================================
+Run   M5 / M6 / M7          M2 / M3 / M4          Net with the most guide on M2 to M4
+====  ====================  ====================  ===================================
+T34   579 / 1,473 / 0       67 / 98 / 388         ``dclk_lane_trunk_19_net``, 124
+T38   545 / 1,600 / 0       84 / 68 / 244         ``dclk_lane_trunk_19_net``, 83
+T39   431 / 1,492 / 55      127 / 150 / 316       ``lclk_lane_trunk_1_net``, 199
+====  ====================  ====================  ===================================
+
+A global route alone of T39's tree database, with the flow's layer settings
+(``set_routing_layers -signal M2-M7 -clock M5-M7``, ``GRT-0019 Found 440 clock nets``) and
+no repair after it, gave the trunks 77, 101 and 251 um of guides on M2, M3 and M4, so the
+router itself does not hold these clock nets to the clock layers. The guides of
+``lclk_lane_trunk_1_net`` in T39 run 20 um along M2 and, on the west arm, 41 um up M3 and 71 um
+back along M4, 40 um north of the trunk rows. The other global router (``global_route
+-use_cugr``) on the same database kept the trunks on the clock layers (20 and 90 um of guides on
+M3 and M4, the pins' via stacks), but left 23,247 of overflow, so it is no replacement.
+Trial T41 routed the 36 lane trunk nets first and alone on the same database, with every other
+net held back as special, and they stayed on the clock layers (3, 12 and 19 um on M2 to M4,
+160 um on M5, 1,757 um on M6). Its second pass, the other 21,661 nets routed incrementally
+around them, stopped with a segmentation fault, so no offsets were read.
+
+In T39 the lclk trunk's first net, which feeds both halves, has 199 um of its guides on M2 to
+M4, and the east half's lclk arrivals at the lane drivers are 15 to 19 ps earlier than T34's
+(``trunk_report.log``: ``lclk_lane_trunk_11`` 264.8 ps against 283.3 ps). Whether the
+stretches below M5 cause the split was not read stage by stage against the routed wires. They
+are the part of the trunk that changes most between the runs, and keeping the trunk nets on the
+clock layers is the next step for the 5 ps target (section 9). This was read after the fifth
+start had begun, so the fifth start has no such change.
+
+In T39 the sizing rounds 3 to 5 repeated round 2, each for about two minutes, since no size had
+moved. The rounds now end after a round that moves no size (``FLW-0991 ... which moved no
+size``); a rerun of the offset session on T39's sized database ended after its first round.
+
+9 Fifth start (L30, T40)
+========================
+
+9.1 Stages
+----------
+
+``make signoff`` was started on a clean build of commit 9ac0c75 at 07:12:19 UTC on 2026-12-23,
+beside a rehearsal of CI at the lowest priority and the short trials of section 8. The stage
+times are read from the step lines of ``make signoff`` and the times of the flow's logs.
+
+===============================================================  ==========  ===============
+Stage                                                            Start       Wall time
+===============================================================  ==========  ===============
+Lane synthesis to clock tree, 8 threads (L30)                    07:12:19    6 min 31 s
+Lane route and finish beside the top's placement (L30)           07:18:50    15 min 32 s
+Lane sign-off, 4 threads, beside the top (L30)                   07:34:22    18 min 44 s
+Top synthesis to placement, 4 threads (T40)                      07:19:22    4 min 18 s
+Top clock tree (T40)                                             07:35:16    4 min 4 s
+Top global route (T40)                                           07:39:20    4 min 12 s
+Top lane offsets on the global route, two rounds (T40)           07:43:31    8 min 4 s
+Top detailed route, 8 threads (T40)                              07:51:35    36 min 33 s
+Top fill, final report and GDS (T40)                             08:28:09    2 min 24 s
+ECO: offsets measured on the extraction                          08:30:33    23 s
+ECO: lane trim, three buffers, routed                            08:30:56    10 min 49 s
+ECO: extraction                                                  08:41:45    18 s
+ECO: slew and hold repair, 30 cells, routed                      08:42:03    11 min 58 s
+ECO: offsets measured again                                      08:54:01    29 s
+Top final report and GDS after the ECO                           08:54:30    2 min 8 s
+Top sign-off, 8 threads (T40)                                    08:56:38    21 min 56 s
+Project scripts                                                  09:18:34    see 9.5
+Lane release run, 4 threads (L30)                                08:04:20    18 min 33 s
+===============================================================  ==========  ===============
+
+The top went from the start of its tree to its routed database in 53 min (T34: 1 h 1 min), and
+the ECO took 26 min, against 1 h 23 min in release 1.0's closing run. Its repair route kept the
+wires of 22,269 nets and destroyed those of 29.
+
+9.2 Lane
+--------
+
+L30 repeated L29: ``SIGNOFF PASS jtx_lane`` with 27 checks passed, setup +24.6 ps, hold
++11.4 ps, cell area 3,780.4 um\ :sup:`2`, 6.2685 mW, and ``runs/signoff.csv`` unchanged. Its
+release run, ``signoff run -j 4 signoff/jtx_lane.toml --release --out
+build/signoff/release_jtx_lane``, ended in ``SIGNOFF PASS jtx_lane`` with 28 checks passed.
+
+9.3 Lane offsets
+----------------
+
+T40's placement equals T39's (legalized HPWL 427,761.4 um), and its tree, global route and
+sizing repeated T39's figures. The sizing rounds ended after round 2, which moved no size
+(``FLW-0991``), about six minutes sooner than five rounds. The offsets are listed below in ps
+(lclk / dclk / offset, SS, no derate, at the drivers' outputs).
+
+====  =========================  ========================  ========================
+Lane  Sized on the global route  Routed, before the ECO    After the trim
+====  =========================  ========================  ========================
+0     367.9 / 476.5 / 108.6      359.5 / 478.0 / 118.5     359.5 / 478.1 / 118.5
+1     366.3 / 476.5 / 110.1      358.2 / 478.1 / 119.9     358.2 / 478.1 / 119.9
+2     364.9 / 480.3 / 115.4      365.6 / 484.8 / 119.2     365.6 / 484.9 / 119.3
+3     364.1 / 478.8 / 114.6      364.7 / 483.1 / 118.3     364.8 / 483.1 / 118.4
+4     369.6 / 489.2 / 119.5      371.6 / 486.6 / 115.0     371.3 / 503.5 / 132.3
+5     364.8 / 484.1 / 119.3      367.1 / 480.4 / 113.4     366.3 / 496.4 / 130.1
+6     360.0 / 479.5 / 119.6      360.2 / 473.4 / 113.2     360.2 / 493.3 / 133.1
+7     360.1 / 481.0 / 120.9      358.3 / 474.7 / 116.4     358.4 / 473.6 / 115.2
+====  =========================  ========================  ========================
+
+Before any ECO step the routed offsets spread over 113.2 to 119.9 ps, the closest of any top so
+far (T29: 107.6 to 121.2 ps, T34: 117.7 to 133.9 ps), with lanes 5 and 6 6.6 and 6.8 ps under
+the target and every other lane within 5 ps. The trim then made lanes 4 to 6 worse. It asked
+5.0, 6.6 and 6.8 ps of dclk, found 6.1, 6.6 and 6.4 ps with ``BUFx6f_R``, ``BUFx3_L`` and
+``BUFx3_L`` on the placement estimate, and the routed buffers added 17.3, 16.7 and 19.9 ps, so
+the three lanes ended 10.1 to 13.1 ps over the target (``FLW-0973``: within 13.1 ps). Release
+1.0's trim had shown the same kind of error, 7 to 12 ps over what it sized (T19). A buffer at
+the driver's input takes the driver's large input pin off the trunk leaf, and the placement
+estimate credits that leaf with more speed than its routed wire gives.
+
+9.4 Sign-off of the top
+-----------------------
+
+The top's sign-off ended in ``SIGNOFF FAIL deodar_jtx (not signed off): 28 passed; failed:
+electrical``. IR drop passed (0.50%, 3.48 mV, against 9.88% in T34), as did slack, drc, lvs,
+routing, macros, mutants and gatesim. The one failing item::
+
+   fail slew/func/SS: 1 pins over; worst u_crossbar/_14755_/Y 0.3205 ns (at most 0.32)
+
+That pin is an ``INVx2_ASAP7_75t_R`` in the crossbar driving ``lane_data[394]``, a 135 um net to
+lane 6's ``in_data[10]`` (37.8 fF of wire). The ECO's repair read the same 320.5 ps on the
+flow's extraction before it started, and ``repair_design`` with its 10% margin reported the net
+among those it repaired but added and resized nothing on it. A scratch session on T40's final
+database showed why: ``repair_design`` takes a net's wire from its own estimate once it works
+on the net, with or without ``estimate_parasitics`` ahead of ``read_spef``, so a net that is
+over only on the extraction stays as it is (``RSZ-0034 Found 4 slew violations``, 0 buffers, 0
+resized, the pin still at 320.5 ps).
+
+The other figures of the top's sign-off are listed below.
+
+=========================================  ==========================================
+Figure                                     T40
+=========================================  ==========================================
+Setup, SS, func / shift                    +20.2 ps / +800.7 ps
+Hold, func, SS / TT / FF                   +65.4 / +39.1 / +8.4 ps
+Hold, shift, SS / TT / FF                  +55.2 / +38.4 / +8.4 ps
+Static IR drop                             0.50% (3.48 mV)
+Placed cells of the top                    20,761
+Router violations, DRC violations          0, 0
+Coverage, lines / branches                 99.54% / 99.45%
+Mutants caught, all / control              96.7% / 90.0%
+=========================================  ==========================================
+
+9.5 Project scripts of T40
+--------------------------
+
+Every project script passed on T40 with L30: flat timing in all six sessions, the hold report
+(12 sessions), the layout shares, the reset simulations of both netlists, the scan shift, the
+well-tap check, the hand-off and every self-test. ``make signoff`` ended after 9,555 s (2 h 39
+min) with ``signoff: failed: signoff-top-run``. Flat timing read the offsets at the lane pins at
+116.8 to 133.1 ps (SS), 78.2 to 92.5 ps (TT) and 54.3 to 70.5 ps (FF), the lclk skew through
+the hierarchy at 72.2, 96.5 and 112.2 ps, and the worst lane crossing pair at 84.8 ps in lane 6,
+whose trim had moved it. ``runs/signoff.csv`` was taken back to release 1.0's figures.
+
+9.6 Trial T42: the ECO again on T40's routed top
+------------------------------------------------
+
+T42 repeated T40's ECO on a copy of T40's routed database (``5_route.odb`` with its wire-end
+patches, the state that T40's ECO started from), with the two changes of commit 6316162, at 8
+threads from 09:23 UTC, and then ran the top's sign-off on it (``signoff run -j 8
+signoff/deodar_jtx.toml``, without ``--record``) and flat timing with L30.
+
+- The trim measured 113.2 to 119.9 ps and left every lane alone (``FLW-0971``, within 8.35 ps).
+- The repair moved eight drivers up their families on the extraction (``FLW-0982``), among them
+  ``u_crossbar/_14755_`` from ``INVx2`` to ``INVx3`` (320.5 to 220.1 ps). One scan flop at
+  304.0 ps has no larger cell that is not barred and stays, under the limit. ``repair_design``
+  and the hold repair then added 25 cells; 7 cells were resized. The route kept the wires of
+  22,251 nets and ended with 0 violations; the ECO took 13 minutes.
+- After the repair the flow read the offsets at 110.1 to 119.9 ps: lanes 4 to 7 moved 3.2 to
+  3.5 ps on lclk, which was not read further.
+- The sign-off passed every design check, electrical (13 of 13), drc, lvs, ir, slack, mutants
+  and gatesim among them, and ended in ``SIGNOFF FAIL deodar_jtx (not signed off): 27 passed;
+  failed: levels, record``. Both come from the trial's copy: ``levels`` found no run of the
+  lane's own that had judged the copied lane GDS, and ``record`` compared the figures with
+  release 1.0's ``runs/signoff.csv`` (wire length 524,750 um against 537,330 um, and power
+  78.04 mW against 128.24 mW, which was not read further).
+- Flat timing passed in all six sessions: offsets at the lane pins 110.8 to 122.4 ps (SS), 75.9
+  to 79.8 ps (TT) and 54.3 to 60.6 ps (FF); lclk skew through the hierarchy 76.1, 99.8 and
+  115.1 ps; lclk insertion 574.2 ps (615.8 ps late), dclk 646.6 ps (694.0 ps late); worst lane
+  crossing pair 75.3 ps.
+
+10 Sixth start: the closing run (L31, T43)
+==========================================
+
+``make signoff`` was started on a clean build of commit 6316162 at 09:56:23 UTC on
+2026-12-23, beside the end of T42's sign-off and flat timing and a rehearsal of CI at the lowest
+priority. The stage times are read from the step lines of ``make signoff`` and the times of the
+flow's logs.
+
+===============================================================  ==========  ===============
+Stage                                                            Start       Wall time
+===============================================================  ==========  ===============
+Lane synthesis to clock tree, 8 threads (L31)                    09:56:23    6 min 25 s
+Lane route and finish beside the top's placement (L31)           10:02:48    15 min 12 s
+Lane sign-off, 4 threads, beside the top (L31)                   10:18:00    17 min 46 s
+Top synthesis to placement, 4 threads (T43)                      10:02:49    4 min 59 s
+Top clock tree (T43)                                             10:18:46    4 min 6 s
+Top global route (T43)                                           10:22:52    3 min 38 s
+Top lane offsets on the global route, two rounds (T43)           10:26:31    8 min
+Top detailed route, 8 threads (T43)                              10:34:30    35 min 47 s
+Top fill, final report and GDS (T43)                             11:10:18    2 min 19 s
+ECO: offsets measured, nothing to trim                           11:12:37    29 s
+ECO: extraction                                                  11:13:06    15 s
+ECO: slew and hold repair, 32 cells added or resized, routed     11:13:21    11 min 51 s
+ECO: offsets measured again                                      11:25:12    27 s
+Top final report and GDS after the ECO                           11:25:39    2 min 7 s
+Top sign-off, 8 threads (T43)                                    11:27:46    20 min 54 s
+Project scripts                                                  11:48:40    32 min 2 s
+Top and lane release runs, 8 and 4 threads                       11:50       20 and 17 min
+===============================================================  ==========  ===============
+
+T43 repeated T40 up to its routed database and T42 in its ECO, figure for figure: the offsets
+sized on the global route 108.6 to 120.9 ps, routed before the ECO 113.2 to 119.9 ps, no trim
+buffer, eight drivers moved up their families, 25 cells added and 7 resized, 0 router
+violations, and 110.1 to 119.9 ps on the flow's extraction after the ECO. The ECO took 13
+minutes.
+
+Both sign-off runs passed: ``SIGNOFF PASS jtx_lane: 27 passed`` (L31, every figure as L29) and
+``SIGNOFF PASS deodar_jtx: 29 passed``, with setup +20.2 ps (func) and +800.7 ps (shift) at SS,
+hold +65.1, +38.9 and +8.3 ps in func and +55.2, +38.4 and +8.3 ps in shift at SS, TT and FF,
+IR drop 0.50% (3.48 mV), 20,753 placed cells of the top, 0 DRC violations. ``--record`` wrote
+both levels' figures into ``runs/signoff.csv``, which is committed with them.
+
+Flat timing of T43 with L31 equals T42's (section 9.6): offsets at the lane pins 110.8 to
+122.4 ps (SS), 75.9 to 79.8 ps (TT), 54.3 to 60.6 ps (FF); lclk skew through the hierarchy 76.1,
+99.8 and 115.1 ps and dclk 74.9, 86.5 and 95.5 ps at SS, TT and FF; lclk insertion 574.2 ps
+(615.8 ps late), dclk 646.6 ps (694.0 ps late); worst crossing pair 75.3 ps in the lanes and
+55.1 ps at the top. The other project scripts passed: the hold report (12 sessions), the layout shares, the reset simulations of both netlists, the scan shift through every chain, the well-tap check, the hand-off and every self-test, and ``make signoff`` ended after 8,659 s (2 h 24 min) with ``signoff: every step ran``.
+
+The release runs, ``signoff run -j 8 signoff/deodar_jtx.toml --release --out
+build/signoff/release_deodar_jtx`` and ``signoff run -j 4 signoff/jtx_lane.toml --release
+--out build/signoff/release_jtx_lane``, ran on the run's databases beside the project scripts
+and ended in ``SIGNOFF PASS deodar_jtx`` (30 passed, ``build/signoff/release_deodar_jtx``) and ``SIGNOFF PASS jtx_lane`` (28 passed, ``build/signoff/release_jtx_lane``).
+
+11 Open
+=======
+
+Release 1.1 is made from this run. What stays open is listed in the README and in
+*Deodar-JTX design review*, rows F1, F4 and F9: the 5 ps offset target before any ECO (best
+figure 113.2 to 119.9 ps, T40 and T43), limited by the global router taking trunk nets off the
+clock layers; the lclk shift of lanes 4 to 7 by the ECO's repair, which was not traced; and the
+trim's estimate, which is still 7 to 14 ps low.

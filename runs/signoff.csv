@@ -3,19 +3,19 @@ deodar_jtx,bench_lane_latency_spread_lclk,0
 deodar_jtx,bench_lane_words_per_kcycle,969.7
 deodar_jtx,bench_word_latency_max_lclk,20
 deodar_jtx,bench_word_latency_min_lclk,17
-deodar_jtx,cell_area_um2,2772.5
+deodar_jtx,cell_area_um2,2720.69
 deodar_jtx,core_area_um2,100582
 deodar_jtx,die_area_um2,102168
 deodar_jtx,excepted_endpoints,344
 deodar_jtx,exceptions,20
-deodar_jtx,hold_slack_ns,0.014131
+deodar_jtx,hold_slack_ns,0.00833
 deodar_jtx,max_delays_ns,0.8951
 deodar_jtx,period_ns,0.8951
-deodar_jtx,power_mw,128.239
-deodar_jtx,setup_slack_ns,0.030822
+deodar_jtx,power_mw,128.189
+deodar_jtx,setup_slack_ns,0.020192
 deodar_jtx,synth_cells,16630
 deodar_jtx,timed_endpoints,12611
-deodar_jtx,wire_length_um,537334
+deodar_jtx,wire_length_um,524748
 jtx_lane,bench_lane_latency_spread_lclk,0
 jtx_lane,bench_lane_words_per_kcycle,969.7
 jtx_lane,bench_word_latency_max_lclk,20

@@ -11,145 +11,106 @@ placed eight times along its south edge. The specification is the document *Deod
 specification* in `doc/`, every port and register is given in *Deodar-JTX interface*, and chip
 integration is described in *Deodar-JTX integration notes*.
 
-![Routed top level, run T19](doc/figures/deodar_jtx_routed.png)
+![Routed top level, run T43](doc/figures/deodar_jtx_routed.png)
 
-The routed top level of run T19 (550.80 x 185.49 um): the memory row of eight mirrored pairs along
+The routed top level of run T43 (550.80 x 185.49 um): the memory row of eight mirrored pairs along
 the north edge, the crossbar and APB logic in the central gap, and the eight routed lanes along
 the south edge, shown as their abstracts with the M6 band open in their north third. The picture
 is the flow's final routing view, scaled by `make deodar_jtx-routed-picture`.
 
 ## Targets and results
 
-The targets are listed below against the figures of the closing run, `make signoff` from a clean
-clone of commit 2a2c431 (record *Final closing run* in `runs/`). It built the lane as run L23 and
-the top as run T19, the top with its routed-top ECO (record *Routed-top ECO*). The lane's routed
-netlist is that of L19 to L21, so the lane repeats at its pinned thread count. The sign-off
-folders are `build/signoff/full_jtx_lane` and `build/signoff/full_deodar_jtx`, and flat timing is
-that of T19 with L23 at SS unless a corner is named. The RTL is frozen at commit 5979c97 with one
-later change, the lanes' tclk connection (*Deodar-JTX design review*, section 4).
+The targets are listed below against the figures of release 1.1's closing run, `make signoff`
+on a clean build of commit 6316162 (record *Release 1.1 closing run*, section 10). It built the
+lane as run L31 and the top as run T43, the top with its routed-top ECO. The lane repeats
+release 1.0's lane (L23) figure for figure at its pinned thread count. The sign-off folders are
+`build/signoff/full_jtx_lane` and `build/signoff/full_deodar_jtx`, and flat timing is that of
+T43 with L31 at SS unless a corner is named. The RTL is frozen at commit 5979c97 with one later
+change, the lanes' tclk connection (*Deodar-JTX design review*, section 4).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 19,975 at MASK_DEPTH 24 (synthesis, before scan); 23,638 placed and routed | L4, L23 |
-| Cells at the top | estimate 18,000 | 21,032 own cells placed and routed | T19 |
-| Cells in all | estimate 194,000 | 210,136 (8 x 23,638 + 21,032) | L23, T19 |
-| Lane outline | 1:2 at 56% utilization | 58.59 x 117.18 um, the figure at RTL freeze | L23 |
-| Top outline | about 3:1 | 550.80 x 185.49 um (2.97:1) | T19 |
-| Lane utilization | 56% | 58.82% routed (sign-off; own script's band 56 +/- 3%) | L23 |
-| Setup, SS with 5% OCV | WNS >= 0 | lane +24.6 ps; top +30.8 ps in func and +800.8 ps in shift | L23, T19 |
-| Hold at SS, TT and FF | WNS >= 0 | lane func +39.8, +23.6 and +12.5 ps, shift +39.8, +23.6 and +11.4 ps; top func and shift +69.2, +42.1 and +14.1 ps | L23, T19 |
-| Slew | 0.32 ns | met at both levels (top T17 before the ECO: 25 pins over, 0.3931 ns) | L23, T19 |
-| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 5.45% (2,823 buffers), top 4.51% (1,708 buffers), own script (`runs/hold_report_t19.txt`) | L23, T19 |
-| SLVT cells | at most 25% | lane 17.03%, top 0%, block 15.33% of 210,136 cells (own script) | L23, T19 |
-| Skew | 80 ps per domain, 100 ps through the hierarchy | lane lclk 42.1 ps, dclk 32.0 ps, txclk 5.0 ps; top lclk 46.3 ps, dclk 48.9 ps, pclk 6.6 ps; through the hierarchy lclk 71.4 ps, dclk 59.6 ps | flat, T19 with L23 |
-| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | lclk 577.2 ps (619.7 ps with the late derate), dclk 646.3 ps (693.9 ps), txclk about 99 ps from the lane edge | flat, T19 with L23 |
-| dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | 117.5 to 120.2 ps in lanes 0 to 3, 108.6 to 112.3 ps in lanes 4 to 7 after the ECO's trim (T17: 130.8 to 143.0 ps) | flat, T19 with L23 |
-| lclk to dclk at crossing flops | within 100 ps (85 ps inside the lane) | worst pair of each lane 60.0 to 72.6 ps, top 63.5 ps | flat, T19 with L23 |
-| Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass; top setup and hold met at every port in both modes | L23, T19 |
-| Channels between lanes | at most 12 um | 10.77 to 10.82 um (own script) | T19 |
-| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.67% (4.69 mV); top 0.62% (4.31 mV), each lane loaded with the 6.27 mW of its own run | L23, T19 |
-| Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload`) | L23, T19 |
-| Latency, memory read to serializer pins | at most 22 lclk cycles, lanes within 1 | 17 to 20 lclk cycles, no spread between lanes | L23, T19 |
-| Coverage | 90% of lines and branches | lane 100% and 99.54%, top 99.54% and 99.45% | L23, T19 |
-| Mutants caught | 85% of all drawn, 70% in control logic | lane 93.3% and 95.0%, top 96.7% and 90.0% | L23, T19 |
-| DRC and LVS | no error class beyond a stock block's | 0 markers outside the stock classes at both levels; LVS by trace passes at both, with the wells item at the top | L23, T19 |
+| Cells per lane | estimate 22,000, MASK_DEPTH 8 to 24 | 19,975 at MASK_DEPTH 24 (synthesis, before scan); 23,638 placed and routed | L4, L31 |
+| Cells at the top | estimate 18,000 | 20,753 own cells placed and routed | T43 |
+| Cells in all | estimate 194,000 | 209,857 (8 x 23,638 + 20,753) | L31, T43 |
+| Lane outline | 1:2 at 56% utilization | 58.59 x 117.18 um, the figure at RTL freeze | L31 |
+| Top outline | about 3:1 | 550.80 x 185.49 um (2.97:1) | T43 |
+| Lane utilization | 56% | 58.82% routed (sign-off; own script's band 56 +/- 3%) | L31 |
+| Setup, SS with 5% OCV | WNS >= 0 | lane +24.6 ps; top +20.2 ps in func and +800.7 ps in shift | L31, T43 |
+| Hold at SS, TT and FF | WNS >= 0 | lane func +39.8, +23.6 and +12.5 ps, shift +39.8, +23.6 and +11.4 ps; top func +65.1, +38.9 and +8.3 ps, shift +55.2, +38.4 and +8.3 ps | L31, T43 |
+| Slew | 0.32 ns | met at both levels (T40 before the ECO's driver step: one pin at 0.3205 ns) | L31, T43 |
+| Hold buffers and delay cells | under 8% of a lane's cell area, 10% of the top's | lane 5.45% (2,823 buffers), top 4.63% (1,718 buffers), own script (`runs/hold_report_t43.txt`) | L31, T43 |
+| SLVT cells | at most 25% | lane 17.03%, top 0%, block 15.35% of 209,857 cells (own script) | L31, T43 |
+| Skew | 80 ps per domain, 100 ps through the hierarchy | lane lclk 42.1 ps, dclk 32.0 ps, txclk 5.0 ps; top lclk 45.3 ps, dclk 50.6 ps, pclk 4.7 ps; through the hierarchy lclk 76.1 ps, dclk 74.9 ps | flat, T43 with L31 |
+| Insertion at lane flops | lclk 595 ps, dclk 714 ps, txclk 350 ps | lclk 574.2 ps (615.8 ps with the late derate), dclk 646.6 ps (694.0 ps), txclk 98.5 to 98.8 ps from the lane edge | flat, T43 with L31 |
+| dclk-to-lclk offset at each lane's pins | 120 +/- 15 ps | 110.8 to 122.4 ps with no trim buffer (TT 75.9 to 79.8 ps; FF 54.3 to 60.6 ps) | flat, T43 with L31 |
+| lclk to dclk at crossing flops | within 100 ps (85 ps inside the lane) | worst pair of each lane 62.6 to 75.3 ps, top 55.1 ps | flat, T43 with L31 |
+| Port budgets | serializer 315 ps on txclk, SYSREF 450 ps, trigger 985 ps, APB 4.5 ns in and 5 ns out | lane ports pass; top setup and hold met at every port in both modes | L31, T43 |
+| Channels between lanes | at most 12 um | 10.77 to 10.82 um (own script) | T43 |
+| Static IR drop | 1.0% in a lane, 1.5% at the top (2.5% per rail) | lane 0.67% (4.69 mV); top 0.50% (3.48 mV), each lane loaded with the 6.27 mW of its own run | L31, T43 |
+| Lane throughput | 969.7 words per 1,000 dclk cycles | 969.7 (bench run `workload`) | L31, T43 |
+| Latency, memory read to serializer pins | at most 22 lclk cycles, lanes within 1 | 17 to 20 lclk cycles, no spread between lanes | L31, T43 |
+| Coverage | 90% of lines and branches | lane 100% and 99.54%, top 99.54% and 99.45% | L31, T43 |
+| Mutants caught | 85% of all drawn, 70% in control logic | lane 93.3% and 95.0%, top 96.7% and 90.0% | L31, T43 |
+| DRC and LVS | no error class beyond a stock block's | 0 markers outside the stock classes at both levels; LVS by trace passes at both, with the wells item at the top | L31, T43 |
 
 ## Status
 
-Both levels are signed off by release 1.0's closing run: `SIGNOFF PASS jtx_lane` (27 passed) and
-`SIGNOFF PASS deodar_jtx` (29 passed), and every project script passes (flat timing in both modes at SS, TT and FF, hold report, layout shares, reset simulation, scan shift, well taps, hand-off and every self-test).
-Release 1.0 is this closing run at commit 2a2c431: its release runs, `signoff run --release` on
-each level's configuration against the run's databases, ended in `SIGNOFF PASS jtx_lane` (28
-passed, `build/signoff/release_jtx_lane`) and `SIGNOFF PASS deodar_jtx` (30 passed,
-`build/signoff/release_deodar_jtx`). Only `SIGNOFF PASS` from the `signoff` command at every level, together with the
-project's own scripts, counts as sign-off. `signoff/pending` holds no open item.
+Release 1.1 is commit 6316162. Its closing run, `make signoff` on a clean build of that commit
+from 09:56 UTC on 2026-12-23, ended with `SIGNOFF PASS jtx_lane` (27 passed) and
+`SIGNOFF PASS deodar_jtx` (29 passed), and every project script passed (flat timing in all six sessions, hold report, layout shares, reset simulation, scan shift, well taps, hand-off and every self-test; `signoff: every step ran`). Its
+release runs, `signoff run --release` on each level's configuration against the run's
+databases, ended in `SIGNOFF PASS deodar_jtx` (30 passed, `build/signoff/release_deodar_jtx`) and `SIGNOFF PASS jtx_lane` (28 passed, `build/signoff/release_jtx_lane`). Only `SIGNOFF PASS` from the `signoff` command at every level,
+together with the project's own scripts, counts as sign-off. `signoff/pending` holds no open
+item. Release 1.0 (commit 2a2c431, runs L23 and T19) is rebuilt with
+`git checkout 2a2c431 && make signoff`.
 
-Release 1.1 is not made. Its closing run was started four times (record *Release 1.1 closing
-run*). The latest, `make signoff` on a clean build of commit 5942e45 (lane run L29, top run
-T34), signed off and released the lane (`SIGNOFF PASS jtx_lane`, 27 passed; its release run 28
-passed, `build/signoff/release_jtx_lane`) and routed the top, but the top's ECO stopped in its
-repair step and the top's sign-off, run on the database from before the ECO, ended in
-`SIGNOFF FAIL deodar_jtx (not signed off): 27 passed; failed: ir, electrical`:
-- `ir`: the static drop on VSS reached 9.88% (69.2 mV, limit 1.5%) at lane 7's lclk driver. The
-  rail 2.16 um above the lanes' north edge is the edge of the lanes' grid halo, where the M5
-  straps stop, so it is fed only in the channels between the lanes, and release 1.1's trunk rows
-  put every lclk lane driver on it. The flow's own final report had shown 3.99% on VSS in T29
-  and T34. A north halo of 1.08 um for the lanes' grid let the straps reach that rail, and the
-  flow's drop at the tree fell from 4.09% to 0.25% (trial T37), but T37's global route then put
-  the planted lane offsets at 76.3 to 135.9 ps, far beyond what the drivers' sizes can move
-  (lanes 4 to 7 at 86.1 to 89.9 ps after sizing), so the change was taken back and the rail is
-  open. T37 itself routed clean, and its final report read 0.27% on VSS.
-- `electrical`: two pins over the 0.32 ns slew limit (0.3438 and 0.3303 ns), which the ECO's
-  repair had found and buffered. Its detailed route stopped because the repair extracted the
-  top in its routing session, which re-encodes every wire (T35). The repair now extracts in a
-  session of its own, and on a copy of T34's trimmed top it then routed clean (T36); it has not
-  yet run inside `make signoff`.
+Release 1.1 changes the base flows, not the RTL, the outlines or any limit. The changes, each
+with the finding of the review of release 1.0 or of 1.1's own runs that it answers
+(*Deodar-JTX design review*, section 5):
+- Lane trunks (F1). Each level of the lane trunks stands in a row of its own, the top's clock
+  wires are priced at the RC fitted to a routed trunk (18.36 ohm/um, 0.2252 fF/um), and each
+  lane's offset is set on the global route by the sizes of its two drivers, in rounds that end
+  once a round moves no size. The routed offsets before any ECO read 113.2 to 119.9 ps (T43,
+  as T40), against 130.7 to 142.8 ps in release 1.0's T17.
+- Clock wire estimate (F2). Measured against the extraction by class and layer
+  (`make deodar_jtx-clock-wire-report`); the lane trunks' capacitance ratio went from 1.31 to
+  1.00 (T29, T32).
+- ECO with wires kept (F3). The routed-top ECO keeps the wires of every net it does not change,
+  takes the tree's non-default rule off them and extracts in a session of its own. In T43 the
+  trim left every lane alone and the repair kept the wires of 22,251 nets.
+- Slew at the ECO (F4, F8). `repair_design` runs once more after the global-route stage's last
+  incremental route, and the ECO moves each driver over its slew margin on the extraction up
+  its cell family before its own `repair_design`, which otherwise takes a net's wire from its
+  own estimate and left one pin at 0.3205 ns in T40. T43 moved eight drivers.
+- Hand-off (F5). The views and the manifest name the commit that `make signoff` started from and
+  fail on any changed design file; the self-test shows the failure.
+- Wall time (F6). The closing run took 2 h 24 min (8,659 s), against 3 h 59 min for release 1.0; its ECO
+  took 13 minutes, against 1 h 23 min.
+- IR drop at the lanes' halo edge (F7). The top's grid keeps 1.89 um from the lanes' north edge,
+  so its straps feed the rail under the first row above the lanes (T34: 9.88%, T43: 0.50%).
+- Trim (F9). A lane within 8.35 ps of the target, half the least routed delay of one trim
+  buffer, is left alone, since T40's trim overshot lanes 4 to 6 to 130.1 to 133.1 ps.
+- The top's clock distribution is described in the specification (section 8.1) and reviewed in
+  *Deodar-JTX design review*, section 6.
 
-Release 1.1 therefore needs a fix of the halo-edge rail and then a clean `make signoff` of main
-to `SIGNOFF PASS` at both levels and every project script, and its release runs. Flat timing
-of T34's database from before the ECO passed in all six sessions, with offsets at the lane pins
-of 119.4 to 134.8 ps at SS and lclk skew through the hierarchy of 50.5, 84.3 and 106.1 ps at SS,
-TT and FF (record *Release 1.1 closing run*, section 7.5); these are not release figures.
-
-Main's flow differs from release 1.0 in these ways, each with the run that showed its effect:
-- Each level of the lane trunks stands in a row of its own (record *Top trunk rows*). The rule of
-  double width and spacing tried on the trunk nets left Rect Only violations that the detailed
-  router could not clear (run T28) and was removed.
-- The top prices its clock wires at the RC fitted to T29's routed trunk, 18.36 ohm/um and
-  0.2252 fF/um (`flow/deodar_jtx/layer_rc.tcl`, record *Clock wire parasitics*). On the same
-  placement the lanes' planted offsets at global route went from 105.5 to 130.0 ps (T29) to
-  112.5 to 116.5 ps (T32, T34), and the estimate of the branch gate to lane pin paths from 26.3
-  to 52.4 ps early to 18.8 to 28.3 ps early.
-- Each lane's dclk-to-lclk offset is set on the global route, before detailed routing, by the
-  sizes of the lane's two drivers (`flow/deodar_jtx/grt_offsets.tcl`, record *Offsets at global
-  route*): 118.4 to 120.9 ps on T34's global route. On the routed extraction before any ECO
-  the offsets read 107.6 to 121.2 ps in T29 and 117.7 to 133.9 ps in T34, inside the
-  specification's 120 +/- 15 ps but not within the 5 ps that release 1.1 aimed at. That target
-  is missed after four attempts (trunk rows, buffers ahead of the drivers, driver sizes, the
-  fitted clock RC), because the global route's estimate of single trunk nets differs from the
-  extraction by up to 13 ps; the best figure is T29's. The routed-top trim therefore still acts
-  (lanes 0, 6 and 7 in T34).
-- `repair_design` runs once more after the last incremental route of the global-route stage.
-  It did not leave the routed top free of slew work: T34 still had the two pins above.
-- The routed-top ECO keeps the wires of every net it does not change (record *ECO with wires
-  kept*), takes the tree builder's non-default rule off the nets it keeps (268 router markers on
-  T29's unchanged database otherwise, T31 and T33), and extracts in a session of its own (T35,
-  T36). T34's trim kept 22,605 nets' wires and routed clean in 6 min 21 s, against 36 and 41
-  minutes for each route of release 1.0's ECO.
-- The hand-off names the commit that `make signoff` started from and fails on any changed
-  design file.
-- The top's clock distribution is described in the specification (section 8.1), and its review
-  is in *Deodar-JTX design review*, sections 5 and 6.
-
-Release 1.0 is rebuilt with `git checkout 2a2c431 && make signoff`.
-
-What release 1.0's closing work changed, by run:
-- T17 (first pass, commit 19a82f3): the top flow's hold margin went from 16 to 26 ps, its slew
-  margin from 15% to 30%, and the scan inputs' hold is repaired against an arrival 25 ps earlier
-  than sign-off's. Hold at FF went from -2.9 ps (func) and -21.1 ps (shift) in T15 to +14.1 and
-  +12.3 ps. Slew still failed on three crossbar nets (25 pins, 0.3931 ns), and flat timing on the
-  offsets of lanes 6 and 7 (143.0 and 142.2 ps).
-- T19 (second pass, commit 2a2c431): `make signoff` runs the routed-top ECO before the top's
-  sign-off. It trims the lclk of lanes 4 to 7 with one buffer each, repairs slew and hold on the
-  flow's own extraction (which reads these nets' slew exactly as sign-off does), and routes each
-  step again from the guides (4 trim buffers and 11 repair cells, 0 router violations). The ECO's trim sizes its buffers on
-  the placement estimate, which read their delay low: 10.7 to 22.8 ps asked, 18.1 to 34.6 ps
-  measured on the routed extraction, so lanes 4 to 7 now sit 9 to 12 ps under the nominal offset,
-  inside the window.
-- The closing run took 14,329 s (3 h 59 min) from the lane's synthesis to the hand-off, and
-  ended in `signoff: every step ran`.
-
-Open in release 1.0:
-- The ECO trim's estimate of a buffer's delay is 1.5 to 1.8 times low on the routed top, so trimmed
-  lanes land under the nominal offset. The window holds with 3.6 ps to spare in lane 6.
-- lclk insertion at the lane flops is 577.2 ps at the midway arrival and 619.7 ps with the late
-  derate, against 595 ps (T17: 567.5 and 608.5 ps; the trim made lane 4's lclk later). The flat
-  check judges the midway arrival, so the figure with the late derate stands over the budget
-  without failing the check.
-- The cause of the flow's global-route repair leaving three crossbar nets over its own slew target
-  was not read; the ECO repairs them on the extraction.
-- Skew is judged at SS, where the targets stand. Through the hierarchy lclk reads 95.4 ps at TT
-  and 111.4 ps at FF (T17: 108.5 ps at FF), from the top's lclk registers to lane 4's flops.
+Open in release 1.1:
+- The 5 ps offset target before any ECO, which was this release's own aim and not a limit, is
+  missed after four attempts at the trunk (rows, buffers ahead of the drivers, driver sizes,
+  the fitted clock RC). The best figure is T40's and T43's, 113.2 to 119.9 ps on the flow's
+  extraction, lanes 5 and 6 6.6 and 6.8 ps from the target. What limits it: the global router
+  takes parts of the trunk nets off the clock layers M5 to M7 onto M2 to M4 where the band is
+  crowded, by amounts that follow the placement (T38, T39); routed alone they stay on the clock
+  layers (T41), but the incremental route of the other nets around them crashed. The trim
+  stays in the flow, and in T43 it had nothing to do.
+- After the ECO's repair the flow read lanes 4 to 7 3.2 to 3.5 ps earlier on lclk (T42, T43),
+  which was not traced.
+- The ECO trim's estimate of a buffer's delay is still 7 to 14 ps low; the new threshold only
+  keeps it from acting on lanes that it would make worse.
+- lclk insertion at the lane flops is 615.8 ps with the late derate, over the 595 ps budget,
+  which the flat check judges at the midway arrival. Skew through the hierarchy is judged at SS,
+  where the targets stand; lclk reads 99.8 ps and 115.1 ps at TT and FF.
+- Hold at FF on the top is +8.3 ps (release 1.0: +14.1 ps).
 
 Mutants that survive the top's draw, with the reason each is not caught:
 - `jtx_lane_regs.sv` line 96 in lane 1 widens the range of lclk-held words from 0x0C-0x10 to
@@ -180,7 +141,7 @@ and shows that the floorplan check fails on damaged inputs. The bench track runs
 groups `lock`, `design` and `bench` on the top, then the top's mutants. The RTL track runs the
 same groups on the lane, the coverage of both levels, then the four-state reset simulation and
 its failing case. The first failing step stops every track and its log is printed. `.ci/run`
-checks that the tools are installed and calls `make ci`. A run from a clean clone of commit ac23eda with an empty HOME passed in 599 s.
+checks that the tools are installed and calls `make ci`. A run from a clean clone of commit 6316162 with an empty HOME passed in 810 s, at the lowest priority beside the closing run.
 
 ## Sign-off
 
@@ -204,10 +165,11 @@ commit recorded in `build/handoff_source.json` before the first step, and fails 
 outside `runs/` differed from that commit then or differs from it at the hand-off. A
 `make handoff` on its own names the commit of the last `make signoff`, or, where no record exists,
 the commit checked out when it starts (`make handoff-source` records that commit again). In release
-1.0's closing run the lane took 22 minutes to GDS, the top 59 minutes from the lane's views to its first
-GDS, the ECO 1 hour 23 minutes (two detailed routes of 36 and 41 minutes at 8 threads), the top's
-sign-off 28 minutes and the project's scripts 47 minutes, 3 hours 59 minutes in all, beside another
-pass and a trial on the same machine.
+1.1's closing run the lane took 22 minutes to GDS, the top 52 minutes from the start of its tree to
+its first GDS (36 minutes of it in detailed route at 8 threads), the ECO 13 minutes, the top's
+sign-off 21 minutes and the project's scripts 32 minutes, 2 h 24 min (8,659 s) in all, beside a trial's sign-off
+and a rehearsal of CI on the same machine (release 1.0: 3 hours 59 minutes, the ECO 1 hour 23
+minutes).
 
 ## Tools
 
