@@ -13,6 +13,7 @@ include flow/jtx_lane.mk
 include flow/deodar_jtx.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 CI_WORK     := $(ROOT)/build/ci_work
 SIGNOFF_OUT := $(ROOT)/build/signoff

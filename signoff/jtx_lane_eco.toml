@@ -1,0 +1,159 @@
+# ============================================================================
+# jtx_lane_eco.toml
+# Sign-off configuration of the lane after the polarity ECO
+# ============================================================================
+
+include = "signoff/jtx_lane.limits.toml"
+design  = "designs/jtx_lane_eco.json"
+
+# dclk is the top's divide-by-2 of lclk, so the two ports keep a fixed phase
+# and every path between them is timed. In shift the test clock at the dclk
+# pin (tclk_dclk) is the top's tclk through its dclk tree.
+related_clocks = [["dclk", "lclk"], ["tclk", "tclk_dclk"]]
+
+# The ECO's results, release 1.1's routed lane that it starts from, and the
+# patched RTL synthesized with the lane's own settings
+[vars]
+lane_results = "build/flow/jtx_lane_eco/results/asap7/jtx_lane/base"
+base_results = "build/flow/jtx_lane/results/asap7/jtx_lane/base"
+eco_synth    = "build/flow/jtx_lane_eco_synth/results/asap7/jtx_lane/base"
+
+[files]
+synth = "$eco_synth/1_2_yosys.v"
+odb   = "$lane_results/6_final.odb"
+gds   = "$lane_results/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The ECO adds cells in free sites and moves none of release 1.1's. The
+# names under except are the cells that the change adds (eco_*), the flops
+# of the new registers, which are also new sinks of the clock tree, and the
+# fillers whose sites the new cells take.
+[frozen]
+start  = "$base_results/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["eco_*", "u_regs.local_invert*", "u_regs.line_invert*", "u_phase_fifo.u_invert_sync.*", "FILLER*"]
+reason = "eco_* are the gates and buffers that the polarity ECO adds, u_regs.local_invert, u_regs.line_invert and u_phase_fifo.u_invert_sync are its new registers and clock sinks, and FILLER* are the fillers removed from the sites that these cells take"
+
+# In function the tclk pin carries the top's lclk, so it is a clock of the
+# lclk period there, which the txclk root mux blocks
+[[timing.clock]]
+name = ["tclk"]
+modes = ["func"]
+period_ns = 0.8951
+uncertainty_ns = [0.008, 0.0269]
+
+# The test clock at the dclk pin, a clock of its own in the shift constraints
+# for its arrival window, with the test clock's limits
+[[timing.clock]]
+name = ["tclk_dclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/jtx_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/jtx_lane_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The lane's share of each top-level path, as the lane SDC derives it. The
+# locked limits give the top's pins; these follow the top's floorplan.
+[[timing.port]]
+name     = ["in_data*", "in_valid", "cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "align_dclk", "trigger_dclk", "drst_n"]
+modes    = ["func"]
+input_ns = [0.0, 1.074]
+
+[[timing.port]]
+name      = ["in_ready", "cfg_ack", "cfg_rdata*"]
+modes     = ["func"]
+output_ns = [0.0, 1.253]
+
+[[timing.port]]
+name     = ["align_lclk", "trigger_lclk", "lrst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.448]
+
+[[timing.port]]
+name      = ["ser_data*"]
+modes     = ["func"]
+output_ns = [0.0, 0.315]
+against   = "pin"
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.44755]
+output_ns = [0.0, 0.44755]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Lockup latches where a chain passes from one clock tree to another
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1), inserted by the stitch script where a chain changes clock tree"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["txrst_n"]
+reason = "asynchronous serializer reset at the pin; it enters u_phase_fifo.u_reset_sync on txclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["lclk_reset_n"]
+reason = "the lane's registered lclk reset also restarts the read side of the phase FIFO, through u_phase_fifo.u_reset_sync on txclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_phase_fifo.write_gray", "u_phase_fifo.write_pointer[3]"]
+reason = "Gray-coded write pointer from lclk into u_phase_fifo.u_pointer_sync on txclk; synthesis merges its top bit with the binary pointer's"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_phase_fifo.g_entry*"]
+reason = "phase FIFO words, written on lclk and read on txclk only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.line_invert"]
+reason = "LANE_CTRL.INVERT from its lclk register into u_phase_fifo.u_invert_sync on txclk; the bit is static in use and all 32 line bits take the one synchronized value"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_phase_fifo.read_reset", "u_phase_fifo.read_error", "u_phase_fifo.read_running"]
+reason = "read side state from txclk into u_regs.u_tx_status_sync on dclk"
