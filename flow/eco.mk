@@ -39,8 +39,8 @@ eco-sources:
 # Patched lane synthesis
 # ------------------------------------------------------------------------------
 
-# The lane's own synthesis settings on the patched RTL. Hierarchical
-# synthesis keeps every module, so unchanged modules map as before.
+# The lane's own synthesis settings on the patched RTL. Its gate names
+# differ from release 1.1's, so the ECO compares the two by function.
 JTX_LANE_ECO_SYNTH_WORK    := $(ECO_ROOT)/build/flow/jtx_lane_eco_synth
 JTX_LANE_ECO_SYNTH_RESULTS := $(JTX_LANE_ECO_SYNTH_WORK)/results/asap7/jtx_lane/base
 
@@ -53,3 +53,155 @@ jtx_lane-eco-synth: eco-sources
 	    WORK_HOME=$(JTX_LANE_ECO_SYNTH_WORK) NUM_CORES=$(JTX_LANE_CORES) DONT_USE_CELLS="$(JTX_LANE_DONT_USE)" \
 	    LANE_RTL="$$(ls $(ECO_SRC)/rtl/lane/*.sv | tr '\n' ' ')" $(JTX_LANE_ECO_SYNTH_RESULTS)/1_2_yosys.v; \
 	fi
+
+# ------------------------------------------------------------------------------
+# ECO on the routed lane
+# ------------------------------------------------------------------------------
+
+# Both netlists are flattened by Yosys with '/' between levels, as the
+# database names its cells, and compared by eco_patch.py, whose plan the ECO
+# session applies to release 1.1's routed lane (flow/jtx_lane/eco.tcl). As
+# in the top's ECO, a session that the router stops with DRT-1231 runs again
+# with the named pins' nets rerouted (flow/deodar_jtx/eco_route.tcl).
+JTX_LANE_ECO_WORK    := $(ECO_ROOT)/build/flow/jtx_lane_eco
+JTX_LANE_ECO_RESULTS := $(JTX_LANE_ECO_WORK)/results/asap7/jtx_lane/base
+JTX_LANE_ECO_LOGS    := $(JTX_LANE_ECO_WORK)/logs/asap7/jtx_lane/base
+JTX_LANE_ECO_PATCH   := $(ECO_ROOT)/build/eco/lane_patch
+ECO_CELL_LIBS         = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*)
+
+JTX_LANE_ECO_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                    DESIGN_CONFIG=$(JTX_LANE_CONFIG) WORK_HOME=$(JTX_LANE_ECO_WORK) \
+                    NUM_CORES=$(JTX_LANE_CORES) DONT_USE_CELLS="$(JTX_LANE_DONT_USE)"
+
+.PHONY: jtx_lane-eco-plan jtx_lane-eco
+jtx_lane-eco-plan: jtx_lane-eco-synth
+	mkdir -p $(JTX_LANE_ECO_PATCH)
+	yosys -q -p "$(foreach lib,$(ECO_CELL_LIBS),read_liberty -lib $(lib);) \
+	  read_verilog $(JTX_LANE_ECO_SYNTH_RESULTS)/1_2_yosys.v; hierarchy -top jtx_lane; \
+	  setattr -mod -unset keep_hierarchy; flatten -separator /; write_json $(JTX_LANE_ECO_PATCH)/patched.json"
+	yosys -q -p "$(foreach lib,$(ECO_CELL_LIBS),read_liberty -lib $(lib);) \
+	  read_verilog $(JTX_LANE_RESULTS)/6_final.v; hierarchy -top jtx_lane; write_json $(JTX_LANE_ECO_PATCH)/routed.json"
+	$(PYTHON) $(ECO_ROOT)/flow/jtx_lane/eco_patch.py $(JTX_LANE_ECO_PATCH)/patched.json $(JTX_LANE_ECO_PATCH)/routed.json \
+	  $(JTX_LANE_ECO_PATCH)/plan.tcl $(JTX_LANE_ECO_PATCH)/report.txt $(ECO_CELL_LIBS)
+
+jtx_lane-eco: jtx_lane-eco-plan
+	rm -rf $(JTX_LANE_ECO_WORK)
+	mkdir -p $(JTX_LANE_ECO_RESULTS) $(JTX_LANE_ECO_LOGS)
+	cp $(JTX_LANE_RESULTS)/6_final.odb $(JTX_LANE_ECO_RESULTS)/6_0_eco_start.odb
+	cp $(JTX_LANE_RESULTS)/6_final.sdc $(JTX_LANE_ECO_RESULTS)/6_0_eco_start.sdc
+	cp $(JTX_LANE_RESULTS)/5_route.sdc $(JTX_LANE_RESULTS)/6_1_fill.sdc $(JTX_LANE_ECO_RESULTS)/
+	@try=1; \
+	while :; do \
+	  log=$(JTX_LANE_ECO_LOGS)/6_1_eco_$$try.log; \
+	  $(JTX_LANE_ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/flow/jtx_lane/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_$$try \
+	    ECO_PLAN=$(JTX_LANE_ECO_PATCH)/plan.tcl PROJECT_ROOT=$(ECO_ROOT) > /dev/null; \
+	  if [ -e $(JTX_LANE_ECO_RESULTS)/6_1_fill.odb ]; then \
+	    grep "FLW-099\|FLW-097" $$log | cut -c 1-200; break; \
+	  fi; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	  if [ -z "$$pins" ] || [ $$try -ge $(TOP_ECO_TRIES) ]; then \
+	    tail -n 30 $$log; echo "jtx_lane-eco: the ECO session failed on try $$try"; exit 1; \
+	  fi; \
+	  echo "jtx_lane-eco: try $$try stopped on pins without access point: $$(printf '%s' "$$pins" | tr '\n' ' ')"; \
+	  printf '%s\n' "$$pins" >> $(JTX_LANE_ECO_RESULTS)/eco_no_access.txt; \
+	  try=$$((try + 1)); \
+	done
+	$(call wire_end_patches,$(JTX_LANE_ECO_RESULTS),$(JTX_LANE_ECO_LOGS))
+	$(JTX_LANE_ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
+# The ECO'd netlist against the patched one, register by register: every
+# next state must agree. The self-test gives it release 1.1's routed lane,
+# which lacks the change and must fail.
+ECO_CHECK_WORK := $(ECO_ROOT)/build/eco/check
+
+define eco_netlist_json
+	yosys -q -p "$(foreach lib,$(ECO_CELL_LIBS),read_liberty -lib $(lib);) \
+	  read_verilog $(1); hierarchy -top jtx_lane; write_json $(2)"
+endef
+
+.PHONY: jtx_lane-eco-check jtx_lane-eco-check-selftest
+jtx_lane-eco-check:
+	mkdir -p $(ECO_CHECK_WORK)
+	$(call eco_netlist_json,$(JTX_LANE_ECO_RESULTS)/6_final.v,$(ECO_CHECK_WORK)/eco.json)
+	$(PYTHON) $(ECO_ROOT)/flow/jtx_lane/eco_patch.py --check $(JTX_LANE_ECO_PATCH)/patched.json \
+	  $(ECO_CHECK_WORK)/eco.json $(ECO_CELL_LIBS) > $(ECO_CHECK_WORK)/check.log 2>&1 || true
+	$(call checks_verdict,ECO CHECK,$(ECO_CHECK_WORK)/check.log)
+
+jtx_lane-eco-check-selftest:
+	mkdir -p $(ECO_CHECK_WORK)
+	@if $(PYTHON) $(ECO_ROOT)/flow/jtx_lane/eco_patch.py --check $(JTX_LANE_ECO_PATCH)/patched.json \
+	    $(JTX_LANE_ECO_PATCH)/routed.json $(ECO_CELL_LIBS) > $(ECO_CHECK_WORK)/selftest.log 2>&1; then \
+	  echo "jtx_lane-eco-check-selftest: release 1.1's lane was accepted"; exit 1; \
+	fi
+	@tail -n 1 $(ECO_CHECK_WORK)/selftest.log | grep "^ECO CHECK FAIL" || \
+	  { cat $(ECO_CHECK_WORK)/selftest.log; echo "jtx_lane-eco-check-selftest: no verdict"; exit 1; }
+	@echo "jtx_lane-eco-check-selftest: release 1.1's lane failed as expected"
+
+# ------------------------------------------------------------------------------
+# Views of the ECO'd lane and the top's ECO
+# ------------------------------------------------------------------------------
+
+# The lane's views are written from the ECO'd database as the base flow
+# writes them, and its abstract must equal release 1.1's line for line. The
+# top keeps release 1.1's database and wiring: its results are copied and
+# only its GDS is merged again with the ECO'd lane.
+LANE_ECO_VIEWS := $(ECO_ROOT)/build/flow/lane_abstract_eco
+TOP_ECO_WORK   := $(ECO_ROOT)/build/flow/deodar_jtx_eco
+TOP_ECO_RESULTS = $(TOP_ECO_WORK)/results/asap7/deodar_jtx/base
+TOP_BASE_RESULTS = $(ECO_ROOT)/build/flow/deodar_jtx/results/asap7/deodar_jtx/base
+
+ECO_VIEW_VARS = LANE_RESULTS=$(JTX_LANE_ECO_RESULTS) LANE_ABSTRACT_DIR=$(LANE_ECO_VIEWS) TOP_WORK=$(TOP_ECO_WORK)
+
+.PHONY: jtx_lane-eco-views deodar_jtx-eco-gds
+jtx_lane-eco-views:
+	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) jtx_lane-abstract jtx_lane-shift-views
+	diff <(grep -v "^#" $(ECO_ROOT)/build/flow/lane_abstract/jtx_lane.lef) <(grep -v "^#" $(LANE_ECO_VIEWS)/jtx_lane.lef) || \
+	  { echo "jtx_lane-eco-views: the ECO'd lane's abstract differs from release 1.1's"; exit 1; }
+	@echo "jtx_lane-eco-views: abstract unchanged"
+
+deodar_jtx-eco-gds: jtx_lane-eco-views
+	rm -rf $(TOP_ECO_WORK)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_WORK)/logs/asap7/deodar_jtx/base
+	cp $(TOP_BASE_RESULTS)/1_2_yosys.v $(TOP_BASE_RESULTS)/6_1_fill.odb $(TOP_BASE_RESULTS)/6_1_fill.sdc \
+	  $(TOP_BASE_RESULTS)/6_final.* $(TOP_ECO_RESULTS)/
+	rm -f $(TOP_ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) TOP_NUM_CORES=$(TOP_NUM_CORES) deodar_jtx-gds
+	cmp $(TOP_BASE_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb
+	@echo "deodar_jtx-eco-gds: top database unchanged, GDS merged with the ECO'd lane"
+
+# ------------------------------------------------------------------------------
+# Sign-off of the ECO
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff-lane-eco-run signoff-top-eco-run
+signoff-lane-eco-run:
+	$(SIGNOFF) signoff/jtx_lane_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco_jtx_lane
+
+signoff-top-eco-run:
+	$(SIGNOFF) signoff/deodar_jtx_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco_deodar_jtx
+
+# The project's own scripts on the ECO'd lane and top: the same targets as
+# for release 1.1, pointed at the ECO's databases, views and sign-off runs.
+# The hand-off of release 1.2 is the ECO'd design's.
+ECO_SCRIPT_VARS = $(ECO_VIEW_VARS) \
+  CHECKS_LANE_RESULTS=$(JTX_LANE_ECO_RESULTS) CHECKS_TOP_RESULTS=$(TOP_ECO_RESULTS) \
+  CHECKS_LANE_SIGNOFF=$(SIGNOFF_OUT)/eco_jtx_lane CHECKS_TOP_SIGNOFF=$(SIGNOFF_OUT)/eco_deodar_jtx \
+  CHECKS_LANE_VIEWS=$(LANE_ECO_VIEWS) CHECKS_WORK=$(ECO_ROOT)/build/checks_eco \
+  LANE_FINAL_RESULTS=$(JTX_LANE_ECO_RESULTS) TOP_FINAL_RESULTS=$(TOP_ECO_RESULTS) \
+  FINAL_WORK=$(ECO_ROOT)/build/final_checks_eco \
+  HANDOFF_LANE_SIGNOFF=$(SIGNOFF_OUT)/eco_jtx_lane HANDOFF_TOP_SIGNOFF=$(SIGNOFF_OUT)/eco_deodar_jtx \
+  HANDOFF_WORK=$(ECO_ROOT)/build/handoff_work_eco
+
+ECO_SCRIPT_STEPS := jtx_lane-eco-check jtx_lane-eco-check-selftest flat-timing hold-share layout-shares \
+                    checks-selftest reset-sim-netlist reset-sim-netlist-selftest scan-shift-final \
+                    well-taps well-taps-selftest handoff handoff-selftest
+
+.PHONY: eco-scripts
+eco-scripts:
+	@failed=""; \
+	for step in $(ECO_SCRIPT_STEPS); do \
+	  echo "eco-scripts: $$step"; \
+	  $(MAKE) --no-print-directory $(ECO_SCRIPT_VARS) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-scripts: failed:$$failed"; exit 1; fi; \
+	echo "eco-scripts: every script passed"
