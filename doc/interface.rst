@@ -314,7 +314,7 @@ registers are reset by the link reset.
 ============  ============  ========  ============================================================
 Offset        Name          Access    Fields (reset value)
 ============  ============  ========  ============================================================
-0x000         LANE_CTRL     RW        [1:0] SH_MODE (0), [4] SCR_EN (1), [15:8] EMB_LEN (0)
+0x000         LANE_CTRL     RW        [1:0] SH_MODE (0), [4] SCR_EN (1), [5] INVERT (0), [15:8] EMB_LEN (0)
 0x004         LANE_CMD      RW        [18:0] CMD (0)
 0x008         LANE_STATUS   W1C, RO   listed below (0)
 0x010         DINJ_CTRL     RW        [0] ENABLE (0), [1] TRIGGERED (0), [12:8] LAST_ENTRY (0)
@@ -342,13 +342,27 @@ Bit  Name        Access  Meaning
 8    TX_RUNNING  RO      the phase FIFO read side has started
 ===  ==========  ======  ===================================================================
 
-SH_MODE selects the sync word (section 9.3). SCR_EN turns the scrambler on. EMB_LEN + 1
-multiblocks form an extended multiblock. SH_MODE, CMD and EMB_LEN are taken at the start of each
-multiblock, so a change applies from a whole multiblock. After an EMB_LEN change without an
+SH_MODE selects the sync word (section 9.3). SCR_EN turns the scrambler on. INVERT at 1 sends
+every bit of ``ser_data`` complemented at all times (section 9.6), so that a receiver with its
+own polarity inversion sees the line of INVERT at 0. A change of INVERT applies from a whole
+32-bit line word, and the first word sent with the new value leaves on the third or fourth txclk
+edge after ``cfg_ack`` rises. EMB_LEN + 1 multiblocks form an extended multiblock. SH_MODE, CMD
+and EMB_LEN are taken at the start of each multiblock, so a change applies from a whole
+multiblock. After an EMB_LEN change without an
 alignment event, the extended multiblock count carries on and wraps at the new length, so the
 multiblock that carries the first EoEMB after the change is free. From the second EoEMB after the
 change, EoEMB repeats every EMB_LEN + 1 multiblocks, and the next alignment event fixes its phase
 again (section 9.2).
+
+LANE_CTRL bits outside its four fields read 0, so a read returns the written value AND 0xFF33.
+The lane uses lclk copies of SH_MODE, EMB_LEN and INVERT, which are written on the same lclk edge
+as the copy that serves the read, the edge on which ``cfg_ack`` rises. The top asserts
+``lrst_n`` and ``drst_n`` together for every link reset. A lane that saw ``lrst_n`` alone would
+send SH_MODE, EMB_LEN and INVERT as 0 while LANE_CTRL still read the written values, and one that
+saw ``drst_n`` alone would read them as 0 while it kept sending the written values.
+
+INVERT is implemented from release 1.2, which adds it to release 1.1's routed lane as an ECO. In
+release 1.1 bit 5 of LANE_CTRL reads 0 and ignores writes.
 
 8 Injectors
 ===========
@@ -479,11 +493,16 @@ between an alignment event and the next multiblock start, the line bits are unde
 The phase FIFO holds eight 32-bit words and is written every lclk cycle. Its read side runs on
 txclk and is in reset while the lane's synchronized ``txrst_n`` or its lclk reset synchronized
 into txclk is asserted, and for three txclk cycles after, so that the dclk status synchronizer
-sees every reset. In reset the read pointer follows the synchronized write pointer and
-``ser_data`` is 0. After the release the read side waits until the synchronized write pointer
-minus the read pointer reaches START_LEVEL, which is 2. It then reads one word per txclk cycle
-into the ``ser_data`` register and sets TX_RUNNING. A read side that finds the FIFO empty after
-it has started sends 0, sets FIFO_ERR and waits for START_LEVEL again.
+sees every reset. In reset the read pointer follows the synchronized write pointer. After the
+release the read side waits until the synchronized write pointer minus the read pointer reaches
+START_LEVEL, which is 2. It then reads one word per txclk cycle into the ``ser_data`` register
+and sets TX_RUNNING. A read side that finds the FIFO empty after it has started sets FIFO_ERR
+and waits for START_LEVEL again. While the read side is in reset, waits for START_LEVEL or has
+found the FIFO empty, ``ser_data`` is 0 with INVERT at 0 and all ones with INVERT at 1.
+
+INVERT enters txclk through a two-stage synchronizer, and every bit of ``ser_data`` is the
+exclusive OR of the word read and the one synchronized bit. Every bit of a line word therefore
+takes the same value of INVERT.
 
 10 Alignment, SYSREF and trigger
 ================================
@@ -556,8 +575,11 @@ T0 to the lane's edge that takes the first injected word        3 dclk, or 4 aft
 
 While ``rst_n`` is low, ``in_ready`` and ``ser_data`` are 0 in every lane and all top and lane
 registers return to their reset values. Each of these follows ``rst_n`` after the two or three
-cycles of its synchronizer. ``dclk_phase`` keeps running. The sample memory keeps its
-contents. The release is timed from edge r, the third lclk edge that samples ``rst_n`` high, as
+cycles of its synchronizer. The link reset clears LANE_CTRL.INVERT, so a lane that sent with
+INVERT at 1 sends 0 words during the reset and reads INVERT as 0 afterwards. Its polarity
+synchronizer and its read-side reset synchronizer can resolve one txclk cycle apart, so at most
+one all-ones word can leave as the read side enters reset. ``dclk_phase`` keeps running. The
+sample memory keeps its contents. The release is timed from edge r, the third lclk edge that samples ``rst_n`` high, as
 listed below.
 
 =========  ===================================================================
@@ -596,9 +618,10 @@ link domain, playback and the lanes are not affected.
 11.3 Serializer reset
 ---------------------
 
-While ``txrst_n`` is low, ``ser_data`` is 0 in every lane and LANE_STATUS.TX_RESET is set. The
-top synchronizes ``txrst_n`` into dclk (two dclk cycles) and holds playback, with no macro read,
-while the synchronized reset is asserted and for 8 dclk cycles after. ``in_valid`` is 0, and
+While ``txrst_n`` is low, ``ser_data`` is 0 in every lane with INVERT at 0 and all ones in every
+lane with INVERT at 1, and LANE_STATUS.TX_RESET is set. The serializer reset leaves INVERT as it
+was. The top synchronizes ``txrst_n`` into dclk (two dclk cycles) and holds playback, with no
+macro read, while the synchronized reset is asserted and for 8 dclk cycles after. ``in_valid`` is 0, and
 STATUS.TX_HOLD is 1, from one dclk cycle after the reads stop. The lanes keep
 their schedule and send zero words meanwhile, so UNDERFLOW is set in every enabled lane. No row
 is skipped, and playback continues with the next row. Words that had entered a lane before the
@@ -649,6 +672,14 @@ that either order can occur and the hardware gives one of the outcomes named.
      - The unit from which the new value applies is free. An entry index above a new LAST_ENTRY returns to 0 at the next injected unit.
    * - LANE_CTRL or LANE_CMD written while the lane sends
      - SCR_EN applies from the next word. SH_MODE, CMD and EMB_LEN apply from a whole multiblock.
+   * - INVERT written while the lane sends
+     - Applies from a whole 32-bit line word (section 7). Which word is the first sent with the new value is free.
+   * - INVERT at 1 during a serializer reset
+     - ``ser_data`` is all ones during the reset and until the read side starts (section 9.6). INVERT is kept.
+   * - INVERT at 1 after a phase FIFO underflow
+     - ``ser_data`` is all ones until the read side reaches START_LEVEL again, and FIFO_ERR is set.
+   * - INVERT at 1 during a link reset
+     - INVERT is cleared, so ``ser_data`` is 0 during the reset and until the read side starts after it, with at most one all-ones word as the read side enters reset. INVERT reads 0 after the reset.
    * - Trigger while a series or a burst runs
      - Ignored by the injector. STATUS.TRIGGER_SEEN is set.
    * - Trigger with TRIGGERED at 0, or with ENABLE at 0
