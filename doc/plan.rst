@@ -108,10 +108,11 @@ state. Every top and lane register, the segment table, the schedule, the scrambl
 injectors are cleared, and PLAY is 0 afterwards, so playback waits for software. The sample
 memory keeps its contents. The divider keeps running, and the first alignment event follows
 automatically as the dclk reset ends, so all lanes start aligned. The read side of each phase
-FIFO is reset by the lane's lclk reset synchronized into txclk, so ``ser_data`` is 0 during the
-reset and the FIFO restarts at its start level afterwards. On the APB side an access that is
-waiting ends with PSLVERR. Until the pclk half has seen the link up and the acknowledge low,
-every access ends with PSLVERR, and the dclk half starts none until it has seen the request low.
+FIFO is reset by the lane's lclk reset synchronized into txclk, and LANE_CTRL.INVERT is cleared,
+so ``ser_data`` is 0 during the reset and the FIFO restarts at its start level afterwards. On the
+APB side an access that is waiting ends with PSLVERR. Until the pclk half has seen the link up and
+the acknowledge low, every access ends with PSLVERR, and the dclk half starts none until it has
+seen the request low.
 
 A reset of ``presetn`` alone resets the pclk half of the APB slave and nothing else. Playback, the
 lanes and all registers carry on. An access that the dclk half had already started completes (a
@@ -122,8 +123,9 @@ is back in its idle state. The first access after the release therefore waits an
 normally, with its own data.
 
 A reset of ``txrst_n`` alone resets the read side of every phase FIFO. ``ser_data`` is 0 during
-the reset, the sticky bit LANE_STATUS.TX_RESET is set, and each FIFO restarts at its start level
-after its own synchronized release. The top synchronizes ``txrst_n`` into dclk once. While that
+the reset, or all ones in a lane whose LANE_CTRL.INVERT is 1, because the serializer reset does
+not clear it. The sticky bit LANE_STATUS.TX_RESET is set, and each FIFO restarts at its start
+level after its own synchronized release. The top synchronizes ``txrst_n`` into dclk once. While that
 copy is asserted and for 8 dclk cycles after, the row address, the macro enables, the advance
 enable and every lane's ``in_valid`` are held. The row already read when the hold begins is not
 dropped, so no row is skipped. The lanes keep their schedule and send zero words meanwhile. Words
@@ -168,7 +170,7 @@ jtx_lane_crossing   dclk to lclk              64-bit launch register, halves cap
 jtx_block_builder   lclk                      64b/66b blocks, sync word, CRC-12 and FEC parity
 jtx_injector        lclk                      block injector, 66-bit masks
 jtx_gearbox         lclk                      66 bits to 32 bits
-jtx_phase_fifo      lclk to txclk             eight 32-bit words, Gray pointers
+jtx_phase_fifo      lclk to txclk             eight 32-bit words, Gray pointers, line polarity
 jtx_lane_regs       dclk, lclk                configuration and status
 ==================  ========================  =====================================================
 
@@ -226,6 +228,16 @@ each lclk cycle. Their next state is an XOR of up to about 40 terms and stays wi
 cycle. The read side of the phase FIFO starts when the synchronized write pointer is START_LEVEL
 (2) words ahead of its read pointer, and then reads one word per txclk cycle.
 
+The read side also sets the line polarity. The lclk copy of LANE_CTRL.INVERT (``line_invert``)
+enters txclk through the synchronizer ``u_invert_sync``, and each of the 32 bits ahead of the
+``ser_data`` register is XORed with the one synchronized bit. This covers the word read from the
+FIFO and the zero word that the read side sends in reset, in the start wait and after an
+underrun. With INVERT at 1 every line bit is therefore the complement of its value with INVERT
+at 0, after the synchronizer's latency, and a receiver with its own polarity inversion sees the
+line of INVERT at 0. All 32 bits take the same synchronized value, so a change applies from a
+whole word. The first word with the new value leaves on the third or fourth txclk edge after the
+lclk copy is written, and which word is the first is free.
+
 4.3 Flow control and schedule
 -----------------------------
 
@@ -258,6 +270,22 @@ dclk strobe and an lclk strobe of the same event through equal pipelines.
 
 The APB map is 64 KB and holds the sample memory, one 1 KB window for each lane and the top
 registers. Every region and register is specified in *Deodar-JTX interface*, sections 4 to 8.
+
+LANE_CTRL is held twice in the lane. The dclk copy in ``jtx_lane_regs`` (``local_sync_mode``,
+``scramble_enable``, ``local_invert`` and ``local_emb_length``) serves the read-back, and SCR_EN
+is used from it. The lclk copies of SH_MODE, EMB_LEN and INVERT (``sync_mode``, ``emb_length``
+and ``line_invert``) are the ones used, by the block builder and the phase FIFO. They are written
+in one always block from the forwarded LANE_CTRL write, so their inputs come only from the lclk
+forward registers. Let A be the dclk edge that takes ``cfg_req``. Both copies are written on lclk
+edge A+2, the edge on which ``cfg_ack`` rises, so a read that follows the acknowledge returns the
+value in use. The link reset clears both, and the top asserts ``lrst_n`` and ``drst_n`` together
+for every link reset. A lane that saw ``lrst_n`` alone or ``drst_n`` alone would split the two
+copies of INVERT exactly as it splits those of SH_MODE and EMB_LEN. After ``lrst_n`` alone the
+lane uses the reset values while LANE_CTRL reads the written ones, and after ``drst_n`` alone
+LANE_CTRL reads the reset values while the lane keeps using the written ones.
+
+INVERT (LANE_CTRL bit 5) is added in release 1.2 by the functional ECO of section 13. The
+read-back mask of the implemented LANE_CTRL bits becomes 0xFF33.
 
 6 Latency
 =========
@@ -551,6 +579,9 @@ edges. RTL simulators update a dclk flop after the lclk registers of the same ed
 is made by a flop, and the rule makes simulation match the hardware. It also gives those paths a
 whole lclk cycle of hold margin in function.
 
+The lclk copy of LANE_CTRL.INVERT is written from the lclk forward registers, as the copies of
+SH_MODE and EMB_LEN are, so INVERT adds no path between dclk and lclk and no crossing pair.
+
 The divider sits on the lclk root ahead of the balanced tree, so its paths to and from lclk flops
 (the clear, the phase hold, ``dclk_phase`` and the alignment hold) see the tree's insertion as
 skew. They are short and are timed like every other lclk path.
@@ -581,10 +612,30 @@ top    dclk to pclk                              bound. The acknowledge, the idl
 top    lclk to pclk                              bound. The lclk source of the dclk reset enters a synchronizer in pclk.
 top    ``scan_in``, ``scan_out`` in ``func``     bound. The ports are static outside shift, and the ``shift`` mode times them.
 lane   ``txrst_n``                               bound. Asynchronous at the pin, it enters through a synchronizer in txclk.
-lane   lclk to txclk                             bound. The Gray write pointer and the registered lclk reset enter a synchronizer, and FIFO entries are read only once the pointer shows them written.
+lane   lclk to txclk                             bound. The Gray write pointer, the registered lclk reset and, from release 1.2, LANE_CTRL.INVERT (``u_regs/line_invert``) enter synchronizers, and FIFO entries are read only once the pointer shows them written.
 lane   txclk to dclk                             bound. The read side status enters a synchronizer.
 lane   ``scan_in``, ``scan_out`` in ``func``     setup false path, with half-period budgets on the clock of the chain flop behind each port kept for hold. The ports are static outside shift, and the ``shift`` mode times them.
 =====  ========================================  ===========================================================
+
+8.6 Line polarity
+-----------------
+
+INVERT adds one crossing and one gate level to the lane's timing, and nothing at its ports. The
+paths that it touches are listed below with their timing at SS.
+
+===============================================  ================================================================
+Path                                             Timing
+===============================================  ================================================================
+``line_invert`` (lclk) to ``u_invert_sync``      the lclk to txclk bound of section 8.5 (895.1 ps), written for the phase FIFO and now also covering INVERT
+FIFO read multiplexer into ``ser_data`` (txclk)  one XOR, about 20 to 25 ps, on paths with about +185 to +224 ps of setup slack before the change (estimate)
+``ser_data`` registers to the pins (txclk)       unchanged, the register and the existing buffers only
+===============================================  ================================================================
+
+The 315 ps output budget and the lane's Liberty arcs to ``ser_data`` are therefore unchanged.
+The lane's ECO sign-off configuration lists the crossing from ``u_regs.line_invert`` as a
+synchronizer crossing. The three new flops hang on leaf nets of their own trees that clock no
+port register and are no crossing-pair tap (section 13), so the port arcs and the crossing pairs
+of section 8.3 stay as they were.
 
 9 Power grid and IR drop
 ========================
@@ -638,6 +689,7 @@ Instance                               Width  Clock   Input
 ``u_apb/u_irq_sync``                   1      pclk    interrupt (dclk)
 lane ``u_phase_fifo/u_reset_sync``     2      txclk   ``txrst_n``, lane lclk reset (registered)
 lane ``u_phase_fifo/u_pointer_sync``   4      txclk   write pointer, Gray code (lclk)
+lane ``u_phase_fifo/u_invert_sync``    1      txclk   LANE_CTRL.INVERT (lclk), release 1.2
 lane ``u_regs/u_tx_status_sync``       3      dclk    read side status (txclk)
 =====================================  =====  ======  ===================================
 
@@ -713,3 +765,44 @@ simulation in Icarus on RTL and netlist in which no control output is unknown af
 timing of every crossing pair across the hierarchy, insertion and skew, utilization, channel
 widths, the M6 band, pin sides, the hold-buffer share and the SLVT share. The top's IR run must
 apply the lane loads of section 9 and fails without them.
+
+Release 1.2 runs these checks on the patched sources of section 13, with the bench's tests of
+INVERT added.
+
+13 Functional ECO
+=================
+
+Release 1.2 adds LANE_CTRL.INVERT (sections 4.2 and 5) to release 1.1's routed lane as a
+functional ECO. The frozen RTL and flow scripts stay as they are, so that ``make`` still rebuilds
+release 1.1, and the ECO works on the databases that those scripts build. The steps are listed
+below.
+
+- Every change to the RTL, the reference model or the bench is a patch in ``eco/``. ``make``
+  applies the patches to a copy of the sources under ``build/eco/src`` and makes the copy again
+  when a patch or a source changes. ``rtl/``, ``tb/`` and ``model/`` are never edited for the
+  ECO. The model and bench patches must take INVERT, and the bench must write and read it
+  (*Deodar-JTX design review*, section 7).
+- The patched RTL is synthesized with the lane's own settings (``make jtx_lane-eco-synth``).
+  Synthesis keeps every module, so the unchanged modules map as before.
+- The changed cones are found by comparing the patched netlist with release 1.1's by function,
+  and are copied into release 1.1's routed lane.
+- The new cells are placed in free sites with every start cell locked. No start cell is resized
+  or moved, and any timing repair uses new cells on new nets only.
+- Each new flop is clocked from a leaf net of its own tree that clocks no port register and is
+  no crossing-pair tap. It joins its chain in the middle, after a flop of that leaf, so no lockup
+  latch is needed. The new scan flops are ``u_regs/local_invert`` on dclk, ``u_regs/line_invert``
+  on lclk and the second stage of ``u_phase_fifo/u_invert_sync`` on txclk. The first stage of
+  the synchronizer is not scanned (section 10).
+- The changed nets are routed, and every other wire is kept.
+- The lane's abstract (pins, pin order, outline and obstructions of its LEF) is kept. The ECO
+  writes the lane's other views again, its Liberty views in both modes at every corner included.
+- The top's database is unchanged. It takes the lane's new timing views and GDS, and only its
+  GDS merge and its sign-off run again.
+
+Each level has an ECO sign-off configuration of its own (``signoff/jtx_lane_eco.toml`` and
+``signoff/deodar_jtx_eco.toml``) with the same limits, a ``[frozen]`` table against release
+1.1's routed database and its own targets. The lane's ``[frozen]`` table keeps the ports, pins,
+pin order, outline, clock tree and placement, and excepts only the new cells and flops and the
+fillers whose sites they take. Every project script of section 12 (the reset simulation of the
+netlists, the scan shift, flat timing, the hold report and the hand-off) runs on the ECO'd lane
+and top.
