@@ -22,6 +22,11 @@ outlines, so the other figures, which name runs L23 and T19 of release 1.0's fin
 release 1.1 measured one anew, its run is named. The lane is signed off in L31 and the top in
 T43.
 
+Release 1.2 adds one register bit, LANE_CTRL.INVERT, as a functional ECO of release 1.1's routed
+lane (section 4.5). It keeps every port, pin, outline and abstract of both levels, and the top's
+database takes only the lane's new timing views and GDS. No run of release 1.2 is recorded in
+these notes, so their figures are those of release 1.1.
+
 1 Placement
 ===========
 
@@ -409,15 +414,17 @@ and ``reset_tx``).
 Reset      Effect                                                          Not affected
 =========  ==============================================================  ==============================================
 rst_n      Every top and lane register returns to its reset value, PLAY    The sample memory's contents, the divider and ``dclk_phase``
-           is 0 afterwards, ``in_ready`` and ``ser_data`` are 0. Waiting
-           APB accesses end with PSLVERR, and ``irq`` is 0.
+           is 0 afterwards, ``in_ready`` and ``ser_data`` are 0, and
+           INVERT is cleared. Waiting APB accesses end with PSLVERR,
+           and ``irq`` is 0.
 presetn    The pclk half of the APB slave is reset. PREADY, PSLVERR,       Playback, the lanes, the link domain and every register
            PRDATA and ``irq`` are 0. The first access after the release
            waits for the dclk half to be idle and then completes.
-txrst_n    Every phase FIFO's read side is reset, ``ser_data`` is 0 and    APB access, the lanes' schedule and the multiblock phase on the line
-           LANE_STATUS.TX_RESET is set. Playback holds while the top's
-           copy is asserted and 8 dclk cycles after, and no row is
-           skipped. Each FIFO restarts at its start level.
+txrst_n    Every phase FIFO's read side is reset, ``ser_data`` is 0 (all   APB access, the lanes' schedule, the multiblock phase on the line and INVERT
+           ones with INVERT at 1) and LANE_STATUS.TX_RESET is set.
+           Playback holds while the top's copy is asserted and 8 dclk
+           cycles after, and no row is skipped. Each FIFO restarts at
+           its start level.
 =========  ==============================================================  ==============================================
 
 4.4 Reset order
@@ -433,11 +440,41 @@ The order below is assumed for bring-up on the chip.
 
 1. Start lclk, pclk and txclk0 to txclk7 with all three resets low.
 2. Release ``rst_n`` and ``presetn`` in either order.
-3. Wait 6 pclk cycles after ``rst_n`` rises before the first APB access, then configure.
+3. Wait 6 pclk cycles after ``rst_n`` rises before the first APB access, then configure, with
+   INVERT set in every lane whose serializer legs are swapped (section 4.5).
 4. Release ``txrst_n`` once the serializer clocks are stable, because each phase FIFO takes its
    start level once after its own release, and a serializer clock that is still settling can run
    it empty (FIFO_ERR).
 5. Arm SYSREF and send one SYSREF edge to both blocks (section 3.4), then set PLAY.
+
+4.5 Line polarity
+-----------------
+
+LANE_CTRL.INVERT (*Deodar-JTX interface*, section 7) complements every bit of a lane's
+``ser_data``. It is meant for a board or package that swaps the P and N legs of a serializer
+lane. Setting INVERT in that lane restores the line that the receiver expects, and a receiver
+that inverts the polarity itself sees the line of INVERT at 0. A change applies from a whole
+32-bit word, and the first word with the new value leaves on the third or fourth txclk edge after
+the lane acknowledges the write. INVERT is meant to be written during configuration, before PLAY
+is set. A change while the lane sends is allowed (*Deodar-JTX interface*, section 12), and the
+receiver then sees the polarity change from that word on.
+
+The line of a lane whose INVERT is 1 during each reset and after an underflow is listed below.
+
+========================================  ========================================================
+Condition                                 ``ser_data`` of a lane with INVERT at 1
+========================================  ========================================================
+serializer reset (``txrst_n``)            all ones during the reset and until the read side starts, INVERT kept
+phase FIFO underflow                      all ones until the read side reaches its start level again
+link reset (``rst_n``)                    0 during the reset and until the read side starts, with at most one all-ones word as it enters reset
+after a link reset                        INVERT reads 0 and must be written again
+========================================  ========================================================
+
+On a lane with swapped legs and INVERT at 1, the receiver therefore sees 0 words during a
+serializer reset and after an underflow, as on a lane without a swap. A link reset clears INVERT,
+so from that reset until INVERT is written again the receiver sees all ones on that lane until its
+read side starts, and then the complement of the lane's data. The top asserts the lanes' ``lrst_n`` and ``drst_n`` together,
+so the value that LANE_CTRL reads is always the value in use.
 
 5 Power
 =======
