@@ -553,3 +553,87 @@ record *Offsets at global route*). The findings are listed below.
      - none
      - No fix is needed.
      - none
+
+7 Review of the line polarity ECO
+=================================
+
+Release 1.2 adds LANE_CTRL.INVERT to release 1.1's routed lane as a functional ECO
+(specification, sections 4.2, 5, 8.6 and 13). The change was reviewed in the same way as the
+plan. The model and bench patches and the ECO of the routed lane are not yet written, and none of
+the covering runs has been made, so every finding stays open until its run passes (section 3).
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - P1
+     - The bench never wrote or read bit 5 of LANE_CTRL, and the reference model ignored it, so
+       a netlist without the XORs ahead of the ``ser_data`` registers passed every bench run.
+     - high
+     - The model and the bench take INVERT through patches in ``eco/``, with tests of INVERT
+       (specification, section 13).
+     - the ECO bench run (tests of INVERT in ``eco/tb.patch``), the ECO mutant run
+   * - P2
+     - The interface and the specification said that ``ser_data`` is 0 during the serializer
+       reset, in the start wait and after an underrun, which the patched RTL makes all ones with
+       INVERT at 1. INVERT was missing from the register table, the table of requests that meet
+       and the list of synchronizers.
+     - medium
+     - Both documents now give ``ser_data`` as 0 with INVERT at 0 and all ones with INVERT at 1,
+       and carry INVERT in those tables (interface, sections 7, 9.6, 11 and 12; specification,
+       sections 2.4, 4.2 and 10).
+     - the ECO bench run (tests of INVERT in ``eco/tb.patch``)
+   * - P3
+     - The change plan put the write of the lclk copy about 5 dclk cycles after ``cfg_req``, as
+       for a register held in lclk. It is written on the lclk edge on which ``cfg_ack`` rises,
+       A+2 lclk after the dclk edge A that takes ``cfg_req``, the same edge as the dclk copy.
+     - low
+     - Text corrected (specification, section 5).
+     - specification, section 5
+   * - P4
+     - The project's own scripts (the reset simulation of the netlists, the scan shift, flat
+       timing, the hold report and the hand-off) read release 1.1's lane, so the three new scan
+       flops would never be shifted. The plan's list of views left out the lane's shift views.
+     - medium
+     - The ECO's sign-off steps run every one of these scripts on the ECO'd lane and top, and
+       the ECO writes the shift views too (specification, section 13).
+     - release 1.2's closing run
+   * - P5
+     - Repairing timing by resizing cells conflicts with a frozen placement. The top's ECO in
+       run T11 resized 87 cells, and the legalizer moved 30 of them by up to 0.11 um (record
+       *Top ECO*).
+     - medium
+     - The ECO resizes and moves no start cell. Any repair uses new cells on new nets only.
+     - the ``[frozen]`` check of the lane's ECO configuration
+   * - P6
+     - A new flop attached to "a leaf of the same module" could take a crossing-pair tap or a
+       txclk leaf of the ``ser_data`` registers, which would move a crossing pair or the
+       ``ser_data`` arcs.
+     - low
+     - A new flop takes a leaf net that clocks no port register and is no crossing-pair tap, and
+       joins its chain in the middle, after a flop of that leaf (specification, section 13).
+     - the lane's ECO sign-off (``[frozen]`` clock tree, port budgets), flat timing of the
+       crossing pairs in release 1.2's closing run
+
+The cases worked without a fault are listed below.
+
+================================================  ==============================================================
+Case                                              Why it holds
+================================================  ==============================================================
+change of INVERT while the lane sends             all 32 XORs take the one synchronized bit, so a change applies from a whole word
+write of the two copies                           both are written on lclk edge A+2, on which ``cfg_ack`` rises
+access in the first cycle after the link reset    both copies are reset, and the lclk side leaves reset before ``drst_n`` rises
+path between dclk and lclk                        the lclk copy's input comes from the lclk forward registers alone
+lclk to txclk into ``u_invert_sync``              inside the lane's existing 895.1 ps bound, hold not checked
+XOR ahead of the ``ser_data`` registers           about 20 to 25 ps at SS against +185 to +224 ps of slack (estimate)
+hold at FF on the new paths                       each starts and ends on one clock tree
+scan                                              the synchronizer's first stage is a plain flop, as in every synchronizer
+lane abstract                                     no pin, outline or obstruction changes, so the LEF is the same
+four-state simulation                             the link reset defines both copies before the read side starts
+================================================  ==============================================================
