@@ -53,3 +53,22 @@ jtx_lane-eco-synth: eco-sources
 	    WORK_HOME=$(JTX_LANE_ECO_SYNTH_WORK) NUM_CORES=$(JTX_LANE_CORES) DONT_USE_CELLS="$(JTX_LANE_DONT_USE)" \
 	    LANE_RTL="$$(ls $(ECO_SRC)/rtl/lane/*.sv | tr '\n' ' ')" $(JTX_LANE_ECO_SYNTH_RESULTS)/1_2_yosys.v; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Patched testbench and model
+# ------------------------------------------------------------------------------
+
+# The ECO's sign-off configurations run the patched testbench on the patched
+# RTL, with the line polarity runs added to each design's list
+.PHONY: function-eco-top function-eco-lane function-eco model-test-eco
+
+function-eco-top: eco-sources
+	$(SIGNOFF) signoff/deodar_jtx_eco.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/bench_top_eco
+
+function-eco-lane: eco-sources
+	$(SIGNOFF) signoff/jtx_lane_eco.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/bench_lane_eco
+
+function-eco: function-eco-top function-eco-lane
+
+model-test-eco: eco-sources
+	cd $(ECO_SRC) && $(PYTHON) -m unittest discover -s tests -p 'test_*.py'
