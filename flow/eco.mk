@@ -205,3 +205,22 @@ eco-scripts:
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-scripts: failed:$$failed"; exit 1; fi; \
 	echo "eco-scripts: every script passed"
+
+# ------------------------------------------------------------------------------
+# Patched testbench and model
+# ------------------------------------------------------------------------------
+
+# The ECO's sign-off configurations run the patched testbench on the patched
+# RTL, with the line polarity runs added to each design's list
+.PHONY: function-eco-top function-eco-lane function-eco model-test-eco
+
+function-eco-top: eco-sources
+	$(SIGNOFF) signoff/deodar_jtx_eco.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/bench_top_eco
+
+function-eco-lane: eco-sources
+	$(SIGNOFF) signoff/jtx_lane_eco.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/bench_lane_eco
+
+function-eco: function-eco-top function-eco-lane
+
+model-test-eco: eco-sources
+	cd $(ECO_SRC) && $(PYTHON) -m unittest discover -s tests -p 'test_*.py'
