@@ -375,7 +375,7 @@ signoff:
 # simulation run side by side as tracks, each step after the one before it in
 # its track, and the first failing step stops every track. Each step's output
 # goes to its own log, and the log of a failing step is printed.
-CI_FIRST  := lock docs docs-selftest model-test
+CI_FIRST  := lock docs docs-selftest model-test model-test-eco
 CI_TRACKS := layout bench_top rtl
 
 CI_TRACK_layout     := jtx_lane-synth jtx_lane-floorplan jtx_lane-global-place jtx_lane-check \
@@ -386,7 +386,7 @@ CI_TRACK_layout     := jtx_lane-synth jtx_lane-floorplan jtx_lane-global-place j
 # lane's own draw repeats the same bench for about 20 minutes more, so it is
 # left to the sign-off run.
 CI_TRACK_bench_top  := function-top mutants-top
-CI_TRACK_rtl        := function-lane coverage-lane coverage-top reset-sim reset-sim-selftest
+CI_TRACK_rtl        := function-lane coverage-lane coverage-top reset-sim reset-sim-selftest function-eco-top
 
 CI_LOGS := $(CI_WORK)/ci_logs
 

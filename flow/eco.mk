@@ -224,3 +224,10 @@ function-eco: function-eco-top function-eco-lane
 
 model-test-eco: eco-sources
 	cd $(ECO_SRC) && $(PYTHON) -m unittest discover -s tests -p 'test_*.py'
+
+# Picture of the ECO'd lane with the new cells marked, for the README
+.PHONY: jtx_lane-eco-picture
+jtx_lane-eco-picture:
+	cd $(JTX_LANE_ECO_WORK) && JTX_CHECK_DB=$(JTX_LANE_ECO_RESULTS)/6_final.odb \
+	  JTX_IMAGE=$(ECO_ROOT)/doc/figures/jtx_lane_eco.png JTX_IMAGE_RESOLUTION=0.06 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 4 -exit $(ECO_ROOT)/flow/jtx_lane/eco_picture.tcl

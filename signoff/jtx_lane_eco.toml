@@ -27,31 +27,16 @@ gds   = "$lane_results/6_final.gds"
 # ECO
 # ----------------------------------------------------------------------------
 
-# The ECO adds cells in free sites and moves none of release 1.1's. The
-# names under except are the cells that the change adds (eco_*), the flops
-# of the new registers, which are also new sinks of the clock tree, and the
-# fillers whose sites the new cells take.
+# The ECO adds cells in free sites and moves or resizes none of release
+# 1.1's. Under except: the new registers, which are also new sinks of the
+# clock tree, and the five gates of the old read-back cone of cfg_rdata[5]
+# that the change leaves without load, which the ECO removes.
 [frozen]
 start  = "$base_results/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco_*", "u_regs.local_invert*", "u_regs.line_invert*", "u_phase_fifo.u_invert_sync.*", "FILLER*"]
-reason = "eco_* are the gates and buffers that the polarity ECO adds, u_regs.local_invert, u_regs.line_invert and u_phase_fifo.u_invert_sync are its new registers and clock sinks, and FILLER* are the fillers removed from the sites that these cells take"
-
-# In function the tclk pin carries the top's lclk, so it is a clock of the
-# lclk period there, which the txclk root mux blocks
-[[timing.clock]]
-name = ["tclk"]
-modes = ["func"]
-period_ns = 0.8951
-uncertainty_ns = [0.008, 0.0269]
-
-# The test clock at the dclk pin, a clock of its own in the shift constraints
-# for its arrival window, with the test clock's limits
-[[timing.clock]]
-name = ["tclk_dclk"]
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.3]
+except = ["u_regs.local_invert*", "u_regs.line_invert*", "u_phase_fifo.u_invert_sync.*",
+          "u_regs._2812_", "u_regs._2813_", "u_regs._2814_", "u_regs._2815_", "u_regs._2816_"]
+reason = "u_regs.local_invert, u_regs.line_invert and u_phase_fifo.u_invert_sync are the ECO's new registers and clock sinks; u_regs._2812_ to _2816_ fed only cfg_rdata[5] through its old read-back logic and are removed with it"
 
 # ----------------------------------------------------------------------------
 # Modes

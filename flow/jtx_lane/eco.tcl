@@ -400,6 +400,52 @@ dict for {name sibling_name} $eco_chain_after {
 }
 
 # ----------------------------------------------------------------------------
+# Hold on the new paths
+# ----------------------------------------------------------------------------
+
+# Every net of the routed lane is marked dont_touch, so that the repair can
+# only buffer the nets that the ECO made, on the paths into the new and
+# reconnected registers and the scan inputs after the new flops. Hold repair
+# resizes no cell, and a cell of the routed lane that changed master stops
+# the ECO below. Release 1.1's paths are left as signed off.
+set touched_nets 0
+foreach net [$block getNets] {
+  if {[dict exists $::eco_pins [$net getName]]} {
+    $net setDoNotTouch true
+    incr touched_nets
+  }
+}
+utl::info FLW 997 "ECO: $touched_nets nets of the routed lane held for the hold repair"
+estimate_parasitics -placement
+set before_repair [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && $inst ni $new_insts} { lappend hold_cells $inst }
+}
+utl::info FLW 998 "ECO: [llength $hold_cells] hold buffers on the new paths: [lmap inst $hold_cells {$inst getName}]"
+foreach net [$block getNets] { $net setDoNotTouch false }
+
+if {[llength $hold_cells]} {
+  set hold_places [dict create]
+  foreach inst $hold_cells { dict set hold_places [$inst getName] [$inst getLocation] }
+  incr fillers_removed [eco_clear_fillers $hold_places [expr {int(3.0 * $units)}] [expr {int(0.54 * $units)}]]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst in $hold_cells} { continue }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# ----------------------------------------------------------------------------
 # Chains traced again
 # ----------------------------------------------------------------------------
 
