@@ -158,3 +158,24 @@ reason = "link reset state, the lclk source of the dclk reset, into u_apb.u_link
 scheme = "qualified"
 from   = ["u_apb.response"]
 reason = "read data held while the acknowledge is up; prdata takes it when u_apb.u_acknowledge_sync shows the acknowledge"
+
+# ----------------------------------------------------------------------------
+# The ECO's own targets
+# ----------------------------------------------------------------------------
+
+# The top takes the lane's new views and GDS and changes nothing of its own
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0

@@ -142,3 +142,34 @@ reason = "LANE_CTRL.INVERT from its lclk register into u_phase_fifo.u_invert_syn
 scheme = "synchroniser"
 from   = ["u_phase_fifo.read_reset", "u_phase_fifo.read_error", "u_phase_fifo.read_running"]
 reason = "read side state from txclk into u_regs.u_tx_status_sync on dclk"
+
+# ----------------------------------------------------------------------------
+# The ECO's own targets
+# ----------------------------------------------------------------------------
+
+# Cells the change can need: 32 XORs, four registers, the write enables and
+# read-back of two LANE_CTRL bits (about 20 gates), buffers for the
+# synchronizer's fanout of 32 (about 8) and hold buffers on the new paths
+# (at most 8)
+[[goal]]
+figure = "cells_added"
+max = 90
+
+# Only the read-back gates of cfg_rdata[5] may go
+[[goal]]
+figure = "cells_removed"
+max = 8
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The nets whose pins the change touches (about 160) and neighbours that the
+# router moves, within 1% of the lane's 23,359 nets
+[[goal]]
+figure = "nets_rerouted"
+max = 250

@@ -1,0 +1,138 @@
+=====================================
+Release 1.2 line polarity ECO
+=====================================
+
+1 Change
+========
+
+Release 1.2 adds LANE_CTRL.INVERT (bit 5) to every lane as a functional ECO on release 1.1's
+routed lane (run L31 as rebuilt). The RTL change is ``eco/rtl.patch``: a dclk copy of the bit for
+the read-back, an lclk copy written by the forwarded LANE_CTRL write, a two-stage synchronizer
+into txclk in the phase FIFO's read side, and an XOR of the synchronized bit into every
+``ser_data`` bit ahead of its register (*Deodar-JTX specification*, section 8.6). The model and
+the testbench take the change as ``eco/model.patch`` and ``eco/tb.patch``. ``make`` applies the
+patches to a copy under ``build/eco/src`` and synthesizes the patched RTL with the lane's own
+settings (``make jtx_lane-eco-synth``).
+
+2 Netlist comparison
+====================
+
+``flow/jtx_lane/eco_patch.py`` flattens the patched netlist and the routed lane's netlist and
+simulates both on 8,192 random patterns from the register outputs and input ports, each
+register taking the same random state in both. A quarter of the patterns draw their ones at 1/2,
+1/8, 7/8 and 1/32 each, so that wide compares see both values. A register whose D input reaches
+a new register, or computes another function, is an endpoint of the patch. Its fan-in in the
+patched netlist is copied back to the first nets whose function a routed net already computes.
+The patched synthesis renames every gate of every module (Yosys numbers its cells across the
+design), so the comparison is by function, not by name.
+
+Its report on release 1.1's lane:
+
+::
+
+   eco_patch: 4856 registers in the new netlist, 4819 unchanged
+   endpoint new      u_phase_fifo/u_invert_sync/sync_out$_DFF_P_
+   endpoint new      u_phase_fifo/u_invert_sync/sync_stage1$_DFF_P_
+   endpoint changed  u_regs/cfg_rdata[5]$_SDFF_PN0_
+   endpoint new      u_regs/line_invert$_SDFFE_PN0P_
+   endpoint new      u_regs/local_invert$_SDFFE_PN0P_
+   eco_patch: 67 cells copied: ... 30 XOR2x1_ASAP7_75t_SL, 2 XOR2x2_ASAP7_75t_SL
+
+The 32 ``ser_data`` registers are the other changed endpoints. Each XOR takes release 1.1's D
+net of its register as it stands.
+
+Two faults of the comparison were found on the way. With uniform patterns only, the read-back
+of ``cfg_rdata[5]`` showed no difference, since its select (a local read of word 0 in the
+access's last cycle) was never true, and the copied cone was then matched to the old net
+``u_regs/_1122_``. The structural test (a fan-in that reaches a new register) and the biased
+quarters were added. The first trial also connected a copied gate straight to the ``drst_n``
+port net, behind its port buffer (sign-off's electrical check, below); ports are now met only
+through their buffers.
+
+``make jtx_lane-eco-check`` runs the same comparison on the ECO'd lane, where every register
+must agree with the patched netlist, and its self-test gives it release 1.1's lane, which fails
+with 37 registers changed or missing.
+
+3 Trials on release 1.1's routed lane
+=====================================
+
+The ECO was developed on the routed lane of release 1.1's closing run (L31). Each trial ran
+``make jtx_lane-eco`` at 8 threads in a work folder of its own, then sign-off of the ECO
+configuration, partly or whole.
+
+====  ===================================================================================
+Run   Result
+====  ===================================================================================
+L32   ECO routed clean. Sign-off: frozen failed on five removed gates of the old read-back
+      cone (not listed), electrical on ``drst_n`` meeting logic without its port buffer, and
+      hold on ``drst_n`` to ``u_regs/cfg_rdata[5]/D`` (-26.2 ps func FF, -66.2 ps shift FF).
+      New flops at first took a leaf that clocks the ``ser_data`` registers, and
+      ``line_invert`` was legalized 21 um from its clock sibling.
+L33   Copies of a function taken from the old fan-in of the same register where it has one,
+      the new flops placed by their clock sibling on a leaf that clocks no port register and
+      is no crossing tap, the legalizer's window widened for a cell left over 5 um away, and
+      hold repaired on the ECO's own nets (5 buffers) with every routed net held. Partial
+      sign-off (frozen, equiv, electrical, slack, lvs, routing, clocks): every item passed.
+====  ===================================================================================
+
+Before the hold repair L33 missed hold on ``line_invert/QN`` to the scan input of its chain
+successor (-4.9 ps func FF) and on ``drst_n`` to ``local_invert/D`` in shift (-43.4 ps FF).
+
+The ECO's session lines of L33:
+
+::
+
+   [INFO FLW-0990] ECO: 67 cells and 4 registers added, 33 registers reconnected
+   [INFO FLW-0991] ECO: 5 cells of the old logic left without load and removed: u_regs/_2816_ ...
+   [INFO FLW-0994] ECO: 3325 fillers removed around the new cells, legal on try 2
+   [INFO FLW-0992] ECO: u_regs/line_invert$_SDFFE_PN0P_ clocked from clknet_leaf_4_lclk_regs by
+                   its sibling u_regs/read_register_word\[29\]$_SDFF_PN0_, 1.4 um away
+   [INFO FLW-0992] ECO: u_regs/local_invert$_SDFFE_PN0P_ clocked from clknet_leaf_11_dclk_regs
+                   by its sibling u_regs/data_burst\[6\]$_SDFFE_PN0P_, 0.8 um away
+   [INFO FLW-0992] ECO: u_phase_fifo/u_invert_sync/sync_out$_DFF_P_ clocked from
+                   clknet_2_1__leaf_txclk_root by its sibling u_phase_fifo/read_gray\[1\]$_DFFE_PP_, 0.3 um away
+   [INFO FLW-0979] Scan trace: PASS
+   [INFO FLW-0998] ECO: 5 hold buffers on the new paths: hold8353 hold8352 hold8351 hold8350 hold8349
+   [INFO FLW-0978] ECO route: wires of 84 nets destroyed (159 nets with changed pins, 1 named by
+                   1 pins without access point), 23275 nets keep their wires
+
+The first session of every trial stops in detailed route with DRT-1231 on
+``u_data_injector/g_entry[17].value[10]/SE``, as the top's ECO does on its scan-enable net, and
+the second, with that net's wire destroyed, routes clean.
+
+The sign-off figures of L33's partial run: cells added 76, removed 5, resized 0, moved 0, nets
+rerouted 205, setup +8.2 ps (func SS), hold +11.4 ps (shift FF). Setup fell from L31's +24.6 ps
+to +8.2 ps on ``drst_n`` to ``u_crossing/readback_data[28]/D`` (L31: +39.9 ps on that path).
+The ECO reroutes the whole wire of every net whose pins change, and the copied cones load reset
+and enable nets of 20 to 74 pins; which of them moved this path was not traced.
+
+4 lclk at lanes 4 to 7 in release 1.1's top ECO
+================================================
+
+Release 1.1 left one shift untraced: after the top ECO's repair, the flow read lclk at lanes 4
+to 7 3.5 ps later (the offsets 3.1 to 3.2 ps smaller), and lanes 0 to 3 within 0.1 ps (T42, T43).
+It was read from T43's databases, ``5_route.odb`` (the database the repair read, the trim having
+changed nothing) against ``6_1_fill.odb``, each extracted again.
+
+No trunk cell or trunk wire changed. The repair's slew step moved the driver of
+``lane_data[394]`` (crossbar to lane 6) up its family::
+
+   [INFO FLW-0982] u_crossbar/_14755_/Y: slew 320.5 ps on the extraction, 220.1 ps with INVx3_ASAP7_75t_R
+
+Legalization moved the resized cell one row up, so its net lost its wire and was routed again.
+Its M6 wire, 2.4 um from the east lclk riser before, now runs on the neighbouring M6 track
+beside ``lclk_lane_arm_10_riser_1_net`` for 32.8 um. The riser's capacitance rose from 16.905 to
+19.571 fF (3.939 fF of coupling to ``lane_data[394]``), and the branch that feeds lanes 4 to 7
+slowed:
+
+=======================================  ===========  ===========  ==========
+Point (SS)                               Before       After        Change
+=======================================  ===========  ===========  ==========
+Riser driver output                      212.92 ps    213.15 ps    +0.23 ps
+Riser wire delay                         11.03 ps     13.13 ps     +2.10 ps
+Slew at ``lclk_lane_trunk_11/A``         44.85 ps     51.66 ps     +6.81 ps
+``lclk_lane_trunk_11`` output            258.17 ps    261.65 ps    +3.48 ps
+=======================================  ===========  ===========  ==========
+
+The trunk nets carry no rule that keeps other nets off their neighbouring tracks. T42's
+databases, TT and FF, and the +0.33 ps dclk shift at the same lanes were not read.
