@@ -38,6 +38,22 @@ except = ["u_regs.local_invert*", "u_regs.line_invert*", "u_phase_fifo.u_invert_
           "u_regs._2812_", "u_regs._2813_", "u_regs._2814_", "u_regs._2815_", "u_regs._2816_"]
 reason = "u_regs.local_invert, u_regs.line_invert and u_phase_fifo.u_invert_sync are the ECO's new registers and clock sinks; u_regs._2812_ to _2816_ fed only cfg_rdata[5] through its old read-back logic and are removed with it"
 
+# In function the tclk pin carries the top's lclk, so it is a clock of the
+# lclk period there, which the txclk root mux blocks
+[[timing.clock]]
+name = ["tclk"]
+modes = ["func"]
+period_ns = 0.8951
+uncertainty_ns = [0.008, 0.0269]
+
+# The test clock at the dclk pin, a clock of its own in the shift constraints
+# for its arrival window, with the test clock's limits
+[[timing.clock]]
+name = ["tclk_dclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
