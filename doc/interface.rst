@@ -92,8 +92,10 @@ high for one dclk cycle, and ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are h
 cycle until ``cfg_ack``. The top issues no new request before ``cfg_ack`` and has no time-out.
 ``cfg_ack`` comes 2 dclk cycles after ``cfg_req`` for a register held in dclk (LANE_CTRL,
 LANE_STATUS, DINJ_* and the data masks) and 5 cycles after it for a register held in lclk
-(LANE_CMD, BINJ_* and the block masks), for a read and a write alike. A lane takes one access for
-each rising edge of ``cfg_req`` and ignores ``cfg_req`` while ``drst_n`` is asserted.
+(LANE_CMD, BINJ_* and the block masks), for a read and a write alike. An unused offset
+(section 7) is acknowledged after 5 cycles from 0x200 to 0x3FF, the range of the block masks, and
+after 2 cycles anywhere else in the window. A lane takes one access for each rising edge of
+``cfg_req`` and ignores ``cfg_req`` while ``drst_n`` is asserted.
 
 The lane's port budgets are listed below. They are counted at the slow corner from the mean
 clock arrival at the lane's registers. The ``ser_data`` budget is counted from the lane's own
