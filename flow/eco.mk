@@ -143,8 +143,10 @@ jtx_lane-eco-check-selftest:
 
 # The lane's views are written from the ECO'd database as the base flow
 # writes them, and its abstract must equal release 1.1's line for line. The
-# top keeps release 1.1's database and wiring: its results are copied and
-# only its GDS is merged again with the ECO'd lane.
+# top keeps release 1.1's routed and filled database: its final report (the
+# final database, netlist and extraction) runs again on it with the ECO'd
+# lane's views, and its GDS is merged with the ECO'd lane's. Nothing is
+# placed or routed.
 LANE_ECO_VIEWS := $(ECO_ROOT)/build/flow/lane_abstract_eco
 TOP_ECO_WORK   := $(ECO_ROOT)/build/flow/deodar_jtx_eco
 TOP_ECO_RESULTS = $(TOP_ECO_WORK)/results/asap7/deodar_jtx/base
@@ -162,12 +164,34 @@ jtx_lane-eco-views:
 deodar_jtx-eco-gds: jtx_lane-eco-views
 	rm -rf $(TOP_ECO_WORK)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_WORK)/logs/asap7/deodar_jtx/base
-	cp $(TOP_BASE_RESULTS)/1_2_yosys.v $(TOP_BASE_RESULTS)/6_1_fill.odb $(TOP_BASE_RESULTS)/6_1_fill.sdc \
-	  $(TOP_BASE_RESULTS)/6_final.* $(TOP_ECO_RESULTS)/
-	rm -f $(TOP_ECO_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) TOP_NUM_CORES=$(TOP_NUM_CORES) deodar_jtx-gds
-	cmp $(TOP_BASE_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb
-	@echo "deodar_jtx-eco-gds: top database unchanged, GDS merged with the ECO'd lane"
+	cp $(TOP_BASE_RESULTS)/1_2_yosys.v $(TOP_BASE_RESULTS)/5_route.sdc $(TOP_BASE_RESULTS)/6_1_fill.odb \
+	  $(TOP_BASE_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/
+	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) TOP_NUM_CORES=$(TOP_NUM_CORES) $(LANE_ECO_VIEWS)/jtx_lane_merge.gds
+	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) TOP_NUM_CORES=$(TOP_NUM_CORES) \
+	  deodar_jtx-do-6_final.sdc deodar_jtx-do-6_report deodar_jtx-do-gds
+	@echo "deodar_jtx-eco-gds: the top's final report and GDS on the ECO'd lane"
+
+# The top's final database after its ECO must be release 1.1's byte for
+# byte. The self-test gives it release 1.1's routed database before fill,
+# which must fail.
+TOP_ECO_DATABASE ?= $(TOP_ECO_RESULTS)/6_final.odb
+
+.PHONY: deodar_jtx-eco-database deodar_jtx-eco-database-selftest
+deodar_jtx-eco-database:
+	@test -e $(TOP_BASE_RESULTS)/6_final.odb && test -e $(TOP_ECO_DATABASE) || \
+	  { echo "TOP ECO DATABASE FAIL: a database is missing"; exit 1; }
+	@if cmp -s $(TOP_BASE_RESULTS)/6_final.odb $(TOP_ECO_DATABASE); then \
+	  echo "TOP ECO DATABASE PASS: $(TOP_ECO_DATABASE) equals release 1.1's final database"; \
+	else echo "TOP ECO DATABASE FAIL: $(TOP_ECO_DATABASE) differs from release 1.1's final database"; exit 1; fi
+
+deodar_jtx-eco-database-selftest:
+	@mkdir -p $(ECO_CHECK_WORK)
+	@if $(MAKE) --no-print-directory TOP_ECO_DATABASE=$(TOP_BASE_RESULTS)/5_route.odb deodar_jtx-eco-database \
+	    > $(ECO_CHECK_WORK)/database_selftest.log 2>&1; then \
+	  echo "deodar_jtx-eco-database-selftest: the database before fill was accepted"; exit 1; fi
+	@grep "^TOP ECO DATABASE FAIL" $(ECO_CHECK_WORK)/database_selftest.log || \
+	  { cat $(ECO_CHECK_WORK)/database_selftest.log; echo "deodar_jtx-eco-database-selftest: no verdict"; exit 1; }
+	@echo "deodar_jtx-eco-database-selftest: the database before fill failed as expected"
 
 # ------------------------------------------------------------------------------
 # Sign-off of the ECO
@@ -192,7 +216,8 @@ ECO_SCRIPT_VARS = $(ECO_VIEW_VARS) \
   HANDOFF_LANE_SIGNOFF=$(SIGNOFF_OUT)/eco_jtx_lane HANDOFF_TOP_SIGNOFF=$(SIGNOFF_OUT)/eco_deodar_jtx \
   HANDOFF_WORK=$(ECO_ROOT)/build/handoff_work_eco
 
-ECO_SCRIPT_STEPS := jtx_lane-eco-check jtx_lane-eco-check-selftest flat-timing hold-share layout-shares \
+ECO_SCRIPT_STEPS := jtx_lane-eco-check jtx_lane-eco-check-selftest deodar_jtx-eco-database \
+                    deodar_jtx-eco-database-selftest flat-timing hold-share layout-shares \
                     checks-selftest reset-sim-netlist reset-sim-netlist-selftest scan-shift-final \
                     well-taps well-taps-selftest handoff handoff-selftest
 

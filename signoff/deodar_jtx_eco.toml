@@ -25,7 +25,11 @@ gds   = "$top_results/6_final.gds"
 # ----------------------------------------------------------------------------
 
 # The lane's abstract is unchanged, so the top keeps its netlist, placement
-# and wiring, and takes only the lane's new timing views and GDS
+# and wiring, and takes only the lane's new timing views and GDS. Its final
+# database is release 1.1's byte for byte, which the check refuses to compare
+# (signoff/pending); make deodar_jtx-eco-database stands in, and the ECO's
+# own targets at the top (no cell added, removed or moved, no net rerouted)
+# follow from it.
 [frozen]
 start  = "$base_results/6_final.odb"
 keep   = ["netlist", "placement", "base_layers", "pins", "outline"]
@@ -158,24 +162,3 @@ reason = "link reset state, the lclk source of the dclk reset, into u_apb.u_link
 scheme = "qualified"
 from   = ["u_apb.response"]
 reason = "read data held while the acknowledge is up; prdata takes it when u_apb.u_acknowledge_sync shows the acknowledge"
-
-# ----------------------------------------------------------------------------
-# The ECO's own targets
-# ----------------------------------------------------------------------------
-
-# The top takes the lane's new views and GDS and changes nothing of its own
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
