@@ -414,6 +414,30 @@ marked "not run". Each run that decided something has a record, named in the las
      - 3,780.4
      - 23,638
      - *Release 1.1 closing run*
+   * - L32
+     - 14:40 to 15:30 on 2026-12-23
+     - jtx_lane
+     - first trial of the line polarity ECO on L31's routed lane (``make jtx_lane-eco``): routed clean; sign-off failed frozen (five removed gates not listed), electrical (``drst_n`` without its port buffer) and hold (-66.2 ps shift FF)
+     - not read
+     - not read
+     - -66.2 (sign-off)
+     - not read
+     - 0 (router)
+     - not read
+     - 23,714
+     - *Line polarity ECO*
+   * - L33
+     - 16:00 to 17:40 on 2026-12-23
+     - jtx_lane
+     - ECO trial with hold repaired on the ECO's own nets and new flops by their clock sibling: partial sign-off passed every item of frozen, equiv, electrical, slack, lvs, routing and clocks; whole run failed sdc (a clock entry lost from the configuration) and record; ECO check passed
+     - +8.2 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - not read
+     - passed (sign-off)
+     - not read
+     - 23,709
+     - *Line polarity ECO*
    * - T1
      - 18:11
      - deodar_jtx
@@ -1002,6 +1026,8 @@ Record                        Runs            Decision
                               T28 to T30,
                               T34,
                               T37 to T43
+*Line polarity ECO*           L32 to L35,     LANE_CTRL.INVERT added by a functional ECO on release 1.1's routed lane: netlists compared by function, changed cones copied, hold repaired on the ECO's own nets; the top takes the new lane views and GDS; the lclk shift of release 1.1's top ECO traced to a rerouted crossbar net beside the east riser
+                              T44, T45
 *Offsets at global route*     T22 to T27      each lane's offset set on the global route by its two drivers' sizes, in a session of its own; buffers ahead of the drivers given up
 *ECO with wires kept*         L24 to L26,     each ECO route keeps the wires of the nets whose pins and cells are unchanged and retries once on DRT-1231; DRT-1231 pin names keep their backslashes; kept nets lose the tree's non-default rule; the repair extracts in a session of its own
                               T31, T33,

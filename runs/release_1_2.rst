@@ -1,6 +1,6 @@
-=====================================
-Release 1.2 line polarity ECO
-=====================================
+=================
+Line polarity ECO
+=================
 
 1 Change
 ========
