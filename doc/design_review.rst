@@ -559,8 +559,10 @@ record *Offsets at global route*). The findings are listed below.
 
 Release 1.2 adds LANE_CTRL.INVERT to release 1.1's routed lane as a functional ECO
 (specification, sections 4.2, 5, 8.6 and 13). The change was reviewed in the same way as the
-plan. The model and bench patches and the ECO of the routed lane are not yet written, and none of
-the covering runs has been made, so every finding stays open until its run passes (section 3).
+plan, before the patches and the ECO were written. Every fix below is in place. In release 1.2's
+closing run the lane's ECO configuration gave ``SIGNOFF PASS`` (run L35, 28 passed), with the
+bench's INVERT runs, 96.7% of the lane's mutants caught and the ``[frozen]`` check passing; the
+project's scripts on the ECO'd design are listed in record *Line polarity ECO*.
 The findings are listed below.
 
 .. list-table::

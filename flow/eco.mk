@@ -254,5 +254,6 @@ model-test-eco: eco-sources
 .PHONY: jtx_lane-eco-picture
 jtx_lane-eco-picture:
 	cd $(JTX_LANE_ECO_WORK) && JTX_CHECK_DB=$(JTX_LANE_ECO_RESULTS)/6_final.odb \
-	  JTX_IMAGE=$(ECO_ROOT)/doc/figures/jtx_lane_eco.png JTX_IMAGE_RESOLUTION=0.06 QT_QPA_PLATFORM=offscreen \
+	  JTX_IMAGE=$(JTX_LANE_ECO_WORK)/jtx_lane_eco.png JTX_IMAGE_RESOLUTION=0.06 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads 4 -exit $(ECO_ROOT)/flow/jtx_lane/eco_picture.tcl
+	convert $(JTX_LANE_ECO_WORK)/jtx_lane_eco.png -resize 450x -strip -colors 16 PNG8:$(ECO_ROOT)/doc/figures/jtx_lane_eco.png

@@ -18,6 +18,75 @@ the north edge, the crossbar and APB logic in the central gap, and the eight rou
 the south edge, shown as their abstracts with the M6 band open in their north third. The picture
 is the flow's final routing view, scaled by `make deodar_jtx-routed-picture`.
 
+## Release 1.2
+
+Release 1.2 adds a line polarity control to every lane: LANE_CTRL bit 5, INVERT, complements every
+bit on that lane's `ser_data` (*Deodar-JTX interface*, section 7). The link test instrument's second
+board swaps the P and N legs of some serializer lanes, and a receiver with its own polarity
+inversion then sees exactly release 1.1's line. The change is a functional ECO on release 1.1's
+routed databases. Release 1.1's RTL, testbench, model, flow scripts and limits are frozen, and
+`make` still builds release 1.1's databases from them. The change stands as patches in `eco/`
+(`rtl.patch`, `model.patch`, `tb.patch`, `tb_lane.patch`), which `make eco-sources` applies to a
+copy under `build/eco/src`.
+
+![Lane after the ECO, copied gates green and new registers yellow](doc/figures/jtx_lane_eco.png)
+
+The lane of the closing run after the ECO (58.59 x 117.18 um), with the 67 copied gates and 5 hold
+buffers in green and the four new registers in yellow: the read-back and enables in the register
+file near the north edge, the lclk copy of INVERT in the middle, and the synchronizer and the 32
+XORs by the `ser_data` registers at the south edge (`make jtx_lane-eco-picture`).
+
+The ECO (specification, section 13; record *Line polarity ECO*):
+- The patched RTL is synthesized with the lane's own settings, and `flow/jtx_lane/eco_patch.py`
+  compares it with the routed lane by function, since synthesis renames every gate. The fan-in
+  of each changed register is copied back to nets that the routed lane already has.
+- `flow/jtx_lane/eco.tcl` adds the copied gates and the new registers to the routed lane, removes
+  the five gates left without load, places the new cells in free sites with every other cell
+  locked, clocks each new register from the leaf of a nearby register of its tree that clocks no
+  port register, stitches it into that register's chain, repairs hold on its own nets only with
+  every routed net held, and routes the changed nets with every other wire kept.
+- The lane's views are written again, and its abstract equals release 1.1's line for line. The
+  top's database is release 1.1's byte for byte; its final report and GDS run again on the new
+  lane views.
+
+Release 1.2's closing run was `make signoff` on a clean build of commit 324ce1c, started at 16:09
+UTC on 2026-12-23 (lane L34 and its ECO L35, top T44 and its ECO T45). Two faults of the ECO's
+sign-off configurations showed in the run and were fixed by commits 86fd50c and 5a3419e (a clock
+entry of the lane's configuration lost in an edit, and the top's frozen item below), which were
+pulled into the run's checkout before its top ECO step. The lane's ECO sign-off was then run again
+on the run's databases with `--record`: `SIGNOFF PASS jtx_lane_eco` (28 passed). Release 1.1's own
+configurations were signed off in its closing run and were not run again.
+
+The ECO's own targets, set as goals in `signoff/jtx_lane_eco.toml` and derived there from the
+change's size, against the closing run (L35):
+
+| Target | Goal | L35 |
+|---|---|---|
+| Cells added to the lane | at most 90 | 76 (67 copied, 4 registers, 5 hold buffers) |
+| Cells removed | at most 8 | 5 (the old read-back gates of `cfg_rdata[5]`) |
+| Start cells resized or moved | 0 | 0 and 0 |
+| Nets rerouted | at most 250 | 205 |
+| Lane abstract | unchanged | equal to release 1.1's |
+| Top database | unchanged | equal to release 1.1's byte for byte (`make deodar_jtx-eco-database`) |
+
+Open in release 1.2:
+- The top's `[frozen]` check stops with "frozen.start is the final layout itself", because the
+  top's database is release 1.1's byte for byte. It stands in `signoff/pending` with a `tool:`
+  reason, and `make deodar_jtx-eco-database` (with a self-test) stands in for it. The top's
+  configuration can therefore give `SIGNOFF OPEN` at best, and its release run cannot pass.
+- Lane setup fell from +24.6 ps (L31) to +8.2 ps (L35) on `drst_n` to
+  `u_crossing/readback_data[28]` (+39.9 ps in L31). The ECO reroutes the whole wire of every net
+  whose pins change, and the copied cones load reset and enable nets of up to 74 pins; which of
+  them moved this path was not traced.
+- Mutants: the lane's draw catches 96.7% with the lane bench (90.0% with the main bench alone,
+  which is what a release run counts), and survivor #28 (`access_valid` without its dclk reset)
+  is, by reasoning not proved, equivalent at every port. The top's draw keeps survivor #24 (an
+  unused offset acknowledged 3 dclk cycles later), which no test through the top's ports makes.
+- Release 1.1's open items below stand.
+
+Release 1.1 (commit 6316162) is rebuilt with `git checkout 6316162 && make signoff`, and release
+1.0 with `git checkout 2a2c431 && make signoff`.
+
 ## Targets and results
 
 The targets are listed below against the figures of release 1.1's closing run, `make signoff`
