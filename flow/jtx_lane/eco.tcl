@@ -93,7 +93,32 @@ proc eco_reconnect {inst_name pin net} {
 # Registers are scan flops, except a synchronizer's first stage, as in the
 # flow's scan swap. The clock and scan enable come later from the nearest
 # sibling.
+# The database keeps the lane's module instances, and OpenROAD's network
+# resolves a flat cell name through them when it reads parasitics. A new
+# register in a module instance that the lane lacks (a new synchronizer)
+# gets that instance, or its pins read no parasitics (STA-1650).
+proc eco_scope {name} {
+  set block [ord::get_db_block]
+  set parent [$block getTopModule]
+  set path {}
+  foreach level [lrange [split $name /] 0 end-1] {
+    lappend path $level
+    set child NULL
+    foreach modinst [$parent getChildren] {
+      if {[$modinst getName] eq [eco_escaped $level] || [$modinst getName] eq $level} { set child $modinst }
+    }
+    if {$child eq "NULL"} {
+      set module_name "[$parent getName].[join $path .]"
+      set module [odb::dbModule_create $block $module_name]
+      set child [odb::dbModInst_create $parent $module $level]
+      utl::info FLW 989 "ECO: module instance [join $path /] added for $name"
+    }
+    set parent [$child getMaster]
+  }
+}
+
 proc eco_add_flop {name master siblings} {
+  eco_scope $name
   regexp {^DFFHQN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> drive flavour
   if {![string match "*sync_stage1*" $name]} {
     set master SDFH${drive}_$flavour
