@@ -438,6 +438,42 @@ marked "not run". Each run that decided something has a record, named in the las
      - not read
      - 23,709
      - *Line polarity ECO*
+   * - L34
+     - 16:09 to 16:30 on 2026-12-23
+     - jtx_lane
+     - release 1.1's lane rebuilt from the frozen sources in release 1.2's closing run (``make signoff`` at commit 324ce1c on a clean build); not signed off again
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - 23,638
+     - *Line polarity ECO*
+   * - L35
+     - 16:30 to 18:28 on 2026-12-23
+     - jtx_lane
+     - line polarity ECO on L34 in the closing run, as L33; ECO sign-off run again with ``--record`` after the configuration fix: SIGNOFF PASS jtx_lane_eco, 28 passed; hold report failed its lane sessions (synchronizer's nets without parasitics in OpenROAD)
+     - +8.2 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - not read
+     - passed (sign-off)
+     - 3,790.7
+     - 23,709
+     - *Line polarity ECO*
+   * - L36
+     - 18:50 to 19:02 on 2026-12-23
+     - jtx_lane
+     - ECO trial on L31's lane with the synchronizer's module instance added: no STA-1650 in the flow's final report
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 (router)
+     - not read
+     - 23,709
+     - *Line polarity ECO*
    * - T1
      - 18:11
      - deodar_jtx
@@ -970,6 +1006,30 @@ marked "not run". Each run that decided something has a record, named in the las
      - 2,720.7
      - 20,753
      - *Release 1.1 closing run*
+   * - T44
+     - 16:15 to 18:00 on 2026-12-23
+     - deodar_jtx
+     - release 1.1's top rebuilt from the frozen sources in release 1.2's closing run, with its routed-top ECO; its database equals T43's byte for byte
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - 20,753
+     - *Line polarity ECO*
+   * - T45
+     - 18:02 to 19:02 on 2026-12-23
+     - deodar_jtx
+     - top ECO on L35: final report and GDS on the ECO'd lane's views; sign-off run again with ``--record``: SIGNOFF OPEN deodar_jtx_eco, 29 passed, frozen open (tool); figures equal to T43's
+     - +20.2 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - not read
+     - passed (sign-off)
+     - not read
+     - 20,753
+     - *Line polarity ECO*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try

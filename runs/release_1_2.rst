@@ -136,3 +136,67 @@ Slew at ``lclk_lane_trunk_11/A``         44.85 ps     51.66 ps     +6.81 ps
 
 The trunk nets carry no rule that keeps other nets off their neighbouring tracks. T42's
 databases, TT and FF, and the +0.33 ps dclk shift at the same lanes were not read.
+
+5 Closing run
+=============
+
+``make signoff`` was started on a clean build of commit 324ce1c at 16:09 UTC on 2026-12-23. It
+rebuilt release 1.1's lane (L34) and top (T44) from the frozen sources, applied the ECO to the
+lane (L35) beside the top's flow, and ran the top's ECO (T45). Its step lines:
+
+=================================================================  ===========  ===========
+Step                                                               Start (s)    Wall time
+=================================================================  ===========  ===========
+Lane to its clock tree, 8 threads (L34)                            0            5 min 52 s
+Lane route and finish beside the top's placement (L34)             352          14 min 51 s
+Lane ECO, views and ECO sign-off beside the top's flow (L35)       1243         in the background
+Top tree, global route, offsets, detailed route (T44)              1243         61 min 35 s
+Release 1.1's top ECO: trim, slew and hold (T44)                   4938         19 min 34 s
+Top ECO: final report and GDS on the ECO'd lane (T45)              6112         3 min 19 s
+Top ECO sign-off, 8 jobs (T45)                                     6311         31 min 42 s
+Project scripts on the ECO'd design                                8213         stopped in the hand-off
+=================================================================  ===========  ===========
+
+Two faults of the ECO's configurations showed in the run. The lane's ECO sign-off failed
+``sdc`` in shift, because an edit had dropped the ``tclk`` and ``tclk_dclk`` clock entries of
+the base configuration (fixed in 86fd50c). A trial of the top's ECO sign-off on L33 stopped the
+``[frozen]`` check with "frozen.start is the final layout itself": the top's ECO leaves its
+database byte for byte as release 1.1's, so the item stands in ``signoff/pending`` with a
+``tool:`` reason and ``make deodar_jtx-eco-database`` stands in (5a3419e). Both commits were
+pulled into the run's checkout at 17:49, before its top ECO step, and the lane's ECO sign-off
+was run again on the run's databases with ``--record``:
+
+::
+
+   SIGNOFF PASS jtx_lane_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The top's ECO sign-off in the run failed ``levels``, since the lane's run beside it had failed,
+and was run again with ``--record`` once the lane's passed:
+
+::
+
+   SIGNOFF OPEN deodar_jtx_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+
+The project's scripts on the ECO'd design in the run:
+
+======================================  ==========================================================
+Script                                  Result
+======================================  ==========================================================
+ECO check and its self-test             PASS, 4,856 of 4,856 registers; self-test failed release 1.1's lane with 37
+Top database and its self-test          PASS, equal to release 1.1's byte for byte; self-test failed the database before fill
+Flat timing                             FAIL: the top's sign-off folder was emptied by its rerun while it read it
+Hold report                             FAIL in the six lane sessions: 16 drivers on the synchronizer's nets read no parasitics
+Layout shares                           PASS
+Reset simulation of the netlists        PASS, lane netlist in the top RTL and top netlist with eight lanes, 3 runs each
+Scan shift                              PASS, lane 4 chains and 4,846 scan flops, top 36 chains and 40,735 scan flops
+Well taps and its self-test             PASS
+Hand-off                                stopped, to run the ECO again with the fix below
+======================================  ==========================================================
+
+The hold report's fault was the ECO's. The lane's database keeps its 71 module instances, and
+OpenROAD's network resolves a flat cell name through them when it reads parasitics. The new
+synchronizer's registers, ``u_phase_fifo/u_invert_sync/*``, lay in a module instance that the
+lane lacked, so every pin of theirs failed to resolve (STA-1650 "net ... not found", 48 lines in
+the flow's own final report) and their nets read no parasitics in OpenROAD, while sign-off's own
+reader took them. The ECO now adds the missing module instance (b2a7b7f); trial L36 on L31's lane
+read every net in the flow's final report (no STA-1650).

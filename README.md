@@ -50,12 +50,36 @@ The ECO (specification, section 13; record *Line polarity ECO*):
   lane views.
 
 Release 1.2's closing run was `make signoff` on a clean build of commit 324ce1c, started at 16:09
-UTC on 2026-12-23 (lane L34 and its ECO L35, top T44 and its ECO T45). Two faults of the ECO's
-sign-off configurations showed in the run and were fixed by commits 86fd50c and 5a3419e (a clock
-entry of the lane's configuration lost in an edit, and the top's frozen item below), which were
-pulled into the run's checkout before its top ECO step. The lane's ECO sign-off was then run again
-on the run's databases with `--record`: `SIGNOFF PASS jtx_lane_eco` (28 passed). Release 1.1's own
-configurations were signed off in its closing run and were not run again.
+UTC on 2026-12-23 (lane L34 and its ECO L35, top T44 and its ECO T45; record *Line polarity ECO*,
+section 5). Two faults of the ECO's sign-off configurations showed in the run and were fixed by
+commits 86fd50c and 5a3419e (a clock entry of the lane's configuration lost in an edit, and the
+top's frozen item below), which were pulled into the run's checkout before its top ECO step.
+Both ECO sign-offs were then run again on the run's databases with `--record`:
+`SIGNOFF PASS jtx_lane_eco` (28 passed, `build/signoff/eco_jtx_lane`) and
+`SIGNOFF OPEN deodar_jtx_eco` (29 passed, open: frozen, `build/signoff/eco_deodar_jtx`). Release
+1.1's own configurations were signed off in its closing run and were not run again. Of the
+project's scripts on the ECO'd design, the ECO check, the top database comparison, layout shares,
+the reset simulation of the netlists, the scan shift through all 36 chains (40,735 scan flops)
+and the well taps passed, each with its self-test. The hold report failed its lane sessions,
+because the new synchronizer's nets read no parasitics in OpenROAD (fixed in b2a7b7f, section 5
+of the record), and flat timing failed while the top's sign-off ran again in its folder; both,
+and the hand-off, were run again after the fix (section 6 of the record). Release 1.2 is
+therefore not signed off: the top can give `SIGNOFF OPEN` at best, and no release run was made.
+
+The figures that the ECO changes, against release 1.1's closing run. The top's sign-off figures
+in T45 equal T43's (setup +20.2 ps func, +800.7 ps shift; hold func +65.1, +38.9 and +8.3 ps,
+shift +55.2, +38.4 and +8.3 ps; IR 0.50%), since the top's database is unchanged.
+
+| Figure | Release 1.1 (L31, T43) | Release 1.2 (L35, T45) |
+|---|---|---|
+| Lane setup, SS | +24.6 ps | +8.2 ps |
+| Lane hold, func SS/TT/FF and shift FF | +39.8, +23.6, +12.5 and +11.4 ps | +39.8, +23.6, +12.5 and +11.4 ps |
+| Cells per lane, placed and routed | 23,638 | 23,709 |
+| Lane cell area | 3,780.4 um2 | 3,790.7 um2 |
+| Lane IR drop | 0.67% | 0.67% |
+| Lane mutants, all and control | 93.3% and 95.0% | 96.7% and 100% (90.0% and 95.0% with the main bench alone) |
+| Top mutants, all and control | 96.7% and 90.0% | 96.7% and 90.0% |
+| Lane bench runs | 10 | 12, with `invert` and `invert_sustained` |
 
 The ECO's own targets, set as goals in `signoff/jtx_lane_eco.toml` and derived there from the
 change's size, against the closing run (L35):
