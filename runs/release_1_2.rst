@@ -200,3 +200,31 @@ lane lacked, so every pin of theirs failed to resolve (STA-1650 "net ... not fou
 the flow's own final report) and their nets read no parasitics in OpenROAD, while sign-off's own
 reader took them. The ECO now adds the missing module instance (b2a7b7f); trial L36 on L31's lane
 read every net in the flow's final report (no STA-1650).
+
+6 ECO and scripts run again
+===========================
+
+With the fix (commit b2a7b7f pulled into the closing run's checkout at 19:09) the lane's ECO ran
+again on L34 as run L37. Its netlist equals L35's, and its GDS and SPEF differ from L35's only
+in their header dates, so the top's ECO database and GDS (T45) stand. Its views were written
+again (abstract unchanged), the lane's ECO sign-off was run again on L37 with ``--record``
+(``SIGNOFF PASS jtx_lane_eco: 28 passed``), and the project's scripts were run on the ECO'd
+design:
+
+======================================  ==========================================================
+Script                                  Result
+======================================  ==========================================================
+ECO check and its self-test             PASS, 4,856 of 4,856 registers
+Top database and its self-test          PASS
+Flat timing                             PASS in all six sessions
+Hold report                             PASS in all twelve sessions: lane 5.45%, top 4.63%
+Layout shares                           PASS
+Reset simulation of the netlists        PASS
+Scan shift                              PASS (lane 4 chains, 4,846 scan flops)
+Well taps and its self-test             PASS (in the closing run, section 5)
+Hand-off and its self-test              PASS (HANDOFF_MANIFEST PASS, HANDOFF_LEF_GDS PASS)
+======================================  ==========================================================
+
+Not run again: the top's ECO sign-off on L37's GDS (T45 judged L35's, equal but for header
+dates), and the release runs. Release 1.2 is not signed off, because the top's ``[frozen]`` item
+stays open as a tool item.

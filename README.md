@@ -61,9 +61,11 @@ Both ECO sign-offs were then run again on the run's databases with `--record`:
 project's scripts on the ECO'd design, the ECO check, the top database comparison, layout shares,
 the reset simulation of the netlists, the scan shift through all 36 chains (40,735 scan flops)
 and the well taps passed, each with its self-test. The hold report failed its lane sessions,
-because the new synchronizer's nets read no parasitics in OpenROAD (fixed in b2a7b7f, section 5
-of the record), and flat timing failed while the top's sign-off ran again in its folder; both,
-and the hand-off, were run again after the fix (section 6 of the record). Release 1.2 is
+because the new synchronizer's nets read no parasitics in OpenROAD, and flat timing failed
+while the top's sign-off ran again in its folder. After the fix (b2a7b7f) the lane's ECO ran
+again as L37 (netlist equal to L35's, layout equal but for header dates), its sign-off gave
+`SIGNOFF PASS jtx_lane_eco` again (28 passed), and flat timing (six sessions), the hold report
+(twelve sessions: lane 5.45%, top 4.63%) and the hand-off passed (record, section 6). Release 1.2 is
 therefore not signed off: the top can give `SIGNOFF OPEN` at best, and no release run was made.
 
 The figures that the ECO changes, against release 1.1's closing run. The top's sign-off figures
