@@ -386,7 +386,8 @@ CI_TRACK_layout     := jtx_lane-synth jtx_lane-floorplan jtx_lane-global-place j
 # lane's own draw repeats the same bench for about 20 minutes more, so it is
 # left to the sign-off run.
 CI_TRACK_bench_top  := function-top mutants-top
-CI_TRACK_rtl        := function-lane coverage-lane coverage-top reset-sim reset-sim-selftest function-eco-top
+CI_TRACK_rtl        := function-lane coverage-lane coverage-top reset-sim reset-sim-selftest function-eco-top \
+                       mutant-proof mutant-proof-selftest
 
 CI_LOGS := $(CI_WORK)/ci_logs
 

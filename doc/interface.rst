@@ -95,7 +95,9 @@ LANE_STATUS, DINJ_* and the data masks) and 5 cycles after it for a register hel
 (LANE_CMD, BINJ_* and the block masks), for a read and a write alike. An unused offset
 (section 7) is acknowledged after 5 cycles from 0x200 to 0x3FF, the range of the block masks, and
 after 2 cycles anywhere else in the window. A lane takes one access for each rising edge of
-``cfg_req`` and ignores ``cfg_req`` while ``drst_n`` is asserted.
+``cfg_req`` and ignores ``cfg_req`` while ``drst_n`` is asserted. A ``cfg_req`` that is
+already high in the first cycle after ``drst_n`` is released counts as a rising edge, so that
+access is taken in that cycle. The top never raises ``cfg_req`` during its own dclk reset.
 
 The lane's port budgets are listed below. They are counted at the slow corner from the mean
 clock arrival at the lane's registers. The ``ser_data`` budget is counted from the lane's own

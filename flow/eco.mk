@@ -250,6 +250,28 @@ function-eco: function-eco-top function-eco-lane
 model-test-eco: eco-sources
 	cd $(ECO_SRC) && $(PYTHON) -m unittest discover -s tests -p 'test_*.py'
 
+# The lane's surviving mutant, access_valid without its dclk reset, proved
+# equivalent at the lane's outputs by k-induction on the patched RTL. The
+# self-test proves a mutant that never takes a request held through the
+# reset, which must fail with a counterexample at a lane port.
+MUTANT_PROOF_WORK := $(ECO_ROOT)/build/mutant_proof
+
+.PHONY: mutant-proof mutant-proof-selftest
+mutant-proof: eco-sources
+	$(PYTHON) $(ECO_ROOT)/scripts/mutant_proof.py -r $(ECO_SRC)/rtl -c $(ECO_ROOT)/tests/cases/mutant_access_valid.sed \
+	  -o $(MUTANT_PROOF_WORK)/access_valid
+
+mutant-proof-selftest: eco-sources
+	@mkdir -p $(MUTANT_PROOF_WORK)
+	@if $(PYTHON) $(ECO_ROOT)/scripts/mutant_proof.py -r $(ECO_SRC)/rtl \
+	    -c $(ECO_ROOT)/tests/cases/mutant_access_valid_selftest.sed -o $(MUTANT_PROOF_WORK)/selftest \
+	    > $(MUTANT_PROOF_WORK)/selftest.log 2>&1; then \
+	  echo "mutant-proof-selftest: a request_armed without reset was proved equivalent"; exit 1; \
+	fi
+	@grep "^MUTANT PROOF FAIL.*counterexample, lane output differs" $(MUTANT_PROOF_WORK)/selftest.log | cut -c 1-160 || \
+	  { cat $(MUTANT_PROOF_WORK)/selftest.log; echo "mutant-proof-selftest: no counterexample"; exit 1; }
+	@echo "mutant-proof-selftest: the mutant without its request_armed reset failed as expected"
+
 # Picture of the ECO'd lane with the new cells marked, for the README
 .PHONY: jtx_lane-eco-picture
 jtx_lane-eco-picture:
