@@ -474,6 +474,30 @@ marked "not run". Each run that decided something has a record, named in the las
      - not read
      - 23,709
      - *Line polarity ECO*
+   * - L38
+     - 20:54 to 21:17 on 2026-12-23
+     - jtx_lane
+     - release 1.1's lane rebuilt from the frozen sources in release 1.2's second closing run (``make signoff`` at commit 53a6833 on a clean build of a new machine); not signed off again
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - 23,638
+     - *Line polarity ECO*
+   * - L39
+     - 21:17 to 22:05 on 2026-12-23
+     - jtx_lane
+     - line polarity ECO on L38 in the second closing run: equal to L35; SIGNOFF PASS jtx_lane_eco, 27 passed, lock not applicable; release run SIGNOFF PASS jtx_lane_eco, 29 passed
+     - +8.2 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - not read
+     - passed (sign-off)
+     - 3,790.7
+     - 23,709
+     - *Line polarity ECO*
    * - T1
      - 18:11
      - deodar_jtx
@@ -1030,6 +1054,30 @@ marked "not run". Each run that decided something has a record, named in the las
      - not read
      - 20,753
      - *Line polarity ECO*
+   * - T46
+     - 21:01 to 22:48 on 2026-12-23
+     - deodar_jtx
+     - release 1.1's top rebuilt from the frozen sources in the second closing run, with its routed-top ECO
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - 20,753
+     - *Line polarity ECO*
+   * - T47
+     - 22:48 to 23:19 on 2026-12-23
+     - deodar_jtx
+     - top ECO on L39 in the second closing run: database equal to T46's byte for byte; SIGNOFF OPEN deodar_jtx_eco, 29 passed, frozen open (tool, signoff 1.6d); figures equal to T43's
+     - +20.2 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - not read
+     - passed (sign-off)
+     - not read
+     - 20,753
+     - *Line polarity ECO*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
@@ -1086,8 +1134,8 @@ Record                        Runs            Decision
                               T28 to T30,
                               T34,
                               T37 to T43
-*Line polarity ECO*           L32 to L35,     LANE_CTRL.INVERT added by a functional ECO on release 1.1's routed lane: netlists compared by function, changed cones copied, hold repaired on the ECO's own nets; the top takes the new lane views and GDS; the lclk shift of release 1.1's top ECO traced to a rerouted crossbar net beside the east riser
-                              T44, T45
+*Line polarity ECO*           L32 to L39,     LANE_CTRL.INVERT added by a functional ECO on release 1.1's routed lane: netlists compared by function, changed cones copied, hold repaired on the ECO's own nets; the top takes the new lane views and GDS; the lclk shift of release 1.1's top ECO traced to a rerouted crossbar net beside the east riser
+                              T44 to T47
 *Offsets at global route*     T22 to T27      each lane's offset set on the global route by its two drivers' sizes, in a session of its own; buffers ahead of the drivers given up
 *ECO with wires kept*         L24 to L26,     each ECO route keeps the wires of the nets whose pins and cells are unchanged and retries once on DRT-1231; DRT-1231 pin names keep their backslashes; kept nets lose the tree's non-default rule; the repair extracts in a session of its own
                               T31, T33,

@@ -228,3 +228,81 @@ Hand-off and its self-test              PASS (HANDOFF_MANIFEST PASS, HANDOFF_LEF
 Not run again: the top's ECO sign-off on L37's GDS (T45 judged L35's, equal but for header
 dates), and the release runs. Release 1.2 is not signed off, because the top's ``[frozen]`` item
 stays open as a tool item.
+
+7 Second closing run
+====================
+
+The machine was replaced, and ``make signoff`` was started again on a clean build of commit
+53a6833 (the last commit of the first closing run's fixes) at 20:54 UTC on 2026-12-23, with
+signoff 1.6d. It built release 1.1's lane (L38) and top (T46) from the frozen sources, applied
+the ECO to the lane (L39), and ran the top's ECO (T47). Every step ran, without a fault and
+without a change to the checkout:
+
+=================================================================  ===========  ===========
+Step                                                               Start (s)    Wall time
+=================================================================  ===========  ===========
+Lane to its clock tree, 8 threads (L38)                            0            6 min 27 s
+Lane route and finish beside the top's placement (L38)             387          16 min 15 s
+Lane ECO, views and ECO sign-off beside the top's flow (L39)       1362         in the background
+Top tree, global route, offsets, detailed route (T46)              1362         71 min 21 s
+Release 1.1's top ECO: trim, slew and hold (T46)                   5643         19 min 24 s
+Top ECO: final report and GDS on the ECO'd lane (T47)              6807         2 min 43 s
+Top ECO sign-off, 8 jobs (T47)                                     6970         28 min 31 s
+Project scripts on the ECO'd design                                8681         42 min 4 s
+=================================================================  ===========  ===========
+
+The run took 11,205 s (3 h 7 min) and ended on ``signoff: every step ran``. Its databases and
+figures repeat the first closing run's: the lane's ECO report, cells and every sign-off figure
+equal L35's, the ECO'd top's database equals release 1.1's byte for byte again, and the top's
+figures equal T43's. The sign-off lines:
+
+::
+
+   SIGNOFF PASS jtx_lane_eco: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN deodar_jtx_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+
+The lane's lock check was not applicable ("there is no ../shared/lock, so nothing was
+compared"), because the run's checkout stood in a folder without the lock beside it; the top's
+sign-off, which started later, compared the lock and passed it, as did both release runs below.
+``--record`` wrote both configurations' figures to ``runs/signoff.csv`` unchanged.
+
+The top's ``[frozen]`` item still stops, with signoff 1.6d, on the same line:
+
+::
+
+   frozen  run  error  frozen.start is the final layout itself
+
+The project's scripts on the ECO'd design, in the run:
+
+======================================  ==========================================================
+Script                                  Result
+======================================  ==========================================================
+ECO check and its self-test             PASS, 4,856 of 4,856 registers; self-test failed release 1.1's lane with 37
+Top database and its self-test          PASS, equal to release 1.1's byte for byte; self-test failed the database before fill
+Flat timing                             PASS in all six sessions
+Hold report                             PASS in all twelve sessions: lane 5.45% (2,823 buffers), top 4.63% (1,718)
+Layout shares                           PASS: lane utilization 58.98%, SLVT 17.20% of the lane, 15.50% of 210,425 cells, channels 10.77 to 10.82 um
+Reset simulation of the netlists        PASS, and its self-test failed as expected
+Scan shift                              PASS, lane 4 chains and 4,846 scan flops, top 36 chains and 40,735 scan flops
+Well taps and its self-test             PASS
+Hand-off and its self-test              PASS, 38 views in ``build/handoff/MANIFEST.tsv``, commit 53a6833, tree clean
+======================================  ==========================================================
+
+The lane's fast view was checked against the new trap of the ASAP7 notes (a view written with
+several corners loaded takes the slow clock-to-output): each view is written in a session of its
+own, and ``in_ready``'s rise delay reads 429 to 661 ps in the slow view, 324 to 474 ps in the
+typical one and 269 to 374 ps in the fast one.
+
+The release runs, ``signoff run --release`` on each ECO configuration against the run's
+databases, from the run's checkout with the lock beside it:
+
+::
+
+   SIGNOFF PASS jtx_lane_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL deodar_jtx_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+At a release nothing may stand open, so the top's pending frozen item fails there. Every other
+check of both configurations passed under the release bars, the lane's mutants at 90.0% and
+95.0% by the design's own bench alone (bars 85% and 70%). Release 1.2 is therefore not signed
+off, and the only item that keeps it so is the top's ``[frozen]`` check, a fault of the command
+that ``make deodar_jtx-eco-database`` stands in for. The hand-off of this run is release 1.2's.

@@ -49,30 +49,28 @@ The ECO (specification, section 13; record *Line polarity ECO*):
   top's database is release 1.1's byte for byte; its final report and GDS run again on the new
   lane views.
 
-Release 1.2's closing run was `make signoff` on a clean build of commit 324ce1c, started at 16:09
-UTC on 2026-12-23 (lane L34 and its ECO L35, top T44 and its ECO T45; record *Line polarity ECO*,
-section 5). Two faults of the ECO's sign-off configurations showed in the run and were fixed by
-commits 86fd50c and 5a3419e (a clock entry of the lane's configuration lost in an edit, and the
-top's frozen item below), which were pulled into the run's checkout before its top ECO step.
-Both ECO sign-offs were then run again on the run's databases with `--record`:
-`SIGNOFF PASS jtx_lane_eco` (28 passed, `build/signoff/eco_jtx_lane`) and
-`SIGNOFF OPEN deodar_jtx_eco` (29 passed, open: frozen, `build/signoff/eco_deodar_jtx`). Release
-1.1's own configurations were signed off in its closing run and were not run again. Of the
-project's scripts on the ECO'd design, the ECO check, the top database comparison, layout shares,
-the reset simulation of the netlists, the scan shift through all 36 chains (40,735 scan flops)
-and the well taps passed, each with its self-test. The hold report failed its lane sessions,
-because the new synchronizer's nets read no parasitics in OpenROAD, and flat timing failed
-while the top's sign-off ran again in its folder. After the fix (b2a7b7f) the lane's ECO ran
-again as L37 (netlist equal to L35's, layout equal but for header dates), its sign-off gave
-`SIGNOFF PASS jtx_lane_eco` again (28 passed), and flat timing (six sessions), the hold report
-(twelve sessions: lane 5.45%, top 4.63%) and the hand-off passed (record, section 6). Release 1.2 is
-therefore not signed off: the top can give `SIGNOFF OPEN` at best, and no release run was made.
+Release 1.2 is commit 53a6833. Its closing run, `make signoff` on a clean build of that commit
+on a new machine from 20:54 UTC on 2026-12-23 (lane L38 and its ECO L39, top T46 and its ECO T47;
+record *Line polarity ECO*, section 7), ran every step without a fault in 3 h 7 min (11,205 s).
+It repeated the first closing run of commit 324ce1c (L34 to L37, T44, T45; sections 5 and 6)
+figure for figure. Both ECO sign-offs passed `--record`: `SIGNOFF PASS jtx_lane_eco` (27 passed,
+lock not applicable in that checkout, `build/signoff/eco_jtx_lane`) and `SIGNOFF OPEN
+deodar_jtx_eco` (29 passed, open: frozen, `build/signoff/eco_deodar_jtx`). Every project script
+passed on the ECO'd design, each with its self-test: the ECO check, the top database
+comparison, flat timing in six sessions, the hold report (lane 5.45%, top 4.63%), layout
+shares, the reset simulation of the netlists, the scan shift through every chain (lane 4,846
+scan flops, top 36 chains and 40,735), the well taps and the hand-off (`build/handoff`, 38
+views). Release 1.1's own configurations were signed off in its closing run and were not run
+again. The release runs on the run's databases gave `SIGNOFF PASS jtx_lane_eco` (29 passed,
+`build/signoff/release_jtx_lane_eco`) and `SIGNOFF FAIL deodar_jtx_eco` (30 passed, failed:
+frozen, `build/signoff/release_deodar_jtx_eco`). Release 1.2 is therefore not signed off: the
+top's `[frozen]` check, a fault of the command below, is the only item that keeps it so.
 
 The figures that the ECO changes, against release 1.1's closing run. The top's sign-off figures
-in T45 equal T43's (setup +20.2 ps func, +800.7 ps shift; hold func +65.1, +38.9 and +8.3 ps,
+in T45 and T47 equal T43's (setup +20.2 ps func, +800.7 ps shift; hold func +65.1, +38.9 and +8.3 ps,
 shift +55.2, +38.4 and +8.3 ps; IR 0.50%), since the top's database is unchanged.
 
-| Figure | Release 1.1 (L31, T43) | Release 1.2 (L35, T45) |
+| Figure | Release 1.1 (L31, T43) | Release 1.2 (L35 and L39, T45 and T47) |
 |---|---|---|
 | Lane setup, SS | +24.6 ps | +8.2 ps |
 | Lane hold, func SS/TT/FF and shift FF | +39.8, +23.6, +12.5 and +11.4 ps | +39.8, +23.6, +12.5 and +11.4 ps |
@@ -97,16 +95,20 @@ change's size, against the closing run (L35):
 
 Open in release 1.2:
 - The top's `[frozen]` check stops with "frozen.start is the final layout itself", because the
-  top's database is release 1.1's byte for byte. It stands in `signoff/pending` with a `tool:`
-  reason, and `make deodar_jtx-eco-database` (with a self-test) stands in for it. The top's
-  configuration can therefore give `SIGNOFF OPEN` at best, and its release run cannot pass.
+  top's database is release 1.1's byte for byte, with signoff 1.6d as before. It stands in
+  `signoff/pending` with a `tool:` reason, and `make deodar_jtx-eco-database` (with a self-test)
+  stands in for it. The top's configuration can therefore give `SIGNOFF OPEN` at best, and its
+  release run fails on that item alone.
 - Lane setup fell from +24.6 ps (L31) to +8.2 ps (L35) on `drst_n` to
   `u_crossing/readback_data[28]` (+39.9 ps in L31). The ECO reroutes the whole wire of every net
   whose pins change, and the copied cones load reset and enable nets of up to 74 pins; which of
   them moved this path was not traced.
 - Mutants: the lane's draw catches 96.7% with the lane bench (90.0% with the main bench alone,
-  which is what a release run counts), and survivor #28 (`access_valid` without its dclk reset)
-  is, by reasoning not proved, equivalent at every port. The top's draw keeps survivor #24 (an
+  which is what a release run counts). Survivor #28 (`access_valid` without its dclk reset) is
+  proved equivalent at every output of the lane by k-induction on the patched RTL, with the
+  lane's data path stood in by free signals that the proof shows equal in both copies
+  (`make mutant-proof`, 129 s; its self-test, `request_armed` without its reset, fails with a
+  counterexample at `cfg_ack`). It is not equivalent at the register file's own outputs. The top's draw keeps survivor #24 (an
   unused offset acknowledged 3 dclk cycles later), which no test through the top's ports makes.
 - Release 1.1's open items below stand.
 
@@ -234,8 +236,9 @@ with its constraint, supply and floorplan checks and early sign-off checks, writ
 the placed lane, synthesizes the top, runs the top's early sign-off checks and floorplan check,
 and shows that the floorplan check fails on damaged inputs. The bench track runs the sign-off
 groups `lock`, `design` and `bench` on the top, then the top's mutants. The RTL track runs the
-same groups on the lane, the coverage of both levels, then the four-state reset simulation and
-its failing case. The first failing step stops every track and its log is printed. `.ci/run`
+same groups on the lane, the coverage of both levels, the four-state reset simulation and its
+failing case, the patched top bench of release 1.2, and the proof of the lane's surviving mutant
+with its failing case. The first failing step stops every track and its log is printed. `.ci/run`
 checks that the tools are installed and calls `make ci`. A run from a clean clone of commit 6316162 with an empty HOME passed in 810 s, at the lowest priority beside the closing run.
 
 ## Sign-off
@@ -274,6 +277,7 @@ The project needs these tools:
 - Yosys with the `read_slang` front end
 - Verilator (testbench, scan shift simulation)
 - Icarus Verilog (four-state reset simulation)
+- SymbiYosys with Yices (the proof of the lane's surviving mutant)
 - KLayout (GDS, through the flow)
 - Python 3 with docutils (reference model and document check)
 - `signoff`, the project's sign-off command, configured in `signoff/` for each level. Only its
