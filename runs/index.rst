@@ -498,6 +498,18 @@ marked "not run". Each run that decided something has a record, named in the las
      - 3,790.7
      - 23,709
      - *Line polarity ECO*
+   * - L40
+     - 21:40 to 22:28 on 2026-12-23
+     - jtx_lane
+     - ECO trial on L38 with the copied gates kept off nets inside buffer chains: SIGNOFF PASS jtx_lane_eco, 29 passed; setup +17.1 ps, ``drst_n`` path +41.2 ps
+     - +17.1 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - not read
+     - passed (sign-off)
+     - 3,790.4
+     - 23,706
+     - *Line polarity ECO*
    * - T1
      - 18:11
      - deodar_jtx
@@ -1078,6 +1090,18 @@ marked "not run". Each run that decided something has a record, named in the las
      - not read
      - 20,753
      - *Line polarity ECO*
+   * - T48
+     - 23:35 on 2026-12-23 to 00:35 on 2026-12-24
+     - deodar_jtx
+     - top ECO trial on L40's views and GDS: SIGNOFF OPEN deodar_jtx_eco, 30 passed, frozen open (tool); figures equal to T43's
+     - +20.2 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - not read
+     - passed (sign-off)
+     - not read
+     - 20,753
+     - *Line polarity ECO*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
@@ -1134,8 +1158,8 @@ Record                        Runs            Decision
                               T28 to T30,
                               T34,
                               T37 to T43
-*Line polarity ECO*           L32 to L39,     LANE_CTRL.INVERT added by a functional ECO on release 1.1's routed lane: netlists compared by function, changed cones copied, hold repaired on the ECO's own nets; the top takes the new lane views and GDS; the lclk shift of release 1.1's top ECO traced to a rerouted crossbar net beside the east riser
-                              T44 to T47
+*Line polarity ECO*           L32 to L40,     LANE_CTRL.INVERT added by a functional ECO on release 1.1's routed lane: netlists compared by function, changed cones copied, hold repaired on the ECO's own nets; the top takes the new lane views and GDS; the lclk shift of release 1.1's top ECO traced to a rerouted crossbar net beside the east riser; the ECO's setup loss traced to loads inside the ``drst_n`` hold chain
+                              T44 to T48
 *Offsets at global route*     T22 to T27      each lane's offset set on the global route by its two drivers' sizes, in a session of its own; buffers ahead of the drivers given up
 *ECO with wires kept*         L24 to L26,     each ECO route keeps the wires of the nets whose pins and cells are unchanged and retries once on DRT-1231; DRT-1231 pin names keep their backslashes; kept nets lose the tree's non-default rule; the repair extracts in a session of its own
                               T31, T33,

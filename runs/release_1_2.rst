@@ -306,3 +306,75 @@ check of both configurations passed under the release bars, the lane's mutants a
 95.0% by the design's own bench alone (bars 85% and 70%). Release 1.2 is therefore not signed
 off, and the only item that keeps it so is the top's ``[frozen]`` check, a fault of the command
 that ``make deodar_jtx-eco-database`` stands in for. The hand-off of this run is release 1.2's.
+
+8 Lane setup after the ECO
+==========================
+
+The ECO took the lane's setup from +24.6 ps (L31) to +8.2 ps (L35, L39), on ``drst_n`` to
+``u_crossing/readback_data[28]``. The path was compared stage by stage in OpenSTA on the routed
+lane before and after the ECO (L38 and L39 of the second closing run, section 7), at the slow
+corner with the lane's functional constraints and the flow's extraction, without sign-off's
+derate. Its arrival grew by 32.1 ps, all of it in the hold chain that the flow had put behind
+the ``drst_n`` port buffer:
+
+==========================  ==============  ==============  ===========  ===========
+Stage                       Load (fF), L38  Load (fF), L39  Delay, L38   Delay, L39
+==========================  ==============  ==============  ===========  ===========
+``hold8215``                0.97            3.93            31.24 ps     40.11 ps
+``hold6019``                0.57            0.57            18.12 ps     22.11 ps
+``hold8216``                0.71            4.82            27.81 ps     40.19 ps
+``hold5988``                0.67            0.67            18.00 ps     23.48 ps
+Arrival at the register                                     2,043.69 ps  2,075.75 ps
+==========================  ==============  ==============  ===========  ===========
+
+The ECO had connected two copied gates to nets inside that chain, ``eco_137/C`` to ``net8212``
+(15 um from its driver) and ``eco_117/B`` to ``net8213`` (19 um). ``eco_patch.py`` took the net
+nearest to the source among those that carry the same function, to keep copied gates off the
+outputs of hold buffers. Behind the ``drst_n`` port every net up to the reset's fan-out tree is
+such an output, and a load inside the chain delays every register behind it.
+
+The choice now skips nets that feed nothing but the next buffer of a chain: among nets of the
+same function the one nearest to the source that also feeds logic is taken (``net5986``, 60
+loads, here). The patch report differs in exactly those inputs::
+
+   < input net8212
+   < input net8213
+   > input net5986
+
+Trial L40 applied the ECO with this choice to the closing run's lane L38 (``make jtx_lane-eco``
+at 3 threads, views and the lane's ECO sign-off at 6 jobs):
+
+===================================  =========================  =========================
+Figure                               L39                        L40
+===================================  =========================  =========================
+Verdict                              PASS, 27 checks            PASS, 29 checks
+Setup, func SS                       +8.2 ps                    +17.1 ps
+``drst_n`` to ``readback_data[28]``  +8.2 ps                    +41.2 ps
+Hold, func SS, TT and FF             +39.8, +23.6 and +12.5 ps  +39.8, +23.6 and +12.5 ps
+Hold, shift FF                       +11.4 ps                   +11.4 ps
+Cells added and removed              76 and 5                   73 and 5
+Start cells resized and moved        0 and 0                    0 and 0
+Nets rerouted                        205                        204
+ECO check                            4,856 of 4,856             4,856 of 4,856
+===================================  =========================  =========================
+
+L40's worst path is ``lclk_reset_n`` to ``u_gearbox/buffer[0]``, at +17.1 ps in L39 as well.
+In OpenSTA its arrival is 7.5 ps later after the ECO than before, which puts it at about +24.6 ps
+before the ECO, L31's worst figure (release 1.1's path list was not read again). That is the
+second, smaller share of the loss. The new lclk register's reset loads the output of the lclk
+reset's inverter ``_2_`` (74 pins before, 75 after), the ECO reroutes the whole net whose pins
+change, and the new wire reaches the fan-out buffer ``load_slew4442`` later: slew at its input
+125.1 ps before and 139.6 ps after. A leaf of the reset tree near the new register would
+avoid it. Such a choice needs the cells' places, which the netlist comparison does not have.
+Taking the net with the fewest loads among those of the same function was looked at in the patch
+report only: it also moved data inputs of the copy onto the outputs of hold buffers, and it was
+not run. L39's sign-off counts 27 checks because lock was not applicable in it
+(section 7).
+
+The top's ECO was then run on L40's views and GDS in the same work folder as trial T48
+(``make deodar_jtx-eco-gds`` at 4 threads, the top's ECO sign-off at 4 jobs):
+``SIGNOFF OPEN deodar_jtx_eco (not signed off): 30 passed; open: frozen``, with the lane's level
+taken from L40's passing report. Its figures equal T43's and T47's: setup +20.2 ps in func and
++800.7 ps in shift, hold +65.1, +38.9 and +8.3 ps, IR drop 0.50%. The project's scripts were not
+run on T48. The change landed after release 1.2's closing run, so the release's hand-off is
+L39's and T47's, and the next ``make signoff`` builds L40's lane.

@@ -314,8 +314,8 @@ def main():
         sys.exit(f"eco_patch: registers removed by the change are not handled: {removed[:5]}")
 
     # Functions that the routed netlist already computes. Through buffers
-    # the net nearest to the source is taken, so that no copied cell loads a
-    # hold or repair buffer's output.
+    # the net nearest to the source that also feeds logic is taken, so that
+    # a copied cell loads as few hold and repair buffers as it can.
     known = {}
     for bit in routed.driver:
         cell, pin = routed.driver[bit]
@@ -330,9 +330,17 @@ def main():
             if pin in ("QN", "Q"):
                 known.setdefault(routed_sim.get(bit), []).append(bit)
 
+    # A net that only feeds the next buffer of a chain is never taken, since
+    # a load there delays every endpoint behind the chain. L35 took two nets
+    # inside the hold chain at the drst_n port, which cost the lane's dclk
+    # reset paths 32 ps of setup.
+    def drives_logic(bit):
+        return any(not BUFFER.match(routed.cells[cell][0]) for cell, _ in routed.loads.get(bit, []))
+
     # A net that reaches an input port only through its port buffer is taken
     # at the buffer's output, never at the port.
     def upstream(bit):
+        chain = [bit]
         while bit in routed.driver:
             cell, _ = routed.driver[bit]
             master, pins, _ = routed.cells[cell]
@@ -342,6 +350,10 @@ def main():
             if source in routed.port_of_bit or routed_sim.get(source) != routed_sim.get(bit):
                 break
             bit = source
+            chain.append(bit)
+        for candidate in reversed(chain):
+            if drives_logic(candidate):
+                return candidate
         return bit
 
     # The nets of each reconnected register's old fan-in, which the flow
@@ -399,7 +411,7 @@ def main():
         if value in known and not reaches(bit):
             preferred = [candidate for candidate in known[value] if candidate in prefer[0]]
             if preferred:
-                choice = min(preferred, key=str)
+                choice = min([candidate for candidate in preferred if drives_logic(candidate)] or preferred, key=str)
             else:
                 choice = min((upstream(candidate) for candidate in known[value]),
                              key=lambda candidate: (candidate in routed.driver and BUFFER.match(

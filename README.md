@@ -99,10 +99,16 @@ Open in release 1.2:
   `signoff/pending` with a `tool:` reason, and `make deodar_jtx-eco-database` (with a self-test)
   stands in for it. The top's configuration can therefore give `SIGNOFF OPEN` at best, and its
   release run fails on that item alone.
-- Lane setup fell from +24.6 ps (L31) to +8.2 ps (L35) on `drst_n` to
-  `u_crossing/readback_data[28]` (+39.9 ps in L31). The ECO reroutes the whole wire of every net
-  whose pins change, and the copied cones load reset and enable nets of up to 74 pins; which of
-  them moved this path was not traced.
+- Lane setup fell from +24.6 ps (L31) to +8.2 ps (L35, L39) on `drst_n` to
+  `u_crossing/readback_data[28]` (+39.9 ps in L31). The cause was traced (record, section 8):
+  two copied gates loaded nets inside the hold chain behind the `drst_n` port buffer, which
+  delayed every register behind it by 32 ps. Since the closing run, the ECO's netlist comparison
+  skips nets that feed nothing but the next buffer of a chain. Trial L40 on the closing run's
+  lane gave `SIGNOFF PASS jtx_lane_eco` (29 passed) with setup +17.1 ps, 73 cells added and 204
+  nets rerouted, and the top's ECO on L40 (trial T48) `SIGNOFF OPEN deodar_jtx_eco` on frozen
+  alone, with T43's figures. No closing run of this change has been made, so release 1.2's
+  hand-off is L39's. The rest of the loss, 7.5 ps on `lclk_reset_n` to `u_gearbox/buffer[0]`,
+  comes from the reroute of the lclk reset's 74-pin net, which the new lclk register loads.
 - Mutants: the lane's draw catches 96.7% with the lane bench (90.0% with the main bench alone,
   which is what a release run counts). Survivor #28 (`access_valid` without its dclk reset) is
   proved equivalent at every output of the lane by k-induction on the patched RTL, with the
