@@ -92,7 +92,9 @@
       "+test=align_trigger",
       "+test=test_clock",
       "+test=invert",
-      "+test=invert_sustained"
+      "+test=invert_sustained",
+      "+test=injector_table_even",
+      "+test=injector_table_odd"
     ]
   },
   "spec": "doc/plan.rst",

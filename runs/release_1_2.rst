@@ -378,3 +378,62 @@ taken from L40's passing report. Its figures equal T43's and T47's: setup +20.2 
 +800.7 ps in shift, hold +65.1, +38.9 and +8.3 ps, IR drop 0.50%. The project's scripts were not
 run on T48. The change landed after release 1.2's closing run, so the release's hand-off is
 L39's and T47's, and the next ``make signoff`` builds L40's lane.
+
+9 Mutants
+=========
+
+The closing run's draws (L39, T47) left these survivors:
+
+======  ================================================================  ==========================================
+Draw    Survivor                                                          Outcome
+======  ================================================================  ==========================================
+Lane    #28, ``access_valid`` without its dclk reset                      proved equivalent at the lane's outputs
+Top     #24, lane 1's lclk-held word range widened over unused offsets    not caught, listed
+Top     #97, the sample memory's extra read after an APB read             equivalent by reasoning, as in release 1.1
+Top     #111, lane 1's data injector restarts on entries 0 and 5 at once  caught by the new runs below
+======  ================================================================  ==========================================
+
+Survivor #28 is settled by ``make mutant-proof``. A miter of two copies of ``jtx_lane``, one of
+them built from the RTL with ``tests/cases/mutant_access_valid.sed`` applied, keeps the real
+register file and crossing and stands in the data path by free signals shared by both copies.
+k-induction at depth 20 proves every lane output equal and every signal into the data path
+equal (so the data path sees the same inputs in both), from 8 lclk cycles of reset on, with
+``lrst_n``, ``drst_n`` and every configuration input free afterwards:
+
+::
+
+   MUTANT PROOF PASS (129 s): tests/cases/mutant_access_valid.sed is equivalent at every lane output, k-induction at depth 20, every cover reached
+
+The register file's own outputs do differ: with ``drst_n`` low, ``lrst_n`` high and
+``cfg_req`` high the mutant forwards a read of offset 0, which changes the forwarded address,
+the block table's read select and the lclk read data, all of which a later access overwrites
+before they reach a port. The self-test removes ``request_armed``'s reset instead, and fails:
+
+::
+
+   MUTANT PROOF FAIL (35 s): counterexample, lane output differs: mutant_access_valid_miter.sv:196 'assert (original_cfg_ack == mutant_cfg_ack);' in step 21 (lclk cycle 10)
+
+Survivor #111 went unseen because lane 1's case uses the first entries of its table only, and
+entries 5 and up stayed 0. Two bench runs were added in ``eco/tb.patch``, ``injector_table_even``
+and ``injector_table_odd``. Each fills all 24 entries of one table in every lane with distinct
+masks (data tables on the lanes of one parity, block tables on the others, since sixteen full
+tables take longer to write than the line capture holds), and runs an open series, a restart
+through the whole table and two triggered series under one ENABLE, with every line word checked
+against the model and every injected unit's entry checked in table order. Both runs pass on the
+patched RTL (47.2 us each). With the mutation put in lane 1's data injector alone, the old
+``injectors`` run still passed and ``injector_table_odd`` failed:
+
+::
+
+   ERROR lane 1: series starts with 0x3b1affdffcf67fefc at 37959900 ps, not entry 0
+   BENCH FAIL   (9 errors)
+
+The value is lane 1's entries 0 and 5 ORed. The same mutation on bit 12 failed the same way.
+The top's draw was then run again with the new runs (``--only bench,mutants``): 29 of 30 caught
+and 18 of 20 in control, as before. #111 is caught, and the control draw now also counts #95
+(``forward_valid`` held for both lclk cycles of a dclk cycle, in lane 5), which the closing run's
+draw had set aside by rule and which release 1.1 lists as equivalent at every port. The lane's
+draw with the new runs gave 96.7% and 100%, and 90.0% and 95.0% with the main bench alone, as
+before. The bench runs now take 45 s in all, over sign-off's 40 s guide for the time of the
+mutant and gate-level checks. None of this was in the closing run, which judged the bench
+without the two runs.
