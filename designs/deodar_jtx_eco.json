@@ -122,9 +122,7 @@
       "+test=align_trigger",
       "+test=test_clock",
       "+test=invert",
-      "+test=invert_sustained",
-      "+test=injector_table_even",
-      "+test=injector_table_odd"
+      "+test=invert_sustained"
     ]
   },
   "spec": "doc/plan.rst",

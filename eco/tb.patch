@@ -339,128 +339,7 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
      end
  
      // Playback and crossbar expectation on the model's case
-@@ -2793,6 +3073,120 @@
-   endtask
- 
-   // ==========================================================================
-+  // Test: whole mask tables
-+  // ==========================================================================
-+
-+  // Data injectors on the lanes whose number has the given parity, block
-+  // injectors on the others. Sixteen full tables take longer to write than
-+  // the line capture holds, so the two kinds of a lane are in two runs.
-+  task automatic test_injector_table(input int data_parity);
-+    int          kind   [NUM_LANES];
-+    int          units  [4] = '{0, 40, 30, 30};
-+    logic [31:0] status [NUM_LANES];
-+
-+    // Model masks, each lane in its own order
-+    /* verilator unroll_disable */
-+    for (int lane = 0; lane < NUM_LANES; lane++) begin
-+      kind[lane] = (lane % 2 == data_parity) ? INJ_DATA : INJ_BLOCK;
-+      /* verilator unroll_disable */
-+      for (int k = 0; k < MASK_DEPTH; k++) begin
-+        logic [63:0] payload;
-+        payload = case_masks[(k + 5 * lane) % MASK_DEPTH][63:0];
-+        write_mask(lane, kind[lane], k, (kind[lane] == INJ_BLOCK) ? {payload, 2'b00} : {2'b00, payload});
-+      end
-+    end
-+
-+    /* verilator unroll_disable */
-+    for (int row = 40; row < 42; row++)
-+      load_row(23, 0, row);
-+    write_seg(0, 40, 0, 1, 0);
-+    write_lane_en(8'hFF);
-+    start_play(0);
-+    wait_schedules(2);
-+
-+    // Model case 2: every unit, LAST_ENTRY 31, no COUNT
-+    /* verilator unroll_disable */
-+    for (int lane = 0; lane < NUM_LANES; lane++)
-+      start_injector(lane, kind[lane], int'(case_injector[64 * 2 + 1]), int'(case_injector[64 * 2 + 2]),
-+                     int'(case_injector[64 * 2 + 3]), int'(case_injector[64 * 2][12:8]), 1'b0, 2);
-+    wait_schedules(2);
-+    /* verilator unroll_disable */
-+    for (int lane = 0; lane < NUM_LANES; lane++)
-+      stop_injector(lane, kind[lane]);
-+    wait_schedules(1);
-+
-+    // Restart: two in every three units, through the table and back to 0
-+    /* verilator unroll_disable */
-+    for (int lane = 0; lane < NUM_LANES; lane++)
-+      start_injector(lane, kind[lane], 2, 1, 20, MASK_DEPTH - 1, 1'b0, -1);
-+    wait_schedules(3);
-+
-+    // Two triggered series under one ENABLE, the second after the first ends
-+    /* verilator unroll_disable */
-+    for (int lane = 0; lane < NUM_LANES; lane++)
-+      start_injector(lane, kind[lane], 0, 0, 30, MASK_DEPTH - 1, 1'b1, -1);
-+    pulse_trigger();
-+    wait_schedules(2);
-+    pulse_trigger();
-+    wait_schedules(2);
-+
-+    // INJECTED of both triggered series
-+    /* verilator unroll_disable */
-+    for (int lane = 0; lane < NUM_LANES; lane++)
-+      apb_read(lane_addr(lane, injector_addr(kind[lane], DINJ_STATUS)), status[lane]);
-+    stop_play();
-+    wait_schedules(2);
-+    analyze_run();
-+
-+    // Status and series count
-+    /* verilator unroll_disable */
-+    for (int lane = 0; lane < NUM_LANES; lane++) begin
-+      if (status[lane] != {16'd60, 16'h0})
-+        fail($sformatf("lane %0d: injector status 0x%08h after two triggered series, expected INJECTED 60",
-+                       lane, status[lane]));
-+      if (series_count[lane] != 4) begin
-+        fail($sformatf("lane %0d: %0d injector series seen, expected 4", lane, series_count[lane]));
-+        continue;
-+      end
-+
-+      // Open series against the model's unit list
-+      if (series_units[lane][0] < 40)
-+        fail($sformatf("lane %0d: %0d units of the open series seen", lane, series_units[lane][0]));
-+      /* verilator unroll_disable */
-+      for (int i = 0; i < 40 && i < series_units[lane][0]; i++)
-+        if (case_injector[64 * 2 + 16 + i] !== {24'(series_offsets[lane][0][i]),
-+                                                 8'(series_entries[lane][0][i])}) begin
-+          fail($sformatf("lane %0d: injected unit %0d is unit %0d entry %0d, model line 0x%08h", lane, i,
-+                         series_offsets[lane][0][i], series_entries[lane][0][i], case_injector[64 * 2 + 16 + i]));
-+          break;
-+        end
-+
-+      // Limited series: whole length, entries in table order from 0
-+      /* verilator unroll_disable */
-+      for (int s = 1; s < 4; s++) begin
-+        int u;
-+        if (series_units[lane][s] != units[s])
-+          fail($sformatf("lane %0d: series %0d has %0d injected units, expected %0d", lane, s,
-+                         series_units[lane][s], units[s]));
-+        u = 0;
-+        /* verilator unroll_disable */
-+        for (int i = 0; i < series_units[lane][s]; i++) begin
-+          if (s == 1)
-+            while (!unit_injected(u, 2, 1, 20))
-+              u++;
-+          if (series_entries[lane][s][i] != i % MASK_DEPTH || series_offsets[lane][s][i] != u) begin
-+            fail($sformatf("lane %0d: series %0d injected unit %0d is unit %0d entry %0d, expected unit %0d entry %0d",
-+                           lane, s, i, series_offsets[lane][s][i], series_entries[lane][s][i], u,
-+                           i % MASK_DEPTH));
-+            break;
-+          end
-+          u++;
-+        end
-+      end
-+    end
-+  endtask
-+
-+  // ==========================================================================
-   // Test: crossbar permutations and control bits
-   // ==========================================================================
- 
-@@ -2885,7 +3279,7 @@
+@@ -2885,7 +3165,7 @@
    endtask
  
    task automatic check_lane_reset_values(input int lane);
@@ -469,7 +348,7 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
      apb_expect(lane_addr(lane, LANE_CMD), 32'h0, 32'h7FFFF);
      apb_expect(lane_addr(lane, LANE_STATUS), 32'h0, 32'h2);
      /* verilator unroll_disable */
-@@ -2992,7 +3386,7 @@
+@@ -2992,7 +3272,7 @@
        if (trial == 0)
          /* verilator unroll_disable */
          for (int lane = 0; lane < NUM_LANES; lane += 2)
@@ -478,7 +357,7 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
        program_reset_traffic(trial + 1);
        wait_schedules(2);
        window[trial] = add_note(NOTE_MEASURE, now_ps(), 0, trial);
-@@ -3690,6 +4084,268 @@
+@@ -3690,6 +3970,268 @@
    endtask
  
    // ==========================================================================
@@ -747,14 +626,12 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
    // Test: test clock
    // ==========================================================================
  
-@@ -3775,6 +4431,10 @@
+@@ -3775,6 +4317,8 @@
        "memory":        test_memory();
        "align_trigger": test_align_trigger();
        "test_clock":    test_test_clock();
 +      "invert":        test_invert();
 +      "invert_sustained": test_invert_sustained();
-+      "injector_table_even": test_injector_table(0);
-+      "injector_table_odd":  test_injector_table(1);
        default:         fail($sformatf("unknown test %s", test_name));
      endcase
      if (test_name != "test_clock")

@@ -390,7 +390,7 @@ Draw    Survivor                                                          Outcom
 Lane    #28, ``access_valid`` without its dclk reset                      proved equivalent at the lane's outputs
 Top     #24, lane 1's lclk-held word range widened over unused offsets    not caught, listed
 Top     #97, the sample memory's extra read after an APB read             equivalent by reasoning, as in release 1.1
-Top     #111, lane 1's data injector restarts on entries 0 and 5 at once  caught by the new runs below
+Top     #111, lane 1's data injector restarts on entries 0 and 5 at once  caught by two runs that the bench cannot take
 ======  ================================================================  ==========================================
 
 Survivor #28 is settled by ``make mutant-proof``. A miter of two copies of ``jtx_lane``, one of
@@ -414,14 +414,15 @@ before they reach a port. The self-test removes ``request_armed``'s reset instea
    MUTANT PROOF FAIL (35 s): counterexample, lane output differs: mutant_access_valid_miter.sv:196 'assert (original_cfg_ack == mutant_cfg_ack);' in step 21 (lclk cycle 10)
 
 Survivor #111 went unseen because lane 1's case uses the first entries of its table only, and
-entries 5 and up stayed 0. Two bench runs were added in ``eco/tb.patch``, ``injector_table_even``
-and ``injector_table_odd``. Each fills all 24 entries of one table in every lane with distinct
-masks (data tables on the lanes of one parity, block tables on the others, since sixteen full
-tables take longer to write than the line capture holds), and runs an open series, a restart
-through the whole table and two triggered series under one ENABLE, with every line word checked
-against the model and every injected unit's entry checked in table order. Both runs pass on the
-patched RTL (47.2 us each). With the mutation put in lane 1's data injector alone, the old
-``injectors`` run still passed and ``injector_table_odd`` failed:
+entries 5 and up stayed 0. Two bench runs were written for it in ``eco/tb.patch`` (commit
+f96ceb7), ``injector_table_even`` and ``injector_table_odd``. Each fills all 24 entries of one
+table in every lane with distinct masks (data tables on the lanes of one parity, block tables on
+the others, since sixteen full tables take longer to write than the line capture holds), and
+runs an open series, a restart through the whole table and two triggered series under one
+ENABLE, with every line word checked against the model and every injected unit's entry checked
+in table order. Both runs passed on the patched RTL (47.2 us each). With the mutation put in
+lane 1's data injector alone, the old ``injectors`` run still passed and ``injector_table_odd``
+failed:
 
 ::
 
@@ -429,11 +430,13 @@ patched RTL (47.2 us each). With the mutation put in lane 1's data injector alon
    BENCH FAIL   (9 errors)
 
 The value is lane 1's entries 0 and 5 ORed. The same mutation on bit 12 failed the same way.
-The top's draw was then run again with the new runs (``--only bench,mutants``): 29 of 30 caught
-and 18 of 20 in control, as before. #111 is caught, and the control draw now also counts #95
-(``forward_valid`` held for both lclk cycles of a dclk cycle, in lane 5), which the closing run's
-draw had set aside by rule and which release 1.1 lists as equivalent at every port. The lane's
-draw with the new runs gave 96.7% and 100%, and 90.0% and 95.0% with the main bench alone, as
-before. The bench runs now take 45 s in all, over sign-off's 40 s guide for the time of the
-mutant and gate-level checks. None of this was in the closing run, which judged the bench
-without the two runs.
+The top's draw with the two runs (``--only bench,mutants``) caught 29 of 30 and 18 of 20 in
+control: #111 was caught, and the control draw then counted #95 (``forward_valid`` held for
+both lclk cycles of a dclk cycle, in lane 5), which the closing run's draw had set aside by rule
+and which release 1.1 lists as equivalent at every port. The lane's draw with them was
+unchanged (96.7% and 100%, 90.0% and 95.0% with the main bench alone).
+
+CI then failed sign-off's ``design`` check on the bench's size, ``bench/runs: 14 runs (at most
+12)``: the bench already had twelve runs. The two runs were taken out again, and #111 stays a
+survivor of the top's draw. The table test has to go into one of the existing runs, which needs
+the line capture restarted inside a run, and that was not done.

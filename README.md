@@ -79,7 +79,7 @@ shift +55.2, +38.4 and +8.3 ps; IR 0.50%), since the top's database is unchanged
 | Lane IR drop | 0.67% | 0.67% |
 | Lane mutants, all and control | 93.3% and 95.0% | 96.7% and 100% (90.0% and 95.0% with the main bench alone) |
 | Top mutants, all and control | 96.7% and 90.0% | 96.7% and 90.0% |
-| Lane bench runs | 10 | 12, with `invert` and `invert_sustained` (14 since, with the two table runs) |
+| Lane bench runs | 10 | 12, with `invert` and `invert_sustained` |
 
 The ECO's own targets, set as goals in `signoff/jtx_lane_eco.toml` and derived there from the
 change's size, against the closing run (L35):
@@ -117,11 +117,10 @@ Open in release 1.2:
   counterexample at `cfg_ack`). It is not equivalent at the register file's own outputs. The top's draw in the closing run
   kept #24 (an unused offset acknowledged 3 dclk cycles later), which no test through the top's
   ports makes, #97 (the sample memory's extra read, equivalent by reasoning as in release 1.1)
-  and #111 (lane 1's data injector restarting on entries 0 and 5 at once). Two bench runs added
-  since, `injector_table_even` and `injector_table_odd`, fill every lane's whole tables and
-  catch #111; the top's draw with them (not in the closing run) caught 29 of 30 and 18 of 20 in
-  control, with #95 (release 1.1's equivalent `forward_valid` mutant) counted in place of #111
-  (record, section 9). The bench runs now take 45 s, over sign-off's 40 s guide.
+  and #111 (lane 1's data injector restarting on entries 0 and 5 at once). Two bench runs that
+  fill every lane's whole tables caught #111, but the bench may hold at most 12 runs (sign-off's
+  `design` check) and already has 12, so they were taken out again; the table test still has to
+  go into an existing run (record, section 9).
 - Release 1.1's open items below stand.
 
 Release 1.1 (commit 6316162) is rebuilt with `git checkout 6316162 && make signoff`, and release
