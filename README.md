@@ -250,7 +250,7 @@ groups `lock`, `design` and `bench` on the top, then the top's mutants. The RTL 
 same groups on the lane, the coverage of both levels, the four-state reset simulation and its
 failing case, the patched top bench of release 1.2, and the proof of the lane's surviving mutant
 with its failing case. The first failing step stops every track and its log is printed. `.ci/run`
-checks that the tools are installed and calls `make ci`. A run from a clean clone of commit 6316162 with an empty HOME passed in 810 s, at the lowest priority beside the closing run.
+checks that the tools are installed and calls `make ci`. A run from a clean clone of commit f531a7f with an empty HOME passed in 659 s.
 
 ## Sign-off
 
