@@ -622,6 +622,17 @@ The findings are listed below.
        joins its chain in the middle, after a flop of that leaf (specification, section 13).
      - the lane's ECO sign-off (``[frozen]`` clock tree, port budgets), flat timing of the
        crossing pairs in release 1.2's closing run
+   * - P7
+     - Found after release 1.2's closing run, not in the review. The top's ECO configuration
+       carried a ``[frozen]`` table against release 1.1's routed top.
+       The top's final database after the ECO is that database byte for byte, so the check
+       compared a database with itself. It stopped with "frozen.start is the final layout
+       itself", and release 1.2 listed the stop as a fault of the sign-off command.
+     - medium
+     - The ``[frozen]`` table belongs to the level that the ECO changes, the lane. The top's
+       configuration has none, ``make deodar_jtx-eco-database`` holds the top to its own targets,
+       and the item left the pending list (specification, section 13).
+     - the top's ECO sign-off and ``make deodar_jtx-eco-database`` in release 1.2.1's closing run
 
 The cases worked without a fault are listed below.
 

@@ -800,9 +800,13 @@ below.
   GDS merge and its sign-off run again.
 
 Each level has an ECO sign-off configuration of its own (``signoff/jtx_lane_eco.toml`` and
-``signoff/deodar_jtx_eco.toml``) with the same limits, a ``[frozen]`` table against release
-1.1's routed database and its own targets. The lane's ``[frozen]`` table keeps the ports, pins,
-pin order, outline, clock tree and placement, and excepts only the new cells and flops and the
-fillers whose sites they take. Every project script of section 12 (the reset simulation of the
+``signoff/deodar_jtx_eco.toml``) with the same limits and its own targets. The ``[frozen]`` table
+belongs to the level that the ECO changes. The lane's table, against release 1.1's routed lane,
+keeps the ports, pins, pin order, outline, clock tree and placement, and excepts only the new
+cells and flops and the fillers whose sites they take. The top's final database is release
+1.1's byte for byte, so a ``[frozen]`` table there would compare the database with itself. The
+top's configuration has none, and ``make deodar_jtx-eco-database`` holds the top to its own
+targets instead (no cell, net or wire of the top changed) by comparing the two databases. An ECO
+that edits the top's database must bring the top's ``[frozen]`` table back. Every project script of section 12 (the reset simulation of the
 netlists, the scan shift, flat timing, the hold report and the hand-off) runs on the ECO'd lane
 and top.

@@ -26,13 +26,12 @@ gds   = "$top_results/6_final.gds"
 
 # The lane's abstract is unchanged, so the top keeps its netlist, placement
 # and wiring, and takes only the lane's new timing views and GDS. Its final
-# database is release 1.1's byte for byte, which the check refuses to compare
-# (signoff/pending); make deodar_jtx-eco-database stands in, and the ECO's
-# own targets at the top (no cell added, removed or moved, no net rerouted)
-# follow from it.
-[frozen]
-start  = "$base_results/6_final.odb"
-keep   = ["netlist", "placement", "base_layers", "pins", "outline"]
+# database is therefore release 1.1's byte for byte, and a [frozen] table
+# here would compare that database with itself and judge nothing. The
+# ECO's [frozen] table is the lane's (signoff/jtx_lane_eco.toml), the level
+# that the ECO changes. make deodar_jtx-eco-database checks the top's own
+# targets (no cell, net or wire of the top changed) by comparing the two
+# databases. A later ECO that edits the top's database brings the table back.
 
 # ----------------------------------------------------------------------------
 # Modes

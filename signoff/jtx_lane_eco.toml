@@ -203,3 +203,20 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 250
+
+# Setup at SS within 2 ps of release 1.1's +24.6 ps, and hold at FF in both
+# modes no lower than release 1.1's, so that the ECO costs the routed lane
+# no timing. Release 1.1's closing run (L31) gave setup 0.024553 ns and hold
+# 0.012501 ns func and 0.011397 ns shift (setup and the worst hold are in
+# runs/signoff.csv).
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.022553
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.012501
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.011397

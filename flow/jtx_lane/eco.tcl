@@ -362,6 +362,84 @@ foreach inst $new_insts {
 }
 
 # ----------------------------------------------------------------------------
+# Taps on buffered distribution nets
+# ----------------------------------------------------------------------------
+
+# A net whose pins change is routed again whole, which moves the arrival at
+# every endpoint behind it. A new gate on a net with buffers below it (a
+# reset or enable tree, a hold buffer) is moved to the net behind those
+# buffers, within 5 um of the gate, that has the fewest endpoints behind it.
+# Taken at the lclk reset's root, the new lclk register cost the gearbox
+# 7.5 ps of setup.
+proc eco_tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { continue }
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} { lappend nets {*}[eco_tree_nets $out] }
+  }
+  return $nets
+}
+
+proc eco_endpoints_behind {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} { incr count [eco_endpoints_behind $out] }
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc eco_feeds_logic {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+proc eco_box_distance {net x y} {
+  set box [$net getTermBBox]
+  set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+  set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+  return [expr {$dx + $dy}]
+}
+
+set tap_reach [expr {5 * $units}]
+foreach inst $eco_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+    if {![dict exists $::eco_pins [$net getName]]} { continue }
+    set tree [eco_tree_nets $net]
+    if {[llength $tree] < 2} { continue }
+    lassign [$inst getLocation] x y
+    set best $net
+    set best_behind [eco_endpoints_behind $net]
+    foreach candidate [lrange $tree 1 end] {
+      if {![eco_feeds_logic $candidate] || [eco_box_distance $candidate $x $y] > $tap_reach} { continue }
+      set behind [eco_endpoints_behind $candidate]
+      if {$behind < $best_behind} {
+        set best $candidate
+        set best_behind $behind
+      }
+    }
+    if {$best eq $net} { continue }
+    $iterm disconnect
+    $iterm connect $best
+    utl::info FLW 985 [format "ECO: %s/%s taken from %s (%d endpoints behind) to %s (%d)" [$inst getName] \
+      [[$iterm getMTerm] getName] [$net getName] [eco_endpoints_behind $net] [$best getName] $best_behind]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock and scan enable of each new register
 # ----------------------------------------------------------------------------
 
