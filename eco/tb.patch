@@ -1,7 +1,26 @@
 diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
 --- a/tb/deodar_jtx_tb.sv
 +++ b/tb/deodar_jtx_tb.sv
-@@ -1020,6 +1020,280 @@
+@@ -249,14 +249,16 @@
+   longint      line_time  [NUM_LANES+1][MAX_WORDS];
+   int          line_count [NUM_LANES+1];
+   bit          capture_on;
++  longint      capture_start_ps;
+ 
+   bit          test_watch;
+   int          tclk_changes  [NUM_LANES];
+   int          other_changes [NUM_LANES];
+ 
+   initial begin
+-    capture_on = 1'b0;
+-    test_watch = 1'b0;
++    capture_on       = 1'b0;
++    capture_start_ps = 0;
++    test_watch       = 1'b0;
+     /* verilator unroll_disable */
+     for (int lane = 0; lane <= NUM_LANES; lane++)
+       line_count[lane] = 0;
+@@ -1020,6 +1022,280 @@
    endfunction
  
    // ==========================================================================
@@ -282,7 +301,63 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
    // Receiver: block lock and decoding
    // ==========================================================================
  
-@@ -2168,6 +2442,8 @@
+@@ -1290,10 +1566,11 @@
+     return 1'b0;
+   endfunction
+ 
++  // Set-ups before a capture restart ended before it
+   function automatic bit lane_has_injector(int lane);
+     /* verilator unroll_disable */
+     for (int i = 0; i < inj_count; i++)
+-      if (inj_lane[i] == lane && !inj_disable[i])
++      if (inj_lane[i] == lane && !inj_disable[i] && inj_time[i] >= capture_start_ps)
+         return 1'b1;
+     return 1'b0;
+   endfunction
+@@ -1301,7 +1578,7 @@
+   function automatic bit lane_has_block_injector(int lane);
+     /* verilator unroll_disable */
+     for (int i = 0; i < inj_count; i++)
+-      if (inj_lane[i] == lane && inj_kind[i] == INJ_BLOCK && !inj_disable[i])
++      if (inj_lane[i] == lane && inj_kind[i] == INJ_BLOCK && !inj_disable[i] && inj_time[i] >= capture_start_ps)
+         return 1'b1;
+     return 1'b0;
+   endfunction
+@@ -1528,6 +1805,17 @@
+     return 1'b0;
+   endfunction
+ 
++  function automatic bit emb_held(int lane, longint t0, longint t1);
++    logic [31:0] ctrl;
++    logic [18:0] cmd;
++    lane_config_at(lane, t0, ctrl, cmd);
++    /* verilator unroll_disable */
++    for (int i = 0; i < cfg_count; i++)
++      if (cfg_lane[i] == lane && cfg_time[i] > t0 && cfg_time[i] <= t1 && cfg_ctrl[i][15:8] != ctrl[15:8])
++        return 1'b0;
++    return 1'b1;
++  endfunction
++
+   function automatic void check_multiblocks(int lane);
+     bit     block_lane;
+     int     shown;
+@@ -1603,11 +1891,13 @@
+         known &= ~parity_bits(mode);
+ 
+       // Extended multiblock phase: counted from the alignment event, and
+-      // learned from the first EoEMB after an EMB_LEN change
++      // learned from the first EoEMB after an EMB_LEN change, also one made
++      // before a capture restart
+       if (blk_anchor[lane][first] != emb_anchor) begin
+         emb_anchor = blk_anchor[lane][first];
+         emb_base   = 0;
+-        emb_known  = (emb_anchor >= 0);
++        emb_known  = (emb_anchor >= 0)
++                     && (emb == 0 || emb_held(lane, anchor_ps[emb_anchor], mb_time[lane][m]));
+         emb_last   = emb;
+       end else if (emb != emb_last) begin
+         emb_known  = (emb == 0);
+@@ -2168,6 +2458,8 @@
    function automatic void analyze_lines();
      capture_on = 1'b0;
      sort_notes();
@@ -291,7 +366,26 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
      /* verilator unroll_disable */
      for (int lane = 0; lane < NUM_LANES; lane++) begin
        if (line_count[lane] >= MAX_WORDS)
-@@ -2222,7 +2498,7 @@
+@@ -2192,6 +2484,18 @@
+     end
+   end
+ 
++  // A run longer than the capture buffer analyses what it has and starts the
++  // capture again from an empty buffer. Notes, anchors and set-ups are kept
++  // and read by time, so playback must be stopped and the injectors idle
++  // across the restart.
++  task automatic restart_capture();
++    /* verilator unroll_disable */
++    for (int lane = 0; lane < NUM_LANES; lane++)
++      line_count[lane] = 0;
++    capture_start_ps = now_ps();
++    capture_on       = 1'b1;
++  endtask
++
+   task automatic final_status_checks();
+     logic [31:0] data;
+     apb_read(REG_STATUS, data);
+@@ -2222,7 +2526,7 @@
  
    // Decodes a model line file and checks payload, sync words and parity
    task automatic self_test_line(input string name, input int mbs, input int mode, input int emb,
@@ -300,7 +394,7 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
      int          words;
      logic [63:0] sent [160];
      logic [63:0] history;
-@@ -2240,7 +2516,11 @@
+@@ -2240,7 +2544,11 @@
        line_time[SELF_LANE][i] = longint'(i) * period_ps;
      end
      line_count[SELF_LANE] = words;
@@ -313,7 +407,7 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
      decode_lane(SELF_LANE);
      descramble_lane(SELF_LANE);
      if (mb_count[SELF_LANE] != mbs || blk_count[SELF_LANE] != 32 * mbs) begin
-@@ -2337,16 +2617,16 @@
+@@ -2337,16 +2645,16 @@
  
      // Receiver on the model's line streams
      /* verilator unroll_disable */
@@ -339,7 +433,161 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
      end
  
      // Playback and crossbar expectation on the model's case
-@@ -2885,7 +3165,7 @@
+@@ -2597,6 +2905,9 @@
+                        lane, status[lane][0], status[lane][1], expected[31:16],
+                        (lane % 2 == 0) ? "data" : "block"));
+     end
++
++    // Whole tables in these sync word formats, data injectors on the even lanes
++    check_whole_tables(0);
+   endtask
+ 
+   // ==========================================================================
+@@ -2780,6 +3091,9 @@
+     for (int k = 0; k < MASK_DEPTH; k++)
+       apb_expect(lane_addr(0, BINJ_MASK + 16'(16 * k)), mask_new[0][1][k][31:0], '1);
+ 
++    // Whole tables, data injectors on the odd lanes
++    check_whole_tables(1);
++
+     // The link reset clears the data mask table of lane 2
+     @(posedge lclk);
+     #(200);
+@@ -2793,6 +3107,133 @@
+   endtask
+ 
+   // ==========================================================================
++  // Whole mask tables
++  // ==========================================================================
++
++  // Data injectors on the lanes whose number has the given parity and block
++  // injectors on the others, every entry of each table in use. Writing eight
++  // tables takes longer than the line capture holds, so they are written
++  // after the run's own analysis with the capture stopped, and the capture
++  // starts again for the series.
++  task automatic check_whole_tables(input int data_parity);
++    int          kind   [NUM_LANES];
++    int          units  [4] = '{0, 40, 30, 30};
++    logic [31:0] status [NUM_LANES];
++
++    // Injectors still enabled by the run
++    /* verilator unroll_disable */
++    for (int lane = 0; lane < NUM_LANES; lane++) begin
++      if (injector_on[lane][0])
++        stop_injector(lane, INJ_DATA);
++      if (injector_on[lane][1])
++        stop_injector(lane, INJ_BLOCK);
++    end
++
++    // Model masks, each lane in its own order
++    /* verilator unroll_disable */
++    for (int lane = 0; lane < NUM_LANES; lane++) begin
++      kind[lane] = (lane % 2 == data_parity) ? INJ_DATA : INJ_BLOCK;
++      /* verilator unroll_disable */
++      for (int k = 0; k < MASK_DEPTH; k++) begin
++        logic [63:0] payload;
++        payload = case_masks[(k + 5 * lane) % MASK_DEPTH][63:0];
++        write_mask(lane, kind[lane], k, (kind[lane] == INJ_BLOCK) ? {payload, 2'b00} : {2'b00, payload});
++      end
++    end
++
++    /* verilator unroll_disable */
++    for (int row = 40; row < 42; row++)
++      load_row(23, 0, row);
++    write_seg(0, 40, 0, 1, 0);
++    write_lane_en(8'hFF);
++    restart_capture();
++    wait_schedules(2);
++    start_play(0);
++    wait_schedules(2);
++
++    // Model case 2: every unit, LAST_ENTRY 31, no COUNT
++    /* verilator unroll_disable */
++    for (int lane = 0; lane < NUM_LANES; lane++)
++      start_injector(lane, kind[lane], int'(case_injector[64 * 2 + 1]), int'(case_injector[64 * 2 + 2]),
++                     int'(case_injector[64 * 2 + 3]), int'(case_injector[64 * 2][12:8]), 1'b0, 2);
++    wait_schedules(2);
++    /* verilator unroll_disable */
++    for (int lane = 0; lane < NUM_LANES; lane++)
++      stop_injector(lane, kind[lane]);
++    wait_schedules(1);
++
++    // Restart: two in every three units, through the table and back to 0
++    /* verilator unroll_disable */
++    for (int lane = 0; lane < NUM_LANES; lane++)
++      start_injector(lane, kind[lane], 2, 1, 20, MASK_DEPTH - 1, 1'b0, -1);
++    wait_schedules(3);
++
++    // Two triggered series under one ENABLE, the second after the first ends
++    /* verilator unroll_disable */
++    for (int lane = 0; lane < NUM_LANES; lane++)
++      start_injector(lane, kind[lane], 0, 0, 30, MASK_DEPTH - 1, 1'b1, -1);
++    pulse_trigger();
++    wait_schedules(2);
++    pulse_trigger();
++    wait_schedules(2);
++
++    // INJECTED of both triggered series
++    /* verilator unroll_disable */
++    for (int lane = 0; lane < NUM_LANES; lane++)
++      apb_read(lane_addr(lane, injector_addr(kind[lane], DINJ_STATUS)), status[lane]);
++    stop_play();
++    wait_schedules(2);
++    analyze_run();
++
++    // Status and series count
++    /* verilator unroll_disable */
++    for (int lane = 0; lane < NUM_LANES; lane++) begin
++      if (status[lane] != {16'd60, 16'h0})
++        fail($sformatf("lane %0d: injector status 0x%08h after two triggered series, expected INJECTED 60",
++                       lane, status[lane]));
++      if (series_count[lane] != 4) begin
++        fail($sformatf("lane %0d: %0d injector series seen, expected 4", lane, series_count[lane]));
++        continue;
++      end
++
++      // Open series against the model's unit list
++      if (series_units[lane][0] < 40)
++        fail($sformatf("lane %0d: %0d units of the open series seen", lane, series_units[lane][0]));
++      /* verilator unroll_disable */
++      for (int i = 0; i < 40 && i < series_units[lane][0]; i++)
++        if (case_injector[64 * 2 + 16 + i] !== {24'(series_offsets[lane][0][i]),
++                                                 8'(series_entries[lane][0][i])}) begin
++          fail($sformatf("lane %0d: injected unit %0d is unit %0d entry %0d, model line 0x%08h", lane, i,
++                         series_offsets[lane][0][i], series_entries[lane][0][i], case_injector[64 * 2 + 16 + i]));
++          break;
++        end
++
++      // Limited series: whole length, entries in table order from 0
++      /* verilator unroll_disable */
++      for (int s = 1; s < 4; s++) begin
++        int u;
++        if (series_units[lane][s] != units[s])
++          fail($sformatf("lane %0d: series %0d has %0d injected units, expected %0d", lane, s,
++                         series_units[lane][s], units[s]));
++        u = 0;
++        /* verilator unroll_disable */
++        for (int i = 0; i < series_units[lane][s]; i++) begin
++          if (s == 1)
++            while (!unit_injected(u, 2, 1, 20))
++              u++;
++          if (series_entries[lane][s][i] != i % MASK_DEPTH || series_offsets[lane][s][i] != u) begin
++            fail($sformatf("lane %0d: series %0d injected unit %0d is unit %0d entry %0d, expected unit %0d entry %0d",
++                           lane, s, i, series_offsets[lane][s][i], series_entries[lane][s][i], u,
++                           i % MASK_DEPTH));
++            break;
++          end
++          u++;
++        end
++      end
++    end
++  endtask
++
++  // ==========================================================================
+   // Test: crossbar permutations and control bits
+   // ==========================================================================
+ 
+@@ -2885,7 +3326,7 @@
    endtask
  
    task automatic check_lane_reset_values(input int lane);
@@ -348,7 +596,7 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
      apb_expect(lane_addr(lane, LANE_CMD), 32'h0, 32'h7FFFF);
      apb_expect(lane_addr(lane, LANE_STATUS), 32'h0, 32'h2);
      /* verilator unroll_disable */
-@@ -2992,7 +3272,7 @@
+@@ -2992,7 +3433,7 @@
        if (trial == 0)
          /* verilator unroll_disable */
          for (int lane = 0; lane < NUM_LANES; lane += 2)
@@ -357,7 +605,7 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
        program_reset_traffic(trial + 1);
        wait_schedules(2);
        window[trial] = add_note(NOTE_MEASURE, now_ps(), 0, trial);
-@@ -3690,6 +3970,268 @@
+@@ -3690,6 +4131,268 @@
    endtask
  
    // ==========================================================================
@@ -626,7 +874,7 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
    // Test: test clock
    // ==========================================================================
  
-@@ -3775,6 +4317,8 @@
+@@ -3775,6 +4478,8 @@
        "memory":        test_memory();
        "align_trigger": test_align_trigger();
        "test_clock":    test_test_clock();
@@ -635,6 +883,15 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
        default:         fail($sformatf("unknown test %s", test_name));
      endcase
      if (test_name != "test_clock")
+@@ -3790,7 +4495,7 @@
+ 
+   initial begin
+     wait (clocks_ready);
+-    #(60_000_000);
++    #(120_000_000);
+     $display("[%0t ps] ERROR watchdog: run did not finish", $time);
+     $display("BENCH FAIL");
+     $finish;
 diff -ruN a/tb/deodar_jtx_tb_pkg.sv b/tb/deodar_jtx_tb_pkg.sv
 --- a/tb/deodar_jtx_tb_pkg.sv
 +++ b/tb/deodar_jtx_tb_pkg.sv
