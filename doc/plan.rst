@@ -767,7 +767,10 @@ widths, the M6 band, pin sides, the hold-buffer share and the SLVT share. The to
 apply the lane loads of section 9 and fails without them.
 
 Release 1.2 runs these checks on the patched sources of section 13, with the bench's tests of
-INVERT added.
+INVERT added. In release 1.2 the injectors and sync_modes runs also fill every entry of eight
+mask tables each, data tables on the odd lanes in one run and on the even lanes in the other,
+with the line capture started again for those series, and reset_apb times reads of unused lane
+offsets against their acknowledge timing (*Deodar-JTX interface*, sections 3 and 4.1).
 
 13 Functional ECO
 =================

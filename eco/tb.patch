@@ -605,7 +605,75 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
        program_reset_traffic(trial + 1);
        wait_schedules(2);
        window[trial] = add_note(NOTE_MEASURE, now_ps(), 0, trial);
-@@ -3690,6 +4131,268 @@
+@@ -3126,6 +3567,59 @@
+     penable = 1'b0;
+   endtask
+ 
++  // Read after an idle bus of the given length, so that the access does not
++  // wait for the previous acknowledge to fall
++  task automatic timed_read(input logic [15:0] address, input int idle, output logic [31:0] data,
++                            output int cycles);
++    repeat (idle) @(posedge pclk);
++    apb_read(address, data);
++    cycles = apb_cycles;
++  endtask
++
++  // Unused lane offsets outside the block masks are acknowledged as a
++  // register held in dclk, so they take LANE_CTRL's access phase at every
++  // phase of pclk against dclk. LANE_CMD, held in lclk, takes 6 or 7 cycles
++  // by phase, and must take 7 at least once, which shows that the idle gaps
++  // reach the phases where a remote access's 3 extra dclk cycles add one.
++  task automatic check_unused_timing();
++    localparam int DCLK_REGISTER_PCLK = 6;
++    logic [15:0] unused [4] = '{16'h00C, 16'h024, 16'h044, 16'h1C0};
++    logic [31:0] data;
++    int          cycles;
++    int          remote_longest;
++    remote_longest = 0;
++    /* verilator unroll_disable */
++    for (int lane = 0; lane < NUM_LANES; lane++) begin
++      /* verilator unroll_disable */
++      for (int idle = 4; idle < 6; idle++) begin
++        timed_read(lane_addr(lane, LANE_CTRL), idle, data, cycles);
++        if (cycles != DCLK_REGISTER_PCLK)
++          fail($sformatf("lane %0d: LANE_CTRL read took %0d pclk cycles, expected %0d", lane, cycles,
++                         DCLK_REGISTER_PCLK));
++        timed_read(lane_addr(lane, LANE_CMD), idle, data, cycles);
++        if (cycles < DCLK_REGISTER_PCLK || cycles > DCLK_REGISTER_PCLK + 1)
++          fail($sformatf("lane %0d: LANE_CMD read took %0d pclk cycles, expected %0d or %0d", lane, cycles,
++                         DCLK_REGISTER_PCLK, DCLK_REGISTER_PCLK + 1));
++        if (cycles > remote_longest)
++          remote_longest = cycles;
++        /* verilator unroll_disable */
++        for (int i = 0; i < 4; i++) begin
++          timed_read(lane_addr(lane, unused[i]), idle, data, cycles);
++          if (data != 32'h0)
++            fail($sformatf("lane %0d: unused offset 0x%03h reads 0x%08h", lane, unused[i], data));
++          if (cycles != DCLK_REGISTER_PCLK)
++            fail($sformatf("lane %0d: unused offset 0x%03h read took %0d pclk cycles, expected %0d as a register held in dclk",
++                           lane, unused[i], cycles, DCLK_REGISTER_PCLK));
++        end
++      end
++    end
++    if (remote_longest != DCLK_REGISTER_PCLK + 1)
++      fail($sformatf("LANE_CMD reads took at most %0d pclk cycles, so the timing of unused offsets went unchecked",
++                     remote_longest));
++    info($sformatf("unused lane offsets timed against %0d pclk cycles, LANE_CMD took up to %0d",
++                   DCLK_REGISTER_PCLK, remote_longest));
++  endtask
++
+   task automatic test_reset_apb();
+     logic [31:0] data;
+     bit          error;
+@@ -3205,6 +3699,7 @@
+     apb_expect(16'hA0FC, 32'h0, '1);
+     apb_expect(lane_addr(6, 16'h00C), 32'h0, '1);
+     apb_expect(lane_addr(6, 16'h3FC), 32'h0, '1);
++    check_unused_timing();
+     apb_read(REG_ID, data);
+     base_cycles = apb_cycles;
+     info($sformatf("register read takes %0d pclk cycles in the access phase", base_cycles));
+@@ -3690,6 +4185,268 @@
    endtask
  
    // ==========================================================================
@@ -874,7 +942,7 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
    // Test: test clock
    // ==========================================================================
  
-@@ -3775,6 +4478,8 @@
+@@ -3775,6 +4532,8 @@
        "memory":        test_memory();
        "align_trigger": test_align_trigger();
        "test_clock":    test_test_clock();
@@ -883,12 +951,20 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
        default:         fail($sformatf("unknown test %s", test_name));
      endcase
      if (test_name != "test_clock")
-@@ -3790,7 +4495,7 @@
+@@ -3788,9 +4547,15 @@
+     $finish;
+   end
  
++  // The two runs that also fill whole mask tables get a longer limit
    initial begin
++    string  name;
++    longint limit_ps;
++    if (!$value$plusargs("test=%s", name))
++      name = "workload";
++    limit_ps = (name == "injectors" || name == "sync_modes") ? 100_000_000 : 60_000_000;
      wait (clocks_ready);
 -    #(60_000_000);
-+    #(120_000_000);
++    #(limit_ps);
      $display("[%0t ps] ERROR watchdog: run did not finish", $time);
      $display("BENCH FAIL");
      $finish;
