@@ -305,7 +305,7 @@ diff -ruN a/tb/deodar_jtx_tb.sv b/tb/deodar_jtx_tb.sv
      return 1'b0;
    endfunction
  
-+  // Set-ups before a capture restart ended before it
++  // Set-ups from before a capture restart have ended, so they are skipped
    function automatic bit lane_has_injector(int lane);
      /* verilator unroll_disable */
      for (int i = 0; i < inj_count; i++)

@@ -388,9 +388,9 @@ The closing run's draws (L39, T47) left these survivors:
 Draw    Survivor                                                          Outcome
 ======  ================================================================  ==========================================
 Lane    #28, ``access_valid`` without its dclk reset                      proved equivalent at the lane's outputs
-Top     #24, lane 1's lclk-held word range widened over unused offsets    not caught, listed
+Top     #24, lane 1's lclk-held word range widened over unused offsets    caught by ``reset_apb`` (section 9.2)
 Top     #97, the sample memory's extra read after an APB read             equivalent by reasoning, as in release 1.1
-Top     #111, lane 1's data injector restarts on entries 0 and 5 at once  caught by two runs that the bench cannot take
+Top     #111, lane 1's data injector restarts on entries 0 and 5 at once  caught by ``injectors`` (section 9.1)
 ======  ================================================================  ==========================================
 
 Survivor #28 is settled by ``make mutant-proof``. A miter of two copies of ``jtx_lane``, one of
@@ -437,6 +437,86 @@ and which release 1.1 lists as equivalent at every port. The lane's draw with th
 unchanged (96.7% and 100%, 90.0% and 95.0% with the main bench alone).
 
 CI then failed sign-off's ``design`` check on the bench's size, ``bench/runs: 14 runs (at most
-12)``: the bench already had twelve runs. The two runs were taken out again, and #111 stays a
-survivor of the top's draw. The table test has to go into one of the existing runs, which needs
-the line capture restarted inside a run, and that was not done.
+12)``: the bench already had twelve runs. The two runs were taken out again.
+
+9.1 Whole mask tables in existing runs
+--------------------------------------
+
+The line capture holds 65,536 words per lane, 58.7 us at the lclk period, and the eight tables
+of one pass take 480 APB writes, about 36 us. The table test therefore runs after a run's own
+analysis. The run stops every injector that it left enabled, writes the tables with the capture
+stopped, starts the capture again from an empty buffer and runs the series of the two former
+runs, which a second analysis judges with the same checks. Notes, anchors and set-ups are kept
+and read by time, so the checker needed two changes only. An injector counts for a lane only if
+it was set up after the capture started, and the extended multiblock phase is learned again from
+an EoEMB when EMB_LEN changed between the alignment and the capture. ``injectors`` takes the pass
+with data tables on the odd lanes (lane 1 among them) and ``sync_modes`` the other pass, in its
+four sync word formats. Both keep all their former checks, and the bench keeps twelve runs.
+
+The runs' simulated and wall times are listed below, from a bench check before the change and
+from the bench check of the last draw in section 9.3. The machine was loaded, and ``injectors``
+took 13.8 to 20.0 s in four passing bench checks.
+
+==============  ===================  ===================
+Run             Before               After
+==============  ===================  ===================
+``injectors``   22.7 us, 4.5 s       70.1 us, 20.0 s
+``sync_modes``  8.7 us, 2.3 s        56.3 us, 12.6 s
+``reset_apb``   21.2 us, 5.2 s       32.3 us, 7.6 s
+All runs        34.9 s               64.8 s
+==============  ===================  ===================
+
+The bench check of that draw noted ``the runs took 58 s in all; over 40 s makes gatesim and
+mutants slow``. Every run stays under the bench's 40 s limit. The watchdog is 100 us for
+``injectors`` and ``sync_modes`` and stays 60 us for the others, so that a mutant that hangs
+another run still ends at the watchdog. With #111 put by hand in lane 1's data injector alone, in a copy of
+the patched sources, the former bench passed all twelve runs and the new one fails
+``injectors``:
+
+::
+
+   [68155250 ps] ERROR lane 1: series starts with 0x3b1affdffcf67fefc at 59050575 ps, not entry 0
+   [70108000 ps] simulated 70108 ns, 920 APB transfers, 9 errors
+
+9.2 Acknowledge timing of unused offsets
+----------------------------------------
+
+Mutant #24 widens lane 1's lclk-held range from words 0x0C to 0x10 to words 0x0C to 0x14, so the
+unused byte offsets 0x044 to 0x050 are acknowledged 5 dclk cycles after ``cfg_req`` instead of 2.
+The read data stays 0. At the top's port the 3 dclk cycles (5.37 ns) meet a 10 ns pclk. A read
+of a register held in dclk ends its access phase after 6 pclk cycles at every phase of pclk
+against dclk, and one held in lclk after 6 or 7, by phase (*Deodar-JTX interface*, section 4.1).
+A test at the ports can therefore see #24 at the phases where the 3 cycles add a pclk cycle.
+
+``reset_apb`` now reads LANE_CTRL, LANE_CMD and the unused offsets 0x00C, 0x024, 0x044 and 0x1C0
+of every lane, each after 4 and then 5 idle pclk cycles. LANE_CTRL and every unused offset must
+take 6 cycles, and LANE_CMD must take 7 at least once, which shows that the gaps reach the
+phases where the difference shows. In a trial with gaps of 4, 5 and 6 cycles, LANE_CMD took 7
+cycles in 23 of 24 reads, and LANE_CTRL and the unused offsets 6 cycles in all 120. With #24 put
+by hand in lane 1's register file, the former bench passed ``reset_apb`` and the new one fails:
+
+::
+
+   [16238000 ps] ERROR lane 1: unused offset 0x044 read took 7 pclk cycles, expected 6 as a register held in dclk
+   [16968000 ps] ERROR lane 1: unused offset 0x044 read took 7 pclk cycles, expected 6 as a register held in dclk
+
+9.3 Draws with the new tests
+----------------------------
+
+The top's draws (``--only bench,mutants``) are listed below. Whether #95 is set aside by rule
+varies between draws. When it is counted as a survivor, the control draw ends before #110 and
+#111 is not drawn.
+
+==================================  ==========  ============  ==========================================
+Draw                                All         Control       Survivors
+==================================  ==========  ============  ==========================================
+Closing run (T47)                   29 of 30    18 of 20      #24, #97, #111 (#95 set aside)
+With the two extra runs (f96ceb7)   29 of 30    18 of 20      #24, #95, #97
+Table test in existing runs         29 of 30    18 of 20      #24, #95, #97
+Table test and timing check         30 of 30    19 of 20      #97 (#95 set aside)
+==================================  ==========  ============  ==========================================
+
+In the last draw ``reset_apb`` caught #24 and ``injectors`` caught #111. The draw took 744 s.
+The lane's draw with the same bench is unchanged: 96.7% and 100% caught, 90.0% and 95.0% by
+the main bench alone, with #28 the only survivor (351 s).
+

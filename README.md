@@ -115,12 +115,13 @@ Open in release 1.2:
   lane's data path stood in by free signals that the proof shows equal in both copies
   (`make mutant-proof`, 129 s; its self-test, `request_armed` without its reset, fails with a
   counterexample at `cfg_ack`). It is not equivalent at the register file's own outputs. The top's draw in the closing run
-  kept #24 (an unused offset acknowledged 3 dclk cycles later), which no test through the top's
-  ports makes, #97 (the sample memory's extra read, equivalent by reasoning as in release 1.1)
-  and #111 (lane 1's data injector restarting on entries 0 and 5 at once). Two bench runs that
-  fill every lane's whole tables caught #111, but the bench may hold at most 12 runs (sign-off's
-  `design` check) and already has 12, so they were taken out again; the table test still has to
-  go into an existing run (record, section 9).
+  kept #24 (an unused offset acknowledged 3 dclk cycles later), #97 (the sample memory's extra
+  read, equivalent by reasoning as in release 1.1) and #111 (lane 1's data injector restarting
+  on entries 0 and 5 at once). The bench still has 12 runs and now catches both. `injectors` and
+  `sync_modes` fill every lane's whole mask tables after restarting the line capture, and
+  `reset_apb` times reads of unused lane offsets, where #24 adds a pclk cycle. The top's draw
+  with them catches 30 of 30 and 19 of 20 in control, with #97 the only survivor (record,
+  section 9). No closing run has been made with this bench.
 - Release 1.1's open items below stand.
 
 Release 1.1 (commit 6316162) is rebuilt with `git checkout 6316162 && make signoff`, and release
