@@ -157,6 +157,9 @@ lane register held in dclk                       6            6
 lane register held in lclk                       9            6 or 7
 ===============================================  ===========  ========================
 
+An unused lane offset takes the figures of a lane register held in lclk from 0x200 to 0x3FF and
+those of a lane register held in dclk anywhere else in the window (section 3).
+
 A sample memory access that finds its macro busy waits for a free cycle, at most 32 dclk cycles on
 the playing rank (section 6.1), which adds up to 6 pclk cycles. Each synchronizer can add one
 cycle of its clock to any of these figures. A new access also waits until the pclk half has seen

@@ -1,0 +1,147 @@
+=============
+Release 1.2.1
+=============
+
+1 Change
+========
+
+Release 1.2.1 finishes release 1.2's line polarity ECO in the same stage and configurations
+(record *Line polarity ECO*). Release 1.1's RTL, testbench, model, flow scripts and limits stay
+frozen. Three things change:
+
+- The top's ECO configuration has no ``[frozen]`` table (section 2).
+- The lane's ECO takes the reset and enable inputs of its new gates from the leaves of their
+  buffer trees, not from the roots (section 3).
+- The top bench catches the top draw's survivors #24 and #111 inside its twelve runs (record
+  *Line polarity ECO*, sections 9.1 to 9.3), and survivor #97 is taken up in section 5.
+
+2 The top's configuration
+=========================
+
+The top's ECO database is release 1.1's byte for byte, so the ``[frozen]`` table of
+``signoff/deodar_jtx_eco.toml`` compared that database with itself, and the check stopped with
+"frozen.start is the final layout itself". Release 1.2 listed the stop as a fault of the command.
+The fault was in the configuration: the ECO's ``[frozen]`` table belongs to the level that the
+ECO changes, the lane, whose configuration has it. The top's configuration now has none, with a
+comment that says why, and ``make deodar_jtx-eco-database`` (a byte comparison with a self-test,
+run by ``make signoff``) holds the top to its own targets. The row left ``signoff/pending``
+(*Deodar-JTX design review*, row P7).
+
+The new configuration was first run on release 1.2's closing-run databases (T47 with L39's
+views and GDS), at 4 jobs in 56 min:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   SIGNOFF PASS deodar_jtx_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal T47's (setup +20.2 ps, hold +8.3 ps at worst).
+
+3 Lane setup at its cause
+=========================
+
+3.1 Cause
+---------
+
+Trial L40 (record *Line polarity ECO*, section 8) left 7.5 ps of setup loss on ``lclk_reset_n``
+to ``u_gearbox/buffer[0]``. Endpoint slacks of the ECO'd lane were compared with the unchanged
+lane L38 (release 1.1's lane of release 1.2's second closing run) in OpenSTA at the slow corner,
+with the lane's functional constraints and the flow's extraction, without sign-off's derate. The
+setup slack of every register input and output port was read in both, and each endpoint that
+moved by more than 2 ps was given to the net on its worst path where the change in arrival grew
+most, stage by stage. In L40, 2,697 endpoints moved by more than 2 ps:
+
+===========================================  ==========  ===================  ==================
+Net where the arrival changed                Endpoints   Shift                Worst slack after
+===========================================  ==========  ===================  ==================
+``lclk_reset_n``, loaded by the new lclk     1,942       -20.1 to -6.8 ps     +17.1 ps
+register's gate ``eco_123``
+``net5986``, the ``drst_n`` tree's root,     452         -8.5 to -2.7 ps      +235.0 ps
+loaded by ``eco_117`` and ``eco_137``
+``net5378``, pins unchanged                  138         +2.0 to +11.5 ps     +308.9 ps
+the 32 XORs ahead of ``ser_data``            33          -56.8 to -26.6 ps    +73.3 ps
+12 other nets near the new cells             132         -16.7 to +5.5 ps     +209.9 ps
+===========================================  ==========  ===================  ==================
+
+A net whose pins change is routed again whole. ``lclk_reset_n`` (75 pins, 507 endpoints behind
+its buffers) then reached its fan-out buffers ``wire4440``, ``load_slew4442`` and
+``u_regs/load_slew4441`` 11.3, 3.5 and 5.6 ps later, and the gearbox's registers behind
+``load_slew4442`` lost 7.5 ps. The XOR row also counts ``cfg_rdata[5]``, the read-back that the
+change rewrites, at +111.9 ps.
+
+3.2 Nets that keep their wires (trial L41)
+------------------------------------------
+
+L41 let every net that had only gained pins keep its wire (32 nets, ``lclk_reset_n`` and
+``net5986`` among them), so that the router would add a branch to the new pin. The router laid
+``lclk_reset_n`` again all the same: 543 of its 565 wire segments differed from L38's, and its
+guides did not change. The pin access points of unchanged cells near the new ones move, so a
+kept wire no longer reaches its pins and the router takes the net up again. The gearbox path
+stayed 6.7 ps under L38, and the change was dropped.
+
+3.3 Taps on the trees (trial L42)
+---------------------------------
+
+``flow/jtx_lane/eco.tcl`` now moves an input of a new gate from a net with buffers below it to
+the net of that tree within 5 um of the gate that has the fewest endpoints behind it. The pins
+of ``lclk_reset_n`` and ``net5986`` stay as they were, and only a leaf is routed again. The ECO
+log of L42 (``make jtx_lane-eco`` at 6 threads on L38):
+
+::
+
+   [INFO FLW-0985] ECO: eco_117/B taken from net5986 (473 endpoints behind) to net5376 (50)
+   [INFO FLW-0985] ECO: eco_123/C taken from lclk_reset_n (507 endpoints behind) to net4435 (54)
+   [INFO FLW-0985] ECO: eco_137/C taken from net5986 (473 endpoints behind) to net5376 (51)
+
+Five more inputs moved to the outputs of hold buffers on small nets (1 or 2 endpoints behind).
+The lane's ECO sign-off on L42 (``--only timing,goals``, 4 jobs) gave setup +41.4 ps, against
++24.6 ps in L31 and +17.1 ps in L40:
+
+=======================================  =============  =============  =============
+Figure                                   L31 (L38)      L40            L42
+=======================================  =============  =============  =============
+Setup, func SS                           +24.6 ps       +17.1 ps       +41.4 ps
+Hold, func SS, TT and FF                 +39.8, +23.6   +39.8, +23.6   +39.8, +23.6
+                                         and +12.5 ps   and +12.5 ps   and +12.5 ps
+Hold, shift FF                           +11.397 ps     +11.36 ps      +11.345 ps
+Endpoints moved over 2 ps (OpenSTA)      none           2,697          1,860
+Endpoints worse by over 2 ps (OpenSTA)   none           2,496          852
+=======================================  =============  =============  =============
+
+In L42, 1,860 endpoints moved by more than 2 ps, traced in the same way:
+
+===========================================  ==========  ===================  ==================
+Net where the arrival changed                Endpoints   Shift                Worst slack after
+===========================================  ==========  ===================  ==================
+``net4435``, the lclk reset leaf that        697         +2.3 to +25.2 ps     +42.7 ps
+``eco_123`` taps                                                              (``buffer[0]``)
+``lclk_reset_n``, pins unchanged             412         -11.8 to -2.3 ps     +228.7 ps
+``net5986``, pins unchanged                  381         -8.1 to +5.1 ps      +238.2 ps
+``net5378``, pins unchanged                  103         +2.0 to +14.1 ps     +311.1 ps
+``net5376``, the ``drst_n`` leaf that        82          -10.2 to +10.6 ps    +277.2 ps
+``eco_117`` and ``eco_137`` tap
+the 32 XORs ahead of ``ser_data``            32          -56.8 to -26.6 ps    +73.1 ps
+other nets near the new cells, taps on       153         -11.7 to +12.4 ps    +216.4 ps
+hold-buffer outputs and clock leaves
+===========================================  ==========  ===================  ==================
+
+The rows with unchanged pins are the router's doing: the ECO's route takes up nets whose pins it
+did not change, wherever the new cells and their nets meet them (128 nets changed their wires
+in L42, against 82 whose wires the ECO destroyed). The largest such loss, 11.8 ps on
+``lclk_reset_n``, falls on paths with more than 228 ps of slack. Holding every other wire while the changed nets are routed (the
+router's scratch session with those nets made special, as the ASAP7 notes describe) would
+remove them, and was not done. The first row is the tap's own leaf, which the router laid
+shorter than before, so every endpoint behind it gained.
+
+4 Hold in shift mode
+====================
+
+The worst hold path at FF in shift mode is ``u_phase_fifo/read_error`` to
+``u_regs/u_tx_status_sync/sync_stage1[1]``, from the txclk tree to the dclk tree with both on
+tclk. It reads 11.397 ps in L38 (release 1.1) and 11.345 ps in L42. No cell of the path changed.
+The launch leaf ``clkbuf_2_1__f_txclk_root`` gained the synchronizer's two flops (19 to 21
+sinks, +0.46 fF), and the router's rework raised ``clkbuf_2_2__f_dclk_regs``'s net on the capture
+side from 51.04 to 51.46 fF. Launch and data arrive 0.2 ps later, the required time moves by
+slightly more, and the slack falls by 0.05 ps. The lane's goal of no lower than release 1.1's
+figure is missed by that much, and the item stands in ``signoff/pending`` with this cause. The
+fix is the same as for the rework in section 3.3.
