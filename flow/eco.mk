@@ -272,6 +272,28 @@ mutant-proof-selftest: eco-sources
 	  { cat $(MUTANT_PROOF_WORK)/selftest.log; echo "mutant-proof-selftest: no counterexample"; exit 1; }
 	@echo "mutant-proof-selftest: the mutant without its request_armed reset failed as expected"
 
+# The top's surviving mutant #97, the sample memory's extra read after an
+# APB read, proved equivalent at the top's outputs in the same way. The APB
+# unit, playback, sample memory and crossbar are kept, with a model of the
+# macros' read port, and the rest is stood in. The self-test loads the APB
+# read data a cycle late, which must fail with a counterexample at a top port.
+MUTANT_PROOF_MEMORY = $(PYTHON) $(ECO_ROOT)/scripts/mutant_proof.py -r $(ECO_SRC)/rtl \
+                      -s $(ECO_ROOT)/tests/cases/mutant_read_wait.sby -u top -k dclk -t 900
+
+.PHONY: mutant-proof-memory mutant-proof-memory-selftest
+mutant-proof-memory: eco-sources
+	$(MUTANT_PROOF_MEMORY) -c $(ECO_ROOT)/tests/cases/mutant_read_wait.sed -o $(MUTANT_PROOF_WORK)/read_wait
+
+mutant-proof-memory-selftest: eco-sources
+	@mkdir -p $(MUTANT_PROOF_WORK)
+	@if $(MUTANT_PROOF_MEMORY) -c $(ECO_ROOT)/tests/cases/mutant_read_wait_selftest.sed \
+	    -o $(MUTANT_PROOF_WORK)/read_wait_selftest > $(MUTANT_PROOF_WORK)/read_wait_selftest.log 2>&1; then \
+	  echo "mutant-proof-memory-selftest: access_rdata loaded a cycle late was proved equivalent"; exit 1; \
+	fi
+	@grep "^MUTANT PROOF FAIL.*counterexample, top output differs" $(MUTANT_PROOF_WORK)/read_wait_selftest.log | cut -c 1-200 || \
+	  { cat $(MUTANT_PROOF_WORK)/read_wait_selftest.log; echo "mutant-proof-memory-selftest: no counterexample"; exit 1; }
+	@echo "mutant-proof-memory-selftest: the mutant loading access_rdata a cycle late failed as expected"
+
 # Picture of the ECO'd lane with the new cells marked, for the README
 .PHONY: jtx_lane-eco-picture
 jtx_lane-eco-picture:

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # mutant_proof.py
-# Formal equivalence proof of one lane RTL mutant
+# Formal equivalence proof of one RTL mutant
 # ============================================================================
 
 import argparse
@@ -22,6 +22,11 @@ TOOLS = ["sby", "yosys", "yosys-smtbmc", "yices-smt2"]
 SBY_JOBS = 2
 
 START = time.time()
+
+# Set from the options: the unit whose outputs are compared and the clock
+# that toggles in every solver step
+UNIT = "lane"
+CLOCK = "lclk"
 
 
 def elapsed():
@@ -72,9 +77,11 @@ def apply_case(case, original, mutant):
           f"-{changes.count('-')} +{changes.count('+')} lines")
 
 
-# Harness files that the sby file takes from its own folder
-def harness_files(sby):
-    names = []
+# Files that the sby file takes, either from its own folder (harness) or
+# from the copies of the RTL (design, as rtl/PATH)
+def sby_files(sby):
+    harness = []
+    design = []
     section = None
     with open(sby, encoding="utf-8") as handle:
         for line in handle:
@@ -85,9 +92,11 @@ def harness_files(sby):
             if section != "[files]" or not stripped or stripped.startswith("#"):
                 continue
             source = stripped.split()[-1]
-            if not source.startswith(("original/", "mutant/")):
-                names.append(source)
-    return names
+            if source.startswith("original/"):
+                design.append(source[len("original/"):])
+            elif not source.startswith("mutant/"):
+                harness.append(source)
+    return harness, design
 
 
 # ============================================================================
@@ -142,7 +151,7 @@ def failed_assertion(work, text, trace):
         with open(path, encoding="utf-8") as handle:
             lines = handle.read().splitlines()
         statement = " ".join(lines[int(line) - 1:int(line) + 1]).split(";")[0].strip() + ";"
-    where = f" in step {step} (lclk cycle {int(step) // 2})" if step else ""
+    where = f" in step {step} ({CLOCK} cycle {int(step) // 2})" if step else ""
     return f"{source}:{line} '{statement}'{where}, trace {os.path.join(work, vcd)}"
 
 
@@ -157,14 +166,19 @@ def sby_depth(sby, task):
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="prove a lane RTL mutant equivalent to its original")
-    parser.add_argument("-r", "--rtl", required=True, help="RTL folder to copy (holding lane/ and common/)")
+    global UNIT, CLOCK
+    parser = argparse.ArgumentParser(description="prove an RTL mutant equivalent to its original")
+    parser.add_argument("-r", "--rtl", required=True, help="RTL folder to copy (holding the sby file's sources)")
     parser.add_argument("-c", "--case", required=True, help="sed script that makes the mutant (tests/cases)")
     parser.add_argument("-o", "--work", required=True, help="build folder")
     parser.add_argument("-s", "--sby", default=SBY_FILE, help="miter job (default: %(default)s)")
     parser.add_argument("-t", "--timeout", type=float, default=280, help="seconds for all runs")
+    parser.add_argument("-u", "--unit", default=UNIT, help="unit whose outputs the miter compares (default: %(default)s)")
+    parser.add_argument("-k", "--clock", default=CLOCK, help="clock of one solver step (default: %(default)s)")
     options = parser.parse_args()
     deadline = time.time() + options.timeout
+    UNIT = options.unit
+    CLOCK = options.clock
 
     # Tools and files
     for tool in TOOLS:
@@ -176,10 +190,10 @@ def main():
     for path in [case, sby]:
         if not os.path.isfile(path):
             fail(f"missing file {path}")
-    for folder in ["lane", "common"]:
-        if not os.path.isdir(os.path.join(rtl, folder)):
-            fail(f"{rtl} holds no {folder}/ folder")
-    harness = harness_files(sby)
+    harness, design = sby_files(sby)
+    for name in design:
+        if not os.path.isfile(os.path.join(rtl, name)):
+            fail(f"{rtl} lacks {name}, which {os.path.basename(sby)} reads")
     for name in harness:
         if not os.path.isfile(os.path.join(os.path.dirname(sby), name)):
             fail(f"missing harness file {name} beside {sby}")
@@ -200,16 +214,19 @@ def main():
     # Proof
     status, text, log = run_task(work, sby, "prove", deadline)
     depth = sby_depth(sby, "prove")
-    if status == "UNKNOWN":
-        found = failed_assertion(work, text, "induction") or f"see {log}"
-        fail(f"induction undecided at depth {depth}: {found}")
-    if status == "FAIL":
-        found = failed_assertion(work, text, "basecase") or f"see {log}"
+    # An undecided induction may still hide a difference at an output, which
+    # the ports task looks for from reset as it does after a failed base case
+    if status in ("FAIL", "UNKNOWN"):
+        trace = "basecase" if status == "FAIL" else "induction"
+        found = failed_assertion(work, text, trace) or f"see {log}"
         port_status, port_text, port_log = run_task(work, sby, "ports", deadline)
         if port_status == "FAIL":
             port = failed_assertion(work, port_text, "") or f"see {port_log}"
-            fail(f"counterexample, lane output differs: {port} (first failed property {found})")
-        fail(f"counterexample on an invariant, no lane output differs within "
+            fail(f"counterexample, {UNIT} output differs: {port} (first failed property {found})")
+        if status == "UNKNOWN":
+            fail(f"induction undecided at depth {depth}, no {UNIT} output differs within "
+                 f"{sby_depth(sby, 'ports')} steps ({port_status}): {found}")
+        fail(f"counterexample on an invariant, no {UNIT} output differs within "
              f"{sby_depth(sby, 'ports')} steps ({port_status}): {found}")
     if status != "PASS":
         fail(f"prove task ended {status}, see {log}")
@@ -220,7 +237,7 @@ def main():
         fail(f"proof passed but the cover task ended {cover_status}, so it may be vacuous, see {cover_log}")
 
     print(f"MUTANT PROOF PASS ({elapsed():.0f} s): {os.path.relpath(case, ROOT)} is equivalent at every "
-          f"lane output, k-induction at depth {depth}, every cover reached")
+          f"{UNIT} output, k-induction at depth {depth}, every cover reached")
 
 
 if __name__ == "__main__":
