@@ -389,7 +389,7 @@ Draw    Survivor                                                          Outcom
 ======  ================================================================  ==========================================
 Lane    #28, ``access_valid`` without its dclk reset                      proved equivalent at the lane's outputs
 Top     #24, lane 1's lclk-held word range widened over unused offsets    caught by ``reset_apb`` (section 9.2)
-Top     #97, the sample memory's extra read after an APB read             equivalent by reasoning, as in release 1.1
+Top     #97, the sample memory's extra read after an APB read             proved equivalent at the top's outputs
 Top     #111, lane 1's data injector restarts on entries 0 and 5 at once  caught by ``injectors`` (section 9.1)
 ======  ================================================================  ==========================================
 
@@ -412,6 +412,61 @@ before they reach a port. The self-test removes ``request_armed``'s reset instea
 ::
 
    MUTANT PROOF FAIL (35 s): counterexample, lane output differs: mutant_access_valid_miter.sv:196 'assert (original_cfg_ack == mutant_cfg_ack);' in step 21 (lclk cycle 10)
+
+Survivor #97 is settled by ``make mutant-proof-memory`` in the same way, on two copies of
+``deodar_jtx`` built from the patched RTL, one with ``tests/cases/mutant_read_wait.sed`` applied
+(``~read_wait`` taken as 1 in ``access_live``). The miter keeps the parts that the extra read can
+reach and stands in the rest by free signals shared by both copies:
+
+=========================================================  =====================================================
+Part                                                       In the miter
+=========================================================  =====================================================
+``jtx_apb`` (pclk and dclk halves, synchronizers)          RTL
+``jtx_playback``, ``jtx_sample_memory``, ``jtx_crossbar``  RTL, clock gates as the ICG cell's latch
+``jtx_sram_256x64``                                        RTL wrapper
+``fakeram_256x64``                                         model: contents shared, output register per copy
+``jtx_clock_reset``, ``jtx_align``, ``jtx_lane_bus``       free outputs, shared
+``jtx_lane`` (eight)                                       free ``in_ready``, ``ser_data``, ``scan_out``, shared
+=========================================================  =====================================================
+
+dclk toggles in every solver step and pclk is free, so the two clocks take any phase and ratio.
+Both copies power up in the same arbitrary state and are held in reset for 2 dclk cycles, after
+which every reset and input is free, except ``scan_en``, which is held at 0 as in function mode.
+The macro model writes one array per macro from the original's port, and the proof asserts the
+mutant's port equal to it once the first reset has ended. The contents are not reset, so a write
+that the mutant makes in the first reset cycle from a power-up state that no reset leaves (a
+pending read with ``access_write`` high) is not kept. Each copy's output register takes the
+addressed word (read before write) on an enabled edge and a free value of its own on any other
+edge, since the kit's model leaves ``rd_out`` unknown then. The extra read therefore does change the mutant's output
+register, which the proof has to show harmless. k-induction at depth 3 proves every top output
+equal and every input of the stood-in parts equal, with ``lane_data`` compared while
+``lane_valid`` is high (``jtx_lane_input`` takes ``in_data`` only then). The invariants say that
+the extra read can happen only in the cycle after a granted APB read and repeats the same macro
+and row, with no write between, and that the mutant's ``access_done`` then stays high for one
+more cycle, when the APB unit is in its acknowledge state and no longer looks at it. The
+playback's read register and the crossbar's outputs are equal whenever they are marked valid.
+The covers reach the extra read, the lingering ``access_done``, and an APB read acknowledged
+after an extra read:
+
+::
+
+   MUTANT PROOF PASS (400 s): tests/cases/mutant_read_wait.sed is equivalent at every top output, k-induction at depth 3, every cover reached
+
+The self-test loads ``access_rdata`` with ``access_done`` instead of ``read_wait``, so the APB
+read data is taken a cycle late. Its base case fails at once on ``access_rdata``, and the ports
+task then finds an APB read at 0x401C whose ``prdata`` keeps the stale ``access_rdata`` (0
+against 0x1):
+
+::
+
+   MUTANT PROOF FAIL (125 s): counterexample, top output differs: mutant_read_wait_miter.sv:343 'assert (original_prdata == mutant_prdata);' in step 23 (dclk cycle 11)
+
+The proof takes 400 s at 2 threads (prove task 212 s, cover task 187 s), longer than the 3
+minutes that the RTL track can take, so neither target is in ``.ci/run``. The ports task runs
+pclk with dclk and keeps the resets released after the start, which cut the self-test's search
+from 533 s to 119 s (sby's own times). A trace
+that it finds is a trace of the tops, but a search that finds none covers only that case. The
+prove and cover tasks keep both clocks and every reset free.
 
 Survivor #111 went unseen because lane 1's case uses the first entries of its table only, and
 entries 5 and up stayed 0. Two bench runs were written for it in ``eco/tb.patch`` (commit

@@ -21,10 +21,13 @@ multiclock on
 smtbmc --nopresat yices
 
 # The ports task leaves out the invariants, so that its counterexample shows
-# the first difference at a top port.
+# the first difference at a top port. It also runs the miter's shorter
+# search, which makes the covers slower, so the cover task keeps both clocks
+# free.
 [script]
-~ports: read_slang --threads 1 -C mutant_library.f original/common/jtx_sync.sv original/common/jtx_clock_gate.sv original/common/jtx_sram_256x64.sv original/top/jtx_apb.sv original/top/jtx_playback.sv original/top/jtx_sample_memory.sv original/top/jtx_crossbar.sv original/top/deodar_jtx.sv mutant_read_wait_context.sv mutant_read_wait_miter.sv --top mutant_read_wait_config
-ports: read_slang --threads 1 -C mutant_library.f original/common/jtx_sync.sv original/common/jtx_clock_gate.sv original/common/jtx_sram_256x64.sv original/top/jtx_apb.sv original/top/jtx_playback.sv original/top/jtx_sample_memory.sv original/top/jtx_crossbar.sv original/top/deodar_jtx.sv mutant_read_wait_context.sv mutant_read_wait_miter.sv --top mutant_read_wait_config -G INVARIANTS=0
+prove: read_slang --threads 1 -C mutant_library.f original/common/jtx_sync.sv original/common/jtx_clock_gate.sv original/common/jtx_sram_256x64.sv original/top/jtx_apb.sv original/top/jtx_playback.sv original/top/jtx_sample_memory.sv original/top/jtx_crossbar.sv original/top/deodar_jtx.sv mutant_read_wait_context.sv mutant_read_wait_miter.sv --top mutant_read_wait_config
+cover: read_slang --threads 1 -C mutant_library.f original/common/jtx_sync.sv original/common/jtx_clock_gate.sv original/common/jtx_sram_256x64.sv original/top/jtx_apb.sv original/top/jtx_playback.sv original/top/jtx_sample_memory.sv original/top/jtx_crossbar.sv original/top/deodar_jtx.sv mutant_read_wait_context.sv mutant_read_wait_miter.sv --top mutant_read_wait_config
+ports: read_slang --threads 1 -C mutant_library.f original/common/jtx_sync.sv original/common/jtx_clock_gate.sv original/common/jtx_sram_256x64.sv original/top/jtx_apb.sv original/top/jtx_playback.sv original/top/jtx_sample_memory.sv original/top/jtx_crossbar.sv original/top/deodar_jtx.sv mutant_read_wait_context.sv mutant_read_wait_miter.sv --top mutant_read_wait_config -G INVARIANTS=0 -G SEARCH=1
 read -formal mutant_read_wait_clock.v
 prep -flatten -top mutant_read_wait_clock
 setundef -undriven -anyseq

@@ -14,7 +14,8 @@ endconfig
 
 module mutant_read_wait_miter #(
   parameter int RESET_CYCLES = 2,
-  parameter bit INVARIANTS   = 1'b1
+  parameter bit INVARIANTS   = 1'b1,
+  parameter bit SEARCH       = 1'b0
 ) (
   input  logic               dclk,
   input  logic               power_up,
@@ -114,6 +115,19 @@ module mutant_read_wait_miter #(
     assume (!scan_en);
     if (!checking) begin
       assume (!drst_top_n && !prst_sync_n);
+    end
+  end
+
+  // The search for a difference at a port (the ports task, with SEARCH at 1)
+  // runs pclk with dclk and keeps the resets released after the start, which
+  // makes it about four times faster. A trace found so is still a trace of
+  // the tops, but a search that finds none covers only this case.
+  always_comb begin
+    if (SEARCH) begin
+      assume (pclk_root == dclk);
+      if (checking) begin
+        assume (drst_top_n && prst_sync_n && drst_lclk_n);
+      end
     end
   end
 

@@ -116,12 +116,13 @@ Open in release 1.2:
   (`make mutant-proof`, 129 s; its self-test, `request_armed` without its reset, fails with a
   counterexample at `cfg_ack`). It is not equivalent at the register file's own outputs. The top's draw in the closing run
   kept #24 (an unused offset acknowledged 3 dclk cycles later), #97 (the sample memory's extra
-  read, equivalent by reasoning as in release 1.1) and #111 (lane 1's data injector restarting
-  on entries 0 and 5 at once). The bench still has 12 runs and now catches both. `injectors` and
-  `sync_modes` fill every lane's whole mask tables after restarting the line capture, and
-  `reset_apb` times reads of unused lane offsets, where #24 adds a pclk cycle. The top's draw
-  with them catches 30 of 30 and 19 of 20 in control, with #97 the only survivor (record,
-  section 9). No closing run has been made with this bench.
+  read) and #111 (lane 1's data injector restarting on entries 0 and 5 at once). The bench still
+  has 12 runs and now catches #24 and #111. `injectors` and `sync_modes` fill every lane's whole
+  mask tables after restarting the line capture, and `reset_apb` times reads of unused lane
+  offsets, where #24 adds a pclk cycle. The top's draw with them catches 30 of 30 and 19 of 20 in
+  control, with #97 the only survivor (record, section 9). #97 is proved equivalent at every top
+  output by `make mutant-proof-memory` (400 s; its self-test fails with a counterexample at
+  `prdata`).
 - Release 1.1's open items below stand.
 
 Release 1.1 (commit 6316162) is rebuilt with `git checkout 6316162 && make signoff`, and release
@@ -231,9 +232,12 @@ Mutants that survive the top's draw, with the reason each is not caught:
   flag are unchanged, so every lclk register it writes takes the value it already holds, and
   read data depends on the address alone. Equivalent at every port.
 - `jtx_sample_memory.sv` line 54 reads the same macro and row once more in the cycle after an
-  APB read. Nothing can write the memory in between, the second copy of the read data is never
-  used, and the extra read goes to a rank that playback does not read then. Equivalent at every
-  port.
+  APB read, unless playback reads that macro then. Nothing can write the memory in between, so
+  the macro's output register and the reloaded `access_rdata` take the same word, and the
+  mutant's `access_done` stays high one cycle longer, while the APB unit waits in its
+  acknowledge state and ignores it. Proved equivalent at every port by `make mutant-proof-memory`
+  (record, section 9), which keeps the APB unit, playback, sample memory and crossbar with a model
+  of the macros whose output register is unknown after an edge without chip enable.
 
 ## Test
 
@@ -250,7 +254,9 @@ and shows that the floorplan check fails on damaged inputs. The bench track runs
 groups `lock`, `design` and `bench` on the top, then the top's mutants. The RTL track runs the
 same groups on the lane, the coverage of both levels, the four-state reset simulation and its
 failing case, the patched top bench of release 1.2, and the proof of the lane's surviving mutant
-with its failing case. The first failing step stops every track and its log is printed. `.ci/run`
+with its failing case. The proof of the top's surviving mutant (`make mutant-proof-memory` and
+`make mutant-proof-memory-selftest`) takes longer than the RTL track allows and is run by hand.
+The first failing step stops every track and its log is printed. `.ci/run`
 checks that the tools are installed and calls `make ci`. A run from a clean clone of commit f531a7f with an empty HOME passed in 659 s.
 
 ## Sign-off
@@ -289,7 +295,7 @@ The project needs these tools:
 - Yosys with the `read_slang` front end
 - Verilator (testbench, scan shift simulation)
 - Icarus Verilog (four-state reset simulation)
-- SymbiYosys with Yices (the proof of the lane's surviving mutant)
+- SymbiYosys with Yices (the proofs of the lane's and the top's surviving mutants)
 - KLayout (GDS, through the flow)
 - Python 3 with docutils (reference model and document check)
 - `signoff`, the project's sign-off command, configured in `signoff/` for each level. Only its
