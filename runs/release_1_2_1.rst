@@ -128,10 +128,40 @@ hold-buffer outputs and clock leaves
 The rows with unchanged pins are the router's doing: the ECO's route takes up nets whose pins it
 did not change, wherever the new cells and their nets meet them (128 nets changed their wires
 in L42, against 82 whose wires the ECO destroyed). The largest such loss, 11.8 ps on
-``lclk_reset_n``, falls on paths with more than 228 ps of slack. Holding every other wire while the changed nets are routed (the
-router's scratch session with those nets made special, as the ASAP7 notes describe) would
-remove them, and was not done. The first row is the tap's own leaf, which the router laid
-shorter than before, so every endpoint behind it gained.
+``lclk_reset_n``, falls on paths with more than 228 ps of slack. The first row is the tap's own
+leaf, which the router laid shorter than before, so every endpoint behind it gained.
+
+3.4 Every other wire held (trial L45)
+-------------------------------------
+
+The ASAP7 notes hold other wires by making their nets special. A test on L42's routed lane
+first showed how this works in a session on the database: six nets lost their wires and were
+routed again with the other 23,426 nets made special and their guides cleared. The router
+crashed after routing (signal 11 in ``odb::dbITerm::setAccessPoint``, storing access points for
+the pins of special nets). With ``pin_access`` run first on the nets as they stood and
+``detailed_route -no_pin_access``, it ended with 0 violations in four iterations, and a DEF of
+the result differed from L42's in the wires of those six nets alone.
+
+Trial L45 put this into the ECO's route on L38 (``make jtx_lane-eco`` at 6 threads, a scratch
+change of ``eco.tcl``): 23,271 nets were held and the 82 changed nets routed. It did not
+converge, and it was stopped after six iterations:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 803.
+   [INFO DRT-0199]   Number of violations = 97.
+   [INFO DRT-0199]   Number of violations = 81.
+   [INFO DRT-0199]   Number of violations = 61.
+   [INFO DRT-0199]   Number of violations = 61.
+   [INFO DRT-0199]   Number of violations = 52.
+
+Of the last 52, 27 are shorts on M2 and 18 end-of-line keep-outs on M2 and M3, at the pins of
+the new cells, which sit in sites where the held wires of other nets run over them. In L42's
+DEF, 652 nets have wires on M1 to M3 within 0.2 um of a new cell, ``lclk_reset_n``,
+``net5986`` and the lclk reset leaves among them, so releasing whole nets near the new cells
+would release the very nets that move the timing. What would serve is releasing only the
+segments near the new cells, which the router's commands do not offer. The change was taken
+out, and the rework stays open.
 
 4 Hold in shift mode
 ====================
@@ -144,4 +174,4 @@ sinks, +0.46 fF), and the router's rework raised ``clkbuf_2_2__f_dclk_regs``'s n
 side from 51.04 to 51.46 fF. Launch and data arrive 0.2 ps later, the required time moves by
 slightly more, and the slack falls by 0.05 ps. The lane's goal of no lower than release 1.1's
 figure is missed by that much, and the item stands in ``signoff/pending`` with this cause. The
-fix is the same as for the rework in section 3.3.
+fix would be the same as for the rework, which section 3.4 leaves open.
