@@ -796,7 +796,12 @@ below.
   latch is needed. The new scan flops are ``u_regs/local_invert`` on dclk, ``u_regs/line_invert``
   on lclk and the second stage of ``u_phase_fifo/u_invert_sync`` on txclk. The first stage of
   the synchronizer is not scanned (section 10).
-- The changed nets are routed, and every other wire is kept.
+- An input of a new gate on a net with buffers below it (a reset or enable tree, a hold buffer)
+  is taken from the net of that tree within 5 um of the gate that has the fewest endpoints behind
+  it, since a net whose pins change is routed again whole and moves every endpoint behind it.
+- The changed nets are routed, and every other net keeps its wire as loaded. The router can still
+  lay again a net that runs past the new cells, which moves the endpoints behind it by a few
+  picoseconds.
 - The lane's abstract (pins, pin order, outline and obstructions of its LEF) is kept. The ECO
   writes the lane's other views again, its Liberty views in both modes at every corner included.
 - The top's database is unchanged. It takes the lane's new timing views and GDS, and only its

@@ -510,6 +510,66 @@ marked "not run". Each run that decided something has a record, named in the las
      - 3,790.4
      - 23,706
      - *Line polarity ECO*
+   * - L41
+     - 02:50 to 03:08 on 2026-12-24
+     - jtx_lane
+     - ECO trial on L38 in which nets that only gained pins keep their wires: the router laid them again all the same; not signed off
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 (router)
+     - not read
+     - not read
+     - *Release 1.2.1*
+   * - L42
+     - 03:06 to 03:26 on 2026-12-24
+     - jtx_lane
+     - ECO trial on L38 with the new gates' reset and enable inputs tapped at the leaves of their buffer trees; lane ECO sign-off ``--only timing,goals``: setup +41.4 ps, shift FF hold 0.05 ps under release 1.1's
+     - +41.4 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - not read
+     - 0 (router)
+     - not read
+     - not read
+     - *Release 1.2.1*
+   * - L43
+     - 03:39 to 04:06 on 2026-12-24
+     - jtx_lane
+     - release 1.1's lane rebuilt from the frozen sources in release 1.2.1's closing run (``make signoff`` at commit 4051b1f on a clean build); equal to L38; not signed off again
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - 23,638
+     - *Release 1.2.1*
+   * - L44
+     - 04:06 to 04:54 on 2026-12-24
+     - jtx_lane
+     - line polarity ECO on L43 in the closing run, equal to L42; SIGNOFF OPEN jtx_lane_eco, 27 passed, open: goals (shift FF hold 0.011345 ns against 0.011397 ns)
+     - +41.4 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - not read
+     - passed (sign-off)
+     - 3,790.4
+     - 23,706
+     - *Release 1.2.1*
+   * - L45
+     - 04:19 to 04:37 on 2026-12-24
+     - jtx_lane
+     - ECO trial on L38 with every other net held as a special net during the route: stopped at 52 router violations after six iterations
+     - not run
+     - not run
+     - not run
+     - not read
+     - 52 (router)
+     - not read
+     - not read
+     - *Release 1.2.1*
    * - T1
      - 18:11
      - deodar_jtx
@@ -1102,6 +1162,30 @@ marked "not run". Each run that decided something has a record, named in the las
      - not read
      - 20,753
      - *Line polarity ECO*
+   * - T49
+     - 03:47 to 05:36 on 2026-12-24
+     - deodar_jtx
+     - release 1.1's top rebuilt from the frozen sources in release 1.2.1's closing run, with its routed-top ECO
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - 20,753
+     - *Release 1.2.1*
+   * - T50
+     - 05:36 to 06:10 on 2026-12-24
+     - deodar_jtx
+     - top ECO on L44 in the closing run: database equal to T49's byte for byte; SIGNOFF OPEN deodar_jtx_eco, 28 passed, open: levels (the lane's level is open); figures equal to T43's
+     - +20.2 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - not read
+     - passed (sign-off)
+     - not read
+     - 20,753
+     - *Release 1.2.1*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try

@@ -103,7 +103,7 @@ Figure                                   L31 (L38)      L40            L42
 Setup, func SS                           +24.6 ps       +17.1 ps       +41.4 ps
 Hold, func SS, TT and FF                 +39.8, +23.6   +39.8, +23.6   +39.8, +23.6
                                          and +12.5 ps   and +12.5 ps   and +12.5 ps
-Hold, shift FF                           +11.397 ps     +11.36 ps      +11.345 ps
+Hold, shift FF                           +11.397 ps     +11.360 ps     +11.345 ps
 Endpoints moved over 2 ps (OpenSTA)      none           2,697          1,860
 Endpoints worse by over 2 ps (OpenSTA)   none           2,496          852
 =======================================  =============  =============  =============
@@ -168,10 +168,123 @@ out, and the rework stays open.
 
 The worst hold path at FF in shift mode is ``u_phase_fifo/read_error`` to
 ``u_regs/u_tx_status_sync/sync_stage1[1]``, from the txclk tree to the dclk tree with both on
-tclk. It reads 11.397 ps in L38 (release 1.1) and 11.345 ps in L42. No cell of the path changed.
+tclk. It reads 11.397 ps in L38 (release 1.1), 11.414 ps in L39 (release 1.2), 11.36 ps in L40
+and 11.345 ps in L42. No cell of the path changed in any of them.
 The launch leaf ``clkbuf_2_1__f_txclk_root`` gained the synchronizer's two flops (19 to 21
 sinks, +0.46 fF), and the router's rework raised ``clkbuf_2_2__f_dclk_regs``'s net on the capture
 side from 51.04 to 51.46 fF. Launch and data arrive 0.2 ps later, the required time moves by
-slightly more, and the slack falls by 0.05 ps. The lane's goal of no lower than release 1.1's
+slightly more, and the slack falls by 0.05 ps. The same two effects left L39 0.02 ps above
+release 1.1, so the sign of the change follows the router's rework, not the taps. The lane's goal of no lower than release 1.1's
 figure is missed by that much, and the item stands in ``signoff/pending`` with this cause. The
 fix would be the same as for the rework, which section 3.4 leaves open.
+
+5 Survivors of the top's draw
+=============================
+
+The bench answers are recorded in *Line polarity ECO*, sections 9.1 to 9.3. ``injectors`` and
+``sync_modes`` fill every lane's whole mask tables after restarting the line capture, so
+``injectors`` fails on #111 (lane 1's data injector restarting on entries 0 and 5). ``reset_apb``
+times reads of unused lane offsets against the access phase of a register held in dclk, and
+fails on #24, which adds a pclk cycle to a read of 0x044 in lane 1. The interface gives the
+figures of unused offsets (*Deodar-JTX interface*, section 4.1). #97 is proved equivalent at
+every top output by ``make mutant-proof-memory`` (section 9 of that record). The bench keeps its
+twelve runs, and CI runs every one of them.
+
+6 Closing run
+=============
+
+``make signoff`` ran on a clean build of commit 4051b1f from 03:38 UTC on 2026-12-24, with
+signoff 1.6d and the lock beside the checkout:
+
+=================================================================  ===========  ===========
+Step                                                               Start (s)    Wall time
+=================================================================  ===========  ===========
+Lane to its clock tree, 8 threads (L43)                            0            8 min 22 s
+Lane route and finish beside the top's placement (L43)             502          19 min 7 s
+Lane ECO, views and ECO sign-off beside the top's flow (L44)       1649         in the background
+Top tree, global route, offsets, detailed route (T49)              1649         69 min 48 s
+Release 1.1's top ECO: trim, slew and hold (T49)                   5837         20 min 0 s
+Top ECO: final report and GDS on the ECO'd lane (T50)              7037         2 min 42 s
+Top ECO sign-off, 8 jobs (T50)                                     7199         31 min 39 s
+Project scripts on the ECO'd design                                9098         43 min 42 s
+=================================================================  ===========  ===========
+
+Every step ran, in 11,720 s (3 h 15 min). L43 and T49 equal L38 and T46 of release 1.2's second
+closing run byte for byte (databases and DEF compared), and L44 equals trial L42 (database and
+DEF), so the figures of sections 3 and 4 are the closing run's. The lane's ECO log shows the same
+taps and router counts as L42. The sign-off lines, with ``--record``:
+
+::
+
+   SIGNOFF OPEN jtx_lane_eco (not signed off): 27 passed; open: goals; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN deodar_jtx_eco (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The lane's open item is its shift-mode hold goal:
+
+::
+
+   fail hold_slack_shift_FF_ns: 0.011345 (at least 0.011397)
+
+The top's ``levels`` check is open because the lane's own run is. Every other check of both
+configurations passed, the lock among them. ``--record`` wrote the lane's new figures to
+``runs/signoff.csv``: setup 0.041425 ns, hold 0.011345 ns and cell area 3,790.44 um2, against
+L39's 0.008237 ns, 0.011414 ns and 3,790.74 um2.
+
+The project's scripts on the ECO'd design, in the run:
+
+======================================  ==========================================================
+Script                                  Result
+======================================  ==========================================================
+ECO check and its self-test             PASS, 4,856 of 4,856 registers; self-test failed release 1.1's lane with 37
+Top database and its self-test          PASS, equal to release 1.1's byte for byte; self-test failed the database before fill
+Flat timing                             PASS in all six sessions
+Hold report                             PASS in all twelve sessions: lane 5.44% (2,823 buffers, 2 delay cells), top 4.63% (1,718)
+Layout shares                           PASS: lane utilization 58.97%, SLVT 17.20% of the lane, 15.50% of 210,401 cells, channels 10.77 to 10.82 um
+Reset simulation of the netlists        PASS, and its self-test failed as expected
+Scan shift                              PASS, lane 4 chains and 4,846 scan flops, top 36 chains and 40,735 scan flops
+Well taps and its self-test             PASS
+Hand-off and its self-test              PASS, 38 views in ``build/handoff/MANIFEST.tsv``, commit 4051b1f
+======================================  ==========================================================
+
+The release runs, ``signoff run --release`` on each ECO configuration against the run's
+databases, from the run's checkout:
+
+::
+
+   SIGNOFF FAIL jtx_lane_eco (not signed off): 28 passed; failed: goals; not applicable: macros, antenna, rebuilt, levels, faults
+   RELEASE_TOP_LINE
+
+At a release nothing may stand open, so the lane's pending goal fails there, and the top's
+``levels`` check with it. Release 1.2.1 is not signed off, and the hand-off of this run is
+release 1.2.1's.
+
+The figures against release 1.1 (L31, T43) and release 1.2 (L39, T47):
+
+===================================  ====================  ====================  ====================
+Figure                               L31, T43              L39, T47              L44, T50
+===================================  ====================  ====================  ====================
+Lane setup, func SS                  +24.553 ps            +8.237 ps             +41.425 ps
+Lane hold, func FF                   +12.501 ps            +12.501 ps            +12.501 ps
+Lane hold, shift FF                  +11.397 ps            +11.414 ps            +11.345 ps
+Lane cells added, removed            none                  76, 5                 73, 5
+Lane nets rerouted                   none                  205                   206
+Top setup, func SS                   +20.2 ps              +20.2 ps              +20.2 ps
+Top hold, func FF                    +8.3 ps               +8.3 ps               +8.3 ps
+Top ``[frozen]``                     none                  open (stopped)        not applicable
+Top mutants, all and control         96.7%, 90.0%          96.7%, 90.0%          100%, 90.0%
+===================================  ====================  ====================  ====================
+
+The top's control draw kept #95 and #97 in this run: #95 (``forward_valid`` held for both lclk
+cycles of a dclk cycle) is equivalent at every port by reasoning, as release 1.1 lists it, and
+#97 is proved.
+
+7 Not run or open
+=================
+
+- The lane's shift-mode hold at FF misses release 1.1's figure by 0.05 ps (section 4), and the
+  router's rework of nets with unchanged pins stays (sections 3.3 and 3.4).
+- The ECO's trials (L41, L42, L45) were judged by OpenSTA endpoint slacks at the slow corner
+  without derate; only L42 had a sign-off run (``--only timing,goals``).
+- Survivor #95 is not proved. ``make mutant-proof-memory`` takes 400 s and is not in CI.
+- The guard of ``reset_apb`` that fails if LANE_CMD never takes 7 pclk cycles has not been seen
+  to fail.

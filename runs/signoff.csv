@@ -54,16 +54,16 @@ jtx_lane_eco,bench_lane_latency_spread_lclk,0
 jtx_lane_eco,bench_lane_words_per_kcycle,969.7
 jtx_lane_eco,bench_word_latency_max_lclk,20
 jtx_lane_eco,bench_word_latency_min_lclk,17
-jtx_lane_eco,cell_area_um2,3790.74
+jtx_lane_eco,cell_area_um2,3790.44
 jtx_lane_eco,core_area_um2,6490.58
 jtx_lane_eco,die_area_um2,6865.58
 jtx_lane_eco,excepted_endpoints,96
 jtx_lane_eco,exceptions,16
-jtx_lane_eco,hold_slack_ns,0.011414
+jtx_lane_eco,hold_slack_ns,0.011345
 jtx_lane_eco,max_delays_ns,0.8951
 jtx_lane_eco,period_ns,0.8951
-jtx_lane_eco,power_mw,6.28521
-jtx_lane_eco,setup_slack_ns,0.008237
+jtx_lane_eco,power_mw,6.28524
+jtx_lane_eco,setup_slack_ns,0.041425
 jtx_lane_eco,synth_cells,19876
 jtx_lane_eco,timed_endpoints,19652
-jtx_lane_eco,wire_length_um,161122
+jtx_lane_eco,wire_length_um,161103

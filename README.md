@@ -18,7 +18,7 @@ the north edge, the crossbar and APB logic in the central gap, and the eight rou
 the south edge, shown as their abstracts with the M6 band open in their north third. The picture
 is the flow's final routing view, scaled by `make deodar_jtx-routed-picture`.
 
-## Release 1.2
+## Release 1.2.1
 
 Release 1.2 adds a line polarity control to every lane: LANE_CTRL bit 5, INVERT, complements every
 bit on that lane's `ser_data` (*Deodar-JTX interface*, section 7). The link test instrument's second
@@ -27,106 +27,107 @@ inversion then sees exactly release 1.1's line. The change is a functional ECO o
 routed databases. Release 1.1's RTL, testbench, model, flow scripts and limits are frozen, and
 `make` still builds release 1.1's databases from them. The change stands as patches in `eco/`
 (`rtl.patch`, `model.patch`, `tb.patch`, `tb_lane.patch`), which `make eco-sources` applies to a
-copy under `build/eco/src`.
+copy under `build/eco/src`. Release 1.2.1 finishes that ECO in the same stage and
+configurations (record *Release 1.2.1*):
+- The top's ECO configuration has no `[frozen]` table. The top's database is release 1.1's byte
+  for byte, so such a table compared the database with itself, and its stop ("frozen.start is
+  the final layout itself") was a fault of the configuration, not of the command, as release
+  1.2 had said. The ECO's `[frozen]` table is the lane's, and `make deodar_jtx-eco-database`
+  holds the top to its own targets (*Deodar-JTX design review*, row P7).
+- The lane's ECO takes the reset and enable inputs of its new gates from the leaf of their
+  buffer tree nearest to the gate, not from the root, so the lclk reset and the `drst_n` tree
+  keep their pins and the lane's setup is back above release 1.1's.
+- The top bench catches the top draw's survivors #24 and #111 within its 12 runs, and #97 is
+  proved equivalent at every top output.
 
 ![Lane after the ECO, copied gates green and new registers yellow](doc/figures/jtx_lane_eco.png)
 
-The lane of the closing run after the ECO (58.59 x 117.18 um), with the 67 copied gates and 5 hold
-buffers in green and the four new registers in yellow: the read-back and enables in the register
-file near the north edge, the lclk copy of INVERT in the middle, and the synchronizer and the 32
-XORs by the `ser_data` registers at the south edge (`make jtx_lane-eco-picture`).
+The lane of release 1.2.1's closing run after the ECO (run L44, 58.59 x 117.18 um), with the 67
+copied gates and 2 hold buffers in green and the four new registers in yellow: the read-back and
+enables in the register file near the north edge, the lclk copy of INVERT in the middle, and the
+synchronizer and the 32 XORs by the `ser_data` registers at the south edge
+(`make jtx_lane-eco-picture`).
 
-The ECO (specification, section 13; record *Line polarity ECO*):
+The ECO (specification, section 13; records *Line polarity ECO* and *Release 1.2.1*):
 - The patched RTL is synthesized with the lane's own settings, and `flow/jtx_lane/eco_patch.py`
   compares it with the routed lane by function, since synthesis renames every gate. The fan-in
   of each changed register is copied back to nets that the routed lane already has.
 - `flow/jtx_lane/eco.tcl` adds the copied gates and the new registers to the routed lane, removes
   the five gates left without load, places the new cells in free sites with every other cell
-  locked, clocks each new register from the leaf of a nearby register of its tree that clocks no
-  port register, stitches it into that register's chain, repairs hold on its own nets only with
-  every routed net held, and routes the changed nets with every other wire kept.
+  locked, moves each input on a buffered net to the leaf nearest to the gate with the fewest
+  endpoints behind it, clocks each new register from the leaf of a nearby register of its tree
+  that clocks no port register, stitches it into that register's chain, repairs hold on its own
+  nets only with every routed net held, and routes the changed nets with every other wire kept.
 - The lane's views are written again, and its abstract equals release 1.1's line for line. The
   top's database is release 1.1's byte for byte; its final report and GDS run again on the new
   lane views.
 
-Release 1.2 is commit 53a6833. Its closing run, `make signoff` on a clean build of that commit
-on a new machine from 20:54 UTC on 2026-12-23 (lane L38 and its ECO L39, top T46 and its ECO T47;
-record *Line polarity ECO*, section 7), ran every step without a fault in 3 h 7 min (11,205 s).
-It repeated the first closing run of commit 324ce1c (L34 to L37, T44, T45; sections 5 and 6)
-figure for figure. Both ECO sign-offs passed `--record`: `SIGNOFF PASS jtx_lane_eco` (27 passed,
-lock not applicable in that checkout, `build/signoff/eco_jtx_lane`) and `SIGNOFF OPEN
-deodar_jtx_eco` (29 passed, open: frozen, `build/signoff/eco_deodar_jtx`). Every project script
-passed on the ECO'd design, each with its self-test: the ECO check, the top database
-comparison, flat timing in six sessions, the hold report (lane 5.45%, top 4.63%), layout
-shares, the reset simulation of the netlists, the scan shift through every chain (lane 4,846
-scan flops, top 36 chains and 40,735), the well taps and the hand-off (`build/handoff`, 38
-views). Release 1.1's own configurations were signed off in its closing run and were not run
-again. The release runs on the run's databases gave `SIGNOFF PASS jtx_lane_eco` (29 passed,
-`build/signoff/release_jtx_lane_eco`) and `SIGNOFF FAIL deodar_jtx_eco` (30 passed, failed:
-frozen, `build/signoff/release_deodar_jtx_eco`). Release 1.2 is therefore not signed off: the
-top's `[frozen]` check, a fault of the command below, is the only item that keeps it so.
+Release 1.2.1 is commit 4051b1f. Its closing run, `make signoff` on a clean build of that
+commit from 03:38 UTC on 2026-12-24 (lane L43 and its ECO L44, top T49 and its ECO T50; record
+*Release 1.2.1*, section 6), ran every step in 3 h 15 min (11,720 s). L43 and T49 equal release
+1.2's L38 and T46 byte for byte, and L44 equals trial L42. Both ECO sign-offs ran with `--record`:
+`SIGNOFF OPEN jtx_lane_eco` (27 passed, open: goals, `build/signoff/eco_jtx_lane`) and `SIGNOFF
+OPEN deodar_jtx_eco` (28 passed, open: levels, because the lane's own run is open;
+`build/signoff/eco_deodar_jtx`). Every project script passed on the ECO'd design, each with its
+self-test: the ECO check (4,856 of 4,856 registers), the top database comparison (equal to
+release 1.1's byte for byte), flat timing in six sessions, the hold report (lane 5.44%, top
+4.63%), layout shares, the reset simulation of the netlists, the scan shift through every chain
+(lane 4,846 scan flops, top 36 chains and 40,735), the well taps and the hand-off
+(`build/handoff`, 38 views, commit 4051b1f). The release runs on the run's databases gave
+`SIGNOFF FAIL jtx_lane_eco` (28 passed, failed: goals, `build/signoff/release_jtx_lane_eco`) and
+RELEASE_TOP. Release 1.2.1 is therefore not signed off. The one item that keeps it so is the
+lane's hold at FF in shift mode, 0.05 ps under release 1.1's figure (below).
 
-The figures that the ECO changes, against release 1.1's closing run. The top's sign-off figures
-in T45 and T47 equal T43's (setup +20.2 ps func, +800.7 ps shift; hold func +65.1, +38.9 and +8.3 ps,
-shift +55.2, +38.4 and +8.3 ps; IR 0.50%), since the top's database is unchanged.
+The ECO's own targets, set as goals in `signoff/jtx_lane_eco.toml`, against the closing run:
 
-| Figure | Release 1.1 (L31, T43) | Release 1.2 (L35 and L39, T45 and T47) |
+| Target | Goal | L44 |
 |---|---|---|
-| Lane setup, SS | +24.6 ps | +8.2 ps |
-| Lane hold, func SS/TT/FF and shift FF | +39.8, +23.6, +12.5 and +11.4 ps | +39.8, +23.6, +12.5 and +11.4 ps |
-| Cells per lane, placed and routed | 23,638 | 23,709 |
-| Lane cell area | 3,780.4 um2 | 3,790.7 um2 |
-| Lane IR drop | 0.67% | 0.67% |
-| Lane mutants, all and control | 93.3% and 95.0% | 96.7% and 100% (90.0% and 95.0% with the main bench alone) |
-| Top mutants, all and control | 96.7% and 90.0% | 96.7% and 90.0% |
-| Lane bench runs | 10 | 12, with `invert` and `invert_sustained` |
-
-The ECO's own targets, set as goals in `signoff/jtx_lane_eco.toml` and derived there from the
-change's size, against the closing run (L35):
-
-| Target | Goal | L35 |
-|---|---|---|
-| Cells added to the lane | at most 90 | 76 (67 copied, 4 registers, 5 hold buffers) |
+| Lane setup, func SS | at least +22.553 ps (release 1.1's +24.553 ps less 2 ps) | +41.425 ps |
+| Lane hold at FF, func | at least release 1.1's +12.501 ps | +12.501 ps |
+| Lane hold at FF, shift | at least release 1.1's +11.397 ps | +11.345 ps, missed (pending) |
+| Cells added to the lane | at most 90 | 73 (67 copied, 4 registers, 2 hold buffers) |
 | Cells removed | at most 8 | 5 (the old read-back gates of `cfg_rdata[5]`) |
 | Start cells resized or moved | 0 | 0 and 0 |
-| Nets rerouted | at most 250 | 205 |
+| Nets rerouted | at most 250 | 206 |
 | Lane abstract | unchanged | equal to release 1.1's |
 | Top database | unchanged | equal to release 1.1's byte for byte (`make deodar_jtx-eco-database`) |
 
-Open in release 1.2:
-- The top's `[frozen]` check stops with "frozen.start is the final layout itself", because the
-  top's database is release 1.1's byte for byte, with signoff 1.6d as before. It stands in
-  `signoff/pending` with a `tool:` reason, and `make deodar_jtx-eco-database` (with a self-test)
-  stands in for it. The top's configuration can therefore give `SIGNOFF OPEN` at best, and its
-  release run fails on that item alone.
-- Lane setup fell from +24.6 ps (L31) to +8.2 ps (L35, L39) on `drst_n` to
-  `u_crossing/readback_data[28]` (+39.9 ps in L31). The cause was traced (record, section 8):
-  two copied gates loaded nets inside the hold chain behind the `drst_n` port buffer, which
-  delayed every register behind it by 32 ps. Since the closing run, the ECO's netlist comparison
-  skips nets that feed nothing but the next buffer of a chain. Trial L40 on the closing run's
-  lane gave `SIGNOFF PASS jtx_lane_eco` (29 passed) with setup +17.1 ps, 73 cells added and 204
-  nets rerouted, and the top's ECO on L40 (trial T48) `SIGNOFF OPEN deodar_jtx_eco` on frozen
-  alone, with T43's figures. No closing run of this change has been made, so release 1.2's
-  hand-off is L39's. The rest of the loss, 7.5 ps on `lclk_reset_n` to `u_gearbox/buffer[0]`,
-  comes from the reroute of the lclk reset's 74-pin net, which the new lclk register loads.
-- Mutants: the lane's draw catches 96.7% with the lane bench (90.0% with the main bench alone,
-  which is what a release run counts). Survivor #28 (`access_valid` without its dclk reset) is
-  proved equivalent at every output of the lane by k-induction on the patched RTL, with the
-  lane's data path stood in by free signals that the proof shows equal in both copies
-  (`make mutant-proof`, 129 s; its self-test, `request_armed` without its reset, fails with a
-  counterexample at `cfg_ack`). It is not equivalent at the register file's own outputs. The top's draw in the closing run
-  kept #24 (an unused offset acknowledged 3 dclk cycles later), #97 (the sample memory's extra
-  read) and #111 (lane 1's data injector restarting on entries 0 and 5 at once). The bench still
-  has 12 runs and now catches #24 and #111. `injectors` and `sync_modes` fill every lane's whole
-  mask tables after restarting the line capture, and `reset_apb` times reads of unused lane
-  offsets, where #24 adds a pclk cycle. The top's draw with them catches 30 of 30 and 19 of 20 in
-  control, with #97 the only survivor (record, section 9). #97 is proved equivalent at every top
-  output by `make mutant-proof-memory` (400 s; its self-test fails with a counterexample at
-  `prdata`).
+The figures that the ECO changes, against release 1.1 and release 1.2:
+
+| Figure | Release 1.1 (L31, T43) | Release 1.2 (L39, T47) | Release 1.2.1 (L44, T50) |
+|---|---|---|---|
+| Lane setup, SS | +24.6 ps | +8.2 ps | +41.4 ps |
+| Lane hold, func SS, TT and FF | +39.8, +23.6 and +12.5 ps | +39.8, +23.6 and +12.5 ps | +39.8, +23.6 and +12.5 ps |
+| Lane hold, shift FF | +11.397 ps | +11.414 ps | +11.345 ps |
+| Cells per lane, placed and routed | 23,638 | 23,709 | 23,706 |
+| Lane cell area | 3,780.4 um2 | 3,790.7 um2 | 3,790.4 um2 |
+| Lane IR drop | 0.67% | 0.67% | 0.67% |
+| Lane mutants, all and control | 93.3% and 95.0% | 96.7% and 100% (90.0% and 95.0% with the main bench alone) | 96.7% and 100% (90.0% and 95.0% with the main bench alone) |
+| Top setup; hold func SS, TT and FF | +20.2 ps; +65.1, +38.9 and +8.3 ps | the same | the same |
+| Top mutants, all and control | 96.7% and 90.0% | 96.7% and 90.0% | 100% and 90.0% |
+| Bench runs | 10 | 12 | 12 |
+
+Open in release 1.2.1:
+- The lane's hold at FF in shift mode is +11.345 ps, 0.05 ps under release 1.1's +11.397 ps,
+  on `u_phase_fifo/read_error` to `u_regs/u_tx_status_sync/sync_stage1[1]`. No cell of the path
+  changed; the router's rework around the new cells moved the txclk and dclk tree nets on it by
+  up to 0.46 fF (record, section 4). It stands in `signoff/pending`, so the lane gives `SIGNOFF
+  OPEN`, the top's `levels` check is open with it, and both release runs fail.
+- The ECO's route lays again nets whose pins it did not change wherever the new cells meet them
+  (128 wires changed in L42 and L44, 82 of them destroyed by the ECO). Of the 4,920 endpoints,
+  1,860 move by more than 2 ps; each is traced to its net in the record (section 3.3), and the
+  largest losses on nets with unchanged pins are 11.8 ps on paths with over 228 ps of slack.
+  Holding every other wire as a special net (trial L45) stalled at 52 router violations at the
+  new cells' pins, and releasing the nets near the new cells would release those same nets.
+- The top's control draw keeps #95 (`forward_valid` held for both lclk cycles of a dclk cycle,
+  in lane 5), equivalent at every port by reasoning as in release 1.1, not proved, and #97, which
+  `make mutant-proof-memory` proves equivalent at every top output. That proof takes 400 s, so it
+  is not in CI.
 - Release 1.1's open items below stand.
 
-Release 1.1 (commit 6316162) is rebuilt with `git checkout 6316162 && make signoff`, and release
-1.0 with `git checkout 2a2c431 && make signoff`.
+Release 1.2 (commit 53a6833, runs L38, L39, T46, T47) is rebuilt with
+`git checkout 53a6833 && make signoff`, release 1.1 (commit 6316162) with
+`git checkout 6316162 && make signoff`, and release 1.0 with `git checkout 2a2c431 && make signoff`.
 
 ## Targets and results
 
@@ -171,8 +172,8 @@ from 09:56 UTC on 2026-12-23, ended with `SIGNOFF PASS jtx_lane` (27 passed) and
 `SIGNOFF PASS deodar_jtx` (29 passed), and every project script passed (flat timing in all six sessions, hold report, layout shares, reset simulation, scan shift, well taps, hand-off and every self-test; `signoff: every step ran`). Its
 release runs, `signoff run --release` on each level's configuration against the run's
 databases, ended in `SIGNOFF PASS deodar_jtx` (30 passed, `build/signoff/release_deodar_jtx`) and `SIGNOFF PASS jtx_lane` (28 passed, `build/signoff/release_jtx_lane`). Only `SIGNOFF PASS` from the `signoff` command at every level,
-together with the project's own scripts, counts as sign-off. `signoff/pending` holds no open
-item. Release 1.0 (commit 2a2c431, runs L23 and T19) is rebuilt with
+together with the project's own scripts, counts as sign-off. `signoff/pending` holds no item of
+release 1.1's configurations; its one row is release 1.2.1's lane hold above. Release 1.0 (commit 2a2c431, runs L23 and T19) is rebuilt with
 `git checkout 2a2c431 && make signoff`.
 
 Release 1.1 changes the base flows, not the RTL, the outlines or any limit. The changes, each
