@@ -252,10 +252,12 @@ databases, from the run's checkout:
 ::
 
    SIGNOFF FAIL jtx_lane_eco (not signed off): 28 passed; failed: goals; not applicable: macros, antenna, rebuilt, levels, faults
-   RELEASE_TOP_LINE
+   SIGNOFF FAIL deodar_jtx_eco (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
 
 At a release nothing may stand open, so the lane's pending goal fails there, and the top's
-``levels`` check with it. Release 1.2.1 is not signed off, and the hand-off of this run is
+``levels`` check with it ("jtx_lane: .../release_jtx_lane_eco/report.json says FAIL"). Every other
+check passed under the release bars; the top's bench notes that its runs took 62 s in all, over
+the 40 s that keeps gatesim and mutants quick. Release 1.2.1 is not signed off, and the hand-off of this run is
 release 1.2.1's.
 
 The figures against release 1.1 (L31, T43) and release 1.2 (L39, T47):

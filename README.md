@@ -57,7 +57,8 @@ The ECO (specification, section 13; records *Line polarity ECO* and *Release 1.2
   locked, moves each input on a buffered net to the leaf nearest to the gate with the fewest
   endpoints behind it, clocks each new register from the leaf of a nearby register of its tree
   that clocks no port register, stitches it into that register's chain, repairs hold on its own
-  nets only with every routed net held, and routes the changed nets with every other wire kept.
+  nets only with every routed net held, and routes the changed nets with every other wire as
+  loaded. The router still lays again some nets near the new cells (open, below).
 - The lane's views are written again, and its abstract equals release 1.1's line for line. The
   top's database is release 1.1's byte for byte; its final report and GDS run again on the new
   lane views.
@@ -75,7 +76,8 @@ release 1.1's byte for byte), flat timing in six sessions, the hold report (lane
 (lane 4,846 scan flops, top 36 chains and 40,735), the well taps and the hand-off
 (`build/handoff`, 38 views, commit 4051b1f). The release runs on the run's databases gave
 `SIGNOFF FAIL jtx_lane_eco` (28 passed, failed: goals, `build/signoff/release_jtx_lane_eco`) and
-RELEASE_TOP. Release 1.2.1 is therefore not signed off. The one item that keeps it so is the
+`SIGNOFF FAIL deodar_jtx_eco` (29 passed, failed: levels, since the lane's release run failed;
+`build/signoff/release_deodar_jtx_eco`). Release 1.2.1 is therefore not signed off. The one item that keeps it so is the
 lane's hold at FF in shift mode, 0.05 ps under release 1.1's figure (below).
 
 The ECO's own targets, set as goals in `signoff/jtx_lane_eco.toml`, against the closing run:
@@ -258,7 +260,7 @@ failing case, the patched top bench of release 1.2, and the proof of the lane's 
 with its failing case. The proof of the top's surviving mutant (`make mutant-proof-memory` and
 `make mutant-proof-memory-selftest`) takes longer than the RTL track allows and is run by hand.
 The first failing step stops every track and its log is printed. `.ci/run`
-checks that the tools are installed and calls `make ci`. A run from a clean clone of commit f531a7f with an empty HOME passed in 659 s.
+checks that the tools are installed and calls `make ci`. A run from a clean clone of commit 4ad5816 with an empty HOME passed in 648 s. The proof of the top's survivor #97 (`make mutant-proof-memory`, 400 s) is not part of it.
 
 ## Sign-off
 
