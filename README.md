@@ -114,7 +114,9 @@ Open in release 1.2.1:
   on `u_phase_fifo/read_error` to `u_regs/u_tx_status_sync/sync_stage1[1]`. No cell of the path
   changed; the router's rework around the new cells moved the txclk and dclk tree nets on it by
   up to 0.46 fF (record, section 4). It stands in `signoff/pending`, so the lane gives `SIGNOFF
-  OPEN`, the top's `levels` check is open with it, and both release runs fail.
+  OPEN`, the top's `levels` check is open with it, and both release runs fail. Three attempts at
+  the cause (trials L41, L42 and L45, below) did not remove it, so it stays listed with this
+  figure.
 - The ECO's route lays again nets whose pins it did not change wherever the new cells meet them
   (128 wires changed in L42 and L44, 82 of them destroyed by the ECO). Of the 4,920 endpoints,
   1,860 move by more than 2 ps; each is traced to its net in the record (section 3.3), and the
