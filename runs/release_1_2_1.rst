@@ -47,9 +47,10 @@ Trial L40 (record *Line polarity ECO*, section 8) left 7.5 ps of setup loss on `
 to ``u_gearbox/buffer[0]``. Endpoint slacks of the ECO'd lane were compared with the unchanged
 lane L38 (release 1.1's lane of release 1.2's second closing run) in OpenSTA at the slow corner,
 with the lane's functional constraints and the flow's extraction, without sign-off's derate. The
-setup slack of every register input and output port was read in both, and each endpoint that
-moved by more than 2 ps was given to the net on its worst path where the change in arrival grew
-most, stage by stage. In L40, 2,697 endpoints moved by more than 2 ps:
+setup slack of every register input and output port was read in both (4,854 register inputs and
+66 ports), and each endpoint that moved by more than 2 ps was given to the net on its worst path
+where the change in arrival grew most, stage by stage. In L40, 2,697 register inputs moved by
+more than 2 ps, and one port, ``ser_data[25]``, by -3.6 ps:
 
 ===========================================  ==========  ===================  ==================
 Net where the arrival changed                Endpoints   Shift                Worst slack after
@@ -104,11 +105,13 @@ Setup, func SS                           +24.6 ps       +17.1 ps       +41.4 ps
 Hold, func SS, TT and FF                 +39.8, +23.6   +39.8, +23.6   +39.8, +23.6
                                          and +12.5 ps   and +12.5 ps   and +12.5 ps
 Hold, shift FF                           +11.397 ps     +11.360 ps     +11.345 ps
-Endpoints moved over 2 ps (OpenSTA)      none           2,697          1,860
-Endpoints worse by over 2 ps (OpenSTA)   none           2,496          852
+Inputs moved over 2 ps (OpenSTA)         none           2,697          1,860
+Inputs worse by over 2 ps (OpenSTA)      none           2,496          852
 =======================================  =============  =============  =============
 
-In L42, 1,860 endpoints moved by more than 2 ps, traced in the same way:
+In L42, 1,860 register inputs moved by more than 2 ps, traced in the same way, and the port
+``ser_data[25]`` again by -3.6 ps (273.7 ps of slack left), where the router had laid the net
+from its register to its hold buffer again:
 
 ===========================================  ==========  ===================  ==================
 Net where the arrival changed                Endpoints   Shift                Worst slack after

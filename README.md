@@ -118,8 +118,8 @@ Open in release 1.2.1:
   the cause (trials L41, L42 and L45, below) did not remove it, so it stays listed with this
   figure.
 - The ECO's route lays again nets whose pins it did not change wherever the new cells meet them
-  (128 wires changed in L42 and L44, 82 of them destroyed by the ECO). Of the 4,920 endpoints,
-  1,860 move by more than 2 ps; each is traced to its net in the record (section 3.3), and the
+  (128 wires changed in L42 and L44, 82 of them destroyed by the ECO). Of the 4,854 register
+  inputs, 1,860 move by more than 2 ps; each is traced to its net in the record (section 3.3), and the
   largest losses on nets with unchanged pins are 11.8 ps on paths with over 228 ps of slack.
   Holding every other wire as a special net (trial L45) stalled at 52 router violations at the
   new cells' pins, and releasing the nets near the new cells would release those same nets.
