@@ -230,8 +230,8 @@ Open in release 1.1:
 Mutants that survive the top's draw, with the reason each is not caught:
 - `jtx_lane_regs.sv` line 96 in lane 1 widens the range of lclk-held words from 0x0C-0x10 to
   0x0C-0x14. Words 0x11 to 0x14 are unused: a write changes nothing and a read returns 0 either
-  way, and only the acknowledge comes 3 dclk cycles later, which the interface allows for an
-  unused offset. It is not equivalent, but no test written from the specification can tell.
+  way, and only the acknowledge comes 3 dclk cycles later. Release 1.1's bench does not tell;
+  since release 1.2.1 the interface gives unused offsets' access figures and `reset_apb` catches it.
 - `jtx_lane_crossing.sv` line 120 in lane 5 holds `forward_valid` for both lclk cycles of a dclk
   cycle. The second cycle repeats the latest forwarded access, whose address, data and write
   flag are unchanged, so every lclk register it writes takes the value it already holds, and
