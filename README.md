@@ -125,8 +125,9 @@ Open in release 1.2.1:
   new cells' pins, and releasing the nets near the new cells would release those same nets.
 - The top's control draw keeps #95 (`forward_valid` held for both lclk cycles of a dclk cycle,
   in lane 5), equivalent at every port by reasoning as in release 1.1, not proved, and #97, which
-  `make mutant-proof-memory` proves equivalent at every top output. That proof takes 400 s, so it
-  is not in CI.
+  `make mutant-proof-memory` proves equivalent at every top output. That proof landed after the
+  closing run's commit and changes no file that `make signoff` uses; it takes 400 s, so it is not
+  in CI.
 - Release 1.1's open items below stand.
 
 Release 1.2 (commit 53a6833, runs L38, L39, T46, T47) is rebuilt with
