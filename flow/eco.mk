@@ -137,6 +137,34 @@ jtx_lane-eco-check-selftest:
 	  { cat $(ECO_CHECK_WORK)/selftest.log; echo "jtx_lane-eco-check-selftest: no verdict"; exit 1; }
 	@echo "jtx_lane-eco-check-selftest: release 1.1's lane failed as expected"
 
+# Clock-tree wires of the ECO'd lane against release 1.1's: every clock net
+# whose pins the ECO did not change must keep its routing exactly. The table
+# gives each clock net's extracted capacitance (the flow's extraction of
+# both databases). The self-test moves one point of an unchanged dclk tree
+# net in a copy of the ECO'd DEF, which must fail.
+CLOCK_WIRES = $(PYTHON) $(ECO_ROOT)/scripts/clock_wires.py \
+              --before $(JTX_LANE_RESULTS)/6_final.def --spef-before $(JTX_LANE_RESULTS)/6_final.spef \
+              --spef-after $(JTX_LANE_ECO_RESULTS)/6_final.spef
+
+.PHONY: jtx_lane-eco-clock-wires jtx_lane-eco-clock-wires-selftest
+jtx_lane-eco-clock-wires:
+	mkdir -p $(ECO_CHECK_WORK)
+	$(CLOCK_WIRES) --after $(JTX_LANE_ECO_RESULTS)/6_final.def --csv $(ECO_CHECK_WORK)/clock_wires.csv \
+	  > $(ECO_CHECK_WORK)/clock_wires.log 2>&1 || true
+	$(call checks_verdict,CLOCK WIRES,$(ECO_CHECK_WORK)/clock_wires.log)
+
+jtx_lane-eco-clock-wires-selftest:
+	mkdir -p $(ECO_CHECK_WORK)
+	$(PYTHON) $(ECO_ROOT)/tests/cases/clock_wire_damage.py $(JTX_LANE_ECO_RESULTS)/6_final.def \
+	  $(ECO_CHECK_WORK)/clock_damaged.def clknet_2_2__leaf_dclk_regs
+	@if $(CLOCK_WIRES) --after $(ECO_CHECK_WORK)/clock_damaged.def --csv $(ECO_CHECK_WORK)/clock_damaged.csv \
+	    > $(ECO_CHECK_WORK)/clock_wires_selftest.log 2>&1; then \
+	  echo "jtx_lane-eco-clock-wires-selftest: a moved clock wire was accepted"; exit 1; \
+	fi
+	@tail -n 1 $(ECO_CHECK_WORK)/clock_wires_selftest.log | grep "^CLOCK WIRES FAIL: 1 clock nets .* first clknet_2_2__leaf_dclk_regs;" || \
+	  { cat $(ECO_CHECK_WORK)/clock_wires_selftest.log; echo "jtx_lane-eco-clock-wires-selftest: no verdict on the moved net"; exit 1; }
+	@echo "jtx_lane-eco-clock-wires-selftest: the moved clock wire failed as expected"
+
 # ------------------------------------------------------------------------------
 # Views of the ECO'd lane and the top's ECO
 # ------------------------------------------------------------------------------
@@ -216,7 +244,8 @@ ECO_SCRIPT_VARS = $(ECO_VIEW_VARS) \
   HANDOFF_LANE_SIGNOFF=$(SIGNOFF_OUT)/eco_jtx_lane HANDOFF_TOP_SIGNOFF=$(SIGNOFF_OUT)/eco_deodar_jtx \
   HANDOFF_WORK=$(ECO_ROOT)/build/handoff_work_eco
 
-ECO_SCRIPT_STEPS := jtx_lane-eco-check jtx_lane-eco-check-selftest deodar_jtx-eco-database \
+ECO_SCRIPT_STEPS := jtx_lane-eco-check jtx_lane-eco-check-selftest jtx_lane-eco-clock-wires \
+                    jtx_lane-eco-clock-wires-selftest deodar_jtx-eco-database \
                     deodar_jtx-eco-database-selftest flat-timing hold-share layout-shares \
                     checks-selftest reset-sim-netlist reset-sim-netlist-selftest scan-shift-final \
                     well-taps well-taps-selftest handoff handoff-selftest

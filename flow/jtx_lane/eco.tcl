@@ -568,7 +568,17 @@ foreach inst [$block getInsts] {
 }
 if {$changed} { error "eco: $changed cells of the routed lane changed master" }
 
+# Clock-tree nets whose pins the ECO did not change keep their wires
+# (eco_clock_hold.tcl). A new cell with a pin under one of them moves to
+# another free site first.
+source $::env(PROJECT_ROOT)/flow/jtx_lane/eco_clock_hold.tcl
+set held_clocks [eco_held_clock_nets]
+set ::eco_m2_tracks [eco_m2_tracks]
+utl::info FLW 951 "ECO route: [eco_index_held_shapes $held_clocks] held clock shapes on M1, V1 and M2"
+eco_move_unreachable [concat $new_insts $hold_cells]
+eco_index_loaded_wires
+
 eco_destroy_changed
 global_route -end_incremental
-eco_detailed_route
+eco_route_holding_clocks $held_clocks
 exit
