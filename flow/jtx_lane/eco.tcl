@@ -576,7 +576,6 @@ set held_clocks [eco_held_clock_nets]
 set ::eco_m2_tracks [eco_m2_tracks]
 utl::info FLW 951 "ECO route: [eco_index_held_shapes $held_clocks] held clock shapes on M1, V1 and M2"
 eco_move_unreachable [concat $new_insts $hold_cells]
-eco_index_loaded_wires
 
 eco_destroy_changed
 global_route -end_incremental

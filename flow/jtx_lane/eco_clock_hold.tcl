@@ -22,8 +22,7 @@
 # special net's pins as well, where it stops (dbITerm::setAccessPoint). So
 # pin access runs first with every net normal, and the route runs without
 # it. The guides of a held net are cleared, so that the router does not
-# take it for a net to route. The router reads the design once, in pin
-# access, so the obstructions beside the clock wires must stand by then.
+# take it for a net to route.
 
 # Pins of the new cells under a held clock wire
 # ----------------------------------------------------------------------------
@@ -51,13 +50,13 @@ proc eco_wire_shapes {net layers} {
           set layer [[$via_box getTechLayer] getName]
           if {$layer in $layers} {
             lappend shapes [list $layer [expr {$vx + [$via_box xMin]}] [expr {$vy + [$via_box yMin]}] \
-              [expr {$vx + [$via_box xMax]}] [expr {$vy + [$via_box yMax]}] via]
+              [expr {$vx + [$via_box xMax]}] [expr {$vy + [$via_box yMax]}]]
           }
         }
       } else {
         set layer [[$box getTechLayer] getName]
         if {$layer in $layers} {
-          lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] wire]
+          lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
     }
@@ -79,7 +78,6 @@ proc eco_index_held_shapes {held} {
   foreach net $held {
     foreach shape [eco_wire_shapes $net {M1 V1 M2}] {
       lassign $shape layer x0 y0 x1 y1
-      set shape [lrange $shape 0 4]
       for {set bx [expr {$x0 / 2000}]} {$bx <= $x1 / 2000} {incr bx} {
         for {set by [expr {$y0 / 2000}]} {$by <= $y1 / 2000} {incr by} {
           dict lappend ::eco_held_bins "$bx,$by" [list [$net getName] {*}$shape]
@@ -223,173 +221,6 @@ proc eco_move_unreachable {cells} {
 }
 
 # ----------------------------------------------------------------------------
-# Tracks beside the held clock wires
-# ----------------------------------------------------------------------------
-# The ECO's nets keep off the tracks next to a held clock wire. In L46,
-# with the clock wires held and no such guard, the ECO's read-back nets ran
-# beside the dclk tree net clknet_2_2__leaf_dclk_regs (+0.31 fF) and beside
-# clknet_0_txclk_root (+0.44 fF), which cost the shift-mode hold 0.05 ps. Each
-# track beside a held wire on M2 to M6, near a net that the ECO routes, gets
-# a routing obstruction for the detailed route, except where a wire of the
-# lane as loaded lies on it or on the track beyond (it would have to move, as the
-# first try with a narrower probe showed: 82,703 end-of-line and spacing
-# markers) and, on M2 and M3, over a cell with a pin to route (its access).
-proc eco_bin_shapes {shapes bins} {
-  upvar $bins index
-  foreach shape $shapes {
-    lassign $shape layer x0 y0 x1 y1
-    for {set bx [expr {$x0 / 2000}]} {$bx <= $x1 / 2000} {incr bx} {
-      for {set by [expr {$y0 / 2000}]} {$by <= $y1 / 2000} {incr by} {
-        lappend index($layer,$bx,$by) [list $x0 $y0 $x1 $y1]
-      }
-    }
-  }
-}
-
-proc eco_binned {bins_name layer box} {
-  upvar $bins_name index
-  lassign $box x0 y0 x1 y1
-  set found {}
-  for {set bx [expr {$x0 / 2000}]} {$bx <= $x1 / 2000} {incr bx} {
-    for {set by [expr {$y0 / 2000}]} {$by <= $y1 / 2000} {incr by} {
-      if {[info exists index($layer,$bx,$by)]} { lappend found {*}$index($layer,$bx,$by) }
-    }
-  }
-  return [lsort -unique $found]
-}
-
-# Free parts of [low, high] once the given intervals are taken out
-proc eco_free_intervals {low high taken} {
-  set free {}
-  set start $low
-  foreach interval [lsort -integer -index 0 $taken] {
-    lassign $interval a b
-    if {$b < $start} { continue }
-    if {$a > $start} { lappend free [list $start [expr {min($a, $high)}]] }
-    set start [expr {max($start, $b)}]
-    if {$start >= $high} { break }
-  }
-  if {$start < $high} { lappend free [list $start $high] }
-  return $free
-}
-
-# Wires as loaded, before the changed nets lose theirs. A track is guarded
-# only where release 1.1 had no wire beside the clock, so that the ECO's
-# nets may take back the tracks that they or the nets they replace held,
-# and the clock nets' neighbourhood stays as it was. Guarding every free
-# track (trial L49) kept the rerouted nets off tracks that they had held
-# before: the txclk root lost 0.18 fF and launched earlier.
-proc eco_index_loaded_wires {} {
-  global eco_kept_bins
-  array unset eco_kept_bins
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-    eco_bin_shapes [eco_wire_shapes $net {M2 M3 M4 M5 M6}] eco_kept_bins
-  }
-}
-
-proc eco_guard_clock_neighbours {held} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set layers {M2 M3 M4 M5 M6}
-  set held_names [dict create]
-  foreach net $held { dict set held_names [$net getName] 1 }
-
-  # Nets to route, their reach and their cells
-  set regions {}
-  set cell_boxes [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} { continue }
-    set box [$net getTermBBox]
-    lappend regions [list [expr {[$box xMin] - 2000}] [expr {[$box yMin] - 2000}] \
-      [expr {[$box xMax] + 2000}] [expr {[$box yMax] + 2000}]]
-    foreach iterm [$net getITerms] {
-      set cell [[$iterm getInst] getBBox]
-      foreach layer {M2 M3} {
-        dict set cell_boxes [list $layer [expr {[$cell xMin] - 36}] [expr {[$cell yMin] - 36}] \
-          [expr {[$cell xMax] + 36}] [expr {[$cell yMax] + 36}]] 1
-      }
-    }
-  }
-  eco_bin_shapes [dict keys $cell_boxes] cell_bins
-
-  if {![array exists ::eco_kept_bins]} {
-    error "eco: no index of the wires as loaded (eco_index_loaded_wires)"
-  }
-  upvar #0 eco_kept_bins kept_bins
-
-  set guards {}
-  set guarded_length 0
-  foreach net $held {
-    foreach shape [eco_wire_shapes $net $layers] {
-      lassign $shape layer x0 y0 x1 y1 kind
-      if {$kind ne "wire"} { continue }
-      set near 0
-      foreach region $regions {
-        if {[eco_overlaps [list $x0 $y0 $x1 $y1] $region 0]} { set near 1; break }
-      }
-      if {!$near} { continue }
-      set tech_layer [$tech findLayer $layer]
-      set pitch [$tech_layer getPitch]
-      set half [expr {[$tech_layer getWidth] / 2}]
-      set spacing [$tech_layer getSpacing]
-      set horizontal [expr {[$tech_layer getDirection] eq "HORIZONTAL"}]
-      if {$horizontal} {
-        set center [expr {($y0 + $y1) / 2}]
-        set low $x0
-        set high $x1
-      } else {
-        set center [expr {($x0 + $x1) / 2}]
-        set low $y0
-        set high $y1
-      }
-      # The probe spans the guarded track and the one beyond it, and three
-      # pitches past each end, so that no kept line end or via lies within
-      # the end-of-line rules of an obstruction
-      set margin [expr {3 * $pitch}]
-      foreach side [list -1 1] {
-        set track [expr {$center + $side * $pitch}]
-        set inner [expr {$track - $side * ($half + $spacing)}]
-        set outer [expr {$track + $side * ($pitch + $half)}]
-        set lateral [lsort -integer [list $inner $outer]]
-        if {$horizontal} {
-          set box [list $low [expr {$track - $half}] $high [expr {$track + $half}]]
-          set probe [list [expr {$low - $margin}] [lindex $lateral 0] [expr {$high + $margin}] [lindex $lateral 1]]
-        } else {
-          set box [list [expr {$track - $half}] $low [expr {$track + $half}] $high]
-          set probe [list [lindex $lateral 0] [expr {$low - $margin}] [lindex $lateral 1] [expr {$high + $margin}]]
-        }
-        lassign $box bx0 by0 bx1 by1
-        set taken {}
-        foreach other [concat [eco_binned kept_bins $layer $probe] [eco_binned cell_bins $layer $probe]] {
-          if {![eco_overlaps $probe $other 0]} { continue }
-          lassign $other ox0 oy0 ox1 oy1
-          if {$horizontal} {
-            lappend taken [list [expr {$ox0 - $margin}] [expr {$ox1 + $margin}]]
-          } else {
-            lappend taken [list [expr {$oy0 - $margin}] [expr {$oy1 + $margin}]]
-          }
-        }
-        foreach interval [eco_free_intervals $low $high $taken] {
-          lassign $interval a b
-          if {$b - $a < 4 * $pitch} { continue }
-          if {$horizontal} {
-            set guard [odb::dbObstruction_create $block $tech_layer $a $by0 $b $by1]
-          } else {
-            set guard [odb::dbObstruction_create $block $tech_layer $bx0 $a $bx1 $b]
-          }
-          lappend guards $guard
-          incr guarded_length [expr {$b - $a}]
-        }
-      }
-    }
-  }
-  utl::info FLW 950 [format "ECO route: %d obstructions (%.1f um) beside the held clock wires near %d nets to route" \
-    [llength $guards] [expr {$guarded_length / 1000.0}] [llength $regions]]
-  return $guards
-}
-
-# ----------------------------------------------------------------------------
 # Held clock nets
 # ----------------------------------------------------------------------------
 proc eco_held_clock_nets {} {
@@ -426,14 +257,12 @@ proc eco_route_holding_clocks {held} {
     lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
     lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
   }
-  set guards [eco_guard_clock_neighbours $held]
   pin_access {*}$access_args
   foreach net $held {
     $net clearGuides
     $net setSpecial
   }
   detailed_route {*}$route_args
-  foreach guard $guards { odb::dbObstruction_destroy $guard }
   foreach net $held { $net clearSpecial }
   if {![design_is_routed]} {
     error "eco_route: the ECO leaves nets unrouted"
