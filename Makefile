@@ -387,7 +387,7 @@ CI_TRACK_layout     := jtx_lane-synth jtx_lane-floorplan jtx_lane-global-place j
 # left to the sign-off run.
 CI_TRACK_bench_top  := function-top mutants-top
 CI_TRACK_rtl        := function-lane coverage-lane coverage-top reset-sim reset-sim-selftest function-eco-top \
-                       mutant-proof mutant-proof-selftest
+                       mutant-proof mutant-proof-selftest bench-lane-cmd-selftest
 
 CI_LOGS := $(CI_WORK)/ci_logs
 
