@@ -799,9 +799,12 @@ below.
 - An input of a new gate on a net with buffers below it (a reset or enable tree, a hold buffer)
   is taken from the net of that tree within 5 um of the gate that has the fewest endpoints behind
   it, since a net whose pins change is routed again whole and moves every endpoint behind it.
-- The changed nets are routed, and every other net keeps its wire as loaded. The router can still
-  lay again a net that runs past the new cells, which moves the endpoints behind it by a few
-  picoseconds.
+- The changed nets are routed, and every other net keeps its wire as loaded. Every clock-tree
+  net whose pins the ECO does not change is held as a fixed net during the route, so its wires
+  stay exactly as release 1.1 laid them (``make jtx_lane-eco-clock-wires``). A new cell with a
+  pin under a held clock wire is placed in another free site first. The router can still lay
+  again a signal net that runs past the new cells, which moves the endpoints behind it by a few
+  picoseconds, and the ECO's own nets can run beside a clock wire and add to its coupling.
 - The lane's abstract (pins, pin order, outline and obstructions of its LEF) is kept. The ECO
   writes the lane's other views again, its Liberty views in both modes at every corner included.
 - The top's database is unchanged. It takes the lane's new timing views and GDS, and only its

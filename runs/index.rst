@@ -570,6 +570,78 @@ marked "not run". Each run that decided something has a record, named in the las
      - not read
      - not read
      - *Release 1.2.1*
+   * - L46
+     - 07:59 to 08:15 on 2026-12-24
+     - jtx_lane
+     - ECO trial on L43 with the 674 clock nets of unchanged pins held as special nets; clock wires equal to release 1.1's; goals missed on shift FF hold (0.011343 ns)
+     - +40.8 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - not read
+     - 0 (router)
+     - 3,790.4
+     - 23,706
+     - *ECO with clock trees held*
+   * - L47
+     - 08:22 to 08:33 on 2026-12-24
+     - jtx_lane
+     - as L46 with obstructions beside the clock wires made after pin access, which the router did not read; equal to L46
+     - +40.8 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - not read
+     - 0 (router)
+     - not read
+     - not read
+     - *ECO with clock trees held*
+   * - L48
+     - 08:42 to 08:55 on 2026-12-24
+     - jtx_lane
+     - obstructions made before pin access with a narrow probe: 82,703 router markers in the first iteration, stopped
+     - not run
+     - not run
+     - not run
+     - not read
+     - 82,703 (router)
+     - not read
+     - not read
+     - *ECO with clock trees held*
+   * - L49
+     - 09:02 to 09:14 on 2026-12-24
+     - jtx_lane
+     - obstructions with a wide probe: routed clean; shift FF hold 0.011367 ns, func FF hold 0.012500 ns, both under their goals
+     - +34.1 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - not read
+     - 0 (router)
+     - not read
+     - not read
+     - *ECO with clock trees held*
+   * - L50
+     - 09:17 to 09:29 on 2026-12-24
+     - jtx_lane
+     - obstructions only on tracks free in release 1.1: shift FF hold 0.011361 ns, func FF hold 0.012500 ns
+     - +34.7 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - not read
+     - 0 (router)
+     - not read
+     - not read
+     - *ECO with clock trees held*
+   * - L51
+     - 09:35 to 09:49 on 2026-12-24
+     - jtx_lane
+     - L46 again from the committed script (commit 628d1b5), equal to L46 byte for byte; layout checks passed (--only), goals missed on shift FF hold
+     - +40.8 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - not read
+     - passed (sign-off)
+     - 3,790.4
+     - 23,706
+     - *ECO with clock trees held*
    * - T1
      - 18:11
      - deodar_jtx
@@ -1245,6 +1317,7 @@ Record                        Runs            Decision
 *Line polarity ECO*           L32 to L40,     LANE_CTRL.INVERT added by a functional ECO on release 1.1's routed lane: netlists compared by function, changed cones copied, hold repaired on the ECO's own nets; the top takes the new lane views and GDS; the lclk shift of release 1.1's top ECO traced to a rerouted crossbar net beside the east riser; the ECO's setup loss traced to loads inside the ``drst_n`` hold chain
                               T44 to T48
 *Offsets at global route*     T22 to T27      each lane's offset set on the global route by its two drivers' sizes, in a session of its own; buffers ahead of the drivers given up
+*ECO with clock trees held*   L46 to L51      the lane ECO's route holds every clock net whose pins it did not change, checked against release 1.1's wires; the shift FF hold stays 0.05 ps under its goal through the ECO's own nets' coupling to the trees; a guard beside the clock wires taken out again
 *ECO with wires kept*         L24 to L26,     each ECO route keeps the wires of the nets whose pins and cells are unchanged and retries once on DRT-1231; DRT-1231 pin names keep their backslashes; kept nets lose the tree's non-default rule; the repair extracts in a session of its own
                               T31, T33,
                               T35, T36

@@ -18,6 +18,25 @@ the north edge, the crossbar and APB logic in the central gap, and the eight rou
 the south edge, shown as their abstracts with the M6 band open in their north third. The picture
 is the flow's final routing view, scaled by `make deodar_jtx-routed-picture`.
 
+## Since release 1.2.1
+
+The release is still release 1.2.1 (commit 4051b1f), and `git checkout 4051b1f && make signoff`
+rebuilds it. On `main`, the lane ECO's route holds every clock-tree net whose pins the ECO does not
+change (674 of the lane's 677 clock nets) as a fixed net, moves a new cell whose pin would lie
+under a held clock wire, and `make jtx_lane-eco-clock-wires` (run by `make signoff`, with its
+self-test) shows that each of those nets keeps release 1.1's wires. Trial L46, repeated by L51
+from the committed script, meets every goal of `signoff/jtx_lane_eco.toml` but the shift-mode
+hold at FF: +11.343 ps against release 1.1's +11.397 ps (record *ECO with clock trees held*).
+Holding the trees did not move that figure, because its cause is not a clock wire. The ECO's own
+read-back and line nets are routed beside the dclk tree net `clknet_2_2__leaf_dclk_regs` and the
+txclk root, whose capacitance rises by 0.31 and 0.44 fF, and the capture clock gains 0.05 ps more
+than the launch clock. A guard that kept the ECO's nets off the tracks beside the clock wires (L49,
+L50) raised it to +11.367 ps at best, but lowered the func FF hold to +12.500 ps, under its goal,
+and was taken out. Since no trial met every goal, no closing run was made on `main`, and the item
+stays in `signoff/pending` with L46's figure after five attempts (L41, L42, L45, L46, L49 and L50).
+L51's layout passed sign-off's placement, routing, DRC, LVS, grid, power and IR checks
+(`--only`).
+
 ## Release 1.2.1
 
 Release 1.2 adds a line polarity control to every lane: LANE_CTRL bit 5, INVERT, complements every
@@ -115,8 +134,8 @@ Open in release 1.2.1:
   changed; the router's rework around the new cells moved the txclk and dclk tree nets on it by
   up to 0.46 fF (record, section 4). It stands in `signoff/pending`, so the lane gives `SIGNOFF
   OPEN`, the top's `levels` check is open with it, and both release runs fail. Three attempts at
-  the cause (trials L41, L42 and L45, below) did not remove it, so it stays listed with this
-  figure.
+  the cause (trials L41, L42 and L45, below) did not remove it, nor did holding the clock trees
+  and guarding their tracks on `main` (above), so it stays listed.
 - The ECO's route lays again nets whose pins it did not change wherever the new cells meet them
   (128 wires changed in L42 and L44, 82 of them destroyed by the ECO). Of the 4,854 register
   inputs, 1,860 move by more than 2 ps; each is traced to its net in the record (section 3.3), and the
@@ -124,7 +143,8 @@ Open in release 1.2.1:
   Holding every other wire as a special net (trial L45) stalled at 52 router violations at the
   new cells' pins, and releasing the nets near the new cells would release those same nets.
 - The top's control draw keeps #95 (`forward_valid` held for both lclk cycles of a dclk cycle,
-  in lane 5), equivalent at every port by reasoning as in release 1.1, not proved, and #97, which
+  in lane 5), equivalent at every port by reasoning as in release 1.1, not proved (a proof in the
+  way of #97 did not fit in an hour: its cover tasks outrun the 900 s limit), and #97, which
   `make mutant-proof-memory` proves equivalent at every top output. That proof landed after the
   closing run's commit and changes no file that `make signoff` uses; it takes 400 s, so it is not
   in CI.
@@ -219,8 +239,10 @@ Open in release 1.1:
   crowded, by amounts that follow the placement (T38, T39); routed alone they stay on the clock
   layers (T41), but the incremental route of the other nets around them crashed. The trim
   stays in the flow, and in T43 it had nothing to do.
-- After the ECO's repair the flow read lanes 4 to 7 3.2 to 3.5 ps earlier on lclk (T42, T43),
-  which was not traced.
+- After the ECO's repair the flow read lclk at lanes 4 to 7 3.5 ps later (the offsets 3.1 to
+  3.2 ps smaller, T42, T43). Release 1.2's record traces it (*Release 1.2*, section 4): the
+  repair resized the driver of `lane_data[394]`, whose wire was routed again on the M6 track
+  beside the east lclk riser, and 3.9 fF of coupling slowed the branch to lanes 4 to 7.
 - The ECO trim's estimate of a buffer's delay is still 7 to 14 ps low; the new threshold only
   keeps it from acting on lanes that it would make worse.
 - lclk insertion at the lane flops is 615.8 ps with the late derate, over the 595 ps budget,
@@ -259,8 +281,9 @@ the placed lane, synthesizes the top, runs the top's early sign-off checks and f
 and shows that the floorplan check fails on damaged inputs. The bench track runs the sign-off
 groups `lock`, `design` and `bench` on the top, then the top's mutants. The RTL track runs the
 same groups on the lane, the coverage of both levels, the four-state reset simulation and its
-failing case, the patched top bench of release 1.2, and the proof of the lane's surviving mutant
-with its failing case. The proof of the top's surviving mutant (`make mutant-proof-memory` and
+failing case, the patched top bench of release 1.2, the proof of the lane's surviving mutant
+with its failing case, and `make bench-lane-cmd-selftest`, which shows that `reset_apb` fails on
+a lane whose LANE_CMD answers in 6 pclk cycles (98 s). The proof of the top's surviving mutant (`make mutant-proof-memory` and
 `make mutant-proof-memory-selftest`) takes longer than the RTL track allows and is run by hand.
 The first failing step stops every track and its log is printed. `.ci/run`
 checks that the tools are installed and calls `make ci`. A run from a clean clone of commit 4ad5816 with an empty HOME passed in 648 s. The proof of the top's survivor #97 (`make mutant-proof-memory`, 400 s) is not part of it.
