@@ -286,7 +286,7 @@ with its failing case, and `make bench-lane-cmd-selftest`, which shows that `res
 a lane whose LANE_CMD answers in 6 pclk cycles (98 s). The proof of the top's surviving mutant (`make mutant-proof-memory` and
 `make mutant-proof-memory-selftest`) takes longer than the RTL track allows and is run by hand.
 The first failing step stops every track and its log is printed. `.ci/run`
-checks that the tools are installed and calls `make ci`. A run from a clean clone of commit 4ad5816 with an empty HOME passed in 648 s. The proof of the top's survivor #97 (`make mutant-proof-memory`, 400 s) is not part of it.
+checks that the tools are installed and calls `make ci`. A run from a clean clone of commit 22f3afe with an empty HOME passed in 720 s. The proof of the top's survivor #97 (`make mutant-proof-memory`, 400 s) is not part of it.
 
 ## Sign-off
 
