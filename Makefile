@@ -13,7 +13,7 @@ include flow/jtx_lane.mk
 include flow/deodar_jtx.mk
 include scripts/checks.mk
 include flow/handoff.mk
-include flow/eco.mk
+include scripts/proofs.mk
 
 CI_WORK     := $(ROOT)/build/ci_work
 SIGNOFF_OUT := $(ROOT)/build/signoff
@@ -317,19 +317,26 @@ well-taps-selftest:
 	@grep "untied" $(FINAL_WORK)/well_taps_selftest.log | head -n 2
 	@echo "well-taps-selftest: the lane without taps in one band failed as expected"
 
-# Release 1.2 from a clean checkout: release 1.1's lane and top are built
-# from the frozen sources as before, the polarity ECO is applied to the
-# routed lane while the top builds (flow/eco.mk), the top takes the ECO'd
-# lane's views and GDS, and both ECO configurations are signed off with
-# --record. Release 1.1's own configurations were signed off in its closing
-# run and are not run again here. The project's scripts then run on the
-# ECO'd design (eco-scripts), which also writes the hand-off. Thread counts
-# are fixed, so that a run repeats: 8 for the lane's flow, the top's tree,
-# routing and ECO, 4 for the top's placement beside the lane, 6 for the
-# lane's ECO beside the top's flow, 4 for the lane's ECO sign-off and 8 for
-# the top's. The commit and the state of the design inputs are recorded
-# first (handoff-source). Every step runs, and the target fails at the end
-# if any step did. signoff's verdict stands in each run's report.json.
+# Both levels from a clean checkout to GDS, the command on each, then the
+# project's own scripts. The lane is taken through its clock tree first. The
+# top is then placed on the views of the lane at its tree while the lane
+# routes, the lane's sign-off runs while the top builds its tree and routes
+# on the routed lane's views, and the top's sign-off follows. Thread counts
+# are fixed, so that a run repeats: 8 for the lane's flow and the top's
+# tree and routing, 4 for the top's placement beside the lane, 4 for the
+# lane's sign-off and 8 for the top's, which runs alone. The routed top
+# gets its ECO (lane offset trim, slew and hold; deodar_jtx-eco) at 8
+# threads before its sign-off. Both sign-off runs
+# record their figures. The commit and the state of the design inputs are
+# recorded first (handoff-source), and the hand-off views, built last, name
+# that commit and fail if a file outside runs/ has left it. Every step runs,
+# each check in a step of its own (in the closing run a failing flat timing
+# check stopped 'make checks' before the hold report, which also needs the
+# lane's shift views); the target fails at the end if any step did.
+# signoff's verdict stands in each run's report.json.
+SIGNOFF_STEPS := flat-timing jtx_lane-shift-views hold-share layout-shares checks-selftest \
+                 reset-sim-netlist reset-sim-netlist-selftest scan-shift-final well-taps well-taps-selftest \
+                 handoff handoff-selftest
 SIGNOFF_LOGS  := $(ROOT)/build/signoff_logs
 
 signoff:
@@ -342,27 +349,24 @@ signoff:
 	step "top placement beside the lane's routing"; \
 	$(MAKE) --no-print-directory TOP_NUM_CORES=4 deodar_jtx-place-early > $(SIGNOFF_LOGS)/top_place.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory JTX_LANE_CORES=8 jtx_lane-final || failed="$$failed jtx_lane-final"; \
-	step "lane ECO, its views and its sign-off beside the top's flow"; \
-	{ $(MAKE) --no-print-directory JTX_LANE_CORES=6 jtx_lane-eco && \
-	  $(MAKE) --no-print-directory TOP_NUM_CORES=4 jtx_lane-eco-views && \
-	  $(MAKE) --no-print-directory SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record signoff-lane-eco-run; } \
-	  > $(SIGNOFF_LOGS)/lane_eco.log 2>&1 & lane=$$!; \
+	step "lane sign-off beside the top's tree and routing"; \
+	$(MAKE) --no-print-directory SIGNOFF_FLAGS=--record signoff-lane-run > $(SIGNOFF_LOGS)/signoff_lane.log 2>&1 & lane=$$!; \
 	wait $$top || failed="$$failed deodar_jtx-place-early"; \
 	tail -n 5 $(SIGNOFF_LOGS)/top_place.log; \
 	$(MAKE) --no-print-directory TOP_NUM_CORES=8 jtx_lane-abstract deodar_jtx-finish-staged || \
 	  failed="$$failed deodar_jtx-finish-staged"; \
-	step "release 1.1's top ECO: lane offset trim, slew and hold on the routed top"; \
+	step "top ECO: lane offset trim, slew and hold on the routed top"; \
 	$(MAKE) --no-print-directory TOP_NUM_CORES=8 deodar_jtx-eco-once deodar_jtx-finish-staged || \
 	  failed="$$failed deodar_jtx-eco"; \
-	wait $$lane || failed="$$failed lane-eco"; \
-	grep "^jtx_lane-eco\|^SIGNOFF\|FLW-099[01]" $(SIGNOFF_LOGS)/lane_eco.log | cut -c 1-200; \
-	step "top ECO: the ECO'd lane's views and GDS"; \
-	$(MAKE) --no-print-directory TOP_NUM_CORES=8 deodar_jtx-eco-gds || failed="$$failed deodar_jtx-eco-gds"; \
-	step "top ECO sign-off"; \
-	$(MAKE) --no-print-directory SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record signoff-top-eco-run || failed="$$failed signoff-top-eco-run"; \
-	step "project scripts on the ECO'd design"; \
-	$(MAKE) --no-print-directory eco-scripts || failed="$$failed eco-scripts"; \
-	grep -h "^SIGNOFF" $(SIGNOFF_OUT)/eco_jtx_lane/*.log $(SIGNOFF_OUT)/eco_deodar_jtx/*.log 2>/dev/null | tail -n 2; \
+	step "top sign-off"; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record signoff-top-run || failed="$$failed signoff-top-run"; \
+	wait $$lane || failed="$$failed signoff-lane-run"; \
+	tail -n 3 $(SIGNOFF_LOGS)/signoff_lane.log; \
+	for step in $(SIGNOFF_STEPS); do \
+	  step "$$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	grep -h "^SIGNOFF" $(SIGNOFF_OUT)/full_jtx_lane/*.log $(SIGNOFF_OUT)/full_deodar_jtx/*.log 2>/dev/null | tail -n 2; \
 	echo "signoff: wall time $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step ran"
@@ -375,7 +379,7 @@ signoff:
 # simulation run side by side as tracks, each step after the one before it in
 # its track, and the first failing step stops every track. Each step's output
 # goes to its own log, and the log of a failing step is printed.
-CI_FIRST  := lock docs docs-selftest model-test model-test-eco
+CI_FIRST  := lock docs docs-selftest model-test
 CI_TRACKS := layout bench_top rtl
 
 CI_TRACK_layout     := jtx_lane-synth jtx_lane-floorplan jtx_lane-global-place jtx_lane-check \
@@ -386,7 +390,7 @@ CI_TRACK_layout     := jtx_lane-synth jtx_lane-floorplan jtx_lane-global-place j
 # lane's own draw repeats the same bench for about 20 minutes more, so it is
 # left to the sign-off run.
 CI_TRACK_bench_top  := function-top mutants-top
-CI_TRACK_rtl        := function-lane coverage-lane coverage-top reset-sim reset-sim-selftest function-eco-top \
+CI_TRACK_rtl        := function-lane coverage-lane coverage-top reset-sim reset-sim-selftest \
                        mutant-proof mutant-proof-selftest bench-lane-cmd-selftest
 
 CI_LOGS := $(CI_WORK)/ci_logs

@@ -36,9 +36,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The sample memories have a typical view only, so they get 10%.
+# The sample memories have a typical view only, so they get 10% on their
+# delays and on their setup and hold checks. A check takes -cell_check, and
+# -early widens the hold time while -late widens the setup time.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # ----------------------------------------------------------------------------
 # Port environment

@@ -90,7 +90,9 @@
       "+test=reset_tx",
       "+test=memory",
       "+test=align_trigger",
-      "+test=test_clock"
+      "+test=test_clock",
+      "+test=invert",
+      "+test=invert_sustained"
     ]
   },
   "spec": "doc/plan.rst",

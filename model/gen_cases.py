@@ -93,6 +93,11 @@ LINE_CASES = [
     ("line_sh0_e1_scr.hex", 0, 0, 0x6B3D1, 1, 2),
 ]
 
+# The scrambled CRC-12 case with LANE_CTRL.INVERT set
+INVERTED_LINE_CASES = [
+    ("line_sh0_e1_inv.hex", 0, 0, 0x6B3D1, 1, 2),
+]
+
 
 def lane_word(k):
     return (k * WORD_STEP + WORD_BASE) & MASK64
@@ -108,8 +113,9 @@ def line_cases(directory):
     ]
     counts = {"lane_words.hex": write_case(directory, "lane_words.hex", header, words, 16)}
 
-    for name, sh_mode, emb_len, cmd, scr_en, count in LINE_CASES:
-        config = LaneConfig(sh_mode, scr_en, emb_len, cmd)
+    cases = [case + (0,) for case in LINE_CASES] + [case + (1,) for case in INVERTED_LINE_CASES]
+    for name, sh_mode, emb_len, cmd, scr_en, count, invert in cases:
+        config = LaneConfig(sh_mode, scr_en, emb_len, cmd, invert)
         output = line_stream(words[:32 * (count + 1)], config, scrambler_state=0)
         values = []
         syncs = []
@@ -117,9 +123,11 @@ def line_cases(directory):
             assert all(care == 0xFFFFFFFF for care in multiblock.care)
             values += multiblock.words
             syncs.append(f"{multiblock.index}: {multiblock.sync:08x}")
-        lane_ctrl = sh_mode | (scr_en << 4) | (emb_len << 8)
+        lane_ctrl = config.lane_ctrl()
         scrambling = ("scrambler on, state 0 before word 0" if scr_en
                       else "scrambler off")
+        if invert:
+            scrambling += ", INVERT set (every line bit complemented)"
         header = [
             f"Line words of lane words 0..{32 * (count + 1) - 1} (lane_words.hex), "
             f"SH_MODE {sh_mode}, EMB_LEN {emb_len} (E = {emb_len + 1}),",

@@ -273,16 +273,69 @@ class Injector:
 # Lane
 # ----------------------------------------------------------------------------
 
+LANE_CTRL_RESET = 0x0000_0010
+LANE_CTRL_FIELDS = 0x0000_FF33
+LANE_CMD_FIELDS = 0x0007_FFFF
+
+
 class LaneConfig:
-    def __init__(self, sh_mode=0, scr_en=1, emb_len=0, cmd=0):
+    def __init__(self, sh_mode=0, scr_en=1, emb_len=0, cmd=0, invert=0):
         self.sh_mode = sh_mode
         self.scr_en = scr_en
         self.emb_len = emb_len
         self.cmd = cmd
+        self.invert = invert
 
     @classmethod
     def from_registers(cls, lane_ctrl, lane_cmd):
-        return cls(lane_ctrl & 3, (lane_ctrl >> 4) & 1, (lane_ctrl >> 8) & 0xFF, lane_cmd & 0x7FFFF)
+        return cls(lane_ctrl & 3, (lane_ctrl >> 4) & 1, (lane_ctrl >> 8) & 0xFF, lane_cmd & 0x7FFFF,
+                   (lane_ctrl >> 5) & 1)
+
+    def lane_ctrl(self):
+        return ((self.sh_mode & 3) | ((self.scr_en & 1) << 4) | ((self.invert & 1) << 5)
+                | ((self.emb_len & 0xFF) << 8))
+
+
+# LANE_CTRL and LANE_CMD as software sees them. Only the link reset clears
+# them; the serializer reset leaves INVERT set.
+class LaneRegisters:
+    def __init__(self):
+        self.link_reset()
+
+    def link_reset(self):
+        self.ctrl = LANE_CTRL_RESET
+        self.cmd = 0
+
+    def serializer_reset(self):
+        pass
+
+    def write_ctrl(self, value):
+        self.ctrl = value & LANE_CTRL_FIELDS
+
+    def write_cmd(self, value):
+        self.cmd = value & LANE_CMD_FIELDS
+
+    def read_ctrl(self):
+        return self.ctrl
+
+    def read_cmd(self):
+        return self.cmd
+
+    def config(self):
+        return LaneConfig.from_registers(self.ctrl, self.cmd)
+
+
+# Word on ser_data while the phase FIFO read side is in reset, waits for its
+# start level or has run empty
+def idle_line_word(invert=0):
+    return MASK32 if invert else 0
+
+
+# INVERT complements every line bit behind the gearbox and nothing ahead of it
+def polarity(line_words, invert):
+    if not invert:
+        return list(line_words)
+    return [word ^ MASK32 for word in line_words]
 
 
 class LineMultiblock:
@@ -343,7 +396,7 @@ class Lane:
 
         if self.block == BLOCKS_PER_MULTIBLOCK:
             if self.complete:
-                line = gearbox(self.blocks)
+                line = polarity(gearbox(self.blocks), self.config.invert)
                 self.output.append(LineMultiblock(self.multiblock, line, self._care_mask(),
                                                   sync, list(self.payload)))
                 self.previous_payload = list(self.payload)
@@ -401,7 +454,9 @@ class MultiblockReport:
 
 # Line words must begin at a multiblock boundary; `multiblock` is the index
 # of that first multiblock counted from the alignment. Without a known
-# descrambler state the first 58 data bits are not reliable.
+# descrambler state the first 58 data bits are not reliable. With INVERT in
+# the configuration the receiver complements the line first, as one with its
+# own polarity inversion does.
 class Receiver:
     def __init__(self, config, descrambler_state=0, multiblock=0):
         self.config = config
@@ -416,7 +471,9 @@ class Receiver:
         for start in range(0, len(line_words) - LINE_WORDS_PER_MULTIBLOCK + 1,
                            LINE_WORDS_PER_MULTIBLOCK):
             report = MultiblockReport(self.multiblock)
-            blocks = ungearbox(line_words[start:start + LINE_WORDS_PER_MULTIBLOCK])
+            words = polarity(line_words[start:start + LINE_WORDS_PER_MULTIBLOCK],
+                             config.invert)
+            blocks = ungearbox(words)
             for k, block in enumerate(blocks):
                 if (block & 1) == ((block >> 1) & 1):
                     report.header_errors.append(k)

@@ -7,10 +7,11 @@
 import argparse
 import sys
 
-from jtx_lane_model import (Injector, Lane, LaneConfig, LineMultiblock, Receiver,  # noqa: F401
-                            build_block, crc12, descramble_word, fec26, find_multiblock_start,
-                            gearbox, half_blocks, line_stream, multiblock_parity, parse_sync_word,
-                            scramble_word, sync_word, ungearbox)
+from jtx_lane_model import (LANE_CTRL_FIELDS, LANE_CTRL_RESET, Injector, Lane,  # noqa: F401
+                            LaneConfig, LaneRegisters, LineMultiblock, Receiver, build_block,
+                            crc12, descramble_word, fec26, find_multiblock_start, gearbox,
+                            half_blocks, idle_line_word, line_stream, multiblock_parity,
+                            parse_sync_word, polarity, scramble_word, sync_word, ungearbox)
 from jtx_top_model import (Playback, SampleMemory, Segment, Top, crossbar,  # noqa: F401
                            lane_words_of, selects_from_registers, selects_to_registers)
 
@@ -48,6 +49,7 @@ def main(argv):
     parser.add_argument("--scr-en", type=int, default=1)
     parser.add_argument("--emb-len", type=int, default=0)
     parser.add_argument("--cmd", type=lambda text: int(text, 0), default=0)
+    parser.add_argument("--invert", type=int, default=0, help="LANE_CTRL.INVERT")
     parser.add_argument("--state", type=lambda text: int(text, 0), default=0,
                         help="scrambler state before the first word")
     parser.add_argument("--block", type=int, default=0, help="block index of the first word")
@@ -55,7 +57,8 @@ def main(argv):
                         help="multiblock index of the first word")
     arguments = parser.parse_args(argv)
 
-    config = LaneConfig(arguments.sh_mode, arguments.scr_en, arguments.emb_len, arguments.cmd)
+    config = LaneConfig(arguments.sh_mode, arguments.scr_en, arguments.emb_len, arguments.cmd,
+                        arguments.invert)
     output = line_stream(read_hex(arguments.words), config, arguments.state, arguments.block,
                          arguments.multiblock)
     for multiblock in output:

@@ -133,5 +133,24 @@ reason = "phase FIFO words, written on lclk and read on txclk only once the sync
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_regs.line_invert"]
+reason = "LANE_CTRL.INVERT from its lclk register into u_phase_fifo.u_invert_sync on txclk; the bit is static in use and all 32 line bits take the one synchronized value"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_phase_fifo.read_reset", "u_phase_fifo.read_error", "u_phase_fifo.read_running"]
 reason = "read side state from txclk into u_regs.u_tx_status_sync on dclk"
+
+# ----------------------------------------------------------------------------
+# Lane bench
+# ----------------------------------------------------------------------------
+
+# The top only raises cfg_req for one cycle and outside the dclk reset, so
+# its bench cannot hold a request high or make one in reset. This bench
+# drives the lane's configuration port directly for those cases, reads every
+# word of the window for its acknowledge timing, and runs both injectors
+# until INJECTED saturates at 65,535 units.
+[[extra_bench]]
+top      = "jtx_lane_cfg_tb"
+files    = ["tb/jtx_lane_cfg_tb.sv"]
+plusargs = ["+test=held_request", "+test=request_in_reset", "+test=ack_timing", "+test=injected_count"]

@@ -58,6 +58,10 @@ package deodar_jtx_tb_pkg;
   localparam int  MEMORY_WAIT_DCLK      = 33;
   localparam int  CFG_ACK_DCLK          = 8;
 
+  // A LANE_CTRL.INVERT write must show on the line within this many lclk
+  // cycles after PREADY; its first word is free until then
+  localparam int  INVERT_SETTLE_LCLK    = 16;
+
   // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
@@ -102,7 +106,9 @@ package deodar_jtx_tb_pkg;
   localparam logic [15:0] DINJ_MASK     = 16'h100;
   localparam logic [15:0] BINJ_MASK     = 16'h200;
 
-  localparam logic [31:0] LANE_CTRL_RESET = 32'h0000_0010;
+  localparam logic [31:0] LANE_CTRL_RESET  = 32'h0000_0010;
+  localparam logic [31:0] LANE_CTRL_CARE   = 32'h0000_FF33;
+  localparam logic [31:0] LANE_CTRL_INVERT = 32'h0000_0020;
 
   localparam int LANE_UNDERFLOW  = 0;
   localparam int LANE_FIFO_ERR   = 1;

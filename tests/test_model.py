@@ -14,9 +14,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import gen_cases  # noqa: E402
-from jtx_model import (Injector, Lane, LaneConfig, Receiver, build_block, crc12,  # noqa: E402
-                       descramble_word, fec26, gearbox, line_stream, parse_sync_word, read_hex,
-                       scramble_word, sync_word, ungearbox)
+from jtx_model import (LANE_CTRL_RESET, Injector, Lane, LaneConfig, LaneRegisters,  # noqa: E402
+                       Receiver, build_block, crc12, descramble_word, fec26, gearbox,
+                       idle_line_word, line_stream, parse_sync_word, read_hex, scramble_word,
+                       sync_word, ungearbox)
 from jtx_top_model import Playback, Segment  # noqa: E402
 
 MASK64 = (1 << 64) - 1
@@ -227,6 +228,54 @@ class InjectorTest(unittest.TestCase):
         for _ in range(10):
             injector.apply(0)
         self.assertEqual([entry for _, entry in injector.log], [0, 1, 2, 3, 4, 5, 6, 7, 0, 1])
+
+
+class InvertTest(unittest.TestCase):
+    def test_lane_ctrl_fields(self):
+        registers = LaneRegisters()
+        self.assertEqual(registers.read_ctrl(), LANE_CTRL_RESET)
+        self.assertEqual(registers.config().invert, 0)
+        registers.write_ctrl(0xFFFF_FFFF)
+        self.assertEqual(registers.read_ctrl(), 0x0000_FF33)
+        registers.write_ctrl(0x0000_0320)
+        config = registers.config()
+        self.assertEqual((config.sh_mode, config.scr_en, config.invert, config.emb_len),
+                         (0, 0, 1, 3))
+        self.assertEqual(config.lane_ctrl(), 0x0000_0320)
+        registers.serializer_reset()
+        self.assertEqual(registers.read_ctrl(), 0x0000_0320)
+        registers.link_reset()
+        self.assertEqual(registers.read_ctrl(), LANE_CTRL_RESET)
+
+    def test_line_complemented(self):
+        words = random_words(random.Random(8), 32 * 4)
+        for sh_mode in (0, 1, 2):
+            plain = LaneConfig(sh_mode, 1, 1, 0x2C35A)
+            inverted = LaneConfig(sh_mode, 1, 1, 0x2C35A, invert=1)
+            straight = line_stream(words, plain)
+            flipped = line_stream(words, inverted)
+            self.assertEqual(len(straight), len(flipped))
+            for a, b in zip(straight, flipped):
+                self.assertEqual(a.sync, b.sync)
+                self.assertEqual(a.payload, b.payload)
+                self.assertEqual([x ^ y for x, y in zip(a.words, b.words)], [0xFFFFFFFF] * 66)
+            line = [word for multiblock in flipped for word in multiblock.words]
+            reports = Receiver(inverted).receive(line)
+            self.assertEqual([report.errors() for report in reports], [[]] * 4)
+            self.assertEqual([word for report in reports for word in report.data], words)
+            reports = Receiver(plain).receive(line)
+            self.assertTrue(all(report.errors() for report in reports))
+
+    def test_idle_word(self):
+        self.assertEqual(idle_line_word(0), 0)
+        self.assertEqual(idle_line_word(1), 0xFFFFFFFF)
+
+    def test_inverted_case_file(self):
+        directory = os.path.join(ROOT, "tests", "cases")
+        plain = read_hex(os.path.join(directory, "line_sh0_e1_scr.hex"))
+        inverted = read_hex(os.path.join(directory, "line_sh0_e1_inv.hex"))
+        self.assertEqual(len(inverted), 132)
+        self.assertEqual([a ^ b for a, b in zip(plain, inverted)], [0xFFFFFFFF] * 132)
 
 
 # ----------------------------------------------------------------------------

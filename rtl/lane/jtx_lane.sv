@@ -88,6 +88,7 @@ module jtx_lane #(
   logic [31:0]           readback_data;
 
   logic                  scramble_enable;
+  logic                  line_invert;
   logic                  data_enable;
   logic                  data_triggered;
   logic [4:0]            data_last_entry;
@@ -161,6 +162,7 @@ module jtx_lane #(
     .data_read_entry    (data_read_entry),
     .data_running       (data_running),
     .data_injected      (data_injected),
+    .line_invert        (line_invert),
     .underflow          (underflow),
     .tx_reset           (read_reset),
     .tx_error           (read_error),
@@ -365,6 +367,7 @@ module jtx_lane #(
     .write_data   (line_word),
     .txclk        (txclk_root),
     .txrst_n      (txrst_n),
+    .line_invert  (line_invert),
     .ser_data     (ser_data),
     .read_reset   (read_reset),
     .read_error   (read_error),

@@ -56,6 +56,7 @@ module jtx_lane_regs #(
   // Block builder and block injector (lclk)
   output logic [1:0]            sync_mode,
   output logic [7:0]            emb_length,
+  output logic                  line_invert,
   output logic [18:0]           command,
   output logic                  block_enable,
   output logic                  block_triggered,
@@ -174,6 +175,7 @@ module jtx_lane_regs #(
   logic        data_entry_present;
   logic [1:0]  local_sync_mode;
   logic [7:0]  local_emb_length;
+  logic        local_invert;
   logic [31:0] data_stage;
 
   assign local_write        = access_valid && access_write && !access_remote;
@@ -188,10 +190,12 @@ module jtx_lane_regs #(
     if (!drst_n) begin
       local_sync_mode  <= '0;
       scramble_enable  <= 1'b1;
+      local_invert     <= 1'b0;
       local_emb_length <= '0;
     end else if (local_write && access_addr == ADDR_LANE_CTRL) begin
       local_sync_mode  <= access_wdata[1:0];
       scramble_enable  <= access_wdata[4];
+      local_invert     <= access_wdata[5];
       local_emb_length <= access_wdata[15:8];
     end
   end
@@ -299,8 +303,8 @@ module jtx_lane_regs #(
   always_comb begin
     local_read_data = '0;
     case (access_addr)
-      ADDR_LANE_CTRL:   local_read_data = {16'd0, local_emb_length, 3'd0, scramble_enable,
-                                           2'd0, local_sync_mode};
+      ADDR_LANE_CTRL:   local_read_data = {16'd0, local_emb_length, 2'd0, local_invert,
+                                           scramble_enable, 2'd0, local_sync_mode};
       ADDR_LANE_STATUS: local_read_data = {23'd0, tx_running_sync, 5'd0, status_tx_reset,
                                            status_fifo_error, status_underflow};
       ADDR_DINJ_CTRL:   local_read_data = {19'd0, data_last_entry, 6'd0, data_triggered,
@@ -331,14 +335,16 @@ module jtx_lane_regs #(
   assign block_mask_access   = forward_addr[7];
   assign block_entry_present = block_mask_access && forward_addr[6:2] < 5'(MASK_DEPTH);
 
-  // lclk copy of the LANE_CTRL fields that the builder uses
+  // lclk copy of the LANE_CTRL fields that the builder and the phase FIFO use
   always_ff @(posedge lclk) begin
     if (!lrst_n) begin
-      sync_mode  <= '0;
-      emb_length <= '0;
+      sync_mode   <= '0;
+      emb_length  <= '0;
+      line_invert <= 1'b0;
     end else if (remote_write && forward_addr == ADDR_LANE_CTRL) begin
-      sync_mode  <= forward_wdata[1:0];
-      emb_length <= forward_wdata[15:8];
+      sync_mode   <= forward_wdata[1:0];
+      emb_length  <= forward_wdata[15:8];
+      line_invert <= forward_wdata[5];
     end
   end
 

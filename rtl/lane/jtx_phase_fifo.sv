@@ -15,6 +15,7 @@ module jtx_phase_fifo #(
   // Read side
   input  logic        txclk,
   input  logic        txrst_n,
+  input  logic        line_invert,
   output logic [31:0] ser_data,
 
   // Read side state, txclk registers
@@ -106,6 +107,7 @@ module jtx_phase_fifo #(
   logic [3:0] read_gray;
   logic [3:0] level;
   logic       empty;
+  logic       invert_sync;
 
   jtx_sync #(
     .WIDTH (4)
@@ -113,6 +115,16 @@ module jtx_phase_fifo #(
     .clk      (txclk),
     .async_in (write_gray),
     .sync_out (write_gray_sync)
+  );
+
+  // The polarity bit is static in use, and every bit of a line word takes
+  // the same synchronized value, so a change applies from a whole word.
+  jtx_sync #(
+    .WIDTH (1)
+  ) u_invert_sync (
+    .clk      (txclk),
+    .async_in (line_invert),
+    .sync_out (invert_sync)
   );
 
   assign write_binary_sync[3] = write_gray_sync[3];
@@ -130,19 +142,19 @@ module jtx_phase_fifo #(
       read_gray    <= write_gray_sync;
       read_running <= 1'b0;
       read_error   <= 1'b0;
-      ser_data     <= '0;
+      ser_data     <= {32{invert_sync}};
     end else if (!read_running) begin
       read_running <= (level >= 4'(START_LEVEL));
-      ser_data     <= '0;
+      ser_data     <= {32{invert_sync}};
     end else if (empty) begin
       // Underrun: flag it and wait for the start level again
       read_running <= 1'b0;
       read_error   <= 1'b1;
-      ser_data     <= '0;
+      ser_data     <= {32{invert_sync}};
     end else begin
       read_pointer <= read_pointer_next;
       read_gray    <= read_pointer_next ^ (read_pointer_next >> 1);
-      ser_data     <= entry[read_pointer[2:0]];
+      ser_data     <= entry[read_pointer[2:0]] ^ {32{invert_sync}};
     end
   end
 
