@@ -12,20 +12,10 @@ Every port and register is specified in *Deodar-JTX interface*. The clocks, floo
 power grid and scan are derived in *Deodar-JTX specification*. Times are given at the slow corner
 (SS, 0.63 V, 100 C) unless a corner is named. Every measured figure names its run, and the runs
 are listed in *Deodar-JTX runs*. Both levels are built by their own flows, and the top's flow ends
-with an ECO stage on its routed database (section 7.4). These notes describe release 1.1. Its
-clock figures (section 2.2) come from its closing run of ``make signoff`` (record *Release 1.1
-closing run*, section 10), which built lane run L31 and top run T43 from a clean checkout of
-commit 6316162, and from flat timing of T43 with L31. The lane of L31 repeats release 1.0's lane
-L23 figure for figure. Release 1.1 changed the top's clock trunk and its flow, not the RTL or the
-outlines, so the other figures, which name runs L23 and T19 of release 1.0's final closing run
-(record *Final closing run*), describe the same ports, timing budgets and structures; where
-release 1.1 measured one anew, its run is named. The lane is signed off in L31 and the top in
-T43.
-
-Release 1.2 adds one register bit, LANE_CTRL.INVERT, as a functional ECO of release 1.1's routed
-lane (section 4.5). It keeps every port, pin, outline and abstract of both levels, and the top's
-database takes only the lane's new timing views and GDS. No run of release 1.2 is recorded in
-these notes, so their figures are those of release 1.1.
+with an ECO stage on its routed database (section 7.4). These notes describe release 1.3, which
+is built by a new layout run of both levels. Its sign-off, timing, hand-off and checks are given
+in the record *Release 1.3*. A figure that names a run of an earlier release was measured on that
+release's layout.
 
 1 Placement
 ===========
@@ -139,18 +129,9 @@ clock at the block's register nearest the mean arrival, which includes the block
 chip register that launches or captures at these ports must therefore be balanced to the block's
 registers, not to its clock pin. The APB inputs have 4.5 ns and the APB outputs 5.0 ns on pclk, and
 in shift every port has 3.0 ns on tclk. The Liberty views of both levels carry their own insertion
-in their arcs (section 7.3).
-
-The mean arrivals of the clocks at the top's port registers in the sign-off of run T19 are listed
-below in ps. tclk is given in shift, the others in function. They are estimates (section 8).
-
-======  =====  =====  =====  =====
-Corner  lclk   dclk   pclk   tclk
-======  =====  =====  =====  =====
-SS      503.9  605.0  423.4  521.3
-TT      354.4  434.1  297.5  379.4
-FF      269.7  338.0  226.1  299.0
-======  =====  =====  =====  =====
+in their arcs (section 7.3). The mean clock arrivals at the top's port registers, to which the
+chip's registers are balanced, are given for each corner in the record *Release 1.3*. They are
+estimates (section 8).
 
 The ``ser_dataN`` budget of 315 ps counts from ``txclkN`` at the block's pins. ``txclkN`` comes
 from serializer N and ``ser_dataN`` returns to it, so the 315 ps must hold the serializer's
@@ -158,9 +139,10 @@ setup, the clock's route from the serializer to the block's pin and the data's r
 routes should therefore be short. The txclk clocks are never balanced to each other or to lclk.
 
 Both blocks are assumed to take lclk from the same PLL, because section 3.4 aligns them to each
-other. pclk is asynchronous to everything. An APB access phase lasts 2 to 7 pclk cycles, and up
-to 6 more when its sample macro is busy (*Deodar-JTX interface*, section 4.1), so the chip's APB
-fabric must accept wait states.
+other. pclk is asynchronous to everything. An APB access phase lasts at most 2 pclk cycles more
+than the figures of *Deodar-JTX interface*, section 4.1, at most 4 more when it follows another
+access at once, and up to 6 more again when its sample macro is busy. That is 16 pclk cycles at
+most, so the chip's APB fabric must accept wait states.
 
 2.2 Insertion budgets
 ---------------------
@@ -203,7 +185,7 @@ The flat check judges the offsets and the skews at SS alone. At TT the offset re
 and at FF 54.3 to 60.6 ps, where the lane's constraints assume 84 +/- 15 ps and 60 +/- 15 ps
 (section 2.3), so every lane lies within both windows. Through the hierarchy the lclk skew reads
 99.8 ps at TT and 115.1 ps at FF, and the dclk skew 86.5 ps and 95.5 ps, and hold is
-met at every corner in both modes (sections 6.5 and 7.4).
+met at every corner in both modes.
 
 With ``test_mode`` held at 0 the timer disables the tclk arc of each lane's txclk multiplexer, so
 no lclk path reaches a txclk register. The timer's list of the lclk registers still names the txclk
@@ -277,20 +259,17 @@ the arrivals at the lane pins in shift, so the shift window has not been compare
 3.1 Port budgets
 ----------------
 
-The budgets of the alignment ports are listed below with their least slacks in the flat timing of
-T19 with L23. Each budget counts from the named clock at the block's registers (section 2.1), and
-the minimum of every one is 0 ps.
+The budgets of the alignment ports are listed below. Each budget counts from the named clock at
+the block's registers (section 2.1), and the minimum of every one is 0 ps. The slacks at these
+ports in the sign-off and the flat timing of both levels are given in the record *Release 1.3*.
 
-============  =========  =====  ===========  ====================  ===================
-Port          Direction  Clock  Budget (ps)  Setup slack, SS (ps)  Hold slack, FF (ps)
-============  =========  =====  ===========  ====================  ===================
-sysref        in         lclk   450          95.5                  43.8
-dclk_phase    out        lclk   450          230.4                 68.4
-trigger       in         dclk   985          424.0                 53.8
-============  =========  =====  ===========  ====================  ===================
-
-The sign-off of T19, which times the top on the lane's views, meets setup and hold at these ports
-in function at every corner.
+============  =========  =====  ===========
+Port          Direction  Clock  Budget (ps)
+============  =========  =====  ===========
+sysref        in         lclk   450
+dclk_phase    out        lclk   450
+trigger       in         dclk   985
+============  =========  =====  ===========
 
 3.2 Trigger timed by dclk_phase
 -------------------------------
@@ -399,9 +378,8 @@ r+14       slot 0 starts in every lane and in the top's schedule copy
 =========  ===================================================================
 
 The alignment event after a link reset is automatic, so the eight lanes start aligned, and it
-sets neither SYSREF_TAKEN nor REALIGNED. An APB access whose setup phase starts while ``rst_n``
-is low, or in the first pclk cycle after it rises, ends with PSLVERR. An access that starts 6 or
-more pclk cycles after ``rst_n`` rises completes normally.
+sets neither SYSREF_TAKEN nor REALIGNED. Which APB accesses around the release end with PSLVERR
+is given in *Deodar-JTX interface*, section 11.1.
 
 4.3 Each reset alone
 --------------------
@@ -432,16 +410,16 @@ txrst_n    Every phase FIFO's read side is reset, ``ser_data`` is 0 (all   APB a
 
 The specification requires no order, since each reset acts alone. The four-state reset simulation
 passes with the three resets released together, with ``presetn`` first and ``txrst_n`` last, and
-with ``presetn`` last. Its shortest widths are 56 lclk cycles for ``rst_n``, 5 pclk cycles for
-``presetn`` and 56 txclk cycles for ``txrst_n``. The specification gives no minimum width, and
-these widths are assumed as the minimum because they are the ones shown to work.
+with ``presetn`` last. Each reset must stay low for at least its minimum low time
+(*Deodar-JTX interface*, section 11).
 
 The order below is assumed for bring-up on the chip.
 
 1. Start lclk, pclk and txclk0 to txclk7 with all three resets low.
 2. Release ``rst_n`` and ``presetn`` in either order.
-3. Wait 6 pclk cycles after ``rst_n`` rises before the first APB access, then configure, with
-   INVERT set in every lane whose serializer legs are swapped (section 4.5).
+3. Start the first APB access at the sixth pclk edge after ``rst_n`` rises or later
+   (*Deodar-JTX interface*, section 11.1), then configure, with INVERT set in every lane whose
+   serializer legs are swapped (section 4.5).
 4. Release ``txrst_n`` once the serializer clocks are stable, because each phase FIFO takes its
    start level once after its own release, and a serializer clock that is still settling can run
    it empty (FIFO_ERR).
@@ -528,7 +506,7 @@ each as 3 mW. In the power and IR runs of T19 each macro draws its Liberty power
 workload (1.63 to 1.66 mW) with the 3 mW added, 4.63 to 4.66 mW a macro and 74.28 mW for all 16.
 Each lane counts with the 6.27 mW of its own run (L23) at the same workload, 50.15 mW for the
 eight. The top's power in that run is 128.24 mW at TT, of which the macros take 74.28 mW, the lanes
-50.15 mW and the top's own cells 3.81 mW. When the chip uses a real
+50.15 mW and the top's own cells 3.81 mW, an estimate (section 8). When the chip uses a real
 memory, its power must be compared with the 4.66 mW a macro of these runs, and the top's IR run
 repeated if it is higher.
 
@@ -600,33 +578,11 @@ has two in chain 32, from pclk to lclk and from lclk to dclk.
 6.5 Scan timing
 ---------------
 
-Shift timing is closed on T19. Its sign-off meets hold in shift by 69.2, 42.1 and 14.1 ps at SS,
-TT and FF, the worst at FF on the path from ``u_playback/read_row[1]`` into an address pin of
-sample macro 3, as in function. These figures rest on the lane's views and the sample macro's
-timing, and are estimates (section 8). The top's flow repairs the hold of the ``scan_in`` ports
-into the lanes against an arrival 25 ps earlier than sign-off's, which covers the 21.1 ps that T15
-missed there.
-
-The flat timing of T19 with L23 passes in shift at all three corners. Its least hold slacks in
-shift are listed below in ps.
-
-===========================  =====  =====  =====
-Path                         SS     TT     FF
-===========================  =====  =====  =====
-Into any tclk register       39.8   23.6   12.5
-From the ``scan_in`` ports   113.8  73.0   22.7
-To the APB outputs           133.7  75.5   38.4
-From ``trigger``             100.8  67.5   50.5
-===========================  =====  =====  =====
-
-At each corner the least slack into a tclk register is at the scan input of a lane register, in
-the block injector or the register block. Lane run L23 meets hold in shift by 39.8, 23.6 and 11.4 ps in its own
-sign-off, against the arrivals of its constraints. The TX status synchronizer of lanes 6 and 7
-(``u_regs/u_tx_status_sync``), which the flat check of T15 found 1.9 ps short at FF, now meets hold
-by at least 12.5 ps.
-
-The misses of T11 at the APB outputs (199.4 ps at SS) and from ``trigger`` have not recurred since
-the pclk root was delayed (section 2.3).
+Shift timing is judged by the top's sign-off and by flat timing of both levels in shift at all
+three corners, and the figures of the delivered release are given in the record *Release 1.3*.
+The top's sign-off takes one lane view for each corner for both modes, so it times shift with the
+lane's functional view as well. The lanes' shift paths to the top's ``ser_data`` ports are
+therefore timed only by flat timing in shift (*Deodar-JTX design review*, section 4, case C2).
 
 Capture is not a timed mode. The block's two modes are function and shift, and no constraint
 times a capture pulse with ``test_mode`` at 1 and ``scan_en`` at 0, so its timing at the chip's
@@ -645,9 +601,8 @@ it. ``make signoff`` runs it last. A manifest beside the views names each file's
 mode, corner and source, the sign-off run with its verdict, and the commit. The manifest is
 authoritative for the file names and their origin, and these notes do not repeat them.
 
-The hand-off of the final closing run holds 38 files of L23 and T19, and its checks of the
-manifest and of the lane's LEF against its GDS pass. The release runs of L23 and T19 are recorded
-in the README.
+The hand-off of the delivered release, with its checks of the manifest and of the lane's LEF
+against its GDS, is given in the record *Release 1.3*.
 
 7.2 Views
 ---------
@@ -699,117 +654,37 @@ views on which the top was built and timed.
 7.4 Status
 ----------
 
-Both levels are signed off, the lane in L23 and the top in T19. Only ``SIGNOFF PASS`` from the
-sign-off command at every level, together with the project's own checks, counts as sign-off. The
-second pass of the final closing run of ``make signoff`` rebuilt both levels from a clean checkout
-(record *Final closing run*, section 3). Its lane run L23 ended in SIGNOFF PASS with 27 checks
-passed. Its top run T19 ended in SIGNOFF PASS with 29 checks passed, and the checks frozen,
-antenna, rebuilt, faults and record do not apply to it. T19 was routed with no overflow in the
-global route, and its detailed route and each routing step of its ECO ended with no violation. The
-release runs of L23 and T19 are recorded in the README. The project's own checks of the same pass
-all pass, as listed later in this section.
+Only ``SIGNOFF PASS`` from the sign-off command at every level, together with the project's own
+checks, counts as sign-off. The project's own checks are flat timing of both levels in both modes
+at three corners, the hold-cell share of each level, the scan shift through all chains, the
+reset simulation of the netlists and the well-tap check of the merged GDS. The verdicts of both
+levels, their worst slacks and the results of these checks for the delivered release are given
+in the record *Release 1.3*.
 
-The worst slacks of the two runs are listed below in ps. The top's figures rest on the lane's
-views of L23 and are estimates (section 8).
-
-==========================  =========================  =========================
-Check                       Lane, run L23              Top, run T19
-==========================  =========================  =========================
-Setup, func, SS / TT / FF   +24.6 / +160.5 / +214.3    +30.8 / +207.8 / +265.5
-Hold, func, SS / TT / FF    +39.8 / +23.6 / +12.5      +69.2 / +42.1 / +14.1
-Setup, shift, SS / TT / FF  +861.5 / +872.4 / +879.2   +800.8 / +830.3 / +846.0
-Hold, shift, SS / TT / FF   +39.8 / +23.6 / +11.4      +69.2 / +42.1 / +14.1
-==========================  =========================  =========================
-
-The figures of L23 equal those of L20 and L21, whose routed netlist it repeats. L23 meets setup
-and hold in both modes at every corner, and its DRC, LVS and IR drop checks pass. So does T19,
-whose worst hold at FF in both modes lies on the path from ``u_playback/read_row[1]`` into an
-address pin of sample macro 3. Its worst slew at SS is 0.2891 ns, within the 0.32 ns limit. Its
-IR drop is 0.62% (section 5.2), its power 128.24 mW at TT (section 5.3), and it has 21,032 cells of
-its own at a utilization of 68.84%. Its worst clock slew at TT is 29.0 ps.
-
-The checks that T15 missed are listed below with their figures in T19.
-
-================  ==========================================  ==========================================
-Check             T15                                         T19
-================  ==========================================  ==========================================
-Slew, SS          9 pins over 0.32 ns, worst 0.3506 ns at     no pin over, worst 0.2891 ns at
-                  ``u_crossbar/_14826_/Y``                    ``u_sample_memory/_6304_/C``
-Hold, func, FF    -2.9 ps, from the APB write data into the   +14.1 ps, from ``u_playback/read_row[1]``
-                  ``wd_in`` pins of sample macro 11           into the ``addr_in`` pins of sample macro 3
-Hold, shift, FF   -21.1 ps, from the top's ``scan_in`` ports  +14.1 ps, on the same path as in function
-                  into the lanes' ``scan_in`` pins
-================  ==========================================  ==========================================
-
-T19 is built by the top flow of T17, whose margins were set for the distances that T15 left
-between the flow's repair and sign-off. Its hold margin is 26 ps, its slew margin 30%, and it
-repairs the hold of the scan inputs against an arrival 25 ps earlier than sign-off's. T17 alone
-met every slack but left 25 pins over the slew limit on three crossbar nets (worst 0.3931 ns). The
-ECO stage of T19 trims the lane offsets and then repairs slew and hold on the flow's own
-extraction of the routed database, which reads these nets as sign-off does. Its repair added 11
-cells, 7 buffers for slew and 4 for hold (record *Routed-top ECO*). Setup at SS is +30.8 ps in
-T19, against +60.1 ps in T15.
-
-The project's own checks stand as listed below.
-
-=================================  ==========================================================================
-Check                              State
-=================================  ==========================================================================
-Flat timing, T19 with L23          passes in all six sessions, two modes at three corners (sections 2.2,
-                                   3.1 and 6.5)
-Hold-cell share                    passes, lane 5.45% of its cell area (2,823 buffers) and top 4.51% (1,708
-                                   buffers), limits 8% and 10% (T19 with L23, 12 sessions)
-Scan shift through all chains      passes: lane alone (4 chains, 4,843 scan flops) and top with eight lane
-                                   netlists (36 chains, 40,711 scan flops)
-Reset simulation on the netlists   passes on the lane netlist of L23 and on the netlist of T19 with eight
-                                   lane netlists, three release orders each
-Well-tap check of the merged GDS   passes on T19 (4,082 n-wells, none under logic without a tap)
-=================================  ==========================================================================
-
-The lane offsets are trimmed on the routed top by the top's ECO stage (``make deodar_jtx-eco``,
-record *Routed-top ECO*), which ``make signoff`` runs once on each routed database before the
-top's sign-off. The tree step balances the mean offset of the eight lanes (section 2.3), and
-routing then moves each lane's offset on its own, because the routed trunks differ between lanes.
-On the routed database of T19, before the ECO, the flow's extraction read 117.2 to 119.9 ps in
-lanes 0 to 3 and 130.7 to 142.8 ps in lanes 4 to 7. The ECO placed a trim buffer ahead of the
-driver of the lclk pin of each of lanes 4 to 7, sized on the placement estimate for delays of 10.7
-to 22.8 ps. On the routed extraction the lclk pins of those lanes arrive 18.1 to 34.6 ps later
-than before, 7 to 12 ps more than was asked. The offsets of lanes 4 to 7 therefore went from 130.7
-to 142.8 ps to 107.8 to 110.8 ps by the flow's measure, and to 108.6 to 112.3 ps by the flat check
-(section 2.2), within 120 +/- 15 ps. Those of lanes 0 to 3 moved by 0.3 ps at most. Each routing
-step of T19's ECO routed every signal wire again from the global route's guides. The ECO now keeps
-the wires of every net whose pins and cells a step leaves unchanged, and routes only the others
-again (record *ECO with wires kept*). This has been tried on a copy of the routed lane, not yet on
-the routed top.
-
-The top's sign-off takes one lane view for each corner for both modes, so it times shift with the
-lane's functional view as well. The lanes' shift paths to the top's ``ser_data`` ports are
-therefore timed only by flat timing in shift (*Deodar-JTX design review*, section 4, case C2).
+The top's ECO stage (``make deodar_jtx-eco``, record *Routed-top ECO*) trims the lane offsets
+(section 2.3). ``make signoff`` runs it once on each routed database before the top's sign-off.
 
 8 Estimates
 ===========
 
-The figures of these notes that rest on the typical-only model of the sample macros
-(``fakeram_256x64``, timing derated by 10% at the slow and fast corners) or on an abstract are
-listed below. Each is an estimate. An abstract here is the lane's LEF and Liberty views, on which
-the top is built and timed, or a lane taken as a fixed load at its pins. Figures that only read
-the lane's outline or pins from its abstract, such as the outlines and lane ranges of section 1,
-are exact and are not listed.
+The figures that rest on the typical-only model of the sample macros (``fakeram_256x64``, timing
+derated by 10% at the slow and fast corners) or on an abstract are listed below. Each is an
+estimate. An abstract here is the lane's LEF and Liberty views, on which the top is built and
+timed, or a lane taken as a fixed load at its pins. Figures that only read the lane's outline or
+pins from its abstract, such as the outlines and lane ranges of section 1, are exact and are not
+listed.
 
-===============================================  ===========================  ============  ==============================================================
-Figure                                           Value                        Run           Rests on
-===============================================  ===========================  ============  ==============================================================
-Mean clock arrivals at the top's port registers  section 2.1                  T19           lane clock pins as fixed loads
-Top setup WNS in func, SS / TT / FF              +30.8 / +207.8 / +265.5 ps   T19           lane views, sample macro timing
-Top hold WNS in func, SS / TT / FF               +69.2 / +42.1 / +14.1 ps     T19           lane views, sample macro timing (FF at a macro address pin)
-Top setup WNS in shift, SS / TT / FF             +800.8 / +830.3 / +846.0 ps  T19           lane views
-Top hold WNS in shift, SS / TT / FF              +69.2 / +42.1 / +14.1 ps     T19           lane views, sample macro timing (FF at a macro address pin)
-Top slew at SS, worst pin                        0.2891 ns                    T19           lane pins as fixed loads
-Top IR drop                                      0.50% VDD, 0.62% VSS         T19           4.63 to 4.66 mW a macro, each lane as 6.27 mW (L23)
-Top power at the sustained workload, TT          128.24 mW                    T19           4.63 to 4.66 mW a macro, each lane as 6.27 mW (L23)
-===============================================  ===========================  ============  ==============================================================
+===============================================  ======================  ==============================================================
+Figure                                           Given in                Rests on
+===============================================  ======================  ==============================================================
+Mean clock arrivals at the top's port registers  record *Release 1.3*    lane clock pins as fixed loads
+Top setup and hold, both modes, every corner     record *Release 1.3*    lane views, and sample macro timing on paths at a macro
+Slacks at the top's ports in its sign-off        record *Release 1.3*    lane views
+Top slew at SS, worst pin                        record *Release 1.3*    lane pins as fixed loads
+Top IR drop                                      section 5.2             macro power of the typical-only model, each lane as a fixed load
+Top power at the sustained workload, TT          section 5.3             macro power of the typical-only model, each lane as a fixed load
+===============================================  ======================  ==============================================================
 
-The other flat figures, in sections 2.2, 2.3, 3.1 and 6.5, are measured on the netlists of both
-levels and do not rest on an abstract. The clock paths that they measure pass no sample macro. They
-use the sign-off extraction of both levels (section 2.2). The lane's figures of run L23 rest on
-neither model.
+The flat figures of sections 2.2 and 2.3 are measured on the netlists of both levels, with the
+sign-off extraction of both (section 2.2), and do not rest on an abstract. The clock paths that
+they measure pass no sample macro. The lane's own figures rest on neither model.

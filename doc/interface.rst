@@ -161,10 +161,10 @@ An unused lane offset takes the figures of a lane register held in lclk from 0x2
 those of a lane register held in dclk anywhere else in the window (section 3).
 
 A sample memory access that finds its macro busy waits for a free cycle, at most 32 dclk cycles on
-the playing rank (section 6.1), which adds up to 6 pclk cycles. Each synchronizer can add one
-cycle of its clock to any of these figures. A new access also waits until the pclk half has seen
-the acknowledge of the previous one fall, which can add one or two pclk cycles to an access that
-follows another at once.
+the playing rank (section 6.1). A new access also waits until the pclk half has seen the
+acknowledge of the previous one fall. An access phase lasts at most 2 pclk cycles more than the
+table lists, at most 4 more when it follows another access at once, and up to 6 more again when
+its macro is busy.
 
 4.2 Errors
 ----------
@@ -202,8 +202,8 @@ Address            Contents
 ===============
 
 The top registers at 0xA000 are listed below. RW registers read back what was written, RO bits
-ignore writes, and W1C bits are cleared by writing 1. The sticky bits are set by hardware in the
-dclk domain.
+ignore writes, and W1C bits are cleared by writing 1. Bits outside the listed fields read 0 and
+ignore writes. The sticky bits are set by hardware in the dclk domain.
 
 ==========  ============  ========  ============  ============================================================
 Offset      Name          Access    Reset         Fields
@@ -312,11 +312,10 @@ that enters the crossbar register.
 ================
 
 The lane registers are listed below as offsets in the lane window. The lane decodes ``cfg_addr``
-as the offset divided by 4. Each mask table has MASK_DEPTH entries, which is 24, so k runs from 0
-to 23. The data masks take offsets 0x100 to 0x1BF and the block masks 0x200 to 0x37F. Unused
-offsets read 0, ignore writes and end without error. These include mask entries with k of 24 to
-31 (0x1C0 to 0x1FF and 0x380 to 0x3FF) and the fourth word (+0xC) of every block mask entry. All
-registers are reset by the link reset.
+as the offset divided by 4. Each mask table has MASK_DEPTH entries (24 in this design), numbered
+k = 0 to MASK_DEPTH - 1. Unused offsets read 0, ignore writes and end without error. Mask entries
+with k from MASK_DEPTH to 31 are unused offsets, and so is the fourth word (+0xC) of every block
+mask entry. All registers are reset by the link reset.
 
 ============  ============  ========  ============================================================
 Offset        Name          Access    Fields (reset value)
@@ -379,10 +378,15 @@ processed in a data slot (slots 0 to 31, including zero words), and that of the 
 a 66-bit block. Mask bit i is XORed into word bit i or block bit i. The block mask includes the
 sync header in bits 1:0.
 
-With ENABLE at 0 the injector is idle. A 0 to 1 write of ENABLE with TRIGGERED at 0 starts a
-series at the next unit. With TRIGGERED at 1 the series starts at the first unit after the next
-trigger strobe (section 10.3). INJECTED counts, and saturates at 0xFFFF, the units injected
-since the last 0 to 1 write of ENABLE. RUNNING is 1 while a series runs.
+With ENABLE at 0 the injector is idle. A write of ENABLE to DINJ_CTRL acts from the first word
+that the lane takes from the second dclk edge after the edge on which ``cfg_ack`` rises. A write
+of ENABLE to BINJ_CTRL acts from the block of a word that the lane takes between the edge that
+takes ``cfg_req`` and the edge on which ``cfg_ack`` rises, and which word that is, is free. A 0 to
+1 write of ENABLE with TRIGGERED at 0 starts a series at the unit from which it acts. With
+TRIGGERED at 1 the series starts at the first unit after the next trigger strobe (section 10.3).
+INJECTED counts, and saturates at 0xFFFF, the units injected since the last 0 to 1 write of
+ENABLE. RUNNING is 1 from the cycle after the write or trigger strobe that starts a series, which
+can come before its first unit, until INJECTED has counted the series' last unit.
 
 In a series the units are numbered u = 0, 1, 2 and so on. A burst starts at every u that is a
 multiple of PERIOD + 1 and lasts BURST + 1 units. A burst that starts while the previous one
@@ -464,8 +468,9 @@ EoEMB is 1 in the last multiblock of every extended multiblock. CMD is LANE_CMD.
 
 The CRC or FEC field carried in multiblock m + 1 covers the 2,048 payload bits of multiblock m
 after data injection and before block injection. Payload bit 0 of block 0 comes first. The
-field of the first multiblock after an alignment event is undefined. Both start from 0 in every
-multiblock and are defined bit by bit as listed below.
+field of the first multiblock after the link reset, or after an alignment event that changes the
+schedule phase or the dclk phase, is undefined. Both start from 0 in every multiblock and are
+defined bit by bit as listed below.
 
 =======  ====================================================  ==========================================
 Code     Polynomial                                            Step for each payload bit b
@@ -503,7 +508,8 @@ into txclk is asserted, and for three txclk cycles after, so that the dclk statu
 sees every reset. In reset the read pointer follows the synchronized write pointer. After the
 release the read side waits until the synchronized write pointer minus the read pointer reaches
 START_LEVEL, which is 2. It then reads one word per txclk cycle into the ``ser_data`` register
-and sets TX_RUNNING. A read side that finds the FIFO empty after it has started sets FIFO_ERR
+and sets TX_RUNNING. After a serializer reset the first word read leaves on ``ser_data`` at most
+10 txclk cycles after ``txrst_n`` rises. A read side that finds the FIFO empty after it has started sets FIFO_ERR
 and waits for START_LEVEL again. While the read side is in reset, waits for START_LEVEL or has
 found the FIFO empty, ``ser_data`` is 0 with INVERT at 0 and all ones with INVERT at 1.
 
@@ -549,16 +555,19 @@ whole number of schedules (66 lclk cycles) after the previous one changes neithe
 
 Let T0 be the rising dclk edge at which the input register first samples ``trigger`` at 1 after 0.
 ``trigger_dclk`` is high at the lane ports in the dclk cycle that starts at T0 + 1 dclk cycle, and
-``trigger_lclk`` in the second lclk cycle of that dclk cycle. STATUS.TRIGGER_SEEN is set with
+``trigger_lclk`` in the last lclk cycle of that dclk cycle, which is its second, or its third in a
+divider hold. STATUS.TRIGGER_SEEN is set with
 ``trigger_dclk``. A trigger that is already high when the dclk reset ends is not an edge. The
 source can time the trigger by ``dclk_phase``, which is 1 in each lclk cycle that ends on a
 rising dclk edge, also through a link reset and a divider hold.
 
 A triggered series of the data injector starts with the word of the first data slot that begins
 at or after T0 + 2 dclk cycles, that is the word that the lane takes at T0 + 3 dclk cycles when
-that slot is not slot 32. The block injector delays ``trigger_lclk`` by 5 lclk cycles, so its
-series starts with the block that carries the same word. Both injectors ignore a trigger while
-their series runs.
+that slot is not slot 32. The block injector delays ``trigger_lclk`` by two dclk cycles, counted
+in dclk cycles however many lclk cycles each lasts, so its series starts with the block that
+carries the same word, also through a divider hold. Both injectors count one unit for each word
+taken, and a divider hold neither adds nor drops one. A trigger that meets a running series is
+treated in section 12.
 
 10.4 Fixed delays
 -----------------
@@ -577,17 +586,28 @@ T0 to the lane's edge that takes the first injected word        3 dclk, or 4 aft
 11 Resets at the ports
 ======================
 
+Each reset input must stay low for at least the time listed below. Shorter pulses are outside
+this specification.
+
+=========  ==============================
+Reset      Minimum low time
+=========  ==============================
+rst_n      56 lclk cycles
+presetn    5 pclk cycles
+txrst_n    56 txclk cycles
+=========  ==============================
+
 11.1 Link reset
 ---------------
 
 While ``rst_n`` is low, ``in_ready`` and ``ser_data`` are 0 in every lane and all top and lane
 registers return to their reset values. Each of these follows ``rst_n`` after the two or three
-cycles of its synchronizer. The link reset clears LANE_CTRL.INVERT, so a lane that sent with
-INVERT at 1 sends 0 words during the reset and reads INVERT as 0 afterwards. Its polarity
-synchronizer and its read-side reset synchronizer can resolve one txclk cycle apart, so at most
-one all-ones word can leave as the read side enters reset. ``dclk_phase`` keeps running. The
-sample memory keeps its contents. The release is timed from edge r, the third lclk edge that samples ``rst_n`` high, as
-listed below.
+cycles of its synchronizer. LANE_STATUS reads TX_RESET 1 after a link reset. The link reset clears
+LANE_CTRL.INVERT, so a lane that sent with INVERT at 1 sends 0 words during the reset and reads
+INVERT as 0 afterwards. Its polarity synchronizer and its read-side reset synchronizer can resolve
+one txclk cycle apart, so at most one all-ones word can leave as the read side enters reset.
+``dclk_phase`` keeps running. The sample memory keeps its contents. The release is timed from edge
+r, the third lclk edge that samples ``rst_n`` high, as listed below.
 
 =========  ===================================================================
 Edge       Event
@@ -603,9 +623,9 @@ r+14       slot 0 starts in every lane and in the top's schedule copy
 
 An access that is waiting for the dclk half when the pclk half sees the link go down ends with
 PSLVERR and its request is dropped. Whether a write that the dclk half had already started took
-effect is free. An access whose setup phase starts while ``rst_n`` is low, or in the first pclk
-cycle after it rises, ends with PSLVERR and has no effect. An access whose setup phase starts 6
-or more pclk cycles after ``rst_n`` rises completes normally. Between the two either outcome can
+effect is free. An access whose setup phase starts while ``rst_n`` is low, or at the first pclk
+edge after it rises, ends with PSLVERR and has no effect. One whose setup phase starts at the
+sixth pclk edge after the rise, or later, completes normally. Between the two either outcome can
 occur. ``irq`` is 0 while the pclk half sees the link down.
 
 11.2 APB reset
@@ -676,9 +696,9 @@ that either order can occur and the hardware gives one of the outcomes named.
    * - Staged mask word written for one entry while another entry of the same table is half written
      - The staged word is replaced, and the next commit writes the latest staged words to the entry that it addresses.
    * - PERIOD, BURST, COUNT or LAST_ENTRY written while RUNNING is 1
-     - The unit from which the new value applies is free. An entry index above a new LAST_ENTRY returns to 0 at the next injected unit.
+     - The unit from which the new value applies is free. A new PERIOD applies from a burst start, and the next burst then starts PERIOD + 1 units after it. A new BURST sets the length of the bursts that start after it applies, so a running burst keeps its length. A series whose new COUNT is at or below the bursts it has started ends after its running burst, and a COUNT of 0 removes the limit. The next injected unit may still use an entry index above a new LAST_ENTRY, and the index then returns to 0.
    * - LANE_CTRL or LANE_CMD written while the lane sends
-     - SCR_EN applies from the next word. SH_MODE, CMD and EMB_LEN apply from a whole multiblock.
+     - SCR_EN applies from the first word that the lane takes from the edge on which ``cfg_ack`` rises. SH_MODE, CMD and EMB_LEN apply from a whole multiblock.
    * - INVERT written while the lane sends
      - Applies from a whole 32-bit line word (section 7). Which word is the first sent with the new value is free.
    * - INVERT at 1 during a serializer reset
@@ -688,7 +708,7 @@ that either order can occur and the hardware gives one of the outcomes named.
    * - INVERT at 1 during a link reset
      - INVERT is cleared, so ``ser_data`` is 0 during the reset and until the read side starts after it, with at most one all-ones word as the read side enters reset. INVERT reads 0 after the reset.
    * - Trigger while a series or a burst runs
-     - Ignored by the injector. STATUS.TRIGGER_SEEN is set.
+     - Ignored by the injector. STATUS.TRIGGER_SEEN is set. A trigger whose first unit (section 10.3) comes within two units of the last unit of the running series, or within four blocks for the block injector, is either ignored or starts the next series. Which of the two happens is free.
    * - Trigger with TRIGGERED at 0, or with ENABLE at 0
      - Ignored by the injector. STATUS.TRIGGER_SEEN is set.
    * - ENABLE written to 1 with TRIGGERED at 1 as a trigger arrives
@@ -696,7 +716,7 @@ that either order can occur and the hardware gives one of the outcomes named.
    * - Trigger during the link reset
      - Ignored. A trigger that is still high when the dclk reset ends is not an edge.
    * - ENABLE written to 0 while a series runs
-     - Injection stops from the next unit.
+     - Injection stops at the unit from which the write acts (section 8).
    * - SYSREF with a phase change in mid-traffic
      - Line data is damaged until the next multiblock start and REALIGNED is set. Rows continue in order.
    * - SYSREF without a phase change in mid-traffic
@@ -709,15 +729,15 @@ that either order can occur and the hardware gives one of the outcomes named.
      - Ignored. ARM and CONTINUOUS are 0 after the reset.
    * - W1C write as hardware sets the same bit
      - The bit stays set.
-   * - APB access during the link reset or in the first pclk cycle after it
-     - PSLVERR (section 11.1).
+   * - APB access during or right after the link reset
+     - PSLVERR or normal completion, by the pclk edge at which its setup phase starts (section 11.1).
    * - APB access during the APB reset
      - Not accepted (section 11.2).
    * - APB access in the first pclk cycle after the APB reset
      - Waits until the dclk half is idle, then completes normally (section 11.2).
-   * - APB access 6 or more pclk cycles after ``rst_n`` rises
-     - Completes normally (section 11.1).
    * - APB access during or right after the serializer reset
      - Completes normally.
    * - ``txrst_n`` asserted during playback
      - Serializer-reset hold (section 11.3).
+   * - Serializer-reset hold that ends before the top's dclk logic leaves a link reset
+     - Whether TX_HOLD_SEEN is set afterwards is free.

@@ -284,8 +284,7 @@ copies of INVERT exactly as it splits those of SH_MODE and EMB_LEN. After ``lrst
 lane uses the reset values while LANE_CTRL reads the written ones, and after ``drst_n`` alone
 LANE_CTRL reads the reset values while the lane keeps using the written ones.
 
-INVERT (LANE_CTRL bit 5) is added in release 1.2 by the functional ECO of section 13. The
-read-back mask of the implemented LANE_CTRL bits becomes 0xFF33.
+The read-back mask of the implemented LANE_CTRL bits, INVERT (bit 5) included, is 0xFF33.
 
 6 Latency
 =========
@@ -612,8 +611,8 @@ top    dclk to pclk                              bound. The acknowledge, the idl
 top    lclk to pclk                              bound. The lclk source of the dclk reset enters a synchronizer in pclk.
 top    ``scan_in``, ``scan_out`` in ``func``     bound. The ports are static outside shift, and the ``shift`` mode times them.
 lane   ``txrst_n``                               bound. Asynchronous at the pin, it enters through a synchronizer in txclk.
-lane   lclk to txclk                             bound. The Gray write pointer, the registered lclk reset and, from release 1.2, LANE_CTRL.INVERT (``u_regs/line_invert``) enter synchronizers, and FIFO entries are read only once the pointer shows them written.
-lane   txclk to dclk                             bound. The read side status enters a synchronizer.
+lane   lclk to txclk                             bound. The Gray write pointer, the registered lclk reset and LANE_CTRL.INVERT (``u_regs/line_invert``) enter synchronizers, and FIFO entries are read only once the pointer shows them written.
+lane   txclk to dclk                             bound. The read side status and the underrun toggle enter a synchronizer.
 lane   ``scan_in``, ``scan_out`` in ``func``     setup false path, with half-period budgets on the clock of the chain flop behind each port kept for hold. The ports are static outside shift, and the ``shift`` mode times them.
 =====  ========================================  ===========================================================
 
@@ -631,11 +630,9 @@ FIFO read multiplexer into ``ser_data`` (txclk)  one XOR, about 20 to 25 ps, on 
 ``ser_data`` registers to the pins (txclk)       unchanged, the register and the existing buffers only
 ===============================================  ================================================================
 
-The 315 ps output budget and the lane's Liberty arcs to ``ser_data`` are therefore unchanged.
-The lane's ECO sign-off configuration lists the crossing from ``u_regs.line_invert`` as a
-synchronizer crossing. The three new flops hang on leaf nets of their own trees that clock no
-port register and are no crossing-pair tap (section 13), so the port arcs and the crossing pairs
-of section 8.3 stay as they were.
+The 315 ps output budget is therefore met by the ``ser_data`` register and its buffers alone. The
+lane's sign-off configuration lists the crossing from ``u_regs.line_invert`` as a synchronizer
+crossing.
 
 9 Power grid and IR drop
 ========================
@@ -689,7 +686,7 @@ Instance                               Width  Clock   Input
 ``u_apb/u_irq_sync``                   1      pclk    interrupt (dclk)
 lane ``u_phase_fifo/u_reset_sync``     2      txclk   ``txrst_n``, lane lclk reset (registered)
 lane ``u_phase_fifo/u_pointer_sync``   4      txclk   write pointer, Gray code (lclk)
-lane ``u_phase_fifo/u_invert_sync``    1      txclk   LANE_CTRL.INVERT (lclk), release 1.2
+lane ``u_phase_fifo/u_invert_sync``    1      txclk   LANE_CTRL.INVERT (lclk)
 lane ``u_regs/u_tx_status_sync``       3      dclk    read side status (txclk)
 =====================================  =====  ======  ===================================
 
@@ -766,58 +763,26 @@ timing of every crossing pair across the hierarchy, insertion and skew, utilizat
 widths, the M6 band, pin sides, the hold-buffer share and the SLVT share. The top's IR run must
 apply the lane loads of section 9 and fails without them.
 
-Release 1.2 runs these checks on the patched sources of section 13, with the bench's tests of
-INVERT added. In release 1.2 the injectors and sync_modes runs also fill every entry of eight
-mask tables each, data tables on the odd lanes in one run and on the even lanes in the other,
-with the line capture started again for those series, and reset_apb times reads of unused lane
-offsets against their acknowledge timing (*Deodar-JTX interface*, sections 3 and 4.1).
+The injectors and sync_modes runs also fill every entry of eight mask tables each, data tables on
+the odd lanes in one run and on the even lanes in the other, with the line capture started again
+for those series, and reset_apb times reads of unused lane offsets against their acknowledge
+timing (*Deodar-JTX interface*, sections 3 and 4.1). The invert and invert_sustained runs write
+and read INVERT on every lane and check the complemented line against the model.
 
-13 Functional ECO
-=================
+A second bench, ``jtx_lane_cfg_tb``, drives one lane's configuration port and clocks directly, for
+cases that the top cannot make. Its runs are listed below.
 
-Release 1.2 adds LANE_CTRL.INVERT (sections 4.2 and 5) to release 1.1's routed lane as a
-functional ECO. The frozen RTL and flow scripts stay as they are, so that ``make`` still rebuilds
-release 1.1, and the ECO works on the databases that those scripts build. The steps are listed
-below.
-
-- Every change to the RTL, the reference model or the bench is a patch in ``eco/``. ``make``
-  applies the patches to a copy of the sources under ``build/eco/src`` and makes the copy again
-  when a patch or a source changes. ``rtl/``, ``tb/`` and ``model/`` are never edited for the
-  ECO. The model and bench patches must take INVERT, and the bench must write and read it
-  (*Deodar-JTX design review*, section 7).
-- The patched RTL is synthesized with the lane's own settings (``make jtx_lane-eco-synth``).
-  Synthesis keeps every module, so the unchanged modules map as before.
-- The changed cones are found by comparing the patched netlist with release 1.1's by function,
-  and are copied into release 1.1's routed lane.
-- The new cells are placed in free sites with every start cell locked. No start cell is resized
-  or moved, and any timing repair uses new cells on new nets only.
-- Each new flop is clocked from a leaf net of its own tree that clocks no port register and is
-  no crossing-pair tap. It joins its chain in the middle, after a flop of that leaf, so no lockup
-  latch is needed. The new scan flops are ``u_regs/local_invert`` on dclk, ``u_regs/line_invert``
-  on lclk and the second stage of ``u_phase_fifo/u_invert_sync`` on txclk. The first stage of
-  the synchronizer is not scanned (section 10).
-- An input of a new gate on a net with buffers below it (a reset or enable tree, a hold buffer)
-  is taken from the net of that tree within 5 um of the gate that has the fewest endpoints behind
-  it, since a net whose pins change is routed again whole and moves every endpoint behind it.
-- The changed nets are routed, and every other net keeps its wire as loaded. Every clock-tree
-  net whose pins the ECO does not change is held as a fixed net during the route, so its wires
-  stay exactly as release 1.1 laid them (``make jtx_lane-eco-clock-wires``). A new cell with a
-  pin under a held clock wire is placed in another free site first. The router can still lay
-  again a signal net that runs past the new cells, which moves the endpoints behind it by a few
-  picoseconds, and the ECO's own nets can run beside a clock wire and add to its coupling.
-- The lane's abstract (pins, pin order, outline and obstructions of its LEF) is kept. The ECO
-  writes the lane's other views again, its Liberty views in both modes at every corner included.
-- The top's database is unchanged. It takes the lane's new timing views and GDS, and only its
-  GDS merge and its sign-off run again.
-
-Each level has an ECO sign-off configuration of its own (``signoff/jtx_lane_eco.toml`` and
-``signoff/deodar_jtx_eco.toml``) with the same limits and its own targets. The ``[frozen]`` table
-belongs to the level that the ECO changes. The lane's table, against release 1.1's routed lane,
-keeps the ports, pins, pin order, outline, clock tree and placement, and excepts only the new
-cells and flops and the fillers whose sites they take. The top's final database is release
-1.1's byte for byte, so a ``[frozen]`` table there would compare the database with itself. The
-top's configuration has none, and ``make deodar_jtx-eco-database`` holds the top to its own
-targets instead (no cell, net or wire of the top changed) by comparing the two databases. An ECO
-that edits the top's database must bring the top's ``[frozen]`` table back. Every project script of section 12 (the reset simulation of the
-netlists, the scan shift, flat timing, the hold report and the hand-off) runs on the ECO'd lane
-and top.
+================  ==========================================================================================================================================
+Run               Checks
+================  ==========================================================================================================================================
+held_request      ``cfg_req`` held high for 1 to 8 cycles takes one access, for local and remote words, and INVERT and the LANE_CTRL read mask on the line
+request_in_reset  requests while ``drst_n`` is asserted, alone and in a link reset, take no access and give no ``cfg_ack``, also after the release
+ack_timing        acknowledge timing of every offset of the lane's window
+injected_count    both injectors run until INJECTED saturates at 65,535 units
+write_period      PERIOD written while a series injects every unit, at six offsets, for both injectors: every unit stays injected
+write_burst       BURST written at 36 offsets from ENABLE: each burst keeps the old or the new length, and the series ends
+write_count       COUNT raised from 0, lowered from 60, lowered below the bursts started, and set to 0, for both injectors
+running_end       status read back to back through the end of a series: RUNNING reads 0 only with the full INJECTED
+fifo_underrun     three underruns of the phase FIFO in a row, each cleared: FIFO_ERR is set by every one
+hold_blocks       triggered series of both injectors at 12 distances from a SYSREF alignment with a divider hold: every block carries the entry of its word
+================  ==========================================================================================================================================

@@ -208,6 +208,9 @@ class Injector:
         self.running = False
         self.unit = 0
         self.entry = 0
+        self.period_left = 0
+        self.burst_left = 0
+        self.bursts_started = 0
         self.injected = 0
         self.units_seen = 0
         self.log = []
@@ -240,30 +243,40 @@ class Injector:
         self.running = True
         self.unit = 0
         self.entry = 0
+        self.period_left = 0
+        self.burst_left = 0
+        self.bursts_started = 0
 
     def _last_entry(self):
         return min(self.last_entry, self.mask_depth - 1)
 
-    # One unit through the injector; returns the unit and the entry used or None
+    def _burst_allowed(self):
+        return self.count == 0 or self.bursts_started < self.count
+
+    # One unit through the injector; returns the unit and the entry used or None.
+    # PERIOD and BURST are taken at a burst start and COUNT at every unit, so
+    # a write during a series applies from the next unit that reads it.
     def apply(self, value):
         index = self.units_seen
         self.units_seen += 1
         if not self.running:
             return value, None
         used = None
-        stride = self.period + 1
-        latest_start = self.unit // stride
-        if self.count:
-            latest_start = min(latest_start, self.count - 1)
-        # A burst that starts while the previous one runs restarts its length
-        if self.unit - latest_start * stride <= self.burst:
+        if self.period_left == 0:
+            self.period_left = self.period + 1
+            # A burst that starts while the previous one runs restarts its length
+            if self._burst_allowed():
+                self.bursts_started += 1
+                self.burst_left = self.burst + 1
+        self.period_left -= 1
+        if self.burst_left:
+            self.burst_left -= 1
             used = self.entry
             value ^= self.masks[used]
             self.log.append((index, used))
             self.injected = min(self.injected + 1, 0xFFFF)
             self.entry = 0 if self.entry >= self._last_entry() else self.entry + 1
-        last_unit = (self.count - 1) * stride + self.burst
-        if self.count and self.unit == last_unit:
+        if not self.burst_left and not self._burst_allowed():
             self.running = False
         self.unit += 1
         return value, used

@@ -14,7 +14,9 @@ Miss                                              Cause
 ================================================  ===================================================
 Slew, 238 pins at SS, worst 0.4647 ns             crossbar output nets judged by the flow on its own extraction
 Port buffers on lclk, scan_in[32], scan_out[35]   the clock port and two stitched scan ports meet logic
-Hold at FF, 21 wd_in pins, worst -9.3 ps          held low word against the macros' 10% derate
+Hold at FF, 21 wd_in pins, worst -9.3 ps          short paths from the held low word (``held_low``) against the
+                                                  macros' 50 ps hold time, the typical view's, which the SDC's
+                                                  ``-cell_delay`` derate does not reach
 Hold at FF in flat timing, lanes' in_data         -7.3 ps flat against -1.8 ps through the lane's view
 Shift hold, -406 ps in the lanes, -254.8 ps       lanes' tclk pins on the tclk port, their lclk and
 at ser_data                                       dclk pins on the trees (189 to 306 ps against 591 to

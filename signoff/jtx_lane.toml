@@ -138,8 +138,8 @@ reason = "LANE_CTRL.INVERT from its lclk register into u_phase_fifo.u_invert_syn
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_phase_fifo.read_reset", "u_phase_fifo.read_error", "u_phase_fifo.read_running"]
-reason = "read side state from txclk into u_regs.u_tx_status_sync on dclk"
+from   = ["u_phase_fifo.read_reset", "u_phase_fifo.underrun_toggle", "u_phase_fifo.read_running"]
+reason = "read side reset and running state, and the toggle that changes at every underrun, from txclk into u_regs.u_tx_status_sync on dclk; each is a level that holds for at least two dclk cycles"
 
 # ----------------------------------------------------------------------------
 # Lane bench
@@ -149,8 +149,14 @@ reason = "read side state from txclk into u_regs.u_tx_status_sync on dclk"
 # its bench cannot hold a request high or make one in reset. This bench
 # drives the lane's configuration port directly for those cases, reads every
 # word of the window for its acknowledge timing, and runs both injectors
-# until INJECTED saturates at 65,535 units.
+# until INJECTED saturates at 65,535 units. It also writes PERIOD, BURST and
+# COUNT while a series runs at every dclk offset, reads the injectors' status
+# back to back through a series' end, makes underruns of the phase FIFO by a
+# short txclk, and makes divider holds at the lane's ports, which the top's
+# bench (at its limit of twelve runs) cannot place at will.
 [[extra_bench]]
 top      = "jtx_lane_cfg_tb"
 files    = ["tb/jtx_lane_cfg_tb.sv"]
-plusargs = ["+test=held_request", "+test=request_in_reset", "+test=ack_timing", "+test=injected_count"]
+plusargs = ["+test=held_request", "+test=request_in_reset", "+test=ack_timing", "+test=injected_count",
+            "+test=write_period", "+test=write_burst", "+test=write_count", "+test=running_end",
+            "+test=fifo_underrun", "+test=hold_blocks"]

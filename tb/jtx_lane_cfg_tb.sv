@@ -80,6 +80,8 @@ module jtx_lane_cfg_tb;
   localparam logic [7:0] BINJ_CTRL   = 8'h0C;
   localparam logic [7:0] BINJ_PERIOD = 8'h0D;
   localparam logic [7:0] BINJ_STATUS = 8'h10;
+  localparam logic [7:0] DINJ_MASK   = 8'h40;
+  localparam logic [7:0] BINJ_MASK   = 8'h80;
   localparam int         MASK_DEPTH  = 24;
   localparam int         QUIET       = 12;
 
@@ -137,19 +139,30 @@ module jtx_lane_cfg_tb;
   int     period_ps;
   longint cycle;
 
+  // divider_hold skips the next dclk toggle, as the top's divider does
+  // for an alignment on the other dclk phase. tx_short_ps shortens every
+  // txclk period, so that the read side overtakes the writes.
+  bit divider_hold;
+  int tx_short_ps;
+
   initial begin
     period_ns = 0.8951;
     void'($value$plusargs("period_ns=%f", period_ns));
-    period_ps = int'(period_ns * 1000.0);
-    lclk  = 1'b0;
-    dclk  = 1'b0;
-    cycle = 0;
+    period_ps    = int'(period_ns * 1000.0);
+    lclk         = 1'b0;
+    dclk         = 1'b0;
+    cycle        = 0;
+    divider_hold = 1'b0;
     forever begin
       #(period_ps - period_ps / 2);
       lclk = 1'b1;
-      dclk = !dclk;
-      if (dclk) begin
-        cycle++;
+      if (divider_hold) begin
+        divider_hold = 1'b0;
+      end else begin
+        dclk = !dclk;
+        if (dclk) begin
+          cycle++;
+        end
       end
       #(period_ps / 2);
       lclk = 1'b0;
@@ -157,12 +170,13 @@ module jtx_lane_cfg_tb;
   end
 
   initial begin
-    txclk = 1'b0;
+    txclk       = 1'b0;
+    tx_short_ps = 0;
     #(TX_PHASE_PS);
     forever begin
       #(period_ps / 2);
       txclk = 1'b1;
-      #(period_ps - period_ps / 2);
+      #(period_ps - period_ps / 2 - tx_short_ps);
       txclk = 1'b0;
     end
   end
@@ -203,6 +217,16 @@ module jtx_lane_cfg_tb;
       if ($time != tx_rise_ps) begin
         fail($sformatf("ser_data changed to %h away from a rising txclk edge", ser_data));
       end
+    end
+  end
+
+  // Line capture for block checks
+  bit          line_capture;
+  logic [31:0] line_words[$];
+
+  always @(posedge txclk) begin
+    if (line_capture) begin
+      line_words.push_back(ser_data);
     end
   end
 
@@ -519,6 +543,440 @@ module jtx_lane_cfg_tb;
   endtask
 
   // ==========================================================================
+  // Injector series
+  // ==========================================================================
+
+  // Word addresses of one injector's registers
+  localparam int CTRL_WORD   = 0;
+  localparam int PERIOD_WORD = 1;
+  localparam int BURST_WORD  = 2;
+  localparam int COUNT_WORD  = 3;
+  localparam int STATUS_WORD = 4;
+
+  function automatic logic [7:0] injector_word(bit block, int word);
+    return (block ? BINJ_CTRL : DINJ_CTRL) + 8'(word);
+  endfunction
+
+  function automatic string injector_name(bit block);
+    return block ? "block injector" : "data injector";
+  endfunction
+
+  // Data slots in a number of dclk cycles, 32 of every 33
+  function automatic longint slots_in(longint cycles);
+    return (cycles * 32) / 33;
+  endfunction
+
+  // Stops the injector, sets up a series and starts it with ENABLE, and
+  // gives the cycle of the enabling write's acknowledge
+  task automatic start_series(bit block, int period, int burst, int count, output longint enabled);
+    write_word(injector_word(block, CTRL_WORD), 32'h0);
+    write_word(injector_word(block, PERIOD_WORD), 32'(period));
+    write_word(injector_word(block, BURST_WORD), 32'(burst));
+    write_word(injector_word(block, COUNT_WORD), 32'(count));
+    write_word(injector_word(block, CTRL_WORD), 32'h1);
+    enabled = ack_cycle;
+  endtask
+
+  task automatic read_status(bit block, output logic [31:0] value, output longint when);
+    access(1'b0, injector_word(block, STATUS_WORD), 32'h0, 1, 1'b0, value);
+    when = ack_cycle;
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) begin
+      step();
+    end
+  endtask
+
+  // A one-cycle request with no wait, and the wait for its acknowledge.
+  // The next request may follow in the cycle after cfg_ack.
+  task automatic post(input bit write, input logic [7:0] address, input logic [31:0] data);
+    step();
+    cfg_req   = 1'b1;
+    cfg_write = write;
+    cfg_addr  = address;
+    cfg_wdata = data;
+    step();
+    cfg_req = 1'b0;
+  endtask
+
+  // Waits on cfg_ack itself, because the acknowledge monitor may count it
+  // only after this task wakes on the same edge
+  task automatic wait_ack(output logic [31:0] rdata, output longint when);
+    @(negedge dclk);
+    while (cfg_ack !== 1'b1) begin
+      @(negedge dclk);
+    end
+    rdata = cfg_rdata;
+    when  = cycle;
+  endtask
+
+  // A running series injects every unit from one status read to the next
+  // when BURST is at least PERIOD
+  task automatic expect_every_unit(bit block, string change);
+    logic [31:0] first;
+    logic [31:0] last;
+    longint      first_cycle;
+    longint      last_cycle;
+    longint      expected;
+    longint      injected;
+
+    read_status(block, first, first_cycle);
+    repeat (100) step();
+    read_status(block, last, last_cycle);
+    expected = slots_in(last_cycle - first_cycle);
+    injected = longint'(last[31:16]) - longint'(first[31:16]);
+    if (first[0] !== 1'b1 || last[0] !== 1'b1 || injected < expected - 2 || injected > expected + 2) begin
+      fail($sformatf("%s after %s: status %h then %h over %0d cycles, expected RUNNING 1 and INJECTED up by %0d",
+                     injector_name(block), change, first, last, last_cycle - first_cycle, expected));
+    end
+  endtask
+
+  // PERIOD written while every unit is injected, at several offsets to the
+  // bursts. Both the old and the new value inject every unit.
+  task automatic test_write_period();
+    longint enabled;
+
+    for (int block = 0; block < 2; block++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        start_series(block, 1, 2, 0, enabled);
+        repeat (40 + offset) step();
+        write_word(injector_word(block, PERIOD_WORD), 32'h0);
+        expect_every_unit(block, $sformatf("PERIOD 1 to 0 at offset %0d", offset));
+        repeat (offset) step();
+        write_word(injector_word(block, PERIOD_WORD), 32'h1);
+        expect_every_unit(block, $sformatf("PERIOD 0 to 1 at offset %0d", offset));
+      end
+    end
+  endtask
+
+  // BURST 1 to 0 in a series of two bursts 31 units apart, written at every
+  // dclk offset from ENABLE through the second burst. Each burst has the old
+  // or the new length, so 2 to 4 units are injected and the series ends.
+  task automatic test_write_burst();
+    longint      enabled;
+    logic [31:0] value;
+    longint      when;
+
+    for (int block = 0; block < 2; block++) begin
+      for (int offset = 0; offset < 36; offset++) begin
+        start_series(block, 30, 1, 2, enabled);
+        repeat (offset) step();
+        write_word(injector_word(block, BURST_WORD), 32'h0);
+        wait_until(enabled + 150);
+        read_status(block, value, when);
+        if (value[0] !== 1'b0 || value[31:16] < 16'd2 || value[31:16] > 16'd4) begin
+          fail($sformatf("%s, BURST 1 to 0 at offset %0d: status %h, expected RUNNING 0 and INJECTED 2 to 4",
+                         injector_name(block), offset, value));
+        end
+      end
+    end
+  endtask
+
+  // Status once the series must have ended
+  task automatic expect_series_end(bit block, string change, longint deadline, int low, int high);
+    logic [31:0] value;
+    longint      when;
+
+    wait_until(deadline);
+    read_status(block, value, when);
+    if (value[0] !== 1'b0 || int'(value[31:16]) < low || int'(value[31:16]) > high) begin
+      fail($sformatf("%s after %s: status %h, expected RUNNING 0 and INJECTED %0d to %0d",
+                     injector_name(block), change, value, low, high));
+    end
+  endtask
+
+  // COUNT written while a series of one-unit bursts runs, 4 units apart
+  task automatic test_write_count();
+    longint      enabled;
+    longint      written;
+    logic [31:0] value;
+    longint      when;
+
+    for (int block = 0; block < 2; block++) begin
+      // A limit set on an unlimited series, and one lowered, at burst 20
+      // or so: the series ends after 25 bursts
+      start_series(block, 3, 0, 0, enabled);
+      wait_until(enabled + 84);
+      write_word(injector_word(block, COUNT_WORD), 32'd25);
+      expect_series_end(block, "COUNT 0 to 25 at burst 20", enabled + 300, 25, 25);
+
+      start_series(block, 3, 0, 60, enabled);
+      wait_until(enabled + 84);
+      write_word(injector_word(block, COUNT_WORD), 32'd25);
+      expect_series_end(block, "COUNT 60 to 25 at burst 20", enabled + 300, 25, 25);
+
+      // A limit below the bursts already started ends the series after
+      // its running burst
+      start_series(block, 3, 0, 60, enabled);
+      wait_until(enabled + 84);
+      write_word(injector_word(block, COUNT_WORD), 32'd10);
+      written = ack_cycle;
+      expect_series_end(block, "COUNT 60 to 10 at burst 20", written + 60,
+                        int'(slots_in(written - 20 - enabled) / 4), int'(slots_in(written + 20 - enabled) / 4));
+
+      // COUNT 0 removes the limit
+      start_series(block, 3, 0, 25, enabled);
+      wait_until(enabled + 40);
+      write_word(injector_word(block, COUNT_WORD), 32'd0);
+      wait_until(enabled + 300);
+      read_status(block, value, when);
+      if (value[0] !== 1'b1 || value[31:16] < 16'd60) begin
+        fail($sformatf("%s after COUNT 25 to 0 at burst 10: status %h after %0d cycles, expected RUNNING 1 and INJECTED 60 or more",
+                       injector_name(block), value, when - enabled));
+      end
+    end
+  endtask
+
+  // Status read back to back through the end of a series, from every dclk
+  // phase of the reads: RUNNING reads 0 only together with the series'
+  // full INJECTED. The first series has six units, the second twelve.
+  localparam int END_PERIOD[2] = '{1, 7};
+  localparam int END_COUNT[2]  = '{2, 3};
+  localparam int END_UNITS[2]  = '{6, 12};
+
+  task automatic test_running_end();
+    longint      enabled;
+    longint      when;
+    logic [31:0] value;
+    bit          started;
+    int          spacing;
+
+    for (int block = 0; block < 2; block++) begin
+      spacing = latency_of(injector_word(block, STATUS_WORD)) + 1;
+      foreach (END_UNITS[series]) begin
+        for (int phase = 0; phase < spacing; phase++) begin
+          write_word(injector_word(block, CTRL_WORD), 32'h0);
+          write_word(injector_word(block, PERIOD_WORD), 32'(END_PERIOD[series]));
+          write_word(injector_word(block, BURST_WORD), 32'd3);
+          write_word(injector_word(block, COUNT_WORD), 32'(END_COUNT[series]));
+          post(1'b1, injector_word(block, CTRL_WORD), 32'h1);
+          wait_ack(value, enabled);
+          repeat (phase) step();
+
+          started = 1'b0;
+          while (cycle < enabled + 50) begin
+            post(1'b0, injector_word(block, STATUS_WORD), 32'h0);
+            wait_ack(value, when);
+            if (int'(value[31:16]) > END_UNITS[series]) begin
+              fail($sformatf("%s read %h in a series of %0d units", injector_name(block), value, END_UNITS[series]));
+            end else if (value[0] === 1'b1 || value[31:16] != 16'd0) begin
+              started = 1'b1;
+            end
+            if (started && value[0] === 1'b0 && int'(value[31:16]) != END_UNITS[series]) begin
+              fail($sformatf("%s read %h %0d cycles after ENABLE, RUNNING 0 before INJECTED reached %0d",
+                             injector_name(block), value, when - enabled, END_UNITS[series]));
+            end
+          end
+          if (value !== {16'(END_UNITS[series]), 16'h0}) begin
+            fail($sformatf("%s read %h at the end of a series of %0d units",
+                           injector_name(block), value, END_UNITS[series]));
+          end
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Phase FIFO underrun
+  // ==========================================================================
+
+  // txclk runs 16 ps short in every period for 600 cycles, which drains the
+  // FIFO several times over, then returns to the lclk period. Every such
+  // underrun sets FIFO_ERR again after it has been cleared.
+  task automatic test_fifo_underrun();
+    logic [31:0] value;
+
+    txrst_n = 1'b1;
+    repeat (20) step();
+    write_word(LANE_STATUS, 32'h7);
+    access(1'b0, LANE_STATUS, 32'h0, 1, 1'b0, value);
+    if (value[8] !== 1'b1 || value[1] !== 1'b0) begin
+      fail($sformatf("LANE_STATUS %h before any underrun, expected TX_RUNNING 1 and FIFO_ERR 0", value));
+    end
+
+    for (int underrun = 1; underrun <= 3; underrun++) begin
+      tx_short_ps = 16;
+      repeat (600) @(posedge txclk);
+      tx_short_ps = 0;
+      repeat (40) step();
+      access(1'b0, LANE_STATUS, 32'h0, 1, 1'b0, value);
+      if (value[1] !== 1'b1 || value[8] !== 1'b1) begin
+        fail($sformatf("LANE_STATUS %h after underrun %0d, expected FIFO_ERR 1 and TX_RUNNING 1", value, underrun));
+      end
+      write_word(LANE_STATUS, 32'h2);
+      access(1'b0, LANE_STATUS, 32'h0, 1, 1'b0, value);
+      if (value[1] !== 1'b0) begin
+        fail($sformatf("LANE_STATUS %h after FIFO_ERR was cleared following underrun %0d", value, underrun));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Block series through a divider hold
+  // ==========================================================================
+
+  // An alignment on the other dclk phase at the lane ports. The task starts
+  // on a falling dclk edge E0. The divider holds at E0+3, align_dclk is high
+  // from E0+4 to E0+6, align_lclk from E0+5, and slot 0 starts at E0+6.
+  task automatic realign_with_hold();
+    @(posedge dclk);
+    @(negedge dclk);
+    #(DRIVE_PS);
+    divider_hold = 1'b1;
+    step();
+    align_dclk = 1'b1;
+    @(negedge dclk);
+    #(DRIVE_PS);
+    align_lclk = 1'b1;
+    step();
+    align_dclk = 1'b0;
+    align_lclk = 1'b0;
+  endtask
+
+  // Trigger strobes in the dclk cycle that starts on the next rising edge
+  task automatic trigger_strobe();
+    step();
+    trigger_dclk = 1'b1;
+    @(negedge dclk);
+    #(DRIVE_PS);
+    trigger_lclk = 1'b1;
+    step();
+    trigger_dclk = 1'b0;
+    trigger_lclk = 1'b0;
+  endtask
+
+  // Finds the block boundary in the captured line and checks every block.
+  // Data entry k puts k + 1 in payload bits 7:0 and block entry k puts it
+  // in payload bits 15:8, and the words are zero with the scrambler off,
+  // so a block carries the same number in both bytes when its block entry
+  // belongs to its word.
+  task automatic check_blocks(string where);
+    int          bits;
+    int          blocks;
+    int          found;
+    int          boundary;
+    int          injected;
+    int          mismatches;
+    logic [63:0] payload;
+
+    bits   = line_words.size() * 32;
+    blocks = bits / 66 - 1;
+    found  = 0;
+    boundary = 0;
+    for (int offset = 0; offset < 66; offset++) begin
+      bit valid;
+      valid = 1'b1;
+      for (int block = 0; block < blocks; block++) begin
+        int first;
+        first = offset + 66 * block;
+        if (line_words[first / 32][first % 32] == line_words[(first + 1) / 32][(first + 1) % 32]) begin
+          valid = 1'b0;
+          break;
+        end
+      end
+      if (valid) begin
+        found++;
+        boundary = offset;
+      end
+    end
+    if (found != 1) begin
+      fail($sformatf("%s: %0d block boundaries with valid sync headers in %0d line words",
+                     where, found, line_words.size()));
+      return;
+    end
+
+    injected   = 0;
+    mismatches = 0;
+    for (int block = 0; block < blocks; block++) begin
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        int position;
+        position = boundary + 66 * block + 2 + bit_index;
+        payload[bit_index] = line_words[position / 32][position % 32];
+      end
+      if (payload[7:0] != 8'h0) begin
+        injected++;
+      end
+      if (payload[63:16] != '0 || payload[7:0] != payload[15:8]) begin
+        mismatches++;
+        if (mismatches <= 3) begin
+          fail($sformatf("%s: block %0d of the capture has payload %h, so its word and its block took different entries",
+                         where, block, payload));
+        end
+      end
+    end
+    if (injected < blocks / 2 - 2 || injected > blocks / 2 + 2) begin
+      fail($sformatf("%s: %0d of %0d blocks carry a data entry, expected every other block", where, injected, blocks));
+    end
+  endtask
+
+  // Triggered series of both injectors, PERIOD 1, BURST 0, no limit, all
+  // 24 entries. The trigger comes at several distances from a SYSREF
+  // alignment that makes the divider hold, including T0 7 lclk cycles
+  // before E0, and long before it so that the series runs through the hold.
+  // After the next multiblock start every block must carry the block entry
+  // of the data entry in its word.
+  localparam int TRIGGER_STEPS[12] = '{-40, -12, -6, -5, -4, -3, -2, 0, 1, 2, 3, 6};
+
+  task automatic test_hold_blocks();
+    logic [31:0] value;
+    longint      when;
+    int          trigger_wait;
+    int          align_wait;
+
+    txrst_n = 1'b1;
+    write_word(LANE_CTRL, 32'h0);
+    for (int k = 0; k < MASK_DEPTH; k++) begin
+      write_word(DINJ_MASK + 8'(2 * k), 32'(k + 1));
+      write_word(DINJ_MASK + 8'(2 * k + 1), 32'h0);
+      write_word(BINJ_MASK + 8'(4 * k), 32'(k + 1) << 10);
+      write_word(BINJ_MASK + 8'(4 * k + 1), 32'h0);
+      write_word(BINJ_MASK + 8'(4 * k + 2), 32'h0);
+    end
+
+    foreach (TRIGGER_STEPS[index]) begin
+      for (int block = 0; block < 2; block++) begin
+        write_word(injector_word(block, CTRL_WORD), 32'h0);
+        write_word(injector_word(block, PERIOD_WORD), 32'd1);
+        write_word(injector_word(block, BURST_WORD), 32'd0);
+        write_word(injector_word(block, COUNT_WORD), 32'd0);
+        write_word(injector_word(block, CTRL_WORD), 32'h0000_1703);
+      end
+      repeat (5 * index) step();
+
+      // T0 lies TRIGGER_STEPS rising dclk edges after E0 + 1, so -4 puts
+      // it 7 lclk cycles before E0. The trigger strobes are kept out of the
+      // held dclk cycle, which trigger_strobe cannot time.
+      align_wait   = 45;
+      trigger_wait = align_wait + TRIGGER_STEPS[index] + 1;
+      fork
+        begin
+          repeat (trigger_wait) @(posedge dclk);
+          trigger_strobe();
+        end
+        begin
+          repeat (align_wait) @(posedge dclk);
+          realign_with_hold();
+        end
+      join
+
+      repeat (80) step();
+      for (int block = 0; block < 2; block++) begin
+        read_status(block, value, when);
+        if (value[0] !== 1'b1) begin
+          fail($sformatf("%s status %h with T0 %0d dclk cycles from E0 + 1, expected a running series",
+                         injector_name(block), value, TRIGGER_STEPS[index]));
+        end
+      end
+      line_words.delete();
+      line_capture = 1'b1;
+      repeat (340) @(posedge txclk);
+      line_capture = 1'b0;
+      check_blocks($sformatf("T0 %0d dclk cycles from E0 + 1", TRIGGER_STEPS[index]));
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -526,6 +984,7 @@ module jtx_lane_cfg_tb;
     error_count  = 0;
     line_changes = 0;
     tx_rise_ps   = -1;
+    line_capture = 1'b0;
     ack_count    = 0;
     ack_cycle    = -1;
     ack_rdata    = '0;
@@ -555,6 +1014,12 @@ module jtx_lane_cfg_tb;
       "request_in_reset": test_request_in_reset();
       "ack_timing":       test_ack_timing();
       "injected_count":   test_injected_count();
+      "write_period":     test_write_period();
+      "write_burst":      test_write_burst();
+      "write_count":      test_write_count();
+      "running_end":      test_running_end();
+      "fifo_underrun":    test_fifo_underrun();
+      "hold_blocks":      test_hold_blocks();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

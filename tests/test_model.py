@@ -229,6 +229,64 @@ class InjectorTest(unittest.TestCase):
             injector.apply(0)
         self.assertEqual([entry for _, entry in injector.log], [0, 1, 2, 3, 4, 5, 6, 7, 0, 1])
 
+    def run_units(self, injector, count):
+        for _ in range(count):
+            injector.apply(0)
+
+    def test_writes_during_series(self):
+        # new PERIOD from the next burst start
+        injector = Injector(64, 8)
+        injector.period = 1
+        injector.burst = 2
+        injector.write_ctrl(1)
+        self.run_units(injector, 11)
+        injector.period = 0
+        self.run_units(injector, 20)
+        self.assertEqual([unit for unit, _ in injector.log], list(range(31)))
+
+        # the running burst keeps its length
+        injector = Injector(64, 8)
+        injector.period = 4
+        injector.burst = 1
+        injector.write_ctrl(1)
+        self.run_units(injector, 6)
+        injector.burst = 0
+        self.run_units(injector, 14)
+        self.assertEqual([unit for unit, _ in injector.log], [0, 1, 5, 6, 10, 15])
+
+        # COUNT above the bursts started
+        injector = Injector(64, 8)
+        injector.period = 3
+        injector.write_ctrl(1)
+        self.run_units(injector, 80)
+        injector.count = 25
+        self.run_units(injector, 200)
+        self.assertEqual([unit for unit, _ in injector.log], list(range(0, 100, 4)))
+        self.assertEqual(injector.read_status(), 25 << 16)
+
+        # COUNT at or below the bursts started ends the series after its burst
+        injector = Injector(64, 8)
+        injector.period = 3
+        injector.burst = 2
+        injector.count = 60
+        injector.write_ctrl(1)
+        self.run_units(injector, 82)
+        injector.count = 15
+        self.run_units(injector, 100)
+        self.assertEqual(injector.log[-1][0], 82)
+        self.assertEqual(injector.read_status(), 63 << 16)
+
+        # COUNT 0 removes the limit
+        injector = Injector(64, 8)
+        injector.period = 1
+        injector.count = 2
+        injector.write_ctrl(1)
+        self.run_units(injector, 2)
+        injector.count = 0
+        self.run_units(injector, 8)
+        self.assertEqual([unit for unit, _ in injector.log], [0, 2, 4, 6, 8])
+        self.assertEqual(injector.read_status(), 1 | (5 << 16))
+
 
 class InvertTest(unittest.TestCase):
     def test_lane_ctrl_fields(self):

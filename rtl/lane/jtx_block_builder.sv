@@ -116,18 +116,23 @@ module jtx_block_builder (
 
   logic [7:0] emb_index;
   logic [7:0] emb_following;
+  logic [7:0] emb_length_used;
   logic       eoemb_following;
   logic       emb_length_zero;
   logic       eoemb;
 
+  // emb_length_used is the length that emb_following was counted with, so
+  // that an EMB_LEN write between the two steps cannot mix old and new
   always_ff @(posedge lclk) begin
     if (!lrst_n) begin
       emb_following   <= '0;
+      emb_length_used <= '0;
       eoemb_following <= 1'b0;
       emb_length_zero <= 1'b1;
     end else begin
       emb_following   <= (emb_index >= emb_length) ? 8'd0 : emb_index + 8'd1;
-      eoemb_following <= (emb_following == emb_length);
+      emb_length_used <= emb_length;
+      eoemb_following <= (emb_following == emb_length_used);
       emb_length_zero <= (emb_length == 8'd0);
     end
   end

@@ -101,28 +101,43 @@ module jtx_injector #(
   end
 
   // ==========================================================================
-  // Configuration flags
+  // Configuration copies
   // ==========================================================================
 
-  logic       enable_previous;
-  logic       period_zero;
-  logic       burst_zero;
-  logic       unlimited;
-  logic [4:0] last_index;
+  // PERIOD and BURST are copied beside their zero flags, so that a load
+  // always sees both from the same cycle. The count flags compare COUNT with
+  // the bursts started and are registered, to keep the compare off the load
+  // path.
+  logic        enable_previous;
+  logic [15:0] period_copy;
+  logic        period_zero;
+  logic [15:0] burst_copy;
+  logic        burst_zero;
+  logic [16:0] bursts_started;
+  logic        bursts_added;
+  logic        count_room;
+  logic        count_room_ahead;
+  logic [4:0]  last_index;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      enable_previous <= 1'b0;
-      period_zero     <= 1'b1;
-      burst_zero      <= 1'b1;
-      unlimited       <= 1'b1;
-      last_index      <= '0;
+      enable_previous  <= 1'b0;
+      period_copy      <= '0;
+      period_zero      <= 1'b1;
+      burst_copy       <= '0;
+      burst_zero       <= 1'b1;
+      count_room       <= 1'b1;
+      count_room_ahead <= 1'b1;
+      last_index       <= '0;
     end else begin
-      enable_previous <= enable;
-      period_zero     <= (period == 16'd0);
-      burst_zero      <= (burst == 16'd0);
-      unlimited       <= (count == 16'd0);
-      last_index      <= (last_entry >= 5'(MASK_DEPTH)) ? 5'(MASK_DEPTH - 1) : last_entry;
+      enable_previous  <= enable;
+      period_copy      <= period;
+      period_zero      <= (period == 16'd0);
+      burst_copy       <= burst;
+      burst_zero       <= (burst == 16'd0);
+      count_room       <= (count == 16'd0) || (bursts_started < {1'b0, count});
+      count_room_ahead <= (count == 16'd0) || (bursts_started + 17'd1 < {1'b0, count});
+      last_index       <= (last_entry >= 5'(MASK_DEPTH)) ? 5'(MASK_DEPTH - 1) : last_entry;
     end
   end
 
@@ -130,13 +145,12 @@ module jtx_injector #(
   // Series state for the next unit to load
   // ==========================================================================
 
+  logic                  series_running;
   logic                  start_flag;
   logic                  burst_more;
   logic [15:0]           burst_rest;
   logic [15:0]           period_left;
   logic                  period_end;
-  logic [15:0]           bursts_left;
-  logic                  bursts_nonzero;
   logic [4:0]            entry_index;
   logic [MASK_DEPTH-1:0] entry_select;
 
@@ -144,37 +158,40 @@ module jtx_injector #(
   logic                  series_start;
   logic                  inject_unit;
   logic                  step;
+  logic                  burst_allowed;
 
   logic                  burst_more_after;
   logic [15:0]           burst_rest_after;
   logic [15:0]           period_left_after;
   logic                  period_end_after;
-  logic [15:0]           bursts_left_after;
-  logic                  bursts_nonzero_after;
   logic                  start_after;
   logic                  running_after;
+  logic                  bursts_add;
   logic [4:0]            entry_after;
   logic [MASK_DEPTH-1:0] entry_select_after;
 
   assign enable_rise  = enable && !enable_previous;
-  assign series_start = enable && !running &&
+  assign series_start = enable && !series_running &&
                         ((enable_rise && !triggered) || (triggered && trigger_seen));
-  assign inject_unit  = running && (start_flag || burst_more);
-  assign step         = unit_load && running;
+  assign inject_unit  = series_running && (start_flag || burst_more);
+  assign step         = unit_load && series_running;
+
+  // The count flags were registered before the last edge, so they are one
+  // burst behind when that edge started a burst
+  assign burst_allowed = bursts_added ? count_room_ahead : count_room;
 
   // Burst: this unit and burst_rest more
-  assign burst_rest_after = start_flag ? burst : burst_rest - 16'd1;
+  assign burst_rest_after = start_flag ? burst_copy : burst_rest - 16'd1;
   assign burst_more_after = start_flag ? !burst_zero : (burst_more && burst_rest != 16'd1);
 
   // Period position
-  assign period_left_after = period_end ? period : period_left - 16'd1;
+  assign period_left_after = period_end ? period_copy : period_left - 16'd1;
   assign period_end_after  = period_end ? period_zero : (period_left == 16'd1);
 
-  // Bursts still to start
-  assign bursts_left_after    = start_flag ? bursts_left - 16'd1 : bursts_left;
-  assign bursts_nonzero_after = start_flag ? (bursts_left != 16'd1) : bursts_nonzero;
-  assign start_after          = period_end && (unlimited || bursts_nonzero_after);
-  assign running_after        = unlimited || bursts_nonzero_after || burst_more_after;
+  // Next burst and series end
+  assign start_after   = period_end && burst_allowed;
+  assign running_after = burst_allowed || burst_more_after;
+  assign bursts_add    = series_start || (step && start_after && !bursts_started[16]);
 
   // Mask entry
   assign entry_after        = (entry_index >= last_index) ? 5'd0 : entry_index + 5'd1;
@@ -183,39 +200,47 @@ module jtx_injector #(
 
   always_ff @(posedge clk) begin
     if (!reset_n || !enable) begin
-      running <= 1'b0;
+      series_running <= 1'b0;
     end else if (series_start) begin
-      running <= 1'b1;
+      series_running <= 1'b1;
     end else if (step) begin
-      running <= running_after;
+      series_running <= running_after;
+    end
+  end
+
+  // Bursts started in this series, held at 0 between series and stopped at
+  // 0x10000 so that no COUNT can pass it
+  always_ff @(posedge clk) begin
+    if (!reset_n || !enable || (step && !running_after)) begin
+      bursts_started <= '0;
+      bursts_added   <= 1'b0;
+    end else begin
+      bursts_added <= bursts_add;
+      if (bursts_add) begin
+        bursts_started <= bursts_started + 17'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      start_flag     <= 1'b0;
-      burst_more     <= 1'b0;
-      burst_rest     <= '0;
-      period_left    <= '0;
-      period_end     <= 1'b0;
-      bursts_left    <= '0;
-      bursts_nonzero <= 1'b0;
+      start_flag  <= 1'b0;
+      burst_more  <= 1'b0;
+      burst_rest  <= '0;
+      period_left <= '0;
+      period_end  <= 1'b0;
     end else if (series_start) begin
-      start_flag     <= 1'b1;
-      burst_more     <= 1'b0;
-      burst_rest     <= '0;
-      period_left    <= period;
-      period_end     <= period_zero;
-      bursts_left    <= count;
-      bursts_nonzero <= 1'b1;
+      start_flag  <= 1'b1;
+      burst_more  <= 1'b0;
+      burst_rest  <= '0;
+      period_left <= period_copy;
+      period_end  <= period_zero;
     end else if (step) begin
-      start_flag     <= start_after;
-      burst_more     <= burst_more_after;
-      burst_rest     <= burst_rest_after;
-      period_left    <= period_left_after;
-      period_end     <= period_end_after;
-      bursts_left    <= bursts_left_after;
-      bursts_nonzero <= bursts_nonzero_after;
+      start_flag  <= start_after;
+      burst_more  <= burst_more_after;
+      burst_rest  <= burst_rest_after;
+      period_left <= period_left_after;
+      period_end  <= period_end_after;
     end
   end
 
@@ -283,5 +308,8 @@ module jtx_injector #(
       injected <= injected + 16'd1;
     end
   end
+
+  // RUNNING falls with the edge that counts the last unit
+  assign running = series_running || count_unit;
 
 endmodule

@@ -122,7 +122,7 @@ module jtx_lane #(
 
   logic                  underflow;
   logic                  read_reset;
-  logic                  read_error;
+  logic                  underrun_toggle;
   logic                  read_running;
 
   jtx_lane_regs #(
@@ -165,7 +165,7 @@ module jtx_lane #(
     .line_invert        (line_invert),
     .underflow          (underflow),
     .tx_reset           (read_reset),
-    .tx_error           (read_error),
+    .tx_underrun_toggle (underrun_toggle),
     .tx_running         (read_running),
     .sync_mode          (sync_mode),
     .emb_length         (emb_length),
@@ -257,6 +257,7 @@ module jtx_lane #(
   logic        capture_low_valid;
   logic        capture_first;
   logic        capture_restart;
+  logic        capture_trigger;
 
   jtx_lane_crossing u_crossing (
     .dclk              (dclk),
@@ -269,12 +270,14 @@ module jtx_lane #(
     .word_valid        (word_valid),
     .word_first        (word_first),
     .word_restart      (word_restart),
+    .trigger_lclk      (trigger_lclk),
     .capture_data      (capture_data),
     .capture_valid     (capture_valid),
     .capture_high      (capture_high),
     .capture_low_valid (capture_low_valid),
     .capture_first     (capture_first),
     .capture_restart   (capture_restart),
+    .capture_trigger   (capture_trigger),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_addr       (access_addr),
@@ -317,12 +320,13 @@ module jtx_lane #(
     .next_first        (next_first)
   );
 
-  // The five-cycle trigger delay makes both injectors start on the same word
+  // The crossing delays the trigger by whole dclk cycles, so both series
+  // start on the same word, also through a divider hold
   jtx_injector #(
     .WIDTH         (66),
     .MASK_DEPTH    (MASK_DEPTH),
     .PREFETCH      (1'b1),
-    .TRIGGER_DELAY (5)
+    .TRIGGER_DELAY (0)
   ) u_block_injector (
     .clk          (lclk),
     .reset_n      (lclk_reset_n),
@@ -333,7 +337,7 @@ module jtx_lane #(
     .period       (block_period),
     .burst        (block_burst),
     .count        (block_count),
-    .trigger      (trigger_lclk),
+    .trigger      (capture_trigger),
     .unit_load    (block_unit_load),
     .commit       (block_commit),
     .commit_index (block_commit_index),
@@ -361,17 +365,17 @@ module jtx_lane #(
   jtx_phase_fifo #(
     .START_LEVEL (2)
   ) u_phase_fifo (
-    .lclk         (lclk),
-    .lrst_n       (lclk_reset_n),
-    .scan_en      (scan_en),
-    .write_data   (line_word),
-    .txclk        (txclk_root),
-    .txrst_n      (txrst_n),
-    .line_invert  (line_invert),
-    .ser_data     (ser_data),
-    .read_reset   (read_reset),
-    .read_error   (read_error),
-    .read_running (read_running)
+    .lclk            (lclk),
+    .lrst_n          (lclk_reset_n),
+    .scan_en         (scan_en),
+    .write_data      (line_word),
+    .txclk           (txclk_root),
+    .txrst_n         (txrst_n),
+    .line_invert     (line_invert),
+    .ser_data        (ser_data),
+    .read_reset      (read_reset),
+    .underrun_toggle (underrun_toggle),
+    .read_running    (read_running)
   );
 
 endmodule

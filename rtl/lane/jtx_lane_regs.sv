@@ -50,7 +50,7 @@ module jtx_lane_regs #(
   // Lane status sources
   input  logic                  underflow,
   input  logic                  tx_reset,
-  input  logic                  tx_error,
+  input  logic                  tx_underrun_toggle,
   input  logic                  tx_running,
 
   // Block builder and block injector (lclk)
@@ -255,9 +255,10 @@ module jtx_lane_regs #(
 
   logic [2:0] tx_status_sync;
   logic       tx_reset_sync;
-  logic       tx_error_sync;
+  logic       tx_underrun_sync;
   logic       tx_running_sync;
-  logic       tx_error_previous;
+  logic       tx_underrun_previous;
+  logic       underrun_event;
   logic       status_clear;
   logic       status_underflow;
   logic       status_fifo_error;
@@ -267,25 +268,30 @@ module jtx_lane_regs #(
     .WIDTH (3)
   ) u_tx_status_sync (
     .clk      (dclk),
-    .async_in ({tx_running, tx_error, tx_reset}),
+    .async_in ({tx_running, tx_underrun_toggle, tx_reset}),
     .sync_out (tx_status_sync)
   );
 
-  assign {tx_running_sync, tx_error_sync, tx_reset_sync} = tx_status_sync;
-  assign status_clear = local_write && access_addr == ADDR_LANE_STATUS;
+  assign {tx_running_sync, tx_underrun_sync, tx_reset_sync} = tx_status_sync;
+  assign status_clear   = local_write && access_addr == ADDR_LANE_STATUS;
+  assign underrun_event = tx_underrun_sync != tx_underrun_previous;
+
+  // Follows the toggle through the dclk reset too, so that a reset leaves no
+  // edge behind
+  always_ff @(posedge dclk) begin
+    tx_underrun_previous <= tx_underrun_sync;
+  end
 
   // Setting wins over a write-one-to-clear in the same cycle
   always_ff @(posedge dclk) begin
     if (!drst_n) begin
-      tx_error_previous <= 1'b0;
       status_underflow  <= 1'b0;
       status_fifo_error <= 1'b0;
       status_tx_reset   <= 1'b0;
     end else begin
-      tx_error_previous <= tx_error_sync;
       status_underflow  <= underflow ||
                            (status_underflow && !(status_clear && access_wdata[0]));
-      status_fifo_error <= (tx_error_sync && !tx_error_previous) ||
+      status_fifo_error <= underrun_event ||
                            (status_fifo_error && !(status_clear && access_wdata[1]));
       status_tx_reset   <= tx_reset_sync ||
                            (status_tx_reset && !(status_clear && access_wdata[2]));

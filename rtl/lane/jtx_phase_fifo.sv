@@ -20,7 +20,7 @@ module jtx_phase_fifo #(
 
   // Read side state, txclk registers
   output logic        read_reset,
-  output logic        read_error,
+  output logic        underrun_toggle,
   output logic        read_running
 );
 
@@ -107,6 +107,7 @@ module jtx_phase_fifo #(
   logic [3:0] read_gray;
   logic [3:0] level;
   logic       empty;
+  logic       underrun;
   logic       invert_sync;
 
   jtx_sync #(
@@ -134,6 +135,7 @@ module jtx_phase_fifo #(
 
   assign level             = write_binary_sync - read_pointer;
   assign empty             = (write_gray_sync == read_gray);
+  assign underrun          = !read_reset && read_running && empty;
   assign read_pointer_next = read_pointer + 4'd1;
 
   always_ff @(posedge txclk) begin
@@ -141,20 +143,30 @@ module jtx_phase_fifo #(
       read_pointer <= write_binary_sync;
       read_gray    <= write_gray_sync;
       read_running <= 1'b0;
-      read_error   <= 1'b0;
       ser_data     <= {32{invert_sync}};
     end else if (!read_running) begin
       read_running <= (level >= 4'(START_LEVEL));
       ser_data     <= {32{invert_sync}};
     end else if (empty) begin
-      // Underrun: flag it and wait for the start level again
+      // Underrun: wait for the start level again
       read_running <= 1'b0;
-      read_error   <= 1'b1;
       ser_data     <= {32{invert_sync}};
     end else begin
       read_pointer <= read_pointer_next;
       read_gray    <= read_pointer_next ^ (read_pointer_next >> 1);
       ser_data     <= entry[read_pointer[2:0]] ^ {32{invert_sync}};
+    end
+  end
+
+  // Every underrun flips the toggle, and the dclk status takes each change
+  // as one event. Only the lclk reset clears it, because the link reset also
+  // clears the dclk status, and a serializer reset alone must not look like
+  // an underrun.
+  always_ff @(posedge txclk) begin
+    if (!lrst_sync_n) begin
+      underrun_toggle <= 1'b0;
+    end else if (underrun) begin
+      underrun_toggle <= !underrun_toggle;
     end
   end
 

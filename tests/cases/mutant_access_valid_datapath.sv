@@ -146,13 +146,13 @@ module jtx_phase_fifo #(
   input  logic        line_invert,
   output logic [31:0] ser_data,
   output logic        read_reset,
-  output logic        read_error,
+  output logic        underrun_toggle,
   output logic        read_running
 );
 
   assign ser_data     = mutant_access_valid_miter.fifo_ser_data;
   assign read_reset   = mutant_access_valid_miter.fifo_read_reset;
-  assign read_error   = mutant_access_valid_miter.fifo_read_error;
+  assign underrun_toggle = mutant_access_valid_miter.fifo_underrun_toggle;
   assign read_running = mutant_access_valid_miter.fifo_read_running;
 
 endmodule

@@ -64,7 +64,7 @@ module mutant_access_valid_miter #(
   input  logic [31:0] gearbox_line_word,
   input  logic [31:0] fifo_ser_data,
   input  logic        fifo_read_reset,
-  input  logic        fifo_read_error,
+  input  logic        fifo_underrun_toggle,
   input  logic        fifo_read_running
 );
 
@@ -273,7 +273,7 @@ module mutant_access_valid_miter #(
               u_mutant.u_regs.u_tx_status_sync.sync_stage1);
       assert (u_original.u_regs.u_tx_status_sync.sync_stage2 ==
               u_mutant.u_regs.u_tx_status_sync.sync_stage2);
-      assert (u_original.u_regs.tx_error_previous == u_mutant.u_regs.tx_error_previous);
+      assert (u_original.u_regs.tx_underrun_previous == u_mutant.u_regs.tx_underrun_previous);
       assert (u_original.u_regs.status_underflow == u_mutant.u_regs.status_underflow);
       assert (u_original.u_regs.status_fifo_error == u_mutant.u_regs.status_fifo_error);
       assert (u_original.u_regs.status_tx_reset == u_mutant.u_regs.status_tx_reset);
