@@ -10,12 +10,11 @@ and reset inputs, SYSREF and trigger inputs, scan ports, and eight 32-bit serial
 
 Every port and register is specified in *Deodar-JTX interface*. The clocks, floorplan, clocking,
 power grid and scan are derived in *Deodar-JTX specification*. Times are given at the slow corner
-(SS, 0.63 V, 100 C) unless a corner is named. Every measured figure names its run, and the runs
-are listed in *Deodar-JTX runs*. Both levels are built by their own flows, and the top's flow ends
-with an ECO stage on its routed database (section 7.4). These notes describe release 1.3, which
-is built by a new layout run of both levels. Its sign-off, timing, hand-off and checks are given
-in the record *Release 1.3*. A figure that names a run of an earlier release was measured on that
-release's layout.
+(SS, 0.63 V, 100 C) unless a corner is named. Both levels are built by their own flows, and the
+top's flow ends with an ECO stage on its routed database (section 7.4). These notes describe
+release 1.3, which is built by a new layout run of both levels. Its sign-off, its checks and every
+figure measured on it are given in the record *Release 1.3*, and the runs are listed in
+*Deodar-JTX runs*.
 
 1 Placement
 ===========
@@ -26,20 +25,20 @@ release's layout.
 The outlines are listed below. The chip sees only the top. The lane's outline is given because
 the lanes set the positions of the top's serializer pins.
 
-==========  ================  ======  ==============================================================
+==========  ================  ======  ===========================================================================
 Level       Outline (um)      Aspect  Source
-==========  ================  ======  ==============================================================
-deodar_jtx  550.80 x 185.49   2.97:1  derived from the lane's outline, placed in T10, the same in T19
-jtx_lane    58.59 x 117.18    1:2     derived from the lane's cell area in L11, the same in L23
-==========  ================  ======  ==============================================================
+==========  ================  ======  ===========================================================================
+deodar_jtx  550.80 x 185.49   2.97:1  derived from the lane's outline (*Deodar-JTX specification*, section 7.3)
+jtx_lane    58.59 x 117.18    1:2     derived from the lane's cell area (*Deodar-JTX specification*, section 7.1)
+==========  ================  ======  ===========================================================================
 
 From south to north the top holds a strip of port buffers for ``ser_data``, ``txclk`` and
 ``txrst_n``, the row of eight lanes, a band of 15.93 um, and the row of 16 sample macros. Lane 0
 stands at the west end. Each lane occupies the x range listed below, measured from the block's
 west edge, and every lane stands from y = 7.02 um to y = 124.20 um. The ranges follow from the
 sizes in *Deodar-JTX specification*, section 7.3 (core margin 1.08 um, halo 2.16 um, channels of
-10.8 um). The routed top of run T19 has channels of 10.77 to 10.82 um, and the top's LEF view is
-authoritative for every position.
+10.8 um). The channels measured between the lanes of the routed top are given in the record
+*Release 1.3*, and the top's LEF view is authoritative for every position.
 
 ====  ===================
 Lane  x range (um)
@@ -147,52 +146,43 @@ most, so the chip's APB fabric must accept wait states.
 2.2 Insertion budgets
 ---------------------
 
-The budgets at the slow corner are listed below with the flat figures of run T43 with the lanes of
-run L31. Insertion is counted from the top's clock pin, except for txclk, which is counted from the
-lane edge. Arrivals are taken midway between early and late, as the flat check reports and judges
-them.
+The budgets at the slow corner are listed below. Insertion is counted from the top's clock pin,
+except for txclk, which is counted from the lane edge. Arrivals are taken midway between early
+and late, as the flat check reports and judges them.
 
-=========================================  ===========  ==============================================================
-Quantity                                   Budget (ps)  Measured (ps)
-=========================================  ===========  ==============================================================
-lclk insertion at lane flops               595          574.2, or 615.8 with the late derate
-dclk insertion at lane flops               714          646.6, or 694.0 with the late derate
-txclk insertion from the lane edge         350          98.5 to 98.8
-lclk arrival at the lane pins              300          344.3 to 361.7
-dclk arrival at the lane pins              420          461.2 to 474.3
-dclk-to-lclk offset at every lane's pins   120 +/- 15   110.8 to 122.4
-Skew in one domain at the top              80           lclk 45.3, dclk 50.6, pclk 4.7
-Skew in one domain in a lane               80           lclk 42.1, dclk 32.0, txclk 5.0
-Skew through the hierarchy                 100          lclk 76.1, dclk 74.9, txclk 5.0
-lclk to dclk at every crossing flop pair   100          62.6 to 75.3 in the lanes (worst pair of each), 55.1 at the top
-=========================================  ===========  ==============================================================
+=========================================  ===========
+Quantity                                   Budget (ps)
+=========================================  ===========
+lclk insertion at lane flops               595
+dclk insertion at lane flops               714
+txclk insertion from the lane edge         350
+lclk arrival at the lane pins              300
+dclk arrival at the lane pins              420
+dclk-to-lclk offset at every lane's pins   120 +/- 15
+Skew in one domain at the top              80
+Skew in one domain in a lane               80
+Skew through the hierarchy                 100
+lclk to dclk at every crossing flop pair   100
+=========================================  ===========
 
-The flat check of T43 with L31, which ``make signoff`` runs, read the netlists and sign-off
-extractions of T43 and of L31 in all eight lanes, with the constraints as the sign-off of T43
-applied them. It passes in all six sessions (two modes at three corners).
+The flat check (``make flat-timing``), which ``make signoff`` runs, reads the netlists and sign-off
+extractions of the top and of the lane in all eight places, with the constraints as the top's
+sign-off applied them, in six sessions (two modes at three corners). It judges setup and hold in
+every session. The clock figures are taken in function, where the insertions, the offsets and
+the skews are judged at SS alone and the crossing flop pairs at every corner. The arrivals at the
+lane pins are targets of the top's tree and are reported, not judged. The check's verdict and its
+figures for the delivered release, with each insertion also under the late derate, are given in
+the record *Release 1.3*.
 
-Every insertion is within its budget at the midway arrival, but with the late derate lclk reaches
-615.8 ps at the flops of lane 4, 20.8 ps over the budget (release 1.0: 619.7 ps). Both pin
-arrivals lie above their targets: lclk reaches the lanes at 344.3 to 361.7 ps and dclk at 461.2
-to 474.3 ps. No lane carries a trim buffer. The offsets are 120.7 to 122.4 ps in lanes 0 to 3
-and 110.8 to 114.7 ps in lanes 4 to 7, all within 120 +/- 15 ps. The hierarchy's lclk skew of
-76.1 ps runs from 498.1 ps at the top's lclk registers to 574.2 ps in lane 4, and its dclk skew
-of 74.9 ps from 571.7 ps at the top to 646.6 ps in lane 4. Every crossing flop pair is within
-100 ps. In each lane the worst pair is a dclk register of the lane's register block captured by
-the crossing on lclk, 71.2 to 75.3 ps apart in lanes 0 to 3 and 62.6 to 66.3 ps in lanes 4 to 7.
-
-The flat check judges the offsets and the skews at SS alone. At TT the offset reads 75.9 to 79.8 ps
-and at FF 54.3 to 60.6 ps, where the lane's constraints assume 84 +/- 15 ps and 60 +/- 15 ps
-(section 2.3), so every lane lies within both windows. Through the hierarchy the lclk skew reads
-99.8 ps at TT and 115.1 ps at FF, and the dclk skew 86.5 ps and 95.5 ps, and hold is
-met at every corner in both modes.
+At TT and FF the lane's constraints assume offsets of 84 +/- 15 ps and 60 +/- 15 ps (section 2.3),
+and the offsets and the skews through the hierarchy at those corners are given in the same
+record.
 
 With ``test_mode`` held at 0 the timer disables the tclk arc of each lane's txclk multiplexer, so
 no lclk path reaches a txclk register. The timer's list of the lclk registers still names the txclk
-registers, and a count of sinks from that list gives lane lclk skews of 447 to 466 ps (run T11 with
-L15). The flat check therefore counts a register for a clock only where the timer propagates that
-clock to it. Chip-level timing should hold ``test_mode`` at 0 in function and count sinks the same
-way.
+registers, so a count of sinks from that list mixes them into the lane's lclk skew. The flat
+check therefore counts a register for a clock only where the timer propagates that clock to it.
+Chip-level timing should hold ``test_mode`` at 0 in function and count sinks the same way.
 
 2.3 Clocking inside the block
 -----------------------------
@@ -210,15 +200,13 @@ against any of it or add delay inside the block's outline.
   hang on taps of their own and are closed to 85 ps at the nominal offset, which leaves 15 ps for
   the top's spread.
 - The top's tree step balances the mean offset of the eight lanes for the specification's 120 ps,
-  on its own correction for the global route. In T19 it left the lane branches at 369.4 ps for
-  lclk and 482.3 ps for dclk, 112.9 ps apart, because it adds a trim buffer only for a shortfall
-  of 10 ps or more. Routing then moves each lane's offset on its own, and the ECO stage of the
-  top trims each lane on the routed database (section 7.4). Release 1.1 sets each lane's offset
-  on the global route instead, by the sizes of the lane's two drivers
-  (*Deodar-JTX specification*, section 8.1), and the ECO's trim acts only on a lane more than
-  8.35 ps from the target on the routed extraction. In T43 the sized offsets on the global
-  route were 108.6 to 120.9 ps, and on the routed extraction before the ECO 113.2 to 119.9 ps,
-  so the trim added nothing.
+  on its own correction for the global route, and adds a trim buffer to a branch only for a
+  shortfall of 10 ps or more. Each lane's offset is then set on the global route by the sizes of
+  the lane's two drivers (*Deodar-JTX specification*, section 8.1). Routing moves each lane's
+  offset on its own, so the top's ECO stage measures the offsets again on the routed extraction
+  and trims each lane that lies more than 8.35 ps from the target (section 7.4). The offsets of the
+  delivered release on the global route and on the routed extraction, before and after the ECO,
+  and any trim buffer that the ECO placed are given in the record *Release 1.3*.
 - The top balances its own registers and memories to the lane flops, that is to the lane pins
   plus the middle of the lane's own insertion range, and not to the lane pins.
 - Each lane's ``tclk`` pin takes the top's lclk root after its test multiplexer, which carries
@@ -227,9 +215,7 @@ against any of it or add delay inside the block's outline.
   multiplexer deselects the pin, and the lane's functional constraints disable the multiplexer's
   tclk arc.
 - The tree step delays the pclk root so that the pclk registers arrive at the mean insertion of
-  the lclk and dclk registers, on which the shift budgets are set. In T19 it moved pclk from
-  67.1 ps to 385.8 ps with 10 delay buffers, for a target of 397.8 ps, and the flat check reads the
-  pclk registers at 418.5 to 425.1 ps.
+  the lclk and dclk registers, on which the shift budgets are set.
 
 The lane's constraints give its clock pins the arrivals listed below in ps as source latencies. The
 typical and fast figures scale the slow ones by 0.70 and 0.50. In function the dclk pin takes a
@@ -249,9 +235,8 @@ TT       210             279 to 309      210                        170 to 240
 FF       150             195 to 225      150                        110 to 180
 =======  ==============  ==============  =========================  ===============
 
-Lane runs from L17 on were built with these arrivals, and those from L18 on also with each shift
-port on its own tree's test clock. The flat timing of T19 uses L23. The flat check does not report
-the arrivals at the lane pins in shift, so the shift window has not been compared with the top.
+The flat check does not report the arrivals at the lane pins in shift, so it does not compare the
+shift window with the top.
 
 3 dclk phase, SYSREF and trigger
 ================================
@@ -481,34 +466,34 @@ is fed through its M5 straps alone.
 -----------
 
 The static drop limit is 2.5% per rail for the whole block, split between the levels because
-their drops add. The shares are listed below with the measured figures.
+their drops add. The shares are listed below.
 
-=====  =====  ================================================  =============
-Level  Share  Measured                                          Run
-=====  =====  ================================================  =============
-lane   1.0%   0.65% on VDD (4.54 mV), 0.67% on VSS (4.69 mV)    L23, L31
-top    1.5%   0.50% on VDD (3.48 mV), 0.49% on VSS (3.45 mV)    T43, estimate
-=====  =====  ================================================  =============
+=====  =====
+Level  Share
+=====  =====
+lane   1.0%
+top    1.5%
+=====  =====
 
-The top's figures are estimates (section 8). In the top's IR run of T43 each lane draws the
-6.27 mW of lane run L31 at the sustained workload, so the drop that lane current causes in the
-top's grid is counted against the top's share, as *Deodar-JTX specification*, section 9, requires.
-Added, the worst drops of the two levels give 1.17% (0.67% in the lane and 0.50% at the top),
-within the 2.5%. The specification does not say where the block's 2.5%
-is counted from. It is assumed to start at the top's M7 pins, so that the drop of the chip's grid
-down to those pins is the chip's own and lies outside the 2.5%.
+In the top's IR run each lane draws the power of its own run at the sustained workload, so the
+drop that lane current causes in the top's grid is counted against the top's share, as
+*Deodar-JTX specification*, section 9, requires. The worst drops of the two levels, added, must
+lie within the 2.5%. The drop on each rail of both levels for the delivered release is given in
+the record *Release 1.3*, and the top's drops are estimates (section 8). The specification does
+not say where the block's 2.5% is counted from. It is assumed to start at the top's M7 pins, so
+that the drop of the chip's grid down to those pins is the chip's own and lies outside the 2.5%.
 
 5.3 Sample macro power
 ----------------------
 
 The sample macros are ``fakeram_256x64``, a stand-in from the kit, and the specification takes
-each as 3 mW. In the power and IR runs of T19 each macro draws its Liberty power at the sustained
-workload (1.63 to 1.66 mW) with the 3 mW added, 4.63 to 4.66 mW a macro and 74.28 mW for all 16.
-Each lane counts with the 6.27 mW of its own run (L23) at the same workload, 50.15 mW for the
-eight. The top's power in that run is 128.24 mW at TT, of which the macros take 74.28 mW, the lanes
-50.15 mW and the top's own cells 3.81 mW, an estimate (section 8). When the chip uses a real
-memory, its power must be compared with the 4.66 mW a macro of these runs, and the top's IR run
-repeated if it is higher.
+each as 3 mW. In the top's power and IR runs each macro draws its Liberty power at the sustained
+workload with the 3 mW added, and each lane counts with the power of its own run at the same
+workload. The power of each macro, and the top's power at TT with its split between the macros,
+the lanes and the top's own cells, are given for the delivered release in the record
+*Release 1.3*. They are estimates (section 8). When the chip uses a real memory, its power must
+be compared with the largest macro power given there, and the top's IR run repeated if it is
+higher.
 
 6 Scan
 ======
@@ -542,10 +527,10 @@ those of one clock-gate branch, before it moves on. Every scan flop (SDFH) inver
 odd length returns its input inverted, and the scan shift simulation reads each chain's length and
 inversion.
 
-The flow's scan trace gives four chains of 1,210 and 1,211 flops for the placed lane of L23
-(4,843 flops), and chains 32 to 35 of 491 and 492 flops for the placed top of T19 (1,967 flops).
-The scan shift through all 36 chains passes on the final netlists of the final closing run, the
-top of T19 with eight copies of the lane of L23 (40,711 scan flops).
+The flow's scan trace checks the chains after stitching, and the scan shift simulation runs
+through all 36 chains of the final netlists, the top with eight copies of the lane. The length of
+every chain and the result of the simulation for the delivered release are given in the record
+*Release 1.3*.
 
 6.3 Test-mode sequence
 ----------------------
@@ -571,9 +556,9 @@ while both of its clocks run can make a short pulse.
 A chain that passes from one clock tree to another gets a lockup latch (``DLLx1``, named
 ``scan_lockup_<chain>_<n>``), because the trees are balanced only in function. The latch is
 clocked from the tree that it leaves and is transparent while that clock is low, so it holds the
-bit for the half cycle in which the next tree may still be late. The lane of L23 has two,
-``scan_lockup_1_0`` from dclk to lclk and ``scan_lockup_3_1`` from lclk to txclk. The top of T19
-has two in chain 32, from pclk to lclk and from lclk to dclk.
+bit for the half cycle in which the next tree may still be late. The lockup latches of both
+levels for the delivered release, with the chain and the trees that each joins, are given in the
+record *Release 1.3*.
 
 6.5 Scan timing
 ---------------
@@ -667,24 +652,24 @@ The top's ECO stage (``make deodar_jtx-eco``, record *Routed-top ECO*) trims the
 8 Estimates
 ===========
 
-The figures that rest on the typical-only model of the sample macros (``fakeram_256x64``, timing
-derated by 10% at the slow and fast corners) or on an abstract are listed below. Each is an
-estimate. An abstract here is the lane's LEF and Liberty views, on which the top is built and
-timed, or a lane taken as a fixed load at its pins. Figures that only read the lane's outline or
-pins from its abstract, such as the outlines and lane ranges of section 1, are exact and are not
-listed.
+The figures that rest on the typical-only model of the sample macros (``fakeram_256x64``, whose
+delays and setup and hold checks the top's constraints derate by 10%) or on an abstract are
+listed below. Each is an estimate, and each is given in the record *Release 1.3*. An abstract
+here is the lane's LEF and Liberty views, on which the top is built and timed, or a lane taken as
+a fixed load at its pins. Figures that only read the lane's outline or pins from its abstract,
+such as the outlines and lane ranges of section 1, are exact and are not listed.
 
-===============================================  ======================  ==============================================================
-Figure                                           Given in                Rests on
-===============================================  ======================  ==============================================================
-Mean clock arrivals at the top's port registers  record *Release 1.3*    lane clock pins as fixed loads
-Top setup and hold, both modes, every corner     record *Release 1.3*    lane views, and sample macro timing on paths at a macro
-Slacks at the top's ports in its sign-off        record *Release 1.3*    lane views
-Top slew at SS, worst pin                        record *Release 1.3*    lane pins as fixed loads
-Top IR drop                                      section 5.2             macro power of the typical-only model, each lane as a fixed load
-Top power at the sustained workload, TT          section 5.3             macro power of the typical-only model, each lane as a fixed load
-===============================================  ======================  ==============================================================
+===============================================  ================================================================
+Figure                                           Rests on
+===============================================  ================================================================
+Mean clock arrivals at the top's port registers  lane clock pins as fixed loads
+Top setup and hold, both modes, every corner     lane views, and sample macro timing on paths at a macro
+Slacks at the top's ports in its sign-off        lane views
+Top slew at SS, worst pin                        lane pins as fixed loads
+Top IR drop                                      macro power of the typical-only model, each lane as a fixed load
+Top power at the sustained workload, TT          macro power of the typical-only model, each lane as a fixed load
+===============================================  ================================================================
 
-The flat figures of sections 2.2 and 2.3 are measured on the netlists of both levels, with the
-sign-off extraction of both (section 2.2), and do not rest on an abstract. The clock paths that
-they measure pass no sample macro. The lane's own figures rest on neither model.
+The clock figures of the flat check (section 2.2) are measured on the netlists of both levels,
+with the sign-off extraction of both, and do not rest on an abstract. The clock paths that they
+measure pass no sample macro. The lane's own figures rest on neither model.

@@ -367,9 +367,6 @@ as the copy that serves the read, the edge on which ``cfg_ack`` rises. The top a
 send SH_MODE, EMB_LEN and INVERT as 0 while LANE_CTRL still read the written values, and one that
 saw ``drst_n`` alone would read them as 0 while it kept sending the written values.
 
-INVERT is implemented from release 1.2, which adds it to release 1.1's routed lane as an ECO. In
-release 1.1 bit 5 of LANE_CTRL reads 0 and ignores writes.
-
 8 Injectors
 ===========
 
@@ -510,7 +507,11 @@ release the read side waits until the synchronized write pointer minus the read 
 START_LEVEL, which is 2. It then reads one word per txclk cycle into the ``ser_data`` register
 and sets TX_RUNNING. After a serializer reset the first word read leaves on ``ser_data`` at most
 10 txclk cycles after ``txrst_n`` rises. A read side that finds the FIFO empty after it has started sets FIFO_ERR
-and waits for START_LEVEL again. While the read side is in reset, waits for START_LEVEL or has
+and waits for START_LEVEL again. The status synchronizer into dclk samples each underrun at the
+next rising dclk edge, which comes at most three lclk cycles (2,685 ps) later, also in a divider
+hold. Every underrun that comes at least that long after the previous one therefore sets
+FIFO_ERR. Two underruns closer together, which need a txclk far faster than lclk, can leave
+FIFO_ERR unchanged. While the read side is in reset, waits for START_LEVEL or has
 found the FIFO empty, ``ser_data`` is 0 with INVERT at 0 and all ones with INVERT at 1.
 
 INVERT enters txclk through a two-stage synchronizer, and every bit of ``ser_data`` is the

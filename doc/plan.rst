@@ -223,7 +223,12 @@ txclk  3      ``ser_data`` register                                     jtx_phas
 The scrambler lies between the first two dclk stages, and its state takes the scrambled word
 before injection. The capture register takes the low half in the first lclk cycle of a dclk cycle
 and the high half in the second. The lane keeps the phase in an lclk flop that ``align_lclk``
-reloads. The CRC-12 and FEC parity registers take the 32 payload bits of the capture register in
+reloads. The strobes that mark a new word on lclk (the block injector's unit load, the multiblock
+start and the restart) come instead from a dclk flop that toggles at every rising dclk edge,
+compared with its lclk copy. They are high in exactly the first lclk cycle of each dclk cycle,
+also in the three lclk cycles of a divider hold, in which the phase flop is wrong until
+``align_lclk`` reloads it. A hold can therefore damage the line until the next multiblock start,
+but never gives a word two blocks. The CRC-12 and FEC parity registers take the 32 payload bits of the capture register in
 each lclk cycle. Their next state is an XOR of up to about 40 terms and stays within one lclk
 cycle. The read side of the phase FIFO starts when the synchronized write pointer is START_LEVEL
 (2) words ahead of its read pointer, and then reads one word per txclk cycle.
@@ -561,6 +566,7 @@ the hierarchy.
 Level  From                                        To
 =====  ==========================================  ==========================================
 lane   launch register (dclk)                      capture register (lclk)
+lane   ``u_crossing/launch_toggle`` (dclk)         ``u_crossing/toggle_seen`` and the word strobes (lclk)
 lane   register access (dclk)                      forwarded access (lclk)
 lane   lclk read data (lclk)                       read-back register (dclk)
 top    ``u_clock_reset/drst_lclk_n`` (lclk)        ``u_clock_reset/drst_top_n`` (dclk)
@@ -592,8 +598,10 @@ Hold is repaired at the slow and fast corners in one run, with the typical corne
 macros' clock pins hang on the register tree, so the macro inputs hold against the macros' clock
 latency at the fast corner. Hold buffers and delay cells stay under 8% of a lane's cell area and
 under 10% of the top's, and SLVT cells stay at most 25% of the cells. The sample macros have a
-typical-only Liberty view, so their timing at the slow and fast corners is an estimate with a 10%
-derate.
+typical-only Liberty view, so their timing at the slow and fast corners is an estimate. Their
+delays are derated by 10% and so are their setup and hold checks (``-cell_check``), so a macro
+input must hold for 55 ps where the view gives 50 ps. Every figure of the top's timing that ends
+or starts at a macro pin is therefore an estimate.
 
 8.5 Timing exceptions
 ---------------------

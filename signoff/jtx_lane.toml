@@ -139,7 +139,7 @@ reason = "LANE_CTRL.INVERT from its lclk register into u_phase_fifo.u_invert_syn
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_phase_fifo.read_reset", "u_phase_fifo.underrun_toggle", "u_phase_fifo.read_running"]
-reason = "read side reset and running state, and the toggle that changes at every underrun, from txclk into u_regs.u_tx_status_sync on dclk; each is a level that holds for at least two dclk cycles"
+reason = "read side reset and running state, and the toggle that changes at every underrun, from txclk into u_regs.u_tx_status_sync on dclk; an underrun that follows the previous one within three lclk cycles can go unseen, as the interface states"
 
 # ----------------------------------------------------------------------------
 # Lane bench

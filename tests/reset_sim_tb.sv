@@ -206,6 +206,10 @@ module reset_sim_tb;
   `CHECK(dut.u_lane``n.u_input.word_restart) \
   `CHECK(dut.u_lane``n.u_input.underflow) \
   `CHECK(dut.u_lane``n.u_crossing.launch_valid) \
+  `CHECK(dut.u_lane``n.u_crossing.launch_toggle) \
+  `CHECK(dut.u_lane``n.u_crossing.toggle_seen) \
+  `CHECK(dut.u_lane``n.u_crossing.trigger_pending) \
+  `CHECK(dut.u_lane``n.capture_trigger) \
   `CHECK(dut.u_lane``n.capture_valid) \
   `CHECK(dut.u_lane``n.capture_high) \
   `CHECK(dut.u_lane``n.capture_first) \
@@ -227,7 +231,7 @@ module reset_sim_tb;
   `CHECK(dut.u_lane``n.u_phase_fifo.reset_hold) \
   `CHECK(dut.u_lane``n.read_reset) \
   `CHECK(dut.u_lane``n.read_running) \
-  `CHECK(dut.u_lane``n.read_error)
+  `CHECK(dut.u_lane``n.underrun_toggle)
 
   task automatic check_all();
     checks++;
