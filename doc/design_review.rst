@@ -558,12 +558,14 @@ record *Offsets at global route*). The findings are listed below.
 =================================
 
 Release 1.2 adds LANE_CTRL.INVERT to release 1.1's routed lane as a functional ECO
-(specification, sections 4.2, 5, 8.6 and 13). The change was reviewed in the same way as the
+(release 1.2's specification, sections 4.2, 5, 8.6 and 13). The change was reviewed in the same way as the
 plan, before the patches and the ECO were written. Every fix below is in place. In release 1.2's
 closing run the lane's ECO configuration gave ``SIGNOFF PASS`` (run L35, 28 passed), with the
 bench's INVERT runs, 96.7% of the lane's mutants caught and the ``[frozen]`` check passing; the
 project's scripts on the ECO'd design are listed in record *Line polarity ECO*.
-The findings are listed below.
+Release 1.3 builds INVERT from the RTL in a new layout run of both levels, so the ECO method of
+rows P4 to P7 is no longer part of the build. Its scripts stay in the repository and run at
+commit 309b92b. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +581,7 @@ The findings are listed below.
        a netlist without the XORs ahead of the ``ser_data`` registers passed every bench run.
      - high
      - The model and the bench take INVERT through patches in ``eco/``, with tests of INVERT
-       (specification, section 13).
+       (release 1.2's specification, section 13).
      - the ECO bench run (tests of INVERT in ``eco/tb.patch``), the ECO mutant run
    * - P2
      - The interface and the specification said that ``ser_data`` is 0 during the serializer
@@ -604,7 +606,7 @@ The findings are listed below.
        flops would never be shifted. The plan's list of views left out the lane's shift views.
      - medium
      - The ECO's sign-off steps run every one of these scripts on the ECO'd lane and top, and
-       the ECO writes the shift views too (specification, section 13).
+       the ECO writes the shift views too (release 1.2's specification, section 13).
      - release 1.2's closing run
    * - P5
      - Repairing timing by resizing cells conflicts with a frozen placement. The top's ECO in
@@ -619,7 +621,7 @@ The findings are listed below.
        ``ser_data`` arcs.
      - low
      - A new flop takes a leaf net that clocks no port register and is no crossing-pair tap, and
-       joins its chain in the middle, after a flop of that leaf (specification, section 13).
+       joins its chain in the middle, after a flop of that leaf (release 1.2's specification, section 13).
      - the lane's ECO sign-off (``[frozen]`` clock tree, port budgets), flat timing of the
        crossing pairs in release 1.2's closing run
    * - P7
@@ -631,7 +633,7 @@ The findings are listed below.
      - medium
      - The ``[frozen]`` table belongs to the level that the ECO changes, the lane. The top's
        configuration has none, ``make deodar_jtx-eco-database`` holds the top to its own targets,
-       and the item left the pending list (specification, section 13).
+       and the item left the pending list (release 1.2's specification, section 13).
      - the top's ECO sign-off and ``make deodar_jtx-eco-database`` in release 1.2.1's closing run
 
 The cases worked without a fault are listed below.
@@ -650,3 +652,82 @@ scan                                              the synchronizer's first stage
 lane abstract                                     no pin, outline or obstruction changes, so the LEF is the same
 four-state simulation                             the link reset defines both copies before the read side starts
 ================================================  ==============================================================
+
+8 Review of release 1.3's mends
+===============================
+
+Release 1.3 mends the injectors' handling of PERIOD, BURST and COUNT written while a series runs,
+the timing of RUNNING at a series' end, FIFO_ERR after a second underrun, and the block count
+through a divider hold (specification, sections 4.2 and 8.3; interface, sections 8, 9.6, 10.3 and
+12). The RTL and the documents of the change were reviewed after they were written, by a reader
+with no part in them, who worked cases cycle by cycle in simulations of the injector and of the
+phase FIFO with its status synchronizer. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - M1
+     - Two underruns between two sampling edges of the status synchronizer. With txclk at
+       250 ps and a divider hold in the burst (2,685 ps between dclk edges), the underrun toggle
+       changed twice, the dclk side saw no change and FIFO_ERR stayed 0.
+     - low
+     - No change to the RTL in release 1.3. The interface states the limit: an underrun within
+       three lclk cycles of the previous one can leave FIFO_ERR unchanged, which needs a txclk
+       far faster than lclk. A two-bit Gray count of underruns would remove it.
+     - interface, section 9.6 (the limit is stated, not tested)
+   * - M2
+     - The mask-table reads are continuous assignments of a function that reads the table
+       without taking it as an argument. A simulator that follows the language standard, as
+       Icarus does, does not evaluate them again when an entry is committed while the select
+       stays the same, and then injects the old entry. Synthesis and Verilator use the new one.
+       The code predates release 1.3.
+     - low
+     - No change in release 1.3, which was laid out from this RTL. The bench and the sign-off
+       command simulate with Verilator, and the reset simulation in Icarus checks no mask.
+       Building the AND-OR in an ``always_comb`` block would remove it.
+     - open
+   * - M3
+     - The specification's crossing-pair table and its description of the capture phase did not
+       name the new dclk toggle and its lclk copy, from which the word strobes now come.
+     - low
+     - The table carries the pair, and section 4.2 gives the strobes' source.
+     - specification, sections 4.2 and 8.3; the lane's tap script finds the pair by its paths
+   * - M4
+     - The lane's crossing table said that each read-side status bit holds for at least two
+       dclk cycles, which a txclk far faster than lclk breaks.
+     - low
+     - The reason now states the limit of M1.
+     - the lane's sign-off configuration
+   * - M5
+     - The interface still gave INVERT as an ECO of release 1.2 that release 1.1 lacks.
+     - low
+     - The sentence is removed.
+     - interface, section 7
+
+The cases worked without a fault are listed below.
+
+================================================  ==============================================================
+Case                                              Why it holds
+================================================  ==============================================================
+400 random series for each of three seeds         every unit's mask and INJECTED right, RUNNING never 0 before the last count
+new PERIOD or BURST in mid-series                 read at a burst start, so a running burst keeps its length
+COUNT lowered below the bursts started            the series ends after its running burst
+COUNT flags one burst behind                      corrected when the previous edge started a burst
+trigger with a divider hold in cycles K to K+3    both injectors start on the word taken at K+2, also after slot 32
+block loads                                       at least two lclk cycles apart, so the block table's read ahead stays valid
+EMB_LEN written between the two steps             only the first EoEMB after the change can move, which is free
+link reset and the underrun toggle                the toggle is cleared while ``drst_n`` is still low
+serializer reset alone                            the toggle keeps its value, so no underrun is seen
+release of the dclk reset                         the word strobes stay 0 until dclk runs out of reset
+================================================  ==============================================================
+
+Not worked: the setup and hold of the new crossing pair, which the lane's flow repairs and its
+sign-off times, the first word's 10 txclk cycles after ``txrst_n``, and a txclk that stops during
+a link reset.
+

@@ -213,6 +213,13 @@ export TOP_SIGNAL_LAYERS        =  $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export TOP_CLOCK_LAYERS         =  M5-$(MAX_ROUTING_LAYER)
 export PRE_GLOBAL_ROUTE_TCL     =  $(TOP_FLOW_DIR)/grt_layers.tcl
 
+# The router holds the lane trunks to M5 to M7 only when it weighs a wire's
+# resistance. Without it, run T52 routed the west dclk arm on M2 and M3
+# (140 ps against 82 ps for the lclk arm) and left lanes 0 to 3 at 168 to
+# 173 ps of offset after sizing; with it the trunks stay on M5 to M7 and the
+# eight offsets came within 2 ps of each other on the same tree.
+export ENABLE_RESISTANCE_AWARE  =  1
+
 # Slew repaired again on the final guides. Then, in a session of its own
 # (flow/deodar_jtx/grt_offsets.tcl), each lane's offset is set on the global
 # route by the sizes of its drivers, to within this much of the target,

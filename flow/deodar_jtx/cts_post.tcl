@@ -31,9 +31,10 @@ source $::env(PROJECT_ROOT)/flow/common/post_cts.tcl
 # Trial global route. The placement estimate prices every clock wire as M5,
 # and the routed wires came 41 ps (lclk) and 74 ps (dclk) later at the lane
 # pins of run T9. Each branch's difference is added to its arrivals, and the
-# chains are set again for the targets.
+# chains are set again for the targets. The trial routes as the flow's global
+# route does, weighing resistance, so that the trunks keep to M5 to M7.
 source $top_cts_dir/grt_layers.tcl
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_cts_trial.rpt
+global_route -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_cts_trial.rpt
 set_case_analysis 0 [get_ports test_mode]
 foreach kind {-cell_delay -net_delay} {
   set_timing_derate -early 1.0 $kind
