@@ -3094,6 +3094,9 @@ module deodar_jtx_tb;
     // Whole tables, data injectors on the odd lanes
     check_whole_tables(1);
 
+    // Limited series on both injectors of every lane
+    check_series_ends();
+
     // The link reset clears the data mask table of lane 2
     @(posedge lclk);
     #(200);
@@ -3104,6 +3107,67 @@ module deodar_jtx_tb;
     /* verilator unroll_disable */
     for (int k = 0; k < MASK_DEPTH; k++)
       apb_expect(lane_addr(2, DINJ_MASK + 16'(8 * k + 4)), 32'h0, '1);
+  endtask
+
+  // ==========================================================================
+  // Series ends
+  // ==========================================================================
+
+  // The first series has BURST above PERIOD, so every burst start restarts
+  // the running burst and only COUNT can end the series
+  task automatic check_series_ends();
+    int          period [NUM_LANES][2];
+    int          burst  [NUM_LANES][2];
+    int          count  [NUM_LANES][2];
+    logic [31:0] status;
+    logic [31:0] expected;
+
+    /* verilator unroll_disable */
+    for (int s = 0; s < 2; s++) begin
+
+      // Settings
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        /* verilator unroll_disable */
+        for (int j = 0; j < 2; j++) begin
+          if (s == 0) begin
+            period[lane][j] = (lane + j) % 3;
+            burst[lane][j]  = period[lane][j] + 1 + lane % 2;
+            count[lane][j]  = 2 + (lane + j) % 3;
+          end else begin
+            period[lane][j] = 3 + (lane + j) % 2;
+            burst[lane][j]  = (lane + j) % 3;
+            count[lane][j]  = 3 + lane % 4;
+          end
+        end
+      end
+
+      // Start
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        start_injector(lane, INJ_DATA, period[lane][0], burst[lane][0], count[lane][0], MASK_DEPTH - 1,
+                       1'b0, -1);
+        start_injector(lane, INJ_BLOCK, period[lane][1], burst[lane][1], count[lane][1], MASK_DEPTH - 1,
+                       1'b0, -1);
+      end
+      wait_schedules(2);
+
+      // Status after the end
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        /* verilator unroll_disable */
+        for (int j = 0; j < 2; j++) begin
+          int units;
+          units    = series_injected(period[lane][j], burst[lane][j], count[lane][j]);
+          expected = {16'(units), 16'h0};
+          apb_read(lane_addr(lane, injector_addr((j == 1) ? INJ_BLOCK : INJ_DATA, DINJ_STATUS)), status);
+          if (status != expected)
+            fail($sformatf("lane %0d: %s status 0x%08h after a series with PERIOD %0d BURST %0d COUNT %0d, expected RUNNING 0 INJECTED %0d",
+                           lane, (j == 1) ? "BINJ" : "DINJ", status, period[lane][j], burst[lane][j],
+                           count[lane][j], units));
+        end
+      end
+    end
   endtask
 
   // ==========================================================================
