@@ -557,7 +557,7 @@ arrival.
 The flops that pass data between lclk and dclk are clocked from lclk and dclk taps apart from the
 main trees, because the generic offset of 714 - 595 = 119 ps exceeds the 100 ps limit. The lane
 closes each crossing pair to 85 ps at the nominal 120 ps pin offset, which leaves 15 ps for the
-top's spread. In the lane the 110 lclk flops of the crossing pairs are moved onto 18 tap buffers
+top's spread. In the lane the 114 lclk flops of the crossing pairs (run L54) are moved onto 18 tap buffers
 of their own once the tree is built, and the mask-entry clock gates are sized up so that lclk
 stays within its insertion budget (record *Lane clock tree*). The crossing pairs are listed below. A flat timing script checks every pair across
 the hierarchy.

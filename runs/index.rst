@@ -642,6 +642,42 @@ marked "not run". Each run that decided something has a record, named in the las
      - 3,790.4
      - 23,706
      - *ECO with clock trees held*
+   * - L52
+     - 22:27 to 22:50 on 2026-12-24
+     - jtx_lane
+     - ``make signoff`` on ce91d86, INVERT in the RTL, no mend: stopped in detailed route when the mends were ready; 110 lclk flops on the crossing taps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - *Release 1.3*
+   * - L53
+     - 22:51 to 23:47 on 2026-12-24
+     - jtx_lane
+     - ``make signoff`` on 8033c19, the mends: routed; sign-off stopped with the run after 20 groups had passed (slack, electrical, crossings, LVS and equivalence among them); 114 lclk flops on the crossing taps
+     - +5.1 (sign-off)
+     - 0
+     - +9.3 (sign-off, shift FF)
+     - not read
+     - 0 (router)
+     - not read
+     - 24,176
+     - *Release 1.3*
+   * - L54
+     - 23:49 on 2026-12-24 to 00:52 on 2026-12-25
+     - jtx_lane
+     - release 1.3's closing run on 84fdba3, equal to L53 byte for byte; SIGNOFF PASS jtx_lane, 27 passed; utilization 60.00%
+     - +5.1 (sign-off)
+     - 0
+     - +9.3 (sign-off, shift FF)
+     - not read
+     - 0 (sign-off, outside the stock classes)
+     - 3,856.9
+     - 24,176
+     - *Release 1.3*
    * - T1
      - 18:11
      - deodar_jtx
@@ -1258,6 +1294,42 @@ marked "not run". Each run that decided something has a record, named in the las
      - not read
      - 20,753
      - *Release 1.2.1*
+   * - T51
+     - 22:47 to 22:50 on 2026-12-24
+     - deodar_jtx
+     - top of L52's run: stopped in global placement
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - not read
+     - *Release 1.3*
+   * - T52
+     - 23:01 to 23:47 on 2026-12-24
+     - deodar_jtx
+     - top of L53's run: tree and global route; lane trunks on M2 to M4 (825 um of guides), offsets 168.5 to 173.0 ps (lanes 0 to 3) and 124.3 to 134.6 ps (lanes 4 to 7) after sizing; stopped in detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
+     - *Release 1.3*
+   * - T53
+     - 23:59 on 2026-12-24 to 02:22 on 2026-12-25
+     - deodar_jtx
+     - release 1.3's closing run with L54: resistance-aware global route, offsets 119.3 to 121.7 ps after sizing, no trim; SIGNOFF PASS deodar_jtx, 29 passed; flat timing passed in six sessions, offsets 111.9 to 120.7 ps
+     - +43.8 (sign-off)
+     - 0
+     - +9.8 (sign-off, est.)
+     - 0
+     - 0 (sign-off, outside the stock classes)
+     - 2,672.9
+     - 20,457
+     - *Release 1.3*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
@@ -1318,6 +1390,8 @@ Record                        Runs            Decision
                               T44 to T48
 *Offsets at global route*     T22 to T27      each lane's offset set on the global route by its two drivers' sizes, in a session of its own; buffers ahead of the drivers given up
 *ECO with clock trees held*   L46 to L51      the lane ECO's route holds every clock net whose pins it did not change, checked against release 1.1's wires; the shift FF hold stays 0.05 ps under its goal through the ECO's own nets' coupling to the trees; a guard beside the clock wires taken out again
+*Release 1.3*                 L52 to L54,     INVERT and the mends of the injectors, FIFO_ERR and the block count in the RTL, laid out in a new run of both levels; the lane trunks kept on M5 to M7 by a global route that weighs resistance
+                              T51 to T53
 *ECO with wires kept*         L24 to L26,     each ECO route keeps the wires of the nets whose pins and cells are unchanged and retries once on DRT-1231; DRT-1231 pin names keep their backslashes; kept nets lose the tree's non-default rule; the repair extracts in a session of its own
                               T31, T33,
                               T35, T36
