@@ -152,7 +152,7 @@ its failing case, and `make bench-lane-cmd-selftest`, which shows that `reset_ap
 whose LANE_CMD answers in 6 pclk cycles. The proof of the top's surviving mutant #97
 (`make mutant-proof-memory` and its self-test, about 400 s) takes longer than the RTL track allows
 and is run by hand. The first failing step stops every track and its log is printed. `.ci/run`
-checks that the tools are installed and calls `make ci`. ⟨CI⟩
+checks that the tools are installed and calls `make ci`. A run from a clean clone of commit 71147e8 with an empty HOME passed in 886 s.
 
 ## Sign-off
 
