@@ -82,7 +82,7 @@ module jtx_lane_cfg_tb;
   localparam logic [7:0] BINJ_STATUS = 8'h10;
   localparam logic [7:0] DINJ_MASK   = 8'h40;
   localparam logic [7:0] BINJ_MASK   = 8'h80;
-  localparam int         MASK_DEPTH  = 24;
+  localparam int         MASK_DEPTH  = 20;
   localparam int         QUIET       = 12;
 
   function automatic bit is_register(logic [7:0] address);
@@ -911,7 +911,7 @@ module jtx_lane_cfg_tb;
   endtask
 
   // Triggered series of both injectors, PERIOD 1, BURST 0, no limit, all
-  // 24 entries. The trigger comes at several distances from a SYSREF
+  // MASK_DEPTH entries. The trigger comes at several distances from a SYSREF
   // alignment that makes the divider hold, including T0 7 lclk cycles
   // before E0, and long before it so that the series runs through the hold.
   // After the next multiblock start every block must carry the block entry

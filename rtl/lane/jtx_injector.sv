@@ -5,7 +5,7 @@
 
 module jtx_injector #(
   parameter int WIDTH         = 64,
-  parameter int MASK_DEPTH    = 24,
+  parameter int MASK_DEPTH    = 20,
   parameter bit PREFETCH      = 1'b0,
   parameter int TRIGGER_DELAY = 0
 ) (
@@ -76,7 +76,11 @@ module jtx_injector #(
     return result;
   endfunction
 
-  assign read_entry = select_entry(read_select);
+  // The function reads the table directly, so a continuous assignment
+  // would miss a commit into the selected entry
+  always_comb begin
+    read_entry = select_entry(read_select);
+  end
 
   // ==========================================================================
   // Trigger alignment
@@ -278,7 +282,9 @@ module jtx_injector #(
 
     assign current_entry = entry_buffer;
   end else begin : g_direct
-    assign current_entry = select_entry(entry_select);
+    always_comb begin
+      current_entry = select_entry(entry_select);
+    end
   end
 
   always_ff @(posedge clk) begin
