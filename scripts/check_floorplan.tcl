@@ -19,7 +19,7 @@ set top_max_layer         M7
 set lane_aspect_range     {1.95 2.05}   ;# height over width, 1:2
 set lane_utilization_pct  56
 set lane_utilization_span  4.0          ;# +/- points around the placed target
-set lane_growth_range      {1.0 1.2}    ;# area added by repair and the clock tree
+set lane_growth_range      {1.0 1.3}    ;# area added by repair and the clock tree
 set lane_band_fraction    [expr {1.0 / 3}]
 set lane_output_reach     5.4           ;# ser_data registers from the south core edge
 set lane_north_pins       {in_data* in_valid in_ready cfg_* align_* trigger_* lclk dclk tclk

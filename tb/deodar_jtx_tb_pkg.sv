@@ -10,7 +10,7 @@ package deodar_jtx_tb_pkg;
   // --------------------------------------------------------------------------
 
   localparam int NUM_LANES      = 8;
-  localparam int MASK_DEPTH     = 20;
+  localparam int MASK_DEPTH     = 21;
   localparam int SLOTS          = 33;
   localparam int BLOCKS_PER_MB  = 32;
   localparam int WORDS_PER_MB   = 66;

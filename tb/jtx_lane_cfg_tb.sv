@@ -82,7 +82,7 @@ module jtx_lane_cfg_tb;
   localparam logic [7:0] BINJ_STATUS = 8'h10;
   localparam logic [7:0] DINJ_MASK   = 8'h40;
   localparam logic [7:0] BINJ_MASK   = 8'h80;
-  localparam int         MASK_DEPTH  = 20;
+  localparam int         MASK_DEPTH  = 21;
   localparam int         QUIET       = 12;
 
   function automatic bit is_register(logic [7:0] address);

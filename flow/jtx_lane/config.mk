@@ -60,7 +60,7 @@ export ABC_CLOCK_PERIOD_IN_PS  = 895.1
 # Core from the area of the scan netlist, grown by the repair steps, at 56%
 # utilization
 export LANE_UTILIZATION_PCT  = 56
-export LANE_REPAIR_GROWTH    = 1.11
+export LANE_REPAIR_GROWTH    = 1.24
 export LANE_CORE_MARGIN      = 1.08
 export LANE_DIE_WIDTH        = 58.59
 export LANE_DIE_HEIGHT       = 117.18

@@ -18,18 +18,19 @@ foreach inst [$block getInsts] {
 }
 
 # Core area
-# Timing repair, the clock tree and hold buffers add about 11% to the scan
-# netlist's area (run L9: 56.1% after placement, 62.4% after global route),
-# so the core holds the grown area at the target utilization.
+# Timing repair, the clock tree and hold buffers add about 24% to the
+# globally placed scan netlist (run L54: 48.55% after global placement,
+# 60.00% routed), so the core holds the grown area at the target utilization.
 set utilization [expr {$::env(LANE_UTILIZATION_PCT) / 100.0}]
 set growth $::env(LANE_REPAIR_GROWTH)
 set core_area [expr {$cell_area * $growth / $utilization}]
 
 # Die outline, 1:2
 # The outline is fixed at its figure from RTL freeze (58.59 x 117.18 um, run
-# L11), which the derivation above gave for a mask-table depth of 24. It is
-# no longer derived again from each netlist, so that the top's floorplan and
-# the lane's abstract stay put; the derived figure is only reported.
+# L11), which the derivation above gave for a mask-table depth of 24 with a
+# growth of 11%. It is not derived again from each netlist, so that the top's
+# floorplan and the lane's abstract stay put; the derived figure is only
+# reported.
 set margin $::env(LANE_CORE_MARGIN)
 set die_width  $::env(LANE_DIE_WIDTH)
 set die_height $::env(LANE_DIE_HEIGHT)

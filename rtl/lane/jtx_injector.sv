@@ -5,7 +5,7 @@
 
 module jtx_injector #(
   parameter int WIDTH         = 64,
-  parameter int MASK_DEPTH    = 20,
+  parameter int MASK_DEPTH    = 21,
   parameter bit PREFETCH      = 1'b0,
   parameter int TRIGGER_DELAY = 0
 ) (

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module jtx_lane #(
-  parameter int MASK_DEPTH = 20
+  parameter int MASK_DEPTH = 21
 ) (
   // Clocks, resets and test
   input  logic        lclk,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module jtx_lane_regs #(
-  parameter int MASK_DEPTH = 20
+  parameter int MASK_DEPTH = 21
 ) (
   input  logic                  dclk,
   input  logic                  drst_n,
