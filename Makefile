@@ -207,6 +207,37 @@ reset-sim-selftest:
 	@echo "reset-sim-selftest: the FIFO write pointer without reset failed as expected"
 
 # ----------------------------------------------------------------------------
+# Mask table commits in Icarus
+# ----------------------------------------------------------------------------
+
+INJECTOR_SIM_WORK ?= $(ROOT)/build/injector_sim
+INJECTOR_SIM_CASE := tests/cases/injector_sim_stale.sed
+INJECTOR_SIM_COPY  = $(INJECTOR_SIM_WORK)/selftest
+
+.PHONY: injector-sim injector-sim-selftest
+injector-sim:
+	$(PYTHON) scripts/injector_sim.py -o $(INJECTOR_SIM_WORK)
+
+# Both table reads as continuous assignments must miss a commit into the
+# entry in use, at the data injector's mask and at the read port
+injector-sim-selftest:
+	@rm -rf $(INJECTOR_SIM_COPY)
+	@mkdir -p $(INJECTOR_SIM_COPY)
+	@cp -r rtl $(INJECTOR_SIM_COPY)/rtl
+	@sed -f $(INJECTOR_SIM_CASE) rtl/lane/jtx_injector.sv > $(INJECTOR_SIM_COPY)/rtl/lane/jtx_injector.sv
+	@test "$$(grep -c '^ *assign [a-z_]* = select_entry(' $(INJECTOR_SIM_COPY)/rtl/lane/jtx_injector.sv)" = 2 || \
+	  { echo "injector-sim-selftest: $(INJECTOR_SIM_CASE) did not make both table reads continuous assignments"; exit 1; }
+	@if $(PYTHON) scripts/injector_sim.py -o $(INJECTOR_SIM_COPY) -r $(INJECTOR_SIM_COPY)/rtl \
+	    > $(INJECTOR_SIM_WORK)/selftest.log 2>&1; then \
+	  echo "injector-sim-selftest: table reads as continuous assignments were accepted"; exit 1; \
+	fi
+	@grep -q "^FAIL data injector .*, mask after entry 0 committed while in use" $(INJECTOR_SIM_WORK)/selftest.log && \
+	  grep -q "^FAIL block injector .*, read_entry of entry 0 committed while in use" $(INJECTOR_SIM_WORK)/selftest.log && \
+	  grep "^INJECTOR SIM FAIL: " $(INJECTOR_SIM_WORK)/selftest.log || \
+	  { echo "injector-sim-selftest: no stale mask and read_entry, see $(INJECTOR_SIM_WORK)/selftest.log"; exit 1; }
+	@echo "injector-sim-selftest: the table reads as continuous assignments failed as expected"
+
+# ----------------------------------------------------------------------------
 # Scan shift simulation
 # ----------------------------------------------------------------------------
 
@@ -391,6 +422,7 @@ CI_TRACK_layout     := jtx_lane-synth jtx_lane-floorplan jtx_lane-global-place j
 # left to the sign-off run.
 CI_TRACK_bench_top  := function-top mutants-top
 CI_TRACK_rtl        := function-lane coverage-lane coverage-top reset-sim reset-sim-selftest \
+                       injector-sim injector-sim-selftest \
                        mutant-proof mutant-proof-selftest bench-lane-cmd-selftest
 
 CI_LOGS := $(CI_WORK)/ci_logs
