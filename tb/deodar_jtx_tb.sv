@@ -4131,8 +4131,8 @@ module deodar_jtx_tb;
     for (int row = 70; row < 74; row++)
       load_row(71, 0, row);
 
-    // Staged block mask words in either order, and a write to the absent
-    // entry 24 in between that must change nothing
+    // Staged block mask words in either order, and a write to the first
+    // absent entry in between that must change nothing
     apb_write(lane_addr(6, BINJ_MASK + 16'd20), 32'h5A5A_C3C3);
     apb_write(lane_addr(6, BINJ_MASK + 16'd16), 32'h0F0F_9696);
     apb_write(lane_addr(6, BINJ_MASK + 16'(16 * MASK_DEPTH)), 32'hFFFF_FFFF);

@@ -846,23 +846,14 @@ module jtx_lane_cfg_tb;
     trigger_lclk = 1'b0;
   endtask
 
-  // Finds the block boundary in the captured line and checks every block.
-  // Data entry k puts k + 1 in payload bits 7:0 and block entry k puts it
-  // in payload bits 15:8, and the words are zero with the scrambler off,
-  // so a block carries the same number in both bytes when its block entry
-  // belongs to its word.
-  task automatic check_blocks(string where);
-    int          bits;
-    int          blocks;
-    int          found;
-    int          boundary;
-    int          injected;
-    int          mismatches;
-    logic [63:0] payload;
+  // Block boundary of the captured line: the number of offsets at which
+  // every block has a valid sync header, and the last of them
+  function automatic int find_boundary(output int boundary);
+    int blocks;
+    int found;
 
-    bits   = line_words.size() * 32;
-    blocks = bits / 66 - 1;
-    found  = 0;
+    blocks   = line_words.size() * 32 / 66 - 1;
+    found    = 0;
     boundary = 0;
     for (int offset = 0; offset < 66; offset++) begin
       bit valid;
@@ -880,6 +871,34 @@ module jtx_lane_cfg_tb;
         boundary = offset;
       end
     end
+    return found;
+  endfunction
+
+  function automatic logic [63:0] block_payload(int boundary, int block);
+    logic [63:0] payload;
+
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      int position;
+      position = boundary + 66 * block + 2 + bit_index;
+      payload[bit_index] = line_words[position / 32][position % 32];
+    end
+    return payload;
+  endfunction
+
+  // Checks every block of the capture. Data entry k puts k + 1 in payload
+  // bits 7:0 and block entry k puts it in payload bits 15:8, and the words
+  // are zero with the scrambler off, so a block carries the same number in
+  // both bytes when its block entry belongs to its word.
+  task automatic check_blocks(string where);
+    int          blocks;
+    int          found;
+    int          boundary;
+    int          injected;
+    int          mismatches;
+    logic [63:0] payload;
+
+    blocks = line_words.size() * 32 / 66 - 1;
+    found  = find_boundary(boundary);
     if (found != 1) begin
       fail($sformatf("%s: %0d block boundaries with valid sync headers in %0d line words",
                      where, found, line_words.size()));
@@ -889,11 +908,7 @@ module jtx_lane_cfg_tb;
     injected   = 0;
     mismatches = 0;
     for (int block = 0; block < blocks; block++) begin
-      for (int bit_index = 0; bit_index < 64; bit_index++) begin
-        int position;
-        position = boundary + 66 * block + 2 + bit_index;
-        payload[bit_index] = line_words[position / 32][position % 32];
-      end
+      payload = block_payload(boundary, block);
       if (payload[7:0] != 8'h0) begin
         injected++;
       end
@@ -910,7 +925,125 @@ module jtx_lane_cfg_tb;
     end
   endtask
 
-  // Triggered series of both injectors, PERIOD 1, BURST 0, no limit, all
+  // ==========================================================================
+  // Entry order
+  // ==========================================================================
+
+  // LAST_ENTRY MASK_DEPTH must act as MASK_DEPTH - 1, and MASK_DEPTH - 2
+  // must be taken as written, so a clamp that compares with any constant
+  // other than MASK_DEPTH or MASK_DEPTH - 1 fails one of the two. The
+  // capture is in txclk cycles and holds at least three wraps of both.
+  localparam int ORDER_LAST[2] = '{MASK_DEPTH, MASK_DEPTH - 2};
+  localparam int ORDER_CAPTURE = 240;
+
+  function automatic logic [31:0] control_word(bit triggered, int last_entry);
+    return {19'h0, 5'(last_entry), 6'h0, triggered, 1'b1};
+  endfunction
+
+  // The capture starts before both series, so each injector's byte of the
+  // payload reads 0 until its series starts. From then on every block must
+  // carry entry 0, 1 and so on to last_used, then entry 0 again, and never
+  // a zero byte.
+  task automatic check_entry_order(int last_entry, int last_used);
+    int          blocks;
+    int          found;
+    int          boundary;
+    int          expected;
+    int          units;
+    int          wraps;
+    int          errors;
+    logic [63:0] payload;
+    logic [7:0]  value;
+    string       where;
+
+    where  = $sformatf("LAST_ENTRY %0d", last_entry);
+    blocks = line_words.size() * 32 / 66 - 1;
+    found  = find_boundary(boundary);
+    if (found != 1) begin
+      fail($sformatf("%s: %0d block boundaries with valid sync headers in %0d line words",
+                     where, found, line_words.size()));
+      return;
+    end
+
+    errors = 0;
+    for (int block = 0; block < blocks; block++) begin
+      payload = block_payload(boundary, block);
+      if (payload[63:16] != '0) begin
+        errors++;
+        if (errors <= 3) begin
+          fail($sformatf("%s: block %0d of the capture has payload %h, set outside both mask bytes",
+                         where, block, payload));
+        end
+      end
+    end
+
+    for (int injector = 0; injector < 2; injector++) begin
+      units    = 0;
+      wraps    = 0;
+      errors   = 0;
+      expected = 1;
+      for (int block = 0; block < blocks; block++) begin
+        payload = block_payload(boundary, block);
+        value   = payload[8 * injector +: 8];
+        if (units == 0 && value == 8'h0) begin
+          continue;
+        end
+
+        if (int'(value) != expected) begin
+          errors++;
+          if (errors <= 3) begin
+            fail($sformatf("%s, %s: unit %0d (block %0d of the capture) carried byte 0x%02h, expected 0x%02h for entry %0d",
+                           where, injector_name(injector), units, block, value, 8'(expected), expected - 1));
+          end
+        end
+        if (units > 0 && value == 8'h1) begin
+          wraps++;
+        end
+        units++;
+        expected = (int'(value) > last_used) ? 1 : int'(value) + 1;
+      end
+
+      if (wraps == 0) begin
+        fail($sformatf("%s, %s: %0d units in %0d blocks and no return to entry 0",
+                       where, injector_name(injector), units, blocks));
+      end
+    end
+  endtask
+
+  // Untriggered series of both injectors with every unit injected
+  task automatic test_entry_order();
+    int last_used;
+
+    for (int block = 0; block < 2; block++) begin
+      write_word(injector_word(block, PERIOD_WORD), 32'd0);
+      write_word(injector_word(block, BURST_WORD), 32'd0);
+      write_word(injector_word(block, COUNT_WORD), 32'd0);
+    end
+
+    foreach (ORDER_LAST[index]) begin
+      last_used = (ORDER_LAST[index] >= MASK_DEPTH) ? MASK_DEPTH - 1 : ORDER_LAST[index];
+      for (int block = 0; block < 2; block++) begin
+        write_word(injector_word(block, CTRL_WORD), 32'h0);
+      end
+      repeat (QUIET) step();
+
+      line_words.delete();
+      line_capture = 1'b1;
+      for (int block = 0; block < 2; block++) begin
+        write_word(injector_word(block, CTRL_WORD), control_word(1'b0, ORDER_LAST[index]));
+      end
+      repeat (ORDER_CAPTURE) @(posedge txclk);
+      line_capture = 1'b0;
+      check_entry_order(ORDER_LAST[index], last_used);
+    end
+  endtask
+
+  // ==========================================================================
+  // Entry order and divider hold
+  // ==========================================================================
+
+  // Both tables are loaded once, for the entry order and then for triggered
+  // series of both injectors, PERIOD 1, BURST 0, no limit, through all
   // MASK_DEPTH entries. The trigger comes at several distances from a SYSREF
   // alignment that makes the divider hold, including T0 7 lclk cycles
   // before E0, and long before it so that the series runs through the hold.
@@ -933,6 +1066,7 @@ module jtx_lane_cfg_tb;
       write_word(BINJ_MASK + 8'(4 * k + 1), 32'h0);
       write_word(BINJ_MASK + 8'(4 * k + 2), 32'h0);
     end
+    test_entry_order();
 
     foreach (TRIGGER_STEPS[index]) begin
       for (int block = 0; block < 2; block++) begin
@@ -940,7 +1074,7 @@ module jtx_lane_cfg_tb;
         write_word(injector_word(block, PERIOD_WORD), 32'd1);
         write_word(injector_word(block, BURST_WORD), 32'd0);
         write_word(injector_word(block, COUNT_WORD), 32'd0);
-        write_word(injector_word(block, CTRL_WORD), 32'h0000_1703);
+        write_word(injector_word(block, CTRL_WORD), control_word(1'b1, MASK_DEPTH - 1));
       end
       repeat (5 * index) step();
 

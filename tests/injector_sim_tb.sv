@@ -6,7 +6,7 @@
 `timescale 1ns / 1ps
 
 module injector_sim_tb #(
-  parameter int MASK_DEPTH = 20
+  parameter int MASK_DEPTH = 21
 );
 
   localparam realtime CLOCK_PERIOD = 2.0;

@@ -45,7 +45,7 @@ endmodule
 
 module jtx_injector #(
   parameter int WIDTH         = 64,
-  parameter int MASK_DEPTH    = 24,
+  parameter int MASK_DEPTH    = 21,
   parameter bit PREFETCH      = 1'b0,
   parameter int TRIGGER_DELAY = 0
 ) (

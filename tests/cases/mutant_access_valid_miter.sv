@@ -13,7 +13,7 @@ config mutant_access_valid_config;
 endconfig
 
 module mutant_access_valid_miter #(
-  parameter int MASK_DEPTH = 24,
+  parameter int MASK_DEPTH = 21,
   parameter bit INVARIANTS = 1'b1
 ) (
   input  logic        lclk,

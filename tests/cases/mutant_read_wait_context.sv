@@ -118,7 +118,7 @@ module jtx_lane_bus (
 endmodule
 
 module jtx_lane #(
-  parameter int MASK_DEPTH = 24
+  parameter int MASK_DEPTH = 21
 ) (
   input  logic        lclk,
   input  logic        dclk,
