@@ -688,10 +688,9 @@ phase FIFO with its status synchronizer. The findings are listed below.
        stays the same, and then injects the old entry. Synthesis and Verilator use the new one.
        The code predates release 1.3.
      - low
-     - No change in release 1.3, which was laid out from this RTL. The bench and the sign-off
-       command simulate with Verilator, and the reset simulation in Icarus checks no mask.
-       Building the AND-OR in an ``always_comb`` block would remove it.
-     - open
+     - Mended in release 1.4. Both reads are ``always_comb`` blocks, which are evaluated again
+       when anything that the function reads changes.
+     - ``make injector-sim`` (Icarus), which fails 9 of its 20 checks on release 1.3's reads
    * - M3
      - The specification's crossing-pair table and its description of the capture phase did not
        name the new dclk toggle and its lclk copy, from which the word strobes now come.
@@ -731,3 +730,65 @@ Not worked: the setup and hold of the new crossing pair, which the lane's flow r
 sign-off times, the first word's 10 txclk cycles after ``txrst_n``, and a txclk that stops during
 a link reset.
 
+
+9 Review of release 1.4's change
+================================
+
+Release 1.4 sets ``MASK_DEPTH`` to 21 and builds both mask-table reads in ``always_comb`` blocks
+(specification, sections 3.2 and 11; interface, section 7). The change was reviewed at a depth of
+20, the first value tried, by a reader with no part in it, who ran both benches, the reset
+simulation and the lane's mutant proof on a copy and worked the cases below in simulations of the
+injector. No fault was found in the RTL. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - D1
+     - The lane mutant proof's miter and its datapath stand-in still built the lane at 24
+       entries, so the proof of the surviving mutant was about a lane that is no longer built.
+     - medium
+     - Both build 21 entries, like the design.
+     - ``make mutant-proof`` (CI)
+   * - D2
+     - No bench run wrote a LAST_ENTRY of MASK_DEPTH. The clamp's compare with MASK_DEPTH + 1,
+       a one-bit constant mutant, passed every run while injecting mask 0 at the unused index.
+     - low
+     - The ``hold_blocks`` run checks the entry order at LAST_ENTRY 21 and 19 on both injectors.
+     - lane bench, ``hold_blocks``
+   * - D3
+     - The lane bench wrote the literal LAST_ENTRY 23 for "every entry", which held at 24
+       entries only through the clamp.
+     - low
+     - The run writes MASK_DEPTH - 1.
+     - lane bench, ``hold_blocks``
+   * - D4
+     - No test failed on the continuous-assignment reads, since Verilator and synthesis behave
+       alike in both forms and the reset simulation checks no mask.
+     - low
+     - An Icarus simulation of both injectors commits the entry in use and checks the mask and
+       the read-back.
+     - ``make injector-sim`` and its self-test (CI)
+   * - D5
+     - Comments still counted 56 entry gates and named entry 24 as the first absent one.
+     - low
+     - Comments corrected.
+     - none needed
+
+The cases worked without a fault are listed below.
+
+================================================  ==============================================================
+Case                                              Why it holds
+================================================  ==============================================================
+DINJ_MASK and BINJ_MASK entries past the table    read 0, writes ignored, answered in the usual cycles
+LAST_ENTRY 0, 1 and 18 to 21, 30 and 31           entries 0 to the clamped last entry, then entry 0
+LAST_ENTRY lowered in mid-series                  the next unit takes the current entry, then entry 0
+one-hot select at the last entry                  wraps to bit 0
+``always_comb`` against the old reads             equivalent by ``equiv_induct`` in Yosys, for both configurations
+other functions in the RTL                        read only their arguments or are constant functions
+================================================  ==============================================================

@@ -312,7 +312,7 @@ that enters the crossbar register.
 ================
 
 The lane registers are listed below as offsets in the lane window. The lane decodes ``cfg_addr``
-as the offset divided by 4. Each mask table has MASK_DEPTH entries (24 in this design), numbered
+as the offset divided by 4. Each mask table has MASK_DEPTH entries (21 in this design), numbered
 k = 0 to MASK_DEPTH - 1. Unused offsets read 0, ignore writes and end without error. Mask entries
 with k from MASK_DEPTH to 31 are unused offsets, and so is the fourth word (+0xC) of every block
 mask entry. All registers are reset by the link reset.

@@ -174,7 +174,7 @@ jtx_phase_fifo      lclk to txclk             eight 32-bit words, Gray pointers,
 jtx_lane_regs       dclk, lclk                configuration and status
 ==================  ========================  =====================================================
 
-The parameter ``MASK_DEPTH`` sets the depth of both mask tables. It is 24 (section 11). The top
+The parameter ``MASK_DEPTH`` sets the depth of both mask tables. It is 21 (section 11). The top
 instantiates the lane without a parameter override.
 
 4 Pipeline
@@ -377,6 +377,12 @@ Die width, with margins, rounded up         58.59 um
 Die height                                  117.18 um
 Utilization of the placed scan netlist      49.2%
 ==========================================  ====================
+
+The outline has stayed at these figures since RTL freeze, so that the top's floorplan and the
+lane's abstract do not move. The flow that closed the lane later adds about 24% to the globally
+placed scan netlist, not 11% (run L54 went from 48.55% after global placement to 60.00% routed),
+and the configuration carries that growth (``LANE_REPAIR_GROWTH`` of 1.24). The routed lane is
+held near 56% in the fixed outline by the mask-table depth (section 11).
 
 The dclk units are placed north, the crossing in the middle, the lclk units below and the phase
 FIFO along the south edge, each in a band as tall as its share of the cell area. The
@@ -710,7 +716,7 @@ tree to another gets a lockup latch, because the trees are balanced only in func
 Clock gates are ICG cells behind the ``jtx_clock_gate`` wrapper, with ``scan_en`` on their test
 enable. They gate the mask-table entries, the phase FIFO entries, the configuration registers and
 the playback pipeline. The top has 40 of them. Each lane has 2 x MASK_DEPTH for its mask entries
-and 8 for its FIFO entries, 56 at a depth of 24.
+and 8 for its FIFO entries, 50 at a depth of 21.
 
 11 Size
 =======
@@ -726,6 +732,8 @@ jtx_lane                       16      14,461      2,222        L0        22,000
 jtx_lane                       24      17,100      2,746.2      L1        22,000
 jtx_lane                       24      17,066      2,833.6      L2        22,000
 jtx_lane                       24      19,975      2,839.3      L4        22,000
+jtx_lane                       24      20,376      2,889.7      L54       22,000
+jtx_lane                       21      18,792      2,659.7      L56       22,000
 deodar_jtx, own logic          24      16,697                   T1        18,000
 deodar_jtx, own logic          24      16,596      2,008        T4        18,000
 Block, 8 lanes and the top     24      176,396                  L4, T4    194,000
@@ -739,9 +747,12 @@ smaller cells. The mask-table depth
 moves the lane size most, because each entry holds 130 flops in the two tables (64 and 66 bits)
 with their clock gate and read multiplexer. The two runs give 330 cells for each entry. To reach
 22,000 cells from 14,461, the lane would need 7,539 more, which is 23 more entries, or 39 in all.
-The estimate is therefore out of reach inside 8 to 24 entries, and ``MASK_DEPTH`` is 24, the
-depth nearest to it. At 24 the lane (L4) has 2,025 cells fewer than the estimate, the top (T4)
-1,404 fewer, and the block 17,604 fewer, 9% under the estimate of 194,000.
+The estimate is therefore out of reach inside 8 to 24 entries, and the depth is set by the
+lane's utilization instead. The outline was fixed at a depth of 24 (section 7.1). With the mends
+and INVERT of release 1.3, that lane routed at 60.00% (run L54), outside the band of 56 +/- 3%.
+L54 and L56 give 528 cells and 76.7 um\ :sup:`2` for each entry, and the flow grows the placed
+netlist by about 24%, so one entry moves the routed lane by about 1.5 points. ``MASK_DEPTH`` is
+21, which puts the routed lane nearest 56%.
 
 12 Verification
 ===============
@@ -766,7 +777,9 @@ test_clock       test mode with lclk and txclk stopped: every lane's ``ser_data`
 ===============  ==========================================================================================================================================
 
 The project's own scripts cover a scan shift simulation through every chain, a four-state reset
-simulation in Icarus on RTL and netlist in which no control output is unknown after reset, flat
+simulation in Icarus on RTL and netlist in which no control output is unknown after reset, an
+Icarus simulation of both injectors that commits the mask entry in use and checks the injected
+mask and the read-back, flat
 timing of every crossing pair across the hierarchy, insertion and skew, utilization, channel
 widths, the M6 band, pin sides, the hold-buffer share and the SLVT share. The top's IR run must
 apply the lane loads of section 9 and fails without them.
@@ -792,5 +805,5 @@ write_burst       BURST written at 36 offsets from ENABLE: each burst keeps the 
 write_count       COUNT raised from 0, lowered from 60, lowered below the bursts started, and set to 0, for both injectors
 running_end       status read back to back through the end of a series: RUNNING reads 0 only with the full INJECTED
 fifo_underrun     three underruns of the phase FIFO in a row, each cleared: FIFO_ERR is set by every one
-hold_blocks       triggered series of both injectors at 12 distances from a SYSREF alignment with a divider hold: every block carries the entry of its word
+hold_blocks       entry order and wrap of both injectors at LAST_ENTRY 21 and 19, then triggered series at 12 distances from a SYSREF alignment with a divider hold: every block carries the entry of its word
 ================  ==========================================================================================================================================

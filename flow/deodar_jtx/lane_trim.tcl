@@ -9,9 +9,10 @@
 # trial global route after the tree did not foresee it (lanes 4 and 5 came
 # latest there and early once routed), so each lane is trimmed here, on the
 # routed database and its own extraction. A lane whose offset is over the
-# target gets buffers ahead of its lclk pin's driver, one under it gets them
-# on dclk. Only the late clock of each lane moves, so the latest lclk and
-# dclk pins, which set the insertion at the lane flops, stay where they are.
+# target gets buffers between its lclk pin and the pin's driver, one under
+# it gets them on dclk. Only the late clock of each lane moves, so the latest
+# lclk and dclk pins, which set the insertion at the lane flops, stay where
+# they are.
 source $::env(SCRIPTS_DIR)/load.tcl
 set step  $::env(LANE_TRIM_STEP)
 set needs $::env(RESULTS_DIR)/lane_trim_needs.tcl
@@ -104,7 +105,7 @@ eco_snapshot
 # ------------------------------------------------------------------------------
 # Each buffer's delay is taken from the placement estimate, before and after
 # it goes in, and set against the delay that the extraction asks for. The
-# buffers stand at the pin's driver, ahead of its input. On the routed
+# buffers stand at the pin's driver, after its output. On the routed
 # database the estimate runs once (again it stops with EST-0104) and then
 # follows each edit by itself. The chains are found first, taken out, and
 # put in again once the incremental global route has started.
@@ -131,11 +132,16 @@ proc size_for {cell lane clock goal} {
   return $best_error
 }
 
-# Buffers go in at the driver's input, so each chain lists its cells from
-# the driver back towards the trunk
-proc insert_ahead {leaf master location name} {
-  set input [get_pins [get_full_name $leaf]/A]
-  set buffer [insert_buffer -buffer_cell $master -load_pins $input -location $location \
+# Buffers go in at the lane's pins, after the driver, so each chain lists
+# its cells from the driver towards the lane. Two lanes' drivers share one
+# trunk net, which a buffer at a driver's input would change, and the ECO
+# route lays a changed net again: in run T54 lanes 6 and 7 asked 12.4 and
+# 10.9 ps that way and moved by 30.7 and 26.9 ps. The net from a driver to
+# its lane is about 3 um long and serves that lane alone.
+proc insert_at_pins {lane clock master location name} {
+  set net [get_nets -of_objects [get_pins $lane/$clock]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set buffer [insert_buffer -buffer_cell $master -load_pins $loads -location $location \
     -buffer_name $name -net_name ${name}_net]
   return [get_full_name $buffer]
 }
@@ -149,19 +155,17 @@ set chains {}
 dict for {lane entry} $work {
   lassign $entry clock need
   set goal [expr {[pin_arrival $lane $clock] + $need}]
-  set leaf [driver_of $lane $clock]
-  set location [leaf_location $leaf]
+  set location [leaf_location [driver_of $lane $clock]]
   set names {}
   for {set index 0} {$index < 4} {incr index} {
     set short [expr {$goal - [pin_arrival $lane $clock]}]
     if {$short <= $tolerance / 3.0} { break }
-    set name [insert_ahead $leaf [lindex $trim_cells 0] $location clock_trim_${clock}_${lane}_$index]
+    set name [insert_at_pins $lane $clock [lindex $trim_cells 0] $location clock_trim_${clock}_${lane}_$index]
     if {[size_for [get_cells $name] $lane $clock $goal] >= $short} {
       remove_buffers $name
       break
     }
     lappend names $name
-    set leaf [get_cells $name]
   }
   set masters [lmap name $names {get_property [get_cells $name] ref_name}]
   dict set chains $lane [list $clock $masters]
@@ -179,13 +183,11 @@ global_route -start_incremental
 set new_cells {}
 dict for {lane entry} $chains {
   lassign $entry clock masters
-  set leaf [driver_of $lane $clock]
-  set location [leaf_location $leaf]
+  set location [leaf_location [driver_of $lane $clock]]
   set index 0
   foreach master $masters {
-    set name [insert_ahead $leaf $master $location clock_trim_${clock}_${lane}_$index]
+    set name [insert_at_pins $lane $clock $master $location clock_trim_${clock}_${lane}_$index]
     lappend new_cells $name
-    set leaf [get_cells $name]
     incr index
   }
 }

@@ -3,7 +3,7 @@
 # Entry clock gates sized up before the tree
 # ============================================================================
 
-# The 56 entry gates head the deepest branches of the lclk and dclk trees, and
+# The entry gates head the deepest branches of the lclk and dclk trees, and
 # the builder pads every register branch to match them. An ICGx1 needs a
 # buffer level of its own below it, so each gate is sized to the four-fold
 # SLVT cell, which takes 3 ps more setup on its enable and saves about 45 ps
