@@ -177,6 +177,12 @@ export TOP_TRIM_MIN_STEP        =  16.7
 export TOP_ECO_HOLD_MARGIN      =  8
 export TOP_ECO_SLEW_MARGIN      =  10
 
+# Output slew of a clock gate, in ps at the slow corner, above which the ECO
+# moves the gate up its family. The gates of run T54 drove their branches at
+# 33 to 44 ps, and the one that drove a 10.4 fF net at 163 ps put its
+# registers 65 ps behind the others'.
+export TOP_ECO_GATE_SLEW        =  80
+
 # Port budgets follow the built tree, so the SDC is read again after the tree
 # and timing is repaired there. The flow has dropped SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING   =  1

@@ -118,6 +118,32 @@ proc worst_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
+# Clock gates
+# The tree builder buffers a gated branch from its registers' centre, so a
+# gate that was placed away from them drives the long net to the branch's
+# root on its own. In run T54 the ICGx1 of crossbar output 5 drove 10.4 fF
+# at 163 ps of slew, and its 32 registers came 65 ps after the other
+# outputs' (top dclk skew 80.4 ps in flat timing). Such a gate moves up the
+# ICG family of its threshold voltage, which the flow otherwise bars, until
+# its output slew is under the mark.
+set gate_mark $::env(TOP_ECO_GATE_SLEW)
+set gates 0
+foreach cell [get_cells -hierarchical *] {
+  set master [get_property $cell ref_name]
+  if {![regexp {^ICGx1_(ASAP7_75t_[A-Z]+)$} $master -> suffix]} { continue }
+  set pin [get_pins -of_objects $cell -filter "direction == output"]
+  set start [worst_slew $pin]
+  if {$start <= $gate_mark} { continue }
+  foreach size {2 3 4 5} {
+    replace_cell $cell [lindex [get_lib_cells */ICGx${size}_$suffix] 0]
+    if {[worst_slew $pin] <= $gate_mark} { break }
+  }
+  utl::info FLW 984 [format "%s: clock gate slew %.1f ps on the extraction, %.1f ps with %s" [get_full_name $pin] \
+    $start [worst_slew $pin] [get_property $cell ref_name]]
+  incr gates
+}
+utl::info FLW 985 [format "ECO repair: %d clock gates over %.1f ps of slew on the extraction" $gates $gate_mark]
+
 set slew_mark [expr {[sta::max_slew_check_limit] * (1.0 - $slew_margin / 100.0)}]
 set upsized 0
 foreach pin [get_pins -hierarchical -filter "direction == output"] {
