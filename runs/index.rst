@@ -678,6 +678,30 @@ marked "not run". Each run that decided something has a record, named in the las
      - 3,856.9
      - 24,176
      - *Release 1.3*
+   * - L55
+     - 04:35 to 04:46 on 2026-12-25
+     - jtx_lane
+     - ``make signoff`` on 57ade8a, MASK_DEPTH 20: stopped in the lane's placement once CI's global placement of the same commit read 43.63%
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - *Release 1.4*
+   * - L56
+     - 04:46 to 05:27 on 2026-12-25
+     - jtx_lane
+     - release 1.4's closing run on 9c3c38e, MASK_DEPTH 21; SIGNOFF PASS jtx_lane, 27 passed; utilization 55.36%
+     - +36.7 (sign-off)
+     - 0
+     - +11.4 (sign-off, FF in both modes)
+     - not read
+     - 0 (sign-off, outside the stock classes)
+     - 3,556.1
+     - 22,511
+     - *Release 1.4*
    * - T1
      - 18:11
      - deodar_jtx
@@ -1330,6 +1354,18 @@ marked "not run". Each run that decided something has a record, named in the las
      - 2,672.9
      - 20,457
      - *Release 1.3*
+   * - T54
+     - 05:10 to 07:43 and 08:23 to 09:20 on 2026-12-25
+     - deodar_jtx
+     - release 1.4's closing run with L56: offsets 119.6 to 121.9 ps after sizing on the global route, 107.6 to 120.2 ps routed; the first ECO's trim left lanes 6 and 7 at 138.3 and 136.0 ps and flat timing failed, the ECO at d0ae886 trimmed them to 126.5 and 127.7 ps and upsized one clock gate; SIGNOFF PASS deodar_jtx, 29 passed; flat timing passed in six sessions
+     - +35.7 (sign-off)
+     - 0
+     - +10.2 (sign-off, est.)
+     - 0
+     - 0 (sign-off, outside the stock classes)
+     - 2,720.3
+     - 20,825
+     - *Release 1.4*
 
 For L0 the area and cells are the synthesized figures. For the other runs they are the figures of
 the level's own cells at the stage reached, without tap cells, macros or lanes. L5 was made to try
@@ -1392,6 +1428,7 @@ Record                        Runs            Decision
 *ECO with clock trees held*   L46 to L51      the lane ECO's route holds every clock net whose pins it did not change, checked against release 1.1's wires; the shift FF hold stays 0.05 ps under its goal through the ECO's own nets' coupling to the trees; a guard beside the clock wires taken out again
 *Release 1.3*                 L52 to L54,     INVERT and the mends of the injectors, FIFO_ERR and the block count in the RTL, laid out in a new run of both levels; the lane trunks kept on M5 to M7 by a global route that weighs resistance
                               T51 to T53
+*Release 1.4*                 L55, L56, T54   MASK_DEPTH 21 puts the routed lane at 55.36%; the mask-table reads in ``always_comb``; the ECO's lane trim buffers after the pin drivers, whose shared trunk a trim had laid again, and clock gates over 80 ps of output slew upsized
 *ECO with wires kept*         L24 to L26,     each ECO route keeps the wires of the nets whose pins and cells are unchanged and retries once on DRT-1231; DRT-1231 pin names keep their backslashes; kept nets lose the tree's non-default rule; the repair extracts in a session of its own
                               T31, T33,
                               T35, T36
