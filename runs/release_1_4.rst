@@ -145,12 +145,13 @@ The second part ran at commit d0ae886, which differs from 9c3c38e in the top's E
 harness, comments and documents. The only line of a lane input that changed is the comment of
 ``flow/jtx_lane/cts_gates.tcl``. The top's database before the ECO was made again from its routed
 database (``make deodar_jtx-do-6_1_fill deodar_jtx-do-6_1_fill.sdc``, then ``eco.done`` removed).
-Two starts of ``make signoff`` at 08:00 and 08:20 UTC were stopped within minutes. The lane's
+Two starts of ``make signoff`` at 08:00 and 08:20 UTC were stopped after 20 and 3 minutes. The lane's
 ``finish`` merges its GDS again at every start, which changes only the dates inside it (1,152
 bytes, same size), and the newer merged GDS made the top's stages from its clock tree look out of
 date. The top's tree that the first of them rebuilt equalled the first part's ``4_1_cts.odb``
 byte for byte. The recipe of ``make signoff`` from its source-commit step on was then run as its
-own steps from 08:23:33 UTC, with the lane's merged GDS left as it was:
+own steps from 08:23:33 UTC, without the lane's ``finish``, and with the date of the top's
+``6_final.gds`` set after the merged GDS's, so that the unchanged tree stage did not run again:
 
 =================================================================  ===========  ===============
 Step                                                               Start (s)    Wall time
